@@ -1,0 +1,867 @@
+// ==============================================================================
+// config_unit.sv : packet decoder, registers and command control
+// ==============================================================================
+
+module config_unit (
+    input  logic         clk,
+    input  logic         rst_n,
+    // Test pins are part of every unit's interface and unused here
+    // verilator lint_off UNUSEDSIGNAL
+    input  logic         scan_mode,
+    input  logic         scan_en,
+    // verilator lint_on UNUSEDSIGNAL
+
+    // Configuration port
+    input  logic         cfg_valid,
+    input  logic [63:0]  cfg_data,
+    output logic         cfg_ready,
+
+    // Slot timing
+    output logic         tx_strobe,
+    output logic [1:0]   slot_phase,
+
+    // Configuration levels
+    output logic [1:0]   ctrl_chain_en,
+    output logic [1:0]   ctrl_dpd_en,
+    output logic         ctrl_train_chain,
+    output logic         ctrl_select,
+    output logic [4:0]   win_len,
+    output logic [7:0]   win_ncp,
+    output logic [207:0] win_ramp,
+    output logic [7:0]   env_scale,
+    output logic [3:0]   env_shift,
+    output logic [7:0]   delay0,
+    output logic [7:0]   delay1,
+    output logic [4:0]   adapt_mu,
+    output logic [31:0]  loop_gain0,
+    output logic [31:0]  loop_gain1,
+
+    // Host LUT access
+    output logic [1:0]   lut_valid,
+    output logic         lut_write,
+    output logic         lut_odd,
+    output logic [7:0]   lut_addr,
+    output logic [31:0]  lut_wdata,
+    input  logic [1:0]   lut_rvalid,
+    input  logic [31:0]  lut_rdata0,
+    input  logic [31:0]  lut_rdata1,
+    output logic [1:0]   fill_start,
+    input  logic [1:0]   fill_busy,
+
+    // Capture and training
+    output logic         cmd_capture,
+    output logic         cmd_train,
+    output logic         cmd_auto,
+    output logic         cmd_abort,
+    input  logic [1:0]   cap_state,
+    input  logic         locked,
+    input  logic         slip_seen,
+    input  logic         drift_seen,
+    input  logic [1:0]   buf0_state,
+    input  logic [1:0]   buf1_state,
+    input  logic         auto_active,
+    input  logic [7:0]   auto_errors,
+    input  logic         has_full,
+    input  logic         full_chain,
+    input  logic         cap_done,
+    input  logic [3:0]   cap_status,
+    input  logic         cap_buffer,
+    input  logic         train_start,
+    input  logic         train_chain_sel,
+    input  logic         train_busy,
+    input  logic         train_done,
+    input  logic         train_aborted,
+
+    // Host capture buffer read
+    output logic         host_cap_valid,
+    output logic         host_cap_buffer,
+    output logic [7:0]   host_cap_entry,
+    input  logic         host_cap_rvalid,
+    input  logic [63:0]  host_cap_rdata,
+
+    // Reply queue
+    output logic         rep_valid,
+    output logic [31:0]  rep_data,
+    output logic         rep_last,
+    input  logic [4:0]   rep_free
+);
+
+    // ==========================================================================
+    // Codes
+    // ==========================================================================
+
+    localparam logic [3:0]  CLASS_REG_WRITE    = 4'd1;
+    localparam logic [3:0]  CLASS_REG_READ     = 4'd2;
+    localparam logic [3:0]  CLASS_LUT_WRITE    = 4'd3;
+    localparam logic [3:0]  CLASS_LUT_READ     = 4'd4;
+    localparam logic [3:0]  CLASS_CAPTURE_READ = 4'd5;
+    localparam logic [3:0]  CLASS_COMMAND      = 4'd6;
+
+    localparam logic [3:0]  OP_FILL            = 4'd0;
+    localparam logic [3:0]  OP_CAPTURE         = 4'd1;
+    localparam logic [3:0]  OP_TRAIN           = 4'd2;
+    localparam logic [3:0]  OP_AUTO            = 4'd3;
+    localparam logic [3:0]  OP_ABORT           = 4'd4;
+
+    localparam logic [3:0]  STATUS_OK          = 4'd0;
+    localparam logic [3:0]  STATUS_BUSY        = 4'd1;
+    localparam logic [3:0]  STATUS_ERROR       = 4'd2;
+    localparam logic [3:0]  STATUS_ABORTED     = 4'd3;
+
+    localparam logic [7:0]  ADDR_ID            = 8'h00;
+    localparam logic [7:0]  ADDR_CONTROL       = 8'h01;
+    localparam logic [7:0]  ADDR_WINDOW        = 8'h02;
+    localparam logic [7:0]  ADDR_ENVELOPE      = 8'h03;
+    localparam logic [7:0]  ADDR_DELAY         = 8'h04;
+    localparam logic [7:0]  ADDR_ADAPT         = 8'h05;
+    localparam logic [7:0]  ADDR_LOOP_GAIN0    = 8'h06;
+    localparam logic [7:0]  ADDR_LOOP_GAIN1    = 8'h07;
+    localparam logic [7:0]  ADDR_STATUS        = 8'h08;
+    localparam logic [7:0]  ADDR_TRAIN_CYCLES  = 8'h09;
+
+    localparam logic [31:0] ID_VALUE           = 32'h4A44_5044;
+    localparam logic [31:0] LOOP_GAIN_RESET    = 32'h4000_0000;
+    localparam logic [1:0]  BUFFER_FULL        = 2'd1;
+    localparam logic [1:0]  BUFFER_TRAINING    = 2'd2;
+    localparam logic [31:0] CAPTURE_PAIRS      = 32'h0100_0000;
+
+    function automatic logic [31:0] header(
+        input logic [7:0] tag,
+        input logic [3:0] class_code,
+        input logic [3:0] status,
+        input logic [1:0] length
+    );
+        header = {tag, class_code, status, 6'd0, length, 8'd0};
+    endfunction
+
+    // ==========================================================================
+    // Slot counter and cycle counter
+    // ==========================================================================
+
+    logic [15:0] cycle_count;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_phase  <= 2'd0;
+            tx_strobe   <= 1'b0;
+            cycle_count <= 16'd0;
+        end else begin
+            slot_phase  <= slot_phase + 2'd1;
+            tx_strobe   <= slot_phase == 2'd2;
+            cycle_count <= cycle_count + 16'd1;
+        end
+    end
+
+    // ==========================================================================
+    // Port registers
+    // ==========================================================================
+
+    logic        port_valid;
+    logic [63:0] port_data;
+    logic        port_ready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_valid <= 1'b0;
+            port_data  <= 64'd0;
+            port_ready <= 1'b0;
+        end else begin
+            port_valid <= cfg_valid;
+            port_data  <= cfg_data;
+            port_ready <= cfg_ready;
+        end
+    end
+
+    logic port_take;
+
+    assign port_take = port_valid && port_ready;
+
+    // ==========================================================================
+    // Skid buffer
+    // ==========================================================================
+
+    // Each entry keeps the cycle count of the cycle after its transfer edge,
+    // which the TRAIN reply subtracts from the cycle after the last LUT write.
+    logic [63:0] skid_word  [2];
+    logic [15:0] skid_stamp [2];
+    logic [1:0]  skid_count;
+    logic        skid_read;
+    logic        skid_write;
+    logic        skid_empty;
+    logic        skid_push;
+    logic        skid_pop;
+    logic [1:0]  skid_count_next;
+    logic        accept;
+
+    assign skid_empty      = skid_count == 2'd0;
+    assign skid_pop        = accept && !skid_empty;
+    assign skid_push       = port_take && !(accept && skid_empty);
+    assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+
+    always_ff @(posedge clk) begin
+        if (skid_push) begin
+            skid_word[skid_write]  <= port_data;
+            skid_stamp[skid_write] <= cycle_count;
+        end
+    end
+
+    // Ready assumes a word at every edge it is high, so the two words that may
+    // still be on their way when it falls always find an entry.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_count <= 2'd0;
+            skid_read  <= 1'b0;
+            skid_write <= 1'b0;
+            cfg_ready  <= 1'b0;
+        end else begin
+            skid_count <= skid_count_next;
+            if (skid_pop) begin
+                skid_read <= !skid_read;
+            end
+            if (skid_push) begin
+                skid_write <= !skid_write;
+            end
+            cfg_ready  <= skid_count_next == 2'd0 || (skid_count_next == 2'd1 && !cfg_ready);
+        end
+    end
+
+    // ==========================================================================
+    // Candidate packet
+    // ==========================================================================
+
+    // An empty skid buffer hands the port register's word straight to the
+    // decoder to keep the TRAIN start within the training time budget.
+    logic        candidate_valid;
+    logic [63:0] candidate;
+    logic [15:0] candidate_stamp;
+
+    assign candidate_valid = !skid_empty || port_take;
+    assign candidate       = skid_empty ? port_data : skid_word[skid_read];
+    assign candidate_stamp = skid_empty ? cycle_count : skid_stamp[skid_read];
+
+    logic [7:0]  packet_tag;
+    logic [3:0]  packet_class;
+    logic [3:0]  packet_opcode;
+    logic [7:0]  packet_addr;
+    logic        packet_chain;
+    logic [7:0]  packet_lut_addr;
+    logic [7:0]  packet_entry;
+    logic [31:0] packet_data;
+
+    assign packet_tag      = candidate[63:56];
+    assign packet_class    = candidate[55:52];
+    assign packet_opcode   = candidate[51:48];
+    assign packet_addr     = candidate[47:40];
+    assign packet_chain    = candidate[44];
+    assign packet_lut_addr = {candidate[41], candidate[38:32]};
+    assign packet_entry    = candidate[39:32];
+    assign packet_data     = candidate[31:0];
+
+    // ==========================================================================
+    // Register file
+    // ==========================================================================
+
+    logic [5:0]  control;
+    logic [4:0]  window_length;
+    logic [7:0]  window_ncp;
+    logic [7:0]  envelope_scale;
+    logic [3:0]  envelope_shift;
+    logic [7:0]  delay_chain0;
+    logic [7:0]  delay_chain1;
+    logic [4:0]  mu;
+    logic [31:0] gain_chain0;
+    logic [31:0] gain_chain1;
+    logic [12:0] ramp [16];
+    logic [15:0] train_cycles;
+
+    logic        register_write;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            control        <= 6'd0;
+            window_length  <= 5'd0;
+            window_ncp     <= 8'd0;
+            envelope_scale <= 8'd0;
+            envelope_shift <= 4'd0;
+            delay_chain0   <= 8'd0;
+            delay_chain1   <= 8'd0;
+            mu             <= 5'd0;
+            gain_chain0    <= LOOP_GAIN_RESET;
+            gain_chain1    <= LOOP_GAIN_RESET;
+        end else if (register_write) begin
+            case (packet_addr)
+                ADDR_CONTROL: begin
+                    control <= packet_data[5:0];
+                end
+                ADDR_WINDOW: begin
+                    window_length <= packet_data[4:0];
+                    window_ncp    <= packet_data[15:8];
+                end
+                ADDR_ENVELOPE: begin
+                    envelope_scale <= packet_data[7:0];
+                    envelope_shift <= packet_data[11:8];
+                end
+                ADDR_DELAY: begin
+                    delay_chain0 <= packet_data[7:0];
+                    delay_chain1 <= packet_data[15:8];
+                end
+                ADDR_ADAPT: begin
+                    mu <= packet_data[4:0];
+                end
+                ADDR_LOOP_GAIN0: begin
+                    gain_chain0 <= packet_data;
+                end
+                ADDR_LOOP_GAIN1: begin
+                    gain_chain1 <= packet_data;
+                end
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int index = 0; index < 16; index++) begin
+                ramp[index] <= 13'd0;
+            end
+        end else if (register_write && packet_addr[7:4] == 4'h1) begin
+            ramp[packet_addr[3:0]] <= packet_data[12:0];
+        end
+    end
+
+    assign ctrl_chain_en    = control[1:0];
+    assign ctrl_dpd_en      = control[3:2];
+    assign ctrl_train_chain = control[4];
+    assign ctrl_select      = control[5];
+    assign win_len          = window_length;
+    assign win_ncp          = window_ncp;
+    assign env_scale        = envelope_scale;
+    assign env_shift        = envelope_shift;
+    assign delay0           = delay_chain0;
+    assign delay1           = delay_chain1;
+    assign adapt_mu         = mu;
+    assign loop_gain0       = gain_chain0;
+    assign loop_gain1       = gain_chain1;
+
+    always_comb begin
+        for (int index = 0; index < 16; index++) begin
+            win_ramp[13 * index +: 13] = ramp[index];
+        end
+    end
+
+    // ==========================================================================
+    // Outstanding work
+    // ==========================================================================
+
+    // Owed flags run from a command's acceptance until its reply is queued,
+    // and each holds space in the reply queue for that reply.
+    logic [1:0]  fill_owed;
+    logic [1:0]  fill_seen;
+    logic [1:0]  fill_reply;
+    logic [7:0]  fill_tag [2];
+    logic        capture_owed;
+    logic        capture_reply;
+    logic [7:0]  capture_tag;
+    logic [3:0]  capture_result;
+    logic        capture_buffer;
+    logic        train_owed;
+    logic        train_reply;
+    logic [7:0]  train_tag;
+    logic        train_chain;
+    logic        train_result;
+    logic [15:0] train_stamp;
+    logic [15:0] train_count;
+    logic        engine_chain;
+
+    logic        training_pending;
+    logic        training_running;
+    logic [1:0]  chain_training;
+    logic [1:0]  chain_busy;
+    logic        capture_running;
+    logic [1:0]  buffer_state [2];
+    logic [1:0]  buffer_busy;
+    logic        reply_waiting;
+    logic [3:0]  words_held;
+
+    assign training_pending = train_owed && !train_reply;
+    assign training_running = train_busy || train_start || training_pending;
+    assign capture_running  = cap_state != 2'd0 || (capture_owed && !capture_reply);
+    assign buffer_state[0]  = buf0_state;
+    assign buffer_state[1]  = buf1_state;
+
+    // A TRAIN that is accepted but not started yet marks every FULL buffer busy,
+    // because only the capture unit knows which one it will train.
+    always_comb begin
+        for (int chain = 0; chain < 2; chain++) begin
+            chain_training[chain] = (train_busy && engine_chain == chain[0])
+                                 || (train_start && train_chain_sel == chain[0])
+                                 || (training_pending && train_chain == chain[0]);
+            chain_busy[chain]     = chain_training[chain] || fill_owed[chain];
+        end
+        for (int buffer = 0; buffer < 2; buffer++) begin
+            buffer_busy[buffer] = buffer_state[buffer] == BUFFER_TRAINING
+                               || (buffer_state[buffer] != BUFFER_FULL && (capture_running || auto_active))
+                               || (buffer_state[buffer] == BUFFER_FULL && training_pending && !train_busy);
+        end
+    end
+
+    assign reply_waiting = fill_reply != 2'd0 || capture_reply || train_reply;
+    assign words_held    = {3'd0, fill_owed[0]}
+                         + {3'd0, fill_owed[1]}
+                         + {2'd0, capture_owed, 1'b0}
+                         + {2'd0, train_owed, 1'b0};
+
+    // ==========================================================================
+    // Decision
+    // ==========================================================================
+
+    typedef enum logic [1:0] {
+        STATE_IDLE,
+        STATE_WAIT,
+        STATE_SEND
+    } state_t;
+
+    state_t      state;
+
+    logic [31:0] status_word;
+    logic [31:0] read_value;
+    logic        addr_known;
+    logic        addr_read_only;
+    logic [1:0]  words_needed;
+    logic        space_free;
+
+    logic [3:0]  decision_status;
+    logic        decision_reply;
+    logic        decision_read;
+    logic        decision_lut;
+    logic        decision_capture_read;
+    logic        decision_fill;
+    logic        decision_capture;
+    logic        decision_train;
+    logic        decision_auto;
+    logic        decision_abort;
+
+    assign status_word = {8'd0, auto_errors, 2'd0, fill_owed, buf1_state, buf0_state,
+                          1'b0, drift_seen, slip_seen, locked, auto_active,
+                          training_running, cap_state};
+
+    assign addr_known     = packet_addr[7:4] == 4'h1 || packet_addr <= ADDR_TRAIN_CYCLES;
+    assign addr_read_only = packet_addr == ADDR_ID || packet_addr == ADDR_STATUS || packet_addr == ADDR_TRAIN_CYCLES;
+
+    always_comb begin
+        case (packet_addr)
+            ADDR_ID:           read_value = ID_VALUE;
+            ADDR_CONTROL:      read_value = {26'd0, control};
+            ADDR_WINDOW:       read_value = {16'd0, window_ncp, 3'd0, window_length};
+            ADDR_ENVELOPE:     read_value = {20'd0, envelope_shift, envelope_scale};
+            ADDR_DELAY:        read_value = {16'd0, delay_chain1, delay_chain0};
+            ADDR_ADAPT:        read_value = {27'd0, mu};
+            ADDR_LOOP_GAIN0:   read_value = gain_chain0;
+            ADDR_LOOP_GAIN1:   read_value = gain_chain1;
+            ADDR_STATUS:       read_value = status_word;
+            ADDR_TRAIN_CYCLES: read_value = {16'd0, train_cycles};
+            default:           read_value = {19'd0, ramp[packet_addr[3:0]]};
+        endcase
+    end
+
+    // Reply words a packet can need: its own reply, or the space a deferred
+    // command holds once it is accepted.
+    always_comb begin
+        case (packet_class)
+            CLASS_REG_READ:     words_needed = 2'd2;
+            CLASS_LUT_READ:     words_needed = 2'd2;
+            CLASS_CAPTURE_READ: words_needed = 2'd3;
+            CLASS_COMMAND:      words_needed = (packet_opcode == OP_CAPTURE || packet_opcode == OP_TRAIN) ? 2'd2 : 2'd1;
+            default:            words_needed = 2'd1;
+        endcase
+    end
+
+    // The word on the reply port is not yet counted in the queue's free space.
+    assign space_free = {1'b0, rep_free} >= {5'd0, rep_valid} + {2'd0, words_held} + {4'd0, words_needed};
+
+    // AUTO and ABORT change state that only the capture unit holds, so the
+    // next decision waits until its status outputs show the change.
+    logic [1:0] settle;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settle <= 2'd0;
+        end else if (accept && (decision_auto || decision_abort)) begin
+            settle <= 2'd3;
+        end else if (settle != 2'd0) begin
+            settle <= settle - 2'd1;
+        end
+    end
+
+    assign accept = state == STATE_IDLE && settle == 2'd0 && !reply_waiting && candidate_valid && space_free;
+
+    // Static errors come first, then busy rules, then errors of state.
+    always_comb begin
+        decision_status       = STATUS_OK;
+        decision_reply        = 1'b1;
+        decision_read         = 1'b0;
+        decision_lut          = 1'b0;
+        decision_capture_read = 1'b0;
+        decision_fill         = 1'b0;
+        decision_capture      = 1'b0;
+        decision_train        = 1'b0;
+        decision_auto         = 1'b0;
+        decision_abort        = 1'b0;
+        case (packet_class)
+            CLASS_REG_WRITE: begin
+                if (!addr_known || addr_read_only) begin
+                    decision_status = STATUS_ERROR;
+                end
+            end
+            CLASS_REG_READ: begin
+                if (!addr_known) begin
+                    decision_status = STATUS_ERROR;
+                end else begin
+                    decision_read = 1'b1;
+                end
+            end
+            CLASS_LUT_WRITE, CLASS_LUT_READ: begin
+                if (chain_busy[packet_chain]) begin
+                    decision_status = STATUS_BUSY;
+                end else begin
+                    decision_lut   = 1'b1;
+                    decision_reply = 1'b0;
+                end
+            end
+            CLASS_CAPTURE_READ: begin
+                if (buffer_busy[packet_chain]) begin
+                    decision_status = STATUS_BUSY;
+                end else begin
+                    decision_capture_read = 1'b1;
+                    decision_reply        = 1'b0;
+                end
+            end
+            CLASS_COMMAND: begin
+                case (packet_opcode)
+                    OP_FILL: begin
+                        if (chain_busy[packet_chain]) begin
+                            decision_status = STATUS_BUSY;
+                        end else begin
+                            decision_fill  = 1'b1;
+                            decision_reply = 1'b0;
+                        end
+                    end
+                    OP_CAPTURE: begin
+                        if (capture_running || auto_active) begin
+                            decision_status = STATUS_BUSY;
+                        end else if (!ctrl_select) begin
+                            decision_status = STATUS_ERROR;
+                        end else begin
+                            decision_capture = 1'b1;
+                            decision_reply   = 1'b0;
+                        end
+                    end
+                    OP_TRAIN: begin
+                        if (training_running || auto_active || (has_full && fill_owed[full_chain])) begin
+                            decision_status = STATUS_BUSY;
+                        end else if (!has_full) begin
+                            decision_status = STATUS_ERROR;
+                        end else begin
+                            decision_train = 1'b1;
+                            decision_reply = 1'b0;
+                        end
+                    end
+                    OP_AUTO: begin
+                        if (auto_active || capture_running || training_running) begin
+                            decision_status = STATUS_BUSY;
+                        end else if (!ctrl_select) begin
+                            decision_status = STATUS_ERROR;
+                        end else begin
+                            decision_auto = 1'b1;
+                        end
+                    end
+                    OP_ABORT: begin
+                        decision_abort = 1'b1;
+                    end
+                    default: begin
+                        decision_status = STATUS_ERROR;
+                    end
+                endcase
+            end
+            default: begin
+                decision_status = STATUS_ERROR;
+            end
+        endcase
+    end
+
+    // Register writes land at the edge that loads their reply onto the port.
+    assign register_write = accept && packet_class == CLASS_REG_WRITE && decision_status == STATUS_OK;
+
+    // ==========================================================================
+    // Commands and host access
+    // ==========================================================================
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lut_valid       <= 2'd0;
+            lut_write       <= 1'b0;
+            lut_odd         <= 1'b0;
+            lut_addr        <= 8'd0;
+            lut_wdata       <= 32'd0;
+            host_cap_valid  <= 1'b0;
+            host_cap_buffer <= 1'b0;
+            host_cap_entry  <= 8'd0;
+            fill_start      <= 2'd0;
+            cmd_capture     <= 1'b0;
+            cmd_train       <= 1'b0;
+            cmd_auto        <= 1'b0;
+            cmd_abort       <= 1'b0;
+        end else begin
+            lut_valid      <= 2'd0;
+            host_cap_valid <= 1'b0;
+            fill_start     <= 2'd0;
+            cmd_capture    <= accept && decision_capture;
+            cmd_train      <= accept && decision_train;
+            cmd_auto       <= accept && decision_auto;
+            cmd_abort      <= accept && decision_abort;
+            if (accept && decision_lut) begin
+                lut_valid[packet_chain] <= 1'b1;
+                lut_write               <= packet_class == CLASS_LUT_WRITE;
+                lut_odd                 <= candidate[40];
+                lut_addr                <= packet_lut_addr;
+                lut_wdata               <= packet_data;
+            end
+            if (accept && decision_capture_read) begin
+                host_cap_valid  <= 1'b1;
+                host_cap_buffer <= packet_chain;
+                host_cap_entry  <= packet_entry;
+            end
+            if (accept && decision_fill) begin
+                fill_start[packet_chain] <= 1'b1;
+            end
+        end
+    end
+
+    // ==========================================================================
+    // Deferred replies
+    // ==========================================================================
+
+    logic send_train;
+    logic send_capture;
+    logic send_fill0;
+    logic send_fill1;
+
+    assign send_train   = state == STATE_IDLE && train_reply;
+    assign send_capture = state == STATE_IDLE && !train_reply && capture_reply;
+    assign send_fill0   = state == STATE_IDLE && !train_reply && !capture_reply && fill_reply[0];
+    assign send_fill1   = state == STATE_IDLE && !train_reply && !capture_reply && !fill_reply[0] && fill_reply[1];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fill_owed  <= 2'd0;
+            fill_seen  <= 2'd0;
+            fill_reply <= 2'd0;
+            fill_tag   <= '{8'd0, 8'd0};
+        end else begin
+            for (int chain = 0; chain < 2; chain++) begin
+                if (accept && decision_fill && packet_chain == chain[0]) begin
+                    fill_owed[chain] <= 1'b1;
+                    fill_tag[chain]  <= packet_tag;
+                end
+                if (fill_owed[chain] && fill_busy[chain]) begin
+                    fill_seen[chain] <= 1'b1;
+                end
+                if (fill_seen[chain] && !fill_busy[chain]) begin
+                    fill_seen[chain]  <= 1'b0;
+                    fill_reply[chain] <= 1'b1;
+                end
+            end
+            if (send_fill0) begin
+                fill_owed[0]  <= 1'b0;
+                fill_reply[0] <= 1'b0;
+            end
+            if (send_fill1) begin
+                fill_owed[1]  <= 1'b0;
+                fill_reply[1] <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_owed   <= 1'b0;
+            capture_reply  <= 1'b0;
+            capture_tag    <= 8'd0;
+            capture_result <= STATUS_OK;
+            capture_buffer <= 1'b0;
+        end else begin
+            if (accept && decision_capture) begin
+                capture_owed <= 1'b1;
+                capture_tag  <= packet_tag;
+            end
+            if (cap_done && capture_owed && !capture_reply) begin
+                capture_reply  <= 1'b1;
+                capture_result <= cap_status;
+                capture_buffer <= cap_buffer;
+            end
+            if (send_capture) begin
+                capture_owed  <= 1'b0;
+                capture_reply <= 1'b0;
+            end
+        end
+    end
+
+    // Automatic trainings have no packet, so they count from the train_start
+    // pulse and only update TRAIN_CYCLES.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            train_owed   <= 1'b0;
+            train_reply  <= 1'b0;
+            train_tag    <= 8'd0;
+            train_chain  <= 1'b0;
+            train_result <= 1'b0;
+            train_stamp  <= 16'd0;
+            train_count  <= 16'd0;
+            train_cycles <= 16'd0;
+            engine_chain <= 1'b0;
+        end else begin
+            if (train_start) begin
+                engine_chain <= train_chain_sel;
+            end
+            if (accept && decision_train) begin
+                train_owed  <= 1'b1;
+                train_tag   <= packet_tag;
+                train_chain <= full_chain;
+                train_stamp <= candidate_stamp;
+            end else if (train_start && !train_owed) begin
+                train_stamp <= cycle_count + 16'd1;
+            end
+            if (train_done && !train_aborted) begin
+                train_cycles <= cycle_count - train_stamp;
+            end
+            if (train_done && train_owed && !train_reply) begin
+                train_reply  <= 1'b1;
+                train_result <= train_aborted;
+                train_count  <= cycle_count - train_stamp;
+            end
+            if (send_train) begin
+                train_owed  <= 1'b0;
+                train_reply <= 1'b0;
+            end
+        end
+    end
+
+    // ==========================================================================
+    // Reply sequencer
+    // ==========================================================================
+
+    logic [7:0]  pending_tag;
+    logic [3:0]  pending_class;
+    logic        pending_chain;
+    logic [1:0]  words_left;
+    logic [31:0] next_word [2];
+    logic        host_response;
+
+    assign host_response = pending_class == CLASS_CAPTURE_READ ? host_cap_rvalid : lut_rvalid[pending_chain];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state         <= STATE_IDLE;
+            rep_valid     <= 1'b0;
+            rep_data      <= 32'd0;
+            rep_last      <= 1'b0;
+            words_left    <= 2'd0;
+            next_word     <= '{32'd0, 32'd0};
+            pending_tag   <= 8'd0;
+            pending_class <= 4'd0;
+            pending_chain <= 1'b0;
+        end else begin
+            rep_valid <= 1'b0;
+            case (state)
+                STATE_IDLE: begin
+                    if (send_train) begin
+                        rep_valid    <= 1'b1;
+                        rep_last     <= train_result;
+                        next_word[0] <= {16'd0, train_count};
+                        if (train_result) begin
+                            rep_data <= header(train_tag, CLASS_COMMAND, STATUS_ABORTED, 2'd0);
+                        end else begin
+                            rep_data   <= header(train_tag, CLASS_COMMAND, STATUS_OK, 2'd1);
+                            words_left <= 2'd1;
+                            state      <= STATE_SEND;
+                        end
+                    end else if (send_capture) begin
+                        rep_valid    <= 1'b1;
+                        rep_last     <= capture_result != STATUS_OK;
+                        next_word[0] <= CAPTURE_PAIRS | {31'd0, capture_buffer};
+                        if (capture_result != STATUS_OK) begin
+                            rep_data <= header(capture_tag, CLASS_COMMAND, capture_result, 2'd0);
+                        end else begin
+                            rep_data   <= header(capture_tag, CLASS_COMMAND, STATUS_OK, 2'd1);
+                            words_left <= 2'd1;
+                            state      <= STATE_SEND;
+                        end
+                    end else if (send_fill0) begin
+                        rep_valid <= 1'b1;
+                        rep_last  <= 1'b1;
+                        rep_data  <= header(fill_tag[0], CLASS_COMMAND, STATUS_OK, 2'd0);
+                    end else if (send_fill1) begin
+                        rep_valid <= 1'b1;
+                        rep_last  <= 1'b1;
+                        rep_data  <= header(fill_tag[1], CLASS_COMMAND, STATUS_OK, 2'd0);
+                    end else if (accept) begin
+                        pending_tag   <= packet_tag;
+                        pending_class <= packet_class;
+                        pending_chain <= packet_chain;
+                        next_word[0]  <= read_value;
+                        if (decision_lut || decision_capture_read) begin
+                            state <= STATE_WAIT;
+                        end else if (decision_reply) begin
+                            rep_valid <= 1'b1;
+                            rep_data  <= header(packet_tag, packet_class, decision_status, {1'b0, decision_read});
+                            rep_last  <= !decision_read;
+                            if (decision_read) begin
+                                words_left <= 2'd1;
+                                state      <= STATE_SEND;
+                            end
+                        end
+                    end
+                end
+                STATE_WAIT: begin
+                    if (host_response) begin
+                        rep_valid <= 1'b1;
+                        case (pending_class)
+                            CLASS_LUT_WRITE: begin
+                                rep_data <= header(pending_tag, pending_class, STATUS_OK, 2'd0);
+                                rep_last <= 1'b1;
+                                state    <= STATE_IDLE;
+                            end
+                            CLASS_LUT_READ: begin
+                                rep_data     <= header(pending_tag, pending_class, STATUS_OK, 2'd1);
+                                rep_last     <= 1'b0;
+                                next_word[0] <= pending_chain ? lut_rdata1 : lut_rdata0;
+                                words_left   <= 2'd1;
+                                state        <= STATE_SEND;
+                            end
+                            default: begin
+                                rep_data     <= header(pending_tag, pending_class, STATUS_OK, 2'd2);
+                                rep_last     <= 1'b0;
+                                next_word[0] <= host_cap_rdata[31:0];
+                                next_word[1] <= host_cap_rdata[63:32];
+                                words_left   <= 2'd2;
+                                state        <= STATE_SEND;
+                            end
+                        endcase
+                    end
+                end
+                default: begin
+                    rep_valid    <= 1'b1;
+                    rep_data     <= next_word[0];
+                    rep_last     <= words_left == 2'd1;
+                    next_word[0] <= next_word[1];
+                    words_left   <= words_left - 2'd1;
+                    if (words_left == 2'd1) begin
+                        state <= STATE_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+endmodule

@@ -1,0 +1,90 @@
+// ==============================================================================
+// status_unit.sv : reply queue and status stream
+// ==============================================================================
+
+module status_unit (
+    input  logic        clk,
+    input  logic        rst_n,
+    // Test pins are part of every unit's interface and unused here
+    // verilator lint_off UNUSEDSIGNAL
+    input  logic        scan_mode,
+    input  logic        scan_en,
+    // verilator lint_on UNUSEDSIGNAL
+
+    // Reply queue
+    input  logic        rep_valid,
+    input  logic [31:0] rep_data,
+    input  logic        rep_last,
+    output logic [4:0]  rep_free,
+
+    // Status port
+    output logic        sts_valid,
+    output logic        sts_last,
+    output logic [31:0] sts_data,
+    input  logic        sts_ready
+);
+
+    localparam logic [32:0] RESET_NOTICE = {1'b1, 32'h00F0_0000};
+
+    // ==========================================================================
+    // Reply queue
+    // ==========================================================================
+
+    // Entry 0 comes out of reset holding the reset notice, so the notice is the
+    // first word after every core reset without a write port of its own.
+    logic [32:0] entry_first;
+    logic [32:0] entry [1:15];
+    logic [4:0]  write_pointer;
+    logic [4:0]  read_pointer;
+    logic        queue_empty;
+    logic [32:0] queue_head;
+
+    assign queue_empty = write_pointer == read_pointer;
+    assign rep_free    = 5'd16 - (write_pointer - read_pointer);
+    assign queue_head  = read_pointer[3:0] == 4'd0 ? entry_first : entry[read_pointer[3:0]];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_first <= RESET_NOTICE;
+        end else if (rep_valid && write_pointer[3:0] == 4'd0) begin
+            entry_first <= {rep_last, rep_data};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rep_valid && write_pointer[3:0] != 4'd0) begin
+            entry[write_pointer[3:0]] <= {rep_last, rep_data};
+        end
+    end
+
+    // ==========================================================================
+    // Status port registers
+    // ==========================================================================
+
+    // sts_ready reaches the load enable through this one gate. Registering it
+    // would show a word twice or lose one.
+    logic load;
+
+    assign load = !sts_valid || sts_ready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= 5'd1;
+            read_pointer  <= 5'd0;
+            sts_valid     <= 1'b0;
+            sts_last      <= 1'b0;
+            sts_data      <= 32'd0;
+        end else begin
+            if (rep_valid) begin
+                write_pointer <= write_pointer + 5'd1;
+            end
+            if (load) begin
+                read_pointer <= read_pointer + {4'd0, !queue_empty};
+                sts_valid    <= !queue_empty;
+                sts_last     <= queue_head[32];
+                sts_data     <= queue_head[31:0];
+            end
+        end
+    end
+
+endmodule
