@@ -30,10 +30,10 @@ module status_unit (
     // Reply queue
     // ==========================================================================
 
-    // Entry 0 comes out of reset holding the reset notice, so the notice is the
-    // first word after every core reset without a write port of its own.
-    logic [32:0] entry_first;
-    logic [32:0] entry [1:15];
+    // Entry 0 reads as the reset notice until it is first written, so the
+    // notice is the first word after every core reset.
+    logic [32:0] entry [16];
+    logic        notice_held;
     logic [4:0]  write_pointer;
     logic [4:0]  read_pointer;
     logic        queue_empty;
@@ -41,19 +41,19 @@ module status_unit (
 
     assign queue_empty = write_pointer == read_pointer;
     assign rep_free    = 5'd16 - (write_pointer - read_pointer);
-    assign queue_head  = read_pointer[3:0] == 4'd0 ? entry_first : entry[read_pointer[3:0]];
+    assign queue_head  = notice_held && read_pointer[3:0] == 4'd0 ? RESET_NOTICE : entry[read_pointer[3:0]];
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            entry_first <= RESET_NOTICE;
-        end else if (rep_valid && write_pointer[3:0] == 4'd0) begin
-            entry_first <= {rep_last, rep_data};
+    always_ff @(posedge clk) begin
+        if (rep_valid) begin
+            entry[write_pointer[3:0]] <= {rep_last, rep_data};
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (rep_valid && write_pointer[3:0] != 4'd0) begin
-            entry[write_pointer[3:0]] <= {rep_last, rep_data};
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            notice_held <= 1'b1;
+        end else if (rep_valid && write_pointer[3:0] == 4'd0) begin
+            notice_held <= 1'b0;
         end
     end
 
