@@ -1,0 +1,852 @@
+Jessheim-DPD specification
+==========================
+
+1 Design
+--------
+
+Jessheim-DPD shapes and predistorts the two transmit chains of the radio. Each chain
+takes one 14-bit I/Q sample from the modem every four cycles of the 133 MHz core
+clock (33.25 Msps). It windows the symbol edges with overlapped raised-cosine ramps,
+finds the magnitude bin of each windowed sample, and applies a memory polynomial whose
+complex gains are looked up per bin. The result goes to the chain's DAC as 14-bit I/Q,
+six slots after the sample was taken. A capture unit pairs the 12-bit samples of the
+shared observation receiver with the delayed reference of the chain under training, and
+an adaptation engine updates that chain's gains by per-bin LMS. Tagged 64-bit packets
+configure the block, and replies return on a 32-bit status stream.
+
+The block is one flat level, ``jessheim_dpd``, of about 32,700 cells and eight SRAMs
+in IHP SG13G2. Its ports, packets, replies and registers are given in the Jessheim-DPD
+interface document, which is the reference for everything seen at the pins.
+
+1.1 Units
+~~~~~~~~~
+
+The design is split into the units in the table below. Each is a module in a file of
+its own, and the wrappers hold all kit cells and macros that the RTL names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 42 14
+
+   * - Instance
+     - Module
+     - Function
+     - Cells (estimate)
+   * - u_config
+     - config_unit
+     - Packet decoder, registers, commands, slot counter, ramp table
+     - 2,500
+   * - u_status
+     - status_unit
+     - Reply queue and status stream
+     - 800
+   * - u_chain0, u_chain1
+     - transmit_chain
+     - One chain with the units below and its three SRAMs
+     -
+   * - .u_window
+     - window_unit
+     - Overlapped window and 16-sample suffix store
+     - 2,800 each
+   * - .u_envelope
+     - envelope_unit
+     - Vectoring CORDIC and 128-bin quantizer
+     - 1,200 each
+   * - .u_actuator
+     - actuator_unit
+     - Memory polynomial, one complex multiply-accumulate a cycle
+     - 5,000 each
+   * - .u_update_even, .u_update_odd
+     - lut_update_unit
+     - LUT port B: read-modify-write with forwarding, host access, identity fill
+     - 400 each
+   * - .u_delay
+     - reference_delay
+     - Delay-line addressing and reference read
+     - 250 each
+   * - u_feedback_fifo
+     - feedback_fifo
+     - Eight-entry asynchronous FIFO from fb_clk to clk
+     - 700
+   * - u_capture
+     - capture_unit
+     - Pairing, slip and drift detection, buffer writes, automatic mode
+     - 2,100
+   * - u_adaptation
+     - adaptation_engine
+     - Error, gain step and tap sequencing
+     - 6,500
+   * -
+     - lut_ram, delay_ram, capture_ram
+     - SRAM wrappers (macro instance u_macro)
+     -
+   * -
+     - clock_gate, reset_sync, bit_sync
+     - Kit clock gate and synchronizers
+     -
+
+Each chain also contains u_lut_even and u_lut_odd (lut_ram) and u_delay_ram
+(delay_ram), and u_capture contains a third u_envelope and the buffers u_buffer0 and
+u_buffer1 (capture_ram). The core reset synchronizer is u_reset_sync at the top.
+
+1.2 Parameter
+~~~~~~~~~~~~~
+
+``TAPS`` (2 to 4, default 4) sets the number of taps of the actuator and of the
+adaptation. It changes only history depth and sequencing, about 300 cells a tap, and
+is the only parameter of the top level. It is fixed at the first synthesis.
+
+2 Slot schedule
+---------------
+
+2.1 Slot
+~~~~~~~~
+
+Both chains work in one common slot of four clk cycles, whether or not the slot
+carries a sample. A free-running two-bit counter ``slot_phase`` in u_config counts
+0, 1, 2, 3 and is 0 in the first cycle after the core reset is released.
+``tx_strobe`` is a register that is 1 in the cycles where slot_phase is 3. The
+sampling edge of a slot is the clk rising edge at the end of a cycle in which
+tx_strobe is 1. The tx port registers load at each edge, and the value they hold in
+the slot_phase 0 cycle is the slot's sample. A slot whose txN_valid is 0 is an idle
+slot, which all units treat as a zero sample with flag 0.
+
+2.2 Chain pipeline
+~~~~~~~~~~~~~~~~~~
+
+The chain pipeline is given in the table below, in cycles counted from the sampling
+edge E. Cycle E is the cycle that follows edge E, in which slot_phase is 0.
+
+========= ============== =========================================================
+Cycle     Unit           Event
+========= ============== =========================================================
+E         u_window       takes the slot's sample from the tx port registers
+E + 4     u_window       windowed sample x(n) and its flag v(n)
+E + 4     u_envelope     takes x(n)
+E + 4     u_delay        takes x(n) and v(n)
+E + 8     u_delay        ref(n) strobed to the capture unit
+E + 10    u_envelope     bin b(n)
+E + 10    u_actuator     takes b(n) with x(n), then reads the LUTs and accumulates
+E + 23    u_actuator     dac registers load y(n) at the end of the cycle (edge E + 24)
+E + 24    port           dacN_valid is 1 and y(n) is on dacN_i and dacN_q
+========= ============== =========================================================
+
+The latency from sampling edge to dac load is 24 cycles, or six slots, with DPD on or
+off. The actuator pads its pipeline to reach edge E + 24. The window and the delay
+line each take four cycles and the envelope six, which is the same in the capture
+unit's envelope instance.
+
+2.3 LUT port schedule
+~~~~~~~~~~~~~~~~~~~~~
+
+Each chain has two LUTs, even and odd, in the kit's two-port 256x32 macro. Port A
+serves the actuator and port B the LUT's lut_update_unit.
+
+The actuator reads the gain of tap k in cycle k of its slot, so each LUT's port A
+is read in alternate cycles. The even LUT is read in cycles 0 and 2 (taps 0 and 2) and
+the odd LUT in cycles 1 and 3 (taps 1 and 3). These reads happen in each slot, with DPD on or off.
+
+Port B carries the update loop of section 3.5, host reads and writes of one entry, and
+the identity fill. During a training it reads on one parity of edges and writes on the
+other, one read and one write every two cycles.
+
+Port A has no collision logic in the macro. The lut_ram wrapper compares the port A
+read address with the port B write address at each edge, and when they are equal it
+returns the registered write data in place of the macro's port A output. A port A read
+at the same edge as a port B write of the same entry therefore returns the word being
+written. A read at an earlier edge returns the old word and a read at a later edge the
+new one.
+
+3 Arithmetic
+------------
+
+The arithmetic below is bit-exact, and the reference model in ``model/`` computes the
+same values. All values are two's complement. ``>>>`` is an arithmetic shift right,
+which rounds toward minus infinity, and sat_N(v) limits v to [-2^(N-1), 2^(N-1) - 1].
+
+3.1 Number formats
+~~~~~~~~~~~~~~~~~~
+
+The number formats of the datapath are listed in the table below.
+
+======================= ======== ========== ==========================================
+Quantity                Bits     Signed     Scale
+======================= ======== ========== ==========================================
+tx and dac samples      14       yes        full scale -8192 to 8191
+Feedback samples        12       yes        full scale -2048 to 2047
+Gains (gi, gq)          16 each  yes        1.0 = 16384 (2^14), range -2.0 to 1.99994
+Loop gain (gi, gq)      16 each  yes        1.0 = 16384
+Ramp r[i]               13       no         1.0 = 4096, range 0 to 1.9998
+Magnitude               15       no         carries the CORDIC gain of about 1.647
+Bin                     7        no         0 to 127
+SCALE                   8        no         0 to 255
+SHIFT                   4        no         0 to 15
+MU                      5        no         0 to 31
+======================= ======== ========== ==========================================
+
+A LUT word holds one complex gain as ``{gi[31:16], gq[15:0]}``.
+
+3.2 Window
+~~~~~~~~~~
+
+The window overlaps the tail of one symbol with the start of the next. It stores body
+samples Ncp to Ncp + W - 1 of each symbol as the suffix, and on the first W samples of
+the next symbol it outputs ``s + r[j] * (x - s)``. This is the ramp-up of the new
+symbol and the complementary ramp-down of the old suffix, with one real multiply per
+component. W = min(WINDOW.LENGTH, 16), Ncp = WINDOW.NCP and the ramp r[0] to r[15] are
+common to both chains. Ncp must be at least W.
+
+The state of one chain's window is the sample index j (9 bits, saturating at 511), the
+flag in_zero, the suffixes s_prev and s_cur of 16 I/Q entries each, and their masks
+prev_mask and cur_mask. Reset and chain restart set j = 511, in_zero = 1 and both masks
+to zero. In each slot, with v = txN_valid, f = txN_first and the sample (xi, xq), the
+window runs these steps in order:
+
+1. A symbol starts when ``(v and f) or (not v and not in_zero)``. On a start, s_prev
+   and prev_mask take s_cur and cur_mask, cur_mask is cleared, j becomes 0 and in_zero
+   becomes ``not v``. Otherwise j = min(j + 1, 511), and in_zero is cleared when v is 1.
+2. The input is x = (xi, xq) when v is 1, else (0, 0).
+3. When j < W, sp = s_prev[j] if prev_mask[j] is set, else 0, and for each component
+   ``out = sat14(sp + ((r[j] * (x - sp) + 2048) >>> 12))``, where x - sp has 15 bits.
+   Otherwise out = x.
+4. When Ncp <= j < Ncp + W, s_cur[j - Ncp] = x and cur_mask[j - Ncp] is set. This uses
+   j as set by step 1.
+
+The output is the windowed sample x(n), which feeds the envelope, the actuator and the
+delay line. The flag v(n) travels with it to the delay line.
+
+Within a burst each symbol begins with tx_first, so the first W samples of each are
+blended with the suffix of the one before. The first idle slot after a sample starts a
+zero symbol, so the last suffix of a burst ramps down to zero over W slots and is then
+replaced by zeros. The first symbol of a burst therefore ramps up from zero, as it does
+after reset. A symbol shorter than Ncp + W writes only part of its suffix, and the
+masks make the entries it did not write read as zero in the next symbol. A burst that
+starts without tx_first continues the zero symbol that the idle slots started. A ramp
+value above 1.0 is allowed and is limited by the saturation of step 3.
+
+3.3 Envelope
+~~~~~~~~~~~~
+
+The envelope unit finds the magnitude of x(n) with a vectoring CORDIC on the x and y
+paths only, as described in "A Multi-mode Coordinate Rotation Digital Computer
+(CORDIC)", sections 2.1 and 4. No angle is computed. The start vector is
+(abs(xi), xq), where abs(xi) is exact in 15 bits, and the internal width is 17 bits signed.
+Eight iterations, i = 0 to 7, each use the old values of both lines:
+
+.. code-block:: text
+
+   if y >= 0:   x' = x + (y >>> i)     y' = y - (x >>> i)
+   else:        x' = x - (y >>> i)     y' = y + (x >>> i)
+
+The magnitude mag is x after iteration 7. It is non-negative and below 2^15. The bin
+is ``b = min(127, (mag * SCALE) >> SHIFT)``, where the product has 23 bits unsigned. The
+8-bit scale absorbs the CORDIC gain as well as setting the bin scale, so the bins can
+span the signal's range without the gaps or crowding that a shift alone gives. With
+SCALE 154 and SHIFT 14, for example, the sample (8191, 0) has mag 13,489 and falls in
+bin 126.
+
+The unit is pipelined with at most three iterations a stage and the scale multiply in
+a separate stage. Its inputs and its SCALE and SHIFT are sampled in the cycle of its
+input strobe, and its bin comes six cycles later. The capture unit holds a third
+instance with the same SCALE and SHIFT, so the bins of training and actuation agree.
+
+3.4 Actuator
+~~~~~~~~~~~~
+
+The actuator computes the memory polynomial below, with G_k the gain of tap k and
+b(n - k) and x(n - k) the bin and windowed sample k slots back.
+
+.. code-block:: text
+
+   u(n)  = sum over k < TAPS of G_k[b(n-k)] * x(n-k)          (complex)
+   acc_i = sum (gi * xi - gq * xq)                             (exact, 34 bits)
+   acc_q = sum (gi * xq + gq * xi)
+   y(n)  = ( sat14((acc_i + 8192) >>> 14), sat14((acc_q + 8192) >>> 14) )
+
+The history x(n - k) and b(n - k) for k = 1 to 3 holds the windowed samples and bins
+of the previous slots, idle slots included. After reset and after a chain restart it is
+zero (x = 0, b = 0). With DPD off (CONTROL.DPDn_EN = 0) the chain outputs
+y(n) = x(n) with the same latency, and the LUT reads go on. Each 16x14 multiply is
+split into two pipeline stages.
+
+The place of each tap's gain is given in the table below. Bit 7 of the address is k/2
+and bits 6:0 are the bin.
+
+====== ====== =============== =================
+Tap    LUT    Address         Port A read
+====== ====== =============== =================
+0      even   bin             cycle 0 of slot
+1      odd    bin             cycle 1 of slot
+2      even   128 + bin       cycle 2 of slot
+3      odd    128 + bin       cycle 3 of slot
+====== ====== =============== =================
+
+3.5 LUT update loop
+~~~~~~~~~~~~~~~~~~~
+
+Each LUT has a lut_update_unit on port B. An update request carries an address
+and a step d = (d_i, d_q) and stores ``(sat16(old_i + d_i), sat16(old_q + d_q))``. The
+loop is four cycles from read address to written entry, within the five that are
+allowed.
+
+The edges of one request that is high in cycle t are given in the table below,
+numbered from the edge that ends cycle t.
+
+====== ============= ==================================================================
+Edge   End of cycle  Action
+====== ============= ==================================================================
+0      t             B address register loads
+1      t + 1         SRAM reads the entry
+2      t + 2         data-out register loads the word read
+3      t + 3         sum register loads, after the cycle of forward select and add
+4      t + 4         SRAM writes the sum
+====== ============= ==================================================================
+
+Requests to one LUT come an even number of cycles apart, at least two, so port B
+reads on one parity of edges and writes on the other. A request two cycles after the
+previous one reads its entry at edge 1, which is before the previous request writes at
+its edge 4. The unit therefore compares each address with that of the previous request
+of the LUT, and on a match takes the old value from the sum register instead of the
+data-out register. Back-to-back updates of one entry then give the same result as
+updates applied one after another. A request four or more cycles later reads the
+written entry from the SRAM, so only the previous request needs the compare.
+Forwarding and the saturating add share one cycle, with about 3 ns of logic (estimate).
+
+The same port serves host reads and writes of one entry, and the identity fill, which
+writes one address a cycle for 256 cycles. The fill writes {16384, 0} (1.0) to
+addresses 0 to 127 of the even LUT and zero everywhere else, so a filled chain passes
+x(n) unchanged. The configuration unit refuses host access and fills of a chain that
+trains or fills, so these never meet an update.
+
+3.6 Reference delay
+~~~~~~~~~~~~~~~~~~~
+
+Each chain has a delay line in the kit's single-port 256x32 macro, which steps once a
+slot. It writes the word ``{v(n), x_i(n), x_q(n)}`` (bit 28 = v, bits 27:14 = I,
+bits 13:0 = Q) at address wp, reads address (wp - D) mod 256 in a later cycle of the
+same slot, and then increments wp. D is DELAY.DELAYn (0 to 255).
+
+The count nw of slots written since reset or chain restart saturates at 256 and
+includes the current write. The reference ref(n) is the word read when D < nw, and
+flag 0 with zero data otherwise. The reference flag is the stored v. Because the write
+comes before the read, D = 0 returns x(n). Because idle slots write zero with flag 0,
+D counts slots rather than samples, and a reference from an idle slot or from before
+the first write is flagged. ref(n) goes to the capture unit as a one-cycle strobe
+(ref_strobe) with ref_flag, ref_i and ref_q, four cycles after the delay line took x(n).
+
+3.7 Adaptation
+~~~~~~~~~~~~~~
+
+Training of chain c from buffer B uses g = LOOP_GAINc (gi in bits 31:16, gq in bits
+15:0, 1.0 = 16384) and mu = ADAPT.MU, both sampled when the training starts. For each
+pair n, which is word n of B, with feedback f = (fb_i, fb_q) and reference
+x = (x_i, x_q), the engine computes:
+
+.. code-block:: text
+
+   gf_i = (gi * f_i - gq * f_q + 2048) >>> 12
+   gf_q = (gi * f_q + gq * f_i + 2048) >>> 12
+   e    = x - gf                                         (exact, 18 bits)
+
+For tap k the regressor x_k = x(n - k) and the bin b_k = bin(n - k) come from word
+n - k, and the update is:
+
+.. code-block:: text
+
+   p_i     = e_i * xk_i + e_q * xk_q                     (exact)
+   p_q     = e_q * xk_i - e_i * xk_q
+   d       = ( sat16(p_i >>> mu), sat16(p_q >>> mu) )
+   G_k[b_k] = ( sat16(G_i + d_i), sat16(G_q + d_q) )
+
+The loop gain maps the 12-bit feedback onto the 14-bit reference, so g = 1.0 multiplies
+f by four. The updates of a training come in the order of the table below.
+
+============= ===== ====== ==================
+Pass          Tap   LUT    Pairs
+============= ===== ====== ==================
+1             0     even   n = 0 to 255
+1             1     odd    n = 1 to 255
+2 (TAPS >= 3) 2     even   n = 2 to 255
+2 (TAPS = 4)  3     odd    n = 3 to 255
+============= ===== ====== ==================
+
+A tap k update is skipped for n < k, since the buffer holds no regressor k pairs
+back. The updates of one LUT are applied in n order within a pass, and pass 1 comes
+before pass 2. With TAPS = 4 a training makes 1,018 updates. Neighbouring pairs often
+share a bin, so consecutive updates of one LUT often hit one entry, which the
+forwarding of section 3.5 handles.
+
+4 Capture and training
+----------------------
+
+4.1 Feedback FIFO
+~~~~~~~~~~~~~~~~~
+
+The observation receiver delivers a sample on fb_i and fb_q at each rising edge of
+fb_clk (33.25 MHz), with no valid. Port registers in the fb_clk domain feed an
+eight-entry asynchronous FIFO with Gray-coded pointers, which is written at each
+fb_clk edge unless it is full. A sample offered while the FIFO is full is dropped. The
+clk side synchronizes the write pointer bit by bit and pops one sample in any cycle in
+which the FIFO holds one, whether a chain is selected or not, so the FIFO stays nearly
+empty. The read side, the pop stage and the pairing stage run on the ungated clock.
+FIFO full, as seen from the read side with eight entries held, ends a running capture
+with FIFO_FULL.
+
+4.2 Pairing
+~~~~~~~~~~~
+
+Pairing is by order and runs continuously while a chain is selected for training
+(CONTROL.SELECT = 1, chain CONTROL.TRAIN_CHAIN), not only during captures. The
+whole-sample alignment therefore carries from one capture to the next, and a delay D
+found from one capture holds for the next. On each ref_strobe of the selected chain,
+the capture unit bins the reference with its envelope unit and pushes
+``{ref_flag, bin, ref_i, ref_q, push_time}`` into a four-entry queue. push_time is the
+low four bits of a free-running cycle count.
+
+The pairing states are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - State
+     - Entered on
+     - A pop
+   * - OFF
+     - SELECT = 0
+     - is discarded. No references are pushed.
+   * - WAIT
+     - SELECT rising, TRAIN_CHAIN changing while selected, a slip, or
+       fb_reset_seen. The queue is emptied.
+     - is discarded while fewer than two references are queued. The first pop
+       with two or more queued pairs with the oldest and enters RUN.
+   * - RUN
+     - the first pair after WAIT
+     - pairs with the oldest queued reference.
+
+On entering RUN the unit stores the age of the first pair,
+age0 = (pop cycle count - push_time) mod 16. Waiting for two references keeps the
+queue level between one and three under the synchronizers' one-cycle uncertainty, so a
+pop that resolves a cycle late does not find the queue empty.
+
+A pop with an empty queue, or a push into a full queue (the push is dropped), is a
+slip, and pairing returns to WAIT with an empty queue. A pair whose age differs from
+age0 by three or more cycles, taking the mod-16 difference as signed, is a drift.
+age0 then takes the new age and pairing stays in RUN. The threshold of three cycles
+lies above the one cycle that the synchronizers' uncertainty moves the age at a fixed
+phase, and below the four cycles of a whole sample, so a slow frequency offset is
+reported before a sample of alignment is lost. Outside a capture a slip sets
+STATUS.SLIP_SEEN and a drift sets STATUS.DRIFT_SEEN. Both flags are sticky.
+
+4.3 Captures
+~~~~~~~~~~~~
+
+A capture records the next 256 pairs into addresses 0 to 255 of its buffer, one pair a
+slot, so it takes 256 slots (1,024 cycles) with pairing in RUN. A capture started while
+pairing is in WAIT begins with the first pair. Each entry holds a 60-bit capture word,
+laid out as in the table below.
+
+========= ==================================================
+Bits      Field
+========= ==================================================
+63:60     0
+59        reference flag
+58:52     bin of the reference
+51:38     reference I (x_i)
+37:24     reference Q (x_q)
+23:12     feedback I (fb_i)
+11:0      feedback Q (fb_q)
+========= ==================================================
+
+A capture that meets an error ends at once with one of the statuses in the table below,
+and its buffer is left FREE.
+
+============= ===========================================================================
+Status        Cause
+============= ===========================================================================
+SLIP          a slip during the capture, or SLIP_SEEN set when it starts
+DRIFT         a drift during the capture, or DRIFT_SEEN set (and SLIP_SEEN clear) at start
+FIFO_FULL     the FIFO is full
+FLAGGED       a pair whose reference flag is 0
+FB_RESET      fb_reset_seen (section 5.3)
+ABORTED       the ABORT command, SELECT cleared, or TRAIN_CHAIN changed
+============= ===========================================================================
+
+When SLIP_SEEN or DRIFT_SEEN is set as a capture starts, the capture ends at once with
+that status, SLIP taking precedence, and both flags clear. A FLAGGED capture shows that
+the delay line reached an idle slot or a slot before its first write, so no pair of
+such a capture is ever stored as good data.
+
+4.4 Buffers
+~~~~~~~~~~~
+
+The two capture buffers (u_buffer0 and u_buffer1, single-port 256x64) work as a ping-pong
+pair. Each is FREE, FULL (holding a completed capture, with its chain) or TRAINING. A
+manual CAPTURE uses the buffer after the one last captured if that buffer is not
+TRAINING, else the other, and a FULL buffer that it uses is reclaimed. TRAIN trains the
+most recently completed FULL buffer on that buffer's chain, which is TRAINING until the
+last LUT write and then FREE. An aborted training also leaves its buffer FREE. At most
+one buffer trains at a time, so a capture always finds a buffer, however many untrained
+captures came before.
+
+4.5 Training
+~~~~~~~~~~~~
+
+The engine reads the buffer in address order, one word every two cycles, through the
+capture unit's read port, whose data comes two cycles after the request. It sends its
+updates alternately to the even and the odd LUT, one a cycle. Each pass reads all 256
+words, so the two passes of TAPS = 4 take 512 reads and 1,024 cycles. Packet decode,
+the read latency, the two multiplier stages of the error and of the step, and the
+four-edge update loop add about 12 cycles. A training therefore takes about 1,036
+cycles (estimate) from the transfer edge of the TRAIN packet on the cfg port to the edge
+of the last LUT write, against a limit of 1,040. The workload run of the testbench
+measures it. ABORT stops a training at once, and the updates already written stay in
+the LUTs.
+
+4.6 Automatic mode
+~~~~~~~~~~~~~~~~~~
+
+The AUTO command repeats captures and trainings of the selected chain without posting
+replies. It captures into a buffer that is not TRAINING, and when the capture succeeds
+it starts training on that buffer as soon as the engine is free. It starts the next
+capture at once into the other buffer when that buffer is not TRAINING. A capture
+takes 1,024 cycles and a training about 1,036, so the loop settles at one training
+about every 1,040 cycles. A failed capture is retried and counted in
+STATUS.AUTO_ERRORS, which saturates at 255. ABORT stops automatic mode together with
+its capture and training.
+
+5 Clocks, resets and modes
+--------------------------
+
+5.1 Clocks
+~~~~~~~~~~
+
+The block has the two asynchronous clocks of the table below.
+
+========= ================== ============ ===============================================
+Clock     Period             Uncertainty  Domain
+========= ================== ============ ===============================================
+clk       7.519 ns (133 MHz) 0.226 ns     everything except the feedback input
+fb_clk    30.075 ns          0.903 ns     fb_i, fb_q port registers, FIFO write side and
+          (33.25 MHz)                     its reset synchronizer
+========= ================== ============ ===============================================
+
+The setup uncertainty is 3% of each period and the hold uncertainty 50 ps. The clk
+domain reaches the fb_clk domain only through the FIFO's Gray-coded write pointer
+(bit_sync per bit) and the synchronized feedback reset.
+
+5.2 Core reset
+~~~~~~~~~~~~~~
+
+rst_n is asserted asynchronously and released through u_reset_sync, two flops in clk.
+While it is low all clk-domain registers are reset. cfg_ready, sts_valid, tx_strobe and
+the dac outputs are 0, tx samples are ignored, and the FIFO write side is held in reset
+too, so no feedback sample is written. A capture, training, fill or automatic mode that
+was running ends with no reply. The SRAM contents are kept. In the first cycle after
+release slot_phase is 0, cfg_ready may rise, and the reset notice is the first word of
+the status stream, which tells the modem that all open tags are void.
+
+A chain restart, which happens when CONTROL.CHAINn_EN rises, clears that chain's
+window state, actuator history and delay-line count in the same way, and keeps its
+LUTs.
+
+5.3 Feedback reset
+~~~~~~~~~~~~~~~~~~
+
+fb_rst_n alone resets the fb_clk domain and leaves the core running. The FIFO write
+side is reset by fb_rst_n AND rst_n, asserted asynchronously and released through a
+reset_sync in fb_clk, so feedback samples are ignored while either reset is low. No
+clk-domain register is cleared asynchronously by fb_rst_n. The clk side sees the reset
+through a bit_sync as fb_reset_seen, within three clk cycles. While fb_reset_seen is 1
+the FIFO read side is cleared synchronously (read pointer 0, no pops), pairing returns
+to WAIT with an empty queue, and a running capture ends with FB_RESET. After release,
+fb_reset_seen falls within three clk cycles, before the write side leaves reset two
+fb_clk edges after the release, and feedback samples are then written again.
+
+The clk side of the FIFO is reset only by the core reset, asserted asynchronously and
+released synchronously, so a feedback reset never clears a register that running core
+logic reads.
+
+5.4 Modes
+~~~~~~~~~
+
+The two modes of the table below are named func and shift in all constraint and
+sign-off file.
+
+====== ========= ======= ================= ==============================================
+Mode   scan_mode scan_en Clocks            Behaviour
+====== ========= ======= ================= ==============================================
+func   0         0       clk 7.519 ns,     normal operation
+                         fb_clk 30.075 ns
+shift  1         1       both 40 ns        scan chains shift, reset synchronizers pass
+                         (25 MHz)          the raw reset port, SRAM memory enables low
+====== ========= ======= ================= ==============================================
+
+Each reset_sync outputs ``scan_mode ? raw reset : synchronized reset``, and each SRAM
+wrapper drives the macro's MEN with ``men & ~scan_mode``, so shifting cannot write an
+SRAM.
+
+5.5 Scan
+~~~~~~~~
+
+The block has full scan in 16 chains on scan_in[15:0] and scan_out[15:0], of which 15
+are in the clk domain and one is in the fb_clk domain. No chain crosses domains, because lockup
+latches are not on the approved cell list. The RTL drives scan_out to 0, and the layout
+flow swaps each flop for its scan twin and stitches the chains by placement.
+
+5.6 Clock gating
+~~~~~~~~~~~~~~~~
+
+Clock gates are the kit's ``sg13g2_slgcp_1`` behind the clock_gate wrapper, with the
+test enable on scan_en so that all flops shift in scan. Gating is used at two
+levels. Each chain has a gate enabled by CONTROL.CHAINn_EN, and the adaptation engine
+has one enabled while it trains or when train_start arrives. Synthesis adds gates on
+register groups with a common enable. The port registers, the SRAM clock pins, the FIFO
+read side and the pairing stage are not behind a gate. A disabled chain therefore
+outputs zero on its dac ports and keeps pulsing dacN_valid.
+
+6 Memories
+----------
+
+The eight SRAMs of the table below are the kit's macros. Their sizes are those of the
+kit's LEF abstracts.
+
+============================== ================================ ================ =========
+Instance                       Macro                            Size (um)        Use
+============================== ================================ ================ =========
+u_chainN.u_lut_even, u_lut_odd RM_IHPSG13_2P_256x32_c2_bm_bist  702.83 x 136.97  gains
+u_chainN.u_delay_ram           RM_IHPSG13_1P_256x32_c2_bm_bist  416.64 x 118.78  delay
+u_capture.u_buffer0, u_buffer1 RM_IHPSG13_1P_256x64_c2_bm_bist  784.48 x 118.78  capture
+============================== ================================ ================ =========
+
+Each macro is clocked by clk and sits behind a wrapper (lut_ram, delay_ram,
+capture_ram) whose macro instance is u_macro. The wrappers tie the BIST inputs to 0,
+A_DLY and B_DLY to 1 and the byte mask to all ones. MEN, WEN and REN are active high,
+and read data appears after the edge and holds until the next read. All SRAM inputs
+come from registers, and each SRAM output goes straight into a register placed
+within 250 um of its pin, because the output pins allow 64 fF.
+
+All signal pins are on the bottom edge on Metal2, and the supply pins run upright on
+Metal4. The read access time at ordinary slew is 5.32 ns at the slow corner and 1.93 ns
+at the fast one. The input hold requirement is about 1.0 ns at slow (1.38 ns on the
+address at the edge of the table) and 0.4 to 0.64 ns at fast. The kit characterizes
+the fast SRAM model at -55 C and the fast cells at -40 C, and the fast corner pairs
+them, so the fast SRAM figures here are from the -55 C model. SRAM contents are not
+cleared by reset. The chains start in bypass, and software fills each LUT (256 cycles)
+before it enables the DPD.
+
+7 Timing budget
+---------------
+
+Each stage is registered at both ends. The time that one stage can use at the slow
+corner is derived in the table below.
+
+================================================= ==========
+Item                                              Time (ns)
+================================================= ==========
+clk period                                        7.519
+less 5% derate                                    7.143
+less setup uncertainty (3%)                       6.917
+less register overhead (estimate)                 6.317
+================================================= ==========
+
+About 6.3 ns is usable. Logic is planned at 5.5 ns a stage, so each multiplier is
+split in two stages, the CORDIC does at most three iterations a stage, and no logic
+sits between a port and its register. The one exception is sts_ready, which drives the
+load enable of the status output registers directly, because a registered ready would
+show a word twice or lose one. That path is one gate within the 4.29 ns input budget.
+
+The SRAM clock pins have a separate clock branch, taken off the root ahead of all
+clock gates. It is aimed to arrive 1.0 ns before the register tree at the slow corner
+after derates, and at least 0.4 ns before it at the fast corner. The north SRAMs lie
+about 1.3 mm from the clock pin, so this advance is budgeted against the latency of that
+branch. It pays most of the SRAM input hold without delay cells and adds the same
+time to the 5.32 ns read. A register-to-SRAM path keeps 7.143 - 0.226 - 1.0 = 5.9 ns
+before clock-to-output and SRAM setup, about 5 ns for logic and wire.
+
+The port and SRAM budgets of the table below follow from the interface budgets of the
+requirements.
+
+============================================= ========================================= ========
+Path (slow corner)                            Derivation                                Budget
+============================================= ========================================= ========
+Modem input to first register                 7.519 - 3.0 - 0.226                       4.29 ns
+Register to modem output                      7.519 - 3.0 - 0.226                       4.29 ns
+Register to DAC output                        7.519 - 4.1 - 0.226                       3.19 ns
+Feedback input to first register              30.075 - 13.5 - 0.903                     15.67 ns
+SRAM read to register (wire and setup)        7.519 + 1.0 - 5.32 x 1.05 - 0.226         2.71 ns
+============================================= ========================================= ========
+
+The input budgets are counted from the mean clock arrival, so each port register sits
+on an ungated branch near that arrival. The DAC registers in particular must not be
+behind gates, which would use up most of the 3.19 ns.
+
+8 Floorplan
+-----------
+
+The floorplan follows the data flow from the modem on the west edge to the DACs on the
+east edge, with chain 0 in the north half and chain 1 mirrored in the south half.
+
+.. code-block:: text
+
+                         north edge
+      +--------------------------------------------------------+
+      | [ LUT c0 even, pins S ]        [ LUT c0 odd, pins S ]  |
+   tx0|  window0  envelope0  actuator0  updates0           DAC0|dac0
+      |  [ DL c0, pins N ]       [ CAP buffer0, pins S ]       |
+   cfg|  config, status    capture and adaptation     capture  |fb
+   sts|  [ DL c1, pins S ]       [ CAP buffer1, pins N ] adapt |
+   tx1|  window1  envelope1  actuator1  updates1           DAC1|dac1
+      | [ LUT c1 even, pins N ] clk, scan [ LUT c1 odd, pins N]|
+      +--------------------------------------------------------+
+                  south edge: clocks, resets, scan
+
+Each chain's LUTs lie flush with its outer edge with their pins toward the centre, so
+the actuator and update units sit in a band between them and LUT read data does not
+cross a macro. Each lut_update_unit sits under the port B pins of its LUT, and the
+data-out registers of each SRAM lie along its pin edge. The delay lines face their
+chain's band. The capture buffers face each other across a central channel that holds
+the capture unit and the adaptation engine, which reach the update units through the
+east strip beside the feedback pins. Macros are placed in R0 or MX only, because their
+supply pins run upright on Metal4 and are crossed by Metal5 straps. Channels between
+macros are at least 40 um wide, with soft blockages at their mouths.
+
+The outline is a rectangle 1.25 times as wide as it is high, sized so that standard
+cells (with scan flops) and macros fill 56% of the core, which is how the sign-off
+figure counts utilization. The table below derives the core from the trial cell area.
+
+============================================= ============
+Item                                          Area (um2)
+============================================= ============
+Four LUTs, 702.83 x 136.97 each               385,067
+Two delay lines, 416.64 x 118.78 each         98,977
+Two capture buffers, 784.48 x 118.78 each     186,361
+Macros                                        670,405
+Standard cells with scan flops (estimate)     590,000
+Cells and macros                              1,260,405
+Core at 56%                                   2,250,722
+============================================= ============
+
+At 1.25:1 the core is sqrt(2,250,722 / 1.25) = 1,342 um high and 1,677 um wide, near
+1,680 x 1,340 um. The cell area is an estimate from the units table. At RTL freeze the
+core is sized from the synthesized netlist's cell area, and the outline is then fixed.
+
+The pins are placed by interface, as in the table below.
+
+====================================================== ========================= ======
+Ports                                                  Edge                      Pins
+====================================================== ========================= ======
+tx0_*                                                  west, upper               30
+tx_strobe, cfg_*, sts_*                                west, centre              102
+tx1_*                                                  west, lower               30
+dac0_*                                                 east, upper               29
+fb_i, fb_q                                             east, centre              24
+dac1_*                                                 east, lower               29
+clk, rst_n, fb_clk, fb_rst_n, scan_*                   south, between the LUTs   38
+====================================================== ========================= ======
+
+The west edge holds 162 pins over about 1,340 um, a pitch near 8 um. The gap between
+the south LUTs is 1,677 - 2 x 702.83 = 271 um before its 40 um channels, which leaves
+about 190 um for the 38 south pins, a pitch near 5 um.
+
+9 Power grid
+------------
+
+Cells are fed by Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps.
+The block's power pins (VDD, VSS) are on TopMetal1, and the chip joins them from
+TopMetal2, which the block never uses. Metal5 straps run over each SRAM to reach its
+Metal4 supply pins, and VDDARRAY! joins VDD. Signals are routed on Metal1 to Metal5,
+and over the SRAMs only on Metal5 between the straps. The static IR drop on each rail
+must stay within 3% of the supply, at the power of the testbench's workload run. The
+block is flat, so the whole limit applies to its grid from its TopMetal1 pins.
+
+10 Library
+----------
+
+The approved cells are the kit's standard cells less sg13g2_inv_1, sg13g2_buf_1,
+sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1 and sg13g2_dlygate4sd3_1, sg13g2_mux4_1,
+the tri-state drivers sg13g2_ebufn_* and sg13g2_einvn_*, the latches sg13g2_dlhq_1,
+sg13g2_dlhr_1, sg13g2_dlhrq_1, sg13g2_dllr_1 and sg13g2_dllrq_1, and sg13g2_sdfbbp_1.
+A build script writes reduced Liberty and LEF copies under build/ for synthesis and
+layout, and a report script fails on any cell of the final netlist outside the list.
+Without delay cells each hold fix is a buffer, and hold buffers must stay under 8% of
+the cell area.
+
+11 Test plan
+------------
+
+The self-checking testbench drives the top level only. It runs in a two-state and a
+four-state simulator with the kit's SRAM and clock gate models, one run per
+``+test=NAME`` (with ``+seed=N``), and each run ends with BENCH PASS or reports each
+failing check. It reads its expected data from tests/cases/, which the reference model
+writes. The runs and what each covers are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Run
+     - Contents
+     - Covers
+   * - workload
+     - Sustained traffic on both chains, one sample every slot, one manual capture
+       and training, then automatic mode. Prints FIGURE sample_interval_cycles
+       (must be 4) and FIGURE train_cycles (at most 1,040, checked against the
+       count of the testbench). Its activity gives the power.
+     - throughput, training time, power
+   * - datapath
+     - Model vectors with W = 16, chain 0 with DPD on and a loaded LUT, chain 1
+       with DPD off. Each dac output is compared with the model.
+     - sections 2 and 3, DR-11
+   * - window_edges
+     - Model vectors with W = 0 and W = 1, bursts with gaps, short symbols.
+     - DR-5
+   * - packets
+     - Every register written and read, ERROR on a bad class, opcode, address or
+       read-only write, random sts_ready and cfg_valid with every reply word checked
+       once and in order, reply queue full, BUSY cases.
+     - DR-1
+   * - capture_phase
+     - Feedback from a testbench PA model, fb_clk phase swept against the slot over
+       consecutive captures: no slip and the same alignment in every capture. D = 0
+       and D = 255 alignment.
+     - DR-2, DR-4
+   * - capture_idle
+     - Captures across a burst start after idle and right after reset (FLAGGED, no
+       wrong pairs), and a long idle time between two captures with the same
+       alignment.
+     - DR-4, DR-6
+   * - resets
+     - rst_n asserted in mid-reply, then a register read in the first cycle after
+       release. fb_rst_n alone in mid-capture. Each reset alone in mid-traffic with
+       the other domain running.
+     - DR-3, DR-6, SR-1
+   * - lut_access
+     - Training with runs of equal bins checked against the testbench's
+       adaptation arithmetic (self-tested on the model's adaptation case), port A
+       and B collisions, host LUT access and FILL while training, identity fill read
+       back.
+     - sections 3.5 and 3.7, SR-4
+   * - buffers
+     - Two untrained captures then a third, and an error capture that releases its
+       buffer.
+     - SR-3
+   * - drift
+     - Feedback clock offset far enough to move the alignment by a whole sample
+       within the run. The capture ends DRIFT, or DRIFT_SEEN is set and the next
+       capture ends DRIFT.
+     - SR-2
+
+The reference model has a self-test of hand-worked values, run by
+``python3 -m pytest model``. Timing, electrical rules, crossings, equivalence, DRC, LVS,
+IR drop and the coverage and mutants of the testbench are judged by the sign-off
+command. A scan shift simulation through all chains, and a four-state simulation in
+which no control output is unknown after reset, are checked by scripts of the project.
+
+12 Limitations
+--------------
+
+After a drift the design reports DRIFT or DRIFT_SEEN but does not realign itself.
+Software measures D again from a new capture. The cell counts, the core area and the
+training time in this document are estimates until synthesis and the workload run
+give measured figures.
