@@ -1,0 +1,165 @@
+Jessheim-DPD design review
+==========================
+
+Each row below is a fault shown in the plan of the design by a concrete failing case,
+with its severity, the change that answers it and the test or run that covers it. DR-1
+to DR-11 were found in the first plan, before design work, and SR-1 to SR-4 in the
+revised plan. The run names are those of the testbench, listed in the specification,
+section 11.
+
+1 Findings
+----------
+
+The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - With sts_ready registered at its pin, the block learns a cycle late that a
+       word was taken. With two words queued and sts_ready high on two edges, the
+       first word is taken twice, or a word is lost if the block runs ahead.
+     - serious
+     - sts_ready drives the load enable of the status output registers directly.
+       The skid buffer's cfg_ready decision counts the word taken in the same cycle.
+     - packets
+   * - DR-2
+     - Pairing that starts at the first reference push pairs a feedback sample that
+       resolves a cycle late with reference 0. The next pop finds the queue empty and
+       slips. At a steady phase every capture slips, and a capture that does not can
+       pair one sample away from the capture that set D.
+     - serious
+     - Pairing runs continuously while a chain is selected. The first pop waits for
+       two queued references, and a slip is a pop with no reference or a push into
+       a full queue.
+     - capture_phase
+   * - DR-3
+     - A core reset in the middle of a reply with data words makes the modem take the
+       next header as the missing data word, so all later replies are misframed, and
+       replies owed for earlier commands never come.
+     - serious
+     - Each reply is a header and its data words with sts_last on the last word. The
+       first reply after each core reset is a reset notice that voids open tags.
+     - resets
+   * - DR-4
+     - A delay line stepped only by samples still holds the previous burst's tail
+       after an idle gap, or unwritten SRAM after reset. The first pairs of a capture
+       then match old references with feedback of idle output, without an error. At
+       D = 0 the order of write and read in a slot was not fixed.
+     - serious
+     - A free-running slot common to both chains, shown as tx_strobe. The delay line
+       steps in each slot, writes zero with a no-sample flag in idle slots, and
+       writes before it reads. A flagged reference ends a capture with FLAGGED.
+     - capture_idle, capture_phase (D = 0 and D = 255)
+   * - DR-5
+     - With W = 16 the last suffix of a burst is not ramped down, so the DAC holds a
+       DC step, and the next burst's first 16 outputs replay the old tail. A symbol
+       shorter than Ncp + W leaves a stale suffix.
+     - serious
+     - The first idle slot after a sample starts a zero symbol, which ramps the
+       suffix down and clears it. A burst ramps up from zero, suffix entries not
+       written in the current symbol read as zero, and Ncp is at least W.
+     - window_edges, datapath
+   * - DR-6
+     - With the FIFO read side under the capture unit's activity gate, the eight
+       entries fill in 240 ns between captures, and the next capture starts on stale
+       samples and slips or lags by eight samples. fb_rst_n clears the read pointer
+       while the pop stage, not in reset, samples it.
+     - serious
+     - The read side, pop stage and pairing stage run on the ungated clock, and a
+       full FIFO during a capture is an error. The reset part is answered by SR-1.
+     - capture_idle, resets, sign-off crossings check
+   * - DR-7
+     - An SRAM clock 0.4 to 0.6 ns early faces an input hold of about 1.0 ns at slow
+       (1.38 ns on the address at the edge of the table) and 0.4 to 0.64 ns at fast.
+       With the north LUTs 1.3 mm from the clock pin and 5% OCV, about 0.26 ns of
+       the advance remains, so about 0.5 ns a bit is fixed by some 1,800 hold
+       buffers, about 3% of the cell area and over a third of the 8% limit.
+     - serious
+     - The SRAM clock branch leaves the root ahead of all clock gates and is aimed
+       1.0 ns early at slow after derates (at least 0.4 ns at fast). The hold
+       figures were corrected, and each SRAM input comes from a register.
+     - clock tree report at both corners, hold-buffer share against 8%, sign-off
+       hold at slow and fast
+   * - DR-8
+     - The DAC registers, 1.9 mm from the clock pin behind two gates, use up to
+       3.1 ns of the 3.19 ns output budget. The stage time was given as 6.4 ns where
+       the derate leaves 6.3 ns.
+     - minor
+     - Port registers sit on an ungated branch near the mean clock arrival, and the
+       stage time is 6.3 ns.
+     - sign-off port budgets and port-register skew at both corners
+   * - DR-9
+     - SRAM data-out pins allow 64 fF. A LUT's B_DOUT[0] at its west end driving an
+       update unit 1.1 mm east, and capture buffer outputs 0.9 mm from the
+       adaptation engine, exceed it and the range of the read table.
+     - minor
+     - The data-out registers lie along each SRAM's pin edge within 250 um, and each
+       lut_update_unit sits under its own LUT.
+     - sign-off electrical check, placement picture
+   * - DR-10
+     - The fast corner pairs cells at -40 C with SRAM models at -55 C.
+     - minor
+     - No design change, since the kit offers no other fast SRAM model. The documents
+       name the pairing and mark the fast SRAM figures as from the -55 C model.
+     - specification, section 6
+   * - DR-11
+     - Binning by a shift alone leaves the CORDIC gain of 1.647 in the magnitude. For
+       a peak of 6,000 a shift of 7 leaves 40% of the bins unused, and a shift of 6
+       crowds the top 18% of the amplitude into bin 127.
+     - minor
+     - An 8-bit scale multiply that absorbs the CORDIC gain comes before the shift.
+     - datapath, window_edges (three SCALE and SHIFT settings)
+   * - SR-1
+     - fb_rst_n alone clears the clk-domain pop and pairing registers asynchronously
+       while running core logic reads them. A release near a clk edge leaves them
+       metastable.
+     - serious
+     - fb_rst_n is synchronized into clk. While the synchronized copy is 1, the
+       clk-side FIFO read logic and the pairing clear synchronously, and a running
+       capture ends with FB_RESET.
+     - resets, sign-off crossings check
+   * - SR-2
+     - Pairing by order loses a whole sample of alignment under a small frequency
+       offset between fb_clk and the slot, because the queue level moves by one
+       within its range and no slip occurs. Captures then pair one sample off
+       without an error.
+     - serious
+     - Fixed in part. Each push carries a timestamp, and a pair whose age has moved
+       by three or more cycles since pairing is a drift, which ends a capture with
+       DRIFT or sets DRIFT_SEEN between captures, so that the next capture ends at
+       once. Automatic realignment is not built and stays open, and software
+       measures D again.
+     - drift
+   * - SR-3
+     - Two untrained captures leave both buffers FULL, and a third capture finds no
+       buffer and hangs.
+     - serious
+     - A capture reclaims a FULL buffer unless it is TRAINING, and an error or abort
+       frees its buffer.
+     - buffers
+   * - SR-4
+     - A host LUT write during a training is acknowledged and then overwritten by a
+       pending update of the same entry, so the LUT no longer holds the value that
+       software wrote.
+     - serious
+     - Host LUT access and FILL for the chain reply BUSY from the TRAIN packet to the
+       last LUT write, without touching port B or holding back later packets.
+     - lut_access
+
+2 Cases found sound
+-------------------
+
+These were worked through and held without change: the four-cycle LUT update loop with
+forwarding and the add in one cycle, the port A and port B schedules and their
+collision rule, the regressor and bin of each tap, the training time of about 1,036
+cycles against 1,040, automatic mode settling at one training about every 1,040
+cycles, one sample every four cycles in every unit, the macro and core areas at 56%
+and 1.25:1, the rows of the drawn floorplan, the pin counts per edge, the input and
+feedback port budgets, and static IR drop.
