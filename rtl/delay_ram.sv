@@ -1,0 +1,41 @@
+// ==============================================================================
+// delay_ram.sv : reference delay line SRAM, 256 x 32 single port
+// ==============================================================================
+
+module delay_ram (
+    input  logic        clk,
+    input  logic        scan_mode,
+    input  logic        men,
+    input  logic        wen,
+    input  logic        ren,
+    input  logic [7:0]  addr,
+    input  logic [31:0] din,
+    output logic [31:0] dout
+);
+
+    // Memory enable held low in scan shift
+    logic macro_men;
+
+    assign macro_men = men & ~scan_mode;
+
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (macro_men),
+        .A_WEN       (wen),
+        .A_REN       (ren),
+        .A_ADDR      (addr),
+        .A_DIN       (din),
+        .A_DLY       (1'b1),
+        .A_DOUT      (dout),
+        .A_BM        ({32{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'd0),
+        .A_BIST_DIN  (32'd0),
+        .A_BIST_BM   (32'd0)
+    );
+
+endmodule
