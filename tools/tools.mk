@@ -1,0 +1,43 @@
+# ==============================================================================
+# tools.mk : commands and options of the synthesis, layout and proof tools
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+#  Synthesis
+# ------------------------------------------------------------------------------
+SYNTH_TOOL    := gatesyn
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_RUN      = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# ------------------------------------------------------------------------------
+#  Layout
+# ------------------------------------------------------------------------------
+LAYOUT_TOOL   := laypnr
+LAYOUT_RUN     = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
+
+# ------------------------------------------------------------------------------
+#  Equivalence
+# ------------------------------------------------------------------------------
+# The scan enable is held low and the scan outputs are left out, since scan
+# is added by the layout and compared in functional mode only.
+EQUIV_TOOL    := eqcheck
+EQUIV_WALL    := 1800
+EQUIV_RUN      = python3 tools/eqcheck/run.py \
+                   --threads $(THREADS) --wall $(EQUIV_WALL) \
+                   --clock clk fb_clk --constant scan_en=0 --remove-port scan_out \
+                   --ignore-cell 'sg13g2_fill_*' 'sg13g2_decap_*' sg13g2_antennanp
+
+.PHONY: eqcheck
+eqcheck: equiv
+
+# ------------------------------------------------------------------------------
+#  Simulation
+# ------------------------------------------------------------------------------
+SIM_TOOL      := poppy
+SIM_RUN        = $(SIM_TOOL) sim
+
+# ------------------------------------------------------------------------------
+#  Versions
+# ------------------------------------------------------------------------------
+TOOL_VERSIONS  = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; \
+                 $(EQUIV_TOOL) --version; $(SIM_TOOL) --version
