@@ -1,0 +1,255 @@
+# ==============================================================================
+# Makefile : library, synthesis, layout, checks and CI of jessheim_dpd
+# ==============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+TOP      := jessheim_dpd
+THREADS  ?= 4
+PDK_ROOT ?= /opt/pdk
+BUILD    := build
+STAMPS   := $(BUILD)/stamps
+
+include tools/tools.mk
+
+# ------------------------------------------------------------------------------
+#  Sources
+# ------------------------------------------------------------------------------
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL)),)
+  $(error design.json lists no RTL)
+endif
+
+FUNC_SDC    := constraints/func.sdc
+SHIFT_SDC   := constraints/shift.sdc
+SIGNOFF_CFG := signoff/$(TOP).toml
+
+# ------------------------------------------------------------------------------
+#  Kit views
+# ------------------------------------------------------------------------------
+KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_REF  := $(KIT_REF)/sg13g2_stdcell
+SRAM_REF  := $(KIT_REF)/sg13g2_sram
+CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+KIT_DIR   := $(BUILD)/kit
+KIT_LIBS  := $(foreach corner,$(CORNERS),$(KIT_DIR)/sg13g2_stdcell_$(corner).lib)
+KIT_LEF   := $(KIT_DIR)/sg13g2_stdcell.lef
+KIT_LIST  := $(KIT_DIR)/approved_cells.txt
+KIT_OUT   := $(KIT_LIBS) $(KIT_LEF) $(KIT_LIST)
+KIT_IN    := $(foreach corner,$(CORNERS),$(CELL_REF)/lib/sg13g2_stdcell_$(corner).lib) \
+             $(CELL_REF)/lef/sg13g2_stdcell.lef $(CELL_REF)/doc/sg13g2_stdcell.celllist
+SLOW_LIB  := $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF  := $(CELL_REF)/lef/sg13g2_tech.lef
+
+SRAMS     := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+             RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(SRAM_REF)/lib/$(sram)_slow_1p08V_125C.lib)
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(SRAM_REF)/lef/$(sram).lef)
+
+# ------------------------------------------------------------------------------
+#  Content stamps
+# ------------------------------------------------------------------------------
+# A stamp is rewritten only when the hash of its files and words changes, so
+# a target is rebuilt on new content and never on a newer date alone.
+define stamp
+@mkdir -p $(STAMPS)
+@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(STAMPS)/$(1).new
+@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; then rm $(STAMPS)/$(1).new; \
+ else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; echo "inputs of $(1) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+#  Reduced library
+# ------------------------------------------------------------------------------
+.PHONY: kit
+kit: $(KIT_OUT)
+
+$(STAMPS)/kit.sha: FORCE
+	$(call stamp,kit,scripts/reduce_library.py $(KIT_IN),)
+
+$(KIT_OUT) &: $(STAMPS)/kit.sha
+	python3 scripts/reduce_library.py --pdk-root $(PDK_ROOT) --out $(KIT_DIR)
+
+# ------------------------------------------------------------------------------
+#  Synthesis
+# ------------------------------------------------------------------------------
+SYNTH_DIR := $(BUILD)/synth
+NETLIST   := $(SYNTH_DIR)/$(TOP).v
+SYNTH_IN  := $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SLOW_LIB) $(KIT_LEF) \
+             $(TECH_LEF) $(SRAM_LIBS) $(SRAM_LEFS)
+
+.PHONY: synth
+synth: $(NETLIST)
+
+$(STAMPS)/synth.sha: $(KIT_OUT) FORCE
+	$(call stamp,synth,$(SYNTH_IN),$(SYNTH_RUN))
+
+$(NETLIST): $(STAMPS)/synth.sha
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_LIBS="$(SLOW_LIB)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
+	SYNTH_LEFS="$(TECH_LEF) $(KIT_LEF) $(SRAM_LEFS)" THREADS=$(THREADS) \
+	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -A8 '^cells ' $(SYNTH_DIR)/synth.log
+
+# ------------------------------------------------------------------------------
+#  Layout stages
+# ------------------------------------------------------------------------------
+# Each stage is flow/STAGE.tcl, run from the project root. It opens the
+# database of the stage before it in build/pnr and writes STAGE.odb and
+# STAGE.def there. A stage is redone when its script, the shared flow files,
+# the constraints or the DEF of the stage before it change.
+LAYOUT_STAGES ?= floorplan macros pins scan_swap pdn place scan_stitch
+PLACED        ?= $(lastword $(LAYOUT_STAGES))
+PNR_DIR       := $(BUILD)/pnr
+FLOW_SHARED   := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
+
+LAYOUT_ENV = LAYOUT_NETLIST=$(NETLIST) LAYOUT_SDC=$(FUNC_SDC) LAYOUT_DIR=$(PNR_DIR) \
+             LAYOUT_KIT=$(KIT_DIR) LAYOUT_THREADS=$(THREADS)
+
+define layout_stage
+.PHONY: $(1)
+$(1): $(PNR_DIR)/$(1).def
+
+$(STAMPS)/pnr_$(1).sha: $(2) $(KIT_OUT) FORCE
+	$$(call stamp,pnr_$(1),flow/$(1).tcl $(FLOW_SHARED) $(FUNC_SDC) $(SHIFT_SDC) $(2),$(LAYOUT_TOOL))
+
+$(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def &: $(STAMPS)/pnr_$(1).sha
+	mkdir -p $(PNR_DIR)/logs
+	rm -f $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def
+	$$(LAYOUT_ENV) $$(LAYOUT_RUN) flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(PNR_DIR)/logs/$(1).log; exit 1; }
+	test -s $(PNR_DIR)/$(1).def || { echo "stage $(1) wrote no DEF"; exit 1; }
+endef
+
+previous := $(NETLIST)
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage),$(previous)))$(eval \
+  previous := $(PNR_DIR)/$(stage).def))
+
+.PHONY: layout
+layout: $(PNR_DIR)/$(PLACED).def
+
+PLACED_NETLIST := $(PNR_DIR)/$(PLACED).v
+
+$(PLACED_NETLIST): $(PNR_DIR)/$(PLACED).def scripts/write_netlist.tcl
+	$(LAYOUT_ENV) NETLIST_STAGE=$(PLACED) NETLIST_OUT=$@ \
+	  $(LAYOUT_RUN) scripts/write_netlist.tcl > $(PNR_DIR)/logs/netlist.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/netlist.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+#  Layout checks
+# ------------------------------------------------------------------------------
+CHECK_DIR := $(BUILD)/check
+
+.PHONY: check-layout
+check-layout: $(PNR_DIR)/$(PLACED).def
+	mkdir -p $(CHECK_DIR)
+	for mode in func shift; do \
+	  $(LAYOUT_ENV) CHECK_STAGE=$(PLACED) CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc \
+	    CHECK_DIR=$(CHECK_DIR) $(LAYOUT_RUN) scripts/check_placed.tcl \
+	    > $(CHECK_DIR)/check_$$mode.log 2>&1 || { grep '^check_placed' $(CHECK_DIR)/check_$$mode.log; exit 1; }; \
+	  grep '^check_placed' $(CHECK_DIR)/check_$$mode.log; \
+	done
+	comm -12 $(CHECK_DIR)/unconstrained_func.txt $(CHECK_DIR)/unconstrained_shift.txt \
+	  > $(CHECK_DIR)/unconstrained.txt
+	if [ -s $(CHECK_DIR)/unconstrained.txt ]; then \
+	  echo "endpoints unconstrained in every mode:"; head -20 $(CHECK_DIR)/unconstrained.txt; exit 1; fi
+	echo "layout checks pass on $(PLACED)"
+
+# ------------------------------------------------------------------------------
+#  Approved cells
+# ------------------------------------------------------------------------------
+CHECK_CELLS = python3 scripts/check_cells.py --approved $(KIT_LIST) \
+                --macros $(SRAM_REF)/lef
+
+.PHONY: check-cells check-cells-layout check-cells-bad
+check-cells: $(NETLIST) $(KIT_LIST)
+	$(CHECK_CELLS) $(NETLIST)
+
+check-cells-layout: $(PLACED_NETLIST) $(KIT_LIST)
+	$(CHECK_CELLS) $(PLACED_NETLIST)
+
+# The hand-written netlist holds removed cells, so the report must fail on it
+# with exit 1. Any other exit means the check itself did not run.
+check-cells-bad: $(KIT_LIST)
+	status=0; $(CHECK_CELLS) tests/cases/bad_cells.v || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on the bad netlist, got $$status"; exit 1; fi
+	echo "the bad netlist is refused, as it must be"
+
+# ------------------------------------------------------------------------------
+#  Equivalence
+# ------------------------------------------------------------------------------
+EQUIV_DIR  := $(BUILD)/equiv
+EQUIV_LIBS := $(SLOW_LIB) $(SRAM_LIBS)
+
+.PHONY: equiv equiv-synth
+equiv: $(PLACED_NETLIST) $(NETLIST)
+	$(EQUIV_RUN) --top $(TOP) --netlist $(PLACED_NETLIST) --work $(EQUIV_DIR)/layout \
+	  --rtl $(RTL) --lib $(EQUIV_LIBS) --hints $(SYNTH_DIR)/stages
+
+equiv-synth: $(NETLIST)
+	$(EQUIV_RUN) --top $(TOP) --netlist $(NETLIST) --work $(EQUIV_DIR)/synth \
+	  --rtl $(RTL) --lib $(EQUIV_LIBS) --hints $(SYNTH_DIR)/stages
+
+# ------------------------------------------------------------------------------
+#  Sign-off
+# ------------------------------------------------------------------------------
+.PHONY: lock bench early check-floorplan
+lock:
+	signoff lock
+
+bench:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench
+
+early: $(PNR_DIR)/$(PLACED).def
+	signoff run $(SIGNOFF_CFG) --early $(PNR_DIR)/$(PLACED).def
+
+# Floorplan and scan targets of the placed design, from the layout's own check.
+FLOORPLAN_CHECK ?= flow/check.tcl
+
+check-floorplan: $(PNR_DIR)/$(PLACED).def
+	mkdir -p $(CHECK_DIR)
+	$(LAYOUT_ENV) CHECK_STAGE=$(PLACED) $(LAYOUT_RUN) $(FLOORPLAN_CHECK) \
+	  > $(CHECK_DIR)/floorplan.log 2>&1 || { tail -30 $(CHECK_DIR)/floorplan.log; exit 1; }
+	tail -5 $(CHECK_DIR)/floorplan.log
+
+# ------------------------------------------------------------------------------
+#  CI
+# ------------------------------------------------------------------------------
+CI_STEPS := lock bench synth check-cells check-cells-bad layout check-layout \
+            check-cells-layout equiv early check-floorplan
+
+.PHONY: ci
+ci:
+	passed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  echo "==== $$step"; \
+	  if ! $(MAKE) --no-print-directory $$step; then \
+	    echo "==== $$step failed after $$(( $$(date +%s) - start )) s"; \
+	    echo "ci: $$passed passed, 1 failed"; exit 1; \
+	  fi; \
+	  passed=$$((passed + 1)); \
+	  echo "==== $$step done in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: $$passed passed, 0 failed"
+
+# ------------------------------------------------------------------------------
+#  Other targets
+# ------------------------------------------------------------------------------
+.PHONY: all versions clean
+all: synth layout
+
+versions:
+	$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(PNR_DIR) $(CHECK_DIR) $(EQUIV_DIR) $(STAMPS)
