@@ -144,7 +144,8 @@ serves the actuator and port B the LUT's lut_update_unit.
 
 The actuator reads the gain of tap k in cycle k of its slot, so each LUT's port A
 is read in alternate cycles. The even LUT is read in cycles 0 and 2 (taps 0 and 2) and
-the odd LUT in cycles 1 and 3 (taps 1 and 3). These reads happen in each slot, with DPD on or off.
+the odd LUT in cycles 1 and 3 (taps 1 and 3). These reads happen in each slot, with
+DPD on or off.
 
 Port B carries the update loop of section 3.5, host reads and writes of one entry, and
 the identity fill. During a training it reads on one parity of edges and writes on the
