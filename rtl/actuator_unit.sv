@@ -1,0 +1,400 @@
+// ============================================================================
+// actuator_unit.sv
+// Memory-polynomial actuator, one complex tap a cycle
+// ============================================================================
+
+module actuator_unit #(
+    parameter int TAPS = 4
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        restart,
+    input  logic        enable,
+    input  logic        dpd_en,
+    input  logic        win_strobe,
+    input  logic [13:0] win_i,
+    input  logic [13:0] win_q,
+    input  logic        bin_strobe,
+    input  logic [6:0]  bin,
+    output logic        even_read,
+    output logic [7:0]  even_addr,
+    input  logic [31:0] even_data,
+    output logic        odd_read,
+    output logic [7:0]  odd_addr,
+    input  logic [31:0] odd_data,
+    output logic [13:0] out_i,
+    output logic [13:0] out_q
+);
+
+    localparam logic [31:0] IDENTITY_GAIN = 32'h4000_0000;
+
+    // ------------------------------------------------------------------------
+    // Sample pairing
+    // ------------------------------------------------------------------------
+
+    // The bin of a slot arrives six cycles after its windowed sample, when the
+    // window already shows the next slot. The sample is taken in the last
+    // cycle that the window holds it, which leaves one cycle of margin on
+    // either side of the bin strobe.
+    logic [2:0]         win_delay;
+    logic signed [13:0] held_i;
+    logic signed [13:0] held_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            win_delay <= '0;
+            held_i    <= '0;
+            held_q    <= '0;
+        end else if (restart) begin
+            win_delay <= '0;
+            held_i    <= '0;
+            held_q    <= '0;
+        end else begin
+            win_delay <= {win_delay[1:0], win_strobe};
+            if (win_delay[2]) begin
+                held_i <= win_i;
+                held_q <= win_q;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Tap history
+    // ------------------------------------------------------------------------
+
+    logic signed [13:0] history_i   [TAPS];
+    logic signed [13:0] history_q   [TAPS];
+    logic [6:0]         history_bin [TAPS];
+    logic               dpd_slot;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int k = 0; k < TAPS; k++) begin
+                history_i[k]   <= '0;
+                history_q[k]   <= '0;
+                history_bin[k] <= '0;
+            end
+            dpd_slot <= 1'b0;
+        end else if (restart) begin
+            for (int k = 0; k < TAPS; k++) begin
+                history_i[k]   <= '0;
+                history_q[k]   <= '0;
+                history_bin[k] <= '0;
+            end
+            dpd_slot <= 1'b0;
+        end else if (bin_strobe) begin
+            history_i[0]   <= held_i;
+            history_q[0]   <= held_q;
+            history_bin[0] <= bin;
+            for (int k = 1; k < TAPS; k++) begin
+                history_i[k]   <= history_i[k-1];
+                history_q[k]   <= history_q[k-1];
+                history_bin[k] <= history_bin[k-1];
+            end
+            dpd_slot <= dpd_en;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Tap sequence
+    // ------------------------------------------------------------------------
+
+    // Four tap cycles follow every bin strobe whatever TAPS is, so the output
+    // latency does not depend on it. Taps at or above TAPS read nothing and
+    // are not accumulated.
+    logic       sequence_busy;
+    logic [1:0] sequence_tap;
+    logic       sequence_used;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sequence_busy <= 1'b0;
+            sequence_tap  <= '0;
+        end else if (restart) begin
+            sequence_busy <= 1'b0;
+            sequence_tap  <= '0;
+        end else if (bin_strobe) begin
+            sequence_busy <= 1'b1;
+            sequence_tap  <= '0;
+        end else if (sequence_busy) begin
+            sequence_busy <= sequence_tap != 2'd3;
+            sequence_tap  <= sequence_tap + 2'd1;
+        end
+    end
+
+    assign sequence_used = sequence_busy & ({30'd0, sequence_tap} < TAPS);
+
+    logic signed [13:0] tap_i;
+    logic signed [13:0] tap_q;
+    logic [6:0]         tap_bin;
+
+    always_comb begin
+        tap_i   = '0;
+        tap_q   = '0;
+        tap_bin = '0;
+        for (int k = 0; k < TAPS; k++) begin
+            if (sequence_tap == 2'(k)) begin
+                tap_i   = history_i[k];
+                tap_q   = history_q[k];
+                tap_bin = history_bin[k];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // LUT lookup
+    // ------------------------------------------------------------------------
+
+    logic               lookup_valid;
+    logic [1:0]         lookup_tap;
+    logic               lookup_bypass;
+    logic signed [13:0] lookup_i;
+    logic signed [13:0] lookup_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            even_read     <= 1'b0;
+            even_addr     <= '0;
+            odd_read      <= 1'b0;
+            odd_addr      <= '0;
+            lookup_valid  <= 1'b0;
+            lookup_tap    <= '0;
+            lookup_bypass <= 1'b0;
+            lookup_i      <= '0;
+            lookup_q      <= '0;
+        end else if (restart) begin
+            even_read     <= 1'b0;
+            odd_read      <= 1'b0;
+            lookup_valid  <= 1'b0;
+        end else begin
+            even_read    <= enable & sequence_used & ~sequence_tap[0];
+            odd_read     <= enable & sequence_used & sequence_tap[0];
+            lookup_valid <= sequence_busy;
+            if (sequence_busy) begin
+                if (sequence_tap[0]) begin
+                    odd_addr <= {sequence_tap[1], tap_bin};
+                end else begin
+                    even_addr <= {sequence_tap[1], tap_bin};
+                end
+                lookup_tap    <= sequence_tap;
+                lookup_bypass <= ~dpd_slot;
+                lookup_i      <= tap_i;
+                lookup_q      <= tap_q;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Gain fetch
+    // ------------------------------------------------------------------------
+
+    // Read data goes straight into a register of its own LUT on every edge.
+    // Port A holds its word between reads, so a tap's gain is still there in
+    // the cycle that multiplies it.
+    logic [31:0]        gain_even;
+    logic [31:0]        gain_odd;
+    logic               fetch_valid;
+    logic [1:0]         fetch_tap;
+    logic               fetch_bypass;
+    logic signed [13:0] fetch_i;
+    logic signed [13:0] fetch_q;
+    logic               operand_valid;
+    logic [1:0]         operand_tap;
+    logic               operand_bypass;
+    logic signed [13:0] operand_i;
+    logic signed [13:0] operand_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gain_even      <= '0;
+            gain_odd       <= '0;
+            fetch_valid    <= 1'b0;
+            fetch_tap      <= '0;
+            fetch_bypass   <= 1'b0;
+            fetch_i        <= '0;
+            fetch_q        <= '0;
+            operand_valid  <= 1'b0;
+            operand_tap    <= '0;
+            operand_bypass <= 1'b0;
+            operand_i      <= '0;
+            operand_q      <= '0;
+        end else begin
+            gain_even      <= even_data;
+            gain_odd       <= odd_data;
+            fetch_valid    <= lookup_valid & ~restart;
+            fetch_tap      <= lookup_tap;
+            fetch_bypass   <= lookup_bypass;
+            fetch_i        <= lookup_i;
+            fetch_q        <= lookup_q;
+            operand_valid  <= fetch_valid & ~restart;
+            operand_tap    <= fetch_tap;
+            operand_bypass <= fetch_bypass;
+            operand_i      <= fetch_i;
+            operand_q      <= fetch_q;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Multiply, first half
+    // ------------------------------------------------------------------------
+
+    // With DPD off, tap 0 takes a gain of 1.0 and the others 0, which returns
+    // the sample exactly after rounding and keeps the latency.
+    logic [31:0]        gain_word;
+    logic signed [15:0] gain_i;
+    logic signed [15:0] gain_q;
+
+    // Gain select
+    always_comb begin
+        if (operand_bypass) begin
+            gain_word = (operand_tap == 2'd0) ? IDENTITY_GAIN : 32'd0;
+        end else if (operand_tap[0]) begin
+            gain_word = gain_odd;
+        end else begin
+            gain_word = gain_even;
+        end
+    end
+
+    assign gain_i = gain_word[31:16];
+    assign gain_q = gain_word[15:0];
+
+    // Signed upper and unsigned lower halves
+    logic signed [6:0] upper_i;
+    logic signed [6:0] upper_q;
+    logic signed [7:0] lower_i;
+    logic signed [7:0] lower_q;
+
+    assign upper_i = operand_i[13:7];
+    assign upper_q = operand_q[13:7];
+    assign lower_i = {1'b0, operand_i[6:0]};
+    assign lower_q = {1'b0, operand_q[6:0]};
+
+    logic               partial_valid;
+    logic [1:0]         partial_tap;
+    logic signed [22:0] part_ii_upper;
+    logic signed [22:0] part_ii_lower;
+    logic signed [22:0] part_qq_upper;
+    logic signed [22:0] part_qq_lower;
+    logic signed [22:0] part_iq_upper;
+    logic signed [22:0] part_iq_lower;
+    logic signed [22:0] part_qi_upper;
+    logic signed [22:0] part_qi_lower;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            partial_valid <= 1'b0;
+            partial_tap   <= '0;
+            part_ii_upper <= '0;
+            part_ii_lower <= '0;
+            part_qq_upper <= '0;
+            part_qq_lower <= '0;
+            part_iq_upper <= '0;
+            part_iq_lower <= '0;
+            part_qi_upper <= '0;
+            part_qi_lower <= '0;
+        end else begin
+            partial_valid <= operand_valid & ~restart;
+            partial_tap   <= operand_tap;
+            part_ii_upper <= gain_i * upper_i;
+            part_ii_lower <= gain_i * lower_i;
+            part_qq_upper <= gain_q * upper_q;
+            part_qq_lower <= gain_q * lower_q;
+            part_iq_upper <= gain_i * upper_q;
+            part_iq_lower <= gain_i * lower_q;
+            part_qi_upper <= gain_q * upper_i;
+            part_qi_lower <= gain_q * lower_i;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Multiply, second half
+    // ------------------------------------------------------------------------
+
+    logic signed [30:0] term_i_next;
+    logic signed [30:0] term_q_next;
+
+    assign term_i_next = (31'(part_ii_upper) <<< 7) + 31'(part_ii_lower)
+                       - (31'(part_qq_upper) <<< 7) - 31'(part_qq_lower);
+    assign term_q_next = (31'(part_iq_upper) <<< 7) + 31'(part_iq_lower)
+                       + (31'(part_qi_upper) <<< 7) + 31'(part_qi_lower);
+
+    logic               term_valid;
+    logic [1:0]         term_tap;
+    logic signed [30:0] term_i;
+    logic signed [30:0] term_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            term_valid <= 1'b0;
+            term_tap   <= '0;
+            term_i     <= '0;
+            term_q     <= '0;
+        end else begin
+            term_valid <= partial_valid & ~restart;
+            term_tap   <= partial_tap;
+            term_i     <= term_i_next;
+            term_q     <= term_q_next;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Accumulate
+    // ------------------------------------------------------------------------
+
+    logic               term_used;
+    logic signed [33:0] acc_i;
+    logic signed [33:0] acc_q;
+    logic               acc_done;
+
+    assign term_used = term_valid & ({30'd0, term_tap} < TAPS);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acc_i    <= '0;
+            acc_q    <= '0;
+            acc_done <= 1'b0;
+        end else if (restart) begin
+            acc_done <= 1'b0;
+        end else begin
+            if (term_used) begin
+                if (term_tap == 2'd0) begin
+                    acc_i <= 34'(term_i);
+                    acc_q <= 34'(term_q);
+                end else begin
+                    acc_i <= acc_i + 34'(term_i);
+                    acc_q <= acc_q + 34'(term_q);
+                end
+            end
+            acc_done <= term_valid & (term_tap == 2'd3);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Round and saturate
+    // ------------------------------------------------------------------------
+
+    function automatic logic [13:0] round_output(input logic signed [33:0] value);
+        logic signed [33:0] rounded;
+        rounded = (value + 34'sd8192) >>> 14;
+        if (rounded > 34'sd8191) begin
+            return 14'h1fff;
+        end else if (rounded < -34'sd8192) begin
+            return 14'h2000;
+        end
+        return rounded[13:0];
+    endfunction
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_i <= '0;
+            out_q <= '0;
+        end else if (restart) begin
+            out_i <= '0;
+            out_q <= '0;
+        end else if (acc_done) begin
+            out_i <= round_output(acc_i);
+            out_q <= round_output(acc_q);
+        end
+    end
+
+endmodule
