@@ -1,0 +1,56 @@
+# ==============================================================================
+#  pdn.tcl                          power grid for the cells and the SRAMs
+# ==============================================================================
+
+source flow/common.tcl
+open_stage scan_swap
+
+# ------------------------------------------------------------------------------
+#  Supply nets
+# ------------------------------------------------------------------------------
+# The SRAM array supply VDDARRAY! joins VDD.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+#  Core grid
+# ------------------------------------------------------------------------------
+# TopMetal2 belongs to the chip, so the block pins are the TopMetal1 straps.
+define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer Metal5 -width $core_strap_width \
+  -pitch $core_strap_pitch -offset $core_strap_offset
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top_strap_width \
+  -pitch $top_strap_pitch -offset $top_strap_offset
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
+
+# ------------------------------------------------------------------------------
+#  SRAM grid
+# ------------------------------------------------------------------------------
+# The SRAM supply pins run upright on Metal4, so Metal5 straps cross every one
+# of them. The pitch puts at least one VDD strap over the VDD! pins and one
+# over the VDDARRAY! pins in either orientation.
+define_pdn_grid -name sram_grid -macro -cells [join $sram_masters |] \
+  -voltage_domains CORE -halo $sram_grid_halo -grid_over_boundary
+add_pdn_stripe -grid sram_grid -layer Metal5 -width $sram_strap_width \
+  -pitch $sram_strap_pitch -offset $sram_strap_offset
+add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+
+pdngen
+
+# ------------------------------------------------------------------------------
+#  Checks
+# ------------------------------------------------------------------------------
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+save_stage pdn

@@ -1,0 +1,164 @@
+# ==============================================================================
+#  settings.tcl                         layout settings of jessheim_dpd by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+#  Design and files
+# ------------------------------------------------------------------------------
+set design          jessheim_dpd
+set netlist         [setting LAYOUT_NETLIST build/synth/jessheim_dpd.v]
+set sdc_file        [setting LAYOUT_SDC     constraints/func.sdc]
+set result_dir      [setting LAYOUT_DIR     build/pnr]
+set kit_dir         [setting LAYOUT_KIT     build/kit]
+set thread_count    [setting LAYOUT_THREADS 4]
+
+set kit_ref         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef        $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef        $kit_dir/sg13g2_stdcell.lef
+set cell_liberty    $kit_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_dir        $kit_ref/sg13g2_sram
+set sram_corner     slow_1p08V_125C
+set sram_masters {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+
+# ------------------------------------------------------------------------------
+#  Floorplan
+# ------------------------------------------------------------------------------
+set core_utilization    0.56
+set core_aspect         1.25
+set site_name           CoreSite
+set core_margin_x       10.08
+set core_margin_y       11.34
+set track_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x       0.48
+set track_pitch_y       0.42
+
+# Every flop is counted at the area of its scan twin (sg13g2_dfrbp_1 becomes
+# sg13g2_sdfrbp_1), because the swap comes after the outline is fixed.
+set flop_pattern        {^sg13g2_(dfrbpq?_[0-9]+)$}
+set scan_twin_format    {sg13g2_s%s}
+
+# ------------------------------------------------------------------------------
+#  Pin table
+# ------------------------------------------------------------------------------
+# Stretches on the west and east edges follow the floorplan's bands: upper is
+# chain 0, centre the central channel, lower chain 1. The south pins sit in the
+# gap between the chain 1 LUTs.
+set pin_table {
+  tx0_*         west    upper
+  tx1_*         west    lower
+  cfg_*         west    centre
+  sts_*         west    centre
+  tx_strobe     west    centre
+  dac0_*        east    upper
+  dac1_*        east    lower
+  fb_i*         east    centre
+  fb_q*         east    centre
+  clk           south   gap
+  rst_n         south   gap
+  fb_clk        south   gap
+  fb_rst_n      south   gap
+  scan_*        south   gap
+}
+
+# ------------------------------------------------------------------------------
+#  Macros
+# ------------------------------------------------------------------------------
+set lut_master          RM_IHPSG13_2P_256x32_c2_bm_bist
+set delay_master        RM_IHPSG13_1P_256x32_c2_bm_bist
+set capture_master      RM_IHPSG13_1P_256x64_c2_bm_bist
+# Each SRAM's pins face the logic that it serves. In R0 the kit's SRAMs carry
+# every signal pin on their south edge, so one whose pins face north is
+# mirrored about the x axis (MX).
+set macro_facing {
+  *u_chain0*u_lut_*       south
+  *u_chain1*u_lut_*       north
+  *u_chain0*u_delay_ram*  north
+  *u_chain1*u_delay_ram*  south
+  *u_capture*u_buffer0*   south
+  *u_capture*u_buffer1*   north
+}
+set facing_orient       {south R0 north MX}
+set channel_min         40.0
+set macro_halo          20.0
+set band_share          0.3333
+set south_pin_pitch     1.92
+set south_pin_clearance 10.0
+set mouth_depth         30.0
+
+# ------------------------------------------------------------------------------
+#  Pins
+# ------------------------------------------------------------------------------
+set pin_layer_hor       Metal3
+set pin_layer_ver       Metal2
+set pin_corner_keepout  20.0
+set pin_band_clearance  10.0
+
+# ------------------------------------------------------------------------------
+#  Scan swap
+# ------------------------------------------------------------------------------
+set scan_enable_port    scan_en
+set clock_gate_pattern  {^sg13g2_slgcp_[0-9]+$}
+set plain_gate_pattern  {^sg13g2_lgcp_[0-9]+$}
+
+# ------------------------------------------------------------------------------
+#  Power grid
+# ------------------------------------------------------------------------------
+# Core straps on Metal5 lie midway between two rails, so every rail keeps
+# room for its via stack to TopMetal1. A pitch of 13 double rows does the
+# same for the VSS strap half a pitch away.
+set rail_width          0.44
+set core_strap_width    2.0
+set core_strap_pitch    98.28
+set core_strap_offset   20.79
+set top_strap_width     2.2
+set top_strap_pitch     75.6
+set top_strap_offset    15.0
+set sram_strap_width    2.0
+set sram_strap_pitch    30.0
+set sram_strap_offset   6.0
+set sram_grid_halo      2.0
+
+# ------------------------------------------------------------------------------
+#  Global placement
+# ------------------------------------------------------------------------------
+set signal_layers       Metal1-Metal5
+set clock_layers        Metal3-Metal5
+set place_density       0.55
+set place_timing_driven 1
+
+# Per-layer wire values for estimates, from the PDK's LibreLane set-up
+# (kOhm and pF per um).
+set layer_rc {
+  Metal2  2.53519e-03  1.69121e-04
+  Metal3  1.54329e-03  1.82832e-04
+  Metal4  6.31424e-04  1.66454e-04
+  Metal5  6.84051e-04  8.57431e-05
+}
+set signal_rc_layers    {Metal2 Metal3}
+set clock_rc_layers     {Metal4 Metal5}
+
+# ------------------------------------------------------------------------------
+#  Scan chains
+# ------------------------------------------------------------------------------
+set scan_flop_pattern   {^sg13g2_sdfrbpq?_[0-9]+$}
+set scan_chains         {clk 15 fb_clk 1}
+set scan_buffer         sg13g2_buf_4
+set scan_fanout         8
+
+# ------------------------------------------------------------------------------
+#  Detailed placement
+# ------------------------------------------------------------------------------
+set repair_slew_margin  10
+set repair_cap_margin   10
+set max_displacement    {200 40}
+set report_paths        10
+
+# ------------------------------------------------------------------------------
+#  Layout check
+# ------------------------------------------------------------------------------
+set check_utilization_tolerance 0.01
+set check_aspect_tolerance      0.01
