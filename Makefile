@@ -107,7 +107,7 @@ $(NETLIST): $(STAMPS)/synth.sha
 # database of the stage before it in build/pnr and writes STAGE.odb and
 # STAGE.def there. A stage is redone when its script, the shared flow files,
 # the constraints or the DEF of the stage before it change.
-LAYOUT_STAGES ?= floorplan macros pins scan_swap pdn place scan_stitch
+LAYOUT_STAGES ?= floorplan macros pins scan_swap pdn place scan_stitch detail_place
 PLACED        ?= $(lastword $(LAYOUT_STAGES))
 PNR_DIR       := $(BUILD)/pnr
 FLOW_SHARED   := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
@@ -149,8 +149,8 @@ $(PLACED_NETLIST): $(PNR_DIR)/$(PLACED).def scripts/write_netlist.tcl
 # ------------------------------------------------------------------------------
 CHECK_DIR := $(BUILD)/check
 
-.PHONY: check-layout
-check-layout: $(PNR_DIR)/$(PLACED).def
+.PHONY: check-placed
+check-placed: $(PNR_DIR)/$(PLACED).def
 	mkdir -p $(CHECK_DIR)
 	for mode in func shift; do \
 	  $(LAYOUT_ENV) CHECK_STAGE=$(PLACED) CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc \
@@ -158,11 +158,11 @@ check-layout: $(PNR_DIR)/$(PLACED).def
 	    > $(CHECK_DIR)/check_$$mode.log 2>&1 || { grep '^check_placed' $(CHECK_DIR)/check_$$mode.log; exit 1; }; \
 	  grep '^check_placed' $(CHECK_DIR)/check_$$mode.log; \
 	done
-	comm -12 $(CHECK_DIR)/unconstrained_func.txt $(CHECK_DIR)/unconstrained_shift.txt \
+	comm -12 <(sort $(CHECK_DIR)/unconstrained_func.txt) <(sort $(CHECK_DIR)/unconstrained_shift.txt) \
 	  > $(CHECK_DIR)/unconstrained.txt
 	if [ -s $(CHECK_DIR)/unconstrained.txt ]; then \
 	  echo "endpoints unconstrained in every mode:"; head -20 $(CHECK_DIR)/unconstrained.txt; exit 1; fi
-	echo "layout checks pass on $(PLACED)"
+	echo "constraints, macros and supplies pass on $(PLACED)"
 
 # ------------------------------------------------------------------------------
 #  Approved cells
@@ -202,7 +202,7 @@ equiv-synth: $(NETLIST)
 # ------------------------------------------------------------------------------
 #  Sign-off
 # ------------------------------------------------------------------------------
-.PHONY: lock bench early check-floorplan
+.PHONY: lock bench early
 lock:
 	signoff lock
 
@@ -212,20 +212,22 @@ bench:
 early: $(PNR_DIR)/$(PLACED).def
 	signoff run $(SIGNOFF_CFG) --early $(PNR_DIR)/$(PLACED).def
 
-# Floorplan and scan targets of the placed design, from the layout's own check.
-FLOORPLAN_CHECK ?= flow/check.tcl
-
-check-floorplan: $(PNR_DIR)/$(PLACED).def
+# ------------------------------------------------------------------------------
+#  Floorplan and scan targets
+# ------------------------------------------------------------------------------
+.PHONY: check-layout
+check-layout: $(PNR_DIR)/$(PLACED).def
 	mkdir -p $(CHECK_DIR)
-	$(LAYOUT_ENV) CHECK_STAGE=$(PLACED) $(LAYOUT_RUN) $(FLOORPLAN_CHECK) \
-	  > $(CHECK_DIR)/floorplan.log 2>&1 || { tail -30 $(CHECK_DIR)/floorplan.log; exit 1; }
-	tail -5 $(CHECK_DIR)/floorplan.log
+	$(LAYOUT_ENV) CHECK_DEF=$(PNR_DIR)/$(PLACED).def CHECK_FLOORPLAN_DEF=$(PNR_DIR)/scan_swap.def \
+	  $(LAYOUT_RUN) scripts/check_layout.tcl > $(CHECK_DIR)/layout.log 2>&1 \
+	  || { tail -30 $(CHECK_DIR)/layout.log; exit 1; }
+	tail -5 $(CHECK_DIR)/layout.log
 
 # ------------------------------------------------------------------------------
 #  CI
 # ------------------------------------------------------------------------------
-CI_STEPS := lock bench synth check-cells check-cells-bad layout check-layout \
-            check-cells-layout equiv early check-floorplan
+CI_STEPS := lock bench synth check-cells check-cells-bad layout check-placed \
+            check-cells-layout equiv early check-layout
 
 .PHONY: ci
 ci:
