@@ -390,8 +390,6 @@ module config_unit (
     assign buffer_state[0]  = buf0_state;
     assign buffer_state[1]  = buf1_state;
 
-    // A TRAIN that is accepted but not started yet marks every FULL buffer busy,
-    // because only the capture unit knows which one it will train.
     always_comb begin
         for (int chain = 0; chain < 2; chain++) begin
             chain_training[chain] = (train_busy && engine_chain == chain[0])
@@ -399,10 +397,51 @@ module config_unit (
                                  || (training_pending && train_chain == chain[0]);
             chain_busy[chain]     = chain_training[chain] || fill_owed[chain];
         end
+    end
+
+    // Buffer choice of the capture unit, mirrored from its states: a capture
+    // goes to the buffer after the one last completed unless that one trains,
+    // and a TRAIN takes the last completed buffer while it is FULL.
+    logic [1:0]  buffer_full;
+    logic [1:0]  full_before;
+    logic        last_full;
+    logic        last_full_now;
+    logic        capture_pick;
+    logic        capture_held;
+    logic        capture_target;
+    logic        train_pick;
+
+    assign buffer_full[0] = buf0_state == BUFFER_FULL;
+    assign buffer_full[1] = buf1_state == BUFFER_FULL;
+    assign last_full_now  = (buffer_full[1] && !full_before[1]) || (last_full && !(buffer_full[0] && !full_before[0]));
+    assign capture_pick   = buffer_state[!last_full_now] != BUFFER_TRAINING ? !last_full_now : last_full_now;
+    assign train_pick     = buffer_full[last_full_now] ? last_full_now : !last_full_now;
+    assign capture_target = cap_state == 2'd0 ? capture_pick : capture_held;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            full_before  <= 2'd0;
+            last_full    <= 1'b1;
+            capture_held <= 1'b0;
+        end else begin
+            full_before <= buffer_full;
+            last_full   <= last_full_now;
+            if (cap_state == 2'd0) begin
+                capture_held <= capture_pick;
+            end
+        end
+    end
+
+    // An accepted TRAIN marks its buffer busy until the buffer shows TRAINING.
+    logic        train_waiting;
+
+    assign train_waiting = training_pending && buf0_state != BUFFER_TRAINING && buf1_state != BUFFER_TRAINING;
+
+    always_comb begin
         for (int buffer = 0; buffer < 2; buffer++) begin
             buffer_busy[buffer] = buffer_state[buffer] == BUFFER_TRAINING
-                               || (buffer_state[buffer] != BUFFER_FULL && (capture_running || auto_active))
-                               || (buffer_state[buffer] == BUFFER_FULL && training_pending && !train_busy);
+                               || (capture_running && capture_target == buffer[0])
+                               || (train_waiting && train_pick == buffer[0]);
         end
     end
 
@@ -707,8 +746,8 @@ module config_unit (
         end
     end
 
-    // Automatic trainings have no packet, so they count from the train_start
-    // pulse and only update TRAIN_CYCLES.
+    // Automatic trainings have no packet, so they count from the cycle of the
+    // train_start pulse and only update TRAIN_CYCLES.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             train_owed   <= 1'b0;
@@ -730,7 +769,7 @@ module config_unit (
                 train_chain <= full_chain;
                 train_stamp <= candidate_stamp;
             end else if (train_start && !train_owed) begin
-                train_stamp <= cycle_count + 16'd1;
+                train_stamp <= cycle_count;
             end
             if (train_done && !train_aborted) begin
                 train_cycles <= cycle_count - train_stamp;
