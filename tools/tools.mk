@@ -15,6 +15,9 @@ SYNTH_RUN      = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 LAYOUT_TOOL   := laypnr
 LAYOUT_RUN     = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
 
+# Scripts that open a second database in one session need OpenROAD itself.
+OPENROAD_RUN   = openroad -threads $(THREADS) -no_splash -exit
+
 # ------------------------------------------------------------------------------
 #  Equivalence
 # ------------------------------------------------------------------------------
