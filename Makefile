@@ -137,12 +137,11 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage),$(previous)
 .PHONY: layout
 layout: $(PNR_DIR)/$(PLACED).def
 
+# The placed stage writes its own netlist beside its DEF.
 PLACED_NETLIST := $(PNR_DIR)/$(PLACED).v
 
-$(PLACED_NETLIST): $(PNR_DIR)/$(PLACED).def scripts/write_netlist.tcl
-	$(LAYOUT_ENV) NETLIST_STAGE=$(PLACED) NETLIST_OUT=$@ \
-	  $(LAYOUT_RUN) scripts/write_netlist.tcl > $(PNR_DIR)/logs/netlist.log 2>&1 \
-	  || { tail -20 $(PNR_DIR)/logs/netlist.log; exit 1; }
+$(PLACED_NETLIST): $(PNR_DIR)/$(PLACED).def
+	test -s $@ || { echo "stage $(PLACED) wrote no netlist"; exit 1; }
 
 # ------------------------------------------------------------------------------
 #  Layout checks
@@ -215,19 +214,41 @@ early: $(PNR_DIR)/$(PLACED).def
 # ------------------------------------------------------------------------------
 #  Floorplan and scan targets
 # ------------------------------------------------------------------------------
-.PHONY: check-layout
-check-layout: $(PNR_DIR)/$(PLACED).def
+# These scripts read the DEF of a stage into a second database, which only
+# OpenROAD itself can do.
+BAD_DEF := $(PNR_DIR)/bad_macro_r90.def
+
+.PHONY: check-layout check-layout-bad picture
+check-layout: $(PNR_DIR)/$(PLACED).def $(PNR_DIR)/scan_swap.def
 	mkdir -p $(CHECK_DIR)
 	$(LAYOUT_ENV) CHECK_DEF=$(PNR_DIR)/$(PLACED).def CHECK_FLOORPLAN_DEF=$(PNR_DIR)/scan_swap.def \
-	  $(LAYOUT_RUN) scripts/check_layout.tcl > $(CHECK_DIR)/layout.log 2>&1 \
-	  || { tail -30 $(CHECK_DIR)/layout.log; exit 1; }
-	tail -5 $(CHECK_DIR)/layout.log
+	  $(OPENROAD_RUN) scripts/check_layout.tcl > $(CHECK_DIR)/layout.log 2>&1 \
+	  || { grep '^check_layout' $(CHECK_DIR)/layout.log; tail -5 $(CHECK_DIR)/layout.log; exit 1; }
+	tail -3 $(CHECK_DIR)/layout.log
+
+# One LUT turned to R90 must fail the check with exit 1. Any other exit
+# means that the check did not run.
+check-layout-bad: $(PNR_DIR)/$(PLACED).def $(PNR_DIR)/scan_swap.def
+	mkdir -p $(CHECK_DIR)
+	$(LAYOUT_ENV) CHECK_GOOD_DEF=$(PNR_DIR)/$(PLACED).def CHECK_BAD_DEF=$(BAD_DEF) \
+	  $(OPENROAD_RUN) tests/cases/layout_macro_r90.tcl > $(CHECK_DIR)/layout_bad_input.log 2>&1 \
+	  || { tail -10 $(CHECK_DIR)/layout_bad_input.log; exit 1; }
+	status=0; $(LAYOUT_ENV) CHECK_DEF=$(BAD_DEF) CHECK_FLOORPLAN_DEF=$(PNR_DIR)/scan_swap.def \
+	  $(OPENROAD_RUN) scripts/check_layout.tcl > $(CHECK_DIR)/layout_bad.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on the R90 layout, got $$status"; exit 1; fi
+	grep FAIL $(CHECK_DIR)/layout_bad.log
+	echo "the R90 layout is refused, as it must be"
+
+picture: $(PNR_DIR)/$(PLACED).def
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(PNR_DIR)/$(PLACED).def \
+	  PICTURE_PNG=$(PNR_DIR)/layout.png $(OPENROAD_RUN) scripts/layout_picture.tcl \
+	  > $(PNR_DIR)/logs/picture.log 2>&1 || { tail -10 $(PNR_DIR)/logs/picture.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 #  CI
 # ------------------------------------------------------------------------------
 CI_STEPS := lock bench synth check-cells check-cells-bad layout check-placed \
-            check-cells-layout equiv early check-layout
+            check-cells-layout equiv early check-layout check-layout-bad
 
 .PHONY: ci
 ci:
