@@ -105,12 +105,12 @@ $(NETLIST): $(STAMPS)/synth.sha
 # ------------------------------------------------------------------------------
 # Each stage is flow/STAGE.tcl, run from the project root. It opens the
 # database of the stage before it in build/pnr and writes STAGE.odb and
-# STAGE.def there. A stage is redone when its script, the shared flow files,
+# STAGE.def there. A stage is redone when its script, the common flow files,
 # the constraints, the library views or the DEF of the stage before it change.
 LAYOUT_STAGES ?= floorplan macros pins scan_swap pdn place scan_stitch detail_place
 PLACED        ?= $(lastword $(LAYOUT_STAGES))
 PNR_DIR       := $(BUILD)/pnr
-FLOW_SHARED   := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
+FLOW_COMMON   := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
 
 LAYOUT_VIEWS  := $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIB) $(KIT_LEF) $(TECH_LEF) $(SRAM_LIBS) $(SRAM_LEFS)
 
@@ -122,7 +122,7 @@ define layout_stage
 $(1): $(PNR_DIR)/$(1).def
 
 $(STAMPS)/pnr_$(1).sha: $(2) $(KIT_OUT) FORCE
-	$$(call stamp,pnr_$(1),flow/$(1).tcl $(FLOW_SHARED) $(LAYOUT_VIEWS) $(2),$(LAYOUT_TOOL))
+	$$(call stamp,pnr_$(1),flow/$(1).tcl $(FLOW_COMMON) $(LAYOUT_VIEWS) $(2),$(LAYOUT_TOOL))
 
 $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def &: $(STAMPS)/pnr_$(1).sha
 	mkdir -p $(PNR_DIR)/logs
