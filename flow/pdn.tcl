@@ -53,4 +53,35 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }
 
+# ------------------------------------------------------------------------------
+#  Report
+# ------------------------------------------------------------------------------
+set block [ord::get_db_block]
+set report [open $result_dir/pdn.rpt w]
+puts $report [format "%-6s %-10s %8s %8s" net layer shapes vias]
+foreach net {VDD VSS} {
+  set shapes [dict create]
+  set vias [dict create]
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        dict incr vias [[$via getTopLayer] getName]
+      } else {
+        dict incr shapes [[$box getTechLayer] getName]
+      }
+    }
+  }
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    set count_shapes [expr {[dict exists $shapes $layer] ? [dict get $shapes $layer] : 0}]
+    set count_vias   [expr {[dict exists $vias $layer] ? [dict get $vias $layer] : 0}]
+    puts $report [format "%-6s %-10s %8d %8d" $net $layer $count_shapes $count_vias]
+  }
+}
+close $report
+puts [exec cat $result_dir/pdn.rpt]
+
 save_stage pdn
