@@ -22,16 +22,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.519, "target_ns": 7.519},
-    {"port": "fb_clk", "period_ns": 30.075, "target_ns": 30.075}
+    {
+      "port": "clk",
+      "period_ns": 7.519,
+      "target_ns": 7.519
+    },
+    {
+      "port": "fb_clk",
+      "period_ns": 30.075,
+      "target_ns": 30.075
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "jessheim_dpd_tb",
-    "files": ["tb/jessheim_dpd_tb.sv"],
+    "files": [
+      "tb/jessheim_dpd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -54,7 +76,20 @@
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["A Multi-mode Coordinate Rotation Digital Computer (CORDIC)"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Multi-mode Coordinate Rotation Digital Computer (CORDIC)"
+    ]
+  }
 }

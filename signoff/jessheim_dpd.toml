@@ -14,6 +14,13 @@ synth = "build/synth/jessheim_dpd.v"
 def   = "build/pnr/final.def"
 gds   = "build/pnr/final.gds"
 
+# The layout is built on the kit's own technology LEF, not the flow platform's
+[platform]
+lef = [
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -33,6 +40,15 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# Scan ports in shift: a quarter of the 40 ns shift period each way
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 10
 
 # ------------------------------------------------------------------------------
 # Scan, added by the layout flow
