@@ -252,6 +252,61 @@ proc may_end_chain {flop} {
   return 1
 }
 
+# The registers behind an SRAM's outputs are those that each output reaches
+# through the fewest gates, at most dout_levels; buffers do not count.
+proc output_registers {macro {pin ""}} {
+  global scan_flop_pattern dout_levels
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"
+        || ($pin ne "" && [[$iterm getMTerm] getName] ne $pin)} {
+      continue
+    }
+    set nets [list [$iterm getNet]]
+    set found {}
+    for {set level 0} {$level <= $dout_levels && $found eq "" && $nets ne ""} {incr level} {
+      set next {}
+      while {$nets ne ""} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set inst [$load getInst]
+          set master [$inst getMaster]
+          if {[regexp $scan_flop_pattern [$master getName]]} {
+            if {[[$load getMTerm] getName] eq "D"} {
+              lappend found $inst
+            }
+            continue
+          }
+          if {[$master isBlock]} {
+            continue
+          }
+          foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+              continue
+            }
+            if {[regexp {^sg13g2_buf_[0-9]+$} [$master getName]]} {
+              lappend nets [$output getNet]
+            } else {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+    foreach inst $found {
+      if {$inst ni $registers} {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
 # ------------------------------------------------------------------------------
 #  Timing set-up
 # ------------------------------------------------------------------------------

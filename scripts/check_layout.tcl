@@ -192,6 +192,32 @@ foreach channel $channels {
 record "channel blockages" [expr {$channels ne "" && $faults eq ""}] \
   [expr {$faults eq "" ? "[llength $channels] channels under soft blockages" : [join $faults ", "]}]
 
+# The register behind each SRAM output lies within dout_reach of the pin.
+set faults {}
+set checked 0
+set farthest 0.0
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set pin [[$iterm getMTerm] getName]
+    foreach register [output_registers $inst $pin] {
+      lassign [centre $register] rx ry
+      set distance [um [expr {abs($rx - $x) + abs($ry - $y)}]]
+      set farthest [expr {max($farthest, $distance)}]
+      if {$distance > $dout_reach} {
+        lappend faults [format "%s/%s to %s %.0f um" [$inst getName] $pin [$register getName] $distance]
+      }
+      incr checked
+    }
+  }
+}
+record "SRAM output registers" [expr {$checked > 0 && $faults eq ""}] \
+  [expr {$faults eq "" ? [format "%d registers, at most %.0f um from their pin" $checked $farthest] \
+                       : "[llength $faults] beyond $dout_reach um: [join [lrange $faults 0 2] {, }]"}]
+
 # ------------------------------------------------------------------------------
 #  Pins
 # ------------------------------------------------------------------------------
