@@ -60,9 +60,9 @@ foreach macro [concat [instances_of $lut_master] [instances_of $delay_master] [i
 }
 
 if {$place_timing_driven} {
-  global_placement -timing_driven -density $place_density
+  global_placement -timing_driven -density $place_density -random_seed $place_seed
 } else {
-  global_placement -density $place_density
+  global_placement -density $place_density -random_seed $place_seed
 }
 
 # Buffers that the placer adds need their supply pins joined.

@@ -129,9 +129,10 @@ set signal_layers       Metal1-Metal5
 set clock_layers        Metal3-Metal5
 set place_density       0.55
 set place_timing_driven 1
+set place_seed          1
 set dout_levels         3
-set dout_depth          80.0
-set dout_segment        150.0
+set dout_depth          30.0
+set dout_segment        200.0
 set dout_reach          250.0
 
 # Per-layer wire values for estimates, from the PDK's LibreLane set-up
