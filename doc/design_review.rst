@@ -102,7 +102,8 @@ The findings are listed in the table below.
      - minor
      - The data-out registers lie along each SRAM's pin edge within 250 um, and each
        lut_update_unit sits under its own LUT.
-     - sign-off electrical check, placement picture
+     - sign-off electrical check, layout check of the SRAM output registers,
+       placement picture
    * - DR-10
      - The fast corner pairs cells at -40 C with SRAM models at -55 C.
      - minor
@@ -153,6 +154,10 @@ The findings are listed in the table below.
        last LUT write, without touching port B or holding back later packets.
      - lut_access
 
+The layout is built through detailed placement only. The rows that rest on the clock
+tree report, the hold-buffer share or sign-off timing at both corners (DR-7 and DR-8)
+therefore have no result yet.
+
 2 Cases found sound
 -------------------
 
@@ -163,3 +168,41 @@ cycles against 1,040, automatic mode settling at one training about every 1,040
 cycles, one sample every four cycles in every unit, the macro and core areas at 56%
 and 1.25:1, the rows of the drawn floorplan, the pin counts per edge, the input and
 feedback port budgets, and static IR drop.
+
+3 Changes since the review
+--------------------------
+
+The design as built differs from the reviewed plan in the points of the table below.
+No review of these changes is recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 30 24
+
+   * - Item
+     - Reviewed plan
+     - As built
+     - Effect
+   * - Cell count
+     - about 32,000 cells
+     - 63,653 cells and 9,004 registers in trial synthesis
+     - core of about 1,990 x 1,591 um in place of 1,680 x 1,340 um, at the same
+       56% and 1.25:1
+   * - Training time
+     - about 1,036 cycles
+     - about 1,033 to 1,034 cycles from the TRAIN transfer edge, the last write
+       1,031 cycles after the engine starts
+     - 6 to 7 cycles to spare against 1,040
+   * - Pass 2 of a training
+     - reads all 256 words
+     - reads words 2 to 255 and reuses the regressors of words 0 and 1 from pass 1
+     - 510 reads in place of 512
+   * - Clock gating
+     - chain and engine gates, and gates added by synthesis
+     - the four gates of the RTL (two chains, the engine, the capture read
+       registers), none added by synthesis
+     - fewer gated registers than planned
+   * - South pin gap
+     - 271 um between the south LUTs
+     - 92.96 um, 38 pins at a 1.92 um pitch
+     - the pin stretch is narrower, and the east strip wider

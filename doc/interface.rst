@@ -148,11 +148,13 @@ other edges are ignored. Samples have no ready, because the chains never stall.
   release of the core reset, is loaded into the dac registers at sampling edge m + 24.
   dacN_valid is 1 in the cycle after that edge (slot_phase 0) and 0 in the other three
   cycles of the slot. This latency of 24 cycles holds with DPD on or off.
-* dacN_i and dacN_q hold between loads. After reset they are 0 and dacN_valid is 0
-  until the pipeline delivers its first output. Pulses may start early with zero
-  samples.
+* dacN_i and dacN_q hold between loads. After reset they are 0. dacN_valid pulses in
+  every slot from the slot_phase 0 cycle of the second slot after release, with zero
+  words until the pipeline delivers its first output.
 * A disabled chain (CONTROL.CHAINn_EN = 0) outputs dacN_i = dacN_q = 0 and keeps
-  pulsing dacN_valid in every slot.
+  pulsing dacN_valid in every slot. When the chain is enabled, the word loaded in the
+  cycle in which the enable takes effect is zero, and the chain then starts as after
+  reset.
 
 fb_i and fb_q are taken at every rising edge of fb_clk and have no valid.
 
@@ -165,7 +167,8 @@ cfg_valid high and send one packet a cycle until the buffer fills. Packets are
 processed one at a time in the order they arrive. A packet leaves the skid buffer only
 when the reply queue has room for its whole reply, counting the space held for replies
 that are still owed, so no reply is ever dropped. cfg_ready is 0 during core reset and
-may rise in the first cycle after release.
+rises at the first edge after release (section 9.1). After an AUTO or ABORT packet the
+next packet is held for three cycles, while the capture unit takes up the change.
 
 3.1 Packet format
 ~~~~~~~~~~~~~~~~~
@@ -287,7 +290,7 @@ holds 16 words.
 
 The training cycles in the TRAIN reply count from the edge at which the TRAIN packet is
 transferred on the cfg port to the edge of the last LUT write. The count is at most
-1,040.
+1,040. With TAPS = 4 it is about 1,033 to 1,034.
 
 4.3 Reset notice
 ~~~~~~~~~~~~~~~~
@@ -319,8 +322,9 @@ Address     Name          Access Reset
 0x10-0x1F   RAMP0-RAMP15  RW     0
 =========== ============= ====== ================================================
 
-Any other address gets an ERROR reply, for reads and writes. A register write acts from
-the cycle after its reply is posted.
+Any other address gets an ERROR reply, for reads and writes. A register write takes
+effect at the edge at which its packet is accepted, before its reply reaches the status
+port, so every later packet sees the new value.
 
 5.1 Register fields
 ~~~~~~~~~~~~~~~~~~~
@@ -362,16 +366,19 @@ The fields of the read-only registers are given in the table below.
 Register      Bits    Field         Function
 ============= ======= ============= =======================================================
 STATUS        1:0     CAPTURE       0 idle, 1 waiting for pairing, 2 recording
-STATUS        2       TRAINING      a training runs
+STATUS        2       TRAINING      from TRAIN accepted, or an automatic training
+                                    started, until its last LUT write
 STATUS        3       AUTO          automatic mode runs
 STATUS        4       LOCKED        pairing is in RUN
 STATUS        5       SLIP_SEEN     a slip happened outside a capture
 STATUS        6       DRIFT_SEEN    a drift happened outside a capture
 STATUS        9:8     BUFFER0       0 FREE, 1 FULL, 2 TRAINING
 STATUS        11:10   BUFFER1       as BUFFER0
-STATUS        12      FILL0         chain 0 fills
-STATUS        13      FILL1         chain 1 fills
-STATUS        23:16   AUTO_ERRORS   failed captures of automatic mode, saturating at 255
+STATUS        12      FILL0         from FILL of chain 0 accepted until its reply is
+                                    posted
+STATUS        13      FILL1         as FILL0, for chain 1
+STATUS        23:16   AUTO_ERRORS   failed captures of automatic mode, cleared by AUTO,
+                                    saturating at 255
 TRAIN_CYCLES  15:0    CYCLES        cycle count of the last completed training
 ============= ======= ============= =======================================================
 
@@ -413,9 +420,10 @@ The commands behave as given in the table below.
      - OK after the 256th write
    * - CAPTURE
      - Records the next 256 pairs of the selected chain. Uses the buffer after the one
-       last captured if that one is not TRAINING, else the other, and reclaims a FULL
-       buffer. On success the buffer becomes FULL with its chain. On an error the
-       buffer is left FREE.
+       that holds the last completed capture if that one is not TRAINING, else the
+       other, and reclaims a FULL buffer. On success the buffer becomes FULL with its
+       chain. On an error the buffer is left FREE, and the next capture uses it
+       again.
      - OK with the buffer when the capture completes, else the error status
    * - TRAIN
      - Trains the chain of the most recently completed FULL buffer from that buffer,
@@ -423,17 +431,24 @@ The commands behave as given in the table below.
      - OK with the cycle count after the last write, or ABORTED
    * - AUTO
      - Repeats capture and training on the selected chain, alternating buffers, until
-       ABORT. Failed captures are retried and counted in STATUS.AUTO_ERRORS.
+       ABORT. Clears STATUS.AUTO_ERRORS, in which failed captures are then counted
+       and retried. A capture starts only while SELECT is 1 and no feedback reset is
+       seen.
      - OK at once, then no replies
    * - ABORT
-     - Stops automatic mode, any capture and any training at once. LUT writes already
-       made stay.
+     - Stops automatic mode, any capture and any training at once. Updates that the
+       engine has already sent are still written, within five cycles, and stay.
      - OK at once. A stopped manual capture or training replies ABORTED.
 
 A capture started while pairing waits (STATUS.CAPTURE = 1) records from the first
-pair. A capture takes 1,024 cycles once pairing runs. When SLIP_SEEN or DRIFT_SEEN is
-set as a capture starts, the capture ends at once with SLIP or DRIFT (SLIP first), and
-both flags clear. Software then measures D again.
+pair. A capture started during a feedback reset also waits, until pairing locks again
+after the reset. A capture takes 1,024 cycles once pairing runs. When SLIP_SEEN or
+DRIFT_SEEN is set as a capture starts, the capture ends at once with SLIP or DRIFT
+(SLIP first), and both flags clear.
+
+Pairing is by order, so after a re-lock that follows a slip or a feedback reset the
+alignment can move by one sample. Software must measure D again after any slip, drift
+or feedback reset.
 
 7 Refusals
 ----------
@@ -514,9 +529,19 @@ resource, or says that the order is free.
    * - CAPTURE, TRAIN or AUTO while another of them runs
      - As in the busy rules of section 7.
    * - Third capture after two untrained captures
-     - It starts and reclaims the FULL buffer after the one last captured.
+     - It starts and reclaims the FULL buffer after the one that holds the last
+       completed capture, which is the older of the two.
    * - CONTROL write clearing SELECT or changing TRAIN_CHAIN during a capture
      - The capture ends ABORTED, and pairing restarts in WAIT (OFF when SELECT is 0).
+       In automatic mode the capture ends without a reply and counts in
+       AUTO_ERRORS, and the next automatic capture waits until SELECT is 1.
+   * - Several capture errors in one cycle
+     - The capture ends with the first of FB_RESET, ABORTED, SLIP, FIFO_FULL, DRIFT
+       and FLAGGED that applies.
+   * - CAPTURE or AUTO during a feedback reset
+     - Accepted when SELECT is 1. A manual capture waits (STATUS.CAPTURE = 1) until
+       pairing locks again after the reset, and only a later feedback reset ends it
+       with FB_RESET. Automatic mode starts its first capture after the reset.
    * - Disabling the selected chain during a capture
      - The chain stops sending references, so the capture ends with SLIP. A capture
        of a disabled chain does not complete and must be ended by ABORT.
@@ -558,17 +583,23 @@ While rst_n is low the block takes no transfer on any port. cfg_ready, sts_valid
 tx_strobe and the dac outputs are 0, tx samples are ignored, and no feedback sample is
 written. A running capture, training, fill or automatic mode ends with no reply, and
 replies still queued or owed are discarded. SRAM contents, including the LUTs, are
-kept. Registers return to their reset values. In the first cycle after release
-slot_phase is 0, cfg_ready may rise, and sts_valid rises with the reset notice. A
-packet sent in that cycle is processed normally after the reset notice.
+kept. Registers return to their reset values.
+
+The core leaves reset at the second clk rising edge after rst_n rises, or the third
+when rst_n rises close to an edge, through its reset synchronizer. In the cycle after
+that edge slot_phase is 0. At the next edge
+cfg_ready rises, and sts_valid rises with the reset notice. A packet offered from the
+first cycle after release is transferred once cfg_ready is 1 and is processed normally
+after the reset notice.
 
 9.2 Feedback reset
 ~~~~~~~~~~~~~~~~~~
 
-While fb_rst_n is low and rst_n is high, the core runs on. Samples on fb_i and fb_q are
-ignored, the clk side stops popping within three clk cycles and clears its read
-pointer, pairing returns to WAIT with an empty queue, and a running capture ends with
-FB_RESET. Transmit chains, packets, replies, trainings and fills are not affected.
+fb_rst_n must be held low for at least three clk cycles, because a shorter pulse can
+reset the FIFO write side without being seen on the clk side. While fb_rst_n is low
+and rst_n is high, the core runs on. Samples on fb_i and fb_q are ignored, the clk side
+stops popping within three clk cycles and clears its read pointer, pairing returns to
+WAIT with an empty queue, and a running capture ends with FB_RESET. Transmit chains, packets, replies, trainings and fills are not affected.
 After release the FIFO takes samples again once the fb_clk side's synchronizer
 releases, two fb_clk edges later, and pairing restarts from WAIT. The next capture
 starts correctly.

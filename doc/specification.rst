@@ -14,15 +14,24 @@ shared observation receiver with the delayed reference of the chain under traini
 an adaptation engine updates that chain's gains by per-bin LMS. Tagged 64-bit packets
 configure the block, and replies return on a 32-bit status stream.
 
-The block is one flat level, ``jessheim_dpd``, of about 32,700 cells and eight SRAMs
-in IHP SG13G2. Its ports, packets, replies and registers are given in the Jessheim-DPD
-interface document, which is the reference for everything seen at the pins.
+The block is one flat level, ``jessheim_dpd``, with eight SRAMs in IHP SG13G2. Its
+ports, packets, replies and registers are given in the Jessheim-DPD interface document,
+which is the reference for everything seen at the pins. The notes for chip integration
+are given in the Jessheim-DPD integration notes.
+
+The plan estimated about 32,700 cells. Trial synthesis gives 63,653 cells, of which
+9,004 are registers, which is about twice the plan. The cell area is about 0.97 mm2
+without scan and 1.10 mm2 with every flop counted as its scan twin, and the macros
+take 670,405 um2. No unit is cut or padded to reach a size, and the floorplan of
+section 8 is derived from the synthesized figures. The counts per unit are kept with
+the runs in ``runs/``.
 
 1.1 Units
 ~~~~~~~~~
 
-The design is split into the units in the table below. Each is a module in a file of
-its own, and the wrappers hold all kit cells and macros that the RTL names.
+The design is split into the units in the table below, which gives the cell counts of
+the plan. Each unit is a module in a file of its own, and the wrappers hold all kit
+cells and macros that the RTL names.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +40,7 @@ its own, and the wrappers hold all kit cells and macros that the RTL names.
    * - Instance
      - Module
      - Function
-     - Cells (estimate)
+     - Cells (plan)
    * - u_config
      - config_unit
      - Packet decoder, registers, commands, slot counter, ramp table
@@ -93,8 +102,9 @@ u_buffer1 (capture_ram). The core reset synchronizer is u_reset_sync at the top.
 ~~~~~~~~~~~~~
 
 ``TAPS`` (2 to 4, default 4) sets the number of taps of the actuator and of the
-adaptation. It changes only history depth and sequencing, about 300 cells a tap, and
-is the only parameter of the top level. It is fixed at the first synthesis.
+adaptation. It changes only history depth and sequencing, and it is the only
+parameter of the top level. Trial synthesis shows that each tap fewer saves only about
+300 cells, so TAPS stays at 4.
 
 2 Slot schedule
 ---------------
@@ -136,6 +146,10 @@ off. The actuator pads its pipeline to reach edge E + 24. The window and the del
 line each take four cycles and the envelope six, which is the same in the capture
 unit's envelope instance.
 
+dacN_valid follows the slot counter alone. It is 1 in every slot_phase 0 cycle from
+the second slot after the core reset is released, and the dac words are zero until
+the first sample has passed the pipeline.
+
 2.3 LUT port schedule
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -144,8 +158,10 @@ serves the actuator and port B the LUT's lut_update_unit.
 
 The actuator reads the gain of tap k in cycle k of its slot, so each LUT's port A
 is read in alternate cycles. The even LUT is read in cycles 0 and 2 (taps 0 and 2) and
-the odd LUT in cycles 1 and 3 (taps 1 and 3). These reads happen in each slot, with
-DPD on or off.
+the odd LUT in cycles 1 and 3 (taps 1 and 3). These reads happen in each slot of an
+enabled chain, with DPD on or off. With TAPS below 4 the taps from TAPS up read
+nothing, but their cycles stay in the sequence, so the latency does not depend on
+TAPS.
 
 Port B carries the update loop of section 3.5, host reads and writes of one entry, and
 the identity fill. During a training it reads on one parity of edges and writes on the
@@ -266,9 +282,12 @@ b(n - k) and x(n - k) the bin and windowed sample k slots back.
 
 The history x(n - k) and b(n - k) for k = 1 to 3 holds the windowed samples and bins
 of the previous slots, idle slots included. After reset and after a chain restart it is
-zero (x = 0, b = 0). With DPD off (CONTROL.DPDn_EN = 0) the chain outputs
-y(n) = x(n) with the same latency, and the LUT reads go on. Each 16x14 multiply is
-split into two pipeline stages.
+zero (x = 0, b = 0). Each 16x14 multiply is split into two pipeline stages.
+
+With DPD off (CONTROL.DPDn_EN = 0) the actuator uses a constant gain of 1.0 on tap 0
+and 0 on the other taps in place of the LUT words. The sample then takes the same
+multipliers and the same latency, and y(n) = x(n) exactly. The LUT reads go on.
+DPDn_EN is sampled once a slot, together with the bin.
 
 The place of each tap's gain is given in the table below. Bit 7 of the address is k/2
 and bits 6:0 are the bin.
@@ -306,18 +325,37 @@ Edge   End of cycle  Action
 Requests to one LUT come an even number of cycles apart, at least two, so port B
 reads on one parity of edges and writes on the other. A request two cycles after the
 previous one reads its entry at edge 1, which is before the previous request writes at
-its edge 4. The unit therefore compares each address with that of the previous request
-of the LUT, and on a match takes the old value from the sum register instead of the
-data-out register. Back-to-back updates of one entry then give the same result as
-updates applied one after another. A request four or more cycles later reads the
-written entry from the SRAM, so only the previous request needs the compare.
-Forwarding and the saturating add share one cycle, with about 3 ns of logic (estimate).
+its edge 4. The unit therefore compares the address of each request with the port B
+write at its own edge 2, which is the write of the previous request, and on a match
+takes the old value from the sum register instead of the data-out register.
+Back-to-back updates of one entry then give the same result as updates applied one
+after another. A request four or more cycles later reads the written entry from the
+SRAM, so only the previous request needs the compare. Forwarding and the saturating
+add share one cycle, with about 3 ns of logic (estimate).
+
+A request three cycles after the previous one of the same LUT would need a read and a
+write set up at the same edge. It is not supported, and an assertion in the RTL flags
+it. The adaptation engine keeps each LUT on one parity.
 
 The same port serves host reads and writes of one entry, and the identity fill, which
 writes one address a cycle for 256 cycles. The fill writes {16384, 0} (1.0) to
 addresses 0 to 127 of the even LUT and zero everywhere else, so a filled chain passes
 x(n) unchanged. The configuration unit refuses host access and fills of a chain that
-trains or fills, so these never meet an update.
+trains or fills, so these never meet an update. The update units run on the ungated
+clock, so host access and fills also work while the chain is disabled.
+
+The timing of host access and fill is given in the table below, for a request or
+fill_start that is high in cycle t.
+
+=========== =================================================================
+Access      Timing
+=========== =================================================================
+Host read   passes the loop with a zero step and no write, host_rvalid and
+            the word in cycle t + 4
+Host write  SRAM writes at the end of cycle t + 4, host_rvalid in t + 5
+Fill        address a written at the end of cycle t + 1 + a, fill_busy high
+            in cycles t + 1 to t + 256
+=========== =================================================================
 
 3.6 Reference delay
 ~~~~~~~~~~~~~~~~~~~
@@ -393,6 +431,11 @@ empty. The read side, the pop stage and the pairing stage run on the ungated clo
 FIFO full, as seen from the read side with eight entries held, ends a running capture
 with FIFO_FULL.
 
+The synchronized write pointer passes one more register before the read side uses it.
+A feedback reset clears the write pointer at once and changes several Gray bits
+together, and the extra stage makes sure that fb_reset_seen (section 5.3) is never
+later than the cleared pointer, so the read side never acts on a half-resolved jump.
+
 4.2 Pairing
 ~~~~~~~~~~~
 
@@ -420,7 +463,8 @@ The pairing states are given in the table below.
      - SELECT rising, TRAIN_CHAIN changing while selected, a slip, or
        fb_reset_seen. The queue is emptied.
      - is discarded while fewer than two references are queued. The first pop
-       with two or more queued pairs with the oldest and enters RUN.
+       with two or more queued pairs with the oldest and enters RUN. The queue
+       keeps only the two newest references, so a third push drops the oldest.
    * - RUN
      - the first pair after WAIT
      - pairs with the oldest queued reference.
@@ -428,7 +472,9 @@ The pairing states are given in the table below.
 On entering RUN the unit stores the age of the first pair,
 age0 = (pop cycle count - push_time) mod 16. Waiting for two references keeps the
 queue level between one and three under the synchronizers' one-cycle uncertainty, so a
-pop that resolves a cycle late does not find the queue empty.
+pop that resolves a cycle late does not find the queue empty. Because WAIT keeps only
+the two newest references, pairing locks at the same level after a pause in the pops.
+A pop sees the queue as it stood before a push of the same cycle.
 
 A pop with an empty queue, or a push into a full queue (the push is dropped), is a
 slip, and pairing returns to WAIT with an empty queue. A pair whose age differs from
@@ -460,49 +506,65 @@ Bits      Field
 ========= ==================================================
 
 A capture that meets an error ends at once with one of the statuses in the table below,
-and its buffer is left FREE.
+and its buffer is left FREE. When several causes fall in one cycle, the status that
+comes first in the table is reported.
 
 ============= ===========================================================================
 Status        Cause
 ============= ===========================================================================
-SLIP          a slip during the capture, or SLIP_SEEN set when it starts
-DRIFT         a drift during the capture, or DRIFT_SEEN set (and SLIP_SEEN clear) at start
-FIFO_FULL     the FIFO is full
-FLAGGED       a pair whose reference flag is 0
-FB_RESET      fb_reset_seen (section 5.3)
+FB_RESET      fb_reset_seen rising during the capture (section 5.3)
 ABORTED       the ABORT command, SELECT cleared, or TRAIN_CHAIN changed
+SLIP          a slip during the capture, or SLIP_SEEN set when it starts
+FIFO_FULL     the FIFO is full
+DRIFT         a drift during the capture, or DRIFT_SEEN set (and SLIP_SEEN clear) at start
+FLAGGED       a pair whose reference flag is 0
 ============= ===========================================================================
 
+A capture started while fb_reset_seen is still 1 does not end with FB_RESET. It waits
+(STATUS.CAPTURE = 1) until pairing locks again after the feedback reset, and only a
+feedback reset that arrives later ends it.
+
 When SLIP_SEEN or DRIFT_SEEN is set as a capture starts, the capture ends at once with
-that status, SLIP taking precedence, and both flags clear. A FLAGGED capture shows that
-the delay line reached an idle slot or a slot before its first write, so no pair of
-such a capture is ever stored as good data.
+that status, SLIP taking precedence, and both flags clear. The buffer that the capture
+picked is left FREE, as after any other error. A FLAGGED capture shows that the delay
+line reached an idle slot or a slot before its first write, so no pair of such a
+capture is ever stored as good data.
 
 4.4 Buffers
 ~~~~~~~~~~~
 
 The two capture buffers (u_buffer0 and u_buffer1, single-port 256x64) work as a ping-pong
 pair. Each is FREE, FULL (holding a completed capture, with its chain) or TRAINING. A
-manual CAPTURE uses the buffer after the one last captured if that buffer is not
-TRAINING, else the other, and a FULL buffer that it uses is reclaimed. TRAIN trains the
-most recently completed FULL buffer on that buffer's chain, which is TRAINING until the
-last LUT write and then FREE. An aborted training also leaves its buffer FREE. At most
-one buffer trains at a time, so a capture always finds a buffer, however many untrained
-captures came before.
+manual CAPTURE uses the buffer after the one that holds the last completed capture if
+that buffer is not TRAINING, else the other, and a FULL buffer that it uses is
+reclaimed. A capture that ended in error does not count as completed, so its buffer is
+used again by the next capture. TRAIN trains the most recently completed FULL buffer on
+that buffer's chain, which is TRAINING until the last LUT write and then FREE. An
+aborted training also leaves its buffer FREE. At most one buffer trains at a time, so a
+capture always finds a buffer, however many untrained captures came before.
+
+A host CAPTURE_READ request returns its entry four cycles later, through the read
+register behind the buffer.
 
 4.5 Training
 ~~~~~~~~~~~~
 
 The engine reads the buffer in address order, one word every two cycles, through the
 capture unit's read port, whose data comes two cycles after the request. It sends its
-updates alternately to the even and the odd LUT, one a cycle. Each pass reads all 256
-words, so the two passes of TAPS = 4 take 512 reads and 1,024 cycles. Packet decode,
-the read latency, the two multiplier stages of the error and of the step, and the
-four-edge update loop add about 12 cycles. A training therefore takes about 1,036
-cycles (estimate) from the transfer edge of the TRAIN packet on the cfg port to the edge
-of the last LUT write, against a limit of 1,040. The workload run of the testbench
-measures it. ABORT stops a training at once, and the updates already written stay in
-the LUTs.
+updates alternately to the even and the odd LUT, one a cycle. Pass 1 reads all 256
+words. Pass 2 starts at word 2, because words 0 and 1 give no tap 2 or tap 3 update,
+and it takes their regressors from copies kept during pass 1. With TAPS of 3 or 4 a
+training therefore reads 510 words (256 + 254).
+
+With TAPS = 4 the last LUT write falls 1,031 cycles after the cycle of the engine's
+start pulse. Counted from the transfer edge of the TRAIN packet on the cfg port, which
+adds the packet decode and the start of the engine, the training takes about 1,033 to
+1,034 cycles, against a limit of 1,040. The workload run of the testbench checks the
+count.
+
+ABORT stops the buffer reads at once. Update requests already issued are still
+written, and the engine ends, with its aborted flag, five cycles after the abort
+reaches it. The updates written stay in the LUTs.
 
 4.6 Automatic mode
 ~~~~~~~~~~~~~~~~~~
@@ -510,11 +572,15 @@ the LUTs.
 The AUTO command repeats captures and trainings of the selected chain without posting
 replies. It captures into a buffer that is not TRAINING, and when the capture succeeds
 it starts training on that buffer as soon as the engine is free. It starts the next
-capture at once into the other buffer when that buffer is not TRAINING. A capture
-takes 1,024 cycles and a training about 1,036, so the loop settles at one training
-about every 1,040 cycles. A failed capture is retried and counted in
-STATUS.AUTO_ERRORS, which saturates at 255. ABORT stops automatic mode together with
-its capture and training.
+capture at once into the other buffer when that buffer is not TRAINING. An automatic
+capture starts only while SELECT is 1 and fb_reset_seen is 0. A capture takes 1,024
+cycles and a training 1,031, so the trainings follow one another with a gap of a few
+cycles, and each capture waits for the engine to release a buffer.
+
+A failed capture is retried and counted in STATUS.AUTO_ERRORS, which is cleared when
+AUTO starts and saturates at 255. A capture that ends because SELECT was cleared counts
+as failed, and automatic mode then waits until SELECT is set again. ABORT stops
+automatic mode together with its capture and training.
 
 5 Clocks, resets and modes
 --------------------------
@@ -532,9 +598,11 @@ fb_clk    30.075 ns          0.903 ns     fb_i, fb_q port registers, FIFO write 
           (33.25 MHz)                     its reset synchronizer
 ========= ================== ============ ===============================================
 
-The setup uncertainty is 3% of each period and the hold uncertainty 50 ps. The clk
-domain reaches the fb_clk domain only through the FIFO's Gray-coded write pointer
-(bit_sync per bit) and the synchronized feedback reset.
+The setup uncertainty is 3% of each period and the hold uncertainty 50 ps. The two
+domains meet only in the feedback FIFO. The write pointer crosses into clk and the read
+pointer into fb_clk, both Gray-coded with a bit_sync per bit, and an entry is read in
+clk only after the pointer that covers it has crossed. fb_rst_n reaches clk through a
+bit_sync of its own.
 
 5.2 Core reset
 ~~~~~~~~~~~~~~
@@ -543,13 +611,16 @@ rst_n is asserted asynchronously and released through u_reset_sync, two flops in
 While it is low all clk-domain registers are reset. cfg_ready, sts_valid, tx_strobe and
 the dac outputs are 0, tx samples are ignored, and the FIFO write side is held in reset
 too, so no feedback sample is written. A capture, training, fill or automatic mode that
-was running ends with no reply. The SRAM contents are kept. In the first cycle after
-release slot_phase is 0, cfg_ready may rise, and the reset notice is the first word of
-the status stream, which tells the modem that all open tags are void.
+was running ends with no reply. The SRAM contents are kept.
+
+u_reset_sync releases the core at the second clk edge after rst_n rises, or the third
+when rst_n rises close to an edge. In the cycle after that edge slot_phase is 0. At the next edge cfg_ready rises and the reset notice
+is loaded onto the status port as its first word, which tells the modem that all open
+tags are void.
 
 A chain restart, which happens when CONTROL.CHAINn_EN rises, clears that chain's
 window state, actuator history and delay-line count in the same way, and keeps its
-LUTs.
+LUTs. Samples still in the window, the actuator and the delay line are dropped.
 
 5.3 Feedback reset
 ~~~~~~~~~~~~~~~~~~
@@ -564,6 +635,10 @@ to WAIT with an empty queue, and a running capture ends with FB_RESET. After rel
 fb_reset_seen falls within three clk cycles, before the write side leaves reset two
 fb_clk edges after the release, and feedback samples are then written again.
 
+fb_rst_n must be held low for at least three clk cycles. A shorter pulse still resets
+the write side, but the clk side may miss it, and its read pointer then disagrees with
+the cleared write pointer.
+
 The clk side of the FIFO is reset only by the core reset, asserted asynchronously and
 released synchronously, so a feedback reset never clears a register that running core
 logic reads.
@@ -572,7 +647,7 @@ logic reads.
 ~~~~~~~~~
 
 The two modes of the table below are named func and shift in all constraint and
-sign-off file.
+sign-off files.
 
 ====== ========= ======= ================= ==============================================
 Mode   scan_mode scan_en Clocks            Behaviour
@@ -591,20 +666,41 @@ SRAM.
 ~~~~~~~~
 
 The block has full scan in 16 chains on scan_in[15:0] and scan_out[15:0], of which 15
-are in the clk domain and one is in the fb_clk domain. No chain crosses domains, because lockup
-latches are not on the approved cell list. The RTL drives scan_out to 0, and the layout
-flow swaps each flop for its scan twin and stitches the chains by placement.
+are in the clk domain and one is in the fb_clk domain. No chain crosses domains,
+because lockup latches are not on the approved cell list. The RTL drives scan_out to 0,
+and the layout flow swaps each flop for its scan twin and stitches the chains by
+placement. Chain i runs from scan_in[i] to scan_out[i]. Chains 0 to 14 are on clk and
+hold about 580 flops each in the trial placement, and chain 15 is on fb_clk with about
+230.
 
 5.6 Clock gating
 ~~~~~~~~~~~~~~~~
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` behind the clock_gate wrapper, with the
-test enable on scan_en so that all flops shift in scan. Gating is used at two
-levels. Each chain has a gate enabled by CONTROL.CHAINn_EN, and the adaptation engine
-has one enabled while it trains or when train_start arrives. Synthesis adds gates on
-register groups with a common enable. The port registers, the SRAM clock pins, the FIFO
-read side and the pairing stage are not behind a gate. A disabled chain therefore
-outputs zero on its dac ports and keeps pulsing dacN_valid.
+test enable on scan_en so that all flops shift in scan. The design has four gates,
+one in each chain, one in the adaptation engine and one in the capture unit, as given
+in the table below. Synthesis infers no others, because a gate that it adds would not
+open on scan_en.
+
+========================= ================================ ===============================
+Gate                      Enable                           Registers behind it
+========================= ================================ ===============================
+u_chainN.u_clock_gate     CHAINn_EN, and after it falls    window, envelope, actuator and
+                          to the end of the next           delay-line control of the
+                          slot_phase 0 cycle               chain
+u_adaptation.u_clock_gate train_start or train_busy        the engine, less its done
+                                                           outputs
+u_capture.u_read_gate     a capture buffer read one cycle  read registers of both capture
+                          before                           buffers
+========================= ================================ ===============================
+
+Enabling a chain starts its clock at once and restarts the chain at the end of that
+cycle, and the DAC word loaded in that cycle is zero. After CHAINn_EN falls, the chain
+clock runs until the end of the next slot_phase 0 cycle, so that no strobe of the
+window, envelope or delay line is left high. The port registers, the dac registers,
+the update units, the SRAM clock pins, the FIFO read side and the pairing stage are
+not behind a gate. A disabled chain therefore outputs zero on its dac ports, keeps
+pulsing dacN_valid, and still serves host access and fills of its LUTs.
 
 6 Memories
 ----------
@@ -624,8 +720,10 @@ Each macro is clocked by clk and sits behind a wrapper (lut_ram, delay_ram,
 capture_ram) whose macro instance is u_macro. The wrappers tie the BIST inputs to 0,
 A_DLY and B_DLY to 1 and the byte mask to all ones. MEN, WEN and REN are active high,
 and read data appears after the edge and holds until the next read. All SRAM inputs
-come from registers, and each SRAM output goes straight into a register placed
-within 250 um of its pin, because the output pins allow 64 fF.
+come from registers, and each SRAM output goes into a register placed within 250 um of
+its pin, because the output pins allow 64 fF. Every output reaches its register with
+no logic in front, except port A of each LUT, which passes the collision multiplexer of
+section 2.3.
 
 All signal pins are on the bottom edge on Metal2, and the supply pins run upright on
 Metal4. The read access time at ordinary slew is 5.32 ns at the slow corner and 1.93 ns
@@ -665,8 +763,10 @@ branch. It pays most of the SRAM input hold without delay cells and adds the sam
 time to the 5.32 ns read. A register-to-SRAM path keeps 7.143 - 0.226 - 1.0 = 5.9 ns
 before clock-to-output and SRAM setup, about 5 ns for logic and wire.
 
-The port and SRAM budgets of the table below follow from the interface budgets of the
-requirements.
+The requirements give no budget for the scan ports, so the project allows 10 ns
+outside the block on each scan port in shift, a quarter of the 40 ns period. The port
+and SRAM budgets of the table below follow from these and from the interface budgets of
+the requirements.
 
 ============================================= ========================================= ========
 Path (slow corner)                            Derivation                                Budget
@@ -675,6 +775,8 @@ Modem input to first register                 7.519 - 3.0 - 0.226               
 Register to modem output                      7.519 - 3.0 - 0.226                       4.29 ns
 Register to DAC output                        7.519 - 4.1 - 0.226                       3.19 ns
 Feedback input to first register              30.075 - 13.5 - 0.903                     15.67 ns
+Scan input to first register, shift           40.0 - 10.0 - 1.2                         28.8 ns
+Register to scan output, shift                40.0 - 10.0 - 1.2                         28.8 ns
 SRAM read to register (wire and setup)        7.519 + 1.0 - 5.32 x 1.05 - 0.226         2.71 ns
 ============================================= ========================================= ========
 
@@ -712,9 +814,25 @@ east strip beside the feedback pins. Macros are placed in R0 or MX only, because
 supply pins run upright on Metal4 and are crossed by Metal5 straps. Channels between
 macros are at least 40 um wide, with soft blockages at their mouths.
 
+In R0 every signal pin of the kit's SRAMs is on the south edge, so a macro whose pins
+face south is placed in R0 and one whose pins face north in MX. The orientations that
+follow from the drawing are given in the table below.
+
+=================================== ============ ======
+Macros                              Pins face    Orient
+=================================== ============ ======
+u_chain0.u_lut_even, u_lut_odd      south        R0
+u_chain0.u_delay_ram                north        MX
+u_capture.u_buffer0                 south        R0
+u_capture.u_buffer1                 north        MX
+u_chain1.u_delay_ram                south        R0
+u_chain1.u_lut_even, u_lut_odd      north        MX
+=================================== ============ ======
+
 The outline is a rectangle 1.25 times as wide as it is high, sized so that standard
 cells (with scan flops) and macros fill 56% of the core, which is how the sign-off
-figure counts utilization. The table below derives the core from the trial cell area.
+figure counts utilization. The table below derives the core from the cell area of the
+trial synthesis.
 
 ============================================= ============
 Item                                          Area (um2)
@@ -723,14 +841,16 @@ Four LUTs, 702.83 x 136.97 each               385,067
 Two delay lines, 416.64 x 118.78 each         98,977
 Two capture buffers, 784.48 x 118.78 each     186,361
 Macros                                        670,405
-Standard cells with scan flops (estimate)     590,000
-Cells and macros                              1,260,405
-Core at 56%                                   2,250,722
+Standard cells with scan flops                1,100,000
+Cells and macros                              1,770,405
+Core at 56%                                   3,161,438
 ============================================= ============
 
-At 1.25:1 the core is sqrt(2,250,722 / 1.25) = 1,342 um high and 1,677 um wide, near
-1,680 x 1,340 um. The cell area is an estimate from the units table. At RTL freeze the
-core is sized from the synthesized netlist's cell area, and the outline is then fixed.
+At 1.25:1 the core is sqrt(3,161,438 / 1.25) = 1,590 um high and 1,988 um wide. Rounded
+to whole rows and sites this gives the trial outline, a core of about 1,990 x 1,591 um.
+The plan's estimate of 590,000 um2 of cells gave 1,680 x 1,340 um. Until RTL freeze
+the core follows the synthesized netlist's cell area, and the outline is then fixed.
+Trial placement reached 58.2% utilization after detailed placement.
 
 The pins are placed by interface, as in the table below.
 
@@ -746,9 +866,10 @@ dac1_*                                                 east, lower              
 clk, rst_n, fb_clk, fb_rst_n, scan_*                   south, between the LUTs   38
 ====================================================== ========================= ======
 
-The west edge holds 162 pins over about 1,340 um, a pitch near 8 um. The gap between
-the south LUTs is 1,677 - 2 x 702.83 = 271 um before its 40 um channels, which leaves
-about 190 um for the 38 south pins, a pitch near 5 um.
+The west edge holds 162 pins along 1,591 um. The south pins sit in the gap between the
+two south LUTs, which the floorplan makes 38 x 1.92 + 2 x 10 = 92.96 um wide, for a pin
+pitch of 1.92 um and 10 um of clearance at each side. The north LUTs keep the same gap,
+so the two chains mirror each other.
 
 9 Power grid
 ------------
@@ -758,8 +879,10 @@ The block's power pins (VDD, VSS) are on TopMetal1, and the chip joins them from
 TopMetal2, which the block never uses. Metal5 straps run over each SRAM to reach its
 Metal4 supply pins, and VDDARRAY! joins VDD. Signals are routed on Metal1 to Metal5,
 and over the SRAMs only on Metal5 between the straps. The static IR drop on each rail
-must stay within 3% of the supply, at the power of the testbench's workload run. The
-block is flat, so the whole limit applies to its grid from its TopMetal1 pins.
+must stay within 3% of the supply, at the power of the testbench's workload run. This
+is the block's own limit, taken from its TopMetal1 pins. The chip's grid adds its own
+drop on top, so the block's grid is sized well inside the limit. The estimate in
+"Layout stages of jessheim_dpd", section 3.2, is 0.9% on the worst path.
 
 10 Library
 ----------
@@ -848,6 +971,11 @@ which no control output is unknown after reset, are checked by scripts of the pr
 --------------
 
 After a drift the design reports DRIFT or DRIFT_SEEN but does not realign itself.
-Software measures D again from a new capture. The cell counts, the core area and the
-training time in this document are estimates until synthesis and the workload run
-give measured figures.
+Pairing is by order, so after a re-lock that follows a slip or a feedback reset the
+alignment can move by one sample when the feedback phase sits on the synchronizer
+boundary. Software therefore measures D again from a new capture after any slip, drift
+or feedback reset.
+
+The block has about twice the cells of the plan (section 1), and the floorplan
+follows the synthesized size until RTL freeze. The cell counts of the units table are
+those of the plan.
