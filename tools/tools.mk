@@ -13,7 +13,8 @@ SYNTH_RUN      = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 #  Layout
 # ------------------------------------------------------------------------------
 LAYOUT_TOOL   := laypnr
-LAYOUT_RUN     = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
+LAYOUT_HOOKS  := tools/layout_hooks.tcl
+LAYOUT_RUN     = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
 
 # Scripts that open a second database in one session need OpenROAD itself.
 OPENROAD_RUN   = openroad -threads $(THREADS) -no_splash -exit
