@@ -108,9 +108,11 @@ $(NETLIST): $(STAMPS)/synth.sha
 # STAGE.def there. A stage is redone when its script, the common flow files,
 # the constraints, the library views or the DEF of the stage before it change.
 LAYOUT_STAGES ?= floorplan macros pins scan_swap pdn place scan_stitch detail_place
+ROUTE_STAGES  ?= cts repair global_route detail_route finish
 PLACED        ?= $(lastword $(LAYOUT_STAGES))
 PNR_DIR       := $(BUILD)/pnr
-FLOW_COMMON   := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
+FLOW_COMMON   := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) $(ROUTE_STAGES:%=flow/%.tcl), \
+                   $(wildcard flow/*.tcl))
 
 LAYOUT_VIEWS  := $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIB) $(KIT_LEF) $(TECH_LEF) $(SRAM_LIBS) $(SRAM_LEFS)
 
@@ -144,6 +146,43 @@ PLACED_NETLIST := $(PNR_DIR)/$(PLACED).v
 
 $(PLACED_NETLIST): $(PNR_DIR)/$(PLACED).def
 	test -s $@ || { echo "stage $(PLACED) wrote no netlist"; exit 1; }
+
+# ------------------------------------------------------------------------------
+#  Clock tree and routing
+# ------------------------------------------------------------------------------
+# The stages after placement time the fast corner too, so its views join
+# their stamps. The last stage writes the final DEF, database and netlist.
+FAST_VIEWS := $(KIT_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+              $(foreach sram,$(SRAMS),$(SRAM_REF)/lib/$(sram)_fast_1p32V_m55C.lib)
+ROUTED     := $(lastword $(ROUTE_STAGES))
+FINAL_DEF  := $(PNR_DIR)/final.def
+FINAL_GDS  := $(PNR_DIR)/final.gds
+
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call layout_stage,$(stage),$(previous) $(FAST_VIEWS) $(LAYOUT_HOOKS)))$(eval \
+  previous := $(PNR_DIR)/$(stage).def))
+
+.PHONY: route gds
+route: $(FINAL_DEF)
+
+$(FINAL_DEF) $(PNR_DIR)/final.v: $(PNR_DIR)/$(ROUTED).def
+	test -s $@ || { echo "stage $(ROUTED) wrote no $(notdir $@)"; exit 1; }
+
+# ------------------------------------------------------------------------------
+#  GDS
+# ------------------------------------------------------------------------------
+# The kit's cell and SRAM layouts are merged from the PDK by path.
+GDS_IN := scripts/stream_gds.py $(CELL_REF)/gds/sg13g2_stdcell.gds \
+          $(foreach sram,$(SRAMS),$(SRAM_REF)/gds/$(sram).gds)
+
+gds: $(FINAL_GDS)
+
+$(STAMPS)/gds.sha: $(FINAL_DEF) FORCE
+	$(call stamp,gds,$(GDS_IN) $(FINAL_DEF),)
+
+$(FINAL_GDS): $(STAMPS)/gds.sha
+	python3 scripts/stream_gds.py --def $(FINAL_DEF) --out $@ --pdk-root $(PDK_ROOT) \
+	  > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -10 $(PNR_DIR)/logs/gds.log; exit 1; }
+	tail -1 $(PNR_DIR)/logs/gds.log
 
 # ------------------------------------------------------------------------------
 #  Layout checks
@@ -245,6 +284,12 @@ picture: $(PNR_DIR)/$(PLACED).def
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(PNR_DIR)/$(PLACED).def \
 	  PICTURE_PNG=$(PNR_DIR)/layout.png $(OPENROAD_RUN) scripts/layout_picture.tcl \
 	  > $(PNR_DIR)/logs/picture.log 2>&1 || { tail -10 $(PNR_DIR)/logs/picture.log; exit 1; }
+
+.PHONY: route-picture
+route-picture: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(FINAL_DEF) \
+	  PICTURE_PNG=$(PNR_DIR)/final.png $(OPENROAD_RUN) scripts/layout_picture.tcl \
+	  > $(PNR_DIR)/logs/route_picture.log 2>&1 || { tail -10 $(PNR_DIR)/logs/route_picture.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 #  CI

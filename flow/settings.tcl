@@ -163,6 +163,82 @@ set max_displacement    {200 40}
 set report_paths        10
 
 # ------------------------------------------------------------------------------
+#  Corners after the clock tree
+# ------------------------------------------------------------------------------
+# Cell and SRAM views of each corner. The SRAM's fast view is characterized at
+# -55 C and the cells' at -40 C, and the fast corner pairs them.
+set corner_table {
+  slow  {slow_1p08V_125C  slow_1p08V_125C}
+  fast  {fast_1p32V_m40C  fast_1p32V_m55C}
+}
+
+# The kit's nominal extraction rules. Sign-off reads the same rules with the
+# capacitance 12 % higher at slow and 12 % lower at fast.
+set extraction_rules    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# ------------------------------------------------------------------------------
+#  Clock tree
+# ------------------------------------------------------------------------------
+# The Liberty fanout limit of 8 binds the clock nets too.
+set cts_cluster_size    8
+set cts_max_skew        0.15
+
+# The SRAM clock pins hang on a branch of their own, taken off the clock port
+# ahead of every clock gate. Each SRAM's latency is aimed at sram_lead ahead
+# of the register tree's mean arrival at the slow corner, which pays most of
+# the SRAM input hold without delay cells.
+set sram_clock_pins     {A_CLK B_CLK}
+set sram_lead           1.0
+set sram_lead_tolerance 0.05
+set sram_lead_fast_min  0.4
+set branch_root_buffer  sg13g2_buf_16
+set branch_buffer       sg13g2_buf_16
+set branch_pad_buffer   sg13g2_buf_2
+set branch_stage_length 550.0
+set branch_clearance    5.0
+set branch_rounds       8
+
+# Where the farthest SRAM cannot arrive that early, the register tree is
+# delayed as a whole by buffers between the clock port and its root.
+set tree_pad_buffer     sg13g2_buf_8
+
+# ------------------------------------------------------------------------------
+#  Repair after the tree
+# ------------------------------------------------------------------------------
+# Setup reads worse on global routes than on the placement, so the repair
+# keeps some slack in hand. Hold into the SRAMs needs a margin of 0.1 ns to
+# hold at sign-off.
+set setup_margin        0.1
+set repair_tns          100
+set hold_margin         0.1
+set hold_buffer_percent 8
+set hold_buffer_pattern {^hold[0-9]+$}
+
+# ------------------------------------------------------------------------------
+#  Global routing
+# ------------------------------------------------------------------------------
+# Capacity cut on each signal layer. Detailed routing crowds Metal2 the most,
+# so it keeps the largest share free.
+set route_adjustments {
+  Metal2  0.65
+  Metal3  0.50
+  Metal4  0.15
+  Metal5  0.15
+}
+set route_seed          1
+set route_setup_margin  0.0
+set route_hold_margin   0.1
+set antenna_diode       sg13g2_antennanp
+set antenna_margin      10
+
+# ------------------------------------------------------------------------------
+#  Detailed routing
+# ------------------------------------------------------------------------------
+set filler_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit    1800
+set antenna_rounds      2
+
+# ------------------------------------------------------------------------------
 #  Layout check
 # ------------------------------------------------------------------------------
 set check_utilization_tolerance 0.01
