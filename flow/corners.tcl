@@ -5,11 +5,12 @@
 # Corners must be named before any Liberty file is read, so a stage that times
 # both corners opens its database through this proc.
 proc open_stage_corners {stage} {
-  global result_dir corner_table kit_dir sram_dir sram_masters
+  global result_dir corner_table kit_dir sram_dir sram_masters route_thread_count
   set path $result_dir/$stage.odb
   if {![file exists $path]} {
     error "no database of stage $stage at $path"
   }
+  set_thread_count $route_thread_count
   define_corners {*}[dict keys $corner_table]
   read_db $path
   dict for {corner views} $corner_table {

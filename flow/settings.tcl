@@ -172,6 +172,10 @@ set corner_table {
   fast  {fast_1p32V_m40C  fast_1p32V_m55C}
 }
 
+# The stages from the clock tree on pin their thread count, since detailed
+# routing with another count gives another result.
+set route_thread_count  8
+
 # The kit's nominal extraction rules. Sign-off reads the same rules with the
 # capacitance 12 % higher at slow and 12 % lower at fast.
 set extraction_rules    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
