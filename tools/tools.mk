@@ -40,6 +40,10 @@ eqcheck: equiv
 SIM_TOOL      := poppy
 SIM_RUN        = $(SIM_TOOL) sim
 
+# Netlist runs take a file list, a top and plusargs from the scripts.
+SIM_THREADS   := 4
+SIM_GATE_RUN   = tools/sim_gate.sh $(SIM_THREADS)
+
 # ------------------------------------------------------------------------------
 #  Versions
 # ------------------------------------------------------------------------------
