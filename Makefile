@@ -292,6 +292,53 @@ route-picture: $(FINAL_DEF)
 	  > $(PNR_DIR)/logs/route_picture.log 2>&1 || { tail -10 $(PNR_DIR)/logs/route_picture.log; exit 1; }
 
 # ------------------------------------------------------------------------------
+#  Netlist simulation
+# ------------------------------------------------------------------------------
+# The routed netlist runs with the kit's cell and SRAM models. The scan check
+# takes each chain's length from the stitch stage's report.
+SIM_DIR       := $(BUILD)/dftsim
+FINAL_NETLIST := $(PNR_DIR)/final.v
+STITCH_REPORT := $(PNR_DIR)/scan_stitch.rpt
+NETLIST_SIM    = python3 scripts/netlist_sim.py --simulator "$(SIM_GATE_RUN)" --pdk-root $(PDK_ROOT)
+NETLIST_FAULTS = python3 tests/cases/netlist_faults.py --netlist $(FINAL_NETLIST)
+
+# The damaged copies and what each must fail. Flops are counted from 0 at
+# scan_in. An exit other than 1 means that the check did not run.
+SCAN_FAULTS        := --cut 3:291 --swap 7:100 8:300 --invert 11
+SCAN_FAULT_CHAINS  := 3 7 8 11
+XPROP_FAULTS       := --no-reset 'u_config.slot_phase[0]'
+XPROP_FAULT_OUTPUT := tx_strobe
+
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad
+check-scan: $(FINAL_NETLIST)
+	$(NETLIST_SIM) scan --netlist $(FINAL_NETLIST) --report $(STITCH_REPORT) --work $(SIM_DIR)/scan
+
+check-scan-bad: $(FINAL_NETLIST)
+	mkdir -p $(SIM_DIR)/scan_bad
+	$(NETLIST_FAULTS) --out $(SIM_DIR)/scan_bad/final.v $(SCAN_FAULTS)
+	status=0; $(NETLIST_SIM) scan --netlist $(SIM_DIR)/scan_bad/final.v --report $(STITCH_REPORT) \
+	  --work $(SIM_DIR)/scan_bad | tee $(SIM_DIR)/scan_bad/result.txt || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on the damaged chains, got $$status"; exit 1; fi; \
+	failed=$$(awk '$$5 == "FAIL" {print $$1}' $(SIM_DIR)/scan_bad/result.txt | xargs); \
+	if [ "$$failed" != "$(SCAN_FAULT_CHAINS)" ]; then \
+	  echo "expected chains $(SCAN_FAULT_CHAINS) to fail, got '$$failed'"; exit 1; fi
+	echo "the damaged chains $(SCAN_FAULT_CHAINS) fail, as they must"
+
+check-xprop: $(FINAL_NETLIST)
+	$(NETLIST_SIM) xprop --netlist $(FINAL_NETLIST) --work $(SIM_DIR)/xprop
+
+check-xprop-bad: $(FINAL_NETLIST)
+	mkdir -p $(SIM_DIR)/xprop_bad
+	$(NETLIST_FAULTS) --out $(SIM_DIR)/xprop_bad/final.v $(XPROP_FAULTS)
+	status=0; $(NETLIST_SIM) xprop --netlist $(SIM_DIR)/xprop_bad/final.v \
+	  --work $(SIM_DIR)/xprop_bad | tee $(SIM_DIR)/xprop_bad/result.txt || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on the unreset flop, got $$status"; exit 1; fi; \
+	if ! awk '$$1 == "$(XPROP_FAULT_OUTPUT)" && $$4 == "FAIL" {found = 1} END {exit !found}' \
+	  $(SIM_DIR)/xprop_bad/result.txt; then \
+	  echo "expected $(XPROP_FAULT_OUTPUT) to be unknown"; exit 1; fi
+	echo "$(XPROP_FAULT_OUTPUT) is unknown without the flop's reset, as it must be"
+
+# ------------------------------------------------------------------------------
 #  CI
 # ------------------------------------------------------------------------------
 CI_STEPS := lock bench synth check-cells check-cells-bad layout check-placed \
