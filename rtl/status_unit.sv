@@ -62,7 +62,8 @@ module status_unit (
     // ==========================================================================
 
     // sts_ready reaches the load enable through this one gate. Registering it
-    // would show a word twice or lose one.
+    // would show a word twice or lose one. An empty queue loads zeros, because
+    // the entry under the read pointer may never have been written.
     logic load;
 
     assign load = !sts_valid || sts_ready;
@@ -81,8 +82,8 @@ module status_unit (
             if (load) begin
                 read_pointer <= read_pointer + {4'd0, !queue_empty};
                 sts_valid    <= !queue_empty;
-                sts_last     <= queue_head[32];
-                sts_data     <= queue_head[31:0];
+                sts_last     <= !queue_empty && queue_head[32];
+                sts_data     <= queue_empty ? 32'd0 : queue_head[31:0];
             end
         end
     end
