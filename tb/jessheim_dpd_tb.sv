@@ -9,9 +9,9 @@
 // ==============================================================================
 interface jessheim_dpd_tb_ports;
     logic              clk       = 1'b0;
-    logic              rst_n     = 1'b0;
+    logic              rst_n     = 1'b1;
     logic              fb_clk    = 1'b0;
-    logic              fb_rst_n  = 1'b0;
+    logic              fb_rst_n  = 1'b1;
     wire               tx_strobe;
     logic [1:0]        tx_valid = 2'b0;
     logic [1:0]        tx_first = 2'b0;
@@ -137,7 +137,7 @@ localparam int SOURCE_IDLE  = 0;
 localparam int SOURCE_FILE  = 1;
 localparam int SOURCE_TONE  = 2;
 localparam int SOURCE_RUNS  = 3;
-localparam int SOURCE_CONST = 4;
+localparam int SOURCE_CYCLE = 4;
 localparam int SOURCE_WORK  = 5;
 
 // Output expectations
@@ -206,8 +206,8 @@ bit          source_on     [2];
 bit          tx_junk;
 int          file_base     [2];
 int          file_length;
-int          const_i       [2];
-int          const_q       [2];
+int          cycle_i       [4];
+int          cycle_q       [4];
 int          run_left      [2];
 int          run_i         [2];
 int          run_q         [2];
@@ -560,8 +560,8 @@ function logic [27:0] model_step(int chain, logic [31:0] sample);
                          envelope_bin(window_i, window_q, model_scale(), model_shift()));
 endfunction
 
-// Output of a constant input with the given gain of each tap
-function logic [27:0] constant_output(int x_i, int x_q, logic [31:0] gains [4]);
+// DPD output of a slot of the four-sample cycle with the given gain of each tap
+function logic [27:0] cycle_output(int slot, logic [31:0] gains [4]);
     longint acc_i;
     longint acc_q;
     int     gain_i;
@@ -571,8 +571,8 @@ function logic [27:0] constant_output(int x_i, int x_q, logic [31:0] gains [4]);
     for (int tap = 0; tap < TAPS; tap++) begin
         gain_i = signed_field(gains[tap][31:16], 16);
         gain_q = signed_field(gains[tap][15:0], 16);
-        acc_i += longint'(gain_i) * x_i - longint'(gain_q) * x_q;
-        acc_q += longint'(gain_i) * x_q + longint'(gain_q) * x_i;
+        acc_i += longint'(gain_i) * cycle_i[(slot - tap) % 4] - longint'(gain_q) * cycle_q[(slot - tap) % 4];
+        acc_q += longint'(gain_i) * cycle_q[(slot - tap) % 4] + longint'(gain_q) * cycle_i[(slot - tap) % 4];
     end
     acc_i = saturate((acc_i + 8192) >>> 14, 14);
     acc_q = saturate((acc_q + 8192) >>> 14, 14);
@@ -734,8 +734,8 @@ function logic [31:0] source_sample(int chain, int slot);
             x_i = ($urandom_range(0, 1) && run_i[chain] != -8192) ? -run_i[chain] : run_i[chain];
             return sample_word(1'b1, run_left[chain] == 0, x_i, run_q[chain]);
         end
-        SOURCE_CONST:
-            return sample_word(1'b1, 1'b0, const_i[chain], const_q[chain]);
+        SOURCE_CYCLE:
+            return sample_word(1'b1, 1'b0, cycle_i[slot % 4], cycle_q[slot % 4]);
         SOURCE_WORK: begin
             if (symbol_left[chain] == 0)
                 symbol_left[chain] = 80;
@@ -1004,7 +1004,8 @@ endfunction
 
 function void take_word(logic [31:0] word, bit last);
     if ($isunknown({last, word})) begin
-        fail($sformatf("status word %h with last %b is unknown", word, last));
+        fail($sformatf("status word %h with last %b is unknown (%0d words left of the reply to %s)", word, last,
+                       words_left, words_left > 0 ? describe(tag_packet[reply_tag]) : "no packet"));
         return;
     end
     if (words_left == 0) begin
@@ -1448,7 +1449,8 @@ endfunction
 // rst_n falls between a rising and a falling clk edge, so a word the bench has
 // decided to take at the next rising edge is never counted
 // The top level applies the change delay_ns after the next clk edge of the
-// given kind; the request is made half a cycle ahead of that edge
+// given kind. The request is made half a cycle ahead of that edge, and the
+// task returns once the pin has changed.
 virtual task set_pin(input int name, input logic value, input bit on_rise, input real delay_ns);
     if (on_rise)
         @(negedge port.clk);
@@ -1463,8 +1465,12 @@ virtual task set_pin(input int name, input logic value, input bit on_rise, input
         @(posedge port.clk);
     else
         @(negedge port.clk);
-    #(delay_ns + 0.001);
-    check(!pin_pending, "reset pin change not applied");
+
+    // Wait on the pin rather than a delay, which the class scope may round
+    if (name == PIN_CORE_RESET && port.rst_n !== value)
+        @(port.rst_n);
+    if (name == PIN_FEEDBACK_RESET && port.fb_rst_n !== value)
+        @(port.fb_rst_n);
 endtask
 
 virtual task assert_core_reset();
@@ -2327,20 +2333,25 @@ endtask
 // ==============================================================================
 //  Run: lut_access
 // ==============================================================================
-// Follows the DPD output of a constant input through the versions that each of
-// the four gains passes, within three versions of a gain a slot
-virtual task watch_versions(input int x_i, input int x_q, input int tag, input int slots_after);
-    int          current [4];
-    int          best [4];
-    int          trial [4];
-    int          best_score;
-    int          score;
+// Follows the DPD output of the cycling input through the versions that each of
+// the four gains passes. Every tuple of versions that explains all outputs so
+// far is kept, because the steps of the taps move the output alike and one
+// output seldom tells the taps apart. A gain can gain at most three versions
+// from one slot to the next.
+virtual task watch_versions(input int tag, input int slots_after);
+    longint      states [$];
+    longint      next_states [$];
+    bit          known [longint];
+    int          versions [4];
     int          seen;
     int          stop_slot;
+    int          largest;
+    bit          final_seen;
     logic [31:0] gains [4];
     logic [27:0] value;
-    for (int tap = 0; tap < 4; tap++)
-        current[tap] = 0;
+    longint      state;
+    states.push_back(0);
+    largest   = 1;
     seen      = latest_dac[0];
     stop_slot = -1;
     while (stop_slot < 0 || latest_dac[0] < stop_slot) begin
@@ -2351,37 +2362,51 @@ virtual task watch_versions(input int x_i, input int x_q, input int tag, input i
             continue;
         seen  = latest_dac[0];
         value = dac_history[0][seen % HISTORY];
-        best_score = -1;
-        // The search also steps back, because a version that gave the same
-        // output as a later one may have been taken too far ahead
-        for (int combination = 0; combination < 2401; combination++) begin
-            score = 0;
-            for (int tap = 0; tap < 4; tap++) begin
-                trial[tap] = current[tap] - 3 + (combination / (7 ** tap)) % 7;
-                if (trial[tap] < 0)
-                    trial[tap] = 0;
-                if (trial[tap] >= gain_versions[tap].size())
-                    trial[tap] = gain_versions[tap].size() - 1;
-                gains[tap] = gain_versions[tap][trial[tap]];
-                score += trial[tap];
-            end
-            if (constant_output(x_i, x_q, gains) == value && score > best_score) begin
-                best_score = score;
-                best = trial;
+        next_states.delete();
+        known.delete();
+        foreach (states[index]) begin
+            for (int step = 0; step < 256; step++) begin
+                for (int tap = 0; tap < 4; tap++) begin
+                    versions[tap] = int'((states[index] >> (16 * tap)) & 16'hFFFF) + ((step >> (2 * tap)) & 3);
+                    if (versions[tap] >= gain_versions[tap].size())
+                        versions[tap] = gain_versions[tap].size() - 1;
+                    gains[tap] = gain_versions[tap][versions[tap]];
+                end
+                state = {16'(versions[3]), 16'(versions[2]), 16'(versions[1]), 16'(versions[0])};
+                if (!known.exists(state) && cycle_output(seen, gains) == value) begin
+                    known[state] = 1'b1;
+                    next_states.push_back(state);
+                end
             end
         end
         checks++;
-        if (best_score < 0) begin
-            fail($sformatf("DPD output %h of slot %0d matches no gains within three versions of %0d %0d %0d %0d",
-                           value, seen, current[0], current[1], current[2], current[3]));
+        if (next_states.size() == 0) begin
+            state = states[0];
+            fail($sformatf("DPD output %h of slot %0d matches no gains within three versions of %0d %0d %0d %0d (one of %0d tuples)",
+                           value, seen, state[15:0], state[31:16], state[47:32], state[63:48], states.size()));
             return;
         end
-        current = best;
+        if (next_states.size() > 512) begin
+            fail($sformatf("DPD output of slot %0d fits %0d tuples of gain versions, too many to follow",
+                           seen, next_states.size()));
+            return;
+        end
+        if (next_states.size() > largest)
+            largest = next_states.size();
+        states = next_states;
     end
-    for (int tap = 0; tap < 4; tap++)
-        check(current[tap] == gain_versions[tap].size() - 1,
-              $sformatf("DPD still uses version %0d of %0d of tap %0d after the write", current[tap],
-                        gain_versions[tap].size() - 1, tap));
+    final_seen = 1'b0;
+    foreach (states[index]) begin
+        final_seen = 1'b1;
+        for (int tap = 0; tap < 4; tap++)
+            if (((states[index] >> (16 * tap)) & 16'hFFFF) != gain_versions[tap].size() - 1)
+                final_seen = 1'b0;
+        if (final_seen)
+            break;
+    end
+    check(final_seen, "DPD output does not show the last version of every gain after the write");
+    $display("DPD output followed through %0d, %0d, %0d and %0d gain versions, at most %0d tuples fit one slot",
+             gain_versions[0].size(), gain_versions[1].size(), gain_versions[2].size(), gain_versions[3].size(), largest);
 endtask
 
 virtual task run_lut_access();
@@ -2465,14 +2490,18 @@ virtual task run_lut_access();
     check_lut_image(0, "the adaptation model after training from runs");
     check_lut_image(1, "the identity fill made during the training");
 
-    // Constant input: every update hits one entry of each tap, and the DPD reads
-    // those entries while they are written
+    // Four samples of one bin in turn: every update hits one entry of each tap,
+    // and the DPD reads those entries while they are written. The samples differ
+    // so that each tap's gain shows in the output on its own, where a constant
+    // input would show only the sum of the four.
     constant_bin = 40;
-    source_mode[0] = SOURCE_CONST;
-    const_i[0] = 2400;
-    const_q[0] = -1100;
-    check(envelope_bin(2400, -1100, 154, 14) == constant_bin,
-          $sformatf("constant input falls in bin %0d", envelope_bin(2400, -1100, 154, 14)));
+    cycle_i = '{2400, -2400, 1100, -1100};
+    cycle_q = '{-1100, -1100, 2400, 2400};
+    for (int index = 0; index < 4; index++)
+        check(envelope_bin(cycle_i[index], cycle_q[index], 154, 14) == constant_bin,
+              $sformatf("cycle sample %0d falls in bin %0d", index,
+                        envelope_bin(cycle_i[index], cycle_q[index], 154, 14)));
+    source_mode[0] = SOURCE_CYCLE;
     reg_write(REG_ADAPT, 32'd16);
     wait_slots(300);
     capture(ST_OK, buffer);
@@ -2490,12 +2519,12 @@ virtual task run_lut_access();
             if (trace_lut[update] == tap % 2 && trace_address[update] == lut_address(tap, constant_bin))
                 gain_versions[tap].push_back(trace_word[update]);
     check(gain_versions[0].size() > 200 && gain_versions[3].size() > 200,
-          $sformatf("constant input gave only %0d updates of tap 0", gain_versions[0].size() - 1));
+          $sformatf("the cycling input gave only %0d updates of tap 0", gain_versions[0].size() - 1));
     post(command_packet(OP_TRAIN, 0), ST_OK, 1'b0, 32'h0, tag);
-    watch_versions(const_i[0], const_q[0], tag, 3);
+    watch_versions(tag, 3);
     finish(tag, header, voided);
     lut_image[0] = train_image;
-    check_lut_image(0, "the adaptation model after training from a constant input");
+    check_lut_image(0, "the adaptation model after training from the cycling input");
 
     // Host write of an entry that the DPD reads
     for (int tap = 0; tap < 4; tap++) begin
@@ -2504,7 +2533,7 @@ virtual task run_lut_access();
     end
     gain_versions[0].push_back(32'h3000_0400);
     post(lut_write_packet(0, 0, constant_bin, 32'h3000_0400), ST_OK, 1'b0, 32'h0, tag);
-    watch_versions(const_i[0], const_q[0], tag, 3);
+    watch_versions(tag, 3);
     finish(tag, header, voided);
 endtask
 
@@ -2686,12 +2715,14 @@ function void init_bench();
         tag_voided[tag] = 1'b0;
         tag_lost[tag]   = 1'b0;
     end
+    for (int index = 0; index < 4; index++) begin
+        cycle_i[index] = 0;
+        cycle_q[index] = 0;
+    end
     for (int chain = 0; chain < 2; chain++) begin
         source_mode[chain]  = SOURCE_IDLE;
         source_on[chain]    = 1'b0;
         file_base[chain]    = 0;
-        const_i[chain]      = 0;
-        const_q[chain]      = 0;
         run_left[chain]     = 0;
         run_i[chain]        = 0;
         run_q[chain]        = 0;
@@ -2887,6 +2918,13 @@ always @(negedge ports.clk)
 always @(posedge ports.fb_clk)
     if (ready)
         {ports.fb_i, ports.fb_q} <= bench.feedback_sample();
+
+// Both resets fall just after time 0, so they act before the first clk edge
+initial begin
+    #0.1;
+    ports.rst_n    = 1'b0;
+    ports.fb_rst_n = 1'b0;
+end
 
 // Clocks
 initial begin
