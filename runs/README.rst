@@ -1,0 +1,52 @@
+Runs of jessheim_dpd
+====================
+
+Each row of the table below is one run of the flow that decided something. Figures
+are the flow's own reports at the slow corner (setup) and at the worse of the slow
+and fast corners (hold), with 5% derates and the specification's uncertainty, until
+a sign-off run gives its own. Area is standard-cell area without the 670,405 um2 of
+SRAMs. A record of each run stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 14 9 9 9 10 8 12
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - 9fde537
+     - synthesis
+     - +0.15 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 968,276
+   * - r02
+     - bf67149
+     - detailed placement
+     - -0.040
+     - -0.040
+     - n/a (ideal clocks)
+     - n/a
+     - n/a
+     - 1,098,721 with scan
+   * - r03
+     - bf67149
+     - routed, GDS
+     - +0.286
+     - 0
+     - +0.079 (fast)
+     - 21 at global route, 0 after
+     - 0 (router)
+     - 1,191,493
+
+r01 is recorded in ``r01_trial_synthesis.rst``, and r02 and r03, which are one pass of
+the layout, in ``r02_first_pass.rst``.
