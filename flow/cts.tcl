@@ -70,10 +70,12 @@ proc clear_point {x y} {
   return [list $x $y]
 }
 
+# A netlist keeps instances and nets in one name space, so the buffer's output
+# net takes the buffer's name with _out added.
 proc add_buffer {master name x y input} {
   global block db
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $net

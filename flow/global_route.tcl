@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
-open_stage_corners repair
+open_stage_corners shift_hold
 read_clocked_constraints
 
 # ------------------------------------------------------------------------------

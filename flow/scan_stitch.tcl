@@ -195,7 +195,7 @@ while {[llength $sinks] > $scan_fanout} {
   foreach group [split_groups $sinks $scan_fanout] {
     set name "scan_en_tree_${level}_$group_index"
     set buffer [odb::dbInst_create $block $enable_buffer $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     set x 0
     set y 0
     foreach sink $group {

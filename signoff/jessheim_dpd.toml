@@ -6,13 +6,17 @@ include = "signoff/jessheim_dpd.limits.toml"
 design  = "design.json"
 patience = 3
 
+# A copy of the layout can be judged while the flow goes on: -D layout=FOLDER
+[vars]
+layout = "build/pnr"
+
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 [files]
 synth = "build/synth/jessheim_dpd.v"
-def   = "build/pnr/final.def"
-gds   = "build/pnr/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # The layout is built on the kit's own technology LEF, not the flow platform's
 [platform]
