@@ -19,12 +19,10 @@ ports, packets, replies and registers are given in the Jessheim-DPD interface do
 which is the reference for everything seen at the pins. The notes for chip integration
 are given in the Jessheim-DPD integration notes.
 
-The plan estimated about 32,700 cells. Trial synthesis gives 63,653 cells, of which
-9,004 are registers, which is about twice the plan. The cell area is about 0.97 mm2
-without scan and 1.10 mm2 with every flop counted as its scan twin, and the macros
-take 670,405 um2. No unit is cut or padded to reach a size, and the floorplan of
-section 8 is derived from the synthesized figures. The counts per unit are kept with
-the runs in ``runs/``.
+The plan estimated about 32,700 cells. Synthesis of the frozen RTL (section 1.3)
+gives 63,539 cells, of which 8,968 are registers, which is about twice the plan. No
+unit is cut or padded to reach a size, and the floorplan of section 8 is derived from
+the synthesized figures. The counts per unit are kept with the runs in ``runs/``.
 
 1.1 Units
 ~~~~~~~~~
@@ -105,6 +103,31 @@ u_buffer1 (capture_ram). The core reset synchronizer is u_reset_sync at the top.
 adaptation. It changes only history depth and sequencing, and it is the only
 parameter of the top level. Trial synthesis shows that each tap fewer saves only about
 300 cells, so TAPS stays at 4.
+
+1.3 RTL freeze
+~~~~~~~~~~~~~~
+
+The RTL is frozen at commit b6b335b. The synthesized figures of that commit and the
+outline that follows from them are given in the table below. The outline is 56 % of
+the cell area with scan twins plus the macro area, at an aspect ratio of 1.25:1,
+rounded to whole sites and rows. The floorplan uses this outline from the freeze on,
+and no longer follows the netlist. A later change to the RTL needs a reason from a
+report, a review or a failing test, which its commit gives.
+
+================================== ===================
+Quantity                           Value at freeze
+================================== ===================
+Cells, eight SRAMs included        63,539
+Registers                          8,968
+Cell area, without scan            971,095 um2
+Cell area, flops as scan twins     1,101,511 um2
+Macro area, eight SRAMs            670,405 um2
+Core width x height                1,988.64 x 1,591.38 um
+Core area                          3.1647 mm2
+Die width x height                 2,008.80 x 1,614.06 um
+Die area                           3.2423 mm2
+Utilization at floorplan           55.99 %
+================================== ===================
 
 2 Slot schedule
 ---------------
@@ -832,7 +855,7 @@ u_chain1.u_lut_even, u_lut_odd      north        MX
 The outline is a rectangle 1.25 times as wide as it is high, sized so that standard
 cells (with scan flops) and macros fill 56% of the core, which is how the sign-off
 figure counts utilization. The table below derives the core from the cell area of the
-trial synthesis.
+frozen RTL's synthesis.
 
 ============================================= ============
 Item                                          Area (um2)
@@ -841,15 +864,15 @@ Four LUTs, 702.83 x 136.97 each               385,067
 Two delay lines, 416.64 x 118.78 each         98,977
 Two capture buffers, 784.48 x 118.78 each     186,361
 Macros                                        670,405
-Standard cells with scan flops                1,100,000
-Cells and macros                              1,770,405
-Core at 56%                                   3,161,438
+Standard cells with scan flops                1,101,511
+Cells and macros                              1,771,916
+Core at 56%                                   3,164,136
 ============================================= ============
 
-At 1.25:1 the core is sqrt(3,161,438 / 1.25) = 1,590 um high and 1,988 um wide. Rounded
-to whole rows and sites this gives the trial outline, a core of about 1,990 x 1,591 um.
-The plan's estimate of 590,000 um2 of cells gave 1,680 x 1,340 um. Until RTL freeze
-the core follows the synthesized netlist's cell area, and the outline is then fixed.
+At 1.25:1 the core is sqrt(3,164,136 / 1.25) = 1,591 um high and 1,989 um wide.
+Rounded to whole rows and sites this gives the frozen outline of section 1.3, a core of
+1,988.64 x 1,591.38 um. The plan's estimate of 590,000 um2 of cells gave
+1,680 x 1,340 um.
 Trial placement reached 58.2% utilization after detailed placement.
 
 The pins are placed by interface, as in the table below.
@@ -976,6 +999,6 @@ alignment can move by one sample when the feedback phase sits on the synchronize
 boundary. Software therefore measures D again from a new capture after any slip, drift
 or feedback reset.
 
-The block has about twice the cells of the plan (section 1), and the floorplan
-follows the synthesized size until RTL freeze. The cell counts of the units table are
-those of the plan.
+The block has about twice the cells of the plan (section 1), and the outline is the
+one fixed at RTL freeze (section 1.3). The cell counts of the units table are those
+of the plan.

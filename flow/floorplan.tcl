@@ -37,8 +37,7 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 #  Outline
 # ------------------------------------------------------------------------------
-# The core is a whole number of sites wide and of rows high, so the
-# utilization stays within a few hundredths of a percent of the target.
+# The frozen core is a whole number of sites wide and of rows high.
 foreach lib [$db getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} break
@@ -46,11 +45,10 @@ foreach lib [$db getLibs] {
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
-set core_area_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {sqrt($core_area_target / $core_aspect)}]
-set core_width  [expr {$core_height * $core_aspect}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "the frozen core $core_width x $core_height um is not a whole number of sites and rows"
+}
 
 set die_width  [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]

@@ -30,6 +30,11 @@ set sram_masters {
 # ------------------------------------------------------------------------------
 set core_utilization    0.56
 set core_aspect         1.25
+
+# The outline was fixed at RTL freeze from 56 % of the frozen netlist's cell
+# area with scan twins and macros, at 1.25:1. It no longer follows the netlist.
+set core_width          1988.64
+set core_height         1591.38
 set site_name           CoreSite
 set core_margin_x       10.08
 set core_margin_y       11.34
