@@ -62,3 +62,36 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan flops and stitched after the floorplan"
+
+# ------------------------------------------------------------------------------
+# Crossings between clk and fb_clk, and the resets
+# ------------------------------------------------------------------------------
+# Shift runs both clocks from the tester and takes no entry.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_feedback_fifo.read_gray", "u_feedback_fifo.write_gray"]
+modes  = ["func"]
+reason = "Gray-coded feedback FIFO pointers, one bit a step, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_feedback_fifo.entry"]
+to     = ["u_feedback_fifo.pop_i", "u_feedback_fifo.pop_q"]
+modes  = ["func"]
+reason = "FIFO words are read only when the synchronized write pointer shows them written, and the writer cannot reach them again before they are freed"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_feedback_fifo.u_write_reset.meta", "u_feedback_fifo.u_write_reset.synced",
+          "u_reset_sync.meta", "u_reset_sync.synced"]
+modes  = ["func"]
+reason = "core reset asserts at once and is released through a two-flop synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fb_rst_n"]
+to     = ["u_feedback_fifo.u_write_reset.meta", "u_feedback_fifo.u_write_reset.synced",
+          "u_feedback_fifo.u_reset_seen.meta"]
+modes  = ["func"]
+reason = "feedback reset asserts at once in fb_clk and is released through its synchronizer; clk sees its level through a two-flop synchronizer"
