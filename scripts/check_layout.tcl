@@ -431,6 +431,31 @@ record "scan enable tree" [expr {$faults eq ""}] \
   [expr {$faults eq "" ? "$reached enables, fanout at most $scan_fanout" : [join [lrange $faults 0 4] ", "]}]
 
 # ------------------------------------------------------------------------------
+#  Hold buffers
+# ------------------------------------------------------------------------------
+# Hold repair names each buffer it adds after hold_buffer_pattern. Their area
+# must stay under hold_buffer_percent of the standard cell area.
+set cell_total 0.0
+set hold_total 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_total [expr {$cell_total + $area}]
+  if {[regexp $hold_buffer_pattern [$inst getName]]} {
+    set hold_total [expr {$hold_total + $area}]
+    incr hold_count
+  }
+}
+set hold_share [expr {100.0 * $hold_total / $cell_total}]
+record "hold buffers" [expr {$cell_total > 0 && $hold_share < $hold_buffer_percent}] \
+  [format "%d buffers, %.2f %% of %.0f um2 of cells (limit %s %%)" \
+     $hold_count $hold_share $cell_total $hold_buffer_percent]
+
+# ------------------------------------------------------------------------------
 #  Layers
 # ------------------------------------------------------------------------------
 # The top layers come from the specification's limits: signals stay at or
@@ -487,9 +512,12 @@ foreach net [$block getNets] {
       }
     }
   } elseif {[$net getWire] ne "NULL"} {
-    foreach shape [odb::dbWireDecoder_getShapes [$net getWire]] {
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_signal} {
-        lappend faults "[$net getName] routed on [[$shape getTechLayer] getName]"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+          && [[$decoder getLayer] getRoutingLevel] > $top_signal} {
+        lappend faults "[$net getName] routed on [[$decoder getLayer] getName]"
         break
       }
     }
