@@ -249,6 +249,7 @@ bit          tag_lost        [256];
 logic [63:0] tag_packet      [256];
 int          tag_sequence    [256];
 longint      tag_transfer    [256];
+int          tag_transfer_slot [256];
 longint      tag_visible     [256];
 logic [31:0] tag_header      [256];
 logic [31:0] tag_data        [256][2];
@@ -308,6 +309,7 @@ logic [39:0] case_config   [22];
 logic [31:0] case_lut      [1024];
 logic [63:0] case_input    [1024];
 logic [63:0] case_expected [1024];
+logic [127:0] case_reference [1024];
 logic [39:0] adapt_config  [3];
 logic [63:0] adapt_capture [PAIRS];
 logic [31:0] adapt_initial [512];
@@ -1073,6 +1075,7 @@ function void drive_config();
         tag_state[tag]    = TAG_SENT;
         tag_sequence[tag] = next_sequence++;
         tag_transfer[tag] = cycle + 1;
+        tag_transfer_slot[tag] = slot_count + (port.tx_strobe === 1'b1 ? 1 : 0);
         void'(config_queue.pop_front());
         config_taken = 1'b1;
         packets_sent++;
@@ -1508,16 +1511,18 @@ virtual task load_case(input string name);
     for (int line = 0; line < 22; line++)
         case_config[line] = {40{1'b1}};
     for (int line = 0; line < 1024; line++) begin
-        case_input[line]    = {64{1'b1}};
-        case_expected[line] = {64{1'b1}};
+        case_input[line]     = {64{1'b1}};
+        case_expected[line]  = {64{1'b1}};
+        case_reference[line] = {128{1'b1}};
     end
     $readmemh({folder, name, "_config.hex"}, case_config);
     $readmemh({folder, name, "_input.hex"}, case_input);
     $readmemh({folder, name, "_expected.hex"}, case_expected);
+    $readmemh({folder, name, "_reference.hex"}, case_reference);
     $readmemh({folder, "datapath_lut.hex"}, case_lut);
-    file_length = name == "datapath" ? 1024 : 512;
+    file_length = (name == "datapath" || name == "delay") ? 1024 : 512;
     check(case_config[21][39:32] == REG_CONTROL && case_input[file_length - 1][47:46] == 2'b00
-          && case_expected[file_length - 1][15:14] == 2'b00,
+          && case_expected[file_length - 1][15:14] == 2'b00 && case_reference[file_length - 1][127:124] == 4'h0,
           $sformatf("case %s did not load from %s", name, folder));
     for (int chain = 0; chain < 2; chain++)
         for (int tap = 0; tap < 4; tap++)
@@ -1692,17 +1697,17 @@ virtual task check_buffer(input string what, input int buffer, input bit whole, 
     bit good;
     if (whole) begin
         read_capture(buffer, 0, PAIRS - 1);
-        good = check_capture(what, 0, 0, PAIRS - 1);
+        good = check_capture(what, pa_chain, 0, PAIRS - 1);
     end else begin
         read_capture(buffer, 0, 5);
         read_capture(buffer, 125, 130);
         read_capture(buffer, 250, 255);
-        good = check_capture(what, 0, 0, 5);
+        good = check_capture(what, pa_chain, 0, 5);
         alignment = align_result;
-        good &= check_capture(what, 0, 125, 130);
+        good &= check_capture(what, pa_chain, 125, 130);
         check(align_result == alignment, $sformatf("%s middle entries have alignment %0d, first entries %0d",
                                                    what, align_result, alignment));
-        good &= check_capture(what, 0, 250, 255);
+        good &= check_capture(what, pa_chain, 250, 255);
         check(align_result == alignment, $sformatf("%s last entries have alignment %0d, first entries %0d",
                                                    what, align_result, alignment));
     end
@@ -1735,6 +1740,47 @@ endtask
 
 virtual task select_chain(input bit on);
     reg_write(REG_CONTROL, (register_shadow[REG_CONTROL] & ~(SELECT | TRAIN_CHAIN)) | (on ? SELECT : 32'h0));
+endtask
+
+virtual task select_train_chain(input int chain);
+    reg_write(REG_CONTROL, (register_shadow[REG_CONTROL] & ~(SELECT | TRAIN_CHAIN)) | SELECT
+                           | (chain == 1 ? TRAIN_CHAIN : 32'h0));
+endtask
+
+// Reads both buffers while a manual capture records: exactly the buffer that
+// the capture reports must be BUSY
+virtual task probe_capture(input string what, input int capture_tag, output int buffer);
+    int          read_tags [2];
+    int          busy_buffer;
+    logic [31:0] header;
+    bit          voided;
+    for (int index = 0; index < 2; index++)
+        post(capture_read_packet(index, 3), ST_OK, 1'b0, 32'h0, read_tags[index]);
+    busy_buffer = -1;
+    for (int index = 0; index < 2; index++) begin
+        tag_expect[read_tags[index]] = ST_OK;
+        while (tag_state[read_tags[index]] != TAG_REPLIED)
+            @(negedge port.clk);
+        if (tag_header[read_tags[index]][19:16] == ST_BUSY) begin
+            tag_expect[read_tags[index]] = ST_BUSY;
+            check(busy_buffer < 0, $sformatf("%s: CAPTURE_READ of both buffers BUSY during one capture", what));
+            busy_buffer = index;
+        end
+        finish(read_tags[index], header, voided);
+    end
+    finish(capture_tag, header, voided);
+    buffer = int'(tag_data[capture_tag][0][0]);
+    check_value($sformatf("%s: CAPTURE reply data", what), {7'h0, 9'd256, 15'h0, tag_data[capture_tag][0][0]},
+                tag_data[capture_tag][0]);
+    check(busy_buffer == buffer, $sformatf("%s: CAPTURE_READ BUSY on buffer %0d while capturing into buffer %0d",
+                                           what, busy_buffer, buffer));
+endtask
+
+virtual task probed_capture(input string what, output int buffer);
+    int capture_tag;
+    post(command_packet(OP_CAPTURE, 0), ST_OK, 1'b0, 32'h0, capture_tag);
+    wait_status("CAPTURE recording", STATUS_CAPTURE, 32'h2, 400);
+    probe_capture(what, capture_tag, buffer);
 endtask
 
 // ==============================================================================
@@ -1989,9 +2035,7 @@ virtual task busy_tests();
     int          tag;
     int          capture_tag;
     int          train_tag;
-    int          read_tags [2];
     int          buffer;
-    int          busy_buffer;
     logic [31:0] header;
     logic [31:0] data0;
     logic [31:0] data1;
@@ -2030,24 +2074,7 @@ virtual task busy_tests();
     wait_status("CAPTURE recording", STATUS_CAPTURE, 32'h2, 400);
     command(OP_CAPTURE, 0, ST_BUSY, data0);
     command(OP_AUTO, 0, ST_BUSY, data0);
-    for (int index = 0; index < 2; index++)
-        post(capture_read_packet(index, 3), ST_OK, 1'b0, 32'h0, read_tags[index]);
-    busy_buffer = -1;
-    for (int index = 0; index < 2; index++) begin
-        tag_expect[read_tags[index]] = ST_OK;
-        while (tag_state[read_tags[index]] != TAG_REPLIED)
-            @(negedge port.clk);
-        if (tag_header[read_tags[index]][19:16] == ST_BUSY) begin
-            tag_expect[read_tags[index]] = ST_BUSY;
-            check(busy_buffer < 0, "CAPTURE_READ of both buffers BUSY during one capture");
-            busy_buffer = index;
-        end
-        finish(read_tags[index], header, voided);
-    end
-    finish(capture_tag, header, voided);
-    buffer = int'(tag_data[capture_tag][0][0]);
-    check(busy_buffer == buffer, $sformatf("CAPTURE_READ BUSY on buffer %0d while capturing into buffer %0d",
-                                           busy_buffer, buffer));
+    probe_capture("first capture", capture_tag, buffer);
 
     // TRAIN while the buffer's chain fills, then the BUSY cases of a training
     post(command_packet(OP_FILL, 0), ST_OK, 1'b0, 32'h0, tag);
@@ -2541,10 +2568,11 @@ endtask
 //  Run: buffers
 // ==============================================================================
 virtual task run_buffers();
-    int          buffers [3];
-    int          alignment [3];
-    int          first_slots [3];
+    int          buffers [4];
+    int          alignment [4];
+    int          first_slots [4];
     int          tag;
+    int          read_tags [2];
     int          capture_tag;
     logic [31:0] header;
     logic [31:0] data0;
@@ -2557,9 +2585,10 @@ virtual task run_buffers();
     select_chain(1'b1);
     wait_slots(8);
 
-    // Two untrained captures, then a third, which must start
-    for (int round = 0; round < 3; round++) begin
-        capture(ST_OK, buffers[round]);
+    // Untrained captures in turn, each of which must start and keep the other
+    // buffer readable while it records
+    for (int round = 0; round < 4; round++) begin
+        probed_capture($sformatf("capture %0d", round), buffers[round]);
         check_buffer($sformatf("capture %0d", round), buffers[round], 1'b0, alignment[round]);
         first_slots[round] = align_ref_base;
         if (round > 0)
@@ -2568,20 +2597,26 @@ virtual task run_buffers();
         expect_status_field($sformatf("buffers after capture %0d", round), STATUS_BUFFERS,
                             round == 0 ? 32'h1 << (8 + 2 * buffers[0]) : 32'h0500);
     end
-    check(alignment[0] == alignment[1] && alignment[1] == alignment[2],
-          $sformatf("alignments %0d %0d %0d of three captures differ", alignment[0], alignment[1], alignment[2]));
-    check(first_slots[2] >= first_slots[1] + PAIRS,
-          $sformatf("third capture starts at slot %0d, second at %0d", first_slots[2], first_slots[1]));
-    check_buffer("second capture read after the third", buffers[1], 1'b0, alignment[1]);
-    check(align_ref_base == first_slots[1], "second capture's buffer changed by the third capture");
+    for (int round = 1; round < 4; round++)
+        check(alignment[round] == alignment[0],
+              $sformatf("capture %0d has alignment %0d, capture 0 %0d", round, alignment[round], alignment[0]));
+    check(first_slots[3] >= first_slots[2] + PAIRS,
+          $sformatf("fourth capture starts at slot %0d, third at %0d", first_slots[3], first_slots[2]));
+    check_buffer("third capture read after the fourth", buffers[2], 1'b0, alignment[2]);
+    check(align_ref_base == first_slots[2], "third capture's buffer changed by the fourth capture");
 
-    // TRAIN takes the most recent FULL buffer; a capture meanwhile takes the other
+    // TRAIN takes the most recent FULL buffer, which is BUSY from the packet on;
+    // the other stays readable, and a capture meanwhile takes it
     post(command_packet(OP_TRAIN, 0), ST_OK, 1'b0, 32'h0, tag);
+    post(capture_read_packet(buffers[3], 9), ST_BUSY, 1'b0, 32'h0, read_tags[0]);
+    post(capture_read_packet(buffers[2], 9), ST_OK, 1'b0, 32'h0, read_tags[1]);
+    finish(read_tags[0], header, voided);
+    finish(read_tags[1], header, voided);
     wait_status("TRAINING", STATUS_TRAINING, STATUS_TRAINING, 200);
     expect_status_field("buffers in training", STATUS_BUFFERS,
-                        (32'h2 << (8 + 2 * buffers[2])) | (32'h1 << (8 + 2 * buffers[1])));
+                        (32'h2 << (8 + 2 * buffers[3])) | (32'h1 << (8 + 2 * buffers[2])));
     capture(ST_OK, buffers[0]);
-    check(buffers[0] == buffers[1], $sformatf("capture during training used buffer %0d", buffers[0]));
+    check(buffers[0] == buffers[2], $sformatf("capture during training used buffer %0d", buffers[0]));
     finish(tag, header, voided);
     expect_status_field("buffers after training", STATUS_BUFFERS, 32'h1 << (8 + 2 * buffers[0]));
 
