@@ -246,11 +246,13 @@ equiv-synth: $(NETLIST)
 lock:
 	signoff lock
 
+# The bench runs, its mutants and, since RTL freeze, its coverage.
 bench:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/bench
 
 early: $(PNR_DIR)/$(PLACED).def
-	signoff run $(SIGNOFF_CFG) --early $(PNR_DIR)/$(PLACED).def
+	signoff run $(SIGNOFF_CFG) --early $(PNR_DIR)/$(PLACED).def --out $(BUILD)/signoff/early
 
 # ------------------------------------------------------------------------------
 #  Floorplan and scan targets
@@ -279,6 +281,33 @@ check-layout-bad: $(PNR_DIR)/$(PLACED).def $(PNR_DIR)/scan_swap.def
 	if [ $$status -ne 1 ]; then echo "expected exit 1 on the R90 layout, got $$status"; exit 1; fi
 	grep FAIL $(CHECK_DIR)/layout_bad.log
 	echo "the R90 layout is refused, as it must be"
+
+# The routed layout against the same targets, with the hold buffers that
+# repair added. Renamed cells that pass a tenth of the cell area as hold
+# buffers must fail the check with exit 1.
+BAD_HOLD_DEF := $(PNR_DIR)/bad_hold_share.def
+
+.PHONY: check-final check-final-bad check-cells-final
+check-final: $(FINAL_DEF) $(PNR_DIR)/scan_swap.def
+	mkdir -p $(CHECK_DIR)
+	$(LAYOUT_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_FLOORPLAN_DEF=$(PNR_DIR)/scan_swap.def \
+	  $(OPENROAD_RUN) scripts/check_layout.tcl > $(CHECK_DIR)/final.log 2>&1 \
+	  || { grep '^check_layout' $(CHECK_DIR)/final.log; tail -16 $(CHECK_DIR)/final.log; exit 1; }
+	tail -16 $(CHECK_DIR)/final.log
+
+check-final-bad: $(FINAL_DEF) $(PNR_DIR)/scan_swap.def
+	mkdir -p $(CHECK_DIR)
+	$(LAYOUT_ENV) CHECK_GOOD_DEF=$(FINAL_DEF) CHECK_BAD_DEF=$(BAD_HOLD_DEF) \
+	  $(OPENROAD_RUN) tests/cases/layout_hold_share.tcl > $(CHECK_DIR)/final_bad_input.log 2>&1 \
+	  || { tail -10 $(CHECK_DIR)/final_bad_input.log; exit 1; }
+	status=0; $(LAYOUT_ENV) CHECK_DEF=$(BAD_HOLD_DEF) CHECK_FLOORPLAN_DEF=$(PNR_DIR)/scan_swap.def \
+	  $(OPENROAD_RUN) scripts/check_layout.tcl > $(CHECK_DIR)/final_bad.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on the overgrown hold repair, got $$status"; exit 1; fi
+	grep 'hold buffers.*FAIL' $(CHECK_DIR)/final_bad.log
+	echo "the overgrown hold repair is refused, as it must be"
+
+check-cells-final: $(FINAL_DEF) $(KIT_LIST)
+	$(CHECK_CELLS) $(PNR_DIR)/final.v
 
 picture: $(PNR_DIR)/$(PLACED).def
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(PNR_DIR)/$(PLACED).def \
@@ -337,6 +366,24 @@ check-xprop-bad: $(FINAL_NETLIST)
 	  $(SIM_DIR)/xprop_bad/result.txt; then \
 	  echo "expected $(XPROP_FAULT_OUTPUT) to be unknown"; exit 1; fi
 	echo "$(XPROP_FAULT_OUTPUT) is unknown without the flop's reset, as it must be"
+
+# ------------------------------------------------------------------------------
+#  Full sign-off
+# ------------------------------------------------------------------------------
+# The layout to GDS, the project's own checks of the routed design with their
+# bad inputs, then every check of the sign-off command. Each own check runs
+# even when one before it fails, and any failure fails the target.
+OWN_CHECKS := check-cells-final check-final check-final-bad check-scan check-scan-bad \
+              check-xprop check-xprop-bad
+
+.PHONY: signoff
+signoff: $(FINAL_GDS)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) || failed="$$failed sign-off"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 #  CI
