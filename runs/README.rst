@@ -47,6 +47,15 @@ SRAMs. A record of each run stands beside this table.
      - 21 at global route, 0 after
      - 0 (router)
      - 1,191,493
+   * - r04
+     - f57771b
+     - routed, GDS
+     - +0.403
+     - 0
+     - +0.075 (fast)
+     - 7 at global route, 0 after
+     - 0 (router)
+     - 1,191,135
 
-r01 is recorded in ``r01_trial_synthesis.rst``, and r02 and r03, which are one pass of
-the layout, in ``r02_first_pass.rst``.
+r01 is recorded in ``r01_trial_synthesis.rst``, r02 and r03, which are one pass of
+the layout, in ``r02_first_pass.rst``, and r04 in ``r04_netlist_names.rst``.
