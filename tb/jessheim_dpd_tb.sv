@@ -1796,6 +1796,7 @@ virtual task run_workload();
     int          buffer;
     int          reported;
     longint      observed;
+    longint      auto_start;
 
     load_case("datapath");
     model_self_test();
@@ -1847,8 +1848,15 @@ virtual task run_workload();
     $display("TRAIN reported %0d cycles, reply header seen %0d cycles after the packet", reported, observed);
     reg_expect(REG_TRAIN_CYCLES, reported);
 
+    // Automatic mode trains as soon as its first capture completes
     command(OP_AUTO, 0, ST_OK, data0);
-    wait_cycles(3 * TRAIN_LIMIT + 400);
+    auto_start = cycle;
+    wait_cycles(PAIRS * 4);
+    wait_status("TRAINING in automatic mode", STATUS_TRAINING, STATUS_TRAINING, TRAIN_LIMIT);
+    read_status(value);
+    check(value[9:8] == 2'd2 || value[11:10] == 2'd2, $sformatf("STATUS %h in an automatic training: no buffer TRAINING", value));
+    while (cycle - auto_start < 3 * TRAIN_LIMIT + 400)
+        @(negedge port.clk);
     read_status(value);
     check(value[3] == 1'b1 && value[23:16] == 8'h0,
           $sformatf("STATUS %h in automatic mode: expected AUTO set and no AUTO_ERRORS", value));
@@ -2355,6 +2363,112 @@ virtual task run_resets();
     wait_slots(8);
     capture(ST_OK, buffer);
     check_buffer("capture after the core reset", buffer, 1'b1, alignment[0]);
+
+    chain_restarts();
+    delay_after_restart();
+endtask
+
+// Each chain is disabled in mid-traffic with DPD on and enabled again: the
+// restart clears its window, actuator history and pipeline and keeps its LUTs,
+// so idle slots after the enable give zero and the model holds from there
+virtual task chain_restarts();
+    load_case("datapath");
+    write_lut_image(0);
+    write_lut_image(1);
+
+    // Samples around a change of DPDn_EN may take either setting
+    expect_mode[0] = EXPECT_NONE;
+    expect_mode[1] = EXPECT_NONE;
+    wait_slots(CHAIN_DELAY + 1);
+    reg_write(REG_CONTROL, CHAIN0_EN | CHAIN1_EN | DPD0_EN | DPD1_EN);
+    wait_slots(1);
+    expect_mode[0] = EXPECT_MODEL;
+    expect_mode[1] = EXPECT_MODEL;
+    wait_slots(40);
+
+    for (int chain = 0; chain < 2; chain++) begin
+        dac_compared[chain] = 0;
+        expect_mode[chain]  = EXPECT_NONE;
+        wait_slots(CHAIN_DELAY + 1);
+        reg_write(REG_CONTROL, register_shadow[REG_CONTROL] & ~(CHAIN0_EN << chain));
+        expect_mode[chain] = EXPECT_MODEL;
+        wait_slots(CHAIN_DELAY + 6);
+        source_on[chain] = 1'b0;
+        wait_slots(2);
+        reg_write(REG_CONTROL, register_shadow[REG_CONTROL] | (CHAIN0_EN << chain));
+        wait_slots(3);
+        source_on[chain] = 1'b1;
+        wait_slots(40);
+        check(dac_compared[chain] > 50, $sformatf("chain %0d restart: only %0d outputs compared", chain, dac_compared[chain]));
+    end
+
+    // Disabled and enabled again at once, in each cycle of the slot: samples in
+    // flight are dropped, so every dac word up to the first new output is zero
+    for (int round = 0; round < 8; round++)
+        quick_restart(round % 2, round / 2);
+endtask
+
+virtual task quick_restart(input int chain, input int offset);
+    int          tags [2];
+    logic [31:0] header;
+    logic [31:0] enabled;
+    bit          voided;
+    enabled = register_shadow[REG_CONTROL];
+
+    // The restart falls six to seven slots on, so samples from the third slot
+    // are still in flight and dropped, and those before the first are out
+    expect_mode[chain] = EXPECT_NONE;
+    wait_slots(2);
+    expect_mode[chain] = EXPECT_ZERO;
+    wait_slots(CHAIN_DELAY - 2);
+    source_on[chain] = 1'b0;
+    wait_cycles(offset);
+    post(reg_write_packet(REG_CONTROL, enabled & ~(CHAIN0_EN << chain)), ST_OK, 1'b0, 32'h0, tags[0]);
+    post(reg_write_packet(REG_CONTROL, enabled), ST_OK, 1'b0, 32'h0, tags[1]);
+    finish(tags[0], header, voided);
+    finish(tags[1], header, voided);
+    shadow_write(REG_CONTROL, enabled & ~(CHAIN0_EN << chain));
+    shadow_write(REG_CONTROL, enabled);
+    check(tag_transfer[tags[1]] - tag_transfer[tags[0]] < 4,
+          $sformatf("CONTROL writes taken %0d cycles apart", tag_transfer[tags[1]] - tag_transfer[tags[0]]));
+
+    wait_slots(2);
+    expect_mode[chain] = EXPECT_MODEL;
+    source_on[chain]   = 1'b1;
+    wait_slots(CHAIN_DELAY + 4);
+endtask
+
+// After a restart of chain 0 the delay is raised every other slot to three
+// below the slots written so far. Every reference then comes from a written
+// slot, so the capture that records meanwhile must complete.
+virtual task delay_after_restart();
+    int          tag;
+    int          capture_tag;
+    int          restart_slot;
+    int          delay;
+    logic [31:0] header;
+    logic [31:0] control;
+    bit          voided;
+    expect_mode[0] = EXPECT_NONE;
+    pa_chain       = 0;
+    wait_slots(CHAIN_DELAY + 1);
+    select_chain(1'b0);
+    reg_write(REG_CONTROL, register_shadow[REG_CONTROL] & ~CHAIN0_EN);
+    reg_write(REG_DELAY, 32'h0000_2800);
+    wait_slots(4);
+
+    control = register_shadow[REG_CONTROL] | CHAIN0_EN | SELECT;
+    post(reg_write_packet(REG_CONTROL, control), ST_OK, 1'b0, 32'h0, tag);
+    finish(tag, header, voided);
+    shadow_write(REG_CONTROL, control);
+    restart_slot = tag_transfer_slot[tag];
+    post(command_packet(OP_CAPTURE, 0), ST_OK, 1'b0, 32'h0, capture_tag);
+    while (slot_count - restart_slot < 80) begin
+        delay = slot_count - restart_slot - 3;
+        reg_write(REG_DELAY, {16'h0, 8'd40, delay < 0 ? 8'd0 : delay[7:0]});
+    end
+    finish(capture_tag, header, voided);
+    $display("delay raised to %0d behind the written count during the capture", delay);
 endtask
 
 // ==============================================================================
