@@ -65,7 +65,8 @@
       "+test=resets",
       "+test=lut_access",
       "+test=buffers",
-      "+test=drift"
+      "+test=drift",
+      "+test=references"
     ]
   },
   "spec": "doc/specification.rst",

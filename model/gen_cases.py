@@ -25,6 +25,7 @@ ADDR_RAMP0      = 0x10
 
 CHAINS_ENABLED  = 0x03
 DPD0_ENABLE     = 0x04
+DPD1_ENABLE     = 0x08
 
 DATAPATH_SLOTS  = 1024
 WINDOW_SLOTS    = 512
@@ -183,18 +184,18 @@ def run_datapath(configs, streams, gains_by_chain, taps=4):
 
 
 def write_datapath_case(folder, name, length, ncp, ramp, scale, shift, delays,
-                        segments, slots, seed):
+                        segments, slots, seed, dpd=(True, False)):
     rng = random.Random(seed)
     streams = [build_stream(rng, segments[0], slots),
                build_stream(rng, segments[1], slots)]
     ramp = list(ramp) + [0] * (model.RAMP_COUNT - len(ramp))
 
-    configs = [model.ChainConfig(length, ncp, ramp, scale, shift, delays[0], True),
-               model.ChainConfig(length, ncp, ramp, scale, shift, delays[1], False)]
+    configs = [model.ChainConfig(length, ncp, ramp, scale, shift, delays[0], dpd[0]),
+               model.ChainConfig(length, ncp, ramp, scale, shift, delays[1], dpd[1])]
     gains = [datapath_gains(0), datapath_gains(1)]
     inputs, expected, references = run_datapath(configs, streams, gains)
 
-    control = CHAINS_ENABLED | DPD0_ENABLE
+    control = CHAINS_ENABLED | (DPD0_ENABLE if dpd[0] else 0) | (DPD1_ENABLE if dpd[1] else 0)
     registers = [register_line(ADDR_CONTROL, 0),
                  register_line(ADDR_CONTROL, CHAINS_ENABLED),
                  register_line(ADDR_WINDOW, (ncp << 8) | length),
@@ -314,6 +315,26 @@ WINDOW_W1_SEGMENTS = [
      ("shorts", 30, "8191")],
 ]
 
+
+# Unbroken bursts after a short idle start, so that a capture of 256 pairs finds
+# no flagged reference once the delay is reached. Small amplitudes keep the bins
+# of SCALE 1 and SHIFT 4 below the limit of 127.
+DELAY_SEGMENTS = [
+    [("idle", 3),
+     ("symbol", 80, "900"), ("symbol", 64, "600"), ("symbol", 40, "sweep"),
+     ("symbol", 72, "1000"), ("shorts", 12, "800"), ("symbol", 80, "400"),
+     ("symbol", 9, "full"), ("symbol", 66, "1100"), ("symbol", 48, "700"),
+     ("symbol", 17, "250"), ("symbol", 80, "950"), ("symbol", 30, "sweep"),
+     ("symbol", 75, "850"), ("shorts", 8, "1200"), ("symbol", 80, "500"),
+     ("symbol", 60, "1000"), ("symbol", 70, "750")],
+    [("idle", 2),
+     ("nofirst", 20, "700"), ("symbol", 76, "1000"), ("symbol", 55, "500"),
+     ("symbol", 80, "900"), ("symbol", 25, "sweep"), ("shorts", 10, "1100"),
+     ("symbol", 64, "800"), ("symbol", 11, "full"), ("symbol", 80, "600"),
+     ("symbol", 70, "1000"), ("symbol", 33, "300"), ("symbol", 80, "850"),
+     ("symbol", 45, "sweep"), ("symbol", 78, "950"), ("shorts", 9, "700"),
+     ("symbol", 80, "1050"), ("symbol", 60, "650")],
+]
 
 # =============================================================================
 # Adaptation case
@@ -448,6 +469,11 @@ def generate(folder):
         folder, "window_w1", length=1, ncp=1, ramp=[5120] + [4096] * 15,
         scale=97, shift=13, delays=(1, 128), segments=WINDOW_W1_SEGMENTS,
         slots=WINDOW_SLOTS, seed=3)
+
+    write_datapath_case(
+        folder, "delay", length=16, ncp=16, ramp=raised_cosine(16),
+        scale=1, shift=4, delays=(37, 200), segments=DELAY_SEGMENTS,
+        slots=DATAPATH_SLOTS, seed=5, dpd=(True, True))
 
     trace = write_adaptation_case(folder, seed=4)
     return adaptation_summary(trace)

@@ -1577,6 +1577,11 @@ endtask
 
 // Presents the case's input to both chains and compares every output slot
 virtual task play_case(input string name);
+    start_case();
+    end_case(name);
+endtask
+
+virtual task start_case();
     int base;
     for (int chain = 0; chain < 2; chain++)
         dac_compared[chain] = 0;
@@ -1588,7 +1593,10 @@ virtual task play_case(input string name);
         source_on[chain]   = 1'b1;
         expect_mode[chain] = EXPECT_FILE;
     end
-    while (slot_count < base + file_length + CHAIN_DELAY + 2)
+endtask
+
+virtual task end_case(input string name);
+    while (slot_count < file_base[0] + file_length + CHAIN_DELAY + 2)
         @(negedge port.clk);
     for (int chain = 0; chain < 2; chain++) begin
         expect_mode[chain] = EXPECT_NONE;
@@ -2754,6 +2762,82 @@ virtual task run_buffers();
 endtask
 
 // ==============================================================================
+//  Run: references
+// ==============================================================================
+function logic [63:0] case_reference_word(int chain, int line);
+    return chain == 0 ? case_reference[line][63:0] : case_reference[line][127:64];
+endfunction
+
+// A whole capture of one chain must hold bits 59:24 of consecutive reference
+// lines of the case, and its feedback must come from consecutive dac samples
+virtual task check_reference_capture(input string what, input int chain, input int buffer);
+    int          line;
+    int          lag;
+    int          first_error;
+    bit          same;
+    logic [63:0] word;
+    read_capture(buffer, 0, PAIRS - 1);
+    line = -1;
+    for (int candidate = 0; candidate + PAIRS <= file_length && line < 0; candidate++) begin
+        same = 1'b1;
+        for (int entry = 0; entry < PAIRS && same; entry++)
+            same = capture_read_ok[entry] && capture_readback[entry][63:24] == case_reference_word(chain, candidate + entry)[63:24];
+        if (same)
+            line = candidate;
+    end
+    checks++;
+    if (line < 0) begin
+        word = capture_readback[0];
+        fail($sformatf("%s holds no run of the case's references: entry 0 is %h (flag %b, bin %0d, %0d %0d)", what, word,
+                       word[59], word[58:52], signed_field(word[51:38], 14), signed_field(word[37:24], 14)));
+        return;
+    end
+
+    lag = -1000;
+    for (int candidate = -40; candidate <= 40 && lag == -1000; candidate++) begin
+        same = 1'b1;
+        for (int entry = 0; entry < PAIRS && same; entry++)
+            same = capture_readback[entry][23:0]
+                   == pa_output(PA_ROTATE, dac_history[chain][(file_base[chain] + line + entry + candidate) % HISTORY]);
+        if (same)
+            lag = candidate;
+    end
+    check(lag != -1000, $sformatf("%s: the feedback of the references from line %0d is not one dac sample stream",
+                                  what, line));
+    $display("%s: references from line %0d, feedback from the dac sample %0d slots on", what, line, lag);
+endtask
+
+virtual task run_references();
+    int buffers [2];
+
+    load_case("delay");
+    model_self_test();
+    bring_up();
+    write_lut_image(0);
+    write_lut_image(1);
+    apply_case_config();
+    select_train_chain(1);
+    pa_enable = 1'b1;
+    pa_mode   = PA_ROTATE;
+    pa_chain  = 1;
+    start_case();
+
+    // Chain 1 references are valid once DELAY1 slots are written
+    while (slot_count < file_base[1] + int'(register_shadow[REG_DELAY][15:8]) + 16)
+        @(negedge port.clk);
+    capture(ST_OK, buffers[0]);
+    select_train_chain(0);
+    pa_chain = 0;
+    wait_slots(8);
+    capture(ST_OK, buffers[1]);
+    check(buffers[1] != buffers[0], "the second capture of the case reclaimed the first");
+    end_case("delay");
+
+    check_reference_capture("chain 1 capture", 1, buffers[0]);
+    check_reference_capture("chain 0 capture", 0, buffers[1]);
+endtask
+
+// ==============================================================================
 //  Run: drift
 // ==============================================================================
 // Captures until one ends DRIFT; every capture that succeeds must keep the
@@ -2978,6 +3062,7 @@ virtual task run();
         "lut_access":    run_lut_access();
         "buffers":       run_buffers();
         "drift":         run_drift();
+        "references":    run_references();
         default:         fail($sformatf("unknown run %s", test_name));
     endcase
     end_run();
