@@ -66,7 +66,8 @@
       "+test=lut_access",
       "+test=buffers",
       "+test=drift",
-      "+test=references"
+      "+test=references",
+      "+test=training"
     ]
   },
   "spec": "doc/specification.rst",

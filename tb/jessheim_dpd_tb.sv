@@ -2838,6 +2838,100 @@ virtual task run_references();
 endtask
 
 // ==============================================================================
+//  Run: training
+// ==============================================================================
+virtual task set_delay(input int chain, input int delay);
+    logic [31:0] value;
+    value = register_shadow[REG_DELAY];
+    value[8 * chain +: 8] = delay[7:0];
+    reg_write(REG_DELAY, value);
+endtask
+
+// Reads a whole FULL buffer of the selected chain into train_words
+virtual task take_train_words(input string what, input int buffer);
+    int alignment;
+    check_buffer(what, buffer, 1'b1, alignment);
+    check(alignment == 0, $sformatf("%s has alignment %0d, expected 0", what, alignment));
+    for (int pair = 0; pair < PAIRS; pair++)
+        train_words[pair] = capture_readback[pair];
+endtask
+
+// Applies the model's training of one chain and compares both chains' LUTs
+virtual task expect_training(input int chain, input int tag, input string what);
+    logic [31:0] loop_gain;
+    loop_gain   = register_shadow[chain == 0 ? REG_LOOP_GAIN0 : REG_LOOP_GAIN1];
+    train_image = lut_image[chain];
+    train_model(loop_gain, int'(register_shadow[REG_ADAPT][4:0]));
+    lut_image[chain] = train_image;
+    $display("%s: %0d updates, %0d back-to-back, %0d saturated steps, %0d cycles", what, train_updates,
+             train_forwarded, train_saturated, tag_data[tag][0][15:0]);
+    check(tag_data[tag][0][31:16] == 16'h0 && tag_data[tag][0][15:0] > 16'd0 && tag_data[tag][0][15:0] <= TRAIN_LIMIT,
+          $sformatf("%s: TRAIN reply data %h", what, tag_data[tag][0]));
+    reg_expect(REG_TRAIN_CYCLES, {16'h0, tag_data[tag][0][15:0]});
+    check_lut_image(chain, what);
+    check_lut_image(1 - chain, $sformatf("its image before %s", what));
+endtask
+
+// The loop gain is near -j against the PA model's rotation and the reference
+// is delayed to the slot of its feedback, so the errors stay within a few
+// tens and the steps of a small MU are seldom saturated
+virtual task run_training();
+    int          buffers [2];
+    int          alignment;
+    int          delay;
+    int          tag;
+    int          capture_tag;
+    logic [31:0] header;
+    bit          voided;
+
+    load_adapt_case();
+    train_self_test();
+    bring_up();
+    fill(0);
+    fill(1);
+    tone_setup(8, 18);
+    reg_write(REG_DELAY, 32'h0000_0808);
+    reg_write(REG_ADAPT, 32'd6);
+    reg_write(REG_LOOP_GAIN0, {16'hFFE3, 16'hBFE1});
+    reg_write(REG_LOOP_GAIN1, {16'h0025, 16'hC017});
+    pa_mode = PA_ROTATE;
+
+    for (int chain = 1; chain >= 0; chain--) begin
+        pa_chain = chain;
+        select_train_chain(chain);
+        wait_slots(8);
+        capture(ST_OK, buffers[0]);
+        check_buffer($sformatf("chain %0d capture at D = 8", chain), buffers[0], 1'b0, alignment);
+        delay = 8 + alignment;
+        check(delay >= 0 && delay < 256, $sformatf("chain %0d: feedback alignment %0d at D = 8", chain, alignment));
+        set_delay(chain, delay);
+        wait_slots(4);
+
+        // A training whose buffer was captured before the capture that
+        // completes while it runs
+        capture(ST_OK, buffers[0]);
+        take_train_words($sformatf("chain %0d first capture", chain), buffers[0]);
+        post(command_packet(OP_CAPTURE, 0), ST_OK, 1'b0, 32'h0, capture_tag);
+        wait_status("CAPTURE recording", STATUS_CAPTURE, 32'h2, 400);
+        post(command_packet(OP_TRAIN, 0), ST_OK, 1'b0, 32'h0, tag);
+        finish(capture_tag, header, voided);
+        buffers[1] = int'(tag_data[capture_tag][0][0]);
+        check(buffers[1] != buffers[0], $sformatf("chain %0d: capture during the training took the buffer in training", chain));
+        finish(tag, header, voided);
+        expect_status_field("buffers after a training that a capture overlapped", STATUS_BUFFERS,
+                            32'h1 << (8 + 2 * buffers[1]));
+        expect_training(chain, tag, $sformatf("chain %0d training during a capture", chain));
+
+        // The buffer of that capture trains next
+        take_train_words($sformatf("chain %0d second capture", chain), buffers[1]);
+        post(command_packet(OP_TRAIN, 0), ST_OK, 1'b0, 32'h0, tag);
+        finish(tag, header, voided);
+        expect_status_field("buffers after both trainings", STATUS_BUFFERS, 32'h0);
+        expect_training(chain, tag, $sformatf("chain %0d second training", chain));
+    end
+endtask
+
+// ==============================================================================
 //  Run: drift
 // ==============================================================================
 // Captures until one ends DRIFT; every capture that succeeds must keep the
@@ -3063,6 +3157,7 @@ virtual task run();
         "buffers":       run_buffers();
         "drift":         run_drift();
         "references":    run_references();
+        "training":      run_training();
         default:         fail($sformatf("unknown run %s", test_name));
     endcase
     end_run();
