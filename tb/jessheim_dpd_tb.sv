@@ -1862,7 +1862,8 @@ virtual task run_workload();
     wait_cycles(PAIRS * 4);
     wait_status("TRAINING in automatic mode", STATUS_TRAINING, STATUS_TRAINING, TRAIN_LIMIT);
     read_status(value);
-    check(value[9:8] == 2'd2 || value[11:10] == 2'd2, $sformatf("STATUS %h in an automatic training: no buffer TRAINING", value));
+    check(value[9:8] == 2'd2 || value[11:10] == 2'd2,
+          $sformatf("STATUS %h in an automatic training: no buffer TRAINING", value));
     while (cycle - auto_start < 3 * TRAIN_LIMIT + 400)
         @(negedge port.clk);
     read_status(value);
@@ -2407,7 +2408,8 @@ virtual task chain_restarts();
         wait_slots(3);
         source_on[chain] = 1'b1;
         wait_slots(40);
-        check(dac_compared[chain] > 50, $sformatf("chain %0d restart: only %0d outputs compared", chain, dac_compared[chain]));
+        check(dac_compared[chain] > 50,
+              $sformatf("chain %0d restart: only %0d outputs compared", chain, dac_compared[chain]));
     end
 
     // Disabled and enabled again at once, in each cycle of the slot: samples in
@@ -2423,8 +2425,9 @@ virtual task quick_restart(input int chain, input int offset);
     bit          voided;
     enabled = register_shadow[REG_CONTROL];
 
-    // The restart falls six to seven slots on, so samples from the third slot
-    // are still in flight and dropped, and those before the first are out
+    // The restart comes six to seven slots from here. Samples of the third slot
+    // on are then still in flight and are dropped, and those taken before the
+    // first slot have left the pipeline.
     expect_mode[chain] = EXPECT_NONE;
     wait_slots(2);
     expect_mode[chain] = EXPECT_ZERO;
@@ -2773,7 +2776,6 @@ endfunction
 virtual task check_reference_capture(input string what, input int chain, input int buffer);
     int          line;
     int          lag;
-    int          first_error;
     bit          same;
     logic [63:0] word;
     read_capture(buffer, 0, PAIRS - 1);
@@ -2781,15 +2783,16 @@ virtual task check_reference_capture(input string what, input int chain, input i
     for (int candidate = 0; candidate + PAIRS <= file_length && line < 0; candidate++) begin
         same = 1'b1;
         for (int entry = 0; entry < PAIRS && same; entry++)
-            same = capture_read_ok[entry] && capture_readback[entry][63:24] == case_reference_word(chain, candidate + entry)[63:24];
+            same = capture_read_ok[entry]
+                   && capture_readback[entry][63:24] == case_reference_word(chain, candidate + entry)[63:24];
         if (same)
             line = candidate;
     end
     checks++;
     if (line < 0) begin
         word = capture_readback[0];
-        fail($sformatf("%s holds no run of the case's references: entry 0 is %h (flag %b, bin %0d, %0d %0d)", what, word,
-                       word[59], word[58:52], signed_field(word[51:38], 14), signed_field(word[37:24], 14)));
+        fail($sformatf("%s holds no run of the case's references: entry 0 is %h (flag %b, bin %0d, %0d %0d)",
+                       what, word, word[59], word[58:52], signed_field(word[51:38], 14), signed_field(word[37:24], 14)));
         return;
     end
 
@@ -2892,8 +2895,8 @@ virtual task run_training();
     tone_setup(8, 18);
     reg_write(REG_DELAY, 32'h0000_0808);
     reg_write(REG_ADAPT, 32'd6);
-    reg_write(REG_LOOP_GAIN0, {16'hFFE3, 16'hBFE1});
-    reg_write(REG_LOOP_GAIN1, {16'h0025, 16'hC017});
+    reg_write(REG_LOOP_GAIN0, pack_gain(-29, -16415));
+    reg_write(REG_LOOP_GAIN1, pack_gain(37, -16361));
     pa_mode = PA_ROTATE;
 
     for (int chain = 1; chain >= 0; chain--) begin
@@ -2916,7 +2919,8 @@ virtual task run_training();
         post(command_packet(OP_TRAIN, 0), ST_OK, 1'b0, 32'h0, tag);
         finish(capture_tag, header, voided);
         buffers[1] = int'(tag_data[capture_tag][0][0]);
-        check(buffers[1] != buffers[0], $sformatf("chain %0d: capture during the training took the buffer in training", chain));
+        check(buffers[1] != buffers[0],
+              $sformatf("chain %0d: capture during the training took the buffer in training", chain));
         finish(tag, header, voided);
         expect_status_field("buffers after a training that a capture overlapped", STATUS_BUFFERS,
                             32'h1 << (8 + 2 * buffers[1]));
