@@ -373,6 +373,8 @@ check-xprop-bad: $(FINAL_NETLIST)
 # The layout to GDS, the project's own checks of the routed design with their
 # bad inputs, then every check of the sign-off command. Each own check runs
 # even when one before it fails, and any failure fails the target.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 OWN_CHECKS := check-cells-final check-final check-final-bad check-scan check-scan-bad \
               check-xprop check-xprop-bad
 
@@ -382,7 +384,7 @@ signoff: $(FINAL_GDS)
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) || failed="$$failed sign-off"; \
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # ------------------------------------------------------------------------------
