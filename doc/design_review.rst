@@ -3,8 +3,9 @@ Jessheim-DPD design review
 
 Each row below is a fault shown in the plan of the design by a concrete failing case,
 with its severity, the change that answers it and the test or run that covers it. DR-1
-to DR-11 were found in the first plan, before design work, and SR-1 to SR-4 in the
-revised plan. The run names are those of the testbench, listed in the specification,
+to DR-11 were found in the first plan, before design work, SR-1 to SR-4 in the
+revised plan, and VR-1 when the testbench was extended to catch mutants after RTL
+freeze. The run names are those of the testbench, listed in the specification,
 section 11.
 
 1 Findings
@@ -153,10 +154,21 @@ The findings are listed in the table below.
      - Host LUT access and FILL for the chain reply BUSY from the TRAIN packet to the
        last LUT write, without touching port B or holding back later packets.
      - lut_access
+   * - VR-1
+     - In automatic mode, a FILL of the selected chain sent while its capture runs is
+       accepted. The training starts as soon as the capture completes, while the fill
+       still writes port B, so fill and updates write the same LUT and the update
+       unit's assertion fires.
+     - serious
+     - An automatic training waits until a FILL of its chain has replied, and the
+       chain answers BUSY to host LUT access and FILL from the end of its automatic
+       capture until its training ends (specification, section 4.6).
+     - training
 
-The layout is built through detailed placement only. The rows that rest on the clock
-tree report, the hold-buffer share or sign-off timing at both corners (DR-7 and DR-8)
-therefore have no result yet.
+The rows that rest on the clock tree report, the hold-buffer share or sign-off timing
+at both corners (DR-7 and DR-8) are judged on the routed layout: the least SRAM lead
+is 0.976 ns at slow and 0.459 ns at fast, hold buffers take 0.65 % of the cell area,
+and the port budgets and port-register skew pass at every corner (run r04).
 
 2 Cases found sound
 -------------------

@@ -473,7 +473,8 @@ The busy rules are given in the table below. A training counts from the TRAIN pa
    * - Packet
      - BUSY while
    * - LUT_WRITE, LUT_READ, FILL of chain c
-     - chain c trains or fills
+     - chain c trains or fills, or an automatic capture of chain c has completed and
+       its training has not started
    * - CAPTURE_READ of buffer B
      - B is being captured into or trained from
    * - CAPTURE
@@ -516,8 +517,11 @@ resource, or says that the order is free.
    * - FILL of one chain while the other chain fills or trains
      - Accepted. Both run, and each FILL replies when done.
    * - Host LUT access in automatic mode
-     - BUSY while a training of that chain runs, accepted between trainings. Which of
-       the two a packet meets is free.
+     - BUSY while a training of that chain runs or waits to start, accepted between
+       trainings. Which of the two a packet meets is free.
+   * - FILL accepted while an automatic capture of the same chain runs
+     - The training that follows the capture waits until the FILL has replied, and
+       then starts from the filled LUTs.
    * - CAPTURE_READ of a buffer being captured into or trained from
      - BUSY, no side effect. The other buffer can be read. A FREE buffer returns
        whatever it holds, including the partial data of a failed capture.

@@ -364,7 +364,8 @@ The same port serves host reads and writes of one entry, and the identity fill, 
 writes one address a cycle for 256 cycles. The fill writes {16384, 0} (1.0) to
 addresses 0 to 127 of the even LUT and zero everywhere else, so a filled chain passes
 x(n) unchanged. The configuration unit refuses host access and fills of a chain that
-trains or fills, so these never meet an update. The update units run on the ungated
+trains or fills, or whose automatic training waits to start, and an automatic training
+waits for a fill of its chain to reply (section 4.6), so these never meet an update. The update units run on the ungated
 clock, so host access and fills also work while the chain is disabled.
 
 The timing of host access and fill is given in the table below, for a request or
@@ -594,7 +595,10 @@ reaches it. The updates written stay in the LUTs.
 
 The AUTO command repeats captures and trainings of the selected chain without posting
 replies. It captures into a buffer that is not TRAINING, and when the capture succeeds
-it starts training on that buffer as soon as the engine is free. It starts the next
+it starts training on that buffer as soon as the engine is free and no FILL of the
+chain is owed a reply. A FILL accepted during the capture therefore finishes first, and
+the training starts from the filled LUTs. From the end of the capture to the end of the
+training, the chain answers BUSY to host LUT access and FILL. It starts the next
 capture at once into the other buffer when that buffer is not TRAINING. An automatic
 capture starts only while SELECT is 1 and fb_reset_seen is 0. A capture takes 1,024
 cycles and a training 1,031, so the trainings follow one another with a gap of a few

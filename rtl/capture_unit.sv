@@ -36,6 +36,8 @@ module capture_unit (
     output logic [1:0]  buf1_state,
     output logic        auto_active,
     output logic [7:0]  auto_errors,
+    output logic [1:0]  auto_waiting,
+    input  logic [1:0]  fill_owed,
     output logic        has_full,
     output logic        full_chain,
     output logic        cap_done,
@@ -514,9 +516,16 @@ module capture_unit (
     logic train_begin;
     logic begin_buffer;
 
-    assign engine_free  = !train_busy && !training_active;
-    assign manual_train = cmd_train && !training_active;
-    assign auto_train   = auto_active && !cmd_abort && train_pending && engine_free;
+    logic pending_chain;
+
+    // An automatic training waits for a FILL of its chain to finish, because
+    // the fill and the updates share the LUTs' port B.
+    assign pending_chain = buffer_chain[last_completed];
+    assign auto_waiting  = train_pending ? (pending_chain ? 2'b10 : 2'b01) : 2'b00;
+    assign engine_free   = !train_busy && !training_active;
+    assign manual_train  = cmd_train && !training_active;
+    assign auto_train    = auto_active && !cmd_abort && train_pending && engine_free
+                        && !fill_owed[pending_chain];
     assign train_begin  = manual_train || auto_train;
     assign begin_buffer = manual_train ? train_pick : last_completed;
 

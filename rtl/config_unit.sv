@@ -61,6 +61,8 @@ module config_unit (
     input  logic [1:0]   buf1_state,
     input  logic         auto_active,
     input  logic [7:0]   auto_errors,
+    input  logic [1:0]   auto_waiting,
+    output logic [1:0]   fill_pending,
     input  logic         has_full,
     input  logic         full_chain,
     input  logic         cap_done,
@@ -384,6 +386,7 @@ module config_unit (
     logic        reply_waiting;
     logic [3:0]  words_held;
 
+    assign fill_pending     = fill_owed;
     assign training_pending = train_owed && !train_reply;
     assign training_running = train_busy || train_start || training_pending;
     assign capture_running  = cap_state != 2'd0 || (capture_owed && !capture_reply);
@@ -395,7 +398,7 @@ module config_unit (
             chain_training[chain] = (train_busy && engine_chain == chain[0])
                                  || (train_start && train_chain_sel == chain[0])
                                  || (training_pending && train_chain == chain[0]);
-            chain_busy[chain]     = chain_training[chain] || fill_owed[chain];
+            chain_busy[chain]     = chain_training[chain] || fill_owed[chain] || auto_waiting[chain];
         end
     end
 

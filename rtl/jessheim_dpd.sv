@@ -118,6 +118,8 @@ module jessheim_dpd #(
     logic [1:0]   buf1_state;
     logic         auto_active;
     logic [7:0]   auto_errors;
+    logic [1:0]   auto_waiting;
+    logic [1:0]   fill_pending;
     logic         has_full;
     logic         full_chain;
     logic         cap_done;
@@ -194,6 +196,8 @@ module jessheim_dpd #(
         .buf1_state       (buf1_state),
         .auto_active      (auto_active),
         .auto_errors      (auto_errors),
+        .auto_waiting     (auto_waiting),
+        .fill_pending     (fill_pending),
         .has_full         (has_full),
         .full_chain       (full_chain),
         .cap_done         (cap_done),
@@ -419,6 +423,8 @@ module jessheim_dpd #(
         .buf1_state       (buf1_state),
         .auto_active      (auto_active),
         .auto_errors      (auto_errors),
+        .auto_waiting     (auto_waiting),
+        .fill_owed        (fill_pending),
         .has_full         (has_full),
         .full_chain       (full_chain),
         .cap_done         (cap_done),
