@@ -2875,6 +2875,105 @@ virtual task expect_training(input int chain, input int tag, input string what);
     check_lut_image(1 - chain, $sformatf("its image before %s", what));
 endtask
 
+// A FILL is accepted late in an automatic capture of its own chain, so the
+// capture completes while the fill still writes port B. The training of that
+// capture must not start before the FILL reply is posted, and it must start
+// from the filled LUTs. SELECT is cleared once the training runs, so the next
+// automatic capture fails and no second training follows before ABORT.
+virtual task fill_during_auto(input int chain);
+    int          fill_tag;
+    int          busy_tag;
+    int          busy_tags [$];
+    int          buffer;
+    longint      recording;
+    bit          completed;
+    bit          flooded;
+    bit          started;
+    bit          training;
+    logic [31:0] value;
+    logic [31:0] header;
+    logic [31:0] data0;
+    logic [31:0] loop_gain;
+    bit          voided;
+    string       what;
+
+    what     = $sformatf("chain %0d automatic training after a FILL", chain);
+    pa_chain = chain;
+    select_train_chain(chain);
+    wait_slots(8);
+    command(OP_AUTO, 0, ST_OK, data0);
+    wait_status("CAPTURE recording", STATUS_CAPTURE, 32'h2, 400);
+    recording = cycle;
+
+    // FILL about 130 cycles before the capture completes
+    while (cycle < recording + 880)
+        @(negedge port.clk);
+    read_status(value);
+    check(value[1:0] == 2'd2 && value[11:8] == 4'h0,
+          $sformatf("%s: STATUS %h before the FILL, expected a capture recording into a FREE buffer", what, value));
+    post(command_packet(OP_FILL, chain), ST_OK, 1'b0, 32'h0, fill_tag);
+
+    // Poll until the training shows, which must not be while FILLn is set
+    completed = 1'b0;
+    flooded   = 1'b0;
+    started   = 1'b0;
+    buffer    = 0;
+    while (!started && cycle < recording + 3000) begin
+        read_status(value);
+        training = value[2] || value[9:8] == 2'd2 || value[11:10] == 2'd2;
+        if (training && value[12 + chain])
+            fail($sformatf("%s: STATUS %h shows the training running while FILL%0d is still set", what, value, chain));
+        if (!completed && value[11:8] != 4'h0) begin
+            completed = 1'b1;
+            check(value[12 + chain] == 1'b1,
+                  $sformatf("%s: the capture completed after the FILL had replied (STATUS %h)", what, value));
+            post(command_packet(OP_FILL, chain), ST_BUSY, 1'b0, 32'h0, busy_tag);
+            busy_tags.push_back(busy_tag);
+        end
+
+        // Send a FILL in every cycle around the fill's end, so that one meets
+        // the first cycle of the training, which no other busy term covers
+        if (!flooded && cycle >= tag_transfer[fill_tag] + 236) begin
+            flooded = 1'b1;
+            for (int index = 0; index < 48; index++) begin
+                post(command_packet(OP_FILL, chain), ST_BUSY, 1'b0, 32'h0, busy_tag);
+                busy_tags.push_back(busy_tag);
+            end
+        end
+        if (training) begin
+            started = 1'b1;
+            buffer  = value[9:8] == 2'd2 ? 0 : 1;
+            check(tag_state[fill_tag] == TAG_REPLIED,
+                  $sformatf("%s: STATUS %h showed the training before the FILL reply", what, value));
+        end
+    end
+    check(completed && started, $sformatf("%s: no training seen within 3,000 cycles of the capture start", what));
+    select_chain(1'b0);
+    finish(fill_tag, header, voided);
+    while (busy_tags.size() > 0)
+        finish(busy_tags.pop_front(), header, voided);
+    identity_image(chain);
+
+    wait_status("automatic training ended", STATUS_TRAINING, 32'h0, 1200);
+    command(OP_ABORT, 0, ST_OK, data0);
+    expect_status_field("after the automatic training and ABORT",
+                        STATUS_CAPTURE | STATUS_TRAINING | STATUS_AUTO | STATUS_BUFFERS | STATUS_AUTO_ERRORS,
+                        32'h0001_0000);
+
+    // Adaptation from the identity gains
+    take_train_words(what, buffer);
+    loop_gain   = register_shadow[chain == 0 ? REG_LOOP_GAIN0 : REG_LOOP_GAIN1];
+    train_image = lut_image[chain];
+    train_model(loop_gain, int'(register_shadow[REG_ADAPT][4:0]));
+    lut_image[chain] = train_image;
+    reg_read(REG_TRAIN_CYCLES, value);
+    $display("%s: buffer %0d, %0d updates, %0d saturated steps, %0d cycles", what, buffer, train_updates,
+             train_saturated, value);
+    check(value > 32'd0 && value <= TRAIN_LIMIT, $sformatf("%s: TRAIN_CYCLES %h", what, value));
+    check_lut_image(chain, what);
+    check_lut_image(1 - chain, $sformatf("its image before %s", what));
+endtask
+
 // The loop gain is near -j against the PA model's rotation and the reference
 // is delayed to the slot of its feedback, so the errors stay within a few
 // tens and the steps of a small MU are seldom saturated
@@ -2933,6 +3032,9 @@ virtual task run_training();
         expect_status_field("buffers after both trainings", STATUS_BUFFERS, 32'h0);
         expect_training(chain, tag, $sformatf("chain %0d second training", chain));
     end
+
+    fill_during_auto(0);
+    fill_during_auto(1);
 endtask
 
 // ==============================================================================
