@@ -14,6 +14,19 @@ read_clocked_constraints
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# The channels between macros hold no cells, so Metal2 there needs no room
+# for pin access. Vertical routes that cross the macro rows pass only there.
+# Halos were tried too, and drew more routes to the macro edges.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    set_global_routing_region_adjustment \
+      [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] \
+      -layer Metal2 -adjustment $channel_metal2_adjustment
+  }
+}
 set_global_routing_random -seed $route_seed
 
 global_route -guide_file $result_dir/global_route.guide \

@@ -73,7 +73,7 @@ set lut_gap [expr {max($channel_min, $south_pins * $south_pin_pitch + 2 * $south
 set x_lut_even $core_left
 set x_lut_odd  [snap_up [expr {$core_left + $lut_width + $lut_gap}] $core_left $site_width]
 set x_delay    $core_left
-set x_capture  [snap_up [expr {$core_left + $delay_width + $channel_min}] $core_left $site_width]
+set x_capture  [snap_up [expr {$core_left + $delay_width + $middle_channel}] $core_left $site_width]
 
 set east_strip [expr {$core_right - max($x_lut_odd + $lut_width, $x_capture + $capture_width)}]
 if {$east_strip < $channel_min} {

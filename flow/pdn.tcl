@@ -22,6 +22,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #  Core grid
 # ------------------------------------------------------------------------------
 # TopMetal2 belongs to the chip, so the block pins are the TopMetal1 straps.
+# The grid generator snaps a strap that it must move to the layer's tracks,
+# which the floorplan leaves out above Metal5, so TopMetal1 gets the LEF's.
+make_tracks TopMetal1
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer Metal5 -width $core_strap_width \

@@ -89,6 +89,13 @@ set macro_facing {
 }
 set facing_orient       {south R0 north MX}
 set channel_min         40.0
+
+# Vertical routes between the chain bands and the central channel cross the
+# middle macro rows only west of the buffers, beside the delay lines, or in
+# the east strip. A 40 um gap there overflowed global routing by up to 1,455
+# tracks, so it is three times the minimum, the widest that still gets a
+# soft blockage.
+set middle_channel      120.0
 set macro_halo          20.0
 set band_share          0.3333
 set south_pin_pitch     1.92
@@ -235,6 +242,7 @@ set route_adjustments {
   Metal4  0.15
   Metal5  0.15
 }
+set channel_metal2_adjustment 0.15
 set route_seed          1
 set route_setup_margin  0.0
 set route_hold_margin   0.1
