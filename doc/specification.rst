@@ -114,6 +114,10 @@ rounded to whole sites and rows. The floorplan uses this outline from the freeze
 and no longer follows the netlist. A later change to the RTL needs a reason from a
 report, a review or a failing test, which its commit gives.
 
+One change followed the freeze: an automatic training waits for a FILL of its chain
+(design review VR-1, commit d155649). Synthesis then gives 63,573 cells, 34 more, and
+the outline stays as frozen (56.06 % at the floorplan).
+
 ================================== ===================
 Quantity                           Value at freeze
 ================================== ===================
@@ -970,7 +974,9 @@ writes. The runs and what each covers are listed in the table below.
    * - resets
      - rst_n asserted in mid-reply, then a register read in the first cycle after
        release. fb_rst_n alone in mid-capture. Each reset alone in mid-traffic with
-       the other domain running.
+       the other domain running. Each chain disabled and enabled again with DPD on,
+       also in each cycle of the slot, with every DAC word zero until the first new
+       output, and the delay raised to just under the written count after a restart.
      - DR-3, DR-6, SR-1
    * - lut_access
      - Training with runs of equal bins checked against the testbench's
@@ -980,13 +986,27 @@ writes. The runs and what each covers are listed in the table below.
      - sections 3.5 and 3.7, SR-4
    * - buffers
      - Two untrained captures then a third, and an error capture that releases its
-       buffer.
+       buffer. Four captures in a row with both buffers read during each, where
+       exactly the buffer in use answers BUSY, and a read right after TRAIN.
      - SR-3
    * - drift
      - Feedback clock offset far enough to move the alignment by a whole sample
        within the run. The capture ends DRIFT, or DRIFT_SEEN is set and the next
        capture ends DRIFT.
      - SR-2
+   * - references
+     - Chain 1 with DPD on against the model's vectors, capture bins at SCALE 1 and
+       SHIFT 4, and captures of each chain (chain 1 with DELAY1 = 200) compared with
+       the model's reference lines.
+     - sections 3.3, 3.6 and 4.3
+   * - training
+     - Both chains train twice from captures with small errors and MU 6, one
+       training overlapping the end of a capture, and every LUT word of both chains
+       is compared with the testbench's adaptation arithmetic. A FILL sent during
+       an automatic capture of the same chain must reply before the training
+       starts, and FILLs from the end of the capture through the first training
+       cycle answer BUSY.
+     - sections 3.7 and 4.6, VR-1
 
 The reference model has a self-test of hand-worked values, run by
 ``python3 -m pytest model``. Timing, electrical rules, crossings, equivalence, DRC, LVS,
