@@ -56,6 +56,17 @@ SRAMs. A record of each run stands beside this table.
      - 7 at global route, 0 after
      - 0 (router)
      - 1,191,135
+   * - r05
+     - c12c687
+     - routed, GDS
+     - +0.556
+     - 0
+     - +0.090 (fast)
+     - 4 at global route, 0 after
+     - 0 (router)
+     - 1,187,147
 
 r01 is recorded in ``r01_trial_synthesis.rst``, r02 and r03, which are one pass of
-the layout, in ``r02_first_pass.rst``, and r04 in ``r04_netlist_names.rst``.
+the layout, in ``r02_first_pass.rst``, r04 in ``r04_netlist_names.rst`` and r05 in
+``r05_middle_channel.rst``. The full sign-off runs are recorded in ``signoff.csv``,
+which the sign-off command writes.
