@@ -166,9 +166,10 @@ The findings are listed in the table below.
      - training
 
 The rows that rest on the clock tree report, the hold-buffer share or sign-off timing
-at both corners (DR-7 and DR-8) are judged on the routed layout: the least SRAM lead
-is 0.976 ns at slow and 0.459 ns at fast, hold buffers take 0.65 % of the cell area,
-and the port budgets and port-register skew pass at every corner (run r04).
+at both corners (DR-7 and DR-8) are judged on the routed layout of run r05: the least
+SRAM lead is 0.978 ns at slow and 0.450 ns at fast, and hold buffers take 0.49 % of
+the cell area. The port budgets and port-register skew are judged by the sign-off
+run of that layout.
 
 2 Cases found sound
 -------------------

@@ -9,7 +9,8 @@ delivered to chip integration as one flat hard block, ``jessheim_dpd``, in IHP S
 with its eight SRAMs inside. Its ports, packets and registers are given in the
 Jessheim-DPD interface, and its design in the Jessheim-DPD specification.
 
-The RTL is frozen, and synthesis gives 63,539 cells. The outline is fixed with it: a
+The RTL is frozen, and synthesis gives 63,573 cells with the one change that
+followed the freeze. The outline is fixed with it: a
 core of 1,988.64 x 1,591.38 um and a die of 2,008.80 x 1,614.06 um (3.2423 mm2), which
 adds 10.08 um at each side in x and 11.34 um in y.
 
