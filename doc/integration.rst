@@ -111,9 +111,11 @@ The block's own limit is the specification's 3% static drop on each rail (32.4 m
 1.08 V), measured from its TopMetal1 pins. At chip level the drop of the chip's grid
 up to those pins adds to the block's own, so the chip must leave room for it in its
 own budget. "Layout stages of jessheim_dpd", section 3.2, estimates the block's drop at
-9.8 mV (0.9%) on the worst path, for an estimated 100 mW. Neither figure is measured
-yet, because the static drop needs the routed layout and the power of the workload
-run.
+9.8 mV (0.9%) on the worst path, for an estimated 100 mW, with each TopMetal1 strap
+fed at its two ends only. The sign-off run of run r05 measured 85.4 mW with the
+workload's activity and a static drop of 1.33 mV (0.111%) on VDD and 1.16 mV (0.097%)
+on VSS, with the supply ideal at every TopMetal1 pin shape. That figure is the block's
+best case, and the estimate the worst.
 
 4 Clocks, resets and modes
 --------------------------

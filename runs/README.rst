@@ -58,12 +58,12 @@ SRAMs. A record of each run stands beside this table.
      - 1,191,135
    * - r05
      - c12c687
-     - routed, GDS
-     - +0.556
+     - sign-off, SIGNOFF PASS
+     - +0.725 (sign-off; flow +0.556)
      - 0
-     - +0.090 (fast)
+     - +0.115 (sign-off, fast)
      - 4 at global route, 0 after
-     - 0 (router)
+     - 0 (router and DRC deck)
      - 1,187,147
 
 r01 is recorded in ``r01_trial_synthesis.rst``, r02 and r03, which are one pass of

@@ -55,7 +55,18 @@ Hold buffers                    639, 0.49 %
 Utilization after routing       58.70 %
 ==============================  ==================
 
-4 Open
+4 Sign-off
+----------
+
+``make signoff`` on a clean checkout of commit c12c687 rebuilt this layout, whose DEF
+was identical to that of the flow run above, and took 73 minutes on 8 threads. The
+DRC check ended last, 69 minutes into the sign-off run. Every own check passed and failed on its damaged input, and the sign-off
+command ended SIGNOFF PASS with 29 checks passed. The excerpt is
+signoff/reports/r05_full_run.txt, and the figures that the record keeps are in
+runs/signoff.csv. Setup slack was +0.725 ns and hold slack +0.115 ns, the static drop
+0.111 % with ideal supplies at the TopMetal1 pins, and the power 85.4 mW.
+
+5 Open
 ------
 
 Four gcell edges at the corners of capture buffer 0 still overflow by one track at

@@ -10,46 +10,89 @@ hand-off notes doc/integration.rst.
 
 ![Routed layout](doc/layout.png)
 
-The design is **not signed off**. The first full run of the sign-off command ended
-SIGNOFF FAIL (excerpt in signoff/reports/first_full_run.txt); every miss is listed in
-signoff/pending.
+The design is **signed off**. `make signoff` on a clean checkout of commit c12c687
+rebuilt the layout to GDS, passed every own check of the project, and the sign-off
+command ended **SIGNOFF PASS** (29 checks passed; frozen, rebuilt, levels, faults and
+record had nothing to judge). The excerpt is signoff/reports/r05_full_run.txt, and
+signoff/pending is empty. Later commits change documents and records only.
+
+## RTL freeze
+
+The RTL is frozen at commit b6b335b (specification, section 1.3). The figures of that
+commit and the outline fixed with it are given in the table below. One change followed
+the freeze, for design review VR-1 (commit d155649), and brought the count to 63,573
+cells. The floorplan uses the frozen outline.
+
+| Quantity | Value at freeze |
+|---|---|
+| Cells, eight SRAMs included | 63,539 (8,968 registers) |
+| Cell area without scan / with scan twins | 971,095 / 1,101,511 um2 |
+| Macro area, eight SRAMs | 670,405 um2 |
+| Core, width x height | 1,988.64 x 1,591.38 um (56 % at 1.25:1) |
+| Die, width x height | 2,008.80 x 1,614.06 um, 3.2423 mm2 |
 
 ## Targets and results
 
-The table gives the specification's targets against the first full sign-off run on the
-routed layout of commit b6b335b (run r03 in runs/).
+The table gives the specification's targets against the full sign-off run of the layout
+of commit c12c687 (run r05 in runs/) and the project's own checks of that layout.
 
-| Target | Specification | Measured |
+| Target | Specification | Measured (r05) |
 |---|---|---|
-| Clock, core | 133 MHz (7.519 ns) | setup slack +0.700 ns, every mode and corner |
-| Hold, slow and fast | no negative slack | -0.008 ns, one scan path in shift at fast (listed) |
+| Clock, core | 133 MHz (7.519 ns) | setup slack +0.725 ns, worst over both modes and three corners |
+| Hold, every mode, slow and fast | no negative slack | +0.115 ns (func, fast); shift +0.117 ns at fast |
 | Sample interval | 4 cycles a chain | 4 (workload run) |
 | Training, 256 pairs | at most 1,040 cycles | 1,034 (workload run) |
-| Cells | about 32,000, ceiling 64,000 | 63,531 synthesized, about twice the plan |
-| Utilization at floorplan | 56 % at 1.25:1 | 55.9 %, core 1,987.2 x 1,591.4 um |
-| Hold buffers | under 8 % of cell area | 0.53 % (flow report) |
-| Routing, DRC, LVS | clean | pass, pass, pass |
-| Static IR drop | 3 % per rail | not measured: the final netlist did not load (listed) |
-| Approved cells only | no cell outside the list | pass (make check-cells-layout) |
+| Cells | plan about 32,000; sign-off size limit 64,000 planned, 96,000 at most | 60,331 logic cells (63,565 with buffers and ties), about twice the plan |
+| Utilization at floorplan | 56 % at 1.25:1 | 56.06 % in the frozen outline; 58.70 % after routing |
+| SRAM clock lead (DR-7) | about 1.0 ns at slow, at least 0.4 ns at fast | 0.978 / 0.450 ns (flow report) |
+| Hold buffers | under 8 % of cell area | 0.49 % (639 buffers, check-final) |
+| Static IR drop | at most 3 % per rail | 0.111 % VDD, 0.097 % VSS, fed at every TopMetal1 pin |
+| Power, workload activity | reported | 85.4 mW, 17.8 mW of it in the clock |
+| Coverage of the bench | 90 % of lines and branches | 98.9 % lines, 98.0 % branches |
+| Mutants | 85 % of 30 over all modules, 14 of 20 in control logic | 29 of 30, 19 of 20 |
+| Crossings | every crossing listed and of its scheme | 207 crossings in func, all passed |
+| Routing, DRC, LVS | clean, Metal1 to Metal5 for signals | pass, pass, pass; 0 router violations |
+| Scan shift, 16 chains | every chain shifts | 16 of 16 pass (check-scan) |
+| Four-state after reset | no control output unknown | 10 of 10 outputs known (check-xprop) |
+| Approved cells only | no cell outside the list | pass on the final netlist (check-cells-final) |
 
 ## Use
 
 Tools needed: the installed `signoff` command (the project's sign-off), the IHP
-SG13G2 kit under $PDK_ROOT, OpenROAD, KLayout and the tools that tools/README.rst
-lists with their versions and steps. build/ is a link to a cache folder of your choice.
+SG13G2 kit under $PDK_ROOT, OpenROAD, KLayout, Verilator and the tools that
+tools/README.rst lists with their versions and steps. build/ is a link to a cache
+folder of your choice.
 
-- `make ci` is the test command: lock, bench, synthesis, layout through detailed
-  placement, the cell, layout and floorplan checks, equivalence and the early sign-off
-  run. .ci/run calls it.
-- `make route gds` builds the routed layout and GDS; `signoff run signoff/jessheim_dpd.toml`
-  runs the full sign-off.
-- `make check-scan check-xprop` run the scan shift simulation through all 16 chains and
-  the four-state simulation of the routed netlist.
+- `make ci` is the test command, and .ci/run calls it: lock, the bench's runs,
+  coverage and mutants, synthesis, layout through detailed placement, the cell,
+  layout and floorplan checks, equivalence and the early sign-off run.
+- `make signoff` builds the routed layout and GDS from a clean checkout, runs the
+  project's own checks (below) with their bad inputs, and then the whole sign-off.
+  `SIGNOFF_ARGS=--record` writes the run's figures to runs/signoff.csv.
+- `make route gds` builds the routed layout and GDS alone.
+
+The project's own checks cover what the sign-off command does not: `check-scan`
+(scan shift through all 16 chains of the routed netlist), `check-xprop` (no control
+output unknown after reset, four-state), `check-cells-final` (approved cells only),
+`check-final` (utilization, aspect, macro orientation, placement and halos, channel
+blockages, pin sides, chains, scan enable tree, hold-buffer share, routing layers).
+Each is seen to fail on a damaged input: `check-scan-bad`, `check-xprop-bad`,
+`check-final-bad`, and `check-cells-bad` for the cell check.
 
 ## Open
 
-- The final netlist names a cell and a net alike (clock_tree_pad1_1), so the netlist
-  checks, power and IR drop could not run; 1,340 nets lacked parasitics.
-- One shift-mode hold miss of 8 ps at the fast corner.
-- Coverage and mutants were not measured with the bench that passes all ten runs.
-- The RTL is not frozen yet; the outline follows the netlist.
+- The static IR drop is measured with the supply ideal at every TopMetal1 pin shape
+  of the block. The chip's grid and its bumps or pads add their own drop, which
+  integration must budget (integration notes).
+- Global routing ends with 4 tracks of overflow on 4 gcell edges at the corners of
+  capture buffer 0; the detailed router resolves them without a violation (run r05).
+- Two mutants survive: the history register of the adaptation engine without reset,
+  and the window's suffix store enabled in every slot. Both are judged unobservable
+  at the ports by reasoning, not by proof.
+- After a drift the design reports DRIFT or DRIFT_SEEN and does not realign itself
+  (specification, section 12).
+- The block has about twice the cells of the plan.
+- RTL simulation from random register values with the core reset already low at
+  time zero leaves the flops behind clock gates at their random values until the
+  first edge, and an RTL assertion then stops the run. Silicon resets them by level;
+  the sign-off gate-level runs from random starts pass.
