@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                  # ceiling: twice the planned 32,000 cells
+cells = 64000                  # planned size: trial synthesis of the full design gave 63,314
 
 [limits]
 ir_drop_pct = 3                # static drop on each rail
@@ -91,3 +91,8 @@ max = 4                        # one sample every four cycles a chain, no stalls
 [[goal]]
 figure = "bench_train_cycles"
 max = 1040                     # a 256-pair capture retrains one chain in about 1,030 cycles
+
+# Outline fixed at RTL freeze: die 2,008.80 x 1,614.06 um (core 1,988.64 x 1,591.38 um, 1.25:1, 56%)
+[[goal]]
+figure = "die_area_um2"
+max = 3242400
