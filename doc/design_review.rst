@@ -198,7 +198,8 @@ No review of these changes is recorded.
      - Effect
    * - Cell count
      - about 32,000 cells
-     - 63,653 cells and 9,004 registers in trial synthesis
+     - 63,314 cells and 8,968 registers in trial synthesis (run r01), now the
+       planned size
      - core of about 1,990 x 1,591 um in place of 1,680 x 1,340 um, at the same
        56% and 1.25:1
    * - Training time

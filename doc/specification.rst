@@ -19,77 +19,98 @@ ports, packets, replies and registers are given in the Jessheim-DPD interface do
 which is the reference for everything seen at the pins. The notes for chip integration
 are given in the Jessheim-DPD integration notes.
 
-The plan estimated about 32,700 cells. Synthesis of the frozen RTL (section 1.3)
-gives 63,539 cells, of which 8,968 are registers, which is about twice the plan. No
-unit is cut or padded to reach a size, and the floorplan of section 8 is derived from
-the synthesized figures. The counts per unit are kept with the runs in ``runs/``.
+The planned size is 63,314 cells, the trial synthesis of the whole RTL (run r01),
+of which 8,968 are registers. The first plan estimated about 32,000 cells from the
+units' functions alone. The trial synthesis of each unit shows where the difference
+lies: each window holds two suffix stores of 16 complex samples with their valid
+masks (928 registers), the actuator and the adaptation engine split each multiply
+into two stages, and the status unit's 16-word reply queue and its read multiplexer
+take most of that unit. Each tap of ``TAPS`` moves only about 300 cells (section 1.2).
+No unit is cut or padded to reach a size. Synthesis of the frozen RTL (section 1.3)
+gives 63,539 cells, and the floorplan of section 8 is derived from those figures.
 
 1.1 Units
 ~~~~~~~~~
 
-The design is split into the units in the table below, which gives the cell counts of
-the plan. Each unit is a module in a file of its own, and the wrappers hold all kit
-cells and macros that the RTL names.
+The design is split into the units in the table below, which gives the first plan's
+estimate and the trial synthesis of each unit alone (run r01, area mode without
+constraints, so the units do not add up to the whole exactly). Each unit is a module
+in a file of its own, and the wrappers hold all kit cells and macros that the RTL
+names.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 20 42 14
+   :widths: 20 18 36 13 13
 
    * - Instance
      - Module
      - Function
-     - Cells (plan)
+     - Cells, first plan
+     - Cells, trial synthesis
    * - u_config
      - config_unit
      - Packet decoder, registers, commands, slot counter, ramp table
      - 2,500
+     - 3,853
    * - u_status
      - status_unit
      - Reply queue and status stream
      - 800
+     - 1,896
    * - u_chain0, u_chain1
      - transmit_chain
      - One chain with the units below and its three SRAMs
-     -
+     - about 11,800 each
+     - 18,376 each
    * - .u_window
      - window_unit
-     - Overlapped window and 16-sample suffix store
+     - Overlapped window and two 16-sample suffix stores
      - 2,800 each
+     - 5,006 each
    * - .u_envelope
      - envelope_unit
      - Vectoring CORDIC and 128-bin quantizer
      - 1,200 each
+     - 1,800 each
    * - .u_actuator
      - actuator_unit
      - Memory polynomial, one complex multiply-accumulate a cycle
      - 5,000 each
+     - 6,723 each
    * - .u_update_even, .u_update_odd
      - lut_update_unit
      - LUT port B: read-modify-write with forwarding, host access, identity fill
      - 400 each
+     - 747 each
    * - .u_delay
      - reference_delay
      - Delay-line addressing and reference read
      - 250 each
+     - 318 each
    * - u_feedback_fifo
      - feedback_fifo
      - Eight-entry asynchronous FIFO from fb_clk to clk
      - 700
+     - 1,039
    * - u_capture
      - capture_unit
      - Pairing, slip and drift detection, buffer writes, automatic mode
      - 2,100
+     - 3,934
    * - u_adaptation
      - adaptation_engine
      - Error, gain step and tap sequencing
      - 6,500
-   * -
+     - 11,307
+   * - 
      - lut_ram, delay_ram, capture_ram
      - SRAM wrappers (macro instance u_macro)
      -
-   * -
+     -
+   * - 
      - clock_gate, reset_sync, bit_sync
      - Kit clock gate and synchronizers
+     -
      -
 
 Each chain also contains u_lut_even and u_lut_odd (lut_ram) and u_delay_ram
