@@ -111,7 +111,7 @@ LAYOUT_STAGES ?= floorplan macros pins scan_swap pdn place scan_stitch detail_pl
 ROUTE_STAGES  ?= cts repair shift_hold global_route detail_route finish
 PLACED        ?= $(lastword $(LAYOUT_STAGES))
 PNR_DIR       := $(BUILD)/pnr
-FLOW_COMMON   := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) $(ROUTE_STAGES:%=flow/%.tcl), \
+FLOW_COMMON   := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) $(ROUTE_STAGES:%=flow/%.tcl) flow/views%.tcl, \
                    $(wildcard flow/*.tcl))
 
 LAYOUT_VIEWS  := $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIB) $(KIT_LEF) $(TECH_LEF) $(SRAM_LIBS) $(SRAM_LEFS)
@@ -183,6 +183,77 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 	python3 scripts/stream_gds.py --def $(FINAL_DEF) --out $@ --pdk-root $(PDK_ROOT) \
 	  > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -10 $(PNR_DIR)/logs/gds.log; exit 1; }
 	tail -1 $(PNR_DIR)/logs/gds.log
+
+# ------------------------------------------------------------------------------
+#  Hand-off views
+# ------------------------------------------------------------------------------
+# Chip integration takes the routed GDS, the netlists, the abstract, the
+# parasitics and constraints, and a timing model at each corner. The views
+# scripts are kept out of FLOW_COMMON, so that they never redo the layout.
+# Each timing session loads one corner only, because with several loaded
+# the fast model takes the slow corner's clock-to-output.
+VIEWS_DIR     := $(BUILD)/views
+VIEWS_WORK    := $(VIEWS_DIR)/work
+VIEWS_LOGS    := $(VIEWS_DIR)/logs
+VIEWS_RUN      = python3 scripts/hand_off_views.py
+VIEWS_ENV      = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_MODES   := func shift
+VIEWS_BLOCKED := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+
+VIEWS_IN      := flow/views.tcl flow/views_timing.tcl scripts/hand_off_views.py $(FLOW_COMMON) \
+                 $(PNR_DIR)/final.odb $(FINAL_DEF) $(KIT_LIBS) $(FUNC_SDC) $(SHIFT_SDC) $(TECH_LEF) \
+                 $(foreach sram,$(SRAMS),$(foreach view,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C, \
+                   $(SRAM_REF)/lib/$(sram)_$(view).lib))
+VIEWS_SPEF    := $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef)
+VIEWS_EXPORT  := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEWS_WORK)/abstract.lef $(VIEWS_SPEF)
+VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(CORNERS:%=$(VIEWS_DIR)/$(TOP)_$(mode)_%.sdc))
+VIEWS_LIB     := $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
+VIEWS_OUT     := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_EXPORT) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_SDC) \
+                 $(VIEWS_LIB) $(VIEWS_DIR)/approved_cells.rpt
+
+.PHONY: views
+views: $(VIEWS_OUT)
+	ls -l $(VIEWS_DIR) | awk 'NR > 1 && !/^d/ {printf "%12d  %s\n", $$5, $$9}'
+
+$(STAMPS)/views.sha: $(FINAL_DEF) FORCE
+	$(call stamp,views,$(VIEWS_IN),$(LAYOUT_TOOL))
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_EXPORT) &: $(STAMPS)/views.sha
+	mkdir -p $(VIEWS_WORK) $(VIEWS_LOGS)
+	rm -f $(VIEWS_EXPORT)
+	$(VIEWS_ENV) $(LAYOUT_RUN) flow/views.tcl > $(VIEWS_LOGS)/export.log 2>&1 \
+	  || { tail -20 $(VIEWS_LOGS)/export.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_WORK)/abstract.lef
+	$(VIEWS_RUN) lef --raw $< --tech-lef $(TECH_LEF) --blocked $(VIEWS_BLOCKED) --out $@
+
+# Port budgets count from the mean clock arrival, which differs at each
+# corner, so each mode gets one plain SDC a corner.
+define views_sdc
+$(VIEWS_DIR)/$(TOP)_$(1)_$(2).sdc: $(VIEWS_SPEF)
+	$$(VIEWS_ENV) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) $$(LAYOUT_RUN) flow/views_timing.tcl \
+	  > $(VIEWS_LOGS)/sdc_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_LOGS)/sdc_$(1)_$(2).log; exit 1; }
+	$$(VIEWS_RUN) sdc --source constraints/$(1).sdc --description "$(1) mode at $(2)" \
+	  --sdc $(VIEWS_WORK)/$(1)_$(2).sdc --ref $(VIEWS_WORK)/$(1)_$(2).ref --corner $(2) --out $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(CORNERS),$(eval $(call views_sdc,$(mode),$(corner)))))
+
+define views_lib
+$(VIEWS_DIR)/$(TOP)_$(1).lib: $(VIEWS_DIR)/$(TOP)_func_$(1).sdc $(VIEWS_DIR)/$(TOP).lef
+	$$(VIEWS_ENV) VIEWS_CORNER=$(1) $$(LAYOUT_RUN) flow/views_timing.tcl \
+	  > $(VIEWS_LOGS)/model_$(1).log 2>&1 || { tail -20 $(VIEWS_LOGS)/model_$(1).log; exit 1; }
+	$$(VIEWS_RUN) lib --raw $(VIEWS_WORK)/$(TOP)_$(1).lib --lef $(VIEWS_DIR)/$(TOP).lef --corner $(1) --out $$@
+endef
+$(foreach corner,$(CORNERS),$(eval $(call views_lib,$(corner))))
+
+$(VIEWS_DIR)/approved_cells.rpt: $(PNR_DIR)/final.v $(KIT_LIST)
+	mkdir -p $(VIEWS_DIR)
+	$(CHECK_CELLS) $(PNR_DIR)/final.v > $@ || { cat $@; exit 1; }
+	tail -1 $@
 
 # ------------------------------------------------------------------------------
 #  Layout checks
@@ -370,22 +441,84 @@ check-xprop-bad: $(FINAL_NETLIST)
 # ------------------------------------------------------------------------------
 #  Full sign-off
 # ------------------------------------------------------------------------------
-# The layout to GDS, the project's own checks of the routed design with their
-# bad inputs, then every check of the sign-off command. Each own check runs
+# The layout to GDS and the hand-off views, the project's own checks of the
+# routed design with their bad inputs, then every check of the sign-off
+# command. Each own check runs
 # even when one before it fails, and any failure fails the target.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-cells-final check-final check-final-bad check-scan check-scan-bad \
-              check-xprop check-xprop-bad
+              check-xprop check-xprop-bad clock-latency clock-latency-bad gating-share \
+              gating-share-bad
 
 .PHONY: signoff
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) $(VIEWS_OUT)
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+#  Clock figures
+# ------------------------------------------------------------------------------
+# Insertion delay at each corner, on the routed netlist and the parasitics
+# of the hand-off views, and the share of flops behind clock gates.
+CLOCK_DIR      := $(BUILD)/clocks
+CLOCK_REPORTS  := $(CORNERS:%=$(CLOCK_DIR)/latency_%.rpt)
+clock_spef      = $(VIEWS_DIR)/$(TOP)_$(1).spef
+
+.PHONY: clock-latency clock-latency-bad gating-share gating-share-bad
+clock-latency: $(CLOCK_REPORTS)
+
+define clock_latency_rule
+$(CLOCK_DIR)/latency_$(1).rpt: $(FINAL_NETLIST) $(call clock_spef,$(1)) $(FUNC_SDC) scripts/clock_latency.tcl
+	mkdir -p $(CLOCK_DIR)
+	mkdir -p $(CLOCK_DIR)
+	$$(LAYOUT_ENV) CLOCK_CORNER=$(1) CLOCK_SPEF=$(call clock_spef,$(1)) CLOCK_REPORT=$$@ \
+	  $$(OPENROAD_RUN) scripts/clock_latency.tcl > $(CLOCK_DIR)/latency_$(1).log 2>&1 \
+	  || { tail -10 $(CLOCK_DIR)/latency_$(1).log; exit 1; }
+	cat $$@
+endef
+$(foreach corner,$(CORNERS),$(eval $(call clock_latency_rule,$(corner))))
+
+gating-share: $(FINAL_NETLIST)
+	mkdir -p $(CLOCK_DIR)
+	$(LAYOUT_ENV) GATING_REPORT=$(CLOCK_DIR)/gating.rpt $(OPENROAD_RUN) scripts/gating_share.tcl \
+	  > $(CLOCK_DIR)/gating.log 2>&1 || { tail -10 $(CLOCK_DIR)/gating.log; exit 1; }
+	cat $(CLOCK_DIR)/gating.rpt
+
+# A copy of the routed netlist with one flop's clock pin left open must fail
+# both reports with exit 1, and so must a run whose constraints name no clock.
+# Any other exit means that the script did not run.
+CLOCK_BAD_FLOP    := u_adaptation.closing$$_DFFE_PP0P_
+CLOCK_BAD_NETLIST := $(CLOCK_DIR)/bad/open_clock_pin.v
+
+$(CLOCK_BAD_NETLIST): $(FINAL_NETLIST)
+	mkdir -p $(dir $@)
+	sed '/ \\$(subst .,\.,$(CLOCK_BAD_FLOP))  (/,/;/ s/\.CLK([^)]*)/.CLK()/' $< > $@
+	! cmp -s $< $@ || { echo "no clock pin was opened"; exit 1; }
+
+clock-latency-bad: $(CLOCK_BAD_NETLIST) $(call clock_spef,slow_1p08V_125C)
+	status=0; $(LAYOUT_ENV) CLOCK_NETLIST=$(CLOCK_BAD_NETLIST) CLOCK_SPEF=$(call clock_spef,slow_1p08V_125C) \
+	  CLOCK_REPORT=$(CLOCK_DIR)/bad/latency.rpt $(OPENROAD_RUN) scripts/clock_latency.tcl \
+	  > $(CLOCK_DIR)/bad/latency_open_pin.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on the open clock pin, got $$status"; exit 1; fi
+	grep '^clock_latency: .* flops have a rising' $(CLOCK_DIR)/bad/latency_open_pin.log
+	status=0; $(LAYOUT_ENV) CLOCK_SDC=/dev/null CLOCK_SPEF=$(call clock_spef,slow_1p08V_125C) \
+	  CLOCK_REPORT=$(CLOCK_DIR)/bad/latency.rpt $(OPENROAD_RUN) scripts/clock_latency.tcl \
+	  > $(CLOCK_DIR)/bad/latency_no_clock.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 without clocks, got $$status"; exit 1; fi
+	grep '^clock_latency: expected clocks' $(CLOCK_DIR)/bad/latency_no_clock.log
+	echo "the open clock pin and the missing clocks are refused, as they must be"
+
+gating-share-bad: $(CLOCK_BAD_NETLIST)
+	status=0; $(LAYOUT_ENV) GATING_NETLIST=$(CLOCK_BAD_NETLIST) GATING_REPORT=$(CLOCK_DIR)/bad/gating.rpt \
+	  $(OPENROAD_RUN) scripts/gating_share.tcl > $(CLOCK_DIR)/bad/gating.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on the open clock pin, got $$status"; exit 1; fi
+	grep '^gating_share: 1 of' $(CLOCK_DIR)/bad/gating.log
+	echo "the open clock pin is refused, as it must be"
 
 # ------------------------------------------------------------------------------
 #  CI

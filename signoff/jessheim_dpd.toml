@@ -64,6 +64,19 @@ stage  = "layout"
 reason = "flops are swapped to scan flops and stitched after the floorplan"
 
 # ------------------------------------------------------------------------------
+# Hand-off views, rebuilt by make views
+# ------------------------------------------------------------------------------
+# The committed abstract and timing models must equal the ones built from the
+# routed layout, so a change of layout brings new views with it.
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+# ------------------------------------------------------------------------------
 # Crossings between clk and fb_clk, and the resets
 # ------------------------------------------------------------------------------
 # Shift runs both clocks from the tester and takes no entry.
