@@ -10,65 +10,90 @@ with its eight SRAMs inside. Its ports, packets and registers are given in the
 Jessheim-DPD interface, and its design in the Jessheim-DPD specification.
 
 The RTL is frozen, and synthesis gives 63,573 cells with the one change that
-followed the freeze. The outline is fixed with it: a
-core of 1,988.64 x 1,591.38 um and a die of 2,008.80 x 1,614.06 um (3.2423 mm2), which
-adds 10.08 um at each side in x and 11.34 um in y.
+followed the freeze. The outline is fixed with it: a core of 1,988.64 x 1,591.38 um
+and a die of 2,008.80 x 1,614.06 um (3.2423 mm2), which adds 10.08 um at each side in
+x and 11.34 um in y.
 
 2 Views
 -------
 
-The views handed over, and where the Makefile builds them, are listed in the table
-below. Paths are relative to the project root. The layout is built through detailed
-placement only, so every view that needs the routed layout is not built yet, and no
-make target writes it.
+Every view is built from the routed database by ``make views`` into build/views/,
+after ``make route gds``. The abstract and the three timing models are also kept in
+views/ in the repository, and each sign-off run rebuilds them and compares them with
+the kept copies. The views are listed in the table below with what each leaves out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 38 26 18
+   :widths: 16 30 16 38
 
    * - View
-     - Content
-     - Built by
-     - Status
+     - File
+     - Corners
+     - Content and limits
+   * - GDS
+     - jessheim_dpd.gds
+     - none
+     - routed layout with the kit's cells and the eight SRAMs merged
    * - Netlist
-     - synthesized netlist, build/synth/jessheim_dpd.v
-     - ``make synth``
-     - built
-   * - Netlist
-     - placed netlist with scan chains, build/pnr/detail_place.v
-     - ``make layout``
-     - built (not routed)
-   * - Cell report
-     - script report of cells outside the approved list, on the synthesized and the
-       placed netlist
-     - ``make check-cells``, ``make check-cells-layout``
-     - built (not on a routed netlist)
-   * - SDC
-     - constraints/func.sdc and constraints/shift.sdc, one a mode
-     - kept in the repository
-     - available
-   * - Routed GDS
-     - layout with the SRAMs merged, build/pnr/final.gds in the sign-off
-       configuration
-     - no target yet
-     - not built
+     - jessheim_dpd.v, jessheim_dpd_pg.v
+     - none
+     - routed netlist with scan chains, clock tree, hold buffers, antenna diodes,
+       fill and decap cells, without and with supply pins
    * - LEF abstract
-     - outline, signal pins, TopMetal1 supply pins, obstructions
-     - no target yet
-     - not built
+     - jessheim_dpd.lef (kept in views/)
+     - none
+     - die outline, 282 signal pins, VDD and VSS on TopMetal1, obstructions over
+       the die on Metal1 to Metal5 and TopMetal1 with a pitch cleared round each
+       pin, TopMetal2 free
    * - Liberty
-     - timing model of the block, one per corner (slow and fast)
-     - no target yet
-     - not built
+     - jessheim_dpd_CORNER.lib (kept in views/)
+     - slow, typical, fast
+     - functional mode only, see section 2.1
    * - SPEF
-     - parasitics of the routed block
-     - no target yet
-     - not built
+     - jessheim_dpd_CORNER.spef
+     - slow, typical, fast
+     - one extraction with the kit's nominal rules, its capacitance scaled by 1.12
+       at slow and 0.88 at fast, as sign-off extracts
+   * - SDC
+     - jessheim_dpd_MODE_CORNER.sdc
+     - slow, typical, fast, for func and shift
+     - the mode's constraints with the port budgets resolved to plain delays from
+       the clock port at that corner, see section 5
+   * - Cell report
+     - approved_cells.rpt
+     - none
+     - script report of the routed netlist against the approved cell list, see
+       section 7
 
-Both SDC files source the SDC procedures of the sign-off command
-(/opt/signoff/sdc.tcl) for ``at_mean_arrival``, which ties the port budgets to the mean
-clock arrival at the port registers. A tool that reads these files must load that file
-too.
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The SRAMs use
+their own slow and typical views and the fast view characterized at -55 C (section 9).
+
+2.1 Timing models
+~~~~~~~~~~~~~~~~~
+
+Each model is written in a session of its own with only its corner loaded, from the
+routed and extracted block in functional mode, with neither port budgets nor a
+driving cell on the clock ports. The arcs are listed in the table below.
+
+=========================================== =============================================
+Ports                                       Arcs
+=========================================== =============================================
+tx0_*, tx1_*, cfg_valid, cfg_data, sts_ready setup and hold to clk
+fb_i, fb_q                                  setup and hold to fb_clk
+Every output                                rising clock to output, late and early
+rst_n, fb_rst_n                             setup to each clock, from the bound on the
+                                            assertion path, no removal
+scan_in                                     setup only, scan ports quiet in func mode
+scan_en, scan_mode                          none (held at 0 in func mode)
+clk, fb_clk                                 period, pulse width and clock tree path
+=========================================== =============================================
+
+The models contain the block's 5 % derates and none of its internal paths, so the
+chip must not derate the instance again. Shift-mode timing is not in the models, and
+the chip times scan with the netlist, the SPEF and the shift SDC. A figure that rests
+on a model, rather than on the netlist and SPEF, is an estimate of the block's own
+timing. The check ``make check-views`` compares the models with flat timing at slow
+and fast (section 2.2).
 
 3 Pins and supplies
 -------------------
@@ -110,12 +135,14 @@ only. The SRAM array supply (VDDARRAY!) is joined to VDD inside the block.
 The block's own limit is the specification's 3% static drop on each rail (32.4 mV at
 1.08 V), measured from its TopMetal1 pins. At chip level the drop of the chip's grid
 up to those pins adds to the block's own, so the chip must leave room for it in its
-own budget. "Layout stages of jessheim_dpd", section 3.2, estimates the block's drop at
-9.8 mV (0.9%) on the worst path, for an estimated 100 mW, with each TopMetal1 strap
-fed at its two ends only. The sign-off run of run r05 measured 85.4 mW with the
-workload's activity and a static drop of 1.33 mV (0.111%) on VDD and 1.16 mV (0.097%)
-on VSS, with the supply ideal at every TopMetal1 pin shape. That figure is the block's
-best case, and the estimate the worst.
+own budget. The sign-off run of run r06 measured a static drop of 1.33 mV (0.111%) on
+VDD and 1.16 mV (0.097%) on VSS at the workload's activity (85.4 mW), with the supply
+ideal at every TopMetal1 pin shape. The block therefore uses 4.1% of a 32.4 mV
+budget, and the chip's grid and bumps may take the rest. That figure is the block's
+best case. "Layout stages of jessheim_dpd", section 3.2, estimates 9.8 mV (0.9%) on
+the worst path with each TopMetal1 strap fed at its two ends only, for an estimated
+100 mW, which is the block's share if the chip feeds the straps only at the core's
+edges.
 
 4 Clocks, resets and modes
 --------------------------
@@ -133,8 +160,28 @@ clk      7.519 ns (133 MHz)    40 ns    all logic except the feedback input
 fb_clk   30.075 ns (33.25 MHz) 40 ns    feedback port registers and FIFO write side
 ======== ===================== ======== ============================================
 
-The clock tree is not built yet, so the insertion delay of each clock at its pin is
-not known. It will be part of the Liberty model.
+The insertion delay of each clock from its pin, on the routed and extracted block,
+is given in the table below (``make clock-latency``, layout of run r06). Each figure
+is the latency of the rising edge at the clock pins, midway between early and late,
+with the block's derates. The chip balances its own tree to the register figures.
+
+======== ============ ================================= ==============================
+Clock    Corner       Registers: least / mean / most    SRAM clock pins: least / mean
+                                                        / most
+======== ============ ================================= ==============================
+clk      slow         2.179 / 2.224 / 2.327 ns          1.101 / 1.143 / 1.204 ns
+clk      typical      1.393 / 1.426 / 1.483 ns          0.688 / 0.733 / 0.770 ns
+clk      fast         0.944 / 0.971 / 1.006 ns          0.457 / 0.497 / 0.532 ns
+fb_clk   slow         0.846 / 0.857 / 0.868 ns          no SRAM
+fb_clk   typical      0.557 / 0.566 / 0.577 ns          no SRAM
+fb_clk   fast         0.388 / 0.403 / 0.413 ns          no SRAM
+======== ============ ================================= ==============================
+
+The SRAMs are clocked about 1.0 ns ahead of the registers at slow and 0.44 ns at fast,
+as the specification's timing budget asks. The timing models give the same latency as
+their clock tree path arcs. Of the 8,734 clk flops, 5,449 are behind the four clock
+gates and 3,285 on the free clock. The means of the two groups differ by 33 ps at
+slow.
 
 4.2 Resets
 ~~~~~~~~~~
@@ -170,7 +217,10 @@ and every SRAM's memory enable is held low.
 The time that the chip's side of each port may use is given in the table below, at
 the slow corner. The block's SDC sets it as input or output delay, counted from the
 mean clock arrival at the block's port registers, and the block closes its own side
-in the rest of the period. Every input is modelled as driven by sg13g2_buf_2.
+in the rest of the period. Every input is modelled as driven by sg13g2_buf_2. The
+views' SDC files give the same budgets as plain delays from the clock port, one file
+a mode and corner, because the mean clock arrival differs at each corner. Each
+file's banner names the reference register of each clock and its latency.
 
 ======================== ============================== ======== =========== ========
 Interface                Ports                          Clock    Outside     Out load
@@ -196,9 +246,9 @@ the load enable of the status output registers through one gate.
 ------
 
 The block has 16 scan chains, each from scan_in[i] to scan_out[i]. Chains 0 to 14
-are on clk and chain 15 on fb_clk, and no chain crosses domains. In the trial
-placement the clk chains hold about 580 flops each and the fb_clk chain about 230, so
-a load takes about 580 shift cycles.
+are on clk and chain 15 on fb_clk, and no chain crosses domains. In the routed
+layout the clk chains hold 582 or 583 flops each and the fb_clk chain 234, so a load
+takes 583 shift cycles.
 
 The tester must hold rst_n and fb_rst_n high while shifting, because in shift mode
 they reach the registers without their synchronizers. Only shift is constrained. The
@@ -206,12 +256,28 @@ capture cycle of a scan test (scan_mode 1, scan_en 0) has no SDC of its own. The
 SRAMs are not tested through scan, because their memory enables are held low in shift
 and their BIST pins are tied off inside the block.
 
-7 SRAM corners
+7 Approved cells
+----------------
+
+The routed netlist uses only cells of the approved list and the three SRAM macros.
+``make views`` writes the script report beside the views (approved_cells.rpt), and
+signoff/reports/approved_cells_r06.txt holds the report of run r06: 189,019 leaf
+instances of 56 cell types and 8 macros, every cell on the list.
+
+8 Power
+-------
+
+At the workload's activity, sign-off of run r06 measured 85.4 mW at the typical
+corner: 46.9 mW in the flops, 17.8 mW in the clock network, 12.2 mW in the other logic
+and 8.5 mW in the SRAMs, with 17 uW of leakage. The activity is that of the
+testbench's workload run in functional mode: sustained traffic on both chains, one
+manual capture and training, then automatic mode.
+
+9 SRAM corners
 --------------
 
 The kit characterizes the fast Liberty of its SRAMs at -55 C and the fast cells at
 -40 C, and offers no other fast SRAM model. The block's fast corner pairs the two, so
-its fast SRAM figures are from the -55 C model, and the block's fast Liberty model
-will carry the same pairing. The slow corner uses 1.08 V and 125 C for both. The
-chip's fast corner must read the same SRAM model for its timing to agree with the
-block's.
+its fast SRAM figures and its fast timing model are from the -55 C model. The slow
+corner uses 1.08 V and 125 C for both. The chip's fast corner must read the same
+SRAM model for its timing to agree with the block's.

@@ -754,6 +754,26 @@ the update units, the SRAM clock pins, the FIFO read side and the pairing stage 
 not behind a gate. A disabled chain therefore outputs zero on its dac ports, keeps
 pulsing dacN_valid, and still serves host access and fills of its LUTs.
 
+The share of flops behind the gates in the routed netlist is given in the table
+below (``make gating-share``, on the routed layout of run r06). Registers that load
+once a slot, such as the port and DAC registers, the update units and the FIFO read
+side, run on the free clock behind a hold multiplexer (2,381 of the 3,285 free clk
+flops hold their value through their own output).
+
+============== ========== =========== ============ =========
+Clock          Flops      Free clock  Behind gate  Share
+============== ========== =========== ============ =========
+clk            8,734      3,285       5,449        62.4 %
+fb_clk         234        234         0            0 %
+Both           8,968      3,519       5,449        60.8 %
+============== ========== =========== ============ =========
+
+Each chain gate holds 2,192 flops, the adaptation engine's 937 and the capture read
+gate 128. In the workload run of sign-off (run r06, typical corner) the block draws
+85.4 mW, of which 17.8 mW (20.8 %) is the clock network: 1,480 buffers, inverters and
+the four gates, without the flops' own clock pins. Gating the slot-enabled registers
+one by one, in place of the hold multiplexers, is open work (section 12).
+
 6 Memories
 ----------
 
@@ -1044,6 +1064,11 @@ alignment can move by one sample when the feedback phase sits on the synchronize
 boundary. Software therefore measures D again from a new capture after any slip, drift
 or feedback reset.
 
-The block has about twice the cells of the plan (section 1), and the outline is the
-one fixed at RTL freeze (section 1.3). The cell counts of the units table are those
-of the plan.
+The block has about twice the cells of the first plan's estimate, and the planned
+size is the trial synthesis figure (section 1). The outline is the one fixed at RTL
+freeze (section 1.3).
+
+Clock gating is coarse. The 3,285 free clk flops include 2,381 that hold their value
+through a multiplexer on most cycles, and fine-grained gates on the slot-enabled
+registers would take most of their clock pin power. That change is not made, because
+the RTL is frozen.
