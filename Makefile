@@ -256,6 +256,81 @@ $(VIEWS_DIR)/approved_cells.rpt: $(PNR_DIR)/final.v $(KIT_LIST)
 	tail -1 $@
 
 # ------------------------------------------------------------------------------
+#  View checks
+# ------------------------------------------------------------------------------
+# The views are read as make views left them, so these targets never rebuild
+# the views or the layout. The abstract and models are held to the RTL's
+# ports and the routed DEF, and the models' interface slack to the flat
+# block's at the slow and fast corners, one corner a session.
+VIEWCHECK_DIR       := $(BUILD)/viewcheck
+VIEWCHECK_LEF       := $(VIEWS_DIR)/$(TOP).lef
+VIEWCHECK_CORNERS   := slow fast
+VIEWCHECK_STA        = sta -threads $(THREADS) -no_splash -exit
+CHECK_VIEWS          = python3 scripts/check_views.py --floorplan-def $(FINAL_DEF)
+VIEW_FAULTS          = python3 tests/cases/view_faults.py
+
+.PHONY: check-views check-views-bad
+check-views:
+	mkdir -p $(VIEWCHECK_DIR)
+	status=0; \
+	$(CHECK_VIEWS) --lef $(VIEWCHECK_LEF) --liberty $(VIEWS_LIB) || status=1; \
+	for corner in $(VIEWCHECK_CORNERS); do \
+	  for run in flat model; do \
+	    log=$(VIEWCHECK_DIR)/timing_$${corner}_$$run.log; \
+	    VIEW_CORNER=$$corner VIEW_RUN=$$run VIEW_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEWCHECK_DIR) \
+	      $(VIEWCHECK_STA) scripts/check_views_timing.tcl > $$log 2>&1 || status=1; \
+	    awk '/^Interface slack/ {shown = 1} shown || /cannot run/' $$log; \
+	  done; \
+	done; \
+	exit $$status
+
+# One LEF pin removed and one Liberty arc dropped must each fail the check
+# with exit 1, and so must the slow model with every setup arc 50 ps longer
+# against the flat block. Any other exit means that the check did not run.
+VIEW_FAULT_PIN   := dac1_q[7]
+VIEW_FAULT_ARC   := fb_q[3] hold_rising
+VIEW_FAULT_SHIFT := setup_rising 0.050
+VIEW_FAULT_LIB   := $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.lib
+VIEW_BAD_DIR     := $(VIEWCHECK_DIR)/bad
+VIEW_SHIFT_DIR   := $(VIEW_BAD_DIR)/shifted
+
+check-views-bad:
+	mkdir -p $(VIEW_BAD_DIR)
+	$(VIEW_FAULTS) --lef $(VIEWCHECK_LEF) --drop-pin '$(VIEW_FAULT_PIN)' --out $(VIEW_BAD_DIR)/$(TOP).lef
+	$(VIEW_FAULTS) --liberty $(VIEW_FAULT_LIB) --drop-arc '$(word 1,$(VIEW_FAULT_ARC))' $(word 2,$(VIEW_FAULT_ARC)) \
+	  --out $(VIEW_BAD_DIR)/$(notdir $(VIEW_FAULT_LIB))
+	status=0; $(CHECK_VIEWS) --lef $(VIEW_BAD_DIR)/$(TOP).lef --liberty $(VIEWS_LIB) \
+	  > $(VIEW_BAD_DIR)/lef.txt || status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(VIEW_BAD_DIR)/lef.txt; echo "expected exit 1 on the LEF without a pin, got $$status"; exit 1; fi; \
+	if ! grep -F 'LEF pins' $(VIEW_BAD_DIR)/lef.txt | grep -F 'FAIL' | grep -qF 'missing $(VIEW_FAULT_PIN)'; then \
+	  cat $(VIEW_BAD_DIR)/lef.txt; echo "expected $(VIEW_FAULT_PIN) to be missing"; exit 1; fi; \
+	grep FAIL $(VIEW_BAD_DIR)/lef.txt
+	status=0; $(CHECK_VIEWS) --lef $(VIEWCHECK_LEF) \
+	  --liberty $(filter-out $(VIEW_FAULT_LIB),$(VIEWS_LIB)) $(VIEW_BAD_DIR)/$(notdir $(VIEW_FAULT_LIB)) \
+	  > $(VIEW_BAD_DIR)/liberty.txt || status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(VIEW_BAD_DIR)/liberty.txt; echo "expected exit 1 on the model without an arc, got $$status"; exit 1; fi; \
+	if ! grep -F 'FAIL' $(VIEW_BAD_DIR)/liberty.txt | grep -qF '$(word 1,$(VIEW_FAULT_ARC)) lacks $(word 2,$(VIEW_FAULT_ARC))'; then \
+	  cat $(VIEW_BAD_DIR)/liberty.txt; echo "expected $(VIEW_FAULT_ARC) to be missing"; exit 1; fi; \
+	grep FAIL $(VIEW_BAD_DIR)/liberty.txt
+	mkdir -p $(VIEW_SHIFT_DIR)
+	$(VIEW_FAULTS) --liberty $(VIEW_FAULT_LIB) --shift-arcs $(VIEW_FAULT_SHIFT) \
+	  --out $(VIEW_SHIFT_DIR)/$(notdir $(VIEW_FAULT_LIB))
+	for run in flat model; do \
+	  status=0; \
+	  VIEW_CORNER=slow VIEW_RUN=$$run VIEW_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEW_SHIFT_DIR) \
+	  VIEW_MODEL=$(VIEW_SHIFT_DIR)/$(notdir $(VIEW_FAULT_LIB)) \
+	    $(VIEWCHECK_STA) scripts/check_views_timing.tcl > $(VIEW_SHIFT_DIR)/$$run.log 2>&1 || status=$$?; \
+	  expected=$$([ $$run = flat ] && echo 0 || echo 1); \
+	  if [ $$status -ne $$expected ]; then tail -12 $(VIEW_SHIFT_DIR)/$$run.log; \
+	    echo "expected exit $$expected from the $$run run of the shifted model, got $$status"; exit 1; fi; \
+	done
+	if ! grep -Eq '^  (modem|feedback) input +setup .*FAIL' $(VIEW_SHIFT_DIR)/model.log; then \
+	  cat $(VIEW_SHIFT_DIR)/model.log; echo "expected the input setup slack to differ"; exit 1; fi
+	grep FAIL $(VIEW_SHIFT_DIR)/model.log
+	echo "the LEF without $(VIEW_FAULT_PIN), the model without $(VIEW_FAULT_ARC) and the model with" \
+	  "setup arcs moved by $(word 2,$(VIEW_FAULT_SHIFT)) ns are refused, as they must be"
+
+# ------------------------------------------------------------------------------
 #  Layout checks
 # ------------------------------------------------------------------------------
 CHECK_DIR := $(BUILD)/check
@@ -309,6 +384,34 @@ equiv: $(PLACED_NETLIST) $(NETLIST)
 equiv-synth: $(NETLIST)
 	$(EQUIV_RUN) --top $(TOP) --netlist $(NETLIST) --work $(EQUIV_DIR)/synth \
 	  --rtl $(RTL) --lib $(EQUIV_LIBS) --hints $(SYNTH_DIR)/stages
+
+# ------------------------------------------------------------------------------
+#  Surviving mutants
+# ------------------------------------------------------------------------------
+# Each mutant of tests/mutants is proved against the original module from
+# reset. Only exit 0 is a proof. The frozen prev_q mutant is caught by the
+# testbench, so its proof must end with exit 1.
+MUTANT_DIR   := $(BUILD)/mutants
+MUTANT_LIBS  := $(EQUIV_LIBS)
+MUTANTS      := adaptation_history0:adaptation_engine window_prev_q:window_unit
+MUTANT_BAD   := window_prev_q_frozen:window_unit
+
+define prove_mutant
+$(MUTANT_RUN) --patch tests/mutants/$(word 1,$(subst :, ,$(1))).patch \
+  --top $(word 2,$(subst :, ,$(1))) --rtl $(RTL) --lib $(MUTANT_LIBS) \
+  --work $(MUTANT_DIR)/$(word 1,$(subst :, ,$(1))) --clock clk --reset rst_n=0
+endef
+
+.PHONY: prove-mutants prove-mutants-bad
+prove-mutants: $(KIT_OUT)
+	@failed=""; \
+	$(foreach mutant,$(MUTANTS),$(call prove_mutant,$(mutant)) || failed="$$failed $(mutant)";) \
+	if [ -n "$$failed" ]; then echo "not proved:$$failed"; exit 1; fi
+
+prove-mutants-bad: $(KIT_OUT)
+	status=0; $(call prove_mutant,$(MUTANT_BAD)) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on the observable mutant, got $$status"; exit 1; fi
+	echo "the observable mutant is not proved, as it must not be"
 
 # ------------------------------------------------------------------------------
 #  Sign-off
@@ -448,8 +551,8 @@ check-xprop-bad: $(FINAL_NETLIST)
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-cells-final check-final check-final-bad check-scan check-scan-bad \
-              check-xprop check-xprop-bad clock-latency clock-latency-bad gating-share \
-              gating-share-bad
+              check-xprop check-xprop-bad check-views check-views-bad clock-latency \
+              clock-latency-bad gating-share gating-share-bad
 
 .PHONY: signoff
 signoff: $(FINAL_GDS) $(VIEWS_OUT)
