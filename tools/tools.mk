@@ -34,6 +34,11 @@ EQUIV_RUN      = python3 tools/eqcheck/run.py \
 .PHONY: eqcheck
 eqcheck: equiv
 
+# Mutant proofs start from the reset and synthesize the mutated module.
+MUTANT_WALL   := 1200
+MUTANT_RUN     = python3 tools/eqcheck/mutants.py \
+                   --threads $(THREADS) --wall $(MUTANT_WALL) --period-ps 7519
+
 # ------------------------------------------------------------------------------
 #  Simulation
 # ------------------------------------------------------------------------------
