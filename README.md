@@ -86,9 +86,14 @@ Each is seen to fail on a damaged input: `check-scan-bad`, `check-xprop-bad`,
   integration must budget (integration notes).
 - Global routing ends with 4 tracks of overflow on 4 gcell edges at the corners of
   capture buffer 0; the detailed router resolves them without a violation (run r05).
-- Two mutants survive: the history register of the adaptation engine without reset,
-  and the window's suffix store enabled in every slot. Both are judged unobservable
-  at the ports by reasoning, not by proof.
+- Two mutants survive: the history register of the adaptation engine without reset
+  (`history0`, mutant 2), and the window's Q suffix copy loaded on every take, not
+  only at a symbol start (`prev_q`, mutant 95). Both are judged unobservable at the
+  ports by reasoning. The unreset value reaches only the skipped odd tap of word 0,
+  and `prev_q[j]` differs only after slot j of a symbol, where it is not read before
+  the next start. The equivalence checker, run from reset on each mutated module
+  with a budget of 1,200 s (`make prove-mutants`), gave no answer for either, so
+  they are not proved. "Tools of the jessheim_dpd build", section 7, gives the runs.
 - After a drift the design reports DRIFT or DRIFT_SEEN and does not realign itself
   (specification, section 12).
 - The block has about twice the cells of the plan.
