@@ -95,6 +95,36 @@ on a model, rather than on the netlist and SPEF, is an estimate of the block's o
 timing. The check ``make check-views`` compares the models with flat timing at slow
 and fast (section 2.2).
 
+2.2 Check of the views
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` holds the LEF's size to the die and its pins to the RTL's ports,
+with the edge and layer that the routed DEF gives each, checks every port and arc of
+each model, and times a wrapper that instantiates the block as its model against the
+flat routed block, both under the same plain SDC and SPEF of the corner. The worst
+slack of each interface in run r06 is given in the table below (ns, flat and model).
+Any difference over 20 ps fails the check.
+
+=============== ====== ====================== ======================
+Interface       Check  Slow                   Fast
+=============== ====== ====================== ======================
+Modem input     setup  1.658 / 1.662          3.204 / 3.208
+Modem input     hold   0.267 / 0.261          0.075 / 0.070
+Status output   setup  3.074 / 3.068          3.834 / 3.828
+Status output   hold   0.413 / 0.417          0.112 / 0.116
+DAC output      setup  2.176 / 2.169          2.778 / 2.772
+DAC output      hold   0.430 / 0.434          0.113 / 0.116
+Feedback input  setup  14.772 / 14.775        15.294 / 15.295
+Feedback input  hold   0.380 / 0.376          0.113 / 0.111
+=============== ====== ====================== ======================
+
+The check compares the worst path of each interface, not each port, and times
+neither the typical model nor shift mode. Its flat timing reads the views' own
+netlist and SPEF, so an extraction fault would agree with itself. It reads hold at
+fast up to 40 ps below the sign-off command's figure for the same layout (0.075
+against 0.115 ns on the modem inputs). Sign-off extracts the layout itself, with its
+own via resistances, so the views' SPEF is close to its parasitics but not equal.
+
 3 Pins and supplies
 -------------------
 
