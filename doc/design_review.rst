@@ -4,9 +4,9 @@ Jessheim-DPD design review
 Each row below is a fault shown in the plan of the design by a concrete failing case,
 with its severity, the change that answers it and the test or run that covers it. DR-1
 to DR-11 were found in the first plan, before design work, SR-1 to SR-4 in the
-revised plan, and VR-1 when the testbench was extended to catch mutants after RTL
-freeze. The run names are those of the testbench, listed in the specification,
-section 11.
+revised plan, VR-1 when the testbench was extended to catch mutants after RTL
+freeze, and R-1 to R-4 in the review of the signed-off design. The run names are
+those of the testbench, listed in the specification, section 11.
 
 1 Findings
 ----------
@@ -164,6 +164,43 @@ The findings are listed in the table below.
        chain answers BUSY to host LUT access and FILL from the end of its automatic
        capture until its training ends (specification, section 4.6).
      - training
+   * - R-1
+     - The record check of sign-off has never compared a run with the recorded
+       figures, and the outline goal of the limits (die area at most 3,242,400 um2)
+       has never been judged, so a drift of the layout would go unseen.
+     - moderate
+     - A full sign-off of a clean checkout without recording, so that the record
+       check compares every main figure with the run that was recorded, and the
+       goals check judges the outline.
+     - run r06
+   * - R-2
+     - Two mutants survive on reasoning alone: the adaptation engine's history0
+       without reset, and the window's prev_q loaded on every take.
+     - minor
+     - Each mutated module was run against the original from reset in the
+       equivalence checker, for 1,200 s each. Neither run gave an answer, so both
+       stay listed as survivors with the reasoning that holds them unobservable
+       (tools README, section 7). No bench run can catch a mutant that does not
+       reach the ports.
+     - ``make prove-mutants`` (no answer), ``make prove-mutants-bad`` (caught
+       mutant refused)
+   * - R-3
+     - The block has about twice the 32,000 cells of the first plan, and the
+       specification still gave that plan as the size.
+     - minor
+     - The planned size is the trial synthesis, 63,314 cells, with the per-unit
+       counts and their causes (specification, section 1). TAPS stays at 4,
+       since a tap moves about 300 cells, and no unit is cut or padded.
+     - run r01, size check of run r06
+   * - R-4
+     - The block has four clock gates, and registers that load once a slot run on
+       the free clock behind a hold multiplexer, so the clock power is higher than
+       fine-grained gating would give.
+     - minor
+     - The share behind gates (60.8 % of flops) and the clock network power
+       (17.8 of 85.4 mW) are given in the specification, section 5.6. Fine-grained
+       gating is listed as open work, since the RTL is frozen.
+     - ``make gating-share``, power check of run r06
 
 The rows that rest on the clock tree report, the hold-buffer share or sign-off timing
 at both corners (DR-7 and DR-8) are judged on the routed layout of run r05: the least
