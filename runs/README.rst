@@ -65,8 +65,17 @@ SRAMs. A record of each run stands beside this table.
      - 4 at global route, 0 after
      - 0 (router and DRC deck)
      - 1,187,147
+   * - r06
+     - 6075fe6
+     - sign-off and release, SIGNOFF PASS
+     - +0.725 (sign-off)
+     - 0
+     - +0.115 (sign-off, fast)
+     - 4 at global route, 0 after
+     - 0 (router and DRC deck)
+     - 1,187,147
 
 r01 is recorded in ``r01_trial_synthesis.rst``, r02 and r03, which are one pass of
-the layout, in ``r02_first_pass.rst``, r04 in ``r04_netlist_names.rst`` and r05 in
-``r05_middle_channel.rst``. The full sign-off runs are recorded in ``signoff.csv``,
-which the sign-off command writes.
+the layout, in ``r02_first_pass.rst``, r04 in ``r04_netlist_names.rst``, r05 in
+``r05_middle_channel.rst`` and r06, the release run, in ``r06_release.rst``. The full
+sign-off runs are recorded in ``signoff.csv``, which the sign-off command writes.
