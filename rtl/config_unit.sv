@@ -18,7 +18,7 @@ module config_unit (
 
     // Slot timing
     output logic         tx_strobe,
-    output logic [1:0]   slot_phase,
+    output logic [3:0]   slot_onehot,
 
     // Configuration levels
     output logic [1:0]   ctrl_chain_en,
@@ -140,15 +140,25 @@ module config_unit (
     // Slot counter and cycle counter
     // ==========================================================================
 
+    logic [1:0]  slot_phase;
     logic [15:0] cycle_count;
+
+    // The one-hot phase is loaded from the counter's next value, so that bit k
+    // is high in the cycles where slot_phase is k. The clock gates of the
+    // slot-rate register groups take their enables from it.
+    logic [1:0] slot_next;
+
+    assign slot_next = slot_phase + 2'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_phase  <= 2'd0;
+            slot_onehot <= 4'b0001;
             tx_strobe   <= 1'b0;
             cycle_count <= 16'd0;
         end else begin
-            slot_phase  <= slot_phase + 2'd1;
+            slot_phase  <= slot_next;
+            slot_onehot <= 4'b0001 << slot_next;
             tx_strobe   <= slot_phase == 2'd2;
             cycle_count <= cycle_count + 16'd1;
         end

@@ -79,7 +79,7 @@ module jessheim_dpd #(
     // Configuration and status
     // ==========================================================================
 
-    logic [1:0]   slot_phase;
+    logic [3:0]   slot_onehot;
     logic [1:0]   ctrl_chain_en;
     logic [1:0]   ctrl_dpd_en;
     logic         ctrl_train_chain;
@@ -159,7 +159,7 @@ module jessheim_dpd #(
         .cfg_data         (cfg_data),
         .cfg_ready        (cfg_ready),
         .tx_strobe        (tx_strobe),
-        .slot_phase       (slot_phase),
+        .slot_onehot      (slot_onehot),
         .ctrl_chain_en    (ctrl_chain_en),
         .ctrl_dpd_en      (ctrl_dpd_en),
         .ctrl_train_chain (ctrl_train_chain),
@@ -273,7 +273,7 @@ module jessheim_dpd #(
         .rst_n          (core_rst_n),
         .scan_mode      (scan_mode),
         .scan_en        (scan_en),
-        .slot_phase     (slot_phase),
+        .slot_onehot    (slot_onehot),
         .tx_valid       (tx0_valid),
         .tx_first       (tx0_first),
         .tx_i           (tx0_i),
@@ -317,7 +317,7 @@ module jessheim_dpd #(
         .rst_n          (core_rst_n),
         .scan_mode      (scan_mode),
         .scan_en        (scan_en),
-        .slot_phase     (slot_phase),
+        .slot_onehot    (slot_onehot),
         .tx_valid       (tx1_valid),
         .tx_first       (tx1_first),
         .tx_i           (tx1_i),

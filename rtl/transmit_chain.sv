@@ -10,7 +10,7 @@ module transmit_chain #(
     input  logic         rst_n,
     input  logic         scan_mode,
     input  logic         scan_en,
-    input  logic [1:0]   slot_phase,
+    input  logic [3:0]   slot_onehot,
     input  logic         tx_valid,
     input  logic         tx_first,
     input  logic [13:0]  tx_i,
@@ -89,7 +89,7 @@ module transmit_chain #(
             chain_run  <= 1'b0;
         end else begin
             chain_en_q <= chain_en;
-            if (slot_phase == 2'd0) begin
+            if (slot_onehot[0]) begin
                 chain_run <= chain_en;
             end
         end
@@ -117,7 +117,7 @@ module transmit_chain #(
     logic        bin_strobe;
     logic [6:0]  bin;
 
-    assign take = slot_phase == 2'd0;
+    assign take = slot_onehot[0];
 
     window_unit u_window (
         .clk        (chain_clk),
@@ -343,7 +343,7 @@ module transmit_chain #(
     logic dac_load;
     logic chain_on;
 
-    assign dac_load = slot_phase == 2'd3;
+    assign dac_load = slot_onehot[3];
     assign chain_on = chain_en & chain_en_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
