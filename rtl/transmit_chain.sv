@@ -122,6 +122,7 @@ module transmit_chain #(
     window_unit u_window (
         .clk        (chain_clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .restart    (restart),
         .take       (take),
         .in_valid   (sample_valid),

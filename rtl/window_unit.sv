@@ -5,6 +5,7 @@
 module window_unit (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         restart,
     input  logic         take,
     input  logic         in_valid,
@@ -30,8 +31,11 @@ module window_unit (
     logic [15:0]        cur_mask;
     logic signed [13:0] prev_i [16];
     logic signed [13:0] prev_q [16];
+    // Every entry is written on a gated clock of its own
+    // verilator lint_off MULTIDRIVEN
     logic signed [13:0] cur_i  [16];
     logic signed [13:0] cur_q  [16];
+    // verilator lint_on MULTIDRIVEN
 
     logic [4:0]         ramp_len;
     logic               start;
@@ -75,32 +79,71 @@ module window_unit (
         end
     end
 
-    // Position, zero-symbol flag and suffix copy
+    // Position and zero-symbol flag
     // in_zero takes the slot's inverted valid on every take. This equals the
     // stepwise rule, because an idle slot after a sample always starts a
     // zero symbol.
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic symbol_clk;
+
+    clock_gate u_symbol_gate (
+        .clk         (clk),
+        .enable      (restart | take),
+        .test_enable (scan_en),
+        .gclk        (symbol_clk)
+    );
+
+    always_ff @(posedge symbol_clk or negedge rst_n) begin
         if (!rst_n) begin
-            position  <= 9'd511;
-            in_zero   <= 1'b1;
+            position <= 9'd511;
+            in_zero  <= 1'b1;
+        end else if (restart) begin
+            position <= 9'd511;
+            in_zero  <= 1'b1;
+        end else begin
+            position <= position_next;
+            in_zero  <= ~in_valid;
+        end
+    end
+
+    // Suffix copy at a symbol start
+    logic prev_mask_clk;
+    logic prev_clk;
+
+    clock_gate u_prev_mask_gate (
+        .clk         (clk),
+        .enable      (restart | (take & start)),
+        .test_enable (scan_en),
+        .gclk        (prev_mask_clk)
+    );
+
+    always_ff @(posedge prev_mask_clk or negedge rst_n) begin
+        if (!rst_n) begin
             prev_mask <= 16'd0;
+        end else if (restart) begin
+            prev_mask <= 16'd0;
+        end else begin
+            prev_mask <= cur_mask;
+        end
+    end
+
+    // A restart clears only the mask, so the entries keep their old values
+    clock_gate u_prev_gate (
+        .clk         (clk),
+        .enable      (take & start & ~restart),
+        .test_enable (scan_en),
+        .gclk        (prev_clk)
+    );
+
+    always_ff @(posedge prev_clk or negedge rst_n) begin
+        if (!rst_n) begin
             for (int k = 0; k < 16; k++) begin
                 prev_i[k] <= 14'sd0;
                 prev_q[k] <= 14'sd0;
             end
-        end else if (restart) begin
-            position  <= 9'd511;
-            in_zero   <= 1'b1;
-            prev_mask <= 16'd0;
-        end else if (take) begin
-            position <= position_next;
-            in_zero  <= ~in_valid;
-            if (start) begin
-                prev_mask <= cur_mask;
-                for (int k = 0; k < 16; k++) begin
-                    prev_i[k] <= cur_i[k];
-                    prev_q[k] <= cur_q[k];
-                end
+        end else begin
+            for (int k = 0; k < 16; k++) begin
+                prev_i[k] <= cur_i[k];
+                prev_q[k] <= cur_q[k];
             end
         end
     end
@@ -117,9 +160,25 @@ module window_unit (
     logic signed [13:0] stage1_suffix_i;
     logic signed [13:0] stage1_suffix_q;
 
+    logic stage1_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage1_valid    <= 1'b0;
+            stage1_valid <= 1'b0;
+        end else begin
+            stage1_valid <= take & ~restart;
+        end
+    end
+
+    clock_gate u_stage1_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gclk        (stage1_clk)
+    );
+
+    always_ff @(posedge stage1_clk or negedge rst_n) begin
+        if (!rst_n) begin
             stage1_flag     <= 1'b0;
             stage1_ramp     <= 1'b0;
             stage1_sample_i <= 14'sd0;
@@ -127,15 +186,12 @@ module window_unit (
             stage1_suffix_i <= 14'sd0;
             stage1_suffix_q <= 14'sd0;
         end else begin
-            stage1_valid <= take & ~restart;
-            if (take) begin
-                stage1_flag     <= in_valid;
-                stage1_ramp     <= ramp_next;
-                stage1_sample_i <= sample_i;
-                stage1_sample_q <= sample_q;
-                stage1_suffix_i <= suffix_i;
-                stage1_suffix_q <= suffix_q;
-            end
+            stage1_flag     <= in_valid;
+            stage1_ramp     <= ramp_next;
+            stage1_sample_i <= sample_i;
+            stage1_sample_q <= sample_q;
+            stage1_suffix_i <= suffix_i;
+            stage1_suffix_q <= suffix_q;
         end
     end
 
@@ -143,27 +199,57 @@ module window_unit (
     // Suffix store
     // --------------------------------------------------------------------------
 
-    logic [9:0] store_offset;
-    logic       store_hit;
+    logic [9:0]  store_offset;
+    logic        store_hit;
+    logic        store_clear;
+    logic        store_write;
+    logic [15:0] entry_write;
+    logic        cur_mask_clk;
+    logic [15:0] cur_clk;
 
     assign store_offset = {1'b0, position} - {2'd0, win_ncp};
     assign store_hit    = ~store_offset[9] & (store_offset < {5'd0, ramp_len});
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A clear in the same cycle wins over the store
+    assign store_clear = restart | (take & start);
+    assign store_write = stage1_valid & store_hit & ~store_clear;
+    assign entry_write = store_write ? 16'd1 << store_offset[3:0] : 16'd0;
+
+    // Entry mask
+    clock_gate u_cur_mask_gate (
+        .clk         (clk),
+        .enable      (store_clear | store_write),
+        .test_enable (scan_en),
+        .gclk        (cur_mask_clk)
+    );
+
+    always_ff @(posedge cur_mask_clk or negedge rst_n) begin
         if (!rst_n) begin
             cur_mask <= 16'd0;
-            for (int k = 0; k < 16; k++) begin
+        end else if (store_clear) begin
+            cur_mask <= 16'd0;
+        end else begin
+            cur_mask <= cur_mask | entry_write;
+        end
+    end
+
+    // One gate per entry
+    for (genvar k = 0; k < 16; k++) begin : cur_entry
+        clock_gate u_cur_gate (
+            .clk         (clk),
+            .enable      (entry_write[k]),
+            .test_enable (scan_en),
+            .gclk        (cur_clk[k])
+        );
+
+        always_ff @(posedge cur_clk[k] or negedge rst_n) begin
+            if (!rst_n) begin
                 cur_i[k] <= 14'sd0;
                 cur_q[k] <= 14'sd0;
+            end else begin
+                cur_i[k] <= stage1_sample_i;
+                cur_q[k] <= stage1_sample_q;
             end
-        end else if (restart) begin
-            cur_mask <= 16'd0;
-        end else if (take & start) begin
-            cur_mask <= 16'd0;
-        end else if (stage1_valid & store_hit) begin
-            cur_mask[store_offset[3:0]] <= 1'b1;
-            cur_i[store_offset[3:0]]    <= stage1_sample_i;
-            cur_q[store_offset[3:0]]    <= stage1_sample_q;
         end
     end
 
@@ -263,24 +349,36 @@ module window_unit (
     assign windowed_q = (value_q >  18'sd8191) ? 14'sd8191  :
                         (value_q < -18'sd8192) ? -14'sd8192 : value_q[13:0];
 
+    logic out_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_strobe <= 1'b0;
-            out_flag   <= 1'b0;
-            out_i      <= 14'd0;
-            out_q      <= 14'd0;
-        end else if (restart) begin
-            out_strobe <= 1'b0;
-            out_flag   <= 1'b0;
-            out_i      <= 14'd0;
-            out_q      <= 14'd0;
         end else begin
-            out_strobe <= stage3_valid;
-            if (stage3_valid) begin
-                out_flag <= stage3_flag;
-                out_i    <= windowed_i;
-                out_q    <= windowed_q;
-            end
+            out_strobe <= stage3_valid & ~restart;
+        end
+    end
+
+    clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (restart | stage3_valid),
+        .test_enable (scan_en),
+        .gclk        (out_clk)
+    );
+
+    always_ff @(posedge out_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_flag <= 1'b0;
+            out_i    <= 14'd0;
+            out_q    <= 14'd0;
+        end else if (restart) begin
+            out_flag <= 1'b0;
+            out_i    <= 14'd0;
+            out_q    <= 14'd0;
+        end else begin
+            out_flag <= stage3_flag;
+            out_i    <= windowed_i;
+            out_q    <= windowed_q;
         end
     end
 
