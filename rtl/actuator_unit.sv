@@ -8,6 +8,7 @@ module actuator_unit #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        restart,
     input  logic        enable,
     input  logic        dpd_en,
@@ -39,22 +40,35 @@ module actuator_unit #(
     logic [2:0]         win_delay;
     logic signed [13:0] held_i;
     logic signed [13:0] held_q;
+    logic               held_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             win_delay <= '0;
-            held_i    <= '0;
-            held_q    <= '0;
         end else if (restart) begin
             win_delay <= '0;
-            held_i    <= '0;
-            held_q    <= '0;
         end else begin
             win_delay <= {win_delay[1:0], win_strobe};
-            if (win_delay[2]) begin
-                held_i <= win_i;
-                held_q <= win_q;
-            end
+        end
+    end
+
+    clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (restart | win_delay[2]),
+        .test_enable (scan_en),
+        .gclk        (held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_i <= '0;
+            held_q <= '0;
+        end else if (restart) begin
+            held_i <= '0;
+            held_q <= '0;
+        end else begin
+            held_i <= win_i;
+            held_q <= win_q;
         end
     end
 
@@ -66,8 +80,16 @@ module actuator_unit #(
     logic signed [13:0] history_q   [TAPS];
     logic [6:0]         history_bin [TAPS];
     logic               dpd_slot;
+    logic               history_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_history_gate (
+        .clk         (clk),
+        .enable      (restart | bin_strobe),
+        .test_enable (scan_en),
+        .gclk        (history_clk)
+    );
+
+    always_ff @(posedge history_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int k = 0; k < TAPS; k++) begin
                 history_i[k]   <= '0;
@@ -82,7 +104,7 @@ module actuator_unit #(
                 history_bin[k] <= '0;
             end
             dpd_slot <= 1'b0;
-        end else if (bin_strobe) begin
+        end else begin
             history_i[0]   <= held_i;
             history_q[0]   <= held_q;
             history_bin[0] <= bin;
@@ -150,37 +172,81 @@ module actuator_unit #(
     logic               lookup_bypass;
     logic signed [13:0] lookup_i;
     logic signed [13:0] lookup_q;
+    logic               lookup_load;
+    logic               lookup_clk;
+    logic               even_addr_clk;
+    logic               odd_addr_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            even_read     <= 1'b0;
-            even_addr     <= '0;
-            odd_read      <= 1'b0;
-            odd_addr      <= '0;
-            lookup_valid  <= 1'b0;
-            lookup_tap    <= '0;
-            lookup_bypass <= 1'b0;
-            lookup_i      <= '0;
-            lookup_q      <= '0;
+            even_read    <= 1'b0;
+            odd_read     <= 1'b0;
+            lookup_valid <= 1'b0;
         end else if (restart) begin
-            even_read     <= 1'b0;
-            odd_read      <= 1'b0;
-            lookup_valid  <= 1'b0;
+            even_read    <= 1'b0;
+            odd_read     <= 1'b0;
+            lookup_valid <= 1'b0;
         end else begin
             even_read    <= enable & sequence_used & ~sequence_tap[0];
             odd_read     <= enable & sequence_used & sequence_tap[0];
             lookup_valid <= sequence_busy;
-            if (sequence_busy) begin
-                if (sequence_tap[0]) begin
-                    odd_addr <= {sequence_tap[1], tap_bin};
-                end else begin
-                    even_addr <= {sequence_tap[1], tap_bin};
-                end
-                lookup_tap    <= sequence_tap;
-                lookup_bypass <= ~dpd_slot;
-                lookup_i      <= tap_i;
-                lookup_q      <= tap_q;
-            end
+        end
+    end
+
+    // A restart leaves the addresses and operands as they are
+    assign lookup_load = sequence_busy & ~restart;
+
+    // Tap operands
+    clock_gate u_lookup_gate (
+        .clk         (clk),
+        .enable      (lookup_load),
+        .test_enable (scan_en),
+        .gclk        (lookup_clk)
+    );
+
+    always_ff @(posedge lookup_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lookup_tap    <= '0;
+            lookup_bypass <= 1'b0;
+            lookup_i      <= '0;
+            lookup_q      <= '0;
+        end else begin
+            lookup_tap    <= sequence_tap;
+            lookup_bypass <= ~dpd_slot;
+            lookup_i      <= tap_i;
+            lookup_q      <= tap_q;
+        end
+    end
+
+    // LUT addresses, even taps
+    clock_gate u_even_addr_gate (
+        .clk         (clk),
+        .enable      (lookup_load & ~sequence_tap[0]),
+        .test_enable (scan_en),
+        .gclk        (even_addr_clk)
+    );
+
+    always_ff @(posedge even_addr_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            even_addr <= '0;
+        end else begin
+            even_addr <= {sequence_tap[1], tap_bin};
+        end
+    end
+
+    // LUT addresses, odd taps
+    clock_gate u_odd_addr_gate (
+        .clk         (clk),
+        .enable      (lookup_load & sequence_tap[0]),
+        .test_enable (scan_en),
+        .gclk        (odd_addr_clk)
+    );
+
+    always_ff @(posedge odd_addr_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            odd_addr <= '0;
+        end else begin
+            odd_addr <= {sequence_tap[1], tap_bin};
         end
     end
 
@@ -346,26 +412,37 @@ module actuator_unit #(
     logic signed [33:0] acc_q;
     logic               acc_done;
 
+    logic               accumulator_clk;
+
     assign term_used = term_valid & ({30'd0, term_tap} < TAPS);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            acc_i    <= '0;
-            acc_q    <= '0;
             acc_done <= 1'b0;
         end else if (restart) begin
             acc_done <= 1'b0;
         end else begin
-            if (term_used) begin
-                if (term_tap == 2'd0) begin
-                    acc_i <= 34'(term_i);
-                    acc_q <= 34'(term_q);
-                end else begin
-                    acc_i <= acc_i + 34'(term_i);
-                    acc_q <= acc_q + 34'(term_q);
-                end
-            end
             acc_done <= term_valid & (term_tap == 2'd3);
+        end
+    end
+
+    clock_gate u_accumulator_gate (
+        .clk         (clk),
+        .enable      (term_used & ~restart),
+        .test_enable (scan_en),
+        .gclk        (accumulator_clk)
+    );
+
+    always_ff @(posedge accumulator_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acc_i <= '0;
+            acc_q <= '0;
+        end else if (term_tap == 2'd0) begin
+            acc_i <= 34'(term_i);
+            acc_q <= 34'(term_q);
+        end else begin
+            acc_i <= acc_i + 34'(term_i);
+            acc_q <= acc_q + 34'(term_q);
         end
     end
 
@@ -384,14 +461,23 @@ module actuator_unit #(
         return rounded[13:0];
     endfunction
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic out_clk;
+
+    clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (restart | acc_done),
+        .test_enable (scan_en),
+        .gclk        (out_clk)
+    );
+
+    always_ff @(posedge out_clk or negedge rst_n) begin
         if (!rst_n) begin
             out_i <= '0;
             out_q <= '0;
         end else if (restart) begin
             out_i <= '0;
             out_q <= '0;
-        end else if (acc_done) begin
+        end else begin
             out_i <= round_output(acc_i);
             out_q <= round_output(acc_q);
         end

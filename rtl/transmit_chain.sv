@@ -168,6 +168,7 @@ module transmit_chain #(
     ) u_actuator (
         .clk        (chain_clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .restart    (restart),
         .enable     (chain_en),
         .dpd_en     (dpd_en),
