@@ -5,6 +5,7 @@
 module reference_delay (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        restart,
     input  logic        in_strobe,
     input  logic        in_flag,
@@ -36,6 +37,9 @@ module reference_delay (
     logic [2:0] strobe;
     logic [2:0] reachable;
     logic       reachable_now;
+    logic       write_pointer_clk;
+    logic       written_clk;
+    logic       write_clk;
 
     // A delay is reachable once more slots than D have been written, the
     // current write included.
@@ -43,26 +47,68 @@ module reference_delay (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer <= 8'd0;
-            written       <= 9'd0;
-            read_address  <= 8'd0;
-            strobe        <= 3'd0;
-            reachable     <= 3'd0;
+            strobe    <= 3'd0;
+            reachable <= 3'd0;
         end else if (restart) begin
-            write_pointer <= 8'd0;
-            written       <= 9'd0;
-            strobe        <= 3'd0;
-            reachable     <= 3'd0;
+            strobe    <= 3'd0;
+            reachable <= 3'd0;
         end else begin
             strobe    <= {strobe[1:0], in_strobe};
             reachable <= {reachable[1:0], reachable_now};
-            if (in_strobe) begin
-                write_pointer <= write_pointer + 8'd1;
-                read_address  <= write_pointer - delay;
-                if (!written[8]) begin
-                    written <= written + 9'd1;
-                end
-            end
+        end
+    end
+
+    // Write pointer
+    clock_gate u_write_pointer_gate (
+        .clk         (clk),
+        .enable      (restart | in_strobe),
+        .test_enable (scan_en),
+        .gclk        (write_pointer_clk)
+    );
+
+    always_ff @(posedge write_pointer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= 8'd0;
+        end else if (restart) begin
+            write_pointer <= 8'd0;
+        end else begin
+            write_pointer <= write_pointer + 8'd1;
+        end
+    end
+
+    // Written count, held at 256
+    clock_gate u_written_gate (
+        .clk         (clk),
+        .enable      (restart | (in_strobe & ~written[8])),
+        .test_enable (scan_en),
+        .gclk        (written_clk)
+    );
+
+    always_ff @(posedge written_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            written <= 9'd0;
+        end else if (restart) begin
+            written <= 9'd0;
+        end else begin
+            written <= written + 9'd1;
+        end
+    end
+
+    // Read address and write word, kept through a restart
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (in_strobe & ~restart),
+        .test_enable (scan_en),
+        .gclk        (write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_address <= 8'd0;
+            ram_din      <= 32'd0;
+        end else begin
+            read_address <= write_pointer - delay;
+            ram_din      <= {3'd0, in_flag, in_i, in_q};
         end
     end
 
@@ -72,27 +118,38 @@ module reference_delay (
 
     // Write at the strobe edge, read at the next, so D = 0 returns the
     // sample written in the same slot.
+    logic ram_addr_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            ram_men  <= 1'b0;
-            ram_wen  <= 1'b0;
-            ram_ren  <= 1'b0;
-            ram_addr <= 8'd0;
-            ram_din  <= 32'd0;
+            ram_men <= 1'b0;
+            ram_wen <= 1'b0;
+            ram_ren <= 1'b0;
         end else if (restart) begin
-            ram_men  <= 1'b0;
-            ram_wen  <= 1'b0;
-            ram_ren  <= 1'b0;
+            ram_men <= 1'b0;
+            ram_wen <= 1'b0;
+            ram_ren <= 1'b0;
         end else begin
             ram_men <= in_strobe | strobe[0];
             ram_wen <= in_strobe;
             ram_ren <= strobe[0];
-            if (in_strobe) begin
-                ram_addr <= write_pointer;
-                ram_din  <= {3'd0, in_flag, in_i, in_q};
-            end else if (strobe[0]) begin
-                ram_addr <= read_address;
-            end
+        end
+    end
+
+    clock_gate u_ram_addr_gate (
+        .clk         (clk),
+        .enable      ((in_strobe | strobe[0]) & ~restart),
+        .test_enable (scan_en),
+        .gclk        (ram_addr_clk)
+    );
+
+    always_ff @(posedge ram_addr_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ram_addr <= 8'd0;
+        end else if (in_strobe) begin
+            ram_addr <= write_pointer;
+        end else begin
+            ram_addr <= read_address;
         end
     end
 

@@ -305,6 +305,7 @@ module transmit_chain #(
     reference_delay u_delay (
         .clk        (chain_clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .restart    (restart),
         .in_strobe  (window_strobe),
         .in_flag    (window_flag),
