@@ -39,6 +39,12 @@ MUTANT_WALL   := 1200
 MUTANT_RUN     = python3 tools/eqcheck/mutants.py \
                    --threads $(THREADS) --wall $(MUTANT_WALL) --period-ps 7519
 
+# Release 1.1 proofs: each gated module against its release 1.0 form, from
+# reset, with the clock gates read as load enables.
+GATED_WALL    := 1200
+GATED_RUN      = python3 tools/eqcheck/gated.py \
+                   --threads $(THREADS) --wall $(GATED_WALL) --period-ps 7519
+
 # ------------------------------------------------------------------------------
 #  Simulation
 # ------------------------------------------------------------------------------
