@@ -414,6 +414,48 @@ prove-mutants-bad: $(KIT_OUT)
 	echo "the observable mutant is not proved, as it must not be"
 
 # ------------------------------------------------------------------------------
+#  Gated modules against release 1.0
+# ------------------------------------------------------------------------------
+# Each module named in GATED_MODULES is proved equal to its form in release
+# 1.0 from reset, side by side. Only exit 0 is a proof; exit 2 is no answer.
+RELEASE_1_0   := 6075fe6
+GATED_DIR     := $(BUILD)/gated
+GATED_MODULES ?= lut_update_unit lut_ram adaptation_engine window_unit envelope_unit \
+                 actuator_unit reference_delay config_unit capture_unit status_unit feedback_fifo
+
+GATED_OPTIONS_config_unit   := --drop-golden slot_phase --drop-gated slot_onehot
+GATED_OPTIONS_feedback_fifo := --clock clk fb_clk --reset rst_n=0 fb_rst_n=0 rst_n_raw=0 --crossings
+
+.PHONY: prove-gated prove-gated-bad
+prove-gated: $(KIT_OUT)
+	mkdir -p $(GATED_DIR)
+	@$(foreach module,$(GATED_MODULES), \
+	  ( $(GATED_RUN) --top $(module) --rtl $(RTL) --lib $(EQUIV_LIBS) --release $(RELEASE_1_0) \
+	      --work $(GATED_DIR)/$(module) --clock clk --reset rst_n=0 $(GATED_OPTIONS_$(module)) \
+	      > $(GATED_DIR)/$(module).log 2>&1; echo $$? > $(GATED_DIR)/$(module).exit ) &) \
+	wait
+	@failed=""; \
+	for module in $(GATED_MODULES); do \
+	  grep '^gated:' $(GATED_DIR)/$$module.log || echo "gated: $$module: no summary, see $(GATED_DIR)/$$module.log"; \
+	  [ "$$(cat $(GATED_DIR)/$$module.exit)" = 0 ] || failed="$$failed $$module"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "not proved:$$failed"; exit 1; fi
+
+# The window unit with its suffix store frozen is caught by the testbench, so
+# its proof against release 1.0 must end with exit 1.
+GATED_BAD_PATCH := tests/mutants/window_prev_q_frozen.patch
+
+.PHONY: prove-gated-bad
+prove-gated-bad: $(KIT_OUT)
+	mkdir -p $(GATED_DIR)
+	status=0; $(GATED_RUN) --top window_unit --rtl $(RTL) --lib $(EQUIV_LIBS) --release $(RELEASE_1_0) \
+	  --patch $(GATED_BAD_PATCH) --work $(GATED_DIR)/bad --clock clk --reset rst_n=0 \
+	  > $(GATED_DIR)/bad.log 2>&1 || status=$$?; \
+	grep '^gated:' $(GATED_DIR)/bad.log; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on the frozen suffix store, got $$status"; exit 1; fi
+	echo "the window unit with a frozen suffix store is not proved equal, as it must not be"
+
+# ------------------------------------------------------------------------------
 #  Sign-off
 # ------------------------------------------------------------------------------
 .PHONY: lock bench early
