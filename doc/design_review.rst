@@ -5,7 +5,8 @@ Each row below is a fault shown in the plan of the design by a concrete failing 
 with its severity, the change that answers it and the test or run that covers it. DR-1
 to DR-11 were found in the first plan, before design work, SR-1 to SR-4 in the
 revised plan, VR-1 when the testbench was extended to catch mutants after RTL
-freeze, and R-1 to R-4 in the review of the signed-off design. The run names are
+freeze, R-1 to R-6 in the review of the signed-off design, and GR-1 to GR-5 in the
+review of the register-group clock gating plan for release 1.1. The run names are
 those of the testbench, listed in the specification, section 11.
 
 1 Findings
@@ -201,6 +202,69 @@ The findings are listed in the table below.
        (17.8 of 85.4 mW) are given in the specification, section 5.6. Fine-grained
        gating is listed as open work, since the RTL is frozen.
      - ``make gating-share``, power check of run r06
+   * - R-5
+     - The timing models of the hand-off views cover func mode only, so chip
+       integration cannot time the scan ports of the block in shift.
+     - minor
+     - Release 1.1 adds a shift-mode model at each corner, with scan_in setup and
+       hold, scan_out clock to output and scan_en, and the views check reads
+       their ports and arcs (integration notes, section 2).
+     - ``make check-views``, ``make check-views-bad``
+   * - R-6
+     - The layout picture of the README is 2.1 MB, far above what a short README
+       should carry.
+     - minor
+     - The picture is drawn smaller, a few hundred kB at most.
+     - README
+   * - GR-1
+     - A copy of the one-hot slot phase built inside a chain runs behind the chain
+       gate. When the chain is disabled the copy stops at some phase, and when it
+       restarts out of step with the counter the phase groups load in the wrong
+       cycles, so the window drops a sample and the DAC shows a wrong one. Restarts
+       spaced a multiple of four cycles apart hide the fault.
+     - serious
+     - The one-hot phase is built once, on the free clock beside the slot counter,
+       and loaded from the counter's next value. No copy sits behind a unit gate.
+     - resets (each chain disabled and enabled again in every cycle of the
+       slot, every DAC word checked), on the RTL, and the gate-level run of
+       sign-off on the routed netlist
+   * - GR-2
+     - A second gate level and its subtree make the balanced clock latency later
+       by a few hundred picoseconds at slow. The block's own port checks move with
+       it, but the chip's tree and the modem are balanced to release 1.0's
+       insertion delay, so the status and DAC outputs leave late and modem inputs
+       lose hold margin at fast.
+     - serious
+     - The latency target stays at release 1.0's. The mean register latency of clk
+       and fb_clk and the port registers' latency stay within 0.1 ns of run r06 at
+       slow, and the second-level gates take the place of a buffer level low in
+       the tree.
+     - ``make clock-latency`` at slow, typical and fast against run r06, clock
+       arcs of the Liberty views
+   * - GR-3
+     - The target that no group of four or more flops keeps a hold multiplexer
+       cannot hold for the status output registers, the configuration skid entries
+       and the DAC registers, which stay ungated.
+     - minor
+     - Port registers and the named exceptions of specification, section 5.6 are
+       outside the target.
+     - ``make gating-share``, groups by unit
+   * - GR-4
+     - The reply queue's read side loads when sts_valid is low or sts_ready is
+       high. A gate on it would take its enable from a port in the same cycle,
+       which no budget covers, and registering sts_ready shows a word twice or
+       loses one (DR-1).
+     - minor
+     - A group whose load condition depends on an input port in the same cycle
+       keeps its multiplexer.
+     - packets (random sts_ready), sign-off port budgets
+   * - GR-5
+     - A plan that called for gates inferred by synthesis, and left out the
+       capture read gate, would have gated the load-enabled port registers too.
+     - minor
+     - Synthesis infers no gates, and every gate is an instance of the RTL.
+     - synthesis settings, ``make gating-share`` (no gate that the RTL does not
+       name)
 
 The rows that rest on the clock tree report, the hold-buffer share or sign-off timing
 at both corners (DR-7 and DR-8) are judged on the routed layout of run r05: the least

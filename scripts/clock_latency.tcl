@@ -18,6 +18,14 @@ set sram_views {
   fast_1p32V_m40C  fast_1p32V_m55C
 }
 
+# First-level gates, one for each unit, given as cell instances
+set unit_gates {
+  u_chain0.u_clock_gate.u_cell
+  u_chain1.u_clock_gate.u_cell
+  u_adaptation.u_clock_gate.u_cell
+  u_capture.u_read_gate.u_cell
+}
+
 proc fail {message} {
   puts "clock_latency: $message"
   exit 1
@@ -76,27 +84,69 @@ proc arrival {pin clock} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Back from a register's clock pin through buffers and inverters to the first
-# clock gate, or to the clock port for a register on the free clock.
-proc gate_of {iterm} {
+# Back from a register's clock pin through buffers and inverters to the clock
+# port, listing the clock gates on the way, the nearest first.
+proc gates_of {iterm} {
   global clock_gate_pattern
+  set gates {}
   set net [$iterm getNet]
   for {set depth 0} {$depth < 100} {incr depth} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
-      return ""
+      return $gates
     }
     set inst [$driver getInst]
     if {[regexp $clock_gate_pattern [[$inst getMaster] getName]]} {
-      return [$inst getName]
+      lappend gates [$inst getName]
+      set net [[$inst findITerm CLK] getNet]
+      continue
     }
     set inputs [signal_inputs $inst]
     if {[llength $inputs] != 1} {
-      return ""
+      return $gates
     }
     set net [[lindex $inputs 0] getNet]
   }
-  return ""
+  return $gates
+}
+
+# A port register takes its D from an input port, or drives an output port,
+# through buffers alone.
+proc to_port {net} {
+  set pending [list $net]
+  for {set depth 0} {$depth < 8 && $pending ne ""} {incr depth} {
+    set next {}
+    foreach net $pending {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          return 1
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[llength [signal_inputs $inst]] != 1} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set pending $next
+  }
+  return 0
+}
+
+proc port_register {flop} {
+  set data [$flop findITerm D]
+  set output [$flop findITerm Q]
+  return [expr {($data ne "NULL" && [from_port [$data getNet]])
+                || ($output ne "NULL" && [$output getNet] ne "NULL" && [to_port [$output getNet]])}]
 }
 
 proc summary {values} {
@@ -131,27 +181,40 @@ foreach clock $clocks {
       fail "no $clock arrival at [get_full_name $pin]"
     }
     incr found_flops
-    set gate [gate_of [sta::sta_to_db_pin $pin]]
+    set gates [gates_of [sta::sta_to_db_pin $pin]]
     dict lappend groups all $latency
-    if {$gate eq ""} {
+    if {$gates eq ""} {
       dict lappend groups "free clock" $latency
     } else {
       dict lappend groups "behind a gate" $latency
-      dict lappend groups $gate $latency
+      if {[llength $gates] == 1} {
+        dict lappend groups "behind one gate" $latency
+      } else {
+        dict lappend groups "behind two gates or more" $latency
+      }
+      set outer [lindex $gates end]
+      if {$outer in $unit_gates} {
+        dict lappend groups "  $outer" $latency
+      } else {
+        dict lappend groups "  group gates on the free clock" $latency
+      }
+    }
+    if {[port_register $inst]} {
+      dict lappend groups "port registers" $latency
     }
   }
   if {![dict exists $groups all]} {
     fail "no register clock pin found on $clock"
   }
   dict set means $clock [lindex [summary [dict get $groups all]] 2]
-  set gates [lsort [lsearch -all -inline -not -regexp [dict keys $groups] {^(all|free clock|behind a gate)$}]]
-  foreach group [list all "free clock" "behind a gate" {*}$gates] {
+  set order [list all "free clock" "behind a gate" "behind one gate" "behind two gates or more" \
+    {*}[lmap gate $unit_gates {string cat "  " $gate}] "  group gates on the free clock" "port registers"]
+  foreach group $order {
     set latencies {}
     if {[dict exists $groups $group]} {
       set latencies [dict get $groups $group]
-    }
-    if {$group in $gates} {
-      set group "  $group"
+    } elseif {[string match "  *" $group] || $group eq "behind two gates or more"} {
+      continue
     }
     lappend rows [list $clock $group {*}[summary $latencies]]
   }
