@@ -36,7 +36,8 @@ puts "SRAM clock pins taken off clk: [llength [concat {*}[dict values $sram_pins
 # ------------------------------------------------------------------------------
 #  Register tree
 # ------------------------------------------------------------------------------
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+# Gates are not copied, so that every gate of the netlist is one of the RTL.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_gate_clones
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -183,8 +184,9 @@ for {set round 1} {$round <= $branch_rounds} {incr round} {
   set target [expr {$register_mean - $sram_lead}]
   set latest [tcl::mathfunc::max {*}[lmap {macro chain} $chains {dict get $chain latency}]]
   set late [expr {$latest - $target}]
-  if {$late > $sram_lead_tolerance} {
-    set count [expr {int(ceil($late / $tree_pad_delay))}]
+  set short [expr {$register_latency_aim - $register_mean}]
+  if {$late > $sram_lead_tolerance || $short > $sram_lead_tolerance} {
+    set count [expr {max(1, int(ceil($late / $tree_pad_delay)), int(round($short / $tree_pad_delay)))}]
     add_pads $tree_pad_buffer clock_tree_pad[incr tree_rounds] $count [$tree_root findITerm A] $tree_root
     incr tree_pads $count
     puts [format "branch round %d: register mean %.3f ns, slowest SRAM %.3f ns, %d tree pads" \

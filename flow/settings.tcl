@@ -219,6 +219,11 @@ set branch_rounds       8
 # delayed as a whole by buffers between the clock port and its root.
 set tree_pad_buffer     sg13g2_buf_8
 
+# The chip and the modem are balanced to the insertion delay of release 1.0,
+# so the register mean at slow is brought up to that of its tree (2.103 ns
+# in this estimate, 2.224 ns at sign-off) where the tree alone is earlier.
+set register_latency_aim 2.103
+
 # ------------------------------------------------------------------------------
 #  Repair after the tree
 # ------------------------------------------------------------------------------
