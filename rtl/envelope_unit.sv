@@ -5,6 +5,7 @@
 module envelope_unit (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        in_strobe,
     input  logic [13:0] in_i,
     input  logic [13:0] in_q,
@@ -138,17 +139,30 @@ module envelope_unit (
     assign shifted = product >> shift5;
     assign bin     = (|shifted[22:7]) ? 7'd127 : shifted[6:0];
 
+    logic out_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             strobe     <= 5'd0;
             out_strobe <= 1'b0;
-            out_bin    <= 7'd0;
         end else begin
             strobe     <= {strobe[3:0], in_strobe};
             out_strobe <= strobe[4];
-            if (strobe[4]) begin
-                out_bin <= bin;
-            end
+        end
+    end
+
+    clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (strobe[4]),
+        .test_enable (scan_en),
+        .gclk        (out_clk)
+    );
+
+    always_ff @(posedge out_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_bin <= 7'd0;
+        end else begin
+            out_bin <= bin;
         end
     end
 

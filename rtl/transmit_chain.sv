@@ -141,6 +141,7 @@ module transmit_chain #(
     envelope_unit u_envelope (
         .clk        (chain_clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .in_strobe  (window_strobe),
         .in_i       (window_i),
         .in_q       (window_q),
