@@ -70,7 +70,7 @@ def main():
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--clock", nargs="+", required=True)
-    parser.add_argument("--reset", nargs="+", required=True, help="PORT=LEVEL")
+    parser.add_argument("--reset", nargs="+", required=True, help="PORT=LEVEL, or none")
     parser.add_argument("--constant", nargs="*", default=["scan_en=0"], help="PORT=VALUE")
     parser.add_argument("--drop-golden", nargs="*", default=[], help="outputs only release 1.0 has")
     parser.add_argument("--drop-gated", nargs="*", default=[], help="outputs only the gated module has")
@@ -124,7 +124,8 @@ def main():
     for lib in libs:
         command += ["--lib", lib]
     for reset in args.reset:
-        command += ["--reset", reset.split("=", 1)[0]]
+        if reset != "none":
+            command += ["--reset", reset.split("=", 1)[0]]
     with (synthesis / "synth.log").open("w") as log:
         result = run(command + current_rtl, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
@@ -169,13 +170,19 @@ def main():
                                                  {port: constants.pop(port) for port in added}))
     constants = {port: value for port, value in constants.items() if port in golden_ports}
 
+    if args.reset == ["none"]:
+        claim = "mode: replace"
+    else:
+        resets = ", ".join(f"{port}: {level}" for port, level in (item.split("=", 1) for item in args.reset))
+        claim = f"mode: reset\nreset: {{{resets}}}\nreset_cycles: 1"
+
     extra = "control_rule: off\ncrossings: best_effort\n" if args.crossings else ""
     job = (HERE / "gated.yaml.in").read_text()
     for key, value in {
         "TOP": args.top,
         "LIBS": quoted(libs),
         "CLOCKS": quoted(args.clock),
-        "RESET": ", ".join(f"{port}: {level}" for port, level in (item.split("=", 1) for item in args.reset)),
+        "CLAIM": claim,
         "CONSTANTS": ", ".join(f"{port}: {value}" for port, value in constants.items()),
         "EXTRA": extra,
         "WALL": str(args.wall),
