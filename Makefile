@@ -424,15 +424,16 @@ GATED_MODULES ?= lut_update_unit lut_ram adaptation_engine window_unit envelope_
                  actuator_unit reference_delay config_unit capture_unit status_unit feedback_fifo
 
 GATED_OPTIONS_config_unit   := --drop-golden slot_phase --drop-gated slot_onehot
+GATED_OPTIONS_lut_ram       := --reset none
 GATED_OPTIONS_feedback_fifo := --clock clk fb_clk --reset rst_n=0 fb_rst_n=0 rst_n_raw=0 --crossings
 
 .PHONY: prove-gated prove-gated-bad
 prove-gated: $(KIT_OUT)
 	mkdir -p $(GATED_DIR)
 	@$(foreach module,$(GATED_MODULES), \
-	  ( $(GATED_RUN) --top $(module) --rtl $(RTL) --lib $(EQUIV_LIBS) --release $(RELEASE_1_0) \
+	  ( status=0; $(GATED_RUN) --top $(module) --rtl $(RTL) --lib $(EQUIV_LIBS) --release $(RELEASE_1_0) \
 	      --work $(GATED_DIR)/$(module) --clock clk --reset rst_n=0 $(GATED_OPTIONS_$(module)) \
-	      > $(GATED_DIR)/$(module).log 2>&1; echo $$? > $(GATED_DIR)/$(module).exit ) &) \
+	      > $(GATED_DIR)/$(module).log 2>&1 || status=$$?; echo $$status > $(GATED_DIR)/$(module).exit ) &) \
 	wait
 	@failed=""; \
 	for module in $(GATED_MODULES); do \

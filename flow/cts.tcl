@@ -201,11 +201,11 @@ for {set round 1} {$round <= $branch_rounds} {incr round} {
   set added 0
   dict for {macro chain} $chains {
     set missing [expr {$target - [dict get $chain latency]}]
-    if {$missing <= $sram_lead_tolerance} {
+    set count [expr {int(floor($missing / $pad_delay))}]
+    if {$missing <= $sram_lead_tolerance || $count == 0} {
       dict set chains $macro added 0
       continue
     }
-    set count [expr {max(1, int(floor($missing / $pad_delay + 0.25)))}]
     set pads [dict get $chain pads]
     set first [dict get $chain first]
     add_pads $branch_pad_buffer sram_clock_[string map {. _} [$macro getName]]_pad[incr pads] \
