@@ -7,6 +7,8 @@ source flow/common.tcl
 set netlist     [setting GATING_NETLIST $result_dir/final.v]
 set report_file [setting GATING_REPORT  build/clocks/gating.rpt]
 set clock_ports {clk fb_clk}
+set gate_limit  2
+set unit_gates  {u_chain0.u_clock_gate u_chain1.u_clock_gate u_adaptation.u_clock_gate u_capture.u_read_gate}
 
 proc fail {message} {
   puts "gating_share: $message"
@@ -25,7 +27,8 @@ set block [ord::get_db_block]
 #  Clock network
 # ------------------------------------------------------------------------------
 # From each clock port through buffers, inverters and the clock gates to the
-# flops and SRAMs. A flop is counted under the last gate before it.
+# flops and SRAMs. A flop is counted under the last gate before it, and its
+# depth is the number of gates between it and the port.
 proc signal_outputs {inst} {
   set outputs {}
   foreach iterm [$inst getITerms] {
@@ -38,7 +41,10 @@ proc signal_outputs {inst} {
 
 set flop_gate [dict create]
 set flop_clock [dict create]
+set flop_depth [dict create]
 set gate_clock [dict create]
+set gate_depth [dict create]
+set gate_front [dict create]
 set sram_pins [dict create]
 set other_loads {}
 foreach port $clock_ports {
@@ -47,10 +53,10 @@ foreach port $clock_ports {
     fail "no clock port $port"
   }
   dict set sram_pins $port 0
-  set pending [list [list [$bterm getNet] ""]]
+  set pending [list [list [$bterm getNet] "" 0]]
   set seen {}
   while {$pending ne ""} {
-    lassign [lindex $pending end] net gate
+    lassign [lindex $pending end] net gate depth
     set pending [lrange $pending 0 end-1]
     if {[dict exists $seen $net]} {
       continue
@@ -72,11 +78,14 @@ foreach port $clock_ports {
         }
         dict set flop_clock $inst $port
         dict set flop_gate $inst $gate
+        dict set flop_depth $inst $depth
       } elseif {[regexp $clock_gate_pattern $master] && $pin eq "CLK"} {
         dict set gate_clock [$inst getName] $port
-        lappend pending [list [[lindex $outputs 0] getNet] [$inst getName]]
+        dict set gate_depth [$inst getName] [expr {$depth + 1}]
+        dict set gate_front [$inst getName] $gate
+        lappend pending [list [[lindex $outputs 0] getNet] [$inst getName] [expr {$depth + 1}]]
       } elseif {[llength $outputs] == 1 && [llength [signal_inputs $inst]] == 1} {
-        lappend pending [list [[lindex $outputs 0] getNet] $gate]
+        lappend pending [list [[lindex $outputs 0] getNet] $gate $depth]
       } elseif {[llength $outputs] > 0} {
         lappend other_loads "[$inst getName]/$pin"
       }
@@ -201,6 +210,50 @@ puts $report [format "%-45s %6d" "other loads of the clock network" [llength $ot
 foreach load $other_loads {
   puts $report "  $load"
 }
+
+# Gates by level
+set deepest 0
+dict for {flop depth} $flop_depth {
+  set deepest [expr {max($deepest, $depth)}]
+}
+set level_count {1 0 2 0}
+puts $report ""
+puts $report "Clock gates by level"
+puts $report ""
+puts $report "Level 1 holds the unit gates, level 2 every other gate. The depth of a gate"
+puts $report "counts the gates from the clock port up to and including it, and a flop may"
+puts $report "sit behind at most $gate_limit gates."
+puts $report ""
+puts $report [format "%-36s %-8s %5s %5s %6s  %s" Gate Clock Level Depth Flops "Gate in front"]
+foreach gate [lsort [dict keys $gate_clock]] {
+  set level 2
+  foreach unit_gate $unit_gates {
+    if {[string match $unit_gate.* $gate]} {
+      set level 1
+    }
+  }
+  dict incr level_count $level
+  set front [dict get $gate_front $gate]
+  puts $report [format "%-36s %-8s %5d %5d %6d  %s" $gate [dict get $gate_clock $gate] $level \
+    [dict get $gate_depth $gate] [count "[dict get $gate_clock $gate] gate $gate"] \
+    [expr {$front eq "" ? "none" : $front}]]
+}
+puts $report ""
+puts $report [format "%-45s %6d" "gates at level 1" [dict get $level_count 1]]
+puts $report [format "%-45s %6d" "gates at level 2" [dict get $level_count 2]]
+puts $report [format "%-45s %6d" "most gates between a flop and its clock port" $deepest]
 close $report
 file rename -force $report_file.part $report_file
 puts [exec cat $report_file]
+
+# A third gate in front of a flop breaks the two-level plan of the clock tree.
+set too_deep {}
+dict for {flop depth} $flop_depth {
+  if {$depth > $gate_limit} {
+    lappend too_deep [string map {\\[ [ \\] ]} [$flop getName]]
+  }
+}
+if {$too_deep ne ""} {
+  fail "[llength $too_deep] of [dict size $flop_depth] flops hang on more than $gate_limit clock gates,\
+    $deepest at most: [join [lrange [lsort -dictionary $too_deep] 0 4] {, }]"
+}
