@@ -586,11 +586,16 @@ $(CLOCK_DIR)/latency_$(1).rpt: $(FINAL_NETLIST) $(call clock_spef,$(1)) $(FUNC_S
 endef
 $(foreach corner,$(CORNERS),$(eval $(call clock_latency_rule,$(corner))))
 
-gating-share: $(FINAL_NETLIST)
-	mkdir -p $(CLOCK_DIR)
-	$(LAYOUT_ENV) GATING_REPORT=$(CLOCK_DIR)/gating.rpt $(OPENROAD_RUN) scripts/gating_share.tcl \
-	  > $(CLOCK_DIR)/gating.log 2>&1 || { tail -10 $(CLOCK_DIR)/gating.log; exit 1; }
-	cat $(CLOCK_DIR)/gating.rpt
+# Another layout's figures come from FINAL_NETLIST and GATING_REPORT given on
+# the command line.
+GATING_REPORT ?= $(CLOCK_DIR)/gating.rpt
+
+gating-share: $(FINAL_NETLIST) $(KIT_OUT)
+	mkdir -p $(CLOCK_DIR) $(dir $(GATING_REPORT))
+	$(LAYOUT_ENV) GATING_NETLIST=$(FINAL_NETLIST) GATING_REPORT=$(GATING_REPORT) \
+	  $(OPENROAD_RUN) scripts/gating_share.tcl > $(CLOCK_DIR)/gating.log 2>&1 \
+	  || { tail -10 $(CLOCK_DIR)/gating.log; exit 1; }
+	cat $(GATING_REPORT)
 
 # A copy of the routed netlist with one flop's clock pin left open must fail
 # both reports with exit 1, and so must a run whose constraints name no clock.
@@ -616,12 +621,27 @@ clock-latency-bad: $(CLOCK_BAD_NETLIST) $(call clock_spef,slow_1p08V_125C)
 	grep '^clock_latency: expected clocks' $(CLOCK_DIR)/bad/latency_no_clock.log
 	echo "the open clock pin and the missing clocks are refused, as they must be"
 
-gating-share-bad: $(CLOCK_BAD_NETLIST)
+# The gating share must also fail on a copy in which one new gate sits in
+# front of the chain 0 gate and another between that gate and one flop, so
+# that the flop hangs on three gates.
+GATING_DEEP_NETLIST := $(CLOCK_DIR)/bad/three_gates.v
+
+$(GATING_DEEP_NETLIST): $(FINAL_NETLIST) tests/cases/gating_three_gates.tcl $(KIT_OUT)
+	mkdir -p $(dir $@)
+	$(LAYOUT_ENV) GATING_NETLIST=$< GATING_BAD_NETLIST=$@ $(OPENROAD_RUN) tests/cases/gating_three_gates.tcl \
+	  > $(CLOCK_DIR)/bad/three_gates.log 2>&1 || { tail -10 $(CLOCK_DIR)/bad/three_gates.log; exit 1; }
+	tail -1 $(CLOCK_DIR)/bad/three_gates.log
+
+gating-share-bad: $(CLOCK_BAD_NETLIST) $(GATING_DEEP_NETLIST)
 	status=0; $(LAYOUT_ENV) GATING_NETLIST=$(CLOCK_BAD_NETLIST) GATING_REPORT=$(CLOCK_DIR)/bad/gating.rpt \
 	  $(OPENROAD_RUN) scripts/gating_share.tcl > $(CLOCK_DIR)/bad/gating.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "expected exit 1 on the open clock pin, got $$status"; exit 1; fi
-	grep '^gating_share: 1 of' $(CLOCK_DIR)/bad/gating.log
-	echo "the open clock pin is refused, as it must be"
+	grep '^gating_share: 1 of .* reached from no clock port' $(CLOCK_DIR)/bad/gating.log
+	status=0; $(LAYOUT_ENV) GATING_NETLIST=$(GATING_DEEP_NETLIST) GATING_REPORT=$(CLOCK_DIR)/bad/gating_deep.rpt \
+	  $(OPENROAD_RUN) scripts/gating_share.tcl > $(CLOCK_DIR)/bad/gating_deep.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on the third gate, got $$status"; exit 1; fi
+	grep '^gating_share: 1 of .* more than 2 clock gates, 3 at most' $(CLOCK_DIR)/bad/gating_deep.log
+	echo "the open clock pin and the third gate are refused, as they must be"
 
 # ------------------------------------------------------------------------------
 #  CI
