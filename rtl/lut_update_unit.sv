@@ -8,6 +8,7 @@ module lut_update_unit #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        upd_valid,
     input  logic [7:0]  upd_addr,
     input  logic [31:0] upd_delta,
@@ -80,15 +81,33 @@ module lut_update_unit #(
     logic [31:0] add_data;
     logic        add_forward;
     logic [31:0] dout_q;
+    logic        read_clk;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (request),
+        .test_enable (scan_en),
+        .gclk        (read_clk)
+    );
+
+    // Request capture
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_kind <= KIND_UPDATE;
+            read_addr <= '0;
+            read_data <= '0;
+        end else begin
+            read_kind <= request_kind;
+            read_addr <= request_addr;
+            read_data <= request_data;
+        end
+    end
 
     // A port B write in the fetch cycle misses this request's read. The add
     // then takes the sum register, which still holds the written word.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_valid  <= 1'b0;
-            read_kind   <= KIND_UPDATE;
-            read_addr   <= '0;
-            read_data   <= '0;
             fetch_valid <= 1'b0;
             fetch_kind  <= KIND_UPDATE;
             fetch_addr  <= '0;
@@ -101,11 +120,6 @@ module lut_update_unit #(
             dout_q      <= '0;
         end else begin
             read_valid  <= request;
-            if (request) begin
-                read_kind <= request_kind;
-                read_addr <= request_addr;
-                read_data <= request_data;
-            end
             fetch_valid <= read_valid;
             fetch_kind  <= read_kind;
             fetch_addr  <= read_addr;
@@ -183,45 +197,53 @@ module lut_update_unit #(
     // would need both at once, which the assertion rejects.
     logic       write_due;
     logic       ram_host;
+    logic       address_load;
+    logic       write_data_load;
+    logic       address_clk;
+    logic       write_data_clk;
 
-    assign write_due = add_valid & (add_kind != KIND_READ);
+    assign write_due       = add_valid & (add_kind != KIND_READ);
+    assign address_load    = fill_next | write_due | request;
+    assign write_data_load = add_valid | fill_next;
 
+    clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (address_load),
+        .test_enable (scan_en),
+        .gclk        (address_clk)
+    );
+
+    clock_gate u_write_data_gate (
+        .clk         (clk),
+        .enable      (write_data_load),
+        .test_enable (scan_en),
+        .gclk        (write_data_clk)
+    );
+
+    // Command
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ram_men  <= 1'b0;
             ram_wen  <= 1'b0;
             ram_ren  <= 1'b0;
-            ram_addr <= '0;
-            ram_din  <= '0;
             ram_host <= 1'b0;
         end else begin
             assert (!(request & (write_due | fill_next)));
 
-            // Write data
-            if (add_valid) begin
-                ram_din <= add_word;
-            end else if (fill_next) begin
-                ram_din <= fill_identity ? IDENTITY_GAIN : 32'd0;
-            end
-
-            // Port B command
             if (fill_next) begin
                 ram_men  <= 1'b1;
                 ram_wen  <= 1'b1;
                 ram_ren  <= 1'b0;
-                ram_addr <= fill_addr;
                 ram_host <= 1'b0;
             end else if (write_due) begin
                 ram_men  <= 1'b1;
                 ram_wen  <= 1'b1;
                 ram_ren  <= 1'b0;
-                ram_addr <= add_addr;
                 ram_host <= add_kind == KIND_WRITE;
             end else if (request) begin
                 ram_men  <= 1'b1;
                 ram_wen  <= 1'b0;
                 ram_ren  <= 1'b1;
-                ram_addr <= request_addr;
                 ram_host <= 1'b0;
             end else begin
                 ram_men  <= 1'b0;
@@ -229,6 +251,30 @@ module lut_update_unit #(
                 ram_ren  <= 1'b0;
                 ram_host <= 1'b0;
             end
+        end
+    end
+
+    // Address
+    always_ff @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ram_addr <= '0;
+        end else if (fill_next) begin
+            ram_addr <= fill_addr;
+        end else if (write_due) begin
+            ram_addr <= add_addr;
+        end else begin
+            ram_addr <= request_addr;
+        end
+    end
+
+    // Write data
+    always_ff @(posedge write_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ram_din <= '0;
+        end else if (add_valid) begin
+            ram_din <= add_word;
+        end else begin
+            ram_din <= fill_identity ? IDENTITY_GAIN : 32'd0;
         end
     end
 
