@@ -6,6 +6,7 @@
 module lut_ram (
     input  logic        clk,
     input  logic        scan_mode,
+    input  logic        scan_en,
     input  logic        a_men,
     input  logic        a_ren,
     input  logic [7:0]  a_addr,
@@ -36,18 +37,29 @@ module lut_ram (
     logic        a_read;
     logic        collision;
     logic        bypass;
+    logic        bypass_word_load;
+    logic        bypass_word_clk;
     logic [31:0] bypass_word;
 
-    assign a_read    = a_enable & a_ren;
-    assign collision = b_enable & b_wen & (a_addr == b_addr);
+    assign a_read           = a_enable & a_ren;
+    assign collision        = b_enable & b_wen & (a_addr == b_addr);
+    assign bypass_word_load = a_read & collision;
+
+    clock_gate u_bypass_word_gate (
+        .clk         (clk),
+        .enable      (bypass_word_load),
+        .test_enable (scan_en),
+        .gclk        (bypass_word_clk)
+    );
 
     always_ff @(posedge clk) begin
         if (a_read) begin
             bypass <= collision;
-            if (collision) begin
-                bypass_word <= b_din;
-            end
         end
+    end
+
+    always_ff @(posedge bypass_word_clk) begin
+        bypass_word <= b_din;
     end
 
     assign a_dout = bypass ? bypass_word : macro_a_dout;
