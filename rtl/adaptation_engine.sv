@@ -87,6 +87,7 @@ module adaptation_engine #(
     logic [32:0] overflow_mask;
     logic signed [15:0] gain_i;
     logic signed [15:0] gain_q;
+    logic        start_clk;
 
     assign starting = train_start & ~train_busy;
 
@@ -96,25 +97,15 @@ module adaptation_engine #(
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
-            train_busy    <= 1'b0;
-            closing       <= 1'b0;
-            was_aborted   <= 1'b0;
-            finish        <= 4'd0;
-            upd_chain     <= 1'b0;
-            mu            <= 5'd0;
-            overflow_mask <= 33'd0;
-            gain_i        <= 16'sd0;
-            gain_q        <= 16'sd0;
+            train_busy  <= 1'b0;
+            closing     <= 1'b0;
+            was_aborted <= 1'b0;
+            finish      <= 4'd0;
         end else begin
             finish <= {finish[2:0], final_request | aborting};
             if (starting) begin
-                train_busy    <= 1'b1;
-                closing       <= 1'b0;
-                upd_chain     <= train_chain_sel;
-                mu            <= adapt_mu;
-                overflow_mask <= {33{1'b1}} << (6'd15 + {1'b0, adapt_mu});
-                gain_i        <= train_chain_sel ? loop_gain1[31:16] : loop_gain0[31:16];
-                gain_q        <= train_chain_sel ? loop_gain1[15:0]  : loop_gain0[15:0];
+                train_busy <= 1'b1;
+                closing    <= 1'b0;
             end else if (finish[3]) begin
                 train_busy <= 1'b0;
             end
@@ -126,6 +117,30 @@ module adaptation_engine #(
             end else if (starting) begin
                 was_aborted <= 1'b0;
             end
+        end
+    end
+
+    // Run settings
+    clock_gate u_start_gate (
+        .clk         (gclk),
+        .enable      (starting),
+        .test_enable (scan_en),
+        .gclk        (start_clk)
+    );
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            upd_chain     <= 1'b0;
+            mu            <= 5'd0;
+            overflow_mask <= 33'd0;
+            gain_i        <= 16'sd0;
+            gain_q        <= 16'sd0;
+        end else begin
+            upd_chain     <= train_chain_sel;
+            mu            <= adapt_mu;
+            overflow_mask <= {33{1'b1}} << (6'd15 + {1'b0, adapt_mu});
+            gain_i        <= train_chain_sel ? loop_gain1[31:16] : loop_gain0[31:16];
+            gain_q        <= train_chain_sel ? loop_gain1[15:0]  : loop_gain0[15:0];
         end
     end
 
@@ -156,6 +171,8 @@ module adaptation_engine #(
     logic       next_pass2;
     logic       next_last;
     tag_t       request_tag;
+    logic       read_load;
+    logic       read_clk;
 
     assign advance      = reading & ~eng_rd_valid;
     assign wrap         = TWO_PASSES & (eng_rd_addr == 8'd255);
@@ -169,30 +186,48 @@ module adaptation_engine #(
     assign request_tag.reload   = TWO_PASSES & read_pass2 & (eng_rd_addr == 8'd2);
     assign request_tag.last     = read_last;
 
+    // An abort wins over a start or an advance of the same cycle.
+    assign read_load = ~aborting & (starting | advance);
+
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             reading      <= 1'b0;
             eng_rd_valid <= 1'b0;
-            eng_rd_addr  <= 8'd0;
-            read_pass2   <= 1'b0;
-            read_last    <= 1'b0;
         end else if (aborting) begin
             reading      <= 1'b0;
             eng_rd_valid <= 1'b0;
         end else if (starting) begin
             reading      <= 1'b1;
             eng_rd_valid <= 1'b1;
-            eng_rd_addr  <= 8'd0;
-            read_pass2   <= 1'b0;
-            read_last    <= 1'b0;
         end else if (advance) begin
             reading      <= ~next_last;
             eng_rd_valid <= 1'b1;
-            eng_rd_addr  <= next_address;
-            read_pass2   <= next_pass2;
-            read_last    <= next_last;
         end else begin
             eng_rd_valid <= 1'b0;
+        end
+    end
+
+    // Read position
+    clock_gate u_read_gate (
+        .clk         (gclk),
+        .enable      (read_load),
+        .test_enable (scan_en),
+        .gclk        (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            eng_rd_addr <= 8'd0;
+            read_pass2  <= 1'b0;
+            read_last   <= 1'b0;
+        end else if (starting) begin
+            eng_rd_addr <= 8'd0;
+            read_pass2  <= 1'b0;
+            read_last   <= 1'b0;
+        end else begin
+            eng_rd_addr <= next_address;
+            read_pass2  <= next_pass2;
+            read_last   <= next_last;
         end
     end
 
@@ -257,28 +292,53 @@ module adaptation_engine #(
     sample_t history3;
     sample_t saved0;
     sample_t saved1;
+    logic    history_clk;
+    logic    saved_load;
+    logic    saved_clk;
 
     assign word_sample.bin = word_bin;
     assign word_sample.x_i = word_x_i;
     assign word_sample.x_q = word_x_q;
 
-    always_ff @(posedge gclk or negedge rst_n) begin
+    assign saved_load = word_valid & word_tag.save;
+
+    clock_gate u_history_gate (
+        .clk         (gclk),
+        .enable      (word_valid),
+        .test_enable (scan_en),
+        .gclk        (history_clk)
+    );
+
+    clock_gate u_saved_gate (
+        .clk         (gclk),
+        .enable      (saved_load),
+        .test_enable (scan_en),
+        .gclk        (saved_clk)
+    );
+
+    // History shift
+    always_ff @(posedge history_clk or negedge rst_n) begin
         if (!rst_n) begin
             history0 <= '0;
             history1 <= '0;
             history2 <= '0;
             history3 <= '0;
-            saved0   <= '0;
-            saved1   <= '0;
-        end else if (word_valid) begin
+        end else begin
             history0 <= word_sample;
             history1 <= word_tag.reload ? saved1 : history0;
             history2 <= word_tag.reload ? saved0 : history1;
             history3 <= history2;
-            if (word_tag.save) begin
-                saved0 <= history0;
-                saved1 <= word_sample;
-            end
+        end
+    end
+
+    // Pass 1 copy of words 0 and 1
+    always_ff @(posedge saved_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            saved0 <= '0;
+            saved1 <= '0;
+        end else begin
+            saved0 <= history0;
+            saved1 <= word_sample;
         end
     end
 
@@ -335,6 +395,7 @@ module adaptation_engine #(
     logic signed [30:0] error_sum_q;
     logic signed [17:0] error_i;
     logic signed [17:0] error_q;
+    logic               error_clk;
 
     assign error_sum_i = (31'(history0.x_i) <<< 12)
                        - (31'(gain_ii_high) <<< 6) - 31'(gain_ii_low)
@@ -348,16 +409,27 @@ module adaptation_engine #(
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             error_valid <= 1'b0;
-            error_tag   <= '0;
-            error_i     <= 18'sd0;
-            error_q     <= 18'sd0;
         end else begin
             error_valid <= gain_valid & ~aborting;
-            if (gain_valid) begin
-                error_tag <= gain_tag;
-                error_i   <= 18'(error_sum_i >>> 12);
-                error_q   <= 18'(error_sum_q >>> 12);
-            end
+        end
+    end
+
+    clock_gate u_error_gate (
+        .clk         (gclk),
+        .enable      (gain_valid),
+        .test_enable (scan_en),
+        .gclk        (error_clk)
+    );
+
+    always_ff @(posedge error_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error_tag <= '0;
+            error_i   <= 18'sd0;
+            error_q   <= 18'sd0;
+        end else begin
+            error_tag <= gain_tag;
+            error_i   <= 18'(error_sum_i >>> 12);
+            error_q   <= 18'(error_sum_q >>> 12);
         end
     end
 
@@ -370,30 +442,48 @@ module adaptation_engine #(
     logic    regressor_pass2;
     logic    regressor_last;
     sample_t regressor;
+    logic    regressor_load;
+    logic    regressor_clk;
+
+    assign regressor_load = ~aborting & (gain_valid | error_valid);
 
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             regressor_valid <= 1'b0;
-            regressor_odd   <= 1'b0;
-            regressor_pass2 <= 1'b0;
-            regressor_last  <= 1'b0;
-            regressor       <= '0;
         end else if (aborting) begin
             regressor_valid <= 1'b0;
         end else if (gain_valid) begin
             regressor_valid <= 1'b1;
+        end else if (error_valid) begin
+            regressor_valid <= ~error_tag.skip_odd;
+        end else begin
+            regressor_valid <= 1'b0;
+        end
+    end
+
+    clock_gate u_regressor_gate (
+        .clk         (gclk),
+        .enable      (regressor_load),
+        .test_enable (scan_en),
+        .gclk        (regressor_clk)
+    );
+
+    always_ff @(posedge regressor_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            regressor_odd   <= 1'b0;
+            regressor_pass2 <= 1'b0;
+            regressor_last  <= 1'b0;
+            regressor       <= '0;
+        end else if (gain_valid) begin
             regressor_odd   <= 1'b0;
             regressor_pass2 <= gain_tag.pass2;
             regressor_last  <= gain_tag.last & gain_tag.skip_odd;
             regressor       <= gain_tag.pass2 ? history2 : history0;
-        end else if (error_valid) begin
-            regressor_valid <= ~error_tag.skip_odd;
+        end else begin
             regressor_odd   <= 1'b1;
             regressor_pass2 <= error_tag.pass2;
             regressor_last  <= error_tag.last & ~error_tag.skip_odd;
             regressor       <= error_tag.pass2 ? history3 : history1;
-        end else begin
-            regressor_valid <= 1'b0;
         end
     end
 
@@ -477,27 +567,61 @@ module adaptation_engine #(
     // Update requests
     // --------------------------------------------------------------------------
 
+    // The words also load on a product that an abort cancels, since the valid
+    // bits already hide them.
+    logic even_update_load;
+    logic even_update_clk;
+    logic odd_update_load;
+    logic odd_update_clk;
+
+    assign even_update_load = product_valid & ~product_odd;
+    assign odd_update_load  = product_valid & product_odd;
+
     always_ff @(posedge gclk or negedge rst_n) begin
         if (!rst_n) begin
             upd_even_valid <= 1'b0;
-            upd_even_addr  <= 8'd0;
-            upd_even_delta <= 32'd0;
             upd_odd_valid  <= 1'b0;
-            upd_odd_addr   <= 8'd0;
-            upd_odd_delta  <= 32'd0;
             final_request  <= 1'b0;
         end else begin
             upd_even_valid <= product_valid & ~product_odd & ~aborting;
             upd_odd_valid  <= product_valid & product_odd & ~aborting;
             final_request  <= product_valid & product_last & ~aborting;
-            if (product_valid & ~product_odd) begin
-                upd_even_addr  <= product_address;
-                upd_even_delta <= {step_i, step_q};
-            end
-            if (product_valid & product_odd) begin
-                upd_odd_addr  <= product_address;
-                upd_odd_delta <= {step_i, step_q};
-            end
+        end
+    end
+
+    clock_gate u_even_update_gate (
+        .clk         (gclk),
+        .enable      (even_update_load),
+        .test_enable (scan_en),
+        .gclk        (even_update_clk)
+    );
+
+    clock_gate u_odd_update_gate (
+        .clk         (gclk),
+        .enable      (odd_update_load),
+        .test_enable (scan_en),
+        .gclk        (odd_update_clk)
+    );
+
+    // Even tap request
+    always_ff @(posedge even_update_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            upd_even_addr  <= 8'd0;
+            upd_even_delta <= 32'd0;
+        end else begin
+            upd_even_addr  <= product_address;
+            upd_even_delta <= {step_i, step_q};
+        end
+    end
+
+    // Odd tap request
+    always_ff @(posedge odd_update_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            upd_odd_addr  <= 8'd0;
+            upd_odd_delta <= 32'd0;
+        end else begin
+            upd_odd_addr  <= product_address;
+            upd_odd_delta <= {step_i, step_q};
         end
     end
 
