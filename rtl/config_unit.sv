@@ -5,11 +5,11 @@
 module config_unit (
     input  logic         clk,
     input  logic         rst_n,
-    // Test pins are part of every unit's interface and unused here
+    // Scan mode is part of every unit's interface and unused here
     // verilator lint_off UNUSEDSIGNAL
     input  logic         scan_mode,
-    input  logic         scan_en,
     // verilator lint_on UNUSEDSIGNAL
+    input  logic         scan_en,
 
     // Configuration port
     input  logic         cfg_valid,
@@ -283,62 +283,185 @@ module config_unit (
     logic [4:0]  mu;
     logic [31:0] gain_chain0;
     logic [31:0] gain_chain1;
+    // Each entry loads on a gated clock of its own, which lint takes for
+    // several drivers.
+    // verilator lint_off MULTIDRIVEN
     logic [12:0] ramp [16];
+    // verilator lint_on MULTIDRIVEN
     logic [15:0] train_cycles;
 
     logic        register_write;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Write decode
+    logic        control_load;
+    logic        window_load;
+    logic        envelope_load;
+    logic        delay_load;
+    logic        mu_load;
+    logic        gain_chain0_load;
+    logic        gain_chain1_load;
+
+    assign control_load     = register_write && packet_addr == ADDR_CONTROL;
+    assign window_load      = register_write && packet_addr == ADDR_WINDOW;
+    assign envelope_load    = register_write && packet_addr == ADDR_ENVELOPE;
+    assign delay_load       = register_write && packet_addr == ADDR_DELAY;
+    assign mu_load          = register_write && packet_addr == ADDR_ADAPT;
+    assign gain_chain0_load = register_write && packet_addr == ADDR_LOOP_GAIN0;
+    assign gain_chain1_load = register_write && packet_addr == ADDR_LOOP_GAIN1;
+
+    // Control
+    logic control_clk;
+
+    clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (control_load),
+        .test_enable (scan_en),
+        .gclk        (control_clk)
+    );
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
-            control        <= 6'd0;
-            window_length  <= 5'd0;
-            window_ncp     <= 8'd0;
-            envelope_scale <= 8'd0;
-            envelope_shift <= 4'd0;
-            delay_chain0   <= 8'd0;
-            delay_chain1   <= 8'd0;
-            mu             <= 5'd0;
-            gain_chain0    <= LOOP_GAIN_RESET;
-            gain_chain1    <= LOOP_GAIN_RESET;
-        end else if (register_write) begin
-            case (packet_addr)
-                ADDR_CONTROL: begin
-                    control <= packet_data[5:0];
-                end
-                ADDR_WINDOW: begin
-                    window_length <= packet_data[4:0];
-                    window_ncp    <= packet_data[15:8];
-                end
-                ADDR_ENVELOPE: begin
-                    envelope_scale <= packet_data[7:0];
-                    envelope_shift <= packet_data[11:8];
-                end
-                ADDR_DELAY: begin
-                    delay_chain0 <= packet_data[7:0];
-                    delay_chain1 <= packet_data[15:8];
-                end
-                ADDR_ADAPT: begin
-                    mu <= packet_data[4:0];
-                end
-                ADDR_LOOP_GAIN0: begin
-                    gain_chain0 <= packet_data;
-                end
-                ADDR_LOOP_GAIN1: begin
-                    gain_chain1 <= packet_data;
-                end
-                default: begin
-                end
-            endcase
+            control <= 6'd0;
+        end else begin
+            control <= packet_data[5:0];
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Window
+    logic window_clk;
+
+    clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (window_load),
+        .test_enable (scan_en),
+        .gclk        (window_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int index = 0; index < 16; index++) begin
+            window_length <= 5'd0;
+            window_ncp    <= 8'd0;
+        end else begin
+            window_length <= packet_data[4:0];
+            window_ncp    <= packet_data[15:8];
+        end
+    end
+
+    // Envelope
+    logic envelope_clk;
+
+    clock_gate u_envelope_gate (
+        .clk         (clk),
+        .enable      (envelope_load),
+        .test_enable (scan_en),
+        .gclk        (envelope_clk)
+    );
+
+    always_ff @(posedge envelope_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            envelope_scale <= 8'd0;
+            envelope_shift <= 4'd0;
+        end else begin
+            envelope_scale <= packet_data[7:0];
+            envelope_shift <= packet_data[11:8];
+        end
+    end
+
+    // Reference delays
+    logic delay_clk;
+
+    clock_gate u_delay_gate (
+        .clk         (clk),
+        .enable      (delay_load),
+        .test_enable (scan_en),
+        .gclk        (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            delay_chain0 <= 8'd0;
+            delay_chain1 <= 8'd0;
+        end else begin
+            delay_chain0 <= packet_data[7:0];
+            delay_chain1 <= packet_data[15:8];
+        end
+    end
+
+    // Step size
+    logic mu_clk;
+
+    clock_gate u_mu_gate (
+        .clk         (clk),
+        .enable      (mu_load),
+        .test_enable (scan_en),
+        .gclk        (mu_clk)
+    );
+
+    always_ff @(posedge mu_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mu <= 5'd0;
+        end else begin
+            mu <= packet_data[4:0];
+        end
+    end
+
+    // Loop gains
+    // These gates also open while the reset is low, because the gains reset to
+    // a nonzero value. A simulation that starts with the reset already low has
+    // no reset edge, and only the clock edges in reset then load that value.
+    logic gain_chain0_clk;
+    logic gain_chain1_clk;
+
+    clock_gate u_gain_chain0_gate (
+        .clk         (clk),
+        .enable      (gain_chain0_load || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (gain_chain0_clk)
+    );
+
+    clock_gate u_gain_chain1_gate (
+        .clk         (clk),
+        .enable      (gain_chain1_load || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (gain_chain1_clk)
+    );
+
+    always_ff @(posedge gain_chain0_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gain_chain0 <= LOOP_GAIN_RESET;
+        end else begin
+            gain_chain0 <= packet_data;
+        end
+    end
+
+    always_ff @(posedge gain_chain1_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gain_chain1 <= LOOP_GAIN_RESET;
+        end else begin
+            gain_chain1 <= packet_data;
+        end
+    end
+
+    // Ramp table, one gate an entry
+    for (genvar index = 0; index < 16; index++) begin : g_ramp
+        logic ramp_load;
+        logic ramp_clk;
+
+        assign ramp_load = register_write && packet_addr == {4'h1, 4'(index)};
+
+        clock_gate u_ramp_gate (
+            .clk         (clk),
+            .enable      (ramp_load),
+            .test_enable (scan_en),
+            .gclk        (ramp_clk)
+        );
+
+        always_ff @(posedge ramp_clk or negedge rst_n) begin
+            if (!rst_n) begin
                 ramp[index] <= 13'd0;
+            end else begin
+                ramp[index] <= packet_data[12:0];
             end
-        end else if (register_write && packet_addr[7:4] == 4'h1) begin
-            ramp[packet_addr[3:0]] <= packet_data[12:0];
         end
     end
 
@@ -371,7 +494,9 @@ module config_unit (
     logic [1:0]  fill_owed;
     logic [1:0]  fill_seen;
     logic [1:0]  fill_reply;
+    // verilator lint_off MULTIDRIVEN
     logic [7:0]  fill_tag [2];
+    // verilator lint_on MULTIDRIVEN
     logic        capture_owed;
     logic        capture_reply;
     logic [7:0]  capture_tag;
@@ -651,19 +776,13 @@ module config_unit (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lut_valid       <= 2'd0;
-            lut_write       <= 1'b0;
-            lut_odd         <= 1'b0;
-            lut_addr        <= 8'd0;
-            lut_wdata       <= 32'd0;
-            host_cap_valid  <= 1'b0;
-            host_cap_buffer <= 1'b0;
-            host_cap_entry  <= 8'd0;
-            fill_start      <= 2'd0;
-            cmd_capture     <= 1'b0;
-            cmd_train       <= 1'b0;
-            cmd_auto        <= 1'b0;
-            cmd_abort       <= 1'b0;
+            lut_valid      <= 2'd0;
+            host_cap_valid <= 1'b0;
+            fill_start     <= 2'd0;
+            cmd_capture    <= 1'b0;
+            cmd_train      <= 1'b0;
+            cmd_auto       <= 1'b0;
+            cmd_abort      <= 1'b0;
         end else begin
             lut_valid      <= 2'd0;
             host_cap_valid <= 1'b0;
@@ -674,19 +793,57 @@ module config_unit (
             cmd_abort      <= accept && decision_abort;
             if (accept && decision_lut) begin
                 lut_valid[packet_chain] <= 1'b1;
-                lut_write               <= packet_class == CLASS_LUT_WRITE;
-                lut_odd                 <= candidate[40];
-                lut_addr                <= packet_lut_addr;
-                lut_wdata               <= packet_data;
             end
             if (accept && decision_capture_read) begin
-                host_cap_valid  <= 1'b1;
-                host_cap_buffer <= packet_chain;
-                host_cap_entry  <= packet_entry;
+                host_cap_valid <= 1'b1;
             end
             if (accept && decision_fill) begin
                 fill_start[packet_chain] <= 1'b1;
             end
+        end
+    end
+
+    // LUT access request
+    logic lut_access_clk;
+
+    clock_gate u_lut_access_gate (
+        .clk         (clk),
+        .enable      (accept && decision_lut),
+        .test_enable (scan_en),
+        .gclk        (lut_access_clk)
+    );
+
+    always_ff @(posedge lut_access_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lut_write <= 1'b0;
+            lut_odd   <= 1'b0;
+            lut_addr  <= 8'd0;
+            lut_wdata <= 32'd0;
+        end else begin
+            lut_write <= packet_class == CLASS_LUT_WRITE;
+            lut_odd   <= candidate[40];
+            lut_addr  <= packet_lut_addr;
+            lut_wdata <= packet_data;
+        end
+    end
+
+    // Capture buffer read request
+    logic capture_read_clk;
+
+    clock_gate u_capture_read_gate (
+        .clk         (clk),
+        .enable      (accept && decision_capture_read),
+        .test_enable (scan_en),
+        .gclk        (capture_read_clk)
+    );
+
+    always_ff @(posedge capture_read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            host_cap_buffer <= 1'b0;
+            host_cap_entry  <= 8'd0;
+        end else begin
+            host_cap_buffer <= packet_chain;
+            host_cap_entry  <= packet_entry;
         end
     end
 
@@ -709,12 +866,10 @@ module config_unit (
             fill_owed  <= 2'd0;
             fill_seen  <= 2'd0;
             fill_reply <= 2'd0;
-            fill_tag   <= '{8'd0, 8'd0};
         end else begin
             for (int chain = 0; chain < 2; chain++) begin
                 if (accept && decision_fill && packet_chain == chain[0]) begin
                     fill_owed[chain] <= 1'b1;
-                    fill_tag[chain]  <= packet_tag;
                 end
                 if (fill_owed[chain] && fill_busy[chain]) begin
                     fill_seen[chain] <= 1'b1;
@@ -735,22 +890,46 @@ module config_unit (
         end
     end
 
+    // FILL tags
+    for (genvar chain = 0; chain < 2; chain++) begin : g_fill_tag
+        logic fill_tag_load;
+        logic fill_tag_clk;
+
+        assign fill_tag_load = accept && decision_fill && packet_chain == 1'(chain);
+
+        clock_gate u_fill_tag_gate (
+            .clk         (clk),
+            .enable      (fill_tag_load),
+            .test_enable (scan_en),
+            .gclk        (fill_tag_clk)
+        );
+
+        always_ff @(posedge fill_tag_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                fill_tag[chain] <= 8'd0;
+            end else begin
+                fill_tag[chain] <= packet_tag;
+            end
+        end
+    end
+
+    // CAPTURE reply
+    logic capture_accept;
+    logic capture_result_load;
+
+    assign capture_accept      = accept && decision_capture;
+    assign capture_result_load = cap_done && capture_owed && !capture_reply;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            capture_owed   <= 1'b0;
-            capture_reply  <= 1'b0;
-            capture_tag    <= 8'd0;
-            capture_result <= STATUS_OK;
-            capture_buffer <= 1'b0;
+            capture_owed  <= 1'b0;
+            capture_reply <= 1'b0;
         end else begin
-            if (accept && decision_capture) begin
+            if (capture_accept) begin
                 capture_owed <= 1'b1;
-                capture_tag  <= packet_tag;
             end
-            if (cap_done && capture_owed && !capture_reply) begin
-                capture_reply  <= 1'b1;
-                capture_result <= cap_status;
-                capture_buffer <= cap_buffer;
+            if (capture_result_load) begin
+                capture_reply <= 1'b1;
             end
             if (send_capture) begin
                 capture_owed  <= 1'b0;
@@ -759,43 +938,144 @@ module config_unit (
         end
     end
 
-    // Automatic trainings have no packet, so they count from the cycle of the
-    // train_start pulse and only update TRAIN_CYCLES.
+    logic capture_tag_clk;
+    logic capture_result_clk;
+
+    clock_gate u_capture_tag_gate (
+        .clk         (clk),
+        .enable      (capture_accept),
+        .test_enable (scan_en),
+        .gclk        (capture_tag_clk)
+    );
+
+    clock_gate u_capture_result_gate (
+        .clk         (clk),
+        .enable      (capture_result_load),
+        .test_enable (scan_en),
+        .gclk        (capture_result_clk)
+    );
+
+    always_ff @(posedge capture_tag_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_tag <= 8'd0;
+        end else begin
+            capture_tag <= packet_tag;
+        end
+    end
+
+    always_ff @(posedge capture_result_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_result <= STATUS_OK;
+            capture_buffer <= 1'b0;
+        end else begin
+            capture_result <= cap_status;
+            capture_buffer <= cap_buffer;
+        end
+    end
+
+    // TRAIN reply and cycle count
+    logic train_accept;
+    logic train_stamp_load;
+    logic train_cycles_load;
+    logic train_count_load;
+
+    assign train_accept      = accept && decision_train;
+    assign train_stamp_load  = train_accept || (train_start && !train_owed);
+    assign train_cycles_load = train_done && !train_aborted;
+    assign train_count_load  = train_done && train_owed && !train_reply;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             train_owed   <= 1'b0;
             train_reply  <= 1'b0;
-            train_tag    <= 8'd0;
-            train_chain  <= 1'b0;
-            train_result <= 1'b0;
-            train_stamp  <= 16'd0;
-            train_count  <= 16'd0;
-            train_cycles <= 16'd0;
             engine_chain <= 1'b0;
         end else begin
             if (train_start) begin
                 engine_chain <= train_chain_sel;
             end
-            if (accept && decision_train) begin
-                train_owed  <= 1'b1;
-                train_tag   <= packet_tag;
-                train_chain <= full_chain;
-                train_stamp <= candidate_stamp;
-            end else if (train_start && !train_owed) begin
-                train_stamp <= cycle_count;
+            if (train_accept) begin
+                train_owed <= 1'b1;
             end
-            if (train_done && !train_aborted) begin
-                train_cycles <= cycle_count - train_stamp;
-            end
-            if (train_done && train_owed && !train_reply) begin
-                train_reply  <= 1'b1;
-                train_result <= train_aborted;
-                train_count  <= cycle_count - train_stamp;
+            if (train_count_load) begin
+                train_reply <= 1'b1;
             end
             if (send_train) begin
                 train_owed  <= 1'b0;
                 train_reply <= 1'b0;
             end
+        end
+    end
+
+    logic train_request_clk;
+    logic train_stamp_clk;
+    logic train_cycles_clk;
+    logic train_count_clk;
+
+    clock_gate u_train_request_gate (
+        .clk         (clk),
+        .enable      (train_accept),
+        .test_enable (scan_en),
+        .gclk        (train_request_clk)
+    );
+
+    clock_gate u_train_stamp_gate (
+        .clk         (clk),
+        .enable      (train_stamp_load),
+        .test_enable (scan_en),
+        .gclk        (train_stamp_clk)
+    );
+
+    clock_gate u_train_cycles_gate (
+        .clk         (clk),
+        .enable      (train_cycles_load),
+        .test_enable (scan_en),
+        .gclk        (train_cycles_clk)
+    );
+
+    clock_gate u_train_count_gate (
+        .clk         (clk),
+        .enable      (train_count_load),
+        .test_enable (scan_en),
+        .gclk        (train_count_clk)
+    );
+
+    always_ff @(posedge train_request_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            train_tag   <= 8'd0;
+            train_chain <= 1'b0;
+        end else begin
+            train_tag   <= packet_tag;
+            train_chain <= full_chain;
+        end
+    end
+
+    // Automatic trainings have no packet, so they count from the cycle of the
+    // train_start pulse and only update TRAIN_CYCLES.
+    always_ff @(posedge train_stamp_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            train_stamp <= 16'd0;
+        end else if (train_accept) begin
+            train_stamp <= candidate_stamp;
+        end else begin
+            train_stamp <= cycle_count;
+        end
+    end
+
+    always_ff @(posedge train_cycles_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            train_cycles <= 16'd0;
+        end else begin
+            train_cycles <= cycle_count - train_stamp;
+        end
+    end
+
+    always_ff @(posedge train_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            train_result <= 1'b0;
+            train_count  <= 16'd0;
+        end else begin
+            train_result <= train_aborted;
+            train_count  <= cycle_count - train_stamp;
         end
     end
 
@@ -807,112 +1087,228 @@ module config_unit (
     logic [3:0]  pending_class;
     logic        pending_chain;
     logic [1:0]  words_left;
+    // verilator lint_off MULTIDRIVEN
     logic [31:0] next_word [2];
+    // verilator lint_on MULTIDRIVEN
     logic        host_response;
+    logic        reply_load;
+    logic [1:0]  word_load;
+    logic        pending_load;
 
     assign host_response = pending_class == CLASS_CAPTURE_READ ? host_cap_rvalid : lut_rvalid[pending_chain];
 
+    // Load conditions
+    // accept stays low while a deferred reply waits, so the accept terms need
+    // no mask against the send_* terms.
+    always_comb begin
+        reply_load   = 1'b0;
+        word_load    = 2'b00;
+        pending_load = 1'b0;
+        case (state)
+            STATE_IDLE: begin
+                reply_load   = send_train || send_capture || send_fill0 || send_fill1
+                            || (accept && decision_reply);
+                word_load[0] = send_train || send_capture || accept;
+                pending_load = accept;
+            end
+            STATE_WAIT: begin
+                reply_load   = host_response;
+                word_load[0] = host_response && pending_class != CLASS_LUT_WRITE;
+                word_load[1] = host_response && pending_class != CLASS_LUT_WRITE
+                            && pending_class != CLASS_LUT_READ;
+            end
+            default: begin
+                reply_load   = 1'b1;
+                word_load[0] = 1'b1;
+            end
+        endcase
+    end
+
+    // Sequence
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state         <= STATE_IDLE;
-            rep_valid     <= 1'b0;
-            rep_data      <= 32'd0;
-            rep_last      <= 1'b0;
-            words_left    <= 2'd0;
-            next_word     <= '{32'd0, 32'd0};
-            pending_tag   <= 8'd0;
-            pending_class <= 4'd0;
-            pending_chain <= 1'b0;
+            state      <= STATE_IDLE;
+            rep_valid  <= 1'b0;
+            words_left <= 2'd0;
         end else begin
-            rep_valid <= 1'b0;
+            rep_valid <= reply_load;
             case (state)
                 STATE_IDLE: begin
-                    if (send_train) begin
-                        rep_valid    <= 1'b1;
-                        rep_last     <= train_result;
-                        next_word[0] <= {16'd0, train_count};
-                        if (train_result) begin
-                            rep_data <= header(train_tag, CLASS_COMMAND, STATUS_ABORTED, 2'd0);
-                        end else begin
-                            rep_data   <= header(train_tag, CLASS_COMMAND, STATUS_OK, 2'd1);
-                            words_left <= 2'd1;
-                            state      <= STATE_SEND;
-                        end
-                    end else if (send_capture) begin
-                        rep_valid    <= 1'b1;
-                        rep_last     <= capture_result != STATUS_OK;
-                        next_word[0] <= CAPTURE_PAIRS | {31'd0, capture_buffer};
-                        if (capture_result != STATUS_OK) begin
-                            rep_data <= header(capture_tag, CLASS_COMMAND, capture_result, 2'd0);
-                        end else begin
-                            rep_data   <= header(capture_tag, CLASS_COMMAND, STATUS_OK, 2'd1);
-                            words_left <= 2'd1;
-                            state      <= STATE_SEND;
-                        end
-                    end else if (send_fill0) begin
-                        rep_valid <= 1'b1;
-                        rep_last  <= 1'b1;
-                        rep_data  <= header(fill_tag[0], CLASS_COMMAND, STATUS_OK, 2'd0);
-                    end else if (send_fill1) begin
-                        rep_valid <= 1'b1;
-                        rep_last  <= 1'b1;
-                        rep_data  <= header(fill_tag[1], CLASS_COMMAND, STATUS_OK, 2'd0);
-                    end else if (accept) begin
-                        pending_tag   <= packet_tag;
-                        pending_class <= packet_class;
-                        pending_chain <= packet_chain;
-                        next_word[0]  <= read_value;
-                        if (decision_lut || decision_capture_read) begin
-                            state <= STATE_WAIT;
-                        end else if (decision_reply) begin
-                            rep_valid <= 1'b1;
-                            rep_data  <= header(packet_tag, packet_class, decision_status, {1'b0, decision_read});
-                            rep_last  <= !decision_read;
-                            if (decision_read) begin
-                                words_left <= 2'd1;
-                                state      <= STATE_SEND;
-                            end
-                        end
+                    if (accept && (decision_lut || decision_capture_read)) begin
+                        state <= STATE_WAIT;
+                    end else if ((send_train && !train_result)
+                              || (send_capture && capture_result == STATUS_OK)
+                              || (accept && decision_read)) begin
+                        words_left <= 2'd1;
+                        state      <= STATE_SEND;
                     end
                 end
                 STATE_WAIT: begin
                     if (host_response) begin
-                        rep_valid <= 1'b1;
                         case (pending_class)
                             CLASS_LUT_WRITE: begin
-                                rep_data <= header(pending_tag, pending_class, STATUS_OK, 2'd0);
-                                rep_last <= 1'b1;
-                                state    <= STATE_IDLE;
+                                state <= STATE_IDLE;
                             end
                             CLASS_LUT_READ: begin
-                                rep_data     <= header(pending_tag, pending_class, STATUS_OK, 2'd1);
-                                rep_last     <= 1'b0;
-                                next_word[0] <= pending_chain ? lut_rdata1 : lut_rdata0;
-                                words_left   <= 2'd1;
-                                state        <= STATE_SEND;
+                                words_left <= 2'd1;
+                                state      <= STATE_SEND;
                             end
                             default: begin
-                                rep_data     <= header(pending_tag, pending_class, STATUS_OK, 2'd2);
-                                rep_last     <= 1'b0;
-                                next_word[0] <= host_cap_rdata[31:0];
-                                next_word[1] <= host_cap_rdata[63:32];
-                                words_left   <= 2'd2;
-                                state        <= STATE_SEND;
+                                words_left <= 2'd2;
+                                state      <= STATE_SEND;
                             end
                         endcase
                     end
                 end
                 default: begin
-                    rep_valid    <= 1'b1;
-                    rep_data     <= next_word[0];
-                    rep_last     <= words_left == 2'd1;
-                    next_word[0] <= next_word[1];
-                    words_left   <= words_left - 2'd1;
+                    words_left <= words_left - 2'd1;
                     if (words_left == 2'd1) begin
                         state <= STATE_IDLE;
                     end
                 end
             endcase
+        end
+    end
+
+    // Reply word
+    logic reply_clk;
+
+    clock_gate u_reply_gate (
+        .clk         (clk),
+        .enable      (reply_load),
+        .test_enable (scan_en),
+        .gclk        (reply_clk)
+    );
+
+    always_ff @(posedge reply_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rep_data <= 32'd0;
+            rep_last <= 1'b0;
+        end else begin
+            case (state)
+                STATE_IDLE: begin
+                    if (send_train) begin
+                        rep_last <= train_result;
+                        if (train_result) begin
+                            rep_data <= header(train_tag, CLASS_COMMAND, STATUS_ABORTED, 2'd0);
+                        end else begin
+                            rep_data <= header(train_tag, CLASS_COMMAND, STATUS_OK, 2'd1);
+                        end
+                    end else if (send_capture) begin
+                        rep_last <= capture_result != STATUS_OK;
+                        if (capture_result != STATUS_OK) begin
+                            rep_data <= header(capture_tag, CLASS_COMMAND, capture_result, 2'd0);
+                        end else begin
+                            rep_data <= header(capture_tag, CLASS_COMMAND, STATUS_OK, 2'd1);
+                        end
+                    end else if (send_fill0) begin
+                        rep_last <= 1'b1;
+                        rep_data <= header(fill_tag[0], CLASS_COMMAND, STATUS_OK, 2'd0);
+                    end else if (send_fill1) begin
+                        rep_last <= 1'b1;
+                        rep_data <= header(fill_tag[1], CLASS_COMMAND, STATUS_OK, 2'd0);
+                    end else begin
+                        rep_last <= !decision_read;
+                        rep_data <= header(packet_tag, packet_class, decision_status, {1'b0, decision_read});
+                    end
+                end
+                STATE_WAIT: begin
+                    case (pending_class)
+                        CLASS_LUT_WRITE: begin
+                            rep_last <= 1'b1;
+                            rep_data <= header(pending_tag, pending_class, STATUS_OK, 2'd0);
+                        end
+                        CLASS_LUT_READ: begin
+                            rep_last <= 1'b0;
+                            rep_data <= header(pending_tag, pending_class, STATUS_OK, 2'd1);
+                        end
+                        default: begin
+                            rep_last <= 1'b0;
+                            rep_data <= header(pending_tag, pending_class, STATUS_OK, 2'd2);
+                        end
+                    endcase
+                end
+                default: begin
+                    rep_last <= words_left == 2'd1;
+                    rep_data <= next_word[0];
+                end
+            endcase
+        end
+    end
+
+    // Words behind the header
+    logic next_word0_clk;
+    logic next_word1_clk;
+
+    clock_gate u_next_word0_gate (
+        .clk         (clk),
+        .enable      (word_load[0]),
+        .test_enable (scan_en),
+        .gclk        (next_word0_clk)
+    );
+
+    clock_gate u_next_word1_gate (
+        .clk         (clk),
+        .enable      (word_load[1]),
+        .test_enable (scan_en),
+        .gclk        (next_word1_clk)
+    );
+
+    always_ff @(posedge next_word0_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_word[0] <= 32'd0;
+        end else begin
+            case (state)
+                STATE_IDLE: begin
+                    if (send_train) begin
+                        next_word[0] <= {16'd0, train_count};
+                    end else if (send_capture) begin
+                        next_word[0] <= CAPTURE_PAIRS | {31'd0, capture_buffer};
+                    end else begin
+                        next_word[0] <= read_value;
+                    end
+                end
+                STATE_WAIT: begin
+                    if (pending_class == CLASS_LUT_READ) begin
+                        next_word[0] <= pending_chain ? lut_rdata1 : lut_rdata0;
+                    end else begin
+                        next_word[0] <= host_cap_rdata[31:0];
+                    end
+                end
+                default: begin
+                    next_word[0] <= next_word[1];
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge next_word1_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_word[1] <= 32'd0;
+        end else begin
+            next_word[1] <= host_cap_rdata[63:32];
+        end
+    end
+
+    // Request held for the host response
+    logic pending_clk;
+
+    clock_gate u_pending_gate (
+        .clk         (clk),
+        .enable      (pending_load),
+        .test_enable (scan_en),
+        .gclk        (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_tag   <= 8'd0;
+            pending_class <= 4'd0;
+            pending_chain <= 1'b0;
+        end else begin
+            pending_tag   <= packet_tag;
+            pending_class <= packet_class;
+            pending_chain <= packet_chain;
         end
     end
 
