@@ -406,9 +406,11 @@ module config_unit (
     end
 
     // Loop gains
-    // These gates also open while the reset is low, because the gains reset to
-    // a nonzero value. A simulation that starts with the reset already low has
-    // no reset edge, and only the clock edges in reset then load that value.
+    // The gains reset to a nonzero value, which a gated flop takes only at a
+    // reset edge. A simulation that starts in reset has none, so these gates
+    // also open while the reset is low. The gate may still be open at the edge
+    // that releases the reset, and the flops then load the reset value again
+    // rather than the packet data.
     logic gain_chain0_clk;
     logic gain_chain1_clk;
 
@@ -429,16 +431,20 @@ module config_unit (
     always_ff @(posedge gain_chain0_clk or negedge rst_n) begin
         if (!rst_n) begin
             gain_chain0 <= LOOP_GAIN_RESET;
-        end else begin
+        end else if (gain_chain0_load) begin
             gain_chain0 <= packet_data;
+        end else begin
+            gain_chain0 <= LOOP_GAIN_RESET;
         end
     end
 
     always_ff @(posedge gain_chain1_clk or negedge rst_n) begin
         if (!rst_n) begin
             gain_chain1 <= LOOP_GAIN_RESET;
-        end else begin
+        end else if (gain_chain1_load) begin
             gain_chain1 <= packet_data;
+        end else begin
+            gain_chain1 <= LOOP_GAIN_RESET;
         end
     end
 
