@@ -5,11 +5,11 @@
 module status_unit (
     input  logic        clk,
     input  logic        rst_n,
-    // Test pins are part of every unit's interface and unused here
+    // Scan mode is part of every unit's interface and unused here
     // verilator lint_off UNUSEDSIGNAL
     input  logic        scan_mode,
-    input  logic        scan_en,
     // verilator lint_on UNUSEDSIGNAL
+    input  logic        scan_en,
 
     // Reply queue
     input  logic        rep_valid,
@@ -30,9 +30,11 @@ module status_unit (
     // Reply queue
     // ==========================================================================
 
-    // Entry 0 reads as the reset notice until it is first written, so the
-    // notice is the first word after every core reset.
+    // Each entry loads on a gated clock of its own, which lint takes for
+    // several drivers.
+    // verilator lint_off MULTIDRIVEN
     logic [32:0] entry [16];
+    // verilator lint_on MULTIDRIVEN
     logic        notice_held;
     logic [4:0]  write_pointer;
     logic [4:0]  read_pointer;
@@ -43,12 +45,51 @@ module status_unit (
     assign rep_free    = 5'd16 - (write_pointer - read_pointer);
     assign queue_head  = notice_held && read_pointer[3:0] == 4'd0 ? RESET_NOTICE : entry[read_pointer[3:0]];
 
-    always_ff @(posedge clk) begin
-        if (rep_valid) begin
-            entry[write_pointer[3:0]] <= {rep_last, rep_data};
+    // Entries
+    for (genvar index = 0; index < 16; index++) begin : g_entry
+        logic entry_load;
+        logic entry_clk;
+
+        assign entry_load = rep_valid && write_pointer[3:0] == 4'(index);
+
+        clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (entry_load),
+            .test_enable (scan_en),
+            .gclk        (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entry[index] <= {rep_last, rep_data};
         end
     end
 
+    // Write pointer
+    // The pointer resets to one, which a gated flop takes only at a reset edge.
+    // A simulation that starts in reset has none, so the gate also opens while
+    // the reset is low. The gate may still be open at the edge that releases
+    // the reset, and the pointer then loads one again unless a word arrives.
+    logic write_pointer_clk;
+
+    clock_gate u_write_pointer_gate (
+        .clk         (clk),
+        .enable      (rep_valid || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (write_pointer_clk)
+    );
+
+    always_ff @(posedge write_pointer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= 5'd1;
+        end else if (rep_valid) begin
+            write_pointer <= write_pointer + 5'd1;
+        end else begin
+            write_pointer <= 5'd1;
+        end
+    end
+
+    // Entry 0 reads as the reset notice until it is first written, so the
+    // notice is the first word after every core reset.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             notice_held <= 1'b1;
@@ -70,21 +111,15 @@ module status_unit (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer <= 5'd1;
-            read_pointer  <= 5'd0;
-            sts_valid     <= 1'b0;
-            sts_last      <= 1'b0;
-            sts_data      <= 32'd0;
-        end else begin
-            if (rep_valid) begin
-                write_pointer <= write_pointer + 5'd1;
-            end
-            if (load) begin
-                read_pointer <= read_pointer + {4'd0, !queue_empty};
-                sts_valid    <= !queue_empty;
-                sts_last     <= !queue_empty && queue_head[32];
-                sts_data     <= queue_empty ? 32'd0 : queue_head[31:0];
-            end
+            read_pointer <= 5'd0;
+            sts_valid    <= 1'b0;
+            sts_last     <= 1'b0;
+            sts_data     <= 32'd0;
+        end else if (load) begin
+            read_pointer <= read_pointer + {4'd0, !queue_empty};
+            sts_valid    <= !queue_empty;
+            sts_last     <= !queue_empty && queue_head[32];
+            sts_data     <= queue_empty ? 32'd0 : queue_head[31:0];
         end
     end
 
