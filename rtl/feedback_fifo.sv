@@ -9,10 +9,7 @@ module feedback_fifo (
     input  logic        rst_n,
     input  logic        rst_n_raw,
     input  logic        scan_mode,
-    // Scan enable is part of every unit's interface and unused here
-    // verilator lint_off UNUSEDSIGNAL
     input  logic        scan_en,
-    // verilator lint_on UNUSEDSIGNAL
     input  logic [11:0] fb_i,
     input  logic [11:0] fb_q,
     output logic        pop_valid,
@@ -30,7 +27,11 @@ module feedback_fifo (
     logic        write_rst_n;
     logic [11:0] port_i;
     logic [11:0] port_q;
+    // Each entry loads on a gated clock of its own, which lint takes for
+    // several drivers.
+    // verilator lint_off MULTIDRIVEN
     logic [23:0] entry [8];
+    // verilator lint_on MULTIDRIVEN
     logic [3:0]  write_bin;
     logic [3:0]  write_gray;
     logic [3:0]  write_bin_next;
@@ -67,9 +68,22 @@ module feedback_fifo (
         end
     end
 
-    always_ff @(posedge fb_clk) begin
-        if (!write_full) begin
-            entry[write_bin[2:0]] <= {port_i, port_q};
+    // Entries
+    for (genvar index = 0; index < 8; index++) begin : g_entry
+        logic entry_load;
+        logic entry_clk;
+
+        assign entry_load = !write_full && write_bin[2:0] == 3'(index);
+
+        clock_gate u_entry_gate (
+            .clk         (fb_clk),
+            .enable      (entry_load),
+            .test_enable (scan_en),
+            .gclk        (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entry[index] <= {port_i, port_q};
         end
     end
 
@@ -161,11 +175,20 @@ module feedback_fifo (
     end
 
     // Popped sample
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic pop_clk;
+
+    clock_gate u_pop_gate (
+        .clk         (clk),
+        .enable      (pop),
+        .test_enable (scan_en),
+        .gclk        (pop_clk)
+    );
+
+    always_ff @(posedge pop_clk or negedge rst_n) begin
         if (!rst_n) begin
             pop_i <= 12'd0;
             pop_q <= 12'd0;
-        end else if (pop) begin
+        end else begin
             pop_i <= entry[read_bin[2:0]][23:12];
             pop_q <= entry[read_bin[2:0]][11:0];
         end
