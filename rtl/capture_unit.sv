@@ -130,16 +130,30 @@ module capture_unit (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ref_strobe <= 1'b0;
-            ref_flag   <= 1'b0;
-            ref_i      <= 14'd0;
-            ref_q      <= 14'd0;
         end else begin
             ref_strobe <= ctrl_select && chain_strobe;
-            if (chain_strobe) begin
-                ref_flag <= ctrl_train_chain ? ref1_flag : ref0_flag;
-                ref_i    <= ctrl_train_chain ? ref1_i : ref0_i;
-                ref_q    <= ctrl_train_chain ? ref1_q : ref0_q;
-            end
+        end
+    end
+
+    // Reference sample
+    logic reference_clk;
+
+    clock_gate u_reference_gate (
+        .clk         (clk),
+        .enable      (chain_strobe),
+        .test_enable (scan_en),
+        .gclk        (reference_clk)
+    );
+
+    always_ff @(posedge reference_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ref_flag <= 1'b0;
+            ref_i    <= 14'd0;
+            ref_q    <= 14'd0;
+        end else begin
+            ref_flag <= ctrl_train_chain ? ref1_flag : ref0_flag;
+            ref_i    <= ctrl_train_chain ? ref1_i : ref0_i;
+            ref_q    <= ctrl_train_chain ? ref1_q : ref0_q;
         end
     end
 
@@ -161,20 +175,31 @@ module capture_unit (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             strobe_track <= 6'd0;
-            late_flag    <= 1'b0;
-            late_i       <= 14'd0;
-            late_q       <= 14'd0;
+        end else if (selection_event || !ctrl_select) begin
+            strobe_track <= 6'd0;
         end else begin
-            if (selection_event || !ctrl_select) begin
-                strobe_track <= 6'd0;
-            end else begin
-                strobe_track <= {strobe_track[4:0], ref_strobe};
-            end
-            if (strobe_track[1]) begin
-                late_flag <= ref_flag;
-                late_i    <= ref_i;
-                late_q    <= ref_q;
-            end
+            strobe_track <= {strobe_track[4:0], ref_strobe};
+        end
+    end
+
+    logic late_clk;
+
+    clock_gate u_late_gate (
+        .clk         (clk),
+        .enable      (strobe_track[1]),
+        .test_enable (scan_en),
+        .gclk        (late_clk)
+    );
+
+    always_ff @(posedge late_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            late_flag <= 1'b0;
+            late_i    <= 14'd0;
+            late_q    <= 14'd0;
+        end else begin
+            late_flag <= ref_flag;
+            late_i    <= ref_i;
+            late_q    <= ref_q;
         end
     end
 
@@ -186,7 +211,11 @@ module capture_unit (
 
     pair_state_t pair_state;
     pair_state_t pair_state_next;
+    // Each entry loads on a gated clock of its own, which lint takes for
+    // several drivers.
+    // verilator lint_off MULTIDRIVEN
     logic [39:0] queue [4];
+    // verilator lint_on MULTIDRIVEN
     logic [39:0] push_entry;
     logic [2:0]  queue_count;
     logic [2:0]  count_next;
@@ -281,14 +310,37 @@ module capture_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (take) begin
-            queue[0] <= queue[1];
-            queue[1] <= queue[2];
-            queue[2] <= queue[3];
+    // Queue entries
+    // A take shifts the entries down, and the entry at the append index takes
+    // the new reference in place of its shifted value.
+    logic [3:0] queue_append;
+    logic [3:0] queue_load;
+
+    always_comb begin
+        for (int index = 0; index < 4; index++) begin
+            queue_append[index] = append && append_index == index[1:0];
+            queue_load[index]   = queue_append[index] || (take && index < 3);
         end
-        if (append) begin
-            queue[append_index] <= push_entry;
+    end
+
+    for (genvar index = 0; index < 4; index++) begin : g_queue
+        logic queue_clk;
+
+        clock_gate u_queue_gate (
+            .clk         (clk),
+            .enable      (queue_load[index]),
+            .test_enable (scan_en),
+            .gclk        (queue_clk)
+        );
+
+        if (index < 3) begin : g_shift
+            always_ff @(posedge queue_clk) begin
+                queue[index] <= queue_append[index] ? push_entry : queue[index + 1];
+            end
+        end else begin : g_top
+            always_ff @(posedge queue_clk) begin
+                queue[index] <= push_entry;
+            end
         end
     end
 
@@ -302,21 +354,34 @@ module capture_unit (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pair_valid     <= 1'b0;
-            pair_lock      <= 1'b0;
-            slip_event     <= 1'b0;
-            pair_reference <= 36'd0;
-            pair_feedback  <= 24'd0;
-            pair_age       <= 4'd0;
+            pair_valid <= 1'b0;
+            pair_lock  <= 1'b0;
+            slip_event <= 1'b0;
         end else begin
             pair_valid <= pair_now;
             pair_lock  <= lock_now;
             slip_event <= slip_now;
-            if (pair_now) begin
-                pair_reference <= queue[0][39:4];
-                pair_feedback  <= {pop_i, pop_q};
-                pair_age       <= oldest_age;
-            end
+        end
+    end
+
+    logic pair_clk;
+
+    clock_gate u_pair_gate (
+        .clk         (clk),
+        .enable      (pair_now),
+        .test_enable (scan_en),
+        .gclk        (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_reference <= 36'd0;
+            pair_feedback  <= 24'd0;
+            pair_age       <= 4'd0;
+        end else begin
+            pair_reference <= queue[0][39:4];
+            pair_feedback  <= {pop_i, pop_q};
+            pair_age       <= oldest_age;
         end
     end
 
@@ -336,10 +401,19 @@ module capture_unit (
     assign drift_now = pair_valid && !pair_lock && age_step >= 4'd3 && age_step <= 4'd13;
     assign pair_flag = pair_reference[35];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic age_clk;
+
+    clock_gate u_age_gate (
+        .clk         (clk),
+        .enable      (pair_valid && (pair_lock || drift_now)),
+        .test_enable (scan_en),
+        .gclk        (age_clk)
+    );
+
+    always_ff @(posedge age_clk or negedge rst_n) begin
         if (!rst_n) begin
             age0 <= 4'd0;
-        end else if (pair_valid && (pair_lock || drift_now)) begin
+        end else begin
             age0 <= pair_age;
         end
     end
@@ -450,7 +524,6 @@ module capture_unit (
             capture_target <= 1'b0;
             capture_auto   <= 1'b0;
             capture_chain  <= 1'b0;
-            pair_count     <= 8'd0;
             reset_at_start <= 1'b0;
             slip_seen      <= 1'b0;
             drift_seen     <= 1'b0;
@@ -463,7 +536,6 @@ module capture_unit (
                 capture_target <= capture_pick;
                 capture_auto   <= !cmd_capture;
                 capture_chain  <= ctrl_train_chain;
-                pair_count     <= 8'd0;
                 slip_seen      <= 1'b0;
                 drift_seen     <= 1'b0;
                 if (start_slip || start_drift) begin
@@ -477,7 +549,6 @@ module capture_unit (
                 capture_state <= CAPTURE_IDLE;
             end else if (record) begin
                 capture_state <= CAPTURE_RECORDING;
-                pair_count    <= pair_count + 8'd1;
             end
             if (!capturing && !capture_begin) begin
                 if (slip_event) begin
@@ -490,19 +561,58 @@ module capture_unit (
         end
     end
 
+    // Pair count
+    logic pair_count_load;
+    logic pair_count_clk;
+
+    assign pair_count_load = capture_begin || (!capture_end && record);
+
+    clock_gate u_pair_count_gate (
+        .clk         (clk),
+        .enable      (pair_count_load),
+        .test_enable (scan_en),
+        .gclk        (pair_count_clk)
+    );
+
+    always_ff @(posedge pair_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_count <= 8'd0;
+        end else if (capture_begin) begin
+            pair_count <= 8'd0;
+        end else begin
+            pair_count <= pair_count + 8'd1;
+        end
+    end
+
     assign cap_state  = capture_state;
     assign cap_buffer = capture_target;
 
     // Manual results
+    logic manual_end;
+    logic result_clk;
+
+    assign manual_end = capture_end && !end_auto;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cap_done   <= 1'b0;
+            cap_done <= 1'b0;
+        end else begin
+            cap_done <= manual_end;
+        end
+    end
+
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (manual_end),
+        .test_enable (scan_en),
+        .gclk        (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
             cap_status <= STATUS_OK;
         end else begin
-            cap_done <= capture_end && !end_auto;
-            if (capture_end && !end_auto) begin
-                cap_status <= end_status;
-            end
+            cap_status <= end_status;
         end
     end
 
@@ -539,7 +649,6 @@ module capture_unit (
             training_active <= 1'b0;
             train_pending   <= 1'b0;
             auto_active     <= 1'b0;
-            auto_errors     <= 8'd0;
         end else begin
             train_start <= train_begin;
             train_abort <= cmd_abort && training_active;
@@ -554,17 +663,37 @@ module capture_unit (
             end
             if (cmd_auto) begin
                 auto_active <= 1'b1;
-                auto_errors <= 8'd0;
             end else if (cmd_abort) begin
                 auto_active   <= 1'b0;
                 train_pending <= 1'b0;
-            end else if (capture_end && end_auto) begin
-                if (end_status == STATUS_OK) begin
-                    train_pending <= 1'b1;
-                end else if (auto_errors != 8'hFF) begin
-                    auto_errors <= auto_errors + 8'd1;
-                end
+            end else if (capture_end && end_auto && end_status == STATUS_OK) begin
+                train_pending <= 1'b1;
             end
+        end
+    end
+
+    // Automatic error count, saturating
+    logic auto_errors_load;
+    logic auto_errors_clk;
+
+    assign auto_errors_load = cmd_auto
+                           || (!cmd_abort && capture_end && end_auto && end_status != STATUS_OK
+                               && auto_errors != 8'hFF);
+
+    clock_gate u_auto_errors_gate (
+        .clk         (clk),
+        .enable      (auto_errors_load),
+        .test_enable (scan_en),
+        .gclk        (auto_errors_clk)
+    );
+
+    always_ff @(posedge auto_errors_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            auto_errors <= 8'd0;
+        end else if (cmd_auto) begin
+            auto_errors <= 8'd0;
+        end else begin
+            auto_errors <= auto_errors + 8'd1;
         end
     end
 
@@ -601,7 +730,9 @@ module capture_unit (
     logic [1:0]  access_men;
     logic [1:0]  access_wen;
     logic [1:0]  access_ren;
+    // verilator lint_off MULTIDRIVEN
     logic [7:0]  access_addr [2];
+    // verilator lint_on MULTIDRIVEN
     logic [1:0]  engine_owner;
     logic [1:0]  ram_men;
     logic [1:0]  ram_wen;
@@ -617,29 +748,65 @@ module capture_unit (
     // Record and host registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            record_data    <= 64'd0;
-            access_men     <= 2'd0;
-            access_wen     <= 2'd0;
-            access_ren     <= 2'd0;
-            access_addr[0] <= 8'd0;
-            access_addr[1] <= 8'd0;
+            access_men <= 2'd0;
+            access_wen <= 2'd0;
+            access_ren <= 2'd0;
         end else begin
-            if (pair_valid) begin
-                record_data <= {4'd0, pair_reference, pair_feedback};
-            end
             for (int index = 0; index < 2; index++) begin
                 access_men[index] <= 1'b0;
                 access_wen[index] <= 1'b0;
                 access_ren[index] <= 1'b0;
                 if (record && capture_target == index[0]) begin
-                    access_men[index]  <= 1'b1;
-                    access_wen[index]  <= 1'b1;
-                    access_addr[index] <= pair_count;
+                    access_men[index] <= 1'b1;
+                    access_wen[index] <= 1'b1;
                 end else if (host_cap_valid && host_cap_buffer == index[0]) begin
-                    access_men[index]  <= 1'b1;
-                    access_ren[index]  <= 1'b1;
-                    access_addr[index] <= host_cap_entry;
+                    access_men[index] <= 1'b1;
+                    access_ren[index] <= 1'b1;
                 end
+            end
+        end
+    end
+
+    logic record_clk;
+
+    clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (pair_valid),
+        .test_enable (scan_en),
+        .gclk        (record_clk)
+    );
+
+    always_ff @(posedge record_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            record_data <= 64'd0;
+        end else begin
+            record_data <= {4'd0, pair_reference, pair_feedback};
+        end
+    end
+
+    // Buffer addresses
+    for (genvar index = 0; index < 2; index++) begin : g_access
+        logic record_select;
+        logic host_select;
+        logic access_addr_clk;
+
+        assign record_select = record && capture_target == 1'(index);
+        assign host_select   = host_cap_valid && host_cap_buffer == 1'(index);
+
+        clock_gate u_access_addr_gate (
+            .clk         (clk),
+            .enable      (record_select || host_select),
+            .test_enable (scan_en),
+            .gclk        (access_addr_clk)
+        );
+
+        always_ff @(posedge access_addr_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                access_addr[index] <= 8'd0;
+            end else if (record_select) begin
+                access_addr[index] <= pair_count;
+            end else begin
+                access_addr[index] <= host_cap_entry;
             end
         end
     end
@@ -714,14 +881,27 @@ module capture_unit (
             host_stage      <= 3'd0;
             host_buffer     <= 3'd0;
             host_cap_rvalid <= 1'b0;
-            host_cap_rdata  <= 64'd0;
         end else begin
             host_stage      <= {host_stage[1:0], host_cap_valid};
             host_buffer     <= {host_buffer[1:0], host_cap_buffer};
             host_cap_rvalid <= host_stage[2];
-            if (host_stage[2]) begin
-                host_cap_rdata <= host_buffer[2] ? ram_data[1] : ram_data[0];
-            end
+        end
+    end
+
+    logic host_data_clk;
+
+    clock_gate u_host_data_gate (
+        .clk         (clk),
+        .enable      (host_stage[2]),
+        .test_enable (scan_en),
+        .gclk        (host_data_clk)
+    );
+
+    always_ff @(posedge host_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            host_cap_rdata <= 64'd0;
+        end else begin
+            host_cap_rdata <= host_buffer[2] ? ram_data[1] : ram_data[0];
         end
     end
 
