@@ -65,26 +65,12 @@ module status_unit (
     end
 
     // Write pointer
-    // The pointer resets to one, which a gated flop takes only at a reset edge.
-    // A simulation that starts in reset has none, so the gate also opens while
-    // the reset is low. The gate may still be open at the edge that releases
-    // the reset, and the pointer then loads one again unless a word arrives.
-    logic write_pointer_clk;
-
-    clock_gate u_write_pointer_gate (
-        .clk         (clk),
-        .enable      (rep_valid || !rst_n),
-        .test_enable (scan_en),
-        .gclk        (write_pointer_clk)
-    );
-
-    always_ff @(posedge write_pointer_clk or negedge rst_n) begin
+    // The pointers of the queue stay on the free clock with their multiplexers.
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= 5'd1;
         end else if (rep_valid) begin
             write_pointer <= write_pointer + 5'd1;
-        end else begin
-            write_pointer <= 5'd1;
         end
     end
 
