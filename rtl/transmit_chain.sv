@@ -214,6 +214,7 @@ module transmit_chain #(
     ) u_update_even (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .upd_valid   (upd_even_valid),
         .upd_addr    (upd_even_addr),
         .upd_delta   (upd_even_delta),
@@ -238,6 +239,7 @@ module transmit_chain #(
     ) u_update_odd (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .upd_valid   (upd_odd_valid),
         .upd_addr    (upd_odd_addr),
         .upd_delta   (upd_odd_delta),
@@ -260,6 +262,7 @@ module transmit_chain #(
     lut_ram u_lut_even (
         .clk       (clk),
         .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .a_men     (even_read),
         .a_ren     (even_read),
         .a_addr    (even_addr),
@@ -275,6 +278,7 @@ module transmit_chain #(
     lut_ram u_lut_odd (
         .clk       (clk),
         .scan_mode (scan_mode),
+        .scan_en   (scan_en),
         .a_men     (odd_read),
         .a_ren     (odd_read),
         .a_addr    (odd_addr),
