@@ -160,6 +160,7 @@ module capture_unit (
     envelope_unit u_envelope (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .in_strobe  (ref_strobe),
         .in_i       (ref_i),
         .in_q       (ref_q),
