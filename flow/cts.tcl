@@ -86,6 +86,217 @@ proc add_buffer {master name x y input} {
   return $inst
 }
 
+proc add_pads {master tag count pin anchor} {
+  set input [$pin getNet]
+  $pin disconnect
+  lassign [centre $anchor] x y
+  for {set pad 1} {$pad <= $count} {incr pad} {
+    set buffer [add_buffer $master ${tag}_$pad $x $y $input]
+    set input [[$buffer findITerm X] getNet]
+  }
+  $pin connect $input
+}
+
+# ------------------------------------------------------------------------------
+#  Feedback clock tree
+# ------------------------------------------------------------------------------
+# The tree builder hangs the eight FIFO entry gates three buffer levels down
+# and puts two buffer levels behind each, which makes fb_clk about 0.3 ns
+# later than release 1.0, to which the chip is balanced. The domain holds
+# only 234 flops, so its tree is built again by hand.
+proc buffer_like {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && [llength [signal_inputs $inst]] == 1
+                && [llength [signal_outputs $inst]] == 1}]
+}
+
+proc signal_outputs {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs $iterm
+    }
+  }
+  return $outputs
+}
+
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [centre [$iterm getInst]] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# Halves a set of pins across its longer side until each part fits a leaf.
+proc clusters {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms {list $iterm {*}[centre [$iterm getInst]]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $index $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clusters [lrange $sorted 0 $half-1] $size] [clusters [lrange $sorted $half end] $size]]
+}
+
+proc add_leaves {master tag iterms input} {
+  global fb_cluster_size
+  set count 0
+  foreach group [clusters $iterms $fb_cluster_size] {
+    lassign [centre_of $group] x y
+    set leaf [add_buffer $master ${tag}_[incr count] $x $y $input]
+    foreach iterm $group {
+      $iterm connect [[$leaf findITerm X] getNet]
+    }
+  }
+}
+
+proc fb_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene slow -digits 6 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(fb_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no fb_clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Mean slow arrival of the gated and of the free fb_clk flops
+proc fb_means {} {
+  global fb_gated
+  set sums {gated 0.0 free 0.0}
+  set counts {gated 0 free 0}
+  foreach pin [all_registers -rise_clock fb_clk -edge_triggered -clock_pins] {
+    set side [expr {[dict exists $fb_gated [[sta::sta_to_db_inst [$pin instance]] getName]] ? "gated" : "free"}]
+    dict set sums $side [expr {[dict get $sums $side] + [fb_arrival $pin]}]
+    dict incr counts $side
+  }
+  return [list [expr {[dict get $sums gated] / max(1, [dict get $counts gated])}] \
+               [expr {[dict get $sums free] / max(1, [dict get $counts free])}]]
+}
+
+set fb_net [[$block findBTerm fb_clk] getNet]
+set fb_gates [dict create]
+set fb_free {}
+set fb_gated [dict create]
+set fb_buffers {}
+set pending [list [list $fb_net ""]]
+while {$pending ne ""} {
+  lassign [lindex $pending 0] net gate
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp $clock_gate_pattern $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      dict set fb_gates $inst [list $iterm {}]
+      lappend pending [list [[lindex [signal_outputs $inst] 0] getNet] $inst]
+    } elseif {[regexp $scan_flop_pattern $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      if {$gate eq ""} {
+        lappend fb_free $iterm
+      } else {
+        dict set fb_gates $gate [list [lindex [dict get $fb_gates $gate] 0] \
+          [concat [lindex [dict get $fb_gates $gate] 1] [list $iterm]]]
+        dict set fb_gated [$inst getName] 1
+      }
+    } elseif {[buffer_like $inst]} {
+      lappend fb_buffers $inst
+      lappend pending [list [[lindex [signal_outputs $inst] 0] getNet] $gate]
+    } else {
+      error "fb_clk reaches [$inst getName]/[[$iterm getMTerm] getName], which is no flop, gate or buffer"
+    }
+  }
+}
+
+# Take the pins off the built tree, and the tree away
+foreach iterm $fb_free {
+  $iterm disconnect
+}
+dict for {gate pins} $fb_gates {
+  [lindex $pins 0] disconnect
+  foreach iterm [lindex $pins 1] {
+    $iterm disconnect
+  }
+}
+set outputs [lmap inst $fb_buffers {[lindex [signal_outputs $inst] 0] getNet}]
+foreach inst $fb_buffers {
+  odb::dbInst_destroy $inst
+}
+foreach net $outputs {
+  odb::dbNet_destroy $net
+}
+puts "fb_clk: [llength $fb_buffers] tree buffers removed, [dict size $fb_gates] gates, [llength $fb_free] free flops"
+
+# New tree
+# The pin lies about 1.8 mm from the FIFO. A strong buffer at the pin drives
+# the eight entry gates over that distance in one span, and a second buffer
+# at the pin feeds the free flops.
+set gate_pins [lmap {gate pins} $fb_gates {lindex $pins 0}]
+set pin_box [lindex [[lindex [[$block findBTerm fb_clk] getBPins] 0] getBoxes] 0]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {max([$core yMin] + [dbu $branch_clearance], min([$core yMax], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+set fb_root [add_buffer $fb_root_buffer fb_clock_root $pin_x $pin_y $fb_net]
+foreach iterm $gate_pins {
+  $iterm connect [[$fb_root findITerm X] getNet]
+}
+# The gate cell is weak, so it drives one buffer beside it, and that buffer
+# the leaves of the group.
+set gate_index 0
+dict for {gate pins} $fb_gates {
+  lassign [centre $gate] x y
+  set tag fb_clock_gate[incr gate_index]
+  set driver [add_buffer $fb_branch_buffer $tag $x $y [[lindex [signal_outputs $gate] 0] getNet]]
+  add_leaves $fb_leaf_buffer ${tag}_leaf [lindex $pins 1] [[$driver findITerm X] getNet]
+}
+set free_driver [add_buffer $fb_root_buffer fb_clock_free $pin_x $pin_y $fb_net]
+add_leaves $fb_leaf_buffer fb_clock_free_leaf $fb_free [[$free_driver findITerm X] getNet]
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+
+# The gated flops are brought up to the aim, then the free flops up to the
+# gated ones without passing them, since the port registers are free, each by
+# buffers of a delay learned from the last round.
+lassign [fb_means] gated free
+puts [format "fb_clk: gated flops %.3f ns, free flops %.3f ns" $gated $free]
+set pad_delay 0.12
+set rounds 0
+while {$fb_latency_aim - $gated > $fb_skew_tolerance && [incr rounds] <= 4} {
+  set count [expr {max(1, int(round(($fb_latency_aim - $gated) / $pad_delay)))}]
+  add_pads $fb_branch_buffer fb_clock_pad$rounds $count [$fb_root findITerm A] $fb_root
+  detailed_placement -max_displacement $max_displacement
+  estimate_parasitics -placement
+  set before $gated
+  lassign [fb_means] gated free
+  set pad_delay [expr {max(0.03, ($gated - $before) / $count)}]
+  puts [format "fb_clk: %d pads ahead of the gates, gated flops %.3f ns" $count $gated]
+}
+set rounds 0
+while {$gated - $free > $fb_skew_tolerance && [incr rounds] <= 4} {
+  set count [expr {int(floor(($gated - $free) / $pad_delay))}]
+  if {$count == 0} {
+    break
+  }
+  add_pads $fb_branch_buffer fb_clock_free_pad$rounds $count [$free_driver findITerm A] $free_driver
+  detailed_placement -max_displacement $max_displacement
+  estimate_parasitics -placement
+  set before $free
+  lassign [fb_means] gated free
+  set pad_delay [expr {max(0.03, ($free - $before) / $count)}]
+  puts [format "fb_clk: %d pads on the free branch, gated flops %.3f ns, free flops %.3f ns" $count $gated $free]
+}
+puts [format "fb_clk: mean %.3f ns" [mean_clock_arrival fb_clk slow]]
+set_dont_touch [get_cells fb_clock_*]
+set_dont_touch [get_nets fb_clock_*]
+
 # ------------------------------------------------------------------------------
 #  SRAM branch
 # ------------------------------------------------------------------------------
@@ -167,16 +378,6 @@ proc chain_latencies {} {
   }
 }
 
-proc add_pads {master tag count pin anchor} {
-  set input [$pin getNet]
-  $pin disconnect
-  lassign [centre $anchor] x y
-  for {set pad 1} {$pad <= $count} {incr pad} {
-    set buffer [add_buffer $master ${tag}_$pad $x $y $input]
-    set input [[$buffer findITerm X] getNet]
-  }
-  $pin connect $input
-}
 
 chain_latencies
 for {set round 1} {$round <= $branch_rounds} {incr round} {

@@ -224,6 +224,15 @@ set tree_pad_buffer     sg13g2_buf_8
 # in this estimate, 2.224 ns at sign-off) where the tree alone is earlier.
 set register_latency_aim 2.103
 
+# fb_clk is built by hand around the FIFO entry gates and brought up to the
+# latency of release 1.0 (0.84 ns in this estimate, 0.857 ns at sign-off).
+set fb_root_buffer      sg13g2_buf_16
+set fb_branch_buffer    sg13g2_buf_8
+set fb_leaf_buffer      sg13g2_buf_8
+set fb_cluster_size     8
+set fb_skew_tolerance   0.03
+set fb_latency_aim      0.84
+
 # ------------------------------------------------------------------------------
 #  Repair after the tree
 # ------------------------------------------------------------------------------
