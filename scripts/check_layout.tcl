@@ -71,12 +71,15 @@ proc def_area {def_file} {
   return [list $area [expr {($x2 - $x1) * ($y2 - $y1) / $dbu / $dbu}]]
 }
 
+# The outline is frozen, so a smaller netlist only lowers the figure. It may
+# not rise above the share that the outline was derived from.
 lassign [def_area $floorplan_def] area core_area
 set utilization [expr {$area / $core_area}]
+set utilization_limit [expr {$core_utilization + $check_utilization_tolerance}]
 record "floorplan utilization" \
-  [expr {abs($utilization - $core_utilization) <= $check_utilization_tolerance}] \
-  [format "%.2f %% (target %.0f +- %.0f %%)" [expr {100 * $utilization}] \
-    [expr {100 * $core_utilization}] [expr {100 * $check_utilization_tolerance}]]
+  [expr {$utilization <= $utilization_limit}] \
+  [format "%.2f %% (at most %.0f %% in the frozen outline)" [expr {100 * $utilization}] \
+    [expr {100 * $utilization_limit}]]
 
 # ------------------------------------------------------------------------------
 #  Outline
