@@ -139,6 +139,14 @@ One change followed the freeze: an automatic training waits for a FILL of its ch
 (design review VR-1, commit d155649). Synthesis then gives 63,573 cells, 34 more, and
 the outline stays as frozen (56.06 % at the floorplan).
 
+Release 1.1 changes the RTL for clock gating throughout (design review R-4 and the
+gating-share report of run r06). Register groups get their own clock gates in place
+of hold multiplexers (section 5.6), and the chains take their slot edges from a
+one-hot slot phase. No function at the ports changes, and each changed module is
+proved equal to its release 1.0 form from reset. Synthesis gives 52,288 cells with
+8,970 registers, and the netlist fills the frozen outline to 52.75 % at the
+floorplan.
+
 ================================== ===================
 Quantity                           Value at freeze
 ================================== ===================
@@ -163,7 +171,10 @@ Utilization at floorplan           55.99 %
 Both chains work in one common slot of four clk cycles, whether or not the slot
 carries a sample. A free-running two-bit counter ``slot_phase`` in u_config counts
 0, 1, 2, 3 and is 0 in the first cycle after the core reset is released.
-``tx_strobe`` is a register that is 1 in the cycles where slot_phase is 3. The
+Beside it, the register ``slot_onehot`` holds the same phase one-hot, loaded from
+the counter's next value, and the chains and the slot-rate clock gates take their
+edges from it (section 5.6). ``tx_strobe`` is a register that is 1 in the cycles
+where slot_phase is 3. The
 sampling edge of a slot is the clk rising edge at the end of a cycle in which
 tx_strobe is 1. The tx port registers load at each edge, and the value they hold in
 the slot_phase 0 cycle is the slot's sample. A slot whose txN_valid is 0 is an idle
@@ -729,17 +740,19 @@ hold about 580 flops each in the trial placement, and chain 15 is on fb_clk with
 ~~~~~~~~~~~~~~~~
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` behind the clock_gate wrapper, with the
-test enable on scan_en so that all flops shift in scan. The design has four gates,
-one in each chain, one in the adaptation engine and one in the capture unit, as given
-in the table below. Synthesis infers no others, because a gate that it adds would not
-open on scan_en.
+test enable on scan_en so that every gate opens in shift. Every gate is an instance
+of the RTL, and synthesis infers none. Gating is used at two levels. A unit gate
+stops a whole unit when it has nothing to do, and a register-group gate clocks a group
+of registers only in the cycles where it loads.
+
+The unit gates are given in the table below.
 
 ========================= ================================ ===============================
 Gate                      Enable                           Registers behind it
 ========================= ================================ ===============================
 u_chainN.u_clock_gate     CHAINn_EN, and after it falls    window, envelope, actuator and
                           to the end of the next           delay-line control of the
-                          slot_phase 0 cycle               chain
+                          slot_onehot[0] cycle             chain
 u_adaptation.u_clock_gate train_start or train_busy        the engine, less its done
                                                            outputs
 u_capture.u_read_gate     a capture buffer read one cycle  read registers of both capture
@@ -748,31 +761,115 @@ u_capture.u_read_gate     a capture buffer read one cycle  read registers of bot
 
 Enabling a chain starts its clock at once and restarts the chain at the end of that
 cycle, and the DAC word loaded in that cycle is zero. After CHAINn_EN falls, the chain
-clock runs until the end of the next slot_phase 0 cycle, so that no strobe of the
-window, envelope or delay line is left high. The port registers, the dac registers,
-the update units, the SRAM clock pins, the FIFO read side and the pairing stage are
-not behind a gate. A disabled chain therefore outputs zero on its dac ports, keeps
-pulsing dacN_valid, and still serves host access and fills of its LUTs.
+clock runs until the end of the next slot phase 0 cycle, so that no strobe of the
+window, envelope or delay line is left high. A disabled chain therefore outputs zero
+on its dac ports, keeps pulsing dacN_valid, and still serves host access and fills of
+its LUTs.
 
-The share of flops behind the gates in the routed netlist is given in the table
-below (``make gating-share``, on the routed layout of run r06). Registers that load
-once a slot, such as the port and DAC registers, the update units and the FIFO read
-side, run on the free clock behind a hold multiplexer (2,381 of the 3,285 free clk
-flops hold their value through their own output).
+Every group of four or more flops that share one load condition has a gate of its
+own, whose enable is exactly that load condition, and no hold multiplexer. A register
+with several load conditions, such as a restart and a take, or a host write and a
+training write, takes their OR as the enable, and its data logic keeps the priority.
+Groups of one to three flops keep the multiplexer, because a gate costs more than it
+saves there. A group inside a chain or the adaptation engine takes the unit's gated
+clock into its own gate, so no flop has more than two gates between it and its clock
+port. The groups of each unit are given in the table below (per chain where a unit is
+in each chain).
 
-============== ========== =========== ============ =========
-Clock          Flops      Free clock  Behind gate  Share
-============== ========== =========== ============ =========
-clk            8,734      3,285       5,449        62.4 %
-fb_clk         234        234         0            0 %
-Both           8,968      3,519       5,449        60.8 %
-============== ========== =========== ============ =========
+================= ===== ====== ==================================================
+Unit              Gates Flops  Groups and enables
+================= ===== ====== ==================================================
+window            22    1,025  suffix copy on take at a symbol start (448), each of
+                               the 16 suffix entries on its store decode (28
+                               each), stage 1 on take (58), position, masks and
+                               output registers
+envelope          1     7      output bin on the last CORDIC strobe
+actuator          7     312    tap history and bins on the bin strobe (141),
+                               accumulators (68), lookup registers, LUT addresses,
+                               held sample and output registers
+reference delay   4     65     write pointer, written count, write data and SRAM
+                               address on the input strobe
+LUT update unit   3     82     request registers (42), port B address, sum
+                               register on the add's valid
+LUT wrapper       1     32     collision bypass word on a colliding port A read
+adaptation engine 8     448    tap history on a word (140), saved words, gains and
+                               step at the start (71), error, regressor, read
+                               address and the even and odd update requests
+configuration     37    572    each register on its host write, the 16 ramp
+                               entries one gate each, LUT access, capture, train
+                               and fill records, reply words
+capture unit      15    450    reference and late samples on the chain strobe, the
+                               four reference queue entries, pairing, record data,
+                               counters, buffer addresses and host read data
+status unit       16    528    the 16 reply queue entries, each on its write decode
+feedback FIFO     9     216    the 8 entries in fb_clk, each on its write pointer
+                               decode, and the popped sample in clk
+================= ===== ====== ==================================================
 
-Each chain gate holds 2,192 flops, the adaptation engine's 937 and the capture read
-gate 128. In the workload run of sign-off (run r06, typical corner) the block draws
-85.4 mW, of which 17.8 mW (20.8 %) is the clock network: 1,480 buffers, inverters and
-the four gates, without the flops' own clock pins. Gating the slot-enabled registers
-one by one, in place of the hold multiplexers, is open work (section 12).
+The LUT update units and wrappers are counted once per LUT, so each chain holds two
+of each. Slot-rate enables come from slot_onehot, a one-hot slot phase on the free
+clock beside the slot counter, loaded from the counter's next value so that the
+enable settles early in the cycle. No copy of the slot phase is kept behind a unit
+gate, because a copy that stops while its chain is off would load the wrong groups
+when the chain starts again (design review GR-1). Every enable comes from registers
+through a few levels of logic, and its setup is timed at the gate's own clock pin,
+which is earlier than the flops' by the subtree behind the gate.
+
+The registers of the table below stay on the free clock with their multiplexers.
+
+===================================== ==========================================================
+Registers                             Reason
+===================================== ==========================================================
+tx sample, configuration skid, status Port registers sit on an ungated branch near the mean
+output, DAC and feedback input        clock arrival (section 7).
+registers
+Status output registers and the reply They load on sts_ready, an input port, in the same cycle
+queue's read pointer                  (design review GR-4).
+SRAM clock pins                       Their own branch off the root leads the register tree
+                                      (section 7).
+Synchronizers, reset synchronizers,   The crossing and reset schemes of sections 5.1 to 5.3
+FIFO and reply queue pointers         stay as they are.
+Slot counter and slot_onehot          They clock every slot-rate enable.
+Groups of one to three flops          A gate saves less than it costs.
+===================================== ==========================================================
+
+The two loop gain registers reset to a nonzero value, so their gates also open while
+the core reset is low, and they then load that value. A simulation that starts with
+the reset already low sees no reset edge, and a flop behind a closed gate would keep
+its start value. The other gated registers reset to zero.
+
+Gated and ungated registers of one clock are balanced to one insertion delay. The
+chip's tree and the modem are balanced to the delay of release 1.0, and the port
+budgets count from it, so the mean register latency at slow of clk (2.224 ns in run
+r06) and of fb_clk (0.857 ns), and that of the port registers, may each move by at
+most 0.1 ns (design review GR-2). The group gates stand at their groups, low in the
+tree, and the buffers that release 1.0 put ahead of the register tree to give the
+SRAM lead are no longer needed. The SRAM lead of section 7 holds against the same
+target.
+
+The share of flops behind gates in the routed netlist (``make gating-share``) is given
+in the table below for release 1.0 (run r06) and release 1.1 (run r08). A holding
+flop keeps its value through its own output on the free clock.
+
+=================================== ============ ============
+Quantity                            Release 1.0  Release 1.1
+=================================== ============ ============
+Gates, unit and group               4 and 0      4 and 170
+clk flops behind a gate             5,449 of     7,486 of
+                                    8,734        8,736
+fb_clk flops behind a gate          0 of 234     192 of 234
+Share of all flops behind a gate    60.8 %       85.6 %
+clk flops on the free clock that    2,381        347
+hold their value
+Groups of four or more holding      202 on clk,  9 on clk, 1 on
+flops                               11 on fb_clk fb_clk, all
+                                                 exceptions
+=================================== ============ ============
+
+The groups of four or more holding flops that remain in release 1.1 are the
+configuration skid entries, the status output registers, the DAC registers and the
+FIFO pointers, all named above. 194 flops still hold through a multiplexer in groups
+of one to three, 103 of them behind gates.
 
 6 Memories
 ----------
@@ -1068,7 +1165,8 @@ The block has about twice the cells of the first plan's estimate, and the planne
 size is the trial synthesis figure (section 1). The outline is the one fixed at RTL
 freeze (section 1.3).
 
-Clock gating is coarse. The 3,285 free clk flops include 2,381 that hold their value
-through a multiplexer on most cycles, and fine-grained gates on the slot-enabled
-registers would take most of their clock pin power. That change is not made, because
-the RTL is frozen.
+Groups of one to three flops that share a load condition keep their hold
+multiplexer (194 flops in release 1.1), and so do the port registers and the other
+registers that section 5.6 names. The fb_clk tree is built by the layout flow and
+not by the tree builder, so that the entry gates of the FIFO keep release 1.0's
+latency.
