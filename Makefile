@@ -188,10 +188,11 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 #  Hand-off views
 # ------------------------------------------------------------------------------
 # Chip integration takes the routed GDS, the netlists, the abstract, the
-# parasitics and constraints, and a timing model at each corner. The views
-# scripts are kept out of FLOW_COMMON, so that they never redo the layout.
-# Each timing session loads one corner only, because with several loaded
-# the fast model takes the slow corner's clock-to-output.
+# parasitics and constraints, and a timing model of each mode at each
+# corner. The views scripts are kept out of FLOW_COMMON, so that they never
+# redo the layout. Each timing session loads one corner and writes one
+# model, because with several corners loaded the fast model takes the slow
+# corner's clock-to-output.
 VIEWS_DIR     := $(BUILD)/views
 VIEWS_WORK    := $(VIEWS_DIR)/work
 VIEWS_LOGS    := $(VIEWS_DIR)/logs
@@ -207,7 +208,9 @@ VIEWS_IN      := flow/views.tcl flow/views_timing.tcl scripts/hand_off_views.py 
 VIEWS_SPEF    := $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef)
 VIEWS_EXPORT  := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEWS_WORK)/abstract.lef $(VIEWS_SPEF)
 VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(CORNERS:%=$(VIEWS_DIR)/$(TOP)_$(mode)_%.sdc))
-VIEWS_LIB     := $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
+FUNC_MODELS   := $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
+SHIFT_MODELS  := $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_shift_%.lib)
+VIEWS_LIB     := $(FUNC_MODELS) $(SHIFT_MODELS)
 VIEWS_OUT     := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_EXPORT) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_SDC) \
                  $(VIEWS_LIB) $(VIEWS_DIR)/approved_cells.rpt
 
@@ -235,20 +238,24 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_WORK)/abstract.lef
 # corner, so each mode gets one plain SDC a corner.
 define views_sdc
 $(VIEWS_DIR)/$(TOP)_$(1)_$(2).sdc: $(VIEWS_SPEF)
-	$$(VIEWS_ENV) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) $$(LAYOUT_RUN) flow/views_timing.tcl \
+	$$(VIEWS_ENV) VIEWS_STEP=constraints VIEWS_MODE=$(1) VIEWS_CORNER=$(2) $$(LAYOUT_RUN) flow/views_timing.tcl \
 	  > $(VIEWS_LOGS)/sdc_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_LOGS)/sdc_$(1)_$(2).log; exit 1; }
 	$$(VIEWS_RUN) sdc --source constraints/$(1).sdc --description "$(1) mode at $(2)" \
 	  --sdc $(VIEWS_WORK)/$(1)_$(2).sdc --ref $(VIEWS_WORK)/$(1)_$(2).ref --corner $(2) --out $$@
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(CORNERS),$(eval $(call views_sdc,$(mode),$(corner)))))
 
+# The functional models keep their names, and the shift models carry the
+# mode in theirs. Arguments: mode, corner, file name.
 define views_lib
-$(VIEWS_DIR)/$(TOP)_$(1).lib: $(VIEWS_DIR)/$(TOP)_func_$(1).sdc $(VIEWS_DIR)/$(TOP).lef
-	$$(VIEWS_ENV) VIEWS_CORNER=$(1) $$(LAYOUT_RUN) flow/views_timing.tcl \
-	  > $(VIEWS_LOGS)/model_$(1).log 2>&1 || { tail -20 $(VIEWS_LOGS)/model_$(1).log; exit 1; }
-	$$(VIEWS_RUN) lib --raw $(VIEWS_WORK)/$(TOP)_$(1).lib --lef $(VIEWS_DIR)/$(TOP).lef --corner $(1) --out $$@
+$(VIEWS_DIR)/$(3).lib: $(VIEWS_DIR)/$(TOP)_$(1)_$(2).sdc $(VIEWS_DIR)/$(TOP).lef
+	$$(VIEWS_ENV) VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) $$(LAYOUT_RUN) flow/views_timing.tcl \
+	  > $(VIEWS_LOGS)/model_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_LOGS)/model_$(1)_$(2).log; exit 1; }
+	$$(VIEWS_RUN) lib --raw $(VIEWS_WORK)/$(3).lib --lef $(VIEWS_DIR)/$(TOP).lef --corner $(2) --mode $(1) \
+	  --out $$@
 endef
-$(foreach corner,$(CORNERS),$(eval $(call views_lib,$(corner))))
+$(foreach corner,$(CORNERS),$(eval $(call views_lib,func,$(corner),$(TOP)_$(corner))))
+$(foreach corner,$(CORNERS),$(eval $(call views_lib,shift,$(corner),$(TOP)_shift_$(corner))))
 
 $(VIEWS_DIR)/approved_cells.rpt: $(PNR_DIR)/final.v $(KIT_LIST)
 	mkdir -p $(VIEWS_DIR)
@@ -273,7 +280,7 @@ VIEW_FAULTS          = python3 tests/cases/view_faults.py
 check-views:
 	mkdir -p $(VIEWCHECK_DIR)
 	status=0; \
-	$(CHECK_VIEWS) --lef $(VIEWCHECK_LEF) --liberty $(VIEWS_LIB) || status=1; \
+	$(CHECK_VIEWS) --lef $(VIEWCHECK_LEF) --liberty $(FUNC_MODELS) || status=1; \
 	for corner in $(VIEWCHECK_CORNERS); do \
 	  for run in flat model; do \
 	    log=$(VIEWCHECK_DIR)/timing_$${corner}_$$run.log; \
@@ -299,14 +306,14 @@ check-views-bad:
 	$(VIEW_FAULTS) --lef $(VIEWCHECK_LEF) --drop-pin '$(VIEW_FAULT_PIN)' --out $(VIEW_BAD_DIR)/$(TOP).lef
 	$(VIEW_FAULTS) --liberty $(VIEW_FAULT_LIB) --drop-arc '$(word 1,$(VIEW_FAULT_ARC))' $(word 2,$(VIEW_FAULT_ARC)) \
 	  --out $(VIEW_BAD_DIR)/$(notdir $(VIEW_FAULT_LIB))
-	status=0; $(CHECK_VIEWS) --lef $(VIEW_BAD_DIR)/$(TOP).lef --liberty $(VIEWS_LIB) \
+	status=0; $(CHECK_VIEWS) --lef $(VIEW_BAD_DIR)/$(TOP).lef --liberty $(FUNC_MODELS) \
 	  > $(VIEW_BAD_DIR)/lef.txt || status=$$?; \
 	if [ $$status -ne 1 ]; then cat $(VIEW_BAD_DIR)/lef.txt; echo "expected exit 1 on the LEF without a pin, got $$status"; exit 1; fi; \
 	if ! grep -F 'LEF pins' $(VIEW_BAD_DIR)/lef.txt | grep -F 'FAIL' | grep -qF 'missing $(VIEW_FAULT_PIN)'; then \
 	  cat $(VIEW_BAD_DIR)/lef.txt; echo "expected $(VIEW_FAULT_PIN) to be missing"; exit 1; fi; \
 	grep FAIL $(VIEW_BAD_DIR)/lef.txt
 	status=0; $(CHECK_VIEWS) --lef $(VIEWCHECK_LEF) \
-	  --liberty $(filter-out $(VIEW_FAULT_LIB),$(VIEWS_LIB)) $(VIEW_BAD_DIR)/$(notdir $(VIEW_FAULT_LIB)) \
+	  --liberty $(filter-out $(VIEW_FAULT_LIB),$(FUNC_MODELS)) $(VIEW_BAD_DIR)/$(notdir $(VIEW_FAULT_LIB)) \
 	  > $(VIEW_BAD_DIR)/liberty.txt || status=$$?; \
 	if [ $$status -ne 1 ]; then cat $(VIEW_BAD_DIR)/liberty.txt; echo "expected exit 1 on the model without an arc, got $$status"; exit 1; fi; \
 	if ! grep -F 'FAIL' $(VIEW_BAD_DIR)/liberty.txt | grep -qF '$(word 1,$(VIEW_FAULT_ARC)) lacks $(word 2,$(VIEW_FAULT_ARC))'; then \

@@ -7,8 +7,12 @@ source flow/common.tcl
 set views_dir [setting VIEWS_DIR build/views]
 set work_dir  $views_dir/work
 set corner    [setting VIEWS_CORNER typ_1p20V_25C]
-set mode      [setting VIEWS_MODE ""]
+set mode      [setting VIEWS_MODE func]
+set step      [setting VIEWS_STEP model]
 file mkdir $work_dir
+if {$mode ni {func shift}} {
+  error "unknown mode $mode"
+}
 
 # ------------------------------------------------------------------------------
 #  One corner
@@ -130,19 +134,19 @@ proc write_plain_constraints {mode} {
 # ------------------------------------------------------------------------------
 #  Timing model
 # ------------------------------------------------------------------------------
-# The model is written in functional mode, from the plain constraints without
-# port budgets, uncertainty, loads or drivers. A driving cell on the clock
-# port would otherwise be counted into every arc, and the chip brings its own
+# The model is written from the mode's plain constraints without port
+# budgets, uncertainty, loads or drivers. A driving cell on the clock port
+# would otherwise be counted into every arc, and the chip brings its own
 # drivers, loads and budgets.
-proc write_model {} {
+proc write_model {mode} {
   global views_dir work_dir design corner
   set left_out {
     set_driving_cell set_input_transition set_load set_input_delay set_output_delay
     set_clock_uncertainty
   }
-  set input [open $views_dir/${design}_func_$corner.sdc]
+  set input [open $views_dir/${design}_${mode}_$corner.sdc]
   set command ""
-  set model_sdc $work_dir/model_$corner.sdc
+  set model_sdc $work_dir/model_${mode}_$corner.sdc
   set output [open $model_sdc w]
   foreach line [split [read $input] "\n"] {
     append command $line "\n"
@@ -159,13 +163,24 @@ proc write_model {} {
   close $output
 
   read_sdc $model_sdc
-  write_timing_model -library_name ${design}_$corner -cell_name $design $work_dir/${design}_$corner.lib
+  set library ${design}_$corner
+
+  # Shift holds scan_en at 1, which would leave it without an arc. It is
+  # freed here, so that the model carries its setup and hold at the scan
+  # flops and clock gates for the change to capture. The other arcs move by
+  # less than a picosecond, and the shift SDC holds scan_en again in the chip.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set library ${design}_shift_$corner
+  }
+
+  write_timing_model -library_name $library -cell_name $design $work_dir/$library.lib
 }
 
-if {$mode ne ""} {
-  write_plain_constraints $mode
-} else {
-  write_model
+switch $step {
+  constraints { write_plain_constraints $mode }
+  model       { write_model $mode }
+  default     { error "unknown step $step" }
 }
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
