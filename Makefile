@@ -267,8 +267,9 @@ $(VIEWS_DIR)/approved_cells.rpt: $(PNR_DIR)/final.v $(KIT_LIST)
 # ------------------------------------------------------------------------------
 # The views are read as make views left them, so these targets never rebuild
 # the views or the layout. The abstract and models are held to the RTL's
-# ports and the routed DEF, and the models' interface slack to the flat
-# block's at the slow and fast corners, one corner a session.
+# ports and the routed DEF, and the interface slack of each mode's models to
+# the flat block's in that mode at the slow and fast corners, one corner a
+# session.
 VIEWCHECK_DIR       := $(BUILD)/viewcheck
 VIEWCHECK_LEF       := $(VIEWS_DIR)/$(TOP).lef
 VIEWCHECK_CORNERS   := slow fast
@@ -280,13 +281,17 @@ VIEW_FAULTS          = python3 tests/cases/view_faults.py
 check-views:
 	mkdir -p $(VIEWCHECK_DIR)
 	status=0; \
-	$(CHECK_VIEWS) --lef $(VIEWCHECK_LEF) --liberty $(FUNC_MODELS) || status=1; \
-	for corner in $(VIEWCHECK_CORNERS); do \
-	  for run in flat model; do \
-	    log=$(VIEWCHECK_DIR)/timing_$${corner}_$$run.log; \
-	    VIEW_CORNER=$$corner VIEW_RUN=$$run VIEW_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEWCHECK_DIR) \
-	      $(VIEWCHECK_STA) scripts/check_views_timing.tcl > $$log 2>&1 || status=1; \
-	    awk '/^Interface slack/ {shown = 1} shown || /cannot run/' $$log; \
+	$(CHECK_VIEWS) --lef $(VIEWCHECK_LEF) --liberty $(FUNC_MODELS) --shift-liberty $(SHIFT_MODELS) \
+	  || status=1; \
+	for mode in $(VIEWS_MODES); do \
+	  for corner in $(VIEWCHECK_CORNERS); do \
+	    for run in flat model; do \
+	      log=$(VIEWCHECK_DIR)/timing_$${mode}_$${corner}_$$run.log; \
+	      VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_RUN=$$run VIEW_DIR=$(VIEWS_DIR) \
+	      VIEW_WORK=$(VIEWCHECK_DIR) $(VIEWCHECK_STA) scripts/check_views_timing.tcl > $$log 2>&1 \
+	        || status=1; \
+	      awk '/^Interface slack/ {shown = 1} shown || /cannot run/' $$log; \
+	    done; \
 	  done; \
 	done; \
 	exit $$status

@@ -9,20 +9,34 @@ import re
 import sys
 from pathlib import Path
 
-# Interfaces of the block, by port name without its bit index. Every port
-# must fall into exactly one group.
-INTERFACES = [
-    ("modem input",    "input",  "clk",    ["tx0_*", "tx1_*", "cfg_valid", "cfg_data", "sts_ready"]),
-    ("status output",  "output", "clk",    ["tx_strobe", "cfg_ready", "sts_valid", "sts_last", "sts_data"]),
-    ("DAC output",     "output", "clk",    ["dac0_*", "dac1_*"]),
-    ("feedback input", "input",  "fb_clk", ["fb_i", "fb_q"]),
-]
+# Interfaces of each mode's model. A pattern is a port name without its bit
+# index, with * as a wildcard, or one bit or a range of bits (scan_in[0:14]).
+# Every port must fall into exactly one group of its mode.
+INTERFACES = {
+    "func": [
+        ("modem input",    "input",  ["clk"],    ["tx0_*", "tx1_*", "cfg_valid", "cfg_data", "sts_ready"]),
+        ("status output",  "output", ["clk"],    ["tx_strobe", "cfg_ready", "sts_valid", "sts_last", "sts_data"]),
+        ("DAC output",     "output", ["clk"],    ["dac0_*", "dac1_*"]),
+        ("feedback input", "input",  ["fb_clk"], ["fb_i", "fb_q"]),
+    ],
+    "shift": [
+        ("scan input clk",     "input",  ["clk"],           ["scan_in[0:14]"]),
+        ("scan input fb_clk",  "input",  ["fb_clk"],        ["scan_in[15]"]),
+        ("scan output clk",    "output", ["clk"],           ["scan_out[0:14]"]),
+        ("scan output fb_clk", "output", ["fb_clk"],        ["scan_out[15]"]),
+        ("scan enable",        "input",  ["clk", "fb_clk"], ["scan_en"]),
+    ],
+}
 CLOCKS = ["clk", "fb_clk"]
 
 # The functional model times scan only through its constants, and the resets
 # are bounded by a maximum delay without a clock budget, so neither has a
-# required arc.
-UNREQUIRED = ["rst_n", "fb_rst_n", "scan_mode", "scan_en", "scan_in", "scan_out"]
+# required arc. In shift the functional ports are quiet and scan_mode is held.
+UNREQUIRED = {
+    "func":  ["rst_n", "fb_rst_n", "scan_mode", "scan_en", "scan_in", "scan_out"],
+    "shift": ["rst_n", "fb_rst_n", "scan_mode", "tx0_*", "tx1_*", "cfg_*", "sts_*", "tx_strobe",
+              "dac0_*", "dac1_*", "fb_i", "fb_q"],
+}
 
 SUPPLY_LAYER = "TopMetal1"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -38,15 +52,25 @@ def base_name(port):
 
 def matches(port, patterns):
     name = base_name(port)
-    return any(re.fullmatch(pattern.replace("*", ".*"), name) for pattern in patterns)
+    index = re.search(r"\[(\d+)\]$", port)
+    for pattern in patterns:
+        bits = re.fullmatch(r"(\w+)\[(\d+)(?::(\d+))?\]", pattern)
+        if bits:
+            low = int(bits.group(2))
+            high = int(bits.group(3) or low)
+            if name == bits.group(1) and index and low <= int(index.group(1)) <= high:
+                return True
+        elif re.fullmatch(pattern.replace("*", ".*"), name):
+            return True
+    return False
 
 
-def port_class(port):
-    found = [item for item in INTERFACES if matches(port, item[3])]
+def port_class(port, mode):
+    found = [item for item in INTERFACES[mode] if matches(port, item[3])]
     if base_name(port) in CLOCKS:
-        found.append(("clock", "input", None, []))
-    if base_name(port) in UNREQUIRED:
-        found.append(("not required", None, None, []))
+        found.append(("clock", "input", [], []))
+    if matches(port, UNREQUIRED[mode]):
+        found.append(("not required", None, [], []))
     return found
 
 
@@ -474,10 +498,10 @@ def liberty_bits(library, top):
     return bits
 
 
-def check_liberty(path, top, ports, record):
+def check_liberty(path, mode, top, ports, record):
     bits = liberty_bits(parse_liberty(path), top)
     label = Path(path).name
-    print(f"Liberty {path}")
+    print(f"Liberty {path} ({mode})")
 
     missing = sorted(set(ports) - set(bits))
     extra = sorted(set(bits) - set(ports))
@@ -488,28 +512,40 @@ def check_liberty(path, top, ports, record):
            + (f", extra {shown(group_bits(extra))}" if extra else "")
            + (f", wrong direction {shown(wrong)}" if wrong else ""))
 
+    # Each port needs its arcs to every clock of its interface, and an arc of
+    # a port to any other clock means that it is timed against the wrong one.
     faults = []
     counts = []
-    for name, direction, clock, _ in INTERFACES:
-        members = sorted(port for port in ports if port_class(port)[0][0] == name)
-        if direction == "input":
-            wanted = [("setup_rising", clock), ("hold_rising", clock)]
-        else:
-            wanted = [("rising_edge", clock)]
-        short = [port for port in members if port in bits and not set(wanted) <= bits[port]["arcs"]]
-        for port in short[:4]:
-            lacking = [kind for kind, _ in wanted if (kind, clock) not in bits[port]["arcs"]]
-            faults.append(f"{port} lacks {'/'.join(lacking)} from {clock}")
+    for name, direction, clocks, _ in INTERFACES[mode]:
+        members = sorted(port for port in ports if port_class(port, mode)[0][0] == name)
+        kinds = ["setup_rising", "hold_rising"] if direction == "input" else ["rising_edge"]
+        wanted = {(kind, clock) for kind in kinds for clock in clocks}
+        short = []
+        for port in members:
+            arcs = bits.get(port, {"arcs": set()})["arcs"]
+            lacking = wanted - arcs
+            stray = sorted((kind, related) for kind, related in arcs
+                           if related in CLOCKS and related not in clocks)
+            if not lacking and not stray:
+                continue
+            short.append(port)
+            if len(short) > 4:
+                continue
+            for clock in clocks:
+                absent = [kind for kind in kinds if (kind, clock) in lacking]
+                if absent:
+                    faults.append(f"{port} lacks {'/'.join(absent)} from {clock}")
+            faults += [f"{port} has {kind} from {related}" for kind, related in stray]
         if len(short) > 4:
             faults.append(f"{len(short) - 4} more")
         arcs = "setup and hold" if direction == "input" else "clock to output"
-        counts.append(f"{name} {len(members) - len(short)}/{len(members)} {arcs} to {clock}")
+        counts.append(f"{name} {len(members) - len(short)}/{len(members)} {arcs} to {' and '.join(clocks)}")
     for clock in CLOCKS:
         if clock in bits and not bits[clock]["clock"]:
             faults.append(f"{clock} is not a clock pin")
     record(f"arcs, {label}", not faults, "; ".join(counts) + (f"; {', '.join(faults)}" if faults else ""))
 
-    loose = sorted(port for port in ports if port_class(port)[0][0] == "not required")
+    loose = sorted(port for port in ports if port_class(port, mode)[0][0] == "not required")
     described = {}
     for port in loose:
         arcs = bits.get(port, {"arcs": set()})["arcs"]
@@ -529,26 +565,29 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--floorplan-def", required=True, help="routed DEF whose die and pins the LEF must match")
-    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True, help="functional models")
+    parser.add_argument("--shift-liberty", nargs="+", default=[], help="shift models")
     args = parser.parse_args()
 
     results = []
 
     def record(name, passed, detail):
         results.append((name, passed))
-        print(f"  {name:<44} {'pass' if passed else 'FAIL'}  {detail}")
+        print(f"  {name:<46} {'pass' if passed else 'FAIL'}  {detail}")
 
     try:
-        for path in [args.design, args.lef, args.floorplan_def, *args.liberty]:
+        models = [(path, "func") for path in args.liberty] + [(path, "shift") for path in args.shift_liberty]
+        for path in [args.design, args.lef, args.floorplan_def] + [path for path, _ in models]:
             if not Path(path).is_file():
                 raise CannotRun(f"{path} is missing")
         top, ports = rtl_ports(args.design)
-        unclassed = [port for port in ports if len(port_class(port)) != 1]
-        if unclassed:
-            raise CannotRun(f"ports in no interface or in several: {shown(unclassed)}")
+        for mode in INTERFACES:
+            unclassed = [port for port in ports if len(port_class(port, mode)) != 1]
+            if unclassed:
+                raise CannotRun(f"ports in no {mode} interface or in several: {shown(unclassed)}")
         check_lef(args, top, ports, record)
-        for path in args.liberty:
-            check_liberty(path, top, ports, record)
+        for path, mode in models:
+            check_liberty(path, mode, top, ports, record)
     except (CannotRun, OSError, ValueError, IndexError, KeyError) as problem:
         print(f"check_views: cannot run: {problem}", file=sys.stderr)
         return 2
