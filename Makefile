@@ -296,22 +296,31 @@ check-views:
 	done; \
 	exit $$status
 
-# One LEF pin removed and one Liberty arc dropped must each fail the check
-# with exit 1, and so must the slow model with every setup arc 50 ps longer
-# against the flat block. Any other exit means that the check did not run.
+# One LEF pin removed, one arc dropped from a functional model, and a shift
+# model with one scan arc dropped and another scan port timed against the
+# wrong clock must each fail the check with exit 1, and so must the slow
+# model of each mode with every setup arc 50 ps longer against the flat
+# block. Any other exit means that the check did not run.
 VIEW_FAULT_PIN   := dac1_q[7]
 VIEW_FAULT_ARC   := fb_q[3] hold_rising
-VIEW_FAULT_SHIFT := setup_rising 0.050
+VIEW_SCAN_ARC    := scan_in[15] hold_rising
+VIEW_SCAN_CLOCK  := scan_out[15] clk
+VIEW_FAULT_MOVE  := setup_rising 0.050
 VIEW_FAULT_LIB   := $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.lib
+VIEW_SCAN_LIB    := $(VIEWS_DIR)/$(TOP)_shift_slow_1p08V_125C.lib
 VIEW_BAD_DIR     := $(VIEWCHECK_DIR)/bad
-VIEW_SHIFT_DIR   := $(VIEW_BAD_DIR)/shifted
+VIEW_MOVED_DIR   := $(VIEW_BAD_DIR)/moved
 
 check-views-bad:
 	mkdir -p $(VIEW_BAD_DIR)
 	$(VIEW_FAULTS) --lef $(VIEWCHECK_LEF) --drop-pin '$(VIEW_FAULT_PIN)' --out $(VIEW_BAD_DIR)/$(TOP).lef
 	$(VIEW_FAULTS) --liberty $(VIEW_FAULT_LIB) --drop-arc '$(word 1,$(VIEW_FAULT_ARC))' $(word 2,$(VIEW_FAULT_ARC)) \
 	  --out $(VIEW_BAD_DIR)/$(notdir $(VIEW_FAULT_LIB))
-	status=0; $(CHECK_VIEWS) --lef $(VIEW_BAD_DIR)/$(TOP).lef --liberty $(FUNC_MODELS) \
+	$(VIEW_FAULTS) --liberty $(VIEW_SCAN_LIB) --drop-arc '$(word 1,$(VIEW_SCAN_ARC))' $(word 2,$(VIEW_SCAN_ARC)) \
+	  --out $(VIEW_BAD_DIR)/dropped_$(notdir $(VIEW_SCAN_LIB))
+	$(VIEW_FAULTS) --liberty $(VIEW_BAD_DIR)/dropped_$(notdir $(VIEW_SCAN_LIB)) \
+	  --relate-arcs '$(word 1,$(VIEW_SCAN_CLOCK))' $(word 2,$(VIEW_SCAN_CLOCK)) --out $(VIEW_BAD_DIR)/$(notdir $(VIEW_SCAN_LIB))
+	status=0; $(CHECK_VIEWS) --lef $(VIEW_BAD_DIR)/$(TOP).lef --liberty $(FUNC_MODELS) --shift-liberty $(SHIFT_MODELS) \
 	  > $(VIEW_BAD_DIR)/lef.txt || status=$$?; \
 	if [ $$status -ne 1 ]; then cat $(VIEW_BAD_DIR)/lef.txt; echo "expected exit 1 on the LEF without a pin, got $$status"; exit 1; fi; \
 	if ! grep -F 'LEF pins' $(VIEW_BAD_DIR)/lef.txt | grep -F 'FAIL' | grep -qF 'missing $(VIEW_FAULT_PIN)'; then \
@@ -319,28 +328,42 @@ check-views-bad:
 	grep FAIL $(VIEW_BAD_DIR)/lef.txt
 	status=0; $(CHECK_VIEWS) --lef $(VIEWCHECK_LEF) \
 	  --liberty $(filter-out $(VIEW_FAULT_LIB),$(FUNC_MODELS)) $(VIEW_BAD_DIR)/$(notdir $(VIEW_FAULT_LIB)) \
-	  > $(VIEW_BAD_DIR)/liberty.txt || status=$$?; \
+	  --shift-liberty $(SHIFT_MODELS) > $(VIEW_BAD_DIR)/liberty.txt || status=$$?; \
 	if [ $$status -ne 1 ]; then cat $(VIEW_BAD_DIR)/liberty.txt; echo "expected exit 1 on the model without an arc, got $$status"; exit 1; fi; \
 	if ! grep -F 'FAIL' $(VIEW_BAD_DIR)/liberty.txt | grep -qF '$(word 1,$(VIEW_FAULT_ARC)) lacks $(word 2,$(VIEW_FAULT_ARC))'; then \
 	  cat $(VIEW_BAD_DIR)/liberty.txt; echo "expected $(VIEW_FAULT_ARC) to be missing"; exit 1; fi; \
 	grep FAIL $(VIEW_BAD_DIR)/liberty.txt
-	mkdir -p $(VIEW_SHIFT_DIR)
-	$(VIEW_FAULTS) --liberty $(VIEW_FAULT_LIB) --shift-arcs $(VIEW_FAULT_SHIFT) \
-	  --out $(VIEW_SHIFT_DIR)/$(notdir $(VIEW_FAULT_LIB))
-	for run in flat model; do \
-	  status=0; \
-	  VIEW_CORNER=slow VIEW_RUN=$$run VIEW_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEW_SHIFT_DIR) \
-	  VIEW_MODEL=$(VIEW_SHIFT_DIR)/$(notdir $(VIEW_FAULT_LIB)) \
-	    $(VIEWCHECK_STA) scripts/check_views_timing.tcl > $(VIEW_SHIFT_DIR)/$$run.log 2>&1 || status=$$?; \
-	  expected=$$([ $$run = flat ] && echo 0 || echo 1); \
-	  if [ $$status -ne $$expected ]; then tail -12 $(VIEW_SHIFT_DIR)/$$run.log; \
-	    echo "expected exit $$expected from the $$run run of the shifted model, got $$status"; exit 1; fi; \
+	status=0; $(CHECK_VIEWS) --lef $(VIEWCHECK_LEF) --liberty $(FUNC_MODELS) \
+	  --shift-liberty $(filter-out $(VIEW_SCAN_LIB),$(SHIFT_MODELS)) $(VIEW_BAD_DIR)/$(notdir $(VIEW_SCAN_LIB)) \
+	  > $(VIEW_BAD_DIR)/scan.txt || status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(VIEW_BAD_DIR)/scan.txt; echo "expected exit 1 on the shift model without a scan arc, got $$status"; exit 1; fi; \
+	if ! grep -F 'FAIL' $(VIEW_BAD_DIR)/scan.txt | grep -qF '$(word 1,$(VIEW_SCAN_ARC)) lacks $(word 2,$(VIEW_SCAN_ARC)) from fb_clk'; then \
+	  cat $(VIEW_BAD_DIR)/scan.txt; echo "expected $(VIEW_SCAN_ARC) to be missing"; exit 1; fi; \
+	if ! grep -F 'FAIL' $(VIEW_BAD_DIR)/scan.txt | grep -qF '$(word 1,$(VIEW_SCAN_CLOCK)) has rising_edge from $(word 2,$(VIEW_SCAN_CLOCK))'; then \
+	  cat $(VIEW_BAD_DIR)/scan.txt; echo "expected $(word 1,$(VIEW_SCAN_CLOCK)) against the wrong clock"; exit 1; fi; \
+	grep FAIL $(VIEW_BAD_DIR)/scan.txt
+	mkdir -p $(VIEW_MOVED_DIR)
+	for mode in $(VIEWS_MODES); do \
+	  lib=$$([ $$mode = func ] && echo $(VIEW_FAULT_LIB) || echo $(VIEW_SCAN_LIB)); \
+	  $(VIEW_FAULTS) --liberty $$lib --move-arcs $(VIEW_FAULT_MOVE) --out $(VIEW_MOVED_DIR)/$$(basename $$lib); \
+	  for run in flat model; do \
+	    status=0; \
+	    VIEW_MODE=$$mode VIEW_CORNER=slow VIEW_RUN=$$run VIEW_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEW_MOVED_DIR) \
+	    VIEW_MODEL=$(VIEW_MOVED_DIR)/$$(basename $$lib) $(VIEWCHECK_STA) scripts/check_views_timing.tcl \
+	      > $(VIEW_MOVED_DIR)/$${mode}_$$run.log 2>&1 || status=$$?; \
+	    expected=$$([ $$run = flat ] && echo 0 || echo 1); \
+	    if [ $$status -ne $$expected ]; then tail -12 $(VIEW_MOVED_DIR)/$${mode}_$$run.log; \
+	      echo "expected exit $$expected from the $$run run of the moved $$mode model, got $$status"; exit 1; fi; \
+	  done; \
 	done
-	if ! grep -Eq '^  (modem|feedback) input +setup .*FAIL' $(VIEW_SHIFT_DIR)/model.log; then \
-	  cat $(VIEW_SHIFT_DIR)/model.log; echo "expected the input setup slack to differ"; exit 1; fi
-	grep FAIL $(VIEW_SHIFT_DIR)/model.log
-	echo "the LEF without $(VIEW_FAULT_PIN), the model without $(VIEW_FAULT_ARC) and the model with" \
-	  "setup arcs moved by $(word 2,$(VIEW_FAULT_SHIFT)) ns are refused, as they must be"
+	if ! grep -Eq '^  (modem|feedback) input +setup .*FAIL' $(VIEW_MOVED_DIR)/func_model.log; then \
+	  cat $(VIEW_MOVED_DIR)/func_model.log; echo "expected the input setup slack to differ"; exit 1; fi
+	if ! grep -Eq '^  scan input (clk|fb_clk) +setup .*FAIL' $(VIEW_MOVED_DIR)/shift_model.log; then \
+	  cat $(VIEW_MOVED_DIR)/shift_model.log; echo "expected the scan input setup slack to differ"; exit 1; fi
+	grep FAIL $(VIEW_MOVED_DIR)/func_model.log $(VIEW_MOVED_DIR)/shift_model.log
+	echo "the LEF without $(VIEW_FAULT_PIN), the models without $(VIEW_FAULT_ARC) and $(VIEW_SCAN_ARC)," \
+	  "$(word 1,$(VIEW_SCAN_CLOCK)) against $(word 2,$(VIEW_SCAN_CLOCK)), and the models with setup arcs" \
+	  "moved by $(word 2,$(VIEW_FAULT_MOVE)) ns are refused, as they must be"
 
 # ------------------------------------------------------------------------------
 #  Layout checks

@@ -48,13 +48,25 @@ def drop_arc(text, pin, timing_type):
     return text[:start] + text[stop:]
 
 
+def relate_arcs(text, pin, clock):
+    header = re.search(rf'\bpin\s*\(\s*"?{re.escape(pin)}"?\s*\)\s*\{{', text)
+    if header is None:
+        sys.exit(f"view_faults: no Liberty pin {pin}")
+    end = closing_brace(text, header.end() - 1)
+    body, count = re.subn(r'(\brelated_pin\s*:\s*)"[^"]*"', rf'\g<1>"{clock}"', text[header.end():end])
+    if count == 0:
+        sys.exit(f"view_faults: no arc on {pin}")
+    print(f"Liberty arcs of {pin} related to {clock} ({count} arcs)")
+    return text[:header.end()] + body + text[end:]
+
+
 NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
 TABLE = re.compile(r"\bvalues\s*\((.*?)\)\s*;", re.S)
 
 
-def shift_arcs(text, timing_type, shift):
-    def shifted(table):
-        numbers = NUMBER.sub(lambda number: f"{float(number.group(0)) + shift:.5f}", table.group(1))
+def move_arcs(text, timing_type, offset):
+    def moved(table):
+        numbers = NUMBER.sub(lambda number: f"{float(number.group(0)) + offset:.5f}", table.group(1))
         return f"values({numbers});"
 
     pieces = []
@@ -63,11 +75,11 @@ def shift_arcs(text, timing_type, shift):
         stop = closing_brace(text, timing.end() - 1) + 1
         group = text[timing.start():stop]
         if re.search(rf"\btiming_type\s*:\s*{timing_type}\s*;", group):
-            pieces += [text[last:timing.start()], TABLE.sub(shifted, group)]
+            pieces += [text[last:timing.start()], TABLE.sub(moved, group)]
             last = stop
     if not pieces:
         sys.exit(f"view_faults: no {timing_type} arc")
-    print(f"Liberty {timing_type} arcs moved by {shift:+.3f} ns ({len(pieces) // 2} arcs)")
+    print(f"Liberty {timing_type} arcs moved by {offset:+.3f} ns ({len(pieces) // 2} arcs)")
     return "".join(pieces) + text[last:]
 
 
@@ -77,8 +89,10 @@ def main():
     parser.add_argument("--liberty", help="Liberty model to damage")
     parser.add_argument("--drop-pin", metavar="PIN", help="LEF pin to remove")
     parser.add_argument("--drop-arc", nargs=2, metavar=("PIN", "TIMING_TYPE"), help="Liberty arc to remove")
-    parser.add_argument("--shift-arcs", nargs=2, metavar=("TIMING_TYPE", "NS"),
+    parser.add_argument("--move-arcs", nargs=2, metavar=("TIMING_TYPE", "NS"),
                         help="add NS to every constraint of one arc type")
+    parser.add_argument("--relate-arcs", nargs=2, metavar=("PIN", "CLOCK"),
+                        help="relate every arc of a Liberty pin to another clock")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -86,10 +100,13 @@ def main():
         text = drop_pin(Path(args.lef).read_text(), args.drop_pin)
     elif args.liberty and args.drop_arc and not args.lef:
         text = drop_arc(Path(args.liberty).read_text(), *args.drop_arc)
-    elif args.liberty and args.shift_arcs and not args.lef:
-        text = shift_arcs(Path(args.liberty).read_text(), args.shift_arcs[0], float(args.shift_arcs[1]))
+    elif args.liberty and args.move_arcs and not args.lef:
+        text = move_arcs(Path(args.liberty).read_text(), args.move_arcs[0], float(args.move_arcs[1]))
+    elif args.liberty and args.relate_arcs and not args.lef:
+        text = relate_arcs(Path(args.liberty).read_text(), *args.relate_arcs)
     else:
-        sys.exit("view_faults: give --lef with --drop-pin, or --liberty with --drop-arc or --shift-arcs")
+        sys.exit("view_faults: give --lef with --drop-pin, or --liberty with --drop-arc, --move-arcs"
+                 " or --relate-arcs")
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text(text)
 
