@@ -18,7 +18,7 @@ x and 11.34 um in y.
 -------
 
 Every view is built from the routed database by ``make views`` into build/views/,
-after ``make route gds``. The abstract and the three timing models are also kept in
+after ``make route gds``. The abstract and the six timing models are also kept in
 views/ in the repository, and each sign-off run rebuilds them and compares them with
 the kept copies. The views are listed in the table below with what each leaves out.
 
@@ -45,10 +45,14 @@ the kept copies. The views are listed in the table below with what each leaves o
      - die outline, 282 signal pins, VDD and VSS on TopMetal1, obstructions over
        the die on Metal1 to Metal5 and TopMetal1 with a pitch cleared round each
        pin, TopMetal2 free
-   * - Liberty
+   * - Liberty, functional
      - jessheim_dpd_CORNER.lib (kept in views/)
      - slow, typical, fast
-     - functional mode only, see section 2.1
+     - functional mode, see section 2.1
+   * - Liberty, shift
+     - jessheim_dpd_shift_CORNER.lib (kept in views/)
+     - slow, typical, fast
+     - shift mode with scan_en left free, see section 2.1
    * - SPEF
      - jessheim_dpd_CORNER.spef
      - slow, typical, fast
@@ -72,28 +76,59 @@ their own slow and typical views and the fast view characterized at -55 C (secti
 ~~~~~~~~~~~~~~~~~
 
 Each model is written in a session of its own with only its corner loaded, from the
-routed and extracted block in functional mode, with neither port budgets nor a
-driving cell on the clock ports. The arcs are listed in the table below.
+routed and extracted block in one mode, with neither port budgets nor a driving cell
+on the clock ports. The arcs of the functional models are listed in the table below.
 
-=========================================== =============================================
-Ports                                       Arcs
-=========================================== =============================================
-tx0_*, tx1_*, cfg_valid, cfg_data, sts_ready setup and hold to clk
-fb_i, fb_q                                  setup and hold to fb_clk
-Every output                                rising clock to output, late and early
-rst_n, fb_rst_n                             setup to each clock, from the bound on the
-                                            assertion path, no removal
-scan_in                                     setup only, scan ports quiet in func mode
-scan_en, scan_mode                          none (held at 0 in func mode)
-clk, fb_clk                                 period, pulse width and clock tree path
-=========================================== =============================================
+============================================= =============================================
+Ports                                         Arcs
+============================================= =============================================
+tx0_*, tx1_*, cfg_valid, cfg_data, sts_ready  setup and hold to clk
+fb_i, fb_q                                    setup and hold to fb_clk
+Every output                                  rising clock to output, late and early
+rst_n, fb_rst_n                               setup to each clock, from the bound on the
+                                              assertion path, no removal
+scan_in                                       setup only, scan ports quiet in func mode
+scan_en, scan_mode                            none (held at 0 in func mode)
+clk, fb_clk                                   period, pulse width and clock tree path
+============================================= =============================================
+
+The shift models are written from the shift constraints with scan_mode held at 1.
+The shift SDC also holds scan_en at 1, which would leave it without arcs, so the
+model leaves it free and gives its setup and hold at every scan flop and clock gate.
+The chip can then time the change of scan_en before and after capture. Under the
+shift SDC the case on scan_en disables these arcs again. The arcs of the shift models
+are listed in the table below.
+
+============================================= =============================================
+Ports                                         Arcs
+============================================= =============================================
+scan_in[14:0]                                 setup and hold to clk
+scan_in[15]                                   setup and hold to fb_clk
+scan_out[14:0]                                rising clk to output, late and early
+scan_out[15]                                  rising fb_clk to output, late and early
+scan_en                                       setup and hold to clk and to fb_clk
+rst_n, fb_rst_n                               setup to each clock, from the bound on the
+                                              assertion path, no removal
+scan_mode                                     none (held at 1)
+clk, fb_clk                                   period, pulse width and clock tree path
+Other inputs                                  setup only, from the 40 ns bound that keeps
+                                              them quiet in shift
+Other outputs                                 rising clock to output, from the same bound
+============================================= =============================================
+
+The scan_en arcs agree with the netlist only for an ideal source at the port. The port
+net of scan_en runs from its south pin to the three roots of the scan_en tree, which
+lie far apart on the die, and a Liberty pin can carry that wire only as a lumped
+capacitance. With a real driver, such as the SDC's sg13g2_buf_2, the model therefore
+reads scan_en later than the netlist does, so its setup is pessimistic and its hold
+optimistic. ``make check-views`` lists the difference at slow and fast. The chip must
+time the hold of scan_en with the netlist and the SPEF, or allow for that difference.
 
 The models contain the block's 5 % derates and none of its internal paths, so the
-chip must not derate the instance again. Shift-mode timing is not in the models, and
-the chip times scan with the netlist, the SPEF and the shift SDC. A figure that rests
-on a model, rather than on the netlist and SPEF, is an estimate of the block's own
-timing. The check ``make check-views`` compares the models with flat timing at slow
-and fast (section 2.2).
+chip must not derate the instance again. A figure that rests on a model, rather than
+on the netlist and SPEF, is an estimate of the block's own timing. The check ``make
+check-views`` compares the models of both modes with flat timing at slow and fast
+(section 2.2).
 
 2.2 Check of the views
 ~~~~~~~~~~~~~~~~~~~~~~
