@@ -188,10 +188,11 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 #  Hand-off views
 # ------------------------------------------------------------------------------
 # Chip integration takes the routed GDS, the netlists, the abstract, the
-# parasitics and constraints, and a timing model at each corner. The views
-# scripts are kept out of FLOW_COMMON, so that they never redo the layout.
-# Each timing session loads one corner only, because with several loaded
-# the fast model takes the slow corner's clock-to-output.
+# parasitics and constraints, and a timing model of each mode at each
+# corner. The views scripts are kept out of FLOW_COMMON, so that they never
+# redo the layout. Each timing session loads one corner and writes one
+# model, because with several corners loaded the fast model takes the slow
+# corner's clock-to-output.
 VIEWS_DIR     := $(BUILD)/views
 VIEWS_WORK    := $(VIEWS_DIR)/work
 VIEWS_LOGS    := $(VIEWS_DIR)/logs
@@ -207,7 +208,9 @@ VIEWS_IN      := flow/views.tcl flow/views_timing.tcl scripts/hand_off_views.py 
 VIEWS_SPEF    := $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef)
 VIEWS_EXPORT  := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEWS_WORK)/abstract.lef $(VIEWS_SPEF)
 VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(CORNERS:%=$(VIEWS_DIR)/$(TOP)_$(mode)_%.sdc))
-VIEWS_LIB     := $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
+FUNC_MODELS   := $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
+SHIFT_MODELS  := $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_shift_%.lib)
+VIEWS_LIB     := $(FUNC_MODELS) $(SHIFT_MODELS)
 VIEWS_OUT     := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_EXPORT) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_SDC) \
                  $(VIEWS_LIB) $(VIEWS_DIR)/approved_cells.rpt
 
@@ -235,20 +238,24 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_WORK)/abstract.lef
 # corner, so each mode gets one plain SDC a corner.
 define views_sdc
 $(VIEWS_DIR)/$(TOP)_$(1)_$(2).sdc: $(VIEWS_SPEF)
-	$$(VIEWS_ENV) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) $$(LAYOUT_RUN) flow/views_timing.tcl \
+	$$(VIEWS_ENV) VIEWS_STEP=constraints VIEWS_MODE=$(1) VIEWS_CORNER=$(2) $$(LAYOUT_RUN) flow/views_timing.tcl \
 	  > $(VIEWS_LOGS)/sdc_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_LOGS)/sdc_$(1)_$(2).log; exit 1; }
 	$$(VIEWS_RUN) sdc --source constraints/$(1).sdc --description "$(1) mode at $(2)" \
 	  --sdc $(VIEWS_WORK)/$(1)_$(2).sdc --ref $(VIEWS_WORK)/$(1)_$(2).ref --corner $(2) --out $$@
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(CORNERS),$(eval $(call views_sdc,$(mode),$(corner)))))
 
+# The functional models keep their names, and the shift models carry the
+# mode in theirs. Arguments: mode, corner, file name.
 define views_lib
-$(VIEWS_DIR)/$(TOP)_$(1).lib: $(VIEWS_DIR)/$(TOP)_func_$(1).sdc $(VIEWS_DIR)/$(TOP).lef
-	$$(VIEWS_ENV) VIEWS_CORNER=$(1) $$(LAYOUT_RUN) flow/views_timing.tcl \
-	  > $(VIEWS_LOGS)/model_$(1).log 2>&1 || { tail -20 $(VIEWS_LOGS)/model_$(1).log; exit 1; }
-	$$(VIEWS_RUN) lib --raw $(VIEWS_WORK)/$(TOP)_$(1).lib --lef $(VIEWS_DIR)/$(TOP).lef --corner $(1) --out $$@
+$(VIEWS_DIR)/$(3).lib: $(VIEWS_DIR)/$(TOP)_$(1)_$(2).sdc $(VIEWS_DIR)/$(TOP).lef
+	$$(VIEWS_ENV) VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) $$(LAYOUT_RUN) flow/views_timing.tcl \
+	  > $(VIEWS_LOGS)/model_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_LOGS)/model_$(1)_$(2).log; exit 1; }
+	$$(VIEWS_RUN) lib --raw $(VIEWS_WORK)/$(3).lib --lef $(VIEWS_DIR)/$(TOP).lef --corner $(2) --mode $(1) \
+	  --out $$@
 endef
-$(foreach corner,$(CORNERS),$(eval $(call views_lib,$(corner))))
+$(foreach corner,$(CORNERS),$(eval $(call views_lib,func,$(corner),$(TOP)_$(corner))))
+$(foreach corner,$(CORNERS),$(eval $(call views_lib,shift,$(corner),$(TOP)_shift_$(corner))))
 
 $(VIEWS_DIR)/approved_cells.rpt: $(PNR_DIR)/final.v $(KIT_LIST)
 	mkdir -p $(VIEWS_DIR)
@@ -260,8 +267,9 @@ $(VIEWS_DIR)/approved_cells.rpt: $(PNR_DIR)/final.v $(KIT_LIST)
 # ------------------------------------------------------------------------------
 # The views are read as make views left them, so these targets never rebuild
 # the views or the layout. The abstract and models are held to the RTL's
-# ports and the routed DEF, and the models' interface slack to the flat
-# block's at the slow and fast corners, one corner a session.
+# ports and the routed DEF, and the interface slack of each mode's models to
+# the flat block's in that mode at the slow and fast corners, one corner a
+# session.
 VIEWCHECK_DIR       := $(BUILD)/viewcheck
 VIEWCHECK_LEF       := $(VIEWS_DIR)/$(TOP).lef
 VIEWCHECK_CORNERS   := slow fast
@@ -273,62 +281,89 @@ VIEW_FAULTS          = python3 tests/cases/view_faults.py
 check-views:
 	mkdir -p $(VIEWCHECK_DIR)
 	status=0; \
-	$(CHECK_VIEWS) --lef $(VIEWCHECK_LEF) --liberty $(VIEWS_LIB) || status=1; \
-	for corner in $(VIEWCHECK_CORNERS); do \
-	  for run in flat model; do \
-	    log=$(VIEWCHECK_DIR)/timing_$${corner}_$$run.log; \
-	    VIEW_CORNER=$$corner VIEW_RUN=$$run VIEW_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEWCHECK_DIR) \
-	      $(VIEWCHECK_STA) scripts/check_views_timing.tcl > $$log 2>&1 || status=1; \
-	    awk '/^Interface slack/ {shown = 1} shown || /cannot run/' $$log; \
+	$(CHECK_VIEWS) --lef $(VIEWCHECK_LEF) --liberty $(FUNC_MODELS) --shift-liberty $(SHIFT_MODELS) \
+	  || status=1; \
+	for mode in $(VIEWS_MODES); do \
+	  for corner in $(VIEWCHECK_CORNERS); do \
+	    for run in flat model; do \
+	      log=$(VIEWCHECK_DIR)/timing_$${mode}_$${corner}_$$run.log; \
+	      VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_RUN=$$run VIEW_DIR=$(VIEWS_DIR) \
+	      VIEW_WORK=$(VIEWCHECK_DIR) $(VIEWCHECK_STA) scripts/check_views_timing.tcl > $$log 2>&1 \
+	        || status=1; \
+	      awk '/^Interface slack/ {shown = 1} shown || /cannot run/' $$log; \
+	    done; \
 	  done; \
 	done; \
 	exit $$status
 
-# One LEF pin removed and one Liberty arc dropped must each fail the check
-# with exit 1, and so must the slow model with every setup arc 50 ps longer
-# against the flat block. Any other exit means that the check did not run.
+# One LEF pin removed, one arc dropped from a functional model, and a shift
+# model with one scan arc dropped and another scan port timed against the
+# wrong clock must each fail the check with exit 1, and so must the slow
+# model of each mode with every setup arc 50 ps longer against the flat
+# block. Any other exit means that the check did not run.
 VIEW_FAULT_PIN   := dac1_q[7]
 VIEW_FAULT_ARC   := fb_q[3] hold_rising
-VIEW_FAULT_SHIFT := setup_rising 0.050
+VIEW_SCAN_ARC    := scan_in[15] hold_rising
+VIEW_SCAN_CLOCK  := scan_out[15] clk
+VIEW_FAULT_MOVE  := setup_rising 0.050
 VIEW_FAULT_LIB   := $(VIEWS_DIR)/$(TOP)_slow_1p08V_125C.lib
+VIEW_SCAN_LIB    := $(VIEWS_DIR)/$(TOP)_shift_slow_1p08V_125C.lib
 VIEW_BAD_DIR     := $(VIEWCHECK_DIR)/bad
-VIEW_SHIFT_DIR   := $(VIEW_BAD_DIR)/shifted
+VIEW_MOVED_DIR   := $(VIEW_BAD_DIR)/moved
 
 check-views-bad:
 	mkdir -p $(VIEW_BAD_DIR)
 	$(VIEW_FAULTS) --lef $(VIEWCHECK_LEF) --drop-pin '$(VIEW_FAULT_PIN)' --out $(VIEW_BAD_DIR)/$(TOP).lef
 	$(VIEW_FAULTS) --liberty $(VIEW_FAULT_LIB) --drop-arc '$(word 1,$(VIEW_FAULT_ARC))' $(word 2,$(VIEW_FAULT_ARC)) \
 	  --out $(VIEW_BAD_DIR)/$(notdir $(VIEW_FAULT_LIB))
-	status=0; $(CHECK_VIEWS) --lef $(VIEW_BAD_DIR)/$(TOP).lef --liberty $(VIEWS_LIB) \
+	$(VIEW_FAULTS) --liberty $(VIEW_SCAN_LIB) --drop-arc '$(word 1,$(VIEW_SCAN_ARC))' $(word 2,$(VIEW_SCAN_ARC)) \
+	  --out $(VIEW_BAD_DIR)/dropped_$(notdir $(VIEW_SCAN_LIB))
+	$(VIEW_FAULTS) --liberty $(VIEW_BAD_DIR)/dropped_$(notdir $(VIEW_SCAN_LIB)) \
+	  --relate-arcs '$(word 1,$(VIEW_SCAN_CLOCK))' $(word 2,$(VIEW_SCAN_CLOCK)) --out $(VIEW_BAD_DIR)/$(notdir $(VIEW_SCAN_LIB))
+	status=0; $(CHECK_VIEWS) --lef $(VIEW_BAD_DIR)/$(TOP).lef --liberty $(FUNC_MODELS) --shift-liberty $(SHIFT_MODELS) \
 	  > $(VIEW_BAD_DIR)/lef.txt || status=$$?; \
 	if [ $$status -ne 1 ]; then cat $(VIEW_BAD_DIR)/lef.txt; echo "expected exit 1 on the LEF without a pin, got $$status"; exit 1; fi; \
 	if ! grep -F 'LEF pins' $(VIEW_BAD_DIR)/lef.txt | grep -F 'FAIL' | grep -qF 'missing $(VIEW_FAULT_PIN)'; then \
 	  cat $(VIEW_BAD_DIR)/lef.txt; echo "expected $(VIEW_FAULT_PIN) to be missing"; exit 1; fi; \
 	grep FAIL $(VIEW_BAD_DIR)/lef.txt
 	status=0; $(CHECK_VIEWS) --lef $(VIEWCHECK_LEF) \
-	  --liberty $(filter-out $(VIEW_FAULT_LIB),$(VIEWS_LIB)) $(VIEW_BAD_DIR)/$(notdir $(VIEW_FAULT_LIB)) \
-	  > $(VIEW_BAD_DIR)/liberty.txt || status=$$?; \
+	  --liberty $(filter-out $(VIEW_FAULT_LIB),$(FUNC_MODELS)) $(VIEW_BAD_DIR)/$(notdir $(VIEW_FAULT_LIB)) \
+	  --shift-liberty $(SHIFT_MODELS) > $(VIEW_BAD_DIR)/liberty.txt || status=$$?; \
 	if [ $$status -ne 1 ]; then cat $(VIEW_BAD_DIR)/liberty.txt; echo "expected exit 1 on the model without an arc, got $$status"; exit 1; fi; \
 	if ! grep -F 'FAIL' $(VIEW_BAD_DIR)/liberty.txt | grep -qF '$(word 1,$(VIEW_FAULT_ARC)) lacks $(word 2,$(VIEW_FAULT_ARC))'; then \
 	  cat $(VIEW_BAD_DIR)/liberty.txt; echo "expected $(VIEW_FAULT_ARC) to be missing"; exit 1; fi; \
 	grep FAIL $(VIEW_BAD_DIR)/liberty.txt
-	mkdir -p $(VIEW_SHIFT_DIR)
-	$(VIEW_FAULTS) --liberty $(VIEW_FAULT_LIB) --shift-arcs $(VIEW_FAULT_SHIFT) \
-	  --out $(VIEW_SHIFT_DIR)/$(notdir $(VIEW_FAULT_LIB))
-	for run in flat model; do \
-	  status=0; \
-	  VIEW_CORNER=slow VIEW_RUN=$$run VIEW_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEW_SHIFT_DIR) \
-	  VIEW_MODEL=$(VIEW_SHIFT_DIR)/$(notdir $(VIEW_FAULT_LIB)) \
-	    $(VIEWCHECK_STA) scripts/check_views_timing.tcl > $(VIEW_SHIFT_DIR)/$$run.log 2>&1 || status=$$?; \
-	  expected=$$([ $$run = flat ] && echo 0 || echo 1); \
-	  if [ $$status -ne $$expected ]; then tail -12 $(VIEW_SHIFT_DIR)/$$run.log; \
-	    echo "expected exit $$expected from the $$run run of the shifted model, got $$status"; exit 1; fi; \
+	status=0; $(CHECK_VIEWS) --lef $(VIEWCHECK_LEF) --liberty $(FUNC_MODELS) \
+	  --shift-liberty $(filter-out $(VIEW_SCAN_LIB),$(SHIFT_MODELS)) $(VIEW_BAD_DIR)/$(notdir $(VIEW_SCAN_LIB)) \
+	  > $(VIEW_BAD_DIR)/scan.txt || status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(VIEW_BAD_DIR)/scan.txt; echo "expected exit 1 on the shift model without a scan arc, got $$status"; exit 1; fi; \
+	if ! grep -F 'FAIL' $(VIEW_BAD_DIR)/scan.txt | grep -qF '$(word 1,$(VIEW_SCAN_ARC)) lacks $(word 2,$(VIEW_SCAN_ARC)) from fb_clk'; then \
+	  cat $(VIEW_BAD_DIR)/scan.txt; echo "expected $(VIEW_SCAN_ARC) to be missing"; exit 1; fi; \
+	if ! grep -F 'FAIL' $(VIEW_BAD_DIR)/scan.txt | grep -qF '$(word 1,$(VIEW_SCAN_CLOCK)) has rising_edge from $(word 2,$(VIEW_SCAN_CLOCK))'; then \
+	  cat $(VIEW_BAD_DIR)/scan.txt; echo "expected $(word 1,$(VIEW_SCAN_CLOCK)) against the wrong clock"; exit 1; fi; \
+	grep FAIL $(VIEW_BAD_DIR)/scan.txt
+	mkdir -p $(VIEW_MOVED_DIR)
+	for mode in $(VIEWS_MODES); do \
+	  lib=$$([ $$mode = func ] && echo $(VIEW_FAULT_LIB) || echo $(VIEW_SCAN_LIB)); \
+	  $(VIEW_FAULTS) --liberty $$lib --move-arcs $(VIEW_FAULT_MOVE) --out $(VIEW_MOVED_DIR)/$$(basename $$lib); \
+	  for run in flat model; do \
+	    status=0; \
+	    VIEW_MODE=$$mode VIEW_CORNER=slow VIEW_RUN=$$run VIEW_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEW_MOVED_DIR) \
+	    VIEW_MODEL=$(VIEW_MOVED_DIR)/$$(basename $$lib) $(VIEWCHECK_STA) scripts/check_views_timing.tcl \
+	      > $(VIEW_MOVED_DIR)/$${mode}_$$run.log 2>&1 || status=$$?; \
+	    expected=$$([ $$run = flat ] && echo 0 || echo 1); \
+	    if [ $$status -ne $$expected ]; then tail -12 $(VIEW_MOVED_DIR)/$${mode}_$$run.log; \
+	      echo "expected exit $$expected from the $$run run of the moved $$mode model, got $$status"; exit 1; fi; \
+	  done; \
 	done
-	if ! grep -Eq '^  (modem|feedback) input +setup .*FAIL' $(VIEW_SHIFT_DIR)/model.log; then \
-	  cat $(VIEW_SHIFT_DIR)/model.log; echo "expected the input setup slack to differ"; exit 1; fi
-	grep FAIL $(VIEW_SHIFT_DIR)/model.log
-	echo "the LEF without $(VIEW_FAULT_PIN), the model without $(VIEW_FAULT_ARC) and the model with" \
-	  "setup arcs moved by $(word 2,$(VIEW_FAULT_SHIFT)) ns are refused, as they must be"
+	if ! grep -Eq '^  (modem|feedback) input +setup .*FAIL' $(VIEW_MOVED_DIR)/func_model.log; then \
+	  cat $(VIEW_MOVED_DIR)/func_model.log; echo "expected the input setup slack to differ"; exit 1; fi
+	if ! grep -Eq '^  scan input (clk|fb_clk) +setup .*FAIL' $(VIEW_MOVED_DIR)/shift_model.log; then \
+	  cat $(VIEW_MOVED_DIR)/shift_model.log; echo "expected the scan input setup slack to differ"; exit 1; fi
+	grep FAIL $(VIEW_MOVED_DIR)/func_model.log $(VIEW_MOVED_DIR)/shift_model.log
+	echo "the LEF without $(VIEW_FAULT_PIN), the models without $(VIEW_FAULT_ARC) and $(VIEW_SCAN_ARC)," \
+	  "$(word 1,$(VIEW_SCAN_CLOCK)) against $(word 2,$(VIEW_SCAN_CLOCK)), and the models with setup arcs" \
+	  "moved by $(word 2,$(VIEW_FAULT_MOVE)) ns are refused, as they must be"
 
 # ------------------------------------------------------------------------------
 #  Layout checks
