@@ -42,8 +42,9 @@ MUTANT_RUN     = python3 tools/eqcheck/mutants.py \
 # Release 1.1 proofs: each gated module against its release 1.0 form, from
 # reset, with the clock gates read as load enables.
 GATED_WALL    := 1200
+GATED_THREADS := 2
 GATED_RUN      = python3 tools/eqcheck/gated.py \
-                   --threads $(THREADS) --wall $(GATED_WALL) --period-ps 7519
+                   --threads $(GATED_THREADS) --wall $(GATED_WALL) --period-ps 7519
 
 # ------------------------------------------------------------------------------
 #  Simulation
