@@ -630,7 +630,7 @@ check-xprop-bad: $(FINAL_NETLIST)
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-cells-final check-final check-final-bad check-scan check-scan-bad \
               check-xprop check-xprop-bad check-views check-views-bad clock-latency \
-              clock-latency-bad gating-share gating-share-bad
+              clock-latency-bad gating-share gating-share-bad prove-gated prove-gated-bad
 
 .PHONY: signoff
 signoff: $(FINAL_GDS) $(VIEWS_OUT)
@@ -699,9 +699,10 @@ clock-latency-bad: $(CLOCK_BAD_NETLIST) $(call clock_spef,slow_1p08V_125C)
 	grep '^clock_latency: expected clocks' $(CLOCK_DIR)/bad/latency_no_clock.log
 	echo "the open clock pin and the missing clocks are refused, as they must be"
 
-# The gating share must also fail on a copy in which one new gate sits in
-# front of the chain 0 gate and another between that gate and one flop, so
-# that the flop hangs on three gates.
+# The gating share must also fail on a copy in which a new gate sits in
+# front of one flop that already hangs on the chain 0 gate and its entry
+# gate, and on the routed netlist with the status output and DAC registers
+# left out of the registers that stay ungated.
 GATING_DEEP_NETLIST := $(CLOCK_DIR)/bad/three_gates.v
 
 $(GATING_DEEP_NETLIST): $(FINAL_NETLIST) tests/cases/gating_three_gates.tcl $(KIT_OUT)
@@ -719,7 +720,11 @@ gating-share-bad: $(CLOCK_BAD_NETLIST) $(GATING_DEEP_NETLIST)
 	  $(OPENROAD_RUN) scripts/gating_share.tcl > $(CLOCK_DIR)/bad/gating_deep.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "expected exit 1 on the third gate, got $$status"; exit 1; fi
 	grep '^gating_share: 1 of .* more than 2 clock gates, 3 at most' $(CLOCK_DIR)/bad/gating_deep.log
-	echo "the open clock pin and the third gate are refused, as they must be"
+	status=0; $(LAYOUT_ENV) GATING_UNGATED='^u_config\.skid_' GATING_REPORT=$(CLOCK_DIR)/bad/gating_held.rpt \
+	  $(OPENROAD_RUN) scripts/gating_share.tcl > $(CLOCK_DIR)/bad/gating_held.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 with the status and DAC registers not excepted, got $$status"; exit 1; fi
+	grep '^gating_share: .* groups of four or more flops hold through a multiplexer' $(CLOCK_DIR)/bad/gating_held.log
+	echo "the open clock pin, the third gate and held groups outside the exceptions are refused, as they must be"
 
 # ------------------------------------------------------------------------------
 #  CI

@@ -10,6 +10,15 @@ set clock_ports {clk fb_clk}
 set gate_limit  2
 set unit_gates  {u_chain0.u_clock_gate u_chain1.u_clock_gate u_adaptation.u_clock_gate u_capture.u_read_gate}
 
+# Registers that stay on the free clock with their multiplexers: the port
+# registers, the status output registers and the FIFO and queue pointers
+set ungated [setting GATING_UNGATED {
+  ^u_config\.skid_
+  ^u_status\.(sts_|read_pointer|write_pointer)
+  ^u_chain[01]\.(dac_|sample_)
+  ^u_feedback_fifo\.(port_|read_bin|read_gray|write_bin|write_gray)
+}]
+
 proc fail {message} {
   puts "gating_share: $message"
   exit 1
@@ -545,8 +554,8 @@ dict for {key members} $groups {
       dict incr counts "$scope groups"
       dict incr counts "$scope grouped" $size
     }
-    set first [lindex [lsort -dictionary [lmap flop $members {register_name $flop}]] 0]
-    lappend large_groups [list $unit $port $gate $size $first]
+    set names [lsort -dictionary [lmap flop $members {register_name $flop}]]
+    lappend large_groups [list $unit $port $gate $size [lindex $names 0] $names]
   }
 }
 
@@ -714,6 +723,23 @@ foreach row $rows {
 close $report
 file rename -force $report_file.part $report_file
 puts [exec cat $report_file]
+
+# Every flop of a group of four or more that still holds through a
+# multiplexer must be one of the registers that stay ungated.
+set held {}
+foreach group $large_groups {
+  lassign $group unit port gate size first names
+  foreach name $names {
+    if {![llength [lmap pattern $ungated {if {[regexp $pattern $name]} {set pattern} else continue}]]} {
+      lappend held "$name ($size)"
+      break
+    }
+  }
+}
+if {$held ne ""} {
+  fail "[llength $held] groups of four or more flops hold through a multiplexer outside the ungated\
+    registers: [join [lrange $held 0 4] {, }]"
+}
 
 # A third gate in front of a flop breaks the two-level plan of the clock tree.
 set too_deep {}

@@ -6,7 +6,7 @@ source flow/common.tcl
 
 set good_netlist [setting GATING_NETLIST     $result_dir/final.v]
 set bad_netlist  [setting GATING_BAD_NETLIST $result_dir/three_gates.v]
-set flop_name    [setting GATING_BAD_FLOP    {u_chain0.u_window.cur_q[3][11]$_DFFE_PP0P_}]
+set flop_name    [setting GATING_BAD_FLOP    {u_chain0.u_window.cur_q[3][11]$_DFF_PP0_}]
 set unit_gate    u_chain0.u_clock_gate.u_cell
 
 read_lefs
@@ -35,9 +35,8 @@ proc insert_gate {name clock_pin} {
   $clock_pin connect $gate_net
 }
 
-# The first new gate puts the chain 0 gate at depth 2, and the second puts
-# one of its flops at depth 3.
-insert_gate u_chain0.u_front_gate [$gate findITerm CLK]
-insert_gate u_chain0.u_window.u_group_gate [$flop findITerm CLK]
+# The flop already hangs on the chain 0 gate and its entry gate, so a new
+# gate in front of its clock pin puts it at depth 3.
+insert_gate u_chain0.u_window.u_extra_gate [$flop findITerm CLK]
 write_verilog $bad_netlist
-puts "$flop_name hangs on u_chain0.u_front_gate, $unit_gate and u_chain0.u_window.u_group_gate"
+puts "$flop_name hangs on $unit_gate, its entry gate and u_chain0.u_window.u_extra_gate"
