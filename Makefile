@@ -567,10 +567,14 @@ picture: $(PNR_DIR)/$(PLACED).def
 	  > $(PNR_DIR)/logs/picture.log 2>&1 || { tail -10 $(PNR_DIR)/logs/picture.log; exit 1; }
 
 .PHONY: route-picture
+# The README's picture is drawn 800 pixels wide and cut to 64 colours, which
+# keeps it under 200 kB.
 route-picture: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(FINAL_DEF) \
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(FINAL_DEF) PICTURE_WIDTH=800 \
 	  PICTURE_PNG=$(PNR_DIR)/final.png $(OPENROAD_RUN) scripts/layout_picture.tcl \
 	  > $(PNR_DIR)/logs/route_picture.log 2>&1 || { tail -10 $(PNR_DIR)/logs/route_picture.log; exit 1; }
+	convert $(PNR_DIR)/final.png -colors 64 PNG8:$(PNR_DIR)/final_small.png
+	ls -l $(PNR_DIR)/final_small.png
 
 # ------------------------------------------------------------------------------
 #  Netlist simulation
