@@ -9,10 +9,11 @@ delivered to chip integration as one flat hard block, ``jessheim_dpd``, in IHP S
 with its eight SRAMs inside. Its ports, packets and registers are given in the
 Jessheim-DPD interface, and its design in the Jessheim-DPD specification.
 
-The RTL is frozen, and synthesis gives 63,573 cells with the one change that
-followed the freeze. The outline is fixed with it: a core of 1,988.64 x 1,591.38 um
-and a die of 2,008.80 x 1,614.06 um (3.2423 mm2), which adds 10.08 um at each side in
-x and 11.34 um in y.
+These notes describe release 1.1, which adds register-group clock gates to release
+1.0 and changes nothing at the ports (section 10). Synthesis gives 52,288 cells. The
+outline is the one fixed at RTL freeze: a core of 1,988.64 x 1,591.38 um and a die
+of 2,008.80 x 1,614.06 um (3.2423 mm2), which adds 10.08 um at each side in x and
+11.34 um in y.
 
 2 Views
 -------
@@ -137,28 +138,57 @@ check-views`` compares the models of both modes with flat timing at slow and fas
 with the edge and layer that the routed DEF gives each, checks every port and arc of
 each model, and times a wrapper that instantiates the block as its model against the
 flat routed block, both under the same plain SDC and SPEF of the corner. The worst
-slack of each interface in run r06 is given in the table below (ns, flat and model).
-Any difference over 20 ps fails the check.
+slack of each interface on the layout of run r08 is given in the tables below (ns,
+flat and model). Any difference over 20 ps fails the check.
 
 =============== ====== ====================== ======================
 Interface       Check  Slow                   Fast
 =============== ====== ====================== ======================
-Modem input     setup  1.658 / 1.662          3.204 / 3.208
-Modem input     hold   0.267 / 0.261          0.075 / 0.070
-Status output   setup  3.074 / 3.068          3.834 / 3.828
-Status output   hold   0.413 / 0.417          0.112 / 0.116
-DAC output      setup  2.176 / 2.169          2.778 / 2.772
-DAC output      hold   0.430 / 0.434          0.113 / 0.116
-Feedback input  setup  14.772 / 14.775        15.294 / 15.295
-Feedback input  hold   0.380 / 0.376          0.113 / 0.111
+Modem input     setup  1.618 / 1.621          3.196 / 3.199
+Modem input     hold   0.358 / 0.350          0.069 / 0.064
+Status output   setup  2.874 / 2.864          3.743 / 3.737
+Status output   hold   0.285 / 0.288          0.073 / 0.077
+DAC output      setup  2.193 / 2.184          2.763 / 2.757
+DAC output      hold   0.362 / 0.364          0.092 / 0.095
+Feedback input  setup  14.787 / 14.791        15.319 / 15.323
+Feedback input  hold   0.407 / 0.402          0.105 / 0.100
 =============== ====== ====================== ======================
 
-The check compares the worst path of each interface, not each port, and times
-neither the typical model nor shift mode. Its flat timing reads the views' own
-netlist and SPEF, so an extraction fault would agree with itself. It reads hold at
-fast up to 40 ps below the sign-off command's figure for the same layout (0.075
-against 0.115 ns on the modem inputs). Sign-off extracts the layout itself, with its
-own via resistances, so the views' SPEF is close to its parasitics but not equal.
+The shift models are compared in the same way in shift mode, with the scan ports at
+the budgets of the sign-off configuration and scan_en from an ideal source with no
+input delay.
+
+=================== ====== ====================== ======================
+Interface           Check  Slow                   Fast
+=================== ====== ====================== ======================
+Scan input, clk     setup  27.539 / 27.541        28.276 / 28.280
+Scan input, clk     hold   0.297 / 0.289          0.046 / 0.041
+Scan input, fb_clk  setup  27.885 / 27.888        28.432 / 28.436
+Scan input, fb_clk  hold   0.453 / 0.448          0.126 / 0.121
+Scan output, clk    setup  26.848 / 26.837        28.057 / 28.052
+Scan output, clk    hold   0.645 / 0.648          0.146 / 0.149
+Scan output, fb_clk setup  27.222 / 27.216        28.161 / 28.156
+Scan output, fb_clk hold   1.020 / 1.024          0.358 / 0.362
+scan_en, clk        setup  36.412 / 36.416        37.838 / 37.841
+scan_en, clk        hold   -0.859 / -0.867        -0.436 / -0.441
+scan_en, fb_clk     setup  36.608 / 36.611        37.977 / 37.981
+scan_en, fb_clk     hold   0.622 / 0.616          0.220 / 0.215
+=================== ====== ====================== ======================
+
+The negative hold of scan_en on clk means that scan_en must stay for 0.86 ns at slow
+after the clk edge at the pin, because the clk tree is 2.2 ns long and the scan_en
+tree shorter. The shift SDC holds scan_en constant, so sign-off does not time it,
+and the chip must meet that figure when it times the change of scan_en. With the
+SDC's sg13g2_buf_2 on the port the model reads scan_en up to 0.17 ns later than the
+netlist (section 2.1), and ``make check-views`` lists that difference without
+judging it.
+
+The check compares the worst path of each interface, not each port, and does not time
+the typical models. Its flat timing reads the views' own netlist and SPEF, so an
+extraction fault would agree with itself. In release 1.0 it read hold at fast up to
+40 ps below the sign-off command's figure for the same layout (0.075 against 0.115
+ns on the modem inputs). Sign-off extracts the layout itself, with its own via
+resistances, so the views' SPEF is close to its parasitics but not equal.
 
 3 Pins and supplies
 -------------------
@@ -226,7 +256,7 @@ fb_clk   30.075 ns (33.25 MHz) 40 ns    feedback port registers and FIFO write s
 ======== ===================== ======== ============================================
 
 The insertion delay of each clock from its pin, on the routed and extracted block,
-is given in the table below (``make clock-latency``, layout of run r06). Each figure
+is given in the table below (``make clock-latency``, layout of run r08). Each figure
 is the latency of the rising edge at the clock pins, midway between early and late,
 with the block's derates. The chip balances its own tree to the register figures.
 
@@ -234,19 +264,23 @@ with the block's derates. The chip balances its own tree to the register figures
 Clock    Corner       Registers: least / mean / most    SRAM clock pins: least / mean
                                                         / most
 ======== ============ ================================= ==============================
-clk      slow         2.179 / 2.224 / 2.327 ns          1.101 / 1.143 / 1.204 ns
-clk      typical      1.393 / 1.426 / 1.483 ns          0.688 / 0.733 / 0.770 ns
-clk      fast         0.944 / 0.971 / 1.006 ns          0.457 / 0.497 / 0.532 ns
-fb_clk   slow         0.846 / 0.857 / 0.868 ns          no SRAM
-fb_clk   typical      0.557 / 0.566 / 0.577 ns          no SRAM
-fb_clk   fast         0.388 / 0.403 / 0.413 ns          no SRAM
+clk      slow         2.202 / 2.277 / 2.358 ns          1.041 / 1.111 / 1.148 ns
+clk      typical      1.411 / 1.458 / 1.538 ns          0.655 / 0.712 / 0.755 ns
+clk      fast         0.948 / 0.985 / 1.062 ns          0.437 / 0.482 / 0.520 ns
+fb_clk   slow         0.842 / 0.912 / 0.940 ns          no SRAM
+fb_clk   typical      0.575 / 0.611 / 0.628 ns          no SRAM
+fb_clk   fast         0.413 / 0.429 / 0.437 ns          no SRAM
 ======== ============ ================================= ==============================
 
-The SRAMs are clocked about 1.0 ns ahead of the registers at slow and 0.44 ns at fast,
-as the specification's timing budget asks. The timing models give the same latency as
-their clock tree path arcs. Of the 8,734 clk flops, 5,449 are behind the four clock
-gates and 3,285 on the free clock. The means of the two groups differ by 33 ps at
-slow.
+Release 1.0 gave a register mean of 2.224 ns on clk and 0.857 ns on fb_clk at slow
+(run r06), and the chip may stay balanced to those figures, since release 1.1 holds
+each mean, and that of the port registers, within 0.1 ns of them. The port registers
+read 2.284 ns on clk (2.243 ns in release 1.0) and 0.852 ns on fb_clk (0.857 ns) at
+slow. The SRAMs are clocked at least 1.13 ns ahead of the register mean at slow and
+0.46 ns at fast. The timing models give the same latency as their clock tree path
+arcs. Of the 8,736 clk flops, 7,486 are behind a clock gate, and 192 of the 234
+fb_clk flops. The fb_clk tree is built by the layout flow around the eight FIFO entry
+gates, so the gated flops there arrive 70 ps after the free ones at slow.
 
 4.2 Resets
 ~~~~~~~~~~
