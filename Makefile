@@ -138,8 +138,13 @@ previous := $(NETLIST)
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage),$(previous)))$(eval \
   previous := $(PNR_DIR)/$(stage).def))
 
-.PHONY: layout
+.PHONY: layout pin-table
 layout: $(PNR_DIR)/$(PLACED).def
+
+# The pins stay where release 1.0 put them. The table is written from that
+# release's abstract and committed.
+pin-table:
+	python3 scripts/pin_table.py --lef views/jessheim_dpd.lef --commit $(RELEASE_1_0) --out flow/pin_positions.tcl
 
 # The placed stage writes its own netlist beside its DEF.
 PLACED_NETLIST := $(PNR_DIR)/$(PLACED).v

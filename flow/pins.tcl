@@ -7,40 +7,18 @@ open_stage macros
 
 set block [ord::get_db_block]
 
-set stretches [pin_stretches]
-array set side {west left east right south bottom}
-
-# ------------------------------------------------------------------------------
-#  Constraints
-# ------------------------------------------------------------------------------
-foreach {pattern edge part} $pin_table {
-  lassign [dict get $stretches $part] begin end
-  if {$edge eq "south"} {
-    set clearance $south_pin_clearance
-  } else {
-    set clearance $pin_band_clearance
+# Release 1.1 keeps every signal pin where release 1.0 put it, so that the
+# chip's routing to the block stays as it is. The table is taken from the
+# abstract of release 1.0, and the report below holds each group to its edge
+# and stretch as before.
+source flow/pin_positions.tcl
+foreach {name layer x y width height} $pin_positions {
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "pin table names $name, which is no port"
   }
-  set begin [expr {$begin + $clearance}]
-  set end   [expr {$end - $clearance}]
-  set names {}
-  foreach port [get_ports $pattern] {
-    lappend names [get_full_name $port]
-  }
-  if {$names eq ""} {
-    error "no port matches $pattern"
-  }
-  set_io_pin_constraint -pin_names $names -region $side($edge):$begin-$end
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
 }
 
-# ------------------------------------------------------------------------------
-#  Placement
-# ------------------------------------------------------------------------------
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver \
-  -corner_avoidance $pin_corner_keepout
-
-# ------------------------------------------------------------------------------
-#  Report
-# ------------------------------------------------------------------------------
 set unplaced 0
 set report [open $result_dir/pins.rpt w]
 puts $report [format "%-14s %-6s %-7s %5s %10s %10s" group edge stretch pins from to]

@@ -105,10 +105,9 @@ set mouth_depth         30.0
 # ------------------------------------------------------------------------------
 #  Pins
 # ------------------------------------------------------------------------------
+# The positions themselves are those of release 1.0 (flow/pin_positions.tcl).
 set pin_layer_hor       Metal3
 set pin_layer_ver       Metal2
-set pin_corner_keepout  20.0
-set pin_band_clearance  10.0
 
 # ------------------------------------------------------------------------------
 #  Scan swap
