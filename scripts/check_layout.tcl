@@ -396,13 +396,15 @@ if {$plain > 0} {
 record "scan chains" [expr {$ports > 0 && $faults eq ""}] \
   [expr {$faults eq "" ? "$ports chains ([join [dict values $domain_count] { + }]), [dict size $in_chain] flops" : [join [lrange $faults 0 4] ", "]}]
 
-# The enable reaches every scan flop and clock gate through buffers, with no
-# net over the fanout limit.
+# The enable reaches every scan flop and clock gate through buffers, or pairs
+# of inverters that the timing repair puts in, with no net over the fanout
+# limit.
 set faults {}
-set pending [list [$block findNet $scan_enable_port]]
+set pending [list [list [$block findNet $scan_enable_port] 0]]
 set reached 0
+set inverted 0
 while {$pending ne ""} {
-  set net [lindex $pending 0]
+  lassign [lindex $pending 0] net parity
   set pending [lrange $pending 1 end]
   set loads 0
   foreach iterm [$net getITerms] {
@@ -411,10 +413,17 @@ while {$pending ne ""} {
     }
     incr loads
     set inst [$iterm getInst]
-    if {[regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
-      lappend pending [[$inst findITerm X] getNet]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_[0-9]+$} $master]} {
+      lappend pending [list [[$inst findITerm X] getNet] $parity]
+    } elseif {[regexp {^sg13g2_inv_[0-9]+$} $master]} {
+      lappend pending [list [[$inst findITerm Y] getNet] [expr {1 - $parity}]]
     } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
-      incr reached
+      if {$parity} {
+        incr inverted
+      } else {
+        incr reached
+      }
     }
   }
   if {$loads > $scan_fanout} {
@@ -426,6 +435,9 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm SCE] ne "NULL"} {
     incr enables
   }
+}
+if {$inverted > 0} {
+  lappend faults "$inverted scan enables reached inverted"
 }
 if {$reached != $enables} {
   lappend faults "$reached of $enables scan enables reached"
