@@ -138,20 +138,20 @@ check-views`` compares the models of both modes with flat timing at slow and fas
 with the edge and layer that the routed DEF gives each, checks every port and arc of
 each model, and times a wrapper that instantiates the block as its model against the
 flat routed block, both under the same plain SDC and SPEF of the corner. The worst
-slack of each interface on the layout of run r08 is given in the tables below (ns,
+slack of each interface on the layout of run r10 is given in the tables below (ns,
 flat and model). Any difference over 20 ps fails the check.
 
 =============== ====== ====================== ======================
 Interface       Check  Slow                   Fast
 =============== ====== ====================== ======================
-Modem input     setup  1.618 / 1.621          3.196 / 3.199
-Modem input     hold   0.358 / 0.350          0.069 / 0.064
-Status output   setup  2.874 / 2.864          3.743 / 3.737
-Status output   hold   0.285 / 0.288          0.073 / 0.077
-DAC output      setup  2.193 / 2.184          2.763 / 2.757
-DAC output      hold   0.362 / 0.364          0.092 / 0.095
-Feedback input  setup  14.787 / 14.791        15.319 / 15.323
-Feedback input  hold   0.407 / 0.402          0.105 / 0.100
+Modem input     setup  1.215 / 1.218          3.061 / 3.065
+Modem input     hold   0.401 / 0.396          0.099 / 0.094
+Status output   setup  2.953 / 2.948          3.796 / 3.791
+Status output   hold   0.427 / 0.432          0.176 / 0.179
+DAC output      setup  2.080 / 2.074          2.773 / 2.768
+DAC output      hold   0.492 / 0.496          0.138 / 0.141
+Feedback input  setup  14.742 / 14.746        15.306 / 15.310
+Feedback input  hold   0.420 / 0.415          0.110 / 0.105
 =============== ====== ====================== ======================
 
 The shift models are compared in the same way in shift mode, with the scan ports at
@@ -161,25 +161,25 @@ input delay.
 =================== ====== ====================== ======================
 Interface           Check  Slow                   Fast
 =================== ====== ====================== ======================
-Scan input, clk     setup  27.539 / 27.541        28.276 / 28.280
-Scan input, clk     hold   0.297 / 0.289          0.046 / 0.041
-Scan input, fb_clk  setup  27.885 / 27.888        28.432 / 28.436
-Scan input, fb_clk  hold   0.453 / 0.448          0.126 / 0.121
-Scan output, clk    setup  26.848 / 26.837        28.057 / 28.052
-Scan output, clk    hold   0.645 / 0.648          0.146 / 0.149
-Scan output, fb_clk setup  27.222 / 27.216        28.161 / 28.156
-Scan output, fb_clk hold   1.020 / 1.024          0.358 / 0.362
-scan_en, clk        setup  36.412 / 36.416        37.838 / 37.841
-scan_en, clk        hold   -0.859 / -0.867        -0.436 / -0.441
-scan_en, fb_clk     setup  36.608 / 36.611        37.977 / 37.981
-scan_en, fb_clk     hold   0.622 / 0.616          0.220 / 0.215
+Scan input, clk     setup  27.521 / 27.525        28.271 / 28.274
+Scan input, clk     hold   0.342 / 0.337          0.053 / 0.049
+Scan input, fb_clk  setup  27.890 / 27.893        28.417 / 28.420
+Scan input, fb_clk  hold   0.464 / 0.459          0.145 / 0.141
+Scan output, clk    setup  27.314 / 27.308        28.267 / 28.262
+Scan output, clk    hold   0.503 / 0.508          0.136 / 0.139
+Scan output, fb_clk setup  27.261 / 27.254        28.173 / 28.167
+Scan output, fb_clk hold   0.975 / 0.980          0.342 / 0.345
+scan_en, clk        setup  35.619 / 35.622        37.332 / 37.336
+scan_en, clk        hold   -1.434 / -1.440        -0.621 / -0.626
+scan_en, fb_clk     setup  34.927 / 34.930        37.090 / 37.094
+scan_en, fb_clk     hold   0.272 / 0.265          0.104 / 0.099
 =================== ====== ====================== ======================
 
-The negative hold of scan_en on clk means that scan_en must stay for 0.86 ns at slow
+The negative hold of scan_en on clk means that scan_en must stay for 1.44 ns at slow
 after the clk edge at the pin, because the clk tree is 2.2 ns long and the scan_en
 tree shorter. The shift SDC holds scan_en constant, so sign-off does not time it,
 and the chip must meet that figure when it times the change of scan_en. With the
-SDC's sg13g2_buf_2 on the port the model reads scan_en up to 0.17 ns later than the
+SDC's sg13g2_buf_2 on the port the model reads scan_en up to 0.15 ns later than the
 netlist (section 2.1), and ``make check-views`` lists that difference without
 judging it.
 
@@ -256,7 +256,7 @@ fb_clk   30.075 ns (33.25 MHz) 40 ns    feedback port registers and FIFO write s
 ======== ===================== ======== ============================================
 
 The insertion delay of each clock from its pin, on the routed and extracted block,
-is given in the table below (``make clock-latency``, layout of run r08). Each figure
+is given in the table below (``make clock-latency``, layout of run r10). Each figure
 is the latency of the rising edge at the clock pins, midway between early and late,
 with the block's derates. The chip balances its own tree to the register figures.
 
@@ -264,23 +264,23 @@ with the block's derates. The chip balances its own tree to the register figures
 Clock    Corner       Registers: least / mean / most    SRAM clock pins: least / mean
                                                         / most
 ======== ============ ================================= ==============================
-clk      slow         2.202 / 2.277 / 2.358 ns          1.041 / 1.111 / 1.148 ns
-clk      typical      1.411 / 1.458 / 1.538 ns          0.655 / 0.712 / 0.755 ns
-clk      fast         0.948 / 0.985 / 1.062 ns          0.437 / 0.482 / 0.520 ns
-fb_clk   slow         0.842 / 0.912 / 0.940 ns          no SRAM
-fb_clk   typical      0.575 / 0.611 / 0.628 ns          no SRAM
-fb_clk   fast         0.413 / 0.429 / 0.437 ns          no SRAM
+clk      slow         2.157 / 2.236 / 2.310 ns          1.028 / 1.097 / 1.126 ns
+clk      typical      1.369 / 1.434 / 1.491 ns          0.650 / 0.703 / 0.737 ns
+clk      fast         0.914 / 0.971 / 1.018 ns          0.436 / 0.477 / 0.507 ns
+fb_clk   slow         0.825 / 0.904 / 0.934 ns          no SRAM
+fb_clk   typical      0.561 / 0.603 / 0.620 ns          no SRAM
+fb_clk   fast         0.405 / 0.421 / 0.428 ns          no SRAM
 ======== ============ ================================= ==============================
 
 Release 1.0 gave a register mean of 2.224 ns on clk and 0.857 ns on fb_clk at slow
 (run r06), and the chip may stay balanced to those figures, since release 1.1 holds
 each mean, and that of the port registers, within 0.1 ns of them. The port registers
-read 2.284 ns on clk (2.243 ns in release 1.0) and 0.852 ns on fb_clk (0.857 ns) at
-slow. The SRAMs are clocked at least 1.13 ns ahead of the register mean at slow and
+read 2.218 ns on clk (2.243 ns in release 1.0) and 0.835 ns on fb_clk (0.857 ns) at
+slow. The SRAMs are clocked at least 1.11 ns ahead of the register mean at slow and
 0.46 ns at fast. The timing models give the same latency as their clock tree path
 arcs. Of the 8,736 clk flops, 7,486 are behind a clock gate, and 192 of the 234
 fb_clk flops. The fb_clk tree is built by the layout flow around the eight FIFO entry
-gates, so the gated flops there arrive 70 ps after the free ones at slow.
+gates, so the gated flops there arrive 81 ps after the free ones at slow.
 
 4.2 Resets
 ~~~~~~~~~~
