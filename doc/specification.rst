@@ -848,7 +848,7 @@ SRAM lead are no longer needed. The SRAM lead of section 7 holds against the sam
 target.
 
 The share of flops behind gates in the routed netlist (``make gating-share``) is given
-in the table below for release 1.0 (run r06) and release 1.1 (run r08). A holding
+in the table below for release 1.0 (run r06) and release 1.1 (run r10). A holding
 flop keeps its value through its own output on the free clock.
 
 =================================== ============ ============
@@ -861,14 +861,14 @@ fb_clk flops behind a gate          0 of 234     192 of 234
 Share of all flops behind a gate    60.8 %       85.6 %
 clk flops on the free clock that    2,381        347
 hold their value
-Groups of four or more holding      202 on clk,  9 on clk, 1 on
+Groups of four or more holding      202 on clk,  8 on clk, 1 on
 flops                               11 on fb_clk fb_clk, all
                                                  exceptions
 =================================== ============ ============
 
 The groups of four or more holding flops that remain in release 1.1 are the
 configuration skid entries, the status output registers, the DAC registers and the
-FIFO pointers, all named above. 194 flops still hold through a multiplexer in groups
+FIFO pointers, all named above. 195 flops still hold through a multiplexer in groups
 of one to three, 103 of them behind gates.
 
 6 Memories
@@ -1166,7 +1166,7 @@ size is the trial synthesis figure (section 1). The outline is the one fixed at 
 freeze (section 1.3).
 
 Groups of one to three flops that share a load condition keep their hold
-multiplexer (194 flops in release 1.1), and so do the port registers and the other
+multiplexer (195 flops in release 1.1), and so do the port registers and the other
 registers that section 5.6 names. The fb_clk tree is built by the layout flow and
 not by the tree builder, so that the entry gates of the FIFO keep release 1.0's
 latency.
