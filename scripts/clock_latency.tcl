@@ -259,6 +259,26 @@ if {$sram_rows eq ""} {
 }
 
 # ------------------------------------------------------------------------------
+#  Clock gate enables
+# ------------------------------------------------------------------------------
+# A gate takes its enable at its own clock pin, which is earlier than its
+# flops' by the subtree behind it, so the least setup and hold slack of the
+# enables is reported apart.
+set enable_slacks {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ sg13g2_slgcp_*"] \
+               -filter "lib_pin_name == GATE"] {
+  foreach {check property} {setup slack_max hold slack_min} {
+    set slack [get_property $pin $property]
+    if {![dict exists $enable_slacks $check] || $slack < [lindex [dict get $enable_slacks $check] 0]} {
+      dict set enable_slacks $check [list $slack [get_full_name $pin]]
+    }
+  }
+}
+if {[dict size $enable_slacks] != 2} {
+  fail "no clock gate enable found"
+}
+
+# ------------------------------------------------------------------------------
 #  Report
 # ------------------------------------------------------------------------------
 file mkdir [file dirname $report_file]
@@ -288,6 +308,10 @@ puts $report ""
 puts $report [format "%-52s %8.3f" "SRAM clock pins, least" $least]
 puts $report [format "%-52s %8.3f" "SRAM clock pins, mean" $mean]
 puts $report [format "%-52s %8.3f" "SRAM clock pins, greatest" $greatest]
+puts $report ""
+dict for {check worst} $enable_slacks {
+  puts $report [format "%-52s %8.3f  %s" "clock gate enables, least $check slack" {*}$worst]
+}
 close $report
 file rename -force $report_file.part $report_file
 puts [exec cat $report_file]
