@@ -212,11 +212,7 @@ module capture_unit (
 
     pair_state_t pair_state;
     pair_state_t pair_state_next;
-    // Each entry loads on a gated clock of its own, which lint takes for
-    // several drivers.
-    // verilator lint_off MULTIDRIVEN
     logic [39:0] queue [4];
-    // verilator lint_on MULTIDRIVEN
     logic [39:0] push_entry;
     logic [2:0]  queue_count;
     logic [2:0]  count_next;
@@ -324,8 +320,11 @@ module capture_unit (
         end
     end
 
+    // Each entry is a register of its own generate scope, because an array
+    // written on several clocks would be read as a memory.
     for (genvar index = 0; index < 4; index++) begin : g_queue
-        logic queue_clk;
+        logic        queue_clk;
+        logic [39:0] queue_entry;
 
         clock_gate u_queue_gate (
             .clk         (clk),
@@ -336,13 +335,15 @@ module capture_unit (
 
         if (index < 3) begin : g_shift
             always_ff @(posedge queue_clk) begin
-                queue[index] <= queue_append[index] ? push_entry : queue[index + 1];
+                queue_entry <= queue_append[index] ? push_entry : queue[index + 1];
             end
         end else begin : g_top
             always_ff @(posedge queue_clk) begin
-                queue[index] <= push_entry;
+                queue_entry <= push_entry;
             end
         end
+
+        assign queue[index] = queue_entry;
     end
 
     // Pair stage

@@ -27,11 +27,7 @@ module feedback_fifo (
     logic        write_rst_n;
     logic [11:0] port_i;
     logic [11:0] port_q;
-    // Each entry loads on a gated clock of its own, which lint takes for
-    // several drivers.
-    // verilator lint_off MULTIDRIVEN
     logic [23:0] entry [8];
-    // verilator lint_on MULTIDRIVEN
     logic [3:0]  write_bin;
     logic [3:0]  write_gray;
     logic [3:0]  write_bin_next;
@@ -69,9 +65,12 @@ module feedback_fifo (
     end
 
     // Entries
+    // Each entry is a register of its own generate scope, because an array
+    // written on several clocks would be read as a memory.
     for (genvar index = 0; index < 8; index++) begin : g_entry
-        logic entry_load;
-        logic entry_clk;
+        logic        entry_load;
+        logic        entry_clk;
+        logic [23:0] entry_word;
 
         assign entry_load = !write_full && write_bin[2:0] == 3'(index);
 
@@ -83,8 +82,10 @@ module feedback_fifo (
         );
 
         always_ff @(posedge entry_clk) begin
-            entry[index] <= {port_i, port_q};
+            entry_word <= {port_i, port_q};
         end
+
+        assign entry[index] = entry_word;
     end
 
     // Read pointer into fb_clk

@@ -30,11 +30,7 @@ module status_unit (
     // Reply queue
     // ==========================================================================
 
-    // Each entry loads on a gated clock of its own, which lint takes for
-    // several drivers.
-    // verilator lint_off MULTIDRIVEN
     logic [32:0] entry [16];
-    // verilator lint_on MULTIDRIVEN
     logic        notice_held;
     logic [4:0]  write_pointer;
     logic [4:0]  read_pointer;
@@ -46,9 +42,12 @@ module status_unit (
     assign queue_head  = notice_held && read_pointer[3:0] == 4'd0 ? RESET_NOTICE : entry[read_pointer[3:0]];
 
     // Entries
+    // Each entry is a register of its own generate scope, because an array
+    // written on several clocks would be read as a memory.
     for (genvar index = 0; index < 16; index++) begin : g_entry
-        logic entry_load;
-        logic entry_clk;
+        logic        entry_load;
+        logic        entry_clk;
+        logic [32:0] entry_word;
 
         assign entry_load = rep_valid && write_pointer[3:0] == 4'(index);
 
@@ -60,8 +59,10 @@ module status_unit (
         );
 
         always_ff @(posedge entry_clk) begin
-            entry[index] <= {rep_last, rep_data};
+            entry_word <= {rep_last, rep_data};
         end
+
+        assign entry[index] = entry_word;
     end
 
     // Write pointer

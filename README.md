@@ -85,9 +85,14 @@ cache folder of your choice.
   runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars.
 - `make route gds views` builds the routed layout, the GDS and the hand-off views
   alone.
+- `make prove-gated` proves each module that release 1.1 changed equal to its
+  release 1.0 form from reset, with the clock gates read as load enables, and
+  `make prove-gated-bad` shows a caught mutant refused. Both run in `make signoff`.
 - `make prove-mutants` runs the equivalence proofs of the two surviving mutants
-  (about 40 minutes, no answer at present), and `make prove-mutants-bad` shows a
-  caught mutant refused.
+  (about 40 minutes, no answer on release 1.0), and `make prove-mutants-bad` shows
+  a caught mutant refused.
+- `make pin-table` writes flow/pin_positions.tcl, the pin positions of release 1.0
+  that the layout keeps, from that release's abstract.
 
 The project's own checks cover what the sign-off command does not: `check-scan`
 (scan shift through all 16 chains of the routed netlist), `check-xprop` (no control
@@ -98,9 +103,12 @@ blockages, pin sides, chains, scan enable tree, hold-buffer share, routing layer
 and arc of each model, and the models' interface slack within 20 ps of the flat
 block at slow and fast). Each is seen to fail on a damaged input: `check-scan-bad`,
 `check-xprop-bad`, `check-final-bad`, `check-views-bad`, and `check-cells-bad` for
-the cell check. `clock-latency` and `gating-share` report the clock insertion delay
-and the share of flops behind clock gates, and fail on a netlist with an open clock
-pin.
+the cell check. `clock-latency` reports the clock insertion delay at each corner,
+the SRAM lead and the slack of the clock gate enables, and `gating-share` the flops
+behind clock gates per unit and the groups that still hold through a multiplexer.
+Both fail on a netlist with an open clock pin, and `gating-share` also on a flop
+behind three gates and on a group of four or more holding flops outside the
+registers that stay ungated (`clock-latency-bad`, `gating-share-bad`).
 
 ## Closed and open
 
