@@ -144,14 +144,14 @@ flat and model). Any difference over 20 ps fails the check.
 =============== ====== ====================== ======================
 Interface       Check  Slow                   Fast
 =============== ====== ====================== ======================
-Modem input     setup  1.215 / 1.218          3.061 / 3.065
-Modem input     hold   0.401 / 0.396          0.099 / 0.094
-Status output   setup  2.953 / 2.948          3.796 / 3.791
-Status output   hold   0.427 / 0.432          0.176 / 0.179
-DAC output      setup  2.080 / 2.074          2.773 / 2.768
-DAC output      hold   0.492 / 0.496          0.138 / 0.141
-Feedback input  setup  14.742 / 14.746        15.306 / 15.310
-Feedback input  hold   0.420 / 0.415          0.110 / 0.105
+Modem input     setup  1.529 / 1.533          3.173 / 3.177
+Modem input     hold   0.352 / 0.346          0.118 / 0.113
+Status output   setup  2.731 / 2.723          3.702 / 3.697
+Status output   hold   0.411 / 0.416          0.144 / 0.147
+DAC output      setup  2.105 / 2.097          2.760 / 2.754
+DAC output      hold   0.404 / 0.409          0.115 / 0.118
+Feedback input  setup  14.690 / 14.694        15.281 / 15.285
+Feedback input  hold   0.419 / 0.414          0.106 / 0.102
 =============== ====== ====================== ======================
 
 The shift models are compared in the same way in shift mode, with the scan ports at
@@ -161,27 +161,27 @@ input delay.
 =================== ====== ====================== ======================
 Interface           Check  Slow                   Fast
 =================== ====== ====================== ======================
-Scan input, clk     setup  27.521 / 27.525        28.271 / 28.274
-Scan input, clk     hold   0.342 / 0.337          0.053 / 0.049
-Scan input, fb_clk  setup  27.890 / 27.893        28.417 / 28.420
-Scan input, fb_clk  hold   0.464 / 0.459          0.145 / 0.141
-Scan output, clk    setup  27.314 / 27.308        28.267 / 28.262
-Scan output, clk    hold   0.503 / 0.508          0.136 / 0.139
-Scan output, fb_clk setup  27.261 / 27.254        28.173 / 28.167
-Scan output, fb_clk hold   0.975 / 0.980          0.342 / 0.345
-scan_en, clk        setup  35.619 / 35.622        37.332 / 37.336
-scan_en, clk        hold   -1.434 / -1.440        -0.621 / -0.626
-scan_en, fb_clk     setup  34.927 / 34.930        37.090 / 37.094
-scan_en, fb_clk     hold   0.272 / 0.265          0.104 / 0.099
+Scan input, clk     setup  27.357 / 27.360        28.252 / 28.255
+Scan input, clk     hold   0.259 / 0.252          0.086 / 0.070
+Scan input, fb_clk  setup  27.855 / 27.859        28.445 / 28.449
+Scan input, fb_clk  hold   0.472 / 0.468          0.112 / 0.107
+Scan output, clk    setup  27.321 / 27.313        28.275 / 28.269
+Scan output, clk    hold   0.553 / 0.558          0.142 / 0.146
+Scan output, fb_clk setup  27.443 / 27.437        28.269 / 28.263
+Scan output, fb_clk hold   0.935 / 0.940          0.311 / 0.314
+scan_en, clk        setup  36.068 / 36.073        37.643 / 37.647
+scan_en, clk        hold   -1.483 / -1.490        -0.647 / -0.653
+scan_en, fb_clk     setup  36.078 / 36.081        37.604 / 37.608
+scan_en, fb_clk     hold   -0.115 / -0.120        -0.057 / -0.062
 =================== ====== ====================== ======================
 
-The negative hold of scan_en on clk means that scan_en must stay for 1.44 ns at slow
-after the clk edge at the pin, because the clk tree is 2.2 ns long and the scan_en
-tree shorter. The shift SDC holds scan_en constant, so sign-off does not time it,
-and the chip must meet that figure when it times the change of scan_en. With the
-SDC's sg13g2_buf_2 on the port the model reads scan_en up to 0.15 ns later than the
-netlist (section 2.1), and ``make check-views`` lists that difference without
-judging it.
+The negative hold of scan_en means that scan_en must stay for 1.49 ns at slow
+after the clk edge at the pin, and 0.12 ns after the fb_clk edge, because both
+clock trees are longer than the scan_en tree. The shift SDC holds scan_en
+constant, so sign-off does not time it, and the chip must meet those figures when
+it times the change of scan_en. With the SDC's sg13g2_buf_2 on the port the model
+reads scan_en up to 0.15 ns later than the netlist (section 2.1), and ``make
+check-views`` lists that difference without judging it.
 
 The check compares the worst path of each interface, not each port, and does not time
 the typical models. Its flat timing reads the views' own netlist and SPEF, so an
@@ -264,23 +264,23 @@ with the block's derates. The chip balances its own tree to the register figures
 Clock    Corner       Registers: least / mean / most    SRAM clock pins: least / mean
                                                         / most
 ======== ============ ================================= ==============================
-clk      slow         2.157 / 2.236 / 2.310 ns          1.028 / 1.097 / 1.126 ns
-clk      typical      1.369 / 1.434 / 1.491 ns          0.650 / 0.703 / 0.737 ns
-clk      fast         0.914 / 0.971 / 1.018 ns          0.436 / 0.477 / 0.507 ns
-fb_clk   slow         0.825 / 0.904 / 0.934 ns          no SRAM
-fb_clk   typical      0.561 / 0.603 / 0.620 ns          no SRAM
-fb_clk   fast         0.405 / 0.421 / 0.428 ns          no SRAM
+clk      slow         2.106 / 2.207 / 2.324 ns          1.015 / 1.090 / 1.140 ns
+clk      typical      1.342 / 1.427 / 1.494 ns          0.636 / 0.699 / 0.747 ns
+clk      fast         0.896 / 0.968 / 1.022 ns          0.423 / 0.473 / 0.513 ns
+fb_clk   slow         0.821 / 0.881 / 0.904 ns          no SRAM
+fb_clk   typical      0.557 / 0.587 / 0.600 ns          no SRAM
+fb_clk   fast         0.401 / 0.408 / 0.414 ns          no SRAM
 ======== ============ ================================= ==============================
 
 Release 1.0 gave a register mean of 2.224 ns on clk and 0.857 ns on fb_clk at slow
 (run r06), and the chip may stay balanced to those figures, since release 1.1 holds
 each mean, and that of the port registers, within 0.1 ns of them. The port registers
-read 2.218 ns on clk (2.243 ns in release 1.0) and 0.835 ns on fb_clk (0.857 ns) at
-slow. The SRAMs are clocked at least 1.11 ns ahead of the register mean at slow and
-0.46 ns at fast. The timing models give the same latency as their clock tree path
+read 2.243 ns on clk (2.243 ns in release 1.0) and 0.836 ns on fb_clk (0.857 ns) at
+slow. The SRAMs are clocked at least 1.07 ns ahead of the register mean at slow and
+0.45 ns at fast. The timing models give the same latency as their clock tree path
 arcs. Of the 8,736 clk flops, 7,486 are behind a clock gate, and 192 of the 234
 fb_clk flops. The fb_clk tree is built by the layout flow around the eight FIFO entry
-gates, so the gated flops there arrive 81 ps after the free ones at slow.
+gates, so the gated flops there arrive 57 ps after the free ones at slow.
 
 4.2 Resets
 ~~~~~~~~~~

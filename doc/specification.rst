@@ -868,7 +868,7 @@ flops                               11 on fb_clk fb_clk, all
 
 The groups of four or more holding flops that remain in release 1.1 are the
 configuration skid entries, the status output registers, the DAC registers and the
-FIFO pointers, all named above. 195 flops still hold through a multiplexer in groups
+FIFO pointers, all named above. 194 flops still hold through a multiplexer in groups
 of one to three, 103 of them behind gates.
 
 6 Memories
@@ -1166,7 +1166,7 @@ size is the trial synthesis figure (section 1). The outline is the one fixed at 
 freeze (section 1.3).
 
 Groups of one to three flops that share a load condition keep their hold
-multiplexer (195 flops in release 1.1), and so do the port registers and the other
+multiplexer (194 flops in release 1.1), and so do the port registers and the other
 registers that section 5.6 names. The fb_clk tree is built by the layout flow and
 not by the tree builder, so that the entry gates of the FIFO keep release 1.0's
 latency.
