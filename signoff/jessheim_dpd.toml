@@ -88,7 +88,7 @@ reason = "Gray-coded feedback FIFO pointers, one bit a step, each bit through a 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_feedback_fifo.g_entry"]
+from   = ["u_feedback_fifo.g_entry[*].entry_word"]
 to     = ["u_feedback_fifo.pop_i", "u_feedback_fifo.pop_q"]
 modes  = ["func"]
 reason = "FIFO words are read only when the synchronized write pointer shows them written, and the writer cannot reach them again before they are freed"
