@@ -230,14 +230,15 @@ only. The SRAM array supply (VDDARRAY!) is joined to VDD inside the block.
 The block's own limit is the specification's 3% static drop on each rail (32.4 mV at
 1.08 V), measured from its TopMetal1 pins. At chip level the drop of the chip's grid
 up to those pins adds to the block's own, so the chip must leave room for it in its
-own budget. The sign-off run of run r06 measured a static drop of 1.33 mV (0.111%) on
-VDD and 1.16 mV (0.097%) on VSS at the workload's activity (85.4 mW), with the supply
-ideal at every TopMetal1 pin shape. The block therefore uses 4.1% of a 32.4 mV
-budget, and the chip's grid and bumps may take the rest. That figure is the block's
-best case. "Layout stages of jessheim_dpd", section 3.2, estimates 9.8 mV (0.9%) on
-the worst path with each TopMetal1 strap fed at its two ends only, for an estimated
-100 mW, which is the block's share if the chip feeds the straps only at the core's
-edges.
+own budget. The sign-off run of run r10 measured a static drop of 1.00 mV
+(0.083 %) on VDD and 1.08 mV (0.090 %) on VSS at the workload's activity
+(59.0 mW), with the supply ideal at every TopMetal1 pin shape (release 1.0: 0.111
+% at 85.4 mW). The block therefore uses 3.3 % of a 32.4 mV budget, and the
+chip's grid and bumps may take the rest. That figure is the block's best case.
+"Layout stages of jessheim_dpd", section 3.2, estimates 9.8 mV (0.9%) on the worst
+path with each TopMetal1 strap fed at its two ends only, for an estimated 100 mW of
+release 1.0, which is the block's share if the chip feeds the straps only at the
+core's edges.
 
 4 Clocks, resets and modes
 --------------------------
@@ -360,17 +361,19 @@ and their BIST pins are tied off inside the block.
 
 The routed netlist uses only cells of the approved list and the three SRAM macros.
 ``make views`` writes the script report beside the views (approved_cells.rpt), and
-signoff/reports/approved_cells_r06.txt holds the report of run r06: 189,019 leaf
-instances of 56 cell types and 8 macros, every cell on the list.
+signoff/reports/approved_cells_r10.txt holds the report of run r10: 177,445 leaf
+instances of 57 cell types and 8 macros, every cell on the list.
 
 8 Power
 -------
 
-At the workload's activity, sign-off of run r06 measured 85.4 mW at the typical
-corner: 46.9 mW in the flops, 17.8 mW in the clock network, 12.2 mW in the other logic
-and 8.5 mW in the SRAMs, with 17 uW of leakage. The activity is that of the
-testbench's workload run in functional mode: sustained traffic on both chains, one
-manual capture and training, then automatic mode.
+At the workload's activity, sign-off of run r10 measured 59.0 mW at the typical
+corner: 28.4 mW in the flops, 11.4 mW in the clock network (its buffers and
+the 174 clock gates), 10.7 mW in the other logic and 8.5 mW in the SRAMs, with
+16 uW of leakage. Release 1.0 drew 85.4 mW (run r06): 46.9 mW in the flops,
+17.8 mW in the clock network, 12.2 mW in the other logic and 8.5 mW in the SRAMs.
+The activity is that of the testbench's workload run in functional mode: sustained
+traffic on both chains, one manual capture and training, then automatic mode.
 
 9 SRAM corners
 --------------
@@ -380,3 +383,36 @@ The kit characterizes the fast Liberty of its SRAMs at -55 C and the fast cells 
 its fast SRAM figures and its fast timing model are from the -55 C model. The slow
 corner uses 1.08 V and 125 C for both. The chip's fast corner must read the same
 SRAM model for its timing to agree with the block's.
+
+10 Changes from release 1.0
+---------------------------
+
+Release 1.1 (run r10) adds clock gating throughout and changes nothing that the
+chip sees at the block's ports, pins or outline. Its differences from release 1.0
+are given in the table below.
+
+================================ ===================================================
+Item                             Release 1.1
+================================ ===================================================
+Ports, packets, registers        unchanged
+Pins and abstract                every signal pin at its release 1.0 position and
+                                 layer, obstructions rebuilt from the new routing
+Outline and supply pins          unchanged
+Clock gates                      174, of them 170 register-group gates, each opened
+                                 by scan_en in shift
+Clock latency                    clk and fb_clk means and the port registers within
+                                 0.1 ns of release 1.0 at slow (section 4.1)
+Port budgets and SDC             unchanged, plain SDC rebuilt for the new latencies
+Timing models                    the functional models rebuilt, and new shift-mode
+                                 models at each corner (section 2.1)
+Power at the workload            59.0 mW, 11.4 mW of it in the clock
+                                 network (85.4 and 17.8 mW in release 1.0)
+Static IR drop                   0.083 % on VDD (0.111 %)
+Scan                             16 chains as before, the group gates open on scan_en
+================================ ===================================================
+
+The two loop gain registers of the configuration unit reset to a nonzero value,
+and their gates also open while the core reset is low, so that a simulation which
+starts with the reset already low still loads that value. In silicon the
+asynchronous reset alone sets them.
+

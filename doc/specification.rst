@@ -871,6 +871,11 @@ configuration skid entries, the status output registers, the DAC registers and t
 FIFO pointers, all named above. 194 flops still hold through a multiplexer in groups
 of one to three, 103 of them behind gates.
 
+In the workload run of sign-off (run r10, typical corner) the block draws 59.0 mW, of
+which 11.4 mW is the clock network with the 174 gates, against 85.4 and 17.8 mW in
+release 1.0 (run r06). Most of the saving is in the flops, whose clock pins no longer
+toggle in the cycles where their group does not load (28.4 mW against 46.9 mW).
+
 6 Memories
 ----------
 

@@ -75,7 +75,46 @@ SRAMs. A record of each run stands beside this table.
      - 0 (router and DRC deck)
      - 1,187,147
 
+   * - r07
+     - 68b9aa7
+     - routed, GDS
+     - +0.670 (flow)
+     - 0
+     - +0.087 (flow, fast)
+     - not read
+     - 0 (router)
+     - 1,099,392
+   * - r08
+     - 0e4aebe
+     - sign-off preview, SIGNOFF FAIL (rtl)
+     - +0.951 (sign-off)
+     - 0
+     - +0.079 (sign-off, shift, fast)
+     - 1 over adjusted capacity, 0 after
+     - 0 (router and DRC deck)
+     - 1,099,797
+   * - r09
+     - ffa3f5d
+     - sign-off with record, SIGNOFF PASS
+     - +1.033 (sign-off)
+     - 0
+     - +0.105 (sign-off, fast)
+     - 0 after global route
+     - 0 (router and DRC deck)
+     - 1,099,584
+   * - r10
+     - fcf0137
+     - sign-off and release, SIGNOFF PASS
+     - +1.033 (sign-off)
+     - 0
+     - +0.105 (sign-off, fast)
+     - 0 after global route
+     - 0 (router and DRC deck)
+     - 1,099,584
+
 r01 is recorded in ``r01_trial_synthesis.rst``, r02 and r03, which are one pass of
 the layout, in ``r02_first_pass.rst``, r04 in ``r04_netlist_names.rst``, r05 in
-``r05_middle_channel.rst`` and r06, the release run, in ``r06_release.rst``. The full
+``r05_middle_channel.rst``, r06, the release run of release 1.0, in
+``r06_release.rst``, and r07 to r10, the register-group clock gating and release
+1.1, in ``r07_register_gating.rst``. The full
 sign-off runs are recorded in ``signoff.csv``, which the sign-off command writes.

@@ -8,7 +8,48 @@ from a shared observation receiver. The specification is doc/specification.rst, 
 ports and registers doc/interface.rst, the review table doc/design_review.rst and the
 hand-off notes doc/integration.rst.
 
-![Routed layout of release 1.0 (run r06)](doc/layout.png)
+![Routed layout of release 1.1 (run r10), drawn by make route-picture](doc/layout.png)
+
+## Release 1.1
+
+Release 1.1 is commit fcf0137. It adds clock gating throughout, as the
+requirements ask: 170 register-group gates join the four unit gates of release 1.0,
+each in place of the hold multiplexers of a group of four or more flops that share a
+load condition, and the chains take their slot edges from a registered one-hot phase
+(specification, section 5.6). No function at the ports changes, and every changed
+module is proved equal to its release 1.0 form from reset (`make prove-gated`,
+tools/README.rst section 8). The pins stay where release 1.0 put them, the outline
+is the one frozen for release 1.0, and the mean clock latency of clk and fb_clk and
+of the port registers stays within 0.1 ns of release 1.0, so the chip needs no
+change to its routing or clock balance.
+
+On a clean checkout of that commit, `make signoff THREADS=8` rebuilt the layout, the
+GDS and the hand-off views, passed every own check of the project with its damaged
+inputs, and the sign-off command ended **SIGNOFF PASS** (31 checks passed;
+frozen, levels and faults had nothing to judge). `signoff run
+signoff/jessheim_dpd.toml --release` on a second clean checkout, after `make route
+gds views`, also ended **SIGNOFF PASS**. Both are run r10, recorded in
+runs/r07_register_gating.rst with its excerpt in signoff/reports/r10_release_run.txt.
+The record check compared the run with runs/signoff.csv, and the rebuilt check found
+the committed abstract and the six timing models in views/ equal to the ones built.
+signoff/pending is empty. Later commits change documents and records only.
+
+What changed from release 1.0, against run r06:
+
+| Quantity | Release 1.0 (r06) | Release 1.1 (r10) |
+|---|---|---|
+| Clock gates, unit and group | 4 and 0 | 4 and 170 |
+| Flops behind a gate | 5,449 of 8,968 (60.8 %) | 7,678 of 8,970 (85.6 %) |
+| Free clk flops holding through a multiplexer | 2,381 | 347 |
+| Cells, synthesis (sign-off count) | 63,565 | 52,280 |
+| Cell area after layout | 1,187,147 um2 | 1,099,584 um2 |
+| Power at the workload, clock network | 85.4 mW, 17.8 mW | 59.0 mW, 11.4 mW |
+| Setup, hold (worst of both modes) | +0.725 ns, +0.115 ns | +1.033 ns, +0.105 ns |
+| Mean clock latency at slow, clk and fb_clk | 2.224 ns, 0.857 ns | 2.207 ns, 0.881 ns |
+| Hold buffers | 0.49 % of cell area | 1.41 % of cell area |
+| Timing models | func | func and shift |
+
+Release 1.0 stays commit 6075fe6 and builds from it as before.
 
 ## Release 1.0
 
@@ -20,7 +61,7 @@ also ended **SIGNOFF PASS**. Both are run r06 in runs/, and their excerpt is
 signoff/reports/r06_release_run.txt. The record check compared the run with
 runs/signoff.csv and the goals check judged the outline fixed at freeze. The rebuilt
 check found the committed abstract and timing models in views/ equal to the ones
-built. signoff/pending is empty. Later commits change documents and records only.
+built. signoff/pending was empty.
 
 The hand-off views are built by `make route gds views` into build/views/: the GDS,
 the netlist with and without supply pins, the LEF abstract, a Liberty model and the
@@ -29,30 +70,34 @@ and corner. The integration notes describe each view and what it leaves out.
 
 ## Targets and results
 
-The table gives the specification's targets against run r06 (commit 6075fe6) and
-the project's own checks of that run.
+The table gives the specification's targets against run r10 (release 1.1, commit
+fcf0137) and the project's own checks of that run.
 
-| Target | Specification | Measured (r06) |
+| Target | Specification | Measured (r10) |
 |---|---|---|
-| Clock, core | 133 MHz (7.519 ns) | setup slack +0.725 ns, worst over both modes and three corners |
-| Hold, every mode, slow and fast | no negative slack | +0.115 ns (func, fast); shift +0.117 ns at fast |
+| Clock, core | 133 MHz (7.519 ns) | setup slack +1.033 ns, worst over both modes and three corners |
+| Hold, every mode, slow and fast | no negative slack | +0.105 ns (func, fast); shift +0.105 ns at fast |
 | Sample interval | 4 cycles a chain | 4 (workload run) |
 | Training, 256 pairs | at most 1,040 cycles | 1,034 (workload run) |
-| Cells | planned 63,314 (trial synthesis); size limit 64,000 | 60,331 logic cells (63,565 with buffers and ties) |
-| Outline | die area at most 3,242,400 um2, 56 % at 1.25:1 | 3,242,324 um2; 56.06 % at the floorplan, 58.70 % after routing |
-| SRAM clock lead (DR-7) | about 1.0 ns at slow, at least 0.4 ns at fast | least 1.021 / 0.440 ns (clock-latency) |
-| Hold buffers | under 8 % of cell area | 0.49 % (639 buffers, check-final) |
-| Static IR drop | at most 3 % per rail | 0.111 % VDD, 0.097 % VSS, fed at every TopMetal1 pin |
-| Power, workload activity | reported | 85.4 mW, 17.8 mW of it in the clock network |
-| Coverage of the bench | 90 % of lines and branches | 98.9 % lines, 98.0 % branches |
-| Mutants | 85 % of 30 over all modules, 70 % of 20 in control logic | 29 of 30, 19 of 20 |
+| Cells | planned 63,314 (trial synthesis); size limit 64,000 | 50,680 logic cells (52,280 with buffers and ties) |
+| Outline | die area at most 3,242,400 um2, frozen at RTL freeze | 3,242,324 um2; 52.75 % at the floorplan, 55.93 % after routing |
+| Clock gating throughout | no group of four or more flops with one load condition keeps a hold multiplexer, outside the named exceptions | 170 group gates and 4 unit gates; 85.6 % of flops behind a gate; 0 groups outside the exceptions (gating-share) |
+| Clock latency of release 1.0 | clk, fb_clk and port registers within 0.1 ns of r06 at slow | clk 2.207 ns (2.224), fb_clk 0.881 ns (0.857), port registers 2.243 ns (2.243) and 0.836 ns (0.857) (clock-latency) |
+| SRAM clock lead (DR-7) | about 1.0 ns at slow, at least 0.4 ns at fast | least 1.067 / 0.455 ns (clock-latency) |
+| Hold buffers | under 8 % of cell area | 1.41 % (1,693 buffers, check-final) |
+| Static IR drop | at most 3 % per rail | 0.083 % VDD, 0.090 % VSS, fed at every TopMetal1 pin |
+| Power, workload activity | below release 1.0 (85.4 mW, 17.8 mW clock) | 59.0 mW, 11.4 mW of it in the clock network |
+| Cell area | not above release 1.0 (1,187,147 um2) | 1,099,584 um2 |
+| Coverage of the bench | 90 % of lines and branches | 98.6 % lines, 98.2 % branches |
+| Mutants | 85 % of 30 over all modules, 70 % of 20 in control logic | 28 of 30, 19 of 20 |
 | Crossings | every crossing listed and of its scheme | 207 crossings in func, all passed |
-| Routing, DRC, LVS | clean, Metal1 to Metal5 for signals | pass, pass, pass; 0 router violations |
+| Routing, DRC, LVS | clean, Metal1 to Metal5 for signals | pass, pass, pass; 0 router violations, no global-route overflow |
 | Record | main figures within 2 % of runs/signoff.csv | 17 of 17 within bounds |
-| Hand-off views | rebuilt equal to the committed abstract and models | 4 of 4 equal; models within 7 ps of flat timing (check-views) |
+| Hand-off views | rebuilt equal to the committed abstract and models | 7 of 7 equal; models within 16 ps of flat timing in func and shift (check-views) |
+| Equivalence with release 1.0 | every changed module | 11 of 11 proved from reset (prove-gated) |
 | Scan shift, 16 chains | every chain shifts | 16 of 16 pass (check-scan) |
 | Four-state after reset | no control output unknown | 10 of 10 outputs known (check-xprop) |
-| Approved cells only | no cell outside the list | pass on the final netlist (signoff/reports/approved_cells_r06.txt) |
+| Approved cells only | no cell outside the list | pass on the final netlist (signoff/reports/approved_cells_r10.txt) |
 
 ## RTL freeze
 
@@ -112,35 +157,55 @@ registers that stay ungated (`clock-latency-bad`, `gating-share-bad`).
 
 ## Closed and open
 
-Closed in release 1.0: the full sign-off of the routed block with the record and
-outline checks, the hand-off views with their own check, the planned size given as
-measured, and the clock figures for integration.
+Closed in release 1.1: clock gating throughout with register-group gates (design
+review R-4), timing models of shift mode with their check (R-5), a small layout
+picture (R-6), the pins and clock latency of release 1.0 kept, and the global-route
+overflow at capture buffer 0 gone. Closed in release 1.0: the full sign-off of the
+routed block with the record and outline checks, the hand-off views with their own
+check, the planned size given as measured, and the clock figures for integration.
 
 Open:
 
-- Two mutants survive: the history register of the adaptation engine without reset
-  (`history0`, mutant 2), and the window's Q suffix copy loaded on every take, not
-  only at a symbol start (`prev_q`, mutant 95). Both are judged unobservable at the
-  ports by reasoning. The unreset value reaches only the skipped odd tap of word 0,
-  and `prev_q[j]` differs only after slot j of a symbol, where it is not read before
-  the next start. The equivalence checker, run from reset on each mutated module
-  with a budget of 1,200 s (`make prove-mutants`), gave no answer for either, so
-  they are not proved. "Tools of the jessheim_dpd build", section 7, gives the runs.
+- Three mutants survive the sign-off draw on the release 1.1 RTL (28 of 30 and 19 of
+  20 caught, above the bars). In the window, `prev_i` without reset (mutant 1) and
+  the suffix gate's enable stuck at 1 (mutant 14) change only suffix entries that
+  the valid mask keeps from being read before they are written again, which is
+  reasoning, not a proof. In the capture unit, `!ctrl_select` stuck at 0 in
+  `strobe_track` (mutant 109, control) was not analysed. The testbench is locked, so
+  no run was added for them.
+- Two mutants survived release 1.0's draw: the history register of the adaptation
+  engine without reset (`history0`) and the window's Q suffix copy loaded on every
+  take (`prev_q`). Both are judged unobservable at the ports by reasoning, and the
+  equivalence checker gave no answer for either in 1,200 s on release 1.0
+  (`make prove-mutants`; "Tools of the jessheim_dpd build", section 7). Their
+  patches follow the release 1.1 RTL, and those proofs were not run again on it.
 - After a drift the design reports DRIFT or DRIFT_SEEN and does not realign itself
   (specification, section 12).
-- Clock gating is coarse: four gates hold 60.8 % of the flops, and 2,381 free-clock
-  flops hold their value through a multiplexer (specification, section 5.6). The
-  clock network takes 17.8 of 85.4 mW. Fine-grained gating would need an RTL change.
-- The planned size is the trial synthesis figure of 63,314 cells, about twice the
-  first estimate of 32,000 (specification, section 1).
+- Groups of one to three flops that share a load condition keep their hold
+  multiplexer (194 flops), and so do the port registers, the status output
+  registers and the FIFO and queue pointers, by rule (specification, section 5.6).
+- The fb_clk tree is built by the layout flow around the FIFO entry gates, because
+  the tree builder made it 0.3 ns later than release 1.0 (flow notes, section 7.2).
+  The gated flops of fb_clk arrive 57 ps after the free ones at slow.
+- The clk register arrival spread at slow is 0.218 ns against 0.148 ns in release
+  1.0, and the repair pays for it with 1,693 hold buffers (1.41 % of cell area)
+  against 639.
+- The two loop gain registers, which reset to a nonzero value, keep their gates open
+  while the core reset is low, so that the locked testbench, which starts in reset,
+  sees that value (integration notes, section 10).
+- The planned size is the trial synthesis figure of 63,314 cells (specification,
+  section 1); release 1.1 synthesizes to 52,280.
 - The static IR drop is measured with the supply ideal at every TopMetal1 pin shape
   of the block. The chip's grid and its bumps or pads add their own drop, which
   integration must budget (integration notes, section 3.3).
-- Global routing ends with 4 tracks of overflow on 4 gcell edges at the corners of
-  capture buffer 0; the detailed router resolves them without a violation (run r05).
-- The timing models cover functional mode only, and the views check compares the
-  worst path of each interface, not each port. The views' own extraction reads hold
-  at fast up to 40 ps below sign-off's (integration notes, section 2.2).
+- The views check compares the worst path of each interface, not each port, and
+  does not time the typical models. With a real driver on scan_en the shift models
+  read it up to 0.15 ns later than the netlist, and scan_en must stay 1.49 ns after
+  the clk edge at slow (integration notes, section 2.2).
+- The utilization item of the layout check is now an upper bound only (at most
+  57 % in the frozen outline), and no damaged input exercises it. The scan enable
+  item, which now follows inverter pairs, was seen to fail once on a copy of the
+  routed DEF with one inverter of a pair made a buffer, which no make target keeps.
 - RTL simulation from random register values with the core reset already low at
   time zero leaves the flops behind clock gates at their random values until the
   first edge, and an RTL assertion then stops the run. Silicon resets them by level;
