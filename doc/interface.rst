@@ -258,7 +258,7 @@ STATUS  Name         Meaning
 2       ERROR        refused as invalid, no side effect
 3       ABORTED      capture or training stopped by ABORT or a selection change
 4       SLIP         capture ended by a slip, or SLIP_SEEN set at its start
-5       DRIFT        capture ended by a drift, or DRIFT_SEEN set at its start
+5       DRIFT        capture ended by a pair four or more cycles from the calibrated lag
 6       FIFO_FULL    capture ended because the feedback FIFO was full
 7       FLAGGED      capture ended by a reference from an idle slot or an unwritten slot
 8       FB_RESET     capture ended by a feedback reset
@@ -371,18 +371,22 @@ STATUS        2       TRAINING      from TRAIN accepted, or an automatic trainin
 STATUS        3       AUTO          automatic mode runs
 STATUS        4       LOCKED        pairing is in RUN
 STATUS        5       SLIP_SEEN     a slip happened outside a capture
-STATUS        6       DRIFT_SEEN    a drift happened outside a capture
+STATUS        6       reserved      reads 0 (DRIFT_SEEN up to release 1.1)
+STATUS        7       LAG_SET       the selected chain's lag L is calibrated
 STATUS        9:8     BUFFER0       0 FREE, 1 FULL, 2 TRAINING
 STATUS        11:10   BUFFER1       as BUFFER0
 STATUS        12      FILL0         from FILL of chain 0 accepted until its reply is
                                     posted
 STATUS        13      FILL1         as FILL0, for chain 1
+STATUS        15:14   LAG           the selected chain's lag L, as L - 4 (0 while
+                                    LAG_SET is 0)
 STATUS        23:16   AUTO_ERRORS   failed captures of automatic mode, cleared by AUTO,
                                     saturating at 255
+STATUS        31:24   REALIGNS      realignments since the last lock, saturating at 255
 TRAIN_CYCLES  15:0    CYCLES        cycle count of the last completed training
 ============= ======= ============= =======================================================
 
-SLIP_SEEN and DRIFT_SEEN are sticky and clear when a capture starts. TRAIN_CYCLES holds
+SLIP_SEEN is sticky and clears when a capture starts. TRAIN_CYCLES holds
 the count of the last training that completed. For a TRAIN command it equals the count
 in the reply. A training of automatic mode is counted from the cycle in which the
 engine starts it, since it has no packet.
@@ -440,15 +444,17 @@ The commands behave as given in the table below.
        engine has already sent are still written, within five cycles, and stay.
      - OK at once. A stopped manual capture or training replies ABORTED.
 
-A capture started while pairing waits (STATUS.CAPTURE = 1) records from the first
-pair. A capture started during a feedback reset also waits, until pairing locks again
-after the reset. A capture takes 1,024 cycles once pairing runs. When SLIP_SEEN or
-DRIFT_SEEN is set as a capture starts, the capture ends at once with SLIP or DRIFT
-(SLIP first), and both flags clear.
+Every capture starts waiting (STATUS.CAPTURE = 1) and records from the first pair whose
+lag error lies within two cycles of the chain's calibrated lag. A capture started during
+a feedback reset also waits, until pairing locks again after the reset. A capture takes
+1,024 cycles once it records. When SLIP_SEEN is set as a capture starts, the capture
+ends at once with SLIP and the flag clears.
 
-Pairing is by order, so after a re-lock that follows a slip or a feedback reset the
-alignment can move by one sample. Software must measure D again after any slip, drift
-or feedback reset.
+Each chain calibrates its lag L at its first lock after a core reset, and pairing
+realigns itself to L after a drift, a slip, a feedback reset or a change of chain
+(specification, section 4.2). STATUS.LAG_SET and STATUS.LAG show the selected chain's
+L, and STATUS.REALIGNS counts the realignments since the last lock. Software measures
+the delay D again only after a core reset or a change of the analog loop.
 
 7 Refusals
 ----------
@@ -566,10 +572,10 @@ resource, or says that the order is free.
    * - Slip (pop with no reference, or push into a full queue)
      - Pairing returns to WAIT. Inside a capture the capture ends SLIP, outside one
        SLIP_SEEN is set and the next capture ends SLIP at once.
-   * - Drift (pair age moved by 3 or more cycles)
-     - Pairing stays in RUN with the new age. Inside a capture the capture ends
-       DRIFT, outside one DRIFT_SEEN is set and the next capture ends DRIFT at once.
-       The design does not realign itself.
+   * - Drift (eight pairs in a row three or more cycles from L)
+     - Outside a recording capture the next pop skips a reference or is discarded,
+       and REALIGNS counts it. A recording capture ends DRIFT on a pair four or
+       more cycles from L, and the realignment follows.
    * - tx samples offered at edges other than sampling edges, or while rst_n is low
      - Ignored.
    * - txN_first with txN_valid = 0

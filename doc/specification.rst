@@ -94,7 +94,7 @@ names.
      - 1,039
    * - u_capture
      - capture_unit
-     - Pairing, slip and drift detection, buffer writes, automatic mode
+     - Pairing, lag calibration and realignment, buffer writes, automatic mode
      - 2,100
      - 3,934
    * - u_adaptation
@@ -146,6 +146,13 @@ one-hot slot phase. No function at the ports changes, and each changed module is
 proved equal to its release 1.0 form from reset. Synthesis gives 52,288 cells with
 8,970 registers, and the netlist fills the frozen outline to 52.75 % at the
 floorplan.
+
+Release 1.2 changes the capture unit's pairing and the STATUS path after the freeze,
+for the second plan review's case 2 (pairing by order loses the alignment between the
+asynchronous clocks) and its rows DE-1 to DE-8, which section 12 of release 1.1
+listed open. Each chain calibrates its lag and pairing realigns to it (section 4.2).
+The change is made as a functional ECO on the routed release 1.1 layout, so the pins,
+the abstract, the grid and the placement of release 1.1 stay (section 8).
 
 ================================== ===================
 Quantity                           Value at freeze
@@ -529,28 +536,111 @@ The pairing states are given in the table below.
      - the first pair after WAIT
      - pairs with the oldest queued reference.
 
-On entering RUN the unit stores the age of the first pair,
-age0 = (pop cycle count - push_time) mod 16. Waiting for two references keeps the
-queue level between one and three under the synchronizers' one-cycle uncertainty, so a
-pop that resolves a cycle late does not find the queue empty. Because WAIT keeps only
-the two newest references, pairing locks at the same level after a pause in the pops.
-A pop sees the queue as it stood before a push of the same cycle.
+The age of a pair is (pop cycle count - push_time) mod 16. Waiting for two references
+keeps the queue level between one and three under the synchronizers' one-cycle
+uncertainty, so a pop that resolves a cycle late does not find the queue empty, and the
+lock pair reads an age of 4 to 7. Because WAIT keeps only the two newest references,
+pairing locks at the same level after a pause in the pops. A pop sees the queue as it
+stood before a push of the same cycle.
 
 A pop with an empty queue, or a push into a full queue (the push is dropped), is a
-slip, and pairing returns to WAIT with an empty queue. A pair whose age differs from
-age0 by three or more cycles, taking the mod-16 difference as signed, is a drift.
-age0 then takes the new age and pairing stays in RUN. The threshold of three cycles
-lies above the one cycle that the synchronizers' uncertainty moves the age at a fixed
-phase, and below the four cycles of a whole sample, so a slow frequency offset is
-reported before a sample of alignment is lost. Outside a capture a slip sets
-STATUS.SLIP_SEEN and a drift sets STATUS.DRIFT_SEEN. Both flags are sticky.
+slip, and pairing returns to WAIT with an empty queue. Outside a capture a slip sets
+STATUS.SLIP_SEEN, which is sticky.
+
+Each chain keeps a calibrated lag L of 4 to 7 cycles with a flag LAG_SET. Both are
+cleared by the core reset and by nothing else, so a DELAY write, a selection change, a
+slip and a feedback reset leave them as they are. The lag error of a pair is
+e = (age - L) mod 16, read as a signed number from -8 to +7, with L of the selected
+chain. Pairing locks by order, so a lock can take a reference one sample away from the
+calibration. The realignment rules below bring every such lock back to L, so the
+alignment and the delay D that software finds from one capture hold until the next
+core reset.
+
+4.2.1 Calibration
+^^^^^^^^^^^^^^^^^
+
+When pairing locks on a chain whose LAG_SET is 0, the lock pair and the seven pairs
+after it are counted by age in four counters, for ages 4, 5, 6 and 7. An age below 4
+counts as 4 and an age above 7 as 7. With the eighth pair, L takes the age with the
+highest count (the lower age on a tie) and LAG_SET is set. A majority is taken because
+a single pair can be the uncommon reading of a synchronizer whose edge sits at its
+boundary. A slip, a feedback reset or a selection change before the eighth pair drops
+the counts, and the next lock starts them again. Until LAG_SET is 1 no lag error is
+formed: the run counts stay at 0, nothing is realigned, and a capture waits.
+
+4.2.2 Realignment
+^^^^^^^^^^^^^^^^^
+
+Two run counts of 0 to 8 follow the pairs once LAG_SET is 1. RUN_LATE counts
+consecutive pairs with e of +3 or more, and RUN_EARLY consecutive pairs with e of -3 or
+less. A pair outside the run clears its count, and a count of 8 holds until the
+realignment. While no capture is recording, the first pop after RUN_LATE reaches 8
+skips the oldest queued reference: it pairs with the second oldest and takes both. The
+first pop after RUN_EARLY reaches 8 is discarded unpaired and the queue keeps its
+references. Either action is a realignment. It clears both run counts and adds one to
+STATUS.REALIGNS, which saturates at 255. A skip that finds fewer than two references
+queued is a slip instead, and is not counted as a realignment. Every lock clears both
+run counts and REALIGNS.
+
+A skip moves the age by -4 and a discard by +4 cycles, so a lag error of +3 or -3
+returns to -1 or +1. Both counts are cleared at each realignment because a discard
+gives no pair, and a count that stayed at 8 would discard every following pop until
+the queue overflowed. The threshold of three cycles lies above the one cycle that the
+synchronizers' uncertainty moves the age at a fixed phase, and a run of eight pairs
+keeps a realignment from following a single uncommon reading.
+
+4.2.3 Order of events
+^^^^^^^^^^^^^^^^^^^^^
+
+The realignment is decided at the pop from the run counts and the capture state as they
+stand at the start of the cycle. The table below gives the outcome when other events
+fall in the same cycle as a pop that would realign.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Event in the same cycle
+     - Outcome
+   * - Core reset
+     - Everything is reset, L and LAG_SET included.
+   * - fb_reset_seen, SELECT cleared or TRAIN_CHAIN changed
+     - The queue is emptied and pairing enters WAIT (OFF when SELECT is 0). No
+       realignment is made or counted.
+   * - Push into a full queue, or a skip with fewer than two references
+     - A slip. Pairing enters WAIT and no realignment is counted.
+   * - CAPTURE or an automatic capture start
+     - The realignment is made, because no capture was recording at the start of the
+       cycle. The capture starts waiting and tests the pairs after it.
+   * - Lock
+     - Cannot coincide, since a lock is made in WAIT and a realignment in RUN.
+
+4.2.4 Alignment error
+^^^^^^^^^^^^^^^^^^^^^
+
+A capture records from its first pair with e of -2 to +2, and ends with DRIFT on a
+pair with e of +4 or more or -4 or less (section 4.3). A capture of 256 pairs lasts
+1,024 cycles, during which an offset of 100 ppm between fb_clk and a quarter of clk
+moves the lag by 0.10 cycles. A recorded pair therefore reads an age within three
+cycles of L for every offset up to 100 ppm, and its true lag, which the synchronizer
+reading can miss by up to one cycle, lies within 3.1 cycles of L, below the four cycles
+of a whole sample. No capture inside that range ends with DRIFT. Outside captures the
+lag error of an offset of 100 ppm grows by one cycle in 10,000 cycles, so a realignment
+follows about every 40,000 cycles (0.3 ms) and costs one pop. At larger offsets
+captures can end with DRIFT, and still no pair a sample from the calibration is
+recorded.
 
 4.3 Captures
 ~~~~~~~~~~~~
 
-A capture records the next 256 pairs into addresses 0 to 255 of its buffer, one pair a
-slot, so it takes 256 slots (1,024 cycles) with pairing in RUN. A capture started while
-pairing is in WAIT begins with the first pair. Each entry holds a 60-bit capture word,
+A capture records 256 pairs into addresses 0 to 255 of its buffer, one pair a slot, so
+it takes 256 slots (1,024 cycles) with pairing in RUN. It starts waiting
+(STATUS.CAPTURE = 1) and tests every pair: the first pair with a lag error of -2 to +2
+(section 4.2) is recorded at address 0, and the capture records from then on
+(STATUS.CAPTURE = 2). A capture started while pairing is in WAIT, or before the chain's
+L is set, waits in the same way. A waiting capture does not hold back a realignment,
+so it waits at most until the realignment that brings the lag error back within two
+cycles. Each entry holds a 60-bit capture word,
 laid out as in the table below.
 
 ========= ==================================================
@@ -576,16 +666,19 @@ FB_RESET      fb_reset_seen rising during the capture (section 5.3)
 ABORTED       the ABORT command, SELECT cleared, or TRAIN_CHAIN changed
 SLIP          a slip during the capture, or SLIP_SEEN set when it starts
 FIFO_FULL     the FIFO is full
-DRIFT         a drift during the capture, or DRIFT_SEEN set (and SLIP_SEEN clear) at start
-FLAGGED       a pair whose reference flag is 0
+DRIFT         a pair with a lag error of +4 or more or -4 or less while recording
+FLAGGED       a pair that would be recorded and whose reference flag is 0
 ============= ===========================================================================
 
 A capture started while fb_reset_seen is still 1 does not end with FB_RESET. It waits
 (STATUS.CAPTURE = 1) until pairing locks again after the feedback reset, and only a
 feedback reset that arrives later ends it.
 
-When SLIP_SEEN or DRIFT_SEEN is set as a capture starts, the capture ends at once with
-that status, SLIP taking precedence, and both flags clear. The buffer that the capture
+When SLIP_SEEN is set as a capture starts, the capture ends at once with SLIP and the
+flag clears. A pair that a waiting capture passes over, because its lag error lies
+outside -2 to +2, ends nothing. No realignment is made while a capture records, and the
+run counts go on counting through it, so a realignment that falls due during a capture
+is made at the first pop after the capture ends. The buffer that the capture
 picked is left FREE, as after any other error. A FLAGGED capture shows that the delay
 line reached an idle slot or a slot before its first write, so no pair of such a
 capture is ever stored as good data.
@@ -1160,11 +1253,10 @@ which no control output is unknown after reset, are checked by scripts of the pr
 12 Limitations
 --------------
 
-After a drift the design reports DRIFT or DRIFT_SEEN but does not realign itself.
-Pairing is by order, so after a re-lock that follows a slip or a feedback reset the
-alignment can move by one sample when the feedback phase sits on the synchronizer
-boundary. Software therefore measures D again from a new capture after any slip, drift
-or feedback reset.
+Pairing is realigned to each chain's calibrated lag for offsets between fb_clk and a
+quarter of clk up to 100 ppm (section 4.2.4). Software measures the delay D again only
+after a core reset or a change of the analog loop. Larger offsets are outside the
+design range: captures can then end with DRIFT, and automatic mode retries them.
 
 The block has about twice the cells of the first plan's estimate, and the planned
 size is the trial synthesis figure (section 1). The outline is the one fixed at RTL
