@@ -31,7 +31,9 @@ module capture_unit (
     output logic [1:0]  cap_state,
     output logic        locked,
     output logic        slip_seen,
-    output logic        drift_seen,
+    output logic        lag_set,
+    output logic [1:0]  lag,
+    output logic [7:0]  realigns,
     output logic [1:0]  buf0_state,
     output logic [1:0]  buf1_state,
     output logic        auto_active,
@@ -207,6 +209,21 @@ module capture_unit (
     assign push = bin_strobe && strobe_track[5];
 
     // ==========================================================================
+    // Realignment
+    // ==========================================================================
+
+    logic [3:0] run_late;
+    logic [3:0] run_early;
+    logic       capture_recording;
+    logic       skip_due;
+    logic       discard_due;
+
+    // A realignment is decided from registered counts and capture state only,
+    // so a capture that starts in the same cycle does not hold it back.
+    assign skip_due    = run_late == 4'd8 && !capture_recording;
+    assign discard_due = run_early == 4'd8 && !capture_recording;
+
+    // ==========================================================================
     // Pairing queue
     // ==========================================================================
 
@@ -217,18 +234,25 @@ module capture_unit (
     logic [2:0]  queue_count;
     logic [2:0]  count_next;
     logic [1:0]  append_index;
+    logic [1:0]  take_count;
     logic [3:0]  cycle_count;
     logic [3:0]  oldest_age;
+    logic [3:0]  second_age;
     logic        queue_clear;
     logic        take;
+    logic        take_two;
     logic        append;
     logic        pair_now;
     logic        lock_now;
     logic        slip_now;
+    logic        skip_now;
+    logic        discard_now;
+    logic        realign_now;
 
     assign push_entry  = {late_flag, bin, late_i, late_q, cycle_count};
     assign queue_clear = !ctrl_select || selection_event || fb_reset_seen;
     assign oldest_age  = cycle_count - queue[0][3:0];
+    assign second_age  = cycle_count - queue[1][3:0];
 
     // Queue moves for this cycle
     // A pop sees the queue as it stood before a push of the same cycle. In
@@ -237,10 +261,13 @@ module capture_unit (
     always_comb begin
         pair_state_next = pair_state;
         take            = 1'b0;
+        take_two        = 1'b0;
         append          = 1'b0;
         pair_now        = 1'b0;
         lock_now        = 1'b0;
         slip_now        = 1'b0;
+        skip_now        = 1'b0;
+        discard_now     = 1'b0;
         if (queue_clear) begin
             pair_state_next = ctrl_select ? PAIR_WAIT : PAIR_OFF;
         end else begin
@@ -260,7 +287,16 @@ module capture_unit (
                     end
                 end
                 PAIR_RUN: begin
-                    if (pop_valid && queue_count == 3'd0) begin
+                    if (pop_valid && skip_due && queue_count < 3'd2) begin
+                        slip_now = 1'b1;
+                    end else if (pop_valid && skip_due) begin
+                        pair_now = 1'b1;
+                        take     = 1'b1;
+                        take_two = 1'b1;
+                        skip_now = 1'b1;
+                    end else if (pop_valid && discard_due) begin
+                        discard_now = 1'b1;
+                    end else if (pop_valid && queue_count == 3'd0) begin
                         slip_now = 1'b1;
                     end else if (pop_valid) begin
                         pair_now = 1'b1;
@@ -274,7 +310,10 @@ module capture_unit (
                     if (slip_now) begin
                         pair_now        = 1'b0;
                         take            = 1'b0;
+                        take_two        = 1'b0;
                         append          = 1'b0;
+                        skip_now        = 1'b0;
+                        discard_now     = 1'b0;
                         pair_state_next = PAIR_WAIT;
                     end
                 end
@@ -285,15 +324,18 @@ module capture_unit (
         end
     end
 
+    assign take_count  = {take_two, take && !take_two};
+    assign realign_now = skip_now || discard_now;
+
     always_comb begin
         if (queue_clear || slip_now) begin
             count_next = 3'd0;
         end else begin
-            count_next = queue_count - {2'd0, take} + {2'd0, append};
+            count_next = queue_count - {1'b0, take_count} + {2'd0, append};
         end
     end
 
-    assign append_index = 2'(queue_count - {2'd0, take});
+    assign append_index = 2'(queue_count - {1'b0, take_count});
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -308,10 +350,15 @@ module capture_unit (
     end
 
     // Queue entries
-    // A take shifts the entries down, and the entry at the append index takes
-    // the new reference in place of its shifted value.
-    logic [3:0] queue_append;
-    logic [3:0] queue_load;
+    // A take shifts the entries down, by two on a skip, and the entry at the
+    // append index takes the new reference in place of its shifted value.
+    logic [3:0]  queue_append;
+    logic [3:0]  queue_load;
+    logic [39:0] shift_entry [3];
+
+    assign shift_entry[0] = take_two ? queue[2] : queue[1];
+    assign shift_entry[1] = take_two ? queue[3] : queue[2];
+    assign shift_entry[2] = queue[3];
 
     always_comb begin
         for (int index = 0; index < 4; index++) begin
@@ -335,7 +382,7 @@ module capture_unit (
 
         if (index < 3) begin : g_shift
             always_ff @(posedge queue_clk) begin
-                queue_entry <= queue_append[index] ? push_entry : queue[index + 1];
+                queue_entry <= queue_append[index] ? push_entry : shift_entry[index];
             end
         end else begin : g_top
             always_ff @(posedge queue_clk) begin
@@ -381,42 +428,191 @@ module capture_unit (
             pair_feedback  <= 24'd0;
             pair_age       <= 4'd0;
         end else begin
-            pair_reference <= queue[0][39:4];
+            pair_reference <= skip_now ? queue[1][39:4] : queue[0][39:4];
             pair_feedback  <= {pop_i, pop_q};
-            pair_age       <= oldest_age;
+            pair_age       <= skip_now ? second_age : oldest_age;
         end
     end
 
     assign locked = pair_state == PAIR_RUN;
 
     // ==========================================================================
-    // Drift
+    // Lag error
     // ==========================================================================
 
-    logic [3:0] age0;
-    logic [3:0] age_step;
-    logic       drift_now;
+    logic [1:0] chain_lag [2];
+    logic [1:0] chain_lag_set;
+    logic [3:0] lag_error;
+    logic       error_late;
+    logic       error_early;
+    logic       error_window;
+    logic       error_drift;
     logic       pair_flag;
 
-    // Signed mod-16 step of 3 or more either way
-    assign age_step  = pair_age - age0;
-    assign drift_now = pair_valid && !pair_lock && age_step >= 4'd3 && age_step <= 4'd13;
+    assign lag_set   = chain_lag_set[ctrl_train_chain];
+    assign lag       = chain_lag[ctrl_train_chain];
+    assign lag_error = pair_age - {2'b01, lag};
     assign pair_flag = pair_reference[35];
 
-    logic age_clk;
+    // Bands of the signed mod-16 error
+    assign error_late   = lag_error >= 4'd3 && lag_error <= 4'd7;
+    assign error_early  = lag_error >= 4'd8 && lag_error <= 4'd13;
+    assign error_window = lag_error <= 4'd2 || lag_error >= 4'd14;
+    assign error_drift  = lag_error >= 4'd4 && lag_error <= 4'd12;
 
-    clock_gate u_age_gate (
+    // ==========================================================================
+    // Calibration
+    // ==========================================================================
+
+    logic [2:0] age_count [4];
+    logic [2:0] calibration_count;
+    logic [1:0] age_class;
+    logic       calibration_pair;
+    logic       calibration_end;
+    logic [3:0] age_total [4];
+    logic [1:0] lower_pick;
+    logic [1:0] upper_pick;
+    logic [3:0] lower_total;
+    logic [3:0] upper_total;
+    logic [1:0] lag_pick;
+
+    // Ages outside 4 to 7 count at the nearer end
+    always_comb begin
+        if (pair_age < 4'd4) begin
+            age_class = 2'd0;
+        end else if (pair_age > 4'd7) begin
+            age_class = 2'd3;
+        end else begin
+            age_class = pair_age[1:0];
+        end
+    end
+
+    // A pair in a cycle that clears the queue may belong to the chain selected
+    // before, so it neither counts nor sets a lag. The next lock restarts.
+    assign calibration_pair = pair_valid && !queue_clear && (pair_lock || calibration_count != 3'd0);
+    assign calibration_end  = calibration_pair && !pair_lock && calibration_count == 3'd7;
+
+    // The count of pairs wraps from 7 to 0 with the eighth pair, which ends
+    // the calibration. A lock on a calibrated chain leaves it at 0.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            calibration_count <= 3'd0;
+        end else if (calibration_pair && pair_lock) begin
+            calibration_count <= lag_set ? 3'd0 : 3'd1;
+        end else if (calibration_pair) begin
+            calibration_count <= calibration_count + 3'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int index = 0; index < 4; index++) begin
+                age_count[index] <= 3'd0;
+            end
+        end else begin
+            for (int index = 0; index < 4; index++) begin
+                if (calibration_pair && pair_lock) begin
+                    age_count[index] <= {2'd0, age_class == index[1:0]};
+                end else if (calibration_pair && age_class == index[1:0]) begin
+                    age_count[index] <= age_count[index] + 3'd1;
+                end
+            end
+        end
+    end
+
+    // Majority of the eight pairs, the lower age on a tie
+    always_comb begin
+        for (int index = 0; index < 4; index++) begin
+            age_total[index] = {1'b0, age_count[index]} + {3'd0, age_class == index[1:0]};
+        end
+    end
+
+    assign lower_pick  = age_total[1] > age_total[0] ? 2'd1 : 2'd0;
+    assign lower_total = age_total[1] > age_total[0] ? age_total[1] : age_total[0];
+    assign upper_pick  = age_total[3] > age_total[2] ? 2'd3 : 2'd2;
+    assign upper_total = age_total[3] > age_total[2] ? age_total[3] : age_total[2];
+    assign lag_pick    = upper_total > lower_total ? upper_pick : lower_pick;
+
+    // Lag of each chain, kept until the core reset
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chain_lag[0]  <= 2'd0;
+            chain_lag[1]  <= 2'd0;
+            chain_lag_set <= 2'd0;
+        end else begin
+            for (int index = 0; index < 2; index++) begin
+                if (calibration_end && ctrl_train_chain == index[0]) begin
+                    chain_lag[index]     <= lag_pick;
+                    chain_lag_set[index] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // ==========================================================================
+    // Run counts and realignments
+    // ==========================================================================
+
+    logic [3:0] late_base;
+    logic [3:0] early_base;
+    logic       run_clk;
+    logic       realigns_load;
+    logic       realigns_clk;
+
+    // The lock pair counts from zero
+    assign late_base  = pair_lock ? 4'd0 : run_late;
+    assign early_base = pair_lock ? 4'd0 : run_early;
+
+    clock_gate u_run_gate (
         .clk         (clk),
-        .enable      (pair_valid && (pair_lock || drift_now)),
+        .enable      (pair_valid || realign_now),
         .test_enable (scan_en),
-        .gclk        (age_clk)
+        .gclk        (run_clk)
     );
 
-    always_ff @(posedge age_clk or negedge rst_n) begin
+    // A realignment in the cycle of a pair clears both counts, and that pair
+    // is not counted. It only happens with pops in consecutive cycles.
+    always_ff @(posedge run_clk or negedge rst_n) begin
         if (!rst_n) begin
-            age0 <= 4'd0;
+            run_late  <= 4'd0;
+            run_early <= 4'd0;
+        end else if (realign_now || !lag_set) begin
+            run_late  <= 4'd0;
+            run_early <= 4'd0;
         end else begin
-            age0 <= pair_age;
+            if (!error_late) begin
+                run_late <= 4'd0;
+            end else if (late_base != 4'd8) begin
+                run_late <= late_base + 4'd1;
+            end else begin
+                run_late <= late_base;
+            end
+            if (!error_early) begin
+                run_early <= 4'd0;
+            end else if (early_base != 4'd8) begin
+                run_early <= early_base + 4'd1;
+            end else begin
+                run_early <= early_base;
+            end
+        end
+    end
+
+    assign realigns_load = lock_now || (realign_now && realigns != 8'hFF);
+
+    clock_gate u_realigns_gate (
+        .clk         (clk),
+        .enable      (realigns_load),
+        .test_enable (scan_en),
+        .gclk        (realigns_clk)
+    );
+
+    always_ff @(posedge realigns_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            realigns <= 8'd0;
+        end else if (lock_now) begin
+            realigns <= 8'd0;
+        end else begin
+            realigns <= realigns + 8'd1;
         end
     end
 
@@ -460,8 +656,9 @@ module capture_unit (
     logic           auto_capture_start;
     logic           capture_begin;
     logic           start_slip;
-    logic           start_drift;
     logic           selection_lost;
+    logic           drift_now;
+    logic           pair_record;
     logic           capture_error;
     logic [3:0]     error_status;
     logic           record;
@@ -475,8 +672,13 @@ module capture_unit (
                              && (primary_free || secondary_free);
     assign capture_begin      = !capturing && (cmd_capture || auto_capture_start);
     assign start_slip         = slip_seen || slip_event;
-    assign start_drift        = drift_seen || drift_now;
     assign selection_lost     = !ctrl_select || ctrl_train_chain != capture_chain;
+    assign capture_recording  = capture_state == CAPTURE_RECORDING;
+
+    // A waiting capture takes the first pair within two cycles of the lag, and
+    // a recording one every pair that does not end it with DRIFT.
+    assign drift_now   = capture_recording && pair_valid && error_drift;
+    assign pair_record = pair_valid && (capture_recording ? !error_drift : lag_set && error_window);
 
     // Error order for a cycle with several causes. A capture that starts while
     // fb_reset_seen is still high waits for pairing to lock again, and only a
@@ -494,23 +696,23 @@ module capture_unit (
             error_status = STATUS_FIFO_FULL;
         end else if (drift_now) begin
             error_status = STATUS_DRIFT;
-        end else if (pair_valid && !pair_flag) begin
+        end else if (pair_record && !pair_flag) begin
             error_status = STATUS_FLAGGED;
         end else begin
             capture_error = 1'b0;
         end
     end
 
-    assign record           = capturing && !capture_error && pair_valid;
+    assign record           = capturing && !capture_error && pair_record;
     assign capture_complete = record && pair_count == 8'd255;
 
     always_comb begin
         capture_end = 1'b0;
         end_status  = STATUS_OK;
         end_auto    = capture_auto;
-        if (capture_begin && (start_slip || start_drift)) begin
+        if (capture_begin && start_slip) begin
             capture_end = 1'b1;
-            end_status  = start_slip ? STATUS_SLIP : STATUS_DRIFT;
+            end_status  = STATUS_SLIP;
             end_auto    = !cmd_capture;
         end else if (capturing && capture_error) begin
             capture_end = 1'b1;
@@ -528,7 +730,6 @@ module capture_unit (
             capture_chain  <= 1'b0;
             reset_at_start <= 1'b0;
             slip_seen      <= 1'b0;
-            drift_seen     <= 1'b0;
         end else begin
             if (!fb_reset_seen) begin
                 reset_at_start <= 1'b0;
@@ -539,11 +740,8 @@ module capture_unit (
                 capture_auto   <= !cmd_capture;
                 capture_chain  <= ctrl_train_chain;
                 slip_seen      <= 1'b0;
-                drift_seen     <= 1'b0;
-                if (start_slip || start_drift) begin
+                if (start_slip) begin
                     capture_state <= CAPTURE_IDLE;
-                end else if (locked) begin
-                    capture_state <= CAPTURE_RECORDING;
                 end else begin
                     capture_state <= CAPTURE_WAITING;
                 end
@@ -552,13 +750,8 @@ module capture_unit (
             end else if (record) begin
                 capture_state <= CAPTURE_RECORDING;
             end
-            if (!capturing && !capture_begin) begin
-                if (slip_event) begin
-                    slip_seen <= 1'b1;
-                end
-                if (drift_now) begin
-                    drift_seen <= 1'b1;
-                end
+            if (!capturing && !capture_begin && slip_event) begin
+                slip_seen <= 1'b1;
             end
         end
     end

@@ -56,7 +56,9 @@ module config_unit (
     input  logic [1:0]   cap_state,
     input  logic         locked,
     input  logic         slip_seen,
-    input  logic         drift_seen,
+    input  logic         lag_set,
+    input  logic [1:0]   lag,
+    input  logic [7:0]   realigns,
     input  logic [1:0]   buf0_state,
     input  logic [1:0]   buf1_state,
     input  logic         auto_active,
@@ -625,8 +627,8 @@ module config_unit (
     logic        decision_auto;
     logic        decision_abort;
 
-    assign status_word = {8'd0, auto_errors, 2'd0, fill_owed, buf1_state, buf0_state,
-                          1'b0, drift_seen, slip_seen, locked, auto_active,
+    assign status_word = {realigns, auto_errors, lag, fill_owed, buf1_state, buf0_state,
+                          lag_set, 1'b0, slip_seen, locked, auto_active,
                           training_running, cap_state};
 
     assign addr_known     = packet_addr[7:4] == 4'h1 || packet_addr <= ADDR_TRAIN_CYCLES;

@@ -113,7 +113,9 @@ module jessheim_dpd #(
     logic [1:0]   cap_state;
     logic         locked;
     logic         slip_seen;
-    logic         drift_seen;
+    logic         lag_set;
+    logic [1:0]   lag;
+    logic [7:0]   realigns;
     logic [1:0]   buf0_state;
     logic [1:0]   buf1_state;
     logic         auto_active;
@@ -191,7 +193,9 @@ module jessheim_dpd #(
         .cap_state        (cap_state),
         .locked           (locked),
         .slip_seen        (slip_seen),
-        .drift_seen       (drift_seen),
+        .lag_set          (lag_set),
+        .lag              (lag),
+        .realigns         (realigns),
         .buf0_state       (buf0_state),
         .buf1_state       (buf1_state),
         .auto_active      (auto_active),
@@ -418,7 +422,9 @@ module jessheim_dpd #(
         .cap_state        (cap_state),
         .locked           (locked),
         .slip_seen        (slip_seen),
-        .drift_seen       (drift_seen),
+        .lag_set          (lag_set),
+        .lag              (lag),
+        .realigns         (realigns),
         .buf0_state       (buf0_state),
         .buf1_state       (buf1_state),
         .auto_active      (auto_active),
