@@ -378,7 +378,7 @@ STATUS        11:10   BUFFER1       as BUFFER0
 STATUS        12      FILL0         from FILL of chain 0 accepted until its reply is
                                     posted
 STATUS        13      FILL1         as FILL0, for chain 1
-STATUS        15:14   LAG           the selected chain's lag L, as L - 4 (0 while
+STATUS        15:14   LAG           the selected chain's lag L, as L - 5 (0 while
                                     LAG_SET is 0)
 STATUS        23:16   AUTO_ERRORS   failed captures of automatic mode, cleared by AUTO,
                                     saturating at 255

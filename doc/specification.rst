@@ -538,20 +538,20 @@ The pairing states are given in the table below.
 
 The age of a pair is (pop cycle count - push_time) mod 16. Waiting for two references
 keeps the queue level between one and three under the synchronizers' one-cycle
-uncertainty, so a pop that resolves a cycle late does not find the queue empty, and the
-lock pair reads an age of 4 to 7. Because WAIT keeps only the two newest references,
-pairing locks at the same level after a pause in the pops. A pop sees the queue as it
-stood before a push of the same cycle.
+uncertainty, so a pop that resolves a cycle late does not find the queue empty. A pop sees the
+queue as it stood before a push of the same cycle, so the lock pair reads an age of 5
+to 8. Because WAIT keeps only the two newest references,
+pairing locks at the same level after a pause in the pops.
 
 A pop with an empty queue, or a push into a full queue (the push is dropped), is a
 slip, and pairing returns to WAIT with an empty queue. Outside a capture a slip sets
 STATUS.SLIP_SEEN, which is sticky.
 
-Each chain keeps a calibrated lag L of 4 to 7 cycles with a flag LAG_SET. Both are
+Each chain keeps a calibrated lag L of 5 to 8 cycles with a flag LAG_SET. Both are
 cleared by the core reset and by nothing else, so a DELAY write, a selection change, a
 slip and a feedback reset leave them as they are. The lag error of a pair is
-e = (age - L) mod 16, read as a signed number from -8 to +7, with L of the selected
-chain. Pairing locks by order, so a lock can take a reference one sample away from the
+e = (age - L) mod 16, read as a signed number from -8 to +7, with L of the chain that
+CONTROL.TRAIN_CHAIN selects. Pairing locks by order, so a lock can take a reference one sample away from the
 calibration. The realignment rules below bring every such lock back to L, so the
 alignment and the delay D that software finds from one capture hold until the next
 core reset.
@@ -560,13 +560,16 @@ core reset.
 ^^^^^^^^^^^^^^^^^
 
 When pairing locks on a chain whose LAG_SET is 0, the lock pair and the seven pairs
-after it are counted by age in four counters, for ages 4, 5, 6 and 7. An age below 4
-counts as 4 and an age above 7 as 7. With the eighth pair, L takes the age with the
+after it are counted by age in four counters, for ages 5, 6, 7 and 8. An age below 5
+counts as 5 and an age above 8 as 8. The range is that of the lock ages, so that L
+sits at the age of the lock pair's phase and the window of the lag error stays
+centred on it. With the eighth pair, L takes the age with the
 highest count (the lower age on a tie) and LAG_SET is set. A majority is taken because
 a single pair can be the uncommon reading of a synchronizer whose edge sits at its
 boundary. A slip, a feedback reset or a selection change before the eighth pair drops
 the counts, and the next lock starts them again. Until LAG_SET is 1 no lag error is
-formed: the run counts stay at 0, nothing is realigned, and a capture waits.
+formed: the run counts stay at 0, nothing is realigned, and a capture waits. The first
+lag error is formed on the pair after the eighth.
 
 4.2.2 Realignment
 ^^^^^^^^^^^^^^^^^
@@ -579,8 +582,9 @@ skips the oldest queued reference: it pairs with the second oldest and takes bot
 first pop after RUN_EARLY reaches 8 is discarded unpaired and the queue keeps its
 references. Either action is a realignment. It clears both run counts and adds one to
 STATUS.REALIGNS, which saturates at 255. A skip that finds fewer than two references
-queued is a slip instead, and is not counted as a realignment. Every lock clears both
-run counts and REALIGNS.
+queued is a slip instead, and is not counted as a realignment. A discard takes no
+reference, so it is never a slip by itself. Every lock clears both run counts and
+REALIGNS, and the lock pair is the first pair that the counts see.
 
 A skip moves the age by -4 and a discard by +4 cycles, so a lag error of +3 or -3
 returns to -1 or +1. Both counts are cleared at each realignment because a discard

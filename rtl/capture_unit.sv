@@ -451,7 +451,7 @@ module capture_unit (
 
     assign lag_set   = chain_lag_set[ctrl_train_chain];
     assign lag       = chain_lag[ctrl_train_chain];
-    assign lag_error = pair_age - {2'b01, lag};
+    assign lag_error = pair_age - ({2'd0, lag} + 4'd5);
     assign pair_flag = pair_reference[35];
 
     // Bands of the signed mod-16 error
@@ -476,14 +476,14 @@ module capture_unit (
     logic [3:0] upper_total;
     logic [1:0] lag_pick;
 
-    // Ages outside 4 to 7 count at the nearer end
+    // Ages outside 5 to 8 count at the nearer end
     always_comb begin
-        if (pair_age < 4'd4) begin
+        if (pair_age < 4'd5) begin
             age_class = 2'd0;
-        end else if (pair_age > 4'd7) begin
+        end else if (pair_age > 4'd8) begin
             age_class = 2'd3;
         end else begin
-            age_class = pair_age[1:0];
+            age_class = 2'(pair_age - 4'd5);
         end
     end
 
