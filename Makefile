@@ -511,6 +511,19 @@ bench:
 early: $(PNR_DIR)/$(PLACED).def
 	signoff run $(SIGNOFF_CFG) --early $(PNR_DIR)/$(PLACED).def --out $(BUILD)/signoff/early
 
+# The IR check feeds each rail where the chip's TopMetal2 straps cross the
+# block's TopMetal1 straps. The points are committed, and are written again
+# only when the block's grid or the chip's straps change.
+FEED_DEF          ?= $(FINAL_DEF)
+CHIP_STRAP_PITCH  := 75.6
+CHIP_STRAP_WIDTH  := 2.2
+CHIP_STRAP_OFFSET := 13.6
+
+.PHONY: feed-points
+feed-points:
+	python3 scripts/feed_points.py --def $(FEED_DEF) --pitch $(CHIP_STRAP_PITCH) \
+	  --width $(CHIP_STRAP_WIDTH) --offset $(CHIP_STRAP_OFFSET) --out signoff/$(TOP).feed.toml
+
 # ------------------------------------------------------------------------------
 #  Floorplan and scan targets
 # ------------------------------------------------------------------------------
