@@ -2,7 +2,9 @@
 # jessheim_dpd.toml : sign-off configuration of the flat block
 # ==============================================================================
 
-include = "signoff/jessheim_dpd.limits.toml"
+# The IR check feeds each rail where the chip's TopMetal2 straps cross the
+# block's TopMetal1 straps (make feed-points).
+include = ["signoff/jessheim_dpd.limits.toml", "signoff/jessheim_dpd.feed.toml"]
 design  = "design.json"
 patience = 3
 
