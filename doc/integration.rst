@@ -227,18 +227,56 @@ only. The SRAM array supply (VDDARRAY!) is joined to VDD inside the block.
 3.3 IR drop
 ~~~~~~~~~~~
 
-The block's own limit is the specification's 3% static drop on each rail (32.4 mV at
-1.08 V), measured from its TopMetal1 pins. At chip level the drop of the chip's grid
-up to those pins adds to the block's own, so the chip must leave room for it in its
-own budget. The sign-off run of run r10 measured a static drop of 1.00 mV
-(0.083 %) on VDD and 1.08 mV (0.090 %) on VSS at the workload's activity
-(59.0 mW), with the supply ideal at every TopMetal1 pin shape (release 1.0: 0.111
-% at 85.4 mW). The block therefore uses 3.3 % of a 32.4 mV budget, and the
-chip's grid and bumps may take the rest. That figure is the block's best case.
-"Layout stages of jessheim_dpd", section 3.2, estimates 9.8 mV (0.9%) on the worst
-path with each TopMetal1 strap fed at its two ends only, for an estimated 100 mW of
-release 1.0, which is the block's share if the chip feeds the straps only at the
-core's edges.
+The block's own limit is the specification's 3 % static drop on each rail (32.4 mV at
+1.08 V). It is measured from the points where the chip feeds the block, which are
+taken to be the crossings of the chip's TopMetal2 straps with the block's TopMetal1
+straps of the same rail. The block assumes the chip grid in the table below. It is
+the stock chip grid of the SG13G2 platform of OpenROAD-flow-scripts, whose TopMetal2
+straps have the width and pitch of the block's TopMetal1 straps and run in the
+layer's preferred direction, across them.
+
+=====================  =========================================================
+Chip grid over block   Assumption
+=====================  =========================================================
+Layer and direction    TopMetal2, horizontal
+Strap width            2.2 um (layer minimum 2.0 um)
+Pitch of each rail     75.6 um at most
+VDD strap centres      13.6 um above the core's lower edge, then every 75.6 um
+                       (y = 24.94 um in the block)
+VSS strap centres      37.8 um above each VDD strap
+Join to the block      one TopVia2 cut at each crossing of the same rail
+Feed points            546 on VDD (26 straps x 21), 567 on VSS (27 straps x 21)
+=====================  =========================================================
+
+A 2.2 um square crossing holds a single TopVia2 cut (0.9 um with 0.5 um enclosure).
+The sign-off configuration feeds each rail ideally at exactly these crossings, and
+``make feed-points`` writes them from the routed DEF. Sign-off's power and IR checks
+on the layout of run r10, at the workload's activity (59.0 mW at the typical corner,
+1.20 V), gave the drops in the table below. Beside them are the drops with the supply
+ideal along the whole of every TopMetal1 strap, which is how run r10 was signed off.
+
+====  ==================  ======================  ===============================
+Rail  Chip feed points    Every TopMetal1 strap   Worst cell, either feed
+====  ==================  ======================  ===============================
+VDD   1.01 mV, 0.084 %    1.00 mV, 0.083 %        rebuffer6852 (1355.6, 1406.4)
+VSS   1.09 mV, 0.091 %    1.08 mV, 0.090 %        clkbuf_0_clk (753.6, 124.4)
+====  ==================  ======================  ===============================
+
+Each rail uses 3 % of its limit. The chip's feed adds about 0.01 mV, because a
+TopMetal1 strap that is fed every 75.6 um drops very little along its length. The
+drop lies almost wholly between the TopMetal1 straps and the cells, in the Metal1
+rails, the via stacks and the Metal5 straps, and the grid that sets it is frozen.
+Release 1.0 dropped 0.111 % at 85.4 mW with the supply along every strap.
+
+The chip's own drop up to the crossings adds to these figures, the TopVia2 cut
+included (2.2 ohm, about 90 uA on average, so about 0.2 mV). A sparser chip grid
+raises the block's share with the square of the pitch. "Layout stages of
+jessheim_dpd", section 3.2, estimates 9.8 mV (0.9 %) on the worst path with each
+TopMetal1 strap fed at its two ends only, for an estimated 100 mW, so the block
+stays inside its limit even if the chip feeds the straps only at the core's edges.
+The phase of the chip's straps against the block depends on where the chip places
+it, and was not varied. It can move a feed point by at most half a pitch along a
+strap.
 
 4 Clocks, resets and modes
 --------------------------

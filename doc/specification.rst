@@ -1147,9 +1147,13 @@ TopMetal2, which the block never uses. Metal5 straps run over each SRAM to reach
 Metal4 supply pins, and VDDARRAY! joins VDD. Signals are routed on Metal1 to Metal5,
 and over the SRAMs only on Metal5 between the straps. The static IR drop on each rail
 must stay within 3% of the supply, at the power of the testbench's workload run. This
-is the block's own limit, taken from its TopMetal1 pins. The chip's grid adds its own
-drop on top, so the block's grid is sized well inside the limit. The estimate in
-"Layout stages of jessheim_dpd", section 3.2, is 0.9% on the worst path.
+is the block's own limit. It is taken from the points where the chip feeds the block,
+which are the crossings of the chip's TopMetal2 straps with the block's TopMetal1
+straps of the same rail, on the chip grid that the Jessheim-DPD integration notes
+assume in section 3.3. The chip's grid adds its own drop up to those points, so the
+block's grid is sized well inside the limit. The estimate in "Layout stages of
+jessheim_dpd", section 3.2, is 0.9% on the worst path with each TopMetal1 strap fed at
+its two ends only.
 
 10 Library
 ----------
