@@ -138,6 +138,10 @@ cache folder of your choice.
   a caught mutant refused.
 - `make pin-table` writes flow/pin_positions.tcl, the pin positions of release 1.0
   that the layout keeps, from that release's abstract.
+- `make feed-points` writes signoff/jessheim_dpd.feed.toml, the points where the
+  IR check feeds each rail (the crossings of the chip's TopMetal2 straps with the
+  block's TopMetal1 straps, integration notes, section 3.3), from the routed DEF
+  (`FEED_DEF=` names another).
 
 The project's own checks cover what the sign-off command does not: `check-scan`
 (scan shift through all 16 chains of the routed netlist), `check-xprop` (no control
