@@ -270,13 +270,14 @@ Release 1.0 dropped 0.111 % at 85.4 mW with the supply along every strap.
 
 The chip's own drop up to the crossings adds to these figures, the TopVia2 cut
 included (2.2 ohm, about 90 uA on average, so about 0.2 mV). A sparser chip grid
-raises the block's share with the square of the pitch. "Layout stages of
-jessheim_dpd", section 3.2, estimates 9.8 mV (0.9 %) on the worst path with each
-TopMetal1 strap fed at its two ends only, for an estimated 100 mW, so the block
-stays inside its limit even if the chip feeds the straps only at the core's edges.
-The phase of the chip's straps against the block depends on where the chip places
-it, and was not varied. It can move a feed point by at most half a pitch along a
-strap.
+raises the drop along the TopMetal1 straps with the square of its pitch. With the
+chip's straps 302.4 um apart (156 points on VDD, 135 on VSS), the same checks gave
+1.20 mV (0.100 %) on VDD and 1.11 mV (0.092 %) on VSS, at the same two cells. "Layout
+stages of jessheim_dpd", section 3.2, estimates 9.8 mV (0.9 %) on the worst path with
+each TopMetal1 strap fed at its two ends only, for an estimated 100 mW, so the block
+stays inside its limit even if the chip feeds the straps only at the core's edges. The
+phase of the chip's straps against the block depends on where the chip places it, and
+was not varied. It can move a feed point by at most half a pitch along a strap.
 
 4 Clocks, resets and modes
 --------------------------
