@@ -426,6 +426,42 @@ equiv-synth: $(NETLIST)
 	  --rtl $(RTL) --lib $(EQUIV_LIBS) --hints $(SYNTH_DIR)/stages
 
 # ------------------------------------------------------------------------------
+#  Functional ECO patch
+# ------------------------------------------------------------------------------
+# The patch turns the netlist of the start layout into the new synthesis
+# netlist. Every endpoint is compared by function, the patch is applied to a
+# copy of the start netlist, and that copy must be proved equal to the new
+# netlist register by register before patch.json is written.
+START_NETLIST ?= build/eco/start/final.v
+ECO_DIR       := $(BUILD)/eco/patch
+ECO_PATCH     := $(ECO_DIR)/patch.json
+ECO_LIBS      := $(SLOW_LIB) $(SRAM_LIBS)
+ECO_RUN        = python3 scripts/eco_patch.py --start-netlist $(START_NETLIST) --new-netlist $(NETLIST) \
+                   --liberty $(ECO_LIBS) --prove "$(ECO_PROVE_RUN)"
+
+.PHONY: eco-patch eco-patch-bad
+eco-patch: $(ECO_PATCH)
+
+$(STAMPS)/eco_patch.sha: $(NETLIST) $(START_NETLIST) $(KIT_OUT) FORCE
+	$(call stamp,eco_patch,scripts/eco_patch.py $(START_NETLIST) $(NETLIST) $(ECO_LIBS) $(ECO_PROVE_FILES),$(ECO_RUN))
+
+$(ECO_PATCH): $(STAMPS)/eco_patch.sha
+	mkdir -p $(ECO_DIR)
+	$(ECO_RUN) --out $@ 2>&1 | tee $(ECO_DIR)/eco_patch.log
+
+# The patch with one reconnect left out must fail the proof with exit 1.
+# Any other exit means that the check did not run.
+eco-patch-bad: $(ECO_PATCH)
+	mkdir -p $(ECO_DIR)/bad
+	status=0; $(ECO_RUN) --out $(ECO_DIR)/bad/patch.json --check-only $(ECO_PATCH) --drop-reconnect \
+	  > $(ECO_DIR)/bad/check.log 2>&1 || status=$$?; \
+	grep -E 'bad input|differs|proof: exit|check of the patch' $(ECO_DIR)/bad/check.log; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on the patch without a reconnect, got $$status"; exit 1; fi; \
+	if ! grep -q 'register-by-register proof: exit 1 ' $(ECO_DIR)/bad/check.log; then \
+	  echo "expected the register-by-register proof to fail"; exit 1; fi
+	echo "the patch without one reconnect is refused, as it must be"
+
+# ------------------------------------------------------------------------------
 #  Surviving mutants
 # ------------------------------------------------------------------------------
 # Each mutant of tests/mutants is proved against the original module from
