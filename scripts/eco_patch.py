@@ -222,6 +222,7 @@ class Cell:
         self.gate_clock = None
         self.gate_output = None
         self.constant = None
+        self.area = 0.0
 
     def pin_bits(self, pin):
         return self.buses.get(pin, [pin])
@@ -256,6 +257,7 @@ class Library:
 
     def make_cell(self, group, types):
         cell = Cell(group.args[0])
+        cell.area = float(group.attributes.get("area", 0))
         pins = []
         for pin in group.sub("pin"):
             pins.append((pin.args[0], pin))
@@ -358,7 +360,7 @@ class Library:
         return self.cells[master]
 
     def find(self, kind, constant=None, function=None):
-        for cell in sorted(self.cells.values(), key=lambda item: item.name):
+        for cell in sorted(self.cells.values(), key=lambda item: (item.area, item.name)):
             if cell.kind != kind:
                 continue
             if constant is not None and cell.constant != constant:
@@ -903,6 +905,14 @@ def clock_sources(netlist):
     sources = {}
     for name, instance in netlist.instances.items():
         cell = netlist.library.cell(instance.master)
+        if cell.kind == "macro":
+            for pin in sorted(cell.clock_pins):
+                net = instance.pins.get(pin)
+                if net and net not in (CONST0, CONST1) and netlist.driver.get(net, (0,))[0] is None:
+                    sources[f"{name}/{pin}"] = (net, False)
+                elif net and net not in (CONST0, CONST1) and netlist.cell(netlist.driver[net][0]).kind != "tie":
+                    sources[f"{name}/{pin}"] = clock_source(netlist, net)
+            continue
         pin = clock_pin(cell)
         if pin is None:
             continue
@@ -1050,6 +1060,14 @@ class Comparison:
             if self.start_clocks[name] != self.new_clocks[name]:
                 faults.append(f"{name}: clock from {self.start_clocks[name]} in the start netlist, "
                               f"from {self.new_clocks[name]} in the new one")
+        kinds = defaultdict(lambda: [set(), set()])
+        for side, endpoints in enumerate((self.start_endpoints, self.new_endpoints)):
+            for key in endpoints:
+                if key[0] in ("D", "reset", "set"):
+                    kinds[key[1]][side].add(key[0])
+        for name, (start_kinds, new_kinds) in sorted(kinds.items()):
+            if start_kinds and new_kinds and start_kinds != new_kinds:
+                faults.append(f"{name}: pins {sorted(start_kinds)} in the start netlist, {sorted(new_kinds)} in the new one")
         for key in self.common:
             if key[0] in ("reset", "set"):
                 start_cell = self.start.cell(key[1])
@@ -1092,10 +1110,7 @@ class Comparison:
                 self.verdict[key], self.method[key] = "changed", "SAT counterexample"
             else:
                 self.verdict[key], self.method[key] = "changed", "undecided"
-
-        # The start cone of an endpoint that reads a retired register loses
-        # its driver with the register, so it is rebuilt even where equal.
-        return [key for key in self.common if self.verdict[key] == "changed" or key in self.forced]
+        return [key for key in self.common if self.verdict[key] == "changed"]
 
     def value(self, literal):
         return self.values[literal >> 1] ^ (self.mask if literal & 1 else 0)
@@ -1127,6 +1142,8 @@ class PatchBuilder:
         self.mapped = {}
         self.reused = {"structural hashing": 0, "SAT sweeping": 0}
         self.port_nets = set(self.start.inputs) | set(self.start.outputs)
+        self.inverter = library.find("logic", function=lambda pin: ("not", ("var", pin)))
+        self.inverters = {}
         self.tie_cells = {value: library.find("tie", constant=value).name for value in (0, 1)}
 
     def fresh(self, base):
@@ -1177,16 +1194,21 @@ class PatchBuilder:
         candidates = []
         for net in region:
             literal = comparison.new_side.literal[net]
-            if literal in by_literal or literal in (0, 1):
+            if literal in by_literal or literal ^ 1 in by_literal or literal in (0, 1):
                 continue
             twin = signatures.get(comparison.value(literal))
             if twin is not None:
-                candidates.append((net, literal, twin))
-        status = comparison.prover.prove([(literal, twin) for _, literal, twin in candidates], "reuse")
+                candidates.append((net, literal, twin, False))
+                continue
+            twin = signatures.get(comparison.value(literal ^ 1))
+            if twin is not None:
+                candidates.append((net, literal, twin, True))
+        status = comparison.prover.prove([(literal, twin ^ complement) for _, literal, twin, complement in candidates],
+                                         "reuse")
         self.proved_twins = {}
-        for (net, literal, twin), result in zip(candidates, status):
+        for (net, literal, twin, complement), result in zip(candidates, status):
             if result == "equal":
-                self.proved_twins[net] = by_literal[twin]
+                self.proved_twins[net] = (by_literal[twin], complement)
 
     def region(self, roots):
         """Logic nets of the new netlist behind the given nets, down to the cut."""
@@ -1207,6 +1229,20 @@ class PatchBuilder:
             stack.extend(instance.pins[pin] for pin in cell.inputs)
         return found
 
+    def use(self, target):
+        """A net for one pin: constants get a tie cell each, as in the start netlist."""
+        if target in (CONST0, CONST1):
+            return self.tie(int(target == CONST1))
+        return target
+
+    def inverted(self, net):
+        if net not in self.inverters:
+            output = self.fresh_net(f"{net}_inverted")
+            self.cells.append({"name": self.fresh("eco_inv_" + sanitize(net)), "master": self.inverter.name,
+                               "pins": {self.inverter.inputs[0]: net, self.inverter.outputs[0]: output}})
+            self.inverters[net] = output
+        return self.inverters[net]
+
     def tie(self, value):
         master = self.tie_cells[value]
         cell = self.library.cell(master)
@@ -1217,7 +1253,7 @@ class PatchBuilder:
 
     def terminal(self, net):
         if net in (CONST0, CONST1):
-            return self.tie(int(net == CONST1))
+            return net
         driver = self.new.driver.get(net)
         if driver is None:
             raise EcoError(f"net {net} of the new netlist has no driver")
@@ -1227,18 +1263,23 @@ class PatchBuilder:
             if kind == "gate":
                 raise EcoError(f"the gated clock of {name} is read as data")
             if kind == "tie":
-                return self.tie(self.new.cell(name).constant)
+                return CONST1 if self.new.cell(name).constant else CONST0
             if kind == "flop" and name in self.added_q:
                 return self.added_q[name][pin]
         literal = self.comparison.new_side.literal[net]
         if literal in (0, 1):
-            return self.tie(literal)
+            return CONST1 if literal else CONST0
+        logic = name is not None and self.new.cell(name).kind == "logic"
         if literal in self.by_literal:
-            self.reused["structural hashing"] += name is not None and self.new.cell(name).kind == "logic"
+            self.reused["structural hashing"] += logic
             return self.by_literal[literal]
+        if literal ^ 1 in self.by_literal and logic:
+            self.reused["structural hashing"] += 1
+            return self.inverted(self.by_literal[literal ^ 1])
         if net in self.proved_twins:
             self.reused["SAT sweeping"] += 1
-            return self.proved_twins[net]
+            twin, complement = self.proved_twins[net]
+            return self.inverted(twin) if complement else twin
         if name is None or self.new.cell(name).kind != "logic":
             raise EcoError(f"cut point {net} of the new netlist has no net in the start netlist")
         return None
@@ -1261,7 +1302,7 @@ class PatchBuilder:
             if pending:
                 stack.extend(pending)
                 continue
-            pins = {pin: self.mapped[instance.pins[pin]] for pin in cell.inputs}
+            pins = {pin: self.use(self.mapped[instance.pins[pin]]) for pin in cell.inputs}
             for pin in cell.outputs:
                 output_net = instance.pins.get(pin)
                 if output_net is not None:
@@ -1270,7 +1311,7 @@ class PatchBuilder:
             self.cells.append({"name": self.fresh("eco_" + sanitize(instance.name)),
                                "master": instance.master, "pins": pins})
             stack.pop()
-        return self.mapped[root]
+        return self.use(self.mapped[root])
 
     def like(self, unit, scope, source):
         comparison = self.comparison
@@ -1396,7 +1437,7 @@ class PatchBuilder:
             live_nets.update(entry_net for entry in group for entry_net in entry["pins"].values())
         live_nets.update(entry["net"] for entry in self.reconnect)
 
-        live = set()
+        self.live = live = set()
         stack = list(live_nets)
         while stack:
             net = stack.pop()
@@ -1435,6 +1476,58 @@ class PatchBuilder:
                 removed.add(name)
                 self.antennas.append(name)
         return sorted(removed)
+
+    # An endpoint that is equal although its start cone reads a retired
+    # register does not depend on that register. The register goes, so each
+    # of its functional loads that stays is tied low, and the proof of the
+    # patched netlist shows that this changes nothing.
+    def tie_off(self, removed):
+        start = self.start
+        removed = set(removed)
+        moved = {(entry["inst"], entry["pin"]) for entry in self.reconnect}
+        self.tie_offs = []
+        for name in self.comparison.retired_registers:
+            cell = start.cell(name)
+            for pin in cell.state_outputs:
+                net = start.instances[name].pins.get(pin)
+                for load, load_pin in start.loads.get(net, []):
+                    if load is None or load in removed or (load, load_pin) in moved:
+                        continue
+                    load_cell = start.cell(load)
+                    if load_cell.kind == "flop" and load_pin == load_cell.scan_in:
+                        continue
+                    if load_cell.kind == "logic" and len(load_cell.inputs) == 1 and self.scan_only(load):
+                        continue
+                    tie = self.tie(0)
+                    self.reconnect.append({"inst": load, "pin": load_pin, "net": tie})
+                    self.tie_offs.append({"inst": load, "pin": load_pin, "net": tie, "retired": name})
+
+    def scan_only(self, name):
+        """True for a buffer whose loads are all scan inputs or scan outputs."""
+        start = self.start
+        stack = [name]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            cell = start.cell(current)
+            for pin in cell.outputs:
+                for load, load_pin in start.loads.get(start.instances[current].pins.get(pin), []):
+                    if load is None:
+                        if not any(re.fullmatch(pattern.replace("*", ".*"), load_pin.split("[")[0])
+                                   for pattern in self.options.scan_outputs):
+                            return False
+                        continue
+                    load_cell = start.cell(load)
+                    if load_cell.kind == "flop" and load_pin == load_cell.scan_in:
+                        continue
+                    if load_cell.kind == "logic" and len(load_cell.inputs) == 1:
+                        stack.append(load)
+                        continue
+                    return False
+        return True
 
     def is_port_buffer(self, name):
         instance = self.start.instances[name]
@@ -1599,6 +1692,10 @@ def check_patch(options, library, patch, new, work, drop=False):
     lines = []
     comparison = Comparison(patched, new, options, work / "proofs")
     faults = comparison.clock_faults()
+    undriven = sorted(net for net, loads in patched.loads.items()
+                      if loads and net not in patched.driver and net not in (CONST0, CONST1))
+    if undriven:
+        faults.append(f"{len(undriven)} nets read but not driven: {' '.join(undriven[:5])}")
     for kind, names in (("registers only in the patched netlist", comparison.retired_registers),
                         ("registers missing from the patched netlist", comparison.added_registers),
                         ("gates only in the patched netlist", comparison.retired_gates),
@@ -1669,7 +1766,7 @@ def write_report(path, patch, comparison, builder, seconds, check_lines):
     kinds = defaultdict(lambda: [0, 0])
     methods = defaultdict(lambda: [0, 0])
     for key in comparison.common:
-        kinds[key[0]][comparison.verdict[key] == "changed" or key in comparison.forced] += 1
+        kinds[key[0]][comparison.verdict[key] == "changed"] += 1
         methods[comparison.method[key]][comparison.verdict[key] == "changed"] += 1
     lines = ["ECO patch report",
              "",
@@ -1690,7 +1787,7 @@ def write_report(path, patch, comparison, builder, seconds, check_lines):
             lines.append(f"  {method:<24} {equal:>6}  {changed:>8}")
     forced_equal = sum(1 for key in comparison.forced if comparison.verdict[key] == "equal")
     lines.append(f"Endpoints whose start cone reads a retired register: {len(comparison.forced)}, "
-                 f"of which {forced_equal} equal in function and rebuilt all the same")
+                 f"of which {forced_equal} are equal and keep their cone with the register's loads tied low")
     undecided = [key for key in comparison.common if comparison.method[key] == "undecided"]
     lines.append(f"Undecided endpoints, patched as changed: {len(undecided)}")
     lines.extend(f"  {describe(key)}" for key in undecided)
@@ -1702,7 +1799,8 @@ def write_report(path, patch, comparison, builder, seconds, check_lines):
               f"  gates retired            {summary['gates_retired']:>5}",
               f"  cells added              {summary['cells_added']:>5}",
               f"  cells removed            {summary['cells_removed']:>5}",
-              f"  reconnects               {len(patch['reconnect']):>5}",
+              f"  reconnects               {len(patch['reconnect']):>5}"
+              f"  ({len(builder.tie_offs)} of them tie-offs)",
               f"  start nets reused        {sum(builder.reused.values()):>5}"
               f"  ({builder.reused['structural hashing']} by hashing, {builder.reused['SAT sweeping']} proved)",
               f"  antenna diodes removed   {len(builder.antennas):>5}",
@@ -1714,9 +1812,11 @@ def write_report(path, patch, comparison, builder, seconds, check_lines):
         lines.append(f"{title}: {' '.join(names) if names else 'none'}")
     lines += ["", "Changed endpoints"]
     for key in comparison.common:
-        if comparison.verdict[key] == "changed" or key in comparison.forced:
+        if comparison.verdict[key] == "changed":
             note = ", reads a retired register" if key in comparison.forced else ""
             lines.append(f"  {describe(key):<60} {comparison.method[key]}{note}")
+    lines += ["", "Loads of retired registers tied low"]
+    lines.extend(f"  {entry['inst']}/{entry['pin']} (was {entry['retired']})" for entry in builder.tie_offs)
     lines += ["", "Check"] + [f"  {line}" for line in check_lines]
     Path(path).write_text("\n".join(lines) + "\n")
 
@@ -1787,6 +1887,7 @@ def main():
         builder = PatchBuilder(comparison, library, options)
         builder.build(changed)
         remove = builder.sweep()
+        builder.tie_off(remove)
         summary = {
             "endpoints": len(comparison.common),
             "changed": len(changed),
@@ -1808,8 +1909,8 @@ def main():
             "reconnect": builder.reconnect,
             "remove": remove,
             "retired_registers": comparison.retired_registers,
-            "changed_endpoints": [{"endpoint": describe(key), "method": comparison.method[key],
-                                   "reads_retired": key in comparison.forced} for key in changed],
+            "changed_endpoints": [{"endpoint": describe(key), "method": comparison.method[key]} for key in changed],
+            "tie_offs": builder.tie_offs,
         }
         log("summary: " + ", ".join(f"{key} {value}" for key, value in summary.items()))
 
