@@ -1058,8 +1058,9 @@ class Comparison:
         faults = []
         for name in sorted(set(self.start_clocks) & set(self.new_clocks)):
             if self.start_clocks[name] != self.new_clocks[name]:
-                faults.append(f"{name}: clock from {self.start_clocks[name]} in the start netlist, "
-                              f"from {self.new_clocks[name]} in the new one")
+                start_source, new_source = (f"{source}{' inverted' if inverted else ''}" for source, inverted
+                                            in (self.start_clocks[name], self.new_clocks[name]))
+                faults.append(f"{name}: clock from {start_source} in the start netlist, from {new_source} in the new one")
         kinds = defaultdict(lambda: [set(), set()])
         for side, endpoints in enumerate((self.start_endpoints, self.new_endpoints)):
             for key in endpoints:
@@ -1361,6 +1362,12 @@ class PatchBuilder:
             if inverted:
                 raise EcoError(f"{name}: inverted clock")
             like = self.like(unit_of(name), scope_of(name), source)
+
+            # A register behind a new gate has no like register of its own, so
+            # its reset is sought among the registers beside the gate.
+            neighbours = like
+            if not like and source in comparison.added_gates:
+                neighbours = self.like(unit_of(name), scope_of(name), comparison.new_clocks[source][0])
             pins = {}
             for pin, net in sorted(instance.pins.items()):
                 if pin == cell.flop_clock:
@@ -1368,7 +1375,7 @@ class PatchBuilder:
                 if pin in cell.state_outputs:
                     pins[pin] = self.added_q[name][pin]
                 elif cell.clear_pin and pin == cell.clear_pin[0] or cell.preset_pin and pin == cell.preset_pin[0]:
-                    pins[pin] = self.like_net(like, pin, net) or self.map_net(net)
+                    pins[pin] = self.like_net(neighbours, pin, net) or self.map_net(net)
                 else:
                     pins[pin] = self.map_net(net)
             self.registers.append({"name": name, "master": instance.master, "pins": pins,
