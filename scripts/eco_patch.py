@@ -1509,6 +1509,41 @@ class PatchBuilder:
                     self.reconnect.append({"inst": load, "pin": load_pin, "net": tie})
                     self.tie_offs.append({"inst": load, "pin": load_pin, "net": tie, "retired": name})
 
+    def scan_stitches(self, removed):
+        """Loads left on each retired register's output, which the chain stitch moves to its scan input."""
+        start = self.start
+        removed = set(removed)
+        moved = {(entry["inst"], entry["pin"]) for entry in self.reconnect}
+        # A chain of retired registers is bridged from the first kept source.
+        scan_source = {}
+        for name in self.comparison.retired_registers:
+            cell = start.cell(name)
+            instance = start.instances[name]
+            for pin in cell.state_outputs:
+                if instance.pins.get(pin) and cell.scan_in:
+                    scan_source[instance.pins[pin]] = instance.pins.get(cell.scan_in)
+
+        def kept_source(net):
+            seen = set()
+            while net in scan_source and net not in seen:
+                seen.add(net)
+                net = scan_source[net]
+            return net
+
+        stitches = []
+        for name in self.comparison.retired_registers:
+            cell = start.cell(name)
+            instance = start.instances[name]
+            loads = []
+            for pin in cell.state_outputs:
+                net = instance.pins.get(pin)
+                loads += [[load, load_pin] if load else ["", load_pin] for load, load_pin in start.loads.get(net, [])
+                          if load not in removed and (load, load_pin) not in moved]
+            stitches.append({"register": name, "scan_in_net": kept_source(instance.pins.get(cell.scan_in))
+                             if cell.scan_in else None,
+                             "loads": sorted(loads)})
+        return stitches
+
     def scan_only(self, name):
         """True for a buffer whose loads are all scan inputs or scan outputs."""
         start = self.start
@@ -1918,6 +1953,7 @@ def main():
             "retired_registers": comparison.retired_registers,
             "changed_endpoints": [{"endpoint": describe(key), "method": comparison.method[key]} for key in changed],
             "tie_offs": builder.tie_offs,
+            "scan_stitches": builder.scan_stitches(remove),
         }
         log("summary: " + ", ".join(f"{key} {value}" for key, value in summary.items()))
 
