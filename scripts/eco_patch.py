@@ -1769,8 +1769,12 @@ def check_patch(options, library, patch, new, work, drop=False):
         result = subprocess.run(command)
         lines.append(f"register-by-register proof: exit {result.returncode} "
                      f"in {time.time() - started:.0f} s (0 equal, 1 not equal, other no answer)")
+        # A full proof settles what the quick check left undecided, and
+        # nothing else: any difference found by either side fails.
         if result.returncode == 1:
             status = 1
+        elif result.returncode == 0 and status == 3:
+            status = 0
         elif result.returncode != 0 and status == 0:
             status = 3
     else:
