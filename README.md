@@ -138,6 +138,13 @@ cache folder of your choice.
   a caught mutant refused.
 - `make pin-table` writes flow/pin_positions.tcl, the pin positions of release 1.0
   that the layout keeps, from that release's abstract.
+- `make eco-patch` computes the functional ECO patch from the start layout's
+  netlist (`START_NETLIST`, build/eco/start/final.v) to the new synthesis netlist
+  and writes build/eco/patch/patch.json with a report beside it. Every register,
+  reset, clock gate enable, SRAM input and output port is compared by function, and
+  the start netlist with the patch applied must be proved equal to the new netlist
+  register by register before the patch is written. `make eco-patch-bad` shows that
+  proof fail on the patch with one reconnect left out.
 
 The project's own checks cover what the sign-off command does not: `check-scan`
 (scan shift through all 16 chains of the routed netlist), `check-xprop` (no control
