@@ -745,6 +745,7 @@ def read_aiger_outputs(path):
 
 RETIRED_TAINT = 1
 OTHER_TAINT = 2
+HELD_TAINT = 4
 
 
 class Side:
@@ -770,7 +771,7 @@ class Side:
         name, pin = driver
         if name is None:
             if net in self.held:
-                return self.held[net], OTHER_TAINT
+                return self.held[net], OTHER_TAINT | HELD_TAINT
             return self.aig.input(("port", net)), OTHER_TAINT if net in self.clocks else 0
         cell = netlist.cell(name)
         if cell.kind == "flop":
@@ -1267,6 +1268,14 @@ class PatchBuilder:
                 return CONST1 if self.new.cell(name).constant else CONST0
             if kind == "flop" and name in self.added_q:
                 return self.added_q[name][pin]
+        # Logic that reads a held port is copied as it stands, so that the
+        # patch keeps its test mode too.
+        if self.comparison.new_side.taint[net] & HELD_TAINT:
+            if name is None:
+                return net
+            if self.new.cell(name).kind != "logic":
+                raise EcoError(f"cut point {net} of the new netlist reads a held port")
+            return None
         literal = self.comparison.new_side.literal[net]
         if literal in (0, 1):
             return CONST1 if literal else CONST0
