@@ -142,6 +142,13 @@ cache folder of your choice.
   IR check feeds each rail (the crossings of the chip's TopMetal2 straps with the
   block's TopMetal1 straps, integration notes, section 3.3), from the routed DEF
   (`FEED_DEF=` names another).
+- `make eco-patch` computes the functional ECO patch from the start layout's
+  netlist (`START_NETLIST`, build/eco/start/final.v) to the new synthesis netlist
+  and writes build/eco/patch/patch.json with a report beside it. Every register,
+  reset, clock gate enable, SRAM input and output port is compared by function, and
+  the start netlist with the patch applied must be proved equal to the new netlist
+  register by register before the patch is written. `make eco-patch-bad` shows that
+  proof fail on the patch with one reconnect left out.
 
 The project's own checks cover what the sign-off command does not: `check-scan`
 (scan shift through all 16 chains of the routed netlist), `check-xprop` (no control
