@@ -126,11 +126,14 @@ localparam logic [31:0] STATUS_TRAINING    = 32'h0000_0004;
 localparam logic [31:0] STATUS_AUTO        = 32'h0000_0008;
 localparam logic [31:0] STATUS_LOCKED      = 32'h0000_0010;
 localparam logic [31:0] STATUS_SLIP_SEEN   = 32'h0000_0020;
-localparam logic [31:0] STATUS_DRIFT_SEEN  = 32'h0000_0040;
+localparam logic [31:0] STATUS_RESERVED    = 32'h0000_0040;
+localparam logic [31:0] STATUS_LAG_SET     = 32'h0000_0080;
 localparam logic [31:0] STATUS_BUFFERS     = 32'h0000_0F00;
 localparam logic [31:0] STATUS_FILL0       = 32'h0000_1000;
 localparam logic [31:0] STATUS_FILL1       = 32'h0000_2000;
+localparam logic [31:0] STATUS_LAG         = 32'h0000_C000;
 localparam logic [31:0] STATUS_AUTO_ERRORS = 32'h00FF_0000;
+localparam logic [31:0] STATUS_REALIGNS    = 32'hFF00_0000;
 
 // Stimulus sources
 localparam int SOURCE_IDLE  = 0;
@@ -319,6 +322,11 @@ logic [31:0] adapt_final   [512];
 int          align_result;
 int          align_ref_base;
 int          tone_inverse;
+
+// Calibrated lag of each chain as STATUS first showed it (0 until then), and
+// whether the chain was selected for pairing since the core reset
+int          chain_lag     [2];
+bit          chain_paired  [2];
 
 // ==============================================================================
 //  Reporting
@@ -1241,8 +1249,11 @@ function void shadow_write(logic [7:0] address, logic [31:0] data);
     logic [31:0] old_value;
     old_value = register_shadow[address];
     register_shadow[address] = data & register_mask(address);
-    if (address == REG_CONTROL)
+    if (address == REG_CONTROL) begin
         control_changed(old_value, register_shadow[address]);
+        if (data & SELECT)
+            chain_paired[data[4]] = 1'b1;
+    end
 endfunction
 
 function void shadow_reset();
@@ -1275,6 +1286,7 @@ endtask
 
 virtual task read_status(output logic [31:0] value);
     reg_read(REG_STATUS, value);
+    check_status(value);
 endtask
 
 virtual task expect_status_field(input string what, input logic [31:0] mask, input logic [31:0] expected);
@@ -1405,6 +1417,64 @@ virtual task read_capture(input int buffer, input int first, input int last);
 endtask
 
 // ==============================================================================
+//  STATUS fields of pairing
+// ==============================================================================
+function void forget_lags();
+    for (int chain = 0; chain < 2; chain++) begin
+        chain_lag[chain]    = 0;
+        chain_paired[chain] = 1'b0;
+    end
+endfunction
+
+function int status_lag(logic [31:0] value);
+    return value[7] ? 4 + int'(value[15:14]) : 0;
+endfunction
+
+function int status_realigns(logic [31:0] value);
+    return int'(value[31:24]);
+endfunction
+
+// Every STATUS read: bit 6 is reserved, LAG is 0 until LAG_SET, and the lag
+// that a chain first shows stays until the core reset, whatever else happens
+function void check_status(logic [31:0] value);
+    int chain;
+    chain = int'(register_shadow[REG_CONTROL][4]);
+    checks++;
+    if (value[6] !== 1'b0)
+        fail($sformatf("STATUS %h: reserved bit 6 reads 1", value));
+    if (!value[7] && value[15:14] != 2'd0)
+        fail($sformatf("STATUS %h: LAG is %0d while LAG_SET is 0", value, value[15:14]));
+    if (value[7] && !chain_paired[chain])
+        fail($sformatf("STATUS %h: LAG_SET for chain %0d, which was not selected since the core reset", value, chain));
+    if (!value[7] && chain_lag[chain] != 0)
+        fail($sformatf("STATUS %h: LAG_SET of chain %0d cleared without a core reset (L was %0d)", value, chain,
+                       chain_lag[chain]));
+    if (value[7]) begin
+        if (chain_lag[chain] == 0)
+            chain_lag[chain] = status_lag(value);
+        else if (status_lag(value) != chain_lag[chain])
+            fail($sformatf("STATUS %h: chain %0d lag %0d, earlier %0d, without a core reset", value, chain,
+                           status_lag(value), chain_lag[chain]));
+    end
+endfunction
+
+// Polls until the selected chain shows LAG_SET and returns its lag
+virtual task wait_lag(input string what, input int limit, output int lag);
+    wait_status($sformatf("LAG_SET (%s)", what), STATUS_LAG_SET, STATUS_LAG_SET, limit);
+    lag = chain_lag[register_shadow[REG_CONTROL][4]];
+endtask
+
+virtual task expect_no_lag(input string what);
+    expect_status_field($sformatf("LAG_SET and LAG %s", what), STATUS_LAG_SET | STATUS_LAG, 32'h0);
+endtask
+
+virtual task read_realigns(output int count);
+    logic [31:0] value;
+    read_status(value);
+    count = status_realigns(value);
+endtask
+
+// ==============================================================================
 //  Waiting and reset
 // ==============================================================================
 virtual task wait_cycles(input int count);
@@ -1447,6 +1517,7 @@ function void reset_bench_side();
     expect_notice  = 1'b1;
     last_immediate = 0;
     shadow_reset();
+    forget_lags();
 endfunction
 
 // rst_n falls between a rising and a falling clk edge, so a word the bench has
@@ -2186,6 +2257,7 @@ endtask
 virtual task run_capture_phase();
     real offsets [8];
     int  buffer;
+    int  realigns;
     int  alignment [3];
     int  zero_delay;
 
@@ -2204,8 +2276,14 @@ virtual task run_capture_phase();
         end
         check(alignment[0] == alignment[1] && alignment[0] != 99999,
               $sformatf("feedback phase %0.3f ns: alignments %0d and %0d differ", offsets[step], alignment[0], alignment[1]));
-        expect_status_field("LOCKED and no SLIP_SEEN or DRIFT_SEEN", STATUS_LOCKED | STATUS_SLIP_SEEN | STATUS_DRIFT_SEEN,
-                            STATUS_LOCKED);
+        expect_status_field("LOCKED, LAG_SET and no SLIP_SEEN", STATUS_LOCKED | STATUS_SLIP_SEEN | STATUS_LAG_SET,
+                            STATUS_LOCKED | STATUS_LAG_SET);
+
+        // The lock at a new phase can take a reference one sample from the
+        // calibration, which one realignment brings back
+        read_realigns(realigns);
+        check(realigns <= 1, $sformatf("feedback phase %0.3f ns: %0d realignments since the lock at a fixed phase",
+                                       offsets[step], realigns));
         $display("feedback phase %0.3f ns: alignment %0d in both captures", offsets[step], alignment[0]);
     end
 
@@ -2232,20 +2310,39 @@ endtask
 //  Run: capture_idle
 // ==============================================================================
 virtual task run_capture_idle();
-    int buffer;
-    int full_buffer;
-    int first_alignment;
-    int alignment;
+    int          buffer;
+    int          full_buffer;
+    int          first_alignment;
+    int          alignment;
+    int          lag;
+    int          capture_tag;
+    logic [31:0] header;
+    logic [31:0] value;
+    bit          voided;
 
     bring_up();
     tone_setup(40, 52);
     wait_slots(300);
 
-    // The delay line still holds valid-flagged words from before the reset
+    // The delay line still holds valid-flagged words from before the reset.
+    // The core reset clears the lag, so the capture waits for the calibration.
+    read_status(value);
+    check(value[7] == 1'b0 && chain_paired[0] == 1'b0, $sformatf("STATUS %h before any selection", value));
+    select_chain(1'b1);
+    wait_lag("before the core reset", 400, lag);
+    select_chain(1'b0);
     core_reset(6);
+    expect_no_lag("after the core reset");
     tone_setup(40, 0);
     select_chain(1'b1);
-    capture(ST_FLAGGED, buffer);
+    post(command_packet(OP_CAPTURE, 0), ST_FLAGGED, 1'b0, 32'h0, capture_tag);
+    while (tag_state[capture_tag] == TAG_QUEUED)
+        @(negedge port.clk);
+    wait_cycles(12);
+    expect_status_field("CAPTURE and LAG_SET just after a CAPTURE that waits for the calibration",
+                        STATUS_CAPTURE | STATUS_LAG_SET, 32'h1);
+    finish(capture_tag, header, voided);
+    expect_status_field("LAG_SET after the calibration", STATUS_LAG_SET, STATUS_LAG_SET);
     expect_status_field("buffers after a capture right after reset", STATUS_BUFFERS, 32'h0);
 
     wait_slots(50);
@@ -2256,7 +2353,8 @@ virtual task run_capture_idle();
     // Long idle time with pairing running, then a capture across the burst start
     source_on[0] = 1'b0;
     wait_slots(700);
-    expect_status_field("no SLIP_SEEN or DRIFT_SEEN in the idle time", STATUS_SLIP_SEEN | STATUS_DRIFT_SEEN, 32'h0);
+    expect_status_field("no SLIP_SEEN in the idle time, LOCKED", STATUS_SLIP_SEEN | STATUS_LOCKED | STATUS_LAG_SET,
+                        STATUS_LOCKED | STATUS_LAG_SET);
     source_on[0] = 1'b1;
     wait_slots(8);
     capture(ST_FLAGGED, buffer);
@@ -2302,30 +2400,22 @@ virtual task run_resets();
     finish(capture_tag, header, voided);
     wait_cycles(30);
 
-    // A CAPTURE is held back until fb_rst_n rises, then taken at the next edge
+    // A CAPTURE is held back until fb_rst_n rises, then taken at the next
+    // edge. The clk side still sees the feedback reset then, so the capture
+    // waits for the lock after it and must complete.
     config_hold = 1'b1;
     post(command_packet(OP_CAPTURE, 0), ST_OK, 1'b0, 32'h0, capture_tag);
     set_pin(PIN_FEEDBACK_RESET, 1'b1, 1'b1, clk_half_ns * 0.3);
     release_cycle = cycle;
     config_hold   = 1'b0;
-    tag_expect[capture_tag] = ST_OK;
-    while (tag_state[capture_tag] != TAG_REPLIED)
+    while (tag_state[capture_tag] == TAG_QUEUED)
         @(negedge port.clk);
     check(tag_transfer[capture_tag] == release_cycle + 1,
           $sformatf("CAPTURE taken %0d cycles after fb_rst_n rose", tag_transfer[capture_tag] - release_cycle));
-
-    // The specification lets a capture that starts while the clk side still
-    // sees the feedback reset end FB_RESET, so only the next one must succeed
-    if (tag_header[capture_tag][19:16] == ST_FB_RESET) begin
-        tag_expect[capture_tag] = ST_FB_RESET;
-        finish(capture_tag, header, voided);
-        $display("CAPTURE in the first cycle after fb_rst_n rose ended FB_RESET");
-        capture(ST_OK, buffer);
-    end else begin
-        finish(capture_tag, header, voided);
-        buffer = int'(tag_data[capture_tag][0][0]);
-    end
+    finish(capture_tag, header, voided);
+    buffer = int'(tag_data[capture_tag][0][0]);
     check_buffer("capture right after the feedback reset", buffer, 1'b1, alignment[1]);
+    expect_status_field("LAG_SET kept through the feedback reset", STATUS_LAG_SET, STATUS_LAG_SET);
     capture(ST_OK, buffer);
     check_buffer("second capture after the feedback reset", buffer, 1'b0, alignment[2]);
     check(alignment[1] == alignment[2], $sformatf("alignments %0d and %0d after the feedback reset differ",
@@ -2355,6 +2445,7 @@ virtual task run_resets();
     wait_notice();
     finish(tag, header, voided);
     check(!voided, "register read after the core reset was voided");
+    expect_no_lag("after the core reset in mid-reply");
     $display("register read offered from release taken %0d cycles after the reset notice rose",
              tag_transfer[tag] - 1 - first_valid_cycle);
     while (tags.size() > 0) begin
@@ -2372,6 +2463,7 @@ virtual task run_resets();
     wait_slots(8);
     capture(ST_OK, buffer);
     check_buffer("capture after the core reset", buffer, 1'b1, alignment[0]);
+    expect_status_field("LAG_SET recalibrated after the core reset", STATUS_LAG_SET, STATUS_LAG_SET);
 
     chain_restarts();
     delay_after_restart();
@@ -3038,65 +3130,382 @@ virtual task run_training();
 endtask
 
 // ==============================================================================
+//  Feedback edges and pair lags
+// ==============================================================================
+// Each fb_clk rising edge is kept with the sample that the design takes at it.
+// A recorded pair is traced to its edge through the run of samples, and its
+// lag is the time from its reference's sampling edge to that fb_clk edge. The
+// design reads the same lag through its synchronizers, less than one cycle
+// off, so lags are compared with the lag of a capture at the calibration.
+localparam int FB_EDGES = 65536;
+
+real         fb_edge_time  [FB_EDGES];
+logic [23:0] fb_edge_value [FB_EDGES];
+int          fb_edges;
+real         fb_jump_ns;
+int          jump_edge;
+longint      jump_cycle;
+real         slot_anchor_ns;
+int          slot_anchor;
+real         pair_lag [PAIRS];
+int          pair_edge;
+int          pair_slot;
+real         next_lag;
+bit          next_known;
+real         calibrated_lag;
+int          calibrated_alignment;
+int          completed_buffer;
+
+function void note_feedback_edge(logic [23:0] value);
+    fb_edge_time[fb_edges % FB_EDGES]  = $realtime;
+    fb_edge_value[fb_edges % FB_EDGES] = value;
+    fb_edges++;
+endfunction
+
+function real nominal_fb_period();
+    return 8.0 * clk_half_ns;
+endfunction
+
+function real slot_time(int slot);
+    return slot_anchor_ns + 8.0 * clk_half_ns * (slot - slot_anchor);
+endfunction
+
+function real edge_lag(int index, int slot);
+    return (fb_edge_time[index % FB_EDGES] - slot_time(slot)) / (2.0 * clk_half_ns);
+endfunction
+
+// The sampling edges of the slots since the last core reset
+virtual task anchor_slots();
+    do
+        @(negedge port.clk);
+    while (port.tx_strobe !== 1'b1);
+    slot_anchor = slot_count;
+    @(posedge port.clk);
+    slot_anchor_ns = $realtime;
+endtask
+
+// The fb_clk rising edge after next comes the given cycles later than the
+// period puts it, or earlier when negative
+virtual task jump_feedback(input real cycles);
+    int   edges;
+    real  interval;
+    edges      = fb_edges;
+    fb_jump_ns = cycles * 2.0 * clk_half_ns;
+    while (fb_edges < edges + 2)
+        @(negedge port.clk);
+    jump_edge  = fb_edges - 1;
+    jump_cycle = cycle;
+    interval   = fb_edge_time[jump_edge % FB_EDGES] - fb_edge_time[(jump_edge - 1) % FB_EDGES];
+    check(interval > fb_period_ns + cycles * 2.0 * clk_half_ns - 0.01
+          && interval < fb_period_ns + cycles * 2.0 * clk_half_ns + 0.01,
+          $sformatf("feedback phase jump of %0.2f cycles gave an fb_clk period of %0.3f ns", cycles, interval));
+endtask
+
+// Traces entries 0 on of capture_readback to their fb_clk edges and leaves
+// the lag of each pair in pair_lag. Returns how many entries from 0 hold
+// consecutive references of the chain paired with consecutive edges.
+function int measure_lags(int chain, int count);
+    int          found;
+    int          length;
+    int          slot;
+    bit          match;
+    logic [31:0] sample;
+    logic [63:0] word;
+    next_known = 1'b0;
+    if (count < 4)
+        return 0;
+    for (int entry = 0; entry < 4; entry++)
+        if (!capture_read_ok[entry])
+            return 0;
+    word      = capture_readback[0];
+    pair_slot = find_slot(chain, signed_field(word[51:38], 14), signed_field(word[37:24], 14), slot_count);
+    if (pair_slot < 0)
+        return 0;
+
+    // Newest edge that carries entry 0 and is followed by entries 1 to 3
+    found = -1;
+    for (int back = 4; back < FB_EDGES - PAIRS && back <= fb_edges && found < 0; back++) begin
+        match = 1'b1;
+        for (int entry = 0; entry < 4 && match; entry++)
+            match = fb_edge_value[(fb_edges - back + entry) % FB_EDGES] == capture_readback[entry][23:0];
+        if (match)
+            found = fb_edges - back;
+    end
+    if (found < 0)
+        return 0;
+    pair_edge = found;
+
+    length = 0;
+    for (int entry = 0; entry < count; entry++) begin
+        word   = capture_readback[entry];
+        slot   = pair_slot + entry;
+        sample = input_history[chain][slot % HISTORY];
+        if (!capture_read_ok[entry] || word[63:59] !== 5'b00001 || sample[31] !== 1'b1
+            || word[51:24] !== {sample[29:16], sample[13:0]}
+            || word[58:52] != envelope_bin(signed_field(word[51:38], 14), signed_field(word[37:24], 14),
+                                           model_scale(), model_shift())
+            || found + entry >= fb_edges || fb_edge_value[(found + entry) % FB_EDGES] !== word[23:0])
+            break;
+        pair_lag[entry] = edge_lag(found + entry, slot);
+        length++;
+    end
+    if (found + length < fb_edges) begin
+        next_lag   = edge_lag(found + length, pair_slot + length);
+        next_known = 1'b1;
+    end
+    return length;
+endfunction
+
+// A whole capture at a fixed phase: every pair at the same alignment and
+// lag, which the run's later captures are compared with
+virtual task calibration_capture(input string what);
+    int buffer;
+    int pairs;
+    capture(ST_OK, buffer);
+    completed_buffer = buffer;
+    check_buffer(what, buffer, 1'b1, calibrated_alignment);
+    pairs = measure_lags(pa_chain, PAIRS);
+    check(pairs == PAIRS, $sformatf("%s: only %0d entries trace to consecutive feedback edges", what, pairs));
+    calibrated_lag = pair_lag[0];
+    for (int entry = 1; entry < pairs; entry++)
+        check(pair_lag[entry] > calibrated_lag - 0.01 && pair_lag[entry] < calibrated_lag + 0.01,
+              $sformatf("%s: entry %0d has lag %0.3f cycles at a fixed phase, entry 0 %0.3f", what, entry,
+                        pair_lag[entry], calibrated_lag));
+    $display("%s: alignment %0d, lag %0.3f cycles", what, calibrated_alignment, calibrated_lag);
+endtask
+
+// A whole capture at a fixed phase whose pairs must sit exactly error cycles
+// from the calibration's lag, at the calibration's alignment
+virtual task expect_capture_at(input string what, input int buffer, input int error);
+    int alignment;
+    int pairs;
+    check_buffer(what, buffer, 1'b1, alignment);
+    check(alignment == calibrated_alignment,
+          $sformatf("%s: alignment %0d, calibration %0d", what, alignment, calibrated_alignment));
+    pairs = measure_lags(pa_chain, PAIRS);
+    check(pairs == PAIRS, $sformatf("%s: only %0d entries trace to consecutive feedback edges", what, pairs));
+    for (int entry = 0; entry < pairs; entry++)
+        if (pair_lag[entry] < calibrated_lag + error - 0.01 || pair_lag[entry] > calibrated_lag + error + 0.01) begin
+            fail($sformatf("%s: entry %0d has lag %0.3f cycles, expected %0.3f (error %0d)", what, entry,
+                           pair_lag[entry], calibrated_lag + error, error));
+            break;
+        end
+endtask
+
+// Lags of the pairs of a capture under a frequency offset. A recorded pair
+// reads a lag error of -3 to +3, so its lag lies less than four cycles from
+// the calibration's, and less than three for the first pair, which reads -2
+// to +2. A capture that ended DRIFT must have met a pair more than three
+// cycles off.
+virtual task check_drift_capture(input string what, input int buffer, input logic [3:0] status, input real bound);
+    int  pairs;
+    real error;
+    real worst;
+    read_capture(buffer, 0, PAIRS - 1);
+    pairs = measure_lags(pa_chain, PAIRS);
+    if (status == ST_OK)
+        check(pairs == PAIRS, $sformatf("%s: only %0d of the entries trace to consecutive references and feedback edges",
+                                        what, pairs));
+    else
+        check(pairs < PAIRS, $sformatf("%s: ended DRIFT but holds %0d consecutive pairs", what, pairs));
+    worst = 0.0;
+    for (int entry = 0; entry < pairs; entry++) begin
+        error = pair_lag[entry] - calibrated_lag;
+        if (error < 0.0 ? -error > worst : error > worst)
+            worst = error < 0.0 ? -error : error;
+        if (error <= -bound || error >= bound || (entry == 0 && (error <= -3.0 || error >= 3.0))) begin
+            fail($sformatf("%s: entry %0d has lag %0.3f cycles, %0.3f from the calibration", what, entry,
+                           pair_lag[entry], error));
+            break;
+        end
+    end
+    if (status == ST_DRIFT) begin
+        check(pairs > 0 && next_known, $sformatf("%s: the pairs of the DRIFT capture were not found", what));
+        error = next_lag - calibrated_lag;
+        check(error > 3.0 || error < -3.0,
+              $sformatf("%s: ended DRIFT after %0d pairs, but the next pair's lag is only %0.3f cycles off", what,
+                        pairs, error));
+    end
+    $display("%s: %s after %0d pairs, lag error up to %0.3f cycles", what, status_name(status), pairs, worst);
+endtask
+
+// ==============================================================================
 //  Run: drift
 // ==============================================================================
-// Captures until one ends DRIFT; every capture that succeeds must keep the
-// alignment of the first
-virtual task drift_captures(input string what, input bit wait_between);
-    int          buffer;
-    int          alignment;
-    int          first_alignment;
+// A capture under a frequency offset, which may end DRIFT where that is
+// allowed. A failed capture leaves its buffer FREE with the pairs it recorded,
+// and that buffer is the one after the last completed capture.
+virtual task drift_capture(input string what, input bit drift_allowed, input real bound, output logic [3:0] status);
     int          tag;
+    int          buffer;
+    logic [31:0] header;
+    bit          voided;
+    post(command_packet(OP_CAPTURE, 0), ST_OK, 1'b0, 32'h0, tag);
+    while (tag_state[tag] == TAG_QUEUED || tag_state[tag] == TAG_SENT)
+        @(negedge port.clk);
+    if (drift_allowed && tag_header[tag][19:16] == ST_DRIFT)
+        tag_expect[tag] = ST_DRIFT;
+    finish(tag, header, voided);
+    status = header[19:16];
+    if (status == ST_OK) begin
+        buffer = int'(tag_data[tag][0][0]);
+        check(buffer != completed_buffer, $sformatf("%s used buffer %0d, which holds the last completed capture",
+                                                    what, buffer));
+        completed_buffer = buffer;
+    end else begin
+        buffer = 1 - completed_buffer;
+    end
+    if (status == ST_OK || status == ST_DRIFT)
+        check_drift_capture(what, buffer, status, bound);
+endtask
+
+// Captures back to back under a frequency offset for the given cycles. Every
+// capture ends OK, or DRIFT where allowed, pairing stays locked with no slip,
+// and REALIGNS follows the phase that the offset moved
+virtual task drift_span(input string what, input real ppm, input int span, input bit drift_allowed,
+                        input real bound);
+    int          realigns;
+    int          start_realigns;
+    int          drifts;
+    int          captures;
+    longint      start;
+    real         start_ns;
+    real         moved;
+    logic [3:0]  status;
+    logic [31:0] value;
+    read_realigns(start_realigns);
+    realigns     = start_realigns;
+    fb_period_ns = nominal_fb_period() * (1.0 + ppm * 1.0e-6);
+    start        = cycle;
+    start_ns     = $realtime;
+    drifts       = 0;
+    captures     = 0;
+    while (cycle - start < span) begin
+        drift_capture($sformatf("%s capture %0d", what, captures), drift_allowed, bound, status);
+        captures++;
+        if (status == ST_DRIFT)
+            drifts++;
+        read_status(value);
+        check(value[4] == 1'b1 && value[5] == 1'b0 && value[7] == 1'b1,
+              $sformatf("%s: STATUS %h, expected LOCKED and LAG_SET without SLIP_SEEN", what, value));
+        check(status_realigns(value) >= realigns,
+              $sformatf("%s: REALIGNS fell from %0d to %0d", what, realigns, status_realigns(value)));
+        realigns = status_realigns(value);
+        if (status != ST_OK && status != ST_DRIFT)
+            break;
+    end
+    fb_period_ns = nominal_fb_period();
+
+    // Each realignment takes up four cycles of the phase that the offset
+    // moved, and the lag error stays within about five cycles either way
+    moved = ($realtime - start_ns) * ppm * 1.0e-6 / (2.0 * clk_half_ns);
+    if (moved < 0.0)
+        moved = -moved;
+    realigns -= start_realigns;
+    check(realigns >= $ceil((moved - 7.0) / 4.0) && realigns <= $floor((moved + 6.0) / 4.0),
+          $sformatf("%s: %0d realignments while the phase moved %0.2f cycles", what, realigns, moved));
+    $display("%s: %0d captures, %0d ended DRIFT, %0d realignments while the phase moved %0.2f cycles", what,
+             captures, drifts, realigns, moved);
+endtask
+
+// At an offset that moves the lag by more than eight cycles in a capture, the
+// capture must end DRIFT. No realignment is made while it records, and the
+// realignment that fell due follows it.
+virtual task drift_in_capture(input string what, input real ppm);
+    int          tag;
+    int          held_count;
+    int          later_count;
     logic [31:0] header;
     logic [31:0] value;
     bit          voided;
-    for (int round = 0; round < 6; round++) begin
-        if (wait_between && round > 0)
-            wait_status("DRIFT_SEEN", STATUS_DRIFT_SEEN | STATUS_SLIP_SEEN, STATUS_DRIFT_SEEN, 8000);
-        post(command_packet(OP_CAPTURE, 0), ST_OK, 1'b0, 32'h0, tag);
-        tag_expect[tag] = ST_OK;
-        while (tag_state[tag] != TAG_REPLIED)
-            @(negedge port.clk);
-        if (tag_header[tag][19:16] == ST_DRIFT) begin
-            tag_expect[tag] = ST_DRIFT;
-            finish(tag, header, voided);
-            check(round > 0, $sformatf("%s: the first capture ended DRIFT", what));
-            expect_status_field("SLIP_SEEN and DRIFT_SEEN after the DRIFT capture",
-                                STATUS_SLIP_SEEN | STATUS_DRIFT_SEEN, 32'h0);
-            $display("%s: DRIFT reported by capture %0d", what, round);
-            return;
-        end
-        finish(tag, header, voided);
-        buffer = int'(tag_data[tag][0][0]);
-        check_buffer($sformatf("%s capture %0d", what, round), buffer, 1'b1, alignment);
-        if (round == 0)
-            first_alignment = alignment;
-        else
-            check(alignment == first_alignment,
-                  $sformatf("%s capture %0d reported OK with alignment %0d, first capture %0d",
-                            what, round, alignment, first_alignment));
+    fb_period_ns = nominal_fb_period() * (1.0 + ppm * 1.0e-6);
+    post(command_packet(OP_CAPTURE, 0), ST_DRIFT, 1'b0, 32'h0, tag);
+    wait_status($sformatf("CAPTURE recording (%s)", what), STATUS_CAPTURE, 32'h2, 2000);
+    read_realigns(held_count);
+    while (tag_state[tag] == TAG_QUEUED || tag_state[tag] == TAG_SENT) begin
+        read_status(value);
+        if (value[1:0] == 2'd2)
+            check(status_realigns(value) == held_count,
+                  $sformatf("%s: REALIGNS went from %0d to %0d while the capture recorded", what, held_count,
+                            status_realigns(value)));
+        wait_cycles(40);
     end
-    fail($sformatf("%s: no capture ended DRIFT", what));
+    finish(tag, header, voided);
+    read_realigns(later_count);
+    fb_period_ns = nominal_fb_period();
+    check(later_count > held_count && later_count <= held_count + 2,
+          $sformatf("%s: REALIGNS %0d after the DRIFT capture, %0d while it recorded", what, later_count, held_count));
+    if (header[19:16] == ST_DRIFT)
+        check_drift_capture(what, 1 - completed_buffer, ST_DRIFT, 4.0);
+endtask
+
+// REALIGNS counts up to 255 and holds there under an offset far outside the
+// design range, and the next lock clears it
+virtual task realigns_saturate(input real ppm, input int span);
+    int          realigns;
+    int          previous;
+    longint      full_since;
+    longint      start;
+    logic [31:0] value;
+    fb_period_ns = nominal_fb_period() * (1.0 + ppm * 1.0e-6);
+    previous   = 0;
+    full_since = -1;
+    start      = cycle;
+    while (cycle - start < span && (full_since < 0 || cycle - full_since < 4000)) begin
+        wait_cycles(1500);
+        read_status(value);
+        realigns = status_realigns(value);
+        check(value[4] == 1'b1 && value[5] == 1'b0,
+              $sformatf("STATUS %h at %0.0f ppm: expected LOCKED without SLIP_SEEN", value, ppm));
+        check(realigns >= previous, $sformatf("REALIGNS fell from %0d to %0d at %0.0f ppm", previous, realigns, ppm));
+        if (realigns == 255 && full_since < 0)
+            full_since = cycle;
+        previous = realigns;
+    end
+    check(full_since >= 0 && cycle - full_since >= 4000,
+          $sformatf("REALIGNS %0d after %0d cycles at %0.0f ppm, expected 255 held for 4,000 cycles", previous,
+                    cycle - start, ppm));
+    fb_period_ns = nominal_fb_period();
+    wait_slots(20);
+    select_chain(1'b0);
+    select_chain(1'b1);
+    wait_slots(30);
+    read_realigns(realigns);
+    check(realigns <= 1, $sformatf("REALIGNS %0d after a lock at a fixed phase", realigns));
+endtask
+
+// The feedback phase sits mid-slot, 1.75 cycles after the dac sample changes,
+// and chain 0 calibrates there
+virtual task calibrate_mid_slot(input string what);
+    int lag;
+    select_chain(1'b0);
+    align_feedback(4.5 * clk_half_ns);
+    anchor_slots();
+    select_chain(1'b1);
+    wait_lag(what, 400, lag);
+    calibration_capture(what);
+    expect_status_field($sformatf("REALIGNS and SLIP_SEEN after the calibration (%s)", what),
+                        STATUS_REALIGNS | STATUS_SLIP_SEEN | STATUS_LOCKED, STATUS_LOCKED);
 endtask
 
 virtual task run_drift();
+    bit long_run;
+    long_run = $test$plusargs("long");
     bring_up();
     tone_setup(6, 18);
-
-    // Feedback 1500 ppm fast, first edges late in the slot
-    fb_period_ns = 8.0 * clk_half_ns * (1.0 - 1500.0e-6);
-    align_feedback(clk_half_ns + 0.85 * 8.0 * clk_half_ns);
-    select_chain(1'b1);
-    wait_slots(6);
-    drift_captures("feedback fast", 1'b0);
-
-    // Feedback 1500 ppm slow, drift seen between captures
-    select_chain(1'b0);
-    fb_period_ns = 8.0 * clk_half_ns * (1.0 + 1500.0e-6);
-    align_feedback(clk_half_ns + 0.1 * 8.0 * clk_half_ns);
-    select_chain(1'b1);
-    wait_slots(6);
-    drift_captures("feedback slow", 1'b1);
+    calibrate_mid_slot("drift calibration");
+    if (long_run) begin
+        drift_span("feedback 100 ppm slow", 100.0, 130000, 1'b0, 3.12);
+        drift_span("feedback 100 ppm fast", -100.0, 130000, 1'b0, 3.12);
+        drift_span("feedback 1500 ppm slow", 1500.0, 60000, 1'b1, 4.0);
+        drift_span("feedback 1500 ppm fast", -1500.0, 60000, 1'b1, 4.0);
+    end else begin
+        drift_span("feedback 1500 ppm slow", 1500.0, 11000, 1'b1, 4.0);
+        drift_span("feedback 1500 ppm fast", -1500.0, 11000, 1'b1, 4.0);
+    end
+    drift_in_capture("feedback 8000 ppm slow", 8000.0);
+    drift_in_capture("feedback 8000 ppm fast", -8000.0);
+    realigns_saturate(50000.0, 40000);
 endtask
 
 // ==============================================================================
@@ -3143,6 +3552,12 @@ function void init_bench();
     file_length       = 0;
     align_result      = 0;
     align_ref_base    = 0;
+    forget_lags();
+    fb_edges          = 0;
+    fb_jump_ns        = 0.0;
+    slot_anchor       = 0;
+    slot_anchor_ns    = 0.0;
+    completed_buffer  = 1;
     for (int tag = 0; tag < 256; tag++) begin
         tag_state[tag]  = TAG_FREE;
         tag_voided[tag] = 1'b0;
@@ -3354,6 +3769,11 @@ always @(posedge ports.fb_clk)
     if (ready)
         {ports.fb_i, ports.fb_q} <= bench.feedback_sample();
 
+// The sample on the feedback port before the edge is the one taken at it
+always @(posedge ports.fb_clk)
+    if (ready)
+        bench.note_feedback_edge({ports.fb_i, ports.fb_q});
+
 // Both resets fall just after time 0, so they act before the first clk edge
 initial begin
     #0.1;
@@ -3371,8 +3791,11 @@ initial begin
 end
 
 // An alignment request places the next fb_clk rising edge fb_offset_ns after a
-// sampling edge, which sets the feedback phase against the slot
+// sampling edge, which sets the feedback phase against the slot. A phase jump
+// stretches or shortens both halves of one period.
 initial begin
+    real stretch_ns;
+    stretch_ns = 0.0;
     wait (ready);
     #(bench.fb_period_ns / 3.0);
     forever begin
@@ -3384,19 +3807,24 @@ initial begin
             @(posedge ports.clk);
             #(bench.fb_offset_ns);
         end else begin
-            #(bench.fb_period_ns / 2.0);
+            #(bench.fb_period_ns / 2.0 + stretch_ns);
         end
-        ports.fb_clk = 1'b1;
-        #(bench.fb_period_ns / 2.0);
+        ports.fb_clk     = 1'b1;
+        stretch_ns       = bench.fb_jump_ns / 2.0;
+        bench.fb_jump_ns = 0.0;
+        #(bench.fb_period_ns / 2.0 + stretch_ns);
         ports.fb_clk = 1'b0;
     end
 end
 
-// Watchdog
+// Watchdog, 3 ms unless +watchdog_ms gives another limit for a long run
 initial begin
+    real limit_ms;
+    if (!$value$plusargs("watchdog_ms=%f", limit_ms))
+        limit_ms = 3.0;
     wait (ready);
-    #(3_000_000.0);
-    bench.fail("watchdog: the run did not end within 3 ms");
+    #(limit_ms * 1.0e6);
+    bench.fail($sformatf("watchdog: the run did not end within %0.1f ms", limit_ms));
     bench.end_run();
 end
 
