@@ -1427,7 +1427,7 @@ function void forget_lags();
 endfunction
 
 function int status_lag(logic [31:0] value);
-    return value[7] ? 4 + int'(value[15:14]) : 0;
+    return value[7] ? 5 + int'(value[15:14]) : 0;
 endfunction
 
 function int status_realigns(logic [31:0] value);
@@ -3154,6 +3154,7 @@ real         next_lag;
 bit          next_known;
 real         calibrated_lag;
 int          calibrated_alignment;
+int          relock_realignments;
 int          completed_buffer;
 
 function void note_feedback_edge(logic [23:0] value);
@@ -3477,9 +3478,14 @@ endtask
 // The feedback phase sits mid-slot, 1.75 cycles after the dac sample changes,
 // and chain 0 calibrates there
 virtual task calibrate_mid_slot(input string what);
+    calibrate_at(what, 2.25);
+endtask
+
+// fb_clk rises the given cycles after a sampling edge, and chain 0 calibrates
+virtual task calibrate_at(input string what, input real offset);
     int lag;
     select_chain(1'b0);
-    align_feedback(4.5 * clk_half_ns);
+    align_feedback(offset * 2.0 * clk_half_ns);
     anchor_slots();
     select_chain(1'b1);
     wait_lag(what, 400, lag);
@@ -3506,6 +3512,415 @@ virtual task run_drift();
     drift_in_capture("feedback 8000 ppm slow", 8000.0);
     drift_in_capture("feedback 8000 ppm fast", -8000.0);
     realigns_saturate(50000.0, 40000);
+endtask
+
+// ==============================================================================
+//  Realignment helpers
+// ==============================================================================
+// Lag error at which pairing settles after a phase change of the given
+// cycles at a fixed phase, and whether the lock at that phase needs one
+// realignment to reach it. A lock pair reads an age of 5 to 8, and every
+// pair at a fixed phase reads the same age modulo a sample.
+function int settled_error(int moved);
+    int error;
+    error = ((moved % 4) + 4) % 4;
+    return error > 2 ? error - 4 : error;
+endfunction
+
+function bit lock_realigns(int lag, int moved);
+    int age;
+    age = lag + settled_error(moved);
+    while (age < 5)
+        age += 4;
+    while (age > 8)
+        age -= 4;
+    return age - lag != settled_error(moved);
+endfunction
+
+// Polls REALIGNS until it passes the given count. The realignment must come
+// with the ninth pop after a phase jump of three cycles, so no read taken
+// within 24 cycles of the jumped fb_clk edge may show it, and a read taken
+// 56 cycles after it must. The margins leave the FIFO, synchronizer and
+// register read latencies open.
+virtual task wait_realignment(input string what, input int count);
+    int          tag;
+    logic [31:0] header;
+    logic [31:0] value;
+    bit          voided;
+    longint      last_old;
+    last_old = -1;
+    forever begin
+        post(reg_read_packet(REG_STATUS), ST_OK, 1'b0, 32'h0, tag);
+        finish(tag, header, voided);
+        value = tag_data[tag][0];
+        check_status(value);
+        if (status_realigns(value) > count)
+            break;
+        last_old = tag_transfer[tag];
+        if (cycle > jump_cycle + 200) begin
+            fail($sformatf("%s: REALIGNS still %0d %0d cycles after the phase jump", what, status_realigns(value),
+                           cycle - jump_cycle));
+            return;
+        end
+    end
+    check(status_realigns(value) == count + 1,
+          $sformatf("%s: REALIGNS went from %0d to %0d", what, count, status_realigns(value)));
+    check(tag_transfer[tag] >= jump_cycle + 24 && last_old <= jump_cycle + 56,
+          $sformatf("%s: realignment first read %0d cycles after the jumped fb_clk edge, last read without it at %0d",
+                    what, tag_transfer[tag] - jump_cycle, last_old - jump_cycle));
+endtask
+
+// Reads the first entries of a capture at a fixed phase, which must hold the
+// calibration's alignment at the given lag error
+virtual task expect_capture_start(input string what, input int buffer, input int error, input int entries);
+    int pairs;
+    int alignment;
+    read_capture(buffer, 0, entries - 1);
+    void'(check_capture(what, pa_chain, 0, entries - 1));
+    alignment = align_result;
+    check(alignment == calibrated_alignment,
+          $sformatf("%s: alignment %0d, calibration %0d", what, alignment, calibrated_alignment));
+    pairs = measure_lags(pa_chain, entries);
+    check(pairs == entries, $sformatf("%s: only %0d of %0d entries trace to consecutive feedback edges", what,
+                                      pairs, entries));
+    for (int entry = 0; entry < pairs; entry++)
+        if (pair_lag[entry] < calibrated_lag + error - 0.01 || pair_lag[entry] > calibrated_lag + error + 0.01) begin
+            fail($sformatf("%s: entry %0d has lag %0.3f cycles, expected %0.3f (error %0d)", what, entry,
+                           pair_lag[entry], calibrated_lag + error, error));
+            break;
+        end
+endtask
+
+// After a lock at the jumped phase: the realignment the lock needs, if any,
+// then a capture at the calibration's alignment, where REALIGNS counts only
+// that realignment
+virtual task expect_relock(input string what, input int moved, input bit whole);
+    int          buffer;
+    int          realigns;
+    logic [31:0] value;
+    wait_status($sformatf("LOCKED (%s)", what), STATUS_LOCKED, STATUS_LOCKED, 400);
+    wait_slots(14);
+    capture(ST_OK, buffer);
+    completed_buffer = buffer;
+    if (whole)
+        expect_capture_at(what, buffer, settled_error(moved));
+    else
+        expect_capture_start(what, buffer, settled_error(moved), 8);
+    read_status(value);
+    realigns = status_realigns(value);
+    relock_realignments += int'(lock_realigns(chain_lag[0], moved));
+    $display("%s: L %0d, settled at lag error %0d, %0d realignments since the lock", what, chain_lag[0],
+             settled_error(moved), realigns);
+    check(value[4] == 1'b1 && value[5] == 1'b0 && realigns == int'(lock_realigns(chain_lag[0], moved)),
+          $sformatf("%s: STATUS %h, expected LOCKED, no SLIP_SEEN and %0d realignments since the lock (L %0d)", what,
+                    value, lock_realigns(chain_lag[0], moved), chain_lag[0]));
+endtask
+
+// ==============================================================================
+//  Run: relock
+// ==============================================================================
+// Chain 0 calibrates mid-slot. Each case jumps the feedback phase by three
+// cycles, waits for the realignment it causes and at once switches chains
+// and back, slips, or resets the feedback side. Pairing must return to L and
+// later captures record at the calibration's alignment.
+virtual task relock_case(input string what, input int step, input int kind, inout int moved);
+    int          realigns;
+    int          buffer;
+    int          lag;
+    logic [31:0] value;
+    read_realigns(realigns);
+    jump_feedback(step);
+    moved += step;
+    wait_realignment(what, realigns);
+
+    case (kind)
+        0: begin
+            pa_chain = 1;
+            select_train_chain(1);
+            if (chain_lag[1] == 0) begin
+                expect_no_lag($sformatf("of chain 1 before its first lock (%s)", what));
+                wait_lag(what, 400, lag);
+            end
+            wait_status($sformatf("chain 1 locked (%s)", what), STATUS_LOCKED | STATUS_LAG_SET,
+                        STATUS_LOCKED | STATUS_LAG_SET, 400);
+            pa_chain = 0;
+            select_train_chain(0);
+        end
+        1: begin
+            // Six fb_clk edges are left out, so the queue overflows and the
+            // phase stays where it was
+            jump_feedback(24);
+            wait_status($sformatf("SLIP_SEEN (%s)", what), STATUS_SLIP_SEEN, STATUS_SLIP_SEEN, 200);
+            wait_status($sformatf("LOCKED after the slip (%s)", what), STATUS_LOCKED, STATUS_LOCKED, 400);
+            capture(ST_SLIP, buffer);
+            expect_status_field($sformatf("SLIP_SEEN cleared by the capture (%s)", what), STATUS_SLIP_SEEN, 32'h0);
+        end
+        default: begin
+            set_pin(PIN_FEEDBACK_RESET, 1'b0, 1'b1, clk_half_ns * 0.3);
+            wait_cycles(6);
+            set_pin(PIN_FEEDBACK_RESET, 1'b1, 1'b1, clk_half_ns * 0.3);
+        end
+    endcase
+    expect_relock(what, moved, 1'b1);
+    check(chain_lag[0] != 0, $sformatf("%s: chain 0 lost its lag", what));
+endtask
+
+virtual task run_relock();
+    int moved;
+    int lag;
+    relock_realignments = 0;
+    bring_up();
+    tone_setup(6, 18);
+    calibrate_mid_slot("relock calibration");
+    lag   = chain_lag[0];
+    moved = 0;
+    relock_case("chain switch after a skip", 3, 0, moved);
+    jump_feedback(1);
+    moved += 1;
+    relock_case("slip after a discard", -3, 1, moved);
+    jump_feedback(-1);
+    moved -= 1;
+    relock_case("feedback reset after a skip", 3, 2, moved);
+    jump_feedback(1);
+    moved += 1;
+    relock_case("chain switch after a discard", -3, 0, moved);
+    if ($test$plusargs("long")) begin
+        jump_feedback(-1);
+        moved -= 1;
+        relock_case("slip after a skip", 3, 1, moved);
+        jump_feedback(1);
+        moved += 1;
+        relock_case("feedback reset after a discard", -3, 2, moved);
+    end
+
+    // A lock needs a realignment of its own where the lock age of the jumped
+    // phase lies a sample from L, which takes L = 8 after a discard and L = 5
+    // after a skip. L follows the phase one cycle a cycle, so these offsets
+    // give those lags.
+    core_reset(6);
+    tone_setup(6, 18);
+    calibrate_at("relock calibration at L = 8", 2.25 + ((8 - lag) % 4 + 4) % 4);
+    check(chain_lag[0] == 8, $sformatf("calibrated at %0d where the phase puts 8", chain_lag[0]));
+    moved = 0;
+    relock_case("chain switch after a discard at L = 8", -3, 0, moved);
+    jump_feedback(-1);
+    moved -= 1;
+    relock_case("feedback reset after a discard at L = 8", -3, 2, moved);
+
+    core_reset(6);
+    tone_setup(6, 18);
+    calibrate_at("relock calibration at L = 5", 2.25 + ((5 - lag) % 4 + 4) % 4);
+    check(chain_lag[0] == 5, $sformatf("calibrated at %0d where the phase puts 5", chain_lag[0]));
+    moved = 0;
+    relock_case("slip after a skip at L = 5", 3, 1, moved);
+    jump_feedback(1);
+    moved += 1;
+    relock_case("chain switch after a skip at L = 5", 3, 0, moved);
+    check(relock_realignments >= 4,
+          $sformatf("only %0d of the locks needed a realignment of their own", relock_realignments));
+endtask
+
+// ==============================================================================
+//  Run: realign_resets
+// ==============================================================================
+// A feedback reset with its low time starting the given cycles after the
+// jumped fb_clk edge, and a STATUS read offered in the first cycle after its
+// release. Returns how many realignments the read shows since the lock.
+virtual task feedback_reset_trial(input int offset, inout int moved, output int realigned);
+    int          before_count;
+    int          tag;
+    longint      release_cycle;
+    logic [31:0] header;
+    logic [31:0] value;
+    bit          voided;
+    string       what;
+    what = $sformatf("feedback reset %0d cycles after the jump", offset);
+    read_realigns(before_count);
+    jump_feedback(3);
+    moved += 3;
+    while (cycle < jump_cycle + offset - 1)
+        @(negedge port.clk);
+    set_pin(PIN_FEEDBACK_RESET, 1'b0, 1'b1, clk_half_ns * 0.3);
+    wait_cycles(4);
+    config_hold = 1'b1;
+    post(reg_read_packet(REG_STATUS), ST_OK, 1'b0, 32'h0, tag);
+    set_pin(PIN_FEEDBACK_RESET, 1'b1, 1'b1, clk_half_ns * 0.3);
+    release_cycle = cycle;
+    config_hold   = 1'b0;
+    finish(tag, header, voided);
+    value = tag_data[tag][0];
+    check_status(value);
+    check(tag_transfer[tag] == release_cycle + 1,
+          $sformatf("%s: STATUS read taken %0d cycles after fb_rst_n rose", what, tag_transfer[tag] - release_cycle));
+    realigned = status_realigns(value) - before_count;
+    check(value[1:0] == 2'd0 && value[5] == 1'b0 && value[7] == 1'b1 && (realigned == 0 || realigned == 1),
+          $sformatf("%s: STATUS %h right after the release, expected no capture, no SLIP_SEEN, LAG_SET and %0d or %0d realignments",
+                    what, value, before_count, before_count + 1));
+    expect_relock(what, moved, 1'b0);
+    jump_feedback(1);
+    moved += 1;
+endtask
+
+// A core reset starting the given cycles after the jumped fb_clk edge, with a
+// STATUS read offered from its start. The read must wait for the release and
+// show the reset value. Chain 0 then calibrates again, at the lag of the
+// jumped phase.
+virtual task core_reset_trial(input int offset);
+    int          tag;
+    int          old_lag;
+    int          new_lag;
+    real         old_calibration;
+    longint      release_cycle;
+    logic [31:0] header;
+    bit          voided;
+    string       what;
+    what            = $sformatf("core reset %0d cycles after the jump", offset);
+    old_lag         = chain_lag[0];
+    old_calibration = calibrated_lag;
+    jump_feedback(3);
+    while (cycle < jump_cycle + offset - 1)
+        @(negedge port.clk);
+    assert_core_reset();
+    post(reg_read_packet(REG_STATUS), ST_OK, 1'b1, 32'h0, tag);
+    wait_cycles(5);
+    release_core_reset();
+    release_cycle = cycle;
+    wait_notice();
+    finish(tag, header, voided);
+    check(!voided && tag_transfer[tag] - release_cycle <= 6,
+          $sformatf("%s: STATUS read offered in reset taken %0d cycles after the release", what,
+                    tag_transfer[tag] - release_cycle));
+
+    tone_setup(6, 18);
+    anchor_slots();
+    select_chain(1'b1);
+    wait_lag(what, 400, new_lag);
+
+    // The release restarts the slot, so the phase against it is new, but L
+    // must sit at the lag of a capture as before the reset
+    calibration_capture(what);
+    check(calibrated_lag > old_calibration + new_lag - old_lag - 0.01
+          && calibrated_lag < old_calibration + new_lag - old_lag + 0.01,
+          $sformatf("%s: lag %0.3f cycles at L %0d, %0.3f at L %0d before", what, calibrated_lag, new_lag,
+                    old_calibration, old_lag));
+endtask
+
+virtual task run_realign_resets();
+    int moved;
+    int first;
+    int last;
+    int realigned;
+    int before_pop;
+    int after_pop;
+    first = $test$plusargs("long") ? 16 : 26;
+    last  = $test$plusargs("long") ? 60 : 42;
+    bring_up();
+    tone_setup(6, 18);
+    calibrate_mid_slot("calibration for the feedback resets");
+    moved      = 0;
+    before_pop = 0;
+    after_pop  = 0;
+    for (int offset = first; offset <= last; offset++) begin
+        feedback_reset_trial(offset, moved, realigned);
+        if (realigned == 0)
+            before_pop++;
+        else
+            after_pop++;
+        $display("feedback reset %0d cycles after the jump: %0d realignments before it", offset, realigned);
+    end
+    check(before_pop > 0 && after_pop > 0,
+          $sformatf("feedback resets from %0d to %0d cycles after the jump: %0d before the realignment, %0d after it; the window missed it",
+                    first, last, before_pop, after_pop));
+
+    for (int offset = first; offset <= last; offset++)
+        core_reset_trial(offset);
+endtask
+
+// ==============================================================================
+//  Run: realign_capture
+// ==============================================================================
+// A CAPTURE taken the given cycles after the jumped fb_clk edge. Whatever
+// cycle it meets, the realignment is made and counted, and the capture
+// records from a pair after it, at the calibration's alignment. Returns the
+// feedback edge of the first recorded pair, counted from the jumped edge.
+virtual task capture_trial(input int offset, inout int moved, output int first_edge);
+    int          before_count;
+    int          after_count;
+    int          tag;
+    int          buffer;
+    logic [31:0] header;
+    bit          voided;
+    string       what;
+    what = $sformatf("CAPTURE %0d cycles after the jump", offset);
+    read_realigns(before_count);
+    jump_feedback(3);
+    moved += 3;
+    config_hold = 1'b1;
+    post(command_packet(OP_CAPTURE, 0), ST_OK, 1'b0, 32'h0, tag);
+    while (cycle < jump_cycle + offset - 2)
+        @(negedge port.clk);
+    @(posedge port.clk);
+    config_hold = 1'b0;
+    finish(tag, header, voided);
+    check(tag_transfer[tag] == jump_cycle + offset,
+          $sformatf("%s: taken %0d cycles after the jump", what, tag_transfer[tag] - jump_cycle));
+    buffer = int'(tag_data[tag][0][0]);
+    completed_buffer = buffer;
+    expect_capture_start(what, buffer, settled_error(moved), 8);
+    first_edge = pair_edge - jump_edge;
+    read_realigns(after_count);
+    check(after_count == before_count + 1,
+          $sformatf("%s: REALIGNS %0d after the capture, %0d before the jump", what, after_count, before_count));
+    jump_feedback(1);
+    moved += 1;
+endtask
+
+virtual task run_realign_capture();
+    int moved;
+    int first;
+    int last;
+    int first_edge;
+    int previous;
+    int earliest;
+    int plateau;
+    first = $test$plusargs("long") ? 16 : 26;
+    last  = $test$plusargs("long") ? 60 : 42;
+    bring_up();
+    tone_setup(6, 18);
+    calibrate_mid_slot("calibration for the captures");
+    moved    = 0;
+    previous = -1;
+    earliest = -1;
+    plateau  = 0;
+    for (int offset = first; offset <= last; offset++) begin
+        capture_trial(offset, moved, first_edge);
+        $display("CAPTURE %0d cycles after the jump: first pair from fb_clk edge %0d after the jumped one", offset,
+                 first_edge);
+        check(first_edge >= previous, $sformatf("CAPTURE %0d cycles after the jump records from edge %0d, an earlier capture from %0d",
+                                                offset, first_edge, previous));
+        if (earliest < 0)
+            earliest = first_edge;
+        if (first_edge == earliest)
+            plateau++;
+        previous = first_edge;
+    end
+
+    // Captures taken before the realignment all record from the same pair,
+    // and later ones from later pairs, so the window held the realignment
+    check(plateau >= 2 && previous > earliest,
+          $sformatf("captures %0d to %0d cycles after the jump: %0d record from the first pair (edge %0d), the last from edge %0d; the window missed the realignment",
+                    first, last, plateau, earliest, previous));
+endtask
+
+// ==============================================================================
+//  Run: realign
+// ==============================================================================
+// The short form of each realignment run, one after another
+virtual task run_realign();
+    run_drift();
+    run_relock();
+    run_realign_resets();
+    run_realign_capture();
 endtask
 
 // ==============================================================================
@@ -3667,19 +4082,23 @@ endfunction
 
 virtual task run();
     case (test_name)
-        "workload":      run_workload();
-        "datapath":      run_datapath();
-        "window_edges":  run_window_edges();
-        "packets":       run_packets();
-        "capture_phase": run_capture_phase();
-        "capture_idle":  run_capture_idle();
-        "resets":        run_resets();
-        "lut_access":    run_lut_access();
-        "buffers":       run_buffers();
-        "drift":         run_drift();
-        "references":    run_references();
-        "training":      run_training();
-        default:         fail($sformatf("unknown run %s", test_name));
+        "workload":        run_workload();
+        "datapath":        run_datapath();
+        "window_edges":    run_window_edges();
+        "packets":         run_packets();
+        "capture_phase":   run_capture_phase();
+        "capture_idle":    run_capture_idle();
+        "resets":          run_resets();
+        "lut_access":      run_lut_access();
+        "buffers":         run_buffers();
+        "drift":           run_drift();
+        "relock":          run_relock();
+        "realign_resets":  run_realign_resets();
+        "realign_capture": run_realign_capture();
+        "realign":         run_realign();
+        "references":      run_references();
+        "training":        run_training();
+        default:           fail($sformatf("unknown run %s", test_name));
     endcase
     end_run();
 endtask
