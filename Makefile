@@ -512,6 +512,56 @@ early: $(PNR_DIR)/$(PLACED).def
 	signoff run $(SIGNOFF_CFG) --early $(PNR_DIR)/$(PLACED).def --out $(BUILD)/signoff/early
 
 # ------------------------------------------------------------------------------
+#  Long testbench runs
+# ------------------------------------------------------------------------------
+# The long forms of the runs in tb/long_runs.txt, outside CI, in Verilator as
+# the sign-off bench runs, with the kit's SRAM models. The kit's clock gate
+# model does not build in Verilator, so the testbench's own stands in. A run
+# fails on any BENCH FAIL, on a last BENCH line other than BENCH PASS, on a
+# non-zero exit and when it has not finished within BENCH_LONG_WALL seconds.
+BENCH_LONG_DIR     := $(BUILD)/bench_long
+BENCH_LONG_LIST    := tb/long_runs.txt
+BENCH_LONG_WALL    ?= 3600
+BENCH_LONG_THREADS ?= 2
+BENCH_LONG_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_FILES        := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_SRAM_MODELS  := $(SRAM_REF)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                      $(SRAM_REF)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                      $(foreach sram,$(SRAMS),$(SRAM_REF)/verilog/$(sram).v)
+BENCH_LONG_BIN     := $(BENCH_LONG_DIR)/obj/bench
+
+$(BENCH_LONG_BIN): $(RTL) $(BENCH_FILES) tb/cell_models.sv
+	mkdir -p $(BENCH_LONG_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --x-assign unique --x-initial unique --top-module $(TOP)_tb -j $(BENCH_LONG_THREADS) \
+	  --Mdir $(BENCH_LONG_DIR)/obj -o bench $(BENCH_SRAM_MODELS) tb/cell_models.sv $(RTL) $(BENCH_FILES) \
+	  > $(BENCH_LONG_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(BENCH_LONG_DIR)/build.log; exit 1; }
+
+.PHONY: bench-long
+bench-long: $(BENCH_LONG_BIN) $(BENCH_LONG_LIST)
+	@failed=0; runs=0; \
+	while read -r line; do \
+	  case "$$line" in ''|'#'*) continue;; esac; \
+	  runs=$$((runs + 1)); \
+	  name=$$(echo "$$line" | tr -d '+' | tr ' ' ','); \
+	  log=$(BENCH_LONG_DIR)/run.$$name.log; \
+	  start=$$(date +%s); status=0; \
+	  timeout $(BENCH_LONG_WALL) $(BENCH_LONG_BIN) $$line +period_ns=$(BENCH_LONG_PERIOD) < /dev/null > $$log 2>&1 \
+	    || status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  last=$$(grep -o 'BENCH \(PASS\|FAIL\)' $$log | tail -1 || true); \
+	  if [ $$status -eq 124 ]; then verdict="FAIL (not finished in $(BENCH_LONG_WALL) s)"; \
+	  elif grep -q 'BENCH FAIL' $$log; then verdict="FAIL ($$(grep -c 'BENCH FAIL' $$log) BENCH FAIL lines)"; \
+	  elif [ "$$last" != "BENCH PASS" ]; then verdict="FAIL (no BENCH PASS, exit $$status)"; \
+	  elif [ $$status -ne 0 ]; then verdict="FAIL (exit $$status)"; \
+	  else verdict=PASS; fi; \
+	  echo "$$verdict  $$line  $$seconds s  $$log"; \
+	  case "$$verdict" in PASS) ;; *) failed=$$((failed + 1)); grep -m 5 'BENCH FAIL' $$log || tail -5 $$log;; esac; \
+	done < $(BENCH_LONG_LIST); \
+	echo "bench-long: $$runs runs, $$failed failed"; \
+	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
+
+# ------------------------------------------------------------------------------
 #  Floorplan and scan targets
 # ------------------------------------------------------------------------------
 # These scripts read the DEF of a stage into a second database, which only

@@ -4243,7 +4243,7 @@ initial begin
         limit_ms = 3.0;
     wait (ready);
     #(limit_ms * 1.0e6);
-    bench.fail($sformatf("watchdog: the run did not end within %0.1f ms", limit_ms));
+    bench.fail($sformatf("watchdog: the run did not end within %0g ms", limit_ms));
     bench.end_run();
 end
 
