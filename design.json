@@ -65,7 +65,7 @@
       "+test=resets",
       "+test=lut_access",
       "+test=buffers",
-      "+test=drift",
+      "+test=realign",
       "+test=references",
       "+test=training"
     ]

@@ -3812,27 +3812,40 @@ virtual task run_realign_resets();
     int realigned;
     int before_pop;
     int after_pop;
-    first = $test$plusargs("long") ? 16 : 26;
-    last  = $test$plusargs("long") ? 60 : 42;
+    int boundary;
+    int spread;
+    first  = $test$plusargs("long") ? 16 : 26;
+    last   = $test$plusargs("long") ? 60 : 42;
+    spread = $test$plusargs("long") ? 12 : 6;
     bring_up();
     tone_setup(6, 18);
     calibrate_mid_slot("calibration for the feedback resets");
     moved      = 0;
     before_pop = 0;
     after_pop  = 0;
+    boundary   = -1;
     for (int offset = first; offset <= last; offset++) begin
         feedback_reset_trial(offset, moved, realigned);
-        if (realigned == 0)
+        if (realigned == 0) begin
             before_pop++;
-        else
+        end else begin
             after_pop++;
+            if (boundary < 0)
+                boundary = offset;
+        end
         $display("feedback reset %0d cycles after the jump: %0d realignments before it", offset, realigned);
     end
     check(before_pop > 0 && after_pop > 0,
           $sformatf("feedback resets from %0d to %0d cycles after the jump: %0d before the realignment, %0d after it; the window missed it",
                     first, last, before_pop, after_pop));
 
-    for (int offset = first; offset <= last; offset++)
+    // fb_reset_seen follows fb_rst_n by two or three cycles, and rst_n acts
+    // at once, so the core resets start a few cycles ahead of that boundary
+    // and reach past it: from the pop of the eighth pair through the
+    // realignment's own pop
+    if (boundary < 0)
+        boundary = last;
+    for (int offset = boundary - spread; offset <= boundary + spread - 2; offset++)
         core_reset_trial(offset);
 endtask
 
