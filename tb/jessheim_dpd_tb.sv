@@ -817,6 +817,186 @@ function logic [23:0] pa_output(int mode, logic [27:0] dac);
 endfunction
 
 // ==============================================================================
+//  Feedback clock and pairing lag
+// ==============================================================================
+// Every fb_clk edge is recorded with its time and the DAC sample that its
+// feedback was made from, and every slot with the cycle of its sampling edge.
+// From these the bench works out the age that pairing reads for any feedback
+// sample and reference, with no view inside the design.
+//
+// A sample driven at an fb_clk edge is taken by the port register at the next
+// edge and written into the FIFO at the one after (FB_WRITE_EDGES). The first
+// clk edge after that write loads the first synchronizer flop, and the pop
+// comes POP_CYCLES edges later, behind the second flop and the extra register.
+// A reference is pushed PUSH_CYCLES after its sampling edge, once the capture
+// unit's envelope has binned the strobe of cycle E + 8. A clk edge at the same
+// time as the write sees the old pointer, as a flop does in simulation.
+localparam int FB_EDGES       = 65536;
+localparam int FB_WRITE_EDGES = 2;
+localparam int POP_CYCLES     = 2;
+localparam int PUSH_CYCLES    = 14;
+localparam int NO_AGE         = -1000;
+
+// Pairing rules of the specification
+localparam int CALIBRATION_PAIRS = 8;
+localparam int LAG_BASE          = 5;
+localparam int RUN_PAIRS         = 8;
+localparam int REALIGN_ERROR     = 3;
+localparam int RECORD_ERROR      = 2;
+localparam int DRIFT_ERROR       = 4;
+
+// A capture that waits longer than this many pairs has missed a realignment
+localparam int WAIT_PAIRS = RUN_PAIRS + 10;
+
+// A realignment held back by a recording capture follows within this many cycles
+localparam int HOLD_CYCLES = 1100;
+
+// Feedback clock
+real         fb_ppm;
+int          fb_jitter_ps;
+real         fb_shift_ns;
+real         fb_slew_ns;
+real         watchdog_ns;
+
+// Edge and slot records
+longint      fb_edges;
+longint      fb_edge_ps    [FB_EDGES];
+int          fb_edge_dac   [FB_EDGES];
+bit          fb_edge_chain [FB_EDGES];
+logic [23:0] fb_edge_value [FB_EDGES];
+longint      slot_edge     [HISTORY];
+bit          clock_checked;
+
+function void init_feedback_clock();
+    fb_ppm        = 0.0;
+    fb_jitter_ps  = 0;
+    fb_shift_ns   = 0.0;
+    fb_slew_ns    = 0.05;
+    watchdog_ns   = 3_000_000.0;
+    fb_edges      = 0;
+    clock_checked = 1'b0;
+endfunction
+
+// The simulator rounds $realtime to the time unit inside a cast, so it is
+// read into a real first
+function longint time_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+endfunction
+
+function longint half_ps();
+    return longint'(clk_half_ns * 1000.0);
+endfunction
+
+// Offset of fb_clk against a quarter of clk, positive when fb_clk is fast
+function void set_offset_ppm(real ppm);
+    fb_ppm       = ppm;
+    fb_period_ns = 8.0 * clk_half_ns / (1.0 + ppm * 1.0e-6);
+endfunction
+
+function real feedback_jitter_ns();
+    if (fb_jitter_ps <= 0)
+        return 0.0;
+    return real'(int'($urandom_range(0, 2 * fb_jitter_ps)) - fb_jitter_ps) / 1000.0;
+endfunction
+
+// A requested phase shift is spread over the edges, at most fb_slew_ns each
+function real feedback_shift_ns();
+    real step;
+    step = fb_shift_ns;
+    if (step > fb_slew_ns)
+        step = fb_slew_ns;
+    if (step < -fb_slew_ns)
+        step = -fb_slew_ns;
+    fb_shift_ns -= step;
+    return step;
+endfunction
+
+function logic [23:0] feedback_edge();
+    int index;
+    int source;
+    index  = int'(fb_edges % FB_EDGES);
+    source = latest_dac[pa_chain] - pa_delay;
+    fb_edge_ps[index]    = time_ps();
+    fb_edge_dac[index]   = (pa_enable && source >= 0) ? source : -1;
+    fb_edge_chain[index] = pa_chain[0];
+    fb_edge_value[index] = feedback_sample();
+    fb_edges++;
+    return fb_edge_value[index];
+endfunction
+
+// The pairing model counts clk edges from their times, so the clock must have
+// its first rising edge at half a period
+function void watch_slot_edge();
+    if (port.rst_n !== 1'b1)
+        return;
+    if (!clock_checked) begin
+        clock_checked = 1'b1;
+        check(time_ps() == 2 * cycle * half_ps(),
+              $sformatf("clk falling edge of cycle %0d at %0d ps, expected %0d ps", cycle, time_ps(),
+                        2 * cycle * half_ps()));
+    end
+    if (phase_zero)
+        slot_edge[(slot_count - 1) % HISTORY] = cycle;
+endfunction
+
+// First clk edge after a time; an edge at the same time comes too early
+function longint edge_after(longint ps);
+    return (ps + half_ps()) / (2 * half_ps()) + 1;
+endfunction
+
+function bit edge_recorded(longint rise);
+    return rise >= 0 && rise < fb_edges && fb_edges - rise < FB_EDGES - 16;
+endfunction
+
+function longint pop_cycle(longint rise);
+    if (!edge_recorded(rise) || rise + FB_WRITE_EDGES >= fb_edges)
+        return -1;
+    return edge_after(fb_edge_ps[(rise + FB_WRITE_EDGES) % FB_EDGES]) + POP_CYCLES;
+endfunction
+
+function int chain_delay(int chain);
+    return int'((register_shadow[REG_DELAY] >> (8 * chain)) & 32'hFF);
+endfunction
+
+function longint push_cycle(int chain, int reference);
+    int slot;
+    slot = reference + chain_delay(chain);
+    if (reference < 0 || slot >= slot_count || slot_count - slot > HISTORY - 16)
+        return -1;
+    return slot_edge[slot % HISTORY] + PUSH_CYCLES;
+endfunction
+
+// Age that pairing reads for the feedback of an edge paired with a reference
+// (input slot of the reference sample)
+function int pair_age(int chain, longint rise, int reference);
+    longint pop;
+    longint push;
+    pop  = pop_cycle(rise);
+    push = push_cycle(chain, reference);
+    if (pop < 0 || push < 0)
+        return NO_AGE;
+    return int'(pop - push);
+endfunction
+
+// Latest fb_clk edge whose sample has been popped by the given cycle
+function longint last_popped(longint by_cycle);
+    longint rise;
+    rise = fb_edges - FB_WRITE_EDGES - 1;
+    while (edge_recorded(rise) && pop_cycle(rise) > by_cycle)
+        rise--;
+    return rise;
+endfunction
+
+// Time in ps from the last clk edge at or before the FIFO write of an edge's sample
+function longint write_phase_ps(longint rise);
+    longint written;
+    written = fb_edge_ps[(rise + FB_WRITE_EDGES) % FB_EDGES];
+    return (written + half_ps()) % (2 * half_ps());
+endfunction
+
+// ==============================================================================
 //  Port monitors and drivers
 // ==============================================================================
 function void watch_reset();
@@ -3204,6 +3384,7 @@ function void falling_edge();
         return;
     watch_reset();
     watch_slot();
+    watch_slot_edge();
     watch_dac(0);
     watch_dac(1);
     drive_samples();
@@ -3223,6 +3404,7 @@ function void start();
     real period_ns;
     $timeformat(-9, 3, " ns", 0);
     init_bench();
+    init_feedback_clock();
     if (!$value$plusargs("test=%s", test_name))
         test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -3352,7 +3534,7 @@ always @(negedge ports.clk)
 
 always @(posedge ports.fb_clk)
     if (ready)
-        {ports.fb_i, ports.fb_q} <= bench.feedback_sample();
+        {ports.fb_i, ports.fb_q} <= bench.feedback_edge();
 
 // Both resets fall just after time 0, so they act before the first clk edge
 initial begin
@@ -3370,11 +3552,15 @@ initial begin
     end
 end
 
-// An alignment request places the next fb_clk rising edge fb_offset_ns after a
-// sampling edge, which sets the feedback phase against the slot
+// Each fb_clk rising edge is placed at an ideal time that advances by the
+// current period, so an offset of a few ppm is kept exactly on average although
+// each delay is rounded to the picosecond. Jitter moves single edges and does
+// not accumulate. An alignment request places the next rising edge
+// fb_offset_ns after a sampling edge, which sets the phase against the slot.
 initial begin
+    real rise_ns;
     wait (ready);
-    #(bench.fb_period_ns / 3.0);
+    rise_ns = bench.fb_period_ns * (1.0 / 3.0 + 0.5);
     forever begin
         if (bench.fb_align) begin
             bench.fb_align = 1'b0;
@@ -3382,21 +3568,22 @@ initial begin
                 @(negedge ports.clk);
             while (ports.tx_strobe !== 1'b1);
             @(posedge ports.clk);
-            #(bench.fb_offset_ns);
-        end else begin
-            #(bench.fb_period_ns / 2.0);
+            rise_ns = $realtime + bench.fb_offset_ns;
         end
+        #(rise_ns + bench.feedback_jitter_ns() - $realtime);
         ports.fb_clk = 1'b1;
-        #(bench.fb_period_ns / 2.0);
+        #(rise_ns + bench.fb_period_ns / 2.0 - $realtime);
         ports.fb_clk = 1'b0;
+        rise_ns += bench.fb_period_ns + bench.feedback_shift_ns();
     end
 end
 
-// Watchdog
+// Watchdog, whose limit a run may raise to suit its length
 initial begin
     wait (ready);
-    #(3_000_000.0);
-    bench.fail("watchdog: the run did not end within 3 ms");
+    while ($realtime < bench.watchdog_ns)
+        #(100_000.0);
+    bench.fail($sformatf("watchdog: the run did not end within %0.3f ms", bench.watchdog_ns / 1.0e6));
     bench.end_run();
 end
 
