@@ -3218,65 +3218,889 @@ virtual task run_training();
 endtask
 
 // ==============================================================================
-//  Run: drift
+//  Runs: drift, drift_track, drift_lock, drift_settle, drift_outside
 // ==============================================================================
-// Captures until one ends DRIFT; every capture that succeeds must keep the
-// alignment of the first
-virtual task drift_captures(input string what, input bit wait_between);
-    int          buffer;
-    int          alignment;
-    int          first_alignment;
+// Pairing is followed on the bench side as the reference slot less the fb_clk
+// edge of its feedback (the pairing offset). It changes by one at each
+// realignment, and the bench finds each realignment's place from its own ages.
+
+// Pairing state
+int          lag_chain;
+int          lag_of        [2];
+int          align_of      [2];
+bit          lag_known     [2];
+int          pairing;
+int          pairings      [$];
+int          realigns_seen;
+int          realign_sign;
+bit          tracking;
+bit          auto_running;
+int          auto_errors;
+longint      phase_edge;
+longint      scan_edge;
+int          run_late;
+int          run_early;
+longint      due_edge;
+int          due_sign;
+bit          due_reported;
+bit          status_reported;
+int          last_buffer;
+
+// Options of the runs
+string       lag_fault;
+real         run_ppm;
+real         run_samples;
+string       run_mode;
+int          run_edge;
+
+// Figures
+int          figure_realigns;
+int          figure_lag_error;
+int          figure_wait;
+int          pairs_checked;
+int          pairs_misplaced;
+int          captures_made;
+int          captures_drift;
+int          misplaced_phase;
+
+function int status_lag(logic [31:0] value);
+    return int'(value[15:14]) + LAG_BASE;
+endfunction
+
+function int status_realigns(logic [31:0] value);
+    return int'(value[31:24]);
+endfunction
+
+// ------------------------------------------------------------------------------
+//  Realignment scan
+// ------------------------------------------------------------------------------
+// Runs the specification's run counts over the pops up to a cycle and stops at
+// the eighth pair of a run, where a realignment falls due
+function void scan_pairs(longint until_cycle);
+    longint pop;
+    int     age;
+    int     error;
+    while (due_edge < 0) begin
+        pop = pop_cycle(scan_edge);
+        if (pop < 0 || pop > until_cycle)
+            return;
+        age   = pair_age(lag_chain, scan_edge, int'(scan_edge) + pairing);
+        error = age == NO_AGE ? 8 : age - lag_of[lag_chain];
+        run_late  = error >= REALIGN_ERROR ? run_late + 1 : 0;
+        run_early = error <= -REALIGN_ERROR ? run_early + 1 : 0;
+        if (run_late >= RUN_PAIRS || run_early >= RUN_PAIRS) begin
+            due_edge     = scan_edge;
+            due_sign     = run_late >= RUN_PAIRS ? 1 : -1;
+            due_reported = 1'b0;
+        end
+        scan_edge++;
+    end
+endfunction
+
+function void restart_scan(longint rise);
+    scan_edge = rise;
+    run_late  = 0;
+    run_early = 0;
+    due_edge  = -1;
+endfunction
+
+// A skip pairs the next pop one reference later, a discard one earlier
+function void realign_seen(longint when);
+    int expected;
+    expected = lag_fault == "sign" ? -realign_sign : realign_sign;
+    if (due_edge < 0) begin
+        fail($sformatf("REALIGNS rose to %0d by cycle %0d, but no run of %0d pairs at a lag error of %0d or more has come since edge %0d",
+                       realigns_seen + 1, when, RUN_PAIRS, REALIGN_ERROR, scan_edge));
+        due_sign = expected != 0 ? expected : 1;
+        due_edge = scan_edge;
+    end else begin
+        checks++;
+        if (pop_cycle(due_edge + 1) > when + 2)
+            fail($sformatf("REALIGNS rose to %0d by cycle %0d, before the pop after the eighth pair of the run (edge %0d, cycle %0d)",
+                           realigns_seen + 1, when, due_edge + 1, pop_cycle(due_edge + 1)));
+        if (expected != 0)
+            check(due_sign == expected,
+                  $sformatf("realignment %0d by cycle %0d is a %s, while the offset of %0.1f ppm calls for a %s",
+                            realigns_seen + 1, when, due_sign > 0 ? "skip" : "discard", fb_ppm,
+                            expected > 0 ? "skip" : "discard"));
+    end
+    pairing += due_sign;
+    pairings.push_back(pairing);
+    realigns_seen++;
+    figure_realigns++;
+    restart_scan(due_edge + 1);
+endfunction
+
+// ------------------------------------------------------------------------------
+//  STATUS polls
+// ------------------------------------------------------------------------------
+function void take_status(logic [31:0] value, longint when);
+    int realigns;
+    if (!tracking)
+        return;
+    checks++;
+    if ((value[4] !== 1'b1 || value[5] !== 1'b0 || value[7] !== 1'b1 || status_lag(value) != lag_of[lag_chain])
+        && !status_reported) begin
+        fail($sformatf("STATUS %h at cycle %0d: expected LOCKED, no SLIP_SEEN, LAG_SET and LAG %0d", value, when,
+                       lag_of[lag_chain] - LAG_BASE));
+        status_reported = 1'b1;
+    end
+    checks++;
+    if (auto_running && int'(value[23:16]) > auto_errors) begin
+        fail($sformatf("STATUS %h at cycle %0d: %0d automatic captures failed", value, when, value[23:16]));
+        auto_errors = int'(value[23:16]);
+    end
+    scan_pairs(when);
+    realigns = status_realigns(value);
+    if (realigns < realigns_seen) begin
+        fail($sformatf("REALIGNS fell from %0d to %0d by cycle %0d, so pairing locked again", realigns_seen,
+                       realigns, when));
+        realigns_seen = realigns;
+    end
+    while (realigns_seen < realigns) begin
+        realign_seen(when);
+        scan_pairs(when);
+    end
+    if (due_edge >= 0 && !due_reported && pop_cycle(due_edge + 1) + HOLD_CYCLES < when) begin
+        fail($sformatf("no realignment by cycle %0d, although edge %0d was the eighth pair at a lag error of %0d or more (cycle %0d)",
+                       when, due_edge, due_sign * REALIGN_ERROR, pop_cycle(due_edge)));
+        due_reported = 1'b1;
+    end
+endfunction
+
+virtual task poll_status(output logic [31:0] value, output longint when);
+    int          tag;
+    logic [31:0] header;
+    bit          voided;
+    post(reg_read_packet(REG_STATUS), ST_OK, 1'b0, 32'h0, tag);
+    finish(tag, header, voided);
+    value = tag_data[tag][0];
+    when  = tag_transfer[tag];
+    take_status(value, when);
+endtask
+
+virtual task idle_polling(input int cycles);
+    logic [31:0] value;
+    longint      when;
+    longint      until_cycle;
+    until_cycle = cycle + cycles;
+    while (cycle < until_cycle) begin
+        poll_status(value, when);
+        wait_cycles(200);
+    end
+endtask
+
+// ------------------------------------------------------------------------------
+//  Recorded pairs
+// ------------------------------------------------------------------------------
+// Finds the fb_clk edge of a recorded feedback sample: the one, of those with
+// its value since the bring-up, from which the most following entries go on
+// edge by edge (the latest on a tie)
+function longint find_edge(int entry);
+    longint rise;
+    longint best;
+    int     best_length;
+    int     length;
+    int     candidates;
+    best        = -1;
+    best_length = 0;
+    candidates  = 0;
+    rise        = fb_edges - FB_WRITE_EDGES - 1;
+    while (rise >= phase_edge && edge_recorded(rise) && candidates < 8) begin
+        if (fb_edge_value[rise % FB_EDGES] == capture_readback[entry][23:0]) begin
+            candidates++;
+            length = 1;
+            while (entry + length < PAIRS && rise + length < fb_edges && capture_read_ok[entry + length]
+                   && fb_edge_value[(rise + length) % FB_EDGES] == capture_readback[entry + length][23:0])
+                length++;
+            if (length > best_length) begin
+                best        = rise;
+                best_length = length;
+            end
+        end
+        rise--;
+    end
+    return best;
+endfunction
+
+// Checks every pair read back from a buffer. Each run of entries from
+// consecutive fb_clk edges is one capture's recording, and entry 0 is a
+// capture's first pair. For a manual capture the command cycle and the
+// pairing before it also show whether an earlier pair was passed over.
+// Pairs away from the calibrated alignment or lag are counted, and the first
+// of each is reported.
+function void check_pairs(string what, int chain, longint command_cycle, int pairing_before, bit older,
+                          output int segments, output int first_pairing);
+    longint      rise;
+    longint      first_edge;
+    int          reference;
+    int          dac;
+    int          age;
+    int          error;
+    int          offset;
+    int          segment_pairing;
+    int          misplaced;
+    int          lag_misses;
+    int          unknown;
+    int          x_i;
+    int          x_q;
+    bit          new_segment;
+    logic [63:0] word;
+    segments      = 0;
+    first_pairing = 0;
+    first_edge    = -1;
+    misplaced     = 0;
+    lag_misses    = 0;
+    unknown       = 0;
+    rise          = -1;
+    for (int entry = 0; entry < PAIRS; entry++) begin
+        if (!capture_read_ok[entry]) begin
+            fail($sformatf("%s: entry %0d was not read", what, entry));
+            rise = -1;
+            continue;
+        end
+        word        = capture_readback[entry];
+        new_segment = !(rise >= 0 && rise + 1 < fb_edges && fb_edge_value[(rise + 1) % FB_EDGES] == word[23:0]);
+        if (new_segment) begin
+            rise = find_edge(entry);
+            segments++;
+            if (rise < 0 && older && entry > 0) begin
+                unknown++;
+                continue;
+            end
+            if (rise < 0) begin
+                fail($sformatf("%s: entry %0d holds feedback %h, which no fb_clk edge since the bring-up carried",
+                               what, entry, word[23:0]));
+                continue;
+            end
+            if (entry > 0)
+                $display("%s: entry %0d starts another recording, at edge %0d", what, entry, rise);
+        end else begin
+            rise++;
+        end
+
+        // Reference and feedback
+        x_i       = signed_field(word[51:38], 14);
+        x_q       = signed_field(word[37:24], 14);
+        reference = find_slot(chain, x_i, x_q, slot_count - 1);
+        dac       = fb_edge_dac[rise % FB_EDGES];
+        checks++;
+        if (word[63:59] !== 5'b00001 || word[58:52] != envelope_bin(x_i, x_q, model_scale(), model_shift())
+            || reference < 0 || dac < 0 || fb_edge_chain[rise % FB_EDGES] != chain[0]) begin
+            fail($sformatf("%s entry %0d holds %h: flag %b, bin %0d (expected %0d), reference slot %0d, feedback edge %0d from DAC sample %0d of chain %0d",
+                           what, entry, word, word[59], word[58:52], envelope_bin(x_i, x_q, model_scale(), model_shift()),
+                           reference, rise, dac, fb_edge_chain[rise % FB_EDGES]));
+            continue;
+        end
+        pairs_checked++;
+        if (entry == 0) begin
+            first_pairing = reference - int'(rise);
+            first_edge    = rise;
+        end
+
+        // Pairing by order inside a recording
+        offset = reference - int'(rise);
+        if (!new_segment)
+            check(offset == segment_pairing,
+                  $sformatf("%s entry %0d pairs reference slot %0d with edge %0d, a pairing offset of %0d after %0d in the same recording",
+                            what, entry, reference, rise, offset, segment_pairing));
+        segment_pairing = offset;
+
+        // Lag that pairing read for this pair
+        age   = pair_age(chain, rise, reference);
+        error = age == NO_AGE ? 99 : age - lag_of[chain];
+        if (age != NO_AGE && (error < 0 ? -error : error) > figure_lag_error)
+            figure_lag_error = error < 0 ? -error : error;
+        checks++;
+        if (error > REALIGN_ERROR || error < -REALIGN_ERROR) begin
+            if (lag_misses == 0)
+                fail($sformatf("%s entry %0d: reference slot %0d pushed in cycle %0d, its feedback (edge %0d) popped in cycle %0d, a lag of %0d against L = %0d",
+                               what, entry, reference, push_cycle(chain, reference), rise, pop_cycle(rise), age,
+                               lag_of[chain]));
+            lag_misses++;
+        end else if (entry == 0 && (error > RECORD_ERROR || error < -RECORD_ERROR)) begin
+            fail($sformatf("%s: the first recorded pair (edge %0d, pop cycle %0d) has a lag error of %0d",
+                           what, rise, pop_cycle(rise), error));
+        end
+
+        // Feedback made from the DAC sample that the reference answers at the
+        // calibrated alignment
+        checks++;
+        if (reference - dac != align_of[chain] + (lag_fault == "identity" ? 1 : 0)) begin
+            if (misplaced_phase == 0)
+                fail($sformatf("%s entry %0d pairs reference slot %0d with the feedback of DAC sample %0d (edge %0d, pop cycle %0d): %0d slots from the calibrated alignment, at a lag error of %0d",
+                               what, entry, reference, dac, rise, pop_cycle(rise), reference - dac - align_of[chain],
+                               error));
+            else if (misplaced == 0)
+                $display("%s entry %0d: reference slot %0d with the feedback of DAC sample %0d, %0d slots from the calibrated alignment, at a lag error of %0d",
+                         what, entry, reference, dac, reference - dac - align_of[chain], error);
+            misplaced++;
+            misplaced_phase++;
+        end
+    end
+    pairs_misplaced += misplaced;
+    if (unknown > 0)
+        $display("%s: %0d entries hold pairs from before the bring-up", what, unknown);
+    if (misplaced > 1 || lag_misses > 1)
+        $display("%s: %0d pairs away from the calibrated alignment, %0d with a lag error beyond %0d", what,
+                 misplaced, lag_misses, REALIGN_ERROR);
+
+    // No pair within two cycles of L was passed over before the first
+    if (command_cycle >= 0 && first_edge > 0) begin
+        for (rise = last_popped(command_cycle + 3) + 1; rise < first_edge; rise++) begin
+            if (first_pairing == pairing_before - 1 && rise == first_edge - 1)
+                continue;
+            age   = pair_age(chain, rise, int'(rise) + pairing_before);
+            error = age - lag_of[chain];
+            if (lag_fault == "eligible")
+                error = error > 0 ? error - 1 : error + 1;
+            check(age != NO_AGE && (error > RECORD_ERROR || error < -RECORD_ERROR),
+                  $sformatf("%s: the pair of edge %0d (pop cycle %0d, lag error %0d) came after the command (cycle %0d) and was passed over; recording began at edge %0d",
+                            what, rise, pop_cycle(rise), error, command_cycle, first_edge));
+        end
+    end
+endfunction
+
+// ------------------------------------------------------------------------------
+//  Selection and calibration
+// ------------------------------------------------------------------------------
+// Works out the lock after a selection from the bench's pushes and pops: pops
+// are discarded until two references are queued, and the first pop that finds
+// two pairs with the older of the two newest. A pop sees the queue as it stood
+// before a push of the same cycle.
+function bit predict_lock(int chain, longint select_cycle, output longint lock_edge, output int lock_pairing);
+    int     first_slot;
+    int     newest;
+    longint rise;
+    longint pop;
+    first_slot = -1;
+    for (int slot = slot_count - 1; slot >= 0 && slot_count - slot < 2000; slot--)
+        if (slot_edge[slot % HISTORY] + 8 >= select_cycle)
+            first_slot = slot;
+    lock_edge    = -1;
+    lock_pairing = 0;
+    if (first_slot < 0)
+        return 1'b0;
+    rise = last_popped(select_cycle) + 1;
+    forever begin
+        pop = pop_cycle(rise);
+        if (pop < 0)
+            return 1'b0;
+        newest = first_slot - 1;
+        while (newest + 1 < slot_count && slot_edge[(newest + 1) % HISTORY] + PUSH_CYCLES < pop)
+            newest++;
+        if (newest - first_slot + 1 >= 2) begin
+            lock_edge    = rise;
+            lock_pairing = newest - 1 - chain_delay(chain) - int'(rise);
+            return 1'b1;
+        end
+        rise++;
+    end
+endfunction
+
+// Lag that calibration takes from the eight pairs after the lock
+function int majority_lag(int chain, longint lock_edge, int lock_pairing);
+    int counts [4];
+    int age;
+    int best;
+    counts = '{0, 0, 0, 0};
+    for (longint rise = lock_edge; rise < lock_edge + CALIBRATION_PAIRS; rise++) begin
+        age = pair_age(chain, rise, int'(rise) + lock_pairing);
+        if (age == NO_AGE)
+            return NO_AGE;
+        age = age < LAG_BASE ? LAG_BASE : age > LAG_BASE + 3 ? LAG_BASE + 3 : age;
+        counts[age - LAG_BASE]++;
+    end
+    best = 0;
+    for (int index = 1; index < 4; index++)
+        if (counts[index] > counts[best] || lag_fault == "majority" && counts[index] == counts[best])
+            best = index;
+    $display("calibration pairs of chain %0d from edge %0d read ages 5 to 8 this often: %0d %0d %0d %0d",
+             chain, lock_edge, counts[0], counts[1], counts[2], counts[3]);
+    return best + LAG_BASE;
+endfunction
+
+// Selects a chain and follows the lock, and on the chain's first lock its
+// calibration. The feedback already comes from the chain.
+virtual task select_pairing(input int chain);
     int          tag;
     logic [31:0] header;
     logic [31:0] value;
+    logic [31:0] control;
     bit          voided;
-    for (int round = 0; round < 6; round++) begin
-        if (wait_between && round > 0)
-            wait_status("DRIFT_SEEN", STATUS_DRIFT_SEEN | STATUS_SLIP_SEEN, STATUS_DRIFT_SEEN, 8000);
-        post(command_packet(OP_CAPTURE, 0), ST_OK, 1'b0, 32'h0, tag);
-        tag_expect[tag] = ST_OK;
-        while (tag_state[tag] != TAG_REPLIED)
-            @(negedge port.clk);
-        if (tag_header[tag][19:16] == ST_DRIFT) begin
-            tag_expect[tag] = ST_DRIFT;
-            finish(tag, header, voided);
-            check(round > 0, $sformatf("%s: the first capture ended DRIFT", what));
-            expect_status_field("SLIP_SEEN and DRIFT_SEEN after the DRIFT capture",
-                                STATUS_SLIP_SEEN | STATUS_DRIFT_SEEN, 32'h0);
-            $display("%s: DRIFT reported by capture %0d", what, round);
-            return;
+    bit          first_lock;
+    longint      select_cycle;
+    longint      when;
+    longint      lock_edge;
+    int          lock_pairing;
+    int          expected;
+    tracking   = 1'b0;
+    first_lock = !lag_known[chain];
+    control    = (register_shadow[REG_CONTROL] & ~(SELECT | TRAIN_CHAIN)) | SELECT | (chain == 1 ? TRAIN_CHAIN : 32'h0);
+    post(reg_write_packet(REG_CONTROL, control), ST_OK, 1'b0, 32'h0, tag);
+    finish(tag, header, voided);
+    shadow_write(REG_CONTROL, control);
+    select_cycle = tag_transfer[tag];
+    lag_chain    = chain;
+
+    // Lock, and calibration on the first one
+    wait_cycles(40);
+    forever begin
+        poll_status(value, when);
+        if (value[4] === 1'b1 && value[7] === 1'b1)
+            break;
+        if (when - select_cycle > 600) begin
+            fail($sformatf("chain %0d: no lock with LAG_SET within 600 cycles of the selection (STATUS %h)", chain, value));
+            break;
         end
-        finish(tag, header, voided);
-        buffer = int'(tag_data[tag][0][0]);
-        check_buffer($sformatf("%s capture %0d", what, round), buffer, 1'b1, alignment);
-        if (round == 0)
-            first_alignment = alignment;
-        else
-            check(alignment == first_alignment,
-                  $sformatf("%s capture %0d reported OK with alignment %0d, first capture %0d",
-                            what, round, alignment, first_alignment));
+        wait_cycles(8);
     end
-    fail($sformatf("%s: no capture ended DRIFT", what));
+    wait_cycles(4 * CALIBRATION_PAIRS + 40);
+    if (!predict_lock(chain, select_cycle, lock_edge, lock_pairing)) begin
+        fail($sformatf("chain %0d: the bench found no lock after the selection in cycle %0d", chain, select_cycle));
+        lock_edge = last_popped(cycle);
+    end
+    $display("chain %0d selected in cycle %0d: lock at edge %0d (pop cycle %0d) with pairing offset %0d",
+             chain, select_cycle, lock_edge, pop_cycle(lock_edge), lock_pairing);
+    poll_status(value, when);
+    if (first_lock) begin
+        expected = majority_lag(chain, lock_edge, lock_pairing);
+        check(value[7] === 1'b1 && status_lag(value) == expected,
+              $sformatf("chain %0d calibrated LAG_SET %b, L %0d; the calibration pairs' majority age is %0d",
+                        chain, value[7], status_lag(value), expected));
+        lag_of[chain]    = value[7] === 1'b1 ? status_lag(value) : expected;
+        lag_known[chain] = 1'b1;
+        align_of[chain]  = int'(lock_edge) + lock_pairing - fb_edge_dac[lock_edge % FB_EDGES];
+        restart_scan(lock_edge + CALIBRATION_PAIRS);
+    end else begin
+        check(value[7] === 1'b1 && status_lag(value) == lag_of[chain],
+              $sformatf("chain %0d after a new lock: LAG_SET %b, L %0d, calibrated L %0d", chain, value[7],
+                        status_lag(value), lag_of[chain]));
+        restart_scan(lock_edge);
+    end
+    $display("chain %0d: L = %0d, alignment of reference and DAC sample %0d", chain, lag_of[chain], align_of[chain]);
+    pairing       = lock_pairing;
+    realigns_seen = 0;
+    pairings.delete();
+    pairings.push_back(pairing);
+    tracking        = 1'b1;
+    status_reported = 1'b0;
+    take_status(value, when);
 endtask
 
-virtual task run_drift();
+// ------------------------------------------------------------------------------
+//  Captures
+// ------------------------------------------------------------------------------
+virtual task capture_pairs(input string what, input bit drift_allowed);
+    int          tag;
+    int          segments;
+    int          first_pairing;
+    int          pairing_before;
+    int          buffer;
+    logic [31:0] header;
+    logic [31:0] value;
+    bit          voided;
+    longint      command_cycle;
+    longint      when;
+    longint      last_waiting;
+    longint      wait_upper;
+    longint      wait_lower;
+    logic [3:0]  status;
+
+    poll_status(value, when);
+    pairing_before = pairing;
+    post(command_packet(OP_CAPTURE, 0), ST_OK, 1'b0, 32'h0, tag);
+    while (tag_state[tag] == TAG_QUEUED)
+        @(negedge port.clk);
+    command_cycle = tag_transfer[tag];
+
+    // Wait for the first recorded pair
+    last_waiting = command_cycle;
+    forever begin
+        poll_status(value, when);
+        if (value[1:0] == 2'd2 || tag_state[tag] == TAG_REPLIED)
+            break;
+        if (value[1:0] == 2'd1)
+            last_waiting = when;
+        if (when - command_cycle > 4 * PAIRS) begin
+            fail($sformatf("%s: STATUS.CAPTURE still %0d %0d cycles after the command", what, value[1:0],
+                           when - command_cycle));
+            break;
+        end
+    end
+    wait_upper = when - command_cycle;
+    wait_lower = last_waiting - command_cycle;
+    if (wait_upper > figure_wait)
+        figure_wait = int'(wait_upper);
+    check(wait_lower <= (lag_fault == "wait" ? 1 : 4 * WAIT_PAIRS),
+          $sformatf("%s: the capture waited from cycle %0d to at least cycle %0d, more than %0d pairs", what,
+                    command_cycle, last_waiting, WAIT_PAIRS));
+
+    // Reply
+    while (tag_state[tag] != TAG_REPLIED)
+        @(negedge port.clk);
+    status = tag_header[tag][19:16];
+    if (status == ST_DRIFT && drift_allowed)
+        tag_expect[tag] = ST_DRIFT;
+    finish(tag, header, voided);
+    captures_made++;
+    if (status == ST_DRIFT)
+        captures_drift++;
+    if (status != ST_OK && status != ST_DRIFT)
+        return;
+
+    // Recorded pairs. A failed capture leaves its buffer FREE with what it
+    // recorded, and behind that what the buffer held before, which can be
+    // older than the bring-up.
+    if (status == ST_OK) begin
+        buffer = int'(tag_data[tag][0][0]);
+        last_buffer = buffer;
+        read_capture(buffer, 0, PAIRS - 1);
+        check_pairs($sformatf("%s (buffer %0d)", what, buffer), lag_chain, command_cycle, pairing_before, 1'b0,
+                    segments, first_pairing);
+        check(segments == 1, $sformatf("%s: %0d recordings in one capture", what, segments));
+        check(first_pairing == pairing,
+              $sformatf("%s: pairing offset %0d, while REALIGNS %0d since the lock gives %0d", what, first_pairing,
+                        realigns_seen, pairing));
+    end else begin
+        buffer = last_buffer < 0 ? 0 : 1 - last_buffer;
+        read_capture(buffer, 0, PAIRS - 1);
+        check_pairs($sformatf("%s, ended DRIFT (buffer %0d)", what, buffer), lag_chain, -1, pairing, 1'b1,
+                    segments, first_pairing);
+    end
+endtask
+
+// Automatic mode for a while, then ABORT and both buffers read back
+virtual task auto_pairs(input string what, input int cycles);
+    logic [31:0] data0;
+    logic [31:0] value;
+    longint      when;
+    longint      previous;
+    longint      start;
+    longint      not_waiting;
+    longint      first_waiting;
+    longint      last_waiting;
+    int          segments;
+    int          first_pairing;
+    bit          found;
+
+    command(OP_AUTO, 0, ST_OK, data0);
+    auto_running  = 1'b1;
+    auto_errors   = 0;
+    start         = cycle;
+    previous      = cycle;
+    first_waiting = -1;
+    last_waiting  = -1;
+    not_waiting   = cycle;
+    while (cycle - start < cycles) begin
+        poll_status(value, when);
+        if (value[1:0] == 2'd1) begin
+            if (first_waiting < 0) begin
+                first_waiting = when;
+                not_waiting   = previous;
+            end
+            last_waiting = when;
+        end else if (first_waiting >= 0) begin
+            if (value[1:0] == 2'd2) begin
+                if (when - not_waiting > figure_wait)
+                    figure_wait = int'(when - not_waiting);
+                check(last_waiting - first_waiting <= (lag_fault == "wait" ? 1 : 4 * WAIT_PAIRS),
+                      $sformatf("%s: an automatic capture waited from cycle %0d to at least cycle %0d, more than %0d pairs",
+                                what, first_waiting, last_waiting, WAIT_PAIRS));
+            end
+            first_waiting = -1;
+        end
+        previous = when;
+    end
+    check(first_waiting < 0 || last_waiting - first_waiting <= 4 * WAIT_PAIRS,
+          $sformatf("%s: an automatic capture waited from cycle %0d to at least cycle %0d", what, first_waiting,
+                    last_waiting));
+    command(OP_ABORT, 0, ST_OK, data0);
+    auto_running = 1'b0;
+    wait_cycles(8);
+
+    for (int index = 0; index < 2; index++) begin
+        read_capture(index, 0, PAIRS - 1);
+        check_pairs($sformatf("%s (buffer %0d)", what, index), lag_chain, -1, pairing, 1'b0, segments,
+                    first_pairing);
+        found = 1'b0;
+        foreach (pairings[position])
+            found |= pairings[position] == first_pairing;
+        check(found, $sformatf("%s buffer %0d: pairing offset %0d, which REALIGNS since the lock does not explain",
+                               what, index, first_pairing));
+    end
+endtask
+
+// ------------------------------------------------------------------------------
+//  Parts of the runs
+// ------------------------------------------------------------------------------
+// Bring-up with tone traffic, the feedback clock at the exact rate ratio with
+// its rising edges offset_ns after a sampling edge, and the chain's first lock
+virtual task lag_bring_up(input int chain, input real offset_ns, input int jitter_ps);
+    tracking     = 1'b0;
+    auto_running = 1'b0;
+    set_offset_ppm(0.0);
+    fb_jitter_ps = 0;
+    fb_shift_ns  = 0.0;
     bring_up();
     tone_setup(6, 18);
+    align_feedback(offset_ns);
+    fb_jitter_ps = jitter_ps;
+    phase_edge   = fb_edges;
+    lag_known    = '{1'b0, 1'b0};
+    realign_sign = 0;
+    misplaced_phase = 0;
+    last_buffer  = -1;
+    pa_chain     = chain;
+    wait_slots(4);
+    select_pairing(chain);
+endtask
 
-    // Feedback 1500 ppm fast, first edges late in the slot
-    fb_period_ns = 8.0 * clk_half_ns * (1.0 - 1500.0e-6);
-    align_feedback(clk_half_ns + 0.85 * 8.0 * clk_half_ns);
-    select_chain(1'b1);
-    wait_slots(6);
-    drift_captures("feedback fast", 1'b0);
+// A phase at least 40 ps from every clk edge, so the synchronizers resolve one way
+function real clean_offset_ns();
+    longint period;
+    longint offset;
+    period = 2 * half_ps();
+    offset = 40 + longint'($urandom_range(0, int'(4 * period - 81)));
+    if (offset % period > period - 40)
+        offset += 80;
+    return real'(offset) / 1000.0;
+endfunction
 
-    // Feedback 1500 ppm slow, drift seen between captures
-    select_chain(1'b0);
-    fb_period_ns = 8.0 * clk_half_ns * (1.0 + 1500.0e-6);
-    align_feedback(clk_half_ns + 0.1 * 8.0 * clk_half_ns);
-    select_chain(1'b1);
-    wait_slots(6);
-    drift_captures("feedback slow", 1'b1);
+virtual task track_part(input real ppm, input real samples, input bit manual, input bit automated);
+    longint cycles;
+    longint start;
+    int     round;
+    cycles = longint'(samples * 4.0 / ((ppm < 0.0 ? -ppm : ppm) * 1.0e-6));
+    $display("offset %0.1f ppm over %0.2f samples: %0d cycles in each mode", ppm, samples, cycles);
+    set_offset_ppm(ppm);
+    realign_sign = ppm > 0.0 ? -1 : 1;
+    if (manual) begin
+        start = cycle;
+        round = 0;
+        while (cycle - start < cycles) begin
+            capture_pairs($sformatf("%0.1f ppm manual capture %0d", ppm, round), 1'b0);
+            idle_polling($urandom_range(100, 2500));
+            round++;
+        end
+    end
+    if (automated) begin
+        start = cycle;
+        round = 0;
+        while (cycle - start < cycles) begin
+            auto_pairs($sformatf("%0.1f ppm automatic session %0d", ppm, round), $urandom_range(3500, 9000));
+            round++;
+        end
+    end
+    set_offset_ppm(0.0);
+    realign_sign = 0;
+endtask
+
+virtual task lock_part(input int edge_index, input int captures);
+    real    offset_ns;
+    int     lag_zero;
+    $display("lock with the feedback edge on clk edge %0d of the slot, jitter 3 ps", edge_index);
+    offset_ns = real'(2 * half_ps() * edge_index) / 1000.0;
+    lag_bring_up(0, offset_ns, 3);
+    for (int round = 0; round < captures; round++) begin
+        capture_pairs($sformatf("edge %0d chain 0 capture %0d", edge_index, round), 1'b0);
+        idle_polling(1000);
+    end
+    lag_zero = lag_of[0];
+
+    // Chain switch and back; the feedback follows the selected chain
+    pa_chain = 1;
+    wait_slots(4);
+    select_pairing(1);
+    for (int round = 0; round < captures; round++) begin
+        capture_pairs($sformatf("edge %0d chain 1 capture %0d", edge_index, round), 1'b0);
+        idle_polling(1000);
+    end
+    pa_chain = 0;
+    wait_slots(4);
+    select_pairing(0);
+    for (int round = 0; round < captures; round++) begin
+        capture_pairs($sformatf("edge %0d chain 0 capture %0d after the switch", edge_index, round), 1'b0);
+        idle_polling(1000);
+    end
+    check(lag_of[0] == lag_zero, "chain 0 changed its L");
+endtask
+
+// Waits until the latest pops read at least a lag error for the given count
+virtual task wait_lag_error(input int error, input int count, input int limit);
+    longint rise;
+    longint seen;
+    int     run;
+    int     age;
+    longint start;
+    start = cycle;
+    run   = 0;
+    seen  = last_popped(cycle);
+    while (run < count && cycle - start < limit) begin
+        @(negedge port.clk);
+        rise = last_popped(cycle);
+        for (; seen < rise; seen++) begin
+            age = pair_age(lag_chain, seen + 1, int'(seen + 1) + pairing);
+            run = age != NO_AGE && age - lag_of[lag_chain] >= error ? run + 1 : 0;
+        end
+    end
+    check(run >= count, $sformatf("the lag error did not reach %0d within %0d cycles", error, limit));
+endtask
+
+// Moves the feedback phase so that the FIFO writes fall on clk edges where
+// pairs read a lag error of +2 or +3 alike
+virtual task settle_at_edge();
+    longint rise;
+    longint period;
+    int     age;
+    rise   = last_popped(cycle);
+    age    = pair_age(lag_chain, rise, int'(rise) + pairing);
+    period = 2 * half_ps();
+    fb_jitter_ps = 0;
+    fb_shift_ns  = real'((lag_of[lag_chain] + REALIGN_ERROR - age) * period - write_phase_ps(rise)) / 1000.0;
+    while (fb_shift_ns != 0.0)
+        @(negedge port.clk);
+    wait_cycles(40);
+    fb_jitter_ps = 3;
+endtask
+
+virtual task settle_part(input int captures);
+    logic [31:0] value;
+    longint      when;
+    int          seen;
+    lag_bring_up(0, clean_offset_ns(), 0);
+    realign_sign = 1;
+    settle_at_edge();
+    for (int round = 0; round < captures; round++) begin
+        seen = realigns_seen;
+        capture_pairs($sformatf("capture %0d at the +2/+3 edge", round), 1'b0);
+        idle_polling(300);
+        if (realigns_seen != seen)
+            settle_at_edge();
+    end
+
+    // Offset reversal while a capture waits at +3, from just below the edge
+    for (int round = 0; round < captures; round++) begin
+        settle_at_edge();
+        fb_jitter_ps = 0;
+        fb_shift_ns  = -0.02;
+        wait_cycles(40);
+        set_offset_ppm(-100.0);
+        wait_lag_error(REALIGN_ERROR, 2, 4000);
+        fork
+            capture_pairs($sformatf("capture %0d while the offset reverses", round), 1'b0);
+            begin
+                wait_cycles(4 * (1 + round % 6));
+                set_offset_ppm(100.0);
+                wait_cycles(120);
+                set_offset_ppm(0.0);
+            end
+        join
+        idle_polling(300);
+    end
+endtask
+
+virtual task outside_part(input real ppm, input real samples);
+    longint cycles;
+    longint start;
+    int     round;
+    lag_bring_up(0, clean_offset_ns(), 0);
+    cycles = longint'(samples * 4.0 / ((ppm < 0.0 ? -ppm : ppm) * 1.0e-6));
+    set_offset_ppm(ppm);
+    realign_sign = ppm > 0.0 ? -1 : 1;
+    start = cycle;
+    round = 0;
+    while (cycle - start < cycles) begin
+        capture_pairs($sformatf("%0.1f ppm capture %0d", ppm, round), 1'b1);
+        round++;
+    end
+    set_offset_ppm(0.0);
+endtask
+
+// ------------------------------------------------------------------------------
+//  Runs
+// ------------------------------------------------------------------------------
+function void lag_options(real ppm, real samples);
+    if (!$value$plusargs("lag_fault=%s", lag_fault))
+        lag_fault = "";
+    if (!$value$plusargs("ppm=%f", run_ppm))
+        run_ppm = ppm;
+    if (!$value$plusargs("samples=%f", run_samples))
+        run_samples = samples;
+    if (!$value$plusargs("mode=%s", run_mode))
+        run_mode = "both";
+    if (!$value$plusargs("edge=%d", run_edge))
+        run_edge = -1;
+    figure_realigns  = 0;
+    figure_lag_error = 0;
+    figure_wait      = 0;
+    pairs_checked    = 0;
+    pairs_misplaced  = 0;
+    captures_made    = 0;
+    captures_drift   = 0;
+endfunction
+
+// Watchdog for a run of about this many cycles
+function void lag_watchdog(real cycles);
+    watchdog_ns = (1.5 * cycles + 200_000.0) * 2.0 * clk_half_ns;
+endfunction
+
+function void lag_figures();
+    $display("%0d captures (%0d ended DRIFT), %0d pairs checked, %0d away from the calibrated alignment",
+             captures_made, captures_drift, pairs_checked, pairs_misplaced);
+    $display("FIGURE realigns %0d", figure_realigns);
+    $display("FIGURE recorded_lag_error %0d", figure_lag_error);
+    $display("FIGURE capture_wait_cycles %0d", figure_wait);
+    $display("FIGURE misaligned_pairs %0d", pairs_misplaced);
+endfunction
+
+virtual task run_drift_track();
+    real cycles;
+    lag_options(100.0, 3.0);
+    cycles = 2.0 * run_samples * 4.0 / ((run_ppm < 0.0 ? -run_ppm : run_ppm) * 1.0e-6);
+    lag_watchdog(cycles);
+    lag_bring_up(0, clean_offset_ns(), 0);
+    track_part(run_ppm, run_samples, run_mode != "auto", run_mode != "manual");
+    lag_figures();
+endtask
+
+virtual task run_drift_lock();
+    lag_options(0.0, 0.0);
+    lag_watchdog(4 * 60_000.0);
+    for (int edge_index = 0; edge_index < 4; edge_index++)
+        if (run_edge < 0 || run_edge == edge_index)
+            lock_part(edge_index, 3);
+    lag_figures();
+endtask
+
+virtual task run_drift_settle();
+    lag_options(0.0, 0.0);
+    lag_watchdog(200_000.0);
+    settle_part(12);
+    lag_figures();
+endtask
+
+virtual task run_drift_outside();
+    lag_options(1500.0, 6.0);
+    lag_watchdog(100_000.0);
+    outside_part(run_ppm, run_samples);
+    outside_part(-run_ppm, run_samples);
+    lag_figures();
+endtask
+
+// Short versions of the runs above
+virtual task run_drift();
+    lag_options(100.0, 1.0);
+    lag_watchdog(260_000.0);
+    lock_part($urandom_range(0, 3), 1);
+    lag_bring_up(0, clean_offset_ns(), 0);
+    track_part(run_ppm, run_samples, 1'b1, 1'b1);
+    lag_bring_up(0, clean_offset_ns(), 0);
+    track_part(-run_ppm, run_samples, 1'b1, 1'b1);
+    settle_part(3);
+    outside_part(1500.0, 3.0);
+    outside_part(-1500.0, 3.0);
+    lag_figures();
 endtask
 
 // ==============================================================================
@@ -3444,6 +4268,10 @@ virtual task run();
         "lut_access":    run_lut_access();
         "buffers":       run_buffers();
         "drift":         run_drift();
+        "drift_track":   run_drift_track();
+        "drift_lock":    run_drift_lock();
+        "drift_settle":  run_drift_settle();
+        "drift_outside": run_drift_outside();
         "references":    run_references();
         "training":      run_training();
         default:         fail($sformatf("unknown run %s", test_name));
