@@ -825,6 +825,186 @@ function logic [23:0] pa_output(int mode, logic [27:0] dac);
 endfunction
 
 // ==============================================================================
+//  Feedback clock and pairing lag
+// ==============================================================================
+// Every fb_clk edge is recorded with its time and the DAC sample that its
+// feedback was made from, and every slot with the cycle of its sampling edge.
+// From these the bench works out the age that pairing reads for any feedback
+// sample and reference, with no view inside the design.
+//
+// A sample driven at an fb_clk edge is taken by the port register at the next
+// edge and written into the FIFO at the one after (FB_WRITE_EDGES). The first
+// clk edge after that write loads the first synchronizer flop, and the pop
+// comes POP_CYCLES edges later, behind the second flop and the extra register.
+// A reference is pushed PUSH_CYCLES after its sampling edge, once the capture
+// unit's envelope has binned the strobe of cycle E + 8. A clk edge at the same
+// time as the write sees the old pointer, as a flop does in simulation.
+localparam int FB_EDGES       = 65536;
+localparam int FB_WRITE_EDGES = 2;
+localparam int POP_CYCLES     = 2;
+localparam int PUSH_CYCLES    = 14;
+localparam int NO_AGE         = -1000;
+
+// Pairing rules of the specification
+localparam int CALIBRATION_PAIRS = 8;
+localparam int LAG_BASE          = 5;
+localparam int RUN_PAIRS         = 8;
+localparam int REALIGN_ERROR     = 3;
+localparam int RECORD_ERROR      = 2;
+localparam int DRIFT_ERROR       = 4;
+
+// A capture that waits longer than this many pairs has missed a realignment
+localparam int WAIT_PAIRS = RUN_PAIRS + 10;
+
+// A realignment held back by a recording capture follows within this many cycles
+localparam int HOLD_CYCLES = 1100;
+
+// Feedback clock
+real         fb_ppm;
+int          fb_jitter_ps;
+real         fb_shift_ns;
+real         fb_slew_ns;
+real         watchdog_ns;
+
+// Edge and slot records
+longint      fb_edges;
+longint      fb_edge_ps    [FB_EDGES];
+int          fb_edge_dac   [FB_EDGES];
+bit          fb_edge_chain [FB_EDGES];
+logic [23:0] fb_edge_value [FB_EDGES];
+longint      slot_edge     [HISTORY];
+bit          clock_checked;
+
+function void init_feedback_clock();
+    fb_ppm        = 0.0;
+    fb_jitter_ps  = 0;
+    fb_shift_ns   = 0.0;
+    fb_slew_ns    = 0.05;
+    watchdog_ns   = 3_000_000.0;
+    fb_edges      = 0;
+    clock_checked = 1'b0;
+endfunction
+
+// The simulator rounds $realtime to the time unit inside a cast, so it is
+// read into a real first
+function longint time_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+endfunction
+
+function longint half_ps();
+    return longint'(clk_half_ns * 1000.0);
+endfunction
+
+// Offset of fb_clk against a quarter of clk, positive when fb_clk is fast
+function void set_offset_ppm(real ppm);
+    fb_ppm       = ppm;
+    fb_period_ns = 8.0 * clk_half_ns / (1.0 + ppm * 1.0e-6);
+endfunction
+
+function real feedback_jitter_ns();
+    if (fb_jitter_ps <= 0)
+        return 0.0;
+    return real'(int'($urandom_range(0, 2 * fb_jitter_ps)) - fb_jitter_ps) / 1000.0;
+endfunction
+
+// A requested phase shift is spread over the edges, at most fb_slew_ns each
+function real feedback_shift_ns();
+    real step;
+    step = fb_shift_ns;
+    if (step > fb_slew_ns)
+        step = fb_slew_ns;
+    if (step < -fb_slew_ns)
+        step = -fb_slew_ns;
+    fb_shift_ns -= step;
+    return step;
+endfunction
+
+function logic [23:0] feedback_edge();
+    int index;
+    int source;
+    index  = int'(fb_edges % FB_EDGES);
+    source = latest_dac[pa_chain] - pa_delay;
+    fb_edge_ps[index]    = time_ps();
+    fb_edge_dac[index]   = (pa_enable && source >= 0) ? source : -1;
+    fb_edge_chain[index] = pa_chain[0];
+    fb_edge_value[index] = feedback_sample();
+    fb_edges++;
+    return fb_edge_value[index];
+endfunction
+
+// The pairing model counts clk edges from their times, so the clock must have
+// its first rising edge at half a period
+function void watch_slot_edge();
+    if (port.rst_n !== 1'b1)
+        return;
+    if (!clock_checked) begin
+        clock_checked = 1'b1;
+        check(time_ps() == 2 * cycle * half_ps(),
+              $sformatf("clk falling edge of cycle %0d at %0d ps, expected %0d ps", cycle, time_ps(),
+                        2 * cycle * half_ps()));
+    end
+    if (phase_zero)
+        slot_edge[(slot_count - 1) % HISTORY] = cycle;
+endfunction
+
+// First clk edge after a time; an edge at the same time comes too early
+function longint edge_after(longint ps);
+    return (ps + half_ps()) / (2 * half_ps()) + 1;
+endfunction
+
+function bit edge_recorded(longint rise);
+    return rise >= 0 && rise < fb_edges && fb_edges - rise < FB_EDGES - 16;
+endfunction
+
+function longint pop_cycle(longint rise);
+    if (!edge_recorded(rise) || rise + FB_WRITE_EDGES >= fb_edges)
+        return -1;
+    return edge_after(fb_edge_ps[(rise + FB_WRITE_EDGES) % FB_EDGES]) + POP_CYCLES;
+endfunction
+
+function int chain_delay(int chain);
+    return int'((register_shadow[REG_DELAY] >> (8 * chain)) & 32'hFF);
+endfunction
+
+function longint push_cycle(int chain, int reference);
+    int slot;
+    slot = reference + chain_delay(chain);
+    if (reference < 0 || slot >= slot_count || slot_count - slot > HISTORY - 16)
+        return -1;
+    return slot_edge[slot % HISTORY] + PUSH_CYCLES;
+endfunction
+
+// Age that pairing reads for the feedback of an edge paired with a reference
+// (input slot of the reference sample)
+function int pair_age(int chain, longint rise, int reference);
+    longint pop;
+    longint push;
+    pop  = pop_cycle(rise);
+    push = push_cycle(chain, reference);
+    if (pop < 0 || push < 0)
+        return NO_AGE;
+    return int'(pop - push);
+endfunction
+
+// Latest fb_clk edge whose sample has been popped by the given cycle
+function longint last_popped(longint by_cycle);
+    longint rise;
+    rise = fb_edges - FB_WRITE_EDGES - 1;
+    while (edge_recorded(rise) && pop_cycle(rise) > by_cycle)
+        rise--;
+    return rise;
+endfunction
+
+// Time in ps from the last clk edge at or before the FIFO write of an edge's sample
+function longint write_phase_ps(longint rise);
+    longint written;
+    written = fb_edge_ps[(rise + FB_WRITE_EDGES) % FB_EDGES];
+    return (written + half_ps()) % (2 * half_ps());
+endfunction
+
+// ==============================================================================
 //  Port monitors and drivers
 // ==============================================================================
 function void watch_reset();
@@ -1424,14 +1604,6 @@ function void forget_lags();
         chain_lag[chain]    = 0;
         chain_paired[chain] = 1'b0;
     end
-endfunction
-
-function int status_lag(logic [31:0] value);
-    return value[7] ? 5 + int'(value[15:14]) : 0;
-endfunction
-
-function int status_realigns(logic [31:0] value);
-    return int'(value[31:24]);
 endfunction
 
 // Every STATUS read: bit 6 is reserved, LAG is 0 until LAG_SET, and the lag
@@ -3130,25 +3302,905 @@ virtual task run_training();
 endtask
 
 // ==============================================================================
+//  Runs: drift, drift_track, drift_lock, drift_settle, drift_outside
+// ==============================================================================
+// Pairing is followed on the bench side as the reference slot less the fb_clk
+// edge of its feedback (the pairing offset). It changes by one at each
+// realignment, and the bench finds each realignment's place from its own ages.
+
+// Pairing state
+int          lag_chain;
+int          lag_of        [2];
+int          align_of      [2];
+bit          lag_known     [2];
+int          pairing;
+int          pairings      [$];
+int          realigns_seen;
+int          realign_sign;
+bit          tracking;
+bit          auto_running;
+int          auto_errors;
+longint      phase_edge;
+longint      scan_edge;
+int          run_late;
+int          run_early;
+longint      due_edge;
+int          due_sign;
+bit          due_reported;
+bit          status_reported;
+int          last_buffer;
+
+// Options of the runs
+string       lag_fault;
+real         run_ppm;
+real         run_samples;
+string       run_mode;
+int          run_edge;
+
+// Figures
+int          figure_realigns;
+int          figure_lag_error;
+int          figure_wait;
+int          pairs_checked;
+int          pairs_misplaced;
+int          captures_made;
+int          captures_drift;
+int          misplaced_phase;
+
+function int status_lag(logic [31:0] value);
+    return int'(value[15:14]) + LAG_BASE;
+endfunction
+
+function int status_realigns(logic [31:0] value);
+    return int'(value[31:24]);
+endfunction
+
+// ------------------------------------------------------------------------------
+//  Realignment scan
+// ------------------------------------------------------------------------------
+// Runs the specification's run counts over the pops up to a cycle and stops at
+// the eighth pair of a run, where a realignment falls due
+function void scan_pairs(longint until_cycle);
+    longint pop;
+    int     age;
+    int     error;
+    while (due_edge < 0) begin
+        pop = pop_cycle(scan_edge);
+        if (pop < 0 || pop > until_cycle)
+            return;
+        age   = pair_age(lag_chain, scan_edge, int'(scan_edge) + pairing);
+        error = age == NO_AGE ? 8 : age - lag_of[lag_chain];
+        run_late  = error >= REALIGN_ERROR ? run_late + 1 : 0;
+        run_early = error <= -REALIGN_ERROR ? run_early + 1 : 0;
+        if (run_late >= RUN_PAIRS || run_early >= RUN_PAIRS) begin
+            due_edge     = scan_edge;
+            due_sign     = run_late >= RUN_PAIRS ? 1 : -1;
+            due_reported = 1'b0;
+        end
+        scan_edge++;
+    end
+endfunction
+
+function void restart_scan(longint rise);
+    scan_edge = rise;
+    run_late  = 0;
+    run_early = 0;
+    due_edge  = -1;
+endfunction
+
+// A skip pairs the next pop one reference later, a discard one earlier
+function void realign_seen(longint when);
+    int expected;
+    expected = lag_fault == "sign" ? -realign_sign : realign_sign;
+    if (due_edge < 0) begin
+        fail($sformatf("REALIGNS rose to %0d by cycle %0d, but no run of %0d pairs at a lag error of %0d or more has come since edge %0d",
+                       realigns_seen + 1, when, RUN_PAIRS, REALIGN_ERROR, scan_edge));
+        due_sign = expected != 0 ? expected : 1;
+        due_edge = scan_edge;
+    end else begin
+        checks++;
+        if (pop_cycle(due_edge + 1) > when + 2)
+            fail($sformatf("REALIGNS rose to %0d by cycle %0d, before the pop after the eighth pair of the run (edge %0d, cycle %0d)",
+                           realigns_seen + 1, when, due_edge + 1, pop_cycle(due_edge + 1)));
+        if (expected != 0)
+            check(due_sign == expected,
+                  $sformatf("realignment %0d by cycle %0d is a %s, while the offset of %0.1f ppm calls for a %s",
+                            realigns_seen + 1, when, due_sign > 0 ? "skip" : "discard", fb_ppm,
+                            expected > 0 ? "skip" : "discard"));
+    end
+    pairing += due_sign;
+    pairings.push_back(pairing);
+    realigns_seen++;
+    figure_realigns++;
+    restart_scan(due_edge + 1);
+endfunction
+
+// ------------------------------------------------------------------------------
+//  STATUS polls
+// ------------------------------------------------------------------------------
+function void take_status(logic [31:0] value, longint when);
+    int realigns;
+    if (!tracking)
+        return;
+    checks++;
+    if ((value[4] !== 1'b1 || value[5] !== 1'b0 || value[7] !== 1'b1 || status_lag(value) != lag_of[lag_chain])
+        && !status_reported) begin
+        fail($sformatf("STATUS %h at cycle %0d: expected LOCKED, no SLIP_SEEN, LAG_SET and LAG %0d", value, when,
+                       lag_of[lag_chain] - LAG_BASE));
+        status_reported = 1'b1;
+    end
+    checks++;
+    if (auto_running && int'(value[23:16]) > auto_errors) begin
+        fail($sformatf("STATUS %h at cycle %0d: %0d automatic captures failed", value, when, value[23:16]));
+        auto_errors = int'(value[23:16]);
+    end
+    scan_pairs(when);
+    realigns = status_realigns(value);
+    if (realigns < realigns_seen) begin
+        fail($sformatf("REALIGNS fell from %0d to %0d by cycle %0d, so pairing locked again", realigns_seen,
+                       realigns, when));
+        realigns_seen = realigns;
+    end
+    while (realigns_seen < realigns) begin
+        realign_seen(when);
+        scan_pairs(when);
+    end
+    if (due_edge >= 0 && !due_reported && pop_cycle(due_edge + 1) + HOLD_CYCLES < when) begin
+        fail($sformatf("no realignment by cycle %0d, although edge %0d was the eighth pair at a lag error of %0d or more (cycle %0d)",
+                       when, due_edge, due_sign * REALIGN_ERROR, pop_cycle(due_edge)));
+        due_reported = 1'b1;
+    end
+endfunction
+
+virtual task poll_status(output logic [31:0] value, output longint when);
+    int          tag;
+    logic [31:0] header;
+    bit          voided;
+    post(reg_read_packet(REG_STATUS), ST_OK, 1'b0, 32'h0, tag);
+    finish(tag, header, voided);
+    value = tag_data[tag][0];
+    when  = tag_transfer[tag];
+    take_status(value, when);
+endtask
+
+virtual task idle_polling(input int cycles);
+    logic [31:0] value;
+    longint      when;
+    longint      until_cycle;
+    until_cycle = cycle + cycles;
+    while (cycle < until_cycle) begin
+        poll_status(value, when);
+        wait_cycles(200);
+    end
+endtask
+
+// ------------------------------------------------------------------------------
+//  Recorded pairs
+// ------------------------------------------------------------------------------
+// Finds the fb_clk edge of a recorded feedback sample: the one, of those with
+// its value since the bring-up, from which the most following entries go on
+// edge by edge (the latest on a tie)
+function longint find_edge(int entry);
+    longint rise;
+    longint best;
+    int     best_length;
+    int     length;
+    int     candidates;
+    best        = -1;
+    best_length = 0;
+    candidates  = 0;
+    rise        = fb_edges - FB_WRITE_EDGES - 1;
+    while (rise >= phase_edge && edge_recorded(rise) && candidates < 8) begin
+        if (fb_edge_value[rise % FB_EDGES] == capture_readback[entry][23:0]) begin
+            candidates++;
+            length = 1;
+            while (entry + length < PAIRS && rise + length < fb_edges && capture_read_ok[entry + length]
+                   && fb_edge_value[(rise + length) % FB_EDGES] == capture_readback[entry + length][23:0])
+                length++;
+            if (length > best_length) begin
+                best        = rise;
+                best_length = length;
+            end
+        end
+        rise--;
+    end
+    return best;
+endfunction
+
+// Checks every pair read back from a buffer. Each run of entries from
+// consecutive fb_clk edges is one capture's recording, and entry 0 is a
+// capture's first pair. For a manual capture the command cycle and the
+// pairing before it also show whether an earlier pair was passed over.
+// Pairs away from the calibrated alignment or lag are counted, and the first
+// of each is reported.
+function void check_pairs(string what, int chain, longint command_cycle, int pairing_before, bit older,
+                          output int segments, output int first_pairing);
+    longint      rise;
+    longint      first_edge;
+    int          reference;
+    int          dac;
+    int          age;
+    int          error;
+    int          offset;
+    int          segment_pairing;
+    int          misplaced;
+    int          lag_misses;
+    int          unknown;
+    int          x_i;
+    int          x_q;
+    bit          new_segment;
+    logic [63:0] word;
+    segments      = 0;
+    first_pairing = 0;
+    first_edge    = -1;
+    misplaced     = 0;
+    lag_misses    = 0;
+    unknown       = 0;
+    rise          = -1;
+    for (int entry = 0; entry < PAIRS; entry++) begin
+        if (!capture_read_ok[entry]) begin
+            fail($sformatf("%s: entry %0d was not read", what, entry));
+            rise = -1;
+            continue;
+        end
+        word        = capture_readback[entry];
+        new_segment = !(rise >= 0 && rise + 1 < fb_edges && fb_edge_value[(rise + 1) % FB_EDGES] == word[23:0]);
+        if (new_segment) begin
+            rise = find_edge(entry);
+            segments++;
+            if (rise < 0 && older && entry > 0) begin
+                unknown++;
+                continue;
+            end
+            if (rise < 0) begin
+                fail($sformatf("%s: entry %0d holds feedback %h, which no fb_clk edge since the bring-up carried",
+                               what, entry, word[23:0]));
+                continue;
+            end
+            if (entry > 0)
+                $display("%s: entry %0d starts another recording, at edge %0d", what, entry, rise);
+        end else begin
+            rise++;
+        end
+
+        // Reference and feedback
+        x_i       = signed_field(word[51:38], 14);
+        x_q       = signed_field(word[37:24], 14);
+        reference = find_slot(chain, x_i, x_q, slot_count - 1);
+        dac       = fb_edge_dac[rise % FB_EDGES];
+        checks++;
+        if (word[63:59] !== 5'b00001 || word[58:52] != envelope_bin(x_i, x_q, model_scale(), model_shift())
+            || reference < 0 || dac < 0 || fb_edge_chain[rise % FB_EDGES] != chain[0]) begin
+            fail($sformatf("%s entry %0d holds %h: flag %b, bin %0d (expected %0d), reference slot %0d, feedback edge %0d from DAC sample %0d of chain %0d",
+                           what, entry, word, word[59], word[58:52], envelope_bin(x_i, x_q, model_scale(), model_shift()),
+                           reference, rise, dac, fb_edge_chain[rise % FB_EDGES]));
+            continue;
+        end
+        pairs_checked++;
+        if (entry == 0) begin
+            first_pairing = reference - int'(rise);
+            first_edge    = rise;
+        end
+
+        // Pairing by order inside a recording
+        offset = reference - int'(rise);
+        if (!new_segment)
+            check(offset == segment_pairing,
+                  $sformatf("%s entry %0d pairs reference slot %0d with edge %0d, a pairing offset of %0d after %0d in the same recording",
+                            what, entry, reference, rise, offset, segment_pairing));
+        segment_pairing = offset;
+
+        // Lag that pairing read for this pair
+        age   = pair_age(chain, rise, reference);
+        error = age == NO_AGE ? 99 : age - lag_of[chain];
+        if (age != NO_AGE && (error < 0 ? -error : error) > figure_lag_error)
+            figure_lag_error = error < 0 ? -error : error;
+        checks++;
+        if (error > REALIGN_ERROR || error < -REALIGN_ERROR) begin
+            if (lag_misses == 0)
+                fail($sformatf("%s entry %0d: reference slot %0d pushed in cycle %0d, its feedback (edge %0d) popped in cycle %0d, a lag of %0d against L = %0d",
+                               what, entry, reference, push_cycle(chain, reference), rise, pop_cycle(rise), age,
+                               lag_of[chain]));
+            lag_misses++;
+        end else if (entry == 0 && (error > RECORD_ERROR || error < -RECORD_ERROR)) begin
+            fail($sformatf("%s: the first recorded pair (edge %0d, pop cycle %0d) has a lag error of %0d",
+                           what, rise, pop_cycle(rise), error));
+        end
+
+        // Feedback made from the DAC sample that the reference answers at the
+        // calibrated alignment
+        checks++;
+        if (reference - dac != align_of[chain] + (lag_fault == "identity" ? 1 : 0)) begin
+            if (misplaced_phase == 0)
+                fail($sformatf("%s entry %0d pairs reference slot %0d with the feedback of DAC sample %0d (edge %0d, pop cycle %0d): %0d slots from the calibrated alignment, at a lag error of %0d",
+                               what, entry, reference, dac, rise, pop_cycle(rise), reference - dac - align_of[chain],
+                               error));
+            else if (misplaced == 0)
+                $display("%s entry %0d: reference slot %0d with the feedback of DAC sample %0d, %0d slots from the calibrated alignment, at a lag error of %0d",
+                         what, entry, reference, dac, reference - dac - align_of[chain], error);
+            misplaced++;
+            misplaced_phase++;
+        end
+    end
+    pairs_misplaced += misplaced;
+    if (unknown > 0)
+        $display("%s: %0d entries hold pairs from before the bring-up", what, unknown);
+    if (misplaced > 1 || lag_misses > 1)
+        $display("%s: %0d pairs away from the calibrated alignment, %0d with a lag error beyond %0d", what,
+                 misplaced, lag_misses, REALIGN_ERROR);
+
+    // No pair within two cycles of L was passed over before the first
+    if (command_cycle >= 0 && first_edge > 0) begin
+        for (rise = last_popped(command_cycle + 3) + 1; rise < first_edge; rise++) begin
+            if (first_pairing == pairing_before - 1 && rise == first_edge - 1)
+                continue;
+            age   = pair_age(chain, rise, int'(rise) + pairing_before);
+            error = age - lag_of[chain];
+            if (lag_fault == "eligible")
+                error = error > 0 ? error - 1 : error + 1;
+            check(age != NO_AGE && (error > RECORD_ERROR || error < -RECORD_ERROR),
+                  $sformatf("%s: the pair of edge %0d (pop cycle %0d, lag error %0d) came after the command (cycle %0d) and was passed over; recording began at edge %0d",
+                            what, rise, pop_cycle(rise), error, command_cycle, first_edge));
+        end
+    end
+endfunction
+
+// ------------------------------------------------------------------------------
+//  Selection and calibration
+// ------------------------------------------------------------------------------
+// Works out the lock after a selection from the bench's pushes and pops: pops
+// are discarded until two references are queued, and the first pop that finds
+// two pairs with the older of the two newest. A pop sees the queue as it stood
+// before a push of the same cycle.
+function bit predict_lock(int chain, longint select_cycle, output longint lock_edge, output int lock_pairing);
+    int     first_slot;
+    int     newest;
+    longint rise;
+    longint pop;
+    first_slot = -1;
+    for (int slot = slot_count - 1; slot >= 0 && slot_count - slot < 2000; slot--)
+        if (slot_edge[slot % HISTORY] + 8 >= select_cycle)
+            first_slot = slot;
+    lock_edge    = -1;
+    lock_pairing = 0;
+    if (first_slot < 0)
+        return 1'b0;
+    rise = last_popped(select_cycle) + 1;
+    forever begin
+        pop = pop_cycle(rise);
+        if (pop < 0)
+            return 1'b0;
+        newest = first_slot - 1;
+        while (newest + 1 < slot_count && slot_edge[(newest + 1) % HISTORY] + PUSH_CYCLES < pop)
+            newest++;
+        if (newest - first_slot + 1 >= 2) begin
+            lock_edge    = rise;
+            lock_pairing = newest - 1 - chain_delay(chain) - int'(rise);
+            return 1'b1;
+        end
+        rise++;
+    end
+endfunction
+
+// Lag that calibration takes from the eight pairs after the lock
+function int majority_lag(int chain, longint lock_edge, int lock_pairing);
+    int counts [4];
+    int age;
+    int best;
+    counts = '{0, 0, 0, 0};
+    for (longint rise = lock_edge; rise < lock_edge + CALIBRATION_PAIRS; rise++) begin
+        age = pair_age(chain, rise, int'(rise) + lock_pairing);
+        if (age == NO_AGE)
+            return NO_AGE;
+        age = age < LAG_BASE ? LAG_BASE : age > LAG_BASE + 3 ? LAG_BASE + 3 : age;
+        counts[age - LAG_BASE]++;
+    end
+    best = 0;
+    for (int index = 1; index < 4; index++)
+        if (counts[index] > counts[best] || lag_fault == "majority" && counts[index] == counts[best])
+            best = index;
+    $display("calibration pairs of chain %0d from edge %0d read ages 5 to 8 this often: %0d %0d %0d %0d",
+             chain, lock_edge, counts[0], counts[1], counts[2], counts[3]);
+    return best + LAG_BASE;
+endfunction
+
+// Selects a chain and follows the lock, and on the chain's first lock its
+// calibration. The feedback already comes from the chain.
+virtual task select_pairing(input int chain);
+    int          tag;
+    logic [31:0] header;
+    logic [31:0] value;
+    logic [31:0] control;
+    bit          voided;
+    bit          first_lock;
+    longint      select_cycle;
+    longint      when;
+    longint      lock_edge;
+    int          lock_pairing;
+    int          expected;
+    tracking   = 1'b0;
+    first_lock = !lag_known[chain];
+    control    = (register_shadow[REG_CONTROL] & ~(SELECT | TRAIN_CHAIN)) | SELECT | (chain == 1 ? TRAIN_CHAIN : 32'h0);
+    post(reg_write_packet(REG_CONTROL, control), ST_OK, 1'b0, 32'h0, tag);
+    finish(tag, header, voided);
+    shadow_write(REG_CONTROL, control);
+    select_cycle = tag_transfer[tag];
+    lag_chain    = chain;
+
+    // Lock, and calibration on the first one
+    wait_cycles(40);
+    forever begin
+        poll_status(value, when);
+        if (value[4] === 1'b1 && value[7] === 1'b1)
+            break;
+        if (when - select_cycle > 600) begin
+            fail($sformatf("chain %0d: no lock with LAG_SET within 600 cycles of the selection (STATUS %h)", chain, value));
+            break;
+        end
+        wait_cycles(8);
+    end
+    wait_cycles(4 * CALIBRATION_PAIRS + 40);
+    if (!predict_lock(chain, select_cycle, lock_edge, lock_pairing)) begin
+        fail($sformatf("chain %0d: the bench found no lock after the selection in cycle %0d", chain, select_cycle));
+        lock_edge = last_popped(cycle);
+    end
+    $display("chain %0d selected in cycle %0d: lock at edge %0d (pop cycle %0d) with pairing offset %0d",
+             chain, select_cycle, lock_edge, pop_cycle(lock_edge), lock_pairing);
+    poll_status(value, when);
+    if (first_lock) begin
+        expected = majority_lag(chain, lock_edge, lock_pairing);
+        check(value[7] === 1'b1 && status_lag(value) == expected,
+              $sformatf("chain %0d calibrated LAG_SET %b, L %0d; the calibration pairs' majority age is %0d",
+                        chain, value[7], status_lag(value), expected));
+        lag_of[chain]    = value[7] === 1'b1 ? status_lag(value) : expected;
+        lag_known[chain] = 1'b1;
+        align_of[chain]  = int'(lock_edge) + lock_pairing - fb_edge_dac[lock_edge % FB_EDGES];
+        restart_scan(lock_edge + CALIBRATION_PAIRS);
+    end else begin
+        check(value[7] === 1'b1 && status_lag(value) == lag_of[chain],
+              $sformatf("chain %0d after a new lock: LAG_SET %b, L %0d, calibrated L %0d", chain, value[7],
+                        status_lag(value), lag_of[chain]));
+        restart_scan(lock_edge);
+    end
+    $display("chain %0d: L = %0d, alignment of reference and DAC sample %0d", chain, lag_of[chain], align_of[chain]);
+    pairing       = lock_pairing;
+    realigns_seen = 0;
+    pairings.delete();
+    pairings.push_back(pairing);
+    tracking        = 1'b1;
+    status_reported = 1'b0;
+    take_status(value, when);
+endtask
+
+// ------------------------------------------------------------------------------
+//  Captures
+// ------------------------------------------------------------------------------
+virtual task capture_pairs(input string what, input bit drift_allowed);
+    int          tag;
+    int          segments;
+    int          first_pairing;
+    int          pairing_before;
+    int          buffer;
+    logic [31:0] header;
+    logic [31:0] value;
+    bit          voided;
+    longint      command_cycle;
+    longint      when;
+    longint      last_waiting;
+    longint      wait_upper;
+    longint      wait_lower;
+    logic [3:0]  status;
+
+    poll_status(value, when);
+    pairing_before = pairing;
+    post(command_packet(OP_CAPTURE, 0), ST_OK, 1'b0, 32'h0, tag);
+    while (tag_state[tag] == TAG_QUEUED)
+        @(negedge port.clk);
+    command_cycle = tag_transfer[tag];
+
+    // Wait for the first recorded pair
+    last_waiting = command_cycle;
+    forever begin
+        poll_status(value, when);
+        if (value[1:0] == 2'd2 || tag_state[tag] == TAG_REPLIED)
+            break;
+        if (value[1:0] == 2'd1)
+            last_waiting = when;
+        if (when - command_cycle > 4 * PAIRS) begin
+            fail($sformatf("%s: STATUS.CAPTURE still %0d %0d cycles after the command", what, value[1:0],
+                           when - command_cycle));
+            break;
+        end
+    end
+    wait_upper = when - command_cycle;
+    wait_lower = last_waiting - command_cycle;
+    if (wait_upper > figure_wait)
+        figure_wait = int'(wait_upper);
+    check(wait_lower <= (lag_fault == "wait" ? 1 : 4 * WAIT_PAIRS),
+          $sformatf("%s: the capture waited from cycle %0d to at least cycle %0d, more than %0d pairs", what,
+                    command_cycle, last_waiting, WAIT_PAIRS));
+
+    // Reply
+    while (tag_state[tag] != TAG_REPLIED)
+        @(negedge port.clk);
+    status = tag_header[tag][19:16];
+    if (status == ST_DRIFT && drift_allowed)
+        tag_expect[tag] = ST_DRIFT;
+    finish(tag, header, voided);
+    captures_made++;
+    if (status == ST_DRIFT)
+        captures_drift++;
+    if (status != ST_OK && status != ST_DRIFT)
+        return;
+
+    // Recorded pairs. A failed capture leaves its buffer FREE with what it
+    // recorded, and behind that what the buffer held before, which can be
+    // older than the bring-up.
+    if (status == ST_OK) begin
+        buffer = int'(tag_data[tag][0][0]);
+        last_buffer = buffer;
+        read_capture(buffer, 0, PAIRS - 1);
+        check_pairs($sformatf("%s (buffer %0d)", what, buffer), lag_chain, command_cycle, pairing_before, 1'b0,
+                    segments, first_pairing);
+        check(segments == 1, $sformatf("%s: %0d recordings in one capture", what, segments));
+        check(first_pairing == pairing,
+              $sformatf("%s: pairing offset %0d, while REALIGNS %0d since the lock gives %0d", what, first_pairing,
+                        realigns_seen, pairing));
+    end else begin
+        buffer = last_buffer < 0 ? 0 : 1 - last_buffer;
+        read_capture(buffer, 0, PAIRS - 1);
+        check_pairs($sformatf("%s, ended DRIFT (buffer %0d)", what, buffer), lag_chain, -1, pairing, 1'b1,
+                    segments, first_pairing);
+    end
+endtask
+
+// Automatic mode for a while, then ABORT and both buffers read back
+virtual task auto_pairs(input string what, input int cycles);
+    logic [31:0] data0;
+    logic [31:0] value;
+    longint      when;
+    longint      previous;
+    longint      start;
+    longint      not_waiting;
+    longint      first_waiting;
+    longint      last_waiting;
+    int          segments;
+    int          first_pairing;
+    bit          found;
+
+    command(OP_AUTO, 0, ST_OK, data0);
+    auto_running  = 1'b1;
+    auto_errors   = 0;
+    start         = cycle;
+    previous      = cycle;
+    first_waiting = -1;
+    last_waiting  = -1;
+    not_waiting   = cycle;
+    while (cycle - start < cycles) begin
+        poll_status(value, when);
+        if (value[1:0] == 2'd1) begin
+            if (first_waiting < 0) begin
+                first_waiting = when;
+                not_waiting   = previous;
+            end
+            last_waiting = when;
+        end else if (first_waiting >= 0) begin
+            if (value[1:0] == 2'd2) begin
+                if (when - not_waiting > figure_wait)
+                    figure_wait = int'(when - not_waiting);
+                check(last_waiting - first_waiting <= (lag_fault == "wait" ? 1 : 4 * WAIT_PAIRS),
+                      $sformatf("%s: an automatic capture waited from cycle %0d to at least cycle %0d, more than %0d pairs",
+                                what, first_waiting, last_waiting, WAIT_PAIRS));
+            end
+            first_waiting = -1;
+        end
+        previous = when;
+    end
+    check(first_waiting < 0 || last_waiting - first_waiting <= 4 * WAIT_PAIRS,
+          $sformatf("%s: an automatic capture waited from cycle %0d to at least cycle %0d", what, first_waiting,
+                    last_waiting));
+    command(OP_ABORT, 0, ST_OK, data0);
+    auto_running = 1'b0;
+    wait_cycles(8);
+
+    for (int index = 0; index < 2; index++) begin
+        read_capture(index, 0, PAIRS - 1);
+        check_pairs($sformatf("%s (buffer %0d)", what, index), lag_chain, -1, pairing, 1'b0, segments,
+                    first_pairing);
+        found = 1'b0;
+        foreach (pairings[position])
+            found |= pairings[position] == first_pairing;
+        check(found, $sformatf("%s buffer %0d: pairing offset %0d, which REALIGNS since the lock does not explain",
+                               what, index, first_pairing));
+    end
+endtask
+
+// ------------------------------------------------------------------------------
+//  Parts of the runs
+// ------------------------------------------------------------------------------
+// Bring-up with tone traffic, the feedback clock at the exact rate ratio with
+// its rising edges offset_ns after a sampling edge, and the chain's first lock
+virtual task lag_bring_up(input int chain, input real offset_ns, input int jitter_ps);
+    tracking     = 1'b0;
+    auto_running = 1'b0;
+    set_offset_ppm(0.0);
+    fb_jitter_ps = 0;
+    fb_shift_ns  = 0.0;
+    bring_up();
+    tone_setup(6, 18);
+    align_feedback(offset_ns);
+    fb_jitter_ps = jitter_ps;
+    phase_edge   = fb_edges;
+    lag_known    = '{1'b0, 1'b0};
+    realign_sign = 0;
+    misplaced_phase = 0;
+    last_buffer  = -1;
+    pa_chain     = chain;
+    wait_slots(4);
+    select_pairing(chain);
+endtask
+
+// A phase at least 40 ps from every clk edge, so the synchronizers resolve one way
+function real clean_offset_ns();
+    longint period;
+    longint offset;
+    period = 2 * half_ps();
+    offset = 40 + longint'($urandom_range(0, int'(4 * period - 81)));
+    if (offset % period > period - 40)
+        offset += 80;
+    return real'(offset) / 1000.0;
+endfunction
+
+virtual task track_part(input real ppm, input real samples, input bit manual, input bit automated);
+    longint cycles;
+    longint start;
+    int     round;
+    cycles = longint'(samples * 4.0 / ((ppm < 0.0 ? -ppm : ppm) * 1.0e-6));
+    $display("offset %0.1f ppm over %0.2f samples: %0d cycles in each mode", ppm, samples, cycles);
+    set_offset_ppm(ppm);
+    realign_sign = ppm > 0.0 ? -1 : 1;
+    if (manual) begin
+        start = cycle;
+        round = 0;
+        while (cycle - start < cycles) begin
+            capture_pairs($sformatf("%0.1f ppm manual capture %0d", ppm, round), 1'b0);
+            idle_polling($urandom_range(100, 2500));
+            round++;
+        end
+    end
+    if (automated) begin
+        start = cycle;
+        round = 0;
+        while (cycle - start < cycles) begin
+            auto_pairs($sformatf("%0.1f ppm automatic session %0d", ppm, round), $urandom_range(3500, 9000));
+            round++;
+        end
+    end
+    set_offset_ppm(0.0);
+    realign_sign = 0;
+endtask
+
+virtual task lock_part(input int edge_index, input int captures);
+    real    offset_ns;
+    int     lag_zero;
+    $display("lock with the feedback edge on clk edge %0d of the slot, jitter 3 ps", edge_index);
+    offset_ns = real'(2 * half_ps() * edge_index) / 1000.0;
+    lag_bring_up(0, offset_ns, 3);
+    for (int round = 0; round < captures; round++) begin
+        capture_pairs($sformatf("edge %0d chain 0 capture %0d", edge_index, round), 1'b0);
+        idle_polling(1000);
+    end
+    lag_zero = lag_of[0];
+
+    // Chain switch and back; the feedback follows the selected chain
+    pa_chain = 1;
+    wait_slots(4);
+    select_pairing(1);
+    for (int round = 0; round < captures; round++) begin
+        capture_pairs($sformatf("edge %0d chain 1 capture %0d", edge_index, round), 1'b0);
+        idle_polling(1000);
+    end
+    pa_chain = 0;
+    wait_slots(4);
+    select_pairing(0);
+    for (int round = 0; round < captures; round++) begin
+        capture_pairs($sformatf("edge %0d chain 0 capture %0d after the switch", edge_index, round), 1'b0);
+        idle_polling(1000);
+    end
+    check(lag_of[0] == lag_zero, "chain 0 changed its L");
+endtask
+
+// Waits until the latest pops read at least a lag error for the given count
+virtual task wait_lag_error(input int error, input int count, input int limit);
+    longint rise;
+    longint seen;
+    int     run;
+    int     age;
+    longint start;
+    start = cycle;
+    run   = 0;
+    seen  = last_popped(cycle);
+    while (run < count && cycle - start < limit) begin
+        @(negedge port.clk);
+        rise = last_popped(cycle);
+        for (; seen < rise; seen++) begin
+            age = pair_age(lag_chain, seen + 1, int'(seen + 1) + pairing);
+            run = age != NO_AGE && age - lag_of[lag_chain] >= error ? run + 1 : 0;
+        end
+    end
+    check(run >= count, $sformatf("the lag error did not reach %0d within %0d cycles", error, limit));
+endtask
+
+// Moves the feedback phase so that the FIFO writes fall on clk edges where
+// pairs read a lag error of +2 or +3 alike
+virtual task settle_at_edge();
+    longint rise;
+    longint period;
+    int     age;
+    rise   = last_popped(cycle);
+    age    = pair_age(lag_chain, rise, int'(rise) + pairing);
+    period = 2 * half_ps();
+    fb_jitter_ps = 0;
+    fb_shift_ns  = real'((lag_of[lag_chain] + REALIGN_ERROR - age) * period - write_phase_ps(rise)) / 1000.0;
+    while (fb_shift_ns != 0.0)
+        @(negedge port.clk);
+    wait_cycles(40);
+    fb_jitter_ps = 3;
+endtask
+
+virtual task settle_part(input int captures);
+    logic [31:0] value;
+    longint      when;
+    int          seen;
+    lag_bring_up(0, clean_offset_ns(), 0);
+    realign_sign = 1;
+    settle_at_edge();
+    for (int round = 0; round < captures; round++) begin
+        seen = realigns_seen;
+        capture_pairs($sformatf("capture %0d at the +2/+3 edge", round), 1'b0);
+        idle_polling(300);
+        if (realigns_seen != seen)
+            settle_at_edge();
+    end
+
+    // Offset reversal while a capture waits at +3, from just below the edge
+    for (int round = 0; round < captures; round++) begin
+        settle_at_edge();
+        fb_jitter_ps = 0;
+        fb_shift_ns  = -0.02;
+        wait_cycles(40);
+        set_offset_ppm(-100.0);
+        wait_lag_error(REALIGN_ERROR, 2, 4000);
+        fork
+            capture_pairs($sformatf("capture %0d while the offset reverses", round), 1'b0);
+            begin
+                wait_cycles(4 * (1 + round % 6));
+                set_offset_ppm(100.0);
+                wait_cycles(120);
+                set_offset_ppm(0.0);
+            end
+        join
+        idle_polling(300);
+    end
+endtask
+
+virtual task outside_part(input real ppm, input real samples);
+    longint cycles;
+    longint start;
+    int     round;
+    lag_bring_up(0, clean_offset_ns(), 0);
+    cycles = longint'(samples * 4.0 / ((ppm < 0.0 ? -ppm : ppm) * 1.0e-6));
+    set_offset_ppm(ppm);
+    realign_sign = ppm > 0.0 ? -1 : 1;
+    start = cycle;
+    round = 0;
+    while (cycle - start < cycles) begin
+        capture_pairs($sformatf("%0.1f ppm capture %0d", ppm, round), 1'b1);
+        round++;
+    end
+    set_offset_ppm(0.0);
+endtask
+
+// ------------------------------------------------------------------------------
+//  Runs
+// ------------------------------------------------------------------------------
+function void lag_options(real ppm, real samples);
+    if (!$value$plusargs("lag_fault=%s", lag_fault))
+        lag_fault = "";
+    if (!$value$plusargs("ppm=%f", run_ppm))
+        run_ppm = ppm;
+    if (!$value$plusargs("samples=%f", run_samples))
+        run_samples = samples;
+    if (!$value$plusargs("mode=%s", run_mode))
+        run_mode = "both";
+    if (!$value$plusargs("edge=%d", run_edge))
+        run_edge = -1;
+    figure_realigns  = 0;
+    figure_lag_error = 0;
+    figure_wait      = 0;
+    pairs_checked    = 0;
+    pairs_misplaced  = 0;
+    captures_made    = 0;
+    captures_drift   = 0;
+endfunction
+
+// Watchdog for a run of about this many cycles
+function void lag_watchdog(real cycles);
+    watchdog_ns = (1.5 * cycles + 200_000.0) * 2.0 * clk_half_ns;
+endfunction
+
+function void lag_figures();
+    $display("%0d captures (%0d ended DRIFT), %0d pairs checked, %0d away from the calibrated alignment",
+             captures_made, captures_drift, pairs_checked, pairs_misplaced);
+    $display("FIGURE realigns %0d", figure_realigns);
+    $display("FIGURE recorded_lag_error %0d", figure_lag_error);
+    $display("FIGURE capture_wait_cycles %0d", figure_wait);
+    $display("FIGURE misaligned_pairs %0d", pairs_misplaced);
+endfunction
+
+virtual task run_drift_track();
+    real cycles;
+    lag_options(100.0, 3.0);
+    cycles = 2.0 * run_samples * 4.0 / ((run_ppm < 0.0 ? -run_ppm : run_ppm) * 1.0e-6);
+    lag_watchdog(cycles);
+    lag_bring_up(0, clean_offset_ns(), 0);
+    track_part(run_ppm, run_samples, run_mode != "auto", run_mode != "manual");
+    lag_figures();
+endtask
+
+virtual task run_drift_lock();
+    lag_options(0.0, 0.0);
+    lag_watchdog(4 * 60_000.0);
+    for (int edge_index = 0; edge_index < 4; edge_index++)
+        if (run_edge < 0 || run_edge == edge_index)
+            lock_part(edge_index, 3);
+    lag_figures();
+endtask
+
+virtual task run_drift_settle();
+    lag_options(0.0, 0.0);
+    lag_watchdog(200_000.0);
+    settle_part(12);
+    lag_figures();
+endtask
+
+virtual task run_drift_outside();
+    lag_options(1500.0, 6.0);
+    lag_watchdog(100_000.0);
+    outside_part(run_ppm, run_samples);
+    outside_part(-run_ppm, run_samples);
+    lag_figures();
+endtask
+
+// Short versions of the runs above
+virtual task run_drift();
+    lag_options(100.0, 1.0);
+    lag_watchdog(260_000.0);
+    lock_part($urandom_range(0, 3), 1);
+    lag_bring_up(0, clean_offset_ns(), 0);
+    track_part(run_ppm, run_samples, 1'b1, 1'b1);
+    lag_bring_up(0, clean_offset_ns(), 0);
+    track_part(-run_ppm, run_samples, 1'b1, 1'b1);
+    settle_part(3);
+    outside_part(1500.0, 3.0);
+    outside_part(-1500.0, 3.0);
+    lag_figures();
+endtask
+
+// ==============================================================================
 //  Feedback edges and pair lags
 // ==============================================================================
-// Each fb_clk rising edge is kept with the sample that the design takes at it.
-// A recorded pair is traced to its edge through the run of samples, and its
-// lag is the time from its reference's sampling edge to that fb_clk edge. The
-// design reads the same lag through its synchronizers, less than one cycle
-// off, so lags are compared with the lag of a capture at the calibration.
-localparam int FB_EDGES = 65536;
-
-real         fb_edge_time  [FB_EDGES];
-logic [23:0] fb_edge_value [FB_EDGES];
-int          fb_edges;
-real         fb_jump_ns;
-int          jump_edge;
+// A recorded pair is traced to the fb_clk edge record of its feedback, and
+// its lag is the time from its reference's sampling edge to the edge at which
+// the port register took the sample, one edge after it was driven. The design
+// reads the same lag through its synchronizers, less than one cycle off, so
+// lags are compared with the lag of a capture at the calibration.
+longint      jump_edge;
 longint      jump_cycle;
 real         slot_anchor_ns;
 int          slot_anchor;
 real         pair_lag [PAIRS];
-int          pair_edge;
+longint      pair_edge;
 int          pair_slot;
 real         next_lag;
 bit          next_known;
@@ -3157,10 +4209,8 @@ int          calibrated_alignment;
 int          relock_realignments;
 int          completed_buffer;
 
-function void note_feedback_edge(logic [23:0] value);
-    fb_edge_time[fb_edges % FB_EDGES]  = $realtime;
-    fb_edge_value[fb_edges % FB_EDGES] = value;
-    fb_edges++;
+function real taken_time(longint index);
+    return real'(fb_edge_ps[(index + 1) % FB_EDGES]) / 1000.0;
 endfunction
 
 function real nominal_fb_period();
@@ -3171,8 +4221,23 @@ function real slot_time(int slot);
     return slot_anchor_ns + 8.0 * clk_half_ns * (slot - slot_anchor);
 endfunction
 
-function real edge_lag(int index, int slot);
-    return (fb_edge_time[index % FB_EDGES] - slot_time(slot)) / (2.0 * clk_half_ns);
+function real edge_lag(longint index, int slot);
+    return (taken_time(index) - slot_time(slot)) / (2.0 * clk_half_ns);
+endfunction
+
+// A clean fb_clk at the nominal period, whatever an earlier run left
+function void clean_feedback_clock();
+    set_offset_ppm(0.0);
+    fb_jitter_ps = 0;
+    fb_shift_ns  = 0.0;
+    fb_slew_ns   = 0.05;
+endfunction
+
+function void extend_watchdog(real cycles);
+    real limit_ns;
+    limit_ns = $realtime + cycles * 2.0 * clk_half_ns;
+    if (watchdog_ns < limit_ns)
+        watchdog_ns = limit_ns;
 endfunction
 
 // The sampling edges of the slots since the last core reset
@@ -3185,28 +4250,44 @@ virtual task anchor_slots();
     slot_anchor_ns = $realtime;
 endtask
 
-// The fb_clk rising edge after next comes the given cycles later than the
-// period puts it, or earlier when negative
+// Moves the fb_clk phase by the given cycles at one edge, or at two edges of
+// half the move each when it is negative, since a rising edge cannot come
+// before the falling edge ahead of it
 virtual task jump_feedback(input real cycles);
-    int   edges;
-    real  interval;
-    edges      = fb_edges;
-    fb_jump_ns = cycles * 2.0 * clk_half_ns;
+    longint edges;
+    int     steps;
+    real    interval;
+    real    saved_slew;
+    steps       = cycles < 0.0 ? 2 : 1;
+    saved_slew  = fb_slew_ns;
+    fb_slew_ns  = (cycles < 0.0 ? -cycles : cycles) / steps * 2.0 * clk_half_ns + 0.001;
+    fb_shift_ns = cycles * 2.0 * clk_half_ns;
+    while (fb_shift_ns > 0.001 || fb_shift_ns < -0.001)
+        @(negedge port.clk);
+    fb_shift_ns = 0.0;
+    fb_slew_ns  = saved_slew;
+
+    // The last edge that the move put off its period is the jumped edge
+    edges = fb_edges;
     while (fb_edges < edges + 2)
         @(negedge port.clk);
-    jump_edge  = fb_edges - 1;
-    jump_cycle = cycle;
-    interval   = fb_edge_time[jump_edge % FB_EDGES] - fb_edge_time[(jump_edge - 1) % FB_EDGES];
-    check(interval > fb_period_ns + cycles * 2.0 * clk_half_ns - 0.01
-          && interval < fb_period_ns + cycles * 2.0 * clk_half_ns + 0.01,
-          $sformatf("feedback phase jump of %0.2f cycles gave an fb_clk period of %0.3f ns", cycles, interval));
+    jump_edge = fb_edges - 1;
+    while (jump_edge > edges - 4
+           && fb_edge_ps[jump_edge % FB_EDGES] - fb_edge_ps[(jump_edge - 1) % FB_EDGES] > longint'(fb_period_ns * 1000.0) - 5
+           && fb_edge_ps[jump_edge % FB_EDGES] - fb_edge_ps[(jump_edge - 1) % FB_EDGES] < longint'(fb_period_ns * 1000.0) + 5)
+        jump_edge--;
+    jump_cycle = cycle - longint'(($realtime - real'(fb_edge_ps[jump_edge % FB_EDGES]) / 1000.0) / (2.0 * clk_half_ns));
+    interval   = real'(fb_edge_ps[jump_edge % FB_EDGES] - fb_edge_ps[(jump_edge - steps) % FB_EDGES]) / 1000.0;
+    check(interval > steps * fb_period_ns + cycles * 2.0 * clk_half_ns - 0.01
+          && interval < steps * fb_period_ns + cycles * 2.0 * clk_half_ns + 0.01,
+          $sformatf("feedback phase jump of %0.2f cycles gave %0.3f ns over %0d fb_clk periods", cycles, interval, steps));
 endtask
 
 // Traces entries 0 on of capture_readback to their fb_clk edges and leaves
 // the lag of each pair in pair_lag. Returns how many entries from 0 hold
 // consecutive references of the chain paired with consecutive edges.
 function int measure_lags(int chain, int count);
-    int          found;
+    longint      found;
     int          length;
     int          slot;
     bit          match;
@@ -3225,7 +4306,7 @@ function int measure_lags(int chain, int count);
 
     // Newest edge that carries entry 0 and is followed by entries 1 to 3
     found = -1;
-    for (int back = 4; back < FB_EDGES - PAIRS && back <= fb_edges && found < 0; back++) begin
+    for (int back = 5; back < FB_EDGES - PAIRS && back <= fb_edges && found < 0; back++) begin
         match = 1'b1;
         for (int entry = 0; entry < 4 && match; entry++)
             match = fb_edge_value[(fb_edges - back + entry) % FB_EDGES] == capture_readback[entry][23:0];
@@ -3245,12 +4326,12 @@ function int measure_lags(int chain, int count);
             || word[51:24] !== {sample[29:16], sample[13:0]}
             || word[58:52] != envelope_bin(signed_field(word[51:38], 14), signed_field(word[37:24], 14),
                                            model_scale(), model_shift())
-            || found + entry >= fb_edges || fb_edge_value[(found + entry) % FB_EDGES] !== word[23:0])
+            || found + entry + 1 >= fb_edges || fb_edge_value[(found + entry) % FB_EDGES] !== word[23:0])
             break;
         pair_lag[entry] = edge_lag(found + entry, slot);
         length++;
     end
-    if (found + length < fb_edges) begin
+    if (found + length + 1 < fb_edges) begin
         next_lag   = edge_lag(found + length, pair_slot + length);
         next_known = 1'b1;
     end
@@ -3331,7 +4412,7 @@ virtual task check_drift_capture(input string what, input int buffer, input logi
 endtask
 
 // ==============================================================================
-//  Run: drift
+//  Run: realign_drift
 // ==============================================================================
 // A capture under a frequency offset, which may end DRIFT where that is
 // allowed. A failed capture leaves its buffer FREE with the pairs it recorded,
@@ -3376,7 +4457,7 @@ virtual task drift_span(input string what, input real ppm, input int span, input
     logic [31:0] value;
     read_realigns(start_realigns);
     realigns     = start_realigns;
-    fb_period_ns = nominal_fb_period() * (1.0 + ppm * 1.0e-6);
+    set_offset_ppm(-ppm);
     start        = cycle;
     start_ns     = $realtime;
     drifts       = 0;
@@ -3395,7 +4476,7 @@ virtual task drift_span(input string what, input real ppm, input int span, input
         if (status != ST_OK && status != ST_DRIFT)
             break;
     end
-    fb_period_ns = nominal_fb_period();
+    set_offset_ppm(0.0);
 
     // Each realignment takes up four cycles of the phase that the offset
     // moved, and the lag error stays within about five cycles either way
@@ -3419,7 +4500,7 @@ virtual task drift_in_capture(input string what, input real ppm);
     logic [31:0] header;
     logic [31:0] value;
     bit          voided;
-    fb_period_ns = nominal_fb_period() * (1.0 + ppm * 1.0e-6);
+    set_offset_ppm(-ppm);
     post(command_packet(OP_CAPTURE, 0), ST_DRIFT, 1'b0, 32'h0, tag);
     wait_status($sformatf("CAPTURE recording (%s)", what), STATUS_CAPTURE, 32'h2, 2000);
     read_realigns(held_count);
@@ -3433,7 +4514,7 @@ virtual task drift_in_capture(input string what, input real ppm);
     end
     finish(tag, header, voided);
     read_realigns(later_count);
-    fb_period_ns = nominal_fb_period();
+    set_offset_ppm(0.0);
     check(later_count > held_count && later_count <= held_count + 2,
           $sformatf("%s: REALIGNS %0d after the DRIFT capture, %0d while it recorded", what, later_count, held_count));
     if (header[19:16] == ST_DRIFT)
@@ -3448,7 +4529,7 @@ virtual task realigns_saturate(input real ppm, input int span);
     longint      full_since;
     longint      start;
     logic [31:0] value;
-    fb_period_ns = nominal_fb_period() * (1.0 + ppm * 1.0e-6);
+    set_offset_ppm(-ppm);
     previous   = 0;
     full_since = -1;
     start      = cycle;
@@ -3466,7 +4547,7 @@ virtual task realigns_saturate(input real ppm, input int span);
     check(full_since >= 0 && cycle - full_since >= 4000,
           $sformatf("REALIGNS %0d after %0d cycles at %0.0f ppm, expected 255 held for 4,000 cycles", previous,
                     cycle - start, ppm));
-    fb_period_ns = nominal_fb_period();
+    set_offset_ppm(0.0);
     wait_slots(20);
     select_chain(1'b0);
     select_chain(1'b1);
@@ -3494,9 +4575,11 @@ virtual task calibrate_at(input string what, input real offset);
                         STATUS_REALIGNS | STATUS_SLIP_SEEN | STATUS_LOCKED, STATUS_LOCKED);
 endtask
 
-virtual task run_drift();
+virtual task run_realign_drift();
     bit long_run;
     long_run = $test$plusargs("long");
+    clean_feedback_clock();
+    extend_watchdog(long_run ? 700000.0 : 200000.0);
     bring_up();
     tone_setup(6, 18);
     calibrate_mid_slot("drift calibration");
@@ -3669,6 +4752,8 @@ virtual task run_relock();
     int moved;
     int lag;
     relock_realignments = 0;
+    clean_feedback_clock();
+    extend_watchdog(400000.0);
     bring_up();
     tone_setup(6, 18);
     calibrate_mid_slot("relock calibration");
@@ -3819,6 +4904,8 @@ virtual task run_realign_resets();
     spread = $test$plusargs("long") ? 12 : 6;
     void'($value$plusargs("window_first=%d", first));
     void'($value$plusargs("window_last=%d", last));
+    clean_feedback_clock();
+    extend_watchdog(400000.0);
     bring_up();
     tone_setup(6, 18);
     calibrate_mid_slot("calibration for the feedback resets");
@@ -3902,6 +4989,8 @@ virtual task run_realign_capture();
     last  = $test$plusargs("long") ? 60 : 42;
     void'($value$plusargs("window_first=%d", first));
     void'($value$plusargs("window_last=%d", last));
+    clean_feedback_clock();
+    extend_watchdog(400000.0);
     bring_up();
     tone_setup(6, 18);
     calibrate_mid_slot("calibration for the captures");
@@ -3932,9 +5021,10 @@ endtask
 // ==============================================================================
 //  Run: realign
 // ==============================================================================
-// The short form of each realignment run, one after another
+// The short form of each drift and realignment run, one after another
 virtual task run_realign();
     run_drift();
+    run_realign_drift();
     run_relock();
     run_realign_resets();
     run_realign_capture();
@@ -3985,8 +5075,6 @@ function void init_bench();
     align_result      = 0;
     align_ref_base    = 0;
     forget_lags();
-    fb_edges          = 0;
-    fb_jump_ns        = 0.0;
     slot_anchor       = 0;
     slot_anchor_ns    = 0.0;
     completed_buffer  = 1;
@@ -4051,6 +5139,7 @@ function void falling_edge();
         return;
     watch_reset();
     watch_slot();
+    watch_slot_edge();
     watch_dac(0);
     watch_dac(1);
     drive_samples();
@@ -4070,6 +5159,7 @@ function void start();
     real period_ns;
     $timeformat(-9, 3, " ns", 0);
     init_bench();
+    init_feedback_clock();
     if (!$value$plusargs("test=%s", test_name))
         test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -4109,6 +5199,11 @@ virtual task run();
         "lut_access":      run_lut_access();
         "buffers":         run_buffers();
         "drift":           run_drift();
+        "drift_track":     run_drift_track();
+        "drift_lock":      run_drift_lock();
+        "drift_settle":    run_drift_settle();
+        "drift_outside":   run_drift_outside();
+        "realign_drift":   run_realign_drift();
         "relock":          run_relock();
         "realign_resets":  run_realign_resets();
         "realign_capture": run_realign_capture();
@@ -4203,12 +5298,7 @@ always @(negedge ports.clk)
 
 always @(posedge ports.fb_clk)
     if (ready)
-        {ports.fb_i, ports.fb_q} <= bench.feedback_sample();
-
-// The sample on the feedback port before the edge is the one taken at it
-always @(posedge ports.fb_clk)
-    if (ready)
-        bench.note_feedback_edge({ports.fb_i, ports.fb_q});
+        {ports.fb_i, ports.fb_q} <= bench.feedback_edge();
 
 // Both resets fall just after time 0, so they act before the first clk edge
 initial begin
@@ -4226,14 +5316,15 @@ initial begin
     end
 end
 
-// An alignment request places the next fb_clk rising edge fb_offset_ns after a
-// sampling edge, which sets the feedback phase against the slot. A phase jump
-// stretches or shortens both halves of one period.
+// Each fb_clk rising edge is placed at an ideal time that advances by the
+// current period, so an offset of a few ppm is kept exactly on average although
+// each delay is rounded to the picosecond. Jitter moves single edges and does
+// not accumulate. An alignment request places the next rising edge
+// fb_offset_ns after a sampling edge, which sets the phase against the slot.
 initial begin
-    real stretch_ns;
-    stretch_ns = 0.0;
+    real rise_ns;
     wait (ready);
-    #(bench.fb_period_ns / 3.0);
+    rise_ns = bench.fb_period_ns * (1.0 / 3.0 + 0.5);
     forever begin
         if (bench.fb_align) begin
             bench.fb_align = 1'b0;
@@ -4241,26 +5332,26 @@ initial begin
                 @(negedge ports.clk);
             while (ports.tx_strobe !== 1'b1);
             @(posedge ports.clk);
-            #(bench.fb_offset_ns);
-        end else begin
-            #(bench.fb_period_ns / 2.0 + stretch_ns);
+            rise_ns = $realtime + bench.fb_offset_ns;
         end
-        ports.fb_clk     = 1'b1;
-        stretch_ns       = bench.fb_jump_ns / 2.0;
-        bench.fb_jump_ns = 0.0;
-        #(bench.fb_period_ns / 2.0 + stretch_ns);
+        #(rise_ns + bench.feedback_jitter_ns() - $realtime);
+        ports.fb_clk = 1'b1;
+        #(rise_ns + bench.fb_period_ns / 2.0 - $realtime);
         ports.fb_clk = 1'b0;
+        rise_ns += bench.fb_period_ns + bench.feedback_shift_ns();
     end
 end
 
-// Watchdog, 3 ms unless +watchdog_ms gives another limit for a long run
+// Watchdog, whose limit a run may raise to suit its length, as may
+// +watchdog_ms for a long run
 initial begin
     real limit_ms;
-    if (!$value$plusargs("watchdog_ms=%f", limit_ms))
-        limit_ms = 3.0;
     wait (ready);
-    #(limit_ms * 1.0e6);
-    bench.fail($sformatf("watchdog: the run did not end within %0g ms", limit_ms));
+    if ($value$plusargs("watchdog_ms=%f", limit_ms))
+        bench.watchdog_ns = limit_ms * 1.0e6;
+    while ($realtime < bench.watchdog_ns)
+        #(100_000.0);
+    bench.fail($sformatf("watchdog: the run did not end within %0.3f ms", bench.watchdog_ns / 1.0e6));
     bench.end_run();
 end
 
