@@ -126,11 +126,14 @@ localparam logic [31:0] STATUS_TRAINING    = 32'h0000_0004;
 localparam logic [31:0] STATUS_AUTO        = 32'h0000_0008;
 localparam logic [31:0] STATUS_LOCKED      = 32'h0000_0010;
 localparam logic [31:0] STATUS_SLIP_SEEN   = 32'h0000_0020;
-localparam logic [31:0] STATUS_DRIFT_SEEN  = 32'h0000_0040;
+localparam logic [31:0] STATUS_RESERVED    = 32'h0000_0040;
+localparam logic [31:0] STATUS_LAG_SET     = 32'h0000_0080;
 localparam logic [31:0] STATUS_BUFFERS     = 32'h0000_0F00;
 localparam logic [31:0] STATUS_FILL0       = 32'h0000_1000;
 localparam logic [31:0] STATUS_FILL1       = 32'h0000_2000;
+localparam logic [31:0] STATUS_LAG         = 32'h0000_C000;
 localparam logic [31:0] STATUS_AUTO_ERRORS = 32'h00FF_0000;
+localparam logic [31:0] STATUS_REALIGNS    = 32'hFF00_0000;
 
 // Stimulus sources
 localparam int SOURCE_IDLE  = 0;
@@ -319,6 +322,11 @@ logic [31:0] adapt_final   [512];
 int          align_result;
 int          align_ref_base;
 int          tone_inverse;
+
+// Calibrated lag of each chain as STATUS first showed it (0 until then), and
+// whether the chain was selected for pairing since the core reset
+int          chain_lag     [2];
+bit          chain_paired  [2];
 
 // ==============================================================================
 //  Reporting
@@ -817,6 +825,186 @@ function logic [23:0] pa_output(int mode, logic [27:0] dac);
 endfunction
 
 // ==============================================================================
+//  Feedback clock and pairing lag
+// ==============================================================================
+// Every fb_clk edge is recorded with its time and the DAC sample that its
+// feedback was made from, and every slot with the cycle of its sampling edge.
+// From these the bench works out the age that pairing reads for any feedback
+// sample and reference, with no view inside the design.
+//
+// A sample driven at an fb_clk edge is taken by the port register at the next
+// edge and written into the FIFO at the one after (FB_WRITE_EDGES). The first
+// clk edge after that write loads the first synchronizer flop, and the pop
+// comes POP_CYCLES edges later, behind the second flop and the extra register.
+// A reference is pushed PUSH_CYCLES after its sampling edge, once the capture
+// unit's envelope has binned the strobe of cycle E + 8. A clk edge at the same
+// time as the write sees the old pointer, as a flop does in simulation.
+localparam int FB_EDGES       = 65536;
+localparam int FB_WRITE_EDGES = 2;
+localparam int POP_CYCLES     = 2;
+localparam int PUSH_CYCLES    = 14;
+localparam int NO_AGE         = -1000;
+
+// Pairing rules of the specification
+localparam int CALIBRATION_PAIRS = 8;
+localparam int LAG_BASE          = 5;
+localparam int RUN_PAIRS         = 8;
+localparam int REALIGN_ERROR     = 3;
+localparam int RECORD_ERROR      = 2;
+localparam int DRIFT_ERROR       = 4;
+
+// A capture that waits longer than this many pairs has missed a realignment
+localparam int WAIT_PAIRS = RUN_PAIRS + 10;
+
+// A realignment held back by a recording capture follows within this many cycles
+localparam int HOLD_CYCLES = 1100;
+
+// Feedback clock
+real         fb_ppm;
+int          fb_jitter_ps;
+real         fb_shift_ns;
+real         fb_slew_ns;
+real         watchdog_ns;
+
+// Edge and slot records
+longint      fb_edges;
+longint      fb_edge_ps    [FB_EDGES];
+int          fb_edge_dac   [FB_EDGES];
+bit          fb_edge_chain [FB_EDGES];
+logic [23:0] fb_edge_value [FB_EDGES];
+longint      slot_edge     [HISTORY];
+bit          clock_checked;
+
+function void init_feedback_clock();
+    fb_ppm        = 0.0;
+    fb_jitter_ps  = 0;
+    fb_shift_ns   = 0.0;
+    fb_slew_ns    = 0.05;
+    watchdog_ns   = 3_000_000.0;
+    fb_edges      = 0;
+    clock_checked = 1'b0;
+endfunction
+
+// The simulator rounds $realtime to the time unit inside a cast, so it is
+// read into a real first
+function longint time_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+endfunction
+
+function longint half_ps();
+    return longint'(clk_half_ns * 1000.0);
+endfunction
+
+// Offset of fb_clk against a quarter of clk, positive when fb_clk is fast
+function void set_offset_ppm(real ppm);
+    fb_ppm       = ppm;
+    fb_period_ns = 8.0 * clk_half_ns / (1.0 + ppm * 1.0e-6);
+endfunction
+
+function real feedback_jitter_ns();
+    if (fb_jitter_ps <= 0)
+        return 0.0;
+    return real'(int'($urandom_range(0, 2 * fb_jitter_ps)) - fb_jitter_ps) / 1000.0;
+endfunction
+
+// A requested phase shift is spread over the edges, at most fb_slew_ns each
+function real feedback_shift_ns();
+    real step;
+    step = fb_shift_ns;
+    if (step > fb_slew_ns)
+        step = fb_slew_ns;
+    if (step < -fb_slew_ns)
+        step = -fb_slew_ns;
+    fb_shift_ns -= step;
+    return step;
+endfunction
+
+function logic [23:0] feedback_edge();
+    int index;
+    int source;
+    index  = int'(fb_edges % FB_EDGES);
+    source = latest_dac[pa_chain] - pa_delay;
+    fb_edge_ps[index]    = time_ps();
+    fb_edge_dac[index]   = (pa_enable && source >= 0) ? source : -1;
+    fb_edge_chain[index] = pa_chain[0];
+    fb_edge_value[index] = feedback_sample();
+    fb_edges++;
+    return fb_edge_value[index];
+endfunction
+
+// The pairing model counts clk edges from their times, so the clock must have
+// its first rising edge at half a period
+function void watch_slot_edge();
+    if (port.rst_n !== 1'b1)
+        return;
+    if (!clock_checked) begin
+        clock_checked = 1'b1;
+        check(time_ps() == 2 * cycle * half_ps(),
+              $sformatf("clk falling edge of cycle %0d at %0d ps, expected %0d ps", cycle, time_ps(),
+                        2 * cycle * half_ps()));
+    end
+    if (phase_zero)
+        slot_edge[(slot_count - 1) % HISTORY] = cycle;
+endfunction
+
+// First clk edge after a time; an edge at the same time comes too early
+function longint edge_after(longint ps);
+    return (ps + half_ps()) / (2 * half_ps()) + 1;
+endfunction
+
+function bit edge_recorded(longint rise);
+    return rise >= 0 && rise < fb_edges && fb_edges - rise < FB_EDGES - 16;
+endfunction
+
+function longint pop_cycle(longint rise);
+    if (!edge_recorded(rise) || rise + FB_WRITE_EDGES >= fb_edges)
+        return -1;
+    return edge_after(fb_edge_ps[(rise + FB_WRITE_EDGES) % FB_EDGES]) + POP_CYCLES;
+endfunction
+
+function int chain_delay(int chain);
+    return int'((register_shadow[REG_DELAY] >> (8 * chain)) & 32'hFF);
+endfunction
+
+function longint push_cycle(int chain, int reference);
+    int slot;
+    slot = reference + chain_delay(chain);
+    if (reference < 0 || slot >= slot_count || slot_count - slot > HISTORY - 16)
+        return -1;
+    return slot_edge[slot % HISTORY] + PUSH_CYCLES;
+endfunction
+
+// Age that pairing reads for the feedback of an edge paired with a reference
+// (input slot of the reference sample)
+function int pair_age(int chain, longint rise, int reference);
+    longint pop;
+    longint push;
+    pop  = pop_cycle(rise);
+    push = push_cycle(chain, reference);
+    if (pop < 0 || push < 0)
+        return NO_AGE;
+    return int'(pop - push);
+endfunction
+
+// Latest fb_clk edge whose sample has been popped by the given cycle
+function longint last_popped(longint by_cycle);
+    longint rise;
+    rise = fb_edges - FB_WRITE_EDGES - 1;
+    while (edge_recorded(rise) && pop_cycle(rise) > by_cycle)
+        rise--;
+    return rise;
+endfunction
+
+// Time in ps from the last clk edge at or before the FIFO write of an edge's sample
+function longint write_phase_ps(longint rise);
+    longint written;
+    written = fb_edge_ps[(rise + FB_WRITE_EDGES) % FB_EDGES];
+    return (written + half_ps()) % (2 * half_ps());
+endfunction
+
+// ==============================================================================
 //  Port monitors and drivers
 // ==============================================================================
 function void watch_reset();
@@ -1241,8 +1429,11 @@ function void shadow_write(logic [7:0] address, logic [31:0] data);
     logic [31:0] old_value;
     old_value = register_shadow[address];
     register_shadow[address] = data & register_mask(address);
-    if (address == REG_CONTROL)
+    if (address == REG_CONTROL) begin
         control_changed(old_value, register_shadow[address]);
+        if (data & SELECT)
+            chain_paired[data[4]] = 1'b1;
+    end
 endfunction
 
 function void shadow_reset();
@@ -1275,6 +1466,7 @@ endtask
 
 virtual task read_status(output logic [31:0] value);
     reg_read(REG_STATUS, value);
+    check_status(value);
 endtask
 
 virtual task expect_status_field(input string what, input logic [31:0] mask, input logic [31:0] expected);
@@ -1405,6 +1597,56 @@ virtual task read_capture(input int buffer, input int first, input int last);
 endtask
 
 // ==============================================================================
+//  STATUS fields of pairing
+// ==============================================================================
+function void forget_lags();
+    for (int chain = 0; chain < 2; chain++) begin
+        chain_lag[chain]    = 0;
+        chain_paired[chain] = 1'b0;
+    end
+endfunction
+
+// Every STATUS read: bit 6 is reserved, LAG is 0 until LAG_SET, and the lag
+// that a chain first shows stays until the core reset, whatever else happens
+function void check_status(logic [31:0] value);
+    int chain;
+    chain = int'(register_shadow[REG_CONTROL][4]);
+    checks++;
+    if (value[6] !== 1'b0)
+        fail($sformatf("STATUS %h: reserved bit 6 reads 1", value));
+    if (!value[7] && value[15:14] != 2'd0)
+        fail($sformatf("STATUS %h: LAG is %0d while LAG_SET is 0", value, value[15:14]));
+    if (value[7] && !chain_paired[chain])
+        fail($sformatf("STATUS %h: LAG_SET for chain %0d, which was not selected since the core reset", value, chain));
+    if (!value[7] && chain_lag[chain] != 0)
+        fail($sformatf("STATUS %h: LAG_SET of chain %0d cleared without a core reset (L was %0d)", value, chain,
+                       chain_lag[chain]));
+    if (value[7]) begin
+        if (chain_lag[chain] == 0)
+            chain_lag[chain] = status_lag(value);
+        else if (status_lag(value) != chain_lag[chain])
+            fail($sformatf("STATUS %h: chain %0d lag %0d, earlier %0d, without a core reset", value, chain,
+                           status_lag(value), chain_lag[chain]));
+    end
+endfunction
+
+// Polls until the selected chain shows LAG_SET and returns its lag
+virtual task wait_lag(input string what, input int limit, output int lag);
+    wait_status($sformatf("LAG_SET (%s)", what), STATUS_LAG_SET, STATUS_LAG_SET, limit);
+    lag = chain_lag[register_shadow[REG_CONTROL][4]];
+endtask
+
+virtual task expect_no_lag(input string what);
+    expect_status_field($sformatf("LAG_SET and LAG %s", what), STATUS_LAG_SET | STATUS_LAG, 32'h0);
+endtask
+
+virtual task read_realigns(output int count);
+    logic [31:0] value;
+    read_status(value);
+    count = status_realigns(value);
+endtask
+
+// ==============================================================================
 //  Waiting and reset
 // ==============================================================================
 virtual task wait_cycles(input int count);
@@ -1447,6 +1689,7 @@ function void reset_bench_side();
     expect_notice  = 1'b1;
     last_immediate = 0;
     shadow_reset();
+    forget_lags();
 endfunction
 
 // rst_n falls between a rising and a falling clk edge, so a word the bench has
@@ -2186,6 +2429,7 @@ endtask
 virtual task run_capture_phase();
     real offsets [8];
     int  buffer;
+    int  realigns;
     int  alignment [3];
     int  zero_delay;
 
@@ -2204,8 +2448,14 @@ virtual task run_capture_phase();
         end
         check(alignment[0] == alignment[1] && alignment[0] != 99999,
               $sformatf("feedback phase %0.3f ns: alignments %0d and %0d differ", offsets[step], alignment[0], alignment[1]));
-        expect_status_field("LOCKED and no SLIP_SEEN or DRIFT_SEEN", STATUS_LOCKED | STATUS_SLIP_SEEN | STATUS_DRIFT_SEEN,
-                            STATUS_LOCKED);
+        expect_status_field("LOCKED, LAG_SET and no SLIP_SEEN", STATUS_LOCKED | STATUS_SLIP_SEEN | STATUS_LAG_SET,
+                            STATUS_LOCKED | STATUS_LAG_SET);
+
+        // The lock at a new phase can take a reference one sample from the
+        // calibration, which one realignment brings back
+        read_realigns(realigns);
+        check(realigns <= 1, $sformatf("feedback phase %0.3f ns: %0d realignments since the lock at a fixed phase",
+                                       offsets[step], realigns));
         $display("feedback phase %0.3f ns: alignment %0d in both captures", offsets[step], alignment[0]);
     end
 
@@ -2232,20 +2482,39 @@ endtask
 //  Run: capture_idle
 // ==============================================================================
 virtual task run_capture_idle();
-    int buffer;
-    int full_buffer;
-    int first_alignment;
-    int alignment;
+    int          buffer;
+    int          full_buffer;
+    int          first_alignment;
+    int          alignment;
+    int          lag;
+    int          capture_tag;
+    logic [31:0] header;
+    logic [31:0] value;
+    bit          voided;
 
     bring_up();
     tone_setup(40, 52);
     wait_slots(300);
 
-    // The delay line still holds valid-flagged words from before the reset
+    // The delay line still holds valid-flagged words from before the reset.
+    // The core reset clears the lag, so the capture waits for the calibration.
+    read_status(value);
+    check(value[7] == 1'b0 && chain_paired[0] == 1'b0, $sformatf("STATUS %h before any selection", value));
+    select_chain(1'b1);
+    wait_lag("before the core reset", 400, lag);
+    select_chain(1'b0);
     core_reset(6);
+    expect_no_lag("after the core reset");
     tone_setup(40, 0);
     select_chain(1'b1);
-    capture(ST_FLAGGED, buffer);
+    post(command_packet(OP_CAPTURE, 0), ST_FLAGGED, 1'b0, 32'h0, capture_tag);
+    while (tag_state[capture_tag] == TAG_QUEUED)
+        @(negedge port.clk);
+    wait_cycles(12);
+    expect_status_field("CAPTURE and LAG_SET just after a CAPTURE that waits for the calibration",
+                        STATUS_CAPTURE | STATUS_LAG_SET, 32'h1);
+    finish(capture_tag, header, voided);
+    expect_status_field("LAG_SET after the calibration", STATUS_LAG_SET, STATUS_LAG_SET);
     expect_status_field("buffers after a capture right after reset", STATUS_BUFFERS, 32'h0);
 
     wait_slots(50);
@@ -2256,7 +2525,8 @@ virtual task run_capture_idle();
     // Long idle time with pairing running, then a capture across the burst start
     source_on[0] = 1'b0;
     wait_slots(700);
-    expect_status_field("no SLIP_SEEN or DRIFT_SEEN in the idle time", STATUS_SLIP_SEEN | STATUS_DRIFT_SEEN, 32'h0);
+    expect_status_field("no SLIP_SEEN in the idle time, LOCKED", STATUS_SLIP_SEEN | STATUS_LOCKED | STATUS_LAG_SET,
+                        STATUS_LOCKED | STATUS_LAG_SET);
     source_on[0] = 1'b1;
     wait_slots(8);
     capture(ST_FLAGGED, buffer);
@@ -2302,30 +2572,22 @@ virtual task run_resets();
     finish(capture_tag, header, voided);
     wait_cycles(30);
 
-    // A CAPTURE is held back until fb_rst_n rises, then taken at the next edge
+    // A CAPTURE is held back until fb_rst_n rises, then taken at the next
+    // edge. The clk side still sees the feedback reset then, so the capture
+    // waits for the lock after it and must complete.
     config_hold = 1'b1;
     post(command_packet(OP_CAPTURE, 0), ST_OK, 1'b0, 32'h0, capture_tag);
     set_pin(PIN_FEEDBACK_RESET, 1'b1, 1'b1, clk_half_ns * 0.3);
     release_cycle = cycle;
     config_hold   = 1'b0;
-    tag_expect[capture_tag] = ST_OK;
-    while (tag_state[capture_tag] != TAG_REPLIED)
+    while (tag_state[capture_tag] == TAG_QUEUED)
         @(negedge port.clk);
     check(tag_transfer[capture_tag] == release_cycle + 1,
           $sformatf("CAPTURE taken %0d cycles after fb_rst_n rose", tag_transfer[capture_tag] - release_cycle));
-
-    // The specification lets a capture that starts while the clk side still
-    // sees the feedback reset end FB_RESET, so only the next one must succeed
-    if (tag_header[capture_tag][19:16] == ST_FB_RESET) begin
-        tag_expect[capture_tag] = ST_FB_RESET;
-        finish(capture_tag, header, voided);
-        $display("CAPTURE in the first cycle after fb_rst_n rose ended FB_RESET");
-        capture(ST_OK, buffer);
-    end else begin
-        finish(capture_tag, header, voided);
-        buffer = int'(tag_data[capture_tag][0][0]);
-    end
+    finish(capture_tag, header, voided);
+    buffer = int'(tag_data[capture_tag][0][0]);
     check_buffer("capture right after the feedback reset", buffer, 1'b1, alignment[1]);
+    expect_status_field("LAG_SET kept through the feedback reset", STATUS_LAG_SET, STATUS_LAG_SET);
     capture(ST_OK, buffer);
     check_buffer("second capture after the feedback reset", buffer, 1'b0, alignment[2]);
     check(alignment[1] == alignment[2], $sformatf("alignments %0d and %0d after the feedback reset differ",
@@ -2355,6 +2617,7 @@ virtual task run_resets();
     wait_notice();
     finish(tag, header, voided);
     check(!voided, "register read after the core reset was voided");
+    expect_no_lag("after the core reset in mid-reply");
     $display("register read offered from release taken %0d cycles after the reset notice rose",
              tag_transfer[tag] - 1 - first_valid_cycle);
     while (tags.size() > 0) begin
@@ -2372,6 +2635,7 @@ virtual task run_resets();
     wait_slots(8);
     capture(ST_OK, buffer);
     check_buffer("capture after the core reset", buffer, 1'b1, alignment[0]);
+    expect_status_field("LAG_SET recalibrated after the core reset", STATUS_LAG_SET, STATUS_LAG_SET);
 
     chain_restarts();
     delay_after_restart();
@@ -3038,65 +3302,1732 @@ virtual task run_training();
 endtask
 
 // ==============================================================================
-//  Run: drift
+//  Runs: drift, drift_track, drift_lock, drift_settle, drift_outside
 // ==============================================================================
-// Captures until one ends DRIFT; every capture that succeeds must keep the
-// alignment of the first
-virtual task drift_captures(input string what, input bit wait_between);
+// Pairing is followed on the bench side as the reference slot less the fb_clk
+// edge of its feedback (the pairing offset). It changes by one at each
+// realignment, and the bench finds each realignment's place from its own ages.
+
+// Pairing state
+int          lag_chain;
+int          lag_of        [2];
+int          align_of      [2];
+bit          lag_known     [2];
+int          pairing;
+int          pairings      [$];
+int          realigns_seen;
+int          realign_sign;
+bit          tracking;
+bit          auto_running;
+int          auto_errors;
+longint      phase_edge;
+longint      scan_edge;
+int          run_late;
+int          run_early;
+longint      due_edge;
+int          due_sign;
+bit          due_reported;
+bit          status_reported;
+int          last_buffer;
+
+// Options of the runs
+string       lag_fault;
+real         run_ppm;
+real         run_samples;
+string       run_mode;
+int          run_edge;
+
+// Figures
+int          figure_realigns;
+int          figure_lag_error;
+int          figure_wait;
+int          pairs_checked;
+int          pairs_misplaced;
+int          captures_made;
+int          captures_drift;
+int          misplaced_phase;
+
+function int status_lag(logic [31:0] value);
+    return int'(value[15:14]) + LAG_BASE;
+endfunction
+
+function int status_realigns(logic [31:0] value);
+    return int'(value[31:24]);
+endfunction
+
+// ------------------------------------------------------------------------------
+//  Realignment scan
+// ------------------------------------------------------------------------------
+// Runs the specification's run counts over the pops up to a cycle and stops at
+// the eighth pair of a run, where a realignment falls due
+function void scan_pairs(longint until_cycle);
+    longint pop;
+    int     age;
+    int     error;
+    while (due_edge < 0) begin
+        pop = pop_cycle(scan_edge);
+        if (pop < 0 || pop > until_cycle)
+            return;
+        age   = pair_age(lag_chain, scan_edge, int'(scan_edge) + pairing);
+        error = age == NO_AGE ? 8 : age - lag_of[lag_chain];
+        run_late  = error >= REALIGN_ERROR ? run_late + 1 : 0;
+        run_early = error <= -REALIGN_ERROR ? run_early + 1 : 0;
+        if (run_late >= RUN_PAIRS || run_early >= RUN_PAIRS) begin
+            due_edge     = scan_edge;
+            due_sign     = run_late >= RUN_PAIRS ? 1 : -1;
+            due_reported = 1'b0;
+        end
+        scan_edge++;
+    end
+endfunction
+
+function void restart_scan(longint rise);
+    scan_edge = rise;
+    run_late  = 0;
+    run_early = 0;
+    due_edge  = -1;
+endfunction
+
+// A skip pairs the next pop one reference later, a discard one earlier
+function void realign_seen(longint when);
+    int expected;
+    expected = lag_fault == "sign" ? -realign_sign : realign_sign;
+    if (due_edge < 0) begin
+        fail($sformatf("REALIGNS rose to %0d by cycle %0d, but no run of %0d pairs at a lag error of %0d or more has come since edge %0d",
+                       realigns_seen + 1, when, RUN_PAIRS, REALIGN_ERROR, scan_edge));
+        due_sign = expected != 0 ? expected : 1;
+        due_edge = scan_edge;
+    end else begin
+        checks++;
+        if (pop_cycle(due_edge + 1) > when + 2)
+            fail($sformatf("REALIGNS rose to %0d by cycle %0d, before the pop after the eighth pair of the run (edge %0d, cycle %0d)",
+                           realigns_seen + 1, when, due_edge + 1, pop_cycle(due_edge + 1)));
+        if (expected != 0)
+            check(due_sign == expected,
+                  $sformatf("realignment %0d by cycle %0d is a %s, while the offset of %0.1f ppm calls for a %s",
+                            realigns_seen + 1, when, due_sign > 0 ? "skip" : "discard", fb_ppm,
+                            expected > 0 ? "skip" : "discard"));
+    end
+    pairing += due_sign;
+    pairings.push_back(pairing);
+    realigns_seen++;
+    figure_realigns++;
+    restart_scan(due_edge + 1);
+endfunction
+
+// ------------------------------------------------------------------------------
+//  STATUS polls
+// ------------------------------------------------------------------------------
+function void take_status(logic [31:0] value, longint when);
+    int realigns;
+    if (!tracking)
+        return;
+    checks++;
+    if ((value[4] !== 1'b1 || value[5] !== 1'b0 || value[7] !== 1'b1 || status_lag(value) != lag_of[lag_chain])
+        && !status_reported) begin
+        fail($sformatf("STATUS %h at cycle %0d: expected LOCKED, no SLIP_SEEN, LAG_SET and LAG %0d", value, when,
+                       lag_of[lag_chain] - LAG_BASE));
+        status_reported = 1'b1;
+    end
+    checks++;
+    if (auto_running && int'(value[23:16]) > auto_errors) begin
+        fail($sformatf("STATUS %h at cycle %0d: %0d automatic captures failed", value, when, value[23:16]));
+        auto_errors = int'(value[23:16]);
+    end
+    scan_pairs(when);
+    realigns = status_realigns(value);
+    if (realigns < realigns_seen) begin
+        fail($sformatf("REALIGNS fell from %0d to %0d by cycle %0d, so pairing locked again", realigns_seen,
+                       realigns, when));
+        realigns_seen = realigns;
+    end
+    while (realigns_seen < realigns) begin
+        realign_seen(when);
+        scan_pairs(when);
+    end
+    if (due_edge >= 0 && !due_reported && pop_cycle(due_edge + 1) + HOLD_CYCLES < when) begin
+        fail($sformatf("no realignment by cycle %0d, although edge %0d was the eighth pair at a lag error of %0d or more (cycle %0d)",
+                       when, due_edge, due_sign * REALIGN_ERROR, pop_cycle(due_edge)));
+        due_reported = 1'b1;
+    end
+endfunction
+
+virtual task poll_status(output logic [31:0] value, output longint when);
+    int          tag;
+    logic [31:0] header;
+    bit          voided;
+    post(reg_read_packet(REG_STATUS), ST_OK, 1'b0, 32'h0, tag);
+    finish(tag, header, voided);
+    value = tag_data[tag][0];
+    when  = tag_transfer[tag];
+    take_status(value, when);
+endtask
+
+virtual task idle_polling(input int cycles);
+    logic [31:0] value;
+    longint      when;
+    longint      until_cycle;
+    until_cycle = cycle + cycles;
+    while (cycle < until_cycle) begin
+        poll_status(value, when);
+        wait_cycles(200);
+    end
+endtask
+
+// ------------------------------------------------------------------------------
+//  Recorded pairs
+// ------------------------------------------------------------------------------
+// Finds the fb_clk edge of a recorded feedback sample: the one, of those with
+// its value since the bring-up, from which the most following entries go on
+// edge by edge (the latest on a tie)
+function longint find_edge(int entry);
+    longint rise;
+    longint best;
+    int     best_length;
+    int     length;
+    int     candidates;
+    best        = -1;
+    best_length = 0;
+    candidates  = 0;
+    rise        = fb_edges - FB_WRITE_EDGES - 1;
+    while (rise >= phase_edge && edge_recorded(rise) && candidates < 8) begin
+        if (fb_edge_value[rise % FB_EDGES] == capture_readback[entry][23:0]) begin
+            candidates++;
+            length = 1;
+            while (entry + length < PAIRS && rise + length < fb_edges && capture_read_ok[entry + length]
+                   && fb_edge_value[(rise + length) % FB_EDGES] == capture_readback[entry + length][23:0])
+                length++;
+            if (length > best_length) begin
+                best        = rise;
+                best_length = length;
+            end
+        end
+        rise--;
+    end
+    return best;
+endfunction
+
+// Checks every pair read back from a buffer. Each run of entries from
+// consecutive fb_clk edges is one capture's recording, and entry 0 is a
+// capture's first pair. For a manual capture the command cycle and the
+// pairing before it also show whether an earlier pair was passed over.
+// Pairs away from the calibrated alignment or lag are counted, and the first
+// of each is reported.
+function void check_pairs(string what, int chain, longint command_cycle, int pairing_before, bit older,
+                          output int segments, output int first_pairing);
+    longint      rise;
+    longint      first_edge;
+    int          reference;
+    int          dac;
+    int          age;
+    int          error;
+    int          offset;
+    int          segment_pairing;
+    int          misplaced;
+    int          lag_misses;
+    int          unknown;
+    int          x_i;
+    int          x_q;
+    bit          new_segment;
+    logic [63:0] word;
+    segments      = 0;
+    first_pairing = 0;
+    first_edge    = -1;
+    misplaced     = 0;
+    lag_misses    = 0;
+    unknown       = 0;
+    rise          = -1;
+    for (int entry = 0; entry < PAIRS; entry++) begin
+        if (!capture_read_ok[entry]) begin
+            fail($sformatf("%s: entry %0d was not read", what, entry));
+            rise = -1;
+            continue;
+        end
+        word        = capture_readback[entry];
+        new_segment = !(rise >= 0 && rise + 1 < fb_edges && fb_edge_value[(rise + 1) % FB_EDGES] == word[23:0]);
+        if (new_segment) begin
+            rise = find_edge(entry);
+            segments++;
+            if (rise < 0 && older && entry > 0) begin
+                unknown++;
+                continue;
+            end
+            if (rise < 0) begin
+                fail($sformatf("%s: entry %0d holds feedback %h, which no fb_clk edge since the bring-up carried",
+                               what, entry, word[23:0]));
+                continue;
+            end
+            if (entry > 0)
+                $display("%s: entry %0d starts another recording, at edge %0d", what, entry, rise);
+        end else begin
+            rise++;
+        end
+
+        // Reference and feedback
+        x_i       = signed_field(word[51:38], 14);
+        x_q       = signed_field(word[37:24], 14);
+        reference = find_slot(chain, x_i, x_q, slot_count - 1);
+        dac       = fb_edge_dac[rise % FB_EDGES];
+        checks++;
+        if (word[63:59] !== 5'b00001 || word[58:52] != envelope_bin(x_i, x_q, model_scale(), model_shift())
+            || reference < 0 || dac < 0 || fb_edge_chain[rise % FB_EDGES] != chain[0]) begin
+            fail($sformatf("%s entry %0d holds %h: flag %b, bin %0d (expected %0d), reference slot %0d, feedback edge %0d from DAC sample %0d of chain %0d",
+                           what, entry, word, word[59], word[58:52], envelope_bin(x_i, x_q, model_scale(), model_shift()),
+                           reference, rise, dac, fb_edge_chain[rise % FB_EDGES]));
+            continue;
+        end
+        pairs_checked++;
+        if (entry == 0) begin
+            first_pairing = reference - int'(rise);
+            first_edge    = rise;
+        end
+
+        // Pairing by order inside a recording
+        offset = reference - int'(rise);
+        if (!new_segment)
+            check(offset == segment_pairing,
+                  $sformatf("%s entry %0d pairs reference slot %0d with edge %0d, a pairing offset of %0d after %0d in the same recording",
+                            what, entry, reference, rise, offset, segment_pairing));
+        segment_pairing = offset;
+
+        // Lag that pairing read for this pair
+        age   = pair_age(chain, rise, reference);
+        error = age == NO_AGE ? 99 : age - lag_of[chain];
+        if (age != NO_AGE && (error < 0 ? -error : error) > figure_lag_error)
+            figure_lag_error = error < 0 ? -error : error;
+        checks++;
+        if (error > REALIGN_ERROR || error < -REALIGN_ERROR) begin
+            if (lag_misses == 0)
+                fail($sformatf("%s entry %0d: reference slot %0d pushed in cycle %0d, its feedback (edge %0d) popped in cycle %0d, a lag of %0d against L = %0d",
+                               what, entry, reference, push_cycle(chain, reference), rise, pop_cycle(rise), age,
+                               lag_of[chain]));
+            lag_misses++;
+        end else if (entry == 0 && (error > RECORD_ERROR || error < -RECORD_ERROR)) begin
+            fail($sformatf("%s: the first recorded pair (edge %0d, pop cycle %0d) has a lag error of %0d",
+                           what, rise, pop_cycle(rise), error));
+        end
+
+        // Feedback made from the DAC sample that the reference answers at the
+        // calibrated alignment
+        checks++;
+        if (reference - dac != align_of[chain] + (lag_fault == "identity" ? 1 : 0)) begin
+            if (misplaced_phase == 0)
+                fail($sformatf("%s entry %0d pairs reference slot %0d with the feedback of DAC sample %0d (edge %0d, pop cycle %0d): %0d slots from the calibrated alignment, at a lag error of %0d",
+                               what, entry, reference, dac, rise, pop_cycle(rise), reference - dac - align_of[chain],
+                               error));
+            else if (misplaced == 0)
+                $display("%s entry %0d: reference slot %0d with the feedback of DAC sample %0d, %0d slots from the calibrated alignment, at a lag error of %0d",
+                         what, entry, reference, dac, reference - dac - align_of[chain], error);
+            misplaced++;
+            misplaced_phase++;
+        end
+    end
+    pairs_misplaced += misplaced;
+    if (unknown > 0)
+        $display("%s: %0d entries hold pairs from before the bring-up", what, unknown);
+    if (misplaced > 1 || lag_misses > 1)
+        $display("%s: %0d pairs away from the calibrated alignment, %0d with a lag error beyond %0d", what,
+                 misplaced, lag_misses, REALIGN_ERROR);
+
+    // No pair within two cycles of L was passed over before the first
+    if (command_cycle >= 0 && first_edge > 0) begin
+        for (rise = last_popped(command_cycle + 3) + 1; rise < first_edge; rise++) begin
+            if (first_pairing == pairing_before - 1 && rise == first_edge - 1)
+                continue;
+            age   = pair_age(chain, rise, int'(rise) + pairing_before);
+            error = age - lag_of[chain];
+            if (lag_fault == "eligible")
+                error = error > 0 ? error - 1 : error + 1;
+            check(age != NO_AGE && (error > RECORD_ERROR || error < -RECORD_ERROR),
+                  $sformatf("%s: the pair of edge %0d (pop cycle %0d, lag error %0d) came after the command (cycle %0d) and was passed over; recording began at edge %0d",
+                            what, rise, pop_cycle(rise), error, command_cycle, first_edge));
+        end
+    end
+endfunction
+
+// ------------------------------------------------------------------------------
+//  Selection and calibration
+// ------------------------------------------------------------------------------
+// Works out the lock after a selection from the bench's pushes and pops: pops
+// are discarded until two references are queued, and the first pop that finds
+// two pairs with the older of the two newest. A pop sees the queue as it stood
+// before a push of the same cycle.
+function bit predict_lock(int chain, longint select_cycle, output longint lock_edge, output int lock_pairing);
+    int     first_slot;
+    int     newest;
+    longint rise;
+    longint pop;
+    first_slot = -1;
+    for (int slot = slot_count - 1; slot >= 0 && slot_count - slot < 2000; slot--)
+        if (slot_edge[slot % HISTORY] + 8 >= select_cycle)
+            first_slot = slot;
+    lock_edge    = -1;
+    lock_pairing = 0;
+    if (first_slot < 0)
+        return 1'b0;
+    rise = last_popped(select_cycle) + 1;
+    forever begin
+        pop = pop_cycle(rise);
+        if (pop < 0)
+            return 1'b0;
+        newest = first_slot - 1;
+        while (newest + 1 < slot_count && slot_edge[(newest + 1) % HISTORY] + PUSH_CYCLES < pop)
+            newest++;
+        if (newest - first_slot + 1 >= 2) begin
+            lock_edge    = rise;
+            lock_pairing = newest - 1 - chain_delay(chain) - int'(rise);
+            return 1'b1;
+        end
+        rise++;
+    end
+endfunction
+
+// Lag that calibration takes from the eight pairs after the lock
+function int majority_lag(int chain, longint lock_edge, int lock_pairing);
+    int counts [4];
+    int age;
+    int best;
+    counts = '{0, 0, 0, 0};
+    for (longint rise = lock_edge; rise < lock_edge + CALIBRATION_PAIRS; rise++) begin
+        age = pair_age(chain, rise, int'(rise) + lock_pairing);
+        if (age == NO_AGE)
+            return NO_AGE;
+        age = age < LAG_BASE ? LAG_BASE : age > LAG_BASE + 3 ? LAG_BASE + 3 : age;
+        counts[age - LAG_BASE]++;
+    end
+    best = 0;
+    for (int index = 1; index < 4; index++)
+        if (counts[index] > counts[best] || lag_fault == "majority" && counts[index] == counts[best])
+            best = index;
+    $display("calibration pairs of chain %0d from edge %0d read ages 5 to 8 this often: %0d %0d %0d %0d",
+             chain, lock_edge, counts[0], counts[1], counts[2], counts[3]);
+    return best + LAG_BASE;
+endfunction
+
+// Selects a chain and follows the lock, and on the chain's first lock its
+// calibration. The feedback already comes from the chain.
+virtual task select_pairing(input int chain);
+    int          tag;
+    logic [31:0] header;
+    logic [31:0] value;
+    logic [31:0] control;
+    bit          voided;
+    bit          first_lock;
+    longint      select_cycle;
+    longint      when;
+    longint      lock_edge;
+    int          lock_pairing;
+    int          expected;
+    tracking   = 1'b0;
+    first_lock = !lag_known[chain];
+    control    = (register_shadow[REG_CONTROL] & ~(SELECT | TRAIN_CHAIN)) | SELECT | (chain == 1 ? TRAIN_CHAIN : 32'h0);
+    post(reg_write_packet(REG_CONTROL, control), ST_OK, 1'b0, 32'h0, tag);
+    finish(tag, header, voided);
+    shadow_write(REG_CONTROL, control);
+    select_cycle = tag_transfer[tag];
+    lag_chain    = chain;
+
+    // Lock, and calibration on the first one
+    wait_cycles(40);
+    forever begin
+        poll_status(value, when);
+        if (value[4] === 1'b1 && value[7] === 1'b1)
+            break;
+        if (when - select_cycle > 600) begin
+            fail($sformatf("chain %0d: no lock with LAG_SET within 600 cycles of the selection (STATUS %h)", chain, value));
+            break;
+        end
+        wait_cycles(8);
+    end
+    wait_cycles(4 * CALIBRATION_PAIRS + 40);
+    if (!predict_lock(chain, select_cycle, lock_edge, lock_pairing)) begin
+        fail($sformatf("chain %0d: the bench found no lock after the selection in cycle %0d", chain, select_cycle));
+        lock_edge = last_popped(cycle);
+    end
+    $display("chain %0d selected in cycle %0d: lock at edge %0d (pop cycle %0d) with pairing offset %0d",
+             chain, select_cycle, lock_edge, pop_cycle(lock_edge), lock_pairing);
+    poll_status(value, when);
+    if (first_lock) begin
+        expected = majority_lag(chain, lock_edge, lock_pairing);
+        check(value[7] === 1'b1 && status_lag(value) == expected,
+              $sformatf("chain %0d calibrated LAG_SET %b, L %0d; the calibration pairs' majority age is %0d",
+                        chain, value[7], status_lag(value), expected));
+        lag_of[chain]    = value[7] === 1'b1 ? status_lag(value) : expected;
+        lag_known[chain] = 1'b1;
+        align_of[chain]  = int'(lock_edge) + lock_pairing - fb_edge_dac[lock_edge % FB_EDGES];
+        restart_scan(lock_edge + CALIBRATION_PAIRS);
+    end else begin
+        check(value[7] === 1'b1 && status_lag(value) == lag_of[chain],
+              $sformatf("chain %0d after a new lock: LAG_SET %b, L %0d, calibrated L %0d", chain, value[7],
+                        status_lag(value), lag_of[chain]));
+        restart_scan(lock_edge);
+    end
+    $display("chain %0d: L = %0d, alignment of reference and DAC sample %0d", chain, lag_of[chain], align_of[chain]);
+    pairing       = lock_pairing;
+    realigns_seen = 0;
+    pairings.delete();
+    pairings.push_back(pairing);
+    tracking        = 1'b1;
+    status_reported = 1'b0;
+    take_status(value, when);
+endtask
+
+// ------------------------------------------------------------------------------
+//  Captures
+// ------------------------------------------------------------------------------
+virtual task capture_pairs(input string what, input bit drift_allowed);
+    int          tag;
+    int          segments;
+    int          first_pairing;
+    int          pairing_before;
     int          buffer;
-    int          alignment;
-    int          first_alignment;
+    logic [31:0] header;
+    logic [31:0] value;
+    bit          voided;
+    longint      command_cycle;
+    longint      when;
+    longint      last_waiting;
+    longint      wait_upper;
+    longint      wait_lower;
+    logic [3:0]  status;
+
+    poll_status(value, when);
+    pairing_before = pairing;
+    post(command_packet(OP_CAPTURE, 0), ST_OK, 1'b0, 32'h0, tag);
+    while (tag_state[tag] == TAG_QUEUED)
+        @(negedge port.clk);
+    command_cycle = tag_transfer[tag];
+
+    // Wait for the first recorded pair
+    last_waiting = command_cycle;
+    forever begin
+        poll_status(value, when);
+        if (value[1:0] == 2'd2 || tag_state[tag] == TAG_REPLIED)
+            break;
+        if (value[1:0] == 2'd1)
+            last_waiting = when;
+        if (when - command_cycle > 4 * PAIRS) begin
+            fail($sformatf("%s: STATUS.CAPTURE still %0d %0d cycles after the command", what, value[1:0],
+                           when - command_cycle));
+            break;
+        end
+    end
+    wait_upper = when - command_cycle;
+    wait_lower = last_waiting - command_cycle;
+    if (wait_upper > figure_wait)
+        figure_wait = int'(wait_upper);
+    check(wait_lower <= (lag_fault == "wait" ? 1 : 4 * WAIT_PAIRS),
+          $sformatf("%s: the capture waited from cycle %0d to at least cycle %0d, more than %0d pairs", what,
+                    command_cycle, last_waiting, WAIT_PAIRS));
+
+    // Reply
+    while (tag_state[tag] != TAG_REPLIED)
+        @(negedge port.clk);
+    status = tag_header[tag][19:16];
+    if (status == ST_DRIFT && drift_allowed)
+        tag_expect[tag] = ST_DRIFT;
+    finish(tag, header, voided);
+    captures_made++;
+    if (status == ST_DRIFT)
+        captures_drift++;
+    if (status != ST_OK && status != ST_DRIFT)
+        return;
+
+    // Recorded pairs. A failed capture leaves its buffer FREE with what it
+    // recorded, and behind that what the buffer held before, which can be
+    // older than the bring-up.
+    if (status == ST_OK) begin
+        buffer = int'(tag_data[tag][0][0]);
+        last_buffer = buffer;
+        read_capture(buffer, 0, PAIRS - 1);
+        check_pairs($sformatf("%s (buffer %0d)", what, buffer), lag_chain, command_cycle, pairing_before, 1'b0,
+                    segments, first_pairing);
+        check(segments == 1, $sformatf("%s: %0d recordings in one capture", what, segments));
+        check(first_pairing == pairing,
+              $sformatf("%s: pairing offset %0d, while REALIGNS %0d since the lock gives %0d", what, first_pairing,
+                        realigns_seen, pairing));
+    end else begin
+        buffer = last_buffer < 0 ? 0 : 1 - last_buffer;
+        read_capture(buffer, 0, PAIRS - 1);
+        check_pairs($sformatf("%s, ended DRIFT (buffer %0d)", what, buffer), lag_chain, -1, pairing, 1'b1,
+                    segments, first_pairing);
+    end
+endtask
+
+// Automatic mode for a while, then ABORT and both buffers read back
+virtual task auto_pairs(input string what, input int cycles);
+    logic [31:0] data0;
+    logic [31:0] value;
+    longint      when;
+    longint      previous;
+    longint      start;
+    longint      not_waiting;
+    longint      first_waiting;
+    longint      last_waiting;
+    int          segments;
+    int          first_pairing;
+    bit          found;
+
+    command(OP_AUTO, 0, ST_OK, data0);
+    auto_running  = 1'b1;
+    auto_errors   = 0;
+    start         = cycle;
+    previous      = cycle;
+    first_waiting = -1;
+    last_waiting  = -1;
+    not_waiting   = cycle;
+    while (cycle - start < cycles) begin
+        poll_status(value, when);
+        if (value[1:0] == 2'd1) begin
+            if (first_waiting < 0) begin
+                first_waiting = when;
+                not_waiting   = previous;
+            end
+            last_waiting = when;
+        end else if (first_waiting >= 0) begin
+            if (value[1:0] == 2'd2) begin
+                if (when - not_waiting > figure_wait)
+                    figure_wait = int'(when - not_waiting);
+                check(last_waiting - first_waiting <= (lag_fault == "wait" ? 1 : 4 * WAIT_PAIRS),
+                      $sformatf("%s: an automatic capture waited from cycle %0d to at least cycle %0d, more than %0d pairs",
+                                what, first_waiting, last_waiting, WAIT_PAIRS));
+            end
+            first_waiting = -1;
+        end
+        previous = when;
+    end
+    check(first_waiting < 0 || last_waiting - first_waiting <= 4 * WAIT_PAIRS,
+          $sformatf("%s: an automatic capture waited from cycle %0d to at least cycle %0d", what, first_waiting,
+                    last_waiting));
+    command(OP_ABORT, 0, ST_OK, data0);
+    auto_running = 1'b0;
+    wait_cycles(8);
+
+    for (int index = 0; index < 2; index++) begin
+        read_capture(index, 0, PAIRS - 1);
+        check_pairs($sformatf("%s (buffer %0d)", what, index), lag_chain, -1, pairing, 1'b0, segments,
+                    first_pairing);
+        found = 1'b0;
+        foreach (pairings[position])
+            found |= pairings[position] == first_pairing;
+        check(found, $sformatf("%s buffer %0d: pairing offset %0d, which REALIGNS since the lock does not explain",
+                               what, index, first_pairing));
+    end
+endtask
+
+// ------------------------------------------------------------------------------
+//  Parts of the runs
+// ------------------------------------------------------------------------------
+// Bring-up with tone traffic, the feedback clock at the exact rate ratio with
+// its rising edges offset_ns after a sampling edge, and the chain's first lock
+virtual task lag_bring_up(input int chain, input real offset_ns, input int jitter_ps);
+    tracking     = 1'b0;
+    auto_running = 1'b0;
+    set_offset_ppm(0.0);
+    fb_jitter_ps = 0;
+    fb_shift_ns  = 0.0;
+    bring_up();
+    tone_setup(6, 18);
+    align_feedback(offset_ns);
+    fb_jitter_ps = jitter_ps;
+    phase_edge   = fb_edges;
+    lag_known    = '{1'b0, 1'b0};
+    realign_sign = 0;
+    misplaced_phase = 0;
+    last_buffer  = -1;
+    pa_chain     = chain;
+    wait_slots(4);
+    select_pairing(chain);
+endtask
+
+// A phase at least 40 ps from every clk edge, so the synchronizers resolve one way
+function real clean_offset_ns();
+    longint period;
+    longint offset;
+    period = 2 * half_ps();
+    offset = 40 + longint'($urandom_range(0, int'(4 * period - 81)));
+    if (offset % period > period - 40)
+        offset += 80;
+    return real'(offset) / 1000.0;
+endfunction
+
+virtual task track_part(input real ppm, input real samples, input bit manual, input bit automated);
+    longint cycles;
+    longint start;
+    int     round;
+    cycles = longint'(samples * 4.0 / ((ppm < 0.0 ? -ppm : ppm) * 1.0e-6));
+    $display("offset %0.1f ppm over %0.2f samples: %0d cycles in each mode", ppm, samples, cycles);
+    set_offset_ppm(ppm);
+    realign_sign = ppm > 0.0 ? -1 : 1;
+    if (manual) begin
+        start = cycle;
+        round = 0;
+        while (cycle - start < cycles) begin
+            capture_pairs($sformatf("%0.1f ppm manual capture %0d", ppm, round), 1'b0);
+            idle_polling($urandom_range(100, 2500));
+            round++;
+        end
+    end
+    if (automated) begin
+        start = cycle;
+        round = 0;
+        while (cycle - start < cycles) begin
+            auto_pairs($sformatf("%0.1f ppm automatic session %0d", ppm, round), $urandom_range(3500, 9000));
+            round++;
+        end
+    end
+    set_offset_ppm(0.0);
+    realign_sign = 0;
+endtask
+
+virtual task lock_part(input int edge_index, input int captures);
+    real    offset_ns;
+    int     lag_zero;
+    $display("lock with the feedback edge on clk edge %0d of the slot, jitter 3 ps", edge_index);
+    offset_ns = real'(2 * half_ps() * edge_index) / 1000.0;
+    lag_bring_up(0, offset_ns, 3);
+    for (int round = 0; round < captures; round++) begin
+        capture_pairs($sformatf("edge %0d chain 0 capture %0d", edge_index, round), 1'b0);
+        idle_polling(1000);
+    end
+    lag_zero = lag_of[0];
+
+    // Chain switch and back; the feedback follows the selected chain
+    pa_chain = 1;
+    wait_slots(4);
+    select_pairing(1);
+    for (int round = 0; round < captures; round++) begin
+        capture_pairs($sformatf("edge %0d chain 1 capture %0d", edge_index, round), 1'b0);
+        idle_polling(1000);
+    end
+    pa_chain = 0;
+    wait_slots(4);
+    select_pairing(0);
+    for (int round = 0; round < captures; round++) begin
+        capture_pairs($sformatf("edge %0d chain 0 capture %0d after the switch", edge_index, round), 1'b0);
+        idle_polling(1000);
+    end
+    check(lag_of[0] == lag_zero, "chain 0 changed its L");
+endtask
+
+// Waits until the latest pops read at least a lag error for the given count
+virtual task wait_lag_error(input int error, input int count, input int limit);
+    longint rise;
+    longint seen;
+    int     run;
+    int     age;
+    longint start;
+    start = cycle;
+    run   = 0;
+    seen  = last_popped(cycle);
+    while (run < count && cycle - start < limit) begin
+        @(negedge port.clk);
+        rise = last_popped(cycle);
+        for (; seen < rise; seen++) begin
+            age = pair_age(lag_chain, seen + 1, int'(seen + 1) + pairing);
+            run = age != NO_AGE && age - lag_of[lag_chain] >= error ? run + 1 : 0;
+        end
+    end
+    check(run >= count, $sformatf("the lag error did not reach %0d within %0d cycles", error, limit));
+endtask
+
+// Moves the feedback phase so that the FIFO writes fall on clk edges where
+// pairs read a lag error of +2 or +3 alike
+virtual task settle_at_edge();
+    longint rise;
+    longint period;
+    int     age;
+    rise   = last_popped(cycle);
+    age    = pair_age(lag_chain, rise, int'(rise) + pairing);
+    period = 2 * half_ps();
+    fb_jitter_ps = 0;
+    fb_shift_ns  = real'((lag_of[lag_chain] + REALIGN_ERROR - age) * period - write_phase_ps(rise)) / 1000.0;
+    while (fb_shift_ns != 0.0)
+        @(negedge port.clk);
+    wait_cycles(40);
+    fb_jitter_ps = 3;
+endtask
+
+virtual task settle_part(input int captures);
+    logic [31:0] value;
+    longint      when;
+    int          seen;
+    lag_bring_up(0, clean_offset_ns(), 0);
+    realign_sign = 1;
+    settle_at_edge();
+    for (int round = 0; round < captures; round++) begin
+        seen = realigns_seen;
+        capture_pairs($sformatf("capture %0d at the +2/+3 edge", round), 1'b0);
+        idle_polling(300);
+        if (realigns_seen != seen)
+            settle_at_edge();
+    end
+
+    // Offset reversal while a capture waits at +3, from just below the edge
+    for (int round = 0; round < captures; round++) begin
+        settle_at_edge();
+        fb_jitter_ps = 0;
+        fb_shift_ns  = -0.02;
+        wait_cycles(40);
+        set_offset_ppm(-100.0);
+        wait_lag_error(REALIGN_ERROR, 2, 4000);
+        fork
+            capture_pairs($sformatf("capture %0d while the offset reverses", round), 1'b0);
+            begin
+                wait_cycles(4 * (1 + round % 6));
+                set_offset_ppm(100.0);
+                wait_cycles(120);
+                set_offset_ppm(0.0);
+            end
+        join
+        idle_polling(300);
+    end
+endtask
+
+virtual task outside_part(input real ppm, input real samples);
+    longint cycles;
+    longint start;
+    int     round;
+    lag_bring_up(0, clean_offset_ns(), 0);
+    cycles = longint'(samples * 4.0 / ((ppm < 0.0 ? -ppm : ppm) * 1.0e-6));
+    set_offset_ppm(ppm);
+    realign_sign = ppm > 0.0 ? -1 : 1;
+    start = cycle;
+    round = 0;
+    while (cycle - start < cycles) begin
+        capture_pairs($sformatf("%0.1f ppm capture %0d", ppm, round), 1'b1);
+        round++;
+    end
+    set_offset_ppm(0.0);
+endtask
+
+// ------------------------------------------------------------------------------
+//  Runs
+// ------------------------------------------------------------------------------
+function void lag_options(real ppm, real samples);
+    if (!$value$plusargs("lag_fault=%s", lag_fault))
+        lag_fault = "";
+    if (!$value$plusargs("ppm=%f", run_ppm))
+        run_ppm = ppm;
+    if (!$value$plusargs("samples=%f", run_samples))
+        run_samples = samples;
+    if (!$value$plusargs("mode=%s", run_mode))
+        run_mode = "both";
+    if (!$value$plusargs("edge=%d", run_edge))
+        run_edge = -1;
+    figure_realigns  = 0;
+    figure_lag_error = 0;
+    figure_wait      = 0;
+    pairs_checked    = 0;
+    pairs_misplaced  = 0;
+    captures_made    = 0;
+    captures_drift   = 0;
+endfunction
+
+// Watchdog for a run of about this many cycles
+function void lag_watchdog(real cycles);
+    watchdog_ns = (1.5 * cycles + 200_000.0) * 2.0 * clk_half_ns;
+endfunction
+
+function void lag_figures();
+    $display("%0d captures (%0d ended DRIFT), %0d pairs checked, %0d away from the calibrated alignment",
+             captures_made, captures_drift, pairs_checked, pairs_misplaced);
+    $display("FIGURE realigns %0d", figure_realigns);
+    $display("FIGURE recorded_lag_error %0d", figure_lag_error);
+    $display("FIGURE capture_wait_cycles %0d", figure_wait);
+    $display("FIGURE misaligned_pairs %0d", pairs_misplaced);
+endfunction
+
+virtual task run_drift_track();
+    real cycles;
+    lag_options(100.0, 3.0);
+    cycles = 2.0 * run_samples * 4.0 / ((run_ppm < 0.0 ? -run_ppm : run_ppm) * 1.0e-6);
+    lag_watchdog(cycles);
+    lag_bring_up(0, clean_offset_ns(), 0);
+    track_part(run_ppm, run_samples, run_mode != "auto", run_mode != "manual");
+    lag_figures();
+endtask
+
+virtual task run_drift_lock();
+    lag_options(0.0, 0.0);
+    lag_watchdog(4 * 60_000.0);
+    for (int edge_index = 0; edge_index < 4; edge_index++)
+        if (run_edge < 0 || run_edge == edge_index)
+            lock_part(edge_index, 3);
+    lag_figures();
+endtask
+
+virtual task run_drift_settle();
+    lag_options(0.0, 0.0);
+    lag_watchdog(200_000.0);
+    settle_part(12);
+    lag_figures();
+endtask
+
+virtual task run_drift_outside();
+    lag_options(1500.0, 6.0);
+    lag_watchdog(100_000.0);
+    outside_part(run_ppm, run_samples);
+    outside_part(-run_ppm, run_samples);
+    lag_figures();
+endtask
+
+// Short versions of the runs above
+virtual task run_drift();
+    lag_options(100.0, 1.0);
+    lag_watchdog(260_000.0);
+    lock_part($urandom_range(0, 3), 1);
+    lag_bring_up(0, clean_offset_ns(), 0);
+    track_part(run_ppm, run_samples, 1'b1, 1'b1);
+    lag_bring_up(0, clean_offset_ns(), 0);
+    track_part(-run_ppm, run_samples, 1'b1, 1'b1);
+    settle_part(3);
+    outside_part(1500.0, 3.0);
+    outside_part(-1500.0, 3.0);
+    lag_figures();
+endtask
+
+// ==============================================================================
+//  Feedback edges and pair lags
+// ==============================================================================
+// A recorded pair is traced to the fb_clk edge record of its feedback, and
+// its lag is the time from its reference's sampling edge to the edge at which
+// the port register took the sample, one edge after it was driven. The design
+// reads the same lag through its synchronizers, less than one cycle off, so
+// lags are compared with the lag of a capture at the calibration.
+longint      jump_edge;
+longint      jump_cycle;
+real         slot_anchor_ns;
+int          slot_anchor;
+real         pair_lag [PAIRS];
+longint      pair_edge;
+int          pair_slot;
+real         next_lag;
+bit          next_known;
+real         calibrated_lag;
+int          calibrated_alignment;
+int          relock_realignments;
+int          completed_buffer;
+
+function real taken_time(longint index);
+    return real'(fb_edge_ps[(index + 1) % FB_EDGES]) / 1000.0;
+endfunction
+
+function real nominal_fb_period();
+    return 8.0 * clk_half_ns;
+endfunction
+
+function real slot_time(int slot);
+    return slot_anchor_ns + 8.0 * clk_half_ns * (slot - slot_anchor);
+endfunction
+
+function real edge_lag(longint index, int slot);
+    return (taken_time(index) - slot_time(slot)) / (2.0 * clk_half_ns);
+endfunction
+
+// A clean fb_clk at the nominal period, whatever an earlier run left
+function void clean_feedback_clock();
+    set_offset_ppm(0.0);
+    fb_jitter_ps = 0;
+    fb_shift_ns  = 0.0;
+    fb_slew_ns   = 0.05;
+endfunction
+
+function void extend_watchdog(real cycles);
+    real limit_ns;
+    limit_ns = $realtime + cycles * 2.0 * clk_half_ns;
+    if (watchdog_ns < limit_ns)
+        watchdog_ns = limit_ns;
+endfunction
+
+// The sampling edges of the slots since the last core reset
+virtual task anchor_slots();
+    do
+        @(negedge port.clk);
+    while (port.tx_strobe !== 1'b1);
+    slot_anchor = slot_count;
+    @(posedge port.clk);
+    slot_anchor_ns = $realtime;
+endtask
+
+// Moves the fb_clk phase by the given cycles at one edge, or at two edges of
+// half the move each when it is negative, since a rising edge cannot come
+// before the falling edge ahead of it
+virtual task jump_feedback(input real cycles);
+    longint edges;
+    int     steps;
+    real    interval;
+    real    saved_slew;
+    steps       = cycles < 0.0 ? 2 : 1;
+    saved_slew  = fb_slew_ns;
+    fb_slew_ns  = (cycles < 0.0 ? -cycles : cycles) / steps * 2.0 * clk_half_ns + 0.001;
+    fb_shift_ns = cycles * 2.0 * clk_half_ns;
+    while (fb_shift_ns > 0.001 || fb_shift_ns < -0.001)
+        @(negedge port.clk);
+    fb_shift_ns = 0.0;
+    fb_slew_ns  = saved_slew;
+
+    // The last edge that the move put off its period is the jumped edge
+    edges = fb_edges;
+    while (fb_edges < edges + 2)
+        @(negedge port.clk);
+    jump_edge = fb_edges - 1;
+    while (jump_edge > edges - 4
+           && fb_edge_ps[jump_edge % FB_EDGES] - fb_edge_ps[(jump_edge - 1) % FB_EDGES] > longint'(fb_period_ns * 1000.0) - 5
+           && fb_edge_ps[jump_edge % FB_EDGES] - fb_edge_ps[(jump_edge - 1) % FB_EDGES] < longint'(fb_period_ns * 1000.0) + 5)
+        jump_edge--;
+    jump_cycle = cycle - longint'(($realtime - real'(fb_edge_ps[jump_edge % FB_EDGES]) / 1000.0) / (2.0 * clk_half_ns));
+    interval   = real'(fb_edge_ps[jump_edge % FB_EDGES] - fb_edge_ps[(jump_edge - steps) % FB_EDGES]) / 1000.0;
+    check(interval > steps * fb_period_ns + cycles * 2.0 * clk_half_ns - 0.01
+          && interval < steps * fb_period_ns + cycles * 2.0 * clk_half_ns + 0.01,
+          $sformatf("feedback phase jump of %0.2f cycles gave %0.3f ns over %0d fb_clk periods", cycles, interval, steps));
+endtask
+
+// Traces entries 0 on of capture_readback to their fb_clk edges and leaves
+// the lag of each pair in pair_lag. Returns how many entries from 0 hold
+// consecutive references of the chain paired with consecutive edges.
+function int measure_lags(int chain, int count);
+    longint      found;
+    int          length;
+    int          slot;
+    bit          match;
+    logic [31:0] sample;
+    logic [63:0] word;
+    next_known = 1'b0;
+    if (count < 4)
+        return 0;
+    for (int entry = 0; entry < 4; entry++)
+        if (!capture_read_ok[entry])
+            return 0;
+    word      = capture_readback[0];
+    pair_slot = find_slot(chain, signed_field(word[51:38], 14), signed_field(word[37:24], 14), slot_count);
+    if (pair_slot < 0)
+        return 0;
+
+    // Newest edge that carries entry 0 and is followed by entries 1 to 3
+    found = -1;
+    for (int back = 5; back < FB_EDGES - PAIRS && back <= fb_edges && found < 0; back++) begin
+        match = 1'b1;
+        for (int entry = 0; entry < 4 && match; entry++)
+            match = fb_edge_value[(fb_edges - back + entry) % FB_EDGES] == capture_readback[entry][23:0];
+        if (match)
+            found = fb_edges - back;
+    end
+    if (found < 0)
+        return 0;
+    pair_edge = found;
+
+    length = 0;
+    for (int entry = 0; entry < count; entry++) begin
+        word   = capture_readback[entry];
+        slot   = pair_slot + entry;
+        sample = input_history[chain][slot % HISTORY];
+        if (!capture_read_ok[entry] || word[63:59] !== 5'b00001 || sample[31] !== 1'b1
+            || word[51:24] !== {sample[29:16], sample[13:0]}
+            || word[58:52] != envelope_bin(signed_field(word[51:38], 14), signed_field(word[37:24], 14),
+                                           model_scale(), model_shift())
+            || found + entry + 1 >= fb_edges || fb_edge_value[(found + entry) % FB_EDGES] !== word[23:0])
+            break;
+        pair_lag[entry] = edge_lag(found + entry, slot);
+        length++;
+    end
+    if (found + length + 1 < fb_edges) begin
+        next_lag   = edge_lag(found + length, pair_slot + length);
+        next_known = 1'b1;
+    end
+    return length;
+endfunction
+
+// A whole capture at a fixed phase: every pair at the same alignment and
+// lag, which the run's later captures are compared with
+virtual task calibration_capture(input string what);
+    int buffer;
+    int pairs;
+    capture(ST_OK, buffer);
+    completed_buffer = buffer;
+    check_buffer(what, buffer, 1'b1, calibrated_alignment);
+    pairs = measure_lags(pa_chain, PAIRS);
+    check(pairs == PAIRS, $sformatf("%s: only %0d entries trace to consecutive feedback edges", what, pairs));
+    calibrated_lag = pair_lag[0];
+    for (int entry = 1; entry < pairs; entry++)
+        check(pair_lag[entry] > calibrated_lag - 0.01 && pair_lag[entry] < calibrated_lag + 0.01,
+              $sformatf("%s: entry %0d has lag %0.3f cycles at a fixed phase, entry 0 %0.3f", what, entry,
+                        pair_lag[entry], calibrated_lag));
+    $display("%s: alignment %0d, lag %0.3f cycles", what, calibrated_alignment, calibrated_lag);
+endtask
+
+// A whole capture at a fixed phase whose pairs must sit exactly error cycles
+// from the calibration's lag, at the calibration's alignment
+virtual task expect_capture_at(input string what, input int buffer, input int error);
+    int alignment;
+    int pairs;
+    check_buffer(what, buffer, 1'b1, alignment);
+    check(alignment == calibrated_alignment,
+          $sformatf("%s: alignment %0d, calibration %0d", what, alignment, calibrated_alignment));
+    pairs = measure_lags(pa_chain, PAIRS);
+    check(pairs == PAIRS, $sformatf("%s: only %0d entries trace to consecutive feedback edges", what, pairs));
+    for (int entry = 0; entry < pairs; entry++)
+        if (pair_lag[entry] < calibrated_lag + error - 0.01 || pair_lag[entry] > calibrated_lag + error + 0.01) begin
+            fail($sformatf("%s: entry %0d has lag %0.3f cycles, expected %0.3f (error %0d)", what, entry,
+                           pair_lag[entry], calibrated_lag + error, error));
+            break;
+        end
+endtask
+
+// Lags of the pairs of a capture under a frequency offset. A recorded pair
+// reads a lag error of -3 to +3, so its lag lies less than four cycles from
+// the calibration's, and less than three for the first pair, which reads -2
+// to +2. A capture that ended DRIFT must have met a pair more than three
+// cycles off.
+virtual task check_drift_capture(input string what, input int buffer, input logic [3:0] status, input real bound);
+    int  pairs;
+    real error;
+    real worst;
+    read_capture(buffer, 0, PAIRS - 1);
+    pairs = measure_lags(pa_chain, PAIRS);
+    if (status == ST_OK)
+        check(pairs == PAIRS, $sformatf("%s: only %0d of the entries trace to consecutive references and feedback edges",
+                                        what, pairs));
+    else
+        check(pairs < PAIRS, $sformatf("%s: ended DRIFT but holds %0d consecutive pairs", what, pairs));
+    worst = 0.0;
+    for (int entry = 0; entry < pairs; entry++) begin
+        error = pair_lag[entry] - calibrated_lag;
+        if (error < 0.0 ? -error > worst : error > worst)
+            worst = error < 0.0 ? -error : error;
+        if (error <= -bound || error >= bound || (entry == 0 && (error <= -3.0 || error >= 3.0))) begin
+            fail($sformatf("%s: entry %0d has lag %0.3f cycles, %0.3f from the calibration", what, entry,
+                           pair_lag[entry], error));
+            break;
+        end
+    end
+    if (status == ST_DRIFT) begin
+        check(pairs > 0 && next_known, $sformatf("%s: the pairs of the DRIFT capture were not found", what));
+        error = next_lag - calibrated_lag;
+        check(error > 3.0 || error < -3.0,
+              $sformatf("%s: ended DRIFT after %0d pairs, but the next pair's lag is only %0.3f cycles off", what,
+                        pairs, error));
+    end
+    $display("%s: %s after %0d pairs, lag error up to %0.3f cycles", what, status_name(status), pairs, worst);
+endtask
+
+// ==============================================================================
+//  Run: realign_drift
+// ==============================================================================
+// A capture under a frequency offset, which may end DRIFT where that is
+// allowed. A failed capture leaves its buffer FREE with the pairs it recorded,
+// and that buffer is the one after the last completed capture.
+virtual task drift_capture(input string what, input bit drift_allowed, input real bound, output logic [3:0] status);
+    int          tag;
+    int          buffer;
+    logic [31:0] header;
+    bit          voided;
+    post(command_packet(OP_CAPTURE, 0), ST_OK, 1'b0, 32'h0, tag);
+    while (tag_state[tag] == TAG_QUEUED || tag_state[tag] == TAG_SENT)
+        @(negedge port.clk);
+    if (drift_allowed && tag_header[tag][19:16] == ST_DRIFT)
+        tag_expect[tag] = ST_DRIFT;
+    finish(tag, header, voided);
+    status = header[19:16];
+    if (status == ST_OK) begin
+        buffer = int'(tag_data[tag][0][0]);
+        check(buffer != completed_buffer, $sformatf("%s used buffer %0d, which holds the last completed capture",
+                                                    what, buffer));
+        completed_buffer = buffer;
+    end else begin
+        buffer = 1 - completed_buffer;
+    end
+    if (status == ST_OK || status == ST_DRIFT)
+        check_drift_capture(what, buffer, status, bound);
+endtask
+
+// Captures back to back under a frequency offset for the given cycles. Every
+// capture ends OK, or DRIFT where allowed, pairing stays locked with no slip,
+// and REALIGNS follows the phase that the offset moved
+virtual task drift_span(input string what, input real ppm, input int span, input bit drift_allowed,
+                        input real bound);
+    int          realigns;
+    int          start_realigns;
+    int          drifts;
+    int          captures;
+    longint      start;
+    real         start_ns;
+    real         moved;
+    logic [3:0]  status;
+    logic [31:0] value;
+    read_realigns(start_realigns);
+    realigns     = start_realigns;
+    set_offset_ppm(-ppm);
+    start        = cycle;
+    start_ns     = $realtime;
+    drifts       = 0;
+    captures     = 0;
+    while (cycle - start < span) begin
+        drift_capture($sformatf("%s capture %0d", what, captures), drift_allowed, bound, status);
+        captures++;
+        if (status == ST_DRIFT)
+            drifts++;
+        read_status(value);
+        check(value[4] == 1'b1 && value[5] == 1'b0 && value[7] == 1'b1,
+              $sformatf("%s: STATUS %h, expected LOCKED and LAG_SET without SLIP_SEEN", what, value));
+        check(status_realigns(value) >= realigns,
+              $sformatf("%s: REALIGNS fell from %0d to %0d", what, realigns, status_realigns(value)));
+        realigns = status_realigns(value);
+        if (status != ST_OK && status != ST_DRIFT)
+            break;
+    end
+    set_offset_ppm(0.0);
+
+    // Each realignment takes up four cycles of the phase that the offset
+    // moved, and the lag error stays within about five cycles either way
+    moved = ($realtime - start_ns) * ppm * 1.0e-6 / (2.0 * clk_half_ns);
+    if (moved < 0.0)
+        moved = -moved;
+    realigns -= start_realigns;
+    check(realigns >= $ceil((moved - 7.0) / 4.0) && realigns <= $floor((moved + 6.0) / 4.0),
+          $sformatf("%s: %0d realignments while the phase moved %0.2f cycles", what, realigns, moved));
+    $display("%s: %0d captures, %0d ended DRIFT, %0d realignments while the phase moved %0.2f cycles", what,
+             captures, drifts, realigns, moved);
+endtask
+
+// At an offset that moves the lag by more than eight cycles in a capture, the
+// capture must end DRIFT. No realignment is made while it records, and the
+// realignment that fell due follows it.
+virtual task drift_in_capture(input string what, input real ppm);
+    int          tag;
+    int          held_count;
+    int          later_count;
+    logic [31:0] header;
+    logic [31:0] value;
+    bit          voided;
+    set_offset_ppm(-ppm);
+    post(command_packet(OP_CAPTURE, 0), ST_DRIFT, 1'b0, 32'h0, tag);
+    wait_status($sformatf("CAPTURE recording (%s)", what), STATUS_CAPTURE, 32'h2, 2000);
+    read_realigns(held_count);
+    while (tag_state[tag] == TAG_QUEUED || tag_state[tag] == TAG_SENT) begin
+        read_status(value);
+        if (value[1:0] == 2'd2)
+            check(status_realigns(value) == held_count,
+                  $sformatf("%s: REALIGNS went from %0d to %0d while the capture recorded", what, held_count,
+                            status_realigns(value)));
+        wait_cycles(40);
+    end
+    finish(tag, header, voided);
+    read_realigns(later_count);
+    set_offset_ppm(0.0);
+    check(later_count > held_count && later_count <= held_count + 2,
+          $sformatf("%s: REALIGNS %0d after the DRIFT capture, %0d while it recorded", what, later_count, held_count));
+    if (header[19:16] == ST_DRIFT)
+        check_drift_capture(what, 1 - completed_buffer, ST_DRIFT, 4.0);
+endtask
+
+// REALIGNS counts up to 255 and holds there under an offset far outside the
+// design range, and the next lock clears it
+virtual task realigns_saturate(input real ppm, input int span);
+    int          realigns;
+    int          previous;
+    longint      full_since;
+    longint      start;
+    logic [31:0] value;
+    set_offset_ppm(-ppm);
+    previous   = 0;
+    full_since = -1;
+    start      = cycle;
+    while (cycle - start < span && (full_since < 0 || cycle - full_since < 4000)) begin
+        wait_cycles(1500);
+        read_status(value);
+        realigns = status_realigns(value);
+        check(value[4] == 1'b1 && value[5] == 1'b0,
+              $sformatf("STATUS %h at %0.0f ppm: expected LOCKED without SLIP_SEEN", value, ppm));
+        check(realigns >= previous, $sformatf("REALIGNS fell from %0d to %0d at %0.0f ppm", previous, realigns, ppm));
+        if (realigns == 255 && full_since < 0)
+            full_since = cycle;
+        previous = realigns;
+    end
+    check(full_since >= 0 && cycle - full_since >= 4000,
+          $sformatf("REALIGNS %0d after %0d cycles at %0.0f ppm, expected 255 held for 4,000 cycles", previous,
+                    cycle - start, ppm));
+    set_offset_ppm(0.0);
+    wait_slots(20);
+    select_chain(1'b0);
+    select_chain(1'b1);
+    wait_slots(30);
+    read_realigns(realigns);
+    check(realigns <= 1, $sformatf("REALIGNS %0d after a lock at a fixed phase", realigns));
+endtask
+
+// The feedback phase sits mid-slot, 1.75 cycles after the dac sample changes,
+// and chain 0 calibrates there
+virtual task calibrate_mid_slot(input string what);
+    calibrate_at(what, 2.25);
+endtask
+
+// fb_clk rises the given cycles after a sampling edge, and chain 0 calibrates
+virtual task calibrate_at(input string what, input real offset);
+    int lag;
+    select_chain(1'b0);
+    align_feedback(offset * 2.0 * clk_half_ns);
+    anchor_slots();
+    select_chain(1'b1);
+    wait_lag(what, 400, lag);
+    calibration_capture(what);
+    expect_status_field($sformatf("REALIGNS and SLIP_SEEN after the calibration (%s)", what),
+                        STATUS_REALIGNS | STATUS_SLIP_SEEN | STATUS_LOCKED, STATUS_LOCKED);
+endtask
+
+virtual task run_realign_drift();
+    bit long_run;
+    long_run = $test$plusargs("long");
+    clean_feedback_clock();
+    extend_watchdog(long_run ? 700000.0 : 200000.0);
+    bring_up();
+    tone_setup(6, 18);
+    calibrate_mid_slot("drift calibration");
+    if (long_run) begin
+        drift_span("feedback 100 ppm slow", 100.0, 130000, 1'b0, 3.12);
+        drift_span("feedback 100 ppm fast", -100.0, 130000, 1'b0, 3.12);
+        drift_span("feedback 1500 ppm slow", 1500.0, 60000, 1'b1, 4.0);
+        drift_span("feedback 1500 ppm fast", -1500.0, 60000, 1'b1, 4.0);
+    end else begin
+        drift_span("feedback 1500 ppm slow", 1500.0, 11000, 1'b1, 4.0);
+        drift_span("feedback 1500 ppm fast", -1500.0, 11000, 1'b1, 4.0);
+    end
+    drift_in_capture("feedback 8000 ppm slow", 8000.0);
+    drift_in_capture("feedback 8000 ppm fast", -8000.0);
+    realigns_saturate(50000.0, 40000);
+endtask
+
+// ==============================================================================
+//  Realignment helpers
+// ==============================================================================
+// Lag error at which pairing settles after a phase change of the given
+// cycles at a fixed phase, and whether the lock at that phase needs one
+// realignment to reach it. A lock pair reads an age of 5 to 8, and every
+// pair at a fixed phase reads the same age modulo a sample.
+function int settled_error(int moved);
+    int error;
+    error = ((moved % 4) + 4) % 4;
+    return error > 2 ? error - 4 : error;
+endfunction
+
+function bit lock_realigns(int lag, int moved);
+    int age;
+    age = lag + settled_error(moved);
+    while (age < 5)
+        age += 4;
+    while (age > 8)
+        age -= 4;
+    return age - lag != settled_error(moved);
+endfunction
+
+// Polls REALIGNS until it passes the given count. The realignment must come
+// with the ninth pop after a phase jump of three cycles, so no read taken
+// within 24 cycles of the jumped fb_clk edge may show it, and a read taken
+// 56 cycles after it must. The margins leave the FIFO, synchronizer and
+// register read latencies open.
+virtual task wait_realignment(input string what, input int count);
     int          tag;
     logic [31:0] header;
     logic [31:0] value;
     bit          voided;
-    for (int round = 0; round < 6; round++) begin
-        if (wait_between && round > 0)
-            wait_status("DRIFT_SEEN", STATUS_DRIFT_SEEN | STATUS_SLIP_SEEN, STATUS_DRIFT_SEEN, 8000);
-        post(command_packet(OP_CAPTURE, 0), ST_OK, 1'b0, 32'h0, tag);
-        tag_expect[tag] = ST_OK;
-        while (tag_state[tag] != TAG_REPLIED)
-            @(negedge port.clk);
-        if (tag_header[tag][19:16] == ST_DRIFT) begin
-            tag_expect[tag] = ST_DRIFT;
-            finish(tag, header, voided);
-            check(round > 0, $sformatf("%s: the first capture ended DRIFT", what));
-            expect_status_field("SLIP_SEEN and DRIFT_SEEN after the DRIFT capture",
-                                STATUS_SLIP_SEEN | STATUS_DRIFT_SEEN, 32'h0);
-            $display("%s: DRIFT reported by capture %0d", what, round);
+    longint      last_old;
+    last_old = -1;
+    forever begin
+        post(reg_read_packet(REG_STATUS), ST_OK, 1'b0, 32'h0, tag);
+        finish(tag, header, voided);
+        value = tag_data[tag][0];
+        check_status(value);
+        if (status_realigns(value) > count)
+            break;
+        last_old = tag_transfer[tag];
+        if (cycle > jump_cycle + 200) begin
+            fail($sformatf("%s: REALIGNS still %0d %0d cycles after the phase jump", what, status_realigns(value),
+                           cycle - jump_cycle));
             return;
         end
-        finish(tag, header, voided);
-        buffer = int'(tag_data[tag][0][0]);
-        check_buffer($sformatf("%s capture %0d", what, round), buffer, 1'b1, alignment);
-        if (round == 0)
-            first_alignment = alignment;
-        else
-            check(alignment == first_alignment,
-                  $sformatf("%s capture %0d reported OK with alignment %0d, first capture %0d",
-                            what, round, alignment, first_alignment));
     end
-    fail($sformatf("%s: no capture ended DRIFT", what));
+    check(status_realigns(value) == count + 1,
+          $sformatf("%s: REALIGNS went from %0d to %0d", what, count, status_realigns(value)));
+    check(tag_transfer[tag] >= jump_cycle + 24 && last_old <= jump_cycle + 56,
+          $sformatf("%s: realignment first read %0d cycles after the jumped fb_clk edge, last read without it at %0d",
+                    what, tag_transfer[tag] - jump_cycle, last_old - jump_cycle));
 endtask
 
-virtual task run_drift();
+// Reads the first entries of a capture at a fixed phase, which must hold the
+// calibration's alignment at the given lag error
+virtual task expect_capture_start(input string what, input int buffer, input int error, input int entries);
+    int pairs;
+    int alignment;
+    read_capture(buffer, 0, entries - 1);
+    void'(check_capture(what, pa_chain, 0, entries - 1));
+    alignment = align_result;
+    check(alignment == calibrated_alignment,
+          $sformatf("%s: alignment %0d, calibration %0d", what, alignment, calibrated_alignment));
+    pairs = measure_lags(pa_chain, entries);
+    check(pairs == entries, $sformatf("%s: only %0d of %0d entries trace to consecutive feedback edges", what,
+                                      pairs, entries));
+    for (int entry = 0; entry < pairs; entry++)
+        if (pair_lag[entry] < calibrated_lag + error - 0.01 || pair_lag[entry] > calibrated_lag + error + 0.01) begin
+            fail($sformatf("%s: entry %0d has lag %0.3f cycles, expected %0.3f (error %0d)", what, entry,
+                           pair_lag[entry], calibrated_lag + error, error));
+            break;
+        end
+endtask
+
+// After a lock at the jumped phase: the realignment the lock needs, if any,
+// then a capture at the calibration's alignment, where REALIGNS counts only
+// that realignment
+virtual task expect_relock(input string what, input int moved, input bit whole);
+    int          buffer;
+    int          realigns;
+    logic [31:0] value;
+    wait_status($sformatf("LOCKED (%s)", what), STATUS_LOCKED, STATUS_LOCKED, 400);
+    wait_slots(14);
+    capture(ST_OK, buffer);
+    completed_buffer = buffer;
+    if (whole)
+        expect_capture_at(what, buffer, settled_error(moved));
+    else
+        expect_capture_start(what, buffer, settled_error(moved), 8);
+    read_status(value);
+    realigns = status_realigns(value);
+    relock_realignments += int'(lock_realigns(chain_lag[0], moved));
+    $display("%s: L %0d, settled at lag error %0d, %0d realignments since the lock", what, chain_lag[0],
+             settled_error(moved), realigns);
+    check(value[4] == 1'b1 && value[5] == 1'b0 && realigns == int'(lock_realigns(chain_lag[0], moved)),
+          $sformatf("%s: STATUS %h, expected LOCKED, no SLIP_SEEN and %0d realignments since the lock (L %0d)", what,
+                    value, lock_realigns(chain_lag[0], moved), chain_lag[0]));
+endtask
+
+// ==============================================================================
+//  Run: relock
+// ==============================================================================
+// Chain 0 calibrates mid-slot. Each case jumps the feedback phase by three
+// cycles, waits for the realignment it causes and at once switches chains
+// and back, slips, or resets the feedback side. Pairing must return to L and
+// later captures record at the calibration's alignment.
+virtual task relock_case(input string what, input int step, input int kind, inout int moved);
+    int          realigns;
+    int          buffer;
+    int          lag;
+    logic [31:0] value;
+    read_realigns(realigns);
+    jump_feedback(step);
+    moved += step;
+    wait_realignment(what, realigns);
+
+    case (kind)
+        0: begin
+            pa_chain = 1;
+            select_train_chain(1);
+            if (chain_lag[1] == 0) begin
+                expect_no_lag($sformatf("of chain 1 before its first lock (%s)", what));
+                wait_lag(what, 400, lag);
+            end
+            wait_status($sformatf("chain 1 locked (%s)", what), STATUS_LOCKED | STATUS_LAG_SET,
+                        STATUS_LOCKED | STATUS_LAG_SET, 400);
+            pa_chain = 0;
+            select_train_chain(0);
+        end
+        1: begin
+            // Six fb_clk edges are left out, so the queue overflows and the
+            // phase stays where it was
+            jump_feedback(24);
+            wait_status($sformatf("SLIP_SEEN (%s)", what), STATUS_SLIP_SEEN, STATUS_SLIP_SEEN, 200);
+            wait_status($sformatf("LOCKED after the slip (%s)", what), STATUS_LOCKED, STATUS_LOCKED, 400);
+            capture(ST_SLIP, buffer);
+            expect_status_field($sformatf("SLIP_SEEN cleared by the capture (%s)", what), STATUS_SLIP_SEEN, 32'h0);
+        end
+        default: begin
+            set_pin(PIN_FEEDBACK_RESET, 1'b0, 1'b1, clk_half_ns * 0.3);
+            wait_cycles(6);
+            set_pin(PIN_FEEDBACK_RESET, 1'b1, 1'b1, clk_half_ns * 0.3);
+        end
+    endcase
+    expect_relock(what, moved, 1'b1);
+    check(chain_lag[0] != 0, $sformatf("%s: chain 0 lost its lag", what));
+endtask
+
+virtual task run_relock();
+    int moved;
+    int lag;
+    relock_realignments = 0;
+    clean_feedback_clock();
+    extend_watchdog(400000.0);
     bring_up();
     tone_setup(6, 18);
+    calibrate_mid_slot("relock calibration");
+    lag   = chain_lag[0];
+    moved = 0;
+    relock_case("chain switch after a skip", 3, 0, moved);
+    jump_feedback(1);
+    moved += 1;
+    relock_case("slip after a discard", -3, 1, moved);
+    jump_feedback(-1);
+    moved -= 1;
+    relock_case("feedback reset after a skip", 3, 2, moved);
+    jump_feedback(1);
+    moved += 1;
+    relock_case("chain switch after a discard", -3, 0, moved);
+    if ($test$plusargs("long")) begin
+        jump_feedback(-1);
+        moved -= 1;
+        relock_case("slip after a skip", 3, 1, moved);
+        jump_feedback(1);
+        moved += 1;
+        relock_case("feedback reset after a discard", -3, 2, moved);
+    end
 
-    // Feedback 1500 ppm fast, first edges late in the slot
-    fb_period_ns = 8.0 * clk_half_ns * (1.0 - 1500.0e-6);
-    align_feedback(clk_half_ns + 0.85 * 8.0 * clk_half_ns);
-    select_chain(1'b1);
-    wait_slots(6);
-    drift_captures("feedback fast", 1'b0);
+    // A lock needs a realignment of its own where the lock age of the jumped
+    // phase lies a sample from L, which takes L = 8 after a discard and L = 5
+    // after a skip. L follows the phase one cycle a cycle, so these offsets
+    // give those lags.
+    core_reset(6);
+    tone_setup(6, 18);
+    calibrate_at("relock calibration at L = 8", 2.25 + ((8 - lag) % 4 + 4) % 4);
+    check(chain_lag[0] == 8, $sformatf("calibrated at %0d where the phase puts 8", chain_lag[0]));
+    moved = 0;
+    relock_case("chain switch after a discard at L = 8", -3, 0, moved);
+    jump_feedback(-1);
+    moved -= 1;
+    relock_case("feedback reset after a discard at L = 8", -3, 2, moved);
 
-    // Feedback 1500 ppm slow, drift seen between captures
-    select_chain(1'b0);
-    fb_period_ns = 8.0 * clk_half_ns * (1.0 + 1500.0e-6);
-    align_feedback(clk_half_ns + 0.1 * 8.0 * clk_half_ns);
+    core_reset(6);
+    tone_setup(6, 18);
+    calibrate_at("relock calibration at L = 5", 2.25 + ((5 - lag) % 4 + 4) % 4);
+    check(chain_lag[0] == 5, $sformatf("calibrated at %0d where the phase puts 5", chain_lag[0]));
+    moved = 0;
+    relock_case("slip after a skip at L = 5", 3, 1, moved);
+    jump_feedback(1);
+    moved += 1;
+    relock_case("chain switch after a skip at L = 5", 3, 0, moved);
+    check(relock_realignments >= 4,
+          $sformatf("only %0d of the locks needed a realignment of their own", relock_realignments));
+endtask
+
+// ==============================================================================
+//  Run: realign_resets
+// ==============================================================================
+// A feedback reset with its low time starting the given cycles after the
+// jumped fb_clk edge, and a STATUS read offered in the first cycle after its
+// release. Returns how many realignments the read shows since the lock.
+virtual task feedback_reset_trial(input int offset, inout int moved, output int realigned);
+    int          before_count;
+    int          tag;
+    longint      release_cycle;
+    logic [31:0] header;
+    logic [31:0] value;
+    bit          voided;
+    string       what;
+    what = $sformatf("feedback reset %0d cycles after the jump", offset);
+    read_realigns(before_count);
+    jump_feedback(3);
+    moved += 3;
+    while (cycle < jump_cycle + offset - 1)
+        @(negedge port.clk);
+    set_pin(PIN_FEEDBACK_RESET, 1'b0, 1'b1, clk_half_ns * 0.3);
+    wait_cycles(4);
+    config_hold = 1'b1;
+    post(reg_read_packet(REG_STATUS), ST_OK, 1'b0, 32'h0, tag);
+    set_pin(PIN_FEEDBACK_RESET, 1'b1, 1'b1, clk_half_ns * 0.3);
+    release_cycle = cycle;
+    config_hold   = 1'b0;
+    finish(tag, header, voided);
+    value = tag_data[tag][0];
+    check_status(value);
+    check(tag_transfer[tag] == release_cycle + 1,
+          $sformatf("%s: STATUS read taken %0d cycles after fb_rst_n rose", what, tag_transfer[tag] - release_cycle));
+    realigned = status_realigns(value) - before_count;
+    check(value[1:0] == 2'd0 && value[5] == 1'b0 && value[7] == 1'b1 && (realigned == 0 || realigned == 1),
+          $sformatf("%s: STATUS %h right after the release, expected no capture, no SLIP_SEEN, LAG_SET and %0d or %0d realignments",
+                    what, value, before_count, before_count + 1));
+    expect_relock(what, moved, 1'b0);
+    jump_feedback(1);
+    moved += 1;
+endtask
+
+// A core reset starting the given cycles after the jumped fb_clk edge, with a
+// STATUS read offered from its start. The read must wait for the release and
+// show the reset value. Chain 0 then calibrates again, at the lag of the
+// jumped phase.
+virtual task core_reset_trial(input int offset);
+    int          tag;
+    int          old_lag;
+    int          new_lag;
+    real         old_calibration;
+    longint      release_cycle;
+    logic [31:0] header;
+    bit          voided;
+    string       what;
+    what            = $sformatf("core reset %0d cycles after the jump", offset);
+    old_lag         = chain_lag[0];
+    old_calibration = calibrated_lag;
+    jump_feedback(3);
+    while (cycle < jump_cycle + offset - 1)
+        @(negedge port.clk);
+    assert_core_reset();
+    post(reg_read_packet(REG_STATUS), ST_OK, 1'b1, 32'h0, tag);
+    wait_cycles(5);
+    release_core_reset();
+    release_cycle = cycle;
+    wait_notice();
+    finish(tag, header, voided);
+    check(!voided && tag_transfer[tag] - release_cycle <= 6,
+          $sformatf("%s: STATUS read offered in reset taken %0d cycles after the release", what,
+                    tag_transfer[tag] - release_cycle));
+
+    tone_setup(6, 18);
+    anchor_slots();
     select_chain(1'b1);
-    wait_slots(6);
-    drift_captures("feedback slow", 1'b1);
+    wait_lag(what, 400, new_lag);
+
+    // The release restarts the slot, so the phase against it is new, but L
+    // must sit at the lag of a capture as before the reset
+    calibration_capture(what);
+    check(calibrated_lag > old_calibration + new_lag - old_lag - 0.01
+          && calibrated_lag < old_calibration + new_lag - old_lag + 0.01,
+          $sformatf("%s: lag %0.3f cycles at L %0d, %0.3f at L %0d before", what, calibrated_lag, new_lag,
+                    old_calibration, old_lag));
+endtask
+
+virtual task run_realign_resets();
+    int moved;
+    int first;
+    int last;
+    int realigned;
+    int before_pop;
+    int after_pop;
+    int boundary;
+    int spread;
+    first  = $test$plusargs("long") ? 16 : 26;
+    last   = $test$plusargs("long") ? 60 : 42;
+    spread = $test$plusargs("long") ? 12 : 6;
+    void'($value$plusargs("window_first=%d", first));
+    void'($value$plusargs("window_last=%d", last));
+    clean_feedback_clock();
+    extend_watchdog(400000.0);
+    bring_up();
+    tone_setup(6, 18);
+    calibrate_mid_slot("calibration for the feedback resets");
+    moved      = 0;
+    before_pop = 0;
+    after_pop  = 0;
+    boundary   = -1;
+    for (int offset = first; offset <= last; offset++) begin
+        feedback_reset_trial(offset, moved, realigned);
+        if (realigned == 0) begin
+            before_pop++;
+        end else begin
+            after_pop++;
+            if (boundary < 0)
+                boundary = offset;
+        end
+        $display("feedback reset %0d cycles after the jump: %0d realignments before it", offset, realigned);
+    end
+    check(before_pop > 0 && after_pop > 0,
+          $sformatf("feedback resets from %0d to %0d cycles after the jump: %0d before the realignment, %0d after it; the window missed it",
+                    first, last, before_pop, after_pop));
+
+    // fb_reset_seen follows fb_rst_n by two or three cycles, and rst_n acts
+    // at once, so the core resets start a few cycles ahead of that boundary
+    // and reach past it: from the pop of the eighth pair through the
+    // realignment's own pop
+    if (boundary < 0)
+        boundary = last;
+    for (int offset = boundary - spread; offset <= boundary + spread - 2; offset++)
+        core_reset_trial(offset);
+endtask
+
+// ==============================================================================
+//  Run: realign_capture
+// ==============================================================================
+// A CAPTURE taken the given cycles after the jumped fb_clk edge. Whatever
+// cycle it meets, the realignment is made and counted, and the capture
+// records from a pair after it, at the calibration's alignment. Returns the
+// feedback edge of the first recorded pair, counted from the jumped edge.
+virtual task capture_trial(input int offset, inout int moved, output int first_edge);
+    int          before_count;
+    int          after_count;
+    int          tag;
+    int          buffer;
+    logic [31:0] header;
+    bit          voided;
+    string       what;
+    what = $sformatf("CAPTURE %0d cycles after the jump", offset);
+    read_realigns(before_count);
+    jump_feedback(3);
+    moved += 3;
+    config_hold = 1'b1;
+    post(command_packet(OP_CAPTURE, 0), ST_OK, 1'b0, 32'h0, tag);
+    while (cycle < jump_cycle + offset - 2)
+        @(negedge port.clk);
+    @(posedge port.clk);
+    config_hold = 1'b0;
+    finish(tag, header, voided);
+    check(tag_transfer[tag] == jump_cycle + offset,
+          $sformatf("%s: taken %0d cycles after the jump", what, tag_transfer[tag] - jump_cycle));
+    buffer = int'(tag_data[tag][0][0]);
+    completed_buffer = buffer;
+    expect_capture_start(what, buffer, settled_error(moved), 8);
+    first_edge = pair_edge - jump_edge;
+    read_realigns(after_count);
+    check(after_count == before_count + 1,
+          $sformatf("%s: REALIGNS %0d after the capture, %0d before the jump", what, after_count, before_count));
+    jump_feedback(1);
+    moved += 1;
+endtask
+
+virtual task run_realign_capture();
+    int moved;
+    int first;
+    int last;
+    int first_edge;
+    int previous;
+    int earliest;
+    int plateau;
+    first = $test$plusargs("long") ? 16 : 26;
+    last  = $test$plusargs("long") ? 60 : 42;
+    void'($value$plusargs("window_first=%d", first));
+    void'($value$plusargs("window_last=%d", last));
+    clean_feedback_clock();
+    extend_watchdog(400000.0);
+    bring_up();
+    tone_setup(6, 18);
+    calibrate_mid_slot("calibration for the captures");
+    moved    = 0;
+    previous = -1;
+    earliest = -1;
+    plateau  = 0;
+    for (int offset = first; offset <= last; offset++) begin
+        capture_trial(offset, moved, first_edge);
+        $display("CAPTURE %0d cycles after the jump: first pair from fb_clk edge %0d after the jumped one", offset,
+                 first_edge);
+        check(first_edge >= previous, $sformatf("CAPTURE %0d cycles after the jump records from edge %0d, an earlier capture from %0d",
+                                                offset, first_edge, previous));
+        if (earliest < 0)
+            earliest = first_edge;
+        if (first_edge == earliest)
+            plateau++;
+        previous = first_edge;
+    end
+
+    // Captures taken before the realignment all record from the same pair,
+    // and later ones from later pairs, so the window held the realignment
+    check(plateau >= 2 && previous > earliest,
+          $sformatf("captures %0d to %0d cycles after the jump: %0d record from the first pair (edge %0d), the last from edge %0d; the window missed the realignment",
+                    first, last, plateau, earliest, previous));
+endtask
+
+// ==============================================================================
+//  Run: realign
+// ==============================================================================
+// The short form of each drift and realignment run, one after another
+virtual task run_realign();
+    run_drift();
+    run_realign_drift();
+    run_relock();
+    run_realign_resets();
+    run_realign_capture();
 endtask
 
 // ==============================================================================
@@ -3143,6 +5074,10 @@ function void init_bench();
     file_length       = 0;
     align_result      = 0;
     align_ref_base    = 0;
+    forget_lags();
+    slot_anchor       = 0;
+    slot_anchor_ns    = 0.0;
+    completed_buffer  = 1;
     for (int tag = 0; tag < 256; tag++) begin
         tag_state[tag]  = TAG_FREE;
         tag_voided[tag] = 1'b0;
@@ -3204,6 +5139,7 @@ function void falling_edge();
         return;
     watch_reset();
     watch_slot();
+    watch_slot_edge();
     watch_dac(0);
     watch_dac(1);
     drive_samples();
@@ -3223,6 +5159,7 @@ function void start();
     real period_ns;
     $timeformat(-9, 3, " ns", 0);
     init_bench();
+    init_feedback_clock();
     if (!$value$plusargs("test=%s", test_name))
         test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -3252,19 +5189,28 @@ endfunction
 
 virtual task run();
     case (test_name)
-        "workload":      run_workload();
-        "datapath":      run_datapath();
-        "window_edges":  run_window_edges();
-        "packets":       run_packets();
-        "capture_phase": run_capture_phase();
-        "capture_idle":  run_capture_idle();
-        "resets":        run_resets();
-        "lut_access":    run_lut_access();
-        "buffers":       run_buffers();
-        "drift":         run_drift();
-        "references":    run_references();
-        "training":      run_training();
-        default:         fail($sformatf("unknown run %s", test_name));
+        "workload":        run_workload();
+        "datapath":        run_datapath();
+        "window_edges":    run_window_edges();
+        "packets":         run_packets();
+        "capture_phase":   run_capture_phase();
+        "capture_idle":    run_capture_idle();
+        "resets":          run_resets();
+        "lut_access":      run_lut_access();
+        "buffers":         run_buffers();
+        "drift":           run_drift();
+        "drift_track":     run_drift_track();
+        "drift_lock":      run_drift_lock();
+        "drift_settle":    run_drift_settle();
+        "drift_outside":   run_drift_outside();
+        "realign_drift":   run_realign_drift();
+        "relock":          run_relock();
+        "realign_resets":  run_realign_resets();
+        "realign_capture": run_realign_capture();
+        "realign":         run_realign();
+        "references":      run_references();
+        "training":        run_training();
+        default:           fail($sformatf("unknown run %s", test_name));
     endcase
     end_run();
 endtask
@@ -3352,7 +5298,7 @@ always @(negedge ports.clk)
 
 always @(posedge ports.fb_clk)
     if (ready)
-        {ports.fb_i, ports.fb_q} <= bench.feedback_sample();
+        {ports.fb_i, ports.fb_q} <= bench.feedback_edge();
 
 // Both resets fall just after time 0, so they act before the first clk edge
 initial begin
@@ -3370,11 +5316,15 @@ initial begin
     end
 end
 
-// An alignment request places the next fb_clk rising edge fb_offset_ns after a
-// sampling edge, which sets the feedback phase against the slot
+// Each fb_clk rising edge is placed at an ideal time that advances by the
+// current period, so an offset of a few ppm is kept exactly on average although
+// each delay is rounded to the picosecond. Jitter moves single edges and does
+// not accumulate. An alignment request places the next rising edge
+// fb_offset_ns after a sampling edge, which sets the phase against the slot.
 initial begin
+    real rise_ns;
     wait (ready);
-    #(bench.fb_period_ns / 3.0);
+    rise_ns = bench.fb_period_ns * (1.0 / 3.0 + 0.5);
     forever begin
         if (bench.fb_align) begin
             bench.fb_align = 1'b0;
@@ -3382,21 +5332,26 @@ initial begin
                 @(negedge ports.clk);
             while (ports.tx_strobe !== 1'b1);
             @(posedge ports.clk);
-            #(bench.fb_offset_ns);
-        end else begin
-            #(bench.fb_period_ns / 2.0);
+            rise_ns = $realtime + bench.fb_offset_ns;
         end
+        #(rise_ns + bench.feedback_jitter_ns() - $realtime);
         ports.fb_clk = 1'b1;
-        #(bench.fb_period_ns / 2.0);
+        #(rise_ns + bench.fb_period_ns / 2.0 - $realtime);
         ports.fb_clk = 1'b0;
+        rise_ns += bench.fb_period_ns + bench.feedback_shift_ns();
     end
 end
 
-// Watchdog
+// Watchdog, whose limit a run may raise to suit its length, as may
+// +watchdog_ms for a long run
 initial begin
+    real limit_ms;
     wait (ready);
-    #(3_000_000.0);
-    bench.fail("watchdog: the run did not end within 3 ms");
+    if ($value$plusargs("watchdog_ms=%f", limit_ms))
+        bench.watchdog_ns = limit_ms * 1.0e6;
+    while ($realtime < bench.watchdog_ns)
+        #(100_000.0);
+    bench.fail($sformatf("watchdog: the run did not end within %0.3f ms", bench.watchdog_ns / 1.0e6));
     bench.end_run();
 end
 
