@@ -552,9 +552,9 @@ cleared by the core reset and by nothing else, so a DELAY write, a selection cha
 slip and a feedback reset leave them as they are. The lag error of a pair is
 e = (age - L) mod 16, read as a signed number from -8 to +7, with L of the chain that
 CONTROL.TRAIN_CHAIN selects. Pairing locks by order, so a lock can take a reference one sample away from the
-calibration. The realignment rules below bring every such lock back to L, so the
-alignment and the delay D that software finds from one capture hold until the next
-core reset.
+calibration. The realignment rules below bring every such lock back to L, so every
+recorded pair keeps the lag, within a fraction of a sample, that software found the
+delay D with, until the next core reset.
 
 4.2.1 Calibration
 ^^^^^^^^^^^^^^^^^
@@ -631,8 +631,14 @@ reading can miss by up to one cycle, lies within 3.1 cycles of L, below the four
 of a whole sample. No capture inside that range ends with DRIFT. Outside captures the
 lag error of an offset of 100 ppm grows by one cycle in 10,000 cycles, so a realignment
 follows about every 40,000 cycles (0.3 ms) and costs one pop. At larger offsets
-captures can end with DRIFT, and still no pair a sample from the calibration is
-recorded.
+captures can end with DRIFT, and still no pair is recorded whose lag lies a whole
+sample (four cycles) or more from the calibration.
+
+The bound is on the lag, and not on which DAC sample a feedback sample holds. The ADC
+samples the DAC output at some point of its four-cycle hold, so once the lag has moved
+past that point since the calibration, a recorded pair holds the feedback of the DAC
+sample next to the one it held at the calibration, while its lag stays within 3.1
+cycles. Training sees this as a fractional delay of up to 0.78 of a sample.
 
 4.3 Captures
 ~~~~~~~~~~~~
