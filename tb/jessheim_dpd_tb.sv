@@ -3262,6 +3262,9 @@ int          pairs_misplaced;
 int          captures_made;
 int          captures_drift;
 int          misplaced_phase;
+// Set to -1 outside check_pairs: the simulator took a value assigned before
+// that function's loop as the value after it
+longint      recording_edge = -1;
 
 function int status_lag(logic [31:0] value);
     return int'(value[15:14]) + LAG_BASE;
@@ -3280,6 +3283,8 @@ function void scan_pairs(longint until_cycle);
     longint pop;
     int     age;
     int     error;
+    int     run_pairs;
+    run_pairs = RUN_PAIRS + (lag_fault == "run" ? 1 : 0);
     while (due_edge < 0) begin
         pop = pop_cycle(scan_edge);
         if (pop < 0 || pop > until_cycle)
@@ -3288,9 +3293,9 @@ function void scan_pairs(longint until_cycle);
         error = age == NO_AGE ? 8 : age - lag_of[lag_chain];
         run_late  = error >= REALIGN_ERROR ? run_late + 1 : 0;
         run_early = error <= -REALIGN_ERROR ? run_early + 1 : 0;
-        if (run_late >= RUN_PAIRS || run_early >= RUN_PAIRS) begin
+        if (run_late >= run_pairs || run_early >= run_pairs) begin
             due_edge     = scan_edge;
-            due_sign     = run_late >= RUN_PAIRS ? 1 : -1;
+            due_sign     = run_late >= run_pairs ? 1 : -1;
             due_reported = 1'b0;
         end
         scan_edge++;
@@ -3432,7 +3437,6 @@ endfunction
 function void check_pairs(string what, int chain, longint command_cycle, int pairing_before, bit older,
                           output int segments, output int first_pairing);
     longint      rise;
-    longint      first_edge;
     int          reference;
     int          dac;
     int          age;
@@ -3445,97 +3449,105 @@ function void check_pairs(string what, int chain, longint command_cycle, int pai
     int          x_i;
     int          x_q;
     bit          new_segment;
+    bit          usable;
     logic [63:0] word;
     segments      = 0;
     first_pairing = 0;
-    first_edge    = -1;
     misplaced     = 0;
     lag_misses    = 0;
     unknown       = 0;
     rise          = -1;
     for (int entry = 0; entry < PAIRS; entry++) begin
-        if (!capture_read_ok[entry]) begin
+        word   = capture_readback[entry];
+        usable = capture_read_ok[entry];
+        if (!usable) begin
             fail($sformatf("%s: entry %0d was not read", what, entry));
             rise = -1;
-            continue;
         end
-        word        = capture_readback[entry];
-        new_segment = !(rise >= 0 && rise + 1 < fb_edges && fb_edge_value[(rise + 1) % FB_EDGES] == word[23:0]);
-        if (new_segment) begin
-            rise = find_edge(entry);
-            segments++;
-            if (rise < 0 && older && entry > 0) begin
-                unknown++;
-                continue;
+
+        // Feedback edge: the next one, or the start of another recording
+        if (usable) begin
+            new_segment = !(rise >= 0 && rise + 1 < fb_edges && fb_edge_value[(rise + 1) % FB_EDGES] == word[23:0]);
+            if (new_segment) begin
+                rise = find_edge(entry);
+                segments++;
+                if (rise < 0 && older && entry > 0) begin
+                    unknown++;
+                    usable = 1'b0;
+                end else if (rise < 0) begin
+                    fail($sformatf("%s: entry %0d holds feedback %h, which no fb_clk edge since the bring-up carried",
+                                   what, entry, word[23:0]));
+                    usable = 1'b0;
+                end else if (entry > 0) begin
+                    $display("%s: entry %0d starts another recording, at edge %0d", what, entry, rise);
+                end
+            end else begin
+                rise++;
             end
-            if (rise < 0) begin
-                fail($sformatf("%s: entry %0d holds feedback %h, which no fb_clk edge since the bring-up carried",
-                               what, entry, word[23:0]));
-                continue;
-            end
-            if (entry > 0)
-                $display("%s: entry %0d starts another recording, at edge %0d", what, entry, rise);
-        end else begin
-            rise++;
         end
 
         // Reference and feedback
-        x_i       = signed_field(word[51:38], 14);
-        x_q       = signed_field(word[37:24], 14);
-        reference = find_slot(chain, x_i, x_q, slot_count - 1);
-        dac       = fb_edge_dac[rise % FB_EDGES];
-        checks++;
-        if (word[63:59] !== 5'b00001 || word[58:52] != envelope_bin(x_i, x_q, model_scale(), model_shift())
-            || reference < 0 || dac < 0 || fb_edge_chain[rise % FB_EDGES] != chain[0]) begin
-            fail($sformatf("%s entry %0d holds %h: flag %b, bin %0d (expected %0d), reference slot %0d, feedback edge %0d from DAC sample %0d of chain %0d",
-                           what, entry, word, word[59], word[58:52], envelope_bin(x_i, x_q, model_scale(), model_shift()),
-                           reference, rise, dac, fb_edge_chain[rise % FB_EDGES]));
-            continue;
-        end
-        pairs_checked++;
-        if (entry == 0) begin
-            first_pairing = reference - int'(rise);
-            first_edge    = rise;
+        if (usable) begin
+            x_i       = signed_field(word[51:38], 14);
+            x_q       = signed_field(word[37:24], 14);
+            reference = find_slot(chain, x_i, x_q, slot_count - 1);
+            dac       = fb_edge_dac[rise % FB_EDGES];
+            checks++;
+            if (word[63:59] !== 5'b00001 || word[58:52] != envelope_bin(x_i, x_q, model_scale(), model_shift())
+                || reference < 0 || dac < 0 || fb_edge_chain[rise % FB_EDGES] != chain[0]) begin
+                fail($sformatf("%s entry %0d holds %h: flag %b, bin %0d (expected %0d), reference slot %0d, feedback edge %0d from DAC sample %0d of chain %0d",
+                               what, entry, word, word[59], word[58:52], envelope_bin(x_i, x_q, model_scale(), model_shift()),
+                               reference, rise, dac, fb_edge_chain[rise % FB_EDGES]));
+                usable = 1'b0;
+            end
         end
 
-        // Pairing by order inside a recording
-        offset = reference - int'(rise);
-        if (!new_segment)
-            check(offset == segment_pairing,
-                  $sformatf("%s entry %0d pairs reference slot %0d with edge %0d, a pairing offset of %0d after %0d in the same recording",
-                            what, entry, reference, rise, offset, segment_pairing));
-        segment_pairing = offset;
+        if (usable) begin
+            pairs_checked++;
+            offset = reference - int'(rise);
+            if (entry == 0) begin
+                first_pairing = offset;
+                recording_edge    = rise;
+            end
 
-        // Lag that pairing read for this pair
-        age   = pair_age(chain, rise, reference);
-        error = age == NO_AGE ? 99 : age - lag_of[chain];
-        if (age != NO_AGE && (error < 0 ? -error : error) > figure_lag_error)
-            figure_lag_error = error < 0 ? -error : error;
-        checks++;
-        if (error > REALIGN_ERROR || error < -REALIGN_ERROR) begin
-            if (lag_misses == 0)
-                fail($sformatf("%s entry %0d: reference slot %0d pushed in cycle %0d, its feedback (edge %0d) popped in cycle %0d, a lag of %0d against L = %0d",
-                               what, entry, reference, push_cycle(chain, reference), rise, pop_cycle(rise), age,
-                               lag_of[chain]));
-            lag_misses++;
-        end else if (entry == 0 && (error > RECORD_ERROR || error < -RECORD_ERROR)) begin
-            fail($sformatf("%s: the first recorded pair (edge %0d, pop cycle %0d) has a lag error of %0d",
-                           what, rise, pop_cycle(rise), error));
-        end
+            // Pairing by order inside a recording
+            if (!new_segment)
+                check(offset == segment_pairing,
+                      $sformatf("%s entry %0d pairs reference slot %0d with edge %0d, a pairing offset of %0d after %0d in the same recording",
+                                what, entry, reference, rise, offset, segment_pairing));
+            segment_pairing = offset;
 
-        // Feedback made from the DAC sample that the reference answers at the
-        // calibrated alignment
-        checks++;
-        if (reference - dac != align_of[chain] + (lag_fault == "identity" ? 1 : 0)) begin
-            if (misplaced_phase == 0)
-                fail($sformatf("%s entry %0d pairs reference slot %0d with the feedback of DAC sample %0d (edge %0d, pop cycle %0d): %0d slots from the calibrated alignment, at a lag error of %0d",
-                               what, entry, reference, dac, rise, pop_cycle(rise), reference - dac - align_of[chain],
-                               error));
-            else if (misplaced == 0)
-                $display("%s entry %0d: reference slot %0d with the feedback of DAC sample %0d, %0d slots from the calibrated alignment, at a lag error of %0d",
-                         what, entry, reference, dac, reference - dac - align_of[chain], error);
-            misplaced++;
-            misplaced_phase++;
+            // Lag that pairing read for this pair
+            age   = pair_age(chain, rise, reference);
+            error = age == NO_AGE ? 99 : age - lag_of[chain];
+            if (age != NO_AGE && (error < 0 ? -error : error) > figure_lag_error)
+                figure_lag_error = error < 0 ? -error : error;
+            checks++;
+            if (error > REALIGN_ERROR || error < -REALIGN_ERROR) begin
+                if (lag_misses == 0)
+                    fail($sformatf("%s entry %0d: reference slot %0d pushed in cycle %0d, its feedback (edge %0d) popped in cycle %0d, a lag of %0d against L = %0d",
+                                   what, entry, reference, push_cycle(chain, reference), rise, pop_cycle(rise), age,
+                                   lag_of[chain]));
+                lag_misses++;
+            end else if (entry == 0 && (error > RECORD_ERROR || error < -RECORD_ERROR)) begin
+                fail($sformatf("%s: the first recorded pair (edge %0d, pop cycle %0d) has a lag error of %0d",
+                               what, rise, pop_cycle(rise), error));
+            end
+
+            // Feedback made from the DAC sample that the reference answers at
+            // the calibrated alignment
+            checks++;
+            if (reference - dac != align_of[chain] + (lag_fault == "identity" ? 1 : 0)) begin
+                if (misplaced_phase == 0)
+                    fail($sformatf("%s entry %0d pairs reference slot %0d with the feedback of DAC sample %0d (edge %0d, pop cycle %0d): %0d slots from the calibrated alignment, at a lag error of %0d",
+                                   what, entry, reference, dac, rise, pop_cycle(rise), reference - dac - align_of[chain],
+                                   error));
+                else if (misplaced == 0)
+                    $display("%s entry %0d: reference slot %0d with the feedback of DAC sample %0d, %0d slots from the calibrated alignment, at a lag error of %0d",
+                             what, entry, reference, dac, reference - dac - align_of[chain], error);
+                misplaced++;
+                misplaced_phase++;
+            end
         end
     end
     pairs_misplaced += misplaced;
@@ -3544,21 +3556,24 @@ function void check_pairs(string what, int chain, longint command_cycle, int pai
     if (misplaced > 1 || lag_misses > 1)
         $display("%s: %0d pairs away from the calibrated alignment, %0d with a lag error beyond %0d", what,
                  misplaced, lag_misses, REALIGN_ERROR);
+    if (recording_edge >= 0)
+        $display("%s: recording from edge %0d (pop cycle %0d) at a lag error of %0d, command in cycle %0d, pairing offset %0d after %0d",
+                 what, recording_edge, pop_cycle(recording_edge), pair_age(chain, recording_edge, int'(recording_edge) + first_pairing)
+                 - lag_of[chain], command_cycle, first_pairing, pairing_before);
 
     // No pair within two cycles of L was passed over before the first
-    if (command_cycle >= 0 && first_edge > 0) begin
-        for (rise = last_popped(command_cycle + 3) + 1; rise < first_edge; rise++) begin
-            if (first_pairing == pairing_before - 1 && rise == first_edge - 1)
-                continue;
-            age   = pair_age(chain, rise, int'(rise) + pairing_before);
-            error = age - lag_of[chain];
-            if (lag_fault == "eligible")
-                error = error > 0 ? error - 1 : error + 1;
-            check(age != NO_AGE && (error > RECORD_ERROR || error < -RECORD_ERROR),
-                  $sformatf("%s: the pair of edge %0d (pop cycle %0d, lag error %0d) came after the command (cycle %0d) and was passed over; recording began at edge %0d",
-                            what, rise, pop_cycle(rise), error, command_cycle, first_edge));
-        end
-    end
+    if (command_cycle >= 0 && recording_edge > 0)
+        for (rise = last_popped(command_cycle + 3) + 1; rise < recording_edge; rise++)
+            if (!(first_pairing == pairing_before - 1 && rise == recording_edge - 1)) begin
+                age   = pair_age(chain, rise, int'(rise) + pairing_before);
+                error = age - lag_of[chain];
+                if (lag_fault == "eligible")
+                    error = error > 0 ? error - 1 : error + 1;
+                check(age != NO_AGE && (error > RECORD_ERROR || error < -RECORD_ERROR),
+                      $sformatf("%s: the pair of edge %0d (pop cycle %0d, lag error %0d) came after the command (cycle %0d) and was passed over; recording began at edge %0d",
+                                what, rise, pop_cycle(rise), error, command_cycle, recording_edge));
+            end
+    recording_edge = -1;
 endfunction
 
 // ------------------------------------------------------------------------------
@@ -3947,44 +3962,45 @@ virtual task wait_lag_error(input int error, input int count, input int limit);
     check(run >= count, $sformatf("the lag error did not reach %0d within %0d cycles", error, limit));
 endtask
 
-// Moves the feedback phase so that the FIFO writes fall on clk edges where
-// pairs read a lag error of +2 or +3 alike
-virtual task settle_at_edge();
-    longint rise;
-    longint period;
-    int     age;
+// Moves the feedback phase so that the FIFO writes fall offset_ps after the
+// clk edges where pairs read a lag error of +2 just before and +3 at or after.
+// The phase is taken from an edge without jitter, and the pairing from a
+// fresh poll.
+virtual task settle_at_edge(input int offset_ps, input int jitter_ps);
+    logic [31:0] value;
+    longint      when;
+    longint      rise;
+    longint      period;
+    int          age;
+    fb_jitter_ps = 0;
+    wait_cycles(24);
+    poll_status(value, when);
     rise   = last_popped(cycle);
     age    = pair_age(lag_chain, rise, int'(rise) + pairing);
     period = 2 * half_ps();
-    fb_jitter_ps = 0;
-    fb_shift_ns  = real'((lag_of[lag_chain] + REALIGN_ERROR - age) * period - write_phase_ps(rise)) / 1000.0;
+    fb_shift_ns = real'((lag_of[lag_chain] + REALIGN_ERROR - age) * period - write_phase_ps(rise) + offset_ps) / 1000.0;
     while (fb_shift_ns != 0.0)
         @(negedge port.clk);
-    wait_cycles(40);
-    fb_jitter_ps = 3;
+    wait_cycles(24);
+    fb_jitter_ps = jitter_ps;
 endtask
 
 virtual task settle_part(input int captures);
-    logic [31:0] value;
-    longint      when;
-    int          seen;
+    int seen;
     lag_bring_up(0, clean_offset_ns(), 0);
     realign_sign = 1;
-    settle_at_edge();
+    settle_at_edge(0, 3);
     for (int round = 0; round < captures; round++) begin
         seen = realigns_seen;
         capture_pairs($sformatf("capture %0d at the +2/+3 edge", round), 1'b0);
         idle_polling(300);
         if (realigns_seen != seen)
-            settle_at_edge();
+            settle_at_edge(0, 3);
     end
 
-    // Offset reversal while a capture waits at +3, from just below the edge
+    // Offset reversal while a capture waits at +3, from 20 ps below the edge
     for (int round = 0; round < captures; round++) begin
-        settle_at_edge();
-        fb_jitter_ps = 0;
-        fb_shift_ns  = -0.02;
-        wait_cycles(40);
+        settle_at_edge(-20, 0);
         set_offset_ppm(-100.0);
         wait_lag_error(REALIGN_ERROR, 2, 4000);
         fork
@@ -3998,6 +4014,7 @@ virtual task settle_part(input int captures);
         join
         idle_polling(300);
     end
+    fb_jitter_ps = 0;
 endtask
 
 virtual task outside_part(input real ppm, input real samples);
@@ -4020,6 +4037,9 @@ endtask
 // ------------------------------------------------------------------------------
 //  Runs
 // ------------------------------------------------------------------------------
+// +lag_fault=NAME gives the bench a wrong expectation on purpose, to show that
+// a check fails: identity, majority, sign, run (realignment after nine pairs),
+// wait and eligible (a pair at a lag error of 3 counts as within two cycles)
 function void lag_options(real ppm, real samples);
     if (!$value$plusargs("lag_fault=%s", lag_fault))
         lag_fault = "";
