@@ -126,11 +126,14 @@ localparam logic [31:0] STATUS_TRAINING    = 32'h0000_0004;
 localparam logic [31:0] STATUS_AUTO        = 32'h0000_0008;
 localparam logic [31:0] STATUS_LOCKED      = 32'h0000_0010;
 localparam logic [31:0] STATUS_SLIP_SEEN   = 32'h0000_0020;
-localparam logic [31:0] STATUS_DRIFT_SEEN  = 32'h0000_0040;
+localparam logic [31:0] STATUS_RESERVED    = 32'h0000_0040;
+localparam logic [31:0] STATUS_LAG_SET     = 32'h0000_0080;
 localparam logic [31:0] STATUS_BUFFERS     = 32'h0000_0F00;
 localparam logic [31:0] STATUS_FILL0       = 32'h0000_1000;
 localparam logic [31:0] STATUS_FILL1       = 32'h0000_2000;
+localparam logic [31:0] STATUS_LAG         = 32'h0000_C000;
 localparam logic [31:0] STATUS_AUTO_ERRORS = 32'h00FF_0000;
+localparam logic [31:0] STATUS_REALIGNS    = 32'hFF00_0000;
 
 // Stimulus sources
 localparam int SOURCE_IDLE  = 0;
@@ -319,6 +322,11 @@ logic [31:0] adapt_final   [512];
 int          align_result;
 int          align_ref_base;
 int          tone_inverse;
+
+// Calibrated lag of each chain as STATUS first showed it (0 until then), and
+// whether the chain was selected for pairing since the core reset
+int          chain_lag     [2];
+bit          chain_paired  [2];
 
 // ==============================================================================
 //  Reporting
@@ -856,6 +864,7 @@ real         fb_ppm;
 int          fb_jitter_ps;
 real         fb_shift_ns;
 real         fb_slew_ns;
+bit          fb_untied;
 real         watchdog_ns;
 
 // Edge and slot records
@@ -872,7 +881,11 @@ function void init_feedback_clock();
     fb_jitter_ps  = 0;
     fb_shift_ns   = 0.0;
     fb_slew_ns    = 0.05;
-    watchdog_ns   = 3_000_000.0;
+    fb_untied     = 1'b0;
+    if ($value$plusargs("watchdog_ms=%f", watchdog_ns))
+        watchdog_ns *= 1.0e6;
+    else
+        watchdog_ns = 3_000_000.0;
     fb_edges      = 0;
     clock_checked = 1'b0;
 endfunction
@@ -899,6 +912,19 @@ function real feedback_jitter_ns();
     if (fb_jitter_ps <= 0)
         return 0.0;
     return real'(int'($urandom_range(0, 2 * fb_jitter_ps)) - fb_jitter_ps) / 1000.0;
+endfunction
+
+// Time of a rising edge with its jitter. Where the drift runs ask for it, an
+// edge that would fall on the same picosecond as a clk rising edge comes 1 ps
+// later, because the simulator orders such a pair of edges in no fixed way.
+function real feedback_rise_ns(real ideal_ns);
+    real    rise_ns;
+    longint rise_ps;
+    rise_ns = ideal_ns + feedback_jitter_ns();
+    rise_ps = longint'(rise_ns * 1000.0);
+    if (fb_untied && rise_ps % (2 * half_ps()) == half_ps())
+        rise_ns += 0.001;
+    return rise_ns;
 endfunction
 
 // A requested phase shift is spread over the edges, at most fb_slew_ns each
@@ -1421,8 +1447,11 @@ function void shadow_write(logic [7:0] address, logic [31:0] data);
     logic [31:0] old_value;
     old_value = register_shadow[address];
     register_shadow[address] = data & register_mask(address);
-    if (address == REG_CONTROL)
+    if (address == REG_CONTROL) begin
         control_changed(old_value, register_shadow[address]);
+        if (data & SELECT)
+            chain_paired[data[4]] = 1'b1;
+    end
 endfunction
 
 function void shadow_reset();
@@ -1455,6 +1484,7 @@ endtask
 
 virtual task read_status(output logic [31:0] value);
     reg_read(REG_STATUS, value);
+    check_status(value);
 endtask
 
 virtual task expect_status_field(input string what, input logic [31:0] mask, input logic [31:0] expected);
@@ -1585,6 +1615,64 @@ virtual task read_capture(input int buffer, input int first, input int last);
 endtask
 
 // ==============================================================================
+//  STATUS fields of pairing
+// ==============================================================================
+function void forget_lags();
+    for (int chain = 0; chain < 2; chain++) begin
+        chain_lag[chain]    = 0;
+        chain_paired[chain] = 1'b0;
+    end
+endfunction
+
+function int status_lag(logic [31:0] value);
+    return value[7] ? 5 + int'(value[15:14]) : 0;
+endfunction
+
+function int status_realigns(logic [31:0] value);
+    return int'(value[31:24]);
+endfunction
+
+// Every STATUS read: bit 6 is reserved, LAG is 0 until LAG_SET, and the lag
+// that a chain first shows stays until the core reset, whatever else happens
+function void check_status(logic [31:0] value);
+    int chain;
+    chain = int'(register_shadow[REG_CONTROL][4]);
+    checks++;
+    if (value[6] !== 1'b0)
+        fail($sformatf("STATUS %h: reserved bit 6 reads 1", value));
+    if (!value[7] && value[15:14] != 2'd0)
+        fail($sformatf("STATUS %h: LAG is %0d while LAG_SET is 0", value, value[15:14]));
+    if (value[7] && !chain_paired[chain])
+        fail($sformatf("STATUS %h: LAG_SET for chain %0d, which was not selected since the core reset", value, chain));
+    if (!value[7] && chain_lag[chain] != 0)
+        fail($sformatf("STATUS %h: LAG_SET of chain %0d cleared without a core reset (L was %0d)", value, chain,
+                       chain_lag[chain]));
+    if (value[7]) begin
+        if (chain_lag[chain] == 0)
+            chain_lag[chain] = status_lag(value);
+        else if (status_lag(value) != chain_lag[chain])
+            fail($sformatf("STATUS %h: chain %0d lag %0d, earlier %0d, without a core reset", value, chain,
+                           status_lag(value), chain_lag[chain]));
+    end
+endfunction
+
+// Polls until the selected chain shows LAG_SET and returns its lag
+virtual task wait_lag(input string what, input int limit, output int lag);
+    wait_status($sformatf("LAG_SET (%s)", what), STATUS_LAG_SET, STATUS_LAG_SET, limit);
+    lag = chain_lag[register_shadow[REG_CONTROL][4]];
+endtask
+
+virtual task expect_no_lag(input string what);
+    expect_status_field($sformatf("LAG_SET and LAG %s", what), STATUS_LAG_SET | STATUS_LAG, 32'h0);
+endtask
+
+virtual task read_realigns(output int count);
+    logic [31:0] value;
+    read_status(value);
+    count = status_realigns(value);
+endtask
+
+// ==============================================================================
 //  Waiting and reset
 // ==============================================================================
 virtual task wait_cycles(input int count);
@@ -1627,6 +1715,7 @@ function void reset_bench_side();
     expect_notice  = 1'b1;
     last_immediate = 0;
     shadow_reset();
+    forget_lags();
 endfunction
 
 // rst_n falls between a rising and a falling clk edge, so a word the bench has
@@ -2366,6 +2455,7 @@ endtask
 virtual task run_capture_phase();
     real offsets [8];
     int  buffer;
+    int  realigns;
     int  alignment [3];
     int  zero_delay;
 
@@ -2384,8 +2474,14 @@ virtual task run_capture_phase();
         end
         check(alignment[0] == alignment[1] && alignment[0] != 99999,
               $sformatf("feedback phase %0.3f ns: alignments %0d and %0d differ", offsets[step], alignment[0], alignment[1]));
-        expect_status_field("LOCKED and no SLIP_SEEN or DRIFT_SEEN", STATUS_LOCKED | STATUS_SLIP_SEEN | STATUS_DRIFT_SEEN,
-                            STATUS_LOCKED);
+        expect_status_field("LOCKED, LAG_SET and no SLIP_SEEN", STATUS_LOCKED | STATUS_SLIP_SEEN | STATUS_LAG_SET,
+                            STATUS_LOCKED | STATUS_LAG_SET);
+
+        // The lock at a new phase can take a reference one sample from the
+        // calibration, which one realignment brings back
+        read_realigns(realigns);
+        check(realigns <= 1, $sformatf("feedback phase %0.3f ns: %0d realignments since the lock at a fixed phase",
+                                       offsets[step], realigns));
         $display("feedback phase %0.3f ns: alignment %0d in both captures", offsets[step], alignment[0]);
     end
 
@@ -2412,20 +2508,39 @@ endtask
 //  Run: capture_idle
 // ==============================================================================
 virtual task run_capture_idle();
-    int buffer;
-    int full_buffer;
-    int first_alignment;
-    int alignment;
+    int          buffer;
+    int          full_buffer;
+    int          first_alignment;
+    int          alignment;
+    int          lag;
+    int          capture_tag;
+    logic [31:0] header;
+    logic [31:0] value;
+    bit          voided;
 
     bring_up();
     tone_setup(40, 52);
     wait_slots(300);
 
-    // The delay line still holds valid-flagged words from before the reset
+    // The delay line still holds valid-flagged words from before the reset.
+    // The core reset clears the lag, so the capture waits for the calibration.
+    read_status(value);
+    check(value[7] == 1'b0 && chain_paired[0] == 1'b0, $sformatf("STATUS %h before any selection", value));
+    select_chain(1'b1);
+    wait_lag("before the core reset", 400, lag);
+    select_chain(1'b0);
     core_reset(6);
+    expect_no_lag("after the core reset");
     tone_setup(40, 0);
     select_chain(1'b1);
-    capture(ST_FLAGGED, buffer);
+    post(command_packet(OP_CAPTURE, 0), ST_FLAGGED, 1'b0, 32'h0, capture_tag);
+    while (tag_state[capture_tag] == TAG_QUEUED)
+        @(negedge port.clk);
+    wait_cycles(12);
+    expect_status_field("CAPTURE and LAG_SET just after a CAPTURE that waits for the calibration",
+                        STATUS_CAPTURE | STATUS_LAG_SET, 32'h1);
+    finish(capture_tag, header, voided);
+    expect_status_field("LAG_SET after the calibration", STATUS_LAG_SET, STATUS_LAG_SET);
     expect_status_field("buffers after a capture right after reset", STATUS_BUFFERS, 32'h0);
 
     wait_slots(50);
@@ -2436,7 +2551,8 @@ virtual task run_capture_idle();
     // Long idle time with pairing running, then a capture across the burst start
     source_on[0] = 1'b0;
     wait_slots(700);
-    expect_status_field("no SLIP_SEEN or DRIFT_SEEN in the idle time", STATUS_SLIP_SEEN | STATUS_DRIFT_SEEN, 32'h0);
+    expect_status_field("no SLIP_SEEN in the idle time, LOCKED", STATUS_SLIP_SEEN | STATUS_LOCKED | STATUS_LAG_SET,
+                        STATUS_LOCKED | STATUS_LAG_SET);
     source_on[0] = 1'b1;
     wait_slots(8);
     capture(ST_FLAGGED, buffer);
@@ -2482,30 +2598,22 @@ virtual task run_resets();
     finish(capture_tag, header, voided);
     wait_cycles(30);
 
-    // A CAPTURE is held back until fb_rst_n rises, then taken at the next edge
+    // A CAPTURE is held back until fb_rst_n rises, then taken at the next
+    // edge. The clk side still sees the feedback reset then, so the capture
+    // waits for the lock after it and must complete.
     config_hold = 1'b1;
     post(command_packet(OP_CAPTURE, 0), ST_OK, 1'b0, 32'h0, capture_tag);
     set_pin(PIN_FEEDBACK_RESET, 1'b1, 1'b1, clk_half_ns * 0.3);
     release_cycle = cycle;
     config_hold   = 1'b0;
-    tag_expect[capture_tag] = ST_OK;
-    while (tag_state[capture_tag] != TAG_REPLIED)
+    while (tag_state[capture_tag] == TAG_QUEUED)
         @(negedge port.clk);
     check(tag_transfer[capture_tag] == release_cycle + 1,
           $sformatf("CAPTURE taken %0d cycles after fb_rst_n rose", tag_transfer[capture_tag] - release_cycle));
-
-    // The specification lets a capture that starts while the clk side still
-    // sees the feedback reset end FB_RESET, so only the next one must succeed
-    if (tag_header[capture_tag][19:16] == ST_FB_RESET) begin
-        tag_expect[capture_tag] = ST_FB_RESET;
-        finish(capture_tag, header, voided);
-        $display("CAPTURE in the first cycle after fb_rst_n rose ended FB_RESET");
-        capture(ST_OK, buffer);
-    end else begin
-        finish(capture_tag, header, voided);
-        buffer = int'(tag_data[capture_tag][0][0]);
-    end
+    finish(capture_tag, header, voided);
+    buffer = int'(tag_data[capture_tag][0][0]);
     check_buffer("capture right after the feedback reset", buffer, 1'b1, alignment[1]);
+    expect_status_field("LAG_SET kept through the feedback reset", STATUS_LAG_SET, STATUS_LAG_SET);
     capture(ST_OK, buffer);
     check_buffer("second capture after the feedback reset", buffer, 1'b0, alignment[2]);
     check(alignment[1] == alignment[2], $sformatf("alignments %0d and %0d after the feedback reset differ",
@@ -2535,6 +2643,7 @@ virtual task run_resets();
     wait_notice();
     finish(tag, header, voided);
     check(!voided, "register read after the core reset was voided");
+    expect_no_lag("after the core reset in mid-reply");
     $display("register read offered from release taken %0d cycles after the reset notice rose",
              tag_transfer[tag] - 1 - first_valid_cycle);
     while (tags.size() > 0) begin
@@ -2552,6 +2661,7 @@ virtual task run_resets();
     wait_slots(8);
     capture(ST_OK, buffer);
     check_buffer("capture after the core reset", buffer, 1'b1, alignment[0]);
+    expect_status_field("LAG_SET recalibrated after the core reset", STATUS_LAG_SET, STATUS_LAG_SET);
 
     chain_restarts();
     delay_after_restart();
@@ -3218,7 +3328,7 @@ virtual task run_training();
 endtask
 
 // ==============================================================================
-//  Runs: drift, drift_track, drift_lock, drift_settle, drift_outside
+//  Runs: drift_short, drift_track, drift_lock, drift_settle, drift_outside
 // ==============================================================================
 // Pairing is followed on the bench side as the reference slot less the fb_clk
 // edge of its feedback (the pairing offset). It changes by one at each
@@ -3265,14 +3375,6 @@ int          misplaced_phase;
 // Set to -1 outside check_pairs: the simulator took a value assigned before
 // that function's loop as the value after it
 longint      recording_edge = -1;
-
-function int status_lag(logic [31:0] value);
-    return int'(value[15:14]) + LAG_BASE;
-endfunction
-
-function int status_realigns(logic [31:0] value);
-    return int'(value[31:24]);
-endfunction
 
 // ------------------------------------------------------------------------------
 //  Realignment scan
@@ -3367,8 +3469,10 @@ function void take_status(logic [31:0] value, longint when);
         scan_pairs(when);
     end
     if (due_edge >= 0 && !due_reported && pop_cycle(due_edge + 1) + HOLD_CYCLES < when) begin
-        fail($sformatf("no realignment by cycle %0d, although edge %0d was the eighth pair at a lag error of %0d or more (cycle %0d)",
-                       when, due_edge, due_sign * REALIGN_ERROR, pop_cycle(due_edge)));
+        fail($sformatf("no realignment by cycle %0d, although edge %0d was the eighth pair at a lag error of %0d or more (cycle %0d, FIFO writes %0d ps after a clk edge, ages %0d to %0d against L = %0d)",
+                       when, due_edge, due_sign * REALIGN_ERROR, pop_cycle(due_edge), write_phase_ps(due_edge),
+                       pair_age(lag_chain, due_edge - 7, int'(due_edge - 7) + pairing),
+                       pair_age(lag_chain, due_edge, int'(due_edge) + pairing), lag_of[lag_chain]));
         due_reported = 1'b1;
     end
 endfunction
@@ -3857,6 +3961,7 @@ virtual task lag_bring_up(input int chain, input real offset_ns, input int jitte
     set_offset_ppm(0.0);
     fb_jitter_ps = 0;
     fb_shift_ns  = 0.0;
+    fb_untied    = 1'b1;
     bring_up();
     tone_setup(6, 18);
     align_feedback(offset_ns);
@@ -4062,7 +4167,10 @@ endfunction
 
 // Watchdog for a run of about this many cycles
 function void lag_watchdog(real cycles);
-    watchdog_ns = (1.5 * cycles + 200_000.0) * 2.0 * clk_half_ns;
+    real limit_ns;
+    limit_ns = (1.5 * cycles + 200_000.0) * 2.0 * clk_half_ns;
+    if (limit_ns > watchdog_ns)
+        watchdog_ns = limit_ns;
 endfunction
 
 function void lag_figures();
@@ -4109,7 +4217,7 @@ virtual task run_drift_outside();
 endtask
 
 // Short versions of the runs above
-virtual task run_drift();
+virtual task run_drift_short();
     lag_options(100.0, 1.0);
     lag_watchdog(260_000.0);
     lock_part($urandom_range(0, 3), 1);
@@ -4121,6 +4229,819 @@ virtual task run_drift();
     outside_part(1500.0, 3.0);
     outside_part(-1500.0, 3.0);
     lag_figures();
+endtask
+
+// ==============================================================================
+//  Feedback edges and pair lags
+// ==============================================================================
+// Each fb_clk rising edge is kept with the sample that the design takes at it.
+// A recorded pair is traced to its edge through the run of samples, and its
+// lag is the time from its reference's sampling edge to that fb_clk edge. The
+// design reads the same lag through its synchronizers, less than one cycle
+// off, so lags are compared with the lag of a capture at the calibration.
+localparam int TAKEN_EDGES = 65536;
+
+real         taken_time  [TAKEN_EDGES];
+logic [23:0] taken_value [TAKEN_EDGES];
+int          taken_edges;
+real         fb_jump_ns;
+int          jump_edge;
+longint      jump_cycle;
+real         slot_anchor_ns;
+int          slot_anchor;
+real         pair_lag [PAIRS];
+int          pair_edge;
+int          pair_slot;
+real         next_lag;
+bit          next_known;
+real         calibrated_lag;
+int          calibrated_alignment;
+int          relock_realignments;
+int          completed_buffer;
+
+function void note_feedback_edge(logic [23:0] value);
+    taken_time[taken_edges % TAKEN_EDGES]  = $realtime;
+    taken_value[taken_edges % TAKEN_EDGES] = value;
+    taken_edges++;
+endfunction
+
+function real nominal_fb_period();
+    return 8.0 * clk_half_ns;
+endfunction
+
+function real slot_time(int slot);
+    return slot_anchor_ns + 8.0 * clk_half_ns * (slot - slot_anchor);
+endfunction
+
+function real edge_lag(int index, int slot);
+    return (taken_time[index % TAKEN_EDGES] - slot_time(slot)) / (2.0 * clk_half_ns);
+endfunction
+
+// The sampling edges of the slots since the last core reset
+virtual task anchor_slots();
+    do
+        @(negedge port.clk);
+    while (port.tx_strobe !== 1'b1);
+    slot_anchor = slot_count;
+    @(posedge port.clk);
+    slot_anchor_ns = $realtime;
+endtask
+
+// The fb_clk rising edge after next comes the given cycles later than the
+// period puts it, or earlier when negative
+virtual task jump_feedback(input real cycles);
+    int   edges;
+    real  interval;
+    edges      = taken_edges;
+    fb_jump_ns = cycles * 2.0 * clk_half_ns;
+    while (taken_edges < edges + 2)
+        @(negedge port.clk);
+    jump_edge  = taken_edges - 1;
+    jump_cycle = cycle;
+    interval   = taken_time[jump_edge % TAKEN_EDGES] - taken_time[(jump_edge - 1) % TAKEN_EDGES];
+    check(interval > fb_period_ns + cycles * 2.0 * clk_half_ns - 0.01
+          && interval < fb_period_ns + cycles * 2.0 * clk_half_ns + 0.01,
+          $sformatf("feedback phase jump of %0.2f cycles gave an fb_clk period of %0.3f ns", cycles, interval));
+endtask
+
+// Traces entries 0 on of capture_readback to their fb_clk edges and leaves
+// the lag of each pair in pair_lag. Returns how many entries from 0 hold
+// consecutive references of the chain paired with consecutive edges.
+function int measure_lags(int chain, int count);
+    int          found;
+    int          length;
+    int          slot;
+    bit          match;
+    logic [31:0] sample;
+    logic [63:0] word;
+    next_known = 1'b0;
+    if (count < 4)
+        return 0;
+    for (int entry = 0; entry < 4; entry++)
+        if (!capture_read_ok[entry])
+            return 0;
+    word      = capture_readback[0];
+    pair_slot = find_slot(chain, signed_field(word[51:38], 14), signed_field(word[37:24], 14), slot_count);
+    if (pair_slot < 0)
+        return 0;
+
+    // Newest edge that carries entry 0 and is followed by entries 1 to 3
+    found = -1;
+    for (int back = 4; back < TAKEN_EDGES - PAIRS && back <= taken_edges && found < 0; back++) begin
+        match = 1'b1;
+        for (int entry = 0; entry < 4 && match; entry++)
+            match = taken_value[(taken_edges - back + entry) % TAKEN_EDGES] == capture_readback[entry][23:0];
+        if (match)
+            found = taken_edges - back;
+    end
+    if (found < 0)
+        return 0;
+    pair_edge = found;
+
+    length = 0;
+    for (int entry = 0; entry < count; entry++) begin
+        word   = capture_readback[entry];
+        slot   = pair_slot + entry;
+        sample = input_history[chain][slot % HISTORY];
+        if (!capture_read_ok[entry] || word[63:59] !== 5'b00001 || sample[31] !== 1'b1
+            || word[51:24] !== {sample[29:16], sample[13:0]}
+            || word[58:52] != envelope_bin(signed_field(word[51:38], 14), signed_field(word[37:24], 14),
+                                           model_scale(), model_shift())
+            || found + entry >= taken_edges || taken_value[(found + entry) % TAKEN_EDGES] !== word[23:0])
+            break;
+        pair_lag[entry] = edge_lag(found + entry, slot);
+        length++;
+    end
+    if (found + length < taken_edges) begin
+        next_lag   = edge_lag(found + length, pair_slot + length);
+        next_known = 1'b1;
+    end
+    return length;
+endfunction
+
+// A whole capture at a fixed phase: every pair at the same alignment and
+// lag, which the run's later captures are compared with
+virtual task calibration_capture(input string what);
+    int buffer;
+    int pairs;
+    capture(ST_OK, buffer);
+    completed_buffer = buffer;
+    check_buffer(what, buffer, 1'b1, calibrated_alignment);
+    pairs = measure_lags(pa_chain, PAIRS);
+    check(pairs == PAIRS, $sformatf("%s: only %0d entries trace to consecutive feedback edges", what, pairs));
+    calibrated_lag = pair_lag[0];
+    for (int entry = 1; entry < pairs; entry++)
+        check(pair_lag[entry] > calibrated_lag - 0.01 && pair_lag[entry] < calibrated_lag + 0.01,
+              $sformatf("%s: entry %0d has lag %0.3f cycles at a fixed phase, entry 0 %0.3f", what, entry,
+                        pair_lag[entry], calibrated_lag));
+    $display("%s: alignment %0d, lag %0.3f cycles", what, calibrated_alignment, calibrated_lag);
+endtask
+
+// A whole capture at a fixed phase whose pairs must sit exactly error cycles
+// from the calibration's lag, at the calibration's alignment
+virtual task expect_capture_at(input string what, input int buffer, input int error);
+    int alignment;
+    int pairs;
+    check_buffer(what, buffer, 1'b1, alignment);
+    check(alignment == calibrated_alignment,
+          $sformatf("%s: alignment %0d, calibration %0d", what, alignment, calibrated_alignment));
+    pairs = measure_lags(pa_chain, PAIRS);
+    check(pairs == PAIRS, $sformatf("%s: only %0d entries trace to consecutive feedback edges", what, pairs));
+    for (int entry = 0; entry < pairs; entry++)
+        if (pair_lag[entry] < calibrated_lag + error - 0.01 || pair_lag[entry] > calibrated_lag + error + 0.01) begin
+            fail($sformatf("%s: entry %0d has lag %0.3f cycles, expected %0.3f (error %0d)", what, entry,
+                           pair_lag[entry], calibrated_lag + error, error));
+            break;
+        end
+endtask
+
+// Lags of the pairs of a capture under a frequency offset. A recorded pair
+// reads a lag error of -3 to +3, so its lag lies less than four cycles from
+// the calibration's, and less than three for the first pair, which reads -2
+// to +2. A capture that ended DRIFT must have met a pair more than three
+// cycles off.
+virtual task check_drift_capture(input string what, input int buffer, input logic [3:0] status, input real bound);
+    int  pairs;
+    real error;
+    real worst;
+    read_capture(buffer, 0, PAIRS - 1);
+    pairs = measure_lags(pa_chain, PAIRS);
+    if (status == ST_OK)
+        check(pairs == PAIRS, $sformatf("%s: only %0d of the entries trace to consecutive references and feedback edges",
+                                        what, pairs));
+    else
+        check(pairs < PAIRS, $sformatf("%s: ended DRIFT but holds %0d consecutive pairs", what, pairs));
+    worst = 0.0;
+    for (int entry = 0; entry < pairs; entry++) begin
+        error = pair_lag[entry] - calibrated_lag;
+        if (error < 0.0 ? -error > worst : error > worst)
+            worst = error < 0.0 ? -error : error;
+        if (error <= -bound || error >= bound || (entry == 0 && (error <= -3.0 || error >= 3.0))) begin
+            fail($sformatf("%s: entry %0d has lag %0.3f cycles, %0.3f from the calibration", what, entry,
+                           pair_lag[entry], error));
+            break;
+        end
+    end
+    if (status == ST_DRIFT) begin
+        check(pairs > 0 && next_known, $sformatf("%s: the pairs of the DRIFT capture were not found", what));
+        error = next_lag - calibrated_lag;
+        check(error > 3.0 || error < -3.0,
+              $sformatf("%s: ended DRIFT after %0d pairs, but the next pair's lag is only %0.3f cycles off", what,
+                        pairs, error));
+    end
+    $display("%s: %s after %0d pairs, lag error up to %0.3f cycles", what, status_name(status), pairs, worst);
+endtask
+
+// ==============================================================================
+//  Run: drift
+// ==============================================================================
+// A capture under a frequency offset, which may end DRIFT where that is
+// allowed. A failed capture leaves its buffer FREE with the pairs it recorded,
+// and that buffer is the one after the last completed capture.
+virtual task drift_capture(input string what, input bit drift_allowed, input real bound, output logic [3:0] status);
+    int          tag;
+    int          buffer;
+    logic [31:0] header;
+    bit          voided;
+    post(command_packet(OP_CAPTURE, 0), ST_OK, 1'b0, 32'h0, tag);
+    while (tag_state[tag] == TAG_QUEUED || tag_state[tag] == TAG_SENT)
+        @(negedge port.clk);
+    if (drift_allowed && tag_header[tag][19:16] == ST_DRIFT)
+        tag_expect[tag] = ST_DRIFT;
+    finish(tag, header, voided);
+    status = header[19:16];
+    if (status == ST_OK) begin
+        buffer = int'(tag_data[tag][0][0]);
+        check(buffer != completed_buffer, $sformatf("%s used buffer %0d, which holds the last completed capture",
+                                                    what, buffer));
+        completed_buffer = buffer;
+    end else begin
+        buffer = 1 - completed_buffer;
+    end
+    if (status == ST_OK || status == ST_DRIFT)
+        check_drift_capture(what, buffer, status, bound);
+endtask
+
+// Captures back to back under a frequency offset for the given cycles. Every
+// capture ends OK, or DRIFT where allowed, pairing stays locked with no slip,
+// and REALIGNS follows the phase that the offset moved
+virtual task drift_span(input string what, input real ppm, input int span, input bit drift_allowed,
+                        input real bound);
+    int          realigns;
+    int          start_realigns;
+    int          drifts;
+    int          captures;
+    longint      start;
+    real         start_ns;
+    real         moved;
+    logic [3:0]  status;
+    logic [31:0] value;
+    read_realigns(start_realigns);
+    realigns     = start_realigns;
+    fb_period_ns = nominal_fb_period() * (1.0 + ppm * 1.0e-6);
+    start        = cycle;
+    start_ns     = $realtime;
+    drifts       = 0;
+    captures     = 0;
+    while (cycle - start < span) begin
+        drift_capture($sformatf("%s capture %0d", what, captures), drift_allowed, bound, status);
+        captures++;
+        if (status == ST_DRIFT)
+            drifts++;
+        read_status(value);
+        check(value[4] == 1'b1 && value[5] == 1'b0 && value[7] == 1'b1,
+              $sformatf("%s: STATUS %h, expected LOCKED and LAG_SET without SLIP_SEEN", what, value));
+        check(status_realigns(value) >= realigns,
+              $sformatf("%s: REALIGNS fell from %0d to %0d", what, realigns, status_realigns(value)));
+        realigns = status_realigns(value);
+        if (status != ST_OK && status != ST_DRIFT)
+            break;
+    end
+    fb_period_ns = nominal_fb_period();
+
+    // Each realignment takes up four cycles of the phase that the offset
+    // moved, and the lag error stays within about five cycles either way
+    moved = ($realtime - start_ns) * ppm * 1.0e-6 / (2.0 * clk_half_ns);
+    if (moved < 0.0)
+        moved = -moved;
+    realigns -= start_realigns;
+    check(realigns >= $ceil((moved - 7.0) / 4.0) && realigns <= $floor((moved + 6.0) / 4.0),
+          $sformatf("%s: %0d realignments while the phase moved %0.2f cycles", what, realigns, moved));
+    $display("%s: %0d captures, %0d ended DRIFT, %0d realignments while the phase moved %0.2f cycles", what,
+             captures, drifts, realigns, moved);
+endtask
+
+// At an offset that moves the lag by more than eight cycles in a capture, the
+// capture must end DRIFT. No realignment is made while it records, and the
+// realignment that fell due follows it.
+virtual task drift_in_capture(input string what, input real ppm);
+    int          tag;
+    int          held_count;
+    int          later_count;
+    logic [31:0] header;
+    logic [31:0] value;
+    bit          voided;
+    fb_period_ns = nominal_fb_period() * (1.0 + ppm * 1.0e-6);
+    post(command_packet(OP_CAPTURE, 0), ST_DRIFT, 1'b0, 32'h0, tag);
+    wait_status($sformatf("CAPTURE recording (%s)", what), STATUS_CAPTURE, 32'h2, 2000);
+    read_realigns(held_count);
+    while (tag_state[tag] == TAG_QUEUED || tag_state[tag] == TAG_SENT) begin
+        read_status(value);
+        if (value[1:0] == 2'd2)
+            check(status_realigns(value) == held_count,
+                  $sformatf("%s: REALIGNS went from %0d to %0d while the capture recorded", what, held_count,
+                            status_realigns(value)));
+        wait_cycles(40);
+    end
+    finish(tag, header, voided);
+    read_realigns(later_count);
+    fb_period_ns = nominal_fb_period();
+    check(later_count > held_count && later_count <= held_count + 2,
+          $sformatf("%s: REALIGNS %0d after the DRIFT capture, %0d while it recorded", what, later_count, held_count));
+    if (header[19:16] == ST_DRIFT)
+        check_drift_capture(what, 1 - completed_buffer, ST_DRIFT, 4.0);
+endtask
+
+// REALIGNS counts up to 255 and holds there under an offset far outside the
+// design range, and the next lock clears it
+virtual task realigns_saturate(input real ppm, input int span);
+    int          realigns;
+    int          previous;
+    longint      full_since;
+    longint      start;
+    logic [31:0] value;
+    fb_period_ns = nominal_fb_period() * (1.0 + ppm * 1.0e-6);
+    previous   = 0;
+    full_since = -1;
+    start      = cycle;
+    while (cycle - start < span && (full_since < 0 || cycle - full_since < 4000)) begin
+        wait_cycles(1500);
+        read_status(value);
+        realigns = status_realigns(value);
+        check(value[4] == 1'b1 && value[5] == 1'b0,
+              $sformatf("STATUS %h at %0.0f ppm: expected LOCKED without SLIP_SEEN", value, ppm));
+        check(realigns >= previous, $sformatf("REALIGNS fell from %0d to %0d at %0.0f ppm", previous, realigns, ppm));
+        if (realigns == 255 && full_since < 0)
+            full_since = cycle;
+        previous = realigns;
+    end
+    check(full_since >= 0 && cycle - full_since >= 4000,
+          $sformatf("REALIGNS %0d after %0d cycles at %0.0f ppm, expected 255 held for 4,000 cycles", previous,
+                    cycle - start, ppm));
+    fb_period_ns = nominal_fb_period();
+    wait_slots(20);
+    select_chain(1'b0);
+    select_chain(1'b1);
+    wait_slots(30);
+    read_realigns(realigns);
+    check(realigns <= 1, $sformatf("REALIGNS %0d after a lock at a fixed phase", realigns));
+endtask
+
+// The feedback phase sits mid-slot, 1.75 cycles after the dac sample changes,
+// and chain 0 calibrates there
+virtual task calibrate_mid_slot(input string what);
+    calibrate_at(what, 2.25);
+endtask
+
+// fb_clk rises the given cycles after a sampling edge, and chain 0 calibrates
+virtual task calibrate_at(input string what, input real offset);
+    int lag;
+    select_chain(1'b0);
+    align_feedback(offset * 2.0 * clk_half_ns);
+    anchor_slots();
+    select_chain(1'b1);
+    wait_lag(what, 400, lag);
+    calibration_capture(what);
+    expect_status_field($sformatf("REALIGNS and SLIP_SEEN after the calibration (%s)", what),
+                        STATUS_REALIGNS | STATUS_SLIP_SEEN | STATUS_LOCKED, STATUS_LOCKED);
+endtask
+
+virtual task run_drift();
+    bit long_run;
+    long_run = $test$plusargs("long");
+    bring_up();
+    tone_setup(6, 18);
+    calibrate_mid_slot("drift calibration");
+    if (long_run) begin
+        drift_span("feedback 100 ppm slow", 100.0, 130000, 1'b0, 3.12);
+        drift_span("feedback 100 ppm fast", -100.0, 130000, 1'b0, 3.12);
+        drift_span("feedback 1500 ppm slow", 1500.0, 60000, 1'b1, 4.0);
+        drift_span("feedback 1500 ppm fast", -1500.0, 60000, 1'b1, 4.0);
+    end else begin
+        drift_span("feedback 1500 ppm slow", 1500.0, 11000, 1'b1, 4.0);
+        drift_span("feedback 1500 ppm fast", -1500.0, 11000, 1'b1, 4.0);
+    end
+    drift_in_capture("feedback 8000 ppm slow", 8000.0);
+    drift_in_capture("feedback 8000 ppm fast", -8000.0);
+    realigns_saturate(50000.0, 40000);
+endtask
+
+// ==============================================================================
+//  Realignment helpers
+// ==============================================================================
+// Lag error at which pairing settles after a phase change of the given
+// cycles at a fixed phase, and whether the lock at that phase needs one
+// realignment to reach it. A lock pair reads an age of 5 to 8, and every
+// pair at a fixed phase reads the same age modulo a sample.
+function int settled_error(int moved);
+    int error;
+    error = ((moved % 4) + 4) % 4;
+    return error > 2 ? error - 4 : error;
+endfunction
+
+function bit lock_realigns(int lag, int moved);
+    int age;
+    age = lag + settled_error(moved);
+    while (age < 5)
+        age += 4;
+    while (age > 8)
+        age -= 4;
+    return age - lag != settled_error(moved);
+endfunction
+
+// Polls REALIGNS until it passes the given count. The realignment must come
+// with the ninth pop after a phase jump of three cycles, so no read taken
+// within 24 cycles of the jumped fb_clk edge may show it, and a read taken
+// 56 cycles after it must. The margins leave the FIFO, synchronizer and
+// register read latencies open.
+virtual task wait_realignment(input string what, input int count);
+    int          tag;
+    logic [31:0] header;
+    logic [31:0] value;
+    logic [31:0] control;
+    bit          voided;
+    longint      last_old;
+    last_old = -1;
+    forever begin
+        post(reg_read_packet(REG_STATUS), ST_OK, 1'b0, 32'h0, tag);
+        finish(tag, header, voided);
+        value = tag_data[tag][0];
+        check_status(value);
+        if (status_realigns(value) > count)
+            break;
+        last_old = tag_transfer[tag];
+        if (cycle > jump_cycle + 200) begin
+            fail($sformatf("%s: REALIGNS still %0d %0d cycles after the phase jump", what, status_realigns(value),
+                           cycle - jump_cycle));
+            return;
+        end
+    end
+    check(status_realigns(value) == count + 1,
+          $sformatf("%s: REALIGNS went from %0d to %0d", what, count, status_realigns(value)));
+    check(tag_transfer[tag] >= jump_cycle + 24 && last_old <= jump_cycle + 56,
+          $sformatf("%s: realignment first read %0d cycles after the jumped fb_clk edge, last read without it at %0d",
+                    what, tag_transfer[tag] - jump_cycle, last_old - jump_cycle));
+endtask
+
+// Reads the first entries of a capture at a fixed phase, which must hold the
+// calibration's alignment at the given lag error
+virtual task expect_capture_start(input string what, input int buffer, input int error, input int entries);
+    int pairs;
+    int alignment;
+    read_capture(buffer, 0, entries - 1);
+    void'(check_capture(what, pa_chain, 0, entries - 1));
+    alignment = align_result;
+    check(alignment == calibrated_alignment,
+          $sformatf("%s: alignment %0d, calibration %0d", what, alignment, calibrated_alignment));
+    pairs = measure_lags(pa_chain, entries);
+    check(pairs == entries, $sformatf("%s: only %0d of %0d entries trace to consecutive feedback edges", what,
+                                      pairs, entries));
+    for (int entry = 0; entry < pairs; entry++)
+        if (pair_lag[entry] < calibrated_lag + error - 0.01 || pair_lag[entry] > calibrated_lag + error + 0.01) begin
+            fail($sformatf("%s: entry %0d has lag %0.3f cycles, expected %0.3f (error %0d)", what, entry,
+                           pair_lag[entry], calibrated_lag + error, error));
+            break;
+        end
+endtask
+
+// After a lock at the jumped phase: the realignment the lock needs, if any,
+// then a capture at the calibration's alignment, where REALIGNS counts only
+// that realignment
+virtual task expect_relock(input string what, input int moved, input bit whole);
+    int          buffer;
+    int          realigns;
+    logic [31:0] value;
+    wait_status($sformatf("LOCKED (%s)", what), STATUS_LOCKED, STATUS_LOCKED, 400);
+    wait_slots(14);
+    capture(ST_OK, buffer);
+    completed_buffer = buffer;
+    if (whole)
+        expect_capture_at(what, buffer, settled_error(moved));
+    else
+        expect_capture_start(what, buffer, settled_error(moved), 8);
+    read_status(value);
+    realigns = status_realigns(value);
+    relock_realignments += int'(lock_realigns(chain_lag[0], moved));
+    $display("%s: L %0d, settled at lag error %0d, %0d realignments since the lock", what, chain_lag[0],
+             settled_error(moved), realigns);
+    check(value[4] == 1'b1 && value[5] == 1'b0 && realigns == int'(lock_realigns(chain_lag[0], moved)),
+          $sformatf("%s: STATUS %h, expected LOCKED, no SLIP_SEEN and %0d realignments since the lock (L %0d)", what,
+                    value, lock_realigns(chain_lag[0], moved), chain_lag[0]));
+endtask
+
+// ==============================================================================
+//  Run: relock
+// ==============================================================================
+// Chain 0 calibrates mid-slot. Each case jumps the feedback phase by three
+// cycles, waits for the realignment it causes and at once switches chains
+// and back, slips, or resets the feedback side. Pairing must return to L and
+// later captures record at the calibration's alignment.
+virtual task relock_case(input string what, input int step, input int kind, inout int moved);
+    int          realigns;
+    int          buffer;
+    int          lag;
+    logic [31:0] value;
+    read_realigns(realigns);
+    jump_feedback(step);
+    moved += step;
+    wait_realignment(what, realigns);
+
+    case (kind)
+        0: begin
+            pa_chain = 1;
+            select_train_chain(1);
+            if (chain_lag[1] == 0) begin
+                expect_no_lag($sformatf("of chain 1 before its first lock (%s)", what));
+                wait_lag(what, 400, lag);
+            end
+            wait_status($sformatf("chain 1 locked (%s)", what), STATUS_LOCKED | STATUS_LAG_SET,
+                        STATUS_LOCKED | STATUS_LAG_SET, 400);
+            pa_chain = 0;
+            select_train_chain(0);
+        end
+        1: begin
+            // Six fb_clk edges are left out, so the queue overflows and the
+            // phase stays where it was
+            jump_feedback(24);
+            wait_status($sformatf("SLIP_SEEN (%s)", what), STATUS_SLIP_SEEN, STATUS_SLIP_SEEN, 200);
+            wait_status($sformatf("LOCKED after the slip (%s)", what), STATUS_LOCKED, STATUS_LOCKED, 400);
+            capture(ST_SLIP, buffer);
+            expect_status_field($sformatf("SLIP_SEEN cleared by the capture (%s)", what), STATUS_SLIP_SEEN, 32'h0);
+        end
+        default: begin
+            set_pin(PIN_FEEDBACK_RESET, 1'b0, 1'b1, clk_half_ns * 0.3);
+            wait_cycles(6);
+            set_pin(PIN_FEEDBACK_RESET, 1'b1, 1'b1, clk_half_ns * 0.3);
+        end
+    endcase
+    expect_relock(what, moved, 1'b1);
+    check(chain_lag[0] != 0, $sformatf("%s: chain 0 lost its lag", what));
+endtask
+
+virtual task run_relock();
+    int moved;
+    int lag;
+    relock_realignments = 0;
+    bring_up();
+    tone_setup(6, 18);
+    calibrate_mid_slot("relock calibration");
+    lag   = chain_lag[0];
+    moved = 0;
+    relock_case("chain switch after a skip", 3, 0, moved);
+    jump_feedback(1);
+    moved += 1;
+    relock_case("slip after a discard", -3, 1, moved);
+    jump_feedback(-1);
+    moved -= 1;
+    relock_case("feedback reset after a skip", 3, 2, moved);
+    jump_feedback(1);
+    moved += 1;
+    relock_case("chain switch after a discard", -3, 0, moved);
+    if ($test$plusargs("long")) begin
+        jump_feedback(-1);
+        moved -= 1;
+        relock_case("slip after a skip", 3, 1, moved);
+        jump_feedback(1);
+        moved += 1;
+        relock_case("feedback reset after a discard", -3, 2, moved);
+    end
+
+    // A lock needs a realignment of its own where the lock age of the jumped
+    // phase lies a sample from L, which takes L = 8 after a discard and L = 5
+    // after a skip. L follows the phase one cycle a cycle, so these offsets
+    // give those lags.
+    core_reset(6);
+    tone_setup(6, 18);
+    calibrate_at("relock calibration at L = 8", 2.25 + ((8 - lag) % 4 + 4) % 4);
+    check(chain_lag[0] == 8, $sformatf("calibrated at %0d where the phase puts 8", chain_lag[0]));
+    moved = 0;
+    relock_case("chain switch after a discard at L = 8", -3, 0, moved);
+    jump_feedback(-1);
+    moved -= 1;
+    relock_case("feedback reset after a discard at L = 8", -3, 2, moved);
+
+    core_reset(6);
+    tone_setup(6, 18);
+    calibrate_at("relock calibration at L = 5", 2.25 + ((5 - lag) % 4 + 4) % 4);
+    check(chain_lag[0] == 5, $sformatf("calibrated at %0d where the phase puts 5", chain_lag[0]));
+    moved = 0;
+    relock_case("slip after a skip at L = 5", 3, 1, moved);
+    jump_feedback(1);
+    moved += 1;
+    relock_case("chain switch after a skip at L = 5", 3, 0, moved);
+    check(relock_realignments >= 4,
+          $sformatf("only %0d of the locks needed a realignment of their own", relock_realignments));
+endtask
+
+// ==============================================================================
+//  Run: realign_resets
+// ==============================================================================
+// A feedback reset with its low time starting the given cycles after the
+// jumped fb_clk edge, and a STATUS read offered in the first cycle after its
+// release. Returns how many realignments the read shows since the lock.
+virtual task feedback_reset_trial(input int offset, inout int moved, output int realigned);
+    int          before_count;
+    int          tag;
+    longint      release_cycle;
+    logic [31:0] header;
+    logic [31:0] value;
+    bit          voided;
+    string       what;
+    what = $sformatf("feedback reset %0d cycles after the jump", offset);
+    read_realigns(before_count);
+    jump_feedback(3);
+    moved += 3;
+    while (cycle < jump_cycle + offset - 1)
+        @(negedge port.clk);
+    set_pin(PIN_FEEDBACK_RESET, 1'b0, 1'b1, clk_half_ns * 0.3);
+    wait_cycles(4);
+    config_hold = 1'b1;
+    post(reg_read_packet(REG_STATUS), ST_OK, 1'b0, 32'h0, tag);
+    set_pin(PIN_FEEDBACK_RESET, 1'b1, 1'b1, clk_half_ns * 0.3);
+    release_cycle = cycle;
+    config_hold   = 1'b0;
+    finish(tag, header, voided);
+    value = tag_data[tag][0];
+    check_status(value);
+    check(tag_transfer[tag] == release_cycle + 1,
+          $sformatf("%s: STATUS read taken %0d cycles after fb_rst_n rose", what, tag_transfer[tag] - release_cycle));
+    realigned = status_realigns(value) - before_count;
+    check(value[1:0] == 2'd0 && value[5] == 1'b0 && value[7] == 1'b1 && (realigned == 0 || realigned == 1),
+          $sformatf("%s: STATUS %h right after the release, expected no capture, no SLIP_SEEN, LAG_SET and %0d or %0d realignments",
+                    what, value, before_count, before_count + 1));
+    expect_relock(what, moved, 1'b0);
+    jump_feedback(1);
+    moved += 1;
+endtask
+
+// A core reset starting the given cycles after the jumped fb_clk edge, with a
+// STATUS read offered from its start. The read must wait for the release and
+// show the reset value. Chain 0 then calibrates again, at the lag of the
+// jumped phase.
+virtual task core_reset_trial(input int offset);
+    int          tag;
+    int          old_lag;
+    int          new_lag;
+    real         old_calibration;
+    longint      release_cycle;
+    logic [31:0] header;
+    bit          voided;
+    string       what;
+    what            = $sformatf("core reset %0d cycles after the jump", offset);
+    old_lag         = chain_lag[0];
+    old_calibration = calibrated_lag;
+    jump_feedback(3);
+    while (cycle < jump_cycle + offset - 1)
+        @(negedge port.clk);
+    assert_core_reset();
+    post(reg_read_packet(REG_STATUS), ST_OK, 1'b1, 32'h0, tag);
+    wait_cycles(5);
+    release_core_reset();
+    release_cycle = cycle;
+    wait_notice();
+    finish(tag, header, voided);
+    check(!voided && tag_transfer[tag] - release_cycle <= 6,
+          $sformatf("%s: STATUS read offered in reset taken %0d cycles after the release", what,
+                    tag_transfer[tag] - release_cycle));
+
+    tone_setup(6, 18);
+    anchor_slots();
+    select_chain(1'b1);
+    wait_lag(what, 400, new_lag);
+
+    // The release restarts the slot, so the phase against it is new, but L
+    // must sit at the lag of a capture as before the reset
+    calibration_capture(what);
+    check(calibrated_lag > old_calibration + new_lag - old_lag - 0.01
+          && calibrated_lag < old_calibration + new_lag - old_lag + 0.01,
+          $sformatf("%s: lag %0.3f cycles at L %0d, %0.3f at L %0d before", what, calibrated_lag, new_lag,
+                    old_calibration, old_lag));
+endtask
+
+virtual task run_realign_resets();
+    int moved;
+    int first;
+    int last;
+    int realigned;
+    int before_pop;
+    int after_pop;
+    int boundary;
+    int spread;
+    first  = $test$plusargs("long") ? 16 : 26;
+    last   = $test$plusargs("long") ? 60 : 42;
+    spread = $test$plusargs("long") ? 12 : 6;
+    void'($value$plusargs("window_first=%d", first));
+    void'($value$plusargs("window_last=%d", last));
+    bring_up();
+    tone_setup(6, 18);
+    calibrate_mid_slot("calibration for the feedback resets");
+    moved      = 0;
+    before_pop = 0;
+    after_pop  = 0;
+    boundary   = -1;
+    for (int offset = first; offset <= last; offset++) begin
+        feedback_reset_trial(offset, moved, realigned);
+        if (realigned == 0) begin
+            before_pop++;
+        end else begin
+            after_pop++;
+            if (boundary < 0)
+                boundary = offset;
+        end
+        $display("feedback reset %0d cycles after the jump: %0d realignments before it", offset, realigned);
+    end
+    check(before_pop > 0 && after_pop > 0,
+          $sformatf("feedback resets from %0d to %0d cycles after the jump: %0d before the realignment, %0d after it; the window missed it",
+                    first, last, before_pop, after_pop));
+
+    // fb_reset_seen follows fb_rst_n by two or three cycles, and rst_n acts
+    // at once, so the core resets start a few cycles ahead of that boundary
+    // and reach past it: from the pop of the eighth pair through the
+    // realignment's own pop
+    if (boundary < 0)
+        boundary = last;
+    for (int offset = boundary - spread; offset <= boundary + spread - 2; offset++)
+        core_reset_trial(offset);
+endtask
+
+// ==============================================================================
+//  Run: realign_capture
+// ==============================================================================
+// A CAPTURE taken the given cycles after the jumped fb_clk edge. Whatever
+// cycle it meets, the realignment is made and counted, and the capture
+// records from a pair after it, at the calibration's alignment. Returns the
+// feedback edge of the first recorded pair, counted from the jumped edge.
+virtual task capture_trial(input int offset, inout int moved, output int first_edge);
+    int          before_count;
+    int          after_count;
+    int          tag;
+    int          buffer;
+    logic [31:0] header;
+    bit          voided;
+    string       what;
+    what = $sformatf("CAPTURE %0d cycles after the jump", offset);
+    read_realigns(before_count);
+    jump_feedback(3);
+    moved += 3;
+    config_hold = 1'b1;
+    post(command_packet(OP_CAPTURE, 0), ST_OK, 1'b0, 32'h0, tag);
+    while (cycle < jump_cycle + offset - 2)
+        @(negedge port.clk);
+    @(posedge port.clk);
+    config_hold = 1'b0;
+    finish(tag, header, voided);
+    check(tag_transfer[tag] == jump_cycle + offset,
+          $sformatf("%s: taken %0d cycles after the jump", what, tag_transfer[tag] - jump_cycle));
+    buffer = int'(tag_data[tag][0][0]);
+    completed_buffer = buffer;
+    expect_capture_start(what, buffer, settled_error(moved), 8);
+    first_edge = pair_edge - jump_edge;
+    read_realigns(after_count);
+    check(after_count == before_count + 1,
+          $sformatf("%s: REALIGNS %0d after the capture, %0d before the jump", what, after_count, before_count));
+    jump_feedback(1);
+    moved += 1;
+endtask
+
+virtual task run_realign_capture();
+    int moved;
+    int first;
+    int last;
+    int first_edge;
+    int previous;
+    int earliest;
+    int plateau;
+    first = $test$plusargs("long") ? 16 : 26;
+    last  = $test$plusargs("long") ? 60 : 42;
+    void'($value$plusargs("window_first=%d", first));
+    void'($value$plusargs("window_last=%d", last));
+    bring_up();
+    tone_setup(6, 18);
+    calibrate_mid_slot("calibration for the captures");
+    moved    = 0;
+    previous = -1;
+    earliest = -1;
+    plateau  = 0;
+    for (int offset = first; offset <= last; offset++) begin
+        capture_trial(offset, moved, first_edge);
+        $display("CAPTURE %0d cycles after the jump: first pair from fb_clk edge %0d after the jumped one", offset,
+                 first_edge);
+        check(first_edge >= previous, $sformatf("CAPTURE %0d cycles after the jump records from edge %0d, an earlier capture from %0d",
+                                                offset, first_edge, previous));
+        if (earliest < 0)
+            earliest = first_edge;
+        if (first_edge == earliest)
+            plateau++;
+        previous = first_edge;
+    end
+
+    // Captures taken before the realignment all record from the same pair,
+    // and later ones from later pairs, so the window held the realignment
+    check(plateau >= 2 && previous > earliest,
+          $sformatf("captures %0d to %0d cycles after the jump: %0d record from the first pair (edge %0d), the last from edge %0d; the window missed the realignment",
+                    first, last, plateau, earliest, previous));
+endtask
+
+// ==============================================================================
+//  Run: realign
+// ==============================================================================
+// The short form of each realignment run, one after another
+virtual task run_realign();
+    run_drift();
+    run_relock();
+    run_realign_resets();
+    run_realign_capture();
+    run_drift_short();
 endtask
 
 // ==============================================================================
@@ -4167,6 +5088,12 @@ function void init_bench();
     file_length       = 0;
     align_result      = 0;
     align_ref_base    = 0;
+    forget_lags();
+    taken_edges       = 0;
+    fb_jump_ns        = 0.0;
+    slot_anchor       = 0;
+    slot_anchor_ns    = 0.0;
+    completed_buffer  = 1;
     for (int tag = 0; tag < 256; tag++) begin
         tag_state[tag]  = TAG_FREE;
         tag_voided[tag] = 1'b0;
@@ -4278,23 +5205,28 @@ endfunction
 
 virtual task run();
     case (test_name)
-        "workload":      run_workload();
-        "datapath":      run_datapath();
-        "window_edges":  run_window_edges();
-        "packets":       run_packets();
-        "capture_phase": run_capture_phase();
-        "capture_idle":  run_capture_idle();
-        "resets":        run_resets();
-        "lut_access":    run_lut_access();
-        "buffers":       run_buffers();
-        "drift":         run_drift();
-        "drift_track":   run_drift_track();
-        "drift_lock":    run_drift_lock();
-        "drift_settle":  run_drift_settle();
-        "drift_outside": run_drift_outside();
-        "references":    run_references();
-        "training":      run_training();
-        default:         fail($sformatf("unknown run %s", test_name));
+        "workload":        run_workload();
+        "datapath":        run_datapath();
+        "window_edges":    run_window_edges();
+        "packets":         run_packets();
+        "capture_phase":   run_capture_phase();
+        "capture_idle":    run_capture_idle();
+        "resets":          run_resets();
+        "lut_access":      run_lut_access();
+        "buffers":         run_buffers();
+        "drift":           run_drift();
+        "drift_short":     run_drift_short();
+        "drift_track":     run_drift_track();
+        "drift_lock":      run_drift_lock();
+        "drift_settle":    run_drift_settle();
+        "drift_outside":   run_drift_outside();
+        "relock":          run_relock();
+        "realign_resets":  run_realign_resets();
+        "realign_capture": run_realign_capture();
+        "realign":         run_realign();
+        "references":      run_references();
+        "training":        run_training();
+        default:           fail($sformatf("unknown run %s", test_name));
     endcase
     end_run();
 endtask
@@ -4384,6 +5316,11 @@ always @(posedge ports.fb_clk)
     if (ready)
         {ports.fb_i, ports.fb_q} <= bench.feedback_edge();
 
+// The sample on the feedback port before the edge is the one taken at it
+always @(posedge ports.fb_clk)
+    if (ready)
+        bench.note_feedback_edge({ports.fb_i, ports.fb_q});
+
 // Both resets fall just after time 0, so they act before the first clk edge
 initial begin
     #0.1;
@@ -4404,9 +5341,11 @@ end
 // current period, so an offset of a few ppm is kept exactly on average although
 // each delay is rounded to the picosecond. Jitter moves single edges and does
 // not accumulate. An alignment request places the next rising edge
-// fb_offset_ns after a sampling edge, which sets the phase against the slot.
+// fb_offset_ns after a sampling edge, which sets the phase against the slot. A
+// phase jump stretches or shortens both halves of one period.
 initial begin
     real rise_ns;
+    real jump_ns;
     wait (ready);
     rise_ns = bench.fb_period_ns * (1.0 / 3.0 + 0.5);
     forever begin
@@ -4418,15 +5357,17 @@ initial begin
             @(posedge ports.clk);
             rise_ns = $realtime + bench.fb_offset_ns;
         end
-        #(rise_ns + bench.feedback_jitter_ns() - $realtime);
-        ports.fb_clk = 1'b1;
-        #(rise_ns + bench.fb_period_ns / 2.0 - $realtime);
+        #(bench.feedback_rise_ns(rise_ns) - $realtime);
+        ports.fb_clk     = 1'b1;
+        jump_ns          = bench.fb_jump_ns;
+        bench.fb_jump_ns = 0.0;
+        #(rise_ns + (bench.fb_period_ns + jump_ns) / 2.0 - $realtime);
         ports.fb_clk = 1'b0;
-        rise_ns += bench.fb_period_ns + bench.feedback_shift_ns();
+        rise_ns += bench.fb_period_ns + jump_ns + bench.feedback_shift_ns();
     end
 end
 
-// Watchdog, whose limit a run may raise to suit its length
+// Watchdog, 3 ms unless +watchdog_ms or the run itself gives a longer limit
 initial begin
     wait (ready);
     while ($realtime < bench.watchdog_ns)
