@@ -3386,7 +3386,7 @@ function void scan_pairs(longint until_cycle);
     int     age;
     int     error;
     int     run_pairs;
-    run_pairs = RUN_PAIRS + (lag_fault == "run" ? 1 : 0);
+    run_pairs = RUN_PAIRS + (lag_fault == "run" ? 40 : 0);
     while (due_edge < 0) begin
         pop = pop_cycle(scan_edge);
         if (pop < 0 || pop > until_cycle)
@@ -3732,7 +3732,7 @@ function int majority_lag(int chain, longint lock_edge, int lock_pairing);
     end
     best = 0;
     for (int index = 1; index < 4; index++)
-        if (counts[index] > counts[best] || lag_fault == "majority" && counts[index] == counts[best])
+        if (counts[index] > counts[best] && !(lag_fault == "majority" && counts[best] > 0))
             best = index;
     $display("calibration pairs of chain %0d from edge %0d read ages 5 to 8 this often: %0d %0d %0d %0d",
              chain, lock_edge, counts[0], counts[1], counts[2], counts[3]);
@@ -4143,8 +4143,9 @@ endtask
 //  Runs
 // ------------------------------------------------------------------------------
 // +lag_fault=NAME gives the bench a wrong expectation on purpose, to show that
-// a check fails: identity, majority, sign, run (realignment after nine pairs),
-// wait and eligible (a pair at a lag error of 3 counts as within two cycles)
+// a check fails: identity, majority (the lowest age read), sign, run
+// (realignment after 48 pairs), wait, and eligible (a pair at a lag error of 3
+// counts as within two cycles)
 function void lag_options(real ppm, real samples);
     if (!$value$plusargs("lag_fault=%s", lag_fault))
         lag_fault = "";
