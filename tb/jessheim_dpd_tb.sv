@@ -864,6 +864,7 @@ real         fb_ppm;
 int          fb_jitter_ps;
 real         fb_shift_ns;
 real         fb_slew_ns;
+bit          fb_untied;
 real         watchdog_ns;
 
 // Edge and slot records
@@ -880,7 +881,11 @@ function void init_feedback_clock();
     fb_jitter_ps  = 0;
     fb_shift_ns   = 0.0;
     fb_slew_ns    = 0.05;
-    watchdog_ns   = 3_000_000.0;
+    fb_untied     = 1'b0;
+    if ($value$plusargs("watchdog_ms=%f", watchdog_ns))
+        watchdog_ns *= 1.0e6;
+    else
+        watchdog_ns = 3_000_000.0;
     fb_edges      = 0;
     clock_checked = 1'b0;
 endfunction
@@ -907,6 +912,19 @@ function real feedback_jitter_ns();
     if (fb_jitter_ps <= 0)
         return 0.0;
     return real'(int'($urandom_range(0, 2 * fb_jitter_ps)) - fb_jitter_ps) / 1000.0;
+endfunction
+
+// Time of a rising edge with its jitter. Where the drift runs ask for it, an
+// edge that would fall on the same picosecond as a clk rising edge comes 1 ps
+// later, because the simulator orders such a pair of edges in no fixed way.
+function real feedback_rise_ns(real ideal_ns);
+    real    rise_ns;
+    longint rise_ps;
+    rise_ns = ideal_ns + feedback_jitter_ns();
+    rise_ps = longint'(rise_ns * 1000.0);
+    if (fb_untied && rise_ps % (2 * half_ps()) == half_ps())
+        rise_ns += 0.001;
+    return rise_ns;
 endfunction
 
 // A requested phase shift is spread over the edges, at most fb_slew_ns each
@@ -1604,6 +1622,14 @@ function void forget_lags();
         chain_lag[chain]    = 0;
         chain_paired[chain] = 1'b0;
     end
+endfunction
+
+function int status_lag(logic [31:0] value);
+    return value[7] ? 5 + int'(value[15:14]) : 0;
+endfunction
+
+function int status_realigns(logic [31:0] value);
+    return int'(value[31:24]);
 endfunction
 
 // Every STATUS read: bit 6 is reserved, LAG is 0 until LAG_SET, and the lag
@@ -3302,7 +3328,7 @@ virtual task run_training();
 endtask
 
 // ==============================================================================
-//  Runs: drift, drift_track, drift_lock, drift_settle, drift_outside
+//  Runs: drift_short, drift_track, drift_lock, drift_settle, drift_outside
 // ==============================================================================
 // Pairing is followed on the bench side as the reference slot less the fb_clk
 // edge of its feedback (the pairing offset). It changes by one at each
@@ -3346,14 +3372,9 @@ int          pairs_misplaced;
 int          captures_made;
 int          captures_drift;
 int          misplaced_phase;
-
-function int status_lag(logic [31:0] value);
-    return int'(value[15:14]) + LAG_BASE;
-endfunction
-
-function int status_realigns(logic [31:0] value);
-    return int'(value[31:24]);
-endfunction
+// Set to -1 outside check_pairs: the simulator took a value assigned before
+// that function's loop as the value after it
+longint      recording_edge = -1;
 
 // ------------------------------------------------------------------------------
 //  Realignment scan
@@ -3364,6 +3385,8 @@ function void scan_pairs(longint until_cycle);
     longint pop;
     int     age;
     int     error;
+    int     run_pairs;
+    run_pairs = RUN_PAIRS + (lag_fault == "run" ? 40 : 0);
     while (due_edge < 0) begin
         pop = pop_cycle(scan_edge);
         if (pop < 0 || pop > until_cycle)
@@ -3372,9 +3395,9 @@ function void scan_pairs(longint until_cycle);
         error = age == NO_AGE ? 8 : age - lag_of[lag_chain];
         run_late  = error >= REALIGN_ERROR ? run_late + 1 : 0;
         run_early = error <= -REALIGN_ERROR ? run_early + 1 : 0;
-        if (run_late >= RUN_PAIRS || run_early >= RUN_PAIRS) begin
+        if (run_late >= run_pairs || run_early >= run_pairs) begin
             due_edge     = scan_edge;
-            due_sign     = run_late >= RUN_PAIRS ? 1 : -1;
+            due_sign     = run_late >= run_pairs ? 1 : -1;
             due_reported = 1'b0;
         end
         scan_edge++;
@@ -3446,8 +3469,10 @@ function void take_status(logic [31:0] value, longint when);
         scan_pairs(when);
     end
     if (due_edge >= 0 && !due_reported && pop_cycle(due_edge + 1) + HOLD_CYCLES < when) begin
-        fail($sformatf("no realignment by cycle %0d, although edge %0d was the eighth pair at a lag error of %0d or more (cycle %0d)",
-                       when, due_edge, due_sign * REALIGN_ERROR, pop_cycle(due_edge)));
+        fail($sformatf("no realignment by cycle %0d, although edge %0d was the eighth pair at a lag error of %0d or more (cycle %0d, FIFO writes %0d ps after a clk edge, ages %0d to %0d against L = %0d)",
+                       when, due_edge, due_sign * REALIGN_ERROR, pop_cycle(due_edge), write_phase_ps(due_edge),
+                       pair_age(lag_chain, due_edge - 7, int'(due_edge - 7) + pairing),
+                       pair_age(lag_chain, due_edge, int'(due_edge) + pairing), lag_of[lag_chain]));
         due_reported = 1'b1;
     end
 endfunction
@@ -3516,7 +3541,6 @@ endfunction
 function void check_pairs(string what, int chain, longint command_cycle, int pairing_before, bit older,
                           output int segments, output int first_pairing);
     longint      rise;
-    longint      first_edge;
     int          reference;
     int          dac;
     int          age;
@@ -3529,97 +3553,105 @@ function void check_pairs(string what, int chain, longint command_cycle, int pai
     int          x_i;
     int          x_q;
     bit          new_segment;
+    bit          usable;
     logic [63:0] word;
     segments      = 0;
     first_pairing = 0;
-    first_edge    = -1;
     misplaced     = 0;
     lag_misses    = 0;
     unknown       = 0;
     rise          = -1;
     for (int entry = 0; entry < PAIRS; entry++) begin
-        if (!capture_read_ok[entry]) begin
+        word   = capture_readback[entry];
+        usable = capture_read_ok[entry];
+        if (!usable) begin
             fail($sformatf("%s: entry %0d was not read", what, entry));
             rise = -1;
-            continue;
         end
-        word        = capture_readback[entry];
-        new_segment = !(rise >= 0 && rise + 1 < fb_edges && fb_edge_value[(rise + 1) % FB_EDGES] == word[23:0]);
-        if (new_segment) begin
-            rise = find_edge(entry);
-            segments++;
-            if (rise < 0 && older && entry > 0) begin
-                unknown++;
-                continue;
+
+        // Feedback edge: the next one, or the start of another recording
+        if (usable) begin
+            new_segment = !(rise >= 0 && rise + 1 < fb_edges && fb_edge_value[(rise + 1) % FB_EDGES] == word[23:0]);
+            if (new_segment) begin
+                rise = find_edge(entry);
+                segments++;
+                if (rise < 0 && older && entry > 0) begin
+                    unknown++;
+                    usable = 1'b0;
+                end else if (rise < 0) begin
+                    fail($sformatf("%s: entry %0d holds feedback %h, which no fb_clk edge since the bring-up carried",
+                                   what, entry, word[23:0]));
+                    usable = 1'b0;
+                end else if (entry > 0) begin
+                    $display("%s: entry %0d starts another recording, at edge %0d", what, entry, rise);
+                end
+            end else begin
+                rise++;
             end
-            if (rise < 0) begin
-                fail($sformatf("%s: entry %0d holds feedback %h, which no fb_clk edge since the bring-up carried",
-                               what, entry, word[23:0]));
-                continue;
-            end
-            if (entry > 0)
-                $display("%s: entry %0d starts another recording, at edge %0d", what, entry, rise);
-        end else begin
-            rise++;
         end
 
         // Reference and feedback
-        x_i       = signed_field(word[51:38], 14);
-        x_q       = signed_field(word[37:24], 14);
-        reference = find_slot(chain, x_i, x_q, slot_count - 1);
-        dac       = fb_edge_dac[rise % FB_EDGES];
-        checks++;
-        if (word[63:59] !== 5'b00001 || word[58:52] != envelope_bin(x_i, x_q, model_scale(), model_shift())
-            || reference < 0 || dac < 0 || fb_edge_chain[rise % FB_EDGES] != chain[0]) begin
-            fail($sformatf("%s entry %0d holds %h: flag %b, bin %0d (expected %0d), reference slot %0d, feedback edge %0d from DAC sample %0d of chain %0d",
-                           what, entry, word, word[59], word[58:52], envelope_bin(x_i, x_q, model_scale(), model_shift()),
-                           reference, rise, dac, fb_edge_chain[rise % FB_EDGES]));
-            continue;
-        end
-        pairs_checked++;
-        if (entry == 0) begin
-            first_pairing = reference - int'(rise);
-            first_edge    = rise;
+        if (usable) begin
+            x_i       = signed_field(word[51:38], 14);
+            x_q       = signed_field(word[37:24], 14);
+            reference = find_slot(chain, x_i, x_q, slot_count - 1);
+            dac       = fb_edge_dac[rise % FB_EDGES];
+            checks++;
+            if (word[63:59] !== 5'b00001 || word[58:52] != envelope_bin(x_i, x_q, model_scale(), model_shift())
+                || reference < 0 || dac < 0 || fb_edge_chain[rise % FB_EDGES] != chain[0]) begin
+                fail($sformatf("%s entry %0d holds %h: flag %b, bin %0d (expected %0d), reference slot %0d, feedback edge %0d from DAC sample %0d of chain %0d",
+                               what, entry, word, word[59], word[58:52], envelope_bin(x_i, x_q, model_scale(), model_shift()),
+                               reference, rise, dac, fb_edge_chain[rise % FB_EDGES]));
+                usable = 1'b0;
+            end
         end
 
-        // Pairing by order inside a recording
-        offset = reference - int'(rise);
-        if (!new_segment)
-            check(offset == segment_pairing,
-                  $sformatf("%s entry %0d pairs reference slot %0d with edge %0d, a pairing offset of %0d after %0d in the same recording",
-                            what, entry, reference, rise, offset, segment_pairing));
-        segment_pairing = offset;
+        if (usable) begin
+            pairs_checked++;
+            offset = reference - int'(rise);
+            if (entry == 0) begin
+                first_pairing = offset;
+                recording_edge    = rise;
+            end
 
-        // Lag that pairing read for this pair
-        age   = pair_age(chain, rise, reference);
-        error = age == NO_AGE ? 99 : age - lag_of[chain];
-        if (age != NO_AGE && (error < 0 ? -error : error) > figure_lag_error)
-            figure_lag_error = error < 0 ? -error : error;
-        checks++;
-        if (error > REALIGN_ERROR || error < -REALIGN_ERROR) begin
-            if (lag_misses == 0)
-                fail($sformatf("%s entry %0d: reference slot %0d pushed in cycle %0d, its feedback (edge %0d) popped in cycle %0d, a lag of %0d against L = %0d",
-                               what, entry, reference, push_cycle(chain, reference), rise, pop_cycle(rise), age,
-                               lag_of[chain]));
-            lag_misses++;
-        end else if (entry == 0 && (error > RECORD_ERROR || error < -RECORD_ERROR)) begin
-            fail($sformatf("%s: the first recorded pair (edge %0d, pop cycle %0d) has a lag error of %0d",
-                           what, rise, pop_cycle(rise), error));
-        end
+            // Pairing by order inside a recording
+            if (!new_segment)
+                check(offset == segment_pairing,
+                      $sformatf("%s entry %0d pairs reference slot %0d with edge %0d, a pairing offset of %0d after %0d in the same recording",
+                                what, entry, reference, rise, offset, segment_pairing));
+            segment_pairing = offset;
 
-        // Feedback made from the DAC sample that the reference answers at the
-        // calibrated alignment
-        checks++;
-        if (reference - dac != align_of[chain] + (lag_fault == "identity" ? 1 : 0)) begin
-            if (misplaced_phase == 0)
-                fail($sformatf("%s entry %0d pairs reference slot %0d with the feedback of DAC sample %0d (edge %0d, pop cycle %0d): %0d slots from the calibrated alignment, at a lag error of %0d",
-                               what, entry, reference, dac, rise, pop_cycle(rise), reference - dac - align_of[chain],
-                               error));
-            else if (misplaced == 0)
-                $display("%s entry %0d: reference slot %0d with the feedback of DAC sample %0d, %0d slots from the calibrated alignment, at a lag error of %0d",
-                         what, entry, reference, dac, reference - dac - align_of[chain], error);
-            misplaced++;
-            misplaced_phase++;
+            // Lag that pairing read for this pair
+            age   = pair_age(chain, rise, reference);
+            error = age == NO_AGE ? 99 : age - lag_of[chain];
+            if (age != NO_AGE && (error < 0 ? -error : error) > figure_lag_error)
+                figure_lag_error = error < 0 ? -error : error;
+            checks++;
+            if (error > REALIGN_ERROR || error < -REALIGN_ERROR) begin
+                if (lag_misses == 0)
+                    fail($sformatf("%s entry %0d: reference slot %0d pushed in cycle %0d, its feedback (edge %0d) popped in cycle %0d, a lag of %0d against L = %0d",
+                                   what, entry, reference, push_cycle(chain, reference), rise, pop_cycle(rise), age,
+                                   lag_of[chain]));
+                lag_misses++;
+            end else if (entry == 0 && (error > RECORD_ERROR || error < -RECORD_ERROR)) begin
+                fail($sformatf("%s: the first recorded pair (edge %0d, pop cycle %0d) has a lag error of %0d",
+                               what, rise, pop_cycle(rise), error));
+            end
+
+            // Feedback made from the DAC sample that the reference answers at
+            // the calibrated alignment
+            checks++;
+            if (reference - dac != align_of[chain] + (lag_fault == "identity" ? 1 : 0)) begin
+                if (misplaced_phase == 0)
+                    fail($sformatf("%s entry %0d pairs reference slot %0d with the feedback of DAC sample %0d (edge %0d, pop cycle %0d): %0d slots from the calibrated alignment, at a lag error of %0d",
+                                   what, entry, reference, dac, rise, pop_cycle(rise), reference - dac - align_of[chain],
+                                   error));
+                else if (misplaced == 0)
+                    $display("%s entry %0d: reference slot %0d with the feedback of DAC sample %0d, %0d slots from the calibrated alignment, at a lag error of %0d",
+                             what, entry, reference, dac, reference - dac - align_of[chain], error);
+                misplaced++;
+                misplaced_phase++;
+            end
         end
     end
     pairs_misplaced += misplaced;
@@ -3628,21 +3660,24 @@ function void check_pairs(string what, int chain, longint command_cycle, int pai
     if (misplaced > 1 || lag_misses > 1)
         $display("%s: %0d pairs away from the calibrated alignment, %0d with a lag error beyond %0d", what,
                  misplaced, lag_misses, REALIGN_ERROR);
+    if (recording_edge >= 0)
+        $display("%s: recording from edge %0d (pop cycle %0d) at a lag error of %0d, command in cycle %0d, pairing offset %0d after %0d",
+                 what, recording_edge, pop_cycle(recording_edge), pair_age(chain, recording_edge, int'(recording_edge) + first_pairing)
+                 - lag_of[chain], command_cycle, first_pairing, pairing_before);
 
     // No pair within two cycles of L was passed over before the first
-    if (command_cycle >= 0 && first_edge > 0) begin
-        for (rise = last_popped(command_cycle + 3) + 1; rise < first_edge; rise++) begin
-            if (first_pairing == pairing_before - 1 && rise == first_edge - 1)
-                continue;
-            age   = pair_age(chain, rise, int'(rise) + pairing_before);
-            error = age - lag_of[chain];
-            if (lag_fault == "eligible")
-                error = error > 0 ? error - 1 : error + 1;
-            check(age != NO_AGE && (error > RECORD_ERROR || error < -RECORD_ERROR),
-                  $sformatf("%s: the pair of edge %0d (pop cycle %0d, lag error %0d) came after the command (cycle %0d) and was passed over; recording began at edge %0d",
-                            what, rise, pop_cycle(rise), error, command_cycle, first_edge));
-        end
-    end
+    if (command_cycle >= 0 && recording_edge > 0)
+        for (rise = last_popped(command_cycle + 3) + 1; rise < recording_edge; rise++)
+            if (!(first_pairing == pairing_before - 1 && rise == recording_edge - 1)) begin
+                age   = pair_age(chain, rise, int'(rise) + pairing_before);
+                error = age - lag_of[chain];
+                if (lag_fault == "eligible")
+                    error = error > 0 ? error - 1 : error + 1;
+                check(age != NO_AGE && (error > RECORD_ERROR || error < -RECORD_ERROR),
+                      $sformatf("%s: the pair of edge %0d (pop cycle %0d, lag error %0d) came after the command (cycle %0d) and was passed over; recording began at edge %0d",
+                                what, rise, pop_cycle(rise), error, command_cycle, recording_edge));
+            end
+    recording_edge = -1;
 endfunction
 
 // ------------------------------------------------------------------------------
@@ -3697,7 +3732,7 @@ function int majority_lag(int chain, longint lock_edge, int lock_pairing);
     end
     best = 0;
     for (int index = 1; index < 4; index++)
-        if (counts[index] > counts[best] || lag_fault == "majority" && counts[index] == counts[best])
+        if (counts[index] > counts[best] && !(lag_fault == "majority" && counts[best] > 0))
             best = index;
     $display("calibration pairs of chain %0d from edge %0d read ages 5 to 8 this often: %0d %0d %0d %0d",
              chain, lock_edge, counts[0], counts[1], counts[2], counts[3]);
@@ -3926,6 +3961,7 @@ virtual task lag_bring_up(input int chain, input real offset_ns, input int jitte
     set_offset_ppm(0.0);
     fb_jitter_ps = 0;
     fb_shift_ns  = 0.0;
+    fb_untied    = 1'b1;
     bring_up();
     tone_setup(6, 18);
     align_feedback(offset_ns);
@@ -4031,44 +4067,45 @@ virtual task wait_lag_error(input int error, input int count, input int limit);
     check(run >= count, $sformatf("the lag error did not reach %0d within %0d cycles", error, limit));
 endtask
 
-// Moves the feedback phase so that the FIFO writes fall on clk edges where
-// pairs read a lag error of +2 or +3 alike
-virtual task settle_at_edge();
-    longint rise;
-    longint period;
-    int     age;
+// Moves the feedback phase so that the FIFO writes fall offset_ps after the
+// clk edges where pairs read a lag error of +2 just before and +3 at or after.
+// The phase is taken from an edge without jitter, and the pairing from a
+// fresh poll.
+virtual task settle_at_edge(input int offset_ps, input int jitter_ps);
+    logic [31:0] value;
+    longint      when;
+    longint      rise;
+    longint      period;
+    int          age;
+    fb_jitter_ps = 0;
+    wait_cycles(24);
+    poll_status(value, when);
     rise   = last_popped(cycle);
     age    = pair_age(lag_chain, rise, int'(rise) + pairing);
     period = 2 * half_ps();
-    fb_jitter_ps = 0;
-    fb_shift_ns  = real'((lag_of[lag_chain] + REALIGN_ERROR - age) * period - write_phase_ps(rise)) / 1000.0;
+    fb_shift_ns = real'((lag_of[lag_chain] + REALIGN_ERROR - age) * period - write_phase_ps(rise) + offset_ps) / 1000.0;
     while (fb_shift_ns != 0.0)
         @(negedge port.clk);
-    wait_cycles(40);
-    fb_jitter_ps = 3;
+    wait_cycles(24);
+    fb_jitter_ps = jitter_ps;
 endtask
 
 virtual task settle_part(input int captures);
-    logic [31:0] value;
-    longint      when;
-    int          seen;
+    int seen;
     lag_bring_up(0, clean_offset_ns(), 0);
     realign_sign = 1;
-    settle_at_edge();
+    settle_at_edge(0, 3);
     for (int round = 0; round < captures; round++) begin
         seen = realigns_seen;
         capture_pairs($sformatf("capture %0d at the +2/+3 edge", round), 1'b0);
         idle_polling(300);
         if (realigns_seen != seen)
-            settle_at_edge();
+            settle_at_edge(0, 3);
     end
 
-    // Offset reversal while a capture waits at +3, from just below the edge
+    // Offset reversal while a capture waits at +3, from 20 ps below the edge
     for (int round = 0; round < captures; round++) begin
-        settle_at_edge();
-        fb_jitter_ps = 0;
-        fb_shift_ns  = -0.02;
-        wait_cycles(40);
+        settle_at_edge(-20, 0);
         set_offset_ppm(-100.0);
         wait_lag_error(REALIGN_ERROR, 2, 4000);
         fork
@@ -4082,6 +4119,7 @@ virtual task settle_part(input int captures);
         join
         idle_polling(300);
     end
+    fb_jitter_ps = 0;
 endtask
 
 virtual task outside_part(input real ppm, input real samples);
@@ -4104,6 +4142,10 @@ endtask
 // ------------------------------------------------------------------------------
 //  Runs
 // ------------------------------------------------------------------------------
+// +lag_fault=NAME gives the bench a wrong expectation on purpose, to show that
+// a check fails: identity, majority (the lowest age read), sign, run
+// (realignment after 48 pairs), wait, and eligible (a pair at a lag error of 3
+// counts as within two cycles)
 function void lag_options(real ppm, real samples);
     if (!$value$plusargs("lag_fault=%s", lag_fault))
         lag_fault = "";
@@ -4126,7 +4168,10 @@ endfunction
 
 // Watchdog for a run of about this many cycles
 function void lag_watchdog(real cycles);
-    watchdog_ns = (1.5 * cycles + 200_000.0) * 2.0 * clk_half_ns;
+    real limit_ns;
+    limit_ns = (1.5 * cycles + 200_000.0) * 2.0 * clk_half_ns;
+    if (limit_ns > watchdog_ns)
+        watchdog_ns = limit_ns;
 endfunction
 
 function void lag_figures();
@@ -4173,7 +4218,7 @@ virtual task run_drift_outside();
 endtask
 
 // Short versions of the runs above
-virtual task run_drift();
+virtual task run_drift_short();
     lag_options(100.0, 1.0);
     lag_watchdog(260_000.0);
     lock_part($urandom_range(0, 3), 1);
@@ -4190,17 +4235,23 @@ endtask
 // ==============================================================================
 //  Feedback edges and pair lags
 // ==============================================================================
-// A recorded pair is traced to the fb_clk edge record of its feedback, and
-// its lag is the time from its reference's sampling edge to the edge at which
-// the port register took the sample, one edge after it was driven. The design
-// reads the same lag through its synchronizers, less than one cycle off, so
-// lags are compared with the lag of a capture at the calibration.
-longint      jump_edge;
+// Each fb_clk rising edge is kept with the sample that the design takes at it.
+// A recorded pair is traced to its edge through the run of samples, and its
+// lag is the time from its reference's sampling edge to that fb_clk edge. The
+// design reads the same lag through its synchronizers, less than one cycle
+// off, so lags are compared with the lag of a capture at the calibration.
+localparam int TAKEN_EDGES = 65536;
+
+real         taken_time  [TAKEN_EDGES];
+logic [23:0] taken_value [TAKEN_EDGES];
+int          taken_edges;
+real         fb_jump_ns;
+int          jump_edge;
 longint      jump_cycle;
 real         slot_anchor_ns;
 int          slot_anchor;
 real         pair_lag [PAIRS];
-longint      pair_edge;
+int          pair_edge;
 int          pair_slot;
 real         next_lag;
 bit          next_known;
@@ -4209,8 +4260,10 @@ int          calibrated_alignment;
 int          relock_realignments;
 int          completed_buffer;
 
-function real taken_time(longint index);
-    return real'(fb_edge_ps[(index + 1) % FB_EDGES]) / 1000.0;
+function void note_feedback_edge(logic [23:0] value);
+    taken_time[taken_edges % TAKEN_EDGES]  = $realtime;
+    taken_value[taken_edges % TAKEN_EDGES] = value;
+    taken_edges++;
 endfunction
 
 function real nominal_fb_period();
@@ -4221,23 +4274,8 @@ function real slot_time(int slot);
     return slot_anchor_ns + 8.0 * clk_half_ns * (slot - slot_anchor);
 endfunction
 
-function real edge_lag(longint index, int slot);
-    return (taken_time(index) - slot_time(slot)) / (2.0 * clk_half_ns);
-endfunction
-
-// A clean fb_clk at the nominal period, whatever an earlier run left
-function void clean_feedback_clock();
-    set_offset_ppm(0.0);
-    fb_jitter_ps = 0;
-    fb_shift_ns  = 0.0;
-    fb_slew_ns   = 0.05;
-endfunction
-
-function void extend_watchdog(real cycles);
-    real limit_ns;
-    limit_ns = $realtime + cycles * 2.0 * clk_half_ns;
-    if (watchdog_ns < limit_ns)
-        watchdog_ns = limit_ns;
+function real edge_lag(int index, int slot);
+    return (taken_time[index % TAKEN_EDGES] - slot_time(slot)) / (2.0 * clk_half_ns);
 endfunction
 
 // The sampling edges of the slots since the last core reset
@@ -4250,44 +4288,28 @@ virtual task anchor_slots();
     slot_anchor_ns = $realtime;
 endtask
 
-// Moves the fb_clk phase by the given cycles at one edge, or at two edges of
-// half the move each when it is negative, since a rising edge cannot come
-// before the falling edge ahead of it
+// The fb_clk rising edge after next comes the given cycles later than the
+// period puts it, or earlier when negative
 virtual task jump_feedback(input real cycles);
-    longint edges;
-    int     steps;
-    real    interval;
-    real    saved_slew;
-    steps       = cycles < 0.0 ? 2 : 1;
-    saved_slew  = fb_slew_ns;
-    fb_slew_ns  = (cycles < 0.0 ? -cycles : cycles) / steps * 2.0 * clk_half_ns + 0.001;
-    fb_shift_ns = cycles * 2.0 * clk_half_ns;
-    while (fb_shift_ns > 0.001 || fb_shift_ns < -0.001)
+    int   edges;
+    real  interval;
+    edges      = taken_edges;
+    fb_jump_ns = cycles * 2.0 * clk_half_ns;
+    while (taken_edges < edges + 2)
         @(negedge port.clk);
-    fb_shift_ns = 0.0;
-    fb_slew_ns  = saved_slew;
-
-    // The last edge that the move put off its period is the jumped edge
-    edges = fb_edges;
-    while (fb_edges < edges + 2)
-        @(negedge port.clk);
-    jump_edge = fb_edges - 1;
-    while (jump_edge > edges - 4
-           && fb_edge_ps[jump_edge % FB_EDGES] - fb_edge_ps[(jump_edge - 1) % FB_EDGES] > longint'(fb_period_ns * 1000.0) - 5
-           && fb_edge_ps[jump_edge % FB_EDGES] - fb_edge_ps[(jump_edge - 1) % FB_EDGES] < longint'(fb_period_ns * 1000.0) + 5)
-        jump_edge--;
-    jump_cycle = cycle - longint'(($realtime - real'(fb_edge_ps[jump_edge % FB_EDGES]) / 1000.0) / (2.0 * clk_half_ns));
-    interval   = real'(fb_edge_ps[jump_edge % FB_EDGES] - fb_edge_ps[(jump_edge - steps) % FB_EDGES]) / 1000.0;
-    check(interval > steps * fb_period_ns + cycles * 2.0 * clk_half_ns - 0.01
-          && interval < steps * fb_period_ns + cycles * 2.0 * clk_half_ns + 0.01,
-          $sformatf("feedback phase jump of %0.2f cycles gave %0.3f ns over %0d fb_clk periods", cycles, interval, steps));
+    jump_edge  = taken_edges - 1;
+    jump_cycle = cycle;
+    interval   = taken_time[jump_edge % TAKEN_EDGES] - taken_time[(jump_edge - 1) % TAKEN_EDGES];
+    check(interval > fb_period_ns + cycles * 2.0 * clk_half_ns - 0.01
+          && interval < fb_period_ns + cycles * 2.0 * clk_half_ns + 0.01,
+          $sformatf("feedback phase jump of %0.2f cycles gave an fb_clk period of %0.3f ns", cycles, interval));
 endtask
 
 // Traces entries 0 on of capture_readback to their fb_clk edges and leaves
 // the lag of each pair in pair_lag. Returns how many entries from 0 hold
 // consecutive references of the chain paired with consecutive edges.
 function int measure_lags(int chain, int count);
-    longint      found;
+    int          found;
     int          length;
     int          slot;
     bit          match;
@@ -4306,12 +4328,12 @@ function int measure_lags(int chain, int count);
 
     // Newest edge that carries entry 0 and is followed by entries 1 to 3
     found = -1;
-    for (int back = 5; back < FB_EDGES - PAIRS && back <= fb_edges && found < 0; back++) begin
+    for (int back = 4; back < TAKEN_EDGES - PAIRS && back <= taken_edges && found < 0; back++) begin
         match = 1'b1;
         for (int entry = 0; entry < 4 && match; entry++)
-            match = fb_edge_value[(fb_edges - back + entry) % FB_EDGES] == capture_readback[entry][23:0];
+            match = taken_value[(taken_edges - back + entry) % TAKEN_EDGES] == capture_readback[entry][23:0];
         if (match)
-            found = fb_edges - back;
+            found = taken_edges - back;
     end
     if (found < 0)
         return 0;
@@ -4326,12 +4348,12 @@ function int measure_lags(int chain, int count);
             || word[51:24] !== {sample[29:16], sample[13:0]}
             || word[58:52] != envelope_bin(signed_field(word[51:38], 14), signed_field(word[37:24], 14),
                                            model_scale(), model_shift())
-            || found + entry + 1 >= fb_edges || fb_edge_value[(found + entry) % FB_EDGES] !== word[23:0])
+            || found + entry >= taken_edges || taken_value[(found + entry) % TAKEN_EDGES] !== word[23:0])
             break;
         pair_lag[entry] = edge_lag(found + entry, slot);
         length++;
     end
-    if (found + length + 1 < fb_edges) begin
+    if (found + length < taken_edges) begin
         next_lag   = edge_lag(found + length, pair_slot + length);
         next_known = 1'b1;
     end
@@ -4412,7 +4434,7 @@ virtual task check_drift_capture(input string what, input int buffer, input logi
 endtask
 
 // ==============================================================================
-//  Run: realign_drift
+//  Run: drift
 // ==============================================================================
 // A capture under a frequency offset, which may end DRIFT where that is
 // allowed. A failed capture leaves its buffer FREE with the pairs it recorded,
@@ -4457,7 +4479,7 @@ virtual task drift_span(input string what, input real ppm, input int span, input
     logic [31:0] value;
     read_realigns(start_realigns);
     realigns     = start_realigns;
-    set_offset_ppm(-ppm);
+    fb_period_ns = nominal_fb_period() * (1.0 + ppm * 1.0e-6);
     start        = cycle;
     start_ns     = $realtime;
     drifts       = 0;
@@ -4476,7 +4498,7 @@ virtual task drift_span(input string what, input real ppm, input int span, input
         if (status != ST_OK && status != ST_DRIFT)
             break;
     end
-    set_offset_ppm(0.0);
+    fb_period_ns = nominal_fb_period();
 
     // Each realignment takes up four cycles of the phase that the offset
     // moved, and the lag error stays within about five cycles either way
@@ -4500,7 +4522,7 @@ virtual task drift_in_capture(input string what, input real ppm);
     logic [31:0] header;
     logic [31:0] value;
     bit          voided;
-    set_offset_ppm(-ppm);
+    fb_period_ns = nominal_fb_period() * (1.0 + ppm * 1.0e-6);
     post(command_packet(OP_CAPTURE, 0), ST_DRIFT, 1'b0, 32'h0, tag);
     wait_status($sformatf("CAPTURE recording (%s)", what), STATUS_CAPTURE, 32'h2, 2000);
     read_realigns(held_count);
@@ -4514,7 +4536,7 @@ virtual task drift_in_capture(input string what, input real ppm);
     end
     finish(tag, header, voided);
     read_realigns(later_count);
-    set_offset_ppm(0.0);
+    fb_period_ns = nominal_fb_period();
     check(later_count > held_count && later_count <= held_count + 2,
           $sformatf("%s: REALIGNS %0d after the DRIFT capture, %0d while it recorded", what, later_count, held_count));
     if (header[19:16] == ST_DRIFT)
@@ -4529,7 +4551,7 @@ virtual task realigns_saturate(input real ppm, input int span);
     longint      full_since;
     longint      start;
     logic [31:0] value;
-    set_offset_ppm(-ppm);
+    fb_period_ns = nominal_fb_period() * (1.0 + ppm * 1.0e-6);
     previous   = 0;
     full_since = -1;
     start      = cycle;
@@ -4547,7 +4569,7 @@ virtual task realigns_saturate(input real ppm, input int span);
     check(full_since >= 0 && cycle - full_since >= 4000,
           $sformatf("REALIGNS %0d after %0d cycles at %0.0f ppm, expected 255 held for 4,000 cycles", previous,
                     cycle - start, ppm));
-    set_offset_ppm(0.0);
+    fb_period_ns = nominal_fb_period();
     wait_slots(20);
     select_chain(1'b0);
     select_chain(1'b1);
@@ -4575,11 +4597,9 @@ virtual task calibrate_at(input string what, input real offset);
                         STATUS_REALIGNS | STATUS_SLIP_SEEN | STATUS_LOCKED, STATUS_LOCKED);
 endtask
 
-virtual task run_realign_drift();
+virtual task run_drift();
     bit long_run;
     long_run = $test$plusargs("long");
-    clean_feedback_clock();
-    extend_watchdog(long_run ? 700000.0 : 200000.0);
     bring_up();
     tone_setup(6, 18);
     calibrate_mid_slot("drift calibration");
@@ -4629,6 +4649,7 @@ virtual task wait_realignment(input string what, input int count);
     int          tag;
     logic [31:0] header;
     logic [31:0] value;
+    logic [31:0] control;
     bit          voided;
     longint      last_old;
     last_old = -1;
@@ -4752,8 +4773,6 @@ virtual task run_relock();
     int moved;
     int lag;
     relock_realignments = 0;
-    clean_feedback_clock();
-    extend_watchdog(400000.0);
     bring_up();
     tone_setup(6, 18);
     calibrate_mid_slot("relock calibration");
@@ -4904,8 +4923,6 @@ virtual task run_realign_resets();
     spread = $test$plusargs("long") ? 12 : 6;
     void'($value$plusargs("window_first=%d", first));
     void'($value$plusargs("window_last=%d", last));
-    clean_feedback_clock();
-    extend_watchdog(400000.0);
     bring_up();
     tone_setup(6, 18);
     calibrate_mid_slot("calibration for the feedback resets");
@@ -4989,8 +5006,6 @@ virtual task run_realign_capture();
     last  = $test$plusargs("long") ? 60 : 42;
     void'($value$plusargs("window_first=%d", first));
     void'($value$plusargs("window_last=%d", last));
-    clean_feedback_clock();
-    extend_watchdog(400000.0);
     bring_up();
     tone_setup(6, 18);
     calibrate_mid_slot("calibration for the captures");
@@ -5021,13 +5036,13 @@ endtask
 // ==============================================================================
 //  Run: realign
 // ==============================================================================
-// The short form of each drift and realignment run, one after another
+// The short form of each realignment run, one after another
 virtual task run_realign();
     run_drift();
-    run_realign_drift();
     run_relock();
     run_realign_resets();
     run_realign_capture();
+    run_drift_short();
 endtask
 
 // ==============================================================================
@@ -5075,6 +5090,8 @@ function void init_bench();
     align_result      = 0;
     align_ref_base    = 0;
     forget_lags();
+    taken_edges       = 0;
+    fb_jump_ns        = 0.0;
     slot_anchor       = 0;
     slot_anchor_ns    = 0.0;
     completed_buffer  = 1;
@@ -5199,11 +5216,11 @@ virtual task run();
         "lut_access":      run_lut_access();
         "buffers":         run_buffers();
         "drift":           run_drift();
+        "drift_short":     run_drift_short();
         "drift_track":     run_drift_track();
         "drift_lock":      run_drift_lock();
         "drift_settle":    run_drift_settle();
         "drift_outside":   run_drift_outside();
-        "realign_drift":   run_realign_drift();
         "relock":          run_relock();
         "realign_resets":  run_realign_resets();
         "realign_capture": run_realign_capture();
@@ -5300,6 +5317,11 @@ always @(posedge ports.fb_clk)
     if (ready)
         {ports.fb_i, ports.fb_q} <= bench.feedback_edge();
 
+// The sample on the feedback port before the edge is the one taken at it
+always @(posedge ports.fb_clk)
+    if (ready)
+        bench.note_feedback_edge({ports.fb_i, ports.fb_q});
+
 // Both resets fall just after time 0, so they act before the first clk edge
 initial begin
     #0.1;
@@ -5320,9 +5342,11 @@ end
 // current period, so an offset of a few ppm is kept exactly on average although
 // each delay is rounded to the picosecond. Jitter moves single edges and does
 // not accumulate. An alignment request places the next rising edge
-// fb_offset_ns after a sampling edge, which sets the phase against the slot.
+// fb_offset_ns after a sampling edge, which sets the phase against the slot. A
+// phase jump stretches or shortens both halves of one period.
 initial begin
     real rise_ns;
+    real jump_ns;
     wait (ready);
     rise_ns = bench.fb_period_ns * (1.0 / 3.0 + 0.5);
     forever begin
@@ -5334,21 +5358,19 @@ initial begin
             @(posedge ports.clk);
             rise_ns = $realtime + bench.fb_offset_ns;
         end
-        #(rise_ns + bench.feedback_jitter_ns() - $realtime);
-        ports.fb_clk = 1'b1;
-        #(rise_ns + bench.fb_period_ns / 2.0 - $realtime);
+        #(bench.feedback_rise_ns(rise_ns) - $realtime);
+        ports.fb_clk     = 1'b1;
+        jump_ns          = bench.fb_jump_ns;
+        bench.fb_jump_ns = 0.0;
+        #(rise_ns + (bench.fb_period_ns + jump_ns) / 2.0 - $realtime);
         ports.fb_clk = 1'b0;
-        rise_ns += bench.fb_period_ns + bench.feedback_shift_ns();
+        rise_ns += bench.fb_period_ns + jump_ns + bench.feedback_shift_ns();
     end
 end
 
-// Watchdog, whose limit a run may raise to suit its length, as may
-// +watchdog_ms for a long run
+// Watchdog, 3 ms unless +watchdog_ms or the run itself gives a longer limit
 initial begin
-    real limit_ms;
     wait (ready);
-    if ($value$plusargs("watchdog_ms=%f", limit_ms))
-        bench.watchdog_ns = limit_ms * 1.0e6;
     while ($realtime < bench.watchdog_ns)
         #(100_000.0);
     bench.fail($sformatf("watchdog: the run did not end within %0.3f ms", bench.watchdog_ns / 1.0e6));
