@@ -576,8 +576,10 @@ lag error is formed on the pair after the eighth.
 
 Two run counts of 0 to 8 follow the pairs once LAG_SET is 1. RUN_LATE counts
 consecutive pairs with e of +3 or more, and RUN_EARLY consecutive pairs with e of -3 or
-less. A pair outside the run clears its count, and a count of 8 holds until the
-realignment. While no capture is recording, the first pop after RUN_LATE reaches 8
+less. A pair outside the run clears its count, and a count of 8 stops counting until
+the realignment. A count of 8 that waits for a capture to end is cleared like any
+other by a pair outside its run, so no realignment follows a run that the lag has
+left. While no capture is recording, the first pop after RUN_LATE reaches 8
 skips the oldest queued reference: it pairs with the second oldest and takes both. The
 first pop after RUN_EARLY reaches 8 is discarded unpaired and the queue keeps its
 references. Either action is a realignment. It clears both run counts and adds one to
