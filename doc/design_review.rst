@@ -6,7 +6,8 @@ with its severity, the change that answers it and the test or run that covers it
 to DR-11 were found in the first plan, before design work, SR-1 to SR-4 in the
 revised plan, VR-1 when the testbench was extended to catch mutants after RTL
 freeze, R-1 to R-6 in the review of the signed-off design, and GR-1 to GR-5 in the
-review of the register-group clock gating plan for release 1.1. The run names are
+review of the register-group clock gating plan for release 1.1, and DE-1 to DE-8 in
+the review of the plan for realigned pairing and its ECO in release 1.2. The run names are
 those of the testbench, listed in the specification, section 11.
 
 1 Findings
@@ -265,6 +266,92 @@ The findings are listed in the table below.
      - Synthesis infers no gates, and every gate is an instance of the RTL.
      - synthesis settings, ``make gating-share`` (no gate that the RTL does not
        name)
+   * - DE-1
+     - A chain locks at age 4 and D is found from a capture. At +20 ppm a later
+       skip leaves its ages cycling 3 to 7. Software trains the other chain and
+       selects the first again at a phase where the calibrated pairing reads 3:
+       the lock takes the reference one slot older (age 7), which becomes age0,
+       and captures then pass OK with every pair a sample away from the one D was
+       found with. A slip or a feedback reset, which automatic mode retries at
+       once, does the same.
+     - serious
+     - Each chain keeps a lag L (4 to 7 cycles) from its first lock after a core
+       reset, and the lag error is counted from L, never from the age at a lock.
+       The realignment rule returns any relock to L within eight pairs, and
+       captures wait for it (specification, section 4.2).
+     - relock (chain switch and back, slip and feedback reset just after a
+       realignment), drift_track at +-20 and +-100 ppm
+   * - DE-2
+     - A capture that waits on a pair outside two cycles of the lag would end its
+       wait only on a realignment, which needs eight pairs in a row at three
+       cycles. With the offset turning and the lag settling at +2, or the edge
+       where pairs read 2 and 3 alike, the capture waits for hundreds of pairs or
+       for ever, with STATUS.CAPTURE at 1, no error, and training stopped.
+     - serious
+     - A waiting capture tests every pair and records from the first within two
+       cycles of L. A waiting capture does not hold back a realignment.
+     - drift_lock, drift_settle
+   * - DE-3
+     - In release 1.1 age0 sits behind its own gate whose enable is lock or drift.
+       If only that enable changed, an ECO that copies the cones of registers
+       whose next-state logic changed would miss it, as it would the enables of
+       new gates, and the patched block would still reload age0 on a drift.
+     - serious
+     - The ECO's endpoints are register D pins, reset pins and every clock gate
+       enable, matched by name, and an endpoint is patched when its cone is not
+       equivalent to the start database's. age0 and its gate are retired, and L
+       takes their place.
+     - ``make eco-patch`` (patched netlist proved equal to the new synthesis),
+       sign-off equiv and gatesim on the patched layout
+   * - DE-4
+     - New flops hung on the nearest clock leaf with room could land behind the
+       adaptation gate (closed outside training, so a counter never counts) or on
+       a capture buffer's SRAM leaf (1.0 ns early at slow, costing hold buffers,
+       setup and SRAM lead). A gate hung below a leaf adds a tree level.
+     - serious
+     - A new register takes its clock from the net of an existing register of
+       the same clock branch in the RTL, found by query, never from the SRAM
+       branch or another gated net. A new group gate hangs on the input net of a
+       leaf buffer in place of a buffer level, and drives at most eight sinks.
+     - ECO timing report of the new flops' latency, ``make gating-share``,
+       sign-off clocks and slack
+   * - DE-5
+     - With the feedback fast, eight pairs at -3 and one reference queued, the
+       next pop is discarded as intended. A discard gives no pair, so the
+       condition still holds and every later pop is discarded too, until the
+       queue overflows and slips. Every realignment at a negative offset would
+       become a slip and a relock.
+     - serious
+     - Both run counts clear at every realignment and at every lock.
+     - drift_track at -20 and -100 ppm, drift
+   * - DE-6
+     - age0 taken from a single pair can be the uncommon reading of a
+       synchronizer at its boundary. The window of three cycles then sits one
+       cycle off, and recorded pairs can lie four cycles from the calibration.
+     - minor
+     - L is the age that most of the first eight pairs read.
+     - drift_lock
+   * - DE-7
+     - Only the patch would be closed, yet new loads on clock leaves, register
+       outputs, the scan enable and the reset nets retime paths of the start
+       layout, and new cells need sites that only fill occupies.
+     - minor
+     - The whole database is timed again at every corner in both modes, hold is
+       repaired wherever missed, and fill is removed only where new cells need
+       its sites, each listed under the frozen check's exceptions.
+     - sign-off slack at every corner in both modes, frozen figures of the
+       run record
+   * - DE-8
+     - Matching run r10's figures does not show that the rebuilt start equals the
+       released database. The retired DRIFT_SEEN flop still drives the next flop
+       of its scan chain, so a sweep of cells that drive nothing keeps it and its
+       cone.
+     - minor
+     - The start's DEF digest, recorded once from the release 1.1 build, is
+       compared before every ECO run. A retired register is removed with its
+       cone, and its scan chain is stitched around it.
+     - ``make eco-start`` and ``eco-start-bad``, ``make check-scan`` on the
+       patched netlist
 
 The rows that rest on the clock tree report, the hold-buffer share or sign-off timing
 at both corners (DR-7 and DR-8) are judged on the routed layout of run r05: the least
