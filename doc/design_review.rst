@@ -275,8 +275,10 @@ The findings are listed in the table below.
        found with. A slip or a feedback reset, which automatic mode retries at
        once, does the same.
      - serious
-     - Each chain keeps a lag L (4 to 7 cycles) from its first lock after a core
-       reset, and the lag error is counted from L, never from the age at a lock.
+     - Each chain keeps a lag L from its first lock after a core reset, and the
+       lag error is counted from L, never from the age at a lock. L spans the
+       lock ages of 5 to 8 cycles, where the review gave 4 to 7, because a pop
+       sees the queue before a push of the same cycle.
        The realignment rule returns any relock to L within eight pairs, and
        captures wait for it (specification, section 4.2).
      - relock (chain switch and back, slip and feedback reset just after a
