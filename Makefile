@@ -190,6 +190,50 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 	tail -1 $(PNR_DIR)/logs/gds.log
 
 # ------------------------------------------------------------------------------
+#  ECO start
+# ------------------------------------------------------------------------------
+# A functional ECO starts from the routed release 1.1 database. It is rebuilt
+# from that release's commit by that commit's own flow, in a build folder of
+# its own and at a pinned thread count, and its DEF must give the digest that
+# flow/eco_start.sha256 holds. Make's command-line variables are kept out of
+# the inner run, so that nothing but the commit decides the result.
+ECO_DIR          := $(BUILD)/eco
+ECO_START_COMMIT := fcf0137
+ECO_START_SOURCE := $(ECO_DIR)/release_1_1
+ECO_START_DIR    := $(ECO_DIR)/start
+ECO_START_DIGEST := flow/eco_start.sha256
+ECO_START_FILES  := final.def final.odb final.v final.gds
+ECO_START_OUT    := $(ECO_START_FILES:%=$(ECO_START_DIR)/%)
+ECO_START_MAKE   := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(ECO_START_SOURCE) THREADS=8
+
+.PHONY: eco-start eco-start-bad
+eco-start: $(ECO_START_OUT)
+	cd $(ECO_START_DIR) && sha256sum -c $(CURDIR)/$(ECO_START_DIGEST)
+
+$(STAMPS)/eco_start.sha: FORCE
+	$(call stamp,eco_start,$(ECO_START_DIGEST),$(ECO_START_COMMIT) $(LAYOUT_TOOL) $(SYNTH_TOOL) threads 8)
+
+$(ECO_START_OUT) &: $(STAMPS)/eco_start.sha
+	rm -rf $(ECO_START_SOURCE) $(ECO_START_DIR)
+	mkdir -p $(ECO_START_SOURCE) $(ECO_START_DIR)
+	git archive $(ECO_START_COMMIT) | tar -x -C $(ECO_START_SOURCE)
+	$(ECO_START_MAKE) synth layout route gds > $(ECO_DIR)/start.log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/start.log; exit 1; }
+	cp $(ECO_START_FILES:%=$(ECO_START_SOURCE)/build/pnr/%) $(ECO_START_DIR)/
+	cp $(ECO_START_SOURCE)/build/synth/$(TOP).v $(ECO_START_DIR)/synth.v
+	cd $(ECO_START_DIR) && sha256sum -c $(CURDIR)/$(ECO_START_DIGEST) \
+	  || { echo "the rebuilt release 1.1 DEF differs from the recorded one"; mv final.def final.def.bad; exit 1; }
+
+# A digest with one digit changed must fail the comparison with exit 1.
+eco-start-bad: $(ECO_START_OUT)
+	mkdir -p $(ECO_DIR)/bad
+	sed -E '1s/^(.{63})[0-9a-e]/\1f/; t; 1s/^(.{63})f/\10/' $(ECO_START_DIGEST) > $(ECO_DIR)/bad/eco_start.sha256
+	status=0; (cd $(ECO_START_DIR) && sha256sum --quiet -c $(CURDIR)/$(ECO_DIR)/bad/eco_start.sha256) \
+	  || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on the changed digest, got $$status"; exit 1; fi
+	echo "the changed digest is refused, as it must be"
+
+# ------------------------------------------------------------------------------
 #  Hand-off views
 # ------------------------------------------------------------------------------
 # Chip integration takes the routed GDS, the netlists, the abstract, the
