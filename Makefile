@@ -111,8 +111,8 @@ LAYOUT_STAGES ?= floorplan macros pins scan_swap pdn place scan_stitch detail_pl
 ROUTE_STAGES  ?= cts repair shift_hold global_route detail_route finish
 PLACED        ?= $(lastword $(LAYOUT_STAGES))
 PNR_DIR       := $(BUILD)/pnr
-FLOW_COMMON   := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) $(ROUTE_STAGES:%=flow/%.tcl) flow/views%.tcl, \
-                   $(wildcard flow/*.tcl))
+FLOW_COMMON   := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) $(ROUTE_STAGES:%=flow/%.tcl) flow/views%.tcl \
+                   flow/eco_%.tcl, $(wildcard flow/*.tcl))
 
 LAYOUT_VIEWS  := $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIB) $(KIT_LEF) $(TECH_LEF) $(SRAM_LIBS) $(SRAM_LEFS)
 
@@ -232,6 +232,64 @@ eco-start-bad: $(ECO_START_OUT)
 	  || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "expected exit 1 on the changed digest, got $$status"; exit 1; fi
 	echo "the changed digest is refused, as it must be"
+
+# ------------------------------------------------------------------------------
+#  ECO stages
+# ------------------------------------------------------------------------------
+# Each stage is flow/STAGE.tcl. It opens the database of the stage before it
+# in build/eco, the first one the start, and saves STAGE.odb and STAGE.def
+# there. The patch description is turned into Tcl lists first. make eco-patch
+# writes build/eco/patch.json; ECO_PATCH names another, such as the test case.
+ECO_PATCH     ?= $(ECO_DIR)/patch.json
+ECO_PATCH_TCL := $(ECO_DIR)/patch.tcl
+ECO_STAGES    := eco_apply eco_place eco_route eco_timing eco_finish
+ECO_COMMON    := flow/eco_common.tcl
+ECO_ENV        = $(LAYOUT_ENV) LAYOUT_DIR=$(ECO_DIR) ECO_START=$(ECO_START_DIR)/final.odb \
+                 ECO_PATCH_TCL=$(ECO_PATCH_TCL)
+ECO_FINAL     := $(ECO_DIR)/final.def
+ECO_GDS       := $(ECO_DIR)/final.gds
+
+$(STAMPS)/eco_patch.sha: FORCE
+	$(call stamp,eco_patch,scripts/eco_patch_tcl.py $(ECO_PATCH),$(ECO_PATCH))
+
+$(ECO_PATCH_TCL): $(STAMPS)/eco_patch.sha
+	mkdir -p $(ECO_DIR)
+	python3 scripts/eco_patch_tcl.py --patch $(ECO_PATCH) --out $@
+
+define eco_stage
+.PHONY: $(1)
+$(1): $(ECO_DIR)/$(1).def
+
+$(STAMPS)/$(1).sha: $(2) $(KIT_OUT) FORCE
+	$$(call stamp,$(1),flow/$(1).tcl $(ECO_COMMON) $(FLOW_COMMON) $(LAYOUT_VIEWS) $(FAST_VIEWS) \
+	  $(LAYOUT_HOOKS) $(2),$(LAYOUT_TOOL))
+
+$(ECO_DIR)/$(1).odb $(ECO_DIR)/$(1).def &: $(STAMPS)/$(1).sha
+	mkdir -p $(ECO_DIR)/logs
+	rm -f $(ECO_DIR)/$(1).odb $(ECO_DIR)/$(1).def
+	$$(ECO_ENV) $$(LAYOUT_RUN) flow/$(1).tcl > $(ECO_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/logs/$(1).log; exit 1; }
+	test -s $(ECO_DIR)/$(1).def || { echo "stage $(1) wrote no DEF"; exit 1; }
+endef
+
+previous := $(ECO_START_DIR)/final.def $(ECO_PATCH_TCL)
+$(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage),$(previous)))$(eval \
+  previous := $(ECO_DIR)/$(stage).def))
+
+.PHONY: eco
+eco: $(ECO_GDS)
+	cat $(ECO_STAGES:%=$(ECO_DIR)/%.rpt)
+
+$(ECO_FINAL) $(ECO_DIR)/final.v: $(ECO_DIR)/eco_finish.def
+	test -s $@ || { echo "stage eco_finish wrote no $(notdir $@)"; exit 1; }
+
+$(STAMPS)/eco_gds.sha: $(ECO_FINAL) FORCE
+	$(call stamp,eco_gds,$(GDS_IN) $(ECO_FINAL),)
+
+$(ECO_GDS): $(STAMPS)/eco_gds.sha
+	python3 scripts/stream_gds.py --def $(ECO_FINAL) --out $@ --pdk-root $(PDK_ROOT) \
+	  > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -10 $(ECO_DIR)/logs/gds.log; exit 1; }
+	tail -1 $(ECO_DIR)/logs/gds.log
 
 # ------------------------------------------------------------------------------
 #  Hand-off views
