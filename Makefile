@@ -242,8 +242,9 @@ eco-start-bad: $(ECO_START_OUT)
 # writes build/eco/patch.json; ECO_PATCH names another, such as the test case.
 ECO_PATCH     ?= $(ECO_DIR)/patch.json
 ECO_PATCH_TCL := $(ECO_DIR)/patch.tcl
-ECO_STAGES    := eco_apply eco_place eco_route eco_timing eco_finish
+ECO_STAGES    := eco_apply eco_place eco_route eco_timing eco_shift eco_finish
 ECO_COMMON    := flow/eco_common.tcl
+ECO_SCRIPTS_eco_shift := flow/eco_timing.tcl
 ECO_ENV        = $(LAYOUT_ENV) LAYOUT_DIR=$(ECO_DIR) ECO_START=$(ECO_START_DIR)/final.odb \
                  ECO_PATCH_TCL=$(ECO_PATCH_TCL)
 ECO_FINAL     := $(ECO_DIR)/final.def
@@ -261,8 +262,8 @@ define eco_stage
 $(1): $(ECO_DIR)/$(1).def
 
 $(STAMPS)/$(1).sha: $(2) $(KIT_OUT) FORCE
-	$$(call stamp,$(1),flow/$(1).tcl $(ECO_COMMON) $(FLOW_COMMON) $(LAYOUT_VIEWS) $(FAST_VIEWS) \
-	  $(LAYOUT_HOOKS) $(2),$(LAYOUT_TOOL))
+	$$(call stamp,$(1),flow/$(1).tcl $(ECO_SCRIPTS_$(1)) $(ECO_COMMON) $(FLOW_COMMON) $(LAYOUT_VIEWS) \
+	  $(FAST_VIEWS) $(LAYOUT_HOOKS) $(2),$(LAYOUT_TOOL))
 
 $(ECO_DIR)/$(1).odb $(ECO_DIR)/$(1).def &: $(STAMPS)/$(1).sha
 	mkdir -p $(ECO_DIR)/logs

@@ -8,6 +8,11 @@ set eco_invert_rule {^sg13g2_inv_[0-9]+$}
 set eco_fill_rule   {^sg13g2_fill_[0-9]+$}
 set eco_fanout      8
 
+# Hold is repaired at ends under this slack on extracted wires. Sign-off
+# extracts the fast corner with 12 % less capacitance, so new ends keep a
+# little in hand.
+set eco_hold_margin 0.05
+
 # ------------------------------------------------------------------------------
 #  Names
 # ------------------------------------------------------------------------------
