@@ -292,6 +292,18 @@ $(ECO_GDS): $(STAMPS)/eco_gds.sha
 	  > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -10 $(ECO_DIR)/logs/gds.log; exit 1; }
 	tail -1 $(ECO_DIR)/logs/gds.log
 
+# The ECO layout is judged against its start by a copy of the sign-off
+# configuration with a frozen section, which lists the removed cells.
+ECO_SIGNOFF_CFG := $(ECO_DIR)/signoff/$(TOP)_eco.toml
+
+.PHONY: eco-signoff
+eco-signoff: $(ECO_GDS)
+	mkdir -p $(dir $(ECO_SIGNOFF_CFG))
+	{ cat $(SIGNOFF_CFG); python3 scripts/eco_frozen.py --dir $(ECO_DIR) --start $(ECO_START_DIR)/final.def; } \
+	  > $(ECO_SIGNOFF_CFG)
+	signoff run $(ECO_SIGNOFF_CFG) --only frozen,placement,routing,slack --out $(BUILD)/signoff/eco \
+	  -D layout=$(ECO_DIR)
+
 # ------------------------------------------------------------------------------
 #  Hand-off views
 # ------------------------------------------------------------------------------

@@ -17,6 +17,7 @@ set report [open $result_dir/eco_finish.rpt w]
 # The router cures antennas as it goes. A net left over gets diodes, which
 # take free sites as the new cells did, and its wires are routed again.
 set diodes {}
+set fill_removed {}
 set markers 0
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set antennas [check_antennas]
@@ -38,7 +39,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   }
   lappend diodes {*}[lmap inst $added {$inst getName}]
   set places [eco_lock $added]
-  eco_place_cells $added $report
+  lappend fill_removed {*}[eco_place_cells $added $report]
   detailed_placement -max_displacement $max_displacement
   check_placement
   if {[eco_unlock $places] > 0} {
@@ -98,6 +99,7 @@ puts $report [format "%-36s %8d" "hold buffers" [llength [hold_buffers]]]
 puts $report [format "%-36s %8.2f %%" "hold buffer share" [hold_buffer_share]]
 close $report
 eco_write_list $result_dir/eco_finish_cells.txt $diodes
+eco_write_list $result_dir/eco_finish_fill_removed.txt $fill_removed
 puts [exec cat $result_dir/eco_finish.rpt]
 if {$antennas > 0 || $markers > 0} {
   error "$antennas antenna nets and $markers router violations are left"
