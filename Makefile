@@ -197,10 +197,10 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 # its own and at a pinned thread count, and its DEF must give the digest that
 # flow/eco_start.sha256 holds. Make's command-line variables are kept out of
 # the inner run, so that nothing but the commit decides the result.
-ECO_DIR          := $(BUILD)/eco
+ECO_LAYOUT       := $(BUILD)/eco
 ECO_START_COMMIT := fcf0137
-ECO_START_SOURCE := $(ECO_DIR)/release_1_1
-ECO_START_DIR    := $(ECO_DIR)/start
+ECO_START_SOURCE := $(ECO_LAYOUT)/release_1_1
+ECO_START_DIR    := $(ECO_LAYOUT)/start
 ECO_START_DIGEST := flow/eco_start.sha256
 ECO_START_FILES  := final.def final.odb final.v final.gds
 ECO_START_OUT    := $(ECO_START_FILES:%=$(ECO_START_DIR)/%)
@@ -217,8 +217,8 @@ $(ECO_START_OUT) &: $(STAMPS)/eco_start.sha
 	rm -rf $(ECO_START_SOURCE) $(ECO_START_DIR)
 	mkdir -p $(ECO_START_SOURCE) $(ECO_START_DIR)
 	git archive $(ECO_START_COMMIT) | tar -x -C $(ECO_START_SOURCE)
-	$(ECO_START_MAKE) synth layout route gds > $(ECO_DIR)/start.log 2>&1 \
-	  || { tail -30 $(ECO_DIR)/start.log; exit 1; }
+	$(ECO_START_MAKE) synth layout route gds > $(ECO_LAYOUT)/start.log 2>&1 \
+	  || { tail -30 $(ECO_LAYOUT)/start.log; exit 1; }
 	cp $(ECO_START_FILES:%=$(ECO_START_SOURCE)/build/pnr/%) $(ECO_START_DIR)/
 	cp $(ECO_START_SOURCE)/build/synth/$(TOP).v $(ECO_START_DIR)/synth.v
 	cd $(ECO_START_DIR) && sha256sum -c $(CURDIR)/$(ECO_START_DIGEST) \
@@ -226,9 +226,9 @@ $(ECO_START_OUT) &: $(STAMPS)/eco_start.sha
 
 # A digest with one digit changed must fail the comparison with exit 1.
 eco-start-bad: $(ECO_START_OUT)
-	mkdir -p $(ECO_DIR)/bad
-	sed -E '1s/^(.{63})[0-9a-e]/\1f/; t; 1s/^(.{63})f/\10/' $(ECO_START_DIGEST) > $(ECO_DIR)/bad/eco_start.sha256
-	status=0; (cd $(ECO_START_DIR) && sha256sum --quiet -c $(CURDIR)/$(ECO_DIR)/bad/eco_start.sha256) \
+	mkdir -p $(ECO_LAYOUT)/bad
+	sed -E '1s/^(.{63})[0-9a-e]/\1f/; t; 1s/^(.{63})f/\10/' $(ECO_START_DIGEST) > $(ECO_LAYOUT)/bad/eco_start.sha256
+	status=0; (cd $(ECO_START_DIR) && sha256sum --quiet -c $(CURDIR)/$(ECO_LAYOUT)/bad/eco_start.sha256) \
 	  || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "expected exit 1 on the changed digest, got $$status"; exit 1; fi
 	echo "the changed digest is refused, as it must be"
@@ -239,49 +239,50 @@ eco-start-bad: $(ECO_START_OUT)
 # Each stage is flow/STAGE.tcl. It opens the database of the stage before it
 # in build/eco, the first one the start, and saves STAGE.odb and STAGE.def
 # there. The patch description is turned into Tcl lists first. make eco-patch
-# writes build/eco/patch.json; ECO_PATCH names another, such as the test case.
-ECO_PATCH     ?= $(ECO_DIR)/patch.json
-ECO_PATCH_TCL := $(ECO_DIR)/patch.tcl
+# writes build/eco/patch/patch.json; ECO_PATCH names another, such as the
+# test case.
+ECO_PATCH     ?= $(BUILD)/eco/patch/patch.json
+ECO_PATCH_TCL := $(ECO_LAYOUT)/patch.tcl
 ECO_STAGES    := eco_apply eco_place eco_route eco_timing eco_shift eco_finish
 ECO_COMMON    := flow/eco_common.tcl
 ECO_SCRIPTS_eco_shift := flow/eco_timing.tcl
-ECO_ENV        = $(LAYOUT_ENV) LAYOUT_DIR=$(ECO_DIR) ECO_START=$(ECO_START_DIR)/final.odb \
+ECO_ENV        = $(LAYOUT_ENV) LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(ECO_START_DIR)/final.odb \
                  ECO_PATCH_TCL=$(ECO_PATCH_TCL)
-ECO_FINAL     := $(ECO_DIR)/final.def
-ECO_GDS       := $(ECO_DIR)/final.gds
+ECO_FINAL     := $(ECO_LAYOUT)/final.def
+ECO_GDS       := $(ECO_LAYOUT)/final.gds
 
-$(STAMPS)/eco_patch.sha: FORCE
-	$(call stamp,eco_patch,scripts/eco_patch_tcl.py $(ECO_PATCH),$(ECO_PATCH))
+$(STAMPS)/eco_patch_tcl.sha: FORCE
+	$(call stamp,eco_patch_tcl,scripts/eco_patch_tcl.py $(ECO_PATCH),$(ECO_PATCH))
 
-$(ECO_PATCH_TCL): $(STAMPS)/eco_patch.sha
-	mkdir -p $(ECO_DIR)
+$(ECO_PATCH_TCL): $(STAMPS)/eco_patch_tcl.sha
+	mkdir -p $(ECO_LAYOUT)
 	python3 scripts/eco_patch_tcl.py --patch $(ECO_PATCH) --out $@
 
 define eco_stage
 .PHONY: $(1)
-$(1): $(ECO_DIR)/$(1).def
+$(1): $(ECO_LAYOUT)/$(1).def
 
 $(STAMPS)/$(1).sha: $(2) $(KIT_OUT) FORCE
 	$$(call stamp,$(1),flow/$(1).tcl $(ECO_SCRIPTS_$(1)) $(ECO_COMMON) $(FLOW_COMMON) $(LAYOUT_VIEWS) \
 	  $(FAST_VIEWS) $(LAYOUT_HOOKS) $(2),$(LAYOUT_TOOL))
 
-$(ECO_DIR)/$(1).odb $(ECO_DIR)/$(1).def &: $(STAMPS)/$(1).sha
-	mkdir -p $(ECO_DIR)/logs
-	rm -f $(ECO_DIR)/$(1).odb $(ECO_DIR)/$(1).def
-	$$(ECO_ENV) $$(LAYOUT_RUN) flow/$(1).tcl > $(ECO_DIR)/logs/$(1).log 2>&1 \
-	  || { tail -30 $(ECO_DIR)/logs/$(1).log; exit 1; }
-	test -s $(ECO_DIR)/$(1).def || { echo "stage $(1) wrote no DEF"; exit 1; }
+$(ECO_LAYOUT)/$(1).odb $(ECO_LAYOUT)/$(1).def &: $(STAMPS)/$(1).sha
+	mkdir -p $(ECO_LAYOUT)/logs
+	rm -f $(ECO_LAYOUT)/$(1).odb $(ECO_LAYOUT)/$(1).def
+	$$(ECO_ENV) $$(LAYOUT_RUN) flow/$(1).tcl > $(ECO_LAYOUT)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(ECO_LAYOUT)/logs/$(1).log; exit 1; }
+	test -s $(ECO_LAYOUT)/$(1).def || { echo "stage $(1) wrote no DEF"; exit 1; }
 endef
 
 previous := $(ECO_START_DIR)/final.def $(ECO_PATCH_TCL)
 $(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage),$(previous)))$(eval \
-  previous := $(ECO_DIR)/$(stage).def))
+  previous := $(ECO_LAYOUT)/$(stage).def))
 
 .PHONY: eco
 eco: $(ECO_GDS)
-	cat $(ECO_STAGES:%=$(ECO_DIR)/%.rpt)
+	cat $(ECO_STAGES:%=$(ECO_LAYOUT)/%.rpt)
 
-$(ECO_FINAL) $(ECO_DIR)/final.v: $(ECO_DIR)/eco_finish.def
+$(ECO_FINAL) $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/eco_finish.def
 	test -s $@ || { echo "stage eco_finish wrote no $(notdir $@)"; exit 1; }
 
 $(STAMPS)/eco_gds.sha: $(ECO_FINAL) FORCE
@@ -289,20 +290,20 @@ $(STAMPS)/eco_gds.sha: $(ECO_FINAL) FORCE
 
 $(ECO_GDS): $(STAMPS)/eco_gds.sha
 	python3 scripts/stream_gds.py --def $(ECO_FINAL) --out $@ --pdk-root $(PDK_ROOT) \
-	  > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -10 $(ECO_DIR)/logs/gds.log; exit 1; }
-	tail -1 $(ECO_DIR)/logs/gds.log
+	  > $(ECO_LAYOUT)/logs/gds.log 2>&1 || { tail -10 $(ECO_LAYOUT)/logs/gds.log; exit 1; }
+	tail -1 $(ECO_LAYOUT)/logs/gds.log
 
 # The ECO layout is judged against its start by a copy of the sign-off
 # configuration with a frozen section, which lists the removed cells.
-ECO_SIGNOFF_CFG := $(ECO_DIR)/signoff/$(TOP)_eco.toml
+ECO_SIGNOFF_CFG := $(ECO_LAYOUT)/signoff/$(TOP)_eco.toml
 
 .PHONY: eco-signoff
 eco-signoff: $(ECO_GDS)
 	mkdir -p $(dir $(ECO_SIGNOFF_CFG))
-	{ cat $(SIGNOFF_CFG); python3 scripts/eco_frozen.py --dir $(ECO_DIR) --start $(ECO_START_DIR)/final.def; } \
+	{ cat $(SIGNOFF_CFG); python3 scripts/eco_frozen.py --dir $(ECO_LAYOUT) --start $(ECO_START_DIR)/final.def; } \
 	  > $(ECO_SIGNOFF_CFG)
 	signoff run $(ECO_SIGNOFF_CFG) --only frozen,placement,routing,slack --out $(BUILD)/signoff/eco \
-	  -D layout=$(ECO_DIR)
+	  -D layout=$(ECO_LAYOUT)
 
 # ------------------------------------------------------------------------------
 #  Hand-off views
