@@ -278,9 +278,18 @@ previous := $(ECO_START_DIR)/final.def $(ECO_PATCH_TCL)
 $(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage),$(previous)))$(eval \
   previous := $(ECO_LAYOUT)/$(stage).def))
 
+# The layout must meet setup and hold in both modes at both corners after
+# the repairs. The stages go on where it does not, so that the result can be
+# looked at, and the target fails at the end.
+ECO_VERDICT = awk 'FNR == 1 {judged = 0} /:$$/ {judged = /after repair|final/} \
+                judged && /(setup|hold) (WNS|TNS)/ && $$4 < 0 {print FILENAME ": " $$0; missed = 1} \
+                END {exit missed}'
+
 .PHONY: eco
 eco: $(ECO_GDS)
 	cat $(ECO_STAGES:%=$(ECO_LAYOUT)/%.rpt)
+	$(ECO_VERDICT) $(ECO_LAYOUT)/eco_timing.rpt $(ECO_LAYOUT)/eco_shift.rpt $(ECO_LAYOUT)/eco_finish.rpt \
+	  || { echo "the ECO layout misses timing"; exit 1; }
 
 $(ECO_FINAL) $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/eco_finish.def
 	test -s $@ || { echo "stage eco_finish wrote no $(notdir $@)"; exit 1; }

@@ -629,6 +629,7 @@ proc eco_route_nets {nets drc_report} {
   if {![regexp -line {^Total\s.*/\s*([0-9]+)\s*$} $text -> eco_overflow]} {
     error "the global route printed no congestion total"
   }
+  set ::eco_overflow_free [expr {$eco_overflow == 0 ? 1 : [run_hook overflow_free $text]}]
   puts "eco: $destroyed wires taken up, [llength $nets] nets to route, overflow $eco_overflow"
 
   file delete $drc_report
@@ -644,6 +645,17 @@ proc eco_route_nets {nets drc_report} {
 proc eco_overflow {} {
   global eco_overflow
   return $eco_overflow
+}
+
+# The overflow counts tracks over the capacity that the layer adjustments
+# leave. It is accepted only where the router tells that every edge over it
+# still has free tracks, and the detailed route then ends clean.
+proc eco_overflow_line {report} {
+  global eco_overflow eco_overflow_free
+  set verdict [dict get {1 "all edges with free tracks" 0 "edges without free tracks" "" "not known"} \
+    $eco_overflow_free]
+  puts $report [format "%-36s %8d  (%s)" "global route overflow" $eco_overflow $verdict]
+  return [expr {$eco_overflow_free eq "1"}]
 }
 
 # A short mark of each signal net's wire, to count the nets that a route

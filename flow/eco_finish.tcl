@@ -19,6 +19,8 @@ set report [open $result_dir/eco_finish.rpt w]
 set diodes {}
 set fill_removed {}
 set markers 0
+set eco_overflow 0
+set eco_overflow_free 1
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
   set antennas [check_antennas]
   if {$antennas == 0} {
@@ -93,6 +95,7 @@ dict for {corner lead} $least {
 puts $report ""
 puts $report [format "%-36s %8d" "antenna diodes added" [llength $diodes]]
 puts $report [format "%-36s %8d" "antenna nets" $antennas]
+set overflow_ok [eco_overflow_line $report]
 puts $report [format "%-36s %8d" "router violations" $markers]
 puts $report [format "%-36s %8d" "fill cells placed" [expr {$fill_after - $fill_before}]]
 puts $report [format "%-36s %8d" "hold buffers" [llength [hold_buffers]]]
@@ -101,6 +104,6 @@ close $report
 eco_write_list $result_dir/eco_finish_cells.txt $diodes
 eco_write_list $result_dir/eco_finish_fill_removed.txt $fill_removed
 puts [exec cat $result_dir/eco_finish.rpt]
-if {$antennas > 0 || $markers > 0} {
-  error "$antennas antenna nets and $markers router violations are left"
+if {$antennas > 0 || $markers > 0 || !$overflow_ok} {
+  error "$antennas antenna nets, $markers router violations and overflow [eco_overflow] are left"
 }

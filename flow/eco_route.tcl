@@ -47,15 +47,15 @@ puts $report ""
 puts $report [format "%-36s %8d" "nets given to the router" [llength $nets]]
 puts $report [format "%-36s %8d" "nets whose wires changed" [llength $changed]]
 puts $report [format "%-36s %8.3f %%" "share of the signal nets" [expr {100.0 * [llength $changed] / $signal_nets}]]
-puts $report [format "%-36s %8d" "global route overflow" [eco_overflow]]
+set overflow_ok [eco_overflow_line $report]
 puts $report [format "%-36s %8d" "router violations" $markers]
 puts $report [format "%-36s %8d" "nets without wire" [llength $open]]
 puts $report [format "%-36s %8d" "antenna nets" $antennas]
 close $report
 eco_write_list $result_dir/eco_route_changed.txt $changed
 puts [exec tail -8 $result_dir/eco_route.rpt]
-if {$open ne "" || $markers > 0} {
-  error "the route left [llength $open] nets open and $markers violations"
+if {$open ne "" || $markers > 0 || !$overflow_ok} {
+  error "the route left [llength $open] nets open, $markers violations and overflow [eco_overflow]"
 }
 
 save_stage eco_route

@@ -71,6 +71,10 @@ foreach {setup hold} [worst_slacks] {
 if {$setup_missed} {
   repair_timing -setup -sequence buffer -skip_cell_moves -setup_margin 0
 }
+
+# New loads on start nets can break the fanout limit. Buffers mend that after
+# the setup repair, since mended first they left that repair no room.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 if {$hold_missed} {
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves \
     -max_buffer_percent $hold_buffer_percent
@@ -109,7 +113,8 @@ foreach inst $new_cells {
 # ------------------------------------------------------------------------------
 set fill_removed {}
 set markers 0
-set overflow 0
+set eco_overflow 0
+set eco_overflow_free 1
 set changed {}
 if {$new_cells ne ""} {
   foreach inst $new_cells {
@@ -136,10 +141,10 @@ if {$new_cells ne ""} {
   set before [eco_wire_shapes]
   eco_route_setup
   set markers [eco_route_nets [eco_signal_nets [concat $nets [eco_unrouted]]] $result_dir/${stage}_drc.rpt]
-  set overflow [eco_overflow]
   set changed [eco_changed_wires $before]
-  if {[eco_unrouted] ne "" || $markers > 0} {
-    error "the repair buffers left [llength [eco_unrouted]] nets open and $markers violations"
+  if {[eco_unrouted] ne "" || $markers > 0 || !$eco_overflow_free} {
+    error "the repair buffers left [llength [eco_unrouted]] nets open, $markers violations\
+      and overflow [eco_overflow]"
   }
   extract_parasitics -ext_model_file $extraction_rules -for_timing
 }
@@ -203,7 +208,7 @@ puts $report [format "%-36s %8d" "fill cells removed" [llength $fill_removed]]
 puts $report [format "%-36s %8d" "start cells moved or resized" 0]
 puts $report [format "%-36s %8d" "nets whose wires changed" [llength $changed]]
 puts $report [format "%-36s %8.3f %%" "share of the signal nets" [expr {100.0 * [llength $changed] / $signal_nets}]]
-puts $report [format "%-36s %8d" "global route overflow" $overflow]
+eco_overflow_line $report
 puts $report [format "%-36s %8d" "router violations" $markers]
 puts $report [format "%-36s %8d" "slew, load and fanout violations" $limit_faults]
 close $report
