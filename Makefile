@@ -302,6 +302,13 @@ $(ECO_GDS): $(STAMPS)/eco_gds.sha
 	  > $(ECO_LAYOUT)/logs/gds.log 2>&1 || { tail -10 $(ECO_LAYOUT)/logs/gds.log; exit 1; }
 	tail -1 $(ECO_LAYOUT)/logs/gds.log
 
+# The chains of the ECO netlist are shifted through as those of the release,
+# with the damaged copies that must fail.
+.PHONY: eco-scan
+eco-scan: $(ECO_LAYOUT)/final.v
+	$(MAKE) --no-print-directory check-scan check-scan-bad FINAL_NETLIST=$(ECO_LAYOUT)/final.v \
+	  STITCH_REPORT=$(ECO_LAYOUT)/eco_chains.rpt SIM_DIR=$(ECO_LAYOUT)/dftsim
+
 # The ECO layout is judged against its start by a copy of the sign-off
 # configuration with a frozen section, which lists the removed cells.
 ECO_SIGNOFF_CFG := $(ECO_LAYOUT)/signoff/$(TOP)_eco.toml
