@@ -302,6 +302,25 @@ $(ECO_GDS): $(STAMPS)/eco_gds.sha
 	  > $(ECO_LAYOUT)/logs/gds.log 2>&1 || { tail -10 $(ECO_LAYOUT)/logs/gds.log; exit 1; }
 	tail -1 $(ECO_LAYOUT)/logs/gds.log
 
+# The test patch with its one stitch naming the wrong scan source must fail
+# the apply stage with exit 1. Any other exit means that the check did not
+# run.
+ECO_BAD_DIR := $(ECO_LAYOUT)/bad
+
+.PHONY: eco-apply-bad
+eco-apply-bad: $(ECO_START_OUT) $(KIT_OUT)
+	mkdir -p $(ECO_BAD_DIR)
+	python3 -c 'import json, sys; patch = json.load(open(sys.argv[1])); \
+	  patch["scan_stitches"][0]["scan_in_net"] = "scan_en"; json.dump(patch, open(sys.argv[2], "w"))' \
+	  tests/cases/eco_patch_small.json $(ECO_BAD_DIR)/patch.json
+	python3 scripts/eco_patch_tcl.py --patch $(ECO_BAD_DIR)/patch.json --out $(ECO_BAD_DIR)/patch.tcl
+	status=0; $(ECO_ENV) LAYOUT_DIR=$(ECO_BAD_DIR) ECO_PATCH_TCL=$(ECO_BAD_DIR)/patch.tcl \
+	  $(LAYOUT_RUN) flow/eco_apply.tcl > $(ECO_BAD_DIR)/eco_apply.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then tail -5 $(ECO_BAD_DIR)/eco_apply.log; \
+	  echo "expected exit 1 on the wrong stitch, got $$status"; exit 1; fi
+	grep '^fault: stitch of' $(ECO_BAD_DIR)/eco_apply.rpt
+	echo "the patch with a wrong stitch is refused, as it must be"
+
 # The chains of the ECO netlist are shifted through as those of the release,
 # with the damaged copies that must fail.
 .PHONY: eco-scan

@@ -274,6 +274,39 @@ while {$swept} {
   }
 }
 
+# The patch script may list, for each retired flop, the scan data pins left
+# on its output and the scan source that they must reach. It finds them from
+# the netlist apart from the chains traced here, so the two must agree.
+proc chain_source {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![eco_buffer [$driver getInst]]} {
+      return $net
+    }
+    set net [[lindex [signal_inputs [$driver getInst]] 0] getNet]
+  }
+  return $net
+}
+
+set stitch_faults {}
+foreach entry $eco_stitches {
+  lassign $entry register source loads
+  foreach load $loads {
+    lassign $load name pin
+    set inst [eco_inst $name]
+    if {$inst eq "NULL"} {
+      lappend stitch_faults "stitch of $register: no cell $name"
+      continue
+    }
+    set reached [chain_source [[eco_pin $inst $pin] getNet]]
+    if {$reached ne [eco_net $source]} {
+      lappend stitch_faults "stitch of $register: $name/$pin reaches [$reached getName], the patch says $source"
+    } else {
+      eco_log $report "stitch of $register: $name/$pin reaches $source, as the patch says"
+    }
+  }
+}
+
 # ------------------------------------------------------------------------------
 #  Aims of the new cells
 # ------------------------------------------------------------------------------
@@ -500,7 +533,7 @@ foreach entry [lsort -index 0 -command {apply {{a b} {string compare [$a getName
 # ------------------------------------------------------------------------------
 #  Checks
 # ------------------------------------------------------------------------------
-set faults {}
+set faults $stitch_faults
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] eq "NULL"} {

@@ -135,7 +135,12 @@ def write_tcl(patch, source, out):
         lines.append(f"  {{{tcl_word(entry['inst'])} {tcl_word(entry['pin'])} {tcl_word(entry['net'])}}}")
     lines += ["}", "",
               f"set eco_remove {{{tcl_list(patch['remove'])}}}", "",
-              f"set eco_retired {{{tcl_list(patch['retired_registers'])}}}", ""]
+              f"set eco_retired {{{tcl_list(patch['retired_registers'])}}}", "",
+              "set eco_stitches {"]
+    for entry in patch.get("scan_stitches", []):
+        loads = " ".join(f"{{{tcl_word(inst)} {tcl_word(pin)}}}" for inst, pin in entry["loads"])
+        lines.append(f"  {{{tcl_word(entry['register'])} {tcl_word(entry['scan_in_net'])} {{{loads}}}}}")
+    lines += ["}", ""]
     with open(out, "w") as handle:
         handle.write("\n".join(lines))
 
