@@ -111,8 +111,8 @@ LAYOUT_STAGES ?= floorplan macros pins scan_swap pdn place scan_stitch detail_pl
 ROUTE_STAGES  ?= cts repair shift_hold global_route detail_route finish
 PLACED        ?= $(lastword $(LAYOUT_STAGES))
 PNR_DIR       := $(BUILD)/pnr
-FLOW_COMMON   := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) $(ROUTE_STAGES:%=flow/%.tcl) flow/views%.tcl, \
-                   $(wildcard flow/*.tcl))
+FLOW_COMMON   := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) $(ROUTE_STAGES:%=flow/%.tcl) flow/views%.tcl \
+                   flow/eco_%.tcl, $(wildcard flow/*.tcl))
 
 LAYOUT_VIEWS  := $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIB) $(KIT_LEF) $(TECH_LEF) $(SRAM_LIBS) $(SRAM_LEFS)
 
@@ -188,6 +188,157 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 	python3 scripts/stream_gds.py --def $(FINAL_DEF) --out $@ --pdk-root $(PDK_ROOT) \
 	  > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -10 $(PNR_DIR)/logs/gds.log; exit 1; }
 	tail -1 $(PNR_DIR)/logs/gds.log
+
+# ------------------------------------------------------------------------------
+#  ECO start
+# ------------------------------------------------------------------------------
+# A functional ECO starts from the routed release 1.1 database. It is rebuilt
+# from that release's commit by that commit's own flow, in a build folder of
+# its own and at a pinned thread count, and its DEF must give the digest that
+# flow/eco_start.sha256 holds. Make's command-line variables are kept out of
+# the inner run, so that nothing but the commit decides the result.
+ECO_LAYOUT       := $(BUILD)/eco
+ECO_START_COMMIT := fcf0137
+ECO_START_SOURCE := $(ECO_LAYOUT)/release_1_1
+ECO_START_DIR    := $(ECO_LAYOUT)/start
+ECO_START_DIGEST := flow/eco_start.sha256
+ECO_START_FILES  := final.def final.odb final.v final.gds
+ECO_START_OUT    := $(ECO_START_FILES:%=$(ECO_START_DIR)/%)
+ECO_START_MAKE   := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(ECO_START_SOURCE) THREADS=8
+
+.PHONY: eco-start eco-start-bad
+eco-start: $(ECO_START_OUT)
+	cd $(ECO_START_DIR) && sha256sum -c $(CURDIR)/$(ECO_START_DIGEST)
+
+$(STAMPS)/eco_start.sha: FORCE
+	$(call stamp,eco_start,$(ECO_START_DIGEST),$(ECO_START_COMMIT) $(LAYOUT_TOOL) $(SYNTH_TOOL) threads 8)
+
+$(ECO_START_OUT) &: $(STAMPS)/eco_start.sha
+	rm -rf $(ECO_START_SOURCE) $(ECO_START_DIR)
+	mkdir -p $(ECO_START_SOURCE) $(ECO_START_DIR)
+	git archive $(ECO_START_COMMIT) | tar -x -C $(ECO_START_SOURCE)
+	$(ECO_START_MAKE) synth layout route gds > $(ECO_LAYOUT)/start.log 2>&1 \
+	  || { tail -30 $(ECO_LAYOUT)/start.log; exit 1; }
+	cp $(ECO_START_FILES:%=$(ECO_START_SOURCE)/build/pnr/%) $(ECO_START_DIR)/
+	cp $(ECO_START_SOURCE)/build/synth/$(TOP).v $(ECO_START_DIR)/synth.v
+	cd $(ECO_START_DIR) && sha256sum -c $(CURDIR)/$(ECO_START_DIGEST) \
+	  || { echo "the rebuilt release 1.1 DEF differs from the recorded one"; mv final.def final.def.bad; exit 1; }
+
+# A digest with one digit changed must fail the comparison with exit 1.
+eco-start-bad: $(ECO_START_OUT)
+	mkdir -p $(ECO_LAYOUT)/bad
+	sed -E '1s/^(.{63})[0-9a-e]/\1f/; t; 1s/^(.{63})f/\10/' $(ECO_START_DIGEST) > $(ECO_LAYOUT)/bad/eco_start.sha256
+	status=0; (cd $(ECO_START_DIR) && sha256sum --quiet -c $(CURDIR)/$(ECO_LAYOUT)/bad/eco_start.sha256) \
+	  || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on the changed digest, got $$status"; exit 1; fi
+	echo "the changed digest is refused, as it must be"
+
+# ------------------------------------------------------------------------------
+#  ECO stages
+# ------------------------------------------------------------------------------
+# Each stage is flow/STAGE.tcl. It opens the database of the stage before it
+# in build/eco, the first one the start, and saves STAGE.odb and STAGE.def
+# there. The patch description is turned into Tcl lists first. make eco-patch
+# writes build/eco/patch/patch.json; ECO_PATCH names another, such as the
+# test case.
+ECO_PATCH     ?= $(BUILD)/eco/patch/patch.json
+ECO_PATCH_TCL := $(ECO_LAYOUT)/patch.tcl
+ECO_STAGES    := eco_apply eco_place eco_route eco_timing eco_shift eco_finish
+ECO_COMMON    := flow/eco_common.tcl
+ECO_SCRIPTS_eco_shift := flow/eco_timing.tcl
+ECO_ENV        = $(LAYOUT_ENV) LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(ECO_START_DIR)/final.odb \
+                 ECO_PATCH_TCL=$(ECO_PATCH_TCL)
+ECO_FINAL     := $(ECO_LAYOUT)/final.def
+ECO_GDS       := $(ECO_LAYOUT)/final.gds
+
+$(STAMPS)/eco_patch_tcl.sha: FORCE
+	$(call stamp,eco_patch_tcl,scripts/eco_patch_tcl.py $(ECO_PATCH),$(ECO_PATCH))
+
+$(ECO_PATCH_TCL): $(STAMPS)/eco_patch_tcl.sha
+	mkdir -p $(ECO_LAYOUT)
+	python3 scripts/eco_patch_tcl.py --patch $(ECO_PATCH) --out $@
+
+define eco_stage
+.PHONY: $(1)
+$(1): $(ECO_LAYOUT)/$(1).def
+
+$(STAMPS)/$(1).sha: $(2) $(KIT_OUT) FORCE
+	$$(call stamp,$(1),flow/$(1).tcl $(ECO_SCRIPTS_$(1)) $(ECO_COMMON) $(FLOW_COMMON) $(LAYOUT_VIEWS) \
+	  $(FAST_VIEWS) $(LAYOUT_HOOKS) $(2),$(LAYOUT_TOOL))
+
+$(ECO_LAYOUT)/$(1).odb $(ECO_LAYOUT)/$(1).def &: $(STAMPS)/$(1).sha
+	mkdir -p $(ECO_LAYOUT)/logs
+	rm -f $(ECO_LAYOUT)/$(1).odb $(ECO_LAYOUT)/$(1).def
+	$$(ECO_ENV) $$(LAYOUT_RUN) flow/$(1).tcl > $(ECO_LAYOUT)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(ECO_LAYOUT)/logs/$(1).log; exit 1; }
+	test -s $(ECO_LAYOUT)/$(1).def || { echo "stage $(1) wrote no DEF"; exit 1; }
+endef
+
+previous := $(ECO_START_DIR)/final.def $(ECO_PATCH_TCL)
+$(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage),$(previous)))$(eval \
+  previous := $(ECO_LAYOUT)/$(stage).def))
+
+# The layout must meet setup and hold in both modes at both corners after
+# the repairs. The stages go on where it does not, so that the result can be
+# looked at, and the target fails at the end.
+ECO_VERDICT = awk 'FNR == 1 {judged = 0} /:$$/ {judged = /after repair|final/} \
+                judged && /(setup|hold) (WNS|TNS)/ && $$4 < 0 {print FILENAME ": " $$0; missed = 1} \
+                END {exit missed}'
+
+.PHONY: eco
+eco: $(ECO_GDS)
+	cat $(ECO_STAGES:%=$(ECO_LAYOUT)/%.rpt)
+	$(ECO_VERDICT) $(ECO_LAYOUT)/eco_timing.rpt $(ECO_LAYOUT)/eco_shift.rpt $(ECO_LAYOUT)/eco_finish.rpt \
+	  || { echo "the ECO layout misses timing"; exit 1; }
+
+$(ECO_FINAL) $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/eco_finish.def
+	test -s $@ || { echo "stage eco_finish wrote no $(notdir $@)"; exit 1; }
+
+$(STAMPS)/eco_gds.sha: $(ECO_FINAL) FORCE
+	$(call stamp,eco_gds,$(GDS_IN) $(ECO_FINAL),)
+
+$(ECO_GDS): $(STAMPS)/eco_gds.sha
+	python3 scripts/stream_gds.py --def $(ECO_FINAL) --out $@ --pdk-root $(PDK_ROOT) \
+	  > $(ECO_LAYOUT)/logs/gds.log 2>&1 || { tail -10 $(ECO_LAYOUT)/logs/gds.log; exit 1; }
+	tail -1 $(ECO_LAYOUT)/logs/gds.log
+
+# The test patch with its one stitch naming the wrong scan source must fail
+# the apply stage with exit 1. Any other exit means that the check did not
+# run.
+ECO_BAD_DIR := $(ECO_LAYOUT)/bad
+
+.PHONY: eco-apply-bad
+eco-apply-bad: $(ECO_START_OUT) $(KIT_OUT)
+	mkdir -p $(ECO_BAD_DIR)
+	python3 -c 'import json, sys; patch = json.load(open(sys.argv[1])); \
+	  patch["scan_stitches"][0]["scan_in_net"] = "scan_en"; json.dump(patch, open(sys.argv[2], "w"))' \
+	  tests/cases/eco_patch_small.json $(ECO_BAD_DIR)/patch.json
+	python3 scripts/eco_patch_tcl.py --patch $(ECO_BAD_DIR)/patch.json --out $(ECO_BAD_DIR)/patch.tcl
+	status=0; $(ECO_ENV) LAYOUT_DIR=$(ECO_BAD_DIR) ECO_PATCH_TCL=$(ECO_BAD_DIR)/patch.tcl \
+	  $(LAYOUT_RUN) flow/eco_apply.tcl > $(ECO_BAD_DIR)/eco_apply.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then tail -5 $(ECO_BAD_DIR)/eco_apply.log; \
+	  echo "expected exit 1 on the wrong stitch, got $$status"; exit 1; fi
+	grep '^fault: stitch of' $(ECO_BAD_DIR)/eco_apply.rpt
+	echo "the patch with a wrong stitch is refused, as it must be"
+
+# The chains of the ECO netlist are shifted through as those of the release,
+# with the damaged copies that must fail.
+.PHONY: eco-scan
+eco-scan: $(ECO_LAYOUT)/final.v
+	$(MAKE) --no-print-directory check-scan check-scan-bad FINAL_NETLIST=$(ECO_LAYOUT)/final.v \
+	  STITCH_REPORT=$(ECO_LAYOUT)/eco_chains.rpt SIM_DIR=$(ECO_LAYOUT)/dftsim
+
+# The ECO layout is judged against its start by a copy of the sign-off
+# configuration with a frozen section, which lists the removed cells.
+ECO_SIGNOFF_CFG := $(ECO_LAYOUT)/signoff/$(TOP)_eco.toml
+
+.PHONY: eco-signoff
+eco-signoff: $(ECO_GDS)
+	mkdir -p $(dir $(ECO_SIGNOFF_CFG))
+	{ cat $(SIGNOFF_CFG); python3 scripts/eco_frozen.py --dir $(ECO_LAYOUT) --start $(ECO_START_DIR)/final.def; } \
+	  > $(ECO_SIGNOFF_CFG)
+	signoff run $(ECO_SIGNOFF_CFG) --only frozen,placement,routing,slack --out $(BUILD)/signoff/eco \
+	  -D layout=$(ECO_LAYOUT)
 
 # ------------------------------------------------------------------------------
 #  Hand-off views
