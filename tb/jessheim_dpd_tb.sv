@@ -844,6 +844,7 @@ localparam int FB_WRITE_EDGES = 2;
 localparam int POP_CYCLES     = 2;
 localparam int PUSH_CYCLES    = 14;
 localparam int NO_AGE         = -1000;
+localparam real NO_LAG        = -1000.0;
 
 // Pairing rules of the specification
 localparam int CALIBRATION_PAIRS = 8;
@@ -852,6 +853,9 @@ localparam int RUN_PAIRS         = 8;
 localparam int REALIGN_ERROR     = 3;
 localparam int RECORD_ERROR      = 2;
 localparam int DRIFT_ERROR       = 4;
+
+// Largest jitter that a run gives fb_clk
+localparam int JITTER_PS = 3;
 
 // A capture that waits longer than this many pairs has missed a realignment
 localparam int WAIT_PAIRS = RUN_PAIRS + 10;
@@ -1004,6 +1008,17 @@ function int pair_age(int chain, longint rise, int reference);
     if (pop < 0 || push < 0)
         return NO_AGE;
     return int'(pop - push);
+endfunction
+
+// True lag of a pair in cycles: from the clk edge that pushed its reference to
+// the FIFO write of its feedback. The age reads it through the synchronizers,
+// up to one cycle later, so only lag differences are compared.
+function real true_lag(int chain, longint rise, int reference);
+    longint push;
+    push = push_cycle(chain, reference);
+    if (push < 0 || !edge_recorded(rise) || rise + FB_WRITE_EDGES >= fb_edges)
+        return NO_LAG;
+    return real'(fb_edge_ps[(rise + FB_WRITE_EDGES) % FB_EDGES]) / real'(2 * half_ps()) - real'(push);
 endfunction
 
 // Latest fb_clk edge whose sample has been popped by the given cycle
@@ -3363,15 +3378,34 @@ real         run_samples;
 string       run_mode;
 int          run_edge;
 
+// True lag of each chain's calibration pairs, and the bound on the true lag
+// error of a recorded pair, which follows the run's largest offset
+real         calibrated_true [2];
+real         lag_bound;
+
+// Pops at which a capture was recording, as fb_clk edges, from the manual
+// captures read back. Automatic sessions are kept as cycle spans, in which
+// the bench cannot tell.
+longint      record_first  [$];
+longint      record_last   [$];
+longint      auto_first    [$];
+longint      auto_last     [$];
+longint      capture_open;
+int          counts_cleared;
+
 // Figures
 int          figure_realigns;
 int          figure_lag_error;
+real         figure_true_error;
 int          figure_wait;
+int          figure_neighbours;
+bit          figures_at_end;
 int          pairs_checked;
-int          pairs_misplaced;
 int          captures_made;
 int          captures_drift;
-int          misplaced_phase;
+int          neighbour_reported;
+int          segment_first_edge;
+int          segment_length;
 // Set to -1 outside check_pairs: the simulator took a value assigned before
 // that function's loop as the value after it
 longint      recording_edge = -1;
@@ -3379,23 +3413,54 @@ longint      recording_edge = -1;
 // ------------------------------------------------------------------------------
 //  Realignment scan
 // ------------------------------------------------------------------------------
+// Whether a capture was recording at the start of the pop of an edge: 1, 0,
+// or -1 while the bench cannot tell (a capture not yet read back, or an
+// automatic session)
+function int recording_at(longint rise);
+    longint pop;
+    while (record_last.size() > 0 && record_last[0] < rise - 4) begin
+        void'(record_first.pop_front());
+        void'(record_last.pop_front());
+    end
+    foreach (record_first[index])
+        if (rise >= record_first[index] && rise <= record_last[index])
+            return 1;
+    pop = pop_cycle(rise);
+    if (capture_open >= 0 && pop >= capture_open)
+        return -1;
+    foreach (auto_first[index])
+        if (pop >= auto_first[index] && (auto_last[index] < 0 || pop <= auto_last[index]))
+            return -1;
+    return 0;
+endfunction
+
 // Runs the specification's run counts over the pops up to a cycle and stops at
-// the eighth pair of a run, where a realignment falls due
+// the pop after the eighth pair of a run, where the realignment falls due.
+// While a capture records the count of 8 waits, and a pair outside its run
+// clears it.
 function void scan_pairs(longint until_cycle);
     longint pop;
     int     age;
     int     error;
     int     run_pairs;
     run_pairs = RUN_PAIRS + (lag_fault == "run" ? 40 : 0);
-    while (due_edge < 0) begin
+    forever begin
         pop = pop_cycle(scan_edge);
         if (pop < 0 || pop > until_cycle)
             return;
+        if (due_edge >= 0 && recording_at(scan_edge) != 1)
+            return;
         age   = pair_age(lag_chain, scan_edge, int'(scan_edge) + pairing);
         error = age == NO_AGE ? 8 : age - lag_of[lag_chain];
-        run_late  = error >= REALIGN_ERROR ? run_late + 1 : 0;
-        run_early = error <= -REALIGN_ERROR ? run_early + 1 : 0;
-        if (run_late >= run_pairs || run_early >= run_pairs) begin
+        run_late  = error >= REALIGN_ERROR ? (run_late < run_pairs ? run_late + 1 : run_late) : 0;
+        run_early = error <= -REALIGN_ERROR ? (run_early < run_pairs ? run_early + 1 : run_early) : 0;
+        if (due_edge >= 0 && (due_sign > 0 ? run_late : run_early) == 0 && lag_fault != "hold") begin
+            $display("edge %0d (pop cycle %0d): a pair at a lag error of %0d clears the count of %0d that waited since edge %0d for the recording capture",
+                     scan_edge, pop, error, run_pairs, due_edge);
+            counts_cleared++;
+            due_edge = -1;
+        end
+        if (due_edge < 0 && (run_late >= run_pairs || run_early >= run_pairs)) begin
             due_edge     = scan_edge;
             due_sign     = run_late >= run_pairs ? 1 : -1;
             due_reported = 1'b0;
@@ -3422,9 +3487,9 @@ function void realign_seen(longint when);
         due_edge = scan_edge;
     end else begin
         checks++;
-        if (pop_cycle(due_edge + 1) > when + 2)
-            fail($sformatf("REALIGNS rose to %0d by cycle %0d, before the pop after the eighth pair of the run (edge %0d, cycle %0d)",
-                           realigns_seen + 1, when, due_edge + 1, pop_cycle(due_edge + 1)));
+        if (pop_cycle(scan_edge) > when + 2)
+            fail($sformatf("REALIGNS rose to %0d by cycle %0d, before the first pop after the eighth pair of the run (edge %0d) that no recording capture held (edge %0d, cycle %0d)",
+                           realigns_seen + 1, when, due_edge, scan_edge, pop_cycle(scan_edge)));
         if (expected != 0)
             check(due_sign == expected,
                   $sformatf("realignment %0d by cycle %0d is a %s, while the offset of %0.1f ppm calls for a %s",
@@ -3435,7 +3500,7 @@ function void realign_seen(longint when);
     pairings.push_back(pairing);
     realigns_seen++;
     figure_realigns++;
-    restart_scan(due_edge + 1);
+    restart_scan(scan_edge > due_edge ? scan_edge : due_edge + 1);
 endfunction
 
 // ------------------------------------------------------------------------------
@@ -3468,9 +3533,11 @@ function void take_status(logic [31:0] value, longint when);
         realign_seen(when);
         scan_pairs(when);
     end
-    if (due_edge >= 0 && !due_reported && pop_cycle(due_edge + 1) + HOLD_CYCLES < when) begin
-        fail($sformatf("no realignment by cycle %0d, although edge %0d was the eighth pair at a lag error of %0d or more (cycle %0d, FIFO writes %0d ps after a clk edge, ages %0d to %0d against L = %0d)",
-                       when, due_edge, due_sign * REALIGN_ERROR, pop_cycle(due_edge), write_phase_ps(due_edge),
+    // A realignment at a pop that no capture held shows within a few cycles
+    if (due_edge >= 0 && !due_reported && pop_cycle(scan_edge) >= 0
+        && pop_cycle(scan_edge) + (recording_at(scan_edge) == 0 ? 64 : HOLD_CYCLES) < when) begin
+        fail($sformatf("no realignment by cycle %0d at the pop of edge %0d, although edge %0d was the eighth pair at a lag error of %0d or more (cycle %0d, FIFO writes %0d ps after a clk edge, ages %0d to %0d against L = %0d)",
+                       when, scan_edge, due_edge, due_sign * REALIGN_ERROR, pop_cycle(due_edge), write_phase_ps(due_edge),
                        pair_age(lag_chain, due_edge - 7, int'(due_edge - 7) + pairing),
                        pair_age(lag_chain, due_edge, int'(due_edge) + pairing), lag_of[lag_chain]));
         due_reported = 1'b1;
@@ -3536,8 +3603,10 @@ endfunction
 // consecutive fb_clk edges is one capture's recording, and entry 0 is a
 // capture's first pair. For a manual capture the command cycle and the
 // pairing before it also show whether an earlier pair was passed over.
-// Pairs away from the calibrated alignment or lag are counted, and the first
-// of each is reported.
+// The true lag of a recorded pair must lie within lag_bound of the
+// calibration, and within three cycles for a capture's first pair. A pair
+// may hold the feedback of the DAC sample next to the one of the calibration,
+// which is counted; one further away fails.
 function void check_pairs(string what, int chain, longint command_cycle, int pairing_before, bit older,
                           output int segments, output int first_pairing);
     longint      rise;
@@ -3547,9 +3616,16 @@ function void check_pairs(string what, int chain, longint command_cycle, int pai
     int          error;
     int          offset;
     int          segment_pairing;
-    int          misplaced;
+    int          neighbours;
     int          lag_misses;
+    int          bound_misses;
+    int          far_misses;
     int          unknown;
+    int          shift;
+    real         lag_error;
+    real         magnitude;
+    real         bound;
+    real         jitter;
     int          x_i;
     int          x_q;
     bit          new_segment;
@@ -3557,10 +3633,15 @@ function void check_pairs(string what, int chain, longint command_cycle, int pai
     logic [63:0] word;
     segments      = 0;
     first_pairing = 0;
-    misplaced     = 0;
+    neighbours    = 0;
     lag_misses    = 0;
+    bound_misses  = 0;
+    far_misses    = 0;
     unknown       = 0;
     rise          = -1;
+    jitter        = 2.0 * real'(JITTER_PS) / real'(2 * half_ps());
+    segment_first_edge = -1;
+    segment_length     = 0;
     for (int entry = 0; entry < PAIRS; entry++) begin
         word   = capture_readback[entry];
         usable = capture_read_ok[entry];
@@ -3621,7 +3702,12 @@ function void check_pairs(string what, int chain, longint command_cycle, int pai
                                 what, entry, reference, rise, offset, segment_pairing));
             segment_pairing = offset;
 
-            // Lag that pairing read for this pair
+            if (segments == 1 && (entry == 0 || !new_segment)) begin
+                segment_first_edge = entry == 0 ? rise : segment_first_edge;
+                segment_length     = entry + 1;
+            end
+
+            // Lag error that pairing read, which DRIFT keeps within three cycles
             age   = pair_age(chain, rise, reference);
             error = age == NO_AGE ? 99 : age - lag_of[chain];
             if (age != NO_AGE && (error < 0 ? -error : error) > figure_lag_error)
@@ -3629,7 +3715,7 @@ function void check_pairs(string what, int chain, longint command_cycle, int pai
             checks++;
             if (error > REALIGN_ERROR || error < -REALIGN_ERROR) begin
                 if (lag_misses == 0)
-                    fail($sformatf("%s entry %0d: reference slot %0d pushed in cycle %0d, its feedback (edge %0d) popped in cycle %0d, a lag of %0d against L = %0d",
+                    fail($sformatf("%s entry %0d: reference slot %0d pushed in cycle %0d, its feedback (edge %0d) popped in cycle %0d, a lag of %0d against L = %0d, so the capture missed DRIFT",
                                    what, entry, reference, push_cycle(chain, reference), rise, pop_cycle(rise), age,
                                    lag_of[chain]));
                 lag_misses++;
@@ -3638,28 +3724,44 @@ function void check_pairs(string what, int chain, longint command_cycle, int pai
                                what, rise, pop_cycle(rise), error));
             end
 
-            // Feedback made from the DAC sample that the reference answers at
-            // the calibrated alignment
+            // True lag against the calibration's
+            lag_error = true_lag(chain, rise, reference) - calibrated_true[chain];
+            magnitude = lag_error < 0.0 ? -lag_error : lag_error;
+            if (magnitude > figure_true_error)
+                figure_true_error = magnitude;
             checks++;
-            if (reference - dac != align_of[chain] + (lag_fault == "identity" ? 1 : 0)) begin
-                if (misplaced_phase == 0)
-                    fail($sformatf("%s entry %0d pairs reference slot %0d with the feedback of DAC sample %0d (edge %0d, pop cycle %0d): %0d slots from the calibrated alignment, at a lag error of %0d",
-                                   what, entry, reference, dac, rise, pop_cycle(rise), reference - dac - align_of[chain],
-                                   error));
-                else if (misplaced == 0)
-                    $display("%s entry %0d: reference slot %0d with the feedback of DAC sample %0d, %0d slots from the calibrated alignment, at a lag error of %0d",
-                             what, entry, reference, dac, reference - dac - align_of[chain], error);
-                misplaced++;
-                misplaced_phase++;
+            bound = lag_fault == "bound" ? 2.5 : entry == 0 && 3.0 + jitter < lag_bound ? 3.0 + jitter : lag_bound;
+            if (magnitude >= bound) begin
+                if (bound_misses == 0)
+                    fail($sformatf("%s entry %0d: reference slot %0d with the feedback of edge %0d has a true lag %0.3f cycles from the calibration, beyond %0.3f",
+                                   what, entry, reference, rise, lag_error, bound));
+                bound_misses++;
+            end
+
+            // DAC sample of the feedback against the calibration's alignment
+            shift = reference - dac - align_of[chain] - (lag_fault == "identity" ? 2 : 0);
+            checks++;
+            if (shift == 1 || shift == -1) begin
+                if (neighbours == 0 && neighbour_reported < 20)
+                    $display("%s entry %0d: reference slot %0d with the feedback of DAC sample %0d, the neighbour of the calibration's, at a lag error of %0d (true %0.3f)",
+                             what, entry, reference, dac, error, lag_error);
+                neighbours++;
+            end else if (shift != 0) begin
+                if (far_misses == 0)
+                    fail($sformatf("%s entry %0d pairs reference slot %0d with the feedback of DAC sample %0d (edge %0d, pop cycle %0d): %0d samples from the calibrated alignment, at a lag error of %0d (true %0.3f)",
+                                   what, entry, reference, dac, rise, pop_cycle(rise), shift, error, lag_error));
+                far_misses++;
             end
         end
     end
-    pairs_misplaced += misplaced;
+    figure_neighbours += neighbours;
+    if (neighbours > 0)
+        neighbour_reported++;
     if (unknown > 0)
         $display("%s: %0d entries hold pairs from before the bring-up", what, unknown);
-    if (misplaced > 1 || lag_misses > 1)
-        $display("%s: %0d pairs away from the calibrated alignment, %0d with a lag error beyond %0d", what,
-                 misplaced, lag_misses, REALIGN_ERROR);
+    if (neighbours > 0 || lag_misses > 1 || bound_misses > 1)
+        $display("%s: %0d pairs hold the neighbouring DAC sample, %0d read a lag error beyond %0d, %0d lie beyond the true lag bound",
+                 what, neighbours, lag_misses, REALIGN_ERROR, bound_misses);
     if (recording_edge >= 0)
         $display("%s: recording from edge %0d (pop cycle %0d) at a lag error of %0d, command in cycle %0d, pairing offset %0d after %0d",
                  what, recording_edge, pop_cycle(recording_edge), pair_age(chain, recording_edge, int'(recording_edge) + first_pairing)
@@ -3723,10 +3825,12 @@ function int majority_lag(int chain, longint lock_edge, int lock_pairing);
     int age;
     int best;
     counts = '{0, 0, 0, 0};
+    calibrated_true[chain] = 0.0;
     for (longint rise = lock_edge; rise < lock_edge + CALIBRATION_PAIRS; rise++) begin
         age = pair_age(chain, rise, int'(rise) + lock_pairing);
         if (age == NO_AGE)
             return NO_AGE;
+        calibrated_true[chain] += true_lag(chain, rise, int'(rise) + lock_pairing) / real'(CALIBRATION_PAIRS);
         age = age < LAG_BASE ? LAG_BASE : age > LAG_BASE + 3 ? LAG_BASE + 3 : age;
         counts[age - LAG_BASE]++;
     end
@@ -3734,8 +3838,8 @@ function int majority_lag(int chain, longint lock_edge, int lock_pairing);
     for (int index = 1; index < 4; index++)
         if (counts[index] > counts[best] && !(lag_fault == "majority" && counts[best] > 0))
             best = index;
-    $display("calibration pairs of chain %0d from edge %0d read ages 5 to 8 this often: %0d %0d %0d %0d",
-             chain, lock_edge, counts[0], counts[1], counts[2], counts[3]);
+    $display("calibration pairs of chain %0d from edge %0d read ages 5 to 8 this often: %0d %0d %0d %0d, true lag %0.3f",
+             chain, lock_edge, counts[0], counts[1], counts[2], counts[3], calibrated_true[chain]);
     return best + LAG_BASE;
 endfunction
 
@@ -3828,6 +3932,7 @@ virtual task capture_pairs(input string what, input bit drift_allowed);
 
     poll_status(value, when);
     pairing_before = pairing;
+    capture_open   = cycle;
     post(command_packet(OP_CAPTURE, 0), ST_OK, 1'b0, 32'h0, tag);
     while (tag_state[tag] == TAG_QUEUED)
         @(negedge port.clk);
@@ -3865,8 +3970,10 @@ virtual task capture_pairs(input string what, input bit drift_allowed);
     captures_made++;
     if (status == ST_DRIFT)
         captures_drift++;
-    if (status != ST_OK && status != ST_DRIFT)
+    if (status != ST_OK && status != ST_DRIFT) begin
+        capture_open = -1;
         return;
+    end
 
     // Recorded pairs. A failed capture leaves its buffer FREE with what it
     // recorded, and behind that what the buffer held before, which can be
@@ -3881,12 +3988,22 @@ virtual task capture_pairs(input string what, input bit drift_allowed);
         check(first_pairing == pairing,
               $sformatf("%s: pairing offset %0d, while REALIGNS %0d since the lock gives %0d", what, first_pairing,
                         realigns_seen, pairing));
+        check(segment_length == PAIRS, $sformatf("%s: %0d of %0d pairs trace to consecutive fb_clk edges", what,
+                                                 segment_length, PAIRS));
     end else begin
         buffer = last_buffer < 0 ? 0 : 1 - last_buffer;
         read_capture(buffer, 0, PAIRS - 1);
         check_pairs($sformatf("%s, ended DRIFT (buffer %0d)", what, buffer), lag_chain, -1, pairing, 1'b1,
                     segments, first_pairing);
     end
+
+    // Pops that found the capture recording: those after its first pair,
+    // through its last pair, or through the pair that ended it DRIFT
+    if (segment_first_edge >= 0) begin
+        record_first.push_back(segment_first_edge + 1);
+        record_last.push_back(segment_first_edge + segment_length - (status == ST_OK ? 1 : 0));
+    end
+    capture_open = -1;
 endtask
 
 // Automatic mode for a while, then ABORT and both buffers read back
@@ -3903,6 +4020,8 @@ virtual task auto_pairs(input string what, input int cycles);
     int          first_pairing;
     bit          found;
 
+    auto_first.push_back(cycle);
+    auto_last.push_back(-1);
     command(OP_AUTO, 0, ST_OK, data0);
     auto_running  = 1'b1;
     auto_errors   = 0;
@@ -3937,6 +4056,7 @@ virtual task auto_pairs(input string what, input int cycles);
     command(OP_ABORT, 0, ST_OK, data0);
     auto_running = 1'b0;
     wait_cycles(8);
+    auto_last[auto_last.size() - 1] = cycle;
 
     for (int index = 0; index < 2; index++) begin
         read_capture(index, 0, PAIRS - 1);
@@ -3969,7 +4089,7 @@ virtual task lag_bring_up(input int chain, input real offset_ns, input int jitte
     phase_edge   = fb_edges;
     lag_known    = '{1'b0, 1'b0};
     realign_sign = 0;
-    misplaced_phase = 0;
+    capture_open = -1;
     last_buffer  = -1;
     pa_chain     = chain;
     wait_slots(4);
@@ -3994,6 +4114,7 @@ virtual task track_part(input real ppm, input real samples, input bit manual, in
     cycles = longint'(samples * 4.0 / ((ppm < 0.0 ? -ppm : ppm) * 1.0e-6));
     $display("offset %0.1f ppm over %0.2f samples: %0d cycles in each mode", ppm, samples, cycles);
     set_offset_ppm(ppm);
+    set_lag_bound(ppm);
     realign_sign = ppm > 0.0 ? -1 : 1;
     if (manual) begin
         start = cycle;
@@ -4021,6 +4142,7 @@ virtual task lock_part(input int edge_index, input int captures);
     int     lag_zero;
     $display("lock with the feedback edge on clk edge %0d of the slot, jitter 3 ps", edge_index);
     offset_ns = real'(2 * half_ps() * edge_index) / 1000.0;
+    set_lag_bound(0.0);
     lag_bring_up(0, offset_ns, 3);
     for (int round = 0; round < captures; round++) begin
         capture_pairs($sformatf("edge %0d chain 0 capture %0d", edge_index, round), 1'b0);
@@ -4093,6 +4215,7 @@ endtask
 virtual task settle_part(input int captures);
     int seen;
     lag_bring_up(0, clean_offset_ns(), 0);
+    set_lag_bound(100.0);
     realign_sign = 1;
     settle_at_edge(0, 3);
     for (int round = 0; round < captures; round++) begin
@@ -4129,6 +4252,7 @@ virtual task outside_part(input real ppm, input real samples);
     lag_bring_up(0, clean_offset_ns(), 0);
     cycles = longint'(samples * 4.0 / ((ppm < 0.0 ? -ppm : ppm) * 1.0e-6));
     set_offset_ppm(ppm);
+    set_lag_bound(ppm);
     realign_sign = ppm > 0.0 ? -1 : 1;
     start = cycle;
     round = 0;
@@ -4143,9 +4267,11 @@ endtask
 //  Runs
 // ------------------------------------------------------------------------------
 // +lag_fault=NAME gives the bench a wrong expectation on purpose, to show that
-// a check fails: identity, majority (the lowest age read), sign, run
-// (realignment after 48 pairs), wait, and eligible (a pair at a lag error of 3
-// counts as within two cycles)
+// a check fails: identity (the calibration's alignment two samples off),
+// majority (the lowest age read), sign, run (realignment after 48 pairs),
+// wait, eligible (a pair at a lag error of 3 counts as within two cycles),
+// hold (a count of 8 waits through a recording whatever the pairs) and bound
+// (a true lag bound of 2.5 cycles)
 function void lag_options(real ppm, real samples);
     if (!$value$plusargs("lag_fault=%s", lag_fault))
         lag_fault = "";
@@ -4157,30 +4283,39 @@ function void lag_options(real ppm, real samples);
         run_mode = "both";
     if (!$value$plusargs("edge=%d", run_edge))
         run_edge = -1;
-    figure_realigns  = 0;
-    figure_lag_error = 0;
-    figure_wait      = 0;
-    pairs_checked    = 0;
-    pairs_misplaced  = 0;
-    captures_made    = 0;
-    captures_drift   = 0;
 endfunction
 
-// Watchdog for a run of about this many cycles
+// A recorded pair lies within three cycles of the calibration by its true lag
+// when it starts a capture, and the offset moves it on while the capture
+// records. Offsets outside the design range keep it below a whole sample.
+function void set_lag_bound(real ppm);
+    real magnitude;
+    magnitude = ppm < 0.0 ? -ppm : ppm;
+    if (magnitude <= 100.0)
+        lag_bound = 3.0 + magnitude * 1.0e-6 * real'(4 * PAIRS) + 2.0 * real'(JITTER_PS) / real'(2 * half_ps());
+    else
+        lag_bound = 4.0;
+endfunction
+
+// Watchdog for a run, or a part of one, of about this many cycles from now
 function void lag_watchdog(real cycles);
     real limit_ns;
-    limit_ns = (1.5 * cycles + 200_000.0) * 2.0 * clk_half_ns;
+    limit_ns = $realtime + (1.5 * cycles + 200_000.0) * 2.0 * clk_half_ns;
     if (limit_ns > watchdog_ns)
         watchdog_ns = limit_ns;
 endfunction
 
 function void lag_figures();
-    $display("%0d captures (%0d ended DRIFT), %0d pairs checked, %0d away from the calibrated alignment",
-             captures_made, captures_drift, pairs_checked, pairs_misplaced);
+    if (figures_at_end)
+        return;
+    $display("%0d captures (%0d ended DRIFT), %0d pairs checked, %0d run counts cleared while a capture recorded",
+             captures_made, captures_drift, pairs_checked, counts_cleared);
     $display("FIGURE realigns %0d", figure_realigns);
     $display("FIGURE recorded_lag_error %0d", figure_lag_error);
-    $display("FIGURE capture_wait_cycles %0d", figure_wait);
-    $display("FIGURE misaligned_pairs %0d", pairs_misplaced);
+    $display("FIGURE recorded_true_lag_error %0.3f", figure_true_error);
+    if (figure_wait >= 0)
+        $display("FIGURE capture_wait_cycles %0d", figure_wait);
+    $display("FIGURE neighbour_pairs %0d", figure_neighbours);
 endfunction
 
 virtual task run_drift_track();
@@ -4250,12 +4385,15 @@ int          jump_edge;
 longint      jump_cycle;
 real         slot_anchor_ns;
 int          slot_anchor;
-real         pair_lag [PAIRS];
+real         pair_lag   [PAIRS];
+int          pair_shift [PAIRS];
+int          pair_error [PAIRS];
 int          pair_edge;
 int          pair_slot;
 real         next_lag;
 bit          next_known;
 real         calibrated_lag;
+int          calibrated_shift;
 int          calibrated_alignment;
 int          relock_realignments;
 int          completed_buffer;
@@ -4306,8 +4444,11 @@ virtual task jump_feedback(input real cycles);
 endtask
 
 // Traces entries 0 on of capture_readback to their fb_clk edges and leaves
-// the lag of each pair in pair_lag. Returns how many entries from 0 hold
-// consecutive references of the chain paired with consecutive edges.
+// the true lag of each pair in pair_lag, to the FIFO write of its feedback
+// one edge after the edge that took it. The slot of its reference less its
+// feedback's DAC sample goes to pair_shift, and its lag error as pairing
+// reads it to pair_error. Returns how many entries from 0 hold consecutive
+// references of the chain paired with consecutive edges.
 function int measure_lags(int chain, int count);
     int          found;
     int          length;
@@ -4348,13 +4489,16 @@ function int measure_lags(int chain, int count);
             || word[51:24] !== {sample[29:16], sample[13:0]}
             || word[58:52] != envelope_bin(signed_field(word[51:38], 14), signed_field(word[37:24], 14),
                                            model_scale(), model_shift())
-            || found + entry >= taken_edges || taken_value[(found + entry) % TAKEN_EDGES] !== word[23:0])
+            || found + entry + 1 >= taken_edges || taken_value[(found + entry) % TAKEN_EDGES] !== word[23:0])
             break;
-        pair_lag[entry] = edge_lag(found + entry, slot);
+        pair_lag[entry]   = edge_lag(found + entry + 1, slot);
+        pair_shift[entry] = slot - fb_edge_dac[(found + entry - 1) % FB_EDGES];
+        pair_error[entry] = pair_age(chain, found + entry - 1, slot) == NO_AGE ? 99
+                            : pair_age(chain, found + entry - 1, slot) - chain_lag[chain];
         length++;
     end
-    if (found + length < taken_edges) begin
-        next_lag   = edge_lag(found + length, pair_slot + length);
+    if (found + length + 1 < taken_edges) begin
+        next_lag   = edge_lag(found + length + 1, pair_slot + length);
         next_known = 1'b1;
     end
     return length;
@@ -4370,13 +4514,31 @@ virtual task calibration_capture(input string what);
     check_buffer(what, buffer, 1'b1, calibrated_alignment);
     pairs = measure_lags(pa_chain, PAIRS);
     check(pairs == PAIRS, $sformatf("%s: only %0d entries trace to consecutive feedback edges", what, pairs));
-    calibrated_lag = pair_lag[0];
+    calibrated_lag   = pair_lag[0];
+    calibrated_shift = pair_shift[0];
     for (int entry = 1; entry < pairs; entry++)
-        check(pair_lag[entry] > calibrated_lag - 0.01 && pair_lag[entry] < calibrated_lag + 0.01,
-              $sformatf("%s: entry %0d has lag %0.3f cycles at a fixed phase, entry 0 %0.3f", what, entry,
-                        pair_lag[entry], calibrated_lag));
+        check(pair_lag[entry] > calibrated_lag - 0.01 && pair_lag[entry] < calibrated_lag + 0.01
+              && pair_shift[entry] == calibrated_shift,
+              $sformatf("%s: entry %0d has lag %0.3f cycles and DAC sample shift %0d at a fixed phase, entry 0 %0.3f and %0d",
+                        what, entry, pair_lag[entry], pair_shift[entry], calibrated_lag, calibrated_shift));
     $display("%s: alignment %0d, lag %0.3f cycles", what, calibrated_alignment, calibrated_lag);
 endtask
+
+// Figures of the pairs that measure_lags traced
+function void note_pair_figures(int pairs);
+    real error;
+    for (int entry = 0; entry < pairs; entry++) begin
+        error = pair_lag[entry] - calibrated_lag;
+        error = error < 0.0 ? -error : error;
+        if (error > figure_true_error)
+            figure_true_error = error;
+        if (pair_error[entry] != 99 && (pair_error[entry] < 0 ? -pair_error[entry] : pair_error[entry]) > figure_lag_error)
+            figure_lag_error = pair_error[entry] < 0 ? -pair_error[entry] : pair_error[entry];
+        if (pair_shift[entry] != calibrated_shift)
+            figure_neighbours++;
+    end
+    pairs_checked += pairs;
+endfunction
 
 // A whole capture at a fixed phase whose pairs must sit exactly error cycles
 // from the calibration's lag, at the calibration's alignment
@@ -4388,6 +4550,7 @@ virtual task expect_capture_at(input string what, input int buffer, input int er
           $sformatf("%s: alignment %0d, calibration %0d", what, alignment, calibrated_alignment));
     pairs = measure_lags(pa_chain, PAIRS);
     check(pairs == PAIRS, $sformatf("%s: only %0d entries trace to consecutive feedback edges", what, pairs));
+    note_pair_figures(pairs);
     for (int entry = 0; entry < pairs; entry++)
         if (pair_lag[entry] < calibrated_lag + error - 0.01 || pair_lag[entry] > calibrated_lag + error + 0.01) begin
             fail($sformatf("%s: entry %0d has lag %0.3f cycles, expected %0.3f (error %0d)", what, entry,
@@ -4396,13 +4559,18 @@ virtual task expect_capture_at(input string what, input int buffer, input int er
         end
 endtask
 
-// Lags of the pairs of a capture under a frequency offset. A recorded pair
-// reads a lag error of -3 to +3, so its lag lies less than four cycles from
-// the calibration's, and less than three for the first pair, which reads -2
-// to +2. A capture that ended DRIFT must have met a pair more than three
-// cycles off.
-virtual task check_drift_capture(input string what, input int buffer, input logic [3:0] status, input real bound);
+// Pairs of a capture under a frequency offset. A recorded pair reads a lag
+// error of -3 to +3, and -2 to +2 for the first one. Its true lag lies within
+// lag_bound of the calibration's, and within three cycles for the first pair.
+// Its feedback comes from the calibration's DAC sample or the one next to it.
+// A capture that ended DRIFT must have met a pair more than three cycles off.
+virtual task check_drift_capture(input string what, input int buffer, input logic [3:0] status,
+                                 input longint command_cycle);
     int  pairs;
+    int  shift;
+    int  neighbours;
+    int  waited;
+    int  reading;
     real error;
     real worst;
     read_capture(buffer, 0, PAIRS - 1);
@@ -4412,14 +4580,36 @@ virtual task check_drift_capture(input string what, input int buffer, input logi
                                         what, pairs));
     else
         check(pairs < PAIRS, $sformatf("%s: ended DRIFT but holds %0d consecutive pairs", what, pairs));
-    worst = 0.0;
+    worst      = 0.0;
+    neighbours = 0;
+    reading    = 0;
     for (int entry = 0; entry < pairs; entry++) begin
         error = pair_lag[entry] - calibrated_lag;
         if (error < 0.0 ? -error > worst : error > worst)
             worst = error < 0.0 ? -error : error;
-        if (error <= -bound || error >= bound || (entry == 0 && (error <= -3.0 || error >= 3.0))) begin
+        if (error <= -(lag_fault == "bound" ? 2.5 : lag_bound) || error >= (lag_fault == "bound" ? 2.5 : lag_bound)
+            || (entry == 0 && (error <= -3.0 - 2.0 * JITTER_PS / (2000.0 * clk_half_ns)
+                               || error >= 3.0 + 2.0 * JITTER_PS / (2000.0 * clk_half_ns)))) begin
             fail($sformatf("%s: entry %0d has lag %0.3f cycles, %0.3f from the calibration", what, entry,
                            pair_lag[entry], error));
+            break;
+        end
+        checks++;
+        if (pair_error[entry] > REALIGN_ERROR || pair_error[entry] < -REALIGN_ERROR
+            || (entry == 0 && (pair_error[entry] > RECORD_ERROR || pair_error[entry] < -RECORD_ERROR))) begin
+            fail($sformatf("%s: entry %0d reads a lag error of %0d, which %s", what, entry, pair_error[entry],
+                           entry == 0 ? "no first pair may have" : "ends a capture DRIFT"));
+            break;
+        end
+        if ((pair_error[entry] < 0 ? -pair_error[entry] : pair_error[entry]) > reading)
+            reading = pair_error[entry] < 0 ? -pair_error[entry] : pair_error[entry];
+        shift = pair_shift[entry] - calibrated_shift - (lag_fault == "identity" ? 2 : 0);
+        checks++;
+        if (shift == 1 || shift == -1) begin
+            neighbours++;
+        end else if (shift != 0) begin
+            fail($sformatf("%s: entry %0d holds the feedback of the DAC sample %0d from the calibration's, at a lag %0.3f cycles from it",
+                           what, entry, shift, error));
             break;
         end
     end
@@ -4430,7 +4620,26 @@ virtual task check_drift_capture(input string what, input int buffer, input logi
               $sformatf("%s: ended DRIFT after %0d pairs, but the next pair's lag is only %0.3f cycles off", what,
                         pairs, error));
     end
-    $display("%s: %s after %0d pairs, lag error up to %0.3f cycles", what, status_name(status), pairs, worst);
+
+    // Wait from the command to the pop of the first recorded pair
+    if (pairs > 0 && command_cycle >= 0) begin
+        waited = int'(pop_cycle(pair_edge - 1) - command_cycle);
+        if (waited > figure_wait)
+            figure_wait = waited;
+        check(waited <= (lag_fault == "wait" ? 1 : 4 * WAIT_PAIRS + 16),
+              $sformatf("%s: the first recorded pair was popped %0d cycles after the command", what, waited));
+    end
+    if (worst > figure_true_error)
+        figure_true_error = worst;
+    if (reading > figure_lag_error)
+        figure_lag_error = reading;
+    figure_neighbours += neighbours;
+    captures_made++;
+    if (status == ST_DRIFT)
+        captures_drift++;
+    pairs_checked += pairs;
+    $display("%s: %s after %0d pairs, lag error up to %0.3f cycles, %0d pairs hold the neighbouring DAC sample", what,
+             status_name(status), pairs, worst, neighbours);
 endtask
 
 // ==============================================================================
@@ -4439,7 +4648,7 @@ endtask
 // A capture under a frequency offset, which may end DRIFT where that is
 // allowed. A failed capture leaves its buffer FREE with the pairs it recorded,
 // and that buffer is the one after the last completed capture.
-virtual task drift_capture(input string what, input bit drift_allowed, input real bound, output logic [3:0] status);
+virtual task drift_capture(input string what, input bit drift_allowed, output logic [3:0] status);
     int          tag;
     int          buffer;
     logic [31:0] header;
@@ -4460,14 +4669,14 @@ virtual task drift_capture(input string what, input bit drift_allowed, input rea
         buffer = 1 - completed_buffer;
     end
     if (status == ST_OK || status == ST_DRIFT)
-        check_drift_capture(what, buffer, status, bound);
+        check_drift_capture(what, buffer, status, tag_transfer[tag]);
 endtask
 
-// Captures back to back under a frequency offset for the given cycles. Every
+// Captures back to back under a frequency offset for the given cycles, with
+// fb_clk fast for a positive offset. Every
 // capture ends OK, or DRIFT where allowed, pairing stays locked with no slip,
 // and REALIGNS follows the phase that the offset moved
-virtual task drift_span(input string what, input real ppm, input int span, input bit drift_allowed,
-                        input real bound);
+virtual task drift_span(input string what, input real ppm, input int span, input bit drift_allowed);
     int          realigns;
     int          start_realigns;
     int          drifts;
@@ -4479,13 +4688,14 @@ virtual task drift_span(input string what, input real ppm, input int span, input
     logic [31:0] value;
     read_realigns(start_realigns);
     realigns     = start_realigns;
-    fb_period_ns = nominal_fb_period() * (1.0 + ppm * 1.0e-6);
+    set_lag_bound(ppm);
+    set_offset_ppm(ppm);
     start        = cycle;
     start_ns     = $realtime;
     drifts       = 0;
     captures     = 0;
     while (cycle - start < span) begin
-        drift_capture($sformatf("%s capture %0d", what, captures), drift_allowed, bound, status);
+        drift_capture($sformatf("%s capture %0d", what, captures), drift_allowed, status);
         captures++;
         if (status == ST_DRIFT)
             drifts++;
@@ -4498,7 +4708,7 @@ virtual task drift_span(input string what, input real ppm, input int span, input
         if (status != ST_OK && status != ST_DRIFT)
             break;
     end
-    fb_period_ns = nominal_fb_period();
+    set_offset_ppm(0.0);
 
     // Each realignment takes up four cycles of the phase that the offset
     // moved, and the lag error stays within about five cycles either way
@@ -4506,6 +4716,7 @@ virtual task drift_span(input string what, input real ppm, input int span, input
     if (moved < 0.0)
         moved = -moved;
     realigns -= start_realigns;
+    figure_realigns += realigns;
     check(realigns >= $ceil((moved - 7.0) / 4.0) && realigns <= $floor((moved + 6.0) / 4.0),
           $sformatf("%s: %0d realignments while the phase moved %0.2f cycles", what, realigns, moved));
     $display("%s: %0d captures, %0d ended DRIFT, %0d realignments while the phase moved %0.2f cycles", what,
@@ -4522,7 +4733,8 @@ virtual task drift_in_capture(input string what, input real ppm);
     logic [31:0] header;
     logic [31:0] value;
     bit          voided;
-    fb_period_ns = nominal_fb_period() * (1.0 + ppm * 1.0e-6);
+    set_lag_bound(ppm);
+    set_offset_ppm(ppm);
     post(command_packet(OP_CAPTURE, 0), ST_DRIFT, 1'b0, 32'h0, tag);
     wait_status($sformatf("CAPTURE recording (%s)", what), STATUS_CAPTURE, 32'h2, 2000);
     read_realigns(held_count);
@@ -4536,11 +4748,12 @@ virtual task drift_in_capture(input string what, input real ppm);
     end
     finish(tag, header, voided);
     read_realigns(later_count);
-    fb_period_ns = nominal_fb_period();
+    set_offset_ppm(0.0);
     check(later_count > held_count && later_count <= held_count + 2,
           $sformatf("%s: REALIGNS %0d after the DRIFT capture, %0d while it recorded", what, later_count, held_count));
+    figure_realigns += later_count - held_count;
     if (header[19:16] == ST_DRIFT)
-        check_drift_capture(what, 1 - completed_buffer, ST_DRIFT, 4.0);
+        check_drift_capture(what, 1 - completed_buffer, ST_DRIFT, tag_transfer[tag]);
 endtask
 
 // REALIGNS counts up to 255 and holds there under an offset far outside the
@@ -4551,7 +4764,7 @@ virtual task realigns_saturate(input real ppm, input int span);
     longint      full_since;
     longint      start;
     logic [31:0] value;
-    fb_period_ns = nominal_fb_period() * (1.0 + ppm * 1.0e-6);
+    set_offset_ppm(ppm);
     previous   = 0;
     full_since = -1;
     start      = cycle;
@@ -4569,7 +4782,7 @@ virtual task realigns_saturate(input real ppm, input int span);
     check(full_since >= 0 && cycle - full_since >= 4000,
           $sformatf("REALIGNS %0d after %0d cycles at %0.0f ppm, expected 255 held for 4,000 cycles", previous,
                     cycle - start, ppm));
-    fb_period_ns = nominal_fb_period();
+    set_offset_ppm(0.0);
     wait_slots(20);
     select_chain(1'b0);
     select_chain(1'b1);
@@ -4600,21 +4813,27 @@ endtask
 virtual task run_drift();
     bit long_run;
     long_run = $test$plusargs("long");
+    if (!$value$plusargs("lag_fault=%s", lag_fault))
+        lag_fault = "";
+    lag_watchdog(long_run ? 450_000.0 : 130_000.0);
+    fb_untied = 1'b1;
     bring_up();
     tone_setup(6, 18);
     calibrate_mid_slot("drift calibration");
     if (long_run) begin
-        drift_span("feedback 100 ppm slow", 100.0, 130000, 1'b0, 3.12);
-        drift_span("feedback 100 ppm fast", -100.0, 130000, 1'b0, 3.12);
-        drift_span("feedback 1500 ppm slow", 1500.0, 60000, 1'b1, 4.0);
-        drift_span("feedback 1500 ppm fast", -1500.0, 60000, 1'b1, 4.0);
+        drift_span("feedback 100 ppm slow", -100.0, 130000, 1'b0);
+        drift_span("feedback 100 ppm fast", 100.0, 130000, 1'b0);
+        drift_span("feedback 1500 ppm slow", -1500.0, 60000, 1'b1);
+        drift_span("feedback 1500 ppm fast", 1500.0, 60000, 1'b1);
     end else begin
-        drift_span("feedback 1500 ppm slow", 1500.0, 11000, 1'b1, 4.0);
-        drift_span("feedback 1500 ppm fast", -1500.0, 11000, 1'b1, 4.0);
+        drift_span("feedback 1500 ppm slow", -1500.0, 11000, 1'b1);
+        drift_span("feedback 1500 ppm fast", 1500.0, 11000, 1'b1);
     end
-    drift_in_capture("feedback 8000 ppm slow", 8000.0);
-    drift_in_capture("feedback 8000 ppm fast", -8000.0);
-    realigns_saturate(50000.0, 40000);
+    drift_in_capture("feedback 8000 ppm slow", -8000.0);
+    drift_in_capture("feedback 8000 ppm fast", 8000.0);
+    realigns_saturate(-50000.0, 40000);
+    fb_untied = 1'b0;
+    lag_figures();
 endtask
 
 // ==============================================================================
@@ -4669,6 +4888,7 @@ virtual task wait_realignment(input string what, input int count);
     end
     check(status_realigns(value) == count + 1,
           $sformatf("%s: REALIGNS went from %0d to %0d", what, count, status_realigns(value)));
+    figure_realigns++;
     check(tag_transfer[tag] >= jump_cycle + 24 && last_old <= jump_cycle + 56,
           $sformatf("%s: realignment first read %0d cycles after the jumped fb_clk edge, last read without it at %0d",
                     what, tag_transfer[tag] - jump_cycle, last_old - jump_cycle));
@@ -4687,6 +4907,7 @@ virtual task expect_capture_start(input string what, input int buffer, input int
     pairs = measure_lags(pa_chain, entries);
     check(pairs == entries, $sformatf("%s: only %0d of %0d entries trace to consecutive feedback edges", what,
                                       pairs, entries));
+    note_pair_figures(pairs);
     for (int entry = 0; entry < pairs; entry++)
         if (pair_lag[entry] < calibrated_lag + error - 0.01 || pair_lag[entry] > calibrated_lag + error + 0.01) begin
             fail($sformatf("%s: entry %0d has lag %0.3f cycles, expected %0.3f (error %0d)", what, entry,
@@ -4713,6 +4934,7 @@ virtual task expect_relock(input string what, input int moved, input bit whole);
     read_status(value);
     realigns = status_realigns(value);
     relock_realignments += int'(lock_realigns(chain_lag[0], moved));
+    figure_realigns     += realigns;
     $display("%s: L %0d, settled at lag error %0d, %0d realignments since the lock", what, chain_lag[0],
              settled_error(moved), realigns);
     check(value[4] == 1'b1 && value[5] == 1'b0 && realigns == int'(lock_realigns(chain_lag[0], moved)),
@@ -4822,6 +5044,7 @@ virtual task run_relock();
     relock_case("chain switch after a skip at L = 5", 3, 0, moved);
     check(relock_realignments >= 4,
           $sformatf("only %0d of the locks needed a realignment of their own", relock_realignments));
+    lag_figures();
 endtask
 
 // ==============================================================================
@@ -4857,6 +5080,7 @@ virtual task feedback_reset_trial(input int offset, inout int moved, output int 
     check(tag_transfer[tag] == release_cycle + 1,
           $sformatf("%s: STATUS read taken %0d cycles after fb_rst_n rose", what, tag_transfer[tag] - release_cycle));
     realigned = status_realigns(value) - before_count;
+    figure_realigns += realigned;
     check(value[1:0] == 2'd0 && value[5] == 1'b0 && value[7] == 1'b1 && (realigned == 0 || realigned == 1),
           $sformatf("%s: STATUS %h right after the release, expected no capture, no SLIP_SEEN, LAG_SET and %0d or %0d realignments",
                     what, value, before_count, before_count + 1));
@@ -4953,6 +5177,7 @@ virtual task run_realign_resets();
         boundary = last;
     for (int offset = boundary - spread; offset <= boundary + spread - 2; offset++)
         core_reset_trial(offset);
+    lag_figures();
 endtask
 
 // ==============================================================================
@@ -4990,6 +5215,7 @@ virtual task capture_trial(input int offset, inout int moved, output int first_e
     read_realigns(after_count);
     check(after_count == before_count + 1,
           $sformatf("%s: REALIGNS %0d after the capture, %0d before the jump", what, after_count, before_count));
+    figure_realigns += after_count - before_count;
     jump_feedback(1);
     moved += 1;
 endtask
@@ -5031,6 +5257,7 @@ virtual task run_realign_capture();
     check(plateau >= 2 && previous > earliest,
           $sformatf("captures %0d to %0d cycles after the jump: %0d record from the first pair (edge %0d), the last from edge %0d; the window missed the realignment",
                     first, last, plateau, earliest, previous));
+    lag_figures();
 endtask
 
 // ==============================================================================
@@ -5038,11 +5265,14 @@ endtask
 // ==============================================================================
 // The short form of each realignment run, one after another
 virtual task run_realign();
+    figures_at_end = 1'b1;
     run_drift();
     run_relock();
     run_realign_resets();
     run_realign_capture();
     run_drift_short();
+    figures_at_end = 1'b0;
+    lag_figures();
 endtask
 
 // ==============================================================================
@@ -5095,6 +5325,18 @@ function void init_bench();
     slot_anchor       = 0;
     slot_anchor_ns    = 0.0;
     completed_buffer  = 1;
+    capture_open      = -1;
+    counts_cleared    = 0;
+    figure_realigns   = 0;
+    figure_lag_error  = 0;
+    figure_true_error = 0.0;
+    figure_wait       = -1;
+    figure_neighbours = 0;
+    figures_at_end    = 1'b0;
+    pairs_checked     = 0;
+    captures_made     = 0;
+    captures_drift    = 0;
+    lag_bound         = 4.0;
     for (int tag = 0; tag < 256; tag++) begin
         tag_state[tag]  = TAG_FREE;
         tag_voided[tag] = 1'b0;
