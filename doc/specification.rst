@@ -1242,10 +1242,81 @@ writes. The runs and what each covers are listed in the table below.
        exactly the buffer in use answers BUSY, and a read right after TRAIN.
      - SR-3
    * - drift
-     - Feedback clock offset far enough to move the alignment by a whole sample
-       within the run. The capture ends DRIFT, or DRIFT_SEEN is set and the next
-       capture ends DRIFT.
-     - SR-2
+     - Chain 0 calibrates with fb_clk rising 2.25 cycles after a sampling edge.
+       Captures then follow one another at 1,500 ppm, fb_clk slow and then
+       fast, and with +long first at 100 ppm for three samples of drift each
+       way. Every recorded pair reads a lag error of -3 to +3 (-2 to +2 for the
+       first pair of a capture). Its true lag, taken from the testbench's own
+       clock edges, lies within 3 cycles of the calibration's for the first pair
+       and within 3 cycles plus the drift of one capture (3.1 at 100 ppm) for
+       the others, or below 4 cycles beyond 100 ppm. Its feedback comes from
+       the calibration's DAC sample or the one next to it. REALIGNS follows the
+       phase that the offset moved, and the pair after a DRIFT capture lies more
+       than 3 cycles off. At 8,000 ppm a capture ends DRIFT and REALIGNS rises
+       only after it, and at 50,000 ppm REALIGNS holds at 255 until the next lock.
+     - sections 4.2.2, 4.2.4 and 4.3, SR-2
+   * - drift_track
+     - Offset of +ppm (fb_clk fast when positive, 100 by default) for three
+       samples of drift, first with manual captures and then in automatic
+       sessions. The testbench works out each pair's age from its own edge
+       times and follows the run counts. Every realignment follows eight pairs
+       at a lag error of 3 or more in one direction, is a skip or a discard as
+       the offset's sign calls for, and around manual captures is made at the
+       first pop that no recording capture holds. A count of 8 held by a
+       recording capture is cleared by a pair outside its run. No capture waits more than 18 pairs,
+       and none passes over a pair within two cycles of L. Recorded pairs are
+       checked as in drift.
+     - sections 4.2.2, 4.2.4, 4.3 and 4.6
+   * - drift_lock
+     - fb_clk on each of the four clk edges of a slot with 3 ps of jitter,
+       three captures on chain 0, on chain 1 and on chain 0 again. L is the
+       majority age of the eight calibration pairs and stays through the chain
+       switches, and a lock a sample from L is realigned before a capture
+       records.
+     - sections 4.2 and 4.2.1
+   * - drift_settle
+     - The feedback phase sits where pairs read a lag error of +2 or +3, with
+       3 ps of jitter, for twelve captures, and then the offset reverses from
+       -100 to +100 ppm while a capture waits at +3. Pairs are checked as in
+       drift_track, in particular a count of 8 that a recording capture clears.
+     - sections 4.2.2 and 4.3
+   * - drift_outside
+     - Offsets of +1,500 and -1,500 ppm for six samples of drift with captures
+       that may end DRIFT. Pairs are checked as in drift_track.
+     - sections 4.2.4 and 4.3
+   * - drift_short
+     - The short forms of drift_lock (one clk edge), drift_track at +100 and
+       -100 ppm for one sample each, drift_settle (three captures) and
+       drift_outside (three samples).
+     - as those runs
+   * - relock
+     - Chain 0 calibrates mid-slot. Each feedback phase jump of three cycles
+       causes one realignment, shown by a STATUS read taken between 24 and 56
+       cycles after the jumped fb_clk edge. A chain switch, a slip or a feedback
+       reset then follows at once. The new lock keeps L, needs at most one
+       realignment of its own, and a whole capture lies at the settled lag
+       error and the calibration's alignment. The cases repeat at L = 8 and
+       L = 5, where a lock needs its own realignment.
+     - sections 4.2, 4.2.1, 4.2.2 and 5.3
+   * - realign_resets
+     - A feedback reset swept over cycles 26 to 42 after a phase jump of three
+       cycles (16 to 60 with +long), with a STATUS read in the first cycle after
+       its release. Resets both before and after the realignment must occur, and
+       the next capture records at the calibration's alignment. Core resets
+       around the same cycles clear L, which the next calibration sets at the
+       lag of the new phase.
+     - sections 4.2, 4.2.3 and 5.3
+   * - realign_capture
+     - CAPTURE taken at each cycle from 26 to 42 after a phase jump of three
+       cycles (16 to 60 with +long). The realignment is made and counted in
+       every case, and the capture records from a pair after it at the
+       calibration's alignment. The first recorded fb_clk edge never moves back
+       across the sweep, which must reach both sides of the realignment.
+     - sections 4.2.3 and 4.3
+   * - realign
+     - drift, relock, realign_resets, realign_capture and drift_short in their
+       short forms, one after another. This is the run that sign-off takes.
+     - as those runs
    * - references
      - Chain 1 with DPD on against the model's vectors, capture bins at SCALE 1 and
        SHIFT 4, and captures of each chain (chain 1 with DELAY1 = 200) compared with
@@ -1259,6 +1330,15 @@ writes. The runs and what each covers are listed in the table below.
        starts, and FILLs from the end of the capture through the first training
        cycle answer BUSY.
      - sections 3.7 and 4.6, VR-1
+
+The pairing runs, drift to realign, print the realignments counted, the largest lag error
+that a recorded pair read and its largest true lag error in cycles, the longest
+wait of a capture and the number of recorded pairs that hold the neighbouring
+DAC sample (FIGURE realigns, recorded_lag_error, recorded_true_lag_error,
+capture_wait_cycles and neighbour_pairs). A pair holding the neighbouring DAC
+sample is counted and does not fail, because the bound of section 4.2.4 is on the
+lag. The long forms of these runs, listed in tb/long_runs.txt, run with
+``make bench-long`` outside CI.
 
 The reference model has a self-test of hand-worked values, run by
 ``python3 -m pytest model``. Timing, electrical rules, crossings, equivalence, DRC, LVS,
