@@ -251,7 +251,7 @@ ECO_ENV        = $(LAYOUT_ENV) LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(ECO_START_DI
 ECO_FINAL     := $(ECO_LAYOUT)/final.def
 ECO_GDS       := $(ECO_LAYOUT)/final.gds
 
-$(STAMPS)/eco_patch_tcl.sha: FORCE
+$(STAMPS)/eco_patch_tcl.sha: $(ECO_PATCH) FORCE
 	$(call stamp,eco_patch_tcl,scripts/eco_patch_tcl.py $(ECO_PATCH),$(ECO_PATCH))
 
 $(ECO_PATCH_TCL): $(STAMPS)/eco_patch_tcl.sha
