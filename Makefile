@@ -82,6 +82,10 @@ $(KIT_OUT) &: $(STAMPS)/kit.sha
 # ------------------------------------------------------------------------------
 SYNTH_DIR := $(BUILD)/synth
 NETLIST   := $(SYNTH_DIR)/$(TOP).v
+
+# Synthesis gives another netlist at another thread count, and the ECO patch
+# follows the netlist, so its thread count is fixed.
+SYNTH_THREADS := 8
 SYNTH_IN  := $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SLOW_LIB) $(KIT_LEF) \
              $(TECH_LEF) $(SRAM_LIBS) $(SRAM_LEFS)
 
@@ -89,14 +93,14 @@ SYNTH_IN  := $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SLOW_LIB) $(KIT
 synth: $(NETLIST)
 
 $(STAMPS)/synth.sha: $(KIT_OUT) FORCE
-	$(call stamp,synth,$(SYNTH_IN),$(SYNTH_RUN))
+	$(call stamp,synth,$(SYNTH_IN),$(SYNTH_RUN) threads $(SYNTH_THREADS))
 
 $(NETLIST): $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_LIBS="$(SLOW_LIB)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
-	SYNTH_LEFS="$(TECH_LEF) $(KIT_LEF) $(SRAM_LEFS)" THREADS=$(THREADS) \
+	SYNTH_LEFS="$(TECH_LEF) $(KIT_LEF) $(SRAM_LEFS)" THREADS=$(SYNTH_THREADS) \
 	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -A8 '^cells ' $(SYNTH_DIR)/synth.log
 

@@ -168,13 +168,21 @@ proc eco_net_distance {net point} {
 
 # The cone of a cell is the driver of each of its inputs and the loads of
 # each of its outputs. Clock, scan and supply pins are left out, since their
-# nets span the block.
-proc eco_cone_points {inst} {
+# nets span the block. Nets of more than eight loads are left out too when
+# the cell has others, because the repair buffers them, and their drivers
+# would otherwise draw a whole multiplexer bank away from its registers.
+set eco_wide_net 9
+
+proc eco_cone_points {inst {narrow 1}} {
+  global eco_wide_net
   set points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
         || [[$iterm getMTerm] getName] in {CLK SCD SCE}} {
+      continue
+    }
+    if {$narrow && [llength [$net getITerms]] + [llength [$net getBTerms]] > $eco_wide_net} {
       continue
     }
     if {[$iterm isInputSignal]} {
@@ -205,6 +213,9 @@ proc eco_aim_cells {insts} {
     set next {}
     foreach inst $insts {
       set points [eco_cone_points $inst]
+      if {$points eq ""} {
+        set points [eco_cone_points $inst 0]
+      }
       if {$points eq ""} {
         continue
       }

@@ -43,20 +43,34 @@ extract_parasitics -ext_model_file $extraction_rules -for_timing
 slack_table $report "extracted, before repair"
 
 # ------------------------------------------------------------------------------
-#  Repair with new buffers only
+#  Repair
 # ------------------------------------------------------------------------------
-# Every cell that stands is locked and marked untouchable for the repair, so
-# that it can only add buffers, and is freed again afterwards.
+# Every start cell is locked and marked untouchable for the repair, and freed
+# again afterwards. The cells of the patch keep the sizes that synthesis gave
+# them for its own placement, so the repair may size them as well as buffer.
+set patch_cells [dict create]
+set patch_lists [list $result_dir/eco_new_cells.txt]
+if {$eco_mode eq "shift"} {
+  lappend patch_lists $result_dir/eco_timing_cells.txt
+}
+foreach path $patch_lists {
+  foreach name [eco_read_list $path] {
+    dict set patch_cells $name 1
+  }
+}
 set masters [dict create]
 set marked {}
+set patch_insts {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
-  if {![$inst isDoNotTouch]} {
+  if {[dict exists $patch_cells [$inst getName]]} {
+    lappend patch_insts $inst
+  } elseif {![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend marked $inst
   }
 }
-set places [eco_lock {}]
+set places [eco_lock $patch_insts]
 
 set setup_missed 0
 set hold_missed 0
@@ -69,7 +83,7 @@ foreach {setup hold} [worst_slacks] {
   }
 }
 if {$setup_missed} {
-  repair_timing -setup -sequence buffer -skip_cell_moves -setup_margin 0
+  repair_timing -setup -skip_cell_moves -setup_margin 0
 }
 
 # New loads on start nets can break the fanout limit. Buffers mend that after
@@ -85,12 +99,17 @@ foreach inst $marked {
 }
 set moved [eco_unlock $places]
 set new_cells {}
+set resized {}
 set faults {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
     lappend new_cells $inst
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+  } elseif {[dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  } elseif {[dict exists $patch_cells $name]} {
+    lappend resized $inst
+  } else {
     lappend faults "$name resized to [[$inst getMaster] getName]"
   }
 }
@@ -107,6 +126,10 @@ if {$faults ne ""} {
 foreach inst $new_cells {
   eco_log $report "repair added [$inst getName] ([[$inst getMaster] getName])"
 }
+foreach inst $resized {
+  eco_log $report "repair resized [$inst getName] from [dict get $masters [$inst getName]]\
+    to [[$inst getMaster] getName]"
+}
 
 # ------------------------------------------------------------------------------
 #  Repair buffers placed and routed
@@ -116,13 +139,16 @@ set markers 0
 set eco_overflow 0
 set eco_overflow_free 1
 set changed {}
-if {$new_cells ne ""} {
-  foreach inst $new_cells {
+# A resized patch cell no longer fits its old sites, so it is placed again
+# with the new buffers.
+set placed_cells [concat $new_cells $resized]
+if {$placed_cells ne ""} {
+  foreach inst $placed_cells {
     set eco_aim($inst) [centre $inst]
     $inst setPlacementStatus NONE
   }
-  set places [eco_lock $new_cells]
-  set fill_removed [eco_place_cells $new_cells $report]
+  set places [eco_lock $placed_cells]
+  set fill_removed [eco_place_cells $placed_cells $report]
   detailed_placement -max_displacement $max_displacement
   check_placement
   if {[eco_unlock $places] > 0} {
@@ -131,7 +157,7 @@ if {$new_cells ne ""} {
   global_connect
 
   set nets {}
-  foreach inst $new_cells {
+  foreach inst $placed_cells {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL"} {
         lappend nets [[$iterm getNet] getName]
@@ -204,6 +230,7 @@ set signal_nets [llength [eco_signal_nets [lmap net [$block getNets] {$net getNa
 
 puts $report ""
 puts $report [format "%-36s %8d" "buffers added" [llength $new_cells]]
+puts $report [format "%-36s %8d" "patch cells resized" [llength $resized]]
 puts $report [format "%-36s %8d" "fill cells removed" [llength $fill_removed]]
 puts $report [format "%-36s %8d" "start cells moved or resized" 0]
 puts $report [format "%-36s %8d" "nets whose wires changed" [llength $changed]]

@@ -105,6 +105,39 @@ def check(patch):
     return problems
 
 
+# Buffers that synthesis put into the copied cones were sized for its own
+# placement and fan-out estimate. Their loads are joined to the buffer's input
+# and the repair buffers the nets again on the placed patch.
+BUFFER_MASTER = re.compile(r"^sg13g2_buf_[0-9]+$")
+
+
+def collapse_buffers(patch):
+    new_nets = set(patch["nets"])
+    renamed = {}
+    kept = []
+    for entry in patch["cells"]:
+        pins = entry["pins"]
+        if (BUFFER_MASTER.match(entry["master"]) and set(pins) == {"A", "X"}
+                and pins["X"] in new_nets and pins["A"] != pins["X"]):
+            renamed[pins["X"]] = pins["A"]
+        else:
+            kept.append(entry)
+
+    def final(net):
+        while net in renamed:
+            net = renamed[net]
+        return net
+
+    for kind in ("cells", "registers", "gates"):
+        for entry in (kept if kind == "cells" else patch[kind]):
+            entry["pins"] = {pin: final(net) for pin, net in entry["pins"].items()}
+    for entry in patch["reconnect"]:
+        entry["net"] = final(entry["net"])
+    patch["cells"] = kept
+    patch["nets"] = [net for net in patch["nets"] if net not in renamed]
+    return len(renamed)
+
+
 def patch_gate_output(patch, gate):
     for entry in patch["gates"]:
         if entry["name"] == gate:
@@ -154,6 +187,7 @@ def main():
     with open(args.patch) as handle:
         patch = json.load(handle)
     try:
+        collapsed = collapse_buffers(patch)
         problems = check(patch)
         if problems:
             for problem in problems:
@@ -165,7 +199,8 @@ def main():
         sys.exit(1)
 
     counts = {key: len(patch[key]) for key in KEYS}
-    print("eco_patch_tcl: " + ", ".join(f"{count} {key}" for key, count in counts.items()))
+    print("eco_patch_tcl: " + ", ".join(f"{count} {key}" for key, count in counts.items())
+          + f", {collapsed} synthesis buffers joined through")
 
 
 if __name__ == "__main__":
