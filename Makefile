@@ -173,7 +173,7 @@ $(foreach stage,$(ROUTE_STAGES),$(eval $(call layout_stage,$(stage),$(previous) 
 .PHONY: route gds
 route: $(FINAL_DEF)
 
-$(FINAL_DEF) $(PNR_DIR)/final.v: $(PNR_DIR)/$(ROUTED).def
+$(FINAL_DEF) $(PNR_DIR)/final.v $(PNR_DIR)/final.odb: $(PNR_DIR)/$(ROUTED).def
 	test -s $@ || { echo "stage $(ROUTED) wrote no $(notdir $@)"; exit 1; }
 
 # ------------------------------------------------------------------------------
@@ -295,7 +295,7 @@ eco: $(ECO_GDS)
 	$(ECO_VERDICT) $(ECO_LAYOUT)/eco_timing.rpt $(ECO_LAYOUT)/eco_shift.rpt $(ECO_LAYOUT)/eco_finish.rpt \
 	  || { echo "the ECO layout misses timing"; exit 1; }
 
-$(ECO_FINAL) $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/eco_finish.def
+$(ECO_FINAL) $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/eco_finish.def
 	test -s $@ || { echo "stage eco_finish wrote no $(notdir $@)"; exit 1; }
 
 $(STAMPS)/eco_gds.sha: $(ECO_FINAL) FORCE
@@ -332,17 +332,45 @@ eco-scan: $(ECO_LAYOUT)/final.v
 	$(MAKE) --no-print-directory check-scan check-scan-bad FINAL_NETLIST=$(ECO_LAYOUT)/final.v \
 	  STITCH_REPORT=$(ECO_LAYOUT)/eco_chains.rpt SIM_DIR=$(ECO_LAYOUT)/dftsim
 
-# The ECO layout is judged against its start by a copy of the sign-off
-# configuration with a frozen section, which lists the removed cells.
-ECO_SIGNOFF_CFG := $(ECO_LAYOUT)/signoff/$(TOP)_eco.toml
+# The ECO layout is judged against its start by the frozen section of the
+# sign-off configuration, whose exceptions are the removed cells.
 
-.PHONY: eco-signoff
+.PHONY: eco-signoff frozen-config
 eco-signoff: $(ECO_GDS)
-	mkdir -p $(dir $(ECO_SIGNOFF_CFG))
-	{ cat $(SIGNOFF_CFG); python3 scripts/eco_frozen.py --dir $(ECO_LAYOUT) --start $(ECO_START_DIR)/final.def; } \
-	  > $(ECO_SIGNOFF_CFG)
-	signoff run $(ECO_SIGNOFF_CFG) --only frozen,placement,routing,slack --out $(BUILD)/signoff/eco \
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only frozen,placement,routing,slack --out $(BUILD)/signoff/eco \
 	  -D layout=$(ECO_LAYOUT)
+
+# The frozen check's exceptions are the start cells that the ECO removes.
+# The file is committed, so that sign-off reads it without the ECO's lists.
+frozen-config: $(ECO_FINAL)
+	python3 scripts/eco_frozen.py --dir $(ECO_LAYOUT) --start $(ECO_START_DIR)/final.def \
+	  --out signoff/$(TOP).frozen.toml
+
+# ------------------------------------------------------------------------------
+#  Release layout
+# ------------------------------------------------------------------------------
+# Release 1.2 is the ECO on the routed release 1.1 database, so the hand-off
+# views, the own checks of the routed design and the sign-off read the ECO's
+# layout. RELEASE_LAYOUT=build/pnr points them at the full flow of the
+# current RTL, for a re-spin.
+RELEASE_LAYOUT  ?= $(ECO_LAYOUT)
+RELEASE_DEF     := $(RELEASE_LAYOUT)/final.def
+RELEASE_ODB     := $(RELEASE_LAYOUT)/final.odb
+RELEASE_GDS     := $(RELEASE_LAYOUT)/final.gds
+RELEASE_NETLIST := $(RELEASE_LAYOUT)/final.v
+ifeq ($(RELEASE_LAYOUT),$(ECO_LAYOUT))
+  RELEASE_FLOORPLAN := $(ECO_START_SOURCE)/build/pnr/scan_swap.def
+  RELEASE_STITCH    := $(ECO_LAYOUT)/eco_chains.rpt
+else
+  RELEASE_FLOORPLAN := $(PNR_DIR)/scan_swap.def
+  RELEASE_STITCH    := $(PNR_DIR)/scan_stitch.rpt
+endif
+
+$(ECO_START_SOURCE)/build/pnr/scan_swap.def: $(ECO_START_OUT)
+	test -s $@ || { echo "the release 1.1 build wrote no $(notdir $@)"; exit 1; }
+
+$(ECO_LAYOUT)/eco_chains.rpt: $(ECO_LAYOUT)/eco_apply.def
+	test -s $@ || { echo "stage eco_apply wrote no $(notdir $@)"; exit 1; }
 
 # ------------------------------------------------------------------------------
 #  Hand-off views
@@ -357,12 +385,12 @@ VIEWS_DIR     := $(BUILD)/views
 VIEWS_WORK    := $(VIEWS_DIR)/work
 VIEWS_LOGS    := $(VIEWS_DIR)/logs
 VIEWS_RUN      = python3 scripts/hand_off_views.py
-VIEWS_ENV      = $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_ENV      = $(LAYOUT_ENV) LAYOUT_DIR=$(RELEASE_LAYOUT) VIEWS_DIR=$(VIEWS_DIR)
 VIEWS_MODES   := func shift
 VIEWS_BLOCKED := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 
 VIEWS_IN      := flow/views.tcl flow/views_timing.tcl scripts/hand_off_views.py $(FLOW_COMMON) \
-                 $(PNR_DIR)/final.odb $(FINAL_DEF) $(KIT_LIBS) $(FUNC_SDC) $(SHIFT_SDC) $(TECH_LEF) \
+                 $(RELEASE_ODB) $(RELEASE_DEF) $(KIT_LIBS) $(FUNC_SDC) $(SHIFT_SDC) $(TECH_LEF) \
                  $(foreach sram,$(SRAMS),$(foreach view,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C, \
                    $(SRAM_REF)/lib/$(sram)_$(view).lib))
 VIEWS_SPEF    := $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef)
@@ -378,10 +406,10 @@ VIEWS_OUT     := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_EXPORT) $(VIEWS_DIR)/$(TOP).lef
 views: $(VIEWS_OUT)
 	ls -l $(VIEWS_DIR) | awk 'NR > 1 && !/^d/ {printf "%12d  %s\n", $$5, $$9}'
 
-$(STAMPS)/views.sha: $(FINAL_DEF) FORCE
+$(STAMPS)/views.sha: $(RELEASE_DEF) $(RELEASE_ODB) FORCE
 	$(call stamp,views,$(VIEWS_IN),$(LAYOUT_TOOL))
 
-$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+$(VIEWS_DIR)/$(TOP).gds: $(RELEASE_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -417,9 +445,9 @@ endef
 $(foreach corner,$(CORNERS),$(eval $(call views_lib,func,$(corner),$(TOP)_$(corner))))
 $(foreach corner,$(CORNERS),$(eval $(call views_lib,shift,$(corner),$(TOP)_shift_$(corner))))
 
-$(VIEWS_DIR)/approved_cells.rpt: $(PNR_DIR)/final.v $(KIT_LIST)
+$(VIEWS_DIR)/approved_cells.rpt: $(RELEASE_NETLIST) $(KIT_LIST)
 	mkdir -p $(VIEWS_DIR)
-	$(CHECK_CELLS) $(PNR_DIR)/final.v > $@ || { cat $@; exit 1; }
+	$(CHECK_CELLS) $(RELEASE_NETLIST) > $@ || { cat $@; exit 1; }
 	tail -1 $@
 
 # ------------------------------------------------------------------------------
@@ -434,7 +462,7 @@ VIEWCHECK_DIR       := $(BUILD)/viewcheck
 VIEWCHECK_LEF       := $(VIEWS_DIR)/$(TOP).lef
 VIEWCHECK_CORNERS   := slow fast
 VIEWCHECK_STA        = sta -threads $(THREADS) -no_splash -exit
-CHECK_VIEWS          = python3 scripts/check_views.py --floorplan-def $(FINAL_DEF)
+CHECK_VIEWS          = python3 scripts/check_views.py --floorplan-def $(RELEASE_DEF)
 VIEW_FAULTS          = python3 tests/cases/view_faults.py
 
 .PHONY: check-views check-views-bad
@@ -649,10 +677,12 @@ prove-mutants-bad: $(KIT_OUT)
 # ------------------------------------------------------------------------------
 # Each module named in GATED_MODULES is proved equal to its form in release
 # 1.0 from reset, side by side. Only exit 0 is a proof; exit 2 is no answer.
+# The capture unit and the configuration unit change their function in
+# release 1.2, so their proofs stand at release 1.1 (commit fcf0137) only.
 RELEASE_1_0   := 6075fe6
 GATED_DIR     := $(BUILD)/gated
 GATED_MODULES ?= lut_update_unit lut_ram adaptation_engine window_unit envelope_unit \
-                 actuator_unit reference_delay config_unit capture_unit status_unit feedback_fifo
+                 actuator_unit reference_delay status_unit feedback_fifo
 
 GATED_OPTIONS_config_unit   := --drop-golden slot_phase --drop-gated slot_onehot
 GATED_OPTIONS_lut_ram       := --reset none
@@ -705,7 +735,7 @@ early: $(PNR_DIR)/$(PLACED).def
 # The IR check feeds each rail where the chip's TopMetal2 straps cross the
 # block's TopMetal1 straps. The points are committed, and are written again
 # only when the block's grid or the chip's straps change.
-FEED_DEF          ?= $(FINAL_DEF)
+FEED_DEF          ?= $(RELEASE_DEF)
 CHIP_STRAP_PITCH  := 75.6
 CHIP_STRAP_WIDTH  := 2.2
 CHIP_STRAP_OFFSET := 13.6
@@ -796,29 +826,29 @@ check-layout-bad: $(PNR_DIR)/$(PLACED).def $(PNR_DIR)/scan_swap.def
 # The routed layout against the same targets, with the hold buffers that
 # repair added. Renamed cells that pass a tenth of the cell area as hold
 # buffers must fail the check with exit 1.
-BAD_HOLD_DEF := $(PNR_DIR)/bad_hold_share.def
+BAD_HOLD_DEF := $(CHECK_DIR)/bad_hold_share.def
 
 .PHONY: check-final check-final-bad check-cells-final
-check-final: $(FINAL_DEF) $(PNR_DIR)/scan_swap.def
+check-final: $(RELEASE_DEF) $(RELEASE_FLOORPLAN)
 	mkdir -p $(CHECK_DIR)
-	$(LAYOUT_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_FLOORPLAN_DEF=$(PNR_DIR)/scan_swap.def \
+	$(LAYOUT_ENV) CHECK_DEF=$(RELEASE_DEF) CHECK_FLOORPLAN_DEF=$(RELEASE_FLOORPLAN) \
 	  $(OPENROAD_RUN) scripts/check_layout.tcl > $(CHECK_DIR)/final.log 2>&1 \
 	  || { grep '^check_layout' $(CHECK_DIR)/final.log; tail -16 $(CHECK_DIR)/final.log; exit 1; }
 	tail -16 $(CHECK_DIR)/final.log
 
-check-final-bad: $(FINAL_DEF) $(PNR_DIR)/scan_swap.def
+check-final-bad: $(RELEASE_DEF) $(RELEASE_FLOORPLAN)
 	mkdir -p $(CHECK_DIR)
-	$(LAYOUT_ENV) CHECK_GOOD_DEF=$(FINAL_DEF) CHECK_BAD_DEF=$(BAD_HOLD_DEF) \
+	$(LAYOUT_ENV) CHECK_GOOD_DEF=$(RELEASE_DEF) CHECK_BAD_DEF=$(BAD_HOLD_DEF) \
 	  $(OPENROAD_RUN) tests/cases/layout_hold_share.tcl > $(CHECK_DIR)/final_bad_input.log 2>&1 \
 	  || { tail -10 $(CHECK_DIR)/final_bad_input.log; exit 1; }
-	status=0; $(LAYOUT_ENV) CHECK_DEF=$(BAD_HOLD_DEF) CHECK_FLOORPLAN_DEF=$(PNR_DIR)/scan_swap.def \
+	status=0; $(LAYOUT_ENV) CHECK_DEF=$(BAD_HOLD_DEF) CHECK_FLOORPLAN_DEF=$(RELEASE_FLOORPLAN) \
 	  $(OPENROAD_RUN) scripts/check_layout.tcl > $(CHECK_DIR)/final_bad.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "expected exit 1 on the overgrown hold repair, got $$status"; exit 1; fi
 	grep 'hold buffers.*FAIL' $(CHECK_DIR)/final_bad.log
 	echo "the overgrown hold repair is refused, as it must be"
 
-check-cells-final: $(FINAL_DEF) $(KIT_LIST)
-	$(CHECK_CELLS) $(PNR_DIR)/final.v
+check-cells-final: $(RELEASE_NETLIST) $(KIT_LIST)
+	$(CHECK_CELLS) $(RELEASE_NETLIST)
 
 picture: $(PNR_DIR)/$(PLACED).def
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(PNR_DIR)/$(PLACED).def \
@@ -828,12 +858,13 @@ picture: $(PNR_DIR)/$(PLACED).def
 .PHONY: route-picture
 # The README's picture is drawn 800 pixels wide and cut to 64 colours, which
 # keeps it under 200 kB.
-route-picture: $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(FINAL_DEF) PICTURE_WIDTH=800 \
-	  PICTURE_PNG=$(PNR_DIR)/final.png $(OPENROAD_RUN) scripts/layout_picture.tcl \
-	  > $(PNR_DIR)/logs/route_picture.log 2>&1 || { tail -10 $(PNR_DIR)/logs/route_picture.log; exit 1; }
-	convert $(PNR_DIR)/final.png -colors 64 PNG8:$(PNR_DIR)/final_small.png
-	ls -l $(PNR_DIR)/final_small.png
+route-picture: $(RELEASE_DEF)
+	mkdir -p $(RELEASE_LAYOUT)/logs
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(RELEASE_DEF) PICTURE_WIDTH=800 \
+	  PICTURE_PNG=$(RELEASE_LAYOUT)/final.png $(OPENROAD_RUN) scripts/layout_picture.tcl \
+	  > $(RELEASE_LAYOUT)/logs/route_picture.log 2>&1 || { tail -10 $(RELEASE_LAYOUT)/logs/route_picture.log; exit 1; }
+	convert $(RELEASE_LAYOUT)/final.png -colors 64 PNG8:$(RELEASE_LAYOUT)/final_small.png
+	ls -l $(RELEASE_LAYOUT)/final_small.png
 
 # ------------------------------------------------------------------------------
 #  Netlist simulation
@@ -841,8 +872,8 @@ route-picture: $(FINAL_DEF)
 # The routed netlist runs with the kit's cell and SRAM models. The scan check
 # takes each chain's length from the stitch stage's report.
 SIM_DIR       := $(BUILD)/dftsim
-FINAL_NETLIST := $(PNR_DIR)/final.v
-STITCH_REPORT := $(PNR_DIR)/scan_stitch.rpt
+FINAL_NETLIST := $(RELEASE_NETLIST)
+STITCH_REPORT := $(RELEASE_STITCH)
 NETLIST_SIM    = python3 scripts/netlist_sim.py --simulator "$(SIM_GATE_RUN)" --pdk-root $(PDK_ROOT)
 NETLIST_FAULTS = python3 tests/cases/netlist_faults.py --netlist $(FINAL_NETLIST)
 
@@ -893,10 +924,11 @@ check-xprop-bad: $(FINAL_NETLIST)
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-cells-final check-final check-final-bad check-scan check-scan-bad \
               check-xprop check-xprop-bad check-views check-views-bad clock-latency \
-              clock-latency-bad gating-share gating-share-bad prove-gated prove-gated-bad
+              clock-latency-bad gating-share gating-share-bad prove-gated prove-gated-bad \
+              eco-start-bad eco-patch-bad eco-apply-bad bench-long
 
 .PHONY: signoff
-signoff: $(FINAL_GDS) $(VIEWS_OUT)
+signoff: $(RELEASE_GDS) $(VIEWS_OUT)
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

@@ -13,6 +13,10 @@ set eco_fanout      8
 # little in hand.
 set eco_hold_margin 0.05
 
+# Setup is repaired to this slack. Sign-off read a patch path 0.13 ns worse
+# than the flow's extraction after the repair buffers were routed.
+set eco_setup_margin 0.2
+
 # ------------------------------------------------------------------------------
 #  Names
 # ------------------------------------------------------------------------------
@@ -198,11 +202,27 @@ proc eco_cone_points {inst {narrow 1}} {
     }
     foreach other $others {
       if {$other ne "NULL" && [$other getInst] ne $inst} {
-        lappend points [eco_point $other]
+        lappend points {*}[lrepeat [eco_pull $other] [eco_point $other]]
       }
     }
   }
   return [lsearch -all -inline -not -exact $points ""]
+}
+
+# A data or enable pin of a placed register or clock gate pulls its driver
+# four times as hard as other pins, so that the last gate of a cone stands
+# by its endpoint and a long wire, if any, falls inside the cone, where the
+# repair can buffer it.
+proc eco_pull {iterm} {
+  global eco_aim
+  set inst [$iterm getInst]
+  if {[info exists eco_aim($inst)] || ![$iterm isInputSignal]} {
+    return 1
+  }
+  if {[[$inst getMaster] isSequential] || [regexp {slgcp} [[$inst getMaster] getName]]} {
+    return 4
+  }
+  return 1
 }
 
 # New cells that touch only other new cells take their aim from those, so

@@ -75,7 +75,7 @@ set places [eco_lock $patch_insts]
 set setup_missed 0
 set hold_missed 0
 foreach {setup hold} [worst_slacks] {
-  if {$setup < 0} {
+  if {$setup < $eco_setup_margin * 1e-9} {
     set setup_missed 1
   }
   if {$hold < $eco_hold_margin * 1e-9} {
@@ -83,7 +83,7 @@ foreach {setup hold} [worst_slacks] {
   }
 }
 if {$setup_missed} {
-  repair_timing -setup -skip_cell_moves -setup_margin 0
+  repair_timing -setup -skip_cell_moves -setup_margin $eco_setup_margin
 }
 
 # New loads on start nets can break the fanout limit. Buffers mend that after

@@ -33,18 +33,32 @@ def main():
     parser = argparse.ArgumentParser(description="Write the frozen section for an ECO layout.")
     parser.add_argument("--dir", required=True, help="folder of the ECO stages")
     parser.add_argument("--start", required=True, help="DEF of the start database")
+    parser.add_argument("--out", help="file to write, standard output if left out")
     args = parser.parse_args()
 
     folder = pathlib.Path(args.dir)
     removed = names(folder, REMOVED)
-    print()
-    print("[frozen]")
-    print(f'start  = "{args.start}"')
-    print('keep   = ["ports", "pins", "pin_order", "outline", "placement"]')
+    lines = [
+        "# " + "=" * 78,
+        "# jessheim_dpd.frozen.toml : frozen check of the release 1.2 ECO",
+        "# " + "=" * 78,
+        "# Written by scripts/eco_frozen.py (make frozen-config) from the ECO's list",
+        "# of removed start cells; do not edit.",
+        "",
+        "[frozen]",
+        f'start  = "{args.start}"',
+        'keep   = ["ports", "pins", "pin_order", "outline", "placement"]',
+    ]
     if removed:
-        quoted = ",\n".join(f'    "{name}"' for name in removed)
-        print(f'reason = "{REASON}"')
-        print(f"except = [\n{quoted},\n]")
+        lines.append(f'reason = "{REASON}"')
+        lines.append("except = [")
+        lines += [f'    "{name}",' for name in removed]
+        lines.append("]")
+    text = "\n".join(lines) + "\n"
+    if args.out:
+        pathlib.Path(args.out).write_text(text)
+    else:
+        print(text, end="")
 
 
 if __name__ == "__main__":

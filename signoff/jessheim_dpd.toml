@@ -3,14 +3,18 @@
 # ==============================================================================
 
 # The IR check feeds each rail where the chip's TopMetal2 straps cross the
-# block's TopMetal1 straps (make feed-points).
-include = ["signoff/jessheim_dpd.limits.toml", "signoff/jessheim_dpd.feed.toml"]
+# block's TopMetal1 straps (make feed-points). The frozen check compares the
+# ECO layout of release 1.2 with the rebuilt release 1.1 database (make
+# frozen-config).
+include = ["signoff/jessheim_dpd.limits.toml", "signoff/jessheim_dpd.feed.toml",
+           "signoff/jessheim_dpd.frozen.toml"]
 design  = "design.json"
 patience = 3
 
-# A copy of the layout can be judged while the flow goes on: -D layout=FOLDER
+# Release 1.2 is the ECO layout. A copy of a layout can be judged while the
+# flow goes on: -D layout=FOLDER
 [vars]
-layout = "build/pnr"
+layout = "build/eco"
 
 # ------------------------------------------------------------------------------
 # Views
