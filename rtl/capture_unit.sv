@@ -504,20 +504,36 @@ module capture_unit (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int index = 0; index < 4; index++) begin
-                age_count[index] <= 3'd0;
-            end
-        end else begin
-            for (int index = 0; index < 4; index++) begin
-                if (calibration_pair && pair_lock) begin
-                    age_count[index] <= {2'd0, age_class == index[1:0]};
-                end else if (calibration_pair && age_class == index[1:0]) begin
-                    age_count[index] <= age_count[index] + 3'd1;
+    // Age counts, two to a gate. Each half is a scope of its own, because an
+    // array written on several clocks would be read as a memory.
+    for (genvar half = 0; half < 2; half++) begin : g_age
+        logic       age_clk;
+        logic [2:0] count [2];
+
+        clock_gate u_count_gate (
+            .clk         (clk),
+            .enable      (calibration_pair),
+            .test_enable (scan_en),
+            .gclk        (age_clk)
+        );
+
+        always_ff @(posedge age_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                count[0] <= 3'd0;
+                count[1] <= 3'd0;
+            end else begin
+                for (int index = 0; index < 2; index++) begin
+                    if (pair_lock) begin
+                        count[index] <= {2'd0, age_class == 2'(2 * half + index)};
+                    end else if (age_class == 2'(2 * half + index)) begin
+                        count[index] <= count[index] + 3'd1;
+                    end
                 end
             end
         end
+
+        assign age_count[2 * half]     = count[0];
+        assign age_count[2 * half + 1] = count[1];
     end
 
     // Majority of the eight pairs, the lower age on a tie

@@ -9,6 +9,7 @@ start  = "build/eco/start/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "The release 1.2 ECO removes the cells that the patch retires or leaves without loads, and the buffers and diodes that its scan and clock edits leave idle. Every other start cell keeps its place."
 except = [
+    "ANTENNA_1",
     "_043960_",
     "_045407_",
     "_045408_",
@@ -29,15 +30,12 @@ except = [
     "_045440_",
     "_045441_",
     "_045689_",
-    "_046606_",
     "_053811_",
     "_054594_",
     "_054655_",
     "_056518_",
     "_056549_",
     "_057496_",
-    "_057625_",
-    "_057718_",
     "_062542_",
     "_062543_",
     "_062544_",
@@ -65,8 +63,9 @@ except = [
     "_063035_",
     "_063036_",
     "_063037_",
+    "_063305_",
+    "_063650_",
     "_063660_",
-    "_063676_",
     "_063679_",
     "_063749_",
     "_063947_",
@@ -75,12 +74,11 @@ except = [
     "_064153_",
     "_071177_",
     "_071181_",
-    "_071211_",
-    "_071217_",
+    "_071287_",
     "_071298_",
     "_071318_",
-    "_071326_",
-    "_071327_",
+    "_071319_",
+    "_071321_",
     "_071392_",
     "_071393_",
     "_071394_",
@@ -96,9 +94,9 @@ except = [
     "_071408_",
     "_071409_",
     "_071441_",
+    "_071468_",
     "_071469_",
     "_071472_",
-    "_071480_",
     "_071491_",
     "_071523_",
     "_074532_",
@@ -457,16 +455,17 @@ except = [
     "_081756_",
     "_081906_",
     "_081907_",
-    "_081914_",
     "_081929_",
     "_081930_",
     "_081945_",
     "_081946_",
     "_081947_",
     "_081957_",
+    "_081960_",
     "_081961_",
     "_081978_",
     "_081983_",
+    "_081984_",
     "_081985_",
     "_081991_",
     "_081994_",
@@ -478,6 +477,7 @@ except = [
     "_082674_",
     "_083392_",
     "_083393_",
+    "_083394_",
     "_083564_",
     "_083565_",
     "_083575_",
@@ -555,11 +555,12 @@ except = [
     "rebuffer6816",
     "remap10561",
     "remap10562",
-    "remap10637",
-    "remap10640",
+    "remap10638",
+    "remap10643",
     "remap10735",
     "remap10779",
     "remap10780",
+    "remap10824",
     "remap10825",
     "remap10838",
     "remap10839",
@@ -575,5 +576,4 @@ except = [
     "u_capture.age0[3]$_DFF_PP0_",
     "u_capture.drift_seen$_DFFE_PP0P_",
     "u_capture.u_age_gate.u_cell",
-    "u_chain1.u_window.prev_mask[0]$_DFF_PP0_",
 ]
