@@ -745,6 +745,19 @@ feed-points:
 	python3 scripts/feed_points.py --def $(FEED_DEF) --pitch $(CHIP_STRAP_PITCH) \
 	  --width $(CHIP_STRAP_WIDTH) --offset $(CHIP_STRAP_OFFSET) --out signoff/$(TOP).feed.toml
 
+# For comparison, the drop with the supply ideal along every TopMetal1 strap,
+# as the IR figure was taken up to release 1.1: a copy of the configuration
+# without the feed points.
+IR_IDEAL_DIR := $(BUILD)/signoff/ideal_feed
+
+.PHONY: ir-ideal
+ir-ideal: $(RELEASE_GDS)
+	mkdir -p $(IR_IDEAL_DIR)
+	python3 -c 'import sys; text = open(sys.argv[1]).read(); cut = text.replace(" \"" + sys.argv[2] + "\",", ""); \
+	  sys.exit("no feed points to leave out") if cut == text else open(sys.argv[3], "w").write(cut)' \
+	  $(SIGNOFF_CFG) signoff/$(TOP).feed.toml $(IR_IDEAL_DIR)/$(TOP).toml
+	signoff run $(IR_IDEAL_DIR)/$(TOP).toml -j $(THREADS) --only power,ir --out $(IR_IDEAL_DIR)/run
+
 # ------------------------------------------------------------------------------
 #  Long testbench runs
 # ------------------------------------------------------------------------------
