@@ -4,12 +4,14 @@
 # ==============================================================================
 
 import argparse
+import re
 import pathlib
 import sys
 
-# Sign-off passes over fill cells and refuses an exception that matches no
-# change, so the fill removed under new cells is not listed.
+# Sign-off passes over fill cells and antenna diodes, and refuses an
+# exception that matches no change, so neither is listed.
 REMOVED = ["eco_removed_cells.txt"]
+PASSED_OVER = re.compile(r"^sg13g2_(fill|decap|antennanp)")
 REASON = ("The release 1.2 ECO removes the cells that the patch retires or leaves without loads, "
           "and the buffers and diodes that its scan and clock edits leave idle. Every other start "
           "cell keeps its place.")
@@ -29,6 +31,24 @@ def names(folder, files):
     return found
 
 
+def start_masters(path):
+    if not path.exists():
+        sys.exit(f"eco_frozen: no start DEF {path}")
+    masters = {}
+    inside = False
+    for line in path.open():
+        if line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside and line.lstrip().startswith("- "):
+            fields = line.split()
+            masters[plain(fields[1])] = fields[2]
+    if not masters:
+        sys.exit(f"eco_frozen: no components in {path}")
+    return masters
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the frozen section for an ECO layout.")
     parser.add_argument("--dir", required=True, help="folder of the ECO stages")
@@ -37,7 +57,8 @@ def main():
     args = parser.parse_args()
 
     folder = pathlib.Path(args.dir)
-    removed = names(folder, REMOVED)
+    masters = start_masters(pathlib.Path(args.start))
+    removed = [name for name in names(folder, REMOVED) if not PASSED_OVER.match(masters.get(name, ""))]
     lines = [
         "# " + "=" * 78,
         "# jessheim_dpd.frozen.toml : frozen check of the release 1.2 ECO",

@@ -9,7 +9,6 @@ start  = "build/eco/start/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "The release 1.2 ECO removes the cells that the patch retires or leaves without loads, and the buffers and diodes that its scan and clock edits leave idle. Every other start cell keeps its place."
 except = [
-    "ANTENNA_1",
     "_043960_",
     "_045407_",
     "_045408_",
