@@ -965,7 +965,7 @@ define clock_latency_rule
 $(CLOCK_DIR)/latency_$(1).rpt: $(FINAL_NETLIST) $(call clock_spef,$(1)) $(FUNC_SDC) scripts/clock_latency.tcl
 	mkdir -p $(CLOCK_DIR)
 	mkdir -p $(CLOCK_DIR)
-	$$(LAYOUT_ENV) CLOCK_CORNER=$(1) CLOCK_SPEF=$(call clock_spef,$(1)) CLOCK_REPORT=$$@ \
+	$$(LAYOUT_ENV) CLOCK_NETLIST=$(FINAL_NETLIST) CLOCK_CORNER=$(1) CLOCK_SPEF=$(call clock_spef,$(1)) CLOCK_REPORT=$$@ \
 	  $$(OPENROAD_RUN) scripts/clock_latency.tcl > $(CLOCK_DIR)/latency_$(1).log 2>&1 \
 	  || { tail -10 $(CLOCK_DIR)/latency_$(1).log; exit 1; }
 	cat $$@
@@ -1000,7 +1000,7 @@ clock-latency-bad: $(CLOCK_BAD_NETLIST) $(call clock_spef,slow_1p08V_125C)
 	  > $(CLOCK_DIR)/bad/latency_open_pin.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "expected exit 1 on the open clock pin, got $$status"; exit 1; fi
 	grep '^clock_latency: .* flops have a rising' $(CLOCK_DIR)/bad/latency_open_pin.log
-	status=0; $(LAYOUT_ENV) CLOCK_SDC=/dev/null CLOCK_SPEF=$(call clock_spef,slow_1p08V_125C) \
+	status=0; $(LAYOUT_ENV) CLOCK_NETLIST=$(FINAL_NETLIST) CLOCK_SDC=/dev/null CLOCK_SPEF=$(call clock_spef,slow_1p08V_125C) \
 	  CLOCK_REPORT=$(CLOCK_DIR)/bad/latency.rpt $(OPENROAD_RUN) scripts/clock_latency.tcl \
 	  > $(CLOCK_DIR)/bad/latency_no_clock.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "expected exit 1 without clocks, got $$status"; exit 1; fi
