@@ -1150,6 +1150,36 @@ two south LUTs, which the floorplan makes 38 x 1.92 + 2 x 10 = 92.96 um wide, fo
 pitch of 1.92 um and 10 um of clearance at each side. The north LUTs keep the same gap,
 so the two chains mirror each other.
 
+8.1 Functional ECO
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is laid out as a functional ECO on the routed release 1.1 database, so
+the die, the pins, the abstract, the power grid and the place of every release 1.1
+cell stay. The start database is rebuilt from commit fcf0137 by that commit's own
+flow, and the SHA-256 of its DEF must equal the digest recorded once from the
+release 1.1 build.
+
+The new RTL is synthesized with the release 1.1 script. Every register data pin,
+register reset pin and clock gate enable is matched by name between the start
+netlist and the new one, and an endpoint is patched when its cone, cut at register
+outputs, ports and constants, is not proved equal to the start's. A new or retired
+register is always patched. The changed cones are copied from the new netlist onto
+start nets proved equal to theirs, cells left driving nothing are removed, and a
+retired register is removed with its cone while its scan chain is joined around
+it. The start netlist with the patch applied must be proved equal to the new
+netlist, register by register with scan_en low, before the patch is used.
+
+New flops are scan flops in the nearest chain of their clock domain, and the 16
+chains stay. A new register takes its clock from the net of an existing register
+of the same clock branch of the RTL, found by query, never from the SRAM branch or
+another gated net, and a new group gate hangs on the input net of a leaf buffer of
+that branch and drives at most eight flops. New cells take free sites near their
+cone, and only the fill under them is removed. Every start cell is locked through
+placement and repair. The touched nets are routed again incrementally, the whole
+database is timed at every corner in both modes, and setup and hold are repaired
+with new buffers and new sizes of the patch's own cells only. The frozen check of
+sign-off compares the result with the start database.
+
 9 Power grid
 ------------
 
