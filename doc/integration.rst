@@ -9,8 +9,10 @@ delivered to chip integration as one flat hard block, ``jessheim_dpd``, in IHP S
 with its eight SRAMs inside. Its ports, packets and registers are given in the
 Jessheim-DPD interface, and its design in the Jessheim-DPD specification.
 
-These notes describe release 1.1, which adds register-group clock gates to release
-1.0 and changes nothing at the ports (section 10). Synthesis gives 52,288 cells. The
+These notes describe release 1.2, a functional ECO on the layout of release 1.1 that
+realigns the capture unit's pairing and adds three STATUS fields (section 11).
+Release 1.1 added register-group clock gates to release 1.0 and changed nothing at
+the ports (section 10). Synthesis of release 1.2 gives 52,625 cells. The
 outline is the one fixed at RTL freeze: a core of 1,988.64 x 1,591.38 um and a die
 of 2,008.80 x 1,614.06 um (3.2423 mm2), which adds 10.08 um at each side in x and
 11.34 um in y.
@@ -296,7 +298,8 @@ fb_clk   30.075 ns (33.25 MHz) 40 ns    feedback port registers and FIFO write s
 ======== ===================== ======== ============================================
 
 The insertion delay of each clock from its pin, on the routed and extracted block,
-is given in the table below (``make clock-latency``, layout of run r10). Each figure
+is given in the table below (``make clock-latency``, ECO layout of release 1.2, the
+layout of run r11). Each figure
 is the latency of the rising edge at the clock pins, midway between early and late,
 with the block's derates. The chip balances its own tree to the register figures.
 
@@ -304,23 +307,27 @@ with the block's derates. The chip balances its own tree to the register figures
 Clock    Corner       Registers: least / mean / most    SRAM clock pins: least / mean
                                                         / most
 ======== ============ ================================= ==============================
-clk      slow         2.106 / 2.207 / 2.324 ns          1.015 / 1.090 / 1.140 ns
-clk      typical      1.342 / 1.427 / 1.494 ns          0.636 / 0.699 / 0.747 ns
-clk      fast         0.896 / 0.968 / 1.022 ns          0.423 / 0.473 / 0.513 ns
-fb_clk   slow         0.821 / 0.881 / 0.904 ns          no SRAM
-fb_clk   typical      0.557 / 0.587 / 0.600 ns          no SRAM
-fb_clk   fast         0.401 / 0.408 / 0.414 ns          no SRAM
+clk      slow         2.127 / 2.218 / 2.581 ns          1.016 / 1.090 / 1.141 ns
+clk      typical      1.354 / 1.434 / 1.632 ns          0.637 / 0.699 / 0.747 ns
+clk      fast         0.903 / 0.972 / 1.079 ns          0.424 / 0.473 / 0.513 ns
+fb_clk   slow         0.824 / 0.882 / 0.904 ns          no SRAM
+fb_clk   typical      0.559 / 0.587 / 0.600 ns          no SRAM
+fb_clk   fast         0.402 / 0.408 / 0.415 ns          no SRAM          no SRAM
 ======== ============ ================================= ==============================
 
 Release 1.0 gave a register mean of 2.224 ns on clk and 0.857 ns on fb_clk at slow
-(run r06), and the chip may stay balanced to those figures, since release 1.1 holds
-each mean, and that of the port registers, within 0.1 ns of them. The port registers
-read 2.243 ns on clk (2.243 ns in release 1.0) and 0.836 ns on fb_clk (0.857 ns) at
-slow. The SRAMs are clocked at least 1.07 ns ahead of the register mean at slow and
-0.45 ns at fast. The timing models give the same latency as their clock tree path
-arcs. Of the 8,736 clk flops, 7,486 are behind a clock gate, and 192 of the 234
-fb_clk flops. The fb_clk tree is built by the layout flow around the eight FIFO entry
-gates, so the gated flops there arrive 57 ps after the free ones at slow.
+(run r06), and the chip may stay balanced to those figures, since releases 1.1 and
+1.2 hold each mean, and that of the port registers, within 0.1 ns of them. The port
+registers read 2.251 ns on clk (2.243 ns in releases 1.0 and 1.1) and 0.839 ns on
+fb_clk (0.857 and 0.836 ns) at slow. The SRAMs are clocked at least 1.07 ns ahead of
+the register mean at slow and 0.45 ns at fast. The timing models give the same
+latency as their clock tree path arcs. Of the 8,768 clk flops, 7,510 are behind a
+clock gate, and 192 of the 234 fb_clk flops. The fb_clk tree is built by the layout
+flow around the eight FIFO entry gates, so the gated flops there arrive 57 ps after
+the free ones at slow. The 28 new flops behind the four clock gates that release 1.2
+adds arrive up to 0.36 ns after the clk mean at slow, because each gate drives its
+flops directly from a leaf buffer's input net, which is the latest clk arrival of
+the block (2.581 ns).
 
 4.2 Resets
 ~~~~~~~~~~
@@ -455,3 +462,34 @@ and their gates also open while the core reset is low, so that a simulation whic
 starts with the reset already low still loads that value. In silicon the
 asynchronous reset alone sets them.
 
+11 Changes from release 1.1
+---------------------------
+
+Release 1.2 realigns the capture unit's pairing to a calibrated lag of each chain
+(Jessheim-DPD specification, section 4.2), as a functional ECO on the routed
+release 1.1 database (specification, section 8.1). Its differences from release 1.1
+are given in the table below.
+
+================================ ===================================================
+Item                             Release 1.2
+================================ ===================================================
+Ports, packets                   unchanged
+Registers                        STATUS bit 6 (DRIFT_SEEN) reads 0; new fields
+                                 LAG_SET (bit 7), LAG (15:14, L - 5) and REALIGNS
+                                 (31:24); a capture no longer ends DRIFT at its start
+Pins, outline, supply pins       unchanged, with every release 1.1 cell in its place
+Abstract (LEF)                   byte for byte the release 1.1 abstract
+Timing models                    rebuilt from the ECO layout, same arcs and pins
+Clock latency                    port registers and clock means within 10 ps of
+                                 release 1.1 at slow (section 4.1)
+Power at the workload            59.3 mW (59.0 mW)
+IR drop                          figure now taken at the chip's assumed feed points
+                                 (section 3.3)
+Scan                             16 chains, 9,002 scan flops (8,970)
+================================ ===================================================
+
+Software reads STATUS.LAG_SET and STATUS.LAG to see the calibrated lag of the
+selected chain, and STATUS.REALIGNS for the realignments since the last lock. It
+measures the delay D again only after a core reset or a change of the analog loop.
+A capture that finds the lag off waits, and its reply comes later than in release
+1.1 by up to about ten pairs (40 cycles).
