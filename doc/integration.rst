@@ -480,7 +480,7 @@ Registers                        STATUS bit 6 (DRIFT_SEEN) reads 0; new fields
 Pins, outline, supply pins       unchanged, with every release 1.1 cell in its place
 Abstract (LEF)                   byte for byte the release 1.1 abstract
 Timing models                    rebuilt from the ECO layout, same arcs and pins
-Clock latency                    port registers and clock means within 10 ps of
+Clock latency                    port registers and clock means within 11 ps of
                                  release 1.1 at slow (section 4.1)
 Power at the workload            59.3 mW (59.0 mW)
 IR drop                          figure now taken at the chip's assumed feed points
