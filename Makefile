@@ -1028,7 +1028,7 @@ gating-share-bad: $(CLOCK_BAD_NETLIST) $(GATING_DEEP_NETLIST)
 	  $(OPENROAD_RUN) scripts/gating_share.tcl > $(CLOCK_DIR)/bad/gating_deep.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "expected exit 1 on the third gate, got $$status"; exit 1; fi
 	grep '^gating_share: 1 of .* more than 2 clock gates, 3 at most' $(CLOCK_DIR)/bad/gating_deep.log
-	status=0; $(LAYOUT_ENV) GATING_UNGATED='^u_config\.skid_' GATING_REPORT=$(CLOCK_DIR)/bad/gating_held.rpt \
+	status=0; $(LAYOUT_ENV) GATING_NETLIST=$(FINAL_NETLIST) GATING_UNGATED='^u_config\.skid_' GATING_REPORT=$(CLOCK_DIR)/bad/gating_held.rpt \
 	  $(OPENROAD_RUN) scripts/gating_share.tcl > $(CLOCK_DIR)/bad/gating_held.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "expected exit 1 with the status and DAC registers not excepted, got $$status"; exit 1; fi
 	grep '^gating_share: .* groups of four or more flops hold through a multiplexer' $(CLOCK_DIR)/bad/gating_held.log
