@@ -137,6 +137,23 @@ foreach entry $eco_gates {
   lappend new_cells $inst
   lappend new_gates [list $inst $source $like]
 }
+
+# The gate cell alone drove its flops at 0.28 ns of slew at typical, over
+# sign-off's clock slew limit of 0.15 ns, so each new gate drives a clock
+# buffer and the buffer drives the flops.
+set gate_buffers [dict create]
+foreach entry $new_gates {
+  set gate [lindex $entry 0]
+  set base eco_clock_[regsub -all {[^A-Za-z0-9_]+} [eco_plain [$gate getName]] _]
+  set buffer [odb::dbInst_create $block [$db findMaster $eco_gate_buffer] $base]
+  set net [odb::dbNet_create $block ${base}_net]
+  $net setSigType CLOCK
+  eco_connect [eco_pin $buffer A] [[eco_pin $gate GCLK] getNet]
+  eco_connect [eco_pin $buffer X] $net
+  lappend new_cells $buffer
+  dict set gate_buffers $gate $net
+  eco_log $report "clock buffer [$buffer getName] ($eco_gate_buffer) after [$gate getName]"
+}
 eco_log $report "created [llength $eco_nets] nets, [llength $eco_cells] cells,\
   [llength $new_flops] registers as scan twins, [llength $new_gates] clock gates"
 
@@ -408,7 +425,7 @@ foreach entry $new_flops {
   lassign $entry flop source like
   set gate [eco_inst $source]
   if {$gate ne "NULL" && [lsearch -index 0 $new_gates $gate] >= 0} {
-    set net [[eco_pin $gate GCLK] getNet]
+    set net [dict get $gate_buffers $gate]
     dict incr gate_sinks $gate
     if {[dict get $gate_sinks $gate] > $eco_fanout} {
       error "gate $source would drive more than $eco_fanout registers"

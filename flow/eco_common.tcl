@@ -7,6 +7,7 @@ set eco_buffer_rule {^sg13g2_buf_[0-9]+$}
 set eco_invert_rule {^sg13g2_inv_[0-9]+$}
 set eco_fill_rule   {^sg13g2_fill_[0-9]+$}
 set eco_fanout      8
+set eco_gate_buffer sg13g2_buf_8
 
 # Hold is repaired at ends under this slack on extracted wires. Sign-off
 # extracts the fast corner with 12 % less capacitance, so new ends keep a
@@ -177,12 +178,13 @@ proc eco_net_distance {net point} {
 # would otherwise draw a whole multiplexer bank away from its registers.
 set eco_wide_net 9
 
-proc eco_cone_points {inst {narrow 1}} {
+proc eco_cone_points {inst {narrow 1} {clocks 0}} {
   global eco_wide_net
   set points {}
+  set skipped [expr {$clocks ? {POWER GROUND} : {POWER GROUND CLOCK}}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+    if {$net eq "NULL" || [$net getSigType] in $skipped
         || [[$iterm getMTerm] getName] in {CLK SCD SCE}} {
       continue
     }
@@ -235,6 +237,10 @@ proc eco_aim_cells {insts} {
       set points [eco_cone_points $inst]
       if {$points eq ""} {
         set points [eco_cone_points $inst 0]
+      }
+      # A clock buffer of a new gate has clock nets alone.
+      if {$points eq ""} {
+        set points [eco_cone_points $inst 0 1]
       }
       if {$points eq ""} {
         continue
