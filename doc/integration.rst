@@ -307,27 +307,27 @@ with the block's derates. The chip balances its own tree to the register figures
 Clock    Corner       Registers: least / mean / most    SRAM clock pins: least / mean
                                                         / most
 ======== ============ ================================= ==============================
-clk      slow         2.127 / 2.218 / 2.581 ns          1.016 / 1.090 / 1.141 ns
-clk      typical      1.354 / 1.434 / 1.632 ns          0.637 / 0.699 / 0.747 ns
-clk      fast         0.903 / 0.972 / 1.079 ns          0.424 / 0.473 / 0.513 ns
-fb_clk   slow         0.824 / 0.882 / 0.904 ns          no SRAM
-fb_clk   typical      0.559 / 0.587 / 0.600 ns          no SRAM
-fb_clk   fast         0.402 / 0.408 / 0.415 ns          no SRAM          no SRAM
+clk      slow         2.126 / 2.216 / 2.544 ns          1.016 / 1.090 / 1.140 ns
+clk      typical      1.354 / 1.433 / 1.612 ns          0.637 / 0.699 / 0.747 ns
+clk      fast         0.903 / 0.972 / 1.068 ns          0.424 / 0.473 / 0.514 ns
+fb_clk   slow         0.822 / 0.881 / 0.904 ns          no SRAM
+fb_clk   typical      0.558 / 0.587 / 0.600 ns          no SRAM
+fb_clk   fast         0.401 / 0.408 / 0.414 ns          no SRAM          no SRAM
 ======== ============ ================================= ==============================
 
 Release 1.0 gave a register mean of 2.224 ns on clk and 0.857 ns on fb_clk at slow
 (run r06), and the chip may stay balanced to those figures, since releases 1.1 and
 1.2 hold each mean, and that of the port registers, within 0.1 ns of them. The port
-registers read 2.251 ns on clk (2.243 ns in releases 1.0 and 1.1) and 0.839 ns on
+registers read 2.249 ns on clk (2.243 ns in releases 1.0 and 1.1) and 0.837 ns on
 fb_clk (0.857 and 0.836 ns) at slow. The SRAMs are clocked at least 1.07 ns ahead of
 the register mean at slow and 0.45 ns at fast. The timing models give the same
 latency as their clock tree path arcs. Of the 8,768 clk flops, 7,510 are behind a
 clock gate, and 192 of the 234 fb_clk flops. The fb_clk tree is built by the layout
 flow around the eight FIFO entry gates, so the gated flops there arrive 57 ps after
 the free ones at slow. The 28 new flops behind the four clock gates that release 1.2
-adds arrive up to 0.36 ns after the clk mean at slow, because each gate drives its
-flops directly from a leaf buffer's input net, which is the latest clk arrival of
-the block (2.581 ns).
+adds arrive up to 0.33 ns after the clk mean at slow, the latest clk arrival of the
+block (2.544 ns), because each gate and the clock buffer after it take the place of
+one leaf buffer.
 
 4.2 Resets
 ~~~~~~~~~~
@@ -480,7 +480,7 @@ Registers                        STATUS bit 6 (DRIFT_SEEN) reads 0; new fields
 Pins, outline, supply pins       unchanged, with every release 1.1 cell in its place
 Abstract (LEF)                   byte for byte the release 1.1 abstract
 Timing models                    rebuilt from the ECO layout, same arcs and pins
-Clock latency                    port registers and clock means within 11 ps of
+Clock latency                    port registers and clock means within 9 ps of
                                  release 1.1 at slow (section 4.1)
 Power at the workload            59.3 mW (59.0 mW)
 IR drop                          figure now taken at the chip's assumed feed points
