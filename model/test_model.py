@@ -3,6 +3,7 @@
 # =============================================================================
 
 import filecmp
+import functools
 import os
 import sys
 import tempfile
@@ -12,6 +13,7 @@ sys.path.insert(0, HERE)
 
 import gen_cases
 import jessheim_model as model
+import pairing
 
 
 # =============================================================================
@@ -202,6 +204,249 @@ def test_cases_are_current():
         assert names
         match, mismatch, errors = filecmp.cmpfiles(committed, fresh, names, shallow=False)
         assert not mismatch and not errors, mismatch + errors
+
+
+# =============================================================================
+# Pairing rules
+# =============================================================================
+
+def drive(unit, ages, start=1, captures=(), late_pops=()):
+    """Pushes every slot from cycle 4, and pops that pair reference k at ages[k].
+
+    Reference k is pushed at cycle 4 * (k + 1). late_pops adds pops at given
+    cycles. Returns the outcome of every pop as (cycle, pair, realign, slip).
+    """
+    pops = {4 * (k + 1) + age for k, age in enumerate(ages)} | set(late_pops)
+    outcome = []
+    for cycle in range(start, max(pops) + 1):
+        pop = float(cycle) if cycle in pops else None
+        result = unit.step(cycle, push=cycle % 4 == 0, pop=pop, start_capture=cycle in captures)
+        if pop is not None:
+            outcome.append((cycle,) + result)
+    return outcome
+
+
+def selected():
+    unit = pairing.Pairing()
+    unit.step(0, select=True, chain=0)
+    return unit
+
+
+def test_lag_error_is_signed_mod_16():
+    assert pairing.lag_error(9, 5) == 4
+    assert pairing.lag_error(1, 7) == -6
+    assert pairing.lag_error(13, 5) == -8
+    assert pairing.lag_error(12, 5) == 7
+
+
+def test_calibration_majority_and_tie():
+    unit = selected()
+    drive(unit, [5, 6, 6, 6, 6, 6, 5, 5])
+    assert unit.lag[0] == 6
+
+    # Four of age 4 against four of age 5 take the lower
+    unit = selected()
+    drive(unit, [5, 4, 4, 4, 4, 5, 5, 5])
+    assert unit.lag[0] == 4
+
+
+def test_calibration_clamps_and_waits_for_eighth():
+    unit = selected()
+    drive(unit, [8] * 7)
+    assert unit.lag[0] is None
+    drive(unit, [8] * 8, start=37)
+    assert unit.lag[0] == 7
+    assert unit.locks == [12]
+
+
+def test_wait_keeps_two_newest():
+    unit = selected()
+    for cycle in range(1, 14):
+        unit.step(cycle, push=cycle % 4 == 0)
+    assert unit.state == pairing.WAIT and unit.queue == [8, 12]
+    pair, realign, slip = unit.step(14, pop=14.0)
+    assert pair == 8 and unit.state == pairing.RUN
+
+
+def test_skip_after_eight_late_pairs():
+    unit = selected()
+    outcome = drive(unit, [5] * 8 + [8] * 9)
+    assert unit.lag[0] == 5
+    cycle, pair, realign, slip = outcome[-1]
+    assert realign == pairing.SKIP and not slip
+    assert (cycle - pair) % 16 == 4
+    assert unit.realigns == 1 and unit.run_late == 0
+
+
+def test_discard_after_eight_early_pairs():
+    unit = selected()
+    outcome = drive(unit, [7] * 8 + [4] * 9)
+    assert unit.lag[0] == 7
+    cycle, pair, realign, slip = outcome[-1]
+    assert realign == pairing.DISCARD and pair is None and not slip
+    assert unit.queue == [cycle - 4, cycle]
+    assert unit.realigns == 1 and unit.run_early == 0
+
+
+def test_skip_with_one_reference_is_a_slip():
+    unit = selected()
+    outcome = drive(unit, [5, 4, 4, 4, 4, 5, 5, 5] + [7] * 8, late_pops=[4 * 18])
+    assert unit.lag[0] == 4
+    cycle, pair, realign, slip = outcome[-1]
+    assert slip and realign is None
+    assert unit.realigns == 0 and unit.state == pairing.WAIT and unit.slip_seen
+
+
+def test_push_into_full_queue_is_a_slip():
+    unit = selected()
+    drive(unit, [5])
+    for cycle in range(10, 25):
+        pair, realign, slip = unit.step(cycle, push=cycle % 4 == 0)
+        assert slip == (cycle == 24)
+    assert unit.state == pairing.WAIT and unit.slips == [24]
+
+
+def test_slip_drops_calibration():
+    unit = selected()
+    drive(unit, [6] * 5)
+    unit.step(25, pop=25.0)
+    unit.step(26, pop=26.0)
+    assert unit.slips == [26] and unit.calibration is None
+    drive(unit, [6] * 10, start=27)
+    assert unit.lag[0] is None
+
+
+def test_lag_survives_selection_change():
+    unit = selected()
+    drive(unit, [6] * 8)
+    unit.step(40, select=False)
+    unit.step(41, select=True, chain=1)
+    assert unit.lag == [6, None] and unit.state == pairing.WAIT
+    unit.step(42, chain=0)
+    assert unit.lag[0] == 6
+
+
+def test_lock_clears_realigns():
+    unit = selected()
+    drive(unit, [5] * 8 + [8] * 9)
+    assert unit.realigns == 1
+    unit.step(77, fb_reset=True)
+    unit.step(78, fb_reset=False)
+    drive(unit, [6] * 22, start=79)
+    assert unit.realigns == 0 and len(unit.locks) == 2
+
+
+def test_capture_waits_records_and_drifts():
+    unit = selected()
+    ages = [5] * 8 + [8, 8, 7, 7, 9]
+    drive(unit, ages, captures=[33])
+    capture = unit.captures[0]
+    assert capture.record_start == 4 * 11 + 7
+    assert [error for _, error, _ in capture.pairs] == [2, 2]
+    assert capture.status == "DRIFT" and capture.end == 4 * 13 + 9
+
+
+def test_capture_completes_and_holds_realignment():
+    unit = selected()
+    ages = [6] * 8 + [6] * 4 + [9] * 252
+    outcome = drive(unit, ages, captures=[40])
+    capture = unit.captures[0]
+    assert capture.status == "OK" and len(capture.pairs) == 256
+    assert unit.run_late == 8 and unit.realignments == []
+    assert capture.pairs[-1][1] == 3
+
+    # The first pop after the capture ends skips
+    cycle, pair, realign, slip = drive(unit, ages + [9], start=outcome[-1][0] + 1)[-1]
+    assert realign == pairing.SKIP and (cycle - pair) % 16 == 5
+
+
+def test_realignment_beside_capture_start():
+    unit = selected()
+    ages = [5] * 8 + [8] * 9
+    outcome = drive(unit, ages, captures=[4 * 17 + 8], late_pops=[4 * 20])
+    skip_cycle = outcome[-2][0]
+    assert outcome[-2][2] == pairing.SKIP and skip_cycle == 4 * 17 + 8
+    capture = unit.captures[0]
+    assert capture.start == skip_cycle and capture.record_start == outcome[-1][0]
+
+
+# =============================================================================
+# Pairing against the specification's alignment figures
+# =============================================================================
+
+# Three whole samples of drift at each offset, with captures one after another
+IN_RANGE = [(20, 600_000), (-20, 600_000), (100, 120_000), (-100, 120_000)]
+PHASES = [(0.0, 0), (1.03, 1), (2.5, 2), (3.97, 3)]
+
+
+@functools.lru_cache(maxsize=None)
+def in_range_runs(band=0.1):
+    runs = []
+    for ppm, cycles in IN_RANGE:
+        for index, (phase, push_phase) in enumerate(PHASES):
+            unit = pairing.run(ppm, cycles + 4000, phase=phase, band=band, seed=index + 1,
+                               push_phase=push_phase)
+            runs.append((ppm, cycles, unit))
+    return runs
+
+
+def test_in_range_offsets():
+    for ppm, cycles, unit in in_range_runs():
+        label = f"{ppm} ppm, lag {unit.lag[0]}"
+        assert unit.slips == [], label
+        assert len(unit.captures) > 50, label
+        for capture in unit.captures:
+            assert capture.status in ("OK", None), (label, capture.start, capture.status)
+            assert all(abs(error) <= 3 for _, error, _ in capture.pairs), label
+
+        # One realignment per sample of drift, all of one kind
+        kinds = {kind for _, kind in unit.realignments}
+        assert kinds == {pairing.DISCARD if ppm > 0 else pairing.SKIP}, label
+        assert len(unit.realignments) == 3, label
+
+        # A waiting capture records no later than the first pair after the
+        # first realignment that follows its start
+        pair_cycles = [cycle for cycle, _, _, _ in unit.pairs]
+        realign_cycles = [cycle for cycle, _ in unit.realignments]
+        for capture in unit.captures:
+            if capture.record_start is None:
+                continue
+            later = [cycle for cycle in realign_cycles if cycle >= capture.start]
+            if later:
+                limit = min(cycle for cycle in pair_cycles if cycle >= later[0])
+                assert capture.record_start <= limit, (label, capture.start)
+
+
+def test_in_range_true_lag_within_3_1_cycles():
+    # Section 4.2.4 bounds the true lag of a recorded pair by 3.1 cycles
+    for band in (0.0, 0.1):
+        for ppm, cycles, unit in in_range_runs(band):
+            worst = max(abs(true) for capture in unit.captures for _, _, true in capture.pairs)
+            assert worst <= 3.1, f"band {band}, {ppm} ppm: true lag {worst:.3f} cycles from L"
+
+
+def test_lock_age_4_to_7():
+    # Section 4.2 gives the lock pair an age of 4 to 7
+    ages = set()
+    for index in range(64):
+        unit = pairing.run(0, 400, phase=index / 16, band=0.1, seed=index, first_capture=10**6)
+        lock = unit.locks[0]
+        ages |= {age for cycle, age, _, _ in unit.pairs if cycle == lock}
+    assert ages <= {4, 5, 6, 7}, sorted(ages)
+
+
+def test_large_offset_records_no_pair_a_sample_off():
+    for band in (0.1, 0.02):
+        drift_ends = 0
+        for ppm in (1500, -1500):
+            for index, (phase, push_phase) in enumerate(PHASES):
+                unit = pairing.run(ppm, 200_000, phase=phase, band=band, seed=index + 11,
+                                   push_phase=push_phase)
+                drift_ends += sum(capture.status == "DRIFT" for capture in unit.captures)
+                for capture in unit.captures:
+                    for cycle, error, true in capture.pairs:
+                        assert abs(true) < 4, f"band {band}, {ppm} ppm: pair at {cycle}, true lag {true:.3f}"
+        assert drift_ends > 0
 
 
 if __name__ == "__main__":
