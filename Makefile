@@ -429,11 +429,14 @@ equiv-synth: $(NETLIST)
 #  Surviving mutants
 # ------------------------------------------------------------------------------
 # Each mutant of tests/mutants is proved against the original module from
-# reset. Only exit 0 is a proof. The frozen prev_q mutant is caught by the
-# testbench, so its proof must end with exit 1.
+# reset, MUTANT_JOBS at a time. Only exit 0 is a proof. The frozen prev_q
+# mutant is caught by the testbench, so its proof must end with exit 1.
 MUTANT_DIR   := $(BUILD)/mutants
 MUTANT_LIBS  := $(EQUIV_LIBS)
-MUTANTS      := adaptation_history0:adaptation_engine window_prev_q:window_unit
+MUTANT_JOBS  ?= 2
+MUTANTS      ?= adaptation_history0:adaptation_engine window_prev_q:window_unit \
+                window_prev_i_unreset:window_unit window_prev_gate_open:window_unit \
+                capture_strobe_track_deselected:capture_unit
 MUTANT_BAD   := window_prev_q_frozen:window_unit
 
 define prove_mutant
@@ -444,9 +447,23 @@ endef
 
 .PHONY: prove-mutants prove-mutants-bad
 prove-mutants: $(KIT_OUT)
+	mkdir -p $(MUTANT_DIR)
+	rm -f $(MUTANT_DIR)/*.exit
+	printf '%s\n' $(MUTANTS) | xargs -P $(MUTANT_JOBS) -I {} $(MAKE) --no-print-directory \
+	  prove-mutant-one MUTANT={} || true
 	@failed=""; \
-	$(foreach mutant,$(MUTANTS),$(call prove_mutant,$(mutant)) || failed="$$failed $(mutant)";) \
+	for mutant in $(MUTANTS); do \
+	  name=$${mutant%%:*}; \
+	  grep '^mutants:' $(MUTANT_DIR)/$$name.log || echo "mutants: $$name: no summary, see $(MUTANT_DIR)/$$name.log"; \
+	  [ "$$(cat $(MUTANT_DIR)/$$name.exit 2>/dev/null)" = 0 ] || failed="$$failed $$name"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "not proved:$$failed"; exit 1; fi
+
+# One proof, with its log and exit beside the work folder
+.PHONY: prove-mutant-one
+prove-mutant-one:
+	status=0; $(call prove_mutant,$(MUTANT)) > $(MUTANT_DIR)/$(word 1,$(subst :, ,$(MUTANT))).log 2>&1 \
+	  || status=$$?; echo $$status > $(MUTANT_DIR)/$(word 1,$(subst :, ,$(MUTANT))).exit
 
 prove-mutants-bad: $(KIT_OUT)
 	status=0; $(call prove_mutant,$(MUTANT_BAD)) || status=$$?; \
