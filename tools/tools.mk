@@ -35,9 +35,10 @@ EQUIV_RUN      = python3 tools/eqcheck/run.py \
 eqcheck: equiv
 
 # Mutant proofs start from the reset and synthesize the mutated module.
-MUTANT_WALL   := 1200
-MUTANT_RUN     = python3 tools/eqcheck/mutants.py \
-                   --threads $(THREADS) --wall $(MUTANT_WALL) --period-ps 7519
+MUTANT_WALL    := 1200
+MUTANT_THREADS := 2
+MUTANT_RUN      = python3 tools/eqcheck/mutants.py \
+                    --threads $(MUTANT_THREADS) --wall $(MUTANT_WALL) --period-ps 7519
 
 # Release 1.1 proofs: each gated module against its release 1.0 form, from
 # reset, with the clock gates read as load enables.

@@ -74,6 +74,7 @@ def main():
     parser.add_argument("--period-ps", type=int, required=True)
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--constant", nargs="*", default=["scan_en=0"], help="PORT=VALUE")
     args = parser.parse_args()
 
     # --------------------------------------------------------------------------
@@ -143,6 +144,7 @@ def main():
         "LIBS": quoted(libs),
         "CLOCKS": quoted(args.clock),
         "RESET": f"{reset_port}: {reset_level}",
+        "CONSTANTS": ", ".join(item.replace("=", ": ", 1) for item in args.constant),
         "WALL": str(args.wall),
         "THREADS": str(args.threads),
     }, args.wall)
