@@ -470,6 +470,42 @@ prove-mutants-bad: $(KIT_OUT)
 	if [ $$status -ne 1 ]; then echo "expected exit 1 on the observable mutant, got $$status"; exit 1; fi
 	echo "the observable mutant is not proved, as it must not be"
 
+# Where the equivalence checker gives no answer, a mutant is proved at the cut
+# that reads its registers: the two designs side by side from reset, with the
+# signals of tests/mutants/cuts.json asserted equal, together with the
+# invariants that make them provable. The frozen prev_q mutant must fail there.
+CUT_DIR   := $(BUILD)/mutant_cuts
+CUT_JOBS  ?= 2
+CUT_WALL  ?= 3600
+MUTANT_CUTS ?= window_prev_i_unreset window_prev_gate_open window_prev_q \
+               capture_strobe_track_deselected adaptation_history0
+CUT_RUN    = python3 scripts/mutant_cut.py --cuts tests/mutants/cuts.json --rtl $(RTL) \
+               --macros $(SRAM_LIBS) --wall $(CUT_WALL)
+
+.PHONY: prove-mutant-cuts prove-mutant-cuts-bad prove-mutant-cut-one
+prove-mutant-cuts:
+	mkdir -p $(CUT_DIR)
+	rm -f $(CUT_DIR)/*.exit
+	printf '%s\n' $(MUTANT_CUTS) | xargs -P $(CUT_JOBS) -I {} $(MAKE) --no-print-directory \
+	  prove-mutant-cut-one CUT={} || true
+	@failed=""; \
+	for name in $(MUTANT_CUTS); do \
+	  grep '^mutant_cut:' $(CUT_DIR)/$$name.log || echo "mutant_cut: $$name: no summary, see $(CUT_DIR)/$$name.log"; \
+	  [ "$$(cat $(CUT_DIR)/$$name.exit 2>/dev/null)" = 0 ] || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "not proved:$$failed"; exit 1; fi
+
+prove-mutant-cut-one:
+	status=0; $(CUT_RUN) --patch tests/mutants/$(CUT).patch --work $(CUT_DIR)/$(CUT) \
+	  > $(CUT_DIR)/$(CUT).log 2>&1 || status=$$?; echo $$status > $(CUT_DIR)/$(CUT).exit
+
+prove-mutant-cuts-bad:
+	mkdir -p $(CUT_DIR)
+	status=0; $(CUT_RUN) --patch tests/mutants/window_prev_q_frozen.patch --work $(CUT_DIR)/bad \
+	  || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on the observable mutant, got $$status"; exit 1; fi
+	echo "the observable mutant fails at its cut, as it must"
+
 # ------------------------------------------------------------------------------
 #  Gated modules against release 1.0
 # ------------------------------------------------------------------------------
