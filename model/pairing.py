@@ -8,8 +8,8 @@ import random
 SLOT_CYCLES       = 4
 QUEUE_DEPTH       = 4
 AGE_MODULUS       = 16
-LAG_LOW           = 4
-LAG_HIGH          = 7
+LAG_LOW           = 5
+LAG_HIGH          = 8
 CALIBRATION_PAIRS = 8
 RUN_LIMIT         = 8
 REALIGN_ERROR     = 3
@@ -172,9 +172,7 @@ class Pairing:
                 self.queue.append(cycle)
         elif self.state == RUN:
             if pop is not None:
-                if not self.queue:
-                    slip = True
-                elif self.run_late == RUN_LIMIT and not recording:
+                if self.run_late == RUN_LIMIT and not recording:
                     if len(self.queue) < 2:
                         slip = True
                     else:
@@ -183,6 +181,8 @@ class Pairing:
                         realign = SKIP
                 elif self.run_early == RUN_LIMIT and not recording:
                     realign = DISCARD
+                elif not self.queue:
+                    slip = True
                 else:
                     pair = self.queue.pop(0)
             if push and not slip:
@@ -214,8 +214,7 @@ class Pairing:
             self.realignments.append((cycle, realign))
 
         # Pair
-        # The pair of a lock or of a skip starts the run counts afresh and is
-        # not counted into them.
+        # The pair of a lock or of a skip is counted from zero.
         error = None
         if pair is not None:
             age = (cycle - pair) % AGE_MODULUS
@@ -225,11 +224,10 @@ class Pairing:
                     self.calibrate(chain, age, true_lag)
             else:
                 error = lag_error(age, lag)
-                if not lock and realign is None:
-                    if self.run_late < RUN_LIMIT:
-                        self.run_late = self.run_late + 1 if error >= REALIGN_ERROR else 0
-                    if self.run_early < RUN_LIMIT:
-                        self.run_early = self.run_early + 1 if error <= -REALIGN_ERROR else 0
+                if self.run_late < RUN_LIMIT:
+                    self.run_late = self.run_late + 1 if error >= REALIGN_ERROR else 0
+                if self.run_early < RUN_LIMIT:
+                    self.run_early = self.run_early + 1 if error <= -REALIGN_ERROR else 0
             self.pairs.append((cycle, age, error, true_lag))
 
         # Capture

@@ -244,19 +244,24 @@ def test_calibration_majority_and_tie():
     drive(unit, [5, 6, 6, 6, 6, 6, 5, 5])
     assert unit.lag[0] == 6
 
-    # Four of age 4 against four of age 5 take the lower
+    # Four of age 5 against four of age 6 take the lower
     unit = selected()
-    drive(unit, [5, 4, 4, 4, 4, 5, 5, 5])
-    assert unit.lag[0] == 4
+    drive(unit, [6, 5, 5, 5, 5, 6, 6, 6])
+    assert unit.lag[0] == 5
 
 
 def test_calibration_clamps_and_waits_for_eighth():
     unit = selected()
-    drive(unit, [8] * 7)
+    ages = [8, 9, 9, 9, 10, 9, 9]
+    outcome = drive(unit, ages)
     assert unit.lag[0] is None
-    drive(unit, [8] * 8, start=37)
-    assert unit.lag[0] == 7
+    drive(unit, ages + [9], start=outcome[-1][0] + 1)
+    assert unit.lag[0] == 8
     assert unit.locks == [12]
+
+    unit = selected()
+    drive(unit, [5] + [4] * 7)
+    assert unit.lag[0] == 5
 
 
 def test_wait_keeps_two_newest():
@@ -289,12 +294,25 @@ def test_discard_after_eight_early_pairs():
 
 
 def test_skip_with_one_reference_is_a_slip():
+    # RUN_LATE reaches 8 during a capture, and the lag error is back at -1,
+    # one reference queued, when the capture ends
     unit = selected()
-    outcome = drive(unit, [5, 4, 4, 4, 4, 5, 5, 5] + [7] * 8, late_pops=[4 * 18])
-    assert unit.lag[0] == 4
-    cycle, pair, realign, slip = outcome[-1]
+    ages = [5] * 8 + [5] * 4 + [8] * 8 + [7, 6, 5] + [4] * 241
+    drive(unit, ages, captures=[40])
+    assert unit.captures[0].status == "OK" and unit.run_late == 8
+    cycle, pair, realign, slip = drive(unit, ages + [4], start=4 * len(ages) + 5)[-1]
     assert slip and realign is None
     assert unit.realigns == 0 and unit.state == pairing.WAIT and unit.slip_seen
+
+
+def test_discard_is_never_a_slip():
+    unit = selected()
+    drive(unit, [8] * 8 + [5, 2] + [1] * 6)
+    assert unit.lag[0] == 8 and unit.run_early == 8 and unit.queue == []
+    cycle = 4 * 16 + 1
+    for extra in (1, 2):
+        pair, realign, slip = unit.step(cycle + extra, pop=float(cycle + extra))
+    assert unit.realignments == [(cycle + 1, pairing.DISCARD)] and unit.slips == [cycle + 2]
 
 
 def test_push_into_full_queue_is_a_slip():
@@ -309,11 +327,11 @@ def test_push_into_full_queue_is_a_slip():
 def test_slip_drops_calibration():
     unit = selected()
     drive(unit, [6] * 5)
-    unit.step(25, pop=25.0)
-    unit.step(26, pop=26.0)
-    assert unit.slips == [26] and unit.calibration is None
-    drive(unit, [6] * 10, start=27)
-    assert unit.lag[0] is None
+    unit.step(27, pop=27.0)
+    unit.step(28, push=True, pop=28.0)
+    assert unit.slips == [28] and unit.calibration is None
+    drive(unit, [6] * 10, start=29)
+    assert len(unit.locks) == 2 and unit.lag[0] is None
 
 
 def test_lag_survives_selection_change():
@@ -425,14 +443,14 @@ def test_in_range_true_lag_within_3_1_cycles():
             assert worst <= 3.1, f"band {band}, {ppm} ppm: true lag {worst:.3f} cycles from L"
 
 
-def test_lock_age_4_to_7():
-    # Section 4.2 gives the lock pair an age of 4 to 7
+def test_lock_age_5_to_8():
+    # Section 4.2 gives the lock pair an age of 5 to 8
     ages = set()
     for index in range(64):
         unit = pairing.run(0, 400, phase=index / 16, band=0.1, seed=index, first_capture=10**6)
         lock = unit.locks[0]
         ages |= {age for cycle, age, _, _ in unit.pairs if cycle == lock}
-    assert ages <= {4, 5, 6, 7}, sorted(ages)
+    assert ages == {5, 6, 7, 8}, sorted(ages)
 
 
 def test_large_offset_records_no_pair_a_sample_off():
