@@ -188,7 +188,44 @@ def main():
     signals = signal_widths(work, original, top, cut["signals"], macros)
     constants = {port: value for port, value in cut.get("constants", {}).items()}
     reset = tuple(cut["reset"].split("=", 1))
-    (work / "proof_top.v").write_text(wrapper(top, inputs, signals, cut, reset, constants))
+    names = [path.name for path in macros + original + [mutated]]
+    if len(set(names)) != len(names):
+        raise NotRun("two inputs share a file name")
+
+    # A cut with slices is proved one bit of its words at a time, {b} standing
+    # for the bit. No bit of those words steers the logic that moves them, so
+    # each proof holds the control and one slice of the data.
+    slices = cut.get("slices", 0)
+    outcomes = []
+    start = time.monotonic()
+    for bit in range(slices) if slices else [None]:
+        folder = work if bit is None else work / f"bit{bit}"
+        folder.mkdir(exist_ok=True)
+        outcomes.append(prove(folder, top, inputs, signals, sliced(cut, bit), reset, constants,
+                              macros, original, mutated, args.wall))
+        if outcomes[-1][0] != PASS:
+            break
+    seconds = time.monotonic() - start
+
+    verdict, status, trace = max(outcomes, key=lambda outcome: (outcome[0] != PASS, outcome[0] == FAIL))
+    where = f" in bit {len(outcomes) - 1}" if slices and verdict != PASS else ""
+    count = f" in {len(outcomes)} proofs" if slices else ""
+    print(f"mutant_cut: {name}: {top} at {', '.join(cut['compare'])}: "
+          f"{status or 'no status'}{where}{count} after {seconds:.0f} s"
+          + (f", trace {trace}" if verdict == FAIL and trace.exists() else ""))
+    return verdict
+
+
+def sliced(cut, bit):
+    if bit is None:
+        return cut
+    return {key: [item.replace("{b}", str(bit)) for item in value] if key in ("compare", "equal", "invariants")
+            else value for key, value in cut.items()}
+
+
+def prove(folder, top, inputs, signals, cut, reset, constants, macros, original, mutated, wall):
+    """One property run in folder; returns its verdict, status and trace."""
+    (folder / "proof_top.v").write_text(wrapper(top, inputs, signals, cut, reset, constants))
 
     # The mutant file goes in beside the original, so that its top is added
     # under the new name and every other module is read once.
@@ -197,7 +234,7 @@ def main():
         "[options]",
         "mode prove",
         "multiclock on",
-        f"timeout {args.wall}",
+        f"timeout {wall}",
         "",
         "[engines]",
         "abc pdr",
@@ -217,27 +254,18 @@ def main():
         "setundef -zero",
         "",
         "[files]",
-        *[str(path) for path in macros + original + [mutated, work / "proof_top.v"]],
+        *[str(path) for path in macros + original + [mutated, folder / "proof_top.v"]],
     ]
-    names = [path.name for path in macros + original + [mutated]]
-    if len(set(names)) != len(names):
-        raise NotRun("two inputs share a file name")
-    (work / "cut.sby").write_text("\n".join(sby) + "\n")
+    (folder / "cut.sby").write_text("\n".join(sby) + "\n")
 
-    start = time.monotonic()
-    with (work / "sby.log").open("w") as log:
-        result = run(["sby", "-f", "cut.sby"], cwd=work, stdout=log, stderr=subprocess.STDOUT)
-    seconds = time.monotonic() - start
-    status = (work / "cut" / "status").read_text().split()[0] if (work / "cut" / "status").exists() else ""
-
+    with (folder / "sby.log").open("w") as log:
+        result = run(["sby", "-f", "cut.sby"], cwd=folder, stdout=log, stderr=subprocess.STDOUT)
+    status_file = folder / "cut" / "status"
+    status = status_file.read_text().split()[0] if status_file.exists() else ""
     verdict = {"PASS": PASS, "FAIL": FAIL, "UNKNOWN": UNDECIDED, "TIMEOUT": UNDECIDED}.get(status, NOT_RUN)
     if verdict == PASS and result.returncode != 0:
         verdict = NOT_RUN
-    trace = work / "cut" / "engine_0" / "trace.vcd"
-    print(f"mutant_cut: {name}: {top} at {', '.join(cut['signals'])}: "
-          f"{status or 'no status'} after {seconds:.0f} s"
-          + (f", trace {trace}" if verdict == FAIL and trace.exists() else ""))
-    return verdict
+    return verdict, status, folder / "cut" / "engine_0" / "trace.vcd"
 
 
 if __name__ == "__main__":
