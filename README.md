@@ -133,9 +133,11 @@ cache folder of your choice.
 - `make prove-gated` proves each module that release 1.1 changed equal to its
   release 1.0 form from reset, with the clock gates read as load enables, and
   `make prove-gated-bad` shows a caught mutant refused. Both run in `make signoff`.
-- `make prove-mutants` runs the equivalence proofs of the two surviving mutants
-  (about 40 minutes, no answer on release 1.0), and `make prove-mutants-bad` shows
-  a caught mutant refused.
+- `make prove-mutants` runs the equivalence proofs of the five surviving mutants,
+  two at a time (about 50 minutes, no answer for any of them), and
+  `make prove-mutants-bad` shows a caught mutant refused. `make prove-mutant-cuts`
+  proves the same five at the cut that reads their registers (about 25 minutes),
+  and `make prove-mutant-cuts-bad` shows the caught mutant failing there.
 - `make pin-table` writes flow/pin_positions.tcl, the pin positions of release 1.0
   that the layout keeps, from that release's abstract.
 
@@ -167,18 +169,17 @@ check, the planned size given as measured, and the clock figures for integration
 Open:
 
 - Three mutants survive the sign-off draw on the release 1.1 RTL (28 of 30 and 19 of
-  20 caught, above the bars). In the window, `prev_i` without reset (mutant 1) and
-  the suffix gate's enable stuck at 1 (mutant 14) change only suffix entries that
-  the valid mask keeps from being read before they are written again, which is
-  reasoning, not a proof. In the capture unit, `!ctrl_select` stuck at 0 in
-  `strobe_track` (mutant 109, control) was not analysed. The testbench is locked, so
-  no run was added for them.
-- Two mutants survived release 1.0's draw: the history register of the adaptation
-  engine without reset (`history0`) and the window's Q suffix copy loaded on every
-  take (`prev_q`). Both are judged unobservable at the ports by reasoning, and the
-  equivalence checker gave no answer for either in 1,200 s on release 1.0
-  (`make prove-mutants`; "Tools of the jessheim_dpd build", section 7). Their
-  patches follow the release 1.1 RTL, and those proofs were not run again on it.
+  20 caught, above the bars): in the window, `prev_i` without reset (mutant 1) and
+  the suffix gate's enable stuck at 1 (mutant 14), and in the capture unit
+  `!ctrl_select` stuck at 0 in `strobe_track` (mutant 109, control). Two survived
+  release 1.0's draw: the adaptation engine's `history0` without reset and the
+  window's Q suffix copy loaded on every take (`prev_q`). None of the five can be
+  seen at the ports of its module. Each is proved from reset at the cut that reads
+  its registers, with `scan_en` and `scan_mode` held at 0 as in func
+  (`make prove-mutant-cuts`; "Tools of the jessheim_dpd build", section 7.1), so no
+  test can kill them. That a cut holds every reader of the mutated registers rests
+  on reading the RTL, and each patch header names its cut. The equivalence checker
+  gives no answer for any of them in 1,200 s (`make prove-mutants`).
 - After a drift the design reports DRIFT or DRIFT_SEEN and does not realign itself
   (specification, section 12).
 - Groups of one to three flops that share a load condition keep their hold
