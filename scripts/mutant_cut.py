@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# mutant_cut.py : property proof of a mutant at the cut that reads it
+# mutant_cut.py : property proof of a mutant at its cut
 # ==============================================================================
 
 import argparse
@@ -16,7 +16,7 @@ from pathlib import Path
 PASS, FAIL, UNDECIDED, NOT_RUN = 0, 1, 2, 3
 
 # The kit cell of the clock_gate wrapper, as a latch open while the clock is
-# low and an AND, which is what its Liberty function states.
+# low and an AND, which is its Liberty class latch_posedge_precontrol.
 GATE_CELL = """\
 module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
     reg open_q;
