@@ -134,7 +134,7 @@ cache folder of your choice.
   release 1.0 form from reset, with the clock gates read as load enables, and
   `make prove-gated-bad` shows a caught mutant refused. Both run in `make signoff`.
 - `make prove-mutants` runs the equivalence proofs of the five surviving mutants,
-  two at a time (about 50 minutes, no answer for any of them), and
+  two at a time (about an hour, no answer for any of them), and
   `make prove-mutants-bad` shows a caught mutant refused. `make prove-mutant-cuts`
   proves the same five at the cut that reads their registers (about 25 minutes),
   and `make prove-mutant-cuts-bad` shows the caught mutant failing there.
