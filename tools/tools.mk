@@ -46,9 +46,10 @@ ECO_PROVE_RUN    = python3 tools/eqcheck/eco_prove.py --top $(TOP) --lib $(EQUIV
                      --ignore-cell 'sg13g2_fill_*' 'sg13g2_decap_*' sg13g2_antennanp
 
 # Mutant proofs start from the reset and synthesize the mutated module.
-MUTANT_WALL   := 1200
-MUTANT_RUN     = python3 tools/eqcheck/mutants.py \
-                   --threads $(THREADS) --wall $(MUTANT_WALL) --period-ps 7519
+MUTANT_WALL    := 1200
+MUTANT_THREADS := 2
+MUTANT_RUN      = python3 tools/eqcheck/mutants.py \
+                    --threads $(MUTANT_THREADS) --wall $(MUTANT_WALL) --period-ps 7519
 
 # Release 1.1 proofs: each gated module against its release 1.0 form, from
 # reset, with the clock gates read as load enables.
