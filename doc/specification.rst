@@ -628,13 +628,16 @@ A capture records from its first pair with e of -2 to +2, and ends with DRIFT on
 pair with e of +4 or more or -4 or less (section 4.3). A capture of 256 pairs lasts
 1,024 cycles, during which an offset of 100 ppm between fb_clk and a quarter of clk
 moves the lag by 0.10 cycles. A recorded pair therefore reads an age within three
-cycles of L for every offset up to 100 ppm, and its true lag, which the synchronizer
-reading can miss by up to one cycle, lies within 3.1 cycles of L, below the four cycles
-of a whole sample. No capture inside that range ends with DRIFT. Outside captures the
-lag error of an offset of 100 ppm grows by one cycle in 10,000 cycles, so a realignment
-follows about every 40,000 cycles (0.3 ms) and costs one pop. At larger offsets
-captures can end with DRIFT, and still no pair is recorded whose lag lies a whole
-sample (four cycles) or more from the calibration.
+cycles of L for every offset up to 100 ppm. Its true lag starts within three cycles
+of L plus the band around the synchronizers' boundary in which a reading can go
+either way, and drifts by 0.10 cycles at most, so it lies within 3.1 cycles plus that
+band: 3.2 cycles for a band of 0.1 cycle, below the four cycles of a whole sample.
+The reference model gives 3.14 cycles at 100 ppm with such a band. No capture inside
+that range ends with DRIFT. Outside captures the lag error of an offset of 100 ppm
+grows by one cycle in 10,000 cycles, so a realignment follows about every 40,000
+cycles (0.3 ms) and costs one pop. At larger offsets captures can end with DRIFT.
+A recorded pair still reads within three cycles of L, and its true lag can reach four
+cycles plus the band, which the reference model gave once (4.004 cycles) at 1,500 ppm.
 
 The bound is on the lag, and not on which DAC sample a feedback sample holds. The ADC
 samples the DAC output at some point of its four-cycle hold, so once the lag has moved
