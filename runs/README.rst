@@ -111,10 +111,29 @@ SRAMs. A record of each run stands beside this table.
      - 0 after global route
      - 0 (router and DRC deck)
      - 1,099,584
+   * - r11a, r11b, r11c
+     - 8226a34, 7bd22af
+     - ECO, sign-off and release, SIGNOFF FAIL (clocks)
+     - +0.404 (sign-off)
+     - 0
+     - +0.083 (sign-off, fast)
+     - 0 over free tracks
+     - 0 (router and DRC deck)
+     - 1,106,891
+   * - r12a, r12b
+     - 53d729f, 7cf052b
+     - ECO, sign-off with record and release, SIGNOFF PASS
+     - +0.565 (sign-off)
+     - 0
+     - +0.083 (sign-off, fast)
+     - 0 over free tracks
+     - 0 (router and DRC deck)
+     - 1,107,056
 
 r01 is recorded in ``r01_trial_synthesis.rst``, r02 and r03, which are one pass of
 the layout, in ``r02_first_pass.rst``, r04 in ``r04_netlist_names.rst``, r05 in
 ``r05_middle_channel.rst``, r06, the release run of release 1.0, in
-``r06_release.rst``, and r07 to r10, the register-group clock gating and release
-1.1, in ``r07_register_gating.rst``. The full
+``r06_release.rst``, r07 to r10, the register-group clock gating and release
+1.1, in ``r07_register_gating.rst``, and r11 and r12, the functional ECO and release
+1.2, in ``r11_eco_release_1_2.rst``. The full
 sign-off runs are recorded in ``signoff.csv``, which the sign-off command writes.
