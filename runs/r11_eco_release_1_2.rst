@@ -36,7 +36,7 @@ minutes at 8 threads. The runs are given in the table below.
    * - r12a
      - 53d729f
      - ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
-     - R12A_RESULT
+     - SIGNOFF PASS, 31 passed, levels, faults and record not applicable; every own check passed
    * - r12b
      - 7cf052b
      - ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
@@ -44,7 +44,9 @@ minutes at 8 threads. The runs are given in the table below.
 
 runs/signoff.csv in the release commit 7cf052b was written by a sign-off run with
 ``--record`` and the figure-producing checks only, on the layout that r12a and r12b
-rebuilt, because r12a was still running. RESULT_RECORD
+rebuilt, because r12a was still running. r12a then ended SIGNOFF PASS, and the file
+that it wrote is identical to the committed one. The record check of r12b compared
+all 22 figures with it and found each equal to the recorded value.
 
 2 Causes and fixes
 ------------------
