@@ -312,8 +312,13 @@ Open:
   feed points' phase along the straps was not varied, and the TopVia2 cut at each
   point is counted as the chip's.
 - runs/signoff.csv in the release commit came from a sign-off run with --record and
-  the figure-producing checks only, on the same layout as the full record run r12a
+  the figure-producing checks only, on the same layout as the full record run r12a,
+  which ended SIGNOFF PASS later and wrote an identical file
   (runs/r11_eco_release_1_2.rst).
+- The release bars were applied in the same run as the own checks (`make signoff
+  SIGNOFF_ARGS=--release`, r12b), not in a second sign-off run after a plain
+  `make signoff`; r12a is the plain run, with --record, on the commit before the
+  record.
 - The views check compares the worst path of each interface, not each port, and
   does not time the typical models. With a real driver on scan_en the shift models
   read it up to 0.15 ns later than the netlist, and scan_en must stay 1.49 ns after
