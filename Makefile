@@ -23,7 +23,12 @@ ifeq ($(strip $(RTL)),)
   $(error design.json lists no RTL)
 endif
 
-FUNC_SDC    := constraints/func.sdc
+# The layout is built at the faster grade and signed off at both. Each grade's
+# clock file sets the periods once; func.sdc derives the rest from them.
+GRADES      := 133 177
+GRADE       ?= 177
+GRADE_SDC    = constraints/grade_$(1).sdc
+FUNC_SDC    := $(call GRADE_SDC,$(GRADE)) constraints/func.sdc
 SHIFT_SDC   := constraints/shift.sdc
 SIGNOFF_CFG := signoff/$(TOP).toml
 
@@ -98,7 +103,7 @@ $(STAMPS)/synth.sha: $(KIT_OUT) FORCE
 $(NETLIST): $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_RTL="$(RTL)" SYNTH_SDC="$(FUNC_SDC)" \
 	SYNTH_LIBS="$(SLOW_LIB)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
 	SYNTH_LEFS="$(TECH_LEF) $(KIT_LEF) $(SRAM_LEFS)" THREADS=$(SYNTH_THREADS) \
 	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -120,7 +125,7 @@ FLOW_COMMON   := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) $(ROUTE_STAGES:%=flo
 
 LAYOUT_VIEWS  := $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIB) $(KIT_LEF) $(TECH_LEF) $(SRAM_LIBS) $(SRAM_LEFS)
 
-LAYOUT_ENV = LAYOUT_NETLIST=$(NETLIST) LAYOUT_SDC=$(FUNC_SDC) LAYOUT_DIR=$(PNR_DIR) \
+LAYOUT_ENV = LAYOUT_NETLIST=$(NETLIST) LAYOUT_SDC="$(FUNC_SDC)" LAYOUT_DIR=$(PNR_DIR) \
              LAYOUT_KIT=$(KIT_DIR) LAYOUT_THREADS=$(THREADS)
 
 define layout_stage
@@ -562,7 +567,7 @@ CHECK_DIR := $(BUILD)/check
 check-placed: $(PNR_DIR)/$(PLACED).def
 	mkdir -p $(CHECK_DIR)
 	for mode in func shift; do \
-	  $(LAYOUT_ENV) CHECK_STAGE=$(PLACED) CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc \
+	  $(LAYOUT_ENV) CHECK_STAGE=$(PLACED) CHECK_MODE=$$mode CHECK_SDC="$$( [ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC) )" \
 	    CHECK_DIR=$(CHECK_DIR) $(LAYOUT_RUN) scripts/check_placed.tcl \
 	    > $(CHECK_DIR)/check_$$mode.log 2>&1 || { grep '^check_placed' $(CHECK_DIR)/check_$$mode.log; exit 1; }; \
 	  grep '^check_placed' $(CHECK_DIR)/check_$$mode.log; \

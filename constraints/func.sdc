@@ -6,11 +6,19 @@
 #  Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk    -period  7.519 [get_ports clk]
-create_clock -name fb_clk -period 30.075 [get_ports fb_clk]
+# The periods come from the grade's file (grade_133.sdc or grade_177.sdc),
+# which is read ahead of this one.
+foreach grade_value {clk_period fb_clk_period clk_setup_unc fb_clk_setup_unc} {
+    if {![info exists ::$grade_value]} {
+        error "func.sdc: $grade_value is not set; read a grade file (grade_133.sdc or grade_177.sdc) first"
+    }
+}
 
-set_clock_uncertainty -setup 0.226 [get_clocks clk]
-set_clock_uncertainty -setup 0.903 [get_clocks fb_clk]
+create_clock -name clk    -period $::clk_period    [get_ports clk]
+create_clock -name fb_clk -period $::fb_clk_period [get_ports fb_clk]
+
+set_clock_uncertainty -setup $::clk_setup_unc    [get_clocks clk]
+set_clock_uncertainty -setup $::fb_clk_setup_unc [get_clocks fb_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks {clk fb_clk}]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -83,7 +91,7 @@ set_input_delay {*}$feedback -min  0.0 $feedback_inputs
 
 # Both resets assert asynchronously and release through synchronizers in each
 # domain, so only the assertion path is bounded, to one core period.
-set_max_delay 7.519 -ignore_clock_latency -from [get_ports {rst_n fb_rst_n}]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_ports {rst_n fb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n fb_rst_n}]
 
 # ------------------------------------------------------------------------------
@@ -92,9 +100,9 @@ set_false_path -hold -from [get_ports {rst_n fb_rst_n}]
 
 # The scan ports are quiet in functional operation and are timed in shift
 # mode. They keep a bound here so that no path from them is left open.
-set_max_delay 7.519 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay 7.519 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $::clk_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------------------
@@ -105,8 +113,8 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # reset flag pass through two-flop synchronizers, and the FIFO words are held
 # until the pointer has crossed. Each direction is bounded to one core period
 # to keep the pointer bits within one cycle of each other.
-set_max_delay 7.519 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fb_clk]
-set_max_delay 7.519 -ignore_clock_latency -from [get_clocks fb_clk] -to [get_clocks clk]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks fb_clk]
+set_max_delay $::clk_period -ignore_clock_latency -from [get_clocks fb_clk] -to [get_clocks clk]
 
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fb_clk]

@@ -313,7 +313,7 @@ proc output_registers {macro {pin ""}} {
 proc read_constraints {} {
   global sdc_file signal_layers clock_layers layer_rc signal_rc_layers clock_rc_layers
   set ::clock_tree_built 0
-  read_sdc $sdc_file
+  foreach file $sdc_file { read_sdc $file }
   set_routing_layers -signal $signal_layers -clock $clock_layers
   foreach {layer resistance capacitance} $layer_rc {
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance

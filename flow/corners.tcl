@@ -42,7 +42,7 @@ proc read_clocked_constraints {} {
   global sdc_file extraction_rules
   read_constraints
   set ::clock_tree_built 1
-  read_sdc $sdc_file
+  foreach file $sdc_file { read_sdc $file }
   set_propagated_clock [all_clocks]
   run_hook estimates $extraction_rules
 }

@@ -40,7 +40,7 @@ puts "SRAM clock pins taken off clk: [llength [concat {*}[dict values $sram_pins
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_gate_clones
 
 set ::clock_tree_built 1
-read_sdc $sdc_file
+foreach file $sdc_file { read_sdc $file }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

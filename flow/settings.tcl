@@ -7,7 +7,8 @@
 # ------------------------------------------------------------------------------
 set design          jessheim_dpd
 set netlist         [setting LAYOUT_NETLIST build/synth/jessheim_dpd.v]
-set sdc_file        [setting LAYOUT_SDC     constraints/func.sdc]
+# The functional constraints are the grade's clock file, then func.sdc
+set sdc_file        [setting LAYOUT_SDC     {constraints/grade_177.sdc constraints/func.sdc}]
 set shift_sdc_file  [setting LAYOUT_SHIFT_SDC constraints/shift.sdc]
 set result_dir      [setting LAYOUT_DIR     build/pnr]
 set kit_dir         [setting LAYOUT_KIT     build/kit]

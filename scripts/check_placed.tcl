@@ -36,7 +36,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 }
 
 set ::clock_tree_built 0
-read_sdc $sdc
+foreach file $sdc { read_sdc $file }
 
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$query {}

@@ -37,7 +37,7 @@ proc fail {message} {
 if {![dict exists $sram_views $corner]} {
   fail "unknown corner $corner"
 }
-foreach file [list $netlist $spef_file $sdc_file] {
+foreach file [list $netlist $spef_file {*}$sdc_file] {
   if {![file exists $file]} {
     fail "$file is missing"
   }
@@ -53,7 +53,7 @@ set block [ord::get_db_block]
 read_spef $spef_file
 
 set ::clock_tree_built 1
-read_sdc $sdc_file
+foreach file $sdc_file { read_sdc $file }
 set_propagated_clock [all_clocks]
 
 set clocks {}
