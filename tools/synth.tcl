@@ -33,7 +33,9 @@ set top $env(SYNTH_TOP)
 read_rtl -top $top {*}$env(SYNTH_RTL)
 link_design $top
 
-read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+foreach file $env(SYNTH_SDC) {
+    read_sdc -read_dir /opt/signoff $file
+}
 
 # ------------------------------------------------------------------------------
 #  Build
