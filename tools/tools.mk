@@ -9,6 +9,9 @@ SYNTH_TOOL    := gatesyn
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_RUN      = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
+# A constraint line that synthesis cannot run is only a warning with this tag
+SYNTH_SDC_SKIPPED := [SDC-002]
+
 # ------------------------------------------------------------------------------
 #  Layout
 # ------------------------------------------------------------------------------
