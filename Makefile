@@ -100,13 +100,18 @@ synth: $(NETLIST)
 $(STAMPS)/synth.sha: $(KIT_OUT) FORCE
 	$(call stamp,synth,$(SYNTH_IN),$(SYNTH_RUN) threads $(SYNTH_THREADS))
 
+# Synthesis reads each constraint file in a scope of its own, so it gets the
+# grade's file and func.sdc joined into one.
 $(NETLIST): $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_RTL="$(RTL)" SYNTH_SDC="$(FUNC_SDC)" \
+	cat $(FUNC_SDC) > $(SYNTH_DIR)/func_$(GRADE).sdc
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SYNTH_DIR)/func_$(GRADE).sdc \
 	SYNTH_LIBS="$(SLOW_LIB)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
 	SYNTH_LEFS="$(TECH_LEF) $(KIT_LEF) $(SRAM_LEFS)" THREADS=$(SYNTH_THREADS) \
 	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	if grep -qF '$(SYNTH_SDC_SKIPPED)' $(SYNTH_DIR)/synth.log; then \
+	  grep -F '$(SYNTH_SDC_SKIPPED)' $(SYNTH_DIR)/synth.log | head; echo "synthesis skipped constraint lines"; exit 1; fi
 	grep -A8 '^cells ' $(SYNTH_DIR)/synth.log
 
 # ------------------------------------------------------------------------------
