@@ -583,6 +583,18 @@ check-placed: $(PNR_DIR)/$(PLACED).def
 	  echo "endpoints unconstrained in every mode:"; head -20 $(CHECK_DIR)/unconstrained.txt; exit 1; fi
 	echo "constraints, macros and supplies pass on $(PLACED)"
 
+# Setup endpoints at or below FAILING_THRESHOLD at a stage, one line each, for
+# reading the failing paths by unit and register group
+FAILING_STAGE     ?= $(PLACED)
+FAILING_THRESHOLD ?= 0.0
+
+.PHONY: failing-endpoints
+failing-endpoints: $(PNR_DIR)/$(FAILING_STAGE).def
+	$(LAYOUT_ENV) FAILING_STAGE=$(FAILING_STAGE) FAILING_THRESHOLD=$(FAILING_THRESHOLD) \
+	  FAILING_OUT=$(PNR_DIR)/failing_$(FAILING_STAGE).tsv $(LAYOUT_RUN) scripts/failing_endpoints.tcl \
+	  > $(PNR_DIR)/logs/failing_$(FAILING_STAGE).log 2>&1 || { tail -10 $(PNR_DIR)/logs/failing_$(FAILING_STAGE).log; exit 1; }
+	python3 scripts/failing_groups.py $(PNR_DIR)/failing_$(FAILING_STAGE).tsv
+
 # ------------------------------------------------------------------------------
 #  Approved cells
 # ------------------------------------------------------------------------------
