@@ -31,6 +31,7 @@ GRADE_SDC    = constraints/grade_$(1).sdc
 FUNC_SDC    := $(call GRADE_SDC,$(GRADE)) constraints/func.sdc
 SHIFT_SDC   := constraints/shift.sdc
 SIGNOFF_CFG := signoff/$(TOP).toml
+SIGNOFF_CFGS := $(SIGNOFF_CFG) signoff/$(TOP)_177.toml
 
 # ------------------------------------------------------------------------------
 #  Kit views
@@ -88,8 +89,8 @@ $(KIT_OUT) &: $(STAMPS)/kit.sha
 SYNTH_DIR := $(BUILD)/synth
 NETLIST   := $(SYNTH_DIR)/$(TOP).v
 
-# Synthesis gives another netlist at another thread count, and the ECO patch
-# follows the netlist, so its thread count is fixed.
+# Synthesis gives another netlist at another thread count, so its thread
+# count is fixed.
 SYNTH_THREADS := 8
 SYNTH_IN  := $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SLOW_LIB) $(KIT_LEF) \
              $(TECH_LEF) $(SRAM_LIBS) $(SRAM_LEFS)
@@ -126,7 +127,7 @@ ROUTE_STAGES  ?= cts repair shift_hold global_route detail_route finish
 PLACED        ?= $(lastword $(LAYOUT_STAGES))
 PNR_DIR       := $(BUILD)/pnr
 FLOW_COMMON   := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) $(ROUTE_STAGES:%=flow/%.tcl) flow/views%.tcl \
-                   flow/eco_%.tcl, $(wildcard flow/*.tcl))
+                   , $(wildcard flow/*.tcl))
 
 LAYOUT_VIEWS  := $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIB) $(KIT_LEF) $(TECH_LEF) $(SRAM_LIBS) $(SRAM_LEFS)
 
@@ -204,183 +205,18 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 	tail -1 $(PNR_DIR)/logs/gds.log
 
 # ------------------------------------------------------------------------------
-#  ECO start
-# ------------------------------------------------------------------------------
-# A functional ECO starts from the routed release 1.1 database. It is rebuilt
-# from that release's commit by that commit's own flow, in a build folder of
-# its own and at a pinned thread count, and its DEF must give the digest that
-# flow/eco_start.sha256 holds. Make's command-line variables are kept out of
-# the inner run, so that nothing but the commit decides the result.
-ECO_LAYOUT       := $(BUILD)/eco
-ECO_START_COMMIT := fcf0137
-ECO_START_SOURCE := $(ECO_LAYOUT)/release_1_1
-ECO_START_DIR    := $(ECO_LAYOUT)/start
-ECO_START_DIGEST := flow/eco_start.sha256
-ECO_START_FILES  := final.def final.odb final.v final.gds
-ECO_START_OUT    := $(ECO_START_FILES:%=$(ECO_START_DIR)/%)
-ECO_START_MAKE   := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(ECO_START_SOURCE) THREADS=8
-
-.PHONY: eco-start eco-start-bad
-eco-start: $(ECO_START_OUT)
-	cd $(ECO_START_DIR) && sha256sum -c $(CURDIR)/$(ECO_START_DIGEST)
-
-$(STAMPS)/eco_start.sha: FORCE
-	$(call stamp,eco_start,$(ECO_START_DIGEST),$(ECO_START_COMMIT) $(LAYOUT_TOOL) $(SYNTH_TOOL) threads 8)
-
-$(ECO_START_OUT) &: $(STAMPS)/eco_start.sha
-	rm -rf $(ECO_START_SOURCE) $(ECO_START_DIR)
-	mkdir -p $(ECO_START_SOURCE) $(ECO_START_DIR)
-	git archive $(ECO_START_COMMIT) | tar -x -C $(ECO_START_SOURCE)
-	$(ECO_START_MAKE) synth layout route gds > $(ECO_LAYOUT)/start.log 2>&1 \
-	  || { tail -30 $(ECO_LAYOUT)/start.log; exit 1; }
-	cp $(ECO_START_FILES:%=$(ECO_START_SOURCE)/build/pnr/%) $(ECO_START_DIR)/
-	cp $(ECO_START_SOURCE)/build/synth/$(TOP).v $(ECO_START_DIR)/synth.v
-	cd $(ECO_START_DIR) && sha256sum -c $(CURDIR)/$(ECO_START_DIGEST) \
-	  || { echo "the rebuilt release 1.1 DEF differs from the recorded one"; mv final.def final.def.bad; exit 1; }
-
-# A digest with one digit changed must fail the comparison with exit 1.
-eco-start-bad: $(ECO_START_OUT)
-	mkdir -p $(ECO_LAYOUT)/bad
-	sed -E '1s/^(.{63})[0-9a-e]/\1f/; t; 1s/^(.{63})f/\10/' $(ECO_START_DIGEST) > $(ECO_LAYOUT)/bad/eco_start.sha256
-	status=0; (cd $(ECO_START_DIR) && sha256sum --quiet -c $(CURDIR)/$(ECO_LAYOUT)/bad/eco_start.sha256) \
-	  || status=$$?; \
-	if [ $$status -ne 1 ]; then echo "expected exit 1 on the changed digest, got $$status"; exit 1; fi
-	echo "the changed digest is refused, as it must be"
-
-# ------------------------------------------------------------------------------
-#  ECO stages
-# ------------------------------------------------------------------------------
-# Each stage is flow/STAGE.tcl. It opens the database of the stage before it
-# in build/eco, the first one the start, and saves STAGE.odb and STAGE.def
-# there. The patch description is turned into Tcl lists first. make eco-patch
-# writes build/eco/patch/patch.json; ECO_PATCH names another, such as the
-# test case.
-ECO_PATCH     ?= $(BUILD)/eco/patch/patch.json
-ECO_PATCH_TCL := $(ECO_LAYOUT)/patch.tcl
-ECO_STAGES    := eco_apply eco_place eco_route eco_timing eco_shift eco_finish
-ECO_COMMON    := flow/eco_common.tcl
-ECO_SCRIPTS_eco_shift := flow/eco_timing.tcl
-ECO_ENV        = $(LAYOUT_ENV) LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(ECO_START_DIR)/final.odb \
-                 ECO_PATCH_TCL=$(ECO_PATCH_TCL)
-ECO_FINAL     := $(ECO_LAYOUT)/final.def
-ECO_GDS       := $(ECO_LAYOUT)/final.gds
-
-$(STAMPS)/eco_patch_tcl.sha: $(ECO_PATCH) FORCE
-	$(call stamp,eco_patch_tcl,scripts/eco_patch_tcl.py $(ECO_PATCH),$(ECO_PATCH))
-
-$(ECO_PATCH_TCL): $(STAMPS)/eco_patch_tcl.sha
-	mkdir -p $(ECO_LAYOUT)
-	python3 scripts/eco_patch_tcl.py --patch $(ECO_PATCH) --out $@
-
-define eco_stage
-.PHONY: $(1)
-$(1): $(ECO_LAYOUT)/$(1).def
-
-$(STAMPS)/$(1).sha: $(2) $(KIT_OUT) FORCE
-	$$(call stamp,$(1),flow/$(1).tcl $(ECO_SCRIPTS_$(1)) $(ECO_COMMON) $(FLOW_COMMON) $(LAYOUT_VIEWS) \
-	  $(FAST_VIEWS) $(LAYOUT_HOOKS) $(2),$(LAYOUT_TOOL))
-
-$(ECO_LAYOUT)/$(1).odb $(ECO_LAYOUT)/$(1).def &: $(STAMPS)/$(1).sha
-	mkdir -p $(ECO_LAYOUT)/logs
-	rm -f $(ECO_LAYOUT)/$(1).odb $(ECO_LAYOUT)/$(1).def
-	$$(ECO_ENV) $$(LAYOUT_RUN) flow/$(1).tcl > $(ECO_LAYOUT)/logs/$(1).log 2>&1 \
-	  || { tail -30 $(ECO_LAYOUT)/logs/$(1).log; exit 1; }
-	test -s $(ECO_LAYOUT)/$(1).def || { echo "stage $(1) wrote no DEF"; exit 1; }
-endef
-
-previous := $(ECO_START_DIR)/final.def $(ECO_PATCH_TCL)
-$(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage),$(previous)))$(eval \
-  previous := $(ECO_LAYOUT)/$(stage).def))
-
-# The layout must meet setup and hold in both modes at both corners after
-# the repairs. The stages go on where it does not, so that the result can be
-# looked at, and the target fails at the end.
-ECO_VERDICT = awk 'FNR == 1 {judged = 0} /:$$/ {judged = /after repair|final/} \
-                judged && /(setup|hold) (WNS|TNS)/ && $$4 < 0 {print FILENAME ": " $$0; missed = 1} \
-                END {exit missed}'
-
-.PHONY: eco
-eco: $(ECO_GDS)
-	cat $(ECO_STAGES:%=$(ECO_LAYOUT)/%.rpt)
-	$(ECO_VERDICT) $(ECO_LAYOUT)/eco_timing.rpt $(ECO_LAYOUT)/eco_shift.rpt $(ECO_LAYOUT)/eco_finish.rpt \
-	  || { echo "the ECO layout misses timing"; exit 1; }
-
-$(ECO_FINAL) $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/eco_finish.def
-	test -s $@ || { echo "stage eco_finish wrote no $(notdir $@)"; exit 1; }
-
-$(STAMPS)/eco_gds.sha: $(ECO_FINAL) FORCE
-	$(call stamp,eco_gds,$(GDS_IN) $(ECO_FINAL),)
-
-$(ECO_GDS): $(STAMPS)/eco_gds.sha
-	python3 scripts/stream_gds.py --def $(ECO_FINAL) --out $@ --pdk-root $(PDK_ROOT) \
-	  > $(ECO_LAYOUT)/logs/gds.log 2>&1 || { tail -10 $(ECO_LAYOUT)/logs/gds.log; exit 1; }
-	tail -1 $(ECO_LAYOUT)/logs/gds.log
-
-# The test patch with its one stitch naming the wrong scan source must fail
-# the apply stage with exit 1. Any other exit means that the check did not
-# run.
-ECO_BAD_DIR := $(ECO_LAYOUT)/bad
-
-.PHONY: eco-apply-bad
-eco-apply-bad: $(ECO_START_OUT) $(KIT_OUT)
-	mkdir -p $(ECO_BAD_DIR)
-	python3 -c 'import json, sys; patch = json.load(open(sys.argv[1])); \
-	  patch["scan_stitches"][0]["scan_in_net"] = "scan_en"; json.dump(patch, open(sys.argv[2], "w"))' \
-	  tests/cases/eco_patch_small.json $(ECO_BAD_DIR)/patch.json
-	python3 scripts/eco_patch_tcl.py --patch $(ECO_BAD_DIR)/patch.json --out $(ECO_BAD_DIR)/patch.tcl
-	status=0; $(ECO_ENV) LAYOUT_DIR=$(ECO_BAD_DIR) ECO_PATCH_TCL=$(ECO_BAD_DIR)/patch.tcl \
-	  $(LAYOUT_RUN) flow/eco_apply.tcl > $(ECO_BAD_DIR)/eco_apply.log 2>&1 || status=$$?; \
-	if [ $$status -ne 1 ]; then tail -5 $(ECO_BAD_DIR)/eco_apply.log; \
-	  echo "expected exit 1 on the wrong stitch, got $$status"; exit 1; fi
-	grep '^fault: stitch of' $(ECO_BAD_DIR)/eco_apply.rpt
-	echo "the patch with a wrong stitch is refused, as it must be"
-
-# The chains of the ECO netlist are shifted through as those of the release,
-# with the damaged copies that must fail.
-.PHONY: eco-scan
-eco-scan: $(ECO_LAYOUT)/final.v
-	$(MAKE) --no-print-directory check-scan check-scan-bad FINAL_NETLIST=$(ECO_LAYOUT)/final.v \
-	  STITCH_REPORT=$(ECO_LAYOUT)/eco_chains.rpt SIM_DIR=$(ECO_LAYOUT)/dftsim
-
-# The ECO layout is judged against its start by the frozen section of the
-# sign-off configuration, whose exceptions are the removed cells.
-
-.PHONY: eco-signoff frozen-config
-eco-signoff: $(ECO_GDS)
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only frozen,placement,routing,slack --out $(BUILD)/signoff/eco \
-	  -D layout=$(ECO_LAYOUT)
-
-# The frozen check's exceptions are the start cells that the ECO removes.
-# The file is committed, so that sign-off reads it without the ECO's lists.
-frozen-config: $(ECO_FINAL)
-	python3 scripts/eco_frozen.py --dir $(ECO_LAYOUT) --start $(ECO_START_DIR)/final.def \
-	  --out signoff/$(TOP).frozen.toml
-
-# ------------------------------------------------------------------------------
 #  Release layout
 # ------------------------------------------------------------------------------
-# Release 1.2 is the ECO on the routed release 1.1 database, so the hand-off
-# views, the own checks of the routed design and the sign-off read the ECO's
-# layout. RELEASE_LAYOUT=build/pnr points them at the full flow of the
-# current RTL, for a re-spin.
-RELEASE_LAYOUT  ?= $(ECO_LAYOUT)
-RELEASE_DEF     := $(RELEASE_LAYOUT)/final.def
-RELEASE_ODB     := $(RELEASE_LAYOUT)/final.odb
-RELEASE_GDS     := $(RELEASE_LAYOUT)/final.gds
-RELEASE_NETLIST := $(RELEASE_LAYOUT)/final.v
-ifeq ($(RELEASE_LAYOUT),$(ECO_LAYOUT))
-  RELEASE_FLOORPLAN := $(ECO_START_SOURCE)/build/pnr/scan_swap.def
-  RELEASE_STITCH    := $(ECO_LAYOUT)/eco_chains.rpt
-else
-  RELEASE_FLOORPLAN := $(PNR_DIR)/scan_swap.def
-  RELEASE_STITCH    := $(PNR_DIR)/scan_stitch.rpt
-endif
-
-$(ECO_START_SOURCE)/build/pnr/scan_swap.def: $(ECO_START_OUT)
-	test -s $@ || { echo "the release 1.1 build wrote no $(notdir $@)"; exit 1; }
-
-$(ECO_LAYOUT)/eco_chains.rpt: $(ECO_LAYOUT)/eco_apply.def
-	test -s $@ || { echo "stage eco_apply wrote no $(notdir $@)"; exit 1; }
+# Release 2.0 is the full flow of its RTL. Release 1.2 was an ECO on the
+# release 1.1 database and is rebuilt from its own commit, whose Makefile
+# holds that stage. RELEASE_LAYOUT points the views and checks at a copy.
+RELEASE_LAYOUT    ?= $(PNR_DIR)
+RELEASE_DEF       := $(RELEASE_LAYOUT)/final.def
+RELEASE_ODB       := $(RELEASE_LAYOUT)/final.odb
+RELEASE_GDS       := $(RELEASE_LAYOUT)/final.gds
+RELEASE_NETLIST   := $(RELEASE_LAYOUT)/final.v
+RELEASE_FLOORPLAN := $(PNR_DIR)/scan_swap.def
+RELEASE_STITCH    := $(PNR_DIR)/scan_stitch.rpt
 
 # ------------------------------------------------------------------------------
 #  Hand-off views
@@ -400,13 +236,18 @@ VIEWS_MODES   := func shift
 VIEWS_BLOCKED := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 
 VIEWS_IN      := flow/views.tcl flow/views_timing.tcl scripts/hand_off_views.py $(FLOW_COMMON) \
-                 $(RELEASE_ODB) $(RELEASE_DEF) $(KIT_LIBS) $(FUNC_SDC) $(SHIFT_SDC) $(TECH_LEF) \
+                 $(RELEASE_ODB) $(RELEASE_DEF) $(KIT_LIBS) $(GRADES:%=constraints/grade_%.sdc) \
+                 constraints/func.sdc $(SHIFT_SDC) $(TECH_LEF) \
                  $(foreach sram,$(SRAMS),$(foreach view,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C, \
                    $(SRAM_REF)/lib/$(sram)_$(view).lib))
 VIEWS_SPEF    := $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef)
 VIEWS_EXPORT  := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEWS_WORK)/abstract.lef $(VIEWS_SPEF)
-VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(CORNERS:%=$(VIEWS_DIR)/$(TOP)_$(mode)_%.sdc))
-FUNC_MODELS   := $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
+# The 133 MHz functional views keep the names of earlier releases, and the
+# 177.333 MHz ones carry the grade. Shift is 25 MHz at either grade.
+view_name      = $(TOP)$(if $(filter 133,$(1)),,_$(1))
+VIEWS_SDC     := $(foreach grade,$(GRADES),$(CORNERS:%=$(VIEWS_DIR)/$(call view_name,$(grade))_func_%.sdc)) \
+                 $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_shift_%.sdc)
+FUNC_MODELS   := $(foreach grade,$(GRADES),$(CORNERS:%=$(VIEWS_DIR)/$(call view_name,$(grade))_%.lib))
 SHIFT_MODELS  := $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_shift_%.lib)
 VIEWS_LIB     := $(FUNC_MODELS) $(SHIFT_MODELS)
 VIEWS_OUT     := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_EXPORT) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_SDC) \
@@ -433,27 +274,33 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_WORK)/abstract.lef
 	$(VIEWS_RUN) lef --raw $< --tech-lef $(TECH_LEF) --blocked $(VIEWS_BLOCKED) --out $@
 
 # Port budgets count from the mean clock arrival, which differs at each
-# corner, so each mode gets one plain SDC a corner.
+# corner, so each mode and grade gets one plain SDC a corner. Arguments:
+# mode, corner, grade, view name, constraint files.
 define views_sdc
-$(VIEWS_DIR)/$(TOP)_$(1)_$(2).sdc: $(VIEWS_SPEF)
-	$$(VIEWS_ENV) VIEWS_STEP=constraints VIEWS_MODE=$(1) VIEWS_CORNER=$(2) $$(LAYOUT_RUN) flow/views_timing.tcl \
-	  > $(VIEWS_LOGS)/sdc_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_LOGS)/sdc_$(1)_$(2).log; exit 1; }
-	$$(VIEWS_RUN) sdc --source constraints/$(1).sdc --description "$(1) mode at $(2)" \
-	  --sdc $(VIEWS_WORK)/$(1)_$(2).sdc --ref $(VIEWS_WORK)/$(1)_$(2).ref --corner $(2) --out $$@
+$(VIEWS_DIR)/$(4)_$(1)_$(2).sdc: $(VIEWS_SPEF)
+	$$(VIEWS_ENV) VIEWS_STEP=constraints VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_GRADE=$(3) \
+	  $$(LAYOUT_RUN) flow/views_timing.tcl > $(VIEWS_LOGS)/sdc_$(1)_$(3)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_LOGS)/sdc_$(1)_$(3)_$(2).log; exit 1; }
+	$$(VIEWS_RUN) sdc --source "$(5)" --description "$(1) mode at $(2), $(3) MHz grade" \
+	  --sdc $(VIEWS_WORK)/$(1)_$(3)_$(2).sdc --ref $(VIEWS_WORK)/$(1)_$(3)_$(2).ref --corner $(2) --out $$@
 endef
-$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(CORNERS),$(eval $(call views_sdc,$(mode),$(corner)))))
+$(foreach grade,$(GRADES),$(foreach corner,$(CORNERS),$(eval $(call views_sdc,func,$(corner),$(grade),$\
+  $(call view_name,$(grade)),$(call GRADE_SDC,$(grade)) and constraints/func.sdc))))
+$(foreach corner,$(CORNERS),$(eval $(call views_sdc,shift,$(corner),133,$(TOP),$(SHIFT_SDC))))
 
-# The functional models keep their names, and the shift models carry the
-# mode in theirs. Arguments: mode, corner, file name.
+# Each model is written in a session of its own. Arguments: mode, corner,
+# grade, view name, file name.
 define views_lib
-$(VIEWS_DIR)/$(3).lib: $(VIEWS_DIR)/$(TOP)_$(1)_$(2).sdc $(VIEWS_DIR)/$(TOP).lef
-	$$(VIEWS_ENV) VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) $$(LAYOUT_RUN) flow/views_timing.tcl \
-	  > $(VIEWS_LOGS)/model_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_LOGS)/model_$(1)_$(2).log; exit 1; }
-	$$(VIEWS_RUN) lib --raw $(VIEWS_WORK)/$(3).lib --lef $(VIEWS_DIR)/$(TOP).lef --corner $(2) --mode $(1) \
-	  --out $$@
+$(VIEWS_DIR)/$(5).lib: $(VIEWS_DIR)/$(4)_$(1)_$(2).sdc $(VIEWS_DIR)/$(TOP).lef
+	$$(VIEWS_ENV) VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_GRADE=$(3) \
+	  $$(LAYOUT_RUN) flow/views_timing.tcl > $(VIEWS_LOGS)/model_$(1)_$(3)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_LOGS)/model_$(1)_$(3)_$(2).log; exit 1; }
+	$$(VIEWS_RUN) lib --raw $(VIEWS_WORK)/$(5).lib --lef $(VIEWS_DIR)/$(TOP).lef --corner $(2) --mode $(1) \
+	  --grade $(3) --out $$@
 endef
-$(foreach corner,$(CORNERS),$(eval $(call views_lib,func,$(corner),$(TOP)_$(corner))))
-$(foreach corner,$(CORNERS),$(eval $(call views_lib,shift,$(corner),$(TOP)_shift_$(corner))))
+$(foreach grade,$(GRADES),$(foreach corner,$(CORNERS),$(eval $(call views_lib,func,$(corner),$(grade),$\
+  $(call view_name,$(grade)),$(call view_name,$(grade))_$(corner)))))
+$(foreach corner,$(CORNERS),$(eval $(call views_lib,shift,$(corner),133,$(TOP),$(TOP)_shift_$(corner))))
 
 $(VIEWS_DIR)/approved_cells.rpt: $(RELEASE_NETLIST) $(KIT_LIST)
 	mkdir -p $(VIEWS_DIR)
@@ -481,12 +328,14 @@ check-views:
 	status=0; \
 	$(CHECK_VIEWS) --lef $(VIEWCHECK_LEF) --liberty $(FUNC_MODELS) --shift-liberty $(SHIFT_MODELS) \
 	  || status=1; \
-	for mode in $(VIEWS_MODES); do \
+	for view in func:133 func:177 shift:133; do \
+	  mode=$${view%:*}; grade=$${view#*:}; \
 	  for corner in $(VIEWCHECK_CORNERS); do \
 	    for run in flat model; do \
-	      log=$(VIEWCHECK_DIR)/timing_$${mode}_$${corner}_$$run.log; \
-	      VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_RUN=$$run VIEW_DIR=$(VIEWS_DIR) \
-	      VIEW_WORK=$(VIEWCHECK_DIR) $(VIEWCHECK_STA) scripts/check_views_timing.tcl > $$log 2>&1 \
+	      log=$(VIEWCHECK_DIR)/timing_$${mode}_$${grade}_$${corner}_$$run.log; \
+	      echo "$$mode mode, $$grade MHz grade, $$corner corner, $$run run"; \
+	      VIEW_MODE=$$mode VIEW_GRADE=$$grade VIEW_CORNER=$$corner VIEW_RUN=$$run VIEW_DIR=$(VIEWS_DIR) \
+	      VIEW_WORK=$(VIEWCHECK_DIR)/$${mode}_$$grade $(VIEWCHECK_STA) scripts/check_views_timing.tcl > $$log 2>&1 \
 	        || status=1; \
 	      awk '/^Interface slack/ {shown = 1} shown || /cannot run/' $$log; \
 	    done; \
@@ -631,42 +480,6 @@ equiv-synth: $(NETLIST)
 	  --rtl $(RTL) --lib $(EQUIV_LIBS) --hints $(SYNTH_DIR)/stages
 
 # ------------------------------------------------------------------------------
-#  Functional ECO patch
-# ------------------------------------------------------------------------------
-# The patch turns the netlist of the start layout into the new synthesis
-# netlist. Every endpoint is compared by function, the patch is applied to a
-# copy of the start netlist, and that copy must be proved equal to the new
-# netlist register by register before patch.json is written.
-START_NETLIST ?= build/eco/start/final.v
-ECO_DIR       := $(BUILD)/eco/patch
-ECO_PATCH     := $(ECO_DIR)/patch.json
-ECO_LIBS      := $(SLOW_LIB) $(SRAM_LIBS)
-ECO_RUN        = python3 scripts/eco_patch.py --start-netlist $(START_NETLIST) --new-netlist $(NETLIST) \
-                   --liberty $(ECO_LIBS) --prove "$(ECO_PROVE_RUN)"
-
-.PHONY: eco-patch eco-patch-bad
-eco-patch: $(ECO_PATCH)
-
-$(STAMPS)/eco_patch.sha: $(NETLIST) $(START_NETLIST) $(KIT_OUT) FORCE
-	$(call stamp,eco_patch,scripts/eco_patch.py $(START_NETLIST) $(NETLIST) $(ECO_LIBS) $(ECO_PROVE_FILES),$(ECO_RUN))
-
-$(ECO_PATCH): $(STAMPS)/eco_patch.sha
-	mkdir -p $(ECO_DIR)
-	$(ECO_RUN) --out $@ 2>&1 | tee $(ECO_DIR)/eco_patch.log
-
-# The patch with one reconnect left out must fail the proof with exit 1.
-# Any other exit means that the check did not run.
-eco-patch-bad: $(ECO_PATCH)
-	mkdir -p $(ECO_DIR)/bad
-	status=0; $(ECO_RUN) --out $(ECO_DIR)/bad/patch.json --check-only $(ECO_PATCH) --drop-reconnect \
-	  > $(ECO_DIR)/bad/check.log 2>&1 || status=$$?; \
-	grep -E 'bad input|differs|proof: exit|check of the patch' $(ECO_DIR)/bad/check.log; \
-	if [ $$status -ne 1 ]; then echo "expected exit 1 on the patch without a reconnect, got $$status"; exit 1; fi; \
-	if ! grep -q 'register-by-register proof: exit 1 ' $(ECO_DIR)/bad/check.log; then \
-	  echo "expected the register-by-register proof to fail"; exit 1; fi
-	echo "the patch without one reconnect is refused, as it must be"
-
-# ------------------------------------------------------------------------------
 #  Surviving mutants
 # ------------------------------------------------------------------------------
 # Each mutant of tests/mutants is proved against the original module from
@@ -799,10 +612,35 @@ prove-gated-bad: $(KIT_OUT)
 lock:
 	signoff lock
 
-# The bench runs, its mutants and, since RTL freeze, its coverage.
+# The bench runs, its mutants and, since RTL freeze, its coverage. The
+# bench runs again at the 177.333 MHz period.
 bench:
 	signoff run $(SIGNOFF_CFG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/bench
+
+bench-177:
+	signoff run signoff/$(TOP)_177.toml -j $(THREADS) --only design,bench --out $(BUILD)/signoff/bench_177
+
+# design_177.json is design.json with the clocks and grade constraints of the
+# 177.333 MHz grade. The check rebuilds it and compares, and must fail on the
+# 133 MHz grade's file.
+DESIGN_GRADE = python3 scripts/grade_design.py --design design.json
+
+.PHONY: bench-177 design-grades design-grades-check design-grades-check-bad
+design-grades:
+	$(DESIGN_GRADE) --grade-sdc $(call GRADE_SDC,177) --out design_177.json
+
+design-grades-check:
+	mkdir -p $(BUILD)/design
+	$(DESIGN_GRADE) --grade-sdc $(call GRADE_SDC,177) --out $(BUILD)/design/design_177.json
+	cmp design_177.json $(BUILD)/design/design_177.json || { echo "design_177.json is out of date: make design-grades"; exit 1; }
+
+design-grades-check-bad:
+	mkdir -p $(BUILD)/design
+	$(DESIGN_GRADE) --grade-sdc $(call GRADE_SDC,133) --out $(BUILD)/design/design_133.json
+	if cmp -s design_177.json $(BUILD)/design/design_133.json; then \
+	  echo "the 133 MHz description was taken for the 177.333 MHz one"; exit 1; fi
+	echo "a description of the wrong grade is refused, as it must be"
 
 early: $(PNR_DIR)/$(PLACED).def
 	signoff run $(SIGNOFF_CFG) --early $(PNR_DIR)/$(PLACED).def --out $(BUILD)/signoff/early
@@ -1013,7 +851,7 @@ SIGNOFF_ARGS ?=
 OWN_CHECKS := check-cells-final check-final check-final-bad check-scan check-scan-bad \
               check-xprop check-xprop-bad check-views check-views-bad clock-latency \
               clock-latency-bad gating-share gating-share-bad prove-gated prove-gated-bad \
-              eco-start-bad eco-patch-bad eco-apply-bad bench-long
+              bench-long
 
 .PHONY: signoff
 signoff: $(RELEASE_GDS) $(VIEWS_OUT)
@@ -1021,7 +859,9 @@ signoff: $(RELEASE_GDS) $(VIEWS_OUT)
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	for config in $(SIGNOFF_CFGS); do \
+	  signoff run $$config -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off:$$config"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # ------------------------------------------------------------------------------
@@ -1112,7 +952,7 @@ gating-share-bad: $(CLOCK_BAD_NETLIST) $(GATING_DEEP_NETLIST)
 # ------------------------------------------------------------------------------
 #  CI
 # ------------------------------------------------------------------------------
-CI_STEPS := lock bench synth check-cells check-cells-bad layout check-placed \
+CI_STEPS := lock design-grades-check design-grades-check-bad bench bench-177 synth check-cells check-cells-bad layout check-placed \
             check-cells-layout equiv early check-layout check-layout-bad
 
 .PHONY: ci
