@@ -81,6 +81,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
+      "constraints/grade_133.sdc",
       "constraints/func.sdc"
     ]
   },

@@ -1,20 +1,18 @@
 # ==============================================================================
-# jessheim_dpd.toml : sign-off configuration of the flat block
+# jessheim_dpd.toml : sign-off of the flat block, 133 MHz grade
 # ==============================================================================
 
-# The IR check feeds each rail where the chip's TopMetal2 straps cross the
-# block's TopMetal1 straps (make feed-points). The frozen check compares the
-# ECO layout of release 1.2 with the rebuilt release 1.1 database (make
-# frozen-config).
-include = ["signoff/jessheim_dpd.limits.toml", "signoff/jessheim_dpd.feed.toml",
-           "signoff/jessheim_dpd.frozen.toml"]
+# The 177.333 MHz grade is signed off on the same layout by
+# jessheim_dpd_177.toml, which differs only in its limits, design clocks and
+# grade constraints. The IR check feeds each rail where the chip's TopMetal2
+# straps cross the block's TopMetal1 straps (make feed-points).
+include = ["signoff/jessheim_dpd.limits.toml", "signoff/jessheim_dpd.feed.toml"]
 design  = "design.json"
 patience = 3
 
-# Release 1.2 is the ECO layout. A copy of a layout can be judged while the
-# flow goes on: -D layout=FOLDER
+# A copy of a layout can be judged while the flow goes on: -D layout=FOLDER
 [vars]
-layout = "build/eco"
+layout = "build/pnr"
 
 # ------------------------------------------------------------------------------
 # Views
@@ -45,7 +43,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # ------------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/grade_133.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
