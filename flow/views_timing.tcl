@@ -9,10 +9,22 @@ set work_dir  $views_dir/work
 set corner    [setting VIEWS_CORNER typ_1p20V_25C]
 set mode      [setting VIEWS_MODE func]
 set step      [setting VIEWS_STEP model]
+set grade     [setting VIEWS_GRADE 133]
 file mkdir $work_dir
 if {$mode ni {func shift}} {
   error "unknown mode $mode"
 }
+if {$grade ni {133 177}} {
+  error "unknown grade $grade"
+}
+
+# The 133 MHz views keep the names of earlier releases. Shift runs at 25 MHz
+# at either grade, so it has one set of views.
+set view_name $design
+if {$mode eq "func" && $grade ne "133"} {
+  set view_name ${design}_$grade
+}
+set work_name ${mode}_${grade}_$corner
 
 # ------------------------------------------------------------------------------
 #  One corner
@@ -124,9 +136,12 @@ proc resolve_constraints {raw_path plain_path reference_path} {
 #  Plain constraints of a mode
 # ------------------------------------------------------------------------------
 proc write_plain_constraints {mode} {
-  global work_dir corner
+  global work_dir work_name grade
+  if {$mode eq "func"} {
+    read_sdc constraints/grade_$grade.sdc
+  }
   read_sdc constraints/$mode.sdc
-  set stem $work_dir/${mode}_$corner
+  set stem $work_dir/$work_name
   write_sdc -digits 6 $stem.raw.sdc
   resolve_constraints $stem.raw.sdc $stem.sdc $stem.ref
 }
@@ -139,14 +154,14 @@ proc write_plain_constraints {mode} {
 # would otherwise be counted into every arc, and the chip brings its own
 # drivers, loads and budgets.
 proc write_model {mode} {
-  global views_dir work_dir design corner
+  global views_dir work_dir design corner view_name work_name
   set left_out {
     set_driving_cell set_input_transition set_load set_input_delay set_output_delay
     set_clock_uncertainty
   }
-  set input [open $views_dir/${design}_${mode}_$corner.sdc]
+  set input [open $views_dir/${view_name}_${mode}_$corner.sdc]
   set command ""
-  set model_sdc $work_dir/model_${mode}_$corner.sdc
+  set model_sdc $work_dir/model_$work_name.sdc
   set output [open $model_sdc w]
   foreach line [split [read $input] "\n"] {
     append command $line "\n"
@@ -163,7 +178,7 @@ proc write_model {mode} {
   close $output
 
   read_sdc $model_sdc
-  set library ${design}_$corner
+  set library ${view_name}_$corner
 
   # Shift holds scan_en at 1, which would leave it without an arc. It is
   # freed here, so that the model carries its setup and hold at the scan

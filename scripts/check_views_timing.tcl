@@ -76,9 +76,14 @@ if {![dict exists $interface_table $mode]} {
 }
 set interfaces [dict get $interface_table $mode]
 lassign [dict get $corner_table $corner] cell_view sram_view
-set model_name   [expr {$mode eq "func" ? "${design}_$cell_view" : "${design}_shift_$cell_view"}]
+set grade        [setting VIEW_GRADE 133]
+if {$grade ni {133 177}} {
+  cannot_run "VIEW_GRADE must be 133 or 177, not $grade"
+}
+set view_name    [expr {$mode eq "func" && $grade ne "133" ? "${design}_$grade" : $design}]
+set model_name   [expr {$mode eq "func" ? "${view_name}_$cell_view" : "${design}_shift_$cell_view"}]
 set cell_liberty $kit_dir/sg13g2_stdcell_$cell_view.lib
-set sdc          [setting VIEW_SDC     $views/${design}_${mode}_$cell_view.sdc]
+set sdc          [setting VIEW_SDC     $views/${view_name}_${mode}_$cell_view.sdc]
 set netlist      [setting VIEW_NETLIST $views/$design.v]
 set spef         [setting VIEW_SPEF    $views/${design}_$cell_view.spef]
 set model        [setting VIEW_MODEL   $views/$model_name.lib]
