@@ -12,7 +12,9 @@ complex gains are looked up per bin. The result goes to the chain's DAC as 14-bi
 six slots after the sample was taken. A capture unit pairs the 12-bit samples of the
 shared observation receiver with the delayed reference of the chain under training, and
 an adaptation engine updates that chain's gains by per-bin LMS. Tagged 64-bit packets
-configure the block, and replies return on a 32-bit status stream.
+configure the block, and replies return on a 32-bit status stream. The same silicon
+also runs a faster speed grade for 8 MHz channels, with clk at 177.333 MHz and a sample
+every four cycles at 44.333 Msps (section 12).
 
 The block is one flat level, ``jessheim_dpd``, with eight SRAMs in IHP SG13G2. Its
 ports, packets, replies and registers are given in the Jessheim-DPD interface document,
@@ -769,8 +771,9 @@ fb_clk    30.075 ns          0.903 ns     fb_i, fb_q port registers, FIFO write 
           (33.25 MHz)                     its reset synchronizer
 ========= ================== ============ ===============================================
 
-The setup uncertainty is 3% of each period and the hold uncertainty 50 ps. The two
-domains meet only in the feedback FIFO. The write pointer crosses into clk and the read
+These are the periods of the 133 MHz grade, and section 12.1 gives those of the
+177.333 MHz grade. The setup uncertainty is 3% of each period and the hold
+uncertainty 50 ps. The two domains meet only in the feedback FIFO. The write pointer crosses into clk and the read
 pointer into fb_clk, both Gray-coded with a bit_sync per bit, and an entry is read in
 clk only after the pointer that covers it has crossed. fb_rst_n reaches clk through a
 bit_sync of its own.
@@ -1020,7 +1023,8 @@ before it enables the DPD.
 ---------------
 
 Each stage is registered at both ends. The time that one stage can use at the slow
-corner is derived in the table below.
+corner of the 133 MHz grade is derived in the table below. Section 12.3 gives the
+same budget at 177.333 MHz.
 
 ================================================= ==========
 Item                                              Time (ns)
@@ -1379,7 +1383,188 @@ IR drop and the coverage and mutants of the testbench are judged by the sign-off
 command. A scan shift simulation through all chains, and a four-state simulation in
 which no control output is unknown after reset, are checked by scripts of the project.
 
-12 Limitations
+12 Speed grades
+---------------
+
+The block is built and laid out once, and the chip runs it at either of two speed
+grades by the setting of its PLL. The 133 MHz grade serves 6 MHz channels. The
+177.333 MHz grade serves 8 MHz channels, whose OFDM symbols run 8/6 faster, so the
+modem's samples, four times oversampled, arrive at 44.333 Msps and still one every
+four clk cycles. The routed layout is signed off at both grades, each with a sign-off
+configuration of its own (jessheim_dpd at 133 MHz and jessheim_dpd_177 at 177.333 MHz).
+
+12.1 Clocks
+~~~~~~~~~~~
+
+The clocks of each grade are given in the table below. The uncertainty is the setup
+uncertainty, 3% of each period. The hold uncertainty is 50 ps at both grades.
+
+======== ======================= =========== ======================= ===========
+Clock    133 MHz grade           Uncertainty 177.333 MHz grade       Uncertainty
+======== ======================= =========== ======================= ===========
+clk      7.519 ns (133 MHz)      0.226 ns    5.639 ns (177.333 MHz)  0.169 ns
+fb_clk   30.075 ns (33.25 MHz)   0.903 ns    22.556 ns (44.333 MHz)  0.677 ns
+Shift    40 ns (25 MHz), both    1.2 ns      40 ns (25 MHz), both    1.2 ns
+======== ======================= =========== ======================= ===========
+
+fb_clk runs at a quarter of clk at both grades. The feedback FIFO, the levels of the
+reference queue, the calibrated lag and the drift and realignment rules of section
+4.2 therefore see the same cycle counts at either grade.
+
+12.2 Function at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing inside the block is counted in time. The slot, the delay line, the captures,
+the drift rules and every STATUS field count cycles or samples, so the block behaves
+at its ports cycle by cycle alike at both grades. The testbench is the same at both
+grades and runs with the periods of the grade under test. The items of the table
+below are identical at both grades and to release 1.2.
+
+=============================== =====================================================
+Item                            Fixed as
+=============================== =====================================================
+Latency                         24 cycles from sampling edge to dac load (section 2.2)
+Slot schedule                   four cycles a slot, tx_strobe and dacN_valid from the
+                                slot counter (section 2.1)
+STATUS timing                   every reply, status field and count in the same cycle
+                                (sections 4.3 to 4.6)
+LUT port A read edges           counted from the slot counter (section 2.3)
+LUT port B read and write edges counted from the training start or the host command
+                                (sections 2.3 and 3.5)
+Training                        256 pairs within 1,040 cycles
+=============================== =====================================================
+
+The LUT access edges are part of the function at the ports. A port A read at the edge
+of a port B write of the same entry returns the new word (section 2.3), so a write
+that moves by one edge changes the gain that the actuator uses, and with it the DAC
+samples and the cycle in which STATUS shows the training done. An added stage must
+take room that the schedule already has. The actuator pads its pipeline to edge
+E + 24, the envelope's bin reaches the actuator and the capture unit within the slot,
+and the training has about six cycles to spare against 1,040. The two complex
+products in series of the adaptation engine close inside their present stages with a
+faster multiplier structure, or the capture buffer read starts earlier by the stages
+added, so that the first LUT write keeps its edge. A late envelope bin must not move
+the actuator's read edges either. The LUT write trace test (``make lut-trace``)
+compares the edge, LUT, address and data of every LUT write with those of release
+1.2.
+
+12.3 Timing budget at 177.333 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The time that one stage can use at the slow corner of the 177.333 MHz grade is
+derived in the table below, in the same steps as in section 7.
+
+================================================= ==========
+Item                                              Time (ns)
+================================================= ==========
+clk period                                        5.639
+less 5% derate                                    5.357
+less setup uncertainty (3%)                       5.188
+less register overhead (estimate)                 4.588
+================================================= ==========
+
+About 4.6 ns is usable, and logic is planned at 4.0 ns a stage. A multiplier
+therefore takes a third stage or a faster structure, and the CORDIC does at most two
+iterations a stage. The port paths are shortened so that no fanout tree lies between
+a port and its registers, which can mean a port register for each load.
+
+The chip's side of each interface keeps its time in nanoseconds at both grades,
+because its wires and converters do not get faster. Modem inputs and status outputs
+keep 3.0 ns, the DAC outputs 4.1 ns and the feedback inputs 13.5 ns on fb_clk
+(section 5), and the block's side gets the rest of the shorter period. The port and
+SRAM budgets at 177.333 MHz are derived in the table below.
+
+====================================================== ===================================== ========
+Path (slow corner)                                     Derivation                            Budget
+====================================================== ===================================== ========
+Modem input to first register                          5.639 - 3.0 - 0.169                   2.47 ns
+Register to modem output                               5.639 - 3.0 - 0.169                   2.47 ns
+Register to DAC output                                 5.639 - 4.1 - 0.169                   1.37 ns
+Feedback input to first register                       22.556 - 13.5 - 0.677                 8.38 ns
+Scan input to first register, shift                    40.0 - 10.0 - 1.2                     28.8 ns
+Register to scan output, shift                         40.0 - 10.0 - 1.2                     28.8 ns
+SRAM read to register (wire, select and setup)         5.639 + 1.0 - 5.39 x 1.05 - 0.169     0.81 ns
+Register to SRAM (clock to output, wire and setup)     5.639 x 0.95 - 0.169 - 1.0            4.19 ns
+====================================================== ===================================== ========
+
+The sts_ready path of section 7, one gate to the load enable of the status output
+registers, must fit the 2.47 ns input budget.
+
+The macros' read at slow takes 5.25 to 5.39 ns at the slews and loads of the block,
+and 5.66 ns with the 5% derate. That leaves 0.81 ns for the wire, the port A
+collision select and setup, so the read registers stay at the macro pins, and the
+collision select is a single multiplexer level whose select is registered a cycle
+ahead. The SRAM clock lead of section 7 is held at about 1.0 ns at slow after
+derates, with the OCV of both the SRAM branch and the register tree counted, and at
+least 0.4 ns at fast. A smaller lead takes from the read budget, and a larger one
+from the register-to-SRAM budget, in which the SRAM's setup takes up to 0.85 ns on
+WEN and MEN.
+
+12.4 SRAM cycle time assumption
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port B of each LUT, and the single-port macros during a training, take an access on
+consecutive clk edges, 5.639 ns apart at the 177.333 MHz grade. That is 0.25 ns more
+than the slowest nominal clock-to-output of the macros at slow (5.39 ns at the slews
+and loads of the block) and less than its derated value (5.66 ns). The kit gives the
+macros a one-cycle access and no minimum cycle time, and their Liberty gives only a
+minimum pulse width of 0.4 ns, so no sign-off check sees the cycle time.
+
+The 177.333 MHz grade therefore assumes that each SRAM macro completes an access
+and accepts the next on consecutive edges 5.639 ns apart at the slow corner. The
+assumption is not checked (section 13), and the integration notes state it to the
+chip.
+
+12.5 Clock latency
+~~~~~~~~~~~~~~~~~~
+
+One silicon runs both grades, and the chip's tree and the modem stay balanced to the
+insertion delay of release 1.0 at either. The clock tree is built again for the new
+period and must meet the targets of the table below at slow, which ``make
+clock-latency`` reports against run r06.
+
+========================================== ======================================
+Quantity at slow                           Target
+========================================== ======================================
+Mean register latency of clk               within 0.1 ns of 2.224 ns (run r06)
+Mean register latency of fb_clk            within 0.1 ns of 0.857 ns (run r06)
+Mean latency of the clk port registers     within 0.1 ns of 2.243 ns (run r06)
+Mean latency of the fb_clk port registers  within 0.1 ns of 0.857 ns (run r06)
+Register arrival spread of clk             0.22 ns or less
+========================================== ======================================
+
+The spread returns to that of release 1.1, because the gates added by the release
+1.2 ECO put their flops up to 0.33 ns after the clk mean (Jessheim-DPD integration
+notes, section 4.1).
+
+12.6 Power, IR drop and area
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, so the power bar applies at the 133 MHz grade.
+There the workload power of the layout must stay below release 1.0's 85.4 mW (run
+r06). At 177.333 MHz the power and its clock network part are reported without a
+bar. The static IR drop is measured at the workload's activity at 177.333 MHz and
+must stay within 3% on each rail at the chip's feed points (section 9). Release 1.2
+drops 0.084% on VDD and 0.091% on VSS there, so about a third more current leaves
+ample room in the frozen grid.
+
+The cell area may grow by the added stages within the outline frozen at RTL freeze
+(section 1.3). Hold buffers must stay under 8% of the cell area (section 10), and
+every new register follows the register-group gating rule of section 5.6.
+
+12.7 Stages added
+~~~~~~~~~~~~~~~~~
+
+The stages that the 177.333 MHz grade adds or restructures are listed in the table
+below, with the pipeline room that each uses.
+
+=================== ========================================= ==========================
+Unit                Stage added or restructured               Room used
+=================== ========================================= ==========================
+to be filled
+=================== ========================================= ==========================
+
+13 Limitations
 --------------
 
 Pairing is realigned to each chain's calibrated lag for offsets between fb_clk and a
@@ -1396,3 +1581,9 @@ multiplexer (194 flops in release 1.1), and so do the port registers and the oth
 registers that section 5.6 names. The fb_clk tree is built by the layout flow and
 not by the tree builder, so that the entry gates of the FIFO keep release 1.0's
 latency.
+
+The 177.333 MHz grade assumes that the SRAM macros take an access on consecutive
+edges 5.639 ns apart at the slow corner (section 12.4). The kit gives no minimum
+cycle time, so no sign-off check covers this margin of 0.25 ns. The reference model
+and the testbench count cycles only. They check the same function at both grades,
+and the timing of either grade rests on sign-off alone.
