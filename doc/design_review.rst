@@ -6,9 +6,10 @@ with its severity, the change that answers it and the test or run that covers it
 to DR-11 were found in the first plan, before design work, SR-1 to SR-4 in the
 revised plan, VR-1 when the testbench was extended to catch mutants after RTL
 freeze, R-1 to R-6 in the review of the signed-off design, and GR-1 to GR-5 in the
-review of the register-group clock gating plan for release 1.1, and DE-1 to DE-8 in
-the review of the plan for realigned pairing and its ECO in release 1.2. The run names are
-those of the testbench, listed in the specification, section 11.
+review of the register-group clock gating plan for release 1.1, DE-1 to DE-8 in
+the review of the plan for realigned pairing and its ECO in release 1.2, and DS-1 to
+DS-5 in the review of the speed grade plan for release 2.0 (section 4). The run names
+are those of the testbench, listed in the specification, section 11.
 
 1 Findings
 ----------
@@ -410,3 +411,96 @@ No review of these changes is recorded.
      - 271 um between the south LUTs
      - 92.96 um, 38 pins at a 1.92 um pitch
      - the pin stretch is narrower, and the east strip wider
+
+4 Review of the speed grade
+---------------------------
+
+The plan of the 177.333 MHz grade for 8 MHz channels, signed off together with the
+133 MHz grade on one layout, had a single independent review of its budgets and its
+limits. The plan's budget table recomputed as written (stage
+4.59 ns, modem and status 2.47 ns, DAC 1.37 ns, feedback 8.38 ns, SRAM read 0.81 ns,
+register to SRAM 4.19 ns). The findings were checked against the plan and the kit's
+data, and the plan was corrected as the table below gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DS-1
+     - A third multiplier stage for each of the adaptation engine's two complex
+       products (the gain times f(n), and the error times the conjugate of
+       x(n-k)) moves every LUT write two edges later. A port A read of the same
+       entry that fell on the old write edge returned the new gain and now
+       returns the old one. With a step of 40 and x(n) = 4,000 the DAC sample
+       is about 10 LSB off, some ten times in each training, and STATUS shows
+       the training done two cycles later, so the locked testbench fails in
+       automatic mode. An envelope bin that comes late and moves the
+       actuator's read edges does the same.
+     - serious
+     - Every port A read edge, counted from the slot counter, and every port B
+       read and write edge, counted from the training start or the host
+       command, stays that of release 1.2. The adaptation products close in
+       their present stages with a faster multiplier structure, or the capture
+       buffer read starts earlier by the stages added (specification, section
+       12.2).
+     - locked testbench in automatic mode with the chains transmitting, LUT
+       write trace test against release 1.2 (``make lut-trace``)
+   * - DS-2
+     - The plan carried release 1.1's bar of workload power below 85.4 mW over
+       to the 177.333 MHz grade. Dynamic power scales by 1.333, so release
+       1.2's 59.3 mW alone becomes about 79 mW before any stage is added, and
+       the bar fails or is quietly dropped. Release 1.1's target that the cell
+       area does not grow fails at both grades once stages are added.
+     - serious
+     - The power bar applies at 133 MHz on the new layout. At 177.333 MHz the
+       power and its clock network part are reported, and the IR limit binds.
+       The cell area may grow within the frozen outline (specification,
+       section 12.6).
+     - sign-off power check of both configurations on the same layout
+   * - DS-3
+     - The clock tree built again for the new period could come out 0.3 ns
+       later with the change only reported. One silicon runs both grades, so
+       the status outputs, tx_strobe and the DAC outputs would leave 0.3 ns
+       later at either grade and cut into the chip's 3.0 ns and 4.1 ns unless
+       the chip rebalances its tree.
+     - minor
+     - The mean latency of clk, fb_clk and the port registers stays within
+       0.1 ns of release 1.0 (run r06) at slow, as a target at both grades
+       (specification, section 12.5).
+     - ``make clock-latency`` against run r06
+   * - DS-4
+     - Port B of a LUT reads and writes on consecutive edges 5.639 ns apart,
+       while the macro's clock-to-output at slow spans 5.25 to 5.57 ns over its
+       table, up to 5.85 ns with the derate. The Liberty holds only a minimum
+       pulse width of 0.4 ns and the kit's datasheet no minimum cycle time, so
+       no sign-off check would see a cycle-time failure.
+     - minor
+     - No design change, since the kit gives no cycle time to design to. The
+       specification (section 12.4) and the integration notes state the
+       margin, 0.25 ns over the nominal 5.39 ns, as an assumption of the
+       grade.
+     - documentation, listed as unchecked in the release record
+   * - DS-5
+     - About a third more current flows in the frozen grid, and the plan gave
+       no drop for release 1.2. The 3 % limit holds only if release 1.2 drops
+       about 2.1 % or less.
+     - minor
+     - No grid change. Release 1.2 drops 0.084 % on VDD and 0.091 % on VSS at
+       the chip's feed points (integration notes, section 3.3), and the drop
+       is measured at the 177.333 MHz activity.
+     - sign-off IR check of the 177.333 MHz configuration
+
+These were worked through and held without change: the 4:1 ratio of clk to fb_clk
+at both grades, which leaves the FIFO, the queue levels, the calibrated lag, the
+drift rules and the realignment counts as they are, synchronizer resolution of
+about 4.8 ns, the sts_ready path at 1.3 to 1.6 ns against 2.47 ns, scan shift at
+25 MHz, the SRAM read with a single multiplexer level and a scan flop (about 0.6 ns
+of the 0.81 ns), and the register-to-SRAM path with OCV on both branches (about
+4.14 ns). Hold, minimum pulse width, clock gate hold and transition limits do not
+depend on the period, and setup, clock gate setup and IR drop are looser at
+133 MHz.
