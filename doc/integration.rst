@@ -12,7 +12,9 @@ Jessheim-DPD interface, and its design in the Jessheim-DPD specification.
 These notes describe release 1.2, a functional ECO on the layout of release 1.1 that
 realigns the capture unit's pairing and adds three STATUS fields (section 11).
 Release 1.1 added register-group clock gates to release 1.0 and changed nothing at
-the ports (section 10). Synthesis of release 1.2 gives 52,625 cells. The
+the ports (section 10). Release 2.0 runs the same function at a second speed grade
+of 177.333 MHz for 8 MHz channels, on the same silicon (section 12). Synthesis of
+release 1.2 gives 52,625 cells. The
 outline is the one fixed at RTL freeze: a core of 1,988.64 x 1,591.38 um and a die
 of 2,008.80 x 1,614.06 um (3.2423 mm2), which adds 10.08 um at each side in x and
 11.34 um in y.
@@ -493,3 +495,88 @@ selected chain, and STATUS.REALIGNS for the realignments since the last lock. It
 measures the delay D again only after a core reset or a change of the analog loop.
 A capture that finds the lag off waits, and its reply comes later than in release
 1.1 by up to about ten pairs (40 cycles).
+
+12 Speed grades
+---------------
+
+Release 2.0 runs at either of two speed grades on one silicon, and the chip selects
+the grade by the frequencies it gives the clock pins. The 133 MHz grade serves 6 MHz
+channels and the 177.333 MHz grade 8 MHz channels. One routed layout is signed off at
+both grades, and nothing in the block is set or strapped for either.
+
+12.1 Clocks
+~~~~~~~~~~~
+
+The chip's PLL drives clk, and the observation ADC drives fb_clk at a quarter of that
+rate, for each grade as given in the table below.
+
+============ ========= ======================== =========================== ============
+Grade        Channels  clk from the PLL         fb_clk from the observation Shift, both
+                                                ADC                         clocks
+============ ========= ======================== =========================== ============
+133 MHz      6 MHz     133 MHz (7.519 ns)       33.25 MHz (30.075 ns)       25 MHz
+177.333 MHz  8 MHz     177.333 MHz (5.639 ns)   44.333 MHz (22.556 ns)      25 MHz
+============ ========= ======================== =========================== ============
+
+The two clocks stay asynchronous at both grades, with the offset of up to 100 ppm
+that the specification allows in section 4.2.4. Setup uncertainty is 3 % of each
+period and hold uncertainty 50 ps. In functional mode the path from each reset pin is
+bounded to the clk period of the grade (section 4.2).
+
+12.2 Port budgets
+~~~~~~~~~~~~~~~~~
+
+The chip's side of every port keeps its nanoseconds at both grades (section 5), and
+the block closes its own side in the rest of the shorter period. The time left to
+the block at the slow corner is given per grade in the table below.
+
+===================================================== =========== ========== ===========
+Interface                                             Chip's side Block at   Block at
+                                                                  133 MHz    177.333 MHz
+===================================================== =========== ========== ===========
+Modem inputs (tx*, cfg_valid, cfg_data, sts_ready)    3.0 ns      4.29 ns    2.47 ns
+Modem outputs (tx_strobe, cfg_ready, sts_*)           3.0 ns      4.29 ns    2.47 ns
+DAC outputs                                           4.1 ns      3.19 ns    1.37 ns
+Feedback inputs, on fb_clk                            13.5 ns     15.67 ns   8.38 ns
+Scan ports, shift                                     10.0 ns     28.8 ns    28.8 ns
+===================================================== =========== ========== ===========
+
+The derivations are given in the specification, sections 7 and 12.3.
+
+12.3 Timing models
+~~~~~~~~~~~~~~~~~~
+
+The timing models come in a set per grade, with the same modes, corners, ports and
+arcs as section 2.1 gives. The 177.333 MHz set is
+views/jessheim_dpd_177_<mode>_<corner>.lib, beside the 133 MHz set
+views/jessheim_dpd_<mode>_<corner>.lib. Both sets are written from the same routed
+layout, each under the constraints of its grade, and the chip reads the set of the
+grade that it times.
+
+12.4 Latency and function
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block behaves at its ports cycle by cycle alike at both grades, because nothing
+inside it is counted in time. Every latency counted in cycles is the same at both
+grades, which includes the 24 cycles from sampling edge to dac load, the slot of
+four cycles, the STATUS timing, the LUT access edges and the training time
+(specification, section 12.2). In time the latency shrinks with the period, from
+180.5 ns at 133 MHz to 135.3 ns at 177.333 MHz from sampling edge to dac load.
+
+The clock tree is built again for release 2.0, with the mean register latency of
+clk and fb_clk and that of the port registers held within 0.1 ns of release 1.0 at
+slow (section 4.1), so the chip can stay balanced to the same figures at either
+grade. The clock latencies and the power of the release 2.0 layout at each grade are
+given in the README's release 2.0 section.
+
+12.5 SRAM cycle time
+~~~~~~~~~~~~~~~~~~~~
+
+The 177.333 MHz grade rests on an assumption about the SRAM macros that no sign-off
+check covers. Port B of each LUT, and the single-port macros during a training, take
+an access on consecutive clk edges 5.639 ns apart. That is only 0.25 ns more than the
+macros' slowest nominal clock-to-output at slow (5.39 ns), and less than its value
+with the 5 % derate. The kit gives the macros no minimum cycle time, and their
+Liberty gives only a minimum pulse width of 0.4 ns. The block therefore assumes that
+each macro completes an access within 5.639 ns at the slow corner (specification,
+section 12.4). At 133 MHz the margin is 2.13 ns.
