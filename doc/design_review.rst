@@ -417,9 +417,9 @@ No review of these changes is recorded.
 
 The plan of the 177.333 MHz grade for 8 MHz channels, signed off together with the
 133 MHz grade on one layout, had a single independent review of its budgets and its
-limits. The plan's budget table recomputed as written (stage
-4.59 ns, modem and status 2.47 ns, DAC 1.37 ns, feedback 8.38 ns, SRAM read 0.81 ns,
-register to SRAM 4.19 ns). The findings were checked against the plan and the kit's
+limits. The plan's budget table recomputed as written (stage 4.59 ns, modem and
+status 2.47 ns, DAC 1.37 ns, feedback 8.38 ns, SRAM read 0.81 ns, register to SRAM
+4.19 ns). The findings were checked against the plan and the kit's
 data, and the plan was corrected as the table below gives.
 
 .. list-table::
