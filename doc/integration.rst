@@ -546,12 +546,14 @@ The derivations are given in the specification, sections 7 and 12.3.
 12.3 Timing models
 ~~~~~~~~~~~~~~~~~~
 
-The timing models come in a set per grade, with the same modes, corners, ports and
-arcs as section 2.1 gives. The 177.333 MHz set is
-views/jessheim_dpd_177_<mode>_<corner>.lib, beside the 133 MHz set
-views/jessheim_dpd_<mode>_<corner>.lib. Both sets are written from the same routed
-layout, each under the constraints of its grade, and the chip reads the set of the
-grade that it times.
+The functional timing models and constraints come in a set per grade, with the same
+corners, ports and arcs as section 2.1 gives. The 133 MHz set keeps the names of
+earlier releases (views/jessheim_dpd_<corner>.lib and jessheim_dpd_func_<corner>.sdc),
+and the 177.333 MHz set carries the grade (views/jessheim_dpd_177_<corner>.lib and
+jessheim_dpd_177_func_<corner>.sdc). Both are written from the same routed layout,
+each under the constraints of its grade, and the chip reads the set of the grade that
+it times. Scan shift runs at 25 MHz at either grade, so the shift models and
+constraints (jessheim_dpd_shift_<corner>.lib and .sdc) serve both.
 
 12.4 Latency and function
 ~~~~~~~~~~~~~~~~~~~~~~~~~
