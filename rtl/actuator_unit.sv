@@ -256,7 +256,7 @@ module actuator_unit #(
 
     // Read data goes straight into a register of its own LUT on every edge.
     // Port A holds its word between reads, so a tap's gain is still there in
-    // the cycle that multiplies it.
+    // the cycle that selects it.
     logic [31:0]        gain_even;
     logic [31:0]        gain_odd;
     logic               fetch_valid;
@@ -301,18 +301,24 @@ module actuator_unit #(
     end
 
     // ------------------------------------------------------------------------
-    // Multiply, first half
+    // Gain select
     // ------------------------------------------------------------------------
 
     // With DPD off, tap 0 takes a gain of 1.0 and the others 0, which returns
-    // the sample exactly after rounding and keeps the latency.
+    // the sample exactly after rounding and keeps the latency. Taps at or
+    // above TAPS take a gain of 0, so every tap can be summed.
     logic [31:0]        gain_word;
-    logic signed [15:0] gain_i;
-    logic signed [15:0] gain_q;
+    logic               factor_valid;
+    logic [1:0]         factor_tap;
+    logic signed [15:0] factor_i;
+    logic signed [15:0] factor_q;
+    logic signed [13:0] sample_i;
+    logic signed [13:0] sample_q;
 
-    // Gain select
     always_comb begin
-        if (operand_bypass) begin
+        if ({30'd0, operand_tap} >= TAPS) begin
+            gain_word = 32'd0;
+        end else if (operand_bypass) begin
             gain_word = (operand_tap == 2'd0) ? IDENTITY_GAIN : 32'd0;
         end else if (operand_tap[0]) begin
             gain_word = gain_odd;
@@ -321,8 +327,27 @@ module actuator_unit #(
         end
     end
 
-    assign gain_i = gain_word[31:16];
-    assign gain_q = gain_word[15:0];
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            factor_valid <= 1'b0;
+            factor_tap   <= '0;
+            factor_i     <= '0;
+            factor_q     <= '0;
+            sample_i     <= '0;
+            sample_q     <= '0;
+        end else begin
+            factor_valid <= operand_valid & ~restart;
+            factor_tap   <= operand_tap;
+            factor_i     <= gain_word[31:16];
+            factor_q     <= gain_word[15:0];
+            sample_i     <= operand_i;
+            sample_q     <= operand_q;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Partial products
+    // ------------------------------------------------------------------------
 
     // Signed upper and unsigned lower halves
     logic signed [6:0] upper_i;
@@ -330,10 +355,10 @@ module actuator_unit #(
     logic signed [7:0] lower_i;
     logic signed [7:0] lower_q;
 
-    assign upper_i = operand_i[13:7];
-    assign upper_q = operand_q[13:7];
-    assign lower_i = {1'b0, operand_i[6:0]};
-    assign lower_q = {1'b0, operand_q[6:0]};
+    assign upper_i = sample_i[13:7];
+    assign upper_q = sample_q[13:7];
+    assign lower_i = {1'b0, sample_i[6:0]};
+    assign lower_q = {1'b0, sample_q[6:0]};
 
     logic               partial_valid;
     logic [1:0]         partial_tap;
@@ -359,33 +384,57 @@ module actuator_unit #(
             part_qi_upper <= '0;
             part_qi_lower <= '0;
         end else begin
-            partial_valid <= operand_valid & ~restart;
-            partial_tap   <= operand_tap;
-            part_ii_upper <= gain_i * upper_i;
-            part_ii_lower <= gain_i * lower_i;
-            part_qq_upper <= gain_q * upper_q;
-            part_qq_lower <= gain_q * lower_q;
-            part_iq_upper <= gain_i * upper_q;
-            part_iq_lower <= gain_i * lower_q;
-            part_qi_upper <= gain_q * upper_i;
-            part_qi_lower <= gain_q * lower_i;
+            partial_valid <= factor_valid & ~restart;
+            partial_tap   <= factor_tap;
+            part_ii_upper <= factor_i * upper_i;
+            part_ii_lower <= factor_i * lower_i;
+            part_qq_upper <= factor_q * upper_q;
+            part_qq_lower <= factor_q * lower_q;
+            part_iq_upper <= factor_i * upper_q;
+            part_iq_lower <= factor_i * lower_q;
+            part_qi_upper <= factor_q * upper_i;
+            part_qi_lower <= factor_q * lower_i;
         end
     end
 
     // ------------------------------------------------------------------------
-    // Multiply, second half
+    // Products
     // ------------------------------------------------------------------------
 
-    logic signed [30:0] term_i_next;
-    logic signed [30:0] term_q_next;
+    logic               product_valid;
+    logic [1:0]         product_tap;
+    logic signed [29:0] product_ii;
+    logic signed [29:0] product_qq;
+    logic signed [29:0] product_iq;
+    logic signed [29:0] product_qi;
 
-    assign term_i_next = (31'(part_ii_upper) <<< 7) + 31'(part_ii_lower)
-                       - (31'(part_qq_upper) <<< 7) - 31'(part_qq_lower);
-    assign term_q_next = (31'(part_iq_upper) <<< 7) + 31'(part_iq_lower)
-                       + (31'(part_qi_upper) <<< 7) + 31'(part_qi_lower);
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_valid <= 1'b0;
+            product_tap   <= '0;
+            product_ii    <= '0;
+            product_qq    <= '0;
+            product_iq    <= '0;
+            product_qi    <= '0;
+        end else begin
+            product_valid <= partial_valid & ~restart;
+            product_tap   <= partial_tap;
+            product_ii    <= (30'(part_ii_upper) <<< 7) + 30'(part_ii_lower);
+            product_qq    <= (30'(part_qq_upper) <<< 7) + 30'(part_qq_lower);
+            product_iq    <= (30'(part_iq_upper) <<< 7) + 30'(part_iq_lower);
+            product_qi    <= (30'(part_qi_upper) <<< 7) + 30'(part_qi_lower);
+        end
+    end
 
+    // ------------------------------------------------------------------------
+    // Terms
+    // ------------------------------------------------------------------------
+
+    // The first-tap flag is kept in four copies, one for each half of each
+    // accumulator, to keep its fanout off the accumulator's carry path.
     logic               term_valid;
     logic [1:0]         term_tap;
+    logic [3:0]         term_first;
     logic signed [30:0] term_i;
     logic signed [30:0] term_q;
 
@@ -393,13 +442,15 @@ module actuator_unit #(
         if (!rst_n) begin
             term_valid <= 1'b0;
             term_tap   <= '0;
+            term_first <= '0;
             term_i     <= '0;
             term_q     <= '0;
         end else begin
-            term_valid <= partial_valid & ~restart;
-            term_tap   <= partial_tap;
-            term_i     <= term_i_next;
-            term_q     <= term_q_next;
+            term_valid <= product_valid & ~restart;
+            term_tap   <= product_tap;
+            term_first <= {4{product_tap == 2'd0}};
+            term_i     <= 31'(product_ii) - 31'(product_qq);
+            term_q     <= 31'(product_iq) + 31'(product_qi);
         end
     end
 
@@ -407,14 +458,27 @@ module actuator_unit #(
     // Accumulate
     // ------------------------------------------------------------------------
 
-    logic               term_used;
+    logic signed [33:0] term_wide_i;
+    logic signed [33:0] term_wide_q;
+    logic signed [33:0] total_i;
+    logic signed [33:0] total_q;
+    logic signed [33:0] sum_i;
+    logic signed [33:0] sum_q;
     logic signed [33:0] acc_i;
     logic signed [33:0] acc_q;
     logic               acc_done;
-
     logic               accumulator_clk;
 
-    assign term_used = term_valid & ({30'd0, term_tap} < TAPS);
+    assign term_wide_i = 34'(term_i);
+    assign term_wide_q = 34'(term_q);
+    assign total_i     = acc_i + term_wide_i;
+    assign total_q     = acc_q + term_wide_q;
+
+    // Tap 0 starts the sum
+    assign sum_i[16:0]  = term_first[0] ? term_wide_i[16:0]  : total_i[16:0];
+    assign sum_i[33:17] = term_first[1] ? term_wide_i[33:17] : total_i[33:17];
+    assign sum_q[16:0]  = term_first[2] ? term_wide_q[16:0]  : total_q[16:0];
+    assign sum_q[33:17] = term_first[3] ? term_wide_q[33:17] : total_q[33:17];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -428,7 +492,7 @@ module actuator_unit #(
 
     clock_gate u_accumulator_gate (
         .clk         (clk),
-        .enable      (term_used & ~restart),
+        .enable      (term_valid & ~restart),
         .test_enable (scan_en),
         .gclk        (accumulator_clk)
     );
@@ -437,12 +501,9 @@ module actuator_unit #(
         if (!rst_n) begin
             acc_i <= '0;
             acc_q <= '0;
-        end else if (term_tap == 2'd0) begin
-            acc_i <= 34'(term_i);
-            acc_q <= 34'(term_q);
         end else begin
-            acc_i <= acc_i + 34'(term_i);
-            acc_q <= acc_q + 34'(term_q);
+            acc_i <= sum_i;
+            acc_q <= sum_q;
         end
     end
 
