@@ -58,13 +58,22 @@ module envelope_unit (
     logic [3:0]         shift5;
 
     // --------------------------------------------------------------------------
-    // Stage 1: absolute value and iteration 0
+    // Stage 1: absolute values and iterations 0 and 1
     // --------------------------------------------------------------------------
 
-    vector_t start_vector;
+    // Iteration 0 on the start vector (abs(xi), xq) is written out from the
+    // two absolute values, x = abs(xi) + abs(xq) and y = xq - sign(xq) * abs(xi),
+    // so that the stage has room for iteration 1.
+    logic [14:0] magnitude_i;
+    logic [14:0] magnitude_q;
+    vector_t     first_vector;
 
-    assign start_vector.x = in_i[13] ? -17'(signed'(in_i)) : 17'(signed'(in_i));
-    assign start_vector.y = 17'(signed'(in_q));
+    assign magnitude_i = in_i[13] ? 15'(-16'(signed'(in_i))) : 15'(in_i);
+    assign magnitude_q = in_q[13] ? 15'(-16'(signed'(in_q))) : 15'(in_q);
+
+    assign first_vector.x = 17'(magnitude_i) + 17'(magnitude_q);
+    assign first_vector.y = in_q[13] ? 17'(magnitude_i) - 17'(magnitude_q)
+                                     : 17'(magnitude_q) - 17'(magnitude_i);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -72,20 +81,23 @@ module envelope_unit (
             scale1  <= 8'd0;
             shift1  <= 4'd0;
         end else begin
-            vector1 <= rotate(start_vector, 0);
+            vector1 <= rotate(first_vector, 1);
             scale1  <= env_scale;
             shift1  <= env_shift;
         end
     end
 
     // --------------------------------------------------------------------------
-    // Stages 2 to 4: iterations 1 to 7
+    // Stages 2 to 4: iterations 2 to 7
     // --------------------------------------------------------------------------
 
     // Iteration 7 needs only the x line, which stays below 2^15
+    vector_t     last_vector;
     logic [14:0] final_x;
 
-    assign final_x = 15'(vector3.y[16] ? vector3.x - (vector3.y >>> 7) : vector3.x + (vector3.y >>> 7));
+    assign last_vector = rotate(vector3, 6);
+    assign final_x     = 15'(last_vector.y[16] ? last_vector.x - (last_vector.y >>> 7)
+                                               : last_vector.x + (last_vector.y >>> 7));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -99,8 +111,8 @@ module envelope_unit (
             shift3    <= 4'd0;
             shift4    <= 4'd0;
         end else begin
-            vector2   <= rotate(rotate(rotate(vector1, 1), 2), 3);
-            vector3   <= rotate(rotate(rotate(vector2, 4), 5), 6);
+            vector2   <= rotate(rotate(vector1, 2), 3);
+            vector3   <= rotate(rotate(vector2, 4), 5);
             magnitude <= final_x;
             scale2    <= scale1;
             scale3    <= scale2;
