@@ -308,12 +308,14 @@ module actuator_unit #(
     // the sample exactly after rounding and keeps the latency. Taps at or
     // above TAPS take a gain of 0, so every tap can be summed.
     logic [31:0]        gain_word;
+    // Gains and samples are held in two copies, one for each product that
+    // reads them, to keep the fanout off the multipliers' input.
     logic               factor_valid;
     logic [1:0]         factor_tap;
-    logic signed [15:0] factor_i;
-    logic signed [15:0] factor_q;
-    logic signed [13:0] sample_i;
-    logic signed [13:0] sample_q;
+    logic signed [15:0] factor_i [2];
+    logic signed [15:0] factor_q [2];
+    logic signed [13:0] sample_i [2];
+    logic signed [13:0] sample_q [2];
 
     always_comb begin
         if ({30'd0, operand_tap} >= TAPS) begin
@@ -331,17 +333,21 @@ module actuator_unit #(
         if (!rst_n) begin
             factor_valid <= 1'b0;
             factor_tap   <= '0;
-            factor_i     <= '0;
-            factor_q     <= '0;
-            sample_i     <= '0;
-            sample_q     <= '0;
+            for (int k = 0; k < 2; k++) begin
+                factor_i[k] <= '0;
+                factor_q[k] <= '0;
+                sample_i[k] <= '0;
+                sample_q[k] <= '0;
+            end
         end else begin
             factor_valid <= operand_valid & ~restart;
             factor_tap   <= operand_tap;
-            factor_i     <= gain_word[31:16];
-            factor_q     <= gain_word[15:0];
-            sample_i     <= operand_i;
-            sample_q     <= operand_q;
+            for (int k = 0; k < 2; k++) begin
+                factor_i[k] <= gain_word[31:16];
+                factor_q[k] <= gain_word[15:0];
+                sample_i[k] <= operand_i;
+                sample_q[k] <= operand_q;
+            end
         end
     end
 
@@ -349,16 +355,18 @@ module actuator_unit #(
     // Partial products
     // ------------------------------------------------------------------------
 
-    // Signed upper and unsigned lower halves
-    logic signed [6:0] upper_i;
-    logic signed [6:0] upper_q;
-    logic signed [7:0] lower_i;
-    logic signed [7:0] lower_q;
+    // Signed upper and unsigned lower halves of each copy
+    logic signed [6:0] upper_i [2];
+    logic signed [6:0] upper_q [2];
+    logic signed [7:0] lower_i [2];
+    logic signed [7:0] lower_q [2];
 
-    assign upper_i = sample_i[13:7];
-    assign upper_q = sample_q[13:7];
-    assign lower_i = {1'b0, sample_i[6:0]};
-    assign lower_q = {1'b0, sample_q[6:0]};
+    for (genvar k = 0; k < 2; k++) begin : g_halves
+        assign upper_i[k] = sample_i[k][13:7];
+        assign upper_q[k] = sample_q[k][13:7];
+        assign lower_i[k] = {1'b0, sample_i[k][6:0]};
+        assign lower_q[k] = {1'b0, sample_q[k][6:0]};
+    end
 
     logic               partial_valid;
     logic [1:0]         partial_tap;
@@ -386,14 +394,14 @@ module actuator_unit #(
         end else begin
             partial_valid <= factor_valid & ~restart;
             partial_tap   <= factor_tap;
-            part_ii_upper <= factor_i * upper_i;
-            part_ii_lower <= factor_i * lower_i;
-            part_qq_upper <= factor_q * upper_q;
-            part_qq_lower <= factor_q * lower_q;
-            part_iq_upper <= factor_i * upper_q;
-            part_iq_lower <= factor_i * lower_q;
-            part_qi_upper <= factor_q * upper_i;
-            part_qi_lower <= factor_q * lower_i;
+            part_ii_upper <= factor_i[0] * upper_i[0];
+            part_ii_lower <= factor_i[0] * lower_i[0];
+            part_qq_upper <= factor_q[0] * upper_q[1];
+            part_qq_lower <= factor_q[0] * lower_q[1];
+            part_iq_upper <= factor_i[1] * upper_q[0];
+            part_iq_lower <= factor_i[1] * lower_q[0];
+            part_qi_upper <= factor_q[1] * upper_i[1];
+            part_qi_lower <= factor_q[1] * lower_i[1];
         end
     end
 
