@@ -258,11 +258,14 @@ module window_unit (
     // --------------------------------------------------------------------------
 
     // Outside the ramp the coefficient is 1.0 and the suffix 0, so the
-    // arithmetic below returns the sample unchanged.
+    // arithmetic below returns the sample unchanged. The coefficient is held
+    // in one copy for each component, which halves the fanout in front of the
+    // multipliers.
     logic [12:0]        coefficient;
     logic               stage2_valid;
     logic               stage2_flag;
-    logic [12:0]        stage2_coefficient;
+    logic [12:0]        stage2_coefficient_i;
+    logic [12:0]        stage2_coefficient_q;
     logic signed [14:0] stage2_diff_i;
     logic signed [14:0] stage2_diff_q;
     logic signed [13:0] stage2_suffix_i;
@@ -272,21 +275,23 @@ module window_unit (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage2_valid       <= 1'b0;
-            stage2_flag        <= 1'b0;
-            stage2_coefficient <= 13'd0;
-            stage2_diff_i      <= 15'sd0;
-            stage2_diff_q      <= 15'sd0;
-            stage2_suffix_i    <= 14'sd0;
-            stage2_suffix_q    <= 14'sd0;
+            stage2_valid         <= 1'b0;
+            stage2_flag          <= 1'b0;
+            stage2_coefficient_i <= 13'd0;
+            stage2_coefficient_q <= 13'd0;
+            stage2_diff_i        <= 15'sd0;
+            stage2_diff_q        <= 15'sd0;
+            stage2_suffix_i      <= 14'sd0;
+            stage2_suffix_q      <= 14'sd0;
         end else begin
-            stage2_valid       <= stage1_valid & ~restart;
-            stage2_flag        <= stage1_flag;
-            stage2_coefficient <= coefficient;
-            stage2_diff_i      <= 15'(stage1_sample_i) - 15'(stage1_suffix_i);
-            stage2_diff_q      <= 15'(stage1_sample_q) - 15'(stage1_suffix_q);
-            stage2_suffix_i    <= stage1_suffix_i;
-            stage2_suffix_q    <= stage1_suffix_q;
+            stage2_valid         <= stage1_valid & ~restart;
+            stage2_flag          <= stage1_flag;
+            stage2_coefficient_i <= coefficient;
+            stage2_coefficient_q <= coefficient;
+            stage2_diff_i        <= 15'(stage1_sample_i) - 15'(stage1_suffix_i);
+            stage2_diff_q        <= 15'(stage1_sample_q) - 15'(stage1_suffix_q);
+            stage2_suffix_i      <= stage1_suffix_i;
+            stage2_suffix_q      <= stage1_suffix_q;
         end
     end
 
@@ -316,10 +321,10 @@ module window_unit (
         end else begin
             stage3_valid    <= stage2_valid & ~restart;
             stage3_flag     <= stage2_flag;
-            stage3_low_i    <= stage2_diff_i * $signed({1'b0, stage2_coefficient[6:0]});
-            stage3_low_q    <= stage2_diff_q * $signed({1'b0, stage2_coefficient[6:0]});
-            stage3_high_i   <= stage2_diff_i * $signed({1'b0, stage2_coefficient[12:7]});
-            stage3_high_q   <= stage2_diff_q * $signed({1'b0, stage2_coefficient[12:7]});
+            stage3_low_i    <= stage2_diff_i * $signed({1'b0, stage2_coefficient_i[6:0]});
+            stage3_low_q    <= stage2_diff_q * $signed({1'b0, stage2_coefficient_q[6:0]});
+            stage3_high_i   <= stage2_diff_i * $signed({1'b0, stage2_coefficient_i[12:7]});
+            stage3_high_q   <= stage2_diff_q * $signed({1'b0, stage2_coefficient_q[12:7]});
             stage3_suffix_i <= stage2_suffix_i;
             stage3_suffix_q <= stage2_suffix_q;
         end
