@@ -330,8 +330,9 @@ span the signal's range without the gaps or crowding that a shift alone gives. W
 SCALE 154 and SHIFT 14, for example, the sample (8191, 0) has mag 13,489 and falls in
 bin 126.
 
-The unit is pipelined with at most three iterations a stage and the scale multiply in
-a separate stage. Its inputs and its SCALE and SHIFT are sampled in the cycle of its
+The unit is pipelined with at most two iterations a stage (the first stage takes
+iteration 0 directly from the absolute values, x = \|i\| + \|q\|, then iteration 1) and
+the scale multiply in a separate stage. Its inputs and its SCALE and SHIFT are sampled in the cycle of its
 input strobe, and its bin comes six cycles later. The capture unit holds a third
 instance with the same SCALE and SHIFT, so the bins of training and actuation agree.
 
@@ -350,7 +351,10 @@ b(n - k) and x(n - k) the bin and windowed sample k slots back.
 
 The history x(n - k) and b(n - k) for k = 1 to 3 holds the windowed samples and bins
 of the previous slots, idle slots included. After reset and after a chain restart it is
-zero (x = 0, b = 0). Each 16x14 multiply is split into two pipeline stages.
+zero (x = 0, b = 0). The products take four stages from the LUT word: the gain
+select (tap gain or the DPD-off constant, and the matching sample), the partial
+products (16x7 and 16x8), their sum, and the complex terms. The output register loads
+at edge E + 23 and the dac register at E + 24.
 
 With DPD off (CONTROL.DPDn_EN = 0) the actuator uses a constant gain of 1.0 on tap 0
 and 0 on the other taps in place of the LUT words. The sample then takes the same
@@ -1035,8 +1039,9 @@ less setup uncertainty (3%)                       6.917
 less register overhead (estimate)                 6.317
 ================================================= ==========
 
-About 6.3 ns is usable. Logic is planned at 5.5 ns a stage, so each multiplier is
-split in two stages, the CORDIC does at most three iterations a stage, and no logic
+About 6.3 ns is usable at 133 MHz. The stages are set by the 177.333 MHz grade
+(section 12.3), so the multipliers take three or four stages, the CORDIC does at most
+two iterations a stage, and no logic
 sits between a port and its register. The one exception is sts_ready, which drives the
 load enable of the status output registers directly, because a registered ready would
 show a word twice or lose one. That path is one gate within the 4.29 ns input budget.
