@@ -722,6 +722,73 @@ bench-long: $(BENCH_LONG_BIN) $(BENCH_LONG_LIST)
 	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
 
 # ------------------------------------------------------------------------------
+#  Workload at the grade's feedback rate
+# ------------------------------------------------------------------------------
+# The locked testbench's workload run sets fb_clk to 30.075 ns, which at the
+# 177.333 MHz grade brings fewer samples than slots. tests/grade_workload_tb.sv
+# runs the same testbench with fb_clk at four clk periods in that run, and the
+# other runs unchanged. It is built as the long runs are. Each run of
+# design_177.json is judged as a long run, within BENCH_GRADE_WALL seconds.
+BENCH_GRADE_DIR     := $(BUILD)/bench_grade
+BENCH_GRADE_WALL    ?= 600
+BENCH_GRADE_JOBS    ?= 2
+BENCH_GRADE_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("design_177.json"))["clocks"][0]["period_ns"])')
+BENCH_GRADE_RUNS    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_177.json"))["bench"]["plusargs"]))')
+BENCH_GRADE_BIN     := $(BENCH_GRADE_DIR)/obj/bench
+
+$(BENCH_GRADE_BIN): $(RTL) $(BENCH_FILES) tb/cell_models.sv tests/grade_workload_tb.sv
+	mkdir -p $(BENCH_GRADE_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --x-assign unique --x-initial unique --top-module $(TOP)_grade_tb -j $(BENCH_LONG_THREADS) \
+	  --Mdir $(BENCH_GRADE_DIR)/obj -o bench $(BENCH_SRAM_MODELS) tb/cell_models.sv $(RTL) $(BENCH_FILES) \
+	  tests/grade_workload_tb.sv > $(BENCH_GRADE_DIR)/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(BENCH_GRADE_DIR)/build.log; exit 1; }
+
+# One run and its verdict line. Arguments: plusargs, log.
+define bench_grade_run
+start=$$(date +%s); status=0; \
+timeout $(BENCH_GRADE_WALL) $(BENCH_GRADE_BIN) $(1) +period_ns=$(BENCH_GRADE_PERIOD) < /dev/null > $(2) 2>&1 \
+  || status=$$?; \
+seconds=$$(( $$(date +%s) - start )); \
+last=$$(grep -o 'BENCH \(PASS\|FAIL\)' $(2) | tail -1 || true); \
+if [ $$status -eq 124 ]; then verdict="FAIL (not finished in $(BENCH_GRADE_WALL) s)"; \
+elif grep -q 'BENCH FAIL' $(2); then verdict="FAIL ($$(grep -c 'BENCH FAIL' $(2)) BENCH FAIL lines)"; \
+elif [ "$$last" != "BENCH PASS" ]; then verdict="FAIL (no BENCH PASS, exit $$status)"; \
+elif [ $$status -ne 0 ]; then verdict="FAIL (exit $$status)"; \
+else verdict=PASS; fi; \
+echo "$$verdict  $(1)  $$seconds s  $(2)"
+endef
+
+.PHONY: bench-grade bench-grade-one bench-grade-bad
+bench-grade: $(BENCH_GRADE_BIN)
+	rm -f $(BENCH_GRADE_DIR)/run.*.verdict
+	printf '%s\n' $(BENCH_GRADE_RUNS) | xargs -P $(BENCH_GRADE_JOBS) -I {} $(MAKE) --no-print-directory \
+	  bench-grade-one RUN={} || true
+	@runs=0; failed=0; \
+	for run in $(BENCH_GRADE_RUNS); do \
+	  runs=$$((runs + 1)); \
+	  verdict=$(BENCH_GRADE_DIR)/run.$$(echo $$run | tr -d '+').verdict; \
+	  if [ -s $$verdict ]; then cat $$verdict; else echo "FAIL (no verdict)  $$run"; fi; \
+	  grep -q '^PASS' $$verdict 2>/dev/null || failed=$$((failed + 1)); \
+	done; \
+	echo "bench-grade: $$runs runs at $(BENCH_GRADE_PERIOD) ns, $$failed failed"; \
+	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
+
+bench-grade-one:
+	@log=$(BENCH_GRADE_DIR)/run.$(subst +,,$(RUN)).log; \
+	$(call bench_grade_run,$(RUN),$$log) > $(BENCH_GRADE_DIR)/run.$(subst +,,$(RUN)).verdict
+
+# With +workload_fixed_rate the workload keeps fb_clk at 30.075 ns, as the
+# locked testbench runs it. It must fail, with captures ended by SLIP.
+bench-grade-bad: $(BENCH_GRADE_BIN)
+	@log=$(BENCH_GRADE_DIR)/bad.test=workload.log; \
+	$(call bench_grade_run,+test=workload +workload_fixed_rate,$$log); \
+	case "$$verdict" in PASS) echo "the workload at 30.075 ns passed, it must fail"; exit 1;; esac; \
+	if ! grep -q 'BENCH FAIL' $$log; then echo "expected BENCH FAIL from the workload at 30.075 ns"; exit 1; fi; \
+	if ! grep -m 1 'BENCH FAIL.*replied SLIP' $$log; then echo "expected a SLIP reply from the workload at 30.075 ns"; exit 1; fi; \
+	echo "the workload at 30.075 ns fails with SLIP, as it must"
+
+# ------------------------------------------------------------------------------
 #  Floorplan and scan targets
 # ------------------------------------------------------------------------------
 # These scripts read the DEF of a stage into a second database, which only
