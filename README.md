@@ -203,6 +203,10 @@ cache folder of your choice.
 - `make bench-long` runs the long forms of the pairing runs (tb/long_runs.txt:
   three whole samples of drift at +-20 and +-100 ppm, and the rest), outside CI;
   `make signoff` runs it.
+- `make bench-grade` runs every bench run of design_177.json at 5.639 ns with the
+  feedback clock at four clk periods in the workload run too, which the locked
+  testbench holds at 30.075 ns (tests/grade_workload_tb.sv). `make bench-grade-bad`
+  shows the workload at 30.075 ns failing with a SLIP reply at that period.
 - `make ir-ideal` measures the IR drop with the supply ideal along every TopMetal1
   strap, as the figure was taken up to release 1.1, beside the sign-off figure.
 - `make prove-gated` proves each module that release 1.1 changed equal to its
