@@ -918,7 +918,7 @@ SIGNOFF_ARGS ?=
 OWN_CHECKS := check-cells-final check-final check-final-bad check-scan check-scan-bad \
               check-xprop check-xprop-bad check-views check-views-bad clock-latency \
               clock-latency-bad gating-share gating-share-bad prove-gated prove-gated-bad \
-              bench-long
+              bench-long bench-grade bench-grade-bad
 
 .PHONY: signoff
 signoff: $(RELEASE_GDS) $(VIEWS_OUT)
