@@ -129,11 +129,30 @@ SRAMs. A record of each run stands beside this table.
      - 0 over free tracks
      - 0 (router and DRC deck)
      - 1,107,056
+   * - r13a
+     - 331b41f
+     - detailed placement, 177.333 MHz, release 1.2 RTL
+     - -0.953 (ideal clocks)
+     - -222.6
+     - n/a (ideal clocks)
+     - n/a
+     - n/a
+     - 1,100,610
+   * - r13b
+     - 331b41f
+     - GDS, 177.333 MHz, release 1.2 RTL; sign-off --only
+     - +0.263 (sign-off)
+     - 0
+     - +0.071 (sign-off, fast)
+     - 1 track at global route
+     - 0 (router)
+     - 1,154,450
 
 r01 is recorded in ``r01_trial_synthesis.rst``, r02 and r03, which are one pass of
 the layout, in ``r02_first_pass.rst``, r04 in ``r04_netlist_names.rst``, r05 in
 ``r05_middle_channel.rst``, r06, the release run of release 1.0, in
 ``r06_release.rst``, r07 to r10, the register-group clock gating and release
 1.1, in ``r07_register_gating.rst``, and r11 and r12, the functional ECO and release
-1.2, in ``r11_eco_release_1_2.rst``. The full
+1.2, in ``r11_eco_release_1_2.rst``, and r13, the trial of the 177.333 MHz grade,
+in ``r13_trial_177.rst``. The full
 sign-off runs are recorded in ``signoff.csv``, which the sign-off command writes.
