@@ -9,6 +9,12 @@ include = ["signoff/jessheim_dpd_177.limits.toml", "signoff/jessheim_dpd.feed.to
 design  = "design_177.json"
 patience = 3
 
+# The locked testbench's workload run keeps the 133 MHz grade's feedback rate
+# and slips at this grade, so power and IR take the training run, which
+# transmits on both chains with captures and trainings throughout.
+[power]
+workload = "test=training"
+
 # A copy of a layout can be judged while the flow goes on: -D layout=FOLDER
 [vars]
 layout = "build/pnr"
