@@ -884,6 +884,81 @@ bench-long: $(BENCH_LONG_BIN) $(BENCH_LONG_LIST)
 	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
 
 # ------------------------------------------------------------------------------
+#  LUT access trace against release 1.2
+# ------------------------------------------------------------------------------
+# Release 2.0 must keep every LUT macro access of release 1.2 at the same clk
+# edge. The testbench is built with the trace monitor bound into each chain,
+# once on the RTL here and once on release 1.2's RTL taken from its commit by
+# that commit's file list, and the runs of TRACE_RUNS compare their traces.
+# The bad input is this RTL with each LUT write one edge late.
+TRACE_RELEASE := 7cf052b
+TRACE_DIR     := $(BUILD)/lut_trace
+TRACE_RUNS    := tests/lut_trace/runs.txt
+TRACE_MONITOR := tests/lut_trace/lut_trace.sv
+TRACE_PATCH   := tests/lut_trace/write_delay.patch
+TRACE_COMPARE := tests/lut_trace/compare.sh
+TRACE_THREADS ?= 3
+TRACE_SOURCE  := $(TRACE_DIR)/release_$(TRACE_RELEASE)
+TRACE_BENCH_IN = $(BENCH_FILES) tb/cell_models.sv $(TRACE_MONITOR)
+
+# Testbench build with the monitor: object folder, then the RTL files
+define trace_bench
+	mkdir -p $(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --x-assign unique --x-initial unique --top-module $(TOP)_tb -j $(TRACE_THREADS) \
+	  --Mdir $(1) -o bench $(BENCH_SRAM_MODELS) tb/cell_models.sv $(TRACE_MONITOR) $(2) $(BENCH_FILES) \
+	  > $(1)/build.log 2>&1 || { grep -m 20 '%Error' $(1)/build.log; exit 1; }
+endef
+
+$(TRACE_SOURCE)/files.txt:
+	rm -rf $(TRACE_SOURCE)
+	mkdir -p $(TRACE_SOURCE)
+	git show $(TRACE_RELEASE):design.json \
+	  | python3 -c 'import json, sys; print("\n".join(json.load(sys.stdin)["files"]))' > $(TRACE_SOURCE)/list.txt
+	while read -r file; do mkdir -p $(TRACE_SOURCE)/$$(dirname $$file); \
+	  git show $(TRACE_RELEASE):$$file > $(TRACE_SOURCE)/$$file; done < $(TRACE_SOURCE)/list.txt
+	sed 's|^|$(TRACE_SOURCE)/|' $(TRACE_SOURCE)/list.txt > $@.new
+	test -s $@.new && mv $@.new $@
+
+$(TRACE_SOURCE)/obj/bench: $(TRACE_SOURCE)/files.txt $(TRACE_BENCH_IN)
+	$(call trace_bench,$(TRACE_SOURCE)/obj,$$(cat $(TRACE_SOURCE)/files.txt))
+
+$(TRACE_DIR)/current/obj/bench: $(RTL) $(TRACE_BENCH_IN)
+	$(call trace_bench,$(TRACE_DIR)/current/obj,$(RTL))
+
+$(TRACE_DIR)/delayed/obj/bench: $(RTL) $(TRACE_PATCH) $(TRACE_BENCH_IN)
+	rm -rf $(TRACE_DIR)/delayed/rtl
+	mkdir -p $(TRACE_DIR)/delayed/rtl
+	cp $(RTL) $(TRACE_DIR)/delayed/rtl/
+	patch -s -p1 -d $(TRACE_DIR)/delayed < $(TRACE_PATCH)
+	$(call trace_bench,$(TRACE_DIR)/delayed/obj,$(addprefix $(TRACE_DIR)/delayed/,$(RTL)))
+
+.PHONY: lut-trace lut-trace-bad
+lut-trace: $(TRACE_SOURCE)/obj/bench $(TRACE_DIR)/current/obj/bench $(TRACE_RUNS)
+	$(TRACE_COMPARE) $(TRACE_SOURCE)/obj/bench $(TRACE_DIR)/current/obj/bench $(TRACE_RUNS) \
+	  $(TRACE_DIR)/current/runs $(BENCH_LONG_PERIOD)
+
+# The late writes must fail the compare in every run that writes a LUT, as a
+# difference of the traces and not as a run that did not go. A run whose
+# trace goes to /dev/null must fail as an empty trace.
+lut-trace-bad: $(TRACE_SOURCE)/obj/bench $(TRACE_DIR)/delayed/obj/bench $(TRACE_RUNS)
+	status=0; $(TRACE_COMPARE) $(TRACE_SOURCE)/obj/bench $(TRACE_DIR)/delayed/obj/bench $(TRACE_RUNS) \
+	  $(TRACE_DIR)/delayed/runs $(BENCH_LONG_PERIOD) | tee $(TRACE_DIR)/delayed/result.txt || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on the late LUT writes, got $$status"; exit 1; fi; \
+	if grep -v 'traces differ' $(TRACE_DIR)/delayed/result.txt | grep -v ' 0 writes$$' | grep -q '^FAIL'; then \
+	  echo "a run failed for another reason than its trace"; exit 1; fi; \
+	if grep '^PASS' $(TRACE_DIR)/delayed/result.txt | grep -qv ' 0 writes$$'; then \
+	  echo "a run that writes a LUT passed with the late writes"; exit 1; fi
+	echo "every run that writes a LUT differs with the writes one edge late, as it must"
+	mkdir -p $(TRACE_DIR)/untraced
+	echo '+test=workload +lut_trace=/dev/null' > $(TRACE_DIR)/untraced.txt
+	status=0; $(TRACE_COMPARE) $(TRACE_SOURCE)/obj/bench $(TRACE_SOURCE)/obj/bench $(TRACE_DIR)/untraced.txt \
+	  $(TRACE_DIR)/untraced $(BENCH_LONG_PERIOD) | tee $(TRACE_DIR)/untraced/result.txt || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on an empty trace, got $$status"; exit 1; fi; \
+	grep -q 'reference trace is empty' $(TRACE_DIR)/untraced/result.txt
+	echo "a run whose trace went elsewhere fails as empty, as it must"
+
+# ------------------------------------------------------------------------------
 #  Floorplan and scan targets
 # ------------------------------------------------------------------------------
 # These scripts read the DEF of a stage into a second database, which only

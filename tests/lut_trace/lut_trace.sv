@@ -1,0 +1,113 @@
+// ==============================================================================
+// lut_trace.sv : trace of every LUT macro access per chain
+// ==============================================================================
+
+// One file for all LUTs, opened by the first monitor that needs it
+package lut_trace_file;
+
+int handle = 0;
+
+function automatic int open_trace();
+    string path;
+    if (handle == 0 && $value$plusargs("lut_trace=%s", path)) begin
+        handle = $fopen(path, "w");
+        if (handle == 0)
+            $fatal(1, "lut_trace: cannot open %s", path);
+    end
+    return handle;
+endfunction
+
+endpackage
+
+// Bound into transmit_chain, it reads the macro pins of both LUTs. Each line
+// gives the core reset count, the clk edge since that reset's release, the
+// LUT, the access and its address and word. Lines are written at the edge
+// that the macro samples, so a delay anywhere in front of the pins shows.
+module lut_trace (
+    input logic        clk,
+    input logic        rst_n,
+    input logic        even_a_men,
+    input logic        even_a_ren,
+    input logic [7:0]  even_a_addr,
+    input logic        even_b_men,
+    input logic        even_b_wen,
+    input logic        even_b_ren,
+    input logic [7:0]  even_b_addr,
+    input logic [31:0] even_b_din,
+    input logic        odd_a_men,
+    input logic        odd_a_ren,
+    input logic [7:0]  odd_a_addr,
+    input logic        odd_b_men,
+    input logic        odd_b_wen,
+    input logic        odd_b_ren,
+    input logic [7:0]  odd_b_addr,
+    input logic [31:0] odd_b_din
+);
+
+    string  chain;
+    int     handle;
+    int     resets = 0;
+    longint edges  = 0;
+
+    initial begin
+        string path;
+        path  = $sformatf("%m");
+        chain = "chain?";
+        for (int index = 0; index + 7 < path.len(); index++)
+            if (path.substr(index, index + 7) == "u_chain0" || path.substr(index, index + 7) == "u_chain1")
+                chain = {"chain", path.substr(index + 7, index + 7)};
+    end
+
+    always @(negedge rst_n)
+        resets++;
+
+    // Edges count from 1 at the first rising edge after the release
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            edges = 0;
+        end else begin
+            edges++;
+            handle = lut_trace_file::open_trace();
+            if (handle != 0) begin
+                note("even", even_a_men, even_a_ren, even_a_addr, even_b_men, even_b_wen, even_b_ren,
+                     even_b_addr, even_b_din);
+                note("odd", odd_a_men, odd_a_ren, odd_a_addr, odd_b_men, odd_b_wen, odd_b_ren,
+                     odd_b_addr, odd_b_din);
+            end
+        end
+    end
+
+    function automatic void note(string lut, logic a_men, logic a_ren, logic [7:0] a_addr, logic b_men,
+                                 logic b_wen, logic b_ren, logic [7:0] b_addr, logic [31:0] b_din);
+        string where;
+        where = $sformatf("%03d %010d %s.%-4s", resets, edges, chain, lut);
+        if (a_men !== 1'b0 && a_ren !== 1'b0)
+            $fdisplay(handle, "%s A read  %h", where, a_addr);
+        if (b_men !== 1'b0 && b_wen !== 1'b0)
+            $fdisplay(handle, "%s B write %h %h", where, b_addr, b_din);
+        if (b_men !== 1'b0 && b_ren !== 1'b0)
+            $fdisplay(handle, "%s B read  %h", where, b_addr);
+    endfunction
+
+endmodule
+
+bind transmit_chain lut_trace u_lut_trace (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .even_a_men  (u_lut_even.u_macro.A_MEN),
+    .even_a_ren  (u_lut_even.u_macro.A_REN),
+    .even_a_addr (u_lut_even.u_macro.A_ADDR),
+    .even_b_men  (u_lut_even.u_macro.B_MEN),
+    .even_b_wen  (u_lut_even.u_macro.B_WEN),
+    .even_b_ren  (u_lut_even.u_macro.B_REN),
+    .even_b_addr (u_lut_even.u_macro.B_ADDR),
+    .even_b_din  (u_lut_even.u_macro.B_DIN),
+    .odd_a_men   (u_lut_odd.u_macro.A_MEN),
+    .odd_a_ren   (u_lut_odd.u_macro.A_REN),
+    .odd_a_addr  (u_lut_odd.u_macro.A_ADDR),
+    .odd_b_men   (u_lut_odd.u_macro.B_MEN),
+    .odd_b_wen   (u_lut_odd.u_macro.B_WEN),
+    .odd_b_ren   (u_lut_odd.u_macro.B_REN),
+    .odd_b_addr  (u_lut_odd.u_macro.B_ADDR),
+    .odd_b_din   (u_lut_odd.u_macro.B_DIN)
+);
