@@ -901,13 +901,22 @@ TRACE_THREADS ?= 3
 TRACE_SOURCE  := $(TRACE_DIR)/release_$(TRACE_RELEASE)
 TRACE_BENCH_IN = $(BENCH_FILES) tb/cell_models.sv $(TRACE_MONITOR)
 
-# Testbench build with the monitor: object folder, then the RTL files
-define trace_bench
+# Testbench build as for the long runs: object folder, then the RTL and any
+# monitor files
+define bench_build
 	mkdir -p $(1)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	  --x-assign unique --x-initial unique --top-module $(TOP)_tb -j $(TRACE_THREADS) \
-	  --Mdir $(1) -o bench $(BENCH_SRAM_MODELS) tb/cell_models.sv $(TRACE_MONITOR) $(2) $(BENCH_FILES) \
+	  --Mdir $(1) -o bench $(BENCH_SRAM_MODELS) tb/cell_models.sv $(2) $(BENCH_FILES) \
 	  > $(1)/build.log 2>&1 || { grep -m 20 '%Error' $(1)/build.log; exit 1; }
+endef
+
+# A copy of the RTL with a patch applied: folder, patch
+define patched_rtl
+	rm -rf $(1)/rtl
+	mkdir -p $(1)/rtl
+	cp $(RTL) $(1)/rtl/
+	patch -s -p1 -d $(1) < $(2)
 endef
 
 $(TRACE_SOURCE)/files.txt:
@@ -921,17 +930,14 @@ $(TRACE_SOURCE)/files.txt:
 	test -s $@.new && mv $@.new $@
 
 $(TRACE_SOURCE)/obj/bench: $(TRACE_SOURCE)/files.txt $(TRACE_BENCH_IN)
-	$(call trace_bench,$(TRACE_SOURCE)/obj,$$(cat $(TRACE_SOURCE)/files.txt))
+	$(call bench_build,$(TRACE_SOURCE)/obj,$(TRACE_MONITOR) $$(cat $(TRACE_SOURCE)/files.txt))
 
 $(TRACE_DIR)/current/obj/bench: $(RTL) $(TRACE_BENCH_IN)
-	$(call trace_bench,$(TRACE_DIR)/current/obj,$(RTL))
+	$(call bench_build,$(TRACE_DIR)/current/obj,$(TRACE_MONITOR) $(RTL))
 
 $(TRACE_DIR)/delayed/obj/bench: $(RTL) $(TRACE_PATCH) $(TRACE_BENCH_IN)
-	rm -rf $(TRACE_DIR)/delayed/rtl
-	mkdir -p $(TRACE_DIR)/delayed/rtl
-	cp $(RTL) $(TRACE_DIR)/delayed/rtl/
-	patch -s -p1 -d $(TRACE_DIR)/delayed < $(TRACE_PATCH)
-	$(call trace_bench,$(TRACE_DIR)/delayed/obj,$(addprefix $(TRACE_DIR)/delayed/,$(RTL)))
+	$(call patched_rtl,$(TRACE_DIR)/delayed,$(TRACE_PATCH))
+	$(call bench_build,$(TRACE_DIR)/delayed/obj,$(TRACE_MONITOR) $(addprefix $(TRACE_DIR)/delayed/,$(RTL)))
 
 .PHONY: lut-trace lut-trace-bad
 lut-trace: $(TRACE_SOURCE)/obj/bench $(TRACE_DIR)/current/obj/bench $(TRACE_RUNS)
@@ -957,6 +963,54 @@ lut-trace-bad: $(TRACE_SOURCE)/obj/bench $(TRACE_DIR)/delayed/obj/bench $(TRACE_
 	if [ $$status -ne 1 ]; then echo "expected exit 1 on an empty trace, got $$status"; exit 1; fi; \
 	grep -q 'reference trace is empty' $(TRACE_DIR)/untraced/result.txt
 	echo "a run whose trace went elsewhere fails as empty, as it must"
+
+# ------------------------------------------------------------------------------
+#  Lag checks of the drift run on bad inputs
+# ------------------------------------------------------------------------------
+# The drift run of the long list, at -100 ppm so that the lag error grows, on
+# two patched copies of the RTL. Each must end BENCH FAIL with the message of
+# its check, and the same run on the RTL here must pass.
+#   lag_error_shifted  the lag error is formed against L + 1, so recorded
+#                      pairs read +3 at the first and +4 later against STATUS.LAG
+#   status_lag_moved   STATUS.LAG reads L + 1 from the first realignment on
+READ_LAG_DIR     := $(BUILD)/read_lag
+READ_LAG_RUN     := +test=drift_track +ppm=-100 +samples=3
+READ_LAG_CASES   := lag_error_shifted status_lag_moved
+READ_LAG_MESSAGE_lag_error_shifted := so the capture missed DRIFT
+READ_LAG_MESSAGE_status_lag_moved  := expected LOCKED, no SLIP_SEEN, LAG_SET and LAG
+
+define read_lag_bench
+$(READ_LAG_DIR)/$(1)/obj/bench: $(RTL) tests/read_lag/$(1).patch $(BENCH_FILES) tb/cell_models.sv
+	$$(call patched_rtl,$(READ_LAG_DIR)/$(1),tests/read_lag/$(1).patch)
+	$$(call bench_build,$(READ_LAG_DIR)/$(1)/obj,$(addprefix $(READ_LAG_DIR)/$(1)/,$(RTL)))
+endef
+
+$(foreach case,$(READ_LAG_CASES),$(eval $(call read_lag_bench,$(case))))
+
+.PHONY: read-lag-bad
+read-lag-bad: $(BENCH_LONG_BIN) $(foreach case,$(READ_LAG_CASES),$(READ_LAG_DIR)/$(case)/obj/bench)
+	@failed=0; \
+	for case in good $(READ_LAG_CASES); do \
+	  bench=$(READ_LAG_DIR)/$$case/obj/bench; [ $$case = good ] && bench=$(BENCH_LONG_BIN); \
+	  log=$(READ_LAG_DIR)/$$case.log; status=0; \
+	  timeout 600 $$bench $(READ_LAG_RUN) +period_ns=$(BENCH_LONG_PERIOD) < /dev/null > $$log 2>&1 || status=$$?; \
+	  case $$case in \
+	    lag_error_shifted) message='$(READ_LAG_MESSAGE_lag_error_shifted)';; \
+	    status_lag_moved)  message='$(READ_LAG_MESSAGE_status_lag_moved)';; \
+	    *) message='';; \
+	  esac; \
+	  if [ $$case = good ]; then \
+	    if grep -q 'BENCH FAIL' $$log || [ "$$(grep -o 'BENCH PASS' $$log | tail -1)" != "BENCH PASS" ]; then \
+	      verdict="FAIL (the RTL here does not pass)"; else verdict="PASS (BENCH PASS)"; fi; \
+	  elif [ $$status -eq 124 ]; then verdict="FAIL (not finished)"; \
+	  elif ! grep -q 'BENCH FAIL' $$log; then verdict="FAIL (no BENCH FAIL)"; \
+	  elif ! grep 'BENCH FAIL' $$log | grep -qF "$$message"; then verdict="FAIL (BENCH FAIL without '$$message')"; \
+	  else verdict="PASS (fails: $$(grep 'BENCH FAIL' $$log | grep -F -m 1 "$$message" | cut -c 1-160))"; fi; \
+	  echo "$$verdict  $$case  $(READ_LAG_RUN)  $$log"; \
+	  case "$$verdict" in PASS*) ;; *) failed=$$((failed + 1));; esac; \
+	done; \
+	echo "read-lag-bad: $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # ------------------------------------------------------------------------------
 #  Floorplan and scan targets
