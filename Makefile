@@ -1013,6 +1013,65 @@ read-lag-bad: $(BENCH_LONG_BIN) $(foreach case,$(READ_LAG_CASES),$(READ_LAG_DIR)
 	[ $$failed -eq 0 ]
 
 # ------------------------------------------------------------------------------
+#  Capture unit branches
+# ------------------------------------------------------------------------------
+# A testbench of the capture unit alone for the branches that the top-level
+# testbench never reaches: a pop with an empty queue, a skip with fewer than
+# two references queued, a capture ended by FIFO full and the pairing state's
+# default, which only a forced state reaches. One line per case. The bad
+# input is a copy of the unit with a fault on each of the four branches, and
+# every case must fail on it.
+BRANCH_DIR     := $(BUILD)/capture_branches
+BRANCH_TB      := tests/capture_branches/capture_branches_tb.sv
+BRANCH_PATCH   := tests/capture_branches/branch_faults.patch
+BRANCH_CASES   := empty_queue short_skip fifo_full pair_default
+BRANCH_RTL     := rtl/clock_gate.sv rtl/envelope_unit.sv rtl/capture_ram.sv rtl/capture_unit.sv
+BRANCH_SRAM    := $(SRAM_REF)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(SRAM_REF)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+
+# The forced pairing state is a bare code, which the enum check refuses
+define branch_bench
+	mkdir -p $(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ENUMVALUE \
+	  -DFUNCTIONAL --x-assign unique --x-initial unique --top-module capture_branches_tb \
+	  -j $(TRACE_THREADS) --Mdir $(1) -o bench $(BRANCH_SRAM) tb/cell_models.sv $(2) $(BRANCH_TB) \
+	  > $(1)/build.log 2>&1 || { grep -m 20 '%Error' $(1)/build.log; exit 1; }
+endef
+
+$(BRANCH_DIR)/current/obj/bench: $(BRANCH_RTL) $(BRANCH_TB) tb/cell_models.sv
+	$(call branch_bench,$(BRANCH_DIR)/current/obj,$(BRANCH_RTL))
+
+$(BRANCH_DIR)/faults/obj/bench: $(RTL) $(BRANCH_PATCH) $(BRANCH_TB) tb/cell_models.sv
+	$(call patched_rtl,$(BRANCH_DIR)/faults,$(BRANCH_PATCH))
+	$(call branch_bench,$(BRANCH_DIR)/faults/obj,$(addprefix $(BRANCH_DIR)/faults/,$(BRANCH_RTL)))
+
+.PHONY: capture-branches capture-branches-bad
+capture-branches: $(BRANCH_DIR)/current/obj/bench
+	status=0; timeout 300 $< < /dev/null > $(BRANCH_DIR)/current/run.log 2>&1 || status=$$?; \
+	grep '^PASS\|^FAIL\|^  ' $(BRANCH_DIR)/current/run.log || true; \
+	passed=$$(grep -c '^PASS' $(BRANCH_DIR)/current/run.log || true); \
+	if [ $$status -ne 0 ] || [ $$passed -ne $(words $(BRANCH_CASES)) ] \
+	  || ! grep -q '^capture-branches: PASS' $(BRANCH_DIR)/current/run.log; then \
+	  echo "capture-branches: $$passed of $(words $(BRANCH_CASES)) cases passed, exit $$status"; exit 1; fi
+	echo "capture-branches: $(words $(BRANCH_CASES)) cases passed"
+
+# Each case runs alone on the faulty unit, so that one case's failure cannot
+# carry into the next
+capture-branches-bad: $(BRANCH_DIR)/faults/obj/bench
+	@failed=0; \
+	for case in $(BRANCH_CASES); do \
+	  log=$(BRANCH_DIR)/faults/$$case.log; status=0; \
+	  timeout 300 $< +case=$$case < /dev/null > $$log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ]; then verdict="FAIL (exit $$status)"; \
+	  elif grep -q "^FAIL  $$case " $$log; then verdict="PASS (fails: $$(grep -m 1 "^  $$case:" $$log | cut -c 3-))"; \
+	  else verdict="FAIL (the case passed on the faulty unit)"; fi; \
+	  echo "$$verdict  $$case"; \
+	  case "$$verdict" in PASS*) ;; *) failed=$$((failed + 1));; esac; \
+	done; \
+	echo "capture-branches-bad: $$failed of $(words $(BRANCH_CASES)) faults not caught"; \
+	[ $$failed -eq 0 ]
+
+# ------------------------------------------------------------------------------
 #  Floorplan and scan targets
 # ------------------------------------------------------------------------------
 # These scripts read the DEF of a stage into a second database, which only
