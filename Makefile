@@ -1072,6 +1072,69 @@ capture-branches-bad: $(BRANCH_DIR)/faults/obj/bench
 	[ $$failed -eq 0 ]
 
 # ------------------------------------------------------------------------------
+#  Automatic captures and passed-over pairs
+# ------------------------------------------------------------------------------
+# The testbench with the automatic sessions of the drift run extended: each
+# buffer's automatic capture is checked for a pair within two cycles of L that
+# it passed over after its start, which the capture unit's start and first
+# record give. A run passes on BENCH PASS with at least one capture checked.
+# The bad input is a unit whose automatic captures pass over their first
+# such pair, and every run must fail on this check.
+AUTO_PAIRS_DIR   := $(BUILD)/auto_pairs
+AUTO_PAIRS_TB    := tests/auto_pairs/auto_pairs_tb.sv
+AUTO_PAIRS_RUNS  := tests/auto_pairs/runs.txt
+AUTO_PAIRS_PATCH := tests/auto_pairs/auto_first_pair_passed.patch
+AUTO_PAIRS_CHECK := came after the automatic capture started
+
+# Testbench build with another top: object folder, RTL files
+define auto_pairs_bench
+	mkdir -p $(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --x-assign unique --x-initial unique --top-module auto_pairs_tb -j $(TRACE_THREADS) \
+	  --Mdir $(1) -o bench $(BENCH_SRAM_MODELS) tb/cell_models.sv $(2) $(BENCH_FILES) $(AUTO_PAIRS_TB) \
+	  > $(1)/build.log 2>&1 || { grep -m 20 '%Error' $(1)/build.log; exit 1; }
+endef
+
+$(AUTO_PAIRS_DIR)/current/obj/bench: $(RTL) $(BENCH_FILES) $(AUTO_PAIRS_TB) tb/cell_models.sv
+	$(call auto_pairs_bench,$(AUTO_PAIRS_DIR)/current/obj,$(RTL))
+
+$(AUTO_PAIRS_DIR)/passed/obj/bench: $(RTL) $(AUTO_PAIRS_PATCH) $(BENCH_FILES) $(AUTO_PAIRS_TB) tb/cell_models.sv
+	$(call patched_rtl,$(AUTO_PAIRS_DIR)/passed,$(AUTO_PAIRS_PATCH))
+	$(call auto_pairs_bench,$(AUTO_PAIRS_DIR)/passed/obj,$(addprefix $(AUTO_PAIRS_DIR)/passed/,$(RTL)))
+
+# Runs of a build: bench, log folder, good or bad
+define auto_pairs_runs
+	@failed=0; runs=0; \
+	while read -r line; do \
+	  case "$$line" in ''|'#'*) continue;; esac; \
+	  runs=$$((runs + 1)); \
+	  log=$(2)/run.$$(echo "$$line" | tr -d '+' | tr ' ' ',').log; status=0; \
+	  timeout 600 $(1) $$line +period_ns=$(BENCH_LONG_PERIOD) < /dev/null > $$log 2>&1 || status=$$?; \
+	  checked=$$(grep -c 'automatic capture started in cycle' $$log || true); \
+	  last=$$(grep -o 'BENCH \(PASS\|FAIL\)' $$log | tail -1 || true); \
+	  if [ $(3) = good ]; then \
+	    if grep -q 'BENCH FAIL' $$log; then verdict="FAIL ($$(grep -c 'BENCH FAIL' $$log) BENCH FAIL lines)"; \
+	    elif [ "$$last" != "BENCH PASS" ] || [ $$status -ne 0 ]; then verdict="FAIL (no BENCH PASS, exit $$status)"; \
+	    elif [ $$checked -eq 0 ]; then verdict="FAIL (no automatic capture checked)"; \
+	    else verdict="PASS"; fi; \
+	  elif grep 'BENCH FAIL' $$log | grep -qF '$(AUTO_PAIRS_CHECK)'; then \
+	    verdict="PASS (fails: $$(grep 'BENCH FAIL' $$log | grep -F -m 1 '$(AUTO_PAIRS_CHECK)' | sed 's/.*ns: //' | cut -c 1-140))"; \
+	  else verdict="FAIL (no passed-over pair found, exit $$status)"; fi; \
+	  echo "$$verdict  $$line  $$checked captures checked  $$log"; \
+	  case "$$verdict" in PASS*) ;; *) failed=$$((failed + 1)); grep -m 3 'BENCH FAIL' $$log || true;; esac; \
+	done < $(AUTO_PAIRS_RUNS); \
+	echo "$@: $$runs runs, $$failed failed"; \
+	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
+endef
+
+.PHONY: auto-pairs auto-pairs-bad
+auto-pairs: $(AUTO_PAIRS_DIR)/current/obj/bench $(AUTO_PAIRS_RUNS)
+	$(call auto_pairs_runs,$<,$(AUTO_PAIRS_DIR)/current,good)
+
+auto-pairs-bad: $(AUTO_PAIRS_DIR)/passed/obj/bench $(AUTO_PAIRS_RUNS)
+	$(call auto_pairs_runs,$<,$(AUTO_PAIRS_DIR)/passed,bad)
+
+# ------------------------------------------------------------------------------
 #  Floorplan and scan targets
 # ------------------------------------------------------------------------------
 # These scripts read the DEF of a stage into a second database, which only
