@@ -1379,6 +1379,46 @@ IR drop and the coverage and mutants of the testbench are judged by the sign-off
 command. A scan shift simulation through all chains, and a four-state simulation in
 which no control output is unknown after reset, are checked by scripts of the project.
 
+Further simulation checks run outside CI in Verilator. Each prints one line per run
+or case, exits non-zero on any failure and has a bad input that must fail, as listed
+in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Target
+     - Contents
+     - Bad input (``-bad`` target)
+   * - lut-trace
+     - Every LUT macro access (port A read, port B read and write, with address
+       and word) at its clk edge counted from the core reset's release, traced in
+       the testbench runs that write the LUTs, with the same plusargs and seed on
+       this RTL and on release 1.2's RTL. The traces must be identical.
+     - each LUT write one edge late, and a run whose trace is empty
+   * - capture-branches
+     - A testbench of the capture unit alone: a pop with an empty queue, a skip
+       with one reference queued, FIFO full while a capture waits and records,
+       and the pairing state's default. SLIP_SEEN, REALIGNS, the capture status,
+       the buffers and the relock with its lag are checked.
+     - a fault on each of the four branches
+   * - auto-pairs
+     - drift_track in automatic mode at +100, -100 and +20 ppm. No pair within two
+       cycles of L may be passed over between an automatic capture's start and
+       its first recorded pair.
+     - automatic captures that pass over their first such pair
+   * - read-lag-bad
+     - drift_track at -100 ppm on this RTL must pass, and on each bad input it must
+       fail on the lag error that a recorded pair reads or on STATUS.LAG.
+     - the lag error formed against L + 1, and STATUS.LAG moved by the first
+       realignment
+
+The pairing state's default cannot be reached from the ports. OFF is only entered
+in a cycle with SELECT at 0, so in the next cycle a set SELECT is a selection event,
+which empties the queue before the state is read, and the fourth code is never
+assigned. The capture unit testbench therefore forces each of the two states for
+one edge and expects WAIT and a new lock with the same L.
+
 12 Limitations
 --------------
 
