@@ -1071,6 +1071,32 @@ capture-branches-bad: $(BRANCH_DIR)/faults/obj/bench
 	echo "capture-branches-bad: $$failed of $(words $(BRANCH_CASES)) faults not caught"; \
 	[ $$failed -eq 0 ]
 
+# A listed miss: after a slip that left a run count at 8, a pop in the cycle
+# after the lock pop still reads that count, so it skips or slips although
+# the lock clears the counts. relock-counts fails on the RTL here, and passes
+# on a copy whose realignment ignores the counts in the cycle after a lock.
+BRANCH_FIX := tests/capture_branches/relock_counts_fix.patch
+
+$(BRANCH_DIR)/fixed/obj/bench: $(RTL) $(BRANCH_FIX) $(BRANCH_TB) tb/cell_models.sv
+	$(call patched_rtl,$(BRANCH_DIR)/fixed,$(BRANCH_FIX))
+	$(call branch_bench,$(BRANCH_DIR)/fixed/obj,$(addprefix $(BRANCH_DIR)/fixed/,$(BRANCH_RTL)))
+
+# Relock case on a build: bench
+define relock_run
+	@log=$(dir $(1))../relock_counts.log; status=0; \
+	timeout 300 $(1) +case=relock_counts < /dev/null > $$log 2>&1 || status=$$?; \
+	grep '^PASS\|^FAIL\|^  ' $$log || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS  relock_counts' $$log; then echo "$@: FAIL"; exit 1; fi; \
+	echo "$@: PASS"
+endef
+
+.PHONY: relock-counts relock-counts-fixed
+relock-counts: $(BRANCH_DIR)/current/obj/bench
+	$(call relock_run,$<)
+
+relock-counts-fixed: $(BRANCH_DIR)/fixed/obj/bench
+	$(call relock_run,$<)
+
 # ------------------------------------------------------------------------------
 #  Automatic captures and passed-over pairs
 # ------------------------------------------------------------------------------

@@ -1412,6 +1412,13 @@ in the table below.
        fail on the lag error that a recorded pair reads or on STATUS.LAG.
      - the lag error formed against L + 1, and STATUS.LAG moved by the first
        realignment
+   * - relock-counts
+     - A lock after a slip that left RUN_LATE at 8, with the next pop in the cycle
+       after the lock pop. Pairing must stay locked without a realignment. It
+       fails on the RTL, where that pop still reads the count of 8 and slips, and
+       is a listed miss.
+     - none, it fails on the RTL. relock-counts-fixed passes on a copy that
+       ignores the counts in the cycle after a lock
 
 The pairing state's default cannot be reached from the ports. OFF is only entered
 in a cycle with SELECT at 0, so in the next cycle a set SELECT is a selection event,

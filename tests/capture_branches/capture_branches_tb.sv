@@ -416,6 +416,41 @@ task automatic case_pair_default();
     end_case(seen_default, "the pairing state's default");
 endtask
 
+// A lock after a slip that left RUN_LATE at 8, with the next pop in the cycle
+// after the lock pop, as the synchronizers can give it. The lock clears the
+// run counts, so that pop pairs and pairing stays locked.
+task automatic case_relock_counts();
+    int waited;
+    start_case("relock_counts");
+    calibrate();
+    pops_late();
+    wait_for("RUN_LATE 5", 40 * SLOT);
+    drop_refs = 2;
+    wait_for("SLIP_SEEN", 8 * SLOT);
+    waited = 0;
+    while (!(dut.pair_state == PAIR_WAIT && dut.queue_count >= 3'd2) && waited < 32 * SLOT) begin
+        cycles(1);
+        waited++;
+    end
+    check(waited < 32 * SLOT, "pairing did not reach WAIT with two references queued");
+
+    // Lock pop, then a pop in the next cycle, then pops a slot apart
+    next_pop = cycle + 1;
+    cycles(1);
+    next_pop = cycle + 1;
+    cycles(1);
+    next_pop = cycle + SLOT;
+    cycles(1);
+    check(locked === 1'b1, "pairing left RUN at the pop after the lock");
+    // The pops still read +3, but no run of eight pairs is complete before slot 7
+    for (int slot = 0; slot < 6; slot++) begin
+        cycles(SLOT);
+        check(locked === 1'b1 && realigns == 8'd0,
+              $sformatf("LOCKED %b and REALIGNS %0d %0d slots after the lock, expected 1 and 0", locked, realigns, slot + 1));
+    end
+    end_case(1'b1, "");
+endtask
+
 logic [1:0] forced_states [2] = '{2'd3, PAIR_OFF};
 
 // ==============================================================================
@@ -430,6 +465,7 @@ initial begin
     if (only == "" || only == "short_skip")   case_short_skip();
     if (only == "" || only == "fifo_full")    case_fifo_full();
     if (only == "" || only == "pair_default") case_pair_default();
+    if (only == "relock_counts")              case_relock_counts();
     if (cases_failed == 0)
         $display("capture-branches: PASS");
     else
