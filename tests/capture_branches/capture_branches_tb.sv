@@ -9,16 +9,16 @@ module capture_branches_tb;
 // ==============================================================================
 //  Constants
 // ==============================================================================
-localparam logic [3:0] STATUS_SLIP      = 4'd4;
-localparam logic [3:0] STATUS_FIFO_FULL = 4'd6;
+localparam logic [3:0] STATUS_SLIP       = 4'd4;
+localparam logic [3:0] STATUS_FIFO_FULL  = 4'd6;
 localparam logic [1:0] CAPTURE_IDLE      = 2'd0;
 localparam logic [1:0] CAPTURE_WAITING   = 2'd1;
 localparam logic [1:0] CAPTURE_RECORDING = 2'd2;
-localparam logic [1:0] PAIR_OFF  = 2'd0;
-localparam logic [1:0] PAIR_WAIT = 2'd1;
-localparam logic [1:0] PAIR_RUN  = 2'd2;
-localparam int SLOT       = 4;
-localparam int LOCK_LIMIT = 400;
+localparam logic [1:0] PAIR_OFF          = 2'd0;
+localparam logic [1:0] PAIR_WAIT         = 2'd1;
+localparam logic [1:0] PAIR_RUN          = 2'd2;
+localparam int         SLOT              = 4;
+localparam int         LOCK_LIMIT        = 400;
 
 // ==============================================================================
 //  Unit
@@ -123,7 +123,6 @@ longint next_pop   = 0;
 int     pop_phase  = 1;
 int     drop_refs  = 0;
 bit     traffic    = 1'b0;
-bit     fifo_fault = 1'b0;
 
 always @(negedge clk) begin
     cycle++;
