@@ -1071,6 +1071,35 @@ capture-branches-bad: $(BRANCH_DIR)/faults/obj/bench
 	echo "capture-branches-bad: $$failed of $(words $(BRANCH_CASES)) faults not caught"; \
 	[ $$failed -eq 0 ]
 
+# The same cases in the project simulator, in four states: RTL folder or
+# files, log folder, good or bad
+define branch_four_state
+	@mkdir -p $(2)
+	@printf '%s\n' $(BRANCH_SRAM) tb/cell_models.sv $(1) $(BRANCH_TB) > $(2)/files.f
+	@failed=0; \
+	for case in $(BRANCH_CASES); do \
+	  log=$(2)/$$case.log; status=0; \
+	  timeout 300 $(SIM_RUN) -f $(2)/files.f --top capture_branches_tb --seed 1 +case=$$case \
+	    < /dev/null > $$log 2>&1 || status=$$?; \
+	  if [ $(3) = good ]; then \
+	    if [ $$status -eq 0 ] && grep -q "^PASS  $$case " $$log; then verdict=PASS; \
+	    else verdict="FAIL (exit $$status$$(grep -m 1 "^  $$case:" $$log | sed 's/^  /, /'))"; fi; \
+	  elif grep -q "^FAIL  $$case " $$log; then verdict="PASS (fails: $$(grep -m 1 "^  $$case:" $$log | cut -c 3-))"; \
+	  else verdict="FAIL (the case did not fail, exit $$status)"; fi; \
+	  echo "$$verdict  $$case"; \
+	  case "$$verdict" in PASS*) ;; *) failed=$$((failed + 1)); grep -m 3 'error' $$log || true;; esac; \
+	done; \
+	echo "$@: $$failed of $(words $(BRANCH_CASES)) cases not as expected"; \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: capture-branches-4state capture-branches-4state-bad
+capture-branches-4state: $(BRANCH_RTL) $(BRANCH_TB)
+	$(call branch_four_state,$(BRANCH_RTL),$(BRANCH_DIR)/four_state,good)
+
+capture-branches-4state-bad: $(BRANCH_DIR)/faults/obj/bench
+	$(call branch_four_state,$(addprefix $(BRANCH_DIR)/faults/,$(BRANCH_RTL)),$(BRANCH_DIR)/four_state_faults,bad)
+
 # A listed miss: after a slip that left a run count at 8, a pop in the cycle
 # after the lock pop still reads that count, so it skips or slips although
 # the lock clears the counts. relock-counts fails on the RTL here, and passes

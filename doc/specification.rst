@@ -1400,7 +1400,8 @@ in the table below.
      - A testbench of the capture unit alone: a pop with an empty queue, a skip
        with one reference queued, FIFO full while a capture waits and records,
        and the pairing state's default. SLIP_SEEN, REALIGNS, the capture status,
-       the buffers and the relock with its lag are checked.
+       the buffers and the relock with its lag are checked. capture-branches-4state
+       runs the cases in the project simulator in four states.
      - a fault on each of the four branches
    * - auto-pairs
      - drift_track in automatic mode at +100, -100 and +20 ppm. No pair within two

@@ -181,6 +181,8 @@ int    checks;
 int    cases_failed = 0;
 string case_name;
 
+logic [1:0] forced_states [2] = '{2'd3, PAIR_OFF};
+
 function void check(bit condition, string message);
     checks++;
     if (!condition) begin
@@ -218,9 +220,9 @@ endtask
 task automatic end_case(bit reached, string branch);
     check(reached, $sformatf("the case did not reach %s", branch));
     if (errors == 0) begin
-        $display("PASS  %-16s %0d checks", case_name, checks);
+        $display("PASS  %s  %0d checks", case_name, checks);
     end else begin
-        $display("FAIL  %-16s %0d of %0d checks failed", case_name, errors, checks);
+        $display("FAIL  %s  %0d of %0d checks failed", case_name, errors, checks);
         cases_failed++;
     end
 endtask
@@ -396,8 +398,11 @@ task automatic case_pair_default();
     start_case("pair_default");
     calibrate();
     lag_before = lag;
-    foreach (forced_states[index]) begin
-        force dut.pair_state = forced_states[index];
+    for (int index = 0; index < 2; index++) begin
+        if (index == 0)
+            force dut.pair_state = type(dut.pair_state)'(2'd3);
+        else
+            force dut.pair_state = type(dut.pair_state)'(PAIR_OFF);
         #1;
         release dut.pair_state;
         check(dut.pair_state == forced_states[index], $sformatf("the forced state %0d did not hold until the edge",
@@ -450,7 +455,6 @@ task automatic case_relock_counts();
     end_case(1'b1, "");
 endtask
 
-logic [1:0] forced_states [2] = '{2'd3, PAIR_OFF};
 
 // ==============================================================================
 //  Run
