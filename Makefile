@@ -787,6 +787,310 @@ bench-grade-bad: $(BENCH_GRADE_BIN)
 	if ! grep -q 'BENCH FAIL' $$log; then echo "expected BENCH FAIL from the workload at 30.075 ns"; exit 1; fi; \
 	if ! grep -m 1 'BENCH FAIL.*replied SLIP' $$log; then echo "expected a SLIP reply from the workload at 30.075 ns"; exit 1; fi; \
 	echo "the workload at 30.075 ns fails with SLIP, as it must"
+#  LUT access trace against release 1.2
+# ------------------------------------------------------------------------------
+# Release 2.0 must keep every LUT macro access of release 1.2 at the same clk
+# edge. The testbench is built with the trace monitor bound into each chain,
+# once on the RTL here and once on release 1.2's RTL taken from its commit by
+# that commit's file list, and the runs of TRACE_RUNS compare their traces.
+# The bad input is this RTL with each LUT write one edge late.
+TRACE_RELEASE := 7cf052b
+TRACE_DIR     := $(BUILD)/lut_trace
+TRACE_RUNS    := tests/lut_trace/runs.txt
+TRACE_MONITOR := tests/lut_trace/lut_trace.sv
+TRACE_PATCH   := tests/lut_trace/write_delay.patch
+TRACE_COMPARE := tests/lut_trace/compare.sh
+TRACE_THREADS ?= 3
+TRACE_SOURCE  := $(TRACE_DIR)/release_$(TRACE_RELEASE)
+TRACE_BENCH_IN = $(BENCH_FILES) tb/cell_models.sv $(TRACE_MONITOR)
+
+# Testbench build as for the long runs: object folder, then the RTL and any
+# monitor files
+define bench_build
+	mkdir -p $(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --x-assign unique --x-initial unique --top-module $(TOP)_tb -j $(TRACE_THREADS) \
+	  --Mdir $(1) -o bench $(BENCH_SRAM_MODELS) tb/cell_models.sv $(2) $(BENCH_FILES) \
+	  > $(1)/build.log 2>&1 || { grep -m 20 '%Error' $(1)/build.log; exit 1; }
+endef
+
+# A copy of the RTL with a patch applied: folder, patch
+define patched_rtl
+	rm -rf $(1)/rtl
+	mkdir -p $(1)/rtl
+	cp $(RTL) $(1)/rtl/
+	patch -s -p1 -d $(1) < $(2)
+endef
+
+$(TRACE_SOURCE)/files.txt:
+	rm -rf $(TRACE_SOURCE)
+	mkdir -p $(TRACE_SOURCE)
+	git show $(TRACE_RELEASE):design.json \
+	  | python3 -c 'import json, sys; print("\n".join(json.load(sys.stdin)["files"]))' > $(TRACE_SOURCE)/list.txt
+	while read -r file; do mkdir -p $(TRACE_SOURCE)/$$(dirname $$file); \
+	  git show $(TRACE_RELEASE):$$file > $(TRACE_SOURCE)/$$file; done < $(TRACE_SOURCE)/list.txt
+	sed 's|^|$(TRACE_SOURCE)/|' $(TRACE_SOURCE)/list.txt > $@.new
+	test -s $@.new && mv $@.new $@
+
+$(TRACE_SOURCE)/obj/bench: $(TRACE_SOURCE)/files.txt $(TRACE_BENCH_IN)
+	$(call bench_build,$(TRACE_SOURCE)/obj,$(TRACE_MONITOR) $$(cat $(TRACE_SOURCE)/files.txt))
+
+$(TRACE_DIR)/current/obj/bench: $(RTL) $(TRACE_BENCH_IN)
+	$(call bench_build,$(TRACE_DIR)/current/obj,$(TRACE_MONITOR) $(RTL))
+
+$(TRACE_DIR)/delayed/obj/bench: $(RTL) $(TRACE_PATCH) $(TRACE_BENCH_IN)
+	$(call patched_rtl,$(TRACE_DIR)/delayed,$(TRACE_PATCH))
+	$(call bench_build,$(TRACE_DIR)/delayed/obj,$(TRACE_MONITOR) $(addprefix $(TRACE_DIR)/delayed/,$(RTL)))
+
+.PHONY: lut-trace lut-trace-bad
+lut-trace: $(TRACE_SOURCE)/obj/bench $(TRACE_DIR)/current/obj/bench $(TRACE_RUNS)
+	$(TRACE_COMPARE) $(TRACE_SOURCE)/obj/bench $(TRACE_DIR)/current/obj/bench $(TRACE_RUNS) \
+	  $(TRACE_DIR)/current/runs $(BENCH_LONG_PERIOD)
+
+# The late writes must fail the compare in every run that writes a LUT, as a
+# difference of the traces and not as a run that did not go. A run whose
+# trace goes to /dev/null must fail as an empty trace.
+lut-trace-bad: $(TRACE_SOURCE)/obj/bench $(TRACE_DIR)/delayed/obj/bench $(TRACE_RUNS)
+	status=0; $(TRACE_COMPARE) $(TRACE_SOURCE)/obj/bench $(TRACE_DIR)/delayed/obj/bench $(TRACE_RUNS) \
+	  $(TRACE_DIR)/delayed/runs $(BENCH_LONG_PERIOD) | tee $(TRACE_DIR)/delayed/result.txt || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on the late LUT writes, got $$status"; exit 1; fi; \
+	if grep -v 'traces differ' $(TRACE_DIR)/delayed/result.txt | grep -v ' 0 writes$$' | grep -q '^FAIL'; then \
+	  echo "a run failed for another reason than its trace"; exit 1; fi; \
+	if grep '^PASS' $(TRACE_DIR)/delayed/result.txt | grep -qv ' 0 writes$$'; then \
+	  echo "a run that writes a LUT passed with the late writes"; exit 1; fi
+	echo "every run that writes a LUT differs with the writes one edge late, as it must"
+	mkdir -p $(TRACE_DIR)/untraced
+	echo '+test=workload +lut_trace=/dev/null' > $(TRACE_DIR)/untraced.txt
+	status=0; $(TRACE_COMPARE) $(TRACE_SOURCE)/obj/bench $(TRACE_SOURCE)/obj/bench $(TRACE_DIR)/untraced.txt \
+	  $(TRACE_DIR)/untraced $(BENCH_LONG_PERIOD) | tee $(TRACE_DIR)/untraced/result.txt || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on an empty trace, got $$status"; exit 1; fi; \
+	grep -q 'reference trace is empty' $(TRACE_DIR)/untraced/result.txt
+	echo "a run whose trace went elsewhere fails as empty, as it must"
+
+# ------------------------------------------------------------------------------
+#  Lag checks of the drift run on bad inputs
+# ------------------------------------------------------------------------------
+# The drift run of the long list, at -100 ppm so that the lag error grows, on
+# two patched copies of the RTL. Each must end BENCH FAIL with the message of
+# its check, and the same run on the RTL here must pass.
+#   lag_error_shifted  the lag error is formed against L + 1, so recorded
+#                      pairs read +3 at the first and +4 later against STATUS.LAG
+#   status_lag_moved   STATUS.LAG reads L + 1 from the first realignment on
+READ_LAG_DIR     := $(BUILD)/read_lag
+READ_LAG_RUN     := +test=drift_track +ppm=-100 +samples=3
+READ_LAG_CASES   := lag_error_shifted status_lag_moved
+READ_LAG_MESSAGE_lag_error_shifted := so the capture missed DRIFT
+READ_LAG_MESSAGE_status_lag_moved  := expected LOCKED, no SLIP_SEEN, LAG_SET and LAG
+
+define read_lag_bench
+$(READ_LAG_DIR)/$(1)/obj/bench: $(RTL) tests/read_lag/$(1).patch $(BENCH_FILES) tb/cell_models.sv
+	$$(call patched_rtl,$(READ_LAG_DIR)/$(1),tests/read_lag/$(1).patch)
+	$$(call bench_build,$(READ_LAG_DIR)/$(1)/obj,$(addprefix $(READ_LAG_DIR)/$(1)/,$(RTL)))
+endef
+
+$(foreach case,$(READ_LAG_CASES),$(eval $(call read_lag_bench,$(case))))
+
+.PHONY: read-lag-bad
+read-lag-bad: $(BENCH_LONG_BIN) $(foreach case,$(READ_LAG_CASES),$(READ_LAG_DIR)/$(case)/obj/bench)
+	@failed=0; \
+	for case in good $(READ_LAG_CASES); do \
+	  bench=$(READ_LAG_DIR)/$$case/obj/bench; [ $$case = good ] && bench=$(BENCH_LONG_BIN); \
+	  log=$(READ_LAG_DIR)/$$case.log; status=0; \
+	  timeout 600 $$bench $(READ_LAG_RUN) +period_ns=$(BENCH_LONG_PERIOD) < /dev/null > $$log 2>&1 || status=$$?; \
+	  case $$case in \
+	    lag_error_shifted) message='$(READ_LAG_MESSAGE_lag_error_shifted)';; \
+	    status_lag_moved)  message='$(READ_LAG_MESSAGE_status_lag_moved)';; \
+	    *) message='';; \
+	  esac; \
+	  if [ $$case = good ]; then \
+	    if grep -q 'BENCH FAIL' $$log || [ "$$(grep -o 'BENCH PASS' $$log | tail -1)" != "BENCH PASS" ]; then \
+	      verdict="FAIL (the RTL here does not pass)"; else verdict="PASS (BENCH PASS)"; fi; \
+	  elif [ $$status -eq 124 ]; then verdict="FAIL (not finished)"; \
+	  elif ! grep -q 'BENCH FAIL' $$log; then verdict="FAIL (no BENCH FAIL)"; \
+	  elif ! grep 'BENCH FAIL' $$log | grep -qF "$$message"; then verdict="FAIL (BENCH FAIL without '$$message')"; \
+	  else verdict="PASS (fails: $$(grep 'BENCH FAIL' $$log | grep -F -m 1 "$$message" | cut -c 1-160))"; fi; \
+	  echo "$$verdict  $$case  $(READ_LAG_RUN)  $$log"; \
+	  case "$$verdict" in PASS*) ;; *) failed=$$((failed + 1));; esac; \
+	done; \
+	echo "read-lag-bad: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ------------------------------------------------------------------------------
+#  Capture unit branches
+# ------------------------------------------------------------------------------
+# A testbench of the capture unit alone for the branches that the top-level
+# testbench never reaches: a pop with an empty queue, a skip with fewer than
+# two references queued, a capture ended by FIFO full and the pairing state's
+# default, which only a forced state reaches. One line per case. The bad
+# input is a copy of the unit with a fault on each of the four branches, and
+# every case must fail on it.
+BRANCH_DIR     := $(BUILD)/capture_branches
+BRANCH_TB      := tests/capture_branches/capture_branches_tb.sv
+BRANCH_PATCH   := tests/capture_branches/branch_faults.patch
+BRANCH_CASES   := empty_queue short_skip fifo_full pair_default
+BRANCH_RTL     := rtl/clock_gate.sv rtl/envelope_unit.sv rtl/capture_ram.sv rtl/capture_unit.sv
+BRANCH_SRAM    := $(SRAM_REF)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(SRAM_REF)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+
+# The forced pairing state is a bare code, which the enum check refuses
+define branch_bench
+	mkdir -p $(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ENUMVALUE \
+	  -DFUNCTIONAL --x-assign unique --x-initial unique --top-module capture_branches_tb \
+	  -j $(TRACE_THREADS) --Mdir $(1) -o bench $(BRANCH_SRAM) tb/cell_models.sv $(2) $(BRANCH_TB) \
+	  > $(1)/build.log 2>&1 || { grep -m 20 '%Error' $(1)/build.log; exit 1; }
+endef
+
+$(BRANCH_DIR)/current/obj/bench: $(BRANCH_RTL) $(BRANCH_TB) tb/cell_models.sv
+	$(call branch_bench,$(BRANCH_DIR)/current/obj,$(BRANCH_RTL))
+
+$(BRANCH_DIR)/faults/obj/bench: $(RTL) $(BRANCH_PATCH) $(BRANCH_TB) tb/cell_models.sv
+	$(call patched_rtl,$(BRANCH_DIR)/faults,$(BRANCH_PATCH))
+	$(call branch_bench,$(BRANCH_DIR)/faults/obj,$(addprefix $(BRANCH_DIR)/faults/,$(BRANCH_RTL)))
+
+.PHONY: capture-branches capture-branches-bad
+capture-branches: $(BRANCH_DIR)/current/obj/bench
+	status=0; timeout 300 $< < /dev/null > $(BRANCH_DIR)/current/run.log 2>&1 || status=$$?; \
+	grep '^PASS\|^FAIL\|^  ' $(BRANCH_DIR)/current/run.log || true; \
+	passed=$$(grep -c '^PASS' $(BRANCH_DIR)/current/run.log || true); \
+	if [ $$status -ne 0 ] || [ $$passed -ne $(words $(BRANCH_CASES)) ] \
+	  || ! grep -q '^capture-branches: PASS' $(BRANCH_DIR)/current/run.log; then \
+	  echo "capture-branches: $$passed of $(words $(BRANCH_CASES)) cases passed, exit $$status"; exit 1; fi
+	echo "capture-branches: $(words $(BRANCH_CASES)) cases passed"
+
+# Each case runs alone on the faulty unit, so that one case's failure cannot
+# carry into the next
+capture-branches-bad: $(BRANCH_DIR)/faults/obj/bench
+	@failed=0; \
+	for case in $(BRANCH_CASES); do \
+	  log=$(BRANCH_DIR)/faults/$$case.log; status=0; \
+	  timeout 300 $< +case=$$case < /dev/null > $$log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ]; then verdict="FAIL (exit $$status)"; \
+	  elif grep -q "^FAIL  $$case " $$log; then verdict="PASS (fails: $$(grep -m 1 "^  $$case:" $$log | cut -c 3-))"; \
+	  else verdict="FAIL (the case passed on the faulty unit)"; fi; \
+	  echo "$$verdict  $$case"; \
+	  case "$$verdict" in PASS*) ;; *) failed=$$((failed + 1));; esac; \
+	done; \
+	echo "capture-branches-bad: $$failed of $(words $(BRANCH_CASES)) faults not caught"; \
+	[ $$failed -eq 0 ]
+
+# The same cases in the project simulator, in four states: RTL folder or
+# files, log folder, good or bad
+define branch_four_state
+	@mkdir -p $(2)
+	@printf '%s\n' $(BRANCH_SRAM) tb/cell_models.sv $(1) $(BRANCH_TB) > $(2)/files.f
+	@failed=0; \
+	for case in $(BRANCH_CASES); do \
+	  log=$(2)/$$case.log; status=0; \
+	  timeout 300 $(SIM_RUN) -f $(2)/files.f --top capture_branches_tb --seed 1 +case=$$case \
+	    < /dev/null > $$log 2>&1 || status=$$?; \
+	  if [ $(3) = good ]; then \
+	    if [ $$status -eq 0 ] && grep -q "^PASS  $$case " $$log; then verdict=PASS; \
+	    else verdict="FAIL (exit $$status$$(grep -m 1 "^  $$case:" $$log | sed 's/^  /, /'))"; fi; \
+	  elif grep -q "^FAIL  $$case " $$log; then verdict="PASS (fails: $$(grep -m 1 "^  $$case:" $$log | cut -c 3-))"; \
+	  else verdict="FAIL (the case did not fail, exit $$status)"; fi; \
+	  echo "$$verdict  $$case"; \
+	  case "$$verdict" in PASS*) ;; *) failed=$$((failed + 1)); grep -m 3 'error' $$log || true;; esac; \
+	done; \
+	echo "$@: $$failed of $(words $(BRANCH_CASES)) cases not as expected"; \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: capture-branches-4state capture-branches-4state-bad
+capture-branches-4state: $(BRANCH_RTL) $(BRANCH_TB)
+	$(call branch_four_state,$(BRANCH_RTL),$(BRANCH_DIR)/four_state,good)
+
+capture-branches-4state-bad: $(BRANCH_DIR)/faults/obj/bench
+	$(call branch_four_state,$(addprefix $(BRANCH_DIR)/faults/,$(BRANCH_RTL)),$(BRANCH_DIR)/four_state_faults,bad)
+
+# A listed miss: after a slip that left a run count at 8, a pop in the cycle
+# after the lock pop still reads that count, so it skips or slips although
+# the lock clears the counts. relock-counts fails on the RTL here, and passes
+# on a copy whose realignment ignores the counts in the cycle after a lock.
+BRANCH_FIX := tests/capture_branches/relock_counts_fix.patch
+
+$(BRANCH_DIR)/fixed/obj/bench: $(RTL) $(BRANCH_FIX) $(BRANCH_TB) tb/cell_models.sv
+	$(call patched_rtl,$(BRANCH_DIR)/fixed,$(BRANCH_FIX))
+	$(call branch_bench,$(BRANCH_DIR)/fixed/obj,$(addprefix $(BRANCH_DIR)/fixed/,$(BRANCH_RTL)))
+
+# Relock case on a build: bench
+define relock_run
+	@log=$(dir $(1))../relock_counts.log; status=0; \
+	timeout 300 $(1) +case=relock_counts < /dev/null > $$log 2>&1 || status=$$?; \
+	grep '^PASS\|^FAIL\|^  ' $$log || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS  relock_counts' $$log; then echo "$@: FAIL"; exit 1; fi; \
+	echo "$@: PASS"
+endef
+
+.PHONY: relock-counts relock-counts-fixed
+relock-counts: $(BRANCH_DIR)/current/obj/bench
+	$(call relock_run,$<)
+
+relock-counts-fixed: $(BRANCH_DIR)/fixed/obj/bench
+	$(call relock_run,$<)
+
+# ------------------------------------------------------------------------------
+#  Automatic captures and passed-over pairs
+# ------------------------------------------------------------------------------
+# The testbench with the automatic sessions of the drift run extended: each
+# buffer's automatic capture is checked for a pair within two cycles of L that
+# it passed over after its start, which the capture unit's start and first
+# record give. A run passes on BENCH PASS with at least one capture checked.
+# The bad input is a unit whose automatic captures pass over their first
+# such pair, and every run must fail on this check.
+AUTO_PAIRS_DIR   := $(BUILD)/auto_pairs
+AUTO_PAIRS_TB    := tests/auto_pairs/auto_pairs_tb.sv
+AUTO_PAIRS_RUNS  := tests/auto_pairs/runs.txt
+AUTO_PAIRS_PATCH := tests/auto_pairs/auto_first_pair_passed.patch
+AUTO_PAIRS_CHECK := came after the automatic capture started
+
+# Testbench build with another top: object folder, RTL files
+define auto_pairs_bench
+	mkdir -p $(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --x-assign unique --x-initial unique --top-module auto_pairs_tb -j $(TRACE_THREADS) \
+	  --Mdir $(1) -o bench $(BENCH_SRAM_MODELS) tb/cell_models.sv $(2) $(BENCH_FILES) $(AUTO_PAIRS_TB) \
+	  > $(1)/build.log 2>&1 || { grep -m 20 '%Error' $(1)/build.log; exit 1; }
+endef
+
+$(AUTO_PAIRS_DIR)/current/obj/bench: $(RTL) $(BENCH_FILES) $(AUTO_PAIRS_TB) tb/cell_models.sv
+	$(call auto_pairs_bench,$(AUTO_PAIRS_DIR)/current/obj,$(RTL))
+
+$(AUTO_PAIRS_DIR)/passed/obj/bench: $(RTL) $(AUTO_PAIRS_PATCH) $(BENCH_FILES) $(AUTO_PAIRS_TB) tb/cell_models.sv
+	$(call patched_rtl,$(AUTO_PAIRS_DIR)/passed,$(AUTO_PAIRS_PATCH))
+	$(call auto_pairs_bench,$(AUTO_PAIRS_DIR)/passed/obj,$(addprefix $(AUTO_PAIRS_DIR)/passed/,$(RTL)))
+
+# Runs of a build: bench, log folder, good or bad
+define auto_pairs_runs
+	@failed=0; runs=0; \
+	while read -r line; do \
+	  case "$$line" in ''|'#'*) continue;; esac; \
+	  runs=$$((runs + 1)); \
+	  log=$(2)/run.$$(echo "$$line" | tr -d '+' | tr ' ' ',').log; status=0; \
+	  timeout 600 $(1) $$line +period_ns=$(BENCH_LONG_PERIOD) < /dev/null > $$log 2>&1 || status=$$?; \
+	  checked=$$(grep -c 'automatic capture started in cycle' $$log || true); \
+	  last=$$(grep -o 'BENCH \(PASS\|FAIL\)' $$log | tail -1 || true); \
+	  if [ $(3) = good ]; then \
+	    if grep -q 'BENCH FAIL' $$log; then verdict="FAIL ($$(grep -c 'BENCH FAIL' $$log) BENCH FAIL lines)"; \
+	    elif [ "$$last" != "BENCH PASS" ] || [ $$status -ne 0 ]; then verdict="FAIL (no BENCH PASS, exit $$status)"; \
+	    elif [ $$checked -eq 0 ]; then verdict="FAIL (no automatic capture checked)"; \
+	    else verdict="PASS"; fi; \
+	  elif grep 'BENCH FAIL' $$log | grep -qF '$(AUTO_PAIRS_CHECK)'; then \
+	    verdict="PASS (fails: $$(grep 'BENCH FAIL' $$log | grep -F -m 1 '$(AUTO_PAIRS_CHECK)' | sed 's/.*ns: //' | cut -c 1-140))"; \
+	  else verdict="FAIL (no passed-over pair found, exit $$status)"; fi; \
+	  echo "$$verdict  $$line  $$checked captures checked  $$log"; \
+	  case "$$verdict" in PASS*) ;; *) failed=$$((failed + 1)); grep -m 3 'BENCH FAIL' $$log || true;; esac; \
+	done < $(AUTO_PAIRS_RUNS); \
+	echo "$@: $$runs runs, $$failed failed"; \
+	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
+endef
+
+.PHONY: auto-pairs auto-pairs-bad
+auto-pairs: $(AUTO_PAIRS_DIR)/current/obj/bench $(AUTO_PAIRS_RUNS)
+	$(call auto_pairs_runs,$<,$(AUTO_PAIRS_DIR)/current,good)
+
+auto-pairs-bad: $(AUTO_PAIRS_DIR)/passed/obj/bench $(AUTO_PAIRS_RUNS)
+	$(call auto_pairs_runs,$<,$(AUTO_PAIRS_DIR)/passed,bad)
 
 # ------------------------------------------------------------------------------
 #  Floorplan and scan targets
