@@ -1219,6 +1219,9 @@ check-xprop-bad: $(FINAL_NETLIST)
 # even when one before it fails, and any failure fails the target.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
+# The two configurations judge one layout side by side, each with half the
+# threads.
+SIGNOFF_JOBS = $(shell echo $$(( $(THREADS) / 2 > 1 ? $(THREADS) / 2 : 1 )))
 OWN_CHECKS := check-cells-final check-final check-final-bad check-scan check-scan-bad \
               check-xprop check-xprop-bad check-views check-views-bad clock-latency \
               clock-latency-bad gating-share gating-share-bad prove-gated prove-gated-bad \
@@ -1230,8 +1233,16 @@ signoff: $(RELEASE_GDS) $(VIEWS_OUT)
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	mkdir -p $(BUILD)/signoff; \
 	for config in $(SIGNOFF_CFGS); do \
-	  signoff run $$config -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off:$$config"; \
+	  ( status=0; signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	      > $(BUILD)/signoff/$$(basename $$config .toml).log 2>&1 || status=$$?; \
+	    echo $$status > $(BUILD)/signoff/$$(basename $$config .toml).exit ) & \
+	done; \
+	wait; \
+	for config in $(SIGNOFF_CFGS); do \
+	  name=$$(basename $$config .toml); cat $(BUILD)/signoff/$$name.log; \
+	  [ "$$(cat $(BUILD)/signoff/$$name.exit 2>/dev/null)" = 0 ] || failed="$$failed sign-off:$$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
