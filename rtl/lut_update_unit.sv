@@ -79,7 +79,10 @@ module lut_update_unit #(
     kind_t       add_kind;
     logic [7:0]  add_addr;
     logic [31:0] add_data;
-    logic        add_forward;
+    logic        fetch_held;
+    logic [31:0] fetch_sum;
+    logic        add_from_dout;
+    logic [31:0] add_held;
     logic [31:0] dout_q;
     logic        read_clk;
 
@@ -103,33 +106,34 @@ module lut_update_unit #(
         end
     end
 
-    // A port B write in the fetch cycle misses this request's read. The add
-    // then takes the sum register, which still holds the written word.
+    // Fetch, data-out and add registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_valid  <= 1'b0;
-            fetch_valid <= 1'b0;
-            fetch_kind  <= KIND_UPDATE;
-            fetch_addr  <= '0;
-            fetch_data  <= '0;
-            add_valid   <= 1'b0;
-            add_kind    <= KIND_UPDATE;
-            add_addr    <= '0;
-            add_data    <= '0;
-            add_forward <= 1'b0;
-            dout_q      <= '0;
+            read_valid    <= 1'b0;
+            fetch_valid   <= 1'b0;
+            fetch_kind    <= KIND_UPDATE;
+            fetch_addr    <= '0;
+            fetch_data    <= '0;
+            add_valid     <= 1'b0;
+            add_kind      <= KIND_UPDATE;
+            add_addr      <= '0;
+            add_data      <= '0;
+            add_from_dout <= 1'b0;
+            add_held      <= '0;
+            dout_q        <= '0;
         end else begin
-            read_valid  <= request;
-            fetch_valid <= read_valid;
-            fetch_kind  <= read_kind;
-            fetch_addr  <= read_addr;
-            fetch_data  <= read_data;
-            add_valid   <= fetch_valid;
-            add_kind    <= fetch_kind;
-            add_addr    <= fetch_addr;
-            add_data    <= fetch_data;
-            add_forward <= ram_men & ram_wen & (ram_addr == fetch_addr);
-            dout_q      <= ram_dout;
+            read_valid    <= request;
+            fetch_valid   <= read_valid;
+            fetch_kind    <= read_kind;
+            fetch_addr    <= read_addr;
+            fetch_data    <= read_data;
+            add_valid     <= fetch_valid;
+            add_kind      <= fetch_kind;
+            add_addr      <= fetch_addr;
+            add_data      <= fetch_data;
+            add_from_dout <= fetch_valid & ~fetch_held;
+            add_held      <= fetch_sum;
+            dout_q        <= ram_dout;
         end
     end
 
@@ -149,17 +153,51 @@ module lut_update_unit #(
         return total[15:0];
     endfunction
 
-    logic [31:0] old_word;
-    logic [31:0] add_word;
+    // Carry select on the upper byte, for the SRAM word in the add cycle
+    function automatic logic [15:0] add_saturate_select(input logic [15:0] gain,
+                                                        input logic [15:0] delta);
+        logic [8:0]  lower;
+        logic [7:0]  upper_carry0;
+        logic [7:0]  upper_carry1;
+        logic        overflow0;
+        logic        overflow1;
+        logic [15:0] result0;
+        logic [15:0] result1;
+        logic [15:0] limit;
+        lower        = {1'b0, gain[7:0]} + {1'b0, delta[7:0]};
+        upper_carry0 = gain[15:8] + delta[15:8];
+        upper_carry1 = gain[15:8] + delta[15:8] + 8'd1;
+        overflow0    = (gain[15] == delta[15]) & (upper_carry0[7] != gain[15]);
+        overflow1    = (gain[15] == delta[15]) & (upper_carry1[7] != gain[15]);
+        limit        = gain[15] ? 16'h8000 : 16'h7fff;
+        result0      = overflow0 ? limit : {upper_carry0, lower[7:0]};
+        result1      = overflow1 ? limit : {upper_carry1, lower[7:0]};
+        return lower[8] ? result1 : result0;
+    endfunction
 
-    assign old_word = add_forward ? ram_din : dout_q;
+    logic [31:0] dout_sum;
+
+    assign dout_sum[31:16] = add_saturate_select(dout_q[31:16], add_data[31:16]);
+    assign dout_sum[15:0]  = add_saturate_select(dout_q[15:0], add_data[15:0]);
+
+    // A port B write in the fetch cycle misses this request's read. The add
+    // then takes the sum register, which still holds the written word.
+    // Requests to one unit come at least two cycles apart, so the sum
+    // register holds from the fetch cycle to the add cycle, and the sum of
+    // the forwarded word is formed in the fetch cycle and held in add_held
+    // with the written word of a host write. Only the sum on the SRAM word
+    // is left to the add cycle, behind one select registered a cycle ahead.
+    logic fetch_forward;
+
+    assign fetch_forward = ram_men & ram_wen & (ram_addr == fetch_addr);
+    assign fetch_held    = fetch_forward | (fetch_kind == KIND_WRITE);
 
     always_comb begin
-        if (add_kind == KIND_WRITE) begin
-            add_word = add_data;
+        if (fetch_kind == KIND_WRITE) begin
+            fetch_sum = fetch_data;
         end else begin
-            add_word[31:16] = add_saturate(old_word[31:16], add_data[31:16]);
-            add_word[15:0]  = add_saturate(old_word[15:0], add_data[15:0]);
+            fetch_sum[31:16] = add_saturate(ram_din[31:16], fetch_data[31:16]);
+            fetch_sum[15:0]  = add_saturate(ram_din[15:0], fetch_data[15:0]);
         end
     end
 
@@ -271,8 +309,10 @@ module lut_update_unit #(
     always_ff @(posedge write_data_clk or negedge rst_n) begin
         if (!rst_n) begin
             ram_din <= '0;
+        end else if (add_from_dout) begin
+            ram_din <= dout_sum;
         end else if (add_valid) begin
-            ram_din <= add_word;
+            ram_din <= add_held;
         end else begin
             ram_din <= fill_identity ? IDENTITY_GAIN : 32'd0;
         end
