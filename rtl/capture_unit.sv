@@ -45,6 +45,7 @@ module capture_unit (
     output logic        cap_done,
     output logic [3:0]  cap_status,
     output logic        cap_buffer,
+    output logic        train_launch,
     output logic        train_start,
     output logic        train_buffer,
     output logic        train_chain_sel,
@@ -849,6 +850,10 @@ module capture_unit (
                         && !fill_owed[pending_chain];
     assign train_begin  = manual_train || auto_train;
     assign begin_buffer = manual_train ? train_pick : last_completed;
+
+    // The engine requests its first buffer read on train_launch, a cycle
+    // ahead of the registered start.
+    assign train_launch = train_begin;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -128,6 +128,7 @@ module jessheim_dpd #(
     logic [3:0]   cap_status;
     logic         cap_buffer;
 
+    logic         train_launch;
     logic         train_start;
     logic         train_buffer;
     logic         train_chain_sel;
@@ -436,6 +437,7 @@ module jessheim_dpd #(
         .cap_done         (cap_done),
         .cap_status       (cap_status),
         .cap_buffer       (cap_buffer),
+        .train_launch     (train_launch),
         .train_start      (train_start),
         .train_buffer     (train_buffer),
         .train_chain_sel  (train_chain_sel),
@@ -461,6 +463,7 @@ module jessheim_dpd #(
         .rst_n           (core_rst_n),
         .scan_mode       (scan_mode),
         .scan_en         (scan_en),
+        .train_launch    (train_launch),
         .train_start     (train_start),
         .train_buffer    (train_buffer),
         .train_chain_sel (train_chain_sel),
