@@ -1094,6 +1094,7 @@ module config_unit (
     logic [7:0]  pending_tag;
     logic [3:0]  pending_class;
     logic        pending_chain;
+    logic [1:0]  pending_lut_read;
     logic [1:0]  words_left;
     // verilator lint_off MULTIDRIVEN
     logic [31:0] next_word [2];
@@ -1262,31 +1263,44 @@ module config_unit (
         .gclk        (next_word1_clk)
     );
 
+    // The LUT read word arrives late from its chain, so it enters the word
+    // register through one AND-OR level whose selects come from registers.
+    logic        take_lut0;
+    logic        take_lut1;
+    logic        take_local;
+    logic [31:0] local_word;
+
+    assign take_lut0  = state == STATE_WAIT && pending_lut_read[0];
+    assign take_lut1  = state == STATE_WAIT && pending_lut_read[1];
+    assign take_local = !take_lut0 && !take_lut1;
+
+    always_comb begin
+        case (state)
+            STATE_IDLE: begin
+                if (send_train) begin
+                    local_word = {16'd0, train_count};
+                end else if (send_capture) begin
+                    local_word = CAPTURE_PAIRS | {31'd0, capture_buffer};
+                end else begin
+                    local_word = read_value;
+                end
+            end
+            STATE_WAIT: begin
+                local_word = host_cap_rdata[31:0];
+            end
+            default: begin
+                local_word = next_word[1];
+            end
+        endcase
+    end
+
     always_ff @(posedge next_word0_clk or negedge rst_n) begin
         if (!rst_n) begin
             next_word[0] <= 32'd0;
         end else begin
-            case (state)
-                STATE_IDLE: begin
-                    if (send_train) begin
-                        next_word[0] <= {16'd0, train_count};
-                    end else if (send_capture) begin
-                        next_word[0] <= CAPTURE_PAIRS | {31'd0, capture_buffer};
-                    end else begin
-                        next_word[0] <= read_value;
-                    end
-                end
-                STATE_WAIT: begin
-                    if (pending_class == CLASS_LUT_READ) begin
-                        next_word[0] <= pending_chain ? lut_rdata1 : lut_rdata0;
-                    end else begin
-                        next_word[0] <= host_cap_rdata[31:0];
-                    end
-                end
-                default: begin
-                    next_word[0] <= next_word[1];
-                end
-            endcase
+            next_word[0] <= ({32{take_lut0}} & lut_rdata0)
+                          | ({32{take_lut1}} & lut_rdata1)
+                          | ({32{take_local}} & local_word);
         end
     end
 
@@ -1310,13 +1324,15 @@ module config_unit (
 
     always_ff @(posedge pending_clk or negedge rst_n) begin
         if (!rst_n) begin
-            pending_tag   <= 8'd0;
-            pending_class <= 4'd0;
-            pending_chain <= 1'b0;
+            pending_tag      <= 8'd0;
+            pending_class    <= 4'd0;
+            pending_chain    <= 1'b0;
+            pending_lut_read <= 2'd0;
         end else begin
-            pending_tag   <= packet_tag;
-            pending_class <= packet_class;
-            pending_chain <= packet_chain;
+            pending_tag      <= packet_tag;
+            pending_class    <= packet_class;
+            pending_chain    <= packet_chain;
+            pending_lut_read <= packet_class == CLASS_LUT_READ ? (packet_chain ? 2'b10 : 2'b01) : 2'b00;
         end
     end
 
