@@ -253,7 +253,8 @@ module adaptation_engine #(
     // Each multiplier operand is recoded one stage ahead of its product, so
     // a product stage starts with the row select. Equal copies of each
     // operand register keep the fan-out of a select or multiplicand bit to
-    // one product.
+    // one product, and the regressor digits have a second copy for the
+    // upper columns of the rows.
     typedef struct packed {
         logic [5:0] negative;
         logic [5:0] one;
@@ -363,7 +364,8 @@ module adaptation_engine #(
 
     // Digits 0 to 3 of the regressor
     function automatic logic signed [26:0] error_product_low(input logic signed [17:0] error,
-                                                             input regressor_digits_t digits);
+                                                             input regressor_digits_t digits,
+                                                             input regressor_digits_t upper);
         logic [32:0] single;
         logic [32:0] double;
         logic [32:0] rows [4];
@@ -374,8 +376,9 @@ module adaptation_engine #(
         single = 33'(error);
         double = single << 1;
         for (int k = 0; k < 4; k++) begin
-            rows[k] = ((({33{digits.one[k]}} & single) | ({33{digits.two[k]}} & double))
-                       ^ {33{digits.negative[k]}}) << (2 * k);
+            rows[k] = ((({{17{upper.one[k]}}, {16{digits.one[k]}}} & single)
+                        | ({{17{upper.two[k]}}, {16{digits.two[k]}}} & double))
+                       ^ {{17{upper.negative[k]}}, {16{digits.negative[k]}}}) << (2 * k);
             if (k > 0) begin
                 rows[k][2*k-2] = digits.negative[k-1];
             end
@@ -390,7 +393,8 @@ module adaptation_engine #(
 
     // Digits 4 to 6 of the regressor, weighted 256
     function automatic logic signed [24:0] error_product_high(input logic signed [17:0] error,
-                                                              input regressor_digits_t digits);
+                                                              input regressor_digits_t digits,
+                                                              input regressor_digits_t upper);
         logic [32:0] single;
         logic [32:0] double;
         logic [32:0] rows [3];
@@ -400,8 +404,9 @@ module adaptation_engine #(
         single = 33'(error);
         double = single << 1;
         for (int k = 0; k < 3; k++) begin
-            rows[k] = ((({33{digits.one[k+4]}} & single) | ({33{digits.two[k+4]}} & double))
-                       ^ {33{digits.negative[k+4]}}) << (2 * k);
+            rows[k] = ((({{17{upper.one[k+4]}}, {16{digits.one[k+4]}}} & single)
+                        | ({{17{upper.two[k+4]}}, {16{digits.two[k+4]}}} & double))
+                       ^ {{17{upper.negative[k+4]}}, {16{digits.negative[k+4]}}}) << (2 * k);
             if (k > 0) begin
                 rows[k][2*k-2] = digits.negative[k+3];
             end
@@ -633,6 +638,10 @@ module adaptation_engine #(
     regressor_digits_t regressor_i_cross_digits;
     regressor_digits_t regressor_q_digits;
     regressor_digits_t regressor_q_cross_digits;
+    regressor_digits_t regressor_i_upper;
+    regressor_digits_t regressor_i_cross_upper;
+    regressor_digits_t regressor_q_upper;
+    regressor_digits_t regressor_q_cross_upper;
     logic              regressor_load;
     logic              regressor_clk;
 
@@ -677,6 +686,10 @@ module adaptation_engine #(
             regressor_i_cross_digits <= '0;
             regressor_q_digits       <= '0;
             regressor_q_cross_digits <= '0;
+            regressor_i_upper        <= '0;
+            regressor_i_cross_upper  <= '0;
+            regressor_q_upper        <= '0;
+            regressor_q_cross_upper  <= '0;
         end else begin
             if (gain_valid) begin
                 regressor_odd   <= 1'b0;
@@ -692,6 +705,10 @@ module adaptation_engine #(
             regressor_i_cross_digits <= encode_regressor(regressor_next.x_i);
             regressor_q_digits       <= encode_regressor(regressor_next.x_q);
             regressor_q_cross_digits <= encode_regressor(regressor_next.x_q);
+            regressor_i_upper        <= encode_regressor(regressor_next.x_i);
+            regressor_i_cross_upper  <= encode_regressor(regressor_next.x_i);
+            regressor_q_upper        <= encode_regressor(regressor_next.x_q);
+            regressor_q_cross_upper  <= encode_regressor(regressor_next.x_q);
         end
     end
 
@@ -731,14 +748,14 @@ module adaptation_engine #(
             product_odd     <= regressor_odd;
             product_last    <= regressor_last;
             product_address <= {regressor_pass2, regressor_bin};
-            product_ii_low  <= error_product_low(error_i, regressor_i_digits);
-            product_ii_high <= error_product_high(error_i, regressor_i_digits);
-            product_qq_low  <= error_product_low(error_q, regressor_q_digits);
-            product_qq_high <= error_product_high(error_q, regressor_q_digits);
-            product_qi_low  <= error_product_low(error_q_cross, regressor_i_cross_digits);
-            product_qi_high <= error_product_high(error_q_cross, regressor_i_cross_digits);
-            product_iq_low  <= error_product_low(error_i_cross, regressor_q_cross_digits);
-            product_iq_high <= error_product_high(error_i_cross, regressor_q_cross_digits);
+            product_ii_low  <= error_product_low(error_i, regressor_i_digits, regressor_i_upper);
+            product_ii_high <= error_product_high(error_i, regressor_i_digits, regressor_i_upper);
+            product_qq_low  <= error_product_low(error_q, regressor_q_digits, regressor_q_upper);
+            product_qq_high <= error_product_high(error_q, regressor_q_digits, regressor_q_upper);
+            product_qi_low  <= error_product_low(error_q_cross, regressor_i_cross_digits, regressor_i_cross_upper);
+            product_qi_high <= error_product_high(error_q_cross, regressor_i_cross_digits, regressor_i_cross_upper);
+            product_iq_low  <= error_product_low(error_i_cross, regressor_q_cross_digits, regressor_q_cross_upper);
+            product_iq_high <= error_product_high(error_i_cross, regressor_q_cross_digits, regressor_q_cross_upper);
         end
     end
 
