@@ -253,8 +253,9 @@ module adaptation_engine #(
     // Each multiplier operand is recoded one stage ahead of its product, so
     // a product stage starts with the row select. Equal copies of each
     // operand register keep the fan-out of a select or multiplicand bit to
-    // one product, and the regressor digits have a second copy for the
-    // upper columns of the rows.
+    // one product. The regressor digits have a second copy for the upper
+    // columns of the rows, and the error a second copy for the high half
+    // of each step product.
     typedef struct packed {
         logic [5:0] negative;
         logic [5:0] one;
@@ -583,6 +584,10 @@ module adaptation_engine #(
     logic signed [17:0] error_i_cross;
     logic signed [17:0] error_q;
     logic signed [17:0] error_q_cross;
+    logic signed [17:0] error_i_high;
+    logic signed [17:0] error_i_cross_high;
+    logic signed [17:0] error_q_high;
+    logic signed [17:0] error_q_cross_high;
     logic               error_clk;
 
     logic [65:0] error_rows_i;
@@ -610,17 +615,25 @@ module adaptation_engine #(
 
     always_ff @(posedge error_clk or negedge rst_n) begin
         if (!rst_n) begin
-            error_tag     <= '0;
-            error_i       <= 18'sd0;
-            error_i_cross <= 18'sd0;
-            error_q       <= 18'sd0;
-            error_q_cross <= 18'sd0;
+            error_tag          <= '0;
+            error_i            <= 18'sd0;
+            error_i_cross      <= 18'sd0;
+            error_q            <= 18'sd0;
+            error_q_cross      <= 18'sd0;
+            error_i_high       <= 18'sd0;
+            error_i_cross_high <= 18'sd0;
+            error_q_high       <= 18'sd0;
+            error_q_cross_high <= 18'sd0;
         end else begin
-            error_tag     <= gain_tag;
-            error_i       <= 18'(error_sum_i >>> 12);
-            error_i_cross <= 18'(error_sum_i >>> 12);
-            error_q       <= 18'(error_sum_q >>> 12);
-            error_q_cross <= 18'(error_sum_q >>> 12);
+            error_tag          <= gain_tag;
+            error_i            <= 18'(error_sum_i >>> 12);
+            error_i_cross      <= 18'(error_sum_i >>> 12);
+            error_q            <= 18'(error_sum_q >>> 12);
+            error_q_cross      <= 18'(error_sum_q >>> 12);
+            error_i_high       <= 18'(error_sum_i >>> 12);
+            error_i_cross_high <= 18'(error_sum_i >>> 12);
+            error_q_high       <= 18'(error_sum_q >>> 12);
+            error_q_cross_high <= 18'(error_sum_q >>> 12);
         end
     end
 
@@ -749,13 +762,13 @@ module adaptation_engine #(
             product_last    <= regressor_last;
             product_address <= {regressor_pass2, regressor_bin};
             product_ii_low  <= error_product_low(error_i, regressor_i_digits, regressor_i_upper);
-            product_ii_high <= error_product_high(error_i, regressor_i_digits, regressor_i_upper);
+            product_ii_high <= error_product_high(error_i_high, regressor_i_digits, regressor_i_upper);
             product_qq_low  <= error_product_low(error_q, regressor_q_digits, regressor_q_upper);
-            product_qq_high <= error_product_high(error_q, regressor_q_digits, regressor_q_upper);
+            product_qq_high <= error_product_high(error_q_high, regressor_q_digits, regressor_q_upper);
             product_qi_low  <= error_product_low(error_q_cross, regressor_i_cross_digits, regressor_i_cross_upper);
-            product_qi_high <= error_product_high(error_q_cross, regressor_i_cross_digits, regressor_i_cross_upper);
+            product_qi_high <= error_product_high(error_q_cross_high, regressor_i_cross_digits, regressor_i_cross_upper);
             product_iq_low  <= error_product_low(error_i_cross, regressor_q_cross_digits, regressor_q_cross_upper);
-            product_iq_high <= error_product_high(error_i_cross, regressor_q_cross_digits, regressor_q_cross_upper);
+            product_iq_high <= error_product_high(error_i_cross_high, regressor_q_cross_digits, regressor_q_cross_upper);
         end
     end
 
