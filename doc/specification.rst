@@ -724,8 +724,11 @@ register behind the buffer.
 ~~~~~~~~~~~~
 
 The engine reads the buffer in address order, one word every two cycles, through the
-capture unit's read port, whose data comes two cycles after the request. It sends its
-updates alternately to the even and the odd LUT, one a cycle. Pass 1 reads all 256
+capture unit's read port, whose data comes two cycles after the request. The first
+read is issued on the capture unit's training launch, in the cycle before the engine's
+start pulse, because the products take one stage more than in release 1.2 and every
+LUT write must keep its cycle. It sends its updates alternately to the even and the
+odd LUT, one a cycle. Pass 1 reads all 256
 words. Pass 2 starts at word 2, because words 0 and 1 give no tap 2 or tap 3 update,
 and it takes their regressors from copies kept during pass 1. With TAPS of 3 or 4 a
 training therefore reads 510 words (256 + 254).
@@ -1614,8 +1617,29 @@ below, with the pipeline room that each uses.
 =================== ========================================= ==========================
 Unit                Stage added or restructured               Room used
 =================== ========================================= ==========================
-to be filled
+u_actuator          gain select, partial products (16x7 and   two of its three pad
+                    16x8), their sum and the complex terms,   cycles; the output
+                    four stages where there were two          register loads at E + 23
+u_envelope          at most two CORDIC iterations a stage,    none, the bin still comes
+                    iteration 0 taken from the absolute       six cycles after the
+                    values                                    input strobe
+u_window            ramp coefficient held in one copy for I   none
+                    and one for Q
+u_adaptation        radix-4 products with the operands        the capture buffer read
+                    recoded a stage ahead, and a step sum     starts one cycle earlier,
+                    stage between the products and the shift  in the cycle of the
+                                                              training start
+u_update_even/odd   the forwarded sum formed in the fetch     none, the loop keeps its
+                    cycle, and one saturating add with a      four cycles
+                    carry-select upper byte on the SRAM word
+u_config            the LUT read word enters the reply        none
+                    through one AND-OR level with a
+                    registered select
 =================== ========================================= ==========================
+
+Every port A read edge, every port B read and write edge and every reply keep the
+cycles of release 1.2, which make lut-trace compares access by access with that
+release's RTL over the testbench's runs (section 11).
 
 13 Limitations
 --------------
