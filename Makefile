@@ -1225,7 +1225,8 @@ SIGNOFF_JOBS = $(shell echo $$(( $(THREADS) / 2 > 1 ? $(THREADS) / 2 : 1 )))
 OWN_CHECKS := check-cells-final check-final check-final-bad check-scan check-scan-bad \
               check-xprop check-xprop-bad check-views check-views-bad clock-latency \
               clock-latency-bad gating-share gating-share-bad prove-gated prove-gated-bad \
-              bench-long bench-grade bench-grade-bad
+              bench-long bench-grade bench-grade-bad lut-trace lut-trace-bad read-lag-bad \
+              capture-branches capture-branches-bad auto-pairs auto-pairs-bad
 
 .PHONY: signoff
 signoff: $(RELEASE_GDS) $(VIEWS_OUT)
