@@ -567,10 +567,14 @@ prove-mutant-cuts-bad:
 # 1.0 from reset, side by side. Only exit 0 is a proof; exit 2 is no answer.
 # The capture unit and the configuration unit change their function in
 # release 1.2, so their proofs stand at release 1.1 (commit fcf0137) only.
+# Release 2.0 moves cycles inside the actuator, the adaptation engine and the
+# LUT update unit (the actuator's output register, the engine's first buffer
+# read and step stage, the update unit's held sum), so their ports differ from
+# release 1.0 and their proofs stand at release 1.2; the LUT access trace
+# compares the block with release 1.2 instead.
 RELEASE_1_0   := 6075fe6
 GATED_DIR     := $(BUILD)/gated
-GATED_MODULES ?= lut_update_unit lut_ram adaptation_engine window_unit envelope_unit \
-                 actuator_unit reference_delay status_unit feedback_fifo
+GATED_MODULES ?= lut_ram window_unit envelope_unit reference_delay status_unit feedback_fifo
 
 GATED_OPTIONS_config_unit   := --drop-golden slot_phase --drop-gated slot_onehot
 GATED_OPTIONS_lut_ram       := --reset none

@@ -11,7 +11,9 @@ from pathlib import Path
 
 INSTANCE = re.compile(r"^ (\S+) (\\\S+ |\S+) \((.*?)\);$", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
-BUFFER = re.compile(r"^sg13g2_buf_(\d+)$")
+# Repair strings scan paths through buffers, delay cells and inverter pairs
+BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate4sd\d_\d|inv_\d+)$")
+PLAIN_BUFFER = re.compile(r"^sg13g2_buf_(\d+)$")
 
 
 def plain(name):
@@ -50,7 +52,8 @@ class Netlist:
                 if pin == "SCD":
                     found.append(name)
                 else:
-                    pending.append(self.instances[name]["pins"]["X"])
+                    pins = self.instances[name]["pins"]
+                    pending.append(pins["X"] if "X" in pins else pins["Y"])
         return found
 
     def chain(self, index):
@@ -137,10 +140,10 @@ def main():
 
     for chain in args.invert:
         name = netlist.drivers.get(f"scan_out[{chain}]")
-        if name is None or not BUFFER.match(netlist.instances[name]["cell"]):
+        if name is None or not PLAIN_BUFFER.match(netlist.instances[name]["cell"]):
             sys.exit(f"netlist_faults: scan_out[{chain}] is not driven by a buffer")
         instance = netlist.instances[name]
-        instance["cell"] = BUFFER.sub(r"sg13g2_inv_\1", instance["cell"])
+        instance["cell"] = PLAIN_BUFFER.sub(r"sg13g2_inv_\1", instance["cell"])
         instance["pins"]["Y"] = instance["pins"].pop("X")
         netlist.edits[name] = instance
         print(f"chain {chain}: {name} at scan_out[{chain}] made an inverter")
