@@ -1,18 +1,94 @@
 # Jessheim-DPD
 
 Jessheim-DPD is the two-chain transmit window and adaptive predistorter of a TV
-white-space radio, a flat block `jessheim_dpd` on IHP SG13G2 at 133 MHz with eight
-SRAMs. Each chain windows symbol edges, bins each sample's magnitude with a vectoring
+white-space radio, a flat block `jessheim_dpd` on IHP SG13G2 with eight SRAMs, laid
+out once and run at two speed grades, 133 MHz for 6 MHz channels and 177.333 MHz for
+8 MHz channels. Each chain windows symbol edges, bins each sample's magnitude with a vectoring
 CORDIC and applies a four-tap memory polynomial whose gains are trained by per-bin LMS
 from a shared observation receiver. The specification is doc/specification.rst, the
 ports and registers doc/interface.rst, the review table doc/design_review.rst and the
 hand-off notes doc/integration.rst.
 
-![Routed layout of release 1.2 (run r12), drawn by make route-picture](doc/layout.png)
+![Routed layout of release 2.0 (run r14), drawn by make route-picture](doc/layout.png)
+
+## Release 2.0
+
+Release 2.0 adds the 177.333 MHz speed grade for 8 MHz channels (clk 5.639 ns,
+fb_clk 22.556 ns, scan shift still 25 MHz) beside the 133 MHz grade for 6 MHz
+channels, on one layout. The chip picks the grade by its PLL. The function at the
+ports, cycle by cycle, is release 1.2's, so the locked testbench, the slot schedule,
+the latencies, the STATUS timing and every LUT access edge are unchanged
+(specification, sections 12.1 and 12.2; design review rows DS-1 to DS-5).
+
+What changed from release 1.2:
+
+- Constraints. Each grade's periods and setup uncertainty are set once, in
+  constraints/grade_133.sdc and grade_177.sdc, and func.sdc derives its bounds from
+  them. The layout is built at 177.333 MHz, which binds every setup path of the
+  133 MHz grade too (specification, section 12.3).
+- RTL. The stages of the table in specification section 12.7: the actuator's
+  products in four stages within its pad cycles, the CORDIC at two iterations a
+  stage within its six cycles, the adaptation engine's radix-4 products with a step
+  stage paid for by a buffer read one cycle earlier, a faster forward-and-add cycle
+  in the LUT update loop, and a preselected reply word in the configuration unit.
+  `make lut-trace` finds every LUT access (edge, LUT, port, address, word) of the 13
+  LUT runs equal to release 1.2's RTL.
+- Layout. The full flow again (release 1.2 was an ECO; its stage stays at its
+  commit): release 1.2's outline, macro places, power grid and pins, and a new clock
+  tree. The abstract's pins and shapes are unchanged; only its antenna figures
+  changed.
+- Sign-off. signoff/jessheim_dpd.toml judges the layout at 133 MHz and
+  signoff/jessheim_dpd_177.toml at 177.333 MHz, with design_177.json (design.json
+  with the grade's clocks, `make design-grades`), so its bench runs at 5.639 ns.
+  `make signoff` runs both side by side.
+- Views. Timing models and constraints of func for each grade at slow, typical and
+  fast (jessheim_dpd_<corner>.lib and jessheim_dpd_177_<corner>.lib), shift once
+  (integration notes, section 12.3).
+
+The trial of the release 1.2 RTL at 177.333 MHz (run r13, runs/r13_trial_177.rst)
+placed with 665 failing endpoints, worst -0.953 ns in the actuator's products; the
+release 2.0 RTL places at -0.826 ns (two endpoints of the configuration unit's reply
+word) and -0.49 ns into the capture unit's CORDIC, and the SRAM read paths, which
+gain the 1.0 ns lead after the tree, at -0.64 ns.
+
+Run r14 is `signoff run signoff/jessheim_dpd.toml --record` and
+`signoff run signoff/jessheim_dpd_177.toml --record` on the layout that
+`make gds views THREADS=8` built from commit @@COMMIT@@ in the project's build folder
+(not a clean checkout). The 133 MHz configuration ended **@@A_VERDICT@@**, and the
+177.333 MHz configuration **@@B_VERDICT@@**. Excerpts of both are in
+signoff/reports/r14_run.txt. No run with the release bars was made on a clean
+checkout of a release commit, so release 2.0 is not released.
+
+Figures of run r14 against release 1.2 (run r12):
+
+| Quantity | Release 1.2 (r12) | 133 MHz (r14) | 177.333 MHz (r14) |
+|---|---|---|---|
+| Registers, clock gates | 9,002, 177 | @@A:registers:,@@, 177 | same layout |
+| Cells, synthesis (sign-off count) | 52,625 | @@A:synth_cells:,@@ | same |
+| Cell area after layout | 1,107,056 um2 | @@A:cell_area_um2:,@@ um2 | same |
+| Utilization | 56.17 % | @@A:utilisation_pct:.2f@@ % | same |
+| Setup, func, slow | +0.565 ns | @@A:setup_slack_func_slow_1p08V_125C_ns:+.3f@@ ns | @@B:setup_slack_func_slow_1p08V_125C_ns:+.3f@@ ns |
+| Setup, func, fast | | @@A:setup_slack_func_fast_1p32V_m40C_ns:+.3f@@ ns | @@B:setup_slack_func_fast_1p32V_m40C_ns:+.3f@@ ns |
+| Hold, func, slow / fast | +0.083 ns (worst) | @@A:hold_slack_func_slow_1p08V_125C_ns:+.3f@@ / @@A:hold_slack_func_fast_1p32V_m40C_ns:+.3f@@ ns | @@B:hold_slack_func_slow_1p08V_125C_ns:+.3f@@ / @@B:hold_slack_func_fast_1p32V_m40C_ns:+.3f@@ ns |
+| Setup, shift, slow / fast | | @@A:setup_slack_shift_slow_1p08V_125C_ns:+.3f@@ / @@A:setup_slack_shift_fast_1p32V_m40C_ns:+.3f@@ ns | @@B:setup_slack_shift_slow_1p08V_125C_ns:+.3f@@ / @@B:setup_slack_shift_fast_1p32V_m40C_ns:+.3f@@ ns |
+| Hold, shift, slow / fast | | @@A:hold_slack_shift_slow_1p08V_125C_ns:+.3f@@ / @@A:hold_slack_shift_fast_1p32V_m40C_ns:+.3f@@ ns | @@B:hold_slack_shift_slow_1p08V_125C_ns:+.3f@@ / @@B:hold_slack_shift_fast_1p32V_m40C_ns:+.3f@@ ns |
+@@INTERFACES@@
+| Mean clock latency at slow, clk / fb_clk (r06: 2.224 / 0.857) | 2.216 / 0.881 ns | 2.210 / 0.983 ns (clock-latency) | same |
+| clk register arrival spread at slow | 0.418 ns | 0.213 ns (2.108 to 2.321) | same |
+| Port registers, clk / fb_clk mean at slow (r06: 2.243 / 0.857) | 2.249 / 0.837 ns | 2.217 / 0.900 ns | same |
+| SRAM lead, least at slow / fast | 1.076 / 0.458 ns | 1.017 / 0.425 ns (clock-latency) | same |
+| Hold buffers | 1,689, 1.40 % | 1,263, 0.98 % (check-final) | same |
+| Power, clock network | 59.3 mW, 11.5 mW (workload) | @@A:power_mw:.1f@@ mW, @@A:clock_power_mw:.1f@@ mW (workload) | @@B:power_mw:.1f@@ mW, @@B:clock_power_mw:.1f@@ mW (training run) |
+| Static IR drop, worst rail, chip's feed points | 0.091 % | @@A:ir_drop_pct:.3f@@ % | @@B:ir_drop_pct:.3f@@ % |
+| Coverage, lines / branches | 99.3 / 98.9 % | @@A:lines_percent:.1f@@ / @@A:branches_percent:.1f@@ % | @@B:lines_percent:.1f@@ / @@B:branches_percent:.1f@@ % |
+| Mutants, all / control | 28 of 30, 20 of 20 | @@A:mutants_percent:.0f@@ %, @@A:control_mutants_percent:.0f@@ % | @@B_MUTANTS@@ |
+| Bench runs | 12 of 12 | 12 of 12 at 7.519 ns | 11 of 12 at 5.639 ns (workload listed); 12 of 12 by bench-grade |
 
 ## Release 1.2
 
-Release 1.2 is commit 7cf052b. It realigns the capture unit's pairing after a drift
+Release 1.2 is commit 7cf052b. Its ECO stage and the make targets named below
+(`make eco`, `eco-start`, `eco-patch`, `frozen-config`) are in the tree of that
+commit. It realigns the capture unit's pairing after a drift
 between fb_clk and clk, which release 1.1 only reported (second plan review, case 2,
 and design review rows DE-1 to DE-8). Each chain calibrates a lag L of 5 to 8 cycles
 from the majority of its first eight pairs after a core reset; eight pairs in a row
@@ -130,35 +206,32 @@ and corner. The integration notes describe each view and what it leaves out.
 
 ## Targets and results
 
-The table gives the specification's targets against run r12 (release 1.2, commit
-7cf052b, r12b) and the project's own checks of that run.
+The table gives the specification's targets against run r14 (commit @@COMMIT@@) at each
+grade, on the one layout, with the project's own checks of that layout.
 
-| Target | Specification | Measured (r12) |
-|---|---|---|
-| Clock, core | 133 MHz (7.519 ns) | setup slack +0.565 ns, worst over both modes and three corners |
-| Hold, every mode, slow and fast | no negative slack | +0.083 ns (func, fast); shift +0.083 ns at fast |
-| Sample interval | 4 cycles a chain | 4 (workload run) |
-| Training, 256 pairs | at most 1,040 cycles | 1,034 (workload run) |
-| Realignment up to 100 ppm | every recorded pair within three cycles of L, no DRIFT ending, no slip, one skip or discard a realignment | drift_track at +-20 and +-100 ppm over three whole samples: 6 realignments each, read lag error at most 3, true lag error at most 2.842 cycles, no DRIFT, no slip (bench-long) |
-| Cells | planned 63,314 (trial synthesis); size limit 64,000 | 50,946 logic cells (52,625 with buffers and ties) |
-| Outline | die area at most 3,242,400 um2, frozen at RTL freeze | 3,242,324 um2, 56.17 % after the ECO |
-| Frozen layout | no start cell moved or removed outside the listed exceptions; ports, pins, pin order and outline kept | 1,166 cells added, 566 removed (excepted), 0 resized, 0 moved, 2,682 nets rerouted (frozen) |
-| Clock gating throughout | no group of four or more flops with one load condition keeps a hold multiplexer, outside the named exceptions | 173 group gates and 4 unit gates; 85.7 % of clk flops behind a gate; 0 groups outside the exceptions (gating-share) |
-| Clock latency of release 1.0 | clk, fb_clk and port registers within 0.1 ns of r06 at slow | clk 2.216 ns (2.224), fb_clk 0.881 ns (0.857), port registers 2.249 ns (2.243) and 0.837 ns (0.857) (clock-latency) |
-| SRAM clock lead (DR-7) | about 1.0 ns at slow, at least 0.4 ns at fast | least 1.076 / 0.458 ns (clock-latency) |
-| Hold buffers | under 8 % of cell area | 1.40 % (1,689 buffers, check-final) |
-| Static IR drop | at most 3 % per rail | 0.084 % VDD, 0.091 % VSS at the chip's feed points; 0.083 % VDD, 0.091 % VSS fed along every TopMetal1 strap (ir-ideal) |
-| Power, workload activity | below release 1.0 (85.4 mW, 17.8 mW clock) | 59.3 mW, 11.5 mW of it in the clock network |
-| Coverage of the bench | 90 % of lines and branches | 99.3 % lines, 98.9 % branches |
-| Mutants | 85 % of 30 over all modules, 70 % of 20 in control logic | 28 of 30, 20 of 20 |
-| Crossings | every crossing listed and of its scheme | 207 crossings in func, all passed |
-| Routing, DRC, LVS | clean, Metal1 to Metal5 for signals | pass, pass, pass; 0 router violations |
-| Record | main figures within 2 % of runs/signoff.csv | 22 of 22 within bounds |
-| Hand-off views | rebuilt equal to the committed abstract and models | 7 of 7 equal, the abstract unchanged from release 1.1; models within 20 ps of flat timing in func and shift (check-views) |
-| Equivalence | the final netlist against the new synthesis, and the patch | 9,002 of 9,002 registers and 94 of 94 outputs proved equal to the release 1.2 synthesis (equiv); the patched start netlist proved equal to the new synthesis register by register (eco-patch) |
-| Scan shift, 16 chains | every chain shifts | 16 of 16 pass (check-scan) |
-| Four-state after reset | no control output unknown | 10 of 10 outputs known (check-xprop) |
-| Approved cells only | no cell outside the list | pass on the final netlist (signoff/reports/approved_cells_r12.txt) |
+| Target | Specification | 133 MHz (r14) | 177.333 MHz (r14) |
+|---|---|---|---|
+| Clock, core | 7.519 ns / 5.639 ns | setup +@@A:setup_slack_ns:.3f@@ ns, worst of both modes and three corners | setup +@@B:setup_slack_ns:.3f@@ ns |
+| Hold, every mode, slow and fast | no negative slack | +@@A:hold_slack_ns:.3f@@ ns | +@@B:hold_slack_ns:.3f@@ ns |
+| Sample interval | 4 cycles a chain | @@A:bench_sample_interval_cycles:.0f@@ (workload run) | 4 (bench-grade workload; the locked workload run slips, listed) |
+| Training, 256 pairs | at most 1,040 cycles | @@A:bench_train_cycles:.0f@@ (workload run) | 1,034 (bench-grade workload) |
+| Function at the ports | release 1.2's, cycle by cycle, every LUT access edge kept | 13 of 13 LUT runs equal to release 1.2 access by access (lut-trace); 12 of 12 bench runs | 11 of 12 bench runs at 5.639 ns, the workload listed; 12 of 12 with the feedback at the grade's rate (bench-grade) |
+| Realignment up to 100 ppm | as release 1.2 | 11 of 11 long runs pass (bench-long) | cycle-counted, same RTL |
+| Outline | die at most 3,242,400 um2, frozen | @@A:die_area_um2:,@@ um2, @@A:utilisation_pct:.2f@@ % | same layout |
+| Clock gating throughout | no group of four or more flops with one load condition on a hold multiplexer outside the exceptions | 85.8 % of clk flops behind a gate, 0 groups outside the exceptions (gating-share) | same |
+| Clock latency of release 1.0 (DS-3) | clk, fb_clk and port registers within 0.1 ns of r06 at slow | clk 2.210 ns (2.224), port registers 2.217 ns (2.243) and 0.900 ns (0.857); **fb_clk 0.983 ns (0.857), missed by 0.026 ns** (clock-latency) | same |
+| clk register arrival spread | at most 0.22 ns at slow | 0.213 ns | same |
+| SRAM clock lead | about 1.0 ns at slow, at least 0.4 ns at fast | least 1.017 / 0.425 ns | same |
+| Hold buffers | under 8 % of cell area | 0.98 % (1,263, check-final) | same |
+| Static IR drop | at most 3 % per rail | @@A:ir_drop_pct:.3f@@ % (workload) | @@B:ir_drop_pct:.3f@@ % (training run at 5.639 ns) |
+| Power (DS-2) | below 85.4 mW at 133 MHz; reported at 177.333 MHz | @@A:power_mw:.1f@@ mW, @@A:clock_power_mw:.1f@@ mW clock (workload) | @@B:power_mw:.1f@@ mW, @@B:clock_power_mw:.1f@@ mW clock (training run) |
+| Coverage | 90 % of lines and branches | @@A:lines_percent:.1f@@ / @@A:branches_percent:.1f@@ % | @@B:lines_percent:.1f@@ / @@B:branches_percent:.1f@@ % |
+| Mutants | 85 % of 30, 70 % of 20 in control | @@A:mutants_percent:.0f@@ %, @@A:control_mutants_percent:.0f@@ % | @@B_MUTANTS@@ |
+| Routing, DRC, LVS | clean, Metal1 to Metal5 for signals | @@A_LAYOUT@@ | same layout |
+| Hand-off views | rebuilt equal to the committed abstract and models | @@A_REBUILT@@; models within 20 ps of flat timing at slow and fast (check-views) | models of the grade within 20 ps (check-views) |
+| Scan shift, 16 chains | every chain shifts | 16 of 16 (check-scan) | same |
+| Four-state after reset | no control output unknown | pass (check-xprop) | same |
+| SRAM cycle time (DS-4) | an assumption of the grade | not checkable by sign-off | unchecked: 0.25 ns over the nominal 5.39 ns read at slow |
 
 ## RTL freeze
 
@@ -167,7 +240,9 @@ commit and the outline fixed with it are given in the table below. One change fo
 the freeze, for design review VR-1 (commit d155649), and brought the count to 63,573
 cells. Release 1.1 changed the RTL for clock gating throughout, and release 1.2 for
 realigned pairing (second plan review, case 2), each giving its reason in the
-specification, section 1.3. The floorplan uses the frozen outline, and the limits
+specification, section 1.3. Release 2.0 adds pipeline stages for the 177.333 MHz
+grade without changing the function at the ports (specification, section 12.7),
+which brings the registers to 10,026. The floorplan uses the frozen outline, and the limits
 hold it as a goal.
 
 | Quantity | Value at freeze |
@@ -190,16 +265,24 @@ cache folder of your choice.
   layout and floorplan checks, equivalence and the early sign-off run.
 - `make signoff` builds the routed layout, the GDS and the views from a clean
   checkout, runs the project's own checks (below) with their bad inputs, and then
-  the whole sign-off. `SIGNOFF_ARGS=--record` writes the run's figures to
-  runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars.
-- `make eco views` builds the release 1.2 layout, its GDS and the hand-off views
-  alone: `eco-start` rebuilds the routed release 1.1 database from commit fcf0137
-  and checks its DEF digest, `eco-patch` computes the patch, and the ECO stages
-  apply, place, route, time and repair it. `make route` runs the full flow of the
-  current RTL, and `RELEASE_LAYOUT=build/pnr` makes the views, the own checks and
-  `make signoff` read that layout in place of the ECO's.
-- `make frozen-config` writes signoff/jessheim_dpd.frozen.toml, the frozen check's
-  start and exceptions, from the ECO's list of removed cells.
+  the sign-off of both grades side by side (signoff/jessheim_dpd.toml at 133 MHz,
+  signoff/jessheim_dpd_177.toml at 177.333 MHz, each with half the threads).
+  `SIGNOFF_ARGS=--record` writes the runs' figures to runs/signoff.csv, and
+  `SIGNOFF_ARGS=--release` applies the release bars.
+- `make route` runs the full flow at the grade `GRADE` (177 by default, the one the
+  release is laid out at), `make views` writes the hand-off views of both grades,
+  and `make failing-endpoints` lists the setup endpoints of a stage below
+  `FAILING_THRESHOLD`, grouped by register pair.
+- `make bench-177` runs the bench at 5.639 ns through the 177.333 MHz configuration.
+  `make design-grades` writes design_177.json from design.json and
+  constraints/grade_177.sdc, and `design-grades-check` (with its bad input) checks
+  that the committed file is current.
+- `make lut-trace` compares every LUT access of 13 runs with release 1.2's RTL
+  (`lut-trace-bad`: each write one edge late). `make capture-branches` runs the
+  capture unit's own testbench through the four branches that the top-level bench
+  misses, `make auto-pairs` checks automatic captures for a passed-over pair,
+  `make read-lag-bad` shows the drift run's lag checks failing on two damaged RTL
+  copies, each with a bad input. `make relock-counts` is a listed miss (below).
 - `make bench-long` runs the long forms of the pairing runs (tb/long_runs.txt:
   three whole samples of drift at +-20 and +-100 ppm, and the rest), outside CI;
   `make signoff` runs it.
@@ -225,13 +308,6 @@ cache folder of your choice.
   IR check feeds each rail (the crossings of the chip's TopMetal2 straps with the
   block's TopMetal1 straps, integration notes, section 3.3), from the routed DEF
   (`FEED_DEF=` names another).
-- `make eco-patch` computes the functional ECO patch from the start layout's
-  netlist (`START_NETLIST`, build/eco/start/final.v) to the new synthesis netlist
-  and writes build/eco/patch/patch.json with a report beside it. Every register,
-  reset, clock gate enable, SRAM input and output port is compared by function, and
-  the start netlist with the patch applied must be proved equal to the new netlist
-  register by register before the patch is written. `make eco-patch-bad` shows that
-  proof fail on the patch with one reconnect left out.
 
 The project's own checks cover what the sign-off command does not: `check-scan`
 (scan shift through all 16 chains of the routed netlist), `check-xprop` (no control
@@ -247,14 +323,16 @@ the SRAM lead and the slack of the clock gate enables, and `gating-share` the fl
 behind clock gates per unit and the groups that still hold through a multiplexer.
 Both fail on a netlist with an open clock pin, and `gating-share` also on a flop
 behind three gates and on a group of four or more holding flops outside the
-registers that stay ungated (`clock-latency-bad`, `gating-share-bad`). The ECO's
-own checks fail on their damaged inputs too: `eco-start-bad` (a changed start
-digest), `eco-patch-bad` (a patch without one reconnect, whose equivalence proof
-fails) and `eco-apply-bad` (a wrong scan stitch around a retired flop).
+registers that stay ungated (`clock-latency-bad`, `gating-share-bad`). The new tests above and `bench-grade` join the own checks of `make signoff`.
 
 ## Closed and open
 
-Closed in release 1.2: realignment of the capture pairing after a drift, a slip, a
+Closed in release 2.0: the 177.333 MHz grade on the release 1.2 function with
+every LUT access edge kept (design review DS-1 to DS-5), the clk register arrival
+spread back to 0.213 ns, and tests of the four capture-unit branches that the
+testbench never reached (capture-branches), of automatic captures for a passed-over
+pair (auto-pairs) and of the drift run's read-lag check on bad inputs
+(read-lag-bad). Closed in release 1.2: realignment of the capture pairing after a drift, a slip, a
 feedback reset or a change of chain (second plan review, case 2; design review DE-1
 to DE-8), made as a functional ECO with a frozen check against the rebuilt release
 1.1 database; the IR figure taken at the chip's assumed feed points; and the five
@@ -267,6 +345,45 @@ check, the planned size given as measured, and the clock figures for integration
 
 Open:
 
+- The 177.333 MHz configuration is not signed off. The locked testbench's workload
+  run sets fb_clk to 30.075 ns, the 133 MHz grade's rate, so at 5.639 ns the feedback
+  brings 0.75 samples a slot, its captures end SLIP and its trainings fail, on the
+  RTL and on the netlists. The testbench is locked for this release, so the run stays
+  in as a listed miss (signoff/pending: bench, gatesim, and mutants, whose draw needs
+  every run to pass). `make bench-grade` stands in: the same twelve runs at 5.639 ns,
+  with the workload's feedback at four clk periods, all pass, and `bench-grade-bad`
+  shows the locked rate failing with SLIP. The power and IR checks of that
+  configuration take the training run, which transmits on both chains with captures
+  and trainings throughout, not the workload.
+- No run with the release bars was made: r14 ran the sign-off command with
+  --record on the project's build of commit @@COMMIT@@, not `make signoff` on a clean
+  checkout of a release commit. The own checks ran in that build too, one target at
+  a time, not inside `make signoff`.
+- `make relock-counts` fails on the RTL and is a listed miss. After a slip that left a
+  run count at 8, a pop in the cycle right after the lock pop still reads the stale
+  count, so a lock does not clear the counts in time (specification, section 4.2.2
+  says every lock clears both). The function is kept as release 1.2's, as release
+  2.0 requires; `relock-counts-fixed` passes on a copy that ignores the counts in the
+  cycle after a lock. It was not shown to be reachable from the ports.
+- The placed design is not within 5 % of 5.639 ns on every path: two endpoints of
+  the configuration unit's reply word (-0.826 ns, placement-dependent between -0.6
+  and +0.35 ns in other placements) and the capture unit's CORDIC input (-0.49 ns).
+  Repair after the tree closes both (setup +0.138 ns in the flow after routing).
+- The actuator, the adaptation engine and the LUT update unit move cycles inside
+  the block, so they are no longer proved equal to release 1.0 (make prove-gated now
+  proves the other six); the block is compared with release 1.2 only by simulation
+  (lut-trace, the bench), not by a proof. The LUT update unit's held sum relies on
+  requests to one LUT coming at least two cycles apart (specification, section 3.5),
+  the capture buffers' read registers reload one cycle earlier in a training, which
+  no test covers with a host capture read during a training, and the capture unit's
+  training launch reaches the engine's gate enables without a register.
+- The SRAM cycle time at 177.333 MHz (port B and the single-port macros accessed
+  on consecutive edges 5.639 ns apart, 0.25 ns over the nominal 5.39 ns read at slow)
+  is an assumption of the grade that no check sees (design review DS-4).
+- The automatic-capture check (auto-pairs) starts its window exactly at the capture
+  unit's start cycle with no margin, and in every passing run the window was empty;
+  the LUT trace binds to the names of the LUT instances and fails to build if they
+  change.
 - Two mutants survive the sign-off draw on the release 1.2 RTL (28 of 30 and 20 of 20 caught), the
   window's mutants 1 and 14 below. Three survived the draw on the release 1.1 RTL: in the window, `prev_i` without reset (mutant 1) and
   the suffix gate's enable stuck at 1 (mutant 14), and in the capture unit
@@ -284,27 +401,17 @@ Open:
   the first text of specification section 4.2.4, which gave 3.1 cycles and no pair
   four cycles off at 1,500 ppm, fail at 3.14 and 4.004 cycles with a band of 0.1
   cycle; the text now counts the band, and the tests stay as listed misses.
-- The testbench never reaches four branches of the capture unit that the
-  specification defines: a skip with fewer than two references queued (a slip), a
-  pop with an empty queue, a capture ending FIFO_FULL, and the pairing state's
-  default. Realignment times are judged only to the STATUS poll (about 200 cycles
-  idle, 6 while a capture waits), automatic captures are not checked for a passed-over
-  pair, and the check of the lag error that the design reads in the drift run was not
-  seen to fail on a bad input.
-- The 28 new flops behind the ECO's four clock gates arrive up to 0.33 ns after the
-  clk mean at slow (2.544 ns), which raises the clk register arrival spread to 0.418
-  ns (0.218 ns in release 1.1); setup and hold are met with it. The ECO placement is
-  not timing-driven, and global-route overflow against the adjusted capacity is
-  accepted only where every such edge still has free tracks (flow notes, section
-  12.4). The new flops made scan chain 9 the longest at 601 flops (580 to 601).
 - Groups of one to three flops that share a load condition keep their hold
   multiplexer (194 flops), and so do the port registers, the status output
   registers and the FIFO and queue pointers, by rule (specification, section 5.6).
 - The fb_clk tree is built by the layout flow around the FIFO entry gates, because
   the tree builder made it 0.3 ns later than release 1.0 (flow notes, section 7.2).
-  The gated flops of fb_clk arrive 57 ps after the free ones at slow.
-- Hold repair takes 1,689 hold buffers (1.40 % of cell area), against 639 in
-  release 1.0, for the wider clk arrival spread of the gated releases.
+  In release 2.0 its gated flops came out at 0.987 ns before the free branch was
+  padded, so the fb_clk register mean is 0.983 ns at slow, 0.126 ns after release
+  1.0's 0.857 ns, and misses the 0.1 ns target by 0.026 ns (clock-latency, run r14;
+  listed in signoff/pending). The fb_clk port registers are at 0.900 ns. The tree
+  was not rebuilt for lack of time; a root buffer nearer the FIFO entry gates is the
+  next attempt.
 - The two loop gain registers, which reset to a nonzero value, keep their gates open
   while the core reset is low, so that the locked testbench, which starts in reset,
   sees that value (integration notes, section 10).
@@ -315,14 +422,6 @@ Open:
   the block's assumption (section 3.3). The chip has not confirmed that grid, the
   feed points' phase along the straps was not varied, and the TopVia2 cut at each
   point is counted as the chip's.
-- runs/signoff.csv in the release commit came from a sign-off run with --record and
-  the figure-producing checks only, on the same layout as the full record run r12a,
-  which ended SIGNOFF PASS later and wrote an identical file
-  (runs/r11_eco_release_1_2.rst).
-- The release bars were applied in the same run as the own checks (`make signoff
-  SIGNOFF_ARGS=--release`, r12b), not in a second sign-off run after a plain
-  `make signoff`; r12a is the plain run, with --record, on the commit before the
-  record.
 - The views check compares the worst path of each interface, not each port, and
   does not time the typical models. With a real driver on scan_en the shift models
   read it up to 0.15 ns later than the netlist, and scan_en must stay 1.49 ns after
