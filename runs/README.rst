@@ -147,6 +147,15 @@ SRAMs. A record of each run stands beside this table.
      - 1 track at global route
      - 0 (router)
      - 1,154,450
+   * - r14a, r14b
+     - 0703853
+     - GDS at 177.333 MHz; sign-off of both grades with record, SIGNOFF FAIL
+     - +2.109 (133 MHz), +0.286 (177.333 MHz) (sign-off)
+     - 0
+     - +0.091 (sign-off, fast)
+     - 2 tracks at global route, with free tracks
+     - 0 (router and DRC deck)
+     - 1,173,743
 
 r01 is recorded in ``r01_trial_synthesis.rst``, r02 and r03, which are one pass of
 the layout, in ``r02_first_pass.rst``, r04 in ``r04_netlist_names.rst``, r05 in
@@ -154,5 +163,6 @@ the layout, in ``r02_first_pass.rst``, r04 in ``r04_netlist_names.rst``, r05 in
 ``r06_release.rst``, r07 to r10, the register-group clock gating and release
 1.1, in ``r07_register_gating.rst``, and r11 and r12, the functional ECO and release
 1.2, in ``r11_eco_release_1_2.rst``, and r13, the trial of the 177.333 MHz grade,
-in ``r13_trial_177.rst``. The full
+in ``r13_trial_177.rst``, and r14, release 2.0 at both grades, in
+``r14_release_2_0.rst``. The full
 sign-off runs are recorded in ``signoff.csv``, which the sign-off command writes.

@@ -53,9 +53,9 @@ gain the 1.0 ns lead after the tree, at -0.64 ns.
 
 Run r14 is `signoff run signoff/jessheim_dpd.toml --record` and
 `signoff run signoff/jessheim_dpd_177.toml --record` on the layout that
-`make gds views THREADS=8` built from commit @@COMMIT@@ in the project's build folder
-(not a clean checkout). The 133 MHz configuration ended **@@A_VERDICT@@**, and the
-177.333 MHz configuration **@@B_VERDICT@@**. Excerpts of both are in
+`make gds views THREADS=8` built from commit 0703853 in the project's build folder
+(not a clean checkout). The 133 MHz configuration ended **SIGNOFF FAIL, with 28 checks passed and two failed: electrical on the rst_n port buffer and clocks on two fb_clk pins at 157 ps of slew against 150 ps at typical**, and the
+177.333 MHz configuration **SIGNOFF FAIL, with 23 passed, the same two failures, coverage and goals failed and bench, mutants and gatesim open, all on the locked workload run at 5.639 ns (coverage and goals were added to the pending list after the run)**. Excerpts of both are in
 signoff/reports/r14_run.txt. No run with the release bars was made on a clean
 checkout of a release commit, so release 2.0 is not released.
 
@@ -63,25 +63,30 @@ Figures of run r14 against release 1.2 (run r12):
 
 | Quantity | Release 1.2 (r12) | 133 MHz (r14) | 177.333 MHz (r14) |
 |---|---|---|---|
-| Registers, clock gates | 9,002, 177 | @@A:registers:,@@, 177 | same layout |
-| Cells, synthesis (sign-off count) | 52,625 | @@A:synth_cells:,@@ | same |
-| Cell area after layout | 1,107,056 um2 | @@A:cell_area_um2:,@@ um2 | same |
-| Utilization | 56.17 % | @@A:utilisation_pct:.2f@@ % | same |
-| Setup, func, slow | +0.565 ns | @@A:setup_slack_func_slow_1p08V_125C_ns:+.3f@@ ns | @@B:setup_slack_func_slow_1p08V_125C_ns:+.3f@@ ns |
-| Setup, func, fast | | @@A:setup_slack_func_fast_1p32V_m40C_ns:+.3f@@ ns | @@B:setup_slack_func_fast_1p32V_m40C_ns:+.3f@@ ns |
-| Hold, func, slow / fast | +0.083 ns (worst) | @@A:hold_slack_func_slow_1p08V_125C_ns:+.3f@@ / @@A:hold_slack_func_fast_1p32V_m40C_ns:+.3f@@ ns | @@B:hold_slack_func_slow_1p08V_125C_ns:+.3f@@ / @@B:hold_slack_func_fast_1p32V_m40C_ns:+.3f@@ ns |
-| Setup, shift, slow / fast | | @@A:setup_slack_shift_slow_1p08V_125C_ns:+.3f@@ / @@A:setup_slack_shift_fast_1p32V_m40C_ns:+.3f@@ ns | @@B:setup_slack_shift_slow_1p08V_125C_ns:+.3f@@ / @@B:setup_slack_shift_fast_1p32V_m40C_ns:+.3f@@ ns |
-| Hold, shift, slow / fast | | @@A:hold_slack_shift_slow_1p08V_125C_ns:+.3f@@ / @@A:hold_slack_shift_fast_1p32V_m40C_ns:+.3f@@ ns | @@B:hold_slack_shift_slow_1p08V_125C_ns:+.3f@@ / @@B:hold_slack_shift_fast_1p32V_m40C_ns:+.3f@@ ns |
-@@INTERFACES@@
+| Registers, clock gates | 9,002, 177 | 10,026, 177 | same layout |
+| Cells, synthesis (sign-off count) | 52,625 | 52,802 | same |
+| Cell area after layout | 1,107,056 um2 | 1,173,743 um2 | same |
+| Utilization | 56.17 % | 58.27 % | same |
+| Setup, func, slow | +0.565 ns | +2.109 ns | +0.286 ns |
+| Setup, func, fast | | +2.844 ns | +1.021 ns |
+| Hold, func, slow / fast | +0.083 ns (worst) | +0.317 / +0.091 ns | +0.317 / +0.091 ns |
+| Setup, shift, slow / fast | | +27.329 / +28.236 ns | +27.329 / +28.236 ns |
+| Hold, shift, slow / fast | | +0.317 / +0.091 ns | +0.317 / +0.091 ns |
+| Least slack, modem input, setup at slow / hold at fast | | +2.411 / +0.168 ns | +0.588 / +0.168 ns |
+| Least slack, status output, setup at slow / hold at fast | | +3.210 / +0.179 ns | +1.387 / +0.179 ns |
+| Least slack, DAC output, setup at slow / hold at fast | | +2.286 / +0.187 ns | +0.463 / +0.187 ns |
+| Least slack, feedback input, setup at slow / hold at fast | | +14.697 / +0.145 ns | +7.404 / +0.145 ns |
+| Least slack, scan input, shift, setup at slow / hold at fast | | +27.477 / +0.119 ns | +27.477 / +0.119 ns |
+| Least slack, scan output, shift, setup at slow / hold at fast | | +27.329 / +0.195 ns | +27.329 / +0.195 ns |
 | Mean clock latency at slow, clk / fb_clk (r06: 2.224 / 0.857) | 2.216 / 0.881 ns | 2.210 / 0.983 ns (clock-latency) | same |
 | clk register arrival spread at slow | 0.418 ns | 0.213 ns (2.108 to 2.321) | same |
 | Port registers, clk / fb_clk mean at slow (r06: 2.243 / 0.857) | 2.249 / 0.837 ns | 2.217 / 0.900 ns | same |
 | SRAM lead, least at slow / fast | 1.076 / 0.458 ns | 1.017 / 0.425 ns (clock-latency) | same |
 | Hold buffers | 1,689, 1.40 % | 1,263, 0.98 % (check-final) | same |
-| Power, clock network | 59.3 mW, 11.5 mW (workload) | @@A:power_mw:.1f@@ mW, @@A:clock_power_mw:.1f@@ mW (workload) | @@B:power_mw:.1f@@ mW, @@B:clock_power_mw:.1f@@ mW (training run) |
-| Static IR drop, worst rail, chip's feed points | 0.091 % | @@A:ir_drop_pct:.3f@@ % | @@B:ir_drop_pct:.3f@@ % |
-| Coverage, lines / branches | 99.3 / 98.9 % | @@A:lines_percent:.1f@@ / @@A:branches_percent:.1f@@ % | @@B:lines_percent:.1f@@ / @@B:branches_percent:.1f@@ % |
-| Mutants, all / control | 28 of 30, 20 of 20 | @@A:mutants_percent:.0f@@ %, @@A:control_mutants_percent:.0f@@ % | @@B_MUTANTS@@ |
+| Power, clock network | 59.3 mW, 11.5 mW (workload) | 68.8 mW, 13.5 mW (workload) | 74.2 mW, 16.9 mW (training run) |
+| Static IR drop, worst rail, chip's feed points | 0.091 % | 0.145 % | 0.194 % |
+| Coverage, lines / branches | 99.3 / 98.9 % | 99.4 / 98.9 % | not measured (the workload run fails; pending) |
+| Mutants, all / control | 28 of 30, 20 of 20 | 93 %, 100 % | not judged (open, the workload run fails) |
 | Bench runs | 12 of 12 | 12 of 12 at 7.519 ns | 11 of 12 at 5.639 ns (workload listed); 12 of 12 by bench-grade |
 
 ## Release 1.2
@@ -206,29 +211,29 @@ and corner. The integration notes describe each view and what it leaves out.
 
 ## Targets and results
 
-The table gives the specification's targets against run r14 (commit @@COMMIT@@) at each
+The table gives the specification's targets against run r14 (commit 0703853) at each
 grade, on the one layout, with the project's own checks of that layout.
 
 | Target | Specification | 133 MHz (r14) | 177.333 MHz (r14) |
 |---|---|---|---|
-| Clock, core | 7.519 ns / 5.639 ns | setup +@@A:setup_slack_ns:.3f@@ ns, worst of both modes and three corners | setup +@@B:setup_slack_ns:.3f@@ ns |
-| Hold, every mode, slow and fast | no negative slack | +@@A:hold_slack_ns:.3f@@ ns | +@@B:hold_slack_ns:.3f@@ ns |
-| Sample interval | 4 cycles a chain | @@A:bench_sample_interval_cycles:.0f@@ (workload run) | 4 (bench-grade workload; the locked workload run slips, listed) |
-| Training, 256 pairs | at most 1,040 cycles | @@A:bench_train_cycles:.0f@@ (workload run) | 1,034 (bench-grade workload) |
+| Clock, core | 7.519 ns / 5.639 ns | setup +2.109 ns, worst of both modes and three corners | setup +0.286 ns |
+| Hold, every mode, slow and fast | no negative slack | +0.091 ns | +0.091 ns |
+| Sample interval | 4 cycles a chain | 4 (workload run) | 4 (bench-grade workload; the locked workload run slips, listed) |
+| Training, 256 pairs | at most 1,040 cycles | 1034 (workload run) | 1,034 (bench-grade workload) |
 | Function at the ports | release 1.2's, cycle by cycle, every LUT access edge kept | 13 of 13 LUT runs equal to release 1.2 access by access (lut-trace); 12 of 12 bench runs | 11 of 12 bench runs at 5.639 ns, the workload listed; 12 of 12 with the feedback at the grade's rate (bench-grade) |
 | Realignment up to 100 ppm | as release 1.2 | 11 of 11 long runs pass (bench-long) | cycle-counted, same RTL |
-| Outline | die at most 3,242,400 um2, frozen | @@A:die_area_um2:,@@ um2, @@A:utilisation_pct:.2f@@ % | same layout |
+| Outline | die at most 3,242,400 um2, frozen | 3,242,324 um2, 58.27 % | same layout |
 | Clock gating throughout | no group of four or more flops with one load condition on a hold multiplexer outside the exceptions | 85.8 % of clk flops behind a gate, 0 groups outside the exceptions (gating-share) | same |
 | Clock latency of release 1.0 (DS-3) | clk, fb_clk and port registers within 0.1 ns of r06 at slow | clk 2.210 ns (2.224), port registers 2.217 ns (2.243) and 0.900 ns (0.857); **fb_clk 0.983 ns (0.857), missed by 0.026 ns** (clock-latency) | same |
 | clk register arrival spread | at most 0.22 ns at slow | 0.213 ns | same |
 | SRAM clock lead | about 1.0 ns at slow, at least 0.4 ns at fast | least 1.017 / 0.425 ns | same |
 | Hold buffers | under 8 % of cell area | 0.98 % (1,263, check-final) | same |
-| Static IR drop | at most 3 % per rail | @@A:ir_drop_pct:.3f@@ % (workload) | @@B:ir_drop_pct:.3f@@ % (training run at 5.639 ns) |
-| Power (DS-2) | below 85.4 mW at 133 MHz; reported at 177.333 MHz | @@A:power_mw:.1f@@ mW, @@A:clock_power_mw:.1f@@ mW clock (workload) | @@B:power_mw:.1f@@ mW, @@B:clock_power_mw:.1f@@ mW clock (training run) |
-| Coverage | 90 % of lines and branches | @@A:lines_percent:.1f@@ / @@A:branches_percent:.1f@@ % | @@B:lines_percent:.1f@@ / @@B:branches_percent:.1f@@ % |
-| Mutants | 85 % of 30, 70 % of 20 in control | @@A:mutants_percent:.0f@@ %, @@A:control_mutants_percent:.0f@@ % | @@B_MUTANTS@@ |
-| Routing, DRC, LVS | clean, Metal1 to Metal5 for signals | @@A_LAYOUT@@ | same layout |
-| Hand-off views | rebuilt equal to the committed abstract and models | @@A_REBUILT@@; models within 20 ps of flat timing at slow and fast (check-views) | models of the grade within 20 ps (check-views) |
+| Static IR drop | at most 3 % per rail | 0.145 % (workload) | 0.194 % (training run at 5.639 ns) |
+| Power (DS-2) | below 85.4 mW at 133 MHz; reported at 177.333 MHz | 68.8 mW, 13.5 mW clock (workload) | 74.2 mW, 16.9 mW clock (training run) |
+| Coverage | 90 % of lines and branches | 99.4 / 98.9 % | not measured (the workload run fails; pending) |
+| Mutants | 85 % of 30, 70 % of 20 in control | 93 %, 100 % | not judged (open, the workload run fails) |
+| Routing, DRC, LVS | clean, Metal1 to Metal5 for signals | pass, pass, pass; 0 router violations, 0 DRC violations | same layout |
+| Hand-off views | rebuilt equal to the committed abstract and models | 10 of 10 equal; models within 20 ps of flat timing at slow and fast (check-views) | models of the grade within 20 ps (check-views) |
 | Scan shift, 16 chains | every chain shifts | 16 of 16 (check-scan) | same |
 | Four-state after reset | no control output unknown | pass (check-xprop) | same |
 | SRAM cycle time (DS-4) | an assumption of the grade | not checkable by sign-off | unchecked: 0.25 ns over the nominal 5.39 ns read at slow |
@@ -355,8 +360,14 @@ Open:
   shows the locked rate failing with SLIP. The power and IR checks of that
   configuration take the training run, which transmits on both chains with captures
   and trainings throughout, not the workload.
+- The electrical check of both configurations fails on one item: rst_n meets the
+  feedback FIFO's reset AND gate with no buffer between, because the repair after
+  the clock tree rebuffered the port net and left the gate on the pin
+  (signoff/pending). A scripted ECO on the routed database that puts the port
+  buffer back, or a repair that keeps the port buffers, is the next step; neither
+  was run.
 - No run with the release bars was made: r14 ran the sign-off command with
-  --record on the project's build of commit @@COMMIT@@, not `make signoff` on a clean
+  --record on the project's build of commit 0703853, not `make signoff` on a clean
   checkout of a release commit. The own checks ran in that build too, one target at
   a time, not inside `make signoff`.
 - `make relock-counts` fails on the RTL and is a listed miss. After a slip that left a
