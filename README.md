@@ -360,6 +360,11 @@ Open:
   shows the locked rate failing with SLIP. The power and IR checks of that
   configuration take the training run, which transmits on both chains with captures
   and trainings throughout, not the workload.
+- The clocks check of both configurations fails on slew: two fb_clk pins
+  (u_feedback_fifo.u_write_reset.meta and its neighbour) see 157.42 ps at typical
+  against 150 ps, on the padded free branch of the hand-built fb_clk tree
+  (signoff/pending). Upsizing that branch's last buffer in the same scripted ECO is
+  the next step.
 - The electrical check of both configurations fails on one item: rst_n meets the
   feedback FIFO's reset AND gate with no buffer between, because the repair after
   the clock tree rebuffered the port net and left the gate on the pin
