@@ -123,7 +123,7 @@ $(NETLIST): $(STAMPS)/synth.sha
 # STAGE.def there. A stage is redone when its script, the common flow files,
 # the constraints, the library views or the DEF of the stage before it change.
 LAYOUT_STAGES ?= floorplan macros pins scan_swap pdn place scan_stitch detail_place
-ROUTE_STAGES  ?= cts repair shift_hold global_route detail_route finish
+ROUTE_STAGES  ?= cts repair shift_hold global_route detail_route finish eco
 PLACED        ?= $(lastword $(LAYOUT_STAGES))
 PNR_DIR       := $(BUILD)/pnr
 FLOW_COMMON   := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) $(ROUTE_STAGES:%=flow/%.tcl) flow/views%.tcl \

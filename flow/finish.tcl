@@ -1,5 +1,5 @@
 # ==============================================================================
-#  finish.tcl                 antennas, fill, routed timing and final views
+#  finish.tcl                     antennas, fill and routed timing
 # ==============================================================================
 
 source flow/common.tcl
@@ -46,13 +46,11 @@ foreach net {VDD VSS} {
 }
 
 # ------------------------------------------------------------------------------
-#  Final views
+#  Stage database
 # ------------------------------------------------------------------------------
-# The views are written before extraction, which drops the router's patches.
+# The database is written before extraction, which drops the router's
+# patches. The ECO stage after this one writes the final views.
 save_stage finish
-write_def $result_dir/final.def
-write_db $result_dir/final.odb
-write_verilog $result_dir/final.v
 
 # ------------------------------------------------------------------------------
 #  Routed timing
