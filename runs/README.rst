@@ -156,6 +156,15 @@ SRAMs. A record of each run stands beside this table.
      - 2 tracks at global route, with free tracks
      - 0 (router and DRC deck)
      - 1,173,743
+   * - r15a to r15e
+     - a74f3e2, 94be30c, 88f7edb
+     - ECO stage on the routed database; sign-off of both grades with record: 133 MHz SIGNOFF PASS, 177.333 MHz SIGNOFF OPEN
+     - +2.109 (133 MHz), +0.286 (177.333 MHz) (sign-off)
+     - 0
+     - +0.090 (sign-off, fast)
+     - none in the ECO's incremental route
+     - 0 (router and DRC deck)
+     - 1,173,795
 
 r01 is recorded in ``r01_trial_synthesis.rst``, r02 and r03, which are one pass of
 the layout, in ``r02_first_pass.rst``, r04 in ``r04_netlist_names.rst``, r05 in
@@ -163,6 +172,7 @@ the layout, in ``r02_first_pass.rst``, r04 in ``r04_netlist_names.rst``, r05 in
 ``r06_release.rst``, r07 to r10, the register-group clock gating and release
 1.1, in ``r07_register_gating.rst``, and r11 and r12, the functional ECO and release
 1.2, in ``r11_eco_release_1_2.rst``, and r13, the trial of the 177.333 MHz grade,
-in ``r13_trial_177.rst``, and r14, release 2.0 at both grades, in
-``r14_release_2_0.rst``. The full
+in ``r13_trial_177.rst``, r14, release 2.0 at both grades, in
+``r14_release_2_0.rst``, and r15, its ECO stage and sign-off runs, in
+``r15_eco_release_2_0.rst``. The full
 sign-off runs are recorded in ``signoff.csv``, which the sign-off command writes.

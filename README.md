@@ -9,7 +9,7 @@ from a shared observation receiver. The specification is doc/specification.rst, 
 ports and registers doc/interface.rst, the review table doc/design_review.rst and the
 hand-off notes doc/integration.rst.
 
-![Routed layout of release 2.0 (run r14), drawn by make route-picture](doc/layout.png)
+![Routed layout of release 2.0 after the ECO stage (run r15d), drawn by make route-picture](doc/layout.png)
 
 ## Release 2.0
 
@@ -51,13 +51,28 @@ release 2.0 RTL places at -0.826 ns (two endpoints of the configuration unit's r
 word) and -0.49 ns into the capture unit's CORDIC, and the SRAM read paths, which
 gain the 1.0 ns lead after the tree, at -0.64 ns.
 
-Run r14 is `signoff run signoff/jessheim_dpd.toml --record` and
-`signoff run signoff/jessheim_dpd_177.toml --record` on the layout that
-`make gds views THREADS=8` built from commit 0703853 in the project's build folder
-(not a clean checkout). The 133 MHz configuration ended **SIGNOFF FAIL, with 28 checks passed and two failed: electrical on the rst_n port buffer and clocks on two fb_clk pins at 157 ps of slew against 150 ps at typical**, and the
-177.333 MHz configuration **SIGNOFF FAIL, with 23 passed, the same two failures, coverage and goals failed and bench, mutants and gatesim open, all on the locked workload run at 5.639 ns (coverage and goals were added to the pending list after the run)**. Excerpts of both are in
-signoff/reports/r14_run.txt. No run with the release bars was made on a clean
-checkout of a release commit, so release 2.0 is not released.
+The flow's last stage is an ECO on the routed database (flow notes, section 9.4): a
+port buffer on rst_n and scan_mode, whose nets met logic directly, and a leaf buffer
+of its own for the feedback FIFO's write-reset synchronizer, whose two flops hung
+1.15 mm from their fb_clk leaf and saw 157 ps of clock slew at typical (limit 150).
+
+Run r15d (runs/r15_eco_release_2_0.rst) is `signoff run signoff/jessheim_dpd.toml
+-j 6 --record` and the same for `signoff/jessheim_dpd_177.toml`, side by side, on the
+layout built from commit a74f3e2 in the project's build folder; a clean checkout of
+94be30c built the same layout byte for byte (final.def and final.v, run r15c) and
+passed every own check inside `make signoff`. The 133 MHz configuration ended
+**SIGNOFF PASS, 30 checks passed**. The 177.333 MHz configuration ended **SIGNOFF
+OPEN, 25 passed, with bench, coverage, mutants, gatesim and goals open, all on the
+locked workload run at 5.639 ns and all in signoff/pending**; it cannot end SIGNOFF
+PASS while the testbench is locked. Excerpts of both are in
+signoff/reports/r15_run.txt, and runs/signoff.csv holds their record. The release
+run, `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of 88f7edb
+(run r15e), had not finished when this section was written, so release 2.0 is not
+released: no run with the release bars has passed.
+
+Run r14 (runs/r14_release_2_0.rst, signoff/reports/r14_run.txt) judged the layout
+before the ECO stage: SIGNOFF FAIL at both grades on those two items. The figures
+below are those of r14 except where a cell names r15d.
 
 Figures of run r14 against release 1.2 (run r12):
 
@@ -69,18 +84,18 @@ Figures of run r14 against release 1.2 (run r12):
 | Utilization | 56.17 % | 58.27 % | same |
 | Setup, func, slow | +0.565 ns | +2.109 ns | +0.286 ns |
 | Setup, func, fast | | +2.844 ns | +1.021 ns |
-| Hold, func, slow / fast | +0.083 ns (worst) | +0.317 / +0.091 ns | +0.317 / +0.091 ns |
+| Hold, func, slow / fast | +0.083 ns (worst) | +0.317 / +0.091 ns; r15d: +0.317 / +0.090 ns | same as 133 MHz |
 | Setup, shift, slow / fast | | +27.329 / +28.236 ns | +27.329 / +28.236 ns |
 | Hold, shift, slow / fast | | +0.317 / +0.091 ns | +0.317 / +0.091 ns |
 | Least slack, modem input, setup at slow / hold at fast | | +2.411 / +0.168 ns | +0.588 / +0.168 ns |
 | Least slack, status output, setup at slow / hold at fast | | +3.210 / +0.179 ns | +1.387 / +0.179 ns |
 | Least slack, DAC output, setup at slow / hold at fast | | +2.286 / +0.187 ns | +0.463 / +0.187 ns |
-| Least slack, feedback input, setup at slow / hold at fast | | +14.697 / +0.145 ns | +7.404 / +0.145 ns |
+| Least slack, feedback input, setup at slow / hold at fast | | +14.697 / +0.145 ns; r15d: +14.717 / +0.134 ns | +7.404 / +0.145 ns; r15d: +7.424 / +0.134 ns |
 | Least slack, scan input, shift, setup at slow / hold at fast | | +27.477 / +0.119 ns | +27.477 / +0.119 ns |
 | Least slack, scan output, shift, setup at slow / hold at fast | | +27.329 / +0.195 ns | +27.329 / +0.195 ns |
-| Mean clock latency at slow, clk / fb_clk (r06: 2.224 / 0.857) | 2.216 / 0.881 ns | 2.210 / 0.983 ns (clock-latency) | same |
+| Mean clock latency at slow, clk / fb_clk (r06: 2.224 / 0.857) | 2.216 / 0.881 ns | 2.210 / 0.983 ns (clock-latency); r15d: 2.210 / 0.975 ns | same |
 | clk register arrival spread at slow | 0.418 ns | 0.213 ns (2.108 to 2.321) | same |
-| Port registers, clk / fb_clk mean at slow (r06: 2.243 / 0.857) | 2.249 / 0.837 ns | 2.217 / 0.900 ns | same |
+| Port registers, clk / fb_clk mean at slow (r06: 2.243 / 0.857) | 2.249 / 0.837 ns | 2.217 / 0.900 ns; r15d: 2.217 / 0.914 ns | same |
 | SRAM lead, least at slow / fast | 1.076 / 0.458 ns | 1.017 / 0.425 ns (clock-latency) | same |
 | Hold buffers | 1,689, 1.40 % | 1,263, 0.98 % (check-final) | same |
 | Power, clock network | 59.3 mW, 11.5 mW (workload) | 68.8 mW, 13.5 mW (workload) | 74.2 mW, 16.9 mW (training run) |
@@ -211,20 +226,21 @@ and corner. The integration notes describe each view and what it leaves out.
 
 ## Targets and results
 
-The table gives the specification's targets against run r14 (commit 0703853) at each
-grade, on the one layout, with the project's own checks of that layout.
+The table gives the specification's targets against run r15d (the layout of commit
+a74f3e2, equal to that of a clean checkout of 94be30c) at each grade, on the one
+layout, with the project's own checks of that layout (run r15c).
 
-| Target | Specification | 133 MHz (r14) | 177.333 MHz (r14) |
+| Target | Specification | 133 MHz (r15d) | 177.333 MHz (r15d) |
 |---|---|---|---|
 | Clock, core | 7.519 ns / 5.639 ns | setup +2.109 ns, worst of both modes and three corners | setup +0.286 ns |
-| Hold, every mode, slow and fast | no negative slack | +0.091 ns | +0.091 ns |
+| Hold, every mode, slow and fast | no negative slack | +0.090 ns | +0.090 ns |
 | Sample interval | 4 cycles a chain | 4 (workload run) | 4 (bench-grade workload; the locked workload run slips, listed) |
 | Training, 256 pairs | at most 1,040 cycles | 1034 (workload run) | 1,034 (bench-grade workload) |
 | Function at the ports | release 1.2's, cycle by cycle, every LUT access edge kept | 13 of 13 LUT runs equal to release 1.2 access by access (lut-trace); 12 of 12 bench runs | 11 of 12 bench runs at 5.639 ns, the workload listed; 12 of 12 with the feedback at the grade's rate (bench-grade) |
 | Realignment up to 100 ppm | as release 1.2 | 11 of 11 long runs pass (bench-long) | cycle-counted, same RTL |
 | Outline | die at most 3,242,400 um2, frozen | 3,242,324 um2, 58.27 % | same layout |
 | Clock gating throughout | no group of four or more flops with one load condition on a hold multiplexer outside the exceptions | 85.8 % of clk flops behind a gate, 0 groups outside the exceptions (gating-share) | same |
-| Clock latency of release 1.0 (DS-3) | clk, fb_clk and port registers within 0.1 ns of r06 at slow | clk 2.210 ns (2.224), port registers 2.217 ns (2.243) and 0.900 ns (0.857); **fb_clk 0.983 ns (0.857), missed by 0.026 ns** (clock-latency) | same |
+| Clock latency of release 1.0 (DS-3) | clk, fb_clk and port registers within 0.1 ns of r06 at slow | clk 2.210 ns (2.224), port registers 2.217 ns (2.243) and 0.914 ns (0.857); **fb_clk 0.975 ns (0.857), missed by 0.018 ns** after three attempts (clock-latency; pending) | same |
 | clk register arrival spread | at most 0.22 ns at slow | 0.213 ns | same |
 | SRAM clock lead | about 1.0 ns at slow, at least 0.4 ns at fast | least 1.017 / 0.425 ns | same |
 | Hold buffers | under 8 % of cell area | 0.98 % (1,263, check-final) | same |
@@ -233,6 +249,8 @@ grade, on the one layout, with the project's own checks of that layout.
 | Coverage | 90 % of lines and branches | 99.4 / 98.9 % | not measured (the workload run fails; pending) |
 | Mutants | 85 % of 30, 70 % of 20 in control | 93 %, 100 % | not judged (open, the workload run fails) |
 | Routing, DRC, LVS | clean, Metal1 to Metal5 for signals | pass, pass, pass; 0 router violations, 0 DRC violations | same layout |
+| Clock slew, port buffers | sign-off's clocks and electrical checks | pass (worst clock slew 81 ps at typical; every switching port buffered) | pass |
+| Sign-off | SIGNOFF PASS at both grades, and the release bars | SIGNOFF PASS, 30 checks (r15d); release run not finished | SIGNOFF OPEN, 25 passed, the locked workload run's items pending |
 | Hand-off views | rebuilt equal to the committed abstract and models | 10 of 10 equal; models within 20 ps of flat timing at slow and fast (check-views) | models of the grade within 20 ps (check-views) |
 | Scan shift, 16 chains | every chain shifts | 16 of 16 (check-scan) | same |
 | Four-state after reset | no control output unknown | pass (check-xprop) | same |
@@ -337,7 +355,9 @@ every LUT access edge kept (design review DS-1 to DS-5), the clk register arriva
 spread back to 0.213 ns, and tests of the four capture-unit branches that the
 testbench never reached (capture-branches), of automatic captures for a passed-over
 pair (auto-pairs) and of the drift run's read-lag check on bad inputs
-(read-lag-bad). Closed in release 1.2: realignment of the capture pairing after a drift, a slip, a
+(read-lag-bad), and the rst_n port buffer and the fb_clk leaf slew, mended by an ECO
+stage on the routed database, so that the 133 MHz configuration signs off (r15d).
+Closed in release 1.2: realignment of the capture pairing after a drift, a slip, a
 feedback reset or a change of chain (second plan review, case 2; design review DE-1
 to DE-8), made as a functional ECO with a frozen check against the rebuilt release
 1.1 database; the IR figure taken at the chip's assumed feed points; and the five
@@ -360,21 +380,12 @@ Open:
   shows the locked rate failing with SLIP. The power and IR checks of that
   configuration take the training run, which transmits on both chains with captures
   and trainings throughout, not the workload.
-- The clocks check of both configurations fails on slew: two fb_clk pins
-  (u_feedback_fifo.u_write_reset.meta and its neighbour) see 157.42 ps at typical
-  against 150 ps, on the padded free branch of the hand-built fb_clk tree
-  (signoff/pending). Upsizing that branch's last buffer in the same scripted ECO is
-  the next step.
-- The electrical check of both configurations fails on one item: rst_n meets the
-  feedback FIFO's reset AND gate with no buffer between, because the repair after
-  the clock tree rebuffered the port net and left the gate on the pin
-  (signoff/pending). A scripted ECO on the routed database that puts the port
-  buffer back, or a repair that keeps the port buffers, is the next step; neither
-  was run.
-- No run with the release bars was made: r14 ran the sign-off command with
-  --record on the project's build of commit 0703853, not `make signoff` on a clean
-  checkout of a release commit. The own checks ran in that build too, one target at
-  a time, not inside `make signoff`.
+- No run with the release bars has passed. The record run r15d ran the sign-off
+  command on the project's build of a74f3e2, whose layout a clean checkout of 94be30c
+  rebuilt byte for byte with every own check passing (r15c); the release run on a
+  clean checkout of 88f7edb (r15e) had not finished when this was written. The
+  177.333 MHz configuration cannot pass the release bars while its pending items
+  stand.
 - `make relock-counts` fails on the RTL and is a listed miss. After a slip that left a
   run count at 8, a pop in the cycle right after the lock pop still reads the stale
   count, so a lock does not clear the counts in time (specification, section 4.2.2
@@ -422,12 +433,16 @@ Open:
   registers and the FIFO and queue pointers, by rule (specification, section 5.6).
 - The fb_clk tree is built by the layout flow around the FIFO entry gates, because
   the tree builder made it 0.3 ns later than release 1.0 (flow notes, section 7.2).
-  In release 2.0 its gated flops came out at 0.987 ns before the free branch was
-  padded, so the fb_clk register mean is 0.983 ns at slow, 0.126 ns after release
-  1.0's 0.857 ns, and misses the 0.1 ns target by 0.026 ns (clock-latency, run r14;
-  listed in signoff/pending). The fb_clk port registers are at 0.900 ns. The tree
-  was not rebuilt for lack of time; a root buffer nearer the FIFO entry gates is the
-  next attempt.
+  In release 2.0 the fb_clk register mean is 0.975 ns at slow, 0.118 ns after
+  release 1.0's 0.857 ns, and misses the 0.1 ns target of design review DS-3 by
+  0.018 ns (clock-latency on the release layout; listed in signoff/pending). The
+  gated flops are at 0.992 ns and the port registers at 0.914 ns. One
+  sg13g2_buf_16 at the pin drives the eight FIFO entry gates over about 1.8 mm of
+  wire, and that wire sets the gated flops' latency. Three attempts were made: the
+  hand-built tree (0.983 ns, run r14), a second root buffer beside the first taking
+  half of the gates (later, not earlier, by 0.033 ns in the flow's extraction, since
+  each buffer still drives a full-length wire; not kept, run r15), and a leaf of its
+  own for the write-reset synchronizer (0.975 ns, kept, run r15).
 - The two loop gain registers, which reset to a nonzero value, keep their gates open
   while the core reset is low, so that the locked testbench, which starts in reset,
   sees that value (integration notes, section 10).
