@@ -158,7 +158,7 @@ SRAMs. A record of each run stands beside this table.
      - 1,173,743
    * - r15a to r15e
      - a74f3e2, 94be30c, 88f7edb
-     - ECO stage on the routed database; sign-off of both grades with record: 133 MHz SIGNOFF PASS, 177.333 MHz SIGNOFF OPEN
+     - ECO stage on the routed database; sign-off of both grades with record (133 MHz SIGNOFF PASS, 177.333 MHz SIGNOFF OPEN) and release run on a clean checkout (133 MHz SIGNOFF PASS, 177.333 MHz SIGNOFF FAIL on the locked workload run)
      - +2.109 (133 MHz), +0.286 (177.333 MHz) (sign-off)
      - 0
      - +0.090 (sign-off, fast)

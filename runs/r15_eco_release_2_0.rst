@@ -41,7 +41,7 @@ runs of this record are given in the table below.
    * - r15e
      - ``make signoff THREADS=12 SIGNOFF_ARGS=--release`` on a clean checkout of
        88f7edb (the record of r15d and the pending list with it) with an empty build folder
-     - started at 00:28 UTC; not finished when this record was written, so its result is not given here (README, release 2.0)
+     - own checks all passed; 133 MHz: SIGNOFF PASS with the release bars, 31 passed, record 22 of 22 equal; 177.333 MHz: SIGNOFF FAIL, 26 passed, record 20 of 20 equal, with bench, coverage, mutants, gatesim and goals failed (the pending items of the locked workload run, which the release bars do not admit)
 
 The layout that a clean checkout builds is the one of the project's build: final.def
 and final.v of r15c are byte for byte those of r15a.
@@ -217,6 +217,6 @@ A few lines of the reports (signoff/reports/r15_run.txt):
 - The fb_clk latency target of design review DS-3: 0.975 ns against at most 0.957 ns
   (pending, project key).
 - The SRAM cycle time at 177.333 MHz (DS-4), which no check sees.
-- The release run r15e, as stated in the table above.
+- The release bars at 177.333 MHz (r15e), for the pending items above.
 - The fb_clk tree stage still groups distant flops into one leaf; the ECO stage mends
   the result, not the cause.

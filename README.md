@@ -66,9 +66,13 @@ OPEN, 25 passed, with bench, coverage, mutants, gatesim and goals open, all on t
 locked workload run at 5.639 ns and all in signoff/pending**; it cannot end SIGNOFF
 PASS while the testbench is locked. Excerpts of both are in
 signoff/reports/r15_run.txt, and runs/signoff.csv holds their record. The release
-run, `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of 88f7edb
-(run r15e), had not finished when this section was written, so release 2.0 is not
-released: no run with the release bars has passed.
+run r15e, `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of
+88f7edb with an empty build folder, passed every own check and ended **SIGNOFF PASS
+at 133 MHz (31 checks passed, the record 22 of 22 equal)** and **SIGNOFF FAIL at
+177.333 MHz (26 passed; bench, coverage, mutants, gatesim and goals failed on the
+locked workload run, which the release bars do not admit as pending)**. Release 2.0
+is therefore released at 133 MHz only, on commit 88f7edb; the 177.333 MHz grade is
+built, timed and signed off in every check but those of the locked workload run.
 
 Run r14 (runs/r14_release_2_0.rst, signoff/reports/r14_run.txt) judged the layout
 before the ECO stage: SIGNOFF FAIL at both grades on those two items. The figures
@@ -250,7 +254,7 @@ layout, with the project's own checks of that layout (run r15c).
 | Mutants | 85 % of 30, 70 % of 20 in control | 93 %, 100 % | not judged (open, the workload run fails) |
 | Routing, DRC, LVS | clean, Metal1 to Metal5 for signals | pass, pass, pass; 0 router violations, 0 DRC violations | same layout |
 | Clock slew, port buffers | sign-off's clocks and electrical checks | pass (worst clock slew 81 ps at typical; every switching port buffered) | pass |
-| Sign-off | SIGNOFF PASS at both grades, and the release bars | SIGNOFF PASS, 30 checks (r15d); release run not finished | SIGNOFF OPEN, 25 passed, the locked workload run's items pending |
+| Sign-off | SIGNOFF PASS at both grades, and the release bars | SIGNOFF PASS, 30 checks (r15d); SIGNOFF PASS with the release bars, 31 checks, on a clean checkout of 88f7edb (r15e) | SIGNOFF OPEN, 25 passed, the locked workload run's items pending (r15d); SIGNOFF FAIL with the release bars on those items (r15e) |
 | Hand-off views | rebuilt equal to the committed abstract and models | 10 of 10 equal; models within 20 ps of flat timing at slow and fast (check-views) | models of the grade within 20 ps (check-views) |
 | Scan shift, 16 chains | every chain shifts | 16 of 16 (check-scan) | same |
 | Four-state after reset | no control output unknown | pass (check-xprop) | same |
@@ -380,12 +384,8 @@ Open:
   shows the locked rate failing with SLIP. The power and IR checks of that
   configuration take the training run, which transmits on both chains with captures
   and trainings throughout, not the workload.
-- No run with the release bars has passed. The record run r15d ran the sign-off
-  command on the project's build of a74f3e2, whose layout a clean checkout of 94be30c
-  rebuilt byte for byte with every own check passing (r15c); the release run on a
-  clean checkout of 88f7edb (r15e) had not finished when this was written. The
-  177.333 MHz configuration cannot pass the release bars while its pending items
-  stand.
+- The 177.333 MHz configuration fails the release bars (run r15e) on the pending
+  items of the locked workload run, so release 2.0 is released at 133 MHz only.
 - `make relock-counts` fails on the RTL and is a listed miss. After a slip that left a
   run count at 8, a pop in the cycle right after the lock pop still reads the stale
   count, so a lock does not clear the counts in time (specification, section 4.2.2
