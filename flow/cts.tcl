@@ -259,6 +259,14 @@ dict for {gate pins} $fb_gates {
 }
 set free_driver [add_buffer $fb_root_buffer fb_clock_free $pin_x $pin_y $fb_net]
 add_leaves $fb_leaf_buffer fb_clock_free_leaf $fb_free [[$free_driver findITerm X] getNet]
+
+# The two trunks from the pin are each about 2 mm long, and their wire, not
+# their pins, sets most of the delay to the gates (flow notes, section 7.2).
+# Wider wire lowers their resistance.
+create_ndr -name fb_clock_trunk -width $fb_trunk_width -spacing $fb_trunk_spacing
+foreach trunk [list $fb_root $free_driver] {
+  assign_ndr -ndr fb_clock_trunk -net [[[$trunk findITerm X] getNet] getName]
+}
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 

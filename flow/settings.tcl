@@ -232,6 +232,10 @@ set fb_leaf_buffer      sg13g2_buf_8
 set fb_cluster_size     8
 set fb_skew_tolerance   0.03
 set fb_latency_aim      0.84
+# The trunks from the pin to the entry gates and to the free leaves are
+# routed at three times the width and twice the spacing on Metal3 to Metal5.
+set fb_trunk_width      {Metal3:Metal5 *3}
+set fb_trunk_spacing    {Metal3:Metal5 *2}
 
 # ------------------------------------------------------------------------------
 #  Repair after the tree
