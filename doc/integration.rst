@@ -300,8 +300,8 @@ fb_clk   30.075 ns (33.25 MHz) 40 ns    feedback port registers and FIFO write s
 ======== ===================== ======== ============================================
 
 The insertion delay of each clock from its pin, on the routed and extracted block,
-is given in the table below (``make clock-latency``, ECO layout of release 1.2, the
-layout of run r11). Each figure
+is given in the table below (``make clock-latency``, the release 2.0 layout, run
+r16a). It is the same at both grades, since they share the layout. Each figure
 is the latency of the rising edge at the clock pins, midway between early and late,
 with the block's derates. The chip balances its own tree to the register figures.
 
@@ -309,27 +309,27 @@ with the block's derates. The chip balances its own tree to the register figures
 Clock    Corner       Registers: least / mean / most    SRAM clock pins: least / mean
                                                         / most
 ======== ============ ================================= ==============================
-clk      slow         2.126 / 2.216 / 2.544 ns          1.016 / 1.090 / 1.140 ns
-clk      typical      1.354 / 1.433 / 1.612 ns          0.637 / 0.699 / 0.747 ns
-clk      fast         0.903 / 0.972 / 1.068 ns          0.424 / 0.473 / 0.514 ns
-fb_clk   slow         0.822 / 0.881 / 0.904 ns          no SRAM
-fb_clk   typical      0.558 / 0.587 / 0.600 ns          no SRAM
-fb_clk   fast         0.401 / 0.408 / 0.414 ns          no SRAM          no SRAM
+clk      slow         2.105 / 2.206 / 2.293 ns          1.009 / 1.089 / 1.144 ns
+clk      typical      1.333 / 1.415 / 1.479 ns          0.633 / 0.698 / 0.752 ns
+clk      fast         0.892 / 0.957 / 1.016 ns          0.422 / 0.473 / 0.518 ns
+fb_clk   slow         0.474 / 0.905 / 0.936 ns          no SRAM
+fb_clk   typical      0.299 / 0.590 / 0.609 ns          no SRAM
+fb_clk   fast         0.197 / 0.401 / 0.414 ns          no SRAM
 ======== ============ ================================= ==============================
 
 Release 1.0 gave a register mean of 2.224 ns on clk and 0.857 ns on fb_clk at slow
-(run r06), and the chip may stay balanced to those figures, since releases 1.1 and
-1.2 hold each mean, and that of the port registers, within 0.1 ns of them. The port
-registers read 2.249 ns on clk (2.243 ns in releases 1.0 and 1.1) and 0.837 ns on
-fb_clk (0.857 and 0.836 ns) at slow. The SRAMs are clocked at least 1.07 ns ahead of
-the register mean at slow and 0.45 ns at fast. The timing models give the same
-latency as their clock tree path arcs. Of the 8,768 clk flops, 7,510 are behind a
+(run r06), and the chip may stay balanced to those figures, since releases 1.1, 1.2
+and 2.0 hold each mean, and that of the port registers, within 0.1 ns of them. In
+release 2.0 the port registers read 2.215 ns on clk (2.243 ns in release 1.0) and
+0.833 ns on fb_clk (0.857 ns) at slow. The SRAMs are clocked at least 1.06 ns ahead
+of the register mean at slow and 0.44 ns at fast. The timing models give the same
+latency as their clock tree path arcs. Of the 9,792 clk flops, 8,397 are behind a
 clock gate, and 192 of the 234 fb_clk flops. The fb_clk tree is built by the layout
-flow around the eight FIFO entry gates, so the gated flops there arrive 57 ps after
-the free ones at slow. The 28 new flops behind the four clock gates that release 1.2
-adds arrive up to 0.33 ns after the clk mean at slow, the latest clk arrival of the
-block (2.544 ns), because each gate and the clock buffer after it take the place of
-one leaf buffer.
+flow around the eight FIFO entry gates, so the gated flops there arrive about 0.1 ns
+after the free ones at slow (0.922 against 0.826 ns). The least fb_clk figure is the
+feedback FIFO's write-reset synchronizer, whose two flops sit beside the pin on a
+leaf of their own. Release 1.2's figures, on its ECO layout (run r11), were 2.216
+and 0.881 ns for the register means at slow.
 
 4.2 Resets
 ~~~~~~~~~~
