@@ -165,6 +165,15 @@ SRAMs. A record of each run stands beside this table.
      - none in the ECO's incremental route
      - 0 (router and DRC deck)
      - 1,173,795
+   * - r16a to r16d
+     - ed6fd01, 40df221
+     - wide-wire rule on the two fb_clk trunks, GDS; sign-off of both grades with record (133 MHz SIGNOFF PASS, 177.333 MHz SIGNOFF OPEN) and release run on a clean checkout (133 MHz SIGNOFF PASS, 177.333 MHz SIGNOFF FAIL on the locked workload run)
+     - +2.114 (133 MHz), +0.291 (177.333 MHz) (sign-off)
+     - 0
+     - +0.098 (sign-off, fast)
+     - 0 in the first global route; 1 track on 1 gcell edge after the repair's incremental route, 0 edges short of tracks
+     - 0 (router and DRC deck)
+     - 1,171,019
 
 r01 is recorded in ``r01_trial_synthesis.rst``, r02 and r03, which are one pass of
 the layout, in ``r02_first_pass.rst``, r04 in ``r04_netlist_names.rst``, r05 in
@@ -173,6 +182,7 @@ the layout, in ``r02_first_pass.rst``, r04 in ``r04_netlist_names.rst``, r05 in
 1.1, in ``r07_register_gating.rst``, and r11 and r12, the functional ECO and release
 1.2, in ``r11_eco_release_1_2.rst``, and r13, the trial of the 177.333 MHz grade,
 in ``r13_trial_177.rst``, r14, release 2.0 at both grades, in
-``r14_release_2_0.rst``, and r15, its ECO stage and sign-off runs, in
-``r15_eco_release_2_0.rst``. The full
+``r14_release_2_0.rst``, r15, its ECO stage and sign-off runs, in
+``r15_eco_release_2_0.rst``, and r16, the wide fb_clk trunks and their sign-off
+and release runs, in ``r16_fb_clock_trunks.rst``. The full
 sign-off runs are recorded in ``signoff.csv``, which the sign-off command writes.
