@@ -9,7 +9,7 @@ from a shared observation receiver. The specification is doc/specification.rst, 
 ports and registers doc/interface.rst, the review table doc/design_review.rst and the
 hand-off notes doc/integration.rst.
 
-![Routed layout of release 2.0 after the ECO stage (run r15d), drawn by make route-picture](doc/layout.png)
+![Routed layout of release 2.0 with the wide fb_clk trunks (run r16a, signed off in r16b), drawn by make route-picture](doc/layout.png)
 
 ## Release 2.0
 
@@ -56,54 +56,65 @@ port buffer on rst_n and scan_mode, whose nets met logic directly, and a leaf bu
 of its own for the feedback FIFO's write-reset synchronizer, whose two flops hung
 1.15 mm from their fb_clk leaf and saw 157 ps of clock slew at typical (limit 150).
 
-Run r15d (runs/r15_eco_release_2_0.rst) is `signoff run signoff/jessheim_dpd.toml
--j 6 --record` and the same for `signoff/jessheim_dpd_177.toml`, side by side, on the
-layout built from commit a74f3e2 in the project's build folder; a clean checkout of
-94be30c built the same layout byte for byte (final.def and final.v, run r15c) and
-passed every own check inside `make signoff`. The 133 MHz configuration ended
+The fb_clk tree's two trunks from the pin, to the eight FIFO entry gates and to the
+free leaves, are each about 2 mm of wire, and their resistance set the fb_clk
+latency. The tree stage gives them a wide-wire rule (three times the width, twice the
+spacing, Metal3 to Metal5; flow notes, section 7.2), which took the fb_clk register
+mean at slow from 0.975 to 0.905 ns, within 0.1 ns of release 1.0's 0.857 ns (design
+review DS-3; run r16, runs/r16_fb_clock_trunks.rst).
+
+Run r16b is `signoff run signoff/jessheim_dpd.toml -j 6 --record` and the same for
+`signoff/jessheim_dpd_177.toml`, side by side, on the layout of commit ed6fd01 with
+the views of ad5eb5f, in the project's build folder. The 133 MHz configuration ended
 **SIGNOFF PASS, 30 checks passed**. The 177.333 MHz configuration ended **SIGNOFF
 OPEN, 25 passed, with bench, coverage, mutants, gatesim and goals open, all on the
 locked workload run at 5.639 ns and all in signoff/pending**; it cannot end SIGNOFF
 PASS while the testbench is locked. Excerpts of both are in
-signoff/reports/r15_run.txt, and runs/signoff.csv holds their record. The release
-run r15e, `make signoff THREADS=8 SIGNOFF_ARGS=--release` on a clean checkout of
-88f7edb with an empty build folder, passed every own check and ended **SIGNOFF PASS
-at 133 MHz (31 checks passed, the record 22 of 22 equal)** and **SIGNOFF FAIL at
-177.333 MHz (26 passed; bench, coverage, mutants, gatesim and goals failed on the
-locked workload run, which the release bars do not admit as pending)**. Release 2.0
-is therefore released at 133 MHz only, on commit 88f7edb; the 177.333 MHz grade is
-built, timed and signed off in every check but those of the locked workload run.
+signoff/reports/r16_run.txt, and runs/signoff.csv holds their record (commit
+40df221). The release run r16c, `make signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_ARGS=--release` on a clean checkout of 40df221 with an empty build folder,
+built the same layout byte for byte (final.def and final.v), passed every own check
+and ended **SIGNOFF PASS at 133 MHz (31 checks passed, the record 22 of 22 equal)**
+and **SIGNOFF FAIL at 177.333 MHz (26 passed; bench, coverage, mutants, gatesim and
+goals failed on the locked workload run, which the release bars do not admit as
+pending)**. Release 2.0 is therefore released at 133 MHz only, on commit 40df221; the
+177.333 MHz grade is built, timed and signed off in every check but those of the
+locked workload run.
 
-Run r14 (runs/r14_release_2_0.rst, signoff/reports/r14_run.txt) judged the layout
-before the ECO stage: SIGNOFF FAIL at both grades on those two items. The figures
-below are those of r14 except where a cell names r15d.
+Run r14 (runs/r14_release_2_0.rst) judged the layout before the ECO stage, and run
+r15 (runs/r15_eco_release_2_0.rst) the layout with the ECO stage but without the wide
+trunks. Release 2.0 was first
+released at 133 MHz on commit 88f7edb (run r15e, SIGNOFF PASS with the release bars at
+133 MHz, SIGNOFF FAIL at 177.333 MHz on the locked workload run).
 
-Figures of run r14 against release 1.2 (run r12):
+Figures of run r16 against release 1.2 (run r12); the registers and the synthesis
+count are those of r14, since the RTL has not changed since:
 
-| Quantity | Release 1.2 (r12) | 133 MHz (r14) | 177.333 MHz (r14) |
+| Quantity | Release 1.2 (r12) | 133 MHz (r16) | 177.333 MHz (r16) |
 |---|---|---|---|
 | Registers, clock gates | 9,002, 177 | 10,026, 177 | same layout |
 | Cells, synthesis (sign-off count) | 52,625 | 52,802 | same |
-| Cell area after layout | 1,107,056 um2 | 1,173,743 um2 | same |
-| Utilization | 56.17 % | 58.27 % | same |
-| Setup, func, slow | +0.565 ns | +2.109 ns | +0.286 ns |
-| Setup, func, fast | | +2.844 ns | +1.021 ns |
-| Hold, func, slow / fast | +0.083 ns (worst) | +0.317 / +0.091 ns; r15d: +0.317 / +0.090 ns | same as 133 MHz |
-| Setup, shift, slow / fast | | +27.329 / +28.236 ns | +27.329 / +28.236 ns |
-| Hold, shift, slow / fast | | +0.317 / +0.091 ns | +0.317 / +0.091 ns |
-| Least slack, modem input, setup at slow / hold at fast | | +2.411 / +0.168 ns | +0.588 / +0.168 ns |
-| Least slack, status output, setup at slow / hold at fast | | +3.210 / +0.179 ns | +1.387 / +0.179 ns |
-| Least slack, DAC output, setup at slow / hold at fast | | +2.286 / +0.187 ns | +0.463 / +0.187 ns |
-| Least slack, feedback input, setup at slow / hold at fast | | +14.697 / +0.145 ns; r15d: +14.717 / +0.134 ns | +7.404 / +0.145 ns; r15d: +7.424 / +0.134 ns |
-| Least slack, scan input, shift, setup at slow / hold at fast | | +27.477 / +0.119 ns | +27.477 / +0.119 ns |
-| Least slack, scan output, shift, setup at slow / hold at fast | | +27.329 / +0.195 ns | +27.329 / +0.195 ns |
-| Mean clock latency at slow, clk / fb_clk (r06: 2.224 / 0.857) | 2.216 / 0.881 ns | 2.210 / 0.983 ns (clock-latency); r15d: 2.210 / 0.975 ns | same |
-| clk register arrival spread at slow | 0.418 ns | 0.213 ns (2.108 to 2.321) | same |
-| Port registers, clk / fb_clk mean at slow (r06: 2.243 / 0.857) | 2.249 / 0.837 ns | 2.217 / 0.900 ns; r15d: 2.217 / 0.914 ns | same |
-| SRAM lead, least at slow / fast | 1.076 / 0.458 ns | 1.017 / 0.425 ns (clock-latency) | same |
-| Hold buffers | 1,689, 1.40 % | 1,263, 0.98 % (check-final) | same |
-| Power, clock network | 59.3 mW, 11.5 mW (workload) | 68.8 mW, 13.5 mW (workload) | 74.2 mW, 16.9 mW (training run) |
+| Standard cells, cell area after layout | 1,107,056 um2 | 63,377, 1,171,019 um2 (finish.rpt) | same |
+| Utilization | 56.17 % | 58.19 % | same |
+| Setup, func, slow | +0.565 ns | +2.114 ns | +0.291 ns |
+| Setup, func, fast | | +2.857 ns | +1.034 ns |
+| Hold, func, slow / fast | +0.083 ns (worst) | +0.326 / +0.098 ns | same as 133 MHz |
+| Setup, shift, slow / fast | | +27.391 / +28.165 ns | +27.391 / +28.165 ns |
+| Hold, shift, slow / fast | | +0.326 / +0.098 ns | +0.326 / +0.098 ns |
+| Least slack, modem input, setup at slow / hold at fast | | +2.245 / +0.171 ns | +0.422 / +0.171 ns |
+| Least slack, status output, setup at slow / hold at fast | | +3.195 / +0.186 ns | +1.372 / +0.186 ns |
+| Least slack, DAC output, setup at slow / hold at fast | | +2.301 / +0.175 ns | +0.478 / +0.175 ns |
+| Least slack, feedback input, setup at slow / hold at fast | | +14.735 / +0.126 ns | +7.442 / +0.126 ns |
+| Least slack, scan input, shift, setup at slow / hold at fast | | +27.402 / +0.119 ns | +27.402 / +0.119 ns |
+| Least slack, scan output, shift, setup at slow / hold at fast | | +27.391 / +0.205 ns | +27.391 / +0.205 ns |
+| Mean clock latency at slow, clk / fb_clk (r06: 2.224 / 0.857) | 2.216 / 0.881 ns | 2.206 / 0.905 ns (clock-latency; r15: 2.210 / 0.975 ns) | same |
+| clk register arrival spread at slow | 0.418 ns | 0.188 ns (2.105 to 2.293) | same |
+| Port registers, clk / fb_clk mean at slow (r06: 2.243 / 0.857) | 2.249 / 0.837 ns | 2.215 / 0.833 ns | same |
+| SRAM lead, least at slow / fast | 1.076 / 0.458 ns | 1.063 / 0.439 ns (clock-latency; the SRAMs' least latency is 1.009 / 0.422 ns) | same |
+| Hold buffers | 1,689, 1.40 % | 1,296, 1.01 % (check-final) | same |
+| Power, clock network | 59.3 mW, 11.5 mW (workload) | 68.8 mW, 13.5 mW (workload) | 74.1 mW, 16.9 mW (training run) |
 | Static IR drop, worst rail, chip's feed points | 0.091 % | 0.145 % | 0.194 % |
+| Worst clock slew at typical | | 96.6 ps | 96.6 ps |
 | Coverage, lines / branches | 99.3 / 98.9 % | 99.4 / 98.9 % | not measured (the workload run fails; pending) |
 | Mutants, all / control | 28 of 30, 20 of 20 | 93 %, 100 % | not judged (open, the workload run fails) |
 | Bench runs | 12 of 12 | 12 of 12 at 7.519 ns | 11 of 12 at 5.639 ns (workload listed); 12 of 12 by bench-grade |
@@ -230,31 +241,31 @@ and corner. The integration notes describe each view and what it leaves out.
 
 ## Targets and results
 
-The table gives the specification's targets against run r15d (the layout of commit
-a74f3e2, equal to that of a clean checkout of 94be30c) at each grade, on the one
-layout, with the project's own checks of that layout (run r15c).
+The table gives the specification's targets against run r16b (the layout of commit
+ed6fd01) at each grade, on the one layout, with the project's own checks of that
+layout on a clean checkout of 40df221 (run r16c).
 
-| Target | Specification | 133 MHz (r15d) | 177.333 MHz (r15d) |
+| Target | Specification | 133 MHz (r16b) | 177.333 MHz (r16b) |
 |---|---|---|---|
-| Clock, core | 7.519 ns / 5.639 ns | setup +2.109 ns, worst of both modes and three corners | setup +0.286 ns |
-| Hold, every mode, slow and fast | no negative slack | +0.090 ns | +0.090 ns |
+| Clock, core | 7.519 ns / 5.639 ns | setup +2.114 ns, worst of both modes and three corners | setup +0.291 ns |
+| Hold, every mode, slow and fast | no negative slack | +0.098 ns | +0.098 ns |
 | Sample interval | 4 cycles a chain | 4 (workload run) | 4 (bench-grade workload; the locked workload run slips, listed) |
 | Training, 256 pairs | at most 1,040 cycles | 1034 (workload run) | 1,034 (bench-grade workload) |
 | Function at the ports | release 1.2's, cycle by cycle, every LUT access edge kept | 13 of 13 LUT runs equal to release 1.2 access by access (lut-trace); 12 of 12 bench runs | 11 of 12 bench runs at 5.639 ns, the workload listed; 12 of 12 with the feedback at the grade's rate (bench-grade) |
 | Realignment up to 100 ppm | as release 1.2 | 11 of 11 long runs pass (bench-long) | cycle-counted, same RTL |
-| Outline | die at most 3,242,400 um2, frozen | 3,242,324 um2, 58.27 % | same layout |
+| Outline | die at most 3,242,400 um2, frozen | 3,242,324 um2, 58.19 % | same layout |
 | Clock gating throughout | no group of four or more flops with one load condition on a hold multiplexer outside the exceptions | 85.8 % of clk flops behind a gate, 0 groups outside the exceptions (gating-share) | same |
-| Clock latency of release 1.0 (DS-3) | clk, fb_clk and port registers within 0.1 ns of r06 at slow | clk 2.210 ns (2.224), port registers 2.217 ns (2.243) and 0.914 ns (0.857); **fb_clk 0.975 ns (0.857), missed by 0.018 ns** after three attempts (clock-latency; pending) | same |
-| clk register arrival spread | at most 0.22 ns at slow | 0.213 ns | same |
-| SRAM clock lead | about 1.0 ns at slow, at least 0.4 ns at fast | least 1.017 / 0.425 ns | same |
-| Hold buffers | under 8 % of cell area | 0.98 % (1,263, check-final) | same |
+| Clock latency of release 1.0 (DS-3) | clk, fb_clk and port registers within 0.1 ns of r06 at slow | clk 2.206 ns (2.224), fb_clk 0.905 ns (0.857), port registers 2.215 ns (2.243) and 0.833 ns (0.857) (clock-latency, r16a) | same |
+| clk register arrival spread | at most 0.22 ns at slow | 0.188 ns | same |
+| SRAM clock lead | about 1.0 ns at slow, at least 0.4 ns at fast | least 1.063 / 0.439 ns (clock-latency) | same |
+| Hold buffers | under 8 % of cell area | 1.01 % (1,296, check-final, r16c) | same |
 | Static IR drop | at most 3 % per rail | 0.145 % (workload) | 0.194 % (training run at 5.639 ns) |
-| Power (DS-2) | below 85.4 mW at 133 MHz; reported at 177.333 MHz | 68.8 mW, 13.5 mW clock (workload) | 74.2 mW, 16.9 mW clock (training run) |
+| Power (DS-2) | below 85.4 mW at 133 MHz; reported at 177.333 MHz | 68.8 mW, 13.5 mW clock (workload) | 74.1 mW, 16.9 mW clock (training run) |
 | Coverage | 90 % of lines and branches | 99.4 / 98.9 % | not measured (the workload run fails; pending) |
 | Mutants | 85 % of 30, 70 % of 20 in control | 93 %, 100 % | not judged (open, the workload run fails) |
 | Routing, DRC, LVS | clean, Metal1 to Metal5 for signals | pass, pass, pass; 0 router violations, 0 DRC violations | same layout |
-| Clock slew, port buffers | sign-off's clocks and electrical checks | pass (worst clock slew 81 ps at typical; every switching port buffered) | pass |
-| Sign-off | SIGNOFF PASS at both grades, and the release bars | SIGNOFF PASS, 30 checks (r15d); SIGNOFF PASS with the release bars, 31 checks, on a clean checkout of 88f7edb (r15e) | SIGNOFF OPEN, 25 passed, the locked workload run's items pending (r15d); SIGNOFF FAIL with the release bars on those items (r15e) |
+| Clock slew, port buffers | sign-off's clocks and electrical checks | pass (worst clock slew 97 ps at typical; every switching port buffered) | pass |
+| Sign-off | SIGNOFF PASS at both grades, and the release bars | SIGNOFF PASS, 30 checks (r16b); SIGNOFF PASS with the release bars, 31 checks, on a clean checkout of 40df221 (r16c) | SIGNOFF OPEN, 25 passed, the locked workload run's items pending (r16b); SIGNOFF FAIL with the release bars on those items (r16c) |
 | Hand-off views | rebuilt equal to the committed abstract and models | 10 of 10 equal; models within 20 ps of flat timing at slow and fast (check-views) | models of the grade within 20 ps (check-views) |
 | Scan shift, 16 chains | every chain shifts | 16 of 16 (check-scan) | same |
 | Four-state after reset | no control output unknown | pass (check-xprop) | same |
@@ -360,7 +371,9 @@ spread back to 0.213 ns, and tests of the four capture-unit branches that the
 testbench never reached (capture-branches), of automatic captures for a passed-over
 pair (auto-pairs) and of the drift run's read-lag check on bad inputs
 (read-lag-bad), and the rst_n port buffer and the fb_clk leaf slew, mended by an ECO
-stage on the routed database, so that the 133 MHz configuration signs off (r15d).
+stage on the routed database, so that the 133 MHz configuration signs off (r15d),
+and the fb_clk latency of release 1.0 (design review DS-3), met with wide-wire
+trunks in the tree (0.905 ns at slow, r16).
 Closed in release 1.2: realignment of the capture pairing after a drift, a slip, a
 feedback reset or a change of chain (second plan review, case 2; design review DE-1
 to DE-8), made as a functional ECO with a frozen check against the rebuilt release
@@ -384,7 +397,7 @@ Open:
   shows the locked rate failing with SLIP. The power and IR checks of that
   configuration take the training run, which transmits on both chains with captures
   and trainings throughout, not the workload.
-- The 177.333 MHz configuration fails the release bars (run r15e) on the pending
+- The 177.333 MHz configuration fails the release bars (runs r15e and r16c) on the pending
   items of the locked workload run, so release 2.0 is released at 133 MHz only.
 - `make relock-counts` fails on the RTL and is a listed miss. After a slip that left a
   run count at 8, a pop in the cycle right after the lock pop still reads the stale
@@ -433,16 +446,11 @@ Open:
   registers and the FIFO and queue pointers, by rule (specification, section 5.6).
 - The fb_clk tree is built by the layout flow around the FIFO entry gates, because
   the tree builder made it 0.3 ns later than release 1.0 (flow notes, section 7.2).
-  In release 2.0 the fb_clk register mean is 0.975 ns at slow, 0.118 ns after
-  release 1.0's 0.857 ns, and misses the 0.1 ns target of design review DS-3 by
-  0.018 ns (clock-latency on the release layout; listed in signoff/pending). The
-  gated flops are at 0.992 ns and the port registers at 0.914 ns. One
-  sg13g2_buf_16 at the pin drives the eight FIFO entry gates over about 1.8 mm of
-  wire, and that wire sets the gated flops' latency. Three attempts were made: the
-  hand-built tree (0.983 ns, run r14), a second root buffer beside the first taking
-  half of the gates (later, not earlier, by 0.033 ns in the flow's extraction, since
-  each buffer still drives a full-length wire; not kept, run r15), and a leaf of its
-  own for the write-reset synchronizer (0.975 ns, kept, run r15).
+  Its split of the free flops into leaves takes no account of distance, and the ECO
+  stage gives the one far group of the release layout a leaf of its own; the cause
+  stays in the tree stage. In release 2.0 the two 2 mm trunks from the pin have a
+  wide-wire rule, which brought the fb_clk register mean at slow from 0.975 to
+  0.905 ns (run r16) after three attempts that did not reach the target (run r15).
 - The two loop gain registers, which reset to a nonzero value, keep their gates open
   while the core reset is low, so that the locked testbench, which starts in reset,
   sees that value (integration notes, section 10).
