@@ -1097,6 +1097,63 @@ auto-pairs-bad: $(AUTO_PAIRS_DIR)/passed/obj/bench $(AUTO_PAIRS_RUNS)
 	$(call auto_pairs_runs,$<,$(AUTO_PAIRS_DIR)/passed,bad)
 
 # ------------------------------------------------------------------------------
+#  Host capture reads during trainings
+# ------------------------------------------------------------------------------
+# The testbench with a run in which the host reads the buffer that does not
+# train while a training runs, and the buffer that trains, which must reply
+# BUSY. Each read of the other buffer must return the word read before the
+# training. The same testbench is built on release 1.2's RTL, and every run's
+# replies, outputs and LUT accesses must match it edge for edge. The bad input
+# is a unit whose host reads take the engine's address while it trains, and
+# every run must fail on the read check and differ in its replies.
+#
+# host-reads-auto reads a buffer in the cycle between an automatic capture and
+# its training, which no packet separates. Such a read replies OK with the
+# word of entry 0, in release 1.2 as here, so the target fails on both while
+# their traces stay equal.
+HOST_READS_DIR     := $(BUILD)/host_reads
+HOST_READS_TB      := tests/host_reads/host_reads_tb.sv
+HOST_READS_RUNS    := tests/host_reads/runs.txt
+HOST_READS_AUTO    := tests/host_reads/auto_runs.txt
+HOST_READS_PATCH   := tests/host_reads/read_address_taken.patch
+HOST_READS_COMPARE := tests/host_reads/compare.sh
+HOST_READS_CHECK   := differs from the word read outside the training
+HOST_READS_IN       = $(BENCH_FILES) tb/cell_models.sv $(TRACE_MONITOR) $(HOST_READS_TB)
+
+# Testbench build with the LUT trace monitor and another top: object folder,
+# RTL files
+define host_reads_bench
+	mkdir -p $(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --x-assign unique --x-initial unique --top-module host_reads_tb -j $(TRACE_THREADS) \
+	  --Mdir $(1) -o bench $(BENCH_SRAM_MODELS) tb/cell_models.sv $(2) $(BENCH_FILES) $(TRACE_MONITOR) \
+	  $(HOST_READS_TB) > $(1)/build.log 2>&1 || { grep -m 20 '%Error' $(1)/build.log; exit 1; }
+endef
+
+$(HOST_READS_DIR)/release/obj/bench: $(TRACE_SOURCE)/files.txt $(HOST_READS_IN)
+	$(call host_reads_bench,$(HOST_READS_DIR)/release/obj,$$(cat $(TRACE_SOURCE)/files.txt))
+
+$(HOST_READS_DIR)/current/obj/bench: $(RTL) $(HOST_READS_IN)
+	$(call host_reads_bench,$(HOST_READS_DIR)/current/obj,$(RTL))
+
+$(HOST_READS_DIR)/taken/obj/bench: $(RTL) $(HOST_READS_PATCH) $(HOST_READS_IN)
+	$(call patched_rtl,$(HOST_READS_DIR)/taken,$(HOST_READS_PATCH))
+	$(call host_reads_bench,$(HOST_READS_DIR)/taken/obj,$(addprefix $(HOST_READS_DIR)/taken/,$(RTL)))
+
+.PHONY: host-reads host-reads-bad host-reads-auto
+host-reads: $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_DIR)/current/obj/bench $(HOST_READS_RUNS)
+	@$(HOST_READS_COMPARE) good $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_DIR)/current/obj/bench \
+	  $(HOST_READS_RUNS) $(HOST_READS_DIR)/current/runs $(BENCH_LONG_PERIOD) '$(HOST_READS_CHECK)' $@
+
+host-reads-bad: $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_DIR)/taken/obj/bench $(HOST_READS_RUNS)
+	@$(HOST_READS_COMPARE) bad $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_DIR)/taken/obj/bench \
+	  $(HOST_READS_RUNS) $(HOST_READS_DIR)/taken/runs $(BENCH_LONG_PERIOD) '$(HOST_READS_CHECK)' $@
+
+host-reads-auto: $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_DIR)/current/obj/bench $(HOST_READS_AUTO)
+	@$(HOST_READS_COMPARE) good $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_DIR)/current/obj/bench \
+	  $(HOST_READS_AUTO) $(HOST_READS_DIR)/current/auto_runs $(BENCH_LONG_PERIOD) '$(HOST_READS_CHECK)' $@
+
+# ------------------------------------------------------------------------------
 #  Floorplan and scan targets
 # ------------------------------------------------------------------------------
 # These scripts read the DEF of a stage into a second database, which only
@@ -1230,7 +1287,8 @@ OWN_CHECKS := check-cells-final check-final check-final-bad check-scan check-sca
               check-xprop check-xprop-bad check-views check-views-bad clock-latency \
               clock-latency-bad gating-share gating-share-bad prove-gated prove-gated-bad \
               bench-long bench-grade bench-grade-bad lut-trace lut-trace-bad read-lag-bad \
-              capture-branches capture-branches-bad auto-pairs auto-pairs-bad
+              capture-branches capture-branches-bad auto-pairs auto-pairs-bad host-reads \
+              host-reads-bad
 
 .PHONY: signoff
 signoff: $(RELEASE_GDS) $(VIEWS_OUT)

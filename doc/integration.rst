@@ -582,3 +582,14 @@ with the 5 % derate. The kit gives the macros no minimum cycle time, and their
 Liberty gives only a minimum pulse width of 0.4 ns. The block therefore assumes that
 each macro completes an access within 5.639 ns at the slow corner (specification,
 section 12.4). At 133 MHz the margin is 2.13 ns.
+
+13 Host software
+----------------
+
+A capture buffer must be read with CAPTURE_READ only while automatic mode is
+stopped. In automatic mode the training of a completed capture starts in the next
+cycle, with no packet between them. A read of that buffer accepted in that cycle,
+when STATUS still shows the buffer FULL, replies OK with the word of entry 0 in place
+of the entry asked for. Releases 1.2 and 2.0 behave alike (``make host-reads-auto``,
+a listed miss in the README). Reads in manual mode, including reads of the other
+buffer while a training runs, return their own entry (``make host-reads``).

@@ -321,6 +321,15 @@ cache folder of your choice.
   misses, `make auto-pairs` checks automatic captures for a passed-over pair,
   `make read-lag-bad` shows the drift run's lag checks failing on two damaged RTL
   copies, each with a bad input. `make relock-counts` is a listed miss (below).
+- `make host-reads` sends host CAPTURE_READ packets of the other buffer, about a
+  thousand a run, and of the buffer being trained (which must reply BUSY) while
+  manual trainings run, checks each word against a read outside the training, and
+  requires every reply, output change and LUT access to equal those of release
+  1.2's RTL under the same stimulus (tests/host_reads). `host-reads-bad` shows the
+  read check failing on a copy whose host reads take the engine's address during a
+  training. Both join the own checks of `make signoff`; they were added after the
+  release run r16c and were run on the RTL of that release. `make host-reads-auto`
+  is a listed miss (below).
 - `make bench-long` runs the long forms of the pairing runs (tb/long_runs.txt:
   three whole samples of drift at +-20 and +-100 ppm, and the rest), outside CI;
   `make signoff` runs it.
@@ -399,6 +408,17 @@ Open:
   and trainings throughout, not the workload.
 - The 177.333 MHz configuration fails the release bars (runs r15e and r16c) on the pending
   items of the locked workload run, so release 2.0 is released at 133 MHz only.
+- `make host-reads-auto` fails on the RTL of release 2.0 and of release 1.2 alike,
+  and is a listed miss. In automatic mode a training starts in the cycle after its
+  capture completes, with no packet between them. A CAPTURE_READ of that buffer
+  accepted in that one cycle, when the buffer still reads FULL, reaches the buffer
+  after the adaptation engine has taken it, and replies OK with entry 0's word in
+  place of the entry asked for (9 of 9 reads that met that cycle in the run). The
+  busy rules (interface, section 7) accept the read, so its word is wrong. The
+  replies of both releases are equal, so the port function is release 1.2's, as
+  release 2.0 requires; a fix changes the port function and the layout, and is left
+  to a later release. A host avoids it by reading the capture buffers only while
+  automatic mode is stopped.
 - `make relock-counts` fails on the RTL and is a listed miss. After a slip that left a
   run count at 8, a pop in the cycle right after the lock pop still reads the stale
   count, so a lock does not clear the counts in time (specification, section 4.2.2
