@@ -432,11 +432,13 @@ Open:
 - The actuator, the adaptation engine and the LUT update unit move cycles inside
   the block, so they are no longer proved equal to release 1.0 (make prove-gated now
   proves the other six); the block is compared with release 1.2 only by simulation
-  (lut-trace, the bench), not by a proof. The LUT update unit's held sum relies on
-  requests to one LUT coming at least two cycles apart (specification, section 3.5),
-  the capture buffers' read registers reload one cycle earlier in a training, which
-  no test covers with a host capture read during a training, and the capture unit's
-  training launch reaches the engine's gate enables without a register.
+  (lut-trace, host-reads, the bench), not by a proof. The LUT update unit's held sum
+  relies on requests to one LUT coming at least two cycles apart (specification,
+  section 3.5), and the capture unit's training launch reaches the engine's gate
+  enables without a register. The capture buffers' read registers reload one cycle
+  earlier in a training; host reads during manual trainings are tested
+  (host-reads), while reads during an ABORT of a training, during resets and with a
+  CAPTURE issued in a training are not.
 - The SRAM cycle time at 177.333 MHz (port B and the single-port macros accessed
   on consecutive edges 5.639 ns apart, 0.25 ns over the nominal 5.39 ns read at slow)
   is an assumption of the grade that no check sees (design review DS-4).
