@@ -2092,7 +2092,12 @@ virtual task run_workload();
 
     load_case("datapath");
     model_self_test();
-    fb_period_ns = 30.075;
+    // fb_clk at the ADC rate of the grade under test, four clk periods of
+    // +period_ns; +workload_fb_ns sets another period
+    if (!$value$plusargs("period_ns=%f", fb_period_ns))
+        fb_period_ns = 7.519;
+    fb_period_ns = 4.0 * fb_period_ns;
+    void'($value$plusargs("workload_fb_ns=%f", fb_period_ns));
     tx_junk      = 1'b0;
     bring_up();
 
