@@ -726,7 +726,33 @@ bench-long: $(BENCH_LONG_BIN) $(BENCH_LONG_LIST)
 	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
 
 # ------------------------------------------------------------------------------
-#  Workload at the grade's feedback rate
+#  Workload at the wrong feedback rate
+# ------------------------------------------------------------------------------
+# The workload run clocks fb_clk at four clk periods of the grade under test.
+# Its bad input is the 177.333 MHz grade's clock with fb_clk held at the
+# 133 MHz grade's 30.075 ns (+workload_fb_ns), 0.75 samples a slot: the run
+# must fail, with a capture ended by a SLIP reply. It is built as the long
+# runs are.
+WORKLOAD_RATE_DIR    := $(BUILD)/workload_rate
+WORKLOAD_RATE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design_177.json"))["clocks"][0]["period_ns"])')
+WORKLOAD_RATE_WALL   ?= 600
+# The feedback period of the bad input; any other value is for seeing the check
+# fail (22.556 ns, the grade's own rate, must be refused).
+WORKLOAD_RATE_BAD_NS ?= 30.075
+
+.PHONY: workload-rate-bad
+workload-rate-bad: $(BENCH_LONG_BIN)
+	@mkdir -p $(WORKLOAD_RATE_DIR); log=$(WORKLOAD_RATE_DIR)/bad.log; status=0; \
+	timeout $(WORKLOAD_RATE_WALL) $(BENCH_LONG_BIN) +test=workload +workload_fb_ns=$(WORKLOAD_RATE_BAD_NS) \
+	  +period_ns=$(WORKLOAD_RATE_PERIOD) < /dev/null > $$log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "the workload at $(WORKLOAD_RATE_BAD_NS) ns did not finish in $(WORKLOAD_RATE_WALL) s"; exit 1; fi; \
+	if ! grep -q 'fb_clk $(WORKLOAD_RATE_BAD_NS) ns' $$log; then echo "the run did not report fb_clk at $(WORKLOAD_RATE_BAD_NS) ns"; tail -5 $$log; exit 1; fi; \
+	if ! grep -q 'BENCH FAIL' $$log || grep -q '^BENCH PASS' $$log; then \
+	  echo "the workload at $(WORKLOAD_RATE_BAD_NS) ns and $(WORKLOAD_RATE_PERIOD) ns passed, it must fail"; exit 1; fi; \
+	if ! grep -m 1 'BENCH FAIL.*replied SLIP' $$log; then \
+	  echo "expected a SLIP reply from the workload at $(WORKLOAD_RATE_BAD_NS) ns"; tail -5 $$log; exit 1; fi; \
+	echo "the workload at $(WORKLOAD_RATE_BAD_NS) ns and $(WORKLOAD_RATE_PERIOD) ns fails with SLIP, as it must"
+
 # ------------------------------------------------------------------------------
 # The locked testbench's workload run sets fb_clk to 30.075 ns, which at the
 # 177.333 MHz grade brings fewer samples than slots. tests/grade_workload_tb.sv
@@ -1286,7 +1312,7 @@ SIGNOFF_JOBS = $(shell echo $$(( $(THREADS) / 2 > 1 ? $(THREADS) / 2 : 1 )))
 OWN_CHECKS := check-cells-final check-final check-final-bad check-scan check-scan-bad \
               check-xprop check-xprop-bad check-views check-views-bad clock-latency \
               clock-latency-bad gating-share gating-share-bad prove-gated prove-gated-bad \
-              bench-long bench-grade bench-grade-bad lut-trace lut-trace-bad read-lag-bad \
+              bench-long workload-rate-bad lut-trace lut-trace-bad read-lag-bad \
               capture-branches capture-branches-bad auto-pairs auto-pairs-bad host-reads \
               host-reads-bad
 
@@ -1397,7 +1423,7 @@ gating-share-bad: $(CLOCK_BAD_NETLIST) $(GATING_DEEP_NETLIST)
 # ------------------------------------------------------------------------------
 #  CI
 # ------------------------------------------------------------------------------
-CI_STEPS := lock design-grades-check design-grades-check-bad bench bench-177 synth check-cells check-cells-bad layout check-placed \
+CI_STEPS := lock design-grades-check design-grades-check-bad bench bench-177 workload-rate-bad synth check-cells check-cells-bad layout check-placed \
             check-cells-layout equiv early check-layout check-layout-bad
 
 .PHONY: ci
