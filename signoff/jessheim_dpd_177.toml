@@ -4,16 +4,11 @@
 
 # The same layout as jessheim_dpd.toml (133 MHz), judged at the faster grade.
 # design_177.json differs from design.json only in its clock periods and grade
-# constraints (make design-grades), so the bench runs at 5.639 ns.
+# constraints (make design-grades), so the bench runs at 5.639 ns, the workload
+# with fb_clk at four clk periods (22.556 ns); power and IR take its activity.
 include = ["signoff/jessheim_dpd_177.limits.toml", "signoff/jessheim_dpd.feed.toml"]
 design  = "design_177.json"
 patience = 3
-
-# The locked testbench's workload run keeps the 133 MHz grade's feedback rate
-# and slips at this grade, so power and IR take the training run, which
-# transmits on both chains with captures and trainings throughout.
-[power]
-workload = "test=training"
 
 # A copy of a layout can be judged while the flow goes on: -D layout=FOLDER
 [vars]
