@@ -1,6 +1,8 @@
 # ==============================================================================
-# grade_133.sdc : clock periods of the 133 MHz grade for 6 MHz channels: clk 133 MHz, fb_clk 33.25 MHz
+# grade_133.sdc : clock periods of the 133 MHz grade
 # ==============================================================================
+
+# clk at 133 MHz and fb_clk at 33.25 MHz, for 6 MHz channels
 
 # The functional constraints (func.sdc) read these four values and derive every
 # bound that follows the period from them. Read this file first.

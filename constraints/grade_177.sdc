@@ -1,6 +1,8 @@
 # ==============================================================================
-# grade_177.sdc : clock periods of the 177.333 MHz grade for 8 MHz channels: clk 177.333 MHz, fb_clk 44.333 MHz
+# grade_177.sdc : clock periods of the 177.333 MHz grade
 # ==============================================================================
+
+# clk at 177.333 MHz and fb_clk at 44.333 MHz, for 8 MHz channels
 
 # The functional constraints (func.sdc) read these four values and derive every
 # bound that follows the period from them. Read this file first.
