@@ -8,7 +8,8 @@ revised plan, VR-1 when the testbench was extended to catch mutants after RTL
 freeze, R-1 to R-6 in the review of the signed-off design, and GR-1 to GR-5 in the
 review of the register-group clock gating plan for release 1.1, DE-1 to DE-8 in
 the review of the plan for realigned pairing and its ECO in release 1.2, and DS-1 to
-DS-5 in the review of the speed grade plan for release 2.0 (section 4). The run names
+DS-5 in the review of the speed grade plan for release 2.0 (section 4), where DS-6
+was added when the grade was first judged. The run names
 are those of the testbench, listed in the specification, section 11.
 
 1 Findings
@@ -494,6 +495,27 @@ data, and the plan was corrected as the table below gives.
        the chip's feed points (integration notes, section 3.3), and the drop
        is measured at the 177.333 MHz activity.
      - sign-off IR check of the 177.333 MHz configuration
+   * - DS-6
+     - Not from the review: seen when the grade was first judged, on the
+       release 1.2 RTL (run r13), and left open through runs r14 to r16. The
+       testbench's workload run set fb_clk to 30.075 ns, the 133 MHz grade's
+       ADC period, at any clk period. At 5.639 ns that is 0.75 feedback
+       samples a slot, so the reference queue runs dry and every capture ends
+       SLIP, as the specification requires. Bench, gatesim, coverage, mutants
+       and the throughput goals of the 177.333 MHz configuration then fail on a
+       correct design, and the grade's power and IR drop came from another run.
+     - serious
+     - The testbench, not the design, was at fault. The workload run clocks
+       fb_clk at four periods of the clk that the run is given, the ADC rate of
+       the grade under test (22.556 ns at 177.333 MHz, 30.076 ns at 133 MHz),
+       and nothing else in the testbench changes, so the 133 MHz runs check what
+       they checked before (specification, section 11). The power and IR drop
+       of the 177.333 MHz grade come from that workload run.
+     - the 177.333 MHz configuration's bench, gatesim, coverage, mutants and
+       goals on its own workload (run r17); ``make workload-rate-bad``, the
+       workload at 5.639 ns with fb_clk at 30.075 ns, must end with a SLIP
+       reply; the testbench's difference from release 2.0's first commit
+       (40df221) in the run record
 
 These were worked through and held without change: the 4:1 ratio of clk to fb_clk
 at both grades, which leaves the FIFO, the queue levels, the calibrated lag, the

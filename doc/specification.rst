@@ -1244,7 +1244,8 @@ writes. The runs and what each covers are listed in the table below.
      - Sustained traffic on both chains, one sample every slot, one manual capture
        and training, then automatic mode. Prints FIGURE sample_interval_cycles
        (must be 4) and FIGURE train_cycles (at most 1,040, checked against the
-       count of the testbench). Its activity gives the power.
+       count of the testbench). fb_clk runs at four clk periods (below). Its
+       activity gives the power at each grade.
      - throughput, training time, power
    * - datapath
      - Model vectors with W = 16, chain 0 with DPD on and a loaded LUT, chain 1
@@ -1385,6 +1386,23 @@ sample is counted and does not fail, because the bound of section 4.2.4 is on th
 lag. The long forms of these runs, listed in tb/long_runs.txt, run with
 ``make bench-long`` outside CI.
 
+Each run takes the clk period from ``+period_ns`` (7.519 ns by default), which
+sign-off passes from the configuration under test, and the simulator rounds each
+half period to the picosecond (7.520 ns and 5.640 ns). In every run fb_clk runs at
+the ADC rate of the grade under test, a quarter of the clk rate (design review
+DS-6). The workload run sets it to four times ``+period_ns``: 22.556 ns at the
+177.333 MHz grade and 30.076 ns at the 133 MHz grade. The latter is 1 ps longer
+than 30.075 ns, the 33.25 MHz of section 5.1 rounded to the picosecond, which the
+workload used until release 2.0 was signed off at both grades. 30.076 ns is kept
+because one rule then gives each grade its rate from the period that the run is
+given, with no plusarg for either grade, and because at 30.076 ns the run makes
+the same 1,923 checks in the same 6,431 cycles, with the same 35 packets and the
+same figures, as at 30.075 ns; its fb_clk edges move by at most 1.6 ns over the
+run. Against four simulated clk periods the workload's fb_clk is 133 ppm fast at
+the 133 MHz grade (166 ppm at 30.075 ns) and 177 ppm fast at the 177.333 MHz
+grade. ``+workload_fb_ns`` sets another period; the bad input of the workload
+run uses it (``make workload-rate-bad``, below).
+
 The reference model has a self-test of hand-worked values, run by
 ``python3 -m pytest model``. Timing, electrical rules, crossings, equivalence, DRC, LVS,
 IR drop and the coverage and mutants of the testbench are judged by the sign-off
@@ -1432,6 +1450,12 @@ in the table below.
        is a listed miss.
      - none, it fails on the RTL. relock-counts-fixed passes on a copy that
        ignores the counts in the cycle after a lock
+   * - workload-rate-bad
+     - The workload run at 5.639 ns with fb_clk held at the 133 MHz grade's
+       30.075 ns, which brings 0.75 samples a slot. It must fail, with a capture
+       ended by a SLIP reply.
+     - it is the bad input of the workload run; with fb_clk at the grade's own
+       22.556 ns (``WORKLOAD_RATE_BAD_NS``) the check fails
 
 The pairing state's default cannot be reached from the ports. OFF is only entered
 in a cycle with SELECT at 0, so in the next cycle a set SELECT is a selection event,
