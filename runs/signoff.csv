@@ -14,7 +14,7 @@ jessheim_dpd,exceptions,24
 jessheim_dpd,hold_slack_ns,0.097754
 jessheim_dpd,max_delays_ns,47.519
 jessheim_dpd,period_ns,7.519
-jessheim_dpd,power_mw,68.7988
+jessheim_dpd,power_mw,68.7992
 jessheim_dpd,setup_slack_ns,2.11443
 jessheim_dpd,synth_cells,52802
 jessheim_dpd,timed_endpoints,58159
@@ -24,6 +24,8 @@ jessheim_dpd_177,bench_neighbour_pairs,6472
 jessheim_dpd_177,bench_realigns,61
 jessheim_dpd_177,bench_recorded_lag_error,3
 jessheim_dpd_177,bench_recorded_true_lag_error,3.734
+jessheim_dpd_177,bench_sample_interval_cycles,4
+jessheim_dpd_177,bench_train_cycles,1034
 jessheim_dpd_177,cell_area_um2,1.17107e+06
 jessheim_dpd_177,core_area_um2,3.16468e+06
 jessheim_dpd_177,die_area_um2,3.24232e+06
@@ -32,7 +34,7 @@ jessheim_dpd_177,exceptions,24
 jessheim_dpd_177,hold_slack_ns,0.097754
 jessheim_dpd_177,max_delays_ns,45.639
 jessheim_dpd_177,period_ns,5.639
-jessheim_dpd_177,power_mw,74.1353
+jessheim_dpd_177,power_mw,91.7247
 jessheim_dpd_177,setup_slack_ns,0.291431
 jessheim_dpd_177,synth_cells,52802
 jessheim_dpd_177,timed_endpoints,58159
