@@ -423,6 +423,22 @@ the 174 clock gates), 10.7 mW in the other logic and 8.5 mW in the SRAMs, with
 The activity is that of the testbench's workload run in functional mode: sustained
 traffic on both chains, one manual capture and training, then automatic mode.
 
+Release 2.0 at the same activity, with the workload's fb_clk at a quarter of clk at
+each grade (sign-off of run r17a, typical corner), is given in the table below. The
+workload takes the same energy at both grades, 3,327 nJ, so its power scales with
+the clock.
+
+=========================== ================ ====================
+Part                        133 MHz          177.333 MHz
+=========================== ================ ====================
+Total                       68.8 mW          91.7 mW
+Flops                       34.7 mW          46.3 mW
+Clock network               13.5 mW          18.0 mW
+Other logic                 12.1 mW          16.1 mW
+SRAMs                       8.5 mW           11.3 mW
+Leakage                     16 uW            16 uW
+=========================== ================ ====================
+
 9 SRAM corners
 --------------
 

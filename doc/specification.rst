@@ -1388,16 +1388,17 @@ lag. The long forms of these runs, listed in tb/long_runs.txt, run with
 
 Each run takes the clk period from ``+period_ns`` (7.519 ns by default), which
 sign-off passes from the configuration under test, and the simulator rounds each
-half period to the picosecond (7.520 ns and 5.640 ns). In every run fb_clk runs at
-the ADC rate of the grade under test, a quarter of the clk rate (design review
-DS-6). The workload run sets it to four times ``+period_ns``: 22.556 ns at the
+half period to the picosecond (7.520 ns and 5.640 ns). Every run clocks fb_clk at
+the ADC rate of the grade under test, a quarter of the clk rate, offset only where
+a run sets a drift (design review DS-6). The other runs take four simulated clk
+periods. The workload run sets it to four times ``+period_ns``: 22.556 ns at the
 177.333 MHz grade and 30.076 ns at the 133 MHz grade. The latter is 1 ps longer
 than 30.075 ns, the 33.25 MHz of section 5.1 rounded to the picosecond, which the
 workload used until release 2.0 was signed off at both grades. 30.076 ns is kept
 because one rule then gives each grade its rate from the period that the run is
 given, with no plusarg for either grade, and because at 30.076 ns the run makes
 the same 1,923 checks in the same 6,431 cycles, with the same 35 packets and the
-same figures, as at 30.075 ns; its fb_clk edges move by at most 1.6 ns over the
+same figures, as at 30.075 ns; its fb_clk edges move by up to about 1.6 ns over the
 run. Against four simulated clk periods the workload's fb_clk is 133 ppm fast at
 the 133 MHz grade (166 ppm at 30.075 ns) and 177 ppm fast at the 177.333 MHz
 grade. ``+workload_fb_ns`` sets another period; the bad input of the workload
