@@ -174,6 +174,15 @@ SRAMs. A record of each run stands beside this table.
      - 0 in the first global route; 1 track on 1 gcell edge after the repair's incremental route, 0 edges short of tracks
      - 0 (router and DRC deck)
      - 1,171,019
+   * - r17a, r17b
+     - be487bc, d3444cf
+     - the workload run at each grade's feedback rate, same layout byte for byte; sign-off of both grades with record (SIGNOFF PASS at both) and release run on a clean checkout (SIGNOFF PASS with the release bars at both grades)
+     - +2.114 (133 MHz), +0.291 (177.333 MHz) (sign-off)
+     - 0
+     - +0.098 (sign-off, fast)
+     - as r16
+     - 0 (router and DRC deck)
+     - 1,171,019
 
 r01 is recorded in ``r01_trial_synthesis.rst``, r02 and r03, which are one pass of
 the layout, in ``r02_first_pass.rst``, r04 in ``r04_netlist_names.rst``, r05 in
@@ -184,5 +193,7 @@ the layout, in ``r02_first_pass.rst``, r04 in ``r04_netlist_names.rst``, r05 in
 in ``r13_trial_177.rst``, r14, release 2.0 at both grades, in
 ``r14_release_2_0.rst``, r15, its ECO stage and sign-off runs, in
 ``r15_eco_release_2_0.rst``, and r16, the wide fb_clk trunks and their sign-off
-and release runs, in ``r16_fb_clock_trunks.rst``. The full
+and release runs, in ``r16_fb_clock_trunks.rst``, and r17, the workload at each
+grade's feedback rate and release 2.0 at both grades, in ``r17_workload_rate.rst``.
+The full
 sign-off runs are recorded in ``signoff.csv``, which the sign-off command writes.
