@@ -1390,7 +1390,7 @@ Each run takes the clk period from ``+period_ns`` (7.519 ns by default), which
 sign-off passes from the configuration under test, and the simulator rounds each
 half period to the picosecond (7.520 ns and 5.640 ns). Every run clocks fb_clk at
 the ADC rate of the grade under test, a quarter of the clk rate, offset only where
-a run sets a drift (design review DS-6). The other runs take four simulated clk
+a run sets a drift or moves its phase (design review DS-6). The other runs take four simulated clk
 periods. The workload run sets it to four times ``+period_ns``: 22.556 ns at the
 177.333 MHz grade and 30.076 ns at the 133 MHz grade. The latter is 1 ps longer
 than 30.075 ns, the 33.25 MHz of section 5.1 rounded to the picosecond, which the
