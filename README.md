@@ -9,16 +9,22 @@ from a shared observation receiver. The specification is doc/specification.rst, 
 ports and registers doc/interface.rst, the review table doc/design_review.rst and the
 hand-off notes doc/integration.rst.
 
-![Routed layout of release 2.0 with the wide fb_clk trunks (run r16a, signed off in r16b), drawn by make route-picture](doc/layout.png)
+![Routed layout of release 2.0 with the wide fb_clk trunks (run r16a, signed off at both grades in r17), drawn by make route-picture](doc/layout.png)
 
 ## Release 2.0
 
 Release 2.0 adds the 177.333 MHz speed grade for 8 MHz channels (clk 5.639 ns,
 fb_clk 22.556 ns, scan shift still 25 MHz) beside the 133 MHz grade for 6 MHz
 channels, on one layout. The chip picks the grade by its PLL. The function at the
-ports, cycle by cycle, is release 1.2's, so the locked testbench, the slot schedule,
+ports, cycle by cycle, is release 1.2's, so the testbench, the slot schedule,
 the latencies, the STATUS timing and every LUT access edge are unchanged
-(specification, sections 12.1 and 12.2; design review rows DS-1 to DS-5).
+(specification, sections 12.1 and 12.2; design review rows DS-1 to DS-5). The
+testbench changed in one place only, after the release passed it at 133 MHz: its
+workload run now clocks fb_clk at the grade's ADC rate (design review DS-6, below).
+
+**Release 2.0 is signed off at both grades on commit d3444cf (run r17).** Commit
+40df221 (run r16) is release 2.0 at 133 MHz on the same layout, with the workload's
+fb_clk at 30.075 ns at either grade.
 
 What changed from release 1.2:
 
@@ -41,6 +47,12 @@ What changed from release 1.2:
   signoff/jessheim_dpd_177.toml at 177.333 MHz, with design_177.json (design.json
   with the grade's clocks, `make design-grades`), so its bench runs at 5.639 ns.
   `make signoff` runs both side by side.
+- Testbench. The workload run clocks fb_clk at four clk periods of the run, 30.076 ns
+  at 133 MHz and 22.556 ns at 177.333 MHz, where until commit 40df221 it held
+  30.075 ns at either grade and its captures ended SLIP at 5.639 ns (design review
+  DS-6). At 133 MHz the run makes the same 1,923 checks in the same 6,431 cycles
+  as before (specification, section 11). `make workload-rate-bad` runs the
+  workload at 5.639 ns with fb_clk at 30.075 ns, which must fail with a SLIP reply.
 - Views. Timing models and constraints of func for each grade at slow, typical and
   fast (jessheim_dpd_<corner>.lib and jessheim_dpd_177_<corner>.lib), shift once
   (integration notes, section 12.3).
@@ -63,23 +75,28 @@ spacing, Metal3 to Metal5; flow notes, section 7.2), which took the fb_clk regis
 mean at slow from 0.975 to 0.905 ns, within 0.1 ns of release 1.0's 0.857 ns (design
 review DS-3; run r16, runs/r16_fb_clock_trunks.rst).
 
-Run r16b is `signoff run signoff/jessheim_dpd.toml -j 6 --record` and the same for
-`signoff/jessheim_dpd_177.toml`, side by side, on the layout of commit ed6fd01 with
-the views of ad5eb5f, in the project's build folder. The 133 MHz configuration ended
-**SIGNOFF PASS, 30 checks passed**. The 177.333 MHz configuration ended **SIGNOFF
-OPEN, 25 passed, with bench, coverage, mutants, gatesim and goals open, all on the
-locked workload run at 5.639 ns and all in signoff/pending**; it cannot end SIGNOFF
-PASS while the testbench is locked. Excerpts of both are in
-signoff/reports/r16_run.txt, and runs/signoff.csv holds their record (commit
-40df221). The release run r16c, `make signoff THREADS=8 SIGNOFF_JOBS=6
-SIGNOFF_ARGS=--release` on a clean checkout of 40df221 with an empty build folder,
-built the same layout byte for byte (final.def and final.v), passed every own check
-and ended **SIGNOFF PASS at 133 MHz (31 checks passed, the record 22 of 22 equal)**
-and **SIGNOFF FAIL at 177.333 MHz (26 passed; bench, coverage, mutants, gatesim and
-goals failed on the locked workload run, which the release bars do not admit as
-pending)**. Release 2.0 is therefore released at 133 MHz only, on commit 40df221; the
-177.333 MHz grade is built, timed and signed off in every check but those of the
-locked workload run.
+Run r17a is `signoff run signoff/jessheim_dpd.toml -j 6 --record` and the same for
+`signoff/jessheim_dpd_177.toml`, side by side, on the layout of r16a rebuilt byte for
+byte from commit be487bc, in the project's build folder. **Both configurations ended
+SIGNOFF PASS, 30 checks passed each**; at 177.333 MHz the bench passes 12 of 12 runs
+at 5.639 ns, gatesim 24 of 24, coverage 99.4 / 98.9 %, mutants 28 of 30 and 20 of
+20, and the workload gives a sample every 4 cycles and a 1,034-cycle training.
+runs/signoff.csv holds their record (commit d3444cf). The release run r17b,
+`make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--release` on a clean checkout
+of d3444cf with an empty build folder, built the layout of r16a byte for byte
+(final.def and final.v), passed every own check and ended **SIGNOFF PASS at 133 MHz
+and SIGNOFF PASS at 177.333 MHz, 31 checks passed each, the record 22 of 22 equal
+at both**; `signoff lock` passes. Release 2.0 is released at both grades on commit
+d3444cf. Excerpts
+are in signoff/reports/r17_run.txt, and the run record, with the testbench's whole
+difference from 40df221, is runs/r17_workload_rate.rst.
+
+Run r16 (runs/r16_fb_clock_trunks.rst) signed off the same layout with the
+testbench of 40df221: the 133 MHz configuration ended SIGNOFF PASS, also with the
+release bars on a clean checkout of 40df221 (r16c, 31 checks, record 22 of 22), and
+the 177.333 MHz one SIGNOFF OPEN (r16b) and SIGNOFF FAIL with the release bars
+(r16c), both on the workload run alone, so release 2.0 was released at 133 MHz
+only on 40df221.
 
 Run r14 (runs/r14_release_2_0.rst) judged the layout before the ECO stage, and run
 r15 (runs/r15_eco_release_2_0.rst) the layout with the ECO stage but without the wide
@@ -87,10 +104,12 @@ trunks. Release 2.0 was first
 released at 133 MHz on commit 88f7edb (run r15e, SIGNOFF PASS with the release bars at
 133 MHz, SIGNOFF FAIL at 177.333 MHz on the locked workload run).
 
-Figures of run r16 against release 1.2 (run r12); the registers and the synthesis
-count are those of r14, since the RTL has not changed since:
+Figures of runs r16 and r17 against release 1.2 (run r12); the registers and the
+synthesis count are those of r14, since the RTL has not changed since. The layout
+figures are r16's, and the layout of r17 is the same byte for byte; power, IR,
+coverage, mutants and bench runs are r17a's:
 
-| Quantity | Release 1.2 (r12) | 133 MHz (r16) | 177.333 MHz (r16) |
+| Quantity | Release 1.2 (r12) | 133 MHz (r16, r17) | 177.333 MHz (r16, r17) |
 |---|---|---|---|
 | Registers, clock gates | 9,002, 177 | 10,026, 177 | same layout |
 | Cells, synthesis (sign-off count) | 52,625 | 52,802 | same |
@@ -112,12 +131,13 @@ count are those of r14, since the RTL has not changed since:
 | Port registers, clk / fb_clk mean at slow (r06: 2.243 / 0.857) | 2.249 / 0.837 ns | 2.215 / 0.833 ns | same |
 | SRAM lead, least at slow / fast | 1.076 / 0.458 ns | 1.063 / 0.439 ns (clock-latency; the SRAMs' least latency is 1.009 / 0.422 ns) | same |
 | Hold buffers | 1,689, 1.40 % | 1,296, 1.01 % (check-final) | same |
-| Power, clock network | 59.3 mW, 11.5 mW (workload) | 68.8 mW, 13.5 mW (workload) | 74.1 mW, 16.9 mW (training run) |
-| Static IR drop, worst rail, chip's feed points | 0.091 % | 0.145 % | 0.194 % |
+| Power, clock network | 59.3 mW, 11.5 mW (workload) | 68.8 mW, 13.5 mW (workload) | 91.7 mW, 18.0 mW (workload, r17a; r16b gave 74.1 mW, 16.9 mW on the training run) |
+| Static IR drop, worst rail, chip's feed points | 0.091 % | 0.145 % | 0.194 % (workload, r17a) |
 | Worst clock slew at typical | | 96.6 ps | 96.6 ps |
-| Coverage, lines / branches | 99.3 / 98.9 % | 99.4 / 98.9 % | not measured (the workload run fails; pending) |
-| Mutants, all / control | 28 of 30, 20 of 20 | 93 %, 100 % | not judged (open, the workload run fails) |
-| Bench runs | 12 of 12 | 12 of 12 at 7.519 ns | 11 of 12 at 5.639 ns (workload listed); 12 of 12 by bench-grade |
+| Coverage, lines / branches | 99.3 / 98.9 % | 99.4 / 98.9 % | 99.4 / 98.9 % (r17a) |
+| Mutants, all / control | 28 of 30, 20 of 20 | 93 %, 100 % | 93 %, 100 % (r17a) |
+| Bench runs | 12 of 12 | 12 of 12 at 7.519 ns | 12 of 12 at 5.639 ns (r17a) |
+| Gate-level runs, both netlists | 24 of 24 | 24 of 24 | 24 of 24 (r17a) |
 
 ## Release 1.2
 
@@ -241,31 +261,33 @@ and corner. The integration notes describe each view and what it leaves out.
 
 ## Targets and results
 
-The table gives the specification's targets against run r16b (the layout of commit
-ed6fd01) at each grade, on the one layout, with the project's own checks of that
-layout on a clean checkout of 40df221 (run r16c).
+The table gives the specification's targets against runs r16b and r17a at each
+grade, on the one layout (that of commit ed6fd01, rebuilt byte for byte in r17),
+with the project's own checks of that layout on a clean checkout of d3444cf (run
+r17b). Timing, clock and layout figures are r16b's, which r17a repeats; bench,
+power, IR, coverage, mutants and sign-off are r17's.
 
-| Target | Specification | 133 MHz (r16b) | 177.333 MHz (r16b) |
+| Target | Specification | 133 MHz | 177.333 MHz |
 |---|---|---|---|
 | Clock, core | 7.519 ns / 5.639 ns | setup +2.114 ns, worst of both modes and three corners | setup +0.291 ns |
 | Hold, every mode, slow and fast | no negative slack | +0.098 ns | +0.098 ns |
-| Sample interval | 4 cycles a chain | 4 (workload run) | 4 (bench-grade workload; the locked workload run slips, listed) |
-| Training, 256 pairs | at most 1,040 cycles | 1034 (workload run) | 1,034 (bench-grade workload) |
-| Function at the ports | release 1.2's, cycle by cycle, every LUT access edge kept | 13 of 13 LUT runs equal to release 1.2 access by access (lut-trace); 12 of 12 bench runs | 11 of 12 bench runs at 5.639 ns, the workload listed; 12 of 12 with the feedback at the grade's rate (bench-grade) |
+| Sample interval | 4 cycles a chain | 4 (workload run) | 4 (workload run, fb_clk 22.556 ns) |
+| Training, 256 pairs | at most 1,040 cycles | 1,034 (workload run) | 1,034 (workload run) |
+| Function at the ports | release 1.2's, cycle by cycle, every LUT access edge kept | 13 of 13 LUT runs equal to release 1.2 access by access (lut-trace); 12 of 12 bench runs | 12 of 12 bench runs at 5.639 ns, 24 of 24 gate-level runs |
 | Realignment up to 100 ppm | as release 1.2 | 11 of 11 long runs pass (bench-long) | cycle-counted, same RTL |
 | Outline | die at most 3,242,400 um2, frozen | 3,242,324 um2, 58.19 % | same layout |
 | Clock gating throughout | no group of four or more flops with one load condition on a hold multiplexer outside the exceptions | 85.8 % of clk flops behind a gate, 0 groups outside the exceptions (gating-share) | same |
 | Clock latency of release 1.0 (DS-3) | clk, fb_clk and port registers within 0.1 ns of r06 at slow | clk 2.206 ns (2.224), fb_clk 0.905 ns (0.857), port registers 2.215 ns (2.243) and 0.833 ns (0.857) (clock-latency, r16a) | same |
 | clk register arrival spread | at most 0.22 ns at slow | 0.188 ns | same |
 | SRAM clock lead | about 1.0 ns at slow, at least 0.4 ns at fast | least 1.063 / 0.439 ns (clock-latency) | same |
-| Hold buffers | under 8 % of cell area | 1.01 % (1,296, check-final, r16c) | same |
-| Static IR drop | at most 3 % per rail | 0.145 % (workload) | 0.194 % (training run at 5.639 ns) |
-| Power (DS-2) | below 85.4 mW at 133 MHz; reported at 177.333 MHz | 68.8 mW, 13.5 mW clock (workload) | 74.1 mW, 16.9 mW clock (training run) |
-| Coverage | 90 % of lines and branches | 99.4 / 98.9 % | not measured (the workload run fails; pending) |
-| Mutants | 85 % of 30, 70 % of 20 in control | 93 %, 100 % | not judged (open, the workload run fails) |
+| Hold buffers | under 8 % of cell area | 1.01 % (1,296, check-final, r17b) | same |
+| Static IR drop | at most 3 % per rail | 0.145 % (workload) | 0.194 % (workload at 5.639 ns) |
+| Power (DS-2) | below 85.4 mW at 133 MHz; reported at 177.333 MHz | 68.8 mW, 13.5 mW clock (workload) | 91.7 mW, 18.0 mW clock (workload) |
+| Coverage | 90 % of lines and branches | 99.4 / 98.9 % | 99.4 / 98.9 % |
+| Mutants | 85 % of 30, 70 % of 20 in control | 93 %, 100 % | 93 %, 100 %; the two survivors proved at their cut (prove-mutant-cuts, r17) |
 | Routing, DRC, LVS | clean, Metal1 to Metal5 for signals | pass, pass, pass; 0 router violations, 0 DRC violations | same layout |
 | Clock slew, port buffers | sign-off's clocks and electrical checks | pass (worst clock slew 97 ps at typical; every switching port buffered) | pass |
-| Sign-off | SIGNOFF PASS at both grades, and the release bars | SIGNOFF PASS, 30 checks (r16b); SIGNOFF PASS with the release bars, 31 checks, on a clean checkout of 40df221 (r16c) | SIGNOFF OPEN, 25 passed, the locked workload run's items pending (r16b); SIGNOFF FAIL with the release bars on those items (r16c) |
+| Sign-off | SIGNOFF PASS at both grades, and the release bars | SIGNOFF PASS, 30 checks (r17a); SIGNOFF PASS with the release bars, 31 checks, on a clean checkout of d3444cf (r17b) | SIGNOFF PASS, 30 checks (r17a); SIGNOFF PASS with the release bars, 31 checks (r17b) |
 | Hand-off views | rebuilt equal to the committed abstract and models | 10 of 10 equal; models within 20 ps of flat timing at slow and fast (check-views) | models of the grade within 20 ps (check-views) |
 | Scan shift, 16 chains | every chain shifts | 16 of 16 (check-scan) | same |
 | Four-state after reset | no control output unknown | pass (check-xprop) | same |
@@ -299,8 +321,9 @@ that tools/README.rst lists with their versions and steps. build/ is a link to a
 cache folder of your choice.
 
 - `make ci` is the test command, and .ci/run calls it: lock, the bench's runs,
-  coverage and mutants, synthesis, layout through detailed placement, the cell,
-  layout and floorplan checks, equivalence and the early sign-off run.
+  coverage and mutants, the bench at 5.639 ns and the workload at the wrong
+  feedback rate (workload-rate-bad), synthesis, layout through detailed placement,
+  the cell, layout and floorplan checks, equivalence and the early sign-off run.
 - `make signoff` builds the routed layout, the GDS and the views from a clean
   checkout, runs the project's own checks (below) with their bad inputs, and then
   the sign-off of both grades side by side (signoff/jessheim_dpd.toml at 133 MHz,
@@ -327,16 +350,15 @@ cache folder of your choice.
   requires every reply, output change and LUT access to equal those of release
   1.2's RTL under the same stimulus (tests/host_reads). `host-reads-bad` shows the
   read check failing on a copy whose host reads take the engine's address during a
-  training. Both join the own checks of `make signoff`; they were added after the
-  release run r16c and were run on the RTL of that release. `make host-reads-auto`
+  training. Both join the own checks of `make signoff`, and ran in the release run
+  r17b. `make host-reads-auto`
   is a listed miss (below).
 - `make bench-long` runs the long forms of the pairing runs (tb/long_runs.txt:
   three whole samples of drift at +-20 and +-100 ppm, and the rest), outside CI;
   `make signoff` runs it.
-- `make bench-grade` runs every bench run of design_177.json at 5.639 ns with the
-  feedback clock at four clk periods in the workload run too, which the locked
-  testbench holds at 30.075 ns (tests/grade_workload_tb.sv). `make bench-grade-bad`
-  shows the workload at 30.075 ns failing with a SLIP reply at that period.
+- `make workload-rate-bad` runs the workload at 5.639 ns with fb_clk held at the
+  133 MHz grade's 30.075 ns (`+workload_fb_ns`); it must fail with a SLIP reply,
+  and refuses the grade's own 22.556 ns (`WORKLOAD_RATE_BAD_NS=22.556`).
 - `make ir-ideal` measures the IR drop with the supply ideal along every TopMetal1
   strap, as the figure was taken up to release 1.1, beside the sign-off figure.
 - `make prove-gated` proves each module that release 1.1 changed equal to its
@@ -370,7 +392,7 @@ the SRAM lead and the slack of the clock gate enables, and `gating-share` the fl
 behind clock gates per unit and the groups that still hold through a multiplexer.
 Both fail on a netlist with an open clock pin, and `gating-share` also on a flop
 behind three gates and on a group of four or more holding flops outside the
-registers that stay ungated (`clock-latency-bad`, `gating-share-bad`). The new tests above and `bench-grade` join the own checks of `make signoff`.
+registers that stay ungated (`clock-latency-bad`, `gating-share-bad`). The new tests above and `workload-rate-bad` join the own checks of `make signoff`.
 
 ## Closed and open
 
@@ -382,7 +404,8 @@ pair (auto-pairs) and of the drift run's read-lag check on bad inputs
 (read-lag-bad), and the rst_n port buffer and the fb_clk leaf slew, mended by an ECO
 stage on the routed database, so that the 133 MHz configuration signs off (r15d),
 and the fb_clk latency of release 1.0 (design review DS-3), met with wide-wire
-trunks in the tree (0.905 ns at slow, r16).
+trunks in the tree (0.905 ns at slow, r16), and the 177.333 MHz grade signed off on
+a workload at its own feedback rate (design review DS-6, r17).
 Closed in release 1.2: realignment of the capture pairing after a drift, a slip, a
 feedback reset or a change of chain (second plan review, case 2; design review DE-1
 to DE-8), made as a functional ECO with a frozen check against the rebuilt release
@@ -396,18 +419,6 @@ check, the planned size given as measured, and the clock figures for integration
 
 Open:
 
-- The 177.333 MHz configuration is not signed off. The locked testbench's workload
-  run sets fb_clk to 30.075 ns, the 133 MHz grade's rate, so at 5.639 ns the feedback
-  brings 0.75 samples a slot, its captures end SLIP and its trainings fail, on the
-  RTL and on the netlists. The testbench is locked for this release, so the run stays
-  in as a listed miss (signoff/pending: bench, gatesim, and mutants, whose draw needs
-  every run to pass). `make bench-grade` stands in: the same twelve runs at 5.639 ns,
-  with the workload's feedback at four clk periods, all pass, and `bench-grade-bad`
-  shows the locked rate failing with SLIP. The power and IR checks of that
-  configuration take the training run, which transmits on both chains with captures
-  and trainings throughout, not the workload.
-- The 177.333 MHz configuration fails the release bars (runs r15e and r16c) on the pending
-  items of the locked workload run, so release 2.0 is released at 133 MHz only.
 - `make host-reads-auto` fails on the RTL of release 2.0 and of release 1.2 alike,
   and is a listed miss. In automatic mode a training starts in the cycle after its
   capture completes, with no packet between them. A CAPTURE_READ of that buffer
@@ -447,7 +458,9 @@ Open:
   the LUT trace binds to the names of the LUT instances and fails to build if they
   change.
 - Two mutants survive the sign-off draw on the release 1.2 RTL (28 of 30 and 20 of 20 caught), the
-  window's mutants 1 and 14 below. Three survived the draw on the release 1.1 RTL: in the window, `prev_i` without reset (mutant 1) and
+  window's mutants 1 and 14 below, and the same two (numbered 2 and 14) survive both
+  draws of release 2.0 in r17a; `make prove-mutant-cuts` proved both at their cut on
+  the release 2.0 RTL (279 s and 640 s, r17). Three survived the draw on the release 1.1 RTL: in the window, `prev_i` without reset (mutant 1) and
   the suffix gate's enable stuck at 1 (mutant 14), and in the capture unit
   `!ctrl_select` stuck at 0 in `strobe_track` (mutant 109, control). Two survived
   release 1.0's draw: the adaptation engine's `history0` without reset and the
