@@ -449,7 +449,7 @@ data, and the plan was corrected as the table below gives.
        their present stages with a faster multiplier structure, or the capture
        buffer read starts earlier by the stages added (specification, section
        12.2).
-     - locked testbench in automatic mode with the chains transmitting, LUT
+     - testbench (locked at the time) in automatic mode with the chains transmitting, LUT
        write trace test against release 1.2 (``make lut-trace``)
    * - DS-2
      - The plan carried release 1.1's bar of workload power below 85.4 mW over

@@ -102,7 +102,7 @@ Run r14 (runs/r14_release_2_0.rst) judged the layout before the ECO stage, and r
 r15 (runs/r15_eco_release_2_0.rst) the layout with the ECO stage but without the wide
 trunks. Release 2.0 was first
 released at 133 MHz on commit 88f7edb (run r15e, SIGNOFF PASS with the release bars at
-133 MHz, SIGNOFF FAIL at 177.333 MHz on the locked workload run).
+133 MHz, SIGNOFF FAIL at 177.333 MHz on the workload run, whose fb_clk was then 30.075 ns).
 
 Figures of runs r16 and r17 against release 1.2 (run r12); the registers and the
 synthesis count are those of r14, since the RTL has not changed since. The layout
@@ -487,7 +487,7 @@ Open:
   wide-wire rule, which brought the fb_clk register mean at slow from 0.975 to
   0.905 ns (run r16) after three attempts that did not reach the target (run r15).
 - The two loop gain registers, which reset to a nonzero value, keep their gates open
-  while the core reset is low, so that the locked testbench, which starts in reset,
+  while the core reset is low, so that the testbench, which starts in reset,
   sees that value (integration notes, section 10).
 - The planned size is the trial synthesis figure of 63,314 cells (specification,
   section 1); release 1.2 synthesizes to 52,625.
