@@ -37,6 +37,17 @@ EQUIV_RUN      = python3 tools/eqcheck/run.py \
 .PHONY: eqcheck
 eqcheck: equiv
 
+# ECO patch: the start netlist with the patch applied against the new
+# netlist, register by register, with the scan enable held low.
+# Its thread count is fixed, because it is a word of the patch's stamp.
+ECO_PROVE_WALL    := 1800
+ECO_PROVE_THREADS := 8
+ECO_PROVE_FILES   := tools/eqcheck/eco_prove.py tools/eqcheck/eco.yaml.in tools/eqcheck/run.py
+ECO_PROVE_RUN      = python3 tools/eqcheck/eco_prove.py --top $(TOP) --lib $(EQUIV_LIBS) \
+                       --threads $(ECO_PROVE_THREADS) --wall $(ECO_PROVE_WALL) \
+                       --clock clk fb_clk --constant scan_en=0 --remove-port scan_out \
+                       --ignore-cell 'sg13g2_fill_*' 'sg13g2_decap_*' sg13g2_antennanp
+
 # Mutant proofs start from the reset and synthesize the mutated module.
 MUTANT_WALL    := 1200
 MUTANT_THREADS := 2
