@@ -582,18 +582,20 @@ module capture_unit (
 
     clock_gate u_run_gate (
         .clk         (clk),
-        .enable      (pair_valid || realign_now),
+        .enable      (pair_valid || realign_now || lock_now),
         .test_enable (scan_en),
         .gclk        (run_clk)
     );
 
     // A realignment in the cycle of a pair clears both counts, and that pair
-    // is not counted. It only happens with pops in consecutive cycles.
+    // is not counted. It only happens with pops in consecutive cycles. A lock
+    // clears them at the edge that ends its pop's cycle, which carries no
+    // counted pair, so no decision after it reads a count from before it.
     always_ff @(posedge run_clk or negedge rst_n) begin
         if (!rst_n) begin
             run_late  <= 4'd0;
             run_early <= 4'd0;
-        end else if (realign_now || !lag_set) begin
+        end else if (realign_now || lock_now || !lag_set) begin
             run_late  <= 4'd0;
             run_early <= 4'd0;
         end else begin

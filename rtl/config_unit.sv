@@ -714,8 +714,10 @@ module config_unit (
                     decision_reply = 1'b0;
                 end
             end
+            // Capture buffers are read with automatic mode stopped: its
+            // captures and trainings start without a packet between them.
             CLASS_CAPTURE_READ: begin
-                if (buffer_busy[packet_chain]) begin
+                if (buffer_busy[packet_chain] || auto_active) begin
                     decision_status = STATUS_BUSY;
                 end else begin
                     decision_capture_read = 1'b1;
