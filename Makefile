@@ -123,11 +123,11 @@ $(NETLIST): $(STAMPS)/synth.sha
 # STAGE.def there. A stage is redone when its script, the common flow files,
 # the constraints, the library views or the DEF of the stage before it change.
 LAYOUT_STAGES ?= floorplan macros pins scan_swap pdn place scan_stitch detail_place
-ROUTE_STAGES  ?= cts repair shift_hold global_route detail_route finish eco
+ROUTE_STAGES  ?= cts repair shift_hold global_route detail_route finish closure
 PLACED        ?= $(lastword $(LAYOUT_STAGES))
 PNR_DIR       := $(BUILD)/pnr
 FLOW_COMMON   := $(filter-out $(LAYOUT_STAGES:%=flow/%.tcl) $(ROUTE_STAGES:%=flow/%.tcl) flow/views%.tcl \
-                   , $(wildcard flow/*.tcl))
+                   flow/eco_%.tcl, $(wildcard flow/*.tcl))
 
 LAYOUT_VIEWS  := $(FUNC_SDC) $(SHIFT_SDC) $(SLOW_LIB) $(KIT_LEF) $(TECH_LEF) $(SRAM_LIBS) $(SRAM_LEFS)
 
@@ -205,18 +205,195 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 	tail -1 $(PNR_DIR)/logs/gds.log
 
 # ------------------------------------------------------------------------------
+#  ECO start
+# ------------------------------------------------------------------------------
+# A functional ECO starts from the routed release 2.0 database. It is rebuilt
+# from that release's commit by that commit's own flow, in a build folder of
+# its own and at a pinned thread count, and its DEF must give the digest that
+# flow/eco_start.sha256 holds (run r16a's). Make's command-line variables are kept out of
+# the inner run, so that nothing but the commit decides the result.
+ECO_LAYOUT       := $(BUILD)/eco
+ECO_START_COMMIT := d3444cf
+ECO_START_SOURCE := $(ECO_LAYOUT)/release_2_0
+ECO_START_DIR    := $(ECO_LAYOUT)/start
+ECO_START_DIGEST := flow/eco_start.sha256
+ECO_START_FILES  := final.def final.odb final.v final.gds
+ECO_START_OUT    := $(ECO_START_FILES:%=$(ECO_START_DIR)/%)
+ECO_START_MAKE   := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(ECO_START_SOURCE) THREADS=8
+
+.PHONY: eco-start eco-start-bad
+eco-start: $(ECO_START_OUT)
+	cd $(ECO_START_DIR) && sha256sum -c $(CURDIR)/$(ECO_START_DIGEST)
+
+$(STAMPS)/eco_start.sha: FORCE
+	$(call stamp,eco_start,$(ECO_START_DIGEST),$(ECO_START_COMMIT) $(LAYOUT_TOOL) $(SYNTH_TOOL) threads 8)
+
+$(ECO_START_OUT) &: $(STAMPS)/eco_start.sha
+	rm -rf $(ECO_START_SOURCE) $(ECO_START_DIR)
+	mkdir -p $(ECO_START_SOURCE) $(ECO_START_DIR)
+	git archive $(ECO_START_COMMIT) | tar -x -C $(ECO_START_SOURCE)
+	$(ECO_START_MAKE) synth layout route gds > $(ECO_LAYOUT)/start.log 2>&1 \
+	  || { tail -30 $(ECO_LAYOUT)/start.log; exit 1; }
+	cp $(ECO_START_FILES:%=$(ECO_START_SOURCE)/build/pnr/%) $(ECO_START_DIR)/
+	cp $(ECO_START_SOURCE)/build/synth/$(TOP).v $(ECO_START_DIR)/synth.v
+	cd $(ECO_START_DIR) && sha256sum -c $(CURDIR)/$(ECO_START_DIGEST) \
+	  || { echo "the rebuilt release 2.0 DEF differs from the recorded one"; mv final.def final.def.bad; exit 1; }
+
+# A digest with one digit changed must fail the comparison with exit 1.
+eco-start-bad: $(ECO_START_OUT)
+	mkdir -p $(ECO_LAYOUT)/bad
+	sed -E '1s/^(.{63})[0-9a-e]/\1f/; t; 1s/^(.{63})f/\10/' $(ECO_START_DIGEST) > $(ECO_LAYOUT)/bad/eco_start.sha256
+	status=0; (cd $(ECO_START_DIR) && sha256sum --quiet -c $(CURDIR)/$(ECO_LAYOUT)/bad/eco_start.sha256) \
+	  || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on the changed digest, got $$status"; exit 1; fi
+	echo "the changed digest is refused, as it must be"
+
+# ------------------------------------------------------------------------------
+#  ECO stages
+# ------------------------------------------------------------------------------
+# Each stage is flow/STAGE.tcl. It opens the database of the stage before it
+# in build/eco, the first one the start, and saves STAGE.odb and STAGE.def
+# there. The patch description is turned into Tcl lists first. make eco-patch
+# writes build/eco/patch/patch.json; ECO_PATCH names another, such as the
+# test case.
+ECO_PATCH     ?= $(BUILD)/eco/patch/patch.json
+ECO_PATCH_TCL := $(ECO_LAYOUT)/patch.tcl
+ECO_STAGES    := eco_apply eco_place eco_route eco_timing eco_shift eco_finish
+ECO_COMMON    := flow/eco_common.tcl
+ECO_SCRIPTS_eco_shift := flow/eco_timing.tcl
+ECO_ENV        = $(LAYOUT_ENV) LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(ECO_START_DIR)/final.odb \
+                 ECO_PATCH_TCL=$(ECO_PATCH_TCL)
+ECO_FINAL     := $(ECO_LAYOUT)/final.def
+ECO_GDS       := $(ECO_LAYOUT)/final.gds
+
+$(STAMPS)/eco_patch_tcl.sha: $(ECO_PATCH) FORCE
+	$(call stamp,eco_patch_tcl,scripts/eco_patch_tcl.py $(ECO_PATCH),$(ECO_PATCH))
+
+$(ECO_PATCH_TCL): $(STAMPS)/eco_patch_tcl.sha
+	mkdir -p $(ECO_LAYOUT)
+	python3 scripts/eco_patch_tcl.py --patch $(ECO_PATCH) --out $@
+
+define eco_stage
+.PHONY: $(1)
+$(1): $(ECO_LAYOUT)/$(1).def
+
+$(STAMPS)/$(1).sha: $(2) $(KIT_OUT) FORCE
+	$$(call stamp,$(1),flow/$(1).tcl $(ECO_SCRIPTS_$(1)) $(ECO_COMMON) $(FLOW_COMMON) $(LAYOUT_VIEWS) \
+	  $(FAST_VIEWS) $(LAYOUT_HOOKS) $(2),$(LAYOUT_TOOL))
+
+$(ECO_LAYOUT)/$(1).odb $(ECO_LAYOUT)/$(1).def &: $(STAMPS)/$(1).sha
+	mkdir -p $(ECO_LAYOUT)/logs
+	rm -f $(ECO_LAYOUT)/$(1).odb $(ECO_LAYOUT)/$(1).def
+	$$(ECO_ENV) $$(LAYOUT_RUN) flow/$(1).tcl > $(ECO_LAYOUT)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(ECO_LAYOUT)/logs/$(1).log; exit 1; }
+	test -s $(ECO_LAYOUT)/$(1).def || { echo "stage $(1) wrote no DEF"; exit 1; }
+endef
+
+previous := $(ECO_START_DIR)/final.def $(ECO_PATCH_TCL)
+$(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage),$(previous)))$(eval \
+  previous := $(ECO_LAYOUT)/$(stage).def))
+
+# The layout must meet setup and hold in both modes at both corners after
+# the repairs. The stages go on where it does not, so that the result can be
+# looked at, and the target fails at the end.
+ECO_VERDICT = awk 'FNR == 1 {judged = 0} /:$$/ {judged = /after repair|final/} \
+                judged && /(setup|hold) (WNS|TNS)/ && $$4 < 0 {print FILENAME ": " $$0; missed = 1} \
+                END {exit missed}'
+
+# The routed ECO is timed again at each grade, with the worst paths through
+# the patch.
+ECO_GRADE_REPORTS := $(GRADES:%=$(ECO_LAYOUT)/eco_grade_%.rpt)
+
+define eco_grade_rule
+$(STAMPS)/eco_grade_$(1).sha: $(ECO_LAYOUT)/eco_finish.def FORCE
+	$$(call stamp,eco_grade_$(1),flow/eco_grade.tcl $(ECO_COMMON) $(FLOW_COMMON) $(call GRADE_SDC,$(1)) \
+	  constraints/func.sdc $(FAST_VIEWS) $(ECO_LAYOUT)/eco_finish.def,$(LAYOUT_TOOL))
+
+$(ECO_LAYOUT)/eco_grade_$(1).rpt: $(STAMPS)/eco_grade_$(1).sha
+	$$(ECO_ENV) LAYOUT_SDC="$(call GRADE_SDC,$(1)) constraints/func.sdc" ECO_GRADE=$(1) \
+	  $$(LAYOUT_RUN) flow/eco_grade.tcl > $(ECO_LAYOUT)/logs/eco_grade_$(1).log 2>&1 \
+	  || { tail -30 $(ECO_LAYOUT)/logs/eco_grade_$(1).log; exit 1; }
+endef
+$(foreach grade,$(GRADES),$(eval $(call eco_grade_rule,$(grade))))
+
+.PHONY: eco
+eco: $(ECO_GDS) $(ECO_GRADE_REPORTS)
+	cat $(ECO_STAGES:%=$(ECO_LAYOUT)/%.rpt) $(ECO_GRADE_REPORTS)
+	$(ECO_VERDICT) $(ECO_LAYOUT)/eco_timing.rpt $(ECO_LAYOUT)/eco_shift.rpt $(ECO_LAYOUT)/eco_finish.rpt \
+	  $(ECO_GRADE_REPORTS) || { echo "the ECO layout misses timing"; exit 1; }
+
+$(ECO_FINAL) $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/eco_finish.def
+	test -s $@ || { echo "stage eco_finish wrote no $(notdir $@)"; exit 1; }
+
+$(STAMPS)/eco_gds.sha: $(ECO_FINAL) FORCE
+	$(call stamp,eco_gds,$(GDS_IN) $(ECO_FINAL),)
+
+$(ECO_GDS): $(STAMPS)/eco_gds.sha
+	python3 scripts/stream_gds.py --def $(ECO_FINAL) --out $@ --pdk-root $(PDK_ROOT) \
+	  > $(ECO_LAYOUT)/logs/gds.log 2>&1 || { tail -10 $(ECO_LAYOUT)/logs/gds.log; exit 1; }
+	tail -1 $(ECO_LAYOUT)/logs/gds.log
+
+# The patch with one more stitch, whose scan source is wrong, must fail the
+# apply stage with exit 1. The stitch names the scan data pin of the first
+# scan flop in the start netlist and gives scan_en as its source. Any other
+# exit means that the check did not run.
+ECO_BAD_DIR := $(ECO_LAYOUT)/bad
+
+.PHONY: eco-apply-bad
+eco-apply-bad: $(ECO_START_OUT) $(ECO_PATCH) $(KIT_OUT)
+	mkdir -p $(ECO_BAD_DIR)
+	python3 -c 'import json, re, sys; patch = json.load(open(sys.argv[1])); \
+	  flop = re.search(r"^\s*sg13g2_sdf\w+\s+\\?(\S+)\s", open(sys.argv[2]).read(), re.M).group(1); \
+	  patch["scan_stitches"].append({"register": flop, "scan_in_net": "scan_en", "loads": [[flop, "SCD"]]}); \
+	  json.dump(patch, open(sys.argv[3], "w"))' $(ECO_PATCH) $(ECO_START_DIR)/final.v $(ECO_BAD_DIR)/patch.json
+	python3 scripts/eco_patch_tcl.py --patch $(ECO_BAD_DIR)/patch.json --out $(ECO_BAD_DIR)/patch.tcl
+	status=0; $(ECO_ENV) LAYOUT_DIR=$(ECO_BAD_DIR) ECO_PATCH_TCL=$(ECO_BAD_DIR)/patch.tcl \
+	  $(LAYOUT_RUN) flow/eco_apply.tcl > $(ECO_BAD_DIR)/eco_apply.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then tail -5 $(ECO_BAD_DIR)/eco_apply.log; \
+	  echo "expected exit 1 on the wrong stitch, got $$status"; exit 1; fi
+	grep '^fault: stitch of' $(ECO_BAD_DIR)/eco_apply.rpt
+	echo "the patch with a wrong stitch is refused, as it must be"
+
+# The chains of the ECO netlist are shifted through as those of the release,
+# with the damaged copies that must fail.
+.PHONY: eco-scan
+eco-scan: $(ECO_LAYOUT)/final.v
+	$(MAKE) --no-print-directory check-scan check-scan-bad FINAL_NETLIST=$(ECO_LAYOUT)/final.v \
+	  STITCH_REPORT=$(ECO_LAYOUT)/eco_chains.rpt SIM_DIR=$(ECO_LAYOUT)/dftsim
+
+.PHONY: frozen-config
+
+# The frozen check's exceptions are the start cells that the ECO removes.
+# The file is committed, so that sign-off reads it without the ECO's lists.
+frozen-config: $(ECO_FINAL)
+	python3 scripts/eco_frozen.py --dir $(ECO_LAYOUT) --start $(ECO_START_DIR)/final.def \
+	  --out signoff/$(TOP).frozen.toml
+
+# ------------------------------------------------------------------------------
 #  Release layout
 # ------------------------------------------------------------------------------
-# Release 2.0 is the full flow of its RTL. Release 1.2 was an ECO on the
-# release 1.1 database and is rebuilt from its own commit, whose Makefile
-# holds that stage. RELEASE_LAYOUT points the views and checks at a copy.
-RELEASE_LAYOUT    ?= $(PNR_DIR)
-RELEASE_DEF       := $(RELEASE_LAYOUT)/final.def
-RELEASE_ODB       := $(RELEASE_LAYOUT)/final.odb
-RELEASE_GDS       := $(RELEASE_LAYOUT)/final.gds
-RELEASE_NETLIST   := $(RELEASE_LAYOUT)/final.v
-RELEASE_FLOORPLAN := $(PNR_DIR)/scan_swap.def
-RELEASE_STITCH    := $(PNR_DIR)/scan_stitch.rpt
+# Release 2.1 is the ECO on the routed release 2.0 database, so the hand-off
+# views, the own checks of the routed design and the sign-off read the ECO's
+# layout. RELEASE_LAYOUT=build/pnr points them at the full flow of the
+# current RTL, for a re-spin.
+RELEASE_LAYOUT  ?= $(ECO_LAYOUT)
+RELEASE_DEF     := $(RELEASE_LAYOUT)/final.def
+RELEASE_ODB     := $(RELEASE_LAYOUT)/final.odb
+RELEASE_GDS     := $(RELEASE_LAYOUT)/final.gds
+RELEASE_NETLIST := $(RELEASE_LAYOUT)/final.v
+ifeq ($(RELEASE_LAYOUT),$(ECO_LAYOUT))
+  RELEASE_FLOORPLAN := $(ECO_START_SOURCE)/build/pnr/scan_swap.def
+  RELEASE_STITCH    := $(ECO_LAYOUT)/eco_chains.rpt
+else
+  RELEASE_FLOORPLAN := $(PNR_DIR)/scan_swap.def
+  RELEASE_STITCH    := $(PNR_DIR)/scan_stitch.rpt
+endif
+
+$(ECO_START_SOURCE)/build/pnr/scan_swap.def: $(ECO_START_OUT)
+	test -s $@ || { echo "the release 2.0 build wrote no $(notdir $@)"; exit 1; }
+
+$(ECO_LAYOUT)/eco_chains.rpt: $(ECO_LAYOUT)/eco_apply.def
+	test -s $@ || { echo "stage eco_apply wrote no $(notdir $@)"; exit 1; }
 
 # ------------------------------------------------------------------------------
 #  Hand-off views
@@ -478,6 +655,43 @@ equiv: $(PLACED_NETLIST) $(NETLIST)
 equiv-synth: $(NETLIST)
 	$(EQUIV_RUN) --top $(TOP) --netlist $(NETLIST) --work $(EQUIV_DIR)/synth \
 	  --rtl $(RTL) --lib $(EQUIV_LIBS) --hints $(SYNTH_DIR)/stages
+
+# ------------------------------------------------------------------------------
+#  Functional ECO patch
+# ------------------------------------------------------------------------------
+# The patch turns the netlist of the start layout into the new synthesis
+# netlist. Every endpoint is compared by function, the patch is applied to a
+# copy of the start netlist, and that copy must be proved equal to the new
+# netlist register by register before patch.json is written.
+START_NETLIST ?= build/eco/start/final.v
+ECO_DIR       := $(BUILD)/eco/patch
+ECO_PATCH     := $(ECO_DIR)/patch.json
+ECO_LIBS      := $(SLOW_LIB) $(SRAM_LIBS)
+ECO_RUN        = python3 scripts/eco_patch.py --start-netlist $(START_NETLIST) --new-netlist $(NETLIST) \
+                   --liberty $(ECO_LIBS) --prove "$(ECO_PROVE_RUN)"
+
+.PHONY: eco-patch eco-patch-bad
+eco-patch: $(ECO_PATCH)
+
+$(STAMPS)/eco_patch.sha: $(NETLIST) $(START_NETLIST) $(KIT_OUT) FORCE
+	$(call stamp,eco_patch,scripts/eco_patch.py $(START_NETLIST) $(NETLIST) $(ECO_LIBS) $(ECO_PROVE_FILES),$(ECO_RUN))
+
+$(ECO_PATCH): $(STAMPS)/eco_patch.sha
+	mkdir -p $(ECO_DIR)
+	$(ECO_RUN) --out $@ 2>&1 | tee $(ECO_DIR)/eco_patch.log
+
+# The patch with one reconnect left out must fail the proof with exit 1.
+# Where every reconnect replaces a removed driver, the first one takes the
+# net of another instead. Any other exit means that the check did not run.
+eco-patch-bad: $(ECO_PATCH)
+	mkdir -p $(ECO_DIR)/bad
+	status=0; $(ECO_RUN) --out $(ECO_DIR)/bad/patch.json --check-only $(ECO_PATCH) --drop-reconnect \
+	  > $(ECO_DIR)/bad/check.log 2>&1 || status=$$?; \
+	grep -E 'bad input|differs|proof: exit|check of the patch' $(ECO_DIR)/bad/check.log; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on the patch without a reconnect, got $$status"; exit 1; fi; \
+	if ! grep -q 'register-by-register proof: exit 1 ' $(ECO_DIR)/bad/check.log; then \
+	  echo "expected the register-by-register proof to fail"; exit 1; fi
+	echo "the patch with a reconnect left out or crossed is refused, as it must be"
 
 # ------------------------------------------------------------------------------
 #  Surviving mutants

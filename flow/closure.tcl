@@ -1,5 +1,5 @@
 # ==============================================================================
-#  eco.tcl               last fixes on the routed database, and the final views
+#  closure.tcl           last fixes on the routed database, and the final views
 # ==============================================================================
 # Two misses of the routed layout are mended here by edits on the routed
 # database, with every other cell left where it stands and every other wire
@@ -41,7 +41,7 @@ set eco_group_radius    200.0
 # A group farther than this from its leaf gets a leaf buffer of its own
 set eco_leaf_reach      400.0
 
-set report [open $result_dir/eco.rpt w]
+set report [open $result_dir/closure.rpt w]
 proc eco_log {text} {
   global report
   puts $report $text
@@ -370,7 +370,7 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -verbose
 
-set drc_report $result_dir/eco_drc.rpt
+set drc_report $result_dir/closure_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -or_seed $route_seed -droute_time_limit $route_time_limit \
   -verbose 1
@@ -412,7 +412,7 @@ foreach net {VDD VSS} {
 }
 
 # The views are written before extraction, which drops the router's patches.
-save_stage eco
+save_stage closure
 write_def $result_dir/final.def
 write_db $result_dir/final.odb
 write_verilog $result_dir/final.v
@@ -422,11 +422,11 @@ write_verilog $result_dir/final.v
 # ------------------------------------------------------------------------------
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 report_checks -path_delay max -group_path_count $report_paths -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3 -scenes slow > $result_dir/eco_timing.rpt
+  -fields {slew cap fanout} -digits 3 -scenes slow > $result_dir/closure_timing.rpt
 report_checks -path_delay min -group_path_count $report_paths -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3 -scenes fast > $result_dir/eco_hold.rpt
+  -fields {slew cap fanout} -digits 3 -scenes fast > $result_dir/closure_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $result_dir/eco_limits.rpt
+  > $result_dir/closure_limits.rpt
 foreach inst $new_cells {
   puts $report ""
   puts $report "through [$inst getName]:"
@@ -453,7 +453,7 @@ foreach inst [$block getInsts] {
   }
 }
 set cell_area [cell_area [$block getInsts]]
-set least [report_sram_leads $result_dir/eco_clock.rpt]
+set least [report_sram_leads $result_dir/closure_clock.rpt]
 
 puts $report ""
 report_corner_slacks $report
@@ -474,7 +474,7 @@ puts $report [format "%-32s %10.2f %%" "utilization" [expr {100.0 * ($cell_area 
 puts $report [format "%-32s %10d" "hold buffers" [llength [hold_buffers]]]
 puts $report [format "%-32s %10.2f %%" "hold buffer share" [hold_buffer_share]]
 close $report
-puts [exec cat $result_dir/eco.rpt]
+puts [exec cat $result_dir/closure.rpt]
 
 if {$markers > 0 || $open ne ""} {
   error "the ECO route left $markers violations and [llength $open] nets without wire"
