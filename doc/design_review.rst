@@ -7,9 +7,10 @@ to DR-11 were found in the first plan, before design work, SR-1 to SR-4 in the
 revised plan, VR-1 when the testbench was extended to catch mutants after RTL
 freeze, R-1 to R-6 in the review of the signed-off design, and GR-1 to GR-5 in the
 review of the register-group clock gating plan for release 1.1, DE-1 to DE-8 in
-the review of the plan for realigned pairing and its ECO in release 1.2, and DS-1 to
+the review of the plan for realigned pairing and its ECO in release 1.2, DS-1 to
 DS-5 in the review of the speed grade plan for release 2.0 (section 4), where DS-6
-was added when the grade was first judged. The run names
+was added when the grade was first judged, and EC-1 and EC-2 in the review of the
+plan for the functional ECO of release 2.1 (section 5). The run names
 are those of the testbench, listed in the specification, section 11.
 
 1 Findings
@@ -526,3 +527,77 @@ of the 0.81 ns), and the register-to-SRAM path with OCV on both branches (about
 4.14 ns). Hold, minimum pulse width, clock gate hold and transition limits do not
 depend on the period, and setup, clock gate setup and IR drop are looser at
 133 MHz.
+
+5 Review of the functional ECO of release 2.1
+---------------------------------------------
+
+The plan of release 2.1, which fixes the capture buffer reads of automatic mode and
+the run counts at a lock as a functional ECO on the routed release 2.0 database, had
+a single independent review of its limits, errors and mode changes, worked against
+the specification, the interface document and the RTL. The findings were checked
+against the RTL and the run record of release 1.2's ECO, and the plan was corrected as
+the table below gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - EC-1
+     - Steady automatic mode, with buffer 1 training and buffer 0 FULL. In cycle
+       d the engine frees buffer 1. In cycle d + 1 buffer 1 reads FREE, no
+       capture runs and no training waits, so a CAPTURE_READ of buffer 1 is
+       accepted while the next automatic capture starts into it in the same
+       cycle. When the pop of cycle d + 1 lies within two cycles of L, the record
+       write of cycle d + 2 takes the buffer port ahead of the host read, which
+       never reaches the macro. The reply is OK with the read register's old
+       word, normally entry 255 of the capture just trained, for about one read
+       in four at that cycle. A rule that refuses only reads between an automatic
+       capture's end and its training's start misses this cycle, and the plan
+       placed the access four cycles after acceptance, where it is at the second
+       edge.
+     - serious
+     - CAPTURE_READ of either buffer replies BUSY while automatic mode runs, from
+       the cycle in which AUTO is accepted until ABORT has stopped its capture and
+       training, and manual mode keeps its rules (interface document, sections 7
+       and 8). With the narrower rule only this one cycle in about 1,035 was
+       readable in steady automatic mode, so no usable read is lost. The access
+       timing is corrected (specification, section 4.4).
+     - automatic-mode read test (``make host-reads-auto``) at every offset from
+       four cycles before to four after each kind of automatic capture and
+       training start and after ABORT; the same test failing on release 2.0's
+       RTL (``make host-reads-auto-bad``)
+   * - EC-2
+     - The copy of the capture unit on which the relock count test passed in
+       release 2.0 ignores the counts in the cycle after a lock, by gating the
+       skip and discard selects with the registered lock. Those selects drive
+       the queue's shift and append index, so about 170 endpoints change
+       function: 120 queue entry flops, the pair stage, the queue count, the
+       slip event and four gate enables. Release 1.2's ECO on the same cones
+       added 1,166 cells, rerouted 4.2 % of the nets and missed setup by 1.93 ns
+       after repair at 133 MHz. At 5.639 ns that is about -1.4 ns with every
+       start cell locked, so the planned small patch fails.
+     - serious
+     - Both run counts clear at the edge that ends the lock pop's cycle, because
+       the run-count gate enable takes the lock and each count loads 0 on it. The
+       skip and discard selects keep their function. The lock pop's cycle
+       carries no counted pair, so the port function is the written rule, and the
+       patch is the run-count registers and one enable (specification, section
+       4.2.2).
+     - relock count test (``make relock-counts``), failing on release 2.0's
+       capture unit (``make relock-counts-bad``); the frozen figures of the ECO
+       in the record of run r18; setup at 177.333 MHz after the ECO
+
+These were worked through and held without change. A refusal between an automatic
+capture's end and its training's start covers both failing cycles before an
+automatic training start, including a training that starts in the cycle right after
+its capture completes. A retry, SELECT set again, the end of a feedback reset and the
+first capture after AUTO cannot record a pair in the cycle after their start. The
+rule that every lock clears both counts holds across a relock after a slip, a
+feedback reset, a SELECT change and a chain change. ABORT and a core reset give no
+wrong word, and judging the ECO at 177.333 MHz binds the setup paths of the 133 MHz
+grade, since every constraint scales with the period.

@@ -9,12 +9,14 @@ delivered to chip integration as one flat hard block, ``jessheim_dpd``, in IHP S
 with its eight SRAMs inside. Its ports, packets and registers are given in the
 Jessheim-DPD interface, and its design in the Jessheim-DPD specification.
 
-These notes describe release 1.2, a functional ECO on the layout of release 1.1 that
-realigns the capture unit's pairing and adds three STATUS fields (section 11).
-Release 1.1 added register-group clock gates to release 1.0 and changed nothing at
-the ports (section 10). Release 2.0 runs the same function at a second speed grade
-of 177.333 MHz for 8 MHz channels, on the same silicon (section 12). Synthesis of
-release 1.2 gives 52,625 cells. The
+These notes describe release 2.1, a functional ECO on the layout of release 2.0 that
+refuses capture buffer reads while automatic mode runs and clears the pairing run
+counts in time at a lock (section 13). Release 1.2, a functional ECO on the layout of
+release 1.1, realigns the capture unit's pairing and adds three STATUS fields
+(section 11). Release 1.1 added register-group clock gates to release 1.0 and changed
+nothing at the ports (section 10). Release 2.0 runs the same function at a second
+speed grade of 177.333 MHz for 8 MHz channels, on the same silicon (section 12).
+Synthesis of release 1.2 gives 52,625 cells. The
 outline is the one fixed at RTL freeze: a core of 1,988.64 x 1,591.38 um and a die
 of 2,008.80 x 1,614.06 um (3.2423 mm2), which adds 10.08 um at each side in x and
 11.34 um in y.
@@ -599,13 +601,40 @@ Liberty gives only a minimum pulse width of 0.4 ns. The block therefore assumes 
 each macro completes an access within 5.639 ns at the slow corner (specification,
 section 12.4). At 133 MHz the margin is 2.13 ns.
 
-13 Host software
+13 Changes from release 2.0
+---------------------------
+
+Release 2.1 corrects two functions of release 2.0 that did not follow the
+specification, as a functional ECO on the routed release 2.0 database (specification,
+section 8.1). The ECO keeps the pins, the outline, the supply pins and the abstract
+of release 2.0, and both speed grades. Its differences from release 2.0 are given in
+the table below.
+
+================================ ===================================================
+Item                             Release 2.1
+================================ ===================================================
+Ports, packets, registers        unchanged
+CAPTURE_READ in automatic mode   BUSY from the acceptance of AUTO until ABORT has
+                                 stopped its capture and training, where release 2.0
+                                 replied OK (interface, section 7)
+Pairing run counts               both cleared at the end of the lock pop's cycle,
+                                 which is the written rule that every lock clears
+                                 them (specification, section 4.2.2)
+Rest of the port function        unchanged, with no other reply, latency, STATUS
+                                 field or LUT access edge changed
+================================ ===================================================
+
+The chip's software must read the capture buffers with automatic mode stopped
+(section 14).
+
+14 Host software
 ----------------
 
-A capture buffer must be read with CAPTURE_READ only while automatic mode is
-stopped. In automatic mode the training of a completed capture starts in the next
-cycle, with no packet between them. A read of that buffer accepted in that cycle,
-when STATUS still shows the buffer FULL, replies OK with the word of entry 0 in place
-of the entry asked for. Releases 1.2 and 2.0 behave alike (``make host-reads-auto``,
-a listed miss in the README). Reads in manual mode, including reads of the other
-buffer while a training runs, return their own entry (``make host-reads``).
+Capture buffers are read with CAPTURE_READ while automatic mode is stopped. From the
+acceptance of AUTO until ABORT has stopped the mode's capture and training, a read of
+either buffer replies BUSY, because automatic mode starts its captures and trainings
+without a packet and a start could take the buffer ahead of the read. In release 2.0
+such a read could reply OK with a wrong word. After ABORT the buffer of a stopped
+training replies BUSY for up to four cycles more, until the engine has ended, and a
+read refused then can be sent again (interface, section 8). Reads in manual mode,
+including reads of the other buffer while a training runs, return their own entry.

@@ -288,6 +288,13 @@ for these deferred replies when their packet is taken. Automatic mode posts no r
 The words of one reply are never interleaved with those of another. The reply queue
 holds 16 words.
 
+A CAPTURE_READ reaches its buffer at the second clk edge after the edge at which it is
+accepted, and its word is ready for the reply four cycles after acceptance. Nothing
+else can take that buffer's port in between, because the busy rules of section 7
+refuse a read of a buffer that is captured into or trained from, and automatic mode,
+whose captures and trainings start without a packet, refuses every read. An OK reply
+therefore carries the word that the entry held when the read was accepted.
+
 The training cycles in the TRAIN reply count from the edge at which the TRAIN packet is
 transferred on the cfg port to the edge of the last LUT write. The count is at most
 1,040. With TAPS = 4 it is about 1,033 to 1,034.
@@ -437,7 +444,7 @@ The commands behave as given in the table below.
      - Repeats capture and training on the selected chain, alternating buffers, until
        ABORT. Clears STATUS.AUTO_ERRORS, in which failed captures are then counted
        and retried. A capture starts only while SELECT is 1 and no feedback reset is
-       seen.
+       seen. CAPTURE_READ of either buffer replies BUSY while automatic mode runs.
      - OK at once, then no replies
    * - ABORT
      - Stops automatic mode, any capture and any training at once. Updates that the
@@ -482,7 +489,9 @@ The busy rules are given in the table below. A training counts from the TRAIN pa
      - chain c trains or fills, or an automatic capture of chain c has completed and
        its training has not started
    * - CAPTURE_READ of buffer B
-     - B is being captured into or trained from
+     - B is being captured into or trained from, or automatic mode runs (from the
+       cycle in which AUTO is accepted until ABORT has stopped its capture and
+       training)
    * - CAPTURE
      - a capture runs, or automatic mode runs
    * - TRAIN
@@ -490,6 +499,12 @@ The busy rules are given in the table below. A training counts from the TRAIN pa
        fills
    * - AUTO
      - automatic mode, a capture or a training runs
+
+Capture buffers are read with automatic mode stopped. Automatic mode starts its
+captures and trainings without a packet, and a start can take a buffer's port in the
+cycles after a read of that buffer has been accepted, so every read is refused while
+the mode runs. A training that ABORT has stopped still counts as a training until its
+engine has ended (section 8).
 
 8 Requests that meet
 --------------------
@@ -529,8 +544,10 @@ resource, or says that the order is free.
      - The training that follows the capture waits until the FILL has replied, and
        then starts from the filled LUTs.
    * - CAPTURE_READ of a buffer being captured into or trained from
-     - BUSY, no side effect. The other buffer can be read. A FREE buffer returns
-       whatever it holds, including the partial data of a failed capture.
+     - BUSY, no side effect. In manual mode the other buffer can be read. A FREE
+       buffer returns whatever it holds, including the partial data of a failed
+       capture. The outcome in each cycle around a command is given in the second
+       table below.
    * - CAPTURE while a training runs
      - Accepted. It uses the buffer that is not TRAINING.
    * - TRAIN while a capture runs
@@ -583,6 +600,66 @@ resource, or says that the order is free.
    * - Register write of WINDOW, ENVELOPE, RAMP, DELAY or DPDn_EN while samples flow
      - Takes effect within one slot. Which sample first uses it is free.
 
+A CAPTURE_READ holds the packet decoder until its reply is in the reply queue, and the
+next packet is accepted only after that. A read accepted before a command or a
+CONTROL write has therefore reached its buffer, and returns the word that its entry
+held, before that packet is accepted. The table below gives the reply of a CAPTURE_READ
+accepted after each event that changes the use of a buffer. Edge A is the edge at
+which the event's packet is accepted, and edge E the edge that ends the cycle of an
+event without a packet. Where a buffer is said to return its word, the reply is OK
+with the word that the entry held when the read was accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Reply of a CAPTURE_READ accepted after it
+   * - AUTO accepted at edge A
+     - No packet is accepted at edges A + 1 to A + 3. From edge A + 4 every read
+       of either buffer replies BUSY, until ABORT.
+   * - Automatic capture or training starts or ends, whether steady, a retry after
+       an error, on SELECT set again, at the end of a feedback reset or the first
+       after AUTO
+     - BUSY at every edge, before and after the start, because automatic mode
+       runs.
+   * - CONTROL write that clears or sets SELECT, or changes TRAIN_CHAIN, in
+       automatic mode
+     - BUSY at every edge, because automatic mode keeps running. A capture that
+       the write ends counts in AUTO_ERRORS, and the next one starts once SELECT
+       is 1.
+   * - ABORT accepted at edge A
+     - No packet is accepted at edges A + 1 to A + 3. From edge A + 4 automatic
+       mode is stopped. The buffer of a stopped capture and a FULL buffer whose
+       automatic training had not started return their words. The buffer of a
+       stopped training replies BUSY at edges A + 4 to A + 7, while the engine
+       ends, and returns its word after that. When the capture or training stopped
+       is a manual one, no packet is accepted between its end and the edge at
+       which its ABORTED reply is in the queue.
+   * - CAPTURE accepted at edge A
+     - From edge A + 1 the buffer that the capture uses replies BUSY. The other
+       buffer returns its word unless it trains.
+   * - Manual capture takes its last pair, or ends on an error, in the cycle
+       before edge E
+     - A read of its buffer replies BUSY up to edge E. At edge E + 1 a read of the
+       buffer that the next capture would take also replies BUSY. That is the
+       other buffer after a completed capture, and the capture's own buffer after
+       an error or while the other buffer trains. No packet is accepted after edge
+       E + 1 until the CAPTURE reply is in the queue, and both buffers then return
+       their words.
+   * - CONTROL write that clears SELECT or changes TRAIN_CHAIN, accepted at edge A
+       during a manual capture
+     - The capture ends ABORTED, and its buffer replies BUSY until the ABORTED
+       reply is in the queue. It then returns what it holds. With no capture
+       running, a CONTROL write in manual mode does not affect reads.
+   * - TRAIN accepted at edge A
+     - From edge A + 1 the buffer that trains replies BUSY. The other buffer
+       returns its word unless a capture runs into it.
+   * - Manual training ends in the cycle before edge E
+     - A read of its buffer replies BUSY up to edge E. No packet is accepted after
+       edge E until the TRAIN reply is in the queue, and the buffer then returns
+       its word.
+
 9 Resets
 --------
 
@@ -613,3 +690,15 @@ WAIT with an empty queue, and a running capture ends with FB_RESET. Transmit cha
 After release the FIFO takes samples again once the fb_clk side's synchronizer
 releases, two fb_clk edges later, and pairing restarts from WAIT. The next capture
 starts correctly.
+
+10 Changes from release 2.0
+---------------------------
+
+Release 2.1 changes one reply at the ports. A CAPTURE_READ accepted while automatic
+mode runs, of a buffer that is neither captured into nor trained from, replies BUSY
+where release 2.0 replied OK. In release 2.0 such a read could return a wrong word
+with OK, because an automatic training or capture that starts without a packet could
+take the buffer's port ahead of the read. Release 2.1 also clears both run counts of
+pairing at the end of the lock pop's cycle, which is the written rule that every lock
+clears them (specification, section 4.2.2). No other reply, latency, port, STATUS
+field or LUT access edge changes.

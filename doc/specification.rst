@@ -156,6 +156,18 @@ listed open. Each chain calibrates its lag and pairing realigns to it (section 4
 The change is made as a functional ECO on the routed release 1.1 layout, so the pins,
 the abstract, the grid and the placement of release 1.1 stay (section 8).
 
+Release 2.1 changes the configuration unit's CAPTURE_READ decision and the capture
+unit's run counts after the freeze, because two tests failed on release 2.0. In the
+automatic-mode host read test (``make host-reads-auto``) a read accepted between an
+automatic capture's end and its training's start replied OK with the word of entry 0.
+In the relock count test (``make relock-counts``) a pop in the cycle after a lock pop
+read a run count from before the lock, although every lock clears both counts.
+Design review EC-1 found a second cycle in which an automatic start meets an accepted
+read, so every CAPTURE_READ is refused while automatic mode runs (section 4.4). The
+relock fix is confined to the run-count registers and their gate enable (section
+4.2.2), as design review EC-2 requires. The change is made as a functional ECO on the
+routed release 2.0 layout (section 8.1).
+
 ================================== ===================
 Quantity                           Value at freeze
 ================================== ===================
@@ -591,8 +603,14 @@ first pop after RUN_EARLY reaches 8 is discarded unpaired and the queue keeps it
 references. Either action is a realignment. It clears both run counts and adds one to
 STATUS.REALIGNS, which saturates at 255. A skip that finds fewer than two references
 queued is a slip instead, and is not counted as a realignment. A discard takes no
-reference, so it is never a slip by itself. Every lock clears both run counts and
-REALIGNS, and the lock pair is the first pair that the counts see.
+reference, so it is never a slip by itself.
+
+Every lock clears both run counts and REALIGNS. The counts are cleared at the edge
+that ends the lock pop's cycle, so a pop in the next cycle already finds them at 0, and
+the lock pair is the first pair that they count. The lock pop's cycle carries no
+counted pair, so the clear loses none. The skip and discard selects stay functions
+of the registered counts and capture state (section 4.2.3), and the clear changes only
+the run-count registers and their gate enable.
 
 A skip moves the age by -4 and a discard by +4 cycles, so a lag error of +3 or -3
 returns to -1 or +1. Both counts are cleared at each realignment because a discard
@@ -626,6 +644,9 @@ fall in the same cycle as a pop that would realign.
        cycle. The capture starts waiting and tests the pairs after it.
    * - Lock
      - Cannot coincide, since a lock is made in WAIT and a realignment in RUN.
+   * - Lock pop in the cycle before
+     - No realignment, because the lock cleared both run counts at the end of its
+       cycle.
 
 4.2.4 Alignment error
 ^^^^^^^^^^^^^^^^^^^^^
@@ -717,8 +738,11 @@ that buffer's chain, which is TRAINING until the last LUT write and then FREE. A
 aborted training also leaves its buffer FREE. At most one buffer trains at a time, so a
 capture always finds a buffer, however many untrained captures came before.
 
-A host CAPTURE_READ request returns its entry four cycles later, through the read
-register behind the buffer.
+A host CAPTURE_READ reaches its buffer at the second clk edge after the edge at which
+the packet is accepted, and its word passes the read register behind the buffer into
+the reply four cycles after acceptance. The read is refused with BUSY while its buffer
+is captured into or trained from, and while automatic mode runs (interface document,
+section 7), so no write or training read takes the buffer's port ahead of it.
 
 4.5 Training
 ~~~~~~~~~~~~
@@ -761,6 +785,17 @@ A failed capture is retried and counted in STATUS.AUTO_ERRORS, which is cleared 
 AUTO starts and saturates at 255. A capture that ends because SELECT was cleared counts
 as failed, and automatic mode then waits until SELECT is set again. ABORT stops
 automatic mode together with its capture and training.
+
+Both capture buffers answer BUSY to CAPTURE_READ from the cycle in which AUTO is
+accepted until ABORT has stopped the mode's capture and training. The mode starts its
+captures and trainings without a packet, in steady operation, on a retry after an
+error, when SELECT is set again, at the end of a feedback reset and for the first
+capture after AUTO. A start can take a buffer's port ahead of a read accepted in its
+own cycle or just before it, and a refusal tied to the cycles around one kind of
+start would leave every other kind to be shown safe. In steady operation only about
+one cycle in 1,035 finds a buffer that is neither captured into, trained from nor
+waiting for its training, so refusing the whole mode costs no usable read. Software
+reads the buffers with automatic mode stopped.
 
 5 Clocks, resets and modes
 --------------------------
@@ -1195,6 +1230,24 @@ database is timed at every corner in both modes, and setup and hold are repaired
 with new buffers and new sizes of the patch's own cells only. The frozen check of
 sign-off compares the result with the start database.
 
+Release 2.1 is laid out by the same method as a functional ECO on the routed release
+2.0 database, so the pins, the abstract, the power grid and every release 2.0 cell
+stay in place. The start database is rebuilt from commit d3444cf by that commit's own
+flow at the pinned thread count of 8, and the SHA-256 of its DEF is compared with the
+digest recorded from run r16a before the ECO begins.
+
+The patch endpoints are again the register data pins, the register reset pins and
+the clock gate enables, matched by name. The changed cones are copied from the new
+synthesis, every start cell stays locked, and only the nets that the patch touches
+are routed again. The whole database is then timed at every corner of both grades,
+hold is repaired wherever it is missed, and fill is restored. The patch is expected
+to hold only the CAPTURE_READ busy decision of the configuration unit and the
+capture unit's run-count registers with their gate enable. The ECO is judged at the
+177.333 MHz grade, because every constraint scales with the period and its setup
+paths therefore bind those of the 133 MHz grade. The frozen check of sign-off
+compares the result with the rebuilt release 2.0 database at both grades. The frozen
+figures of the patch and its slacks are given in the record of run r18.
+
 9 Power grid
 ------------
 
@@ -1425,8 +1478,32 @@ in the table below.
      - Every LUT macro access (port A read, port B read and write, with address
        and word) at its clk edge counted from the core reset's release, traced in
        the testbench runs that write the LUTs, with the same plusargs and seed on
-       this RTL and on release 1.2's RTL. The traces must be identical.
+       this RTL and on release 2.0's RTL (commit d3444cf), together with every
+       reply and output change of those runs. The traces must be identical,
+       except the replies that the CAPTURE_READ rule of automatic mode changes.
+       These are listed by run, and a listed change that does not occur fails
+       too.
      - each LUT write one edge late, and a run whose trace is empty
+   * - host-reads
+     - CAPTURE_READ packets of the buffer that does not train, about a thousand a
+       run, and of the training buffer, which must reply BUSY, while manual
+       trainings run. Each word must equal a read of the same entry outside the
+       training. Every reply, output change and LUT access must equal those of
+       release 2.0's RTL (commit d3444cf) under the same stimulus, except the
+       replies listed by run as for lut-trace.
+     - host reads that take the engine's address during a training
+       (``host-reads-bad``)
+   * - host-reads-auto
+     - A CAPTURE_READ accepted at every cycle offset from four before to four
+       after each kind of automatic capture start and training start (steady, a
+       retry after an error, SELECT set again, the end of a feedback reset, the
+       first capture after AUTO), and after ABORT. Each reply must be BUSY, or,
+       with automatic mode stopped, OK with the word that the entry held when the
+       read was accepted. The cycle of acceptance is checked for every read, and
+       an offset at which no packet can be accepted is reported with its cause.
+     - the same test on release 2.0's RTL (``host-reads-auto-bad``), which must
+       fail with an OK reply carrying a wrong word among its failures (design
+       review EC-1)
    * - capture-branches
      - A testbench of the capture unit alone: a pop with an empty queue, a skip
        with one reference queued, FIFO full while a capture waits and records,
@@ -1446,11 +1523,10 @@ in the table below.
        realignment
    * - relock-counts
      - A lock after a slip that left RUN_LATE at 8, with the next pop in the cycle
-       after the lock pop. Pairing must stay locked without a realignment. It
-       fails on the RTL, where that pop still reads the count of 8 and slips, and
-       is a listed miss.
-     - none, it fails on the RTL. relock-counts-fixed passes on a copy that
-       ignores the counts in the cycle after a lock
+       after the lock pop, in the capture unit's testbench. Pairing must stay
+       locked without a realignment.
+     - the same case on release 2.0's capture unit (``relock-counts-bad``), where
+       that pop still reads the count of 8 and slips
    * - workload-rate-bad
      - The workload run at 5.639 ns with fb_clk held at the 133 MHz grade's
        30.075 ns, which brings 0.75 samples a slot. It must fail, with a capture
@@ -1525,9 +1601,12 @@ and the training has about six cycles to spare against 1,040. The two complex
 products in series of the adaptation engine close inside their present stages with a
 faster multiplier structure, or the capture buffer read starts earlier by the stages
 added, so that the first LUT write keeps its edge. A late envelope bin must not move
-the actuator's read edges either. The LUT write trace test (``make lut-trace``)
-compares the edge, LUT, address and data of every LUT write with those of release
-1.2.
+the actuator's read edges either. The LUT access trace test (``make lut-trace``)
+compared the edge, LUT, address and data of every LUT access of release 2.0 with
+those of release 1.2 when release 2.0 was signed off, and it compares release 2.1
+with release 2.0 (section 11). Release 2.1 keeps every item of the table above except
+one reply, a CAPTURE_READ refused while automatic mode runs (interface document,
+section 10).
 
 12.3 Timing budget at 177.333 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1663,8 +1742,8 @@ u_config            the LUT read word enters the reply        none
 =================== ========================================= ==========================
 
 Every port A read edge, every port B read and write edge and every reply keep the
-cycles of release 1.2, which make lut-trace compares access by access with that
-release's RTL over the testbench's runs (section 11).
+cycles of release 1.2, which make lut-trace compared access by access with that
+release's RTL over the testbench's runs when release 2.0 was signed off.
 
 13 Limitations
 --------------
@@ -1689,3 +1768,10 @@ edges 5.639 ns apart at the slow corner (section 12.4). The kit gives no minimum
 cycle time, so no sign-off check covers this margin of 0.25 ns. The reference model
 and the testbench count cycles only. They check the same function at both grades,
 and the timing of either grade rests on sign-off alone.
+
+Release 2.0 has two defects of the specified function, which its tests list as
+misses. A CAPTURE_READ accepted in automatic mode can reply OK with a wrong word
+(``make host-reads-auto``), and a pop in the cycle after a lock pop can read a run
+count from before the lock (``make relock-counts``). Release 2.1 fixes both (sections
+4.2.2 and 4.6). Whether the stale run count of release 2.0 can be reached from the
+ports is given in section 11.
