@@ -785,7 +785,8 @@ prove-mutant-cuts-bad:
 # LUT update unit (the actuator's output register, the engine's first buffer
 # read and step stage, the update unit's held sum), so their ports differ from
 # release 1.0 and their proofs stand at release 1.2; the LUT access trace
-# compares the block with release 1.2 instead.
+# compares the block with release 2.0 instead, whose accesses equal release
+# 1.2's.
 RELEASE_1_0   := 6075fe6
 GATED_DIR     := $(BUILD)/gated
 GATED_MODULES ?= lut_ram window_unit envelope_unit reference_delay status_unit feedback_fifo
@@ -968,83 +969,23 @@ workload-rate-bad: $(BENCH_LONG_BIN)
 	echo "the workload at $(WORKLOAD_RATE_BAD_NS) ns and $(WORKLOAD_RATE_PERIOD) ns fails with SLIP, as it must"
 
 # ------------------------------------------------------------------------------
-# The locked testbench's workload run sets fb_clk to 30.075 ns, which at the
-# 177.333 MHz grade brings fewer samples than slots. tests/grade_workload_tb.sv
-# runs the same testbench with fb_clk at four clk periods in that run, and the
-# other runs unchanged. It is built as the long runs are. Each run of
-# design_177.json is judged as a long run, within BENCH_GRADE_WALL seconds.
-BENCH_GRADE_DIR     := $(BUILD)/bench_grade
-BENCH_GRADE_WALL    ?= 600
-BENCH_GRADE_JOBS    ?= 2
-BENCH_GRADE_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("design_177.json"))["clocks"][0]["period_ns"])')
-BENCH_GRADE_RUNS    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_177.json"))["bench"]["plusargs"]))')
-BENCH_GRADE_BIN     := $(BENCH_GRADE_DIR)/obj/bench
-
-$(BENCH_GRADE_BIN): $(RTL) $(BENCH_FILES) tb/cell_models.sv tests/grade_workload_tb.sv
-	mkdir -p $(BENCH_GRADE_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-	  --x-assign unique --x-initial unique --top-module $(TOP)_grade_tb -j $(BENCH_LONG_THREADS) \
-	  --Mdir $(BENCH_GRADE_DIR)/obj -o bench $(BENCH_SRAM_MODELS) tb/cell_models.sv $(RTL) $(BENCH_FILES) \
-	  tests/grade_workload_tb.sv > $(BENCH_GRADE_DIR)/build.log 2>&1 \
-	  || { grep -m 20 '%Error' $(BENCH_GRADE_DIR)/build.log; exit 1; }
-
-# One run and its verdict line. Arguments: plusargs, log.
-define bench_grade_run
-start=$$(date +%s); status=0; \
-timeout $(BENCH_GRADE_WALL) $(BENCH_GRADE_BIN) $(1) +period_ns=$(BENCH_GRADE_PERIOD) < /dev/null > $(2) 2>&1 \
-  || status=$$?; \
-seconds=$$(( $$(date +%s) - start )); \
-last=$$(grep -o 'BENCH \(PASS\|FAIL\)' $(2) | tail -1 || true); \
-if [ $$status -eq 124 ]; then verdict="FAIL (not finished in $(BENCH_GRADE_WALL) s)"; \
-elif grep -q 'BENCH FAIL' $(2); then verdict="FAIL ($$(grep -c 'BENCH FAIL' $(2)) BENCH FAIL lines)"; \
-elif [ "$$last" != "BENCH PASS" ]; then verdict="FAIL (no BENCH PASS, exit $$status)"; \
-elif [ $$status -ne 0 ]; then verdict="FAIL (exit $$status)"; \
-else verdict=PASS; fi; \
-echo "$$verdict  $(1)  $$seconds s  $(2)"
-endef
-
-.PHONY: bench-grade bench-grade-one bench-grade-bad
-bench-grade: $(BENCH_GRADE_BIN)
-	rm -f $(BENCH_GRADE_DIR)/run.*.verdict
-	printf '%s\n' $(BENCH_GRADE_RUNS) | xargs -P $(BENCH_GRADE_JOBS) -I {} $(MAKE) --no-print-directory \
-	  bench-grade-one RUN={} || true
-	@runs=0; failed=0; \
-	for run in $(BENCH_GRADE_RUNS); do \
-	  runs=$$((runs + 1)); \
-	  verdict=$(BENCH_GRADE_DIR)/run.$$(echo $$run | tr -d '+').verdict; \
-	  if [ -s $$verdict ]; then cat $$verdict; else echo "FAIL (no verdict)  $$run"; fi; \
-	  grep -q '^PASS' $$verdict 2>/dev/null || failed=$$((failed + 1)); \
-	done; \
-	echo "bench-grade: $$runs runs at $(BENCH_GRADE_PERIOD) ns, $$failed failed"; \
-	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
-
-bench-grade-one:
-	@log=$(BENCH_GRADE_DIR)/run.$(subst +,,$(RUN)).log; \
-	$(call bench_grade_run,$(RUN),$$log) > $(BENCH_GRADE_DIR)/run.$(subst +,,$(RUN)).verdict
-
-# With +workload_fixed_rate the workload keeps fb_clk at 30.075 ns, as the
-# locked testbench runs it. It must fail, with captures ended by SLIP.
-bench-grade-bad: $(BENCH_GRADE_BIN)
-	@log=$(BENCH_GRADE_DIR)/bad.test=workload.log; \
-	$(call bench_grade_run,+test=workload +workload_fixed_rate,$$log); \
-	case "$$verdict" in PASS) echo "the workload at 30.075 ns passed, it must fail"; exit 1;; esac; \
-	if ! grep -q 'BENCH FAIL' $$log; then echo "expected BENCH FAIL from the workload at 30.075 ns"; exit 1; fi; \
-	if ! grep -m 1 'BENCH FAIL.*replied SLIP' $$log; then echo "expected a SLIP reply from the workload at 30.075 ns"; exit 1; fi; \
-	echo "the workload at 30.075 ns fails with SLIP, as it must"
-#  LUT access trace against release 1.2
+#  LUT access trace against release 2.0
 # ------------------------------------------------------------------------------
-# Release 2.0 must keep every LUT macro access of release 1.2 at the same clk
-# edge. The testbench is built with the trace monitor bound into each chain,
-# once on the RTL here and once on release 1.2's RTL taken from its commit by
-# that commit's file list, and the runs of TRACE_RUNS compare their traces.
+# Every LUT macro access, reply and output change of release 2.0 must stay at
+# the same clk edge. The testbench is built with the trace monitors bound into
+# each chain and the top level, once on the RTL here and once on release
+# 2.0's RTL taken from its commit by that commit's file list, and the runs of
+# TRACE_RUNS compare their traces. Replies that the CAPTURE_READ rule of
+# automatic mode changes are listed in TRACE_CHANGED, which the compare reads.
 # The bad input is this RTL with each LUT write one edge late.
-TRACE_RELEASE := 7cf052b
+TRACE_RELEASE := d3444cf
 TRACE_DIR     := $(BUILD)/lut_trace
 TRACE_RUNS    := tests/lut_trace/runs.txt
 TRACE_MONITOR := tests/lut_trace/lut_trace.sv
 TRACE_PATCH   := tests/lut_trace/write_delay.patch
 TRACE_COMPARE := tests/lut_trace/compare.sh
 TRACE_THREADS ?= 3
+export TRACE_CHANGED := tests/host_reads/changed_replies.txt
 TRACE_SOURCE  := $(TRACE_DIR)/release_$(TRACE_RELEASE)
 TRACE_BENCH_IN = $(BENCH_FILES) tb/cell_models.sv $(TRACE_MONITOR)
 
@@ -1247,31 +1188,95 @@ capture-branches-4state: $(BRANCH_RTL) $(BRANCH_TB)
 capture-branches-4state-bad: $(BRANCH_DIR)/faults/obj/bench
 	$(call branch_four_state,$(addprefix $(BRANCH_DIR)/faults/,$(BRANCH_RTL)),$(BRANCH_DIR)/four_state_faults,bad)
 
-# A listed miss: after a slip that left a run count at 8, a pop in the cycle
-# after the lock pop still reads that count, so it skips or slips although
-# the lock clears the counts. relock-counts fails on the RTL here, and passes
-# on a copy whose realignment ignores the counts in the cycle after a lock.
-BRANCH_FIX := tests/capture_branches/relock_counts_fix.patch
+# Relock counts: after a slip that left RUN_LATE at 8, a pop in the cycle after
+# the lock pop must find both counts cleared by the lock, and pair. The case
+# runs on the unit here, and on release 2.0's unit taken from its commit,
+# which still reads the count of 8 at that pop and must fail the case.
+BRANCH_RELEASE := $(addprefix $(TRACE_SOURCE)/,$(BRANCH_RTL))
 
-$(BRANCH_DIR)/fixed/obj/bench: $(RTL) $(BRANCH_FIX) $(BRANCH_TB) tb/cell_models.sv
-	$(call patched_rtl,$(BRANCH_DIR)/fixed,$(BRANCH_FIX))
-	$(call branch_bench,$(BRANCH_DIR)/fixed/obj,$(addprefix $(BRANCH_DIR)/fixed/,$(BRANCH_RTL)))
+$(BRANCH_DIR)/release/obj/bench: $(TRACE_SOURCE)/files.txt $(BRANCH_TB) tb/cell_models.sv
+	$(call branch_bench,$(BRANCH_DIR)/release/obj,$(BRANCH_RELEASE))
 
-# Relock case on a build: bench
+# Relock case on a build: bench, good or bad
 define relock_run
 	@log=$(dir $(1))../relock_counts.log; status=0; \
 	timeout 300 $(1) +case=relock_counts < /dev/null > $$log 2>&1 || status=$$?; \
 	grep '^PASS\|^FAIL\|^  ' $$log || true; \
-	if [ $$status -ne 0 ] || ! grep -q '^PASS  relock_counts' $$log; then echo "$@: FAIL"; exit 1; fi; \
-	echo "$@: PASS"
+	if [ $(2) = good ]; then \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS  relock_counts' $$log; then echo "$@: FAIL"; exit 1; fi; \
+	  echo "$@: PASS"; \
+	elif [ $$status -ne 0 ]; then echo "$@: FAIL (exit $$status)"; exit 1; \
+	elif ! grep -q '^FAIL  relock_counts' $$log; then echo "$@: FAIL (the case passed on release 2.0's unit)"; exit 1; \
+	else echo "$@: PASS (the case fails on release 2.0's unit)"; fi
 endef
 
-.PHONY: relock-counts relock-counts-fixed
+.PHONY: relock-counts relock-counts-bad
 relock-counts: $(BRANCH_DIR)/current/obj/bench
-	$(call relock_run,$<)
+	$(call relock_run,$<,good)
 
-relock-counts-fixed: $(BRANCH_DIR)/fixed/obj/bench
-	$(call relock_run,$<)
+relock-counts-bad: $(BRANCH_DIR)/release/obj/bench
+	$(call relock_run,$<,bad)
+
+# The same relock at the top level, at each grade's clk period: a slip ends a
+# recording capture whose pairs left RUN_LATE at 8, and a phase jump of -3
+# cycles puts a pop right after the lock pop. STATUS must show the lock kept,
+# without SLIP_SEEN or a realignment, for 24 cycles. Release 2.0's RTL must
+# fail that check at the ports.
+RELOCK_DIR     := $(BUILD)/relock
+RELOCK_TB      := tests/relock/relock_counts_tb.sv
+RELOCK_RUN     := +test=relock_counts
+RELOCK_PERIODS := $(BENCH_LONG_PERIOD) \
+                  $(shell python3 -c 'import json; print(json.load(open("design_177.json"))["clocks"][0]["period_ns"])')
+RELOCK_CHECK   := expected LOCKED without SLIP_SEEN and REALIGNS 0
+
+# Testbench build with the relock top: object folder, RTL files
+define relock_bench
+	mkdir -p $(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --x-assign unique --x-initial unique --top-module relock_counts_tb -j $(TRACE_THREADS) \
+	  --Mdir $(1) -o bench $(BENCH_SRAM_MODELS) tb/cell_models.sv $(2) $(BENCH_FILES) $(RELOCK_TB) \
+	  > $(1)/build.log 2>&1 || { grep -m 20 '%Error' $(1)/build.log; exit 1; }
+endef
+
+$(RELOCK_DIR)/current/obj/bench: $(RTL) $(BENCH_FILES) $(RELOCK_TB) tb/cell_models.sv
+	$(call relock_bench,$(RELOCK_DIR)/current/obj,$(RTL))
+
+$(RELOCK_DIR)/release/obj/bench: $(TRACE_SOURCE)/files.txt $(BENCH_FILES) $(RELOCK_TB) tb/cell_models.sv
+	$(call relock_bench,$(RELOCK_DIR)/release/obj,$$(cat $(TRACE_SOURCE)/files.txt))
+
+# Runs of a build at each period: bench, log folder, good or bad
+define relock_ports_runs
+	@failed=0; \
+	for period in $(RELOCK_PERIODS); do \
+	  log=$(2)/run.$$period.log; status=0; \
+	  timeout 300 $(1) $(RELOCK_RUN) +period_ns=$$period < /dev/null > $$log 2>&1 || status=$$?; \
+	  last=$$(grep -o 'BENCH \(PASS\|FAIL\)' $$log | tail -1 || true); \
+	  pops=$$(sed -n 's/^relock_counts: .*, \([0-9]*\) of them with a pop in the cycle after the lock pop$$/\1/p' $$log); \
+	  if [ $$status -eq 124 ]; then verdict="FAIL (not finished)"; \
+	  elif [ $(3) = good ]; then \
+	    if grep -q 'BENCH FAIL' $$log; then verdict="FAIL ($$(grep -m 1 'BENCH FAIL' $$log | sed 's/.* ns: //'))"; \
+	    elif [ "$$last" != "BENCH PASS" ] || [ $$status -ne 0 ]; then verdict="FAIL (no BENCH PASS, exit $$status)"; \
+	    elif [ -z "$$pops" ] || [ "$$pops" -eq 0 ]; then verdict="FAIL (no pop right after a lock pop)"; \
+	    else verdict="PASS"; fi; \
+	  elif [ $$status -ne 1 ]; then verdict="FAIL (exit $$status, expected 1 from a failed check)"; \
+	  elif ! grep 'BENCH FAIL' $$log | grep -qF '$(RELOCK_CHECK)'; then verdict="FAIL (no BENCH FAIL with '$(RELOCK_CHECK)')"; \
+	  else verdict="PASS (fails: $$(grep 'BENCH FAIL' $$log | grep -F -m 1 '$(RELOCK_CHECK)' | sed 's/.* ns: //' | cut -c 1-160))"; fi; \
+	  echo "$$verdict  $(RELOCK_RUN) +period_ns=$$period  $$log"; \
+	  grep '^pairing: ' $$log || true; \
+	  case "$$verdict" in PASS*) ;; *) failed=$$((failed + 1));; esac; \
+	done; \
+	echo "$@: $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: relock-ports relock-ports-bad
+relock-ports: $(RELOCK_DIR)/current/obj/bench
+	@mkdir -p $(RELOCK_DIR)/current
+	$(call relock_ports_runs,$<,$(RELOCK_DIR)/current,good)
+
+relock-ports-bad: $(RELOCK_DIR)/release/obj/bench
+	@mkdir -p $(RELOCK_DIR)/release
+	$(call relock_ports_runs,$<,$(RELOCK_DIR)/release,bad)
 
 # ------------------------------------------------------------------------------
 #  Automatic captures and passed-over pairs
@@ -1342,26 +1347,33 @@ auto-pairs-bad: $(AUTO_PAIRS_DIR)/passed/obj/bench $(AUTO_PAIRS_RUNS)
 # The testbench with a run in which the host reads the buffer that does not
 # train while a training runs, and the buffer that trains, which must reply
 # BUSY. Each read of the other buffer must return the word read before the
-# training. The same testbench is built on release 1.2's RTL, and every run's
-# replies, outputs and LUT accesses must match it edge for edge. The bad input
-# is a unit whose host reads take the engine's address while it trains, and
-# every run must fail on the read check and differ in its replies.
+# training. The same testbench is built on release 2.0's RTL, and every run's
+# replies, outputs and LUT accesses must match it edge for edge, apart from
+# the replies listed in HOST_READS_CHANGED. The bad input is a unit whose host
+# reads take the engine's address while it trains, and every run must fail on
+# the read check and differ in its replies.
 #
-# host-reads-auto reads a buffer in the cycle between an automatic capture and
-# its training, which no packet separates. Such a read replies OK with the
-# word of entry 0, in release 1.2 as here, so the target fails on both while
-# their traces stay equal.
+# host-reads-auto sends CAPTURE_READ packets through automatic sessions, one in
+# every cycle in which the block can take one, and reports each read within
+# four cycles of an automatic capture or training start or of an ABORT. Such a
+# read must reply BUSY, or with automatic mode stopped follow the manual rules
+# with the word that the entry held when the read was taken. Its bad input is
+# release 2.0's RTL, which must fail with an OK reply that carries a wrong word
+# at a capture start into a buffer that its training freed in the cycle before.
 HOST_READS_DIR     := $(BUILD)/host_reads
 HOST_READS_TB      := tests/host_reads/host_reads_tb.sv
 HOST_READS_RUNS    := tests/host_reads/runs.txt
 HOST_READS_AUTO    := tests/host_reads/auto_runs.txt
 HOST_READS_PATCH   := tests/host_reads/read_address_taken.patch
 HOST_READS_COMPARE := tests/host_reads/compare.sh
+HOST_READS_RUN     := tests/host_reads/auto_check.sh
+HOST_READS_CHANGED := $(TRACE_CHANGED)
 HOST_READS_CHECK   := differs from the word read outside the training
+HOST_READS_FREED   := at a capture start into the buffer that its training freed
 HOST_READS_IN       = $(BENCH_FILES) tb/cell_models.sv $(TRACE_MONITOR) $(HOST_READS_TB)
 
-# Testbench build with the LUT trace monitor and another top: object folder,
-# RTL files
+# Testbench build with the trace monitors and another top: object folder, RTL
+# files
 define host_reads_bench
 	mkdir -p $(1)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
@@ -1380,18 +1392,26 @@ $(HOST_READS_DIR)/taken/obj/bench: $(RTL) $(HOST_READS_PATCH) $(HOST_READS_IN)
 	$(call patched_rtl,$(HOST_READS_DIR)/taken,$(HOST_READS_PATCH))
 	$(call host_reads_bench,$(HOST_READS_DIR)/taken/obj,$(addprefix $(HOST_READS_DIR)/taken/,$(RTL)))
 
-.PHONY: host-reads host-reads-bad host-reads-auto
-host-reads: $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_DIR)/current/obj/bench $(HOST_READS_RUNS)
+.PHONY: host-reads host-reads-bad host-reads-auto host-reads-auto-bad
+host-reads: $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_DIR)/current/obj/bench $(HOST_READS_RUNS) \
+            $(HOST_READS_CHANGED)
 	@$(HOST_READS_COMPARE) good $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_DIR)/current/obj/bench \
-	  $(HOST_READS_RUNS) $(HOST_READS_DIR)/current/runs $(BENCH_LONG_PERIOD) '$(HOST_READS_CHECK)' $@
+	  $(HOST_READS_RUNS) $(HOST_READS_DIR)/current/runs $(BENCH_LONG_PERIOD) '$(HOST_READS_CHECK)' $@ \
+	  $(HOST_READS_CHANGED)
 
-host-reads-bad: $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_DIR)/taken/obj/bench $(HOST_READS_RUNS)
+host-reads-bad: $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_DIR)/taken/obj/bench $(HOST_READS_RUNS) \
+                $(HOST_READS_CHANGED)
 	@$(HOST_READS_COMPARE) bad $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_DIR)/taken/obj/bench \
-	  $(HOST_READS_RUNS) $(HOST_READS_DIR)/taken/runs $(BENCH_LONG_PERIOD) '$(HOST_READS_CHECK)' $@
+	  $(HOST_READS_RUNS) $(HOST_READS_DIR)/taken/runs $(BENCH_LONG_PERIOD) '$(HOST_READS_CHECK)' $@ \
+	  $(HOST_READS_CHANGED)
 
-host-reads-auto: $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_DIR)/current/obj/bench $(HOST_READS_AUTO)
-	@$(HOST_READS_COMPARE) good $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_DIR)/current/obj/bench \
-	  $(HOST_READS_AUTO) $(HOST_READS_DIR)/current/auto_runs $(BENCH_LONG_PERIOD) '$(HOST_READS_CHECK)' $@
+host-reads-auto: $(HOST_READS_DIR)/current/obj/bench $(HOST_READS_AUTO)
+	@$(HOST_READS_RUN) good $< $(HOST_READS_AUTO) $(HOST_READS_DIR)/current/auto_runs $(BENCH_LONG_PERIOD) \
+	  '$(HOST_READS_FREED)' $@
+
+host-reads-auto-bad: $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_AUTO)
+	@$(HOST_READS_RUN) bad $< $(HOST_READS_AUTO) $(HOST_READS_DIR)/release/auto_runs $(BENCH_LONG_PERIOD) \
+	  '$(HOST_READS_FREED)' $@
 
 # ------------------------------------------------------------------------------
 #  Floorplan and scan targets
@@ -1527,8 +1547,9 @@ OWN_CHECKS := check-cells-final check-final check-final-bad check-scan check-sca
               check-xprop check-xprop-bad check-views check-views-bad clock-latency \
               clock-latency-bad gating-share gating-share-bad prove-gated prove-gated-bad \
               bench-long workload-rate-bad lut-trace lut-trace-bad read-lag-bad \
-              capture-branches capture-branches-bad auto-pairs auto-pairs-bad host-reads \
-              host-reads-bad
+              capture-branches capture-branches-bad relock-counts relock-counts-bad relock-ports \
+              relock-ports-bad auto-pairs auto-pairs-bad host-reads host-reads-bad host-reads-auto \
+              host-reads-auto-bad eco-start-bad eco-patch-bad eco-apply-bad
 
 .PHONY: signoff
 signoff: $(RELEASE_GDS) $(VIEWS_OUT)
@@ -1637,8 +1658,9 @@ gating-share-bad: $(CLOCK_BAD_NETLIST) $(GATING_DEEP_NETLIST)
 # ------------------------------------------------------------------------------
 #  CI
 # ------------------------------------------------------------------------------
-CI_STEPS := lock design-grades-check design-grades-check-bad bench bench-177 workload-rate-bad synth check-cells check-cells-bad layout check-placed \
-            check-cells-layout equiv early check-layout check-layout-bad
+CI_STEPS := lock design-grades-check design-grades-check-bad bench bench-177 workload-rate-bad host-reads-auto \
+            host-reads-auto-bad relock-counts relock-counts-bad relock-ports relock-ports-bad synth check-cells \
+            check-cells-bad layout check-placed check-cells-layout equiv early check-layout check-layout-bad
 
 .PHONY: ci
 ci:

@@ -421,8 +421,8 @@ task automatic case_pair_default();
 endtask
 
 // A lock after a slip that left RUN_LATE at 8, with the next pop in the cycle
-// after the lock pop, as the synchronizers can give it. The lock clears the
-// run counts, so that pop pairs and pairing stays locked.
+// after the lock pop, as a phase jump of the feedback clock can give it. The
+// lock clears the run counts, so that pop pairs and pairing stays locked.
 task automatic case_relock_counts();
     int waited;
     start_case("relock_counts");

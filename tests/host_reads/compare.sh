@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# compare.sh : host read runs against release 1.2
+# compare.sh : host read runs against release 2.0
 # ==============================================================================
 # Usage: compare.sh good|bad REFERENCE_BENCH CANDIDATE_BENCH RUN_LIST WORK_DIR PERIOD_NS CHECK_MESSAGE LABEL
+#        CHANGED_REPLIES
 # Prints one line per run and exits 1 when any run fails.
 set -u
 
@@ -14,6 +15,7 @@ work=$5
 period=$6
 message=$7
 label=$8
+changed=$9
 
 wall=300
 mkdir -p "$work"
@@ -83,20 +85,24 @@ while read -r line; do
     candidate_verdict=$(verdict "$work/$name.candidate.log" "$candidate_status")
     reads=$(reads_checked "$work/$name.candidate.log")
 
-    # Traces, each of which must hold lines on the reference side
-    differ=""
+    # Traces, each of which must hold lines on the reference side, compared
+    # apart from the replies listed as changed
     empty=""
     for trace in reply port lut; do
-        if [ ! -s "$work/$name.reference.$trace" ]; then
-            empty="$empty $trace"
-        elif ! cmp -s "$work/$name.reference.$trace" "$work/$name.candidate.$trace"; then
-            first=$(diff "$work/$name.reference.$trace" "$work/$name.candidate.$trace" | grep -m 2 '^[<>]' | tr '\n' ' ')
-            differ="$differ; $trace traces differ: $first"
-        fi
+        [ -s "$work/$name.reference.$trace" ] || empty="$empty $trace"
     done
+    status=0
+    compared=$(python3 tests/lut_trace/trace_diff.py --changed "$changed" --target "${label%-bad}" --run "$name" \
+                 "$work/$name.reference" "$work/$name.candidate" reply port lut) || status=$?
+    differ=""
+    case $status in
+        0) ;;
+        1) differ="; $compared";;
+        *) differ="; traces not compared: $compared";;
+    esac
     counts="$reads reads checked during trainings, $(wc -l < "$work/$name.reference.reply") replies,"
     counts="$counts $(wc -l < "$work/$name.reference.port") port changes, $(wc -l < "$work/$name.reference.lut") LUT accesses"
-    [ -z "$differ$empty" ] && counts="$counts, all equal to release 1.2"
+    [ -z "$differ$empty" ] && counts="$counts, against release 2.0: $compared"
 
     reasons=""
     if [ "$reference_verdict" != "BENCH PASS" ]; then
@@ -112,15 +118,15 @@ while read -r line; do
         reasons="$reasons$differ"
     else
         # The bad input must fail on the read check with exit 1, and its
-        # replies must differ from release 1.2's
+        # replies must differ from release 2.0's
         if [ "$candidate_status" -ne 1 ]; then
             reasons="$reasons; candidate run: exit $candidate_status, expected 1 from a failed check"
         elif ! grep 'BENCH FAIL' "$work/$name.candidate.log" | grep -qF "$message"; then
             reasons="$reasons; candidate run: no BENCH FAIL with '$message' ($candidate_verdict)"
         fi
-        case "$differ" in
-            *"reply traces differ"*) ;;
-            *) reasons="$reasons; candidate replies equal release 1.2's";;
+        case "$status$differ" in
+            1*"reply traces differ"*) ;;
+            *) reasons="$reasons; candidate replies equal release 2.0's$differ";;
         esac
     fi
 

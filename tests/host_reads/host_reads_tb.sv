@@ -1,5 +1,5 @@
 // ==============================================================================
-// host_reads_tb.sv : host capture reads during trainings
+// host_reads_tb.sv : host capture reads in trainings and automatic mode
 // ==============================================================================
 
 `timescale 1ns / 1ps
@@ -43,6 +43,7 @@ longint      round_offset;
 
 function new(virtual jessheim_dpd_tb_ports port);
     super.new(port);
+    init_auto();
 endfunction
 
 // ------------------------------------------------------------------------------
@@ -353,106 +354,770 @@ endtask
 // ------------------------------------------------------------------------------
 //  Run: host_reads_auto
 // ------------------------------------------------------------------------------
-// An automatic training starts in the cycle after its capture completes, with
-// no packet between, so a CAPTURE_READ of the buffer can be taken in that one
-// cycle. Each trial reads the capture's buffer back to back from AUTO on and
-// clears SELECT once STATUS shows the training, so that the buffer keeps its
-// capture for the readback.
-virtual task auto_window_trial(input int trial);
-    int          tags [$];
-    int          tag;
-    int          target;
-    int          count;
-    int          entries [$];
-    logic [63:0] words [$];
-    longint      transfers [$];
-    longint      first_busy;
-    bit          training_seen;
-    logic [31:0] header;
-    logic [31:0] data0;
-    logic [31:0] value;
-    bit          voided;
-    string       what;
+// A stream of CAPTURE_READ packets runs through automatic sessions, one taken
+// in every cycle in which the block can take one. Each automatic capture and
+// training start, and each ABORT, opens a window of four cycles either side,
+// whose reads are reported one by one. A read taken while automatic mode runs
+// must reply BUSY. With automatic mode stopped it follows the manual rules,
+// and an OK reply must carry the word that the entry held when the read was
+// taken. The testbench keeps that word from the write pins of each buffer
+// macro, and checks its copy against whole reads of both buffers made with
+// everything stopped.
 
-    what          = $sformatf("automatic trial %0d", trial);
-    target        = -1;
-    first_busy    = -1;
-    training_seen = 1'b0;
-    count         = 0;
-    wait_cycles($urandom_range(0, 9));
-    command(OP_AUTO, 0, ST_OK, data0);
+// Causes of an automatic start
+localparam int CAUSE_STEADY   = 0;
+localparam int CAUSE_RETRY    = 1;
+localparam int CAUSE_SELECT   = 2;
+localparam int CAUSE_FB_RESET = 3;
+localparam int CAUSE_FIRST    = 4;
+localparam int CAUSE_ABORT    = 5;
+localparam int CAUSES         = 5;
 
-    // Both buffers until one is BUSY, then that one
-    while (!training_seen && (first_busy < 0 || cycle < first_busy + 3000)) begin
-        count++;
-        if (first_busy >= 0 && cycle > first_busy + 1000 && count % 8 == 0) begin
-            post(reg_read_packet(REG_STATUS), ST_OK, 1'b0, 32'h0, tag);
-            stream_kind[tag] = KIND_STATUS;
-        end else begin
-            post(capture_read_packet(target < 0 ? count % 2 : target, $urandom_range(1, PAIRS - 1)), ST_OK, 1'b0,
-                 32'h0, tag);
-            stream_kind[tag] = KIND_OTHER;
-            tag_note[tag]    = int'(tag_packet[tag][39:32]);
-        end
-        tags.push_back(tag);
-        while (tags.size() >= 3 || (training_seen && tags.size() > 0)) begin
-            tag = tags.pop_front();
-            while (tag_state[tag] == TAG_QUEUED || tag_state[tag] == TAG_SENT)
-                @(negedge port.clk);
+// Window events
+localparam int EVENT_CAPTURE  = 0;
+localparam int EVENT_TRAINING = 1;
+localparam int EVENT_ABORT    = 2;
 
-            // BUSY is the rule while the buffer is captured into or trained from
-            if (stream_kind[tag] == KIND_STATUS) begin
-                training_seen = tag_data[tag][0][2];
-            end else if (tag_header[tag][19:16] == ST_BUSY) begin
-                tag_expect[tag] = ST_BUSY;
-                if (target < 0) begin
-                    target     = int'(tag_packet[tag][44]);
-                    first_busy = tag_transfer[tag];
-                end
-            end else if (target >= 0 && int'(tag_packet[tag][44]) == target) begin
-                entries.push_back(tag_note[tag]);
-                words.push_back({tag_data[tag][1], tag_data[tag][0]});
-                transfers.push_back(tag_transfer[tag]);
-            end
-            finish(tag, header, voided);
+localparam int SPAN           = 4;
+localparam int EVENT_LIMIT    = 6000;
+localparam int FAIL_LINES     = 20;
+
+// A CAPTURE_READ that replies OK holds the decoder until its last reply word,
+// so the stream leaves this many cycles before the next packet
+localparam int READ_HOLD      = 8;
+
+localparam logic [1:0] STATE_TRAINING = 2'd2;
+
+// Buffer contents as the macro write pins leave them
+logic [63:0] buffer_words [2][PAIRS];
+
+// Stream reads, by read number
+int          read_tag       [$];
+int          read_buffer    [$];
+int          read_entry     [$];
+longint      read_planned   [$];
+longint      read_taken     [$];
+bit          read_automatic [$];
+bit          read_in_use    [$];
+bit          read_freed     [$];
+logic [63:0] read_held      [$];
+logic [3:0]  read_reply     [$];
+logic [63:0] read_word      [$];
+bit          read_replied   [$];
+int          tag_read       [256];
+int          read_at_cycle  [longint];
+string       skip_reason    [longint];
+
+// Stream schedule
+bit          stream_on;
+int          stream_buffer;
+bit          focus_locked;
+int          steady_turn;
+longint      hold_until;
+int          outstanding_tag;
+bit          outstanding_taken;
+int          finish_queue [$];
+logic [63:0] special_packet;
+bit          special_pending;
+int          special_tag;
+longint      special_planned;
+longint      special_taken;
+
+// Automatic mode as the packets of the testbench start and stop it
+longint      auto_taken;
+longint      abort_taken;
+bit          auto_on;
+
+// Unit state seen at the last falling edge
+logic [1:0]  seen_state [2];
+logic [1:0]  seen_capture;
+logic        seen_capture_buffer;
+logic        seen_capture_pick;
+logic        seen_select;
+logic        seen_fb_reset;
+longint      capture_started;
+
+// Starts and their windows
+int          start_cause;
+int          buffer_cause  [2];
+longint      done_cycle    [2];
+int          freed_buffer;
+longint      last_event;
+int          window_cause  [$];
+int          window_event  [$];
+longint      window_cycle  [$];
+int          window_buffer [$];
+bit          window_freed  [$];
+int          window_first;
+
+// Tallies
+int          stream_reads;
+int          window_reads;
+int          window_skipped;
+int          window_missed;
+int          fail_lines;
+int          failed_late;
+int          failed_auto_word;
+int          failed_auto_wrong;
+int          failed_auto_freed;
+int          failed_manual;
+int          failed_unreplied;
+int          windows_full  [CAUSES + 1][3];
+
+function string cause_name(int cause);
+    case (cause)
+        CAUSE_STEADY:   return "steady";
+        CAUSE_RETRY:    return "retry";
+        CAUSE_SELECT:   return "select";
+        CAUSE_FB_RESET: return "fb_reset";
+        CAUSE_FIRST:    return "first";
+        default:        return "abort";
+    endcase
+endfunction
+
+function string event_name(int event_kind);
+    case (event_kind)
+        EVENT_CAPTURE:  return "capture";
+        EVENT_TRAINING: return "training";
+        default:        return "ABORT";
+    endcase
+endfunction
+
+function void init_auto();
+    stream_on         = 1'b0;
+    stream_buffer     = 0;
+    focus_locked      = 1'b1;
+    steady_turn       = 0;
+    hold_until        = 0;
+    outstanding_tag   = -1;
+    outstanding_taken = 1'b1;
+    special_pending   = 1'b0;
+    special_tag       = -1;
+    special_taken     = -1;
+    auto_taken        = -1;
+    abort_taken       = -1;
+    auto_on      = 1'b0;
+    capture_started   = -1;
+    start_cause       = CAUSE_STEADY;
+    freed_buffer      = -1;
+    last_event        = -100;
+    window_first      = 0;
+    stream_reads      = 0;
+    window_reads      = 0;
+    window_skipped    = 0;
+    window_missed     = 0;
+    fail_lines        = 0;
+    failed_late       = 0;
+    failed_auto_word  = 0;
+    failed_auto_wrong = 0;
+    failed_auto_freed = 0;
+    failed_manual     = 0;
+    failed_unreplied  = 0;
+    for (int tag = 0; tag < 256; tag++)
+        tag_read[tag] = -1;
+    for (int buffer = 0; buffer < 2; buffer++) begin
+        buffer_cause[buffer] = CAUSE_STEADY;
+        done_cycle[buffer]   = -100;
+    end
+    for (int cause = 0; cause <= CAUSES; cause++)
+        for (int event_kind = 0; event_kind < 3; event_kind++)
+            windows_full[cause][event_kind] = 0;
+endfunction
+
+// ------------------------------------------------------------------------------
+//  Observation at each falling edge
+// ------------------------------------------------------------------------------
+// The top level passes the decoder's take, the capture unit's starts and
+// ends and the macro pins of the cycle that the next rising edge ends
+function void observe_edge(logic accept, logic [7:0] packet_tag, logic capture_begin, logic manual_capture,
+                           logic capture_pick, logic auto_train, logic last_completed, logic capture_end,
+                           logic end_auto, logic [3:0] end_status, logic train_done, logic train_buffer,
+                           logic fb_reset_seen, logic ctrl_select, logic [1:0] buf0_state,
+                           logic [1:0] buf1_state, logic [1:0] cap_state, logic cap_buffer, logic [1:0] write,
+                           logic [7:0] address0, logic [7:0] address1, logic [63:0] din);
+    int tag;
+    int read;
+
+    seen_state[0]       = buf0_state;
+    seen_state[1]       = buf1_state;
+    seen_capture        = cap_state;
+    seen_capture_buffer = cap_buffer;
+    seen_capture_pick   = capture_pick;
+
+    // Causes and starts
+    freed_buffer = -1;
+    if (fb_reset_seen === 1'b1 && seen_fb_reset !== 1'b1 && auto_on)
+        start_cause = CAUSE_FB_RESET;
+    if (ctrl_select === 1'b1 && seen_select !== 1'b1 && auto_on)
+        start_cause = CAUSE_SELECT;
+    if (capture_begin === 1'b1 && manual_capture !== 1'b1) begin
+        buffer_cause[capture_pick] = start_cause;
+        if (done_cycle[capture_pick] == cycle - 1)
+            freed_buffer = int'(capture_pick);
+        open_window(start_cause, EVENT_CAPTURE, int'(capture_pick), freed_buffer >= 0);
+        start_cause     = CAUSE_STEADY;
+        capture_started = cycle;
+    end
+    if (auto_train === 1'b1)
+        open_window(buffer_cause[last_completed], EVENT_TRAINING, int'(last_completed), 1'b0);
+    if (capture_end === 1'b1 && end_auto === 1'b1 && end_status inside {ST_SLIP, ST_FIFO_FULL, ST_DRIFT, ST_FLAGGED})
+        start_cause = CAUSE_RETRY;
+    if (train_done === 1'b1)
+        done_cycle[train_buffer] = cycle;
+    seen_select   = ctrl_select;
+    seen_fb_reset = fb_reset_seen;
+
+    // The packet taken in this cycle
+    if (accept === 1'b1) begin
+        tag  = int'(packet_tag);
+        read = tag_read[tag];
+        if (tag == outstanding_tag)
+            outstanding_taken = 1'b1;
+        if (read >= 0) begin
+            take_read(read);
+        end else if (tag == special_tag) begin
+            take_special();
         end
     end
-    check(training_seen, $sformatf("%s: no automatic training seen within 3,000 cycles of the first BUSY reply", what));
 
-    // Clearing SELECT ends the next capture, which counts as one failed
-    select_chain(1'b0);
-    wait_status("automatic training ended", STATUS_TRAINING, 32'h0, 1200);
-    command(OP_ABORT, 0, ST_OK, data0);
-    read_status(value);
-    check(value[23:16] <= 8'd1, $sformatf("%s: STATUS %h, an automatic capture failed before SELECT was cleared",
-                                          what, value));
-    if (target < 0)
+    // Writes that the next rising edge makes
+    if (write[0] === 1'b1)
+        buffer_words[0][address0] = din;
+    if (write[1] === 1'b1)
+        buffer_words[1][address1] = din;
+
+    // The focus follows the next start once a window has closed
+    if (!focus_locked && auto_on && cycle == last_event + SPAN + 1)
+        choose_focus();
+endfunction
+
+function void open_window(int cause, int event_kind, int buffer, bit freed);
+    window_cause.push_back(cause);
+    window_event.push_back(event_kind);
+    window_cycle.push_back(cycle);
+    window_buffer.push_back(buffer);
+    window_freed.push_back(freed);
+    last_event = cycle;
+endfunction
+
+// Automatic mode runs from the cycle in which AUTO is taken until ABORT has
+// stopped it, three cycles of settling after the ABORT
+function bit automatic_at(longint when);
+    return auto_taken >= 0 && when >= auto_taken && (abort_taken < auto_taken || when <= abort_taken + 3);
+endfunction
+
+function void take_read(int read);
+    int buffer;
+    buffer = read_buffer[read];
+    read_taken[read]     = cycle;
+    read_automatic[read] = automatic_at(cycle);
+    read_in_use[read]    = seen_state[buffer] == STATE_TRAINING || (seen_capture != 2'd0 && seen_capture_buffer == buffer);
+    read_freed[read]     = freed_buffer == buffer;
+    read_held[read]      = buffer_words[buffer][read_entry[read]];
+    read_at_cycle[cycle] = read;
+    if (!read_automatic[read]) begin
+        hold_until = cycle + READ_HOLD;
+        for (longint skipped = cycle + 1; skipped < hold_until; skipped++)
+            skip_reason[skipped] = $sformatf("the block replies to the CAPTURE_READ taken in cycle %0d with automatic mode stopped",
+                                             cycle);
+    end
+endfunction
+
+function void take_special();
+    string name;
+    special_taken = cycle;
+    special_tag   = -1;
+    check(cycle == special_planned, $sformatf("%s taken in cycle %0d, planned for cycle %0d",
+                                              describe(special_packet), cycle, special_planned));
+    case (special_packet[55:48])
+        {CLASS_COMMAND, OP_AUTO}:  name = "AUTO";
+        {CLASS_COMMAND, OP_ABORT}: name = "ABORT";
+        default:                   name = "CONTROL write";
+    endcase
+    skip_reason[cycle] = $sformatf("the %s packet is taken in this cycle", name);
+    if (name == "AUTO" || name == "ABORT") begin
+        hold_until = cycle + 4;
+        for (longint skipped = cycle + 1; skipped < hold_until; skipped++)
+            skip_reason[skipped] = $sformatf("the block settles for three cycles after %s", name);
+    end
+    if (name == "AUTO") begin
+        auto_taken   = cycle;
+        auto_on = 1'b1;
+        start_cause  = CAUSE_FIRST;
+    end else if (name == "ABORT") begin
+        abort_taken  = cycle;
+        auto_on = 1'b0;
+        open_window(CAUSE_ABORT, EVENT_ABORT, stream_buffer, 1'b0);
+    end
+endfunction
+
+// During a capture the next start trains its buffer and captures into the
+// other. Steady starts alternate between the two, twice the capture and
+// then the training, so that the capture windows meet every phase of the
+// pops over the steady starts.
+function void choose_focus();
+    int training;
+    training = seen_state[0] == STATE_TRAINING ? 0 : (seen_state[1] == STATE_TRAINING ? 1 : -1);
+    if (seen_capture != 2'd0) begin
+        if (buffer_cause[seen_capture_buffer] != CAUSE_STEADY)
+            stream_buffer = int'(seen_capture_buffer);
+        else
+            stream_buffer = steady_turn % 3 == 2 ? int'(seen_capture_buffer) : 1 - int'(seen_capture_buffer);
+        steady_turn++;
+    end else if (training >= 0) begin
+        stream_buffer = steady_turn % 3 == 2 ? 1 - training : training;
+        steady_turn++;
+    end else begin
+        stream_buffer = int'(seen_capture_pick);
+    end
+endfunction
+
+// ------------------------------------------------------------------------------
+//  Stream schedule
+// ------------------------------------------------------------------------------
+// Called at each falling edge after observe_edge. A packet queued here is on
+// the port at this edge and taken in the next cycle, so at most one packet is
+// ever waiting to be taken.
+function int post_now(logic [63:0] packet, logic [3:0] status);
+    int tag;
+    int tries;
+    tag   = next_tag;
+    tries = 0;
+    while (tag_state[tag] != TAG_FREE) begin
+        tag = tag == 255 ? 1 : tag + 1;
+        tries++;
+        if (tries > 255)
+            return -1;
+    end
+    next_tag             = tag == 255 ? 1 : tag + 1;
+    packet[63:56]        = tag[7:0];
+    tag_state[tag]       = TAG_QUEUED;
+    tag_voided[tag]      = 1'b0;
+    tag_packet[tag]      = packet;
+    tag_expect[tag]      = status;
+    tag_check_data[tag]  = 1'b0;
+    tag_expect_data[tag] = 32'h0;
+    tag_note[tag]        = -1;
+    tag_visible[tag]     = -1;
+    config_queue.push_back(packet);
+    return tag;
+endfunction
+
+function void schedule_edge();
+    int tag;
+    int entry;
+    if (!stream_on || !outstanding_taken || cycle + 1 < hold_until || config_queue.size() > 0)
         return;
-    read_capture(target, 0, PAIRS - 1);
-    foreach (entries[index]) begin
-        reads_during++;
-        checks++;
-        if (!capture_read_ok[entries[index]] || words[index] !== capture_readback[entries[index]])
-            fail($sformatf("%s: CAPTURE_READ of buffer %0d entry %0d between the capture and its training returned %h, which differs from the word read outside the training %h (packet in cycle %0d, entry 0 holds %h)",
-                           what, target, entries[index], words[index], capture_readback[entries[index]],
-                           transfers[index], capture_readback[0]));
+
+    if (special_pending) begin
+        tag = post_now(special_packet, ST_OK);
+        if (tag < 0)
+            return;
+        special_pending = 1'b0;
+        special_tag     = tag;
+        special_planned = cycle + 1;
+    end else begin
+        // Entries 0 and 255 are left out, because a lost read returns the
+        // word of one of them and could then look right
+        entry = $urandom_range(1, PAIRS - 2);
+        tag   = post_now(capture_read_packet(stream_buffer, entry), ST_BUSY);
+        if (tag < 0)
+            return;
+        tag_read[tag] = read_tag.size();
+        read_tag.push_back(tag);
+        read_buffer.push_back(stream_buffer);
+        read_entry.push_back(entry);
+        read_planned.push_back(cycle + 1);
+        read_taken.push_back(-1);
+        read_automatic.push_back(1'b0);
+        read_in_use.push_back(1'b0);
+        read_freed.push_back(1'b0);
+        read_held.push_back(64'h0);
+        read_reply.push_back(4'hF);
+        read_word.push_back(64'h0);
+        read_replied.push_back(1'b0);
     end
-    $display("%s: buffer %0d, capture BUSY from cycle %0d, %0d reads taken between the capture and its training",
-             what, target, first_busy, entries.size());
-    select_chain(1'b1);
-    wait_slots(8);
+    outstanding_tag   = tag;
+    outstanding_taken = 1'b0;
+    finish_queue.push_back(tag);
+endfunction
+
+// Takes the replies of the stream in order. A read's status is judged by
+// judge_read, so its own expectation is set to what came.
+virtual task finish_stream();
+    int          tag;
+    int          read;
+    int          waited;
+    logic [31:0] header;
+    bit          voided;
+    forever begin
+        while (finish_queue.size() == 0)
+            @(negedge port.clk);
+        tag    = finish_queue.pop_front();
+        read   = tag_read[tag];
+        waited = 0;
+        while ((tag_state[tag] == TAG_QUEUED || tag_state[tag] == TAG_SENT) && waited < REPLY_WAIT) begin
+            @(negedge port.clk);
+            waited++;
+        end
+        if (read >= 0) begin
+            tag_read[tag] = -1;
+            if (tag_state[tag] == TAG_REPLIED && !tag_voided[tag]) begin
+                read_replied[read] = 1'b1;
+                read_reply[read]  = tag_header[tag][19:16];
+                read_word[read]    = {tag_data[tag][1], tag_data[tag][0]};
+                tag_expect[tag]    = tag_header[tag][19:16];
+            end
+        end
+        finish(tag, header, voided);
+    end
+endtask
+
+// ------------------------------------------------------------------------------
+//  Judgement
+// ------------------------------------------------------------------------------
+function string reply_text(logic [3:0] status, logic [63:0] word);
+    if (status == ST_OK)
+        return $sformatf("OK %h", word);
+    return status_name(status);
+endfunction
+
+function string expected_text(int read);
+    if (read_automatic[read] || read_in_use[read])
+        return "BUSY";
+    return $sformatf("OK %h", read_held[read]);
+endfunction
+
+// Returns the failure of a read, or an empty string
+function string read_failure(int read);
+    if (read_taken[read] != read_planned[read])
+        return $sformatf("taken in cycle %0d, planned for cycle %0d", read_taken[read], read_planned[read]);
+    if (!read_replied[read])
+        return "no reply";
+    if (read_automatic[read] && read_reply[read] == ST_OK && read_word[read] !== read_held[read]) begin
+        if (read_freed[read])
+            return $sformatf("OK with a wrong word at a capture start into the buffer that its training freed in the cycle before, the entry held %h",
+                             read_held[read]);
+        return $sformatf("OK with a wrong word while automatic mode runs, the entry held %h", read_held[read]);
+    end
+    if (read_automatic[read] && read_reply[read] != ST_BUSY)
+        return "OK with the entry's word where automatic mode answers BUSY";
+    if (!read_automatic[read] && (read_in_use[read] ? read_reply[read] != ST_BUSY
+                                  : read_reply[read] != ST_OK || read_word[read] !== read_held[read]))
+        return "differs from the manual rules with automatic mode stopped";
+    return "";
+endfunction
+
+function void count_failure(int read, string failure);
+    if (failure == "")
+        return;
+    if (read_taken[read] != read_planned[read])
+        failed_late++;
+    else if (!read_replied[read])
+        failed_unreplied++;
+    else if (read_automatic[read] && read_word[read] !== read_held[read]) begin
+        failed_auto_wrong++;
+        if (read_freed[read])
+            failed_auto_freed++;
+    end else if (read_automatic[read])
+        failed_auto_word++;
+    else
+        failed_manual++;
+endfunction
+
+// Every read of the stream since the given read number
+function void judge_reads(int first);
+    string failure;
+    for (int read = first; read < read_tag.size(); read++) begin
+        stream_reads++;
+        failure = read_failure(read);
+        count_failure(read, failure);
+        if (failure != "" && fail_lines < FAIL_LINES) begin
+            fail_lines++;
+            $display("READ FAIL  buffer %0d  entry %0d  cycle %0d  %s  expected %s: %s", read_buffer[read],
+                     read_entry[read], read_taken[read], reply_text(read_reply[read], read_word[read]),
+                     expected_text(read), failure);
+        end
+    end
+endfunction
+
+// One line per offset of each window since the given window number, under a
+// line that names the start
+function void report_windows(int first);
+    int     read;
+    int     reached;
+    longint when;
+    string  label;
+    string  failure;
+    for (int window = first; window < window_cycle.size(); window++) begin
+        if (window_event[window] == EVENT_ABORT)
+            $display("WINDOW  ABORT taken in cycle %0d, reads of buffer %0d", window_cycle[window],
+                     window_buffer[window]);
+        else if (window_freed[window])
+            $display("WINDOW  %s %s start in cycle %0d, buffer %0d, which its training freed in the cycle before",
+                     cause_name(window_cause[window]), event_name(window_event[window]), window_cycle[window],
+                     window_buffer[window]);
+        else
+            $display("WINDOW  %s %s start in cycle %0d, buffer %0d", cause_name(window_cause[window]),
+                     event_name(window_event[window]), window_cycle[window], window_buffer[window]);
+        reached = 0;
+        for (int offset = -SPAN; offset <= SPAN; offset++) begin
+            when  = window_cycle[window] + offset;
+            label = $sformatf("READ  %-8s %-8s %s%0d", cause_name(window_cause[window]),
+                              event_name(window_event[window]), offset < 0 ? "-" : (offset > 0 ? "+" : " "),
+                              offset < 0 ? -offset : offset);
+            if (read_at_cycle.exists(when)) begin
+                read    = read_at_cycle[when];
+                failure = read_failure(read);
+                window_reads++;
+                reached++;
+                if (failure == "")
+                    failure = "PASS";
+                else
+                    failure = {"FAIL: ", failure};
+                $display("%s  buffer %0d  entry %3d  cycle %0d  reply %s  expected %s  %s", label, read_buffer[read],
+                         read_entry[read], when, reply_text(read_reply[read], read_word[read]), expected_text(read),
+                         failure);
+            end else if (skip_reason.exists(when)) begin
+                window_skipped++;
+                reached++;
+                $display("%s  cycle %0d  not reachable: %s", label, when, skip_reason[when]);
+            end else begin
+                window_missed++;
+                $display("%s  cycle %0d  FAIL: no read taken in this cycle", label, when);
+            end
+        end
+        if (reached == 2 * SPAN + 1)
+            windows_full[window_cause[window]][window_event[window]]++;
+    end
+endfunction
+
+// ------------------------------------------------------------------------------
+//  Sequence
+// ------------------------------------------------------------------------------
+// Queues a packet for the stream to send in its next free cycle and returns
+// the cycle in which the block took it
+virtual task send_special(input logic [63:0] packet, output longint taken);
+    longint requested;
+    requested       = cycle;
+    special_taken   = -1;
+    special_packet  = packet;
+    special_pending = 1'b1;
+    while (special_taken < 0 && cycle < requested + EVENT_LIMIT)
+        @(negedge port.clk);
+    taken = special_taken;
+    check(taken >= 0, $sformatf("%s not taken within %0d cycles", describe(packet), EVENT_LIMIT));
+endtask
+
+virtual task send_control(input bit select_on);
+    logic [31:0] value;
+    longint      taken;
+    value = (register_shadow[REG_CONTROL] & ~SELECT) | (select_on ? SELECT : 32'h0);
+    send_special(reg_write_packet(REG_CONTROL, value), taken);
+    shadow_write(REG_CONTROL, value);
+endtask
+
+// Waits for a window of the given event and cause after the given cycle, then
+// until the window has closed, and returns the cycle of the start
+virtual task wait_window(input int event_kind, input int cause, input longint after, output longint when);
+    longint limit;
+    int     seen;
+    limit = cycle + EVENT_LIMIT;
+    when  = -1;
+    seen  = window_first;
+    while (when < 0 && cycle < limit) begin
+        for (; seen < window_cycle.size(); seen++)
+            if (window_event[seen] == event_kind && window_cause[seen] == cause && window_cycle[seen] > after)
+                when = window_cycle[seen];
+        if (when < 0)
+            @(negedge port.clk);
+    end
+    if (when < 0) begin
+        fail($sformatf("no %s %s start within %0d cycles", cause_name(cause), event_name(event_kind), EVENT_LIMIT));
+        when = cycle;
+        return;
+    end
+    while (cycle <= when + SPAN + 1)
+        @(negedge port.clk);
+endtask
+
+// Waits until a capture has recorded for the given cycles
+virtual task wait_recording(input int cycles);
+    longint limit;
+    limit = cycle + EVENT_LIMIT;
+    while (!(seen_capture == 2'd2 && cycle >= capture_started + cycles) && cycle < limit)
+        @(negedge port.clk);
+    check(seen_capture == 2'd2, $sformatf("no automatic capture recording within %0d cycles", EVENT_LIMIT));
+endtask
+
+// Ends the capture that records with an error of the given cause, with the
+// stream on its buffer, and waits for the start that follows and its training
+virtual task disturb(input int cause);
+    longint started;
+    longint start;
+    longint training;
+    wait_recording(200);
+    focus_locked  = 1'b1;
+    stream_buffer = int'(seen_capture_buffer);
+    wait_cycles(SPAN + 2);
+    started = cycle;
+    case (cause)
+        // Six fb_clk edges left out overflow the queue, a slip
+        CAUSE_RETRY: jump_feedback(24);
+        CAUSE_SELECT: begin
+            send_control(1'b0);
+            wait_cycles(40);
+            send_control(1'b1);
+        end
+        default: begin
+            set_pin(PIN_FEEDBACK_RESET, 1'b0, 1'b1, clk_half_ns * 0.3);
+            wait_cycles(6);
+            set_pin(PIN_FEEDBACK_RESET, 1'b1, 1'b1, clk_half_ns * 0.3);
+        end
+    endcase
+    wait_window(EVENT_CAPTURE, cause, started, start);
+    focus_locked = 1'b0;
+    wait_window(EVENT_TRAINING, cause, start, training);
+endtask
+
+// Steady starts. In groups of four the fb_clk phase is stepped after each,
+// by +1, +1, -3 and +1 cycles, so that the pops fall on each cycle of the slot
+// in turn and end where they began.
+virtual task steady_starts(input int count);
+    longint when;
+    when = cycle;
+    for (int index = 0; index < count; index++) begin
+        wait_window(EVENT_TRAINING, CAUSE_STEADY, when, when);
+        if (count % 4 == 0) begin
+            wait_cycles(100);
+            jump_feedback(index % 4 == 2 ? -3 : 1);
+        end
+    end
+endtask
+
+// Reads both buffers whole with everything stopped: each entry must hold the
+// word that the testbench kept, or sets it on the first call
+virtual task compare_buffers(input string what, input bit keep);
+    int changed;
+    for (int buffer = 0; buffer < 2; buffer++) begin
+        read_capture(buffer, 0, PAIRS - 1);
+        changed = 0;
+        for (int entry = 0; entry < PAIRS; entry++) begin
+            if (keep) begin
+                buffer_words[buffer][entry] = capture_readback[entry];
+                continue;
+            end
+            checks++;
+            if (!capture_read_ok[entry] || capture_readback[entry] !== buffer_words[buffer][entry]) begin
+                if (changed < 4)
+                    fail($sformatf("%s: buffer %0d entry %0d reads %h, the written words give %h", what, buffer,
+                                   entry, capture_readback[entry], buffer_words[buffer][entry]));
+                changed++;
+            end
+        end
+        check(changed == 0, $sformatf("%s: %0d entries of buffer %0d differ from the written words", what, changed,
+                                      buffer));
+    end
+endtask
+
+virtual task auto_session(input int session, input int steady);
+    string  what;
+    int     first_read;
+    int     training;
+    longint auto_cycle;
+    longint start;
+    longint abort_cycle;
+    longint limit;
+
+    what         = $sformatf("session %0d", session);
+    first_read   = read_tag.size();
+    window_first = window_cycle.size();
+
+    // Reads with automatic mode stopped, then AUTO and the first capture
+    stream_buffer = int'(seen_capture_pick);
+    focus_locked  = 1'b1;
+    stream_on     = 1'b1;
+    wait_cycles(40);
+    send_special(command_packet(OP_AUTO, 0), auto_cycle);
+    wait_window(EVENT_CAPTURE, CAUSE_FIRST, auto_cycle - 1, start);
+    focus_locked = 1'b0;
+    wait_window(EVENT_TRAINING, CAUSE_FIRST, start, start);
+
+    steady_starts(steady);
+    disturb(CAUSE_RETRY);
+    disturb(CAUSE_SELECT);
+    disturb(CAUSE_FB_RESET);
+    steady_starts(1);
+
+    // ABORT while a capture records and a training runs, with the stream on
+    // the capture's buffer in even sessions and on the training's in odd ones
+    wait_recording(300);
+    training      = seen_state[0] == STATE_TRAINING ? 0 : (seen_state[1] == STATE_TRAINING ? 1 : -1);
+    focus_locked  = 1'b1;
+    stream_buffer = session % 2 == 1 && training >= 0 ? training : int'(seen_capture_buffer);
+    wait_cycles(SPAN + 2);
+    send_special(command_packet(OP_ABORT, 0), abort_cycle);
+    while (cycle <= abort_cycle + SPAN)
+        @(negedge port.clk);
+    stream_on = 1'b0;
+    limit     = cycle + REPLY_WAIT;
+    while ((finish_queue.size() > 0 || !outstanding_taken) && cycle < limit)
+        @(negedge port.clk);
+    wait_cycles(4);
+
+    wait_status($sformatf("%s: training ended after ABORT", what), STATUS_TRAINING | STATUS_CAPTURE | STATUS_AUTO,
+                32'h0, 200);
+    compare_buffers($sformatf("%s after ABORT", what), 1'b0);
+    judge_reads(first_read);
+    report_windows(window_first);
 endtask
 
 virtual task run_host_reads_auto();
-    int trials;
-    if (!$value$plusargs("trials=%d", trials))
-        trials = 24;
+    int sessions;
+    int steady;
+    if (!$value$plusargs("sessions=%d", sessions))
+        sessions = 2;
+    if (!$value$plusargs("steady=%d", steady))
+        steady = 8;
+    init_auto();
     host_reads_setup();
-    for (int trial = 0; trial < trials; trial++)
-        auto_window_trial(trial);
-    $display("host_reads: %0d automatic trials, %0d reads checked during trainings (taken between a capture and its training)",
-             trials, reads_during);
-    check(reads_during > 0, "host_reads: no CAPTURE_READ was taken between an automatic capture and its training");
+
+    // The stream needs every reply word taken at once
+    sts_ready_percent = 100;
+    compare_buffers("before the first session", 1'b1);
+    fork
+        finish_stream();
+    join_none
+    for (int session = 0; session < sessions; session++)
+        auto_session(session, steady);
+
+    $display("host_reads_auto: %0d windows, %0d offsets, %0d reads in them, %0d not reachable, %0d missed; %0d reads in all, %0d failed (%0d taken late, %0d without reply, %0d OK with the entry's word and %0d OK with a wrong word while automatic mode ran, %0d of those at a capture start into a buffer that its training freed in the cycle before, %0d against the manual rules)",
+             window_cycle.size(), window_cycle.size() * (2 * SPAN + 1), window_reads, window_skipped, window_missed,
+             stream_reads, failed_late + failed_unreplied + failed_auto_word + failed_auto_wrong + failed_manual,
+             failed_late, failed_unreplied, failed_auto_word, failed_auto_wrong, failed_auto_freed, failed_manual);
+    for (int cause = 0; cause < CAUSES; cause++)
+        $display("host_reads_auto: %-8s %0d capture windows and %0d training windows with every offset read or explained",
+                 cause_name(cause), windows_full[cause][EVENT_CAPTURE], windows_full[cause][EVENT_TRAINING]);
+    $display("host_reads_auto: %0d ABORT windows with every offset read or explained",
+             windows_full[CAUSE_ABORT][EVENT_ABORT]);
+
+    check(window_missed == 0, $sformatf("host_reads_auto: %0d window offsets without a read or a reason", window_missed));
+    check(failed_late == 0, $sformatf("host_reads_auto: %0d reads taken later than planned", failed_late));
+    check(failed_unreplied == 0, $sformatf("host_reads_auto: %0d reads without a reply", failed_unreplied));
+    check(failed_auto_word == 0,
+          $sformatf("host_reads_auto: %0d reads replied OK with the entry's word while automatic mode ran",
+                    failed_auto_word));
+    check(failed_auto_wrong == 0,
+          $sformatf("host_reads_auto: %0d reads replied OK with a wrong word while automatic mode ran, %0d of them at a capture start into a buffer that its training freed in the cycle before",
+                    failed_auto_wrong, failed_auto_freed));
+    check(failed_manual == 0, $sformatf("host_reads_auto: %0d reads with automatic mode stopped broke the manual rules",
+                                        failed_manual));
+    for (int cause = 0; cause < CAUSES; cause++)
+        for (int event_kind = EVENT_CAPTURE; event_kind <= EVENT_TRAINING; event_kind++)
+            check(windows_full[cause][event_kind] > 0,
+                  $sformatf("host_reads_auto: no %s %s window with every offset read or explained",
+                            cause_name(cause), event_name(event_kind)));
+    check(windows_full[CAUSE_ABORT][EVENT_ABORT] > 0, "host_reads_auto: no ABORT window with every offset read or explained");
 endtask
 
 virtual task run();
@@ -515,8 +1180,23 @@ always @(posedge ports.clk)
     if (ready)
         bench.cycle++;
 
+// The unit's state of this cycle is observed before the stream queues the
+// packet for the next one, and both before the testbench drives the ports.
+// The block waits for the run's own process to queue its packets at this
+// edge, because the order of the two would otherwise follow the build.
 always @(negedge ports.clk)
     if (ready) begin
+        #0;
+        bench.observe_edge(dut.u_config.accept, dut.u_config.packet_tag, dut.u_capture.capture_begin,
+                           dut.u_capture.cmd_capture, dut.u_capture.capture_pick, dut.u_capture.auto_train,
+                           dut.u_capture.last_completed, dut.u_capture.capture_end, dut.u_capture.end_auto,
+                           dut.u_capture.end_status, dut.u_capture.train_done, dut.u_capture.train_buffer,
+                           dut.u_capture.fb_reset_seen, dut.u_capture.ctrl_select, dut.u_capture.buf0_state,
+                           dut.u_capture.buf1_state, dut.u_capture.cap_state, dut.u_capture.cap_buffer,
+                           {dut.u_capture.u_buffer1.men && dut.u_capture.u_buffer1.wen,
+                            dut.u_capture.u_buffer0.men && dut.u_capture.u_buffer0.wen},
+                           dut.u_capture.u_buffer0.addr, dut.u_capture.u_buffer1.addr, dut.u_capture.record_data);
+        bench.schedule_edge();
         bench.falling_edge();
         ports.tx_valid  = bench.drive_tx_valid;
         ports.tx_first  = bench.drive_tx_first;
@@ -526,69 +1206,6 @@ always @(negedge ports.clk)
         ports.cfg_data  = bench.drive_cfg_data;
         ports.sts_ready = bench.drive_sts_ready;
     end
-
-// ==============================================================================
-//  Port traces
-// ==============================================================================
-// Edges count from the first clk edge of the run. The trace blocks keep their
-// own count, because the bench's cycle count moves at the same edge.
-int          reply_file  = 0;
-int          port_file   = 0;
-longint      trace_edges = 0;
-longint      reply_edge;
-logic [31:0] reply_words [$];
-logic [78:0] outputs;
-logic [78:0] outputs_before = {79{1'bx}};
-
-initial begin
-    string path;
-    if ($value$plusargs("reply_trace=%s", path)) begin
-        reply_file = $fopen(path, "w");
-        if (reply_file == 0)
-            $fatal(1, "host_reads: cannot open %s", path);
-    end
-    if ($value$plusargs("port_trace=%s", path)) begin
-        port_file = $fopen(path, "w");
-        if (port_file == 0)
-            $fatal(1, "host_reads: cannot open %s", path);
-    end
-end
-
-// One line per reply: the edge of its header, then its words
-always @(posedge ports.clk)
-    if (ready) begin
-        trace_edges++;
-        if (reply_file != 0 && ports.sts_valid === 1'b1 && ports.sts_ready === 1'b1) begin
-            string line;
-            if (reply_words.size() == 0)
-                reply_edge = trace_edges;
-            reply_words.push_back(ports.sts_data);
-            if (ports.sts_last !== 1'b0) begin
-                line = $sformatf("%010d", reply_edge);
-                foreach (reply_words[index])
-                    line = {line, $sformatf(" %h", reply_words[index])};
-                $fdisplay(reply_file, "%s", line);
-                reply_words.delete();
-            end
-        end
-    end
-
-// One line for each edge at which an output differs from the edge before
-always @(posedge ports.clk)
-    if (ready && port_file != 0) begin
-        outputs = {ports.tx_strobe, ports.cfg_ready, ports.sts_valid, ports.sts_last, ports.sts_data,
-                   ports.dac0_valid, ports.dac0_i, ports.dac0_q, ports.dac1_valid, ports.dac1_i, ports.dac1_q};
-        if (outputs !== outputs_before)
-            $fdisplay(port_file, "%010d %h", trace_edges, outputs);
-        outputs_before = outputs;
-    end
-
-final begin
-    if (reply_file != 0)
-        $fclose(reply_file);
-    if (port_file != 0)
-        $fclose(port_file);
-end
 
 // ==============================================================================
 //  Resets, clocks and watchdog
