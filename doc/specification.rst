@@ -1527,6 +1527,15 @@ in the table below.
        locked without a realignment.
      - the same case on release 2.0's capture unit (``relock-counts-bad``), where
        that pop still reads the count of 8 and slips
+   * - relock-ports
+     - The same relock at the top level, at 7.519 ns and 5.639 ns. A phase jump
+       of +3 cycles brings RUN_LATE to 8 during a recording capture, six fb_clk
+       edges are left out so that the capture ends SLIP, and the next fb_clk
+       period is 3 cycles short, so that a pop follows the lock pop in the next
+       cycle. STATUS must show pairing locked, without SLIP_SEEN or a
+       realignment, for 24 cycles after the lock.
+     - release 2.0's RTL (``relock-ports-bad``), on which that pop slips and
+       STATUS shows SLIP_SEEN
    * - workload-rate-bad
      - The workload run at 5.639 ns with fb_clk held at the 133 MHz grade's
        30.075 ns, which brings 0.75 samples a slot. It must fail, with a capture
@@ -1539,6 +1548,16 @@ in a cycle with SELECT at 0, so in the next cycle a set SELECT is a selection ev
 which empties the queue before the state is read, and the fourth code is never
 assigned. The capture unit testbench therefore forces each of the two states for
 one edge and expects WAIT and a new lock with the same L.
+
+The stale run count of release 2.0 is reached from the ports only through a phase
+jump of fb_clk. With fb_clk within its period and uncertainty (at least 3.88 clk
+periods), two steps of the FIFO's write pointer reach the read side at least two
+cycles apart, so no pop follows another in the next cycle. Pops wait only while a
+feedback reset is seen, and the write side is then held in reset and writes again
+only two fb_clk edges after its release, so no backlog forms either. A period
+shortened below about two clk periods, as the phase jumps of the relock and
+realign runs give, puts a pop right after the lock pop, and relock-ports shows the
+difference at the ports.
 
 12 Speed grades
 ---------------
@@ -1773,5 +1792,5 @@ Release 2.0 has two defects of the specified function, which its tests list as
 misses. A CAPTURE_READ accepted in automatic mode can reply OK with a wrong word
 (``make host-reads-auto``), and a pop in the cycle after a lock pop can read a run
 count from before the lock (``make relock-counts``). Release 2.1 fixes both (sections
-4.2.2 and 4.6). Whether the stale run count of release 2.0 can be reached from the
-ports is given in section 11.
+4.2.2 and 4.6). The stale run count of release 2.0 can be reached from the ports
+after a phase jump of fb_clk only (section 11).
