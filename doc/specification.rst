@@ -1245,8 +1245,10 @@ to hold only the CAPTURE_READ busy decision of the configuration unit and the
 capture unit's run-count registers with their gate enable. The ECO is judged at the
 177.333 MHz grade, because every constraint scales with the period and its setup
 paths therefore bind those of the 133 MHz grade. The frozen check of sign-off
-compares the result with the rebuilt release 2.0 database at both grades. The frozen
-figures of the patch and its slacks are given in the record of run r18.
+compares the result with the rebuilt release 2.0 database at both grades. In run
+r18 the patch changed 15 of 22,403 endpoints, and the frozen check counted 57 cells
+added (45 of the patch and 12 repair buffers), 26 removed, none resized or moved and
+195 nets rerouted. Its slacks are given in the record of run r18.
 
 9 Power grid
 ------------
