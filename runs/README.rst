@@ -183,6 +183,15 @@ SRAMs. A record of each run stands beside this table.
      - as r16
      - 0 (router and DRC deck)
      - 1,171,019
+   * - r18e, r18p, r18a, r18b
+     - 3d2fe86, 2a0bb54, 765ae0e
+     - functional ECO on the rebuilt release 2.0 database (57 cells added, 26 removed, 195 nets rerouted); sign-off of both grades with record and release run on a clean checkout (SIGNOFF PASS at both grades with the frozen check, 31 passed each; with the release bars 32 passed each, record 22 of 22)
+     - +2.114 (133 MHz), +0.291 (177.333 MHz) (sign-off)
+     - 0
+     - +0.098 (sign-off, fast)
+     - 0 in the ECO's incremental routes
+     - 0 (router and DRC deck)
+     - 1,171,335
 
 r01 is recorded in ``r01_trial_synthesis.rst``, r02 and r03, which are one pass of
 the layout, in ``r02_first_pass.rst``, r04 in ``r04_netlist_names.rst``, r05 in
@@ -194,6 +203,8 @@ in ``r13_trial_177.rst``, r14, release 2.0 at both grades, in
 ``r14_release_2_0.rst``, r15, its ECO stage and sign-off runs, in
 ``r15_eco_release_2_0.rst``, and r16, the wide fb_clk trunks and their sign-off
 and release runs, in ``r16_fb_clock_trunks.rst``, and r17, the workload at each
-grade's feedback rate and release 2.0 at both grades, in ``r17_workload_rate.rst``.
+grade's feedback rate and release 2.0 at both grades, in ``r17_workload_rate.rst``,
+and r18, the functional ECO of release 2.1 and its sign-off at both grades, in
+``r18_eco_release_2_1.rst``.
 The full
 sign-off runs are recorded in ``signoff.csv``, which the sign-off command writes.

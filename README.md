@@ -9,7 +9,63 @@ from a shared observation receiver. The specification is doc/specification.rst, 
 ports and registers doc/interface.rst, the review table doc/design_review.rst and the
 hand-off notes doc/integration.rst.
 
-![Routed layout of release 2.0 with the wide fb_clk trunks (run r16a, signed off at both grades in r17), drawn by make route-picture](doc/layout.png)
+![Routed layout of release 2.0 with the wide fb_clk trunks (run r16a, signed off at both grades in r17), drawn by make route-picture; the 57 cells of the release 2.1 ECO (run r18) do not show at this scale, so the picture was not drawn again](doc/layout.png)
+
+## Release 2.1
+
+Release 2.1 fixes two defects of the port function that release 2.0 shipped as
+listed misses, as a functional ECO on the routed release 2.0 database:
+
+- A CAPTURE_READ of either buffer replies BUSY while automatic mode runs, from the
+  cycle in which AUTO is accepted until ABORT has stopped its capture and training.
+  Release 2.0 accepted a read in the cycles in which automatic mode started a
+  training or a capture into that buffer, and replied OK with a wrong word (design
+  review EC-1; interface document, sections 7, 8 and 10). This is the only reply that
+  changes at the ports. Capture buffers are read with automatic mode stopped
+  (integration notes, section 14).
+- Both realignment run counts clear at the edge that ends a lock pop's cycle, so a
+  pop right after a lock no longer reads a count from before it (design review
+  EC-2; specification, section 4.2.2). This is reached from the ports only after a
+  phase jump of fb_clk (specification, section 11).
+
+No other reply, latency, port, STATUS field or LUT access edge changes. The
+testbench, its case data and the reference model are those of release 2.0.
+
+**Release 2.1 is signed off at both grades on commit 765ae0e (run r18).** Run r18a,
+`signoff run signoff/jessheim_dpd.toml -j 6 --record` and the same for
+`signoff/jessheim_dpd_177.toml` side by side on the ECO layout, ended SIGNOFF PASS
+at both grades, 31 checks passed each, the frozen check among them. The release run
+r18b, `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--release` on a clean
+checkout of 765ae0e with an empty build folder, rebuilt release 2.0 with run r16a's
+digest, laid out the ECO byte for byte as r18a judged it (final.def and final.v),
+passed every own check and ended **SIGNOFF PASS with the release bars at 133 MHz and
+at 177.333 MHz, 32 checks passed each, the record 22 of 22 equal at both**; `signoff
+lock` passes. Timing, clock latency, power and IR are release 2.0's within a few ps
+and 0.03 mW (runs/r18_eco_release_2_1.rst, section 4).
+
+The ECO (specification, section 8.1; flow notes, section 12) starts from release
+2.0 rebuilt from d3444cf by its own flow at 8 threads, whose final.def must give
+run r16a's digest. The patch, computed from the new synthesis by endpoint
+equivalence and proved equal to it register by register, changes 15 of 22,403
+endpoints: the run counts with their gate enable and the configuration unit's
+CAPTURE_READ decision. Sign-off's frozen check against the rebuilt release 2.0
+database counts 57 cells added (45 of the patch, 12 repair buffers), 26 removed,
+none resized or moved, and 195 nets rerouted (0.30 %). Ports, pins, outline, power
+grid and placement are release 2.0's, and the abstract is equal byte for byte.
+`make route` from the current RTL still runs the full flow, for a later re-spin;
+it is not the release.
+
+New tests, each an own check of `make signoff` with release 2.0's RTL as its bad
+input: `host-reads-auto` (a read in every cycle that the block can take one, at
+every offset from four before to four after each kind of automatic capture and
+training start and ABORT), `relock-counts` (the capture unit alone) and
+`relock-ports` (the top level at both periods). `host-reads` and `lut-trace` now
+compare every reply, output change and LUT access with release 2.0, with the
+replies that the new rule changes listed (none in their runs). The run record is
+runs/r18_eco_release_2_1.rst, with excerpts in signoff/reports/r18_run.txt.
+
+Release 2.0 stays commit d3444cf at both grades (and 40df221 at 133 MHz), and
+builds from its commit; it is the ECO's start.
 
 ## Release 2.0
 
@@ -261,33 +317,33 @@ and corner. The integration notes describe each view and what it leaves out.
 
 ## Targets and results
 
-The table gives the specification's targets against runs r16b and r17a at each
-grade, on the one layout (that of commit ed6fd01, rebuilt byte for byte in r17),
-with the project's own checks of that layout on a clean checkout of d3444cf (run
-r17b). Timing, clock and layout figures are r16b's, which r17a repeats; bench,
-power, IR, coverage, mutants and sign-off are r17's.
+The table gives the specification's targets against run r18 at each grade, on the
+release 2.1 ECO layout, with the project's own checks of that layout in the release
+run r18b. Clock figures are those of `make clock-latency` on the ECO layout; the
+sign-off figures are r18a's.
 
 | Target | Specification | 133 MHz | 177.333 MHz |
 |---|---|---|---|
-| Clock, core | 7.519 ns / 5.639 ns | setup +2.114 ns, worst of both modes and three corners | setup +0.291 ns |
+| Clock, core | 7.519 ns / 5.639 ns | setup +2.115 ns, worst of both modes and three corners | setup +0.292 ns |
 | Hold, every mode, slow and fast | no negative slack | +0.098 ns | +0.098 ns |
 | Sample interval | 4 cycles a chain | 4 (workload run) | 4 (workload run, fb_clk 22.556 ns) |
 | Training, 256 pairs | at most 1,040 cycles | 1,034 (workload run) | 1,034 (workload run) |
-| Function at the ports | release 1.2's, cycle by cycle, every LUT access edge kept | 13 of 13 LUT runs equal to release 1.2 access by access (lut-trace); 12 of 12 bench runs | 12 of 12 bench runs at 5.639 ns, 24 of 24 gate-level runs |
+| Function at the ports | release 2.0's, cycle by cycle, every LUT access edge kept, apart from CAPTURE_READ in automatic mode | 13 of 13 LUT runs and 3 of 3 host-read runs equal to release 2.0 in every reply, output change and LUT access (lut-trace, host-reads); 12 of 12 bench runs | 12 of 12 bench runs at 5.639 ns, 24 of 24 gate-level runs |
+| CAPTURE_READ in automatic mode, relock counts | BUSY while automatic mode runs; every lock clears both counts | host-reads-auto 2 of 2 runs (536 reads in the windows, 0 failed), relock-counts and relock-ports pass; each fails on release 2.0's RTL | relock-ports at 5.639 ns passes |
 | Realignment up to 100 ppm | as release 1.2 | 11 of 11 long runs pass (bench-long) | cycle-counted, same RTL |
-| Outline | die at most 3,242,400 um2, frozen | 3,242,324 um2, 58.19 % | same layout |
+| Outline | die at most 3,242,400 um2, frozen | 3,242,324 um2, 58.20 %; frozen check against release 2.0: 57 cells added, 26 removed, none moved, 195 nets rerouted | same layout |
 | Clock gating throughout | no group of four or more flops with one load condition on a hold multiplexer outside the exceptions | 85.8 % of clk flops behind a gate, 0 groups outside the exceptions (gating-share) | same |
-| Clock latency of release 1.0 (DS-3) | clk, fb_clk and port registers within 0.1 ns of r06 at slow | clk 2.206 ns (2.224), fb_clk 0.905 ns (0.857), port registers 2.215 ns (2.243) and 0.833 ns (0.857) (clock-latency, r16a) | same |
+| Clock latency of release 1.0 (DS-3) | clk, fb_clk and port registers within 0.1 ns of r06 at slow | clk 2.207 ns (2.224), fb_clk 0.905 ns (0.857), port registers 2.216 ns (2.243) and 0.833 ns (0.857) (clock-latency) | same |
 | clk register arrival spread | at most 0.22 ns at slow | 0.188 ns | same |
 | SRAM clock lead | about 1.0 ns at slow, at least 0.4 ns at fast | least 1.063 / 0.439 ns (clock-latency) | same |
-| Hold buffers | under 8 % of cell area | 1.01 % (1,296, check-final, r17b) | same |
+| Hold buffers | under 8 % of cell area | 1.01 % (1,296, check-final) | same |
 | Static IR drop | at most 3 % per rail | 0.145 % (workload) | 0.194 % (workload at 5.639 ns) |
 | Power (DS-2) | below 85.4 mW at 133 MHz; reported at 177.333 MHz | 68.8 mW, 13.5 mW clock (workload) | 91.7 mW, 18.0 mW clock (workload) |
 | Coverage | 90 % of lines and branches | 99.4 / 98.9 % | 99.4 / 98.9 % |
-| Mutants | 85 % of 30, 70 % of 20 in control | 93 %, 100 % | 93 %, 100 %; the two survivors proved at their cut (prove-mutant-cuts, r17) |
+| Mutants | 85 % of 30, 70 % of 20 in control | 93 %, 100 % | 93 %, 100 %; the two survivors proved at their cut (prove-mutant-cuts, r18) |
 | Routing, DRC, LVS | clean, Metal1 to Metal5 for signals | pass, pass, pass; 0 router violations, 0 DRC violations | same layout |
 | Clock slew, port buffers | sign-off's clocks and electrical checks | pass (worst clock slew 97 ps at typical; every switching port buffered) | pass |
-| Sign-off | SIGNOFF PASS at both grades, and the release bars | SIGNOFF PASS, 30 checks (r17a); SIGNOFF PASS with the release bars, 31 checks, on a clean checkout of d3444cf (r17b) | SIGNOFF PASS, 30 checks (r17a); SIGNOFF PASS with the release bars, 31 checks (r17b) |
+| Sign-off | SIGNOFF PASS at both grades, and the release bars | SIGNOFF PASS, 31 checks with the frozen check (r18a); SIGNOFF PASS with the release bars, 32 checks, on a clean checkout of 765ae0e (r18b) | SIGNOFF PASS, 31 checks (r18a); SIGNOFF PASS with the release bars, 32 checks (r18b) |
 | Hand-off views | rebuilt equal to the committed abstract and models | 10 of 10 equal; models within 20 ps of flat timing at slow and fast (check-views) | models of the grade within 20 ps (check-views) |
 | Scan shift, 16 chains | every chain shifts | 16 of 16 (check-scan) | same |
 | Four-state after reset | no control output unknown | pass (check-xprop) | same |
@@ -338,21 +394,28 @@ cache folder of your choice.
   `make design-grades` writes design_177.json from design.json and
   constraints/grade_177.sdc, and `design-grades-check` (with its bad input) checks
   that the committed file is current.
-- `make lut-trace` compares every LUT access of 13 runs with release 1.2's RTL
-  (`lut-trace-bad`: each write one edge late). `make capture-branches` runs the
+- `make lut-trace` compares every LUT access, reply and output change of 13 runs
+  with release 2.0's RTL (`lut-trace-bad`: each write one edge late). `make capture-branches` runs the
   capture unit's own testbench through the four branches that the top-level bench
   misses, `make auto-pairs` checks automatic captures for a passed-over pair,
   `make read-lag-bad` shows the drift run's lag checks failing on two damaged RTL
-  copies, each with a bad input. `make relock-counts` is a listed miss (below).
+  copies, each with a bad input. `make relock-counts` runs the relock after a slip
+  in the capture unit's testbench and `make relock-ports` at the top level at both
+  periods; each fails on release 2.0's RTL (`relock-counts-bad`,
+  `relock-ports-bad`).
 - `make host-reads` sends host CAPTURE_READ packets of the other buffer, about a
   thousand a run, and of the buffer being trained (which must reply BUSY) while
   manual trainings run, checks each word against a read outside the training, and
   requires every reply, output change and LUT access to equal those of release
-  1.2's RTL under the same stimulus (tests/host_reads). `host-reads-bad` shows the
+  2.0's RTL under the same stimulus, apart from the replies listed in
+  tests/host_reads/changed_replies.txt (none). `host-reads-bad` shows the
   read check failing on a copy whose host reads take the engine's address during a
-  training. Both join the own checks of `make signoff`, and ran in the release run
-  r17b. `make host-reads-auto`
-  is a listed miss (below).
+  training. `make host-reads-auto` reads the buffers through automatic sessions at
+  every offset from four cycles before to four after each kind of automatic
+  capture and training start and ABORT, and requires BUSY, or with automatic mode
+  stopped the entry's word; `host-reads-auto-bad` runs it on release 2.0's RTL,
+  which must fail with a wrong word at a capture start into a freed buffer. All
+  join the own checks of `make signoff`.
 - `make bench-long` runs the long forms of the pairing runs (tb/long_runs.txt:
   three whole samples of drift at +-20 and +-100 ppm, and the rest), outside CI;
   `make signoff` runs it.
@@ -392,10 +455,17 @@ the SRAM lead and the slack of the clock gate enables, and `gating-share` the fl
 behind clock gates per unit and the groups that still hold through a multiplexer.
 Both fail on a netlist with an open clock pin, and `gating-share` also on a flop
 behind three gates and on a group of four or more holding flops outside the
-registers that stay ungated (`clock-latency-bad`, `gating-share-bad`). The new tests above and `workload-rate-bad` join the own checks of `make signoff`.
+registers that stay ungated (`clock-latency-bad`, `gating-share-bad`). The new tests above and `workload-rate-bad` join the own checks of `make signoff`,
+and so do the ECO's bad inputs: `eco-start-bad` (a start digest with one digit
+changed), `eco-patch-bad` (a reconnect crossed with another) and `eco-apply-bad`
+(a stitch that names scan_en as a scan source).
 
 ## Closed and open
 
+Closed in release 2.1: the automatic-mode capture read and the relock count
+(design review EC-1 and EC-2), made as a functional ECO with a frozen check against
+the rebuilt release 2.0 database at both grades; `host-reads-auto` and
+`relock-counts` pass and fail on release 2.0's RTL as their bad input.
 Closed in release 2.0: the 177.333 MHz grade on the release 1.2 function with
 every LUT access edge kept (design review DS-1 to DS-5), the clk register arrival
 spread back to 0.213 ns, and tests of the four capture-unit branches that the
@@ -419,31 +489,26 @@ check, the planned size given as measured, and the clock figures for integration
 
 Open:
 
-- `make host-reads-auto` fails on the RTL of release 2.0 and of release 1.2 alike,
-  and is a listed miss. In automatic mode a training starts in the cycle after its
-  capture completes, with no packet between them. A CAPTURE_READ of that buffer
-  accepted in that one cycle, when the buffer still reads FULL, reaches the buffer
-  after the adaptation engine has taken it, and replies OK with entry 0's word in
-  place of the entry asked for (9 of 9 reads that met that cycle in the run). The
-  busy rules (interface, section 7) accept the read, so its word is wrong. The
-  replies of both releases are equal, so the port function is release 1.2's, as
-  release 2.0 requires; a fix changes the port function and the layout, and is left
-  to a later release. A host avoids it by reading the capture buffers only while
-  automatic mode is stopped.
-- `make relock-counts` fails on the RTL and is a listed miss. After a slip that left a
-  run count at 8, a pop in the cycle right after the lock pop still reads the stale
-  count, so a lock does not clear the counts in time (specification, section 4.2.2
-  says every lock clears both). The function is kept as release 1.2's, as release
-  2.0 requires; `relock-counts-fixed` passes on a copy that ignores the counts in the
-  cycle after a lock. It was not shown to be reachable from the ports.
+- In the cycle after a manual capture takes its last pair, a CAPTURE_READ of the
+  other buffer replies BUSY even when that buffer is FULL or FREE, while the
+  CAPTURE reply is still owed. This is in release 2.0 too; the interface
+  document's cycle table (section 8) gives it, the busy table does not, and no test
+  reads in that cycle.
+- That the stale run count of release 2.0 is reached from the ports only after a
+  phase jump of fb_clk rests on the argument of specification section 11; the top
+  level showed it with such a jump (relock-ports). 22 of the 558 offsets of
+  host-reads-auto cannot be reached, since no packet can be accepted in them, and
+  the test lists each with its cause.
 - The placed design is not within 5 % of 5.639 ns on every path: two endpoints of
   the configuration unit's reply word (-0.826 ns, placement-dependent between -0.6
   and +0.35 ns in other placements) and the capture unit's CORDIC input (-0.49 ns).
   Repair after the tree closes both (setup +0.138 ns in the flow after routing).
 - The actuator, the adaptation engine and the LUT update unit move cycles inside
   the block, so they are no longer proved equal to release 1.0 (make prove-gated now
-  proves the other six); the block is compared with release 1.2 only by simulation
-  (lut-trace, host-reads, the bench), not by a proof. The LUT update unit's held sum
+  proves the other six); the block is compared with release 2.0, whose accesses
+  equal release 1.2's, only by simulation (lut-trace, host-reads, the bench), not
+  by a proof. The release 2.1 patch itself is proved equal to the new synthesis
+  register by register. The LUT update unit's held sum
   relies on requests to one LUT coming at least two cycles apart (specification,
   section 3.5), and the capture unit's training launch reaches the engine's gate
   enables without a register. The capture buffers' read registers reload one cycle
@@ -481,8 +546,8 @@ Open:
   registers and the FIFO and queue pointers, by rule (specification, section 5.6).
 - The fb_clk tree is built by the layout flow around the FIFO entry gates, because
   the tree builder made it 0.3 ns later than release 1.0 (flow notes, section 7.2).
-  Its split of the free flops into leaves takes no account of distance, and the ECO
-  stage gives the one far group of the release layout a leaf of its own; the cause
+  Its split of the free flops into leaves takes no account of distance, and the
+  closure stage gives the one far group of the release layout a leaf of its own; the cause
   stays in the tree stage. In release 2.0 the two 2 mm trunks from the pin have a
   wide-wire rule, which brought the fb_clk register mean at slow from 0.975 to
   0.905 ns (run r16) after three attempts that did not reach the target (run r15).
