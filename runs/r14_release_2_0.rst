@@ -183,3 +183,13 @@ A few lines of the reports (signoff/reports/r14_run.txt):
 - The fb_clk latency target of design review DS-3 (pending, project key).
 - The SRAM cycle time at 177.333 MHz (DS-4), which no check sees.
 - The release bars and a clean-checkout ``make signoff``.
+
+5 Open at the time
+------------------
+
+The placed design of release 2.0 is not within 5 % of 5.639 ns on every path. Two
+endpoints of the configuration unit's reply word place at -0.826 ns, which other
+placements put anywhere between -0.6 and +0.35 ns, and the capture unit's CORDIC
+input at -0.49 ns. Repair after the clock tree closes both, and the flow gives setup
++0.138 ns after routing (flow notes, section 11). Releases 2.0 and 2.1 keep this
+placement.

@@ -1,0 +1,753 @@
+Jessheim-DPD release notes
+==========================
+
+1 Releases
+----------
+
+Jessheim-DPD is one routed layout of the flat block ``jessheim_dpd``, run at the
+133 MHz grade for 6 MHz channels and, from release 2.0 on, at the 177.333 MHz grade
+for 8 MHz channels. A release is a commit whose ``make signoff`` on a clean checkout
+ends SIGNOFF PASS with the release bars at every grade it is released for. The
+releases are given in the table below, latest first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 14 16 52
+
+   * - Release
+     - Commit
+     - Runs
+     - Grades
+     - Change
+   * - 2.1
+     - 765ae0e
+     - r18 (r18a, r18b)
+     - 133 and 177.333 MHz
+     - CAPTURE_READ refused in automatic mode, relock clears both run counts,
+       functional ECO on release 2.0
+   * - 2.0
+     - d3444cf
+     - r17 (r17a, r17b)
+     - 133 and 177.333 MHz
+     - workload run at each grade's feedback rate, layout of r16a
+   * - 2.0
+     - 40df221
+     - r16 (r16c)
+     - 133 MHz
+     - wide-wire fb_clk trunks
+   * - 2.0
+     - 88f7edb
+     - r15 (r15e)
+     - 133 MHz
+     - first release of 2.0, closure stage without the wide trunks
+   * - 1.2
+     - 7cf052b
+     - r12 (r12b)
+     - 133 MHz
+     - pairing realigns after a drift, functional ECO on release 1.1
+   * - 1.1
+     - fcf0137
+     - r10
+     - 133 MHz
+     - clock gating throughout, shift timing models
+   * - 1.0
+     - 6075fe6
+     - r06
+     - 133 MHz
+     - first release, full sign-off and hand-off views
+
+Every release builds from its own commit. Release 2.0 at d3444cf is also the start
+of the release 2.1 ECO.
+
+2 Release 2.1
+-------------
+
+2.1 Function
+~~~~~~~~~~~~
+
+Release 2.1 fixes two defects of the port function that release 2.0 shipped as
+listed misses. The change is laid out as a functional ECO on the routed release 2.0
+database.
+
+- A CAPTURE_READ of either buffer replies BUSY while automatic mode runs, from the
+  cycle in which AUTO is accepted until ABORT has stopped its capture and training.
+  Release 2.0 accepted a read in the cycles in which automatic mode started a
+  training or a capture into that buffer, and replied OK with a wrong word (design
+  review EC-1, interface document, sections 7, 8 and 10). This is the only reply
+  that changes at the ports. Capture buffers are read with automatic mode stopped
+  (integration notes, section 14).
+- Both realignment run counts clear at the edge that ends a lock pop's cycle, so a
+  pop right after a lock no longer reads a count from before it (design review
+  EC-2, specification, section 4.2.2). The stale count is reached from the ports
+  only after a phase jump of fb_clk (specification, section 11).
+
+No other reply, latency, port, STATUS field or LUT access edge changes. The
+testbench, its case data and the reference model are those of release 2.0.
+
+2.2 Layout
+~~~~~~~~~~
+
+The ECO (specification, section 8.1, and "Layout stages of jessheim_dpd", section
+12) starts from release 2.0, rebuilt from d3444cf by its own flow at 8 threads. Its
+final.def must give the digest of run r16a. The patch is computed from the new
+synthesis by endpoint equivalence and proved equal to it register by register. It
+changes 15 of 22,403 endpoints, which are the run counts with their gate enable and
+the configuration unit's CAPTURE_READ decision (run r18e).
+
+Sign-off's frozen check against the rebuilt release 2.0 database counts 57 cells
+added (45 of the patch, 12 repair buffers), 26 removed, none resized or moved, and
+195 nets rerouted, 0.30 % of the signal nets (run r18a). Ports, pins, outline,
+power grid and placement are those of release 2.0, and the abstract is equal byte
+for byte. ``make route`` from the current RTL still runs the full flow for a later
+re-spin, but that layout is not the release.
+
+2.3 Sign-off
+~~~~~~~~~~~~
+
+Release 2.1 is signed off at both grades on commit 765ae0e (run r18). Run r18a ran
+``signoff run signoff/jessheim_dpd.toml -j 6 --record`` and the same for
+``signoff/jessheim_dpd_177.toml`` side by side on the ECO layout. Both ended
+SIGNOFF PASS with 31 checks passed, the frozen check among them.
+
+The release run r18b was ``make signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_ARGS=--release`` on a clean checkout of 765ae0e with an empty build folder.
+It rebuilt release 2.0 with the digest of run r16a, laid out the ECO byte for byte
+as r18a judged it (final.def and final.v), and passed every own check. It ended
+SIGNOFF PASS with the release bars at 133 MHz and at 177.333 MHz, 32 checks passed
+at each, with the record 22 of 22 equal at both, and ``signoff lock`` passes.
+Timing, clock latency, power and IR stay within a few ps and 0.03 mW of release
+2.0 (record of run r18, section 4).
+
+2.4 Tests
+~~~~~~~~~
+
+Each new test is an own check of ``make signoff``, with release 2.0's RTL as its
+bad input. ``host-reads-auto`` reads a buffer in every cycle that the block can take
+a read, at every offset from four cycles before to four after each kind of automatic
+capture and training start and ABORT. ``relock-counts`` runs the capture unit alone,
+and ``relock-ports`` the top level at both periods. ``host-reads`` and
+``lut-trace`` now compare every reply, output change and LUT access with release
+2.0, with the replies that the new rule changes listed (none in their runs). The
+record of run r18 gives the runs, and its excerpts are in
+signoff/reports/r18_run.txt.
+
+Closed in release 2.1 are the automatic-mode capture read and the relock count
+(design review EC-1 and EC-2). Both are made as a functional ECO with a frozen check
+against the rebuilt release 2.0 database at both grades, and ``host-reads-auto``
+and ``relock-counts`` pass and fail on release 2.0's RTL as their bad input.
+
+2.5 Open points
+~~~~~~~~~~~~~~~
+
+The points below are open in release 2.1.
+
+- In the cycle after a manual capture takes its last pair, a CAPTURE_READ of the
+  other buffer replies BUSY even when that buffer is FULL or FREE, while the CAPTURE
+  reply is still owed. Release 2.0 does the same. The interface document's cycle
+  table (section 8) gives it, the busy table does not, and no test reads in that
+  cycle.
+- That the stale run count of release 2.0 is reached from the ports only after a
+  phase jump of fb_clk rests on the argument of specification section 11. The top
+  level showed it with such a jump (relock-ports).
+- 22 of the 558 offsets of host-reads-auto cannot be reached, since no packet can be
+  accepted in them, and the test lists each with its cause.
+- The placement of release 2.0, which release 2.1 keeps, is not within 5 % of
+  5.639 ns on every path before the clock tree (record of run r14, section 5).
+- The actuator, the adaptation engine and the LUT update unit move cycles inside the
+  block, so they are no longer proved equal to release 1.0 (``make prove-gated``
+  proves the other six). The block is compared with release 2.0, whose accesses
+  equal release 1.2's, only by simulation (lut-trace, host-reads, the bench), not by
+  a proof. The release 2.1 patch itself is proved equal to the new synthesis
+  register by register.
+- The LUT update unit's held sum relies on requests to one LUT coming at least two
+  cycles apart (specification, section 3.5), and the capture unit's training launch
+  reaches the engine's gate enables without a register.
+- The capture buffers' read registers reload one cycle earlier in a training. Host
+  reads during manual trainings are tested (host-reads), while reads during an ABORT
+  of a training, during resets and with a CAPTURE sent in a training are not.
+- The SRAM cycle time at 177.333 MHz (port B and the single-port macros accessed on
+  consecutive edges 5.639 ns apart, 0.25 ns over the nominal 5.39 ns read at slow)
+  is an assumption of the grade that no check sees (design review DS-4).
+- The automatic-capture check (auto-pairs) starts its window exactly at the capture
+  unit's start cycle with no margin, and in every passing run the window was empty.
+  The LUT trace binds to the names of the LUT instances and fails to build if they
+  change.
+- Two mutants survive the draws of r18a (28 of 30 and 20 of 20 caught), the window's
+  ``prev_i`` without reset and its suffix gate's enable stuck at 1, numbered 2 and
+  14. ``make prove-mutant-cuts`` proved both at their cut on this RTL, by hand, in
+  215 s and 635 s (record of run r18, section 4). That a cut holds every reader of
+  the mutated registers rests on reading the RTL, and the equivalence checker gives
+  no answer in 1,200 s (``make prove-mutants``). The survivors of earlier releases
+  are given in sections 3.7, 4.5, 5.4 and 6.3.
+- The pairing rules hold a recorded pair's true lag within 3.1 cycles of L plus the
+  synchronizers' boundary band up to 100 ppm. The reference model's two tests of the
+  first text of specification section 4.2.4, which gave 3.1 cycles and no pair four
+  cycles off at 1,500 ppm, fail at 3.14 and 4.004 cycles with a band of 0.1 cycle.
+  The text now counts the band, and the tests stay as listed misses.
+- Groups of one to three flops that share a load condition keep their hold
+  multiplexer (194 flops), and so do the port registers, the status output
+  registers and the FIFO and queue pointers, by rule (specification, section 5.6).
+- The fb_clk tree is built by the layout flow around the FIFO entry gates, because
+  the tree builder made it 0.3 ns later than release 1.0 ("Layout stages of
+  jessheim_dpd", section 7.2). Its split of the free flops into leaves takes no
+  account of distance, and the closure stage gives the one far group of the release
+  layout a leaf of its own. The cause stays in the tree stage.
+- The two loop gain registers, which reset to a nonzero value, keep their gates open
+  while the core reset is low, so that the testbench, which starts in reset, sees
+  that value (integration notes, section 10).
+- The planned size is still the trial synthesis figure of 63,314 cells (run r01,
+  specification, section 1). Release 1.2 synthesized to 52,625 cells (run r12) and
+  release 2.1 to 52,798 (run r18a).
+- The static IR drop is measured where the chip's TopMetal2 straps would cross the
+  block's TopMetal1 straps, at a 75.6 um pitch that the integration notes state as
+  the block's assumption (section 3.3). The chip has not confirmed that grid, the
+  feed points' phase along the straps was not varied, and the TopVia2 cut at each
+  point is counted as the chip's.
+- The views check compares the worst path of each interface, not each port, and
+  does not time the typical models. With a real driver on scan_en the shift models
+  read it up to 0.15 ns later than the netlist, and scan_en must stay 1.49 ns after
+  the clk edge at slow (integration notes, section 2.2).
+- The utilization item of the layout check is an upper bound only (at most 57 % in
+  the frozen outline), and no damaged input exercises it. The scan enable item,
+  which now follows inverter pairs, was seen to fail once on a copy of the routed
+  DEF with one inverter of a pair made a buffer, which no make target keeps.
+- RTL simulation from random register values with the core reset already low at
+  time zero leaves the flops behind clock gates at their random values until the
+  first edge, and an RTL assertion then stops the run. Silicon resets them by level,
+  and the sign-off gate-level runs from random starts pass.
+
+3 Release 2.0
+-------------
+
+3.1 Function and grades
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 adds the 177.333 MHz speed grade for 8 MHz channels (clk 5.639 ns,
+fb_clk 22.556 ns, scan shift still 25 MHz) beside the 133 MHz grade for 6 MHz
+channels, on one layout. The chip picks the grade by its PLL. The function at the
+ports is that of release 1.2 cycle by cycle, so the testbench, the slot schedule,
+the latencies, the STATUS timing and every LUT access edge are unchanged
+(specification, sections 12.1 and 12.2, design review rows DS-1 to DS-5). The
+testbench changed in one place only, after the release had passed it at 133 MHz.
+Its workload run now clocks fb_clk at the grade's ADC rate (design review DS-6,
+section 3.2).
+
+Release 2.0 is signed off at both grades on commit d3444cf (run r17). Commit
+40df221 (run r16) is release 2.0 at 133 MHz on the same layout, with the workload's
+fb_clk at 30.075 ns at either grade.
+
+3.2 Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Constraints. Each grade's periods and setup uncertainty are set once, in
+  constraints/grade_133.sdc and grade_177.sdc, and func.sdc derives its bounds from
+  them. The layout is built at 177.333 MHz, which binds every setup path of the
+  133 MHz grade too (specification, section 12.3).
+- RTL. The stages are those of the table in specification section 12.7. The
+  actuator's products take four stages within its pad cycles, and the CORDIC two
+  iterations a stage within its six cycles. The adaptation engine's radix-4
+  products gain a step stage, paid for by a buffer read one cycle earlier. The LUT
+  update loop has a faster forward-and-add cycle, and the configuration unit a
+  preselected reply word. ``make lut-trace`` finds every LUT access (edge, LUT,
+  port, address, word) of the 13 LUT runs equal to release 1.2's RTL.
+- Layout. The full flow runs again (release 1.2 was an ECO, and its stage stays at
+  its commit). It keeps release 1.2's outline, macro places, power grid and pins,
+  with a new clock tree. The abstract's pins and shapes are unchanged, and only its
+  antenna figures changed.
+- Sign-off. signoff/jessheim_dpd.toml judges the layout at 133 MHz and
+  signoff/jessheim_dpd_177.toml at 177.333 MHz, with design_177.json (design.json
+  with the grade's clocks, ``make design-grades``), so its bench runs at 5.639 ns.
+  ``make signoff`` runs both side by side.
+- Testbench. The workload run clocks fb_clk at four clk periods of the run, 30.076 ns
+  at 133 MHz and 22.556 ns at 177.333 MHz. Until commit 40df221 it held 30.075 ns
+  at either grade, and its captures ended SLIP at 5.639 ns (design review DS-6). At
+  133 MHz the run makes the same 1,923 checks in the same 6,431 cycles as before
+  (specification, section 11, run r17p). ``make workload-rate-bad`` runs the
+  workload at 5.639 ns with fb_clk at 30.075 ns, which must fail with a SLIP reply.
+- Views. Timing models and constraints of func are written for each grade at slow,
+  typical and fast (jessheim_dpd_<corner>.lib and jessheim_dpd_177_<corner>.lib),
+  and those of shift once (integration notes, section 12.3).
+
+3.3 Timing at 177.333 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial of the release 1.2 RTL at 177.333 MHz (run r13) placed with 665 failing
+endpoints, worst -0.953 ns in the actuator's products. The release 2.0 RTL places at
+-0.826 ns on two endpoints of the configuration unit's reply word and at -0.49 ns
+into the capture unit's CORDIC (run r14). The SRAM read paths, which gain the 1.0 ns
+lead after the tree, place at -0.64 ns.
+
+3.4 Closure stage
+~~~~~~~~~~~~~~~~~
+
+The flow's last stage is an ECO on the routed database ("Layout stages of
+jessheim_dpd", section 9.4). It adds a port buffer on rst_n and on scan_mode, whose
+nets met logic directly. It also gives the feedback FIFO's write-reset synchronizer
+a leaf buffer of its own, because its two flops hung 1.15 mm from their fb_clk leaf
+and saw 157 ps of clock slew at typical against a limit of 150 ps (run r14).
+
+3.5 fb_clk trunks
+~~~~~~~~~~~~~~~~~
+
+The fb_clk tree has two trunks from the pin, one to the eight FIFO entry gates and
+one to the free leaves. Each is about 2 mm of wire, and their resistance set the
+fb_clk latency. The tree stage gives them a wide-wire rule of three times the width
+and twice the spacing on Metal3 to Metal5 ("Layout stages of jessheim_dpd", section
+7.2). The rule took the fb_clk register mean at slow from 0.975 ns (run r15) to
+0.905 ns (run r16), within 0.1 ns of release 1.0's 0.857 ns (design review DS-3).
+Three attempts in run r15 had not reached that target.
+
+3.6 Sign-off runs
+~~~~~~~~~~~~~~~~~
+
+Run r17a ran ``signoff run signoff/jessheim_dpd.toml -j 6 --record`` and the same for
+``signoff/jessheim_dpd_177.toml`` side by side, in the project's build folder, on
+the layout of r16a rebuilt byte for byte from commit be487bc. Both configurations
+ended SIGNOFF PASS with 30 checks passed. At 177.333 MHz the bench passed 12 of 12
+runs at 5.639 ns, gatesim 24 of 24, coverage was 99.4 / 98.9 %, mutants 28 of 30
+and 20 of 20, and the workload gave a sample every 4 cycles and a 1,034-cycle
+training. runs/signoff.csv holds their record (commit d3444cf).
+
+The release run r17b was ``make signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_ARGS=--release`` on a clean checkout of d3444cf with an empty build folder.
+It built the layout of r16a byte for byte (final.def and final.v), passed every own
+check, and ended SIGNOFF PASS at 133 MHz and at 177.333 MHz, 31 checks passed at
+each, with the record 22 of 22 equal at both. ``signoff lock`` passes. Release 2.0
+is released at both grades on commit d3444cf. The excerpts are in
+signoff/reports/r17_run.txt, and the record of run r17 gives the testbench's whole
+difference from 40df221.
+
+Run r16 signed off the same layout with the testbench of 40df221. The 133 MHz
+configuration ended SIGNOFF PASS, also with the release bars on a clean checkout of
+40df221 (r16c, 31 checks, record 22 of 22). The 177.333 MHz configuration ended
+SIGNOFF OPEN (r16b) and SIGNOFF FAIL with the release bars (r16c), both on the
+workload run alone, so release 2.0 was released at 133 MHz only on 40df221.
+
+Run r14 judged the layout before the closure stage, and run r15 the layout with that
+stage but without the wide trunks. Release 2.0 was first released at 133 MHz on
+commit 88f7edb (run r15e, SIGNOFF PASS with the release bars at 133 MHz). At
+177.333 MHz the same run ended SIGNOFF FAIL on the workload run, whose fb_clk was
+then 30.075 ns.
+
+3.7 Figures
+~~~~~~~~~~~
+
+The figures of runs r16 and r17 against release 1.2 (run r12) are given in the table
+below. The registers and the synthesis count are those of r14, since the RTL has not
+changed since. The layout figures are those of r16, and the layout of r17 is the same
+byte for byte. Power, IR, coverage, mutants and bench runs are those of r17a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 28 24
+
+   * - Quantity
+     - Release 1.2 (r12)
+     - 133 MHz (r16, r17)
+     - 177.333 MHz (r16, r17)
+   * - Registers, clock gates
+     - 9,002, 177
+     - 10,026, 177
+     - same layout
+   * - Cells, synthesis (sign-off count)
+     - 52,625
+     - 52,802
+     - same
+   * - Standard cells, cell area after layout
+     - 1,107,056 um2
+     - 63,377, 1,171,019 um2 (finish.rpt)
+     - same
+   * - Utilization
+     - 56.17 %
+     - 58.19 %
+     - same
+   * - Setup, func, slow
+     - +0.565 ns
+     - +2.114 ns
+     - +0.291 ns
+   * - Setup, func, fast
+     -
+     - +2.857 ns
+     - +1.034 ns
+   * - Hold, func, slow / fast
+     - +0.083 ns (worst)
+     - +0.326 / +0.098 ns
+     - same as 133 MHz
+   * - Setup, shift, slow / fast
+     -
+     - +27.391 / +28.165 ns
+     - +27.391 / +28.165 ns
+   * - Hold, shift, slow / fast
+     -
+     - +0.326 / +0.098 ns
+     - +0.326 / +0.098 ns
+   * - Least slack, modem input, setup at slow / hold at fast
+     -
+     - +2.245 / +0.171 ns
+     - +0.422 / +0.171 ns
+   * - Least slack, status output, setup at slow / hold at fast
+     -
+     - +3.195 / +0.186 ns
+     - +1.372 / +0.186 ns
+   * - Least slack, DAC output, setup at slow / hold at fast
+     -
+     - +2.301 / +0.175 ns
+     - +0.478 / +0.175 ns
+   * - Least slack, feedback input, setup at slow / hold at fast
+     -
+     - +14.735 / +0.126 ns
+     - +7.442 / +0.126 ns
+   * - Least slack, scan input, shift, setup at slow / hold at fast
+     -
+     - +27.402 / +0.119 ns
+     - +27.402 / +0.119 ns
+   * - Least slack, scan output, shift, setup at slow / hold at fast
+     -
+     - +27.391 / +0.205 ns
+     - +27.391 / +0.205 ns
+   * - Mean clock latency at slow, clk / fb_clk (r06: 2.224 / 0.857)
+     - 2.216 / 0.881 ns
+     - 2.206 / 0.905 ns (clock-latency, r15: 2.210 / 0.975 ns)
+     - same
+   * - clk register arrival spread at slow
+     - 0.418 ns
+     - 0.188 ns (2.105 to 2.293)
+     - same
+   * - Port registers, clk / fb_clk mean at slow (r06: 2.243 / 0.857)
+     - 2.249 / 0.837 ns
+     - 2.215 / 0.833 ns
+     - same
+   * - SRAM lead, least at slow / fast
+     - 1.076 / 0.458 ns
+     - 1.063 / 0.439 ns (clock-latency, the SRAMs' least latency is
+       1.009 / 0.422 ns)
+     - same
+   * - Hold buffers
+     - 1,689, 1.40 %
+     - 1,296, 1.01 % (check-final)
+     - same
+   * - Power, clock network
+     - 59.3 mW, 11.5 mW (workload)
+     - 68.8 mW, 13.5 mW (workload)
+     - 91.7 mW, 18.0 mW (workload, r17a), r16b gave 74.1 mW, 16.9 mW on the
+       training run
+   * - Static IR drop, worst rail, chip's feed points
+     - 0.091 %
+     - 0.145 %
+     - 0.194 % (workload, r17a)
+   * - Worst clock slew at typical
+     -
+     - 96.6 ps
+     - 96.6 ps
+   * - Coverage, lines / branches
+     - 99.3 / 98.9 %
+     - 99.4 / 98.9 %
+     - 99.4 / 98.9 % (r17a)
+   * - Mutants, all / control
+     - 28 of 30, 20 of 20
+     - 93 %, 100 %
+     - 93 %, 100 % (r17a)
+   * - Bench runs
+     - 12 of 12
+     - 12 of 12 at 7.519 ns
+     - 12 of 12 at 5.639 ns (r17a)
+   * - Gate-level runs, both netlists
+     - 24 of 24
+     - 24 of 24
+     - 24 of 24 (r17a)
+
+The two survivors of both mutant draws of release 2.0 in r17a, numbered 2 and 14
+in those draws, are the two survivors of release 1.2. ``make prove-mutant-cuts`` proved both at their cut on
+the release 2.0 RTL in 279 s and 640 s (run r17m).
+
+3.8 Closed in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 closed the following points:
+
+- The 177.333 MHz grade on the release 1.2 function, with every LUT access edge kept
+  (design review DS-1 to DS-5).
+- The clk register arrival spread, back to 0.213 ns in r14 and r15 and 0.188 ns in
+  r16.
+- Tests of the four capture-unit branches that the testbench never reached
+  (capture-branches), of automatic captures for a passed-over pair (auto-pairs), and
+  of the drift run's read-lag check on bad inputs (read-lag-bad).
+- The rst_n port buffer and the fb_clk leaf slew, mended by the closure stage on the
+  routed database, so that the 133 MHz configuration signs off (r15d).
+- The fb_clk latency of release 1.0 (design review DS-3), met with wide-wire trunks
+  in the tree (0.905 ns at slow, r16).
+- The 177.333 MHz grade signed off on a workload at its own feedback rate (design
+  review DS-6, r17).
+
+4 Release 1.2
+-------------
+
+4.1 Function
+~~~~~~~~~~~~
+
+Release 1.2 is commit 7cf052b. Its ECO stage and the make targets that run it
+(``make eco``, ``eco-start``, ``eco-patch``, ``frozen-config``) are in the tree of
+that commit. It realigns the capture unit's pairing after a drift between fb_clk and
+clk, which release 1.1 only reported (second plan review, case 2, and design review
+rows DE-1 to DE-8). Each chain calibrates a lag L of 5 to 8 cycles from the
+majority of its first eight pairs after a core reset. Eight pairs in a row three or
+more cycles off make the next pop skip a reference or be discarded, and a capture
+waits for a pair within two cycles of L (specification, section 4.2). STATUS gains
+LAG_SET, LAG and REALIGNS, and DRIFT_SEEN reads 0 (interface document, STATUS
+fields). No port changes. This is an RTL change after the freeze, made for that
+review case.
+
+4.2 Layout
+~~~~~~~~~~
+
+The change is laid out as a functional ECO on the routed release 1.1 database
+(specification, section 8.1, and "Layout stages of jessheim_dpd", section 12). The
+pins, the outline, the power grid, the abstract and the place of every release 1.1
+cell stay. At that commit ``make eco`` rebuilt release 1.1 from commit fcf0137 and
+checked its DEF digest. It computed the patch from the new synthesis (225 of 20,277
+endpoints changed, 37 registers and 4 clock gates added, 5 registers and 1 gate
+retired), proved the patched netlist equal to the new one, and placed, routed and
+repaired the patch with every start cell locked. The frozen check of sign-off judged
+the result against the rebuilt release 1.1 database, with 1,166 cells added, 566
+removed, none resized or moved, and 2,682 nets rerouted (run r12b).
+
+4.3 Sign-off
+~~~~~~~~~~~~
+
+On a clean checkout of that commit, ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
+(run r12b) rebuilt release 1.1 and checked its digest, computed and proved the patch,
+laid out the ECO, and built the GDS and the hand-off views. It passed every own check
+of the project with its damaged input and ran the long testbench runs. The sign-off
+command with the release bars ended SIGNOFF PASS with 32 checks passed (levels and
+faults had nothing to judge). The frozen check was judged against the rebuilt
+release 1.1 database and passed. The record check compared 22 of 22 figures with
+runs/signoff.csv, and the rebuilt check found the committed abstract and the six
+timing models in views/ equal to the ones built. signoff/pending was empty. The run
+is given in the record of runs r11 and r12, and its excerpt is in
+signoff/reports/r12_release_run.txt.
+Later commits of release 1.2 changed documents, records, the reference model and
+the mutant proofs only.
+
+4.4 Figures
+~~~~~~~~~~~
+
+The changes from release 1.1 (run r10) are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Release 1.1 (r10)
+     - Release 1.2 (r12)
+   * - Pairing after a drift
+     - reports DRIFT, DRIFT_SEEN
+     - realigns to the calibrated lag
+   * - Registers, clock gates
+     - 8,970, 174
+     - 9,002, 177
+   * - Cells, synthesis (sign-off count)
+     - 52,280
+     - 52,625
+   * - Cell area after layout
+     - 1,099,584 um2
+     - 1,107,056 um2
+   * - Setup, hold (worst of both modes)
+     - +1.033 ns, +0.105 ns
+     - +0.565 ns, +0.083 ns
+   * - Mean clock latency at slow, clk and fb_clk
+     - 2.207 ns, 0.881 ns
+     - 2.216 ns, 0.881 ns
+   * - clk register arrival spread at slow
+     - 0.218 ns
+     - 0.418 ns
+   * - Hold buffers
+     - 1,693, 1.41 % of cell area
+     - 1,689, 1.40 %
+   * - Power at the workload
+     - 59.0 mW
+     - 59.3 mW
+   * - Abstract (LEF)
+     -
+     - unchanged, byte for byte
+   * - Timing models
+     -
+     - rebuilt, same pins and arcs
+
+The full flow from the release 1.2 RTL stayed runnable for a later re-spin (``make
+route``, with ``RELEASE_LAYOUT=build/pnr`` pointing the views, checks and sign-off at
+it). Run to global route once on that RTL, it gave setup +0.617 ns at slow and hold
++0.086 ns at fast after repair, 1,696 hold buffers (1.41 %) and one track of
+overflow on one gcell edge. That layout was not signed off. Releases 1.1 (commit
+fcf0137) and 1.0 (commit 6075fe6) built from their commits as before, and ``make
+eco-start`` of release 1.2 rebuilt release 1.1 that way.
+
+4.5 Closed in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 closed the realignment of the capture pairing after a drift, a slip, a
+feedback reset or a change of chain (second plan review, case 2, design review DE-1
+to DE-8). It was made as a functional ECO with a frozen check against the rebuilt
+release 1.1 database. The IR figure is taken at the chip's assumed feed points, and
+the five surviving mutants of releases 1.0 and 1.1 are proved at their cuts.
+
+Two mutants survived the sign-off draw on the release 1.2 RTL (run r12, 28 of 30 and
+20 of 20 caught). They are the window's mutants 1 and 14 of the release 1.1 draw
+(section 5.4). None of the five survivors of releases 1.0 and 1.1 can be seen at the
+ports of its module. Each is proved from reset at the cut that reads its registers,
+with ``scan_en`` and ``scan_mode`` held at 0 as in func (``make prove-mutant-cuts``,
+"Tools of the jessheim_dpd build", section 7.1), so no test can kill them. That a
+cut holds every reader of the mutated registers rests on reading the RTL, and each
+patch header names its cut. The equivalence checker gives no answer for any of them
+in 1,200 s (``make prove-mutants``).
+
+5 Release 1.1
+-------------
+
+5.1 Function
+~~~~~~~~~~~~
+
+Release 1.1 is commit fcf0137. It adds clock gating throughout, as the requirements
+ask. 170 register-group gates join the four unit gates of release 1.0, each in place
+of the hold multiplexers of a group of four or more flops that share a load
+condition, and the chains take their slot edges from a registered one-hot phase
+(specification, section 5.6). No function at the ports changes, and every changed
+module is proved equal to its release 1.0 form from reset (``make prove-gated``,
+"Tools of the jessheim_dpd build", section 8). The pins stay where release 1.0 put
+them, and the outline is the one frozen for release 1.0. The mean clock latency of
+clk, of fb_clk and of the port registers stays within 0.1 ns of release 1.0, so the
+chip needs no change to its routing or clock balance.
+
+5.2 Sign-off
+~~~~~~~~~~~~
+
+On a clean checkout of that commit, ``make signoff THREADS=8`` rebuilt the layout,
+the GDS and the hand-off views and passed every own check of the project with its
+damaged inputs. The sign-off command ended SIGNOFF PASS with 31 checks passed
+(frozen, levels and faults had nothing to judge). ``signoff run
+signoff/jessheim_dpd.toml --release`` on a second clean checkout, after ``make route
+gds views``, also ended SIGNOFF PASS. Both are run r10, given in the record of runs
+r07 to r10, and the excerpt is in signoff/reports/r10_release_run.txt. The record check compared the run
+with runs/signoff.csv, and the rebuilt check found the committed abstract and the
+six timing models in views/ equal to the ones built. signoff/pending was empty.
+Later commits of release 1.1 changed documents and records only.
+
+5.3 Figures
+~~~~~~~~~~~
+
+The changes from release 1.0 (run r06) are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Release 1.0 (r06)
+     - Release 1.1 (r10)
+   * - Clock gates, unit and group
+     - 4 and 0
+     - 4 and 170
+   * - Flops behind a gate
+     - 5,449 of 8,968 (60.8 %)
+     - 7,678 of 8,970 (85.6 %)
+   * - Free clk flops holding through a multiplexer
+     - 2,381
+     - 347
+   * - Cells, synthesis (sign-off count)
+     - 63,565
+     - 52,280
+   * - Cell area after layout
+     - 1,187,147 um2
+     - 1,099,584 um2
+   * - Power at the workload, clock network
+     - 85.4 mW, 17.8 mW
+     - 59.0 mW, 11.4 mW
+   * - Setup, hold (worst of both modes)
+     - +0.725 ns, +0.115 ns
+     - +1.033 ns, +0.105 ns
+   * - Mean clock latency at slow, clk and fb_clk
+     - 2.224 ns, 0.857 ns
+     - 2.207 ns, 0.881 ns
+   * - Hold buffers
+     - 0.49 % of cell area
+     - 1.41 % of cell area
+   * - Timing models
+     - func
+     - func and shift
+
+5.4 Closed in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 closed clock gating throughout with register-group gates (design review
+R-4), timing models of shift mode with their check (R-5) and a small layout picture
+(R-6). It kept the pins and clock latency of release 1.0, and the global-route
+overflow at capture buffer 0 was gone.
+
+Three mutants survived the draw on the release 1.1 RTL (run r10). Two are in the
+window, ``prev_i`` without reset (mutant 1) and the suffix gate's enable stuck at 1
+(mutant 14), and one in the capture unit, ``!ctrl_select`` stuck at 0 in
+``strobe_track`` (mutant 109, control).
+
+6 Release 1.0
+-------------
+
+6.1 Sign-off
+~~~~~~~~~~~~
+
+Release 1.0 is commit 6075fe6. On a clean checkout of that commit, ``make signoff``
+rebuilt the layout, the GDS and the hand-off views and passed every own check of the
+project with its damaged inputs. The sign-off command ended SIGNOFF PASS with 31
+checks passed (frozen, levels and faults had nothing to judge). ``signoff run
+signoff/jessheim_dpd.toml --release`` on the same checkout also ended SIGNOFF PASS.
+Both are run r06, and their excerpt is signoff/reports/r06_release_run.txt. The
+record check compared the run with runs/signoff.csv, and the goals check judged the
+outline fixed at freeze. The rebuilt check found the committed abstract and timing
+models in views/ equal to the ones built. signoff/pending was empty.
+
+6.2 Hand-off views
+~~~~~~~~~~~~~~~~~~
+
+The hand-off views are built by ``make route gds views`` into build/views/. They are
+the GDS, the netlist with and without supply pins, the LEF abstract, a Liberty model
+and the SPEF at each of the slow, typical and fast corners, and a plain SDC for each
+mode and corner. The integration notes describe each view and what it leaves out.
+
+6.3 Closed in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 closed the full sign-off of the routed block with the record and outline
+checks, the hand-off views with their own check, the planned size given as measured,
+and the clock figures for integration.
+
+Two mutants survived the draw of release 1.0 (run r06), the adaptation engine's
+``history0`` without reset and the window's Q suffix copy loaded on every take
+(``prev_q``).
+
+7 RTL freeze
+------------
+
+The RTL is frozen at commit b6b335b (specification, section 1.3). The synthesized
+figures of that commit and the outline fixed with it are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value at freeze
+   * - Cells, eight SRAMs included
+     - 63,539 (8,968 registers)
+   * - Cell area without scan / with scan twins
+     - 971,095 / 1,101,511 um2
+   * - Macro area, eight SRAMs
+     - 670,405 um2
+   * - Core, width x height
+     - 1,988.64 x 1,591.38 um (56 % at 1.25:1)
+   * - Die, width x height
+     - 2,008.80 x 1,614.06 um, 3.2423 mm2
+
+One change followed the freeze, for design review VR-1 (commit d155649), and brought
+the count to 63,573 cells. Release 1.1 changed the RTL for clock gating throughout,
+and release 1.2 for realigned pairing (second plan review, case 2), each giving its
+reason in the specification, section 1.3. Release 2.0 adds pipeline stages for the
+177.333 MHz grade without changing the function at the ports (specification, section
+12.7), which brings the registers to 10,026. Release 2.1 changes the CAPTURE_READ
+decision and the run counts (section 2). The floorplan uses the frozen outline, and
+the limits hold it as a goal.
