@@ -969,25 +969,30 @@ workload-rate-bad: $(BENCH_LONG_BIN)
 	echo "the workload at $(WORKLOAD_RATE_BAD_NS) ns and $(WORKLOAD_RATE_PERIOD) ns fails with SLIP, as it must"
 
 # ------------------------------------------------------------------------------
-#  LUT access trace against release 2.0
+#  LUT access trace against release 2.1
 # ------------------------------------------------------------------------------
-# Every LUT macro access, reply and output change of release 2.0 must stay at
+# Every LUT macro access, reply and output change of release 2.1 must stay at
 # the same clk edge. The testbench is built with the trace monitors bound into
 # each chain and the top level, once on the RTL here and once on release
-# 2.0's RTL taken from its commit by that commit's file list, and the runs of
-# TRACE_RUNS compare their traces. Replies that the CAPTURE_READ rule of
-# automatic mode changes are listed in TRACE_CHANGED, which the compare reads.
-# The bad input is this RTL with each LUT write one edge late.
-TRACE_RELEASE := d3444cf
-TRACE_DIR     := $(BUILD)/lut_trace
-TRACE_RUNS    := tests/lut_trace/runs.txt
-TRACE_MONITOR := tests/lut_trace/lut_trace.sv
-TRACE_PATCH   := tests/lut_trace/write_delay.patch
-TRACE_COMPARE := tests/lut_trace/compare.sh
-TRACE_THREADS ?= 3
-export TRACE_CHANGED := tests/host_reads/changed_replies.txt
-TRACE_SOURCE  := $(TRACE_DIR)/release_$(TRACE_RELEASE)
-TRACE_BENCH_IN = $(BENCH_FILES) tb/cell_models.sv $(TRACE_MONITOR)
+# 2.1's RTL taken from its commit by that commit's file list, and the runs of
+# TRACE_RUNS compare their traces. Replies that a later rule changes would be
+# listed in TRACE_CHANGED, which the compare reads. Against release 2.1 the
+# list is empty. The bad input is this RTL with each LUT write one edge late.
+#
+# Release 2.0's RTL is taken the same way into TRACE_SOURCE, because it is
+# the bad input of the checks of release 2.1's RTL changes.
+TRACE_REFERENCE        := 765ae0e
+TRACE_RELEASE          := d3444cf
+TRACE_DIR              := $(BUILD)/lut_trace
+TRACE_RUNS             := tests/lut_trace/runs.txt
+TRACE_MONITOR          := tests/lut_trace/lut_trace.sv
+TRACE_PATCH            := tests/lut_trace/write_delay.patch
+TRACE_COMPARE          := tests/lut_trace/compare.sh
+TRACE_THREADS          ?= 3
+export TRACE_CHANGED   := tests/host_reads/changed_replies.txt
+TRACE_REFERENCE_SOURCE := $(TRACE_DIR)/release_$(TRACE_REFERENCE)
+TRACE_SOURCE           := $(TRACE_DIR)/release_$(TRACE_RELEASE)
+TRACE_BENCH_IN          = $(BENCH_FILES) tb/cell_models.sv $(TRACE_MONITOR)
 
 # Testbench build as for the long runs: object folder, then the RTL and any
 # monitor files
@@ -1007,18 +1012,19 @@ define patched_rtl
 	patch -s -p1 -d $(1) < $(2)
 endef
 
-$(TRACE_SOURCE)/files.txt:
-	rm -rf $(TRACE_SOURCE)
-	mkdir -p $(TRACE_SOURCE)
-	git show $(TRACE_RELEASE):design.json \
-	  | python3 -c 'import json, sys; print("\n".join(json.load(sys.stdin)["files"]))' > $(TRACE_SOURCE)/list.txt
-	while read -r file; do mkdir -p $(TRACE_SOURCE)/$$(dirname $$file); \
-	  git show $(TRACE_RELEASE):$$file > $(TRACE_SOURCE)/$$file; done < $(TRACE_SOURCE)/list.txt
-	sed 's|^|$(TRACE_SOURCE)/|' $(TRACE_SOURCE)/list.txt > $@.new
+# A release's RTL from the commit in the folder name
+$(TRACE_DIR)/release_%/files.txt:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git show $*:design.json \
+	  | python3 -c 'import json, sys; print("\n".join(json.load(sys.stdin)["files"]))' > $(@D)/list.txt
+	while read -r file; do mkdir -p $(@D)/$$(dirname $$file); \
+	  git show $*:$$file > $(@D)/$$file; done < $(@D)/list.txt
+	sed 's|^|$(@D)/|' $(@D)/list.txt > $@.new
 	test -s $@.new && mv $@.new $@
 
-$(TRACE_SOURCE)/obj/bench: $(TRACE_SOURCE)/files.txt $(TRACE_BENCH_IN)
-	$(call bench_build,$(TRACE_SOURCE)/obj,$(TRACE_MONITOR) $$(cat $(TRACE_SOURCE)/files.txt))
+$(TRACE_REFERENCE_SOURCE)/obj/bench: $(TRACE_REFERENCE_SOURCE)/files.txt $(TRACE_BENCH_IN)
+	$(call bench_build,$(TRACE_REFERENCE_SOURCE)/obj,$(TRACE_MONITOR) $$(cat $(TRACE_REFERENCE_SOURCE)/files.txt))
 
 $(TRACE_DIR)/current/obj/bench: $(RTL) $(TRACE_BENCH_IN)
 	$(call bench_build,$(TRACE_DIR)/current/obj,$(TRACE_MONITOR) $(RTL))
@@ -1028,15 +1034,15 @@ $(TRACE_DIR)/delayed/obj/bench: $(RTL) $(TRACE_PATCH) $(TRACE_BENCH_IN)
 	$(call bench_build,$(TRACE_DIR)/delayed/obj,$(TRACE_MONITOR) $(addprefix $(TRACE_DIR)/delayed/,$(RTL)))
 
 .PHONY: lut-trace lut-trace-bad
-lut-trace: $(TRACE_SOURCE)/obj/bench $(TRACE_DIR)/current/obj/bench $(TRACE_RUNS)
-	$(TRACE_COMPARE) $(TRACE_SOURCE)/obj/bench $(TRACE_DIR)/current/obj/bench $(TRACE_RUNS) \
+lut-trace: $(TRACE_REFERENCE_SOURCE)/obj/bench $(TRACE_DIR)/current/obj/bench $(TRACE_RUNS)
+	$(TRACE_COMPARE) $(TRACE_REFERENCE_SOURCE)/obj/bench $(TRACE_DIR)/current/obj/bench $(TRACE_RUNS) \
 	  $(TRACE_DIR)/current/runs $(BENCH_LONG_PERIOD)
 
 # The late writes must fail the compare in every run that writes a LUT, as a
 # difference of the traces and not as a run that did not go. A run whose
 # trace goes to /dev/null must fail as an empty trace.
-lut-trace-bad: $(TRACE_SOURCE)/obj/bench $(TRACE_DIR)/delayed/obj/bench $(TRACE_RUNS)
-	status=0; $(TRACE_COMPARE) $(TRACE_SOURCE)/obj/bench $(TRACE_DIR)/delayed/obj/bench $(TRACE_RUNS) \
+lut-trace-bad: $(TRACE_REFERENCE_SOURCE)/obj/bench $(TRACE_DIR)/delayed/obj/bench $(TRACE_RUNS)
+	status=0; $(TRACE_COMPARE) $(TRACE_REFERENCE_SOURCE)/obj/bench $(TRACE_DIR)/delayed/obj/bench $(TRACE_RUNS) \
 	  $(TRACE_DIR)/delayed/runs $(BENCH_LONG_PERIOD) | tee $(TRACE_DIR)/delayed/result.txt || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "expected exit 1 on the late LUT writes, got $$status"; exit 1; fi; \
 	if grep -v 'traces differ' $(TRACE_DIR)/delayed/result.txt | grep -v ' 0 writes$$' | grep -q '^FAIL'; then \
@@ -1046,8 +1052,8 @@ lut-trace-bad: $(TRACE_SOURCE)/obj/bench $(TRACE_DIR)/delayed/obj/bench $(TRACE_
 	echo "every run that writes a LUT differs with the writes one edge late, as it must"
 	mkdir -p $(TRACE_DIR)/untraced
 	echo '+test=workload +lut_trace=/dev/null' > $(TRACE_DIR)/untraced.txt
-	status=0; $(TRACE_COMPARE) $(TRACE_SOURCE)/obj/bench $(TRACE_SOURCE)/obj/bench $(TRACE_DIR)/untraced.txt \
-	  $(TRACE_DIR)/untraced $(BENCH_LONG_PERIOD) | tee $(TRACE_DIR)/untraced/result.txt || status=$$?; \
+	status=0; $(TRACE_COMPARE) $(TRACE_REFERENCE_SOURCE)/obj/bench $(TRACE_REFERENCE_SOURCE)/obj/bench \
+	  $(TRACE_DIR)/untraced.txt $(TRACE_DIR)/untraced $(BENCH_LONG_PERIOD) | tee $(TRACE_DIR)/untraced/result.txt || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "expected exit 1 on an empty trace, got $$status"; exit 1; fi; \
 	grep -q 'reference trace is empty' $(TRACE_DIR)/untraced/result.txt
 	echo "a run whose trace went elsewhere fails as empty, as it must"
@@ -1347,11 +1353,17 @@ auto-pairs-bad: $(AUTO_PAIRS_DIR)/passed/obj/bench $(AUTO_PAIRS_RUNS)
 # The testbench with a run in which the host reads the buffer that does not
 # train while a training runs, and the buffer that trains, which must reply
 # BUSY. Each read of the other buffer must return the word read before the
-# training. The same testbench is built on release 2.0's RTL, and every run's
+# training. The same testbench is built on release 2.1's RTL, and every run's
 # replies, outputs and LUT accesses must match it edge for edge, apart from
 # the replies listed in HOST_READS_CHANGED. The bad input is a unit whose host
 # reads take the engine's address while it trains, and every run must fail on
 # the read check and differ in its replies.
+#
+# A run with +end_reads first reads a buffer at the edge after each of a number
+# of manual captures ends, while the CAPTURE reply is owed. The buffer that the
+# next capture would take must reply BUSY there. host-reads-end-bad runs those
+# runs on a unit that lets that buffer be read, and each must fail on the read
+# at the capture's end and differ in its replies.
 #
 # host-reads-auto sends CAPTURE_READ packets through automatic sessions, one in
 # every cycle in which the block can take one, and reports each read within
@@ -1360,17 +1372,20 @@ auto-pairs-bad: $(AUTO_PAIRS_DIR)/passed/obj/bench $(AUTO_PAIRS_RUNS)
 # with the word that the entry held when the read was taken. Its bad input is
 # release 2.0's RTL, which must fail with an OK reply that carries a wrong word
 # at a capture start into a buffer that its training freed in the cycle before.
-HOST_READS_DIR     := $(BUILD)/host_reads
-HOST_READS_TB      := tests/host_reads/host_reads_tb.sv
-HOST_READS_RUNS    := tests/host_reads/runs.txt
-HOST_READS_AUTO    := tests/host_reads/auto_runs.txt
-HOST_READS_PATCH   := tests/host_reads/read_address_taken.patch
-HOST_READS_COMPARE := tests/host_reads/compare.sh
-HOST_READS_RUN     := tests/host_reads/auto_check.sh
-HOST_READS_CHANGED := $(TRACE_CHANGED)
-HOST_READS_CHECK   := differs from the word read outside the training
-HOST_READS_FREED   := at a capture start into the buffer that its training freed
-HOST_READS_IN       = $(BENCH_FILES) tb/cell_models.sv $(TRACE_MONITOR) $(HOST_READS_TB)
+HOST_READS_DIR      := $(BUILD)/host_reads
+HOST_READS_TB       := tests/host_reads/host_reads_tb.sv
+HOST_READS_RUNS     := tests/host_reads/runs.txt
+HOST_READS_AUTO     := tests/host_reads/auto_runs.txt
+HOST_READS_PATCH    := tests/host_reads/read_address_taken.patch
+HOST_READS_COMPARE  := tests/host_reads/compare.sh
+HOST_READS_RUN      := tests/host_reads/auto_check.sh
+HOST_READS_CHANGED  := $(TRACE_CHANGED)
+HOST_READS_CHECK    := differs from the word read outside the training
+HOST_READS_FREED    := at a capture start into the buffer that its training freed
+HOST_READS_END      := expected BUSY for the buffer that the next capture would take
+HOST_READS_READABLE := tests/host_reads/next_buffer_readable.patch
+HOST_READS_BASE     := $(HOST_READS_DIR)/release_$(TRACE_REFERENCE)/obj/bench
+HOST_READS_IN        = $(BENCH_FILES) tb/cell_models.sv $(TRACE_MONITOR) $(HOST_READS_TB)
 
 # Testbench build with the trace monitors and another top: object folder, RTL
 # files
@@ -1382,6 +1397,10 @@ define host_reads_bench
 	  $(HOST_READS_TB) > $(1)/build.log 2>&1 || { grep -m 20 '%Error' $(1)/build.log; exit 1; }
 endef
 
+# Release 2.1 for the compares, release 2.0 as the bad input of host-reads-auto
+$(HOST_READS_BASE): $(TRACE_REFERENCE_SOURCE)/files.txt $(HOST_READS_IN)
+	$(call host_reads_bench,$(@D),$$(cat $(TRACE_REFERENCE_SOURCE)/files.txt))
+
 $(HOST_READS_DIR)/release/obj/bench: $(TRACE_SOURCE)/files.txt $(HOST_READS_IN)
 	$(call host_reads_bench,$(HOST_READS_DIR)/release/obj,$$(cat $(TRACE_SOURCE)/files.txt))
 
@@ -1392,18 +1411,26 @@ $(HOST_READS_DIR)/taken/obj/bench: $(RTL) $(HOST_READS_PATCH) $(HOST_READS_IN)
 	$(call patched_rtl,$(HOST_READS_DIR)/taken,$(HOST_READS_PATCH))
 	$(call host_reads_bench,$(HOST_READS_DIR)/taken/obj,$(addprefix $(HOST_READS_DIR)/taken/,$(RTL)))
 
-.PHONY: host-reads host-reads-bad host-reads-auto host-reads-auto-bad
-host-reads: $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_DIR)/current/obj/bench $(HOST_READS_RUNS) \
-            $(HOST_READS_CHANGED)
-	@$(HOST_READS_COMPARE) good $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_DIR)/current/obj/bench \
+$(HOST_READS_DIR)/readable/obj/bench: $(RTL) $(HOST_READS_READABLE) $(HOST_READS_IN)
+	$(call patched_rtl,$(HOST_READS_DIR)/readable,$(HOST_READS_READABLE))
+	$(call host_reads_bench,$(HOST_READS_DIR)/readable/obj,$(addprefix $(HOST_READS_DIR)/readable/,$(RTL)))
+
+.PHONY: host-reads host-reads-bad host-reads-end-bad host-reads-auto host-reads-auto-bad
+host-reads: $(HOST_READS_BASE) $(HOST_READS_DIR)/current/obj/bench $(HOST_READS_RUNS) $(HOST_READS_CHANGED)
+	@$(HOST_READS_COMPARE) good $(HOST_READS_BASE) $(HOST_READS_DIR)/current/obj/bench \
 	  $(HOST_READS_RUNS) $(HOST_READS_DIR)/current/runs $(BENCH_LONG_PERIOD) '$(HOST_READS_CHECK)' $@ \
 	  $(HOST_READS_CHANGED)
 
-host-reads-bad: $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_DIR)/taken/obj/bench $(HOST_READS_RUNS) \
-                $(HOST_READS_CHANGED)
-	@$(HOST_READS_COMPARE) bad $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_DIR)/taken/obj/bench \
+host-reads-bad: $(HOST_READS_BASE) $(HOST_READS_DIR)/taken/obj/bench $(HOST_READS_RUNS) $(HOST_READS_CHANGED)
+	@$(HOST_READS_COMPARE) bad $(HOST_READS_BASE) $(HOST_READS_DIR)/taken/obj/bench \
 	  $(HOST_READS_RUNS) $(HOST_READS_DIR)/taken/runs $(BENCH_LONG_PERIOD) '$(HOST_READS_CHECK)' $@ \
 	  $(HOST_READS_CHANGED)
+
+host-reads-end-bad: $(HOST_READS_BASE) $(HOST_READS_DIR)/readable/obj/bench $(HOST_READS_RUNS) $(HOST_READS_CHANGED)
+	@grep 'end_reads=' $(HOST_READS_RUNS) > $(HOST_READS_DIR)/readable/runs.txt
+	@$(HOST_READS_COMPARE) bad $(HOST_READS_BASE) $(HOST_READS_DIR)/readable/obj/bench \
+	  $(HOST_READS_DIR)/readable/runs.txt $(HOST_READS_DIR)/readable/runs $(BENCH_LONG_PERIOD) '$(HOST_READS_END)' \
+	  $@ $(HOST_READS_CHANGED)
 
 host-reads-auto: $(HOST_READS_DIR)/current/obj/bench $(HOST_READS_AUTO)
 	@$(HOST_READS_RUN) good $< $(HOST_READS_AUTO) $(HOST_READS_DIR)/current/auto_runs $(BENCH_LONG_PERIOD) \

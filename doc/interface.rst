@@ -489,9 +489,11 @@ The busy rules are given in the table below. A training counts from the TRAIN pa
      - chain c trains or fills, or an automatic capture of chain c has completed and
        its training has not started
    * - CAPTURE_READ of buffer B
-     - B is being captured into or trained from, or automatic mode runs (from the
-       cycle in which AUTO is accepted until ABORT has stopped its capture and
-       training)
+     - B is being captured into or trained from, B is the buffer that the next
+       capture would take and the packet is accepted at the edge after the one
+       that ends a manual capture (its CAPTURE reply still owed), or automatic mode
+       runs (from the cycle in which AUTO is accepted until ABORT has stopped its
+       capture and training)
    * - CAPTURE
      - a capture runs, or automatic mode runs
    * - TRAIN
@@ -505,6 +507,12 @@ captures and trainings without a packet, and a start can take a buffer's port in
 cycles after a read of that buffer has been accepted, so every read is refused while
 the mode runs. A training that ABORT has stopped still counts as a training until its
 engine has ended (section 8).
+
+A manual capture counts as running from its CAPTURE packet until its reply is in the
+reply queue. After the capture has ended, the busy rules take its buffer to be the one
+that the next capture would take, so a read of that buffer accepted at the edge after
+the end is refused. No packet is accepted after that edge until the reply is in the
+queue (section 8).
 
 8 Requests that meet
 --------------------
@@ -643,8 +651,8 @@ with the word that the entry held when the read was accepted.
        before edge E
      - A read of its buffer replies BUSY up to edge E. At edge E + 1 a read of the
        buffer that the next capture would take also replies BUSY. That is the
-       other buffer after a completed capture, and the capture's own buffer after
-       an error or while the other buffer trains. No packet is accepted after edge
+       buffer that does not hold the last completed capture, or, while that buffer
+       trains, the one that does. No packet is accepted after edge
        E + 1 until the CAPTURE reply is in the queue, and both buffers then return
        their words.
    * - CONTROL write that clears SELECT or changes TRAIN_CHAIN, accepted at edge A
@@ -702,3 +710,8 @@ take the buffer's port ahead of the read. Release 2.1 also clears both run count
 pairing at the end of the lock pop's cycle, which is the written rule that every lock
 clears them (specification, section 4.2.2). No other reply, latency, port, STATUS
 field or LUT access edge changes.
+
+The busy rules of section 7 now also refuse a CAPTURE_READ of the buffer that the
+next capture would take when it is accepted at the edge after the one that ends a
+manual capture. Section 8 already gave this reply, and release 2.0 and release 2.1
+both give it at the ports, so nothing changes at the ports.

@@ -1480,21 +1480,25 @@ in the table below.
      - Every LUT macro access (port A read, port B read and write, with address
        and word) at its clk edge counted from the core reset's release, traced in
        the testbench runs that write the LUTs, with the same plusargs and seed on
-       this RTL and on release 2.0's RTL (commit d3444cf), together with every
-       reply and output change of those runs. The traces must be identical,
-       except the replies that the CAPTURE_READ rule of automatic mode changes.
-       These are listed by run, and a listed change that does not occur fails
-       too.
+       this RTL and on release 2.1's RTL (commit 765ae0e), together with every
+       reply and output change of those runs. The traces must be identical apart
+       from replies listed by run as changed, and none are listed against
+       release 2.1. A listed change that does not occur fails too.
      - each LUT write one edge late, and a run whose trace is empty
    * - host-reads
      - CAPTURE_READ packets of the buffer that does not train, about a thousand a
        run, and of the training buffer, which must reply BUSY, while manual
        trainings run. Each word must equal a read of the same entry outside the
        training. Every reply, output change and LUT access must equal those of
-       release 2.0's RTL (commit d3444cf) under the same stimulus, except the
-       replies listed by run as for lut-trace.
+       release 2.1's RTL (commit 765ae0e) under the same stimulus, except the
+       replies listed by run as for lut-trace. One run first reads a buffer at
+       the edge after each of eight manual captures ends, four completed and four
+       ended ABORTED by a CONTROL write that clears SELECT. The buffer that the
+       next capture would take must reply BUSY there, and the other buffer OK
+       with the entry's word.
      - host reads that take the engine's address during a training
-       (``host-reads-bad``)
+       (``host-reads-bad``), and a copy that lets the next capture's buffer be
+       read at the edge after a manual capture ends (``host-reads-end-bad``)
    * - host-reads-auto
      - A CAPTURE_READ accepted at every cycle offset from four before to four
        after each kind of automatic capture start and training start (steady, a

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# compare.sh : host read runs against release 2.0
+# compare.sh : host read runs against a release
 # ==============================================================================
 # Usage: compare.sh good|bad REFERENCE_BENCH CANDIDATE_BENCH RUN_LIST WORK_DIR PERIOD_NS CHECK_MESSAGE LABEL
 #        CHANGED_REPLIES
@@ -40,6 +40,13 @@ verdict() {
 reads_checked() {
     local count
     count=$(sed -n 's/^host_reads: .*, \([0-9]*\) reads checked during trainings.*/\1/p' "$1" | tail -1)
+    echo "${count:-0}"
+}
+
+# Captures read at the edge after their end, in a run with +end_reads
+end_reads() {
+    local count
+    count=$(sed -n 's/^host_reads: \([0-9]*\) captures read at the edge after their end.*/\1/p' "$1" | tail -1)
     echo "${count:-0}"
 }
 
@@ -84,6 +91,7 @@ while read -r line; do
     reference_verdict=$(verdict "$work/$name.reference.log" "$reference_status")
     candidate_verdict=$(verdict "$work/$name.candidate.log" "$candidate_status")
     reads=$(reads_checked "$work/$name.candidate.log")
+    ends=$(end_reads "$work/$name.candidate.log")
 
     # Traces, each of which must hold lines on the reference side, compared
     # apart from the replies listed as changed
@@ -100,9 +108,11 @@ while read -r line; do
         1) differ="; $compared";;
         *) differ="; traces not compared: $compared";;
     esac
-    counts="$reads reads checked during trainings, $(wc -l < "$work/$name.reference.reply") replies,"
+    counts="$reads reads checked during trainings,"
+    [ "$ends" -gt 0 ] && counts="$counts $ends captures read at the edge after their end,"
+    counts="$counts $(wc -l < "$work/$name.reference.reply") replies,"
     counts="$counts $(wc -l < "$work/$name.reference.port") port changes, $(wc -l < "$work/$name.reference.lut") LUT accesses"
-    [ -z "$differ$empty" ] && counts="$counts, against release 2.0: $compared"
+    [ -z "$differ$empty" ] && counts="$counts, against the release: $compared"
 
     reasons=""
     if [ "$reference_verdict" != "BENCH PASS" ]; then
@@ -115,10 +125,13 @@ while read -r line; do
         if [ "$candidate_verdict" != "BENCH PASS" ]; then
             reasons="$reasons; candidate run: $candidate_verdict $(first_failure "$work/$name.candidate.log")"
         fi
+        case "$line" in
+            *end_reads=*) [ "$ends" -gt 0 ] || reasons="$reasons; candidate run: no capture read at the edge after its end";;
+        esac
         reasons="$reasons$differ"
     else
         # The bad input must fail on the read check with exit 1, and its
-        # replies must differ from release 2.0's
+        # replies must differ from the release's
         if [ "$candidate_status" -ne 1 ]; then
             reasons="$reasons; candidate run: exit $candidate_status, expected 1 from a failed check"
         elif ! grep 'BENCH FAIL' "$work/$name.candidate.log" | grep -qF "$message"; then
@@ -126,7 +139,7 @@ while read -r line; do
         fi
         case "$status$differ" in
             1*"reply traces differ"*) ;;
-            *) reasons="$reasons; candidate replies equal release 2.0's$differ";;
+            *) reasons="$reasons; candidate replies equal the release's$differ";;
         esac
     fi
 

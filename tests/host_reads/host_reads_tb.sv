@@ -311,11 +311,138 @@ virtual task host_reads_setup();
 endtask
 
 // ------------------------------------------------------------------------------
+//  Reads at the end of a manual capture
+// ------------------------------------------------------------------------------
+// A CAPTURE_READ queued at the falling edge of a manual capture's last cycle is
+// taken at edge E + 1, where edge E ends that cycle. The CAPTURE reply is then
+// still owed, and the buffer that the next capture would take must reply BUSY,
+// while the other buffer returns the word that its entry held.
+
+bit          end_armed;
+bit          end_next;
+longint      end_cycle;
+logic [3:0]  end_seen_status;
+int          end_seen_buffer;
+int          end_tag;
+int          end_buffer;
+int          end_entry;
+longint      end_taken;
+logic [63:0] end_held;
+int          end_reads;
+int          end_reads_busy;
+int          end_reads_ok;
+
+// Called at the falling edge of the capture's last cycle. No buffer trains
+// in these captures, so the next capture takes the other buffer after a
+// completed capture and the same buffer after an error.
+function void queue_end_read();
+    int next_buffer;
+    next_buffer = end_seen_status == ST_OK ? 1 - end_seen_buffer : end_seen_buffer;
+    end_buffer  = end_next ? next_buffer : 1 - next_buffer;
+    end_entry   = $urandom_range(1, PAIRS - 2);
+    end_tag     = post_now(capture_read_packet(end_buffer, end_entry), ST_BUSY);
+    end_armed   = 1'b0;
+endfunction
+
+// Captures in groups of four: two that complete and two that a CONTROL write
+// clearing SELECT ends ABORTED. Each group reads the buffer that the next
+// capture would take after one of each, and the other buffer after the rest.
+virtual task capture_end_reads(input int count);
+    string       what;
+    string       expected;
+    bit          aborted;
+    int          capture_tag;
+    int          control_tag;
+    int          ready_saved;
+    logic [31:0] control;
+    logic [31:0] header;
+    logic [3:0]  reply;
+    logic [63:0] word;
+    bit          voided;
+    bit          good;
+    longint      limit;
+
+    ready_saved       = sts_ready_percent;
+    sts_ready_percent = 100;
+    end_reads_busy    = 0;
+    end_reads_ok      = 0;
+    for (int index = 0; index < count; index++) begin
+        what      = $sformatf("capture %0d", index);
+        aborted   = index % 4 >= 2;
+        end_next  = index % 2 == 0;
+        end_cycle = -1;
+        end_tag   = -1;
+        end_taken = -1;
+        end_armed = 1'b1;
+        post(command_packet(OP_CAPTURE, 0), aborted ? ST_ABORTED : ST_OK, 1'b0, 32'h0, capture_tag);
+
+        // SELECT cleared well into the recording
+        if (aborted) begin
+            limit = cycle + 6000;
+            while (seen_capture != 2'd2 && cycle < limit)
+                @(negedge port.clk);
+            check(seen_capture == 2'd2, $sformatf("%s: not recording within 6000 cycles", what));
+            wait_cycles(200);
+            control = register_shadow[REG_CONTROL] & ~SELECT;
+            post(reg_write_packet(REG_CONTROL, control), ST_OK, 1'b0, 32'h0, control_tag);
+            finish(control_tag, header, voided);
+            shadow_write(REG_CONTROL, control);
+        end
+        finish(capture_tag, header, voided);
+        end_armed = 1'b0;
+
+        if (end_tag < 0) begin
+            fail($sformatf("%s: no CAPTURE_READ queued at the capture's end (last cycle %0d)", what, end_cycle));
+        end else begin
+            limit = cycle + REPLY_WAIT;
+            while (tag_state[end_tag] != TAG_REPLIED && tag_state[end_tag] != TAG_FREE && cycle < limit)
+                @(negedge port.clk);
+            reply = tag_header[end_tag][19:16];
+            word  = {tag_data[end_tag][1], tag_data[end_tag][0]};
+            tag_expect[end_tag] = reply;
+            finish(end_tag, header, voided);
+
+            expected = end_next ? "BUSY for the buffer that the next capture would take"
+                                : $sformatf("OK %h, the word of the entry, for the buffer that the next capture would not take",
+                                            end_held);
+            good = end_next ? reply == ST_BUSY : reply == ST_OK && word === end_held;
+            check(end_seen_status == (aborted ? ST_ABORTED : ST_OK),
+                  $sformatf("%s into buffer %0d ended %s", what, end_seen_buffer, status_name(end_seen_status)));
+            check(end_taken == end_cycle + 1,
+                  $sformatf("%s: CAPTURE_READ of buffer %0d taken in cycle %0d, the capture's last cycle was %0d",
+                            what, end_buffer, end_taken, end_cycle));
+            check(!voided && good,
+                  $sformatf("%s: CAPTURE_READ of buffer %0d entry %0d taken at edge E + 1 after the capture into buffer %0d ended %s replied %s, expected %s",
+                            what, end_buffer, end_entry, end_seen_buffer, status_name(end_seen_status),
+                            voided ? "nothing" : (reply == ST_OK ? $sformatf("OK %h", word) : status_name(reply)),
+                            expected));
+            $display("%s into buffer %0d ended %s in cycle %0d: CAPTURE_READ of buffer %0d entry %0d taken in cycle %0d replied %s",
+                     what, end_seen_buffer, status_name(end_seen_status), end_cycle, end_buffer, end_entry, end_taken,
+                     reply == ST_OK ? $sformatf("OK %h", word) : status_name(reply));
+            if (end_next)
+                end_reads_busy++;
+            else
+                end_reads_ok++;
+        end
+
+        if (aborted)
+            reg_write(REG_CONTROL, register_shadow[REG_CONTROL] | SELECT);
+        else
+            captured_last = end_seen_buffer;
+    end
+    sts_ready_percent = ready_saved;
+
+    // The words expected above come from the macro write pins
+    compare_buffers("after the capture-end reads", 1'b0);
+endtask
+
+// ------------------------------------------------------------------------------
 //  Run: host_reads
 // ------------------------------------------------------------------------------
 // Each round fills both buffers, reads them as reference, and trains from the
 // last completed one while the other is read. The trained buffer alternates
 // between rounds, and the stream starts 0 to 7 cycles after the TRAIN packet.
+// With +end_reads=N the rounds follow N captures that are read at their end.
 virtual task run_host_reads();
     int    lead;
     int    earlier;
@@ -323,7 +450,11 @@ virtual task run_host_reads();
 
     if (!$value$plusargs("rounds=%d", rounds))
         rounds = 8;
+    if (!$value$plusargs("end_reads=%d", end_reads))
+        end_reads = 0;
     host_reads_setup();
+    if (end_reads > 0)
+        capture_end_reads(end_reads);
 
     for (int round = 0; round < rounds; round++) begin
         what              = $sformatf("round %0d", round);
@@ -349,6 +480,13 @@ virtual task run_host_reads();
              rounds, reads_during, reads_early, first_offset, reads_after, reads_busy, reads_status);
     check(reads_during > 0, "host_reads: no CAPTURE_READ was checked during a training");
     check(reads_busy > 0, "host_reads: no CAPTURE_READ of the training buffer was sent during a training");
+    if (end_reads > 0) begin
+        $display("host_reads: %0d captures read at the edge after their end, %0d BUSY reads of the buffer that the next capture would take, %0d OK reads of the other",
+                 end_reads_busy + end_reads_ok, end_reads_busy, end_reads_ok);
+        check(end_reads_busy + end_reads_ok == end_reads,
+              $sformatf("host_reads: %0d of %0d captures read at the edge after their end", end_reads_busy + end_reads_ok,
+                        end_reads));
+    end
 endtask
 
 // ------------------------------------------------------------------------------
@@ -497,6 +635,9 @@ function void init_auto();
     auto_taken        = -1;
     abort_taken       = -1;
     auto_on      = 1'b0;
+    end_armed         = 1'b0;
+    end_tag           = -1;
+    end_cycle         = -1;
     capture_started   = -1;
     start_cause       = CAUSE_STEADY;
     freed_buffer      = -1;
@@ -577,7 +718,17 @@ function void observe_edge(logic accept, logic [7:0] packet_tag, logic capture_b
             take_read(read);
         end else if (tag == special_tag) begin
             take_special();
+        end else if (tag == end_tag) begin
+            end_taken = cycle;
+            end_held  = buffer_words[end_buffer][end_entry];
         end
+    end
+
+    // Last cycle of a manual capture
+    if (end_armed && end_cycle < 0 && capture_end === 1'b1 && end_auto !== 1'b1) begin
+        end_cycle       = cycle;
+        end_seen_status = end_status;
+        end_seen_buffer = int'(cap_buffer);
     end
 
     // Writes that the next rising edge makes
@@ -706,6 +857,8 @@ endfunction
 function void schedule_edge();
     int tag;
     int entry;
+    if (end_armed && end_cycle == cycle)
+        queue_end_read();
     if (!stream_on || !outstanding_taken || cycle + 1 < hold_until || config_queue.size() > 0)
         return;
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# trace_diff.py : traces of one run against release 2.0's
+# trace_diff.py : traces of one run against a release's
 # ==============================================================================
 """Compares the reply, port and LUT traces of one run on two builds.
 
