@@ -122,7 +122,7 @@ $(NETLIST): $(STAMPS)/synth.sha
 # database of the stage before it in build/pnr and writes STAGE.odb and
 # STAGE.def there. A stage is redone when its script, the common flow files,
 # the constraints, the library views or the DEF of the stage before it change.
-LAYOUT_STAGES ?= floorplan macros pins scan_swap pdn place scan_stitch detail_place
+LAYOUT_STAGES ?= floorplan macros pins scan_swap pdn place spare scan_stitch detail_place
 ROUTE_STAGES  ?= cts repair shift_hold global_route detail_route finish closure
 PLACED        ?= $(lastword $(LAYOUT_STAGES))
 PNR_DIR       := $(BUILD)/pnr
@@ -212,6 +212,11 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 # its own and at a pinned thread count, and its DEF must give the digest that
 # flow/eco_start.sha256 holds (run r16a's). Make's command-line variables are kept out of
 # the inner run, so that nothing but the commit decides the result.
+#
+# Release 3.0 is a full layout, so make eco now rebuilds release 2.1's ECO on
+# release 2.0. Its bad inputs eco-start-bad, eco-patch-bad and eco-apply-bad
+# stay runnable but left make signoff with release 3.0; they passed in the
+# sign-off of release 2.1 on commit 765ae0e.
 ECO_LAYOUT       := $(BUILD)/eco
 ECO_START_COMMIT := d3444cf
 ECO_START_SOURCE := $(ECO_LAYOUT)/release_2_0
@@ -372,11 +377,10 @@ frozen-config: $(ECO_FINAL)
 # ------------------------------------------------------------------------------
 #  Release layout
 # ------------------------------------------------------------------------------
-# Release 2.1 is the ECO on the routed release 2.0 database, so the hand-off
-# views, the own checks of the routed design and the sign-off read the ECO's
-# layout. RELEASE_LAYOUT=build/pnr points them at the full flow of the
-# current RTL, for a re-spin.
-RELEASE_LAYOUT  ?= $(ECO_LAYOUT)
+# Release 3.0 is the full flow with spare cells, so the hand-off views, the
+# own checks of the routed design and the sign-off read build/pnr.
+# RELEASE_LAYOUT=build/eco points them at the functional ECO instead.
+RELEASE_LAYOUT  ?= $(PNR_DIR)
 RELEASE_DEF     := $(RELEASE_LAYOUT)/final.def
 RELEASE_ODB     := $(RELEASE_LAYOUT)/final.odb
 RELEASE_GDS     := $(RELEASE_LAYOUT)/final.gds
@@ -588,6 +592,36 @@ check-views-bad:
 	echo "the LEF without $(VIEW_FAULT_PIN), the models without $(VIEW_FAULT_ARC) and $(VIEW_SCAN_ARC)," \
 	  "$(word 1,$(VIEW_SCAN_CLOCK)) against $(word 2,$(VIEW_SCAN_CLOCK)), and the models with setup arcs" \
 	  "moved by $(word 2,$(VIEW_FAULT_MOVE)) ns are refused, as they must be"
+
+# The abstract must equal release 2.1's in outline, pins, shapes, layers and
+# pin order. Only the antenna figures may differ, since they follow the routed
+# wire at each pin; pin_antenna.csv gives the new ones. The bad input moves
+# one pin by a track.
+ABSTRACT_RELEASE   := 765ae0e
+ABSTRACT_DIR       := $(BUILD)/abstract
+ABSTRACT_REFERENCE := $(ABSTRACT_DIR)/release_$(ABSTRACT_RELEASE).lef
+ABSTRACT_ANTENNAS  := doc/pin_antenna.csv
+COMPARE_ABSTRACT   := python3 scripts/compare_abstract.py --reference $(ABSTRACT_REFERENCE)
+
+.PHONY: abstract-compare abstract-compare-bad pin-antennas
+$(ABSTRACT_REFERENCE):
+	mkdir -p $(ABSTRACT_DIR)
+	git show $(ABSTRACT_RELEASE):views/$(TOP).lef > $@.new
+	mv $@.new $@
+
+abstract-compare: $(ABSTRACT_REFERENCE) $(VIEWS_DIR)/$(TOP).lef
+	$(COMPARE_ABSTRACT) --built $(VIEWS_DIR)/$(TOP).lef
+
+abstract-compare-bad: $(ABSTRACT_REFERENCE) $(VIEWS_DIR)/$(TOP).lef
+	$(COMPARE_ABSTRACT) --built $(VIEWS_DIR)/$(TOP).lef --moved-copy $(ABSTRACT_DIR)/moved.lef
+	status=0; $(COMPARE_ABSTRACT) --built $(ABSTRACT_DIR)/moved.lef > $(ABSTRACT_DIR)/moved.log 2>&1 || status=$$?; \
+	cat $(ABSTRACT_DIR)/moved.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'lines differ apart from antenna figures' $(ABSTRACT_DIR)/moved.log; then \
+	  echo "the abstract with a moved pin was not refused"; exit 1; fi
+	echo "the abstract with a moved pin is refused, as it must be"
+
+pin-antennas: $(ABSTRACT_REFERENCE) $(VIEWS_DIR)/$(TOP).lef
+	$(COMPARE_ABSTRACT) --built $(VIEWS_DIR)/$(TOP).lef --antenna-table $(ABSTRACT_ANTENNAS)
 
 # ------------------------------------------------------------------------------
 #  Layout checks
@@ -1501,15 +1535,70 @@ picture: $(PNR_DIR)/$(PLACED).def
 	  > $(PNR_DIR)/logs/picture.log 2>&1 || { tail -10 $(PNR_DIR)/logs/picture.log; exit 1; }
 
 .PHONY: route-picture
-# The README's picture is drawn 800 pixels wide and cut to 64 colours, which
-# keeps it under 200 kB.
+# The README's picture is drawn 800 pixels wide over the die alone, with the
+# spare groups marked, and cut to 64 colours, which keeps it under 200 kB.
 route-picture: $(RELEASE_DEF)
 	mkdir -p $(RELEASE_LAYOUT)/logs
-	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(RELEASE_DEF) PICTURE_WIDTH=800 \
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(RELEASE_DEF) PICTURE_WIDTH=800 PICTURE_DIE=1 \
 	  PICTURE_PNG=$(RELEASE_LAYOUT)/final.png $(OPENROAD_RUN) scripts/layout_picture.tcl \
 	  > $(RELEASE_LAYOUT)/logs/route_picture.log 2>&1 || { tail -10 $(RELEASE_LAYOUT)/logs/route_picture.log; exit 1; }
-	convert $(RELEASE_LAYOUT)/final.png -colors 64 PNG8:$(RELEASE_LAYOUT)/final_small.png
+	python3 scripts/spare_marks.py --def $(RELEASE_DEF) --lef $(KIT_LEF) --png $(RELEASE_LAYOUT)/final.png \
+	  --out $(RELEASE_LAYOUT)/final_marked.png
+	convert $(RELEASE_LAYOUT)/final_marked.png -colors 64 PNG8:$(RELEASE_LAYOUT)/final_small.png
 	ls -l $(RELEASE_LAYOUT)/final_small.png
+
+# ------------------------------------------------------------------------------
+#  Spare cells
+# ------------------------------------------------------------------------------
+# The spare set, its ties, clock and scan links, the clusters beside the gate
+# groups and the reach from every logic cell to each spare type, on the
+# routed and on the placed layout. The routed layout must also match the
+# committed places of the groups, which spare-places writes. The bad inputs
+# are copies without the spares of the densest 300 um square of logic. Each
+# must fail with exit 1 on the reach. Any other exit means that the check
+# did not run.
+SPARE_DIR    := $(BUILD)/spares
+SPARE_PLACES := doc/spare_places.csv
+SPARE_REACH  := ^check_spares: FAIL reach: [0-9]* cells lie farther than
+CHECK_SPARES  = python3 scripts/check_spares.py --lef $(KIT_LEF) $(addprefix --lef ,$(SRAM_LEFS))
+
+# Bad input of a layout: DEF, name of the copy
+define spares_bad
+	mkdir -p $(SPARE_DIR)
+	$(CHECK_SPARES) --cut-out $(SPARE_DIR)/$(2).def $(1)
+	status=0; $(CHECK_SPARES) --report $(SPARE_DIR)/$(2).rpt $(SPARE_DIR)/$(2).def \
+	  > $(SPARE_DIR)/$(2).log || status=$$?; \
+	if [ $$status -ne 1 ]; then tail -5 $(SPARE_DIR)/$(2).log; \
+	  echo "expected exit 1 without the spares of the densest logic, got $$status"; exit 1; fi
+	grep '$(SPARE_REACH)' $(SPARE_DIR)/$(2).log
+	echo "the layout without the spares of the densest logic fails on the reach, as it must"
+endef
+
+.PHONY: check-spares check-spares-bad check-spares-placed check-spares-placed-bad spare-places
+check-spares: $(FINAL_DEF) $(KIT_LEF)
+	mkdir -p $(SPARE_DIR)
+	$(CHECK_SPARES) --places $(SPARE_PLACES) --report $(SPARE_DIR)/final.rpt $(FINAL_DEF)
+
+check-spares-bad: $(FINAL_DEF) $(KIT_LEF)
+	$(call spares_bad,$(FINAL_DEF),final_cut)
+
+# Before the clock tree the clock gates are on the clk port net itself.
+check-spares-placed: $(PNR_DIR)/$(PLACED).def $(KIT_LEF)
+	mkdir -p $(SPARE_DIR)
+	$(CHECK_SPARES) --report $(SPARE_DIR)/placed.rpt $(PNR_DIR)/$(PLACED).def
+
+check-spares-placed-bad: $(PNR_DIR)/$(PLACED).def $(KIT_LEF)
+	$(call spares_bad,$(PNR_DIR)/$(PLACED).def,placed_cut)
+
+# The places are written whatever the checks find, and check-spares judges
+# the layout. Only a check that did not run stops the target.
+spare-places: $(FINAL_DEF) $(KIT_LEF)
+	mkdir -p $(SPARE_DIR)
+	status=0; $(CHECK_SPARES) --write-places $(SPARE_PLACES) --report $(SPARE_DIR)/places.rpt $(FINAL_DEF) \
+	  > $(SPARE_DIR)/places.log || status=$$?; \
+	if [ $$status -gt 1 ]; then tail -5 $(SPARE_DIR)/places.log; exit 1; fi
+	grep -E '^check_spares: (PASS|FAIL) [^:]*$$' $(SPARE_DIR)/places.log
+	echo "wrote $(SPARE_PLACES) with $$(grep -c '^spare_' $(SPARE_PLACES)) groups"
 
 # ------------------------------------------------------------------------------
 #  Netlist simulation
@@ -1576,7 +1665,8 @@ OWN_CHECKS := check-cells-final check-final check-final-bad check-scan check-sca
               bench-long workload-rate-bad lut-trace lut-trace-bad read-lag-bad \
               capture-branches capture-branches-bad relock-counts relock-counts-bad relock-ports \
               relock-ports-bad auto-pairs auto-pairs-bad host-reads host-reads-bad host-reads-auto \
-              host-reads-auto-bad eco-start-bad eco-patch-bad eco-apply-bad
+              host-reads-end-bad host-reads-auto-bad check-spares check-spares-bad abstract-compare \
+              abstract-compare-bad
 
 .PHONY: signoff
 signoff: $(RELEASE_GDS) $(VIEWS_OUT)
@@ -1687,7 +1777,8 @@ gating-share-bad: $(CLOCK_BAD_NETLIST) $(GATING_DEEP_NETLIST)
 # ------------------------------------------------------------------------------
 CI_STEPS := lock design-grades-check design-grades-check-bad bench bench-177 workload-rate-bad host-reads-auto \
             host-reads-auto-bad relock-counts relock-counts-bad relock-ports relock-ports-bad synth check-cells \
-            check-cells-bad layout check-placed check-cells-layout equiv early check-layout check-layout-bad
+            check-cells-bad layout check-placed check-cells-layout equiv early check-layout check-layout-bad \
+            check-spares-placed check-spares-placed-bad
 
 .PHONY: ci
 ci:

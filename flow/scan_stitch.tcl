@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source flow/common.tcl
-open_stage place
+open_stage spare
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

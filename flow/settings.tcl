@@ -160,6 +160,49 @@ set signal_rc_layers    {Metal2 Metal3}
 set clock_rc_layers     {Metal4 Metal5}
 
 # ------------------------------------------------------------------------------
+#  Spare cells
+# ------------------------------------------------------------------------------
+# Gate groups carry the common gates on a grid of spare_gate_pitch, full
+# clusters the rarer gates, a clock gate and two flops on spare_cluster_pitch,
+# each beside a gate group. Columns: role, master, count, tie of its inputs.
+set spare_prefix        spare_
+set spare_gate_set {
+  inv        sg13g2_inv_2     2  low
+  nand2      sg13g2_nand2_1   2  low
+  nor2       sg13g2_nor2_1    2  low
+  a21oi      sg13g2_a21oi_1   1  low
+  o21ai      sg13g2_o21ai_1   1  low
+  buf        sg13g2_buf_2     1  low
+}
+set spare_cluster_set {
+  and2       sg13g2_and2_1    1  low
+  or2        sg13g2_or2_1     1  low
+  xor2       sg13g2_xor2_1    1  low
+  xnor2      sg13g2_xnor2_1   1  low
+  mux2       sg13g2_mux2_1    1  low
+  nor2b      sg13g2_nor2b_1   1  low
+  clock_gate sg13g2_slgcp_1   1  gate
+  flop       sg13g2_sdfrbp_1  2  flop
+}
+set spare_tie_low       sg13g2_tielo
+set spare_tie_high      sg13g2_tiehi
+# The Liberty fanout limit of 8 holds on tie nets too.
+set spare_tie_fanout    8
+# The stage places to a reach below the checked one, since legalization and
+# repair still move the logic around the fixed spares.
+set spare_gate_reach    100.0
+set spare_cluster_reach 200.0
+set spare_reach_margin  5.0
+set spare_overlap       0.95
+set spare_row_length    20.0
+set spare_sample_step   10.0
+set spare_cluster_beside 20.0
+set spare_sample_rows   4
+# A tile with fewer logic cells than this share of the mean gets no grid
+# group, and the cells there are left to the coverage pass.
+set spare_tile_share    0.05
+
+# ------------------------------------------------------------------------------
 #  Scan chains
 # ------------------------------------------------------------------------------
 set scan_flop_pattern   {^sg13g2_sdfrbpq?_[0-9]+$}
