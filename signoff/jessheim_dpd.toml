@@ -6,17 +6,14 @@
 # jessheim_dpd_177.toml, which differs only in its limits, design clocks and
 # grade constraints. The IR check feeds each rail where the chip's TopMetal2
 # straps cross the block's TopMetal1 straps (make feed-points).
-# The frozen check compares the release 2.1 ECO layout with the rebuilt
-# release 2.0 database (make frozen-config).
-include = ["signoff/jessheim_dpd.limits.toml", "signoff/jessheim_dpd.feed.toml",
-           "signoff/jessheim_dpd.frozen.toml"]
+include = ["signoff/jessheim_dpd.limits.toml", "signoff/jessheim_dpd.feed.toml"]
 design  = "design.json"
 patience = 3
 
-# Release 2.1 is the ECO layout. A copy of a layout can be judged while the
-# flow goes on: -D layout=FOLDER
+# Release 3.0 is the full-flow layout with spare cells. A copy of a layout
+# can be judged while the flow goes on: -D layout=FOLDER
 [vars]
-layout = "build/eco"
+layout = "build/pnr"
 
 # ------------------------------------------------------------------------------
 # Views

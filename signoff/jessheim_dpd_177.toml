@@ -6,17 +6,14 @@
 # design_177.json differs from design.json only in its clock periods and grade
 # constraints (make design-grades), so the bench runs at 5.639 ns, the workload
 # with fb_clk at four clk periods (22.556 ns); power and IR take its activity.
-# The frozen check compares the release 2.1 ECO layout with the rebuilt
-# release 2.0 database (make frozen-config).
-include = ["signoff/jessheim_dpd_177.limits.toml", "signoff/jessheim_dpd.feed.toml",
-           "signoff/jessheim_dpd.frozen.toml"]
+include = ["signoff/jessheim_dpd_177.limits.toml", "signoff/jessheim_dpd.feed.toml"]
 design  = "design_177.json"
 patience = 3
 
-# Release 2.1 is the ECO layout. A copy of a layout can be judged while the
-# flow goes on: -D layout=FOLDER
+# Release 3.0 is the full-flow layout with spare cells. A copy of a layout
+# can be judged while the flow goes on: -D layout=FOLDER
 [vars]
-layout = "build/eco"
+layout = "build/pnr"
 
 # ------------------------------------------------------------------------------
 # Views
