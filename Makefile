@@ -1536,7 +1536,7 @@ picture: $(PNR_DIR)/$(PLACED).def
 
 .PHONY: route-picture
 # The README's picture is drawn 800 pixels wide over the die alone, with the
-# spare groups marked, and cut to 64 colours, which keeps it under 200 kB.
+# spare groups marked, and cut to 64 colours, which keeps it near 200 kB.
 route-picture: $(RELEASE_DEF)
 	mkdir -p $(RELEASE_LAYOUT)/logs
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(RELEASE_DEF) PICTURE_WIDTH=800 PICTURE_DIE=1 \

@@ -9,8 +9,9 @@ freeze, R-1 to R-6 in the review of the signed-off design, and GR-1 to GR-5 in t
 review of the register-group clock gating plan for release 1.1, DE-1 to DE-8 in
 the review of the plan for realigned pairing and its ECO in release 1.2, DS-1 to
 DS-5 in the review of the speed grade plan for release 2.0 (section 4), where DS-6
-was added when the grade was first judged, and EC-1 and EC-2 in the review of the
-plan for the functional ECO of release 2.1 (section 5). The run names
+was added when the grade was first judged, EC-1 and EC-2 in the review of the
+plan for the functional ECO of release 2.1 (section 5), and SP-1 to SP-4 in the
+review of the plan for the spare cells of release 3.0 (section 6). The run names
 are those of the testbench, listed in the specification, section 11.
 
 1 Findings
@@ -601,3 +602,77 @@ rule that every lock clears both counts holds across a relock after a slip, a
 feedback reset, a SELECT change and a chain change. ABORT and a core reset give no
 wrong word, and judging the ECO at 177.333 MHz binds the setup paths of the 133 MHz
 grade, since every constraint scales with the period.
+
+6 Review of the spare cells of release 3.0
+------------------------------------------
+
+Release 3.0 lays out the release 2.1 RTL, unchanged, again by the full flow at the
+177.333 MHz constraints, with spare cells designed in, for sign-off at both grades.
+The review of its plan found the faults of the table below, and the plan was
+corrected as the table gives. The trial runs r19a and r19b tried the clocking of the
+spare flops, and the specification's figures of the spares are of run r19c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SP-1
+     - The plan gave each of 64 full clusters two spare flops with the clock pin
+       tied low. No clock would reach those 128 register clock pins, so
+       check_setup reports them, and their data, scan and reset pins become
+       unconstrained endpoints. Sign-off's constrained check and the early run
+       would fail, and so would the project's own checks that select flops by
+       master: check-placed, check-layout (scan flops in no chain), clock-latency
+       and gating-share.
+     - serious
+     - The spare flops and clock gates are ordinary registers. The cluster's gate
+       hangs on clk ahead of the clock tree with GATE tied low and SCE on scan_en,
+       and the flops are stitched into the clk chains with D tied low and RESET_B
+       tied high. The plan clocked the flops through that gate, but timing sees no
+       clock through a gate held off. In run r19a check_setup counted 182
+       unclocked pins, all on spare flops, and the constrained check failed with
+       134 unconstrained endpoints in functional mode and 128 in shift. The flops
+       therefore take clk directly, the gate's GCLK stays open, and the clock power
+       that this costs is given in the record of run r19 (specification, section
+       14.3).
+     - sign-off's constrained and clocks checks in both modes (run r19b: constrained
+       19 of 19 items, clocks 16 of 16, at 177.333 MHz); the early run in CI;
+       check-layout in CI, and check-final, check-scan, clock-latency and
+       gating-share on the routed layout
+   * - SP-2
+     - The plan had no spare clock gate. A metal fix that adds a register group of
+       four or more bits would need hold multiplexers, against the gating rule
+       (specification, section 5.6).
+     - minor
+     - Every full cluster holds one sg13g2_slgcp_1 on clk, with GATE tied low and
+       GCLK open, as the gate of a new register group.
+     - gating-share on the routed layout; the spare table of the integration notes
+       (section 15.1)
+   * - SP-3
+     - The reach of the spares was set without a derivation from timing, so a fix
+       could find its spare too far away to close at 177.333 MHz.
+     - minor
+     - Gate groups of the common types stand on a grid of about 100 um and full
+       clusters on about 200 um. The specification derives the reach from the
+       kit's slow Liberty and the layer values, 1.725 ps per um of wire leg, so a
+       spare at 100 um costs 0.349 ns at slow and one at 200 um 0.704 ns
+       (specification, section 14.4).
+     - reach check on the routed layout (``make check-spares``), which must fail
+       on a copy without the spares of the densest 300 um square of logic (``make
+       check-spares-bad``); the same two on the placed layout in CI
+   * - SP-4
+     - The plan required the abstract to equal release 2.1's byte for byte. A full
+       layout routes the pins anew, and the LEF carries the antenna areas of each
+       pin, so the requirement cannot hold.
+     - minor
+     - The outline, pins, shapes, layers and pin order equal release 2.1's, and the
+       abstract differs only in its antenna figures, which the integration notes
+       give (section 15.4).
+     - the views check (``make check-views``); ``make abstract-compare`` against
+       release 2.1 with the antenna statements set aside, which must refuse a copy
+       with one pin moved by a track (``make abstract-compare-bad``)

@@ -9,9 +9,11 @@ delivered to chip integration as one flat hard block, ``jessheim_dpd``, in IHP S
 with its eight SRAMs inside. Its ports, packets and registers are given in the
 Jessheim-DPD interface, and its design in the Jessheim-DPD specification.
 
-These notes describe release 2.1, a functional ECO on the layout of release 2.0 that
-refuses capture buffer reads while automatic mode runs and clears the pairing run
-counts in time at a lock (section 13). Release 1.2, a functional ECO on the layout of
+These notes describe release 3.0, which lays out the function of release 2.1 again
+by the full flow, with spare cells for later changes in the metal layers (section 15).
+Release 2.1, a functional ECO on the layout of release 2.0, refuses capture buffer
+reads while automatic mode runs and clears the pairing run counts in time at a lock
+(section 13). Release 1.2, a functional ECO on the layout of
 release 1.1, realigns the capture unit's pairing and adds three STATUS fields
 (section 11). Release 1.1 added register-group clock gates to release 1.0 and changed
 nothing at the ports (section 10). Release 2.0 runs the same function at a second
@@ -397,8 +399,9 @@ the load enable of the status output registers through one gate.
 
 The block has 16 scan chains, each from scan_in[i] to scan_out[i]. Chains 0 to 14
 are on clk and chain 15 on fb_clk, and no chain crosses domains. In the routed
-layout the clk chains hold 582 or 583 flops each and the fb_clk chain 234, so a load
-takes 583 shift cycles.
+layout of release 3.0 (run r19c) the clk chains hold 663 or 664 flops each, the 166
+spare flops among them (section 15), and the fb_clk chain 234, so a load takes 664
+shift cycles.
 
 The tester must hold rst_n and fb_rst_n high while shifting, because in shift mode
 they reach the registers without their synchronizers. Only shift is constrained. The
@@ -638,3 +641,178 @@ such a read could reply OK with a wrong word. After ABORT the buffer of a stoppe
 training replies BUSY for up to four cycles more, until the engine has ended, and a
 read refused then can be sent again (interface, section 8). Reads in manual mode,
 including reads of the other buffer while a training runs, return their own entry.
+
+15 Spare cells
+--------------
+
+Release 3.0 carries spare cells among its logic, so that a later change can be made
+in the metal layers alone, on the base layers of release 3.0 (specification, section
+14). Every spare is a fixed cell whose name begins with ``spare_``, with its inputs
+tied and its outputs open, and the spares change nothing at the ports. The places and
+counts of this section are those of the layout of run r19c.
+
+15.1 Spare set
+~~~~~~~~~~~~~~
+
+The spares of the layout are given in the table below. Every logic cell has a spare
+of each gate-group type within 100 um and one of each cluster type within 200 um,
+as Manhattan distances between cell centres.
+
+============ ================= ============== ========= =============
+Type         Cell              Group          Per group In the layout
+============ ================= ============== ========= =============
+inv          sg13g2_inv_2      gate group     2         568
+nand2        sg13g2_nand2_1    gate group     2         568
+nor2         sg13g2_nor2_1     gate group     2         568
+a21oi        sg13g2_a21oi_1    gate group     1         284
+o21ai        sg13g2_o21ai_1    gate group     1         284
+buf          sg13g2_buf_2      gate group     1         284
+and2         sg13g2_and2_1     full cluster   1         83
+or2          sg13g2_or2_1      full cluster   1         83
+xor2         sg13g2_xor2_1     full cluster   1         83
+xnor2        sg13g2_xnor2_1    full cluster   1         83
+mux2         sg13g2_mux2_1     full cluster   1         83
+nor2b        sg13g2_nor2b_1    full cluster   1         83
+clock_gate   sg13g2_slgcp_1    full cluster   1         83
+flop         sg13g2_sdfrbp_1   full cluster   2         166
+============ ================= ============== ========= =============
+
+The layout holds 284 gate groups and 83 full clusters. Each gate group also holds
+three sg13g2_tielo, and each cluster two sg13g2_tielo and one sg13g2_tiehi, so the
+spares and their ties make 4,404 cells. The spare flops sit in the clk scan chains
+and are clocked by clk directly, and the clock gate of each cluster hangs on clk with
+its output open.
+
+15.2 Places
+~~~~~~~~~~~
+
+The places of the groups are kept in the generated table "spare places", which the
+reach check writes from the routed layout and compares with it in every ``make
+signoff``. Its
+columns are given in the table below, in um from the lower left corner of the die.
+
+============== ===========================================================
+Column         Content
+============== ===========================================================
+group          group name, ``spare_gNNN`` or ``spare_cNN``
+kind           gate or cluster
+x, y           centre of the group
+x1, y1, x2, y2 lower left and upper right corners of the box round the
+               group's cells
+============== ===========================================================
+
+A cell of a gate group lies within 13.1 um of the group's centre, and a cell of a
+full cluster within 19.3 um, as Manhattan distances. A cell's name is the group's
+name, its type and its index within the group (``spare_g012_nand2_0`` and
+``spare_g012_nand2_1`` are the two NAND2s of gate group 12).
+
+scripts/spare_near.py lists the spare cells of a type nearest a point, from that
+table, with the group's kind and centre and the Manhattan distance from the
+point to that centre. It takes the type as the tables above name it, the point in
+um, and ``--count N`` for the number of cells (4 by default), and it fails on an
+unknown type or a places table that it cannot read. The call below asks for the
+NAND2s nearest the point (1000, 800) um.
+
+.. code-block:: text
+
+   $ python3 scripts/spare_near.py nand2 1000 800 --count 4
+   nearest nand2 spares to (1000.00, 800.00) um, Manhattan distance to the group's centre
+   cell                     kind        x (um)    y (um)  distance (um)
+   spare_g106_nand2_0       gate       1003.44    805.14           8.58
+   spare_g106_nand2_1       gate       1003.44    805.14           8.58
+   spare_g090_nand2_0       gate        925.68    729.54         144.78
+   spare_g090_nand2_1       gate        925.68    729.54         144.78
+
+15.3 Rules for a change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A change that uses spares must keep the rules below, so that the spares left unused
+stay inert and the scan chains stay whole.
+
+* A spare input that the change uses is taken off its tie net. The tie net keeps its
+  tie cell and its other loads, and it carries no more than eight loads.
+* Inputs of the spares left unused stay on their tie nets, and their outputs stay
+  open.
+* A new register group of four or more flops takes the clock gate of a cluster. Its
+  GATE is taken off the tie-low net onto the group's enable, and GCLK drives the
+  clock pins of the group's flops, which leave clk. The gate's CLK stays on clk and
+  its SCE on scan_en.
+* A spare flop that the change uses either stays in its scan chain with SCD and Q as
+  they are, or leaves the chain, which is then stitched again around it so that it
+  stays whole from scan_in to scan_out.
+
+15.4 Antenna figures of the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract of release 3.0 keeps the outline, pins, shapes, layers and pin order of
+release 2.1. ``make abstract-compare`` compares the two line by line with the antenna
+statements set aside, and only the antenna figures differ, because the routes to the
+pins are new. In the release 3.0 abstract, written from the layout of run r19c, 205
+of the 284 pins changed their antenna figures. The largest figures of each interface
+in that abstract are given in the table below. Output pins carry no gate area and so
+no area ratio. The figures of every pin are in the generated table "pin antennas".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 14 26 26
+
+   * - Interface
+     - Pins
+     - Changed from release 2.1
+     - Largest ANTENNAMAXAREACAR
+     - Largest ANTENNAPARTIALMETALAREA
+   * - tx0_*
+     - 30
+     - 17
+     - 24.204 (tx0_q[9], Metal3)
+     - 4.029 um2 (tx0_q[9], Metal3)
+   * - tx1_*
+     - 30
+     - 22
+     - 28.369 (tx1_first, Metal3)
+     - 4.989 um2 (tx1_i[3], Metal3)
+   * - tx_strobe
+     - 1
+     - 0
+     - none, output
+     - 2.093 um2 (Metal3)
+   * - cfg_*
+     - 66
+     - 55
+     - 26.858 (cfg_data[7], Metal4)
+     - 4.317 um2 (cfg_data[10], Metal3)
+   * - sts_*
+     - 35
+     - 31
+     - 18.012 (sts_ready, Metal3)
+     - 5.933 um2 (sts_data[30], Metal3)
+   * - dac0_*
+     - 29
+     - 18
+     - none, outputs
+     - 3.672 um2 (dac0_q[8], Metal3)
+   * - dac1_*
+     - 29
+     - 22
+     - none, outputs
+     - 3.791 um2 (dac1_i[6], Metal3)
+   * - fb_i, fb_q
+     - 24
+     - 23
+     - 26.324 (fb_q[10], Metal3)
+     - 4.397 um2 (fb_q[10], Metal3)
+   * - clk, fb_clk, rst_n, fb_rst_n
+     - 4
+     - 3
+     - 51.106 (fb_clk, Metal5)
+     - 37.273 um2 (clk, Metal4)
+   * - scan_*
+     - 34
+     - 14
+     - 379.316 (scan_en, Metal5)
+     - 225.506 um2 (scan_en, Metal5)
+   * - VDD, VSS
+     - 2
+     - 0
+     - none
+     - none

@@ -1250,6 +1250,15 @@ r18 the patch changed 15 of 22,403 endpoints, and the frozen check counted 57 ce
 added (45 of the patch and 12 repair buffers), 26 removed, none resized or moved and
 195 nets rerouted. Its slacks are given in the record of run r18.
 
+Release 3.0 is not an ECO. It lays out the release 2.1 RTL, unchanged, again by the
+full flow at the 177.333 MHz constraints, with spare cells among the logic (section
+14). The outline, the pins and their shapes, layers and order stay those of release
+2.1, and the abstract differs only in the antenna figures of its pins. The functional
+ECO remains the method for the next change of the RTL, started from the routed
+release 3.0 database. A change that uses spares connects them in the metal layers,
+and the frozen section of its sign-off can except the spare cells by their prefix
+``spare_``.
+
 9 Power grid
 ------------
 
@@ -1800,3 +1809,262 @@ misses. A CAPTURE_READ accepted in automatic mode can reply OK with a wrong word
 count from before the lock (``make relock-counts``). Release 2.1 fixes both (sections
 4.2.2 and 4.6). The stale run count of release 2.0 can be reached from the ports
 after a phase jump of fb_clk only (section 11).
+
+14 Spare cells
+--------------
+
+Release 3.0 places spare cells among the logic, so that a later change of the function
+can be made in the metal layers alone. The spares stand in two kinds of group. A gate
+group holds the common small gates and lies within 100 um of every standard cell. A
+full cluster holds the rarer gates, a clock gate and two scan flops, lies within 200 um
+of every standard cell and stands beside a gate group. Every spare is a fixed cell with
+its inputs tied and its outputs open. The figures of the layout in this section are of
+run r19c.
+
+14.1 Spare set
+~~~~~~~~~~~~~~
+
+The cells of each group are given in the table below, with the ties of their inputs
+(section 14.2). Each group holds 12 cells, nine spares and three ties.
+
+============ ============ ================= ====== ========================================
+Role         Group        Cell              Count  Inputs
+============ ============ ================= ====== ========================================
+inv          gate group   sg13g2_inv_2      2      tied low
+nand2        gate group   sg13g2_nand2_1    2      tied low
+nor2         gate group   sg13g2_nor2_1     2      tied low
+a21oi        gate group   sg13g2_a21oi_1    1      tied low
+o21ai        gate group   sg13g2_o21ai_1    1      tied low
+buf          gate group   sg13g2_buf_2      1      tied low
+tie_low      gate group   sg13g2_tielo      3      none
+and2         full cluster sg13g2_and2_1     1      tied low
+or2          full cluster sg13g2_or2_1      1      tied low
+xor2         full cluster sg13g2_xor2_1     1      tied low
+xnor2        full cluster sg13g2_xnor2_1    1      tied low
+mux2         full cluster sg13g2_mux2_1     1      tied low
+nor2b        full cluster sg13g2_nor2b_1    1      tied low
+clock_gate   full cluster sg13g2_slgcp_1    1      GATE tied low, CLK on clk, SCE on
+                                                   scan_en
+flop         full cluster sg13g2_sdfrbp_1   2      D tied low, RESET_B tied high, CLK on
+                                                   clk, SCE on scan_en, SCD in a clk chain
+tie_low      full cluster sg13g2_tielo      2      none
+tie_high     full cluster sg13g2_tiehi      1      none
+============ ============ ================= ====== ========================================
+
+The mix follows the changes that the block has needed. The patch of release 2.1 added
+45 gates, nearly all NAND, NOR, OAI and AOI gates of two or three inputs and
+inverters, which are the types of the gate group. Release 1.2 added registers in
+groups of four or more behind new clock gates, as the gating rule of section 5.6
+requires. Each full cluster therefore holds a clock gate beside its flops, so that a
+register group added by a metal fix gets a gate of its own rather than hold
+multiplexers. The inverter and the buffer are the _2 sizes, because sg13g2_inv_1 and
+sg13g2_buf_1 are not approved (section 10).
+
+14.2 Ties and connections
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate is tied low on a tie-low net of its own group, and every
+output is left open. A tie net carries at most eight loads, because the Liberty fanout
+limit of 8 holds on tie nets as on any other net. The 17 inputs of a gate group
+therefore take three tie-low cells. A full cluster ties 16 pins low (the 13 gate
+inputs, the clock gate's GATE and the two flops' D) on two tie-lows, and the two
+flops' RESET_B on one tie-high.
+
+The clock gate and the flops are connected as ordinary registers, as given in the
+table below.
+
+========= ============================= =============================
+Pin       Clock gate (sg13g2_slgcp_1)   Flop (sg13g2_sdfrbp_1)
+========= ============================= =============================
+CLK       clk, ahead of the clock tree  clk, ahead of the clock tree
+GATE      tie-low                       none
+D         none                          tie-low
+RESET_B   none                          tie-high
+SCE       scan_en                       scan_en
+SCD, Q    none                          in a clk scan chain
+GCLK      open                          none
+Q_N       none                          open
+========= ============================= =============================
+
+The clock tree balances the clock gates and the flops as other sinks of clk, and scan
+stitching takes the flops into the clk chains by location, which stay 16 (section
+5.5). A spare flop loads 0 at every clk edge in functional mode and shifts with its
+chain in shift mode.
+
+14.3 Clock of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first plan clocked the two flops of a cluster through the cluster's clock gate,
+with its GATE tied low. Timing sees no clock through a gate whose enable is tied low,
+so the flops behind it had no clock. In the trial run r19a check_setup counted 182
+unclocked register pins, all of them clock pins of spare flops, both with scan_en free
+and with scan_en at 0. Sign-off's constrained check then failed at 177.333 MHz on 134
+unconstrained endpoints in functional mode and 128 in shift mode, the scan data pins
+of the flops that follow spare flops in their chains, and on scan_in[3] without an
+input delay.
+
+The spare flops therefore take clk directly, and the clock gate's output stays open
+for a change that needs it. The trial run r19b, with this change and otherwise the
+flow of run r19a, passed sign-off's structure, electrical, slack, clocks (16 of 16
+items) and constrained (19 of 19 items) checks at 177.333 MHz, and its equiv, gatesim
+and rtl checks at 133 MHz. The other checks of sign-off were not run in the trials,
+and the coverage of the channel mouths (section 14.5) came after run r19b. The clock
+pins of the spare flops now toggle in every cycle, and the clock power that this costs
+is given in the record of run r19.
+
+14.4 Reach
+~~~~~~~~~~
+
+The reach of a spare type is the Manhattan distance, centre to centre, within which
+every standard cell of the layout must find a spare of that type. Fill, decap and
+antenna cells and the spares themselves are not counted, and ties have no reach. The
+reach is 100 um for the types of the gate group and 200 um for those of the full
+cluster.
+
+A spare used by a fix adds two wire legs to its path, from the driving net to the
+spare and from the spare to the load. The delay of a leg at the slow corner is derived
+in the table below from the kit's slow Liberty and the flow's values of Metal2 and
+Metal3, for an sg13g2_nand2_1 that drives one 3 fF input pin at an input slew of
+0.174 ns, at the worse edge.
+
+============================================== =================
+Quantity at slow                               Value
+============================================== =================
+Wire resistance, mean of Metal2 and Metal3     2.039 ohm/um
+Wire capacitance, mean of Metal2 and Metal3    0.1760 fF/um
+Driver delay per load capacitance              7.913 ns/pF
+Driver output slew per load capacitance        8.134 ns/pF
+Next gate's delay per input slew               0.233 ns/ns
+Leg delay, linear term                         1.725 ps/um
+Leg delay, the wire's own RC                   0.000179 ps/um2
+============================================== =================
+
+The linear term is the wire's capacitance times the sum of the driver's delay slope
+and its slew slope, the latter weighted by the next gate's delay per input slew. The
+cost of a spare at a distance d from the path, two legs of d, is given in the table
+below.
+
+========== ======================================= ========= =========
+Distance   Meaning                                 One leg   Two legs
+========== ======================================= ========= =========
+50.4 um    mean distance to a gate group, r19c     0.087 ns  0.175 ns
+94.6 um    mean distance to a full cluster, r19c   0.165 ns  0.330 ns
+100.0 um   reach of the gate group's types         0.174 ns  0.349 ns
+200.0 um   reach of the full cluster's types       0.352 ns  0.704 ns
+========== ======================================= ========= =========
+
+Logic is planned at 4.0 ns of the 4.6 ns that a stage can use at slow (section 12.3).
+A spare of a gate group at its full reach costs 0.349 ns and fits in the 0.6 ns
+between the two, which sets the reach of the common types at 100 um. The types of the
+full cluster are needed far less often, and their reach of 200 um keeps a cluster
+spare at the mean distance (0.330 ns) within the same room. A fix that takes one at
+the full reach (0.704 ns) needs that much slack on its path.
+
+14.5 Placement
+~~~~~~~~~~~~~~
+
+The spare stage plans on a square grid in u = x + y and v = x - y, on which each tile
+is a diamond, the shape of a Manhattan reach about its centre. The check measures the
+reach to each spare cell, and the stage places a group by its centre, so a group is
+planned to its checked reach less 5 um for legalization and less half its width and
+height. The planned reach and the grid are derived in the table below.
+
+======================================= ================== ==================
+Item                                    Gate group         Full cluster
+======================================= ================== ==================
+Cells in rows of at most 20 um          2 rows, 18.72 um   5 rows, 19.68 um
+Checked reach                           100.0 um           200.0 um
+Margin for legalization                 5.0 um             5.0 um
+Half of width plus height               13.1 um            19.3 um
+Planned reach                           81.9 um            175.7 um
+Grid step in u and in v                 155.5 um           311.1 um
+======================================= ================== ==================
+
+The step of the gate grid is 0.95 of the width of a planned diamond (2 x 81.9 um), so
+neighbouring tiles overlap and a group legalized a little off its point still covers
+its tile. Only a tile that holds at least 5 % of the mean count of logic cells per
+tile gets a group, at its centre, so the tiles over the macros get none. Full clusters
+take every other point of the gate grid, at twice its step, and each one goes beside
+the gate group nearest its point.
+
+A coverage pass then adds groups until every logic cell and every sample point lies
+within the planned reach. The sample points, every 10 um along every fourth row,
+stand for the cells that repair, the scan enable tree and the clock tree add after
+the stage. The pass takes the point left with the lowest x + y and puts a group on the
+point near it that covers most of the points left. The soft blockages at the channel
+mouths (section 8) keep groups out, and a group goes into a mouth only where the
+reach cannot come from outside it. A cluster in a mouth with no gate group within
+20 um gets a gate group of its own beside it. The stage ended with 7 points beyond the
+planned reach, and the check of the routed layout finds every logic cell within the
+reach (section 14.6).
+
+14.6 Figures of the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares of the layout of run r19c are given in the table below, from the spare
+stage's report and from the reach check of the routed layout.
+
+=============================================== =======================================
+Quantity                                        Value
+=============================================== =======================================
+Gate groups                                     284 (237 on the grid, 43 for coverage,
+                                                4 beside clusters in channel mouths)
+Full clusters                                   83 (66 on the grid, 17 for coverage)
+Groups in channel mouths                        17
+Spare cells                                     4,404 (3,408 in gate groups, 996 in
+                                                full clusters)
+Spare cell area                                 48,266.7 um2
+Share of the standard-cell area                 3.93 % of 1,227,612.2 um2
+Utilization without spares                      58.45 %
+Utilization with spares                         59.97 %
+Mean distance of a logic cell to a gate group   50.4 um
+Mean distance of a logic cell to a full cluster 94.6 um
+Farthest cluster from its gate group            20.1 um
+Logic cells measured for reach                  64,125
+=============================================== =======================================
+
+The worst distance from a logic cell to the nearest spare of each type on the routed
+layout is given in the table below. No cell lies beyond the reach.
+
+============ ========== ==========
+Type         Reach      Worst
+============ ========== ==========
+inv          100.0 um   78.9 um
+nand2        100.0 um   77.8 um
+nor2         100.0 um   77.8 um
+a21oi        100.0 um   78.8 um
+o21ai        100.0 um   78.8 um
+buf          100.0 um   80.6 um
+and2         200.0 um   171.8 um
+or2          200.0 um   174.2 um
+xor2         200.0 um   174.7 um
+xnor2        200.0 um   171.7 um
+mux2         200.0 um   176.0 um
+nor2b        200.0 um   175.3 um
+clock_gate   200.0 um   170.9 um
+flop         200.0 um   168.3 um
+============ ========== ==========
+
+The plan estimated about 225 gate groups and 64 full clusters, near 3,000 spare cells,
+about 3 % of the area and about one point of utilization. The layout has 284 gate
+groups and 83 clusters, 4,404 cells, 3.93 % of the standard-cell area and 1.5 points.
+Three causes add to the estimate. The fanout limit of 8 takes three tie cells in every
+group, a quarter of its cells. The margins for legalization and for the group's size
+cut the planned reach of a gate group to 81.9 um, and with it the area of a tile to
+two thirds of what a reach of 100 um would give. The coverage pass adds 43 gate groups
+and 17 clusters for the cells near the edge of the core and in the channel mouths,
+which the tiles of the grid leave beyond reach.
+
+14.7 Names and flow stage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare cell and tie net carries the prefix ``spare_``, and nothing else in the
+layout does. A gate group is named ``spare_gNNN_`` and a full cluster ``spare_cNN_``,
+with a zero-padded index, and a cell adds its role and its index within the group.
+``spare_g012_nand2_1`` is the second NAND2 of gate group 12. A tie net takes the
+group's prefix and the tie kind (``spare_g012_low_0``, ``spare_c07_high_0``).
+
+The spare stage runs after global placement and before scan stitching, detailed
+placement, repair and the clock tree. Its groups are fixed on legal sites, so every
+later step places, repairs and routes around them, and the scan enable tree, the scan
+chains and the clock tree take the spares in with the other cells.

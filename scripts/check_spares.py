@@ -14,7 +14,7 @@ from pathlib import Path
 #  Spare set
 # ------------------------------------------------------------------------------
 # The set, masters and reaches are the specification's (specification,
-# section 16). Reach is the Manhattan distance, centre to centre, within which
+# section 14). Reach is the Manhattan distance, centre to centre, within which
 # every logic cell must find a spare of the type. Ties have no reach.
 #   type          kind       master             count  reach (um)
 SPARE_SET = (
@@ -51,7 +51,7 @@ CLUSTER_DISTANCE_LIMIT = 60.0
 
 # Inputs of the clock gate and the flops that are not tied low. Timing sees
 # no clock through a gate whose enable is tied low, so the flops take the clk
-# tree directly and the gate's GCLK stays open (specification, section 16).
+# tree directly and the gate's GCLK stays open (specification, section 14).
 SPECIAL_INPUTS = {
     "clock_gate": {"CLK": "clock", "SCE": "scan enable"},
     "flop": {"RESET_B": "tie_high", "CLK": "clock", "SCE": "scan enable", "SCD": "scan chain"},
