@@ -56,6 +56,7 @@ set gate_depth [dict create]
 set gate_front [dict create]
 set sram_pins [dict create]
 set other_loads {}
+set open_gates {}
 foreach port $clock_ports {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -92,6 +93,11 @@ foreach port $clock_ports {
         dict set gate_clock [$inst getName] $port
         dict set gate_depth [$inst getName] [expr {$depth + 1}]
         dict set gate_front [$inst getName] $gate
+        # A spare clock gate leaves its output open until a fix uses it.
+        if {$outputs eq ""} {
+          lappend open_gates [$inst getName]
+          continue
+        }
         lappend pending [list [[lindex $outputs 0] getNet] [$inst getName] [expr {$depth + 1}]]
       } elseif {[llength $outputs] == 1 && [llength [signal_inputs $inst]] == 1} {
         lappend pending [list [[lindex $outputs 0] getNet] $gate $depth]
@@ -596,6 +602,7 @@ line $report both all $total_all $total_all
 line $report both "behind a gate" $total_gated $total_all
 puts $report ""
 puts $report [format "%-45s %6d" "clock gates" [dict size $gate_clock]]
+puts $report [format "%-45s %6d" "clock gates with an open output" [llength $open_gates]]
 dict for {port pins} $sram_pins {
   puts $report [format "%-45s %6d" "SRAM clock pins on $port" $pins]
 }
