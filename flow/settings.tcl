@@ -162,9 +162,10 @@ set clock_rc_layers     {Metal4 Metal5}
 # ------------------------------------------------------------------------------
 #  Spare cells
 # ------------------------------------------------------------------------------
-# Gate groups carry the common gates on a grid of spare_gate_pitch, full
-# clusters the rarer gates, a clock gate and two flops on spare_cluster_pitch,
-# each beside a gate group. Columns: role, master, count, tie of its inputs.
+# Gate groups carry the common gates within spare_gate_reach of every cell,
+# full clusters the rarer gates, a clock gate and two flops within
+# spare_cluster_reach, each beside a gate group. Columns: role, master, count,
+# tie of its inputs.
 set spare_prefix        spare_
 set spare_gate_set {
   inv        sg13g2_inv_2     2  low
