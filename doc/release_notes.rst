@@ -19,6 +19,11 @@ releases are given in the table below, latest first.
      - Runs
      - Grades
      - Change
+   * - 3.0
+     - 7d6396e
+     - r19 (r19c, r19d)
+     - 133 and 177.333 MHz
+     - full layout of the release 2.1 RTL with spare gate groups and full clusters
    * - 2.1
      - 765ae0e
      - r18 (r18a, r18b)
@@ -59,10 +64,104 @@ releases are given in the table below, latest first.
 Every release builds from its own commit. Release 2.0 at d3444cf is also the start
 of the release 2.1 ECO.
 
-2 Release 2.1
+2 Release 3.0
 -------------
 
 2.1 Function
+~~~~~~~~~~~~
+
+Release 3.0 keeps the RTL, the testbench, the case data and the reference model of
+release 2.1, so the function at the ports is release 2.1's. The LUT trace and
+host-read runs equal release 2.1's (commit 765ae0e) in every reply, output change
+and LUT access (13 and 4 runs). The interface document's busy table now also gives
+the BUSY reply of a CAPTURE_READ of the buffer that the next capture would take, at
+the edge after a manual capture ends, which releases 2.0 and 2.1 already gave at the
+ports. A host-read run reads there after eight manual captures, and its bad input
+(host-reads-end-bad) fails.
+
+2.2 Layout
+~~~~~~~~~~
+
+The release 2.1 RTL is laid out again by the full flow at the 177.333 MHz
+constraints, with a spare stage after global placement (specification, section 14).
+The layout holds 284 gate groups (two inv_2, two nand2_1, two nor2_1, a21oi_1,
+o21ai_1, buf_2, three tie-lows) and 83 full clusters (and2, or2, xor2, xnor2, mux2,
+nor2b, an slgcp_1 clock gate, two sdfrbp_1 flops, two tie-lows and a tie-high),
+4,404 cells and 48,266.7 um2, 3.93 % of the standard-cell area. Every standard cell
+lies within 100 um (Manhattan) of a spare of each gate-group type and within 200 um
+of one of each cluster type, the worst cells at 80.6 um and 176.0 um (run r19c). The
+spare flops take clk directly and sit in the clk chains, which stay 16, and the
+clock gates' outputs are open. Utilization is 59.97 % with the spares and 58.45 %
+without them. The outline, pins, shapes, layers and pin order are release 2.1's, and
+the abstract differs only in the antenna figures of 205 of its 284 pins (integration
+notes, section 15.4). The places of the groups are in the generated spare places
+table, and scripts/spare_near.py finds the spares of a type near a point.
+
+2.3 Sign-off
+~~~~~~~~~~~~
+
+Run r19c ended SIGNOFF PASS at 133 MHz and at 177.333 MHz, 30 checks each, with
+setup +2.089 and +0.266 ns, hold +0.096 ns, 71.16 and 94.87 mW (14.60 and 19.47 mW
+in the clock network), and an IR drop of 0.143 and 0.191 %. The frozen check has no
+start in a full layout. On a clean checkout of 7d6396e with an empty build folder, ``make
+signoff`` rebuilt the layout byte for byte equal to r19c's, passed every own check,
+and ended SIGNOFF PASS with the release bars at both grades, 31 checks each, record
+22 of 22 (run r19d). The figures against release 2.1 and the worst paths
+are in the record of run r19.
+
+2.4 Tests
+~~~~~~~~~
+
+The new own checks are check-spares on the routed layout and check-spares-placed on
+the placed layout (in CI), whose bad input is a copy without the spares of the
+densest 300 um square, abstract-compare against release 2.1 with a moved pin as its
+bad input, and host-reads-end-bad. gating-share now counts a clock gate with an open
+output instead of stopping on it. The three bad inputs of the functional ECO left
+``make signoff``, and release 2.1 stays buildable from 765ae0e.
+
+2.5 Open points
+~~~~~~~~~~~~~~~
+
+The points below are open in release 3.0.
+
+- The spare flops take clk directly, because timing sees no clock through an
+  slgcp_1 whose GATE is tied low (run r19a: 182 unclocked clock pins, sign-off's
+  constrained check failed). Power rose by 2.34 mW at 133 MHz (1.12 mW clock) and by
+  3.12 mW at 177.333 MHz (1.50 mW clock) against release 2.1. That rise is measured
+  against release 2.0's layout, because the flow gives no sign-off power for the same
+  flow without spares, so it holds the cost of a new placement and tree as well.
+- The spares take 3.93 % of the cell area and 1.5 points of utilization, above the
+  plan's estimate of about 3 % and one point, because of the three ties of the
+  fanout limit, the margins for legalization and group size, and the coverage of the
+  core's edges and the channel mouths.
+- The spare stage ends with 7 row sample points beyond its planned reach. The reach
+  check of the routed layout finds every cell within the checked reach.
+- The placement misses 5.639 ns by up to 0.654 ns after detailed placement in the
+  flow's estimate, and repair closes it (+0.266 ns at sign-off). The final global
+  route leaves 2 tracks of overflow on 2 gcell edges of the east strip, which
+  detailed routing clears with no violation.
+- Two mutants survive the draws of r19c (the window's prev_i without reset and its
+  suffix gate's enable stuck at 1) and are proved at their cut by ``make
+  prove-mutant-cuts``, run by hand outside ``make signoff``. The cut of mutant
+  adaptation_history0 no longer runs, since it names a signal that the adaptation
+  engine has not had since release 2.0.
+- ``make eco`` (release 2.1's ECO on release 2.0) and its three bad inputs were not
+  run for this release. They passed in release 2.1's sign-off (run r18b).
+- The points of release 2.1 that concern the function, the tests and the tools stay
+  open as section 3.5 gives them: the stale run count's reachability, the 22
+  unreachable offsets of host-reads-auto, the actuator, adaptation engine and LUT
+  update unit compared by simulation only, the LUT update unit's held sum and the
+  training launch, the untested host reads, the SRAM cycle time (DS-4), the auto-pairs
+  window and the LUT trace's instance names, the reference model's two listed misses,
+  the hold multiplexers of small groups, the fb_clk leaves, the loop gain registers,
+  the planned size, the IR feed points, the views check and the layout check's items,
+  and RTL simulation from random values with the reset low. The point of the CAPTURE
+  reply's BUSY term leaves the list, since a test now reads in that cycle.
+
+3 Release 2.1
+-------------
+
+3.1 Function
 ~~~~~~~~~~~~
 
 Release 2.1 fixes two defects of the port function that release 2.0 shipped as
@@ -84,7 +183,7 @@ database.
 No other reply, latency, port, STATUS field or LUT access edge changes. The
 testbench, its case data and the reference model are those of release 2.0.
 
-2.2 Layout
+3.2 Layout
 ~~~~~~~~~~
 
 The ECO (specification, section 8.1, and "Layout stages of jessheim_dpd", section
@@ -101,7 +200,7 @@ power grid and placement are those of release 2.0, and the abstract is equal byt
 for byte. ``make route`` from the current RTL still runs the full flow for a later
 re-spin, but that layout is not the release.
 
-2.3 Sign-off
+3.3 Sign-off
 ~~~~~~~~~~~~
 
 Release 2.1 is signed off at both grades on commit 765ae0e (run r18). Run r18a ran
@@ -118,7 +217,7 @@ at each, with the record 22 of 22 equal at both, and ``signoff lock`` passes.
 Timing, clock latency, power and IR stay within a few ps and 0.03 mW of release
 2.0 (record of run r18, section 4).
 
-2.4 Tests
+3.4 Tests
 ~~~~~~~~~
 
 Each new test is an own check of ``make signoff``, with release 2.0's RTL as its
@@ -136,7 +235,7 @@ Closed in release 2.1 are the automatic-mode capture read and the relock count
 against the rebuilt release 2.0 database at both grades, and ``host-reads-auto``
 and ``relock-counts`` pass and fail on release 2.0's RTL as their bad input.
 
-2.5 Open points
+3.5 Open points
 ~~~~~~~~~~~~~~~
 
 The points below are open in release 2.1.
@@ -178,7 +277,7 @@ The points below are open in release 2.1.
   215 s and 635 s (record of run r18, section 4). That a cut holds every reader of
   the mutated registers rests on reading the RTL, and the equivalence checker gives
   no answer in 1,200 s (``make prove-mutants``). The survivors of earlier releases
-  are given in sections 3.7, 4.5, 5.4 and 6.3.
+  are given in sections 4.7, 5.5, 6.4 and 7.3.
 - The pairing rules hold a recorded pair's true lag within 3.1 cycles of L plus the
   synchronizers' boundary band up to 100 ppm. The reference model's two tests of the
   first text of specification section 4.2.4, which gave 3.1 cycles and no pair four
@@ -216,10 +315,10 @@ The points below are open in release 2.1.
   first edge, and an RTL assertion then stops the run. Silicon resets them by level,
   and the sign-off gate-level runs from random starts pass.
 
-3 Release 2.0
+4 Release 2.0
 -------------
 
-3.1 Function and grades
+4.1 Function and grades
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0 adds the 177.333 MHz speed grade for 8 MHz channels (clk 5.639 ns,
@@ -236,7 +335,7 @@ Release 2.0 is signed off at both grades on commit d3444cf (run r17). Commit
 40df221 (run r16) is release 2.0 at 133 MHz on the same layout, with the workload's
 fb_clk at 30.075 ns at either grade.
 
-3.2 Changes from release 1.2
+4.2 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Constraints. Each grade's periods and setup uncertainty are set once, in
@@ -268,7 +367,7 @@ fb_clk at 30.075 ns at either grade.
   typical and fast (jessheim_dpd_<corner>.lib and jessheim_dpd_177_<corner>.lib),
   and those of shift once (integration notes, section 12.3).
 
-3.3 Timing at 177.333 MHz
+4.3 Timing at 177.333 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The trial of the release 1.2 RTL at 177.333 MHz (run r13) placed with 665 failing
@@ -277,7 +376,7 @@ endpoints, worst -0.953 ns in the actuator's products. The release 2.0 RTL place
 into the capture unit's CORDIC (run r14). The SRAM read paths, which gain the 1.0 ns
 lead after the tree, place at -0.64 ns.
 
-3.4 Closure stage
+4.4 Closure stage
 ~~~~~~~~~~~~~~~~~
 
 The flow's last stage is an ECO on the routed database ("Layout stages of
@@ -286,7 +385,7 @@ nets met logic directly. It also gives the feedback FIFO's write-reset synchroni
 a leaf buffer of its own, because its two flops hung 1.15 mm from their fb_clk leaf
 and saw 157 ps of clock slew at typical against a limit of 150 ps (run r14).
 
-3.5 fb_clk trunks
+4.5 fb_clk trunks
 ~~~~~~~~~~~~~~~~~
 
 The fb_clk tree has two trunks from the pin, one to the eight FIFO entry gates and
@@ -297,7 +396,7 @@ and twice the spacing on Metal3 to Metal5 ("Layout stages of jessheim_dpd", sect
 0.905 ns (run r16), within 0.1 ns of release 1.0's 0.857 ns (design review DS-3).
 Three attempts in run r15 had not reached that target.
 
-3.6 Sign-off runs
+4.6 Sign-off runs
 ~~~~~~~~~~~~~~~~~
 
 Run r17a ran ``signoff run signoff/jessheim_dpd.toml -j 6 --record`` and the same for
@@ -329,7 +428,7 @@ commit 88f7edb (run r15e, SIGNOFF PASS with the release bars at 133 MHz). At
 177.333 MHz the same run ended SIGNOFF FAIL on the workload run, whose fb_clk was
 then 30.075 ns.
 
-3.7 Figures
+4.7 Figures
 ~~~~~~~~~~~
 
 The figures of runs r16 and r17 against release 1.2 (run r12) are given in the table
@@ -460,7 +559,7 @@ The two survivors of both mutant draws of release 2.0 in r17a, numbered 2 and 14
 in those draws, are the two survivors of release 1.2. ``make prove-mutant-cuts`` proved both at their cut on
 the release 2.0 RTL in 279 s and 640 s (run r17m).
 
-3.8 Closed in release 2.0
+4.8 Closed in release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0 closed the following points:
@@ -479,10 +578,10 @@ Release 2.0 closed the following points:
 - The 177.333 MHz grade signed off on a workload at its own feedback rate (design
   review DS-6, r17).
 
-4 Release 1.2
+5 Release 1.2
 -------------
 
-4.1 Function
+5.1 Function
 ~~~~~~~~~~~~
 
 Release 1.2 is commit 7cf052b. Its ECO stage and the make targets that run it
@@ -497,7 +596,7 @@ LAG_SET, LAG and REALIGNS, and DRIFT_SEEN reads 0 (interface document, STATUS
 fields). No port changes. This is an RTL change after the freeze, made for that
 review case.
 
-4.2 Layout
+5.2 Layout
 ~~~~~~~~~~
 
 The change is laid out as a functional ECO on the routed release 1.1 database
@@ -511,7 +610,7 @@ repaired the patch with every start cell locked. The frozen check of sign-off ju
 the result against the rebuilt release 1.1 database, with 1,166 cells added, 566
 removed, none resized or moved, and 2,682 nets rerouted (run r12b).
 
-4.3 Sign-off
+5.3 Sign-off
 ~~~~~~~~~~~~
 
 On a clean checkout of that commit, ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
@@ -528,7 +627,7 @@ signoff/reports/r12_release_run.txt.
 Later commits of release 1.2 changed documents, records, the reference model and
 the mutant proofs only.
 
-4.4 Figures
+5.4 Figures
 ~~~~~~~~~~~
 
 The changes from release 1.1 (run r10) are given in the table below.
@@ -581,7 +680,7 @@ overflow on one gcell edge. That layout was not signed off. Releases 1.1 (commit
 fcf0137) and 1.0 (commit 6075fe6) built from their commits as before, and ``make
 eco-start`` of release 1.2 rebuilt release 1.1 that way.
 
-4.5 Closed in release 1.2
+5.5 Closed in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 closed the realignment of the capture pairing after a drift, a slip, a
@@ -592,7 +691,7 @@ the five surviving mutants of releases 1.0 and 1.1 are proved at their cuts.
 
 Two mutants survived the sign-off draw on the release 1.2 RTL (run r12, 28 of 30 and
 20 of 20 caught). They are the window's mutants 1 and 14 of the release 1.1 draw
-(section 5.4). None of the five survivors of releases 1.0 and 1.1 can be seen at the
+(section 6.4). None of the five survivors of releases 1.0 and 1.1 can be seen at the
 ports of its module. Each is proved from reset at the cut that reads its registers,
 with ``scan_en`` and ``scan_mode`` held at 0 as in func (``make prove-mutant-cuts``,
 "Tools of the jessheim_dpd build", section 7.1), so no test can kill them. That a
@@ -600,10 +699,10 @@ cut holds every reader of the mutated registers rests on reading the RTL, and ea
 patch header names its cut. The equivalence checker gives no answer for any of them
 in 1,200 s (``make prove-mutants``).
 
-5 Release 1.1
+6 Release 1.1
 -------------
 
-5.1 Function
+6.1 Function
 ~~~~~~~~~~~~
 
 Release 1.1 is commit fcf0137. It adds clock gating throughout, as the requirements
@@ -617,7 +716,7 @@ them, and the outline is the one frozen for release 1.0. The mean clock latency 
 clk, of fb_clk and of the port registers stays within 0.1 ns of release 1.0, so the
 chip needs no change to its routing or clock balance.
 
-5.2 Sign-off
+6.2 Sign-off
 ~~~~~~~~~~~~
 
 On a clean checkout of that commit, ``make signoff THREADS=8`` rebuilt the layout,
@@ -631,7 +730,7 @@ with runs/signoff.csv, and the rebuilt check found the committed abstract and th
 six timing models in views/ equal to the ones built. signoff/pending was empty.
 Later commits of release 1.1 changed documents and records only.
 
-5.3 Figures
+6.3 Figures
 ~~~~~~~~~~~
 
 The changes from release 1.0 (run r06) are given in the table below.
@@ -673,7 +772,7 @@ The changes from release 1.0 (run r06) are given in the table below.
      - func
      - func and shift
 
-5.4 Closed in release 1.1
+6.4 Closed in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 closed clock gating throughout with register-group gates (design review
@@ -686,10 +785,10 @@ window, ``prev_i`` without reset (mutant 1) and the suffix gate's enable stuck a
 (mutant 14), and one in the capture unit, ``!ctrl_select`` stuck at 0 in
 ``strobe_track`` (mutant 109, control).
 
-6 Release 1.0
+7 Release 1.0
 -------------
 
-6.1 Sign-off
+7.1 Sign-off
 ~~~~~~~~~~~~
 
 Release 1.0 is commit 6075fe6. On a clean checkout of that commit, ``make signoff``
@@ -702,7 +801,7 @@ record check compared the run with runs/signoff.csv, and the goals check judged 
 outline fixed at freeze. The rebuilt check found the committed abstract and timing
 models in views/ equal to the ones built. signoff/pending was empty.
 
-6.2 Hand-off views
+7.2 Hand-off views
 ~~~~~~~~~~~~~~~~~~
 
 The hand-off views are built by ``make route gds views`` into build/views/. They are
@@ -710,7 +809,7 @@ the GDS, the netlist with and without supply pins, the LEF abstract, a Liberty m
 and the SPEF at each of the slow, typical and fast corners, and a plain SDC for each
 mode and corner. The integration notes describe each view and what it leaves out.
 
-6.3 Closed in release 1.0
+7.3 Closed in release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 closed the full sign-off of the routed block with the record and outline
@@ -721,7 +820,7 @@ Two mutants survived the draw of release 1.0 (run r06), the adaptation engine's
 ``history0`` without reset and the window's Q suffix copy loaded on every take
 (``prev_q``).
 
-7 RTL freeze
+8 RTL freeze
 ------------
 
 The RTL is frozen at commit b6b335b (specification, section 1.3). The synthesized
@@ -749,5 +848,5 @@ and release 1.2 for realigned pairing (second plan review, case 2), each giving 
 reason in the specification, section 1.3. Release 2.0 adds pipeline stages for the
 177.333 MHz grade without changing the function at the ports (specification, section
 12.7), which brings the registers to 10,026. Release 2.1 changes the CAPTURE_READ
-decision and the run counts (section 2). The floorplan uses the frozen outline, and
+decision and the run counts (section 3). The floorplan uses the frozen outline, and
 the limits hold it as a goal.

@@ -192,6 +192,15 @@ SRAMs. A record of each run stands beside this table.
      - 0 in the ECO's incremental routes
      - 0 (router and DRC deck)
      - 1,171,335
+   * - r19n, r19a, r19b, r19c, r19d
+     - 5288f52, e0ff8c1, 7d6396e
+     - full layout of the release 2.1 RTL with a spare stage after global placement (284 gate groups, 83 full clusters, 4,404 cells, every cell within reach); trials of the spare flops' clock (r19a constrained FAIL behind a gate tied low, r19b PASS on clk); sign-off of both grades with record (SIGNOFF PASS, 30 passed each) and release run on a clean checkout
+     - +2.089 (133 MHz), +0.266 (177.333 MHz) (sign-off)
+     - 0
+     - +0.096 (sign-off, fast)
+     - 2 tracks on 2 gcell edges in the final global route, 0 edges short of tracks
+     - 0 (router and DRC deck)
+     - 1,227,612
 
 r01 is recorded in ``r01_trial_synthesis.rst``, r02 and r03, which are one pass of
 the layout, in ``r02_first_pass.rst``, r04 in ``r04_netlist_names.rst``, r05 in
@@ -205,6 +214,7 @@ in ``r13_trial_177.rst``, r14, release 2.0 at both grades, in
 and release runs, in ``r16_fb_clock_trunks.rst``, and r17, the workload at each
 grade's feedback rate and release 2.0 at both grades, in ``r17_workload_rate.rst``,
 and r18, the functional ECO of release 2.1 and its sign-off at both grades, in
-``r18_eco_release_2_1.rst``.
+``r18_eco_release_2_1.rst``, and r19, the full layout with spare cells and release
+3.0 at both grades, in ``r19_release_3_0.rst``.
 The full
 sign-off runs are recorded in ``signoff.csv``, which the sign-off command writes.
