@@ -4,6 +4,7 @@
     "rtl/clock_gate.sv",
     "rtl/bit_sync.sv",
     "rtl/reset_sync.sv",
+    "rtl/clocked_reset_sync.sv",
     "rtl/lut_ram.sv",
     "rtl/delay_ram.sv",
     "rtl/capture_ram.sv",

@@ -89,8 +89,9 @@ set_input_delay {*}$feedback -min  0.0 $feedback_inputs
 #  Resets
 # ------------------------------------------------------------------------------
 
-# Both resets assert asynchronously and release through synchronizers in each
-# domain, so only the assertion path is bounded, to one core period.
+# Both resets are asynchronous inputs that reach only reset synchronizers, the
+# port reset flop of rst_n among them, so their paths are bounded to one core
+# period and have no hold check.
 set_max_delay $::clk_period -ignore_clock_latency -from [get_ports {rst_n fb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n fb_rst_n}]
 

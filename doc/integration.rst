@@ -339,15 +339,19 @@ and 0.881 ns for the register means at slow.
 ~~~~~~~~~~
 
 Both resets are active low and asserted asynchronously, and each is released through
-a reset_sync of two flops in its own domain. The chip can therefore drive them without
-regard to either clock. The resets and their synchronizers are given in the table
-below.
+a synchronizer of two flops in its own domain. The chip can therefore drive them
+without regard to either clock. The core reset clears the port registers at once and
+the rest of the core at the second or third clk edge, so that no SRAM input changes
+between clk edges, and clk must run while it is low. The resets and their
+synchronizers are given in the table below.
 
 ========= ========== ===================================== ===============================
 Reset     Domain     Synchronizer                          Rule
 ========= ========== ===================================== ===============================
-rst_n     clk        u_reset_sync                          also holds the FIFO write side
-                                                           in reset
+rst_n     clk        u_reset_sync                          low for at least three clk
+                                                           cycles with clk running, also
+                                                           holds the FIFO write side in
+                                                           reset
 fb_rst_n  fb_clk     u_feedback_fifo.u_write_reset, fed    low for at least three clk
                      by rst_n AND fb_rst_n                 cycles
 ========= ========== ===================================== ===============================

@@ -674,11 +674,14 @@ with the word that the entry held when the read was accepted.
 9.1 Core reset
 ~~~~~~~~~~~~~~
 
-While rst_n is low the block takes no transfer on any port. cfg_ready, sts_valid,
-tx_strobe and the dac outputs are 0, tx samples are ignored, and no feedback sample is
-written. A running capture, training, fill or automatic mode ends with no reply, and
-replies still queued or owed are discarded. SRAM contents, including the LUTs, are
-kept. Registers return to their reset values.
+rst_n must be held low for at least three clk cycles, with clk running. While it is
+low the block takes no transfer on any port. cfg_ready, sts_valid, tx_strobe and the
+dac outputs are 0, tx samples are ignored, and no feedback sample is written. A running
+capture, training, fill or automatic mode ends with no reply, and replies still queued
+or owed are discarded. SRAM contents, including the LUTs, are kept. An SRAM write that
+the block had set up when rst_n fell is made in full, so a running fill can write up to
+four more entries, and a LUT update or LUT_WRITE in flight is written whole or not at
+all. Registers return to their reset values.
 
 The core leaves reset at the second clk rising edge after rst_n rises, or the third
 when rst_n rises close to an edge, through its reset synchronizer. In the cycle after

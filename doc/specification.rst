@@ -110,14 +110,14 @@ names.
      -
      -
    * - 
-     - clock_gate, reset_sync, bit_sync
+     - clock_gate, reset_sync, clocked_reset_sync, bit_sync
      - Kit clock gate and synchronizers
      -
      -
 
 Each chain also contains u_lut_even and u_lut_odd (lut_ram) and u_delay_ram
 (delay_ram), and u_capture contains a third u_envelope and the buffers u_buffer0 and
-u_buffer1 (capture_ram). The core reset synchronizer is u_reset_sync at the top.
+u_buffer1 (capture_ram). The core reset synchronizers are u_reset_sync and u_clocked_reset_sync at the top.
 
 1.2 Parameter
 ~~~~~~~~~~~~~
@@ -823,16 +823,39 @@ bit_sync of its own.
 5.2 Core reset
 ~~~~~~~~~~~~~~
 
-rst_n is asserted asynchronously and released through u_reset_sync, two flops in clk.
-While it is low all clk-domain registers are reset. cfg_ready, sts_valid, tx_strobe and
-the dac outputs are 0, tx samples are ignored, and the FIFO write side is held in reset
-too, so no feedback sample is written. A capture, training, fill or automatic mode that
-was running ends with no reply. The SRAM contents are kept.
+rst_n is asserted asynchronously, at any time, and must stay low for at least three
+clk cycles with clk running. It reaches the core through two synchronizers of two flops
+each, which give the two resets of the table below.
 
-u_reset_sync releases the core at the second clk edge after rst_n rises, or the third
-when rst_n rises close to an edge. In the cycle after that edge slot_phase is 0. At the next edge cfg_ready rises and the reset notice
-is loaded onto the status port as its first word, which tells the modem that all open
-tags are void.
+============== ===================== ================================ =====================================
+Reset          Synchronizer          Registers                        Asserted
+============== ===================== ================================ =====================================
+port reset     u_reset_sync          cfg_ready, sts_valid, sts_last,  at once, asynchronously
+               (reset_sync)          sts_data, tx_strobe, dac outputs
+clocked reset  u_clocked_reset_sync  every other clk-domain register  at the second clk edge after rst_n
+               (clocked_reset_sync)                                   falls, or the third when it falls
+                                                                      close to an edge
+============== ===================== ================================ =====================================
+
+The port outputs are therefore 0 for as long as rst_n is low, tx samples are ignored,
+and the FIFO write side is held in reset too, so no feedback sample is written. Until
+the clocked reset asserts, the rest of the core runs on. The registers that drive the
+SRAM pins (memory enables, write and read enables, addresses and data) take the
+clocked reset synchronously or have no reset, so every SRAM input changes only at a
+clk rising edge. The SRAM accesses at the first three clk edges after rst_n falls, or
+four when it falls close to an edge, are those the running logic set up, each made in
+full at its own address, and no SRAM is accessed after them until the release. A
+running fill can therefore write up to four more words, and an update or host write
+whose SRAM write falls on those edges is written whole. Every other SRAM word is kept.
+A capture, training, fill or automatic mode that was running ends with no reply.
+
+The clocked reset is released at the second clk edge after rst_n rises, or the third
+when rst_n rises close to an edge. In the cycle after that edge slot_phase is 0. The
+port registers also take the clocked reset synchronously, so they leave reset at the
+same edge, or one edge later when the two synchronizers resolve the rise differently.
+At the next edge cfg_ready rises and the reset notice is loaded onto the status port
+as its first word, which tells the modem that all open tags are void. The reply queue
+is not read while the port registers are in reset.
 
 A chain restart, which happens when CONTROL.CHAINn_EN rises, clears that chain's
 window state, actuator history and delay-line count in the same way, and keeps its
@@ -855,9 +878,8 @@ fb_rst_n must be held low for at least three clk cycles. A shorter pulse still r
 the write side, but the clk side may miss it, and its read pointer then disagrees with
 the cleared write pointer.
 
-The clk side of the FIFO is reset only by the core reset, asserted asynchronously and
-released synchronously, so a feedback reset never clears a register that running core
-logic reads.
+The clk side of the FIFO is reset only by the core's clocked reset, so a feedback reset
+never clears a register that running core logic reads.
 
 5.4 Modes
 ~~~~~~~~~
@@ -874,7 +896,7 @@ shift  1         1       both 40 ns        scan chains shift, reset synchronizer
                          (25 MHz)          the raw reset port, SRAM memory enables low
 ====== ========= ======= ================= ==============================================
 
-Each reset_sync outputs ``scan_mode ? raw reset : synchronized reset``, and each SRAM
+Each reset synchronizer output is ``scan_mode ? raw reset : synchronized reset``, and each SRAM
 wrapper drives the macro's MEN with ``men & ~scan_mode``, so shifting cannot write an
 SRAM.
 

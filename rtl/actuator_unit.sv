@@ -177,7 +177,9 @@ module actuator_unit #(
     logic               even_addr_clk;
     logic               odd_addr_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The LUT read enables reset synchronously and the addresses not at all,
+    // so port A's inputs change only at clk edges.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             even_read    <= 1'b0;
             odd_read     <= 1'b0;
@@ -226,12 +228,8 @@ module actuator_unit #(
         .gclk        (even_addr_clk)
     );
 
-    always_ff @(posedge even_addr_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            even_addr <= '0;
-        end else begin
-            even_addr <= {sequence_tap[1], tap_bin};
-        end
+    always_ff @(posedge even_addr_clk) begin
+        even_addr <= {sequence_tap[1], tap_bin};
     end
 
     // LUT addresses, odd taps
@@ -242,12 +240,8 @@ module actuator_unit #(
         .gclk        (odd_addr_clk)
     );
 
-    always_ff @(posedge odd_addr_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            odd_addr <= '0;
-        end else begin
-            odd_addr <= {sequence_tap[1], tap_bin};
-        end
+    always_ff @(posedge odd_addr_clk) begin
+        odd_addr <= {sequence_tap[1], tap_bin};
     end
 
     // ------------------------------------------------------------------------

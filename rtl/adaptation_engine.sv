@@ -52,7 +52,9 @@ module adaptation_engine #(
     logic gclk;
     logic gate_enable;
 
-    assign gate_enable = train_launch | train_start | train_busy;
+    // The gate also opens in reset, so the buffer read enable clears
+    // synchronously.
+    assign gate_enable = train_launch | train_start | train_busy | ~rst_n;
 
     clock_gate u_clock_gate (
         .clk         (clk),
@@ -204,7 +206,7 @@ module adaptation_engine #(
     // An abort wins over a launch or an advance of the same cycle.
     assign read_load = ~aborting & (launching | advance);
 
-    always_ff @(posedge gclk or negedge rst_n) begin
+    always_ff @(posedge gclk) begin
         if (!rst_n) begin
             reading      <= 1'b0;
             eng_rd_valid <= 1'b0;
@@ -232,18 +234,19 @@ module adaptation_engine #(
 
     always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
-            eng_rd_addr <= 8'd0;
-            read_pass2  <= 1'b0;
-            read_last   <= 1'b0;
+            read_pass2 <= 1'b0;
+            read_last  <= 1'b0;
         end else if (launching) begin
-            eng_rd_addr <= 8'd0;
-            read_pass2  <= 1'b0;
-            read_last   <= 1'b0;
+            read_pass2 <= 1'b0;
+            read_last  <= 1'b0;
         end else begin
-            eng_rd_addr <= next_address;
-            read_pass2  <= next_pass2;
-            read_last   <= next_last;
+            read_pass2 <= next_pass2;
+            read_last  <= next_last;
         end
+    end
+
+    always_ff @(posedge read_clk) begin
+        eng_rd_addr <= launching ? 8'd0 : next_address;
     end
 
     // --------------------------------------------------------------------------

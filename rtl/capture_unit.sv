@@ -963,8 +963,9 @@ module capture_unit (
     logic [2:0]  host_stage;
     logic [2:0]  host_buffer;
 
-    // Record and host registers
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The buffer pins are driven by registers that reset synchronously or not
+    // at all, so the macros' inputs change only at clk edges.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             access_men <= 2'd0;
             access_wen <= 2'd0;
@@ -994,12 +995,8 @@ module capture_unit (
         .gclk        (record_clk)
     );
 
-    always_ff @(posedge record_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            record_data <= 64'd0;
-        end else begin
-            record_data <= {4'd0, pair_reference, pair_feedback};
-        end
+    always_ff @(posedge record_clk) begin
+        record_data <= {4'd0, pair_reference, pair_feedback};
     end
 
     // Buffer addresses
@@ -1018,10 +1015,8 @@ module capture_unit (
             .gclk        (access_addr_clk)
         );
 
-        always_ff @(posedge access_addr_clk or negedge rst_n) begin
-            if (!rst_n) begin
-                access_addr[index] <= 8'd0;
-            end else if (record_select) begin
+        always_ff @(posedge access_addr_clk) begin
+            if (record_select) begin
                 access_addr[index] <= pair_count;
             end else begin
                 access_addr[index] <= host_cap_entry;
@@ -1031,7 +1026,7 @@ module capture_unit (
 
     // The engine drives the pins of the buffer it trains from its own request
     // registers, so its read data arrives two cycles after the request.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             engine_owner <= 2'd0;
         end else if (train_begin) begin

@@ -5,6 +5,7 @@
 module config_unit (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         port_rst_n,
     // Scan mode is part of every unit's interface and unused here
     // verilator lint_off UNUSEDSIGNAL
     input  logic         scan_mode,
@@ -156,13 +157,21 @@ module config_unit (
         if (!rst_n) begin
             slot_phase  <= 2'd0;
             slot_onehot <= 4'b0001;
-            tx_strobe   <= 1'b0;
             cycle_count <= 16'd0;
         end else begin
             slot_phase  <= slot_next;
             slot_onehot <= 4'b0001 << slot_next;
-            tx_strobe   <= slot_phase == 2'd2;
             cycle_count <= cycle_count + 16'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
+            tx_strobe <= 1'b0;
+        end else if (!rst_n) begin
+            tx_strobe <= 1'b0;
+        end else begin
+            tx_strobe <= slot_phase == 2'd2;
         end
     end
 
@@ -226,7 +235,6 @@ module config_unit (
             skid_count <= 2'd0;
             skid_read  <= 1'b0;
             skid_write <= 1'b0;
-            cfg_ready  <= 1'b0;
         end else begin
             skid_count <= skid_count_next;
             if (skid_pop) begin
@@ -235,7 +243,16 @@ module config_unit (
             if (skid_push) begin
                 skid_write <= !skid_write;
             end
-            cfg_ready  <= skid_count_next == 2'd0 || (skid_count_next == 2'd1 && !cfg_ready);
+        end
+    end
+
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
+            cfg_ready <= 1'b0;
+        end else if (!rst_n) begin
+            cfg_ready <= 1'b0;
+        end else begin
+            cfg_ready <= skid_count_next == 2'd0 || (skid_count_next == 2'd1 && !cfg_ready);
         end
     end
 

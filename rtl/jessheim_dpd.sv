@@ -63,9 +63,22 @@ module jessheim_dpd #(
     // Core reset
     // ==========================================================================
 
+    // The port registers clear as soon as rst_n falls. Every other register
+    // takes the clocked reset, so that no SRAM input changes between clk edges.
+    // The port registers also take the clocked reset synchronously, so they
+    // never leave reset ahead of the core. They follow it by one edge when the
+    // two synchronizers resolve the rise of rst_n differently.
+    logic port_rst_n;
     logic core_rst_n;
 
     reset_sync u_reset_sync (
+        .clk       (clk),
+        .rst_n_in  (rst_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (port_rst_n)
+    );
+
+    clocked_reset_sync u_clocked_reset_sync (
         .clk       (clk),
         .rst_n_in  (rst_n),
         .scan_mode (scan_mode),
@@ -156,6 +169,7 @@ module jessheim_dpd #(
     config_unit u_config (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .port_rst_n       (port_rst_n),
         .scan_mode        (scan_mode),
         .scan_en          (scan_en),
         .cfg_valid        (cfg_valid),
@@ -225,18 +239,19 @@ module jessheim_dpd #(
     );
 
     status_unit u_status (
-        .clk       (clk),
-        .rst_n     (core_rst_n),
-        .scan_mode (scan_mode),
-        .scan_en   (scan_en),
-        .rep_valid (rep_valid),
-        .rep_data  (rep_data),
-        .rep_last  (rep_last),
-        .rep_free  (rep_free),
-        .sts_valid (sts_valid),
-        .sts_last  (sts_last),
-        .sts_data  (sts_data),
-        .sts_ready (sts_ready)
+        .clk        (clk),
+        .rst_n      (core_rst_n),
+        .port_rst_n (port_rst_n),
+        .scan_mode  (scan_mode),
+        .scan_en    (scan_en),
+        .rep_valid  (rep_valid),
+        .rep_data   (rep_data),
+        .rep_last   (rep_last),
+        .rep_free   (rep_free),
+        .sts_valid  (sts_valid),
+        .sts_last   (sts_last),
+        .sts_data   (sts_data),
+        .sts_ready  (sts_ready)
     );
 
     // ==========================================================================
@@ -276,6 +291,7 @@ module jessheim_dpd #(
     ) u_chain0 (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .port_rst_n     (port_rst_n),
         .scan_mode      (scan_mode),
         .scan_en        (scan_en),
         .slot_onehot    (slot_onehot),
@@ -320,6 +336,7 @@ module jessheim_dpd #(
     ) u_chain1 (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .port_rst_n     (port_rst_n),
         .scan_mode      (scan_mode),
         .scan_en        (scan_en),
         .slot_onehot    (slot_onehot),

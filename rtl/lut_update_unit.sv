@@ -258,8 +258,10 @@ module lut_update_unit #(
         .gclk        (write_data_clk)
     );
 
-    // Command
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The registers on the SRAM pins take the clocked reset synchronously, and
+    // the address and data have none, so the macro's inputs change only at
+    // clk edges and their hold stays a timed path.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             ram_men  <= 1'b0;
             ram_wen  <= 1'b0;
@@ -293,10 +295,8 @@ module lut_update_unit #(
     end
 
     // Address
-    always_ff @(posedge address_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ram_addr <= '0;
-        end else if (fill_next) begin
+    always_ff @(posedge address_clk) begin
+        if (fill_next) begin
             ram_addr <= fill_addr;
         end else if (write_due) begin
             ram_addr <= add_addr;
@@ -306,10 +306,8 @@ module lut_update_unit #(
     end
 
     // Write data
-    always_ff @(posedge write_data_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ram_din <= '0;
-        end else if (add_from_dout) begin
+    always_ff @(posedge write_data_clk) begin
+        if (add_from_dout) begin
             ram_din <= dout_sum;
         end else if (add_valid) begin
             ram_din <= add_held;

@@ -105,11 +105,13 @@ module reference_delay (
     always_ff @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_address <= 8'd0;
-            ram_din      <= 32'd0;
         end else begin
             read_address <= write_pointer - delay;
-            ram_din      <= {3'd0, in_flag, in_i, in_q};
         end
+    end
+
+    always_ff @(posedge write_clk) begin
+        ram_din <= {3'd0, in_flag, in_i, in_q};
     end
 
     // --------------------------------------------------------------------------
@@ -117,10 +119,12 @@ module reference_delay (
     // --------------------------------------------------------------------------
 
     // Write at the strobe edge, read at the next, so D = 0 returns the
-    // sample written in the same slot.
+    // sample written in the same slot. The SRAM pin registers reset
+    // synchronously or not at all, so the macro's inputs change only at clk
+    // edges.
     logic ram_addr_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             ram_men <= 1'b0;
             ram_wen <= 1'b0;
@@ -143,10 +147,8 @@ module reference_delay (
         .gclk        (ram_addr_clk)
     );
 
-    always_ff @(posedge ram_addr_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ram_addr <= 8'd0;
-        end else if (in_strobe) begin
+    always_ff @(posedge ram_addr_clk) begin
+        if (in_strobe) begin
             ram_addr <= write_pointer;
         end else begin
             ram_addr <= read_address;

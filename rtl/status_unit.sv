@@ -5,6 +5,7 @@
 module status_unit (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        port_rst_n,
     // Scan mode is part of every unit's interface and unused here
     // verilator lint_off UNUSEDSIGNAL
     input  logic        scan_mode,
@@ -96,17 +97,30 @@ module status_unit (
 
     assign load = !sts_valid || sts_ready;
 
+    // The queue is read only while the port registers are out of reset, which
+    // may be one edge after the queue's own release.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pointer <= 5'd0;
-            sts_valid    <= 1'b0;
-            sts_last     <= 1'b0;
-            sts_data     <= 32'd0;
-        end else if (load) begin
+        end else if (load && port_rst_n) begin
             read_pointer <= read_pointer + {4'd0, !queue_empty};
-            sts_valid    <= !queue_empty;
-            sts_last     <= !queue_empty && queue_head[32];
-            sts_data     <= queue_empty ? 32'd0 : queue_head[31:0];
+        end
+    end
+
+    // Status port registers
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
+            sts_valid <= 1'b0;
+            sts_last  <= 1'b0;
+            sts_data  <= 32'd0;
+        end else if (!rst_n) begin
+            sts_valid <= 1'b0;
+            sts_last  <= 1'b0;
+            sts_data  <= 32'd0;
+        end else if (load) begin
+            sts_valid <= !queue_empty;
+            sts_last  <= !queue_empty && queue_head[32];
+            sts_data  <= queue_empty ? 32'd0 : queue_head[31:0];
         end
     end
 

@@ -8,6 +8,7 @@ module transmit_chain #(
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         port_rst_n,
     input  logic         scan_mode,
     input  logic         scan_en,
     input  logic [3:0]   slot_onehot,
@@ -354,8 +355,12 @@ module transmit_chain #(
     assign dac_load = slot_onehot[3];
     assign chain_on = chain_en & chain_en_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
+            dac_valid <= 1'b0;
+            dac_i     <= '0;
+            dac_q     <= '0;
+        end else if (!rst_n) begin
             dac_valid <= 1'b0;
             dac_i     <= '0;
             dac_q     <= '0;

@@ -102,9 +102,9 @@ reason = "FIFO words are read only when the synchronized write pointer shows the
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_feedback_fifo.u_write_reset.meta", "u_feedback_fifo.u_write_reset.synced",
-          "u_reset_sync.meta", "u_reset_sync.synced"]
+          "u_reset_sync.meta", "u_reset_sync.synced", "u_clocked_reset_sync.sample"]
 modes  = ["func"]
-reason = "core reset asserts at once and is released through a two-flop synchronizer in each clock domain"
+reason = "rst_n clears the port registers at once through u_reset_sync and the rest of the core at a clk edge through u_clocked_reset_sync, whose two flops have no reset, so that no SRAM input changes between edges; both are released by their synchronizers, and in fb_clk it asserts the FIFO write reset at once and releases it through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
