@@ -229,11 +229,15 @@ proc clock_domain {flop} {
 }
 
 # A chain must not end on a synchronizer's first stage: a flop whose data
-# comes from a register of another domain, or a reset synchronizer's first
-# stage (constant data, reset from a block port). A flop that drives a block
-# port does not end a chain either, so the scan output keeps its own buffer.
+# comes from a register of another domain or straight from a block port, or a
+# reset synchronizer's first stage (constant data, reset from a block port). A
+# flop that drives a block port does not end a chain either, so the scan output
+# keeps its own buffer.
 proc may_end_chain {flop} {
   global scan_flop_pattern
+  if {[from_port [[$flop findITerm D] getNet]]} {
+    return 0
+  }
   set source [source_of [[$flop findITerm D] getNet]]
   if {$source ne "NULL"} {
     set inst [$source getInst]
