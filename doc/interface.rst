@@ -163,12 +163,18 @@ fb_i and fb_q are taken at every rising edge of fb_clk and have no valid.
 
 A packet is transferred at a clk edge where cfg_valid and cfg_ready are both 1.
 cfg_ready is a register in front of a two-entry skid buffer, so the modem can hold
-cfg_valid high and send one packet a cycle until the buffer fills. Packets are
-processed one at a time in the order they arrive. A packet leaves the skid buffer only
-when the reply queue has room for its whole reply, counting the space held for replies
-that are still owed, so no reply is ever dropped. cfg_ready is 0 during core reset and
-rises at the first edge after release (section 9.1). After an AUTO or ABORT packet the
-next packet is held for three cycles, while the capture unit takes up the change.
+cfg_valid high and send one packet a cycle until the buffer fills. cfg_ready is 0
+during core reset and rises at the first edge after release (section 9.1).
+
+The packet decoder takes the packets one at a time in the order they arrive. A packet
+is accepted at the edge at which the decoder takes it, which is the edge where a
+register write lands and a command is issued. A packet that finds the skid buffer empty
+and the decoder free is accepted at the edge after its transfer edge. Any other packet
+waits in the skid buffer. The decoder is free when it has finished the previous packet
+and posted every deferred reply that is due, and when the reply queue has room for the
+packet's whole reply, counting the space held for replies that are still owed, so no
+reply is ever dropped. After an AUTO or ABORT packet the next packet is held for three
+cycles, while the capture unit takes up the change.
 
 3.1 Packet format
 ~~~~~~~~~~~~~~~~~
@@ -286,7 +292,32 @@ packet reply at once, in packet order. FILL replies after its 256th write, CAPTU
 the capture ends, and TRAIN after its last LUT write. Space in the reply queue is held
 for these deferred replies when their packet is taken. Automatic mode posts no replies.
 The words of one reply are never interleaved with those of another. The reply queue
-holds 16 words.
+holds 16 words, and the status port one more.
+
+The edge at which the modem takes the header of each reply is given in the table below,
+with the reply queue empty and sts_ready held at 1. Edge T is the transfer edge of a
+packet that finds the skid buffer empty and the decoder free.
+
+================================================== =====================================
+Reply                                              Header taken at edge
+================================================== =====================================
+REG_WRITE, REG_READ, AUTO, ABORT, refused packets  T + 4
+LUT_READ, CAPTURE_READ                             T + 9
+LUT_WRITE                                          T + 10
+FILL                                               T + 263, five edges after the 256th
+                                                   write
+CAPTURE                                            E + 5, for a capture that ends in
+                                                   the cycle before edge E
+TRAIN                                              L + 5, for a last LUT write at
+                                                   edge L
+TRAIN stopped by ABORT                             A + 11, for an ABORT accepted at
+                                                   edge A
+================================================== =====================================
+
+A deferred reply waits until the decoder has finished the packet that it serves, and
+deferred replies due together are posted in the order TRAIN, CAPTURE, FILL of chain 0,
+FILL of chain 1. A deferred reply that waits in this way is taken at most ten edges
+later than the table gives.
 
 A CAPTURE_READ reaches its buffer at the second clk edge after the edge at which it is
 accepted, and its word is ready for the reply four cycles after acceptance. Nothing
@@ -365,7 +396,9 @@ Host LUT access, FILL and training work whether the chain is enabled or not.
 
 WINDOW, ENVELOPE, RAMP, DELAY and the DPDn_EN bits may be changed while samples flow. A change takes
 effect within one slot, and the samples around it may be processed with either
-setting. LOOP_GAINn and MU are sampled when a training starts.
+setting. LOOP_GAINn and MU are sampled when a training starts, which for a TRAIN is the
+second edge after the TRAIN is accepted. A write accepted at the edge after the TRAIN
+therefore applies to that training, and a later write does not.
 
 The fields of the read-only registers are given in the table below.
 
@@ -398,6 +431,10 @@ the count of the last training that completed. For a TRAIN command it equals the
 in the reply. A training of automatic mode is counted from the cycle in which the
 engine starts it, since it has no packet.
 
+A REG_READ returns STATUS as it stands at the edge at which the read is accepted. Each
+field follows its event within one cycle, so a read accepted at the edge after a
+packet can still show the state from before that packet.
+
 6 Operation
 -----------
 
@@ -405,7 +442,8 @@ engine starts it, since it has no packet.
 ~~~~~~~~~~~~
 
 After a core reset the modem reads the reset notice, then sets up the block in the
-order below. The chains start disabled and in bypass, and SRAM contents are undefined.
+order below. The chains start disabled and in bypass. At power-up the SRAM contents are
+undefined, so step 1 fills the LUTs.
 
 1. Fill the LUTs of both chains (FILL, or LUT_WRITE of each entry).
 2. Write WINDOW, ENVELOPE and RAMP0 to RAMP15.
@@ -427,7 +465,7 @@ The commands behave as given in the table below.
      - Reply
    * - FILL
      - Writes the identity gains to both LUTs of chain CHAIN, one entry a cycle.
-       STATUS.FILLn is 1 meanwhile.
+       STATUS.FILLn shows the fill (section 5.1).
      - OK after the 256th write
    * - CAPTURE
      - Records the next 256 pairs of the selected chain. Uses the buffer after the one
@@ -441,14 +479,16 @@ The commands behave as given in the table below.
        which is TRAINING until the last LUT write and FREE after it.
      - OK with the cycle count after the last write, or ABORTED
    * - AUTO
-     - Repeats capture and training on the selected chain, alternating buffers, until
-       ABORT. Clears STATUS.AUTO_ERRORS, in which failed captures are then counted
-       and retried. A capture starts only while SELECT is 1 and no feedback reset is
-       seen. CAPTURE_READ of either buffer replies BUSY while automatic mode runs.
+     - Repeats capture and training on the selected chain until ABORT, each capture
+       taking its buffer as CAPTURE does. Clears STATUS.AUTO_ERRORS, in which failed
+       captures are then counted and retried. A capture starts only while SELECT is 1
+       and no feedback reset is seen. CAPTURE_READ of either buffer replies BUSY while
+       automatic mode runs.
      - OK at once, then no replies
    * - ABORT
-     - Stops automatic mode, any capture and any training at once. Updates that the
-       engine has already sent are still written, within five cycles, and stay.
+     - Stops automatic mode, any capture and any training at once, except a training
+       that has sent its last update request (section 8). Updates that the engine has
+       already sent are still written, within five cycles, and stay.
      - OK at once. A stopped manual capture or training replies ABORTED.
 
 Every capture starts waiting (STATUS.CAPTURE = 1) and records from the first pair whose
@@ -476,8 +516,10 @@ checks are made in the order below, and the first that applies gives the reply.
 3. ERROR for CAPTURE or AUTO while CONTROL.SELECT = 0, and for TRAIN when no buffer is
    FULL.
 
-The busy rules are given in the table below. A training counts from the TRAIN packet
-(or its start in automatic mode) to its last LUT write.
+The busy rules are given in the table below. A fill counts from its FILL packet until
+its reply is in the reply queue, as STATUS.FILLn shows. A manual training counts in the
+same way from its TRAIN packet, and a training of automatic mode from its start to its
+last LUT write.
 
 .. list-table::
    :header-rows: 1
@@ -505,8 +547,8 @@ The busy rules are given in the table below. A training counts from the TRAIN pa
 Capture buffers are read with automatic mode stopped. Automatic mode starts its
 captures and trainings without a packet, and a start can take a buffer's port in the
 cycles after a read of that buffer has been accepted, so every read is refused while
-the mode runs. A training that ABORT has stopped still counts as a training until its
-engine has ended (section 8).
+the mode runs. A training of automatic mode that ABORT has stopped still counts as a
+training until its engine has ended (section 8).
 
 A manual capture counts as running from its CAPTURE packet until its reply is in the
 reply queue. After the capture has ended, the busy rules take its buffer to be the one
@@ -540,6 +582,11 @@ resource, or says that the order is free.
    * - Host LUT_WRITE, LUT_READ or FILL of a chain that trains or fills
      - BUSY, no side effect. After the TRAIN or FILL reply has been received the same
        packet is accepted. A packet for the other chain is accepted.
+   * - Host LUT_WRITE, LUT_READ or FILL of the chain of a training that an ABORT
+       accepted at edge A stops
+     - BUSY up to edge A + 6 in automatic mode, and accepted from edge A + 7. After a
+       manual training BUSY up to edge A + 7, and accepted from edge A + 9, once the
+       ABORTED reply is in the queue.
    * - LUT_WRITE followed by LUT_READ of the same entry
      - The read returns the written value, because packets are processed in order
        and a LUT_WRITE replies after its write.
@@ -580,9 +627,14 @@ resource, or says that the order is free.
    * - Disabling the selected chain during a capture
      - The chain stops sending references, so the capture ends with SLIP. A capture
        of a disabled chain does not complete and must be ended by ABORT.
-   * - ABORT and the end of a capture or training in the same cycle
-     - The capture or training replies OK or ABORTED. Which one is free, and the
-       ABORT replies OK either way.
+   * - ABORT and the end of a capture in the same cycle
+     - The capture replies OK or ABORTED. Which one is free, and the ABORT replies
+       OK either way.
+   * - ABORT accepted no earlier than six edges before the last LUT write of a
+       training
+     - The training has sent its last update request, so it is not stopped. Every
+       update is written, TRAIN_CYCLES takes the count, and a manual training
+       replies OK with it. The ABORT replies OK. An earlier ABORT stops the training.
    * - A deferred reply and an immediate reply ready in the same cycle
      - Either may go first. Replies never interleave, and the modem matches them by
        TAG.

@@ -424,10 +424,11 @@ it. The adaptation engine keeps each LUT on one parity.
 The same port serves host reads and writes of one entry, and the identity fill, which
 writes one address a cycle for 256 cycles. The fill writes {16384, 0} (1.0) to
 addresses 0 to 127 of the even LUT and zero everywhere else, so a filled chain passes
-x(n) unchanged. The configuration unit refuses host access and fills of a chain that
-trains or fills, or whose automatic training waits to start, and an automatic training
-waits for a fill of its chain to reply (section 4.6), so these never meet an update. The update units run on the ungated
-clock, so host access and fills also work while the chain is disabled.
+x(n) unchanged. The configuration unit refuses host access and fills of a chain from a
+FILL or TRAIN of that chain until its reply is posted, and while an automatic training
+of the chain runs or waits to start. An automatic training waits for a fill of its
+chain to reply (section 4.6), so these never meet an update. The update units run on
+the ungated clock, so host access and fills also work while the chain is disabled.
 
 The timing of host access and fill is given in the table below, for a request or
 fill_start that is high in cycle t.
@@ -462,9 +463,9 @@ the first write is flagged. ref(n) goes to the capture unit as a one-cycle strob
 ~~~~~~~~~~~~~~
 
 Training of chain c from buffer B uses g = LOOP_GAINc (gi in bits 31:16, gq in bits
-15:0, 1.0 = 16384) and mu = ADAPT.MU, both sampled when the training starts. For each
-pair n, which is word n of B, with feedback f = (fb_i, fb_q) and reference
-x = (x_i, x_q), the engine computes:
+15:0, 1.0 = 16384) and mu = ADAPT.MU, both sampled at the edge that ends the engine's
+start pulse (interface document, section 5.1). For each pair n, which is word n of B,
+with feedback f = (fb_i, fb_q) and reference x = (x_i, x_q), the engine computes:
 
 .. code-block:: text
 
@@ -516,6 +517,11 @@ empty. The read side, the pop stage and the pairing stage run on the ungated clo
 FIFO full, as seen from the read side with eight entries held, ends a running capture
 with FIFO_FULL.
 
+A sample that the port registers take at an fb_clk edge is written into the FIFO at the
+next fb_clk edge. The clk side loads it with pop_valid at the fourth or fifth clk edge
+after that write, as the synchronizer of the write pointer resolves. At the 4:1 ratio
+of the clocks that is the eighth or ninth clk edge after the edge that takes the sample.
+
 The synchronized write pointer passes one more register before the read side uses it.
 A feedback reset clears the write pointer at once and changes several Gray bits
 together, and the extra stage makes sure that fb_reset_seen (section 5.3) is never
@@ -530,7 +536,8 @@ whole-sample alignment therefore carries from one capture to the next, and a del
 found from one capture holds for the next. On each ref_strobe of the selected chain,
 the capture unit bins the reference with its envelope unit and pushes
 ``{ref_flag, bin, ref_i, ref_q, push_time}`` into a four-entry queue. push_time is the
-low four bits of a free-running cycle count.
+low four bits of a free-running cycle count. References still in the envelope when the
+selection changes are dropped.
 
 The pairing states are given in the table below.
 
@@ -765,21 +772,23 @@ count.
 
 ABORT stops the buffer reads at once. Update requests already issued are still
 written, and the engine ends, with its aborted flag, five cycles after the abort
-reaches it. The updates written stay in the LUTs.
+reaches it. The updates written stay in the LUTs. An abort that reaches the engine in
+the cycle of its last update request or later is ignored, and the training completes.
 
 4.6 Automatic mode
 ~~~~~~~~~~~~~~~~~~
 
 The AUTO command repeats captures and trainings of the selected chain without posting
-replies. It captures into a buffer that is not TRAINING, and when the capture succeeds
-it starts training on that buffer as soon as the engine is free and no FILL of the
-chain is owed a reply. A FILL accepted during the capture therefore finishes first, and
-the training starts from the filled LUTs. From the end of the capture to the end of the
-training, the chain answers BUSY to host LUT access and FILL. It starts the next
-capture at once into the other buffer when that buffer is not TRAINING. An automatic
-capture starts only while SELECT is 1 and fb_reset_seen is 0. A capture takes 1,024
-cycles and a training 1,031, so the trainings follow one another with a gap of a few
-cycles, and each capture waits for the engine to release a buffer.
+replies. Each automatic capture takes its buffer as a manual CAPTURE does (section 4.4),
+and when the capture succeeds the mode starts training on that buffer as soon as the
+engine is free and no FILL of the chain is owed a reply. A FILL accepted during the
+capture therefore finishes first, and the training starts from the filled LUTs. From the
+end of the capture to the end of the training, the chain answers BUSY to host LUT access
+and FILL. The next capture starts at once, unless the buffer it would take waits for
+its training. An automatic capture starts only while SELECT is 1 and fb_reset_seen is
+0. A capture takes 1,024 cycles and a training 1,031, so the trainings follow one
+another with a gap of a few cycles, and each capture waits for the engine to release a
+buffer.
 
 A failed capture is retried and counted in STATUS.AUTO_ERRORS, which is cleared when
 AUTO starts and saturates at 255. A capture that ends because SELECT was cleared counts
