@@ -736,11 +736,11 @@ four more entries, and a LUT update or LUT_WRITE in flight is written whole or n
 all. Registers return to their reset values.
 
 The core leaves reset at the second clk rising edge after rst_n rises, or the third
-when rst_n rises close to an edge, through its reset synchronizer. In the cycle after
-that edge slot_phase is 0. At the next edge
-cfg_ready rises, and sts_valid rises with the reset notice. A packet offered from the
-first cycle after release is transferred once cfg_ready is 1 and is processed normally
-after the reset notice.
+when rst_n rises close to an edge, through its reset synchronizers. In the cycle after
+that edge slot_phase is 0. At the next edge, or one edge later when rst_n rises close to
+an edge, cfg_ready rises, and sts_valid rises with the reset notice. A packet offered
+from the first cycle after release is transferred once cfg_ready is 1 and is processed
+normally after the reset notice.
 
 9.2 Feedback reset
 ~~~~~~~~~~~~~~~~~~
