@@ -377,7 +377,7 @@ frozen-config: $(ECO_FINAL)
 # ------------------------------------------------------------------------------
 #  Release layout
 # ------------------------------------------------------------------------------
-# Release 3.0 is the full flow with spare cells, so the hand-off views, the
+# Release 3.1 is the full flow with spare cells, so the hand-off views, the
 # own checks of the routed design and the sign-off read build/pnr.
 # RELEASE_LAYOUT=build/eco points them at the functional ECO instead.
 RELEASE_LAYOUT  ?= $(PNR_DIR)

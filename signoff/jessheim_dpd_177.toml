@@ -10,7 +10,7 @@ include = ["signoff/jessheim_dpd_177.limits.toml", "signoff/jessheim_dpd.feed.to
 design  = "design_177.json"
 patience = 3
 
-# Release 3.0 is the full-flow layout with spare cells. A copy of a layout
+# Release 3.1 is the full-flow layout with spare cells. A copy of a layout
 # can be judged while the flow goes on: -D layout=FOLDER
 [vars]
 layout = "build/pnr"
