@@ -94,10 +94,11 @@ module reference_delay (
         end
     end
 
-    // Read address and write word, kept through a restart
+    // Read address and write word, kept through a restart. The gate also
+    // opens in reset, so the write word clears synchronously.
     clock_gate u_write_gate (
         .clk         (clk),
-        .enable      (in_strobe & ~restart),
+        .enable      ((in_strobe & ~restart) | ~rst_n),
         .test_enable (scan_en),
         .gclk        (write_clk)
     );
@@ -111,7 +112,11 @@ module reference_delay (
     end
 
     always_ff @(posedge write_clk) begin
-        ram_din <= {3'd0, in_flag, in_i, in_q};
+        if (!rst_n) begin
+            ram_din <= 32'd0;
+        end else begin
+            ram_din <= {3'd0, in_flag, in_i, in_q};
+        end
     end
 
     // --------------------------------------------------------------------------
@@ -120,8 +125,7 @@ module reference_delay (
 
     // Write at the strobe edge, read at the next, so D = 0 returns the
     // sample written in the same slot. The SRAM pin registers reset
-    // synchronously or not at all, so the macro's inputs change only at clk
-    // edges.
+    // synchronously, so the macro's inputs change only at clk edges.
     logic ram_addr_clk;
 
     always_ff @(posedge clk) begin
@@ -142,13 +146,15 @@ module reference_delay (
 
     clock_gate u_ram_addr_gate (
         .clk         (clk),
-        .enable      ((in_strobe | strobe[0]) & ~restart),
+        .enable      (((in_strobe | strobe[0]) & ~restart) | ~rst_n),
         .test_enable (scan_en),
         .gclk        (ram_addr_clk)
     );
 
     always_ff @(posedge ram_addr_clk) begin
-        if (in_strobe) begin
+        if (!rst_n) begin
+            ram_addr <= 8'd0;
+        end else if (in_strobe) begin
             ram_addr <= write_pointer;
         end else begin
             ram_addr <= read_address;
