@@ -827,6 +827,10 @@ GATED_MODULES ?= lut_ram window_unit envelope_unit reference_delay status_unit f
 
 GATED_OPTIONS_config_unit   := --drop-golden slot_phase --drop-gated slot_onehot
 GATED_OPTIONS_lut_ram       := --reset none
+# The status unit's port registers also take the clocked reset, so with the
+# port reset held high it must still equal release 1.0 from reset. The port
+# reset's own path is judged by the testbench.
+GATED_OPTIONS_status_unit   := --constant scan_en=0 port_rst_n=1
 GATED_OPTIONS_feedback_fifo := --clock clk fb_clk --reset rst_n=0 fb_rst_n=0 rst_n_raw=0 --crossings
 
 .PHONY: prove-gated prove-gated-bad
@@ -1006,8 +1010,10 @@ workload-rate-bad: $(BENCH_LONG_BIN)
 #  LUT access trace against release 2.1
 # ------------------------------------------------------------------------------
 # Every LUT macro access, reply and output change of release 2.1 must stay at
-# the same clk edge. The testbench is built with the trace monitors bound into
-# each chain and the top level, once on the RTL here and once on release
+# the same clk edge. LUT accesses are traced only while rst_n is high, because
+# the accesses set up when rst_n falls now complete (reset-srams judges them).
+# The testbench is built with the trace monitors bound into
+# the top level, once on the RTL here and once on release
 # 2.1's RTL taken from its commit by that commit's file list, and the runs of
 # TRACE_RUNS compare their traces. Replies that a later rule changes would be
 # listed in TRACE_CHANGED, which the compare reads. Against release 2.1 the

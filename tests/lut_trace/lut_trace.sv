@@ -19,10 +19,11 @@ endfunction
 
 endpackage
 
-// Bound into transmit_chain, it reads the macro pins of both LUTs. Each line
-// gives the core reset count, the clk edge since that reset's release, the
-// LUT, the access and its address and word. Lines are written at the edge
-// that the macro samples, so a delay anywhere in front of the pins shows.
+// Bound into the top level once for each chain, it reads the macro pins of
+// both LUTs. Each line gives the count of rst_n falls, the clk edge since
+// rst_n rose, the LUT, the access and its address and word. Lines are written
+// at the edge that the macro samples, so a delay anywhere in front of the pins
+// shows. Nothing is written while rst_n is low.
 module lut_trace (
     input logic        clk,
     input logic        rst_n,
@@ -91,25 +92,46 @@ module lut_trace (
 
 endmodule
 
-bind transmit_chain lut_trace u_lut_trace (
+bind jessheim_dpd lut_trace u_chain0_lut_trace (
     .clk         (clk),
     .rst_n       (rst_n),
-    .even_a_men  (u_lut_even.u_macro.A_MEN),
-    .even_a_ren  (u_lut_even.u_macro.A_REN),
-    .even_a_addr (u_lut_even.u_macro.A_ADDR),
-    .even_b_men  (u_lut_even.u_macro.B_MEN),
-    .even_b_wen  (u_lut_even.u_macro.B_WEN),
-    .even_b_ren  (u_lut_even.u_macro.B_REN),
-    .even_b_addr (u_lut_even.u_macro.B_ADDR),
-    .even_b_din  (u_lut_even.u_macro.B_DIN),
-    .odd_a_men   (u_lut_odd.u_macro.A_MEN),
-    .odd_a_ren   (u_lut_odd.u_macro.A_REN),
-    .odd_a_addr  (u_lut_odd.u_macro.A_ADDR),
-    .odd_b_men   (u_lut_odd.u_macro.B_MEN),
-    .odd_b_wen   (u_lut_odd.u_macro.B_WEN),
-    .odd_b_ren   (u_lut_odd.u_macro.B_REN),
-    .odd_b_addr  (u_lut_odd.u_macro.B_ADDR),
-    .odd_b_din   (u_lut_odd.u_macro.B_DIN)
+    .even_a_men  (u_chain0.u_lut_even.u_macro.A_MEN),
+    .even_a_ren  (u_chain0.u_lut_even.u_macro.A_REN),
+    .even_a_addr (u_chain0.u_lut_even.u_macro.A_ADDR),
+    .even_b_men  (u_chain0.u_lut_even.u_macro.B_MEN),
+    .even_b_wen  (u_chain0.u_lut_even.u_macro.B_WEN),
+    .even_b_ren  (u_chain0.u_lut_even.u_macro.B_REN),
+    .even_b_addr (u_chain0.u_lut_even.u_macro.B_ADDR),
+    .even_b_din  (u_chain0.u_lut_even.u_macro.B_DIN),
+    .odd_a_men   (u_chain0.u_lut_odd.u_macro.A_MEN),
+    .odd_a_ren   (u_chain0.u_lut_odd.u_macro.A_REN),
+    .odd_a_addr  (u_chain0.u_lut_odd.u_macro.A_ADDR),
+    .odd_b_men   (u_chain0.u_lut_odd.u_macro.B_MEN),
+    .odd_b_wen   (u_chain0.u_lut_odd.u_macro.B_WEN),
+    .odd_b_ren   (u_chain0.u_lut_odd.u_macro.B_REN),
+    .odd_b_addr  (u_chain0.u_lut_odd.u_macro.B_ADDR),
+    .odd_b_din   (u_chain0.u_lut_odd.u_macro.B_DIN)
+);
+
+bind jessheim_dpd lut_trace u_chain1_lut_trace (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .even_a_men  (u_chain1.u_lut_even.u_macro.A_MEN),
+    .even_a_ren  (u_chain1.u_lut_even.u_macro.A_REN),
+    .even_a_addr (u_chain1.u_lut_even.u_macro.A_ADDR),
+    .even_b_men  (u_chain1.u_lut_even.u_macro.B_MEN),
+    .even_b_wen  (u_chain1.u_lut_even.u_macro.B_WEN),
+    .even_b_ren  (u_chain1.u_lut_even.u_macro.B_REN),
+    .even_b_addr (u_chain1.u_lut_even.u_macro.B_ADDR),
+    .even_b_din  (u_chain1.u_lut_even.u_macro.B_DIN),
+    .odd_a_men   (u_chain1.u_lut_odd.u_macro.A_MEN),
+    .odd_a_ren   (u_chain1.u_lut_odd.u_macro.A_REN),
+    .odd_a_addr  (u_chain1.u_lut_odd.u_macro.A_ADDR),
+    .odd_b_men   (u_chain1.u_lut_odd.u_macro.B_MEN),
+    .odd_b_wen   (u_chain1.u_lut_odd.u_macro.B_WEN),
+    .odd_b_ren   (u_chain1.u_lut_odd.u_macro.B_REN),
+    .odd_b_addr  (u_chain1.u_lut_odd.u_macro.B_ADDR),
+    .odd_b_din   (u_chain1.u_lut_odd.u_macro.B_DIN)
 );
 
 // Bound into jessheim_dpd, it writes one line per reply, with the edge of its
