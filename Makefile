@@ -1481,6 +1481,76 @@ host-reads-auto-bad: $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_AUTO)
 	  '$(HOST_READS_FREED)' $@
 
 # ------------------------------------------------------------------------------
+#  SRAM inputs through a core reset
+# ------------------------------------------------------------------------------
+# The testbench with a run that lowers rst_n 42 times, 3 to 97 % of a clk
+# period after a rising edge, during host LUT writes, fills and trainings of
+# both chains, with watchers on every input of the eight SRAM macros. The run
+# fails when an SRAM input changes between clk edges, when an SRAM is accessed
+# after the first three edges of the reset (four when rst_n falls close to an
+# edge), when a LUT word read back is neither its old word nor the one its
+# write makes, and when a reset meant to meet a LUT write met none. It runs at
+# each grade's clk period and must end BENCH PASS. The bad input is release
+# 2.1's RTL, whose core reset clears the SRAM input registers at once, and
+# each run must fail with an SRAM input that changed between edges.
+RESET_SRAMS_DIR     := $(BUILD)/reset_srams
+RESET_SRAMS_TB      := tests/reset_srams/reset_srams_tb.sv
+RESET_SRAMS_RUN     := +test=reset_srams
+RESET_SRAMS_PERIODS := $(BENCH_LONG_PERIOD) \
+                       $(shell python3 -c 'import json; print(json.load(open("design_177.json"))["clocks"][0]["period_ns"])')
+RESET_SRAMS_WALL    ?= 300
+RESET_SRAMS_CHECK   := changed [0-9.]+ ns after a clk rising edge, not at one
+
+# Testbench build with the SRAM watchers: object folder, RTL files
+define reset_srams_bench
+	mkdir -p $(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --x-assign unique --x-initial unique --top-module reset_srams_tb -j $(TRACE_THREADS) \
+	  --Mdir $(1) -o bench $(BENCH_SRAM_MODELS) tb/cell_models.sv $(2) $(BENCH_FILES) $(RESET_SRAMS_TB) \
+	  > $(1)/build.log 2>&1 || { grep -m 20 '%Error' $(1)/build.log; exit 1; }
+endef
+
+$(RESET_SRAMS_DIR)/current/obj/bench: $(RTL) $(BENCH_FILES) $(RESET_SRAMS_TB) tb/cell_models.sv
+	$(call reset_srams_bench,$(RESET_SRAMS_DIR)/current/obj,$(RTL))
+
+$(RESET_SRAMS_DIR)/release/obj/bench: $(TRACE_REFERENCE_SOURCE)/files.txt $(BENCH_FILES) $(RESET_SRAMS_TB) \
+                                      tb/cell_models.sv
+	$(call reset_srams_bench,$(RESET_SRAMS_DIR)/release/obj,$$(cat $(TRACE_REFERENCE_SOURCE)/files.txt))
+
+# Runs of a build at each period: bench, log folder, good or bad
+define reset_srams_runs
+	@mkdir -p $(2); failed=0; \
+	for period in $(RESET_SRAMS_PERIODS); do \
+	  log=$(2)/run.$$period.log; status=0; start=$$(date +%s); \
+	  timeout $(RESET_SRAMS_WALL) $(1) $(RESET_SRAMS_RUN) +period_ns=$$period < /dev/null > $$log 2>&1 || status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  last=$$(grep -o 'BENCH \(PASS\|FAIL\)' $$log | tail -1 || true); \
+	  summary=$$(grep -m 1 '^[0-9]* core resets, ' $$log || true); \
+	  moved=$$(grep 'BENCH FAIL' $$log | grep -m 1 -E '$(RESET_SRAMS_CHECK)' | sed 's/.* ns: //' | cut -c 1-160 || true); \
+	  if [ $$status -eq 124 ]; then verdict="FAIL (not finished in $(RESET_SRAMS_WALL) s)"; \
+	  elif [ $(3) = good ]; then \
+	    if grep -q 'BENCH FAIL' $$log; then verdict="FAIL ($$(grep -c 'BENCH FAIL' $$log) BENCH FAIL lines)"; \
+	    elif [ "$$last" != "BENCH PASS" ] || [ $$status -ne 0 ]; then verdict="FAIL (no BENCH PASS, exit $$status)"; \
+	    elif [ -z "$$summary" ]; then verdict="FAIL (no count of the resets)"; \
+	    else verdict="PASS ($$summary)"; fi; \
+	  elif [ $$status -ne 1 ]; then verdict="FAIL (exit $$status, expected 1 from a failed check)"; \
+	  elif grep -q 'BENCH PASS' $$log || [ -z "$$moved" ]; then verdict="FAIL (no SRAM input changed between clk edges)"; \
+	  else verdict="PASS (fails: $$moved)"; fi; \
+	  echo "$$verdict  $(RESET_SRAMS_RUN) +period_ns=$$period  $$seconds s  $$log"; \
+	  case "$$verdict" in PASS*) ;; *) failed=$$((failed + 1)); grep -m 3 'BENCH FAIL' $$log || tail -3 $$log;; esac; \
+	done; \
+	echo "$@: $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: reset-srams reset-srams-bad
+reset-srams: $(RESET_SRAMS_DIR)/current/obj/bench
+	$(call reset_srams_runs,$<,$(RESET_SRAMS_DIR)/current,good)
+
+reset-srams-bad: $(RESET_SRAMS_DIR)/release/obj/bench
+	$(call reset_srams_runs,$<,$(RESET_SRAMS_DIR)/release,bad)
+
+# ------------------------------------------------------------------------------
 #  Floorplan and scan targets
 # ------------------------------------------------------------------------------
 # These scripts read the DEF of a stage into a second database, which only
@@ -1671,8 +1741,8 @@ OWN_CHECKS := check-cells-final check-final check-final-bad check-scan check-sca
               bench-long workload-rate-bad lut-trace lut-trace-bad read-lag-bad \
               capture-branches capture-branches-bad relock-counts relock-counts-bad relock-ports \
               relock-ports-bad auto-pairs auto-pairs-bad host-reads host-reads-bad host-reads-auto \
-              host-reads-end-bad host-reads-auto-bad check-spares check-spares-bad abstract-compare \
-              abstract-compare-bad
+              host-reads-end-bad host-reads-auto-bad reset-srams reset-srams-bad check-spares \
+              check-spares-bad abstract-compare abstract-compare-bad
 
 .PHONY: signoff
 signoff: $(RELEASE_GDS) $(VIEWS_OUT)
@@ -1782,9 +1852,9 @@ gating-share-bad: $(CLOCK_BAD_NETLIST) $(GATING_DEEP_NETLIST)
 #  CI
 # ------------------------------------------------------------------------------
 CI_STEPS := lock design-grades-check design-grades-check-bad bench bench-177 workload-rate-bad host-reads-auto \
-            host-reads-auto-bad relock-counts relock-counts-bad relock-ports relock-ports-bad synth check-cells \
-            check-cells-bad layout check-placed check-cells-layout equiv early check-layout check-layout-bad \
-            check-spares-placed check-spares-placed-bad
+            host-reads-auto-bad reset-srams reset-srams-bad relock-counts relock-counts-bad relock-ports \
+            relock-ports-bad synth check-cells check-cells-bad layout check-placed check-cells-layout equiv early \
+            check-layout check-layout-bad check-spares-placed check-spares-placed-bad
 
 .PHONY: ci
 ci:
