@@ -96,8 +96,10 @@ module transmit_chain #(
         end
     end
 
+    // The chain clock also runs in reset, so the actuator's and the delay
+    // line's SRAM enables clear synchronously.
     assign restart     = chain_en & ~chain_en_q;
-    assign gate_enable = chain_en | chain_run;
+    assign gate_enable = chain_en | chain_run | ~rst_n;
 
     clock_gate u_clock_gate (
         .clk         (clk),
