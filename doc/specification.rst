@@ -936,9 +936,10 @@ Gate                      Enable                           Registers behind it
 ========================= ================================ ===============================
 u_chainN.u_clock_gate     CHAINn_EN, and after it falls    window, envelope, actuator and
                           to the end of the next           delay-line control of the
-                          slot_onehot[0] cycle             chain
-u_adaptation.u_clock_gate train_start or train_busy        the engine, less its done
-                                                           outputs
+                          slot_onehot[0] cycle, or the     chain
+                          clocked reset
+u_adaptation.u_clock_gate train_start or train_busy, or    the engine, less its done
+                          the clocked reset                outputs
 u_capture.u_read_gate     a capture buffer read one cycle  read registers of both capture
                           before                           buffers
 ========================= ================================ ===============================
@@ -1020,7 +1021,9 @@ Groups of one to three flops          A gate saves less than it costs.
 The two loop gain registers reset to a nonzero value, so their gates also open while
 the core reset is low, and they then load that value. A simulation that starts with
 the reset already low sees no reset edge, and a flop behind a closed gate would keep
-its start value. The other gated registers reset to zero.
+its start value. The other gated registers reset to zero. The chain and engine unit
+gates and the delay line's address and write word gates also open while the clocked
+reset is low, because the SRAM pin registers behind them reset synchronously.
 
 Gated and ungated registers of one clock are balanced to one insertion delay. The
 chip's tree and the modem are balanced to the delay of release 1.0, and the port
