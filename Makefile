@@ -775,12 +775,16 @@ prove-mutants-bad: $(KIT_OUT)
 # Where the equivalence checker gives no answer, a mutant is proved at the cut
 # that reads its registers: the two designs side by side from reset, with the
 # signals of tests/mutants/cuts.json asserted equal, together with the
-# invariants that make them provable. The frozen prev_q mutant must fail there.
+# invariants that make them provable. A module with synchronous resets is held
+# in reset for its first edges, inputs that registers under the same reset
+# drive may be held at 0 in reset, and a module's own input assertions may be
+# taken as assumptions (tests/mutants/cuts.json says which). The frozen prev_q
+# mutant and the update unit's port B command held in reset must fail there.
 CUT_DIR   := $(BUILD)/mutant_cuts
 CUT_JOBS  ?= 2
 CUT_WALL  ?= 3600
 MUTANT_CUTS ?= window_prev_i_unreset window_prev_gate_open window_prev_q \
-               capture_strobe_track_deselected adaptation_history0
+               capture_strobe_track_deselected adaptation_history0 update_ram_men_unreset
 CUT_RUN    = python3 scripts/mutant_cut.py --cuts tests/mutants/cuts.json --rtl $(RTL) \
                --macros $(SRAM_LIBS) --wall $(CUT_WALL)
 
@@ -807,6 +811,10 @@ prove-mutant-cuts-bad:
 	  || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "expected exit 1 on the observable mutant, got $$status"; exit 1; fi
 	echo "the observable mutant fails at its cut, as it must"
+	status=0; $(CUT_RUN) --patch tests/mutants/update_ram_men_held.patch --work $(CUT_DIR)/bad_held \
+	  || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "expected exit 1 on the held port B command, got $$status"; exit 1; fi
+	echo "the held port B command fails at its cut, as it must"
 
 # ------------------------------------------------------------------------------
 #  Gated modules against release 1.0

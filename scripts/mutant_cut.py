@@ -122,12 +122,25 @@ def wrapper(top, inputs, signals, cut, reset, constants):
     checks += [f"({invariant})" for invariant in expanded(cut.get("invariants", []), cut.get("elements", {}))]
     lines.append("    wire holds = " + "\n        && ".join(checks) + ";")
 
+    # A module with synchronous resets is held in reset for its first clock
+    # edges, and the cut is asserted only after them.
     port, level = reset
+    edges = cut.get("reset_edges", 0)
+    if edges:
+        clock = cut.get("clock", "clk")
+        lines.append(f"    reg [3:0] settled = 4'd0;")
+        lines.append(f"    always @(posedge {clock}) if (settled != 4'd{edges}) settled <= settled + 4'd1;")
+        in_reset, judged = f"settled != 4'd{edges}", f"settled == 4'd{edges}"
+    else:
+        in_reset, judged = "$initstate", "!$initstate"
     lines.append("    always @* begin")
-    lines.append(f"        if ($initstate) assume ({port} == 1'b{level});")
+    lines.append(f"        if ({in_reset}) assume ({port} == 1'b{level});")
     for name, value in constants.items():
         lines.append(f"        assume ({name} == 1'b{value});")
-    lines.append("        if (!$initstate) assert (holds);")
+    # Inputs that come from registers held by the same reset in the block
+    for name in cut.get("quiet_in_reset", []):
+        lines.append(f"        if ({port} == 1'b{level}) assume ({name} == 0);")
+    lines.append(f"        if ({judged}) assert (holds);")
     lines.append("    end")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
@@ -244,6 +257,9 @@ def prove(folder, top, inputs, signals, cut, reset, constants, macros, original,
         "read_slang " + " ".join(path.name for path in original + [mutated])
         + f" --top {top} --top {top}_mutant --no-implicit-memories",
         "proc",
+        # A module's own assertions on its inputs hold at the top level, where
+        # the testbench checks them, so a cut may take them as assumptions.
+        *(["chformal -assert2assume"] if cut.get("design_asserts") == "assume" else []),
         f"expose {exposed}",
         "read_verilog -formal proof_top.v",
         "prep -top proof_top",
