@@ -610,7 +610,7 @@ Release 3.0 lays out the release 2.1 RTL, unchanged, again by the full flow at t
 177.333 MHz constraints, with spare cells designed in, for sign-off at both grades.
 The review of its plan found the faults of the table below, and the plan was
 corrected as the table gives. The trial runs r19a and r19b tried the clocking of the
-spare flops, and the specification's figures of the spares are of run r19c.
+spare flops. The specification gives the spares' figures of the current layout.
 
 .. list-table::
    :header-rows: 1

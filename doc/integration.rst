@@ -403,9 +403,9 @@ the load enable of the status output registers through one gate.
 
 The block has 16 scan chains, each from scan_in[i] to scan_out[i]. Chains 0 to 14
 are on clk and chain 15 on fb_clk, and no chain crosses domains. In the routed
-layout of release 3.0 (run r19c) the clk chains hold 663 or 664 flops each, the 166
-spare flops among them (section 15), and the fb_clk chain 234, so a load takes 664
-shift cycles.
+layout of release 3.1 (run r20d) the clk chains hold 664 flops each, the 166 spare
+flops among them (section 15), and the fb_clk chain 234, so a load takes 664 shift
+cycles.
 
 The tester must hold rst_n and fb_rst_n high while shifting, because in shift mode
 they reach the registers without their synchronizers. Only shift is constrained. The
@@ -653,7 +653,7 @@ Release 3.0 carries spare cells among its logic, so that a later change can be m
 in the metal layers alone, on the base layers of release 3.0 (specification, section
 14). Every spare is a fixed cell whose name begins with ``spare_``, with its inputs
 tied and its outputs open, and the spares change nothing at the ports. The places and
-counts of this section are those of the layout of run r19c.
+counts of this section are those of the layout of run r20d, release 3.1.
 
 15.1 Spare set
 ~~~~~~~~~~~~~~
@@ -665,12 +665,12 @@ as Manhattan distances between cell centres.
 ============ ================= ============== ========= =============
 Type         Cell              Group          Per group In the layout
 ============ ================= ============== ========= =============
-inv          sg13g2_inv_2      gate group     2         568
-nand2        sg13g2_nand2_1    gate group     2         568
-nor2         sg13g2_nor2_1     gate group     2         568
-a21oi        sg13g2_a21oi_1    gate group     1         284
-o21ai        sg13g2_o21ai_1    gate group     1         284
-buf          sg13g2_buf_2      gate group     1         284
+inv          sg13g2_inv_2      gate group     2         578
+nand2        sg13g2_nand2_1    gate group     2         578
+nor2         sg13g2_nor2_1     gate group     2         578
+a21oi        sg13g2_a21oi_1    gate group     1         289
+o21ai        sg13g2_o21ai_1    gate group     1         289
+buf          sg13g2_buf_2      gate group     1         289
 and2         sg13g2_and2_1     full cluster   1         83
 or2          sg13g2_or2_1      full cluster   1         83
 xor2         sg13g2_xor2_1     full cluster   1         83
@@ -681,9 +681,9 @@ clock_gate   sg13g2_slgcp_1    full cluster   1         83
 flop         sg13g2_sdfrbp_1   full cluster   2         166
 ============ ================= ============== ========= =============
 
-The layout holds 284 gate groups and 83 full clusters. Each gate group also holds
+The layout holds 289 gate groups and 83 full clusters. Each gate group also holds
 three sg13g2_tielo, and each cluster two sg13g2_tielo and one sg13g2_tiehi, so the
-spares and their ties make 4,404 cells. The spare flops sit in the clk scan chains
+spares and their ties make 4,464 cells. The spare flops sit in the clk scan chains
 and are clocked by clk directly, and the clock gate of each cluster hangs on clk with
 its output open.
 
@@ -748,11 +748,11 @@ stay inert and the scan chains stay whole.
 15.4 Antenna figures of the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The abstract of release 3.0 keeps the outline, pins, shapes, layers and pin order of
+The abstract of release 3.1 keeps the outline, pins, shapes, layers and pin order of
 release 2.1. ``make abstract-compare`` compares the two line by line with the antenna
 statements set aside, and only the antenna figures differ, because the routes to the
-pins are new. In the release 3.0 abstract, written from the layout of run r19c, 205
-of the 284 pins changed their antenna figures. The largest figures of each interface
+pins are new. In the release 3.1 abstract, written from the layout of run r20d, 207
+of the 284 pins differ from release 2.1 in their antenna figures. The largest figures of each interface
 in that abstract are given in the table below. Output pins carry no gate area and so
 no area ratio. The figures of every pin are in the generated table "pin antennas".
 
@@ -767,54 +767,54 @@ no area ratio. The figures of every pin are in the generated table "pin antennas
      - Largest ANTENNAPARTIALMETALAREA
    * - tx0_*
      - 30
-     - 17
-     - 24.204 (tx0_q[9], Metal3)
-     - 4.029 um2 (tx0_q[9], Metal3)
+     - 22
+     - 26.342 (tx0_i[12], Metal3)
+     - 4.221 um2 (tx0_i[12], Metal3)
    * - tx1_*
      - 30
-     - 22
-     - 28.369 (tx1_first, Metal3)
-     - 4.989 um2 (tx1_i[3], Metal3)
+     - 16
+     - 31.858 (tx1_i[8], Metal3)
+     - 4.701 um2 (tx1_i[8], Metal3)
    * - tx_strobe
      - 1
-     - 0
+     - 1
      - none, output
-     - 2.093 um2 (Metal3)
+     - 2.573 um2 (Metal3)
    * - cfg_*
      - 66
-     - 55
-     - 26.858 (cfg_data[7], Metal4)
-     - 4.317 um2 (cfg_data[10], Metal3)
+     - 59
+     - 26.455 (cfg_data[14], Metal3)
+     - 4.413 um2 (cfg_data[14], Metal3)
    * - sts_*
      - 35
-     - 31
-     - 18.012 (sts_ready, Metal3)
-     - 5.933 um2 (sts_data[30], Metal3)
+     - 24
+     - 15.761 (sts_ready, Metal3)
+     - 4.125 um2 (sts_data[7], Metal3)
    * - dac0_*
      - 29
      - 18
      - none, outputs
-     - 3.672 um2 (dac0_q[8], Metal3)
+     - 3.115 um2 (dac0_i[1], Metal3)
    * - dac1_*
      - 29
-     - 22
+     - 20
      - none, outputs
-     - 3.791 um2 (dac1_i[6], Metal3)
+     - 3.629 um2 (dac1_q[5], Metal3)
    * - fb_i, fb_q
      - 24
-     - 23
-     - 26.324 (fb_q[10], Metal3)
-     - 4.397 um2 (fb_q[10], Metal3)
+     - 22
+     - 22.782 (fb_q[3], Metal3)
+     - 3.920 um2 (fb_i[3], Metal3)
    * - clk, fb_clk, rst_n, fb_rst_n
      - 4
-     - 3
-     - 51.106 (fb_clk, Metal5)
-     - 37.273 um2 (clk, Metal4)
+     - 4
+     - 52.034 (fb_clk, Metal5)
+     - 36.601 um2 (fb_clk, Metal4)
    * - scan_*
      - 34
-     - 14
-     - 379.316 (scan_en, Metal5)
-     - 225.506 um2 (scan_en, Metal5)
+     - 21
+     - 232.060 (scan_en, Metal5)
+     - 215.901 um2 (scan_en, Metal5)
    * - VDD, VSS
      - 2
      - 0

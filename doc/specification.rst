@@ -1853,7 +1853,7 @@ group holds the common small gates and lies within 100 um of every standard cell
 full cluster holds the rarer gates, a clock gate and two scan flops, lies within 200 um
 of every standard cell and stands beside a gate group. Every spare is a fixed cell with
 its inputs tied and its outputs open. The figures of the layout in this section are of
-run r19c.
+run r20d.
 
 14.1 Spare set
 ~~~~~~~~~~~~~~
@@ -1981,8 +1981,8 @@ below.
 ========== ======================================= ========= =========
 Distance   Meaning                                 One leg   Two legs
 ========== ======================================= ========= =========
-50.4 um    mean distance to a gate group, r19c     0.087 ns  0.175 ns
-94.6 um    mean distance to a full cluster, r19c   0.165 ns  0.330 ns
+50.4 um    mean distance to a gate group, r20d     0.087 ns  0.175 ns
+93.6 um    mean distance to a full cluster, r20d   0.163 ns  0.326 ns
 100.0 um   reach of the gate group's types         0.174 ns  0.349 ns
 200.0 um   reach of the full cluster's types       0.352 ns  0.704 ns
 ========== ======================================= ========= =========
@@ -2028,33 +2028,33 @@ the stage. The pass takes the point left with the lowest x + y and puts a group 
 point near it that covers most of the points left. The soft blockages at the channel
 mouths (section 8) keep groups out, and a group goes into a mouth only where the
 reach cannot come from outside it. A cluster in a mouth with no gate group within
-20 um gets a gate group of its own beside it. The stage ended with 7 points beyond the
+20 um gets a gate group of its own beside it. The stage ended with 5 points beyond the
 planned reach, and the check of the routed layout finds every logic cell within the
 reach (section 14.6).
 
 14.6 Figures of the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spares of the layout of run r19c are given in the table below, from the spare
+The spares of the layout of run r20d are given in the table below, from the spare
 stage's report and from the reach check of the routed layout.
 
 =============================================== =======================================
 Quantity                                        Value
 =============================================== =======================================
-Gate groups                                     284 (237 on the grid, 43 for coverage,
+Gate groups                                     289 (241 on the grid, 44 for coverage,
                                                 4 beside clusters in channel mouths)
 Full clusters                                   83 (66 on the grid, 17 for coverage)
-Groups in channel mouths                        17
-Spare cells                                     4,404 (3,408 in gate groups, 996 in
+Groups in channel mouths                        18
+Spare cells                                     4,464 (3,468 in gate groups, 996 in
                                                 full clusters)
-Spare cell area                                 48,266.7 um2
-Share of the standard-cell area                 3.93 % of 1,227,612.2 um2
-Utilization without spares                      58.45 %
+Spare cell area                                 48,729.3 um2
+Share of the standard-cell area                 3.97 % of 1,227,588.6 um2
+Utilization without spares                      58.43 %
 Utilization with spares                         59.97 %
 Mean distance of a logic cell to a gate group   50.4 um
-Mean distance of a logic cell to a full cluster 94.6 um
+Mean distance of a logic cell to a full cluster 93.6 um
 Farthest cluster from its gate group            20.1 um
-Logic cells measured for reach                  64,125
+Logic cells measured for reach                  63,814
 =============================================== =======================================
 
 The worst distance from a logic cell to the nearest spare of each type on the routed
@@ -2069,23 +2069,23 @@ nor2         100.0 um   77.8 um
 a21oi        100.0 um   78.8 um
 o21ai        100.0 um   78.8 um
 buf          100.0 um   80.6 um
-and2         200.0 um   171.8 um
-or2          200.0 um   174.2 um
-xor2         200.0 um   174.7 um
-xnor2        200.0 um   171.7 um
-mux2         200.0 um   176.0 um
-nor2b        200.0 um   175.3 um
-clock_gate   200.0 um   170.9 um
-flop         200.0 um   168.3 um
+and2         200.0 um   172.9 um
+or2          200.0 um   171.0 um
+xor2         200.0 um   171.9 um
+xnor2        200.0 um   170.3 um
+mux2         200.0 um   174.6 um
+nor2b        200.0 um   175.8 um
+clock_gate   200.0 um   170.0 um
+flop         200.0 um   170.5 um
 ============ ========== ==========
 
 The plan estimated about 225 gate groups and 64 full clusters, near 3,000 spare cells,
-about 3 % of the area and about one point of utilization. The layout has 284 gate
-groups and 83 clusters, 4,404 cells, 3.93 % of the standard-cell area and 1.5 points.
+about 3 % of the area and about one point of utilization. The layout has 289 gate
+groups and 83 clusters, 4,464 cells, 3.97 % of the standard-cell area and 1.5 points.
 Three causes add to the estimate. The fanout limit of 8 takes three tie cells in every
 group, a quarter of its cells. The margins for legalization and for the group's size
 cut the planned reach of a gate group to 81.9 um, and with it the area of a tile to
-two thirds of what a reach of 100 um would give. The coverage pass adds 43 gate groups
+two thirds of what a reach of 100 um would give. The coverage pass adds 44 gate groups
 and 17 clusters for the cells near the edge of the core and in the channel mouths,
 which the tiles of the grid leave beyond reach.
 
