@@ -47,8 +47,13 @@ def module_ports(text, top):
     return [name.strip() for name in match.group(1).split(",")]
 
 
+def source(value):
+    return f"1'b{value}" if value in ("0", "1") else value
+
+
 def tie_inputs(text, top, values):
-    """Turn input ports of the top module into wires held at a constant."""
+    """Turn input ports of the top module into wires held at a constant or
+    driven by another input."""
     match = re.search(rf"\bmodule\s+{re.escape(top)}\s*\((.*?)\);", text, re.S)
     names = [name.strip() for name in match.group(1).split(",")]
     header = f"module {top}({', '.join(name for name in names if name not in values)});"
@@ -56,7 +61,7 @@ def tie_inputs(text, top, values):
     body = text[match.end():body_end]
     for port, value in values.items():
         body, count = re.subn(rf"^(\s*)input(\s+(?:wire\s+)?{re.escape(port)}\s*;)",
-                              rf"\1wire\2\n\1assign {port} = 1'b{value};", body, count=1, flags=re.M)
+                              rf"\1wire\2\n\1assign {port} = {source(value)};", body, count=1, flags=re.M)
         if count != 1:
             stop(f"no one-bit input declaration of {port}")
     return text[:match.start()] + header + body + text[body_end:]
@@ -71,11 +76,14 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--clock", nargs="+", required=True)
     parser.add_argument("--reset", nargs="+", required=True, help="PORT=LEVEL, or none")
-    parser.add_argument("--constant", nargs="*", default=["scan_en=0"], help="PORT=VALUE")
+    parser.add_argument("--constant", nargs="*", default=["scan_en=0"],
+                        help="PORT=VALUE, or PORT=INPUT for an input that follows another")
     parser.add_argument("--drop-golden", nargs="*", default=[], help="outputs only release 1.0 has")
     parser.add_argument("--drop-gated", nargs="*", default=[], help="outputs only the gated module has")
     parser.add_argument("--patch", help="a mutation applied to the gated RTL, for the bad case")
     parser.add_argument("--crossings", action="store_true", help="two clocks: let the guards off")
+    parser.add_argument("--race-hold", action="store_true",
+                        help="an edge as a clear ends does not count, as timing's removal check keeps it")
     parser.add_argument("--period-ps", type=int, required=True)
     parser.add_argument("--wall", type=int, default=1200)
     parser.add_argument("--threads", type=int, default=4)
@@ -177,6 +185,8 @@ def main():
         claim = f"mode: reset\nreset: {{{resets}}}\nreset_cycles: 1"
 
     extra = "control_rule: off\ncrossings: best_effort\n" if args.crossings else ""
+    if args.race_hold:
+        extra += "race: hold\n"
     job = (HERE / "gated.yaml.in").read_text()
     for key, value in {
         "TOP": args.top,
