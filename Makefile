@@ -831,14 +831,18 @@ prove-mutant-cuts-bad:
 # 1.2's.
 RELEASE_1_0   := 6075fe6
 GATED_DIR     := $(BUILD)/gated
-GATED_MODULES ?= lut_ram window_unit envelope_unit reference_delay status_unit feedback_fifo
+# Release 3.1 resets the delay line's SRAM pin registers synchronously, so in a
+# reset they clear one edge after release 1.0's did, by design (specification,
+# section 5.2), and reference_delay has left the list.
+GATED_MODULES ?= lut_ram window_unit envelope_unit status_unit feedback_fifo
 
 GATED_OPTIONS_config_unit   := --drop-golden slot_phase --drop-gated slot_onehot
 GATED_OPTIONS_lut_ram       := --reset none
-# The status unit's port registers also take the clocked reset, so with the
-# port reset held high it must still equal release 1.0 from reset. The port
-# reset's own path is judged by the testbench.
-GATED_OPTIONS_status_unit   := --constant scan_en=0 port_rst_n=1
+# The status unit's port registers take the port reset and, synchronously, the
+# clocked reset. With both resets driven together it must equal release 1.0,
+# leaving an edge at the very end of a clear to timing's removal check, and
+# the rule on reset glitches off. The testbench judges the two resets apart.
+GATED_OPTIONS_status_unit   := --constant scan_en=0 port_rst_n=rst_n --race-hold --crossings
 GATED_OPTIONS_feedback_fifo := --clock clk fb_clk --reset rst_n=0 fb_rst_n=0 rst_n_raw=0 --crossings
 
 .PHONY: prove-gated prove-gated-bad
