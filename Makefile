@@ -1504,7 +1504,10 @@ host-reads-auto-bad: $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_AUTO)
 # write makes, and when a reset meant to meet a LUT write met none. It runs at
 # each grade's clk period and must end BENCH PASS. The bad input is release
 # 2.1's RTL, whose core reset clears the SRAM input registers at once, and
-# each run must fail with an SRAM input that changed between edges.
+# each run must fail with an SRAM input that changed between edges. A second
+# bad input, reset-srams-held-bad, holds LUT port A's memory enable high, the
+# mutant that survives the sign-off draw of release 3.1, and each run must
+# fail with an access late in the reset.
 RESET_SRAMS_DIR     := $(BUILD)/reset_srams
 RESET_SRAMS_TB      := tests/reset_srams/reset_srams_tb.sv
 RESET_SRAMS_RUN     := +test=reset_srams
@@ -1512,6 +1515,8 @@ RESET_SRAMS_PERIODS := $(BENCH_LONG_PERIOD) \
                        $(shell python3 -c 'import json; print(json.load(open("design_177.json"))["clocks"][0]["period_ns"])')
 RESET_SRAMS_WALL    ?= 300
 RESET_SRAMS_CHECK   := changed [0-9.]+ ns after a clk rising edge, not at one
+RESET_SRAMS_LATE    := accessed at rising edge [0-9]+ after rst_n fell
+RESET_SRAMS_HELD    := tests/mutants/lut_a_men_held.patch
 
 # Testbench build with the SRAM watchers: object folder, RTL files
 define reset_srams_bench
@@ -1529,7 +1534,12 @@ $(RESET_SRAMS_DIR)/release/obj/bench: $(TRACE_REFERENCE_SOURCE)/files.txt $(BENC
                                       tb/cell_models.sv
 	$(call reset_srams_bench,$(RESET_SRAMS_DIR)/release/obj,$$(cat $(TRACE_REFERENCE_SOURCE)/files.txt))
 
-# Runs of a build at each period: bench, log folder, good or bad
+$(RESET_SRAMS_DIR)/held/obj/bench: $(RTL) $(RESET_SRAMS_HELD) $(BENCH_FILES) $(RESET_SRAMS_TB) tb/cell_models.sv
+	$(call patched_rtl,$(RESET_SRAMS_DIR)/held,$(RESET_SRAMS_HELD))
+	$(call reset_srams_bench,$(RESET_SRAMS_DIR)/held/obj,$(addprefix $(RESET_SRAMS_DIR)/held/,$(RTL)))
+
+# Runs of a build at each period: bench, log folder, good or bad, and for bad
+# the failure that each run must show
 define reset_srams_runs
 	@mkdir -p $(2); failed=0; \
 	for period in $(RESET_SRAMS_PERIODS); do \
@@ -1538,7 +1548,7 @@ define reset_srams_runs
 	  seconds=$$(( $$(date +%s) - start )); \
 	  last=$$(grep -o 'BENCH \(PASS\|FAIL\)' $$log | tail -1 || true); \
 	  summary=$$(grep -m 1 '^[0-9]* core resets, ' $$log || true); \
-	  moved=$$(grep 'BENCH FAIL' $$log | grep -m 1 -E '$(RESET_SRAMS_CHECK)' | sed 's/.* ns: //' | cut -c 1-160 || true); \
+	  moved=$$(grep 'BENCH FAIL' $$log | grep -m 1 -E '$(4)' | sed 's/.* ns: //' | cut -c 1-160 || true); \
 	  if [ $$status -eq 124 ]; then verdict="FAIL (not finished in $(RESET_SRAMS_WALL) s)"; \
 	  elif [ $(3) = good ]; then \
 	    if grep -q 'BENCH FAIL' $$log; then verdict="FAIL ($$(grep -c 'BENCH FAIL' $$log) BENCH FAIL lines)"; \
@@ -1546,7 +1556,7 @@ define reset_srams_runs
 	    elif [ -z "$$summary" ]; then verdict="FAIL (no count of the resets)"; \
 	    else verdict="PASS ($$summary)"; fi; \
 	  elif [ $$status -ne 1 ]; then verdict="FAIL (exit $$status, expected 1 from a failed check)"; \
-	  elif grep -q 'BENCH PASS' $$log || [ -z "$$moved" ]; then verdict="FAIL (no SRAM input changed between clk edges)"; \
+	  elif grep -q 'BENCH PASS' $$log || [ -z "$$moved" ]; then verdict="FAIL (no failure matching '$(4)')"; \
 	  else verdict="PASS (fails: $$moved)"; fi; \
 	  echo "$$verdict  $(RESET_SRAMS_RUN) +period_ns=$$period  $$seconds s  $$log"; \
 	  case "$$verdict" in PASS*) ;; *) failed=$$((failed + 1)); grep -m 3 'BENCH FAIL' $$log || tail -3 $$log;; esac; \
@@ -1555,12 +1565,15 @@ define reset_srams_runs
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: reset-srams reset-srams-bad
+.PHONY: reset-srams reset-srams-bad reset-srams-held-bad
 reset-srams: $(RESET_SRAMS_DIR)/current/obj/bench
-	$(call reset_srams_runs,$<,$(RESET_SRAMS_DIR)/current,good)
+	$(call reset_srams_runs,$<,$(RESET_SRAMS_DIR)/current,good,)
 
 reset-srams-bad: $(RESET_SRAMS_DIR)/release/obj/bench
-	$(call reset_srams_runs,$<,$(RESET_SRAMS_DIR)/release,bad)
+	$(call reset_srams_runs,$<,$(RESET_SRAMS_DIR)/release,bad,$(RESET_SRAMS_CHECK))
+
+reset-srams-held-bad: $(RESET_SRAMS_DIR)/held/obj/bench
+	$(call reset_srams_runs,$<,$(RESET_SRAMS_DIR)/held,bad,$(RESET_SRAMS_LATE))
 
 # ------------------------------------------------------------------------------
 #  Floorplan and scan targets
@@ -1753,8 +1766,8 @@ OWN_CHECKS := check-cells-final check-final check-final-bad check-scan check-sca
               bench-long workload-rate-bad lut-trace lut-trace-bad read-lag-bad \
               capture-branches capture-branches-bad relock-counts relock-counts-bad relock-ports \
               relock-ports-bad auto-pairs auto-pairs-bad host-reads host-reads-bad host-reads-auto \
-              host-reads-end-bad host-reads-auto-bad reset-srams reset-srams-bad check-spares \
-              check-spares-bad abstract-compare abstract-compare-bad
+              host-reads-end-bad host-reads-auto-bad reset-srams reset-srams-bad reset-srams-held-bad \
+              check-spares check-spares-bad abstract-compare abstract-compare-bad
 
 .PHONY: signoff
 signoff: $(RELEASE_GDS) $(VIEWS_OUT)
@@ -1864,9 +1877,9 @@ gating-share-bad: $(CLOCK_BAD_NETLIST) $(GATING_DEEP_NETLIST)
 #  CI
 # ------------------------------------------------------------------------------
 CI_STEPS := lock design-grades-check design-grades-check-bad bench bench-177 workload-rate-bad host-reads-auto \
-            host-reads-auto-bad reset-srams reset-srams-bad relock-counts relock-counts-bad relock-ports \
-            relock-ports-bad synth check-cells check-cells-bad layout check-placed check-cells-layout equiv early \
-            check-layout check-layout-bad check-spares-placed check-spares-placed-bad
+            host-reads-auto-bad reset-srams reset-srams-bad reset-srams-held-bad relock-counts \
+            relock-counts-bad relock-ports relock-ports-bad synth check-cells check-cells-bad layout check-placed \
+            check-cells-layout equiv early check-layout check-layout-bad check-spares-placed check-spares-placed-bad
 
 .PHONY: ci
 ci:
