@@ -948,8 +948,10 @@ module capture_unit (
     logic [1:0]  access_men;
     logic [1:0]  access_wen;
     logic [1:0]  access_ren;
+    // A packed pair, because its elements have no reset and load from gated
+    // clocks of their own, which an unpacked array would turn into a memory.
     // verilator lint_off MULTIDRIVEN
-    logic [7:0]  access_addr [2];
+    logic [1:0][7:0] access_addr;
     // verilator lint_on MULTIDRIVEN
     logic [1:0]  engine_owner;
     logic [1:0]  ram_men;
