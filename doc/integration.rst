@@ -403,9 +403,9 @@ the load enable of the status output registers through one gate.
 
 The block has 16 scan chains, each from scan_in[i] to scan_out[i]. Chains 0 to 14
 are on clk and chain 15 on fb_clk, and no chain crosses domains. In the routed
-layout of release 3.1 (run r20d) the clk chains hold 664 flops each, the 166 spare
-flops among them (section 15), and the fb_clk chain 234, so a load takes 664 shift
-cycles.
+layout of release 3.1 (run r20e) the clk chains hold 664 or 665 flops each, the
+168 spare flops among them (section 15), and the fb_clk chain 234, so a load takes
+665 shift cycles.
 
 The tester must hold rst_n and fb_rst_n high while shifting, because in shift mode
 they reach the registers without their synchronizers. Only shift is constrained. The
@@ -653,7 +653,7 @@ Release 3.0 carries spare cells among its logic, so that a later change can be m
 in the metal layers alone, on the base layers of release 3.0 (specification, section
 14). Every spare is a fixed cell whose name begins with ``spare_``, with its inputs
 tied and its outputs open, and the spares change nothing at the ports. The places and
-counts of this section are those of the layout of run r20d, release 3.1.
+counts of this section are those of the layout of run r20e, release 3.1.
 
 15.1 Spare set
 ~~~~~~~~~~~~~~
@@ -665,25 +665,25 @@ as Manhattan distances between cell centres.
 ============ ================= ============== ========= =============
 Type         Cell              Group          Per group In the layout
 ============ ================= ============== ========= =============
-inv          sg13g2_inv_2      gate group     2         578
-nand2        sg13g2_nand2_1    gate group     2         578
-nor2         sg13g2_nor2_1     gate group     2         578
-a21oi        sg13g2_a21oi_1    gate group     1         289
-o21ai        sg13g2_o21ai_1    gate group     1         289
-buf          sg13g2_buf_2      gate group     1         289
-and2         sg13g2_and2_1     full cluster   1         83
-or2          sg13g2_or2_1      full cluster   1         83
-xor2         sg13g2_xor2_1     full cluster   1         83
-xnor2        sg13g2_xnor2_1    full cluster   1         83
-mux2         sg13g2_mux2_1     full cluster   1         83
-nor2b        sg13g2_nor2b_1    full cluster   1         83
-clock_gate   sg13g2_slgcp_1    full cluster   1         83
-flop         sg13g2_sdfrbp_1   full cluster   2         166
+inv          sg13g2_inv_2      gate group     2         570
+nand2        sg13g2_nand2_1    gate group     2         570
+nor2         sg13g2_nor2_1     gate group     2         570
+a21oi        sg13g2_a21oi_1    gate group     1         285
+o21ai        sg13g2_o21ai_1    gate group     1         285
+buf          sg13g2_buf_2      gate group     1         285
+and2         sg13g2_and2_1     full cluster   1         84
+or2          sg13g2_or2_1      full cluster   1         84
+xor2         sg13g2_xor2_1     full cluster   1         84
+xnor2        sg13g2_xnor2_1    full cluster   1         84
+mux2         sg13g2_mux2_1     full cluster   1         84
+nor2b        sg13g2_nor2b_1    full cluster   1         84
+clock_gate   sg13g2_slgcp_1    full cluster   1         84
+flop         sg13g2_sdfrbp_1   full cluster   2         168
 ============ ================= ============== ========= =============
 
-The layout holds 289 gate groups and 83 full clusters. Each gate group also holds
+The layout holds 285 gate groups and 84 full clusters. Each gate group also holds
 three sg13g2_tielo, and each cluster two sg13g2_tielo and one sg13g2_tiehi, so the
-spares and their ties make 4,464 cells. The spare flops sit in the clk scan chains
+spares and their ties make 4,428 cells. The spare flops sit in the clk scan chains
 and are clocked by clk directly, and the clock gate of each cluster hangs on clk with
 its output open.
 
@@ -751,7 +751,7 @@ stay inert and the scan chains stay whole.
 The abstract of release 3.1 keeps the outline, pins, shapes, layers and pin order of
 release 2.1. ``make abstract-compare`` compares the two line by line with the antenna
 statements set aside, and only the antenna figures differ, because the routes to the
-pins are new. In the release 3.1 abstract, written from the layout of run r20d, 207
+pins are new. In the release 3.1 abstract, written from the layout of run r20e, 199
 of the 284 pins differ from release 2.1 in their antenna figures. The largest figures of each interface
 in that abstract are given in the table below. Output pins carry no gate area and so
 no area ratio. The figures of every pin are in the generated table "pin antennas".
@@ -767,34 +767,34 @@ no area ratio. The figures of every pin are in the generated table "pin antennas
      - Largest ANTENNAPARTIALMETALAREA
    * - tx0_*
      - 30
-     - 22
-     - 26.342 (tx0_i[12], Metal3)
-     - 4.221 um2 (tx0_i[12], Metal3)
+     - 18
+     - 24.204 (tx0_q[9], Metal3)
+     - 4.029 um2 (tx0_q[9], Metal3)
    * - tx1_*
      - 30
-     - 16
-     - 31.858 (tx1_i[8], Metal3)
-     - 4.701 um2 (tx1_i[8], Metal3)
+     - 15
+     - 28.369 (tx1_first, Metal3)
+     - 3.741 um2 (tx1_i[4], Metal3)
    * - tx_strobe
      - 1
-     - 1
+     - 0
      - none, output
-     - 2.573 um2 (Metal3)
+     - 2.093 um2 (Metal3)
    * - cfg_*
      - 66
-     - 59
-     - 26.455 (cfg_data[14], Metal3)
-     - 4.413 um2 (cfg_data[14], Metal3)
+     - 48
+     - 26.886 (cfg_data[49], Metal3)
+     - 4.685 um2 (cfg_data[49], Metal3)
    * - sts_*
      - 35
-     - 24
-     - 15.761 (sts_ready, Metal3)
-     - 4.125 um2 (sts_data[7], Metal3)
+     - 28
+     - 9.277 (sts_ready, Metal3)
+     - 3.533 um2 (sts_data[8], Metal3)
    * - dac0_*
      - 29
-     - 18
+     - 24
      - none, outputs
-     - 3.115 um2 (dac0_i[1], Metal3)
+     - 5.434 um2 (dac0_q[1], Metal5)
    * - dac1_*
      - 29
      - 20
@@ -803,8 +803,8 @@ no area ratio. The figures of every pin are in the generated table "pin antennas
    * - fb_i, fb_q
      - 24
      - 22
-     - 22.782 (fb_q[3], Metal3)
-     - 3.920 um2 (fb_i[3], Metal3)
+     - 23.458 (fb_i[3], Metal3)
+     - 3.933 um2 (fb_i[3], Metal3)
    * - clk, fb_clk, rst_n, fb_rst_n
      - 4
      - 4
@@ -812,9 +812,9 @@ no area ratio. The figures of every pin are in the generated table "pin antennas
      - 36.601 um2 (fb_clk, Metal4)
    * - scan_*
      - 34
-     - 21
-     - 232.060 (scan_en, Metal5)
-     - 215.901 um2 (scan_en, Metal5)
+     - 20
+     - 274.264 (scan_en, Metal5)
+     - 120.250 um2 (scan_en, Metal5)
    * - VDD, VSS
      - 2
      - 0

@@ -1853,7 +1853,7 @@ group holds the common small gates and lies within 100 um of every standard cell
 full cluster holds the rarer gates, a clock gate and two scan flops, lies within 200 um
 of every standard cell and stands beside a gate group. Every spare is a fixed cell with
 its inputs tied and its outputs open. The figures of the layout in this section are of
-run r20d.
+run r20e.
 
 14.1 Spare set
 ~~~~~~~~~~~~~~
@@ -1981,8 +1981,8 @@ below.
 ========== ======================================= ========= =========
 Distance   Meaning                                 One leg   Two legs
 ========== ======================================= ========= =========
-50.4 um    mean distance to a gate group, r20d     0.087 ns  0.175 ns
-93.6 um    mean distance to a full cluster, r20d   0.163 ns  0.326 ns
+50.0 um    mean distance to a gate group, r20e     0.087 ns  0.173 ns
+93.1 um    mean distance to a full cluster, r20e   0.162 ns  0.324 ns
 100.0 um   reach of the gate group's types         0.174 ns  0.349 ns
 200.0 um   reach of the full cluster's types       0.352 ns  0.704 ns
 ========== ======================================= ========= =========
@@ -2028,33 +2028,33 @@ the stage. The pass takes the point left with the lowest x + y and puts a group 
 point near it that covers most of the points left. The soft blockages at the channel
 mouths (section 8) keep groups out, and a group goes into a mouth only where the
 reach cannot come from outside it. A cluster in a mouth with no gate group within
-20 um gets a gate group of its own beside it. The stage ended with 5 points beyond the
+20 um gets a gate group of its own beside it. The stage ended with 6 points beyond the
 planned reach, and the check of the routed layout finds every logic cell within the
 reach (section 14.6).
 
 14.6 Figures of the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spares of the layout of run r20d are given in the table below, from the spare
+The spares of the layout of run r20e are given in the table below, from the spare
 stage's report and from the reach check of the routed layout.
 
 =============================================== =======================================
 Quantity                                        Value
 =============================================== =======================================
-Gate groups                                     289 (241 on the grid, 44 for coverage,
+Gate groups                                     285 (236 on the grid, 45 for coverage,
                                                 4 beside clusters in channel mouths)
-Full clusters                                   83 (66 on the grid, 17 for coverage)
+Full clusters                                   84 (67 on the grid, 17 for coverage)
 Groups in channel mouths                        18
-Spare cells                                     4,464 (3,468 in gate groups, 996 in
+Spare cells                                     4,428 (3,420 in gate groups, 1,008 in
                                                 full clusters)
-Spare cell area                                 48,729.3 um2
-Share of the standard-cell area                 3.97 % of 1,227,588.6 um2
-Utilization without spares                      58.43 %
-Utilization with spares                         59.97 %
-Mean distance of a logic cell to a gate group   50.4 um
-Mean distance of a logic cell to a full cluster 93.6 um
+Spare cell area                                 48,624.1 um2
+Share of the standard-cell area                 3.95 % of 1,230,845.4 um2
+Utilization without spares                      58.54 %
+Utilization with spares                         60.08 %
+Mean distance of a logic cell to a gate group   50.0 um
+Mean distance of a logic cell to a full cluster 93.1 um
 Farthest cluster from its gate group            20.1 um
-Logic cells measured for reach                  63,814
+Logic cells measured for reach                  64,339
 =============================================== =======================================
 
 The worst distance from a logic cell to the nearest spare of each type on the routed
@@ -2063,29 +2063,29 @@ layout is given in the table below. No cell lies beyond the reach.
 ============ ========== ==========
 Type         Reach      Worst
 ============ ========== ==========
-inv          100.0 um   78.9 um
-nand2        100.0 um   77.8 um
-nor2         100.0 um   77.8 um
-a21oi        100.0 um   78.8 um
-o21ai        100.0 um   78.8 um
-buf          100.0 um   80.6 um
-and2         200.0 um   172.9 um
-or2          200.0 um   171.0 um
-xor2         200.0 um   171.9 um
-xnor2        200.0 um   170.3 um
-mux2         200.0 um   174.6 um
+inv          100.0 um   90.2 um
+nand2        100.0 um   86.4 um
+nor2         100.0 um   84.3 um
+a21oi        100.0 um   88.4 um
+o21ai        100.0 um   90.8 um
+buf          100.0 um   93.2 um
+and2         200.0 um   172.3 um
+or2          200.0 um   171.5 um
+xor2         200.0 um   170.8 um
+xnor2        200.0 um   171.2 um
+mux2         200.0 um   174.1 um
 nor2b        200.0 um   175.8 um
-clock_gate   200.0 um   170.0 um
-flop         200.0 um   170.5 um
+clock_gate   200.0 um   170.3 um
+flop         200.0 um   171.2 um
 ============ ========== ==========
 
 The plan estimated about 225 gate groups and 64 full clusters, near 3,000 spare cells,
-about 3 % of the area and about one point of utilization. The layout has 289 gate
-groups and 83 clusters, 4,464 cells, 3.97 % of the standard-cell area and 1.5 points.
+about 3 % of the area and about one point of utilization. The layout has 285 gate
+groups and 84 clusters, 4,428 cells, 3.95 % of the standard-cell area and 1.5 points.
 Three causes add to the estimate. The fanout limit of 8 takes three tie cells in every
 group, a quarter of its cells. The margins for legalization and for the group's size
 cut the planned reach of a gate group to 81.9 um, and with it the area of a tile to
-two thirds of what a reach of 100 um would give. The coverage pass adds 44 gate groups
+two thirds of what a reach of 100 um would give. The coverage pass adds 45 gate groups
 and 17 clusters for the cells near the edge of the core and in the channel mouths,
 which the tiles of the grid leave beyond reach.
 
