@@ -1505,8 +1505,8 @@ host-reads-auto-bad: $(HOST_READS_DIR)/release/obj/bench $(HOST_READS_AUTO)
 # each grade's clk period and must end BENCH PASS. The bad input is release
 # 2.1's RTL, whose core reset clears the SRAM input registers at once, and
 # each run must fail with an SRAM input that changed between edges. A second
-# bad input, reset-srams-held-bad, holds LUT port A's memory enable high, the
-# mutant that survives the sign-off draw of release 3.1, and each run must
+# bad input, reset-srams-held-bad, holds LUT port A's memory enable high, a
+# survivor of the sign-off draw on the RTL of run r20d, and each run must
 # fail with an access late in the reset.
 RESET_SRAMS_DIR     := $(BUILD)/reset_srams
 RESET_SRAMS_TB      := tests/reset_srams/reset_srams_tb.sv
