@@ -19,6 +19,12 @@ releases are given in the table below, latest first.
      - Runs
      - Grades
      - Change
+   * - 3.1
+     - 3595162
+     - r20 (r20e, r20f)
+     - 133 and 177.333 MHz
+     - clocked core reset, so that no SRAM input changes between clk edges, in a
+       new full layout with spare cells
    * - 3.0
      - 7d6396e
      - r19 (r19c, r19d)
@@ -64,10 +70,144 @@ releases are given in the table below, latest first.
 Every release builds from its own commit. Release 2.0 at d3444cf is also the start
 of the release 2.1 ECO.
 
-2 Release 3.0
+2 Release 3.1
 -------------
 
 2.1 Function
+~~~~~~~~~~~~
+
+Release 3.1 changes the core reset so that every SRAM input changes only at a clk
+rising edge (specification, section 5.2). rst_n still clears the port registers at
+once (cfg_ready, the status port registers, tx_strobe and the dac registers), so the
+block takes no transfer while it is low. Every other clk-domain register takes a
+clocked reset from a second synchronizer, u_clocked_reset_sync, which asserts at the
+second clk edge after rst_n falls (third near an edge). The registers on the SRAM
+pins reset synchronously or have none. An SRAM write that the running logic set up
+when rst_n fell is therefore made whole at its own address, a running fill can write
+up to four more entries, and every other word of every SRAM is kept. In release 3.0 a
+fall of rst_n inside a macro's setup and hold window could write nothing, the right
+word or a partly cleared word, at an address whose set bits are a subset of the
+intended one. rst_n must now be held low for at least three clk cycles with clk
+running (interface document, section 9.1), and cfg_ready and the reset notice may come
+one edge later when rst_n rises close to an edge. Outside core reset the function at
+the ports is release 2.1's: the LUT trace and host-read runs equal release 2.1's
+(765ae0e) in every reply, output change and LUT access while rst_n is high (13 and 4
+runs).
+
+The interface document and the specification also give rules that they left open:
+when a packet is accepted, the reply latencies and the bound on a deferred reply,
+the reply queue's 17th word, the edge at which STATUS is sampled and LOOP_GAINn and
+MU are taken for a TRAIN, that an ABORT from six edges before a training's last LUT
+write no longer stops it, how long a fill and a manual training count as running,
+the edge of LUT access after an ABORT, the feedback pop latency, the drop of
+references in the envelope at a selection change and the buffer of an automatic
+capture. These describe release 2.1's RTL, which they do not change.
+
+2.2 Layout
+~~~~~~~~~~
+
+The release 3.1 RTL is laid out by the full flow of release 3.0, spare stage
+included, at the 177.333 MHz constraints (run r20e). It synthesizes to 53,084 cells
+(52,798 in release 3.0). The layout holds 285 gate groups and 84 full clusters,
+4,428 spare cells and 48,624.1 um2, 3.95 % of the standard-cell area, and every
+standard cell lies within the reach of each spare type, the worst at 93.2 um and
+175.8 um. Utilization is 60.08 % with the spares and 58.54 % without them. The
+outline, pins, shapes, layers and pin order are release 2.1's, and the abstract
+differs only in the antenna figures of 199 of its 284 pins. No scan chain ends on a
+flop whose data comes straight from a block port, so that no chain ends on the first
+stage of the clocked reset synchronizer.
+
+2.3 Sign-off
+~~~~~~~~~~~~
+
+Run r20e, the record run of the checks that give the recorded figures, passed 22
+checks at each grade, with setup +2.084 and +0.261 ns, hold +0.109 ns, 70.85 and
+94.47 mW and an IR drop of 0.122 and 0.163 %, and the rtl check passed in a run of
+its own. On a clean checkout of 3595162 with an empty build folder, ``make
+signoff`` rebuilt the layout byte for byte equal to r20e's, passed every own check
+with its bad input, and ended SIGNOFF PASS with the release bars at both grades, 31
+checks each, record 22 of 22 (run r20f). The figures against release 3.0 are in the
+record of run r20.
+
+2.4 Tests
+~~~~~~~~~
+
+The own check reset-srams lowers rst_n 42 times, 3 to 97 % of a clk period after a
+rising edge, during host LUT writes, fills and trainings of both chains, at both
+grade periods. It fails when any input of the eight SRAMs changes between clk edges,
+when an SRAM is accessed after the first three edges of the reset (four near an
+edge), or when a LUT word read back is neither its old word nor the one its write
+makes. Release 2.1's RTL fails it with an SRAM input that changes 0.226 ns after an
+edge (reset-srams-bad), and so does a copy whose LUT port A memory enable is held high
+(reset-srams-held-bad, an access at the fifth edge). It found that the chain clock
+stopped in reset before the chains' SRAM enables, which now reset synchronously,
+could clear, and the chain gate now opens in reset. The LUT trace leaves out the
+cycles in which rst_n is low, where release 3.1 completes the accesses that release
+2.1 cut off. prove-gated proves the status unit with its port reset driven by the
+core reset, and no longer the reference delay line, whose SRAM pin registers clear one
+edge later in a reset by design. The sign-off draw on the RTL of run r20d had two
+new survivors: the LUT update unit's port B command without its synchronous reset,
+proved at its cut, and LUT port A's memory enable held high, which reset-srams
+kills. The draw on the release RTL (r20f) leaves only release 2.1's two.
+
+2.5 Open points
+~~~~~~~~~~~~~~~
+
+The points below are open in release 3.1.
+
+- The port registers clear as soon as rst_n falls. A core register that samples one
+  of them at the next edge (the configuration port's ready register samples
+  cfg_ready, the reply queue's read pointer follows sts_valid) may take either value
+  there, so a packet offered at that edge may be taken, as the modem may also see
+  it. A FILL taken so writes its first words as a running fill does. Anything else
+  that such a sample starts is cleared by the clocked reset before it reaches an
+  SRAM, by the depth of the paths from those registers to an SRAM write. That
+  argument was made by reading the RTL and is not checked by a tool.
+- The two reset synchronizers sample the rise of rst_n in separate first stages, so
+  close to an edge they may resolve it apart, and the port registers then leave
+  reset one edge after the core. No test reaches that case: zero-delay simulation
+  releases both at one edge, and the four branches that hold the port registers on
+  the clocked reset are not covered (coverage 98.8 / 98.3 %, from 99.4 / 98.9 %).
+- rst_n must be low for at least three clk cycles with clk running. A shorter pulse
+  can clear the port registers without the clocked reset, and is not tested.
+- reset-srams runs on RTL with the kit's behavioural SRAM models, which sample at
+  edges and judge no setup or hold window, so it sees an input that changes between
+  edges but not a late one in the same time step. It reads the LUTs back and checks
+  the delay lines and capture buffers at their pins only, with one seed and fixed
+  offsets, and it runs outside the sign-off bench, whose runs may not reach inside
+  the design.
+- prove-gated no longer proves the reference delay line against release 1.0, and it
+  proves the status unit with its port reset driven by the core reset and an edge
+  at the end of a clear left to the removal check.
+- The draw of r20f leaves release 2.1's two window survivors (28 of 30 and 20 of
+  20 caught), proved at their cut by hand. The draw on the RTL of r20d also left
+  the update unit's port B command without its synchronous reset, proved at its cut
+  with the request inputs held at 0 in reset and the unit's assertion taken as an
+  assumption, and LUT port A's enable held high, which reset-srams kills but the
+  sign-off mutant check, which runs the sign-off bench alone, does not see.
+- The spare flops take clk directly, because timing sees no clock through a clock
+  gate tied low. Their power cost of release 3.0 (2.34 / 3.12 mW) was measured
+  against release 2.0's layout, not against the same flow without spares.
+- The spares take 3.95 % of the cell area and 1.5 points of utilization, above the
+  plan's estimate of about 3 % and one point. The spare stage ends with 6 row sample
+  points beyond its planned reach, and the reach check of the routed layout finds
+  every cell within the checked reach.
+- The placement misses 5.639 ns by up to 0.637 ns after detailed placement in the
+  flow's estimate, and repair closes it (+0.261 ns at sign-off). The final global
+  route leaves 2 tracks of overflow on 2 gcell edges, which detailed routing clears.
+- The cut of mutant adaptation_history0 no longer runs, and the mutant cut proofs
+  are run by hand, outside ``make signoff``.
+- Release 2.1's ECO on release 2.0 (``make eco-start``, ``eco-patch``, ``eco`` and
+  their bad inputs, with eco/ and flow/eco_*.tcl) is not needed by the release 3.1
+  layout. It stays in the tree, outside ``make signoff`` and CI, and runs at commit
+  765ae0e.
+- The points of release 2.1 that concern the function, the tests and the tools stay
+  open as section 4.5 gives them.
+
+3 Release 3.0
+-------------
+
+3.1 Function
 ~~~~~~~~~~~~
 
 Release 3.0 keeps the RTL, the testbench, the case data and the reference model of
@@ -79,7 +219,7 @@ the edge after a manual capture ends, which releases 2.0 and 2.1 already gave at
 ports. A host-read run reads there after eight manual captures, and its bad input
 (host-reads-end-bad) fails.
 
-2.2 Layout
+3.2 Layout
 ~~~~~~~~~~
 
 The release 2.1 RTL is laid out again by the full flow at the 177.333 MHz
@@ -97,7 +237,7 @@ the abstract differs only in the antenna figures of 205 of its 284 pins (integra
 notes, section 15.4). The places of the groups are in the generated spare places
 table, and scripts/spare_near.py finds the spares of a type near a point.
 
-2.3 Sign-off
+3.3 Sign-off
 ~~~~~~~~~~~~
 
 Run r19c ended SIGNOFF PASS at 133 MHz and at 177.333 MHz, 30 checks each, with
@@ -109,7 +249,7 @@ and ended SIGNOFF PASS with the release bars at both grades, 31 checks each, rec
 22 of 22 (run r19d). The figures against release 2.1 and the worst paths
 are in the record of run r19.
 
-2.4 Tests
+3.4 Tests
 ~~~~~~~~~
 
 The new own checks are check-spares on the routed layout and check-spares-placed on
@@ -119,7 +259,7 @@ bad input, and host-reads-end-bad. gating-share now counts a clock gate with an 
 output instead of stopping on it. The three bad inputs of the functional ECO left
 ``make signoff``, and release 2.1 stays buildable from 765ae0e.
 
-2.5 Open points
+3.5 Open points
 ~~~~~~~~~~~~~~~
 
 The points below are open in release 3.0.
@@ -148,7 +288,7 @@ The points below are open in release 3.0.
 - ``make eco`` (release 2.1's ECO on release 2.0) and its three bad inputs were not
   run for this release. They passed in release 2.1's sign-off (run r18b).
 - The points of release 2.1 that concern the function, the tests and the tools stay
-  open as section 3.5 gives them: the stale run count's reachability, the 22
+  open as section 4.5 gives them: the stale run count's reachability, the 22
   unreachable offsets of host-reads-auto, the actuator, adaptation engine and LUT
   update unit compared by simulation only, the LUT update unit's held sum and the
   training launch, the untested host reads, the SRAM cycle time (DS-4), the auto-pairs
@@ -158,10 +298,10 @@ The points below are open in release 3.0.
   and RTL simulation from random values with the reset low. The point of the CAPTURE
   reply's BUSY term leaves the list, since a test now reads in that cycle.
 
-3 Release 2.1
+4 Release 2.1
 -------------
 
-3.1 Function
+4.1 Function
 ~~~~~~~~~~~~
 
 Release 2.1 fixes two defects of the port function that release 2.0 shipped as
@@ -183,7 +323,7 @@ database.
 No other reply, latency, port, STATUS field or LUT access edge changes. The
 testbench, its case data and the reference model are those of release 2.0.
 
-3.2 Layout
+4.2 Layout
 ~~~~~~~~~~
 
 The ECO (specification, section 8.1, and "Layout stages of jessheim_dpd", section
@@ -200,7 +340,7 @@ power grid and placement are those of release 2.0, and the abstract is equal byt
 for byte. ``make route`` from the current RTL still runs the full flow for a later
 re-spin, but that layout is not the release.
 
-3.3 Sign-off
+4.3 Sign-off
 ~~~~~~~~~~~~
 
 Release 2.1 is signed off at both grades on commit 765ae0e (run r18). Run r18a ran
@@ -217,7 +357,7 @@ at each, with the record 22 of 22 equal at both, and ``signoff lock`` passes.
 Timing, clock latency, power and IR stay within a few ps and 0.03 mW of release
 2.0 (record of run r18, section 4).
 
-3.4 Tests
+4.4 Tests
 ~~~~~~~~~
 
 Each new test is an own check of ``make signoff``, with release 2.0's RTL as its
@@ -235,7 +375,7 @@ Closed in release 2.1 are the automatic-mode capture read and the relock count
 against the rebuilt release 2.0 database at both grades, and ``host-reads-auto``
 and ``relock-counts`` pass and fail on release 2.0's RTL as their bad input.
 
-3.5 Open points
+4.5 Open points
 ~~~~~~~~~~~~~~~
 
 The points below are open in release 2.1.
@@ -315,10 +455,10 @@ The points below are open in release 2.1.
   first edge, and an RTL assertion then stops the run. Silicon resets them by level,
   and the sign-off gate-level runs from random starts pass.
 
-4 Release 2.0
+5 Release 2.0
 -------------
 
-4.1 Function and grades
+5.1 Function and grades
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0 adds the 177.333 MHz speed grade for 8 MHz channels (clk 5.639 ns,
@@ -335,7 +475,7 @@ Release 2.0 is signed off at both grades on commit d3444cf (run r17). Commit
 40df221 (run r16) is release 2.0 at 133 MHz on the same layout, with the workload's
 fb_clk at 30.075 ns at either grade.
 
-4.2 Changes from release 1.2
+5.2 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Constraints. Each grade's periods and setup uncertainty are set once, in
@@ -367,7 +507,7 @@ fb_clk at 30.075 ns at either grade.
   typical and fast (jessheim_dpd_<corner>.lib and jessheim_dpd_177_<corner>.lib),
   and those of shift once (integration notes, section 12.3).
 
-4.3 Timing at 177.333 MHz
+5.3 Timing at 177.333 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The trial of the release 1.2 RTL at 177.333 MHz (run r13) placed with 665 failing
@@ -376,7 +516,7 @@ endpoints, worst -0.953 ns in the actuator's products. The release 2.0 RTL place
 into the capture unit's CORDIC (run r14). The SRAM read paths, which gain the 1.0 ns
 lead after the tree, place at -0.64 ns.
 
-4.4 Closure stage
+5.4 Closure stage
 ~~~~~~~~~~~~~~~~~
 
 The flow's last stage is an ECO on the routed database ("Layout stages of
@@ -385,7 +525,7 @@ nets met logic directly. It also gives the feedback FIFO's write-reset synchroni
 a leaf buffer of its own, because its two flops hung 1.15 mm from their fb_clk leaf
 and saw 157 ps of clock slew at typical against a limit of 150 ps (run r14).
 
-4.5 fb_clk trunks
+5.5 fb_clk trunks
 ~~~~~~~~~~~~~~~~~
 
 The fb_clk tree has two trunks from the pin, one to the eight FIFO entry gates and
@@ -396,7 +536,7 @@ and twice the spacing on Metal3 to Metal5 ("Layout stages of jessheim_dpd", sect
 0.905 ns (run r16), within 0.1 ns of release 1.0's 0.857 ns (design review DS-3).
 Three attempts in run r15 had not reached that target.
 
-4.6 Sign-off runs
+5.6 Sign-off runs
 ~~~~~~~~~~~~~~~~~
 
 Run r17a ran ``signoff run signoff/jessheim_dpd.toml -j 6 --record`` and the same for
@@ -428,7 +568,7 @@ commit 88f7edb (run r15e, SIGNOFF PASS with the release bars at 133 MHz). At
 177.333 MHz the same run ended SIGNOFF FAIL on the workload run, whose fb_clk was
 then 30.075 ns.
 
-4.7 Figures
+5.7 Figures
 ~~~~~~~~~~~
 
 The figures of runs r16 and r17 against release 1.2 (run r12) are given in the table
@@ -559,7 +699,7 @@ The two survivors of both mutant draws of release 2.0 in r17a, numbered 2 and 14
 in those draws, are the two survivors of release 1.2. ``make prove-mutant-cuts`` proved both at their cut on
 the release 2.0 RTL in 279 s and 640 s (run r17m).
 
-4.8 Closed in release 2.0
+5.8 Closed in release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0 closed the following points:
@@ -578,10 +718,10 @@ Release 2.0 closed the following points:
 - The 177.333 MHz grade signed off on a workload at its own feedback rate (design
   review DS-6, r17).
 
-5 Release 1.2
+6 Release 1.2
 -------------
 
-5.1 Function
+6.1 Function
 ~~~~~~~~~~~~
 
 Release 1.2 is commit 7cf052b. Its ECO stage and the make targets that run it
@@ -596,7 +736,7 @@ LAG_SET, LAG and REALIGNS, and DRIFT_SEEN reads 0 (interface document, STATUS
 fields). No port changes. This is an RTL change after the freeze, made for that
 review case.
 
-5.2 Layout
+6.2 Layout
 ~~~~~~~~~~
 
 The change is laid out as a functional ECO on the routed release 1.1 database
@@ -610,7 +750,7 @@ repaired the patch with every start cell locked. The frozen check of sign-off ju
 the result against the rebuilt release 1.1 database, with 1,166 cells added, 566
 removed, none resized or moved, and 2,682 nets rerouted (run r12b).
 
-5.3 Sign-off
+6.3 Sign-off
 ~~~~~~~~~~~~
 
 On a clean checkout of that commit, ``make signoff THREADS=8 SIGNOFF_ARGS=--release``
@@ -627,7 +767,7 @@ signoff/reports/r12_release_run.txt.
 Later commits of release 1.2 changed documents, records, the reference model and
 the mutant proofs only.
 
-5.4 Figures
+6.4 Figures
 ~~~~~~~~~~~
 
 The changes from release 1.1 (run r10) are given in the table below.
@@ -680,7 +820,7 @@ overflow on one gcell edge. That layout was not signed off. Releases 1.1 (commit
 fcf0137) and 1.0 (commit 6075fe6) built from their commits as before, and ``make
 eco-start`` of release 1.2 rebuilt release 1.1 that way.
 
-5.5 Closed in release 1.2
+6.5 Closed in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 closed the realignment of the capture pairing after a drift, a slip, a
@@ -691,7 +831,7 @@ the five surviving mutants of releases 1.0 and 1.1 are proved at their cuts.
 
 Two mutants survived the sign-off draw on the release 1.2 RTL (run r12, 28 of 30 and
 20 of 20 caught). They are the window's mutants 1 and 14 of the release 1.1 draw
-(section 6.4). None of the five survivors of releases 1.0 and 1.1 can be seen at the
+(section 7.4). None of the five survivors of releases 1.0 and 1.1 can be seen at the
 ports of its module. Each is proved from reset at the cut that reads its registers,
 with ``scan_en`` and ``scan_mode`` held at 0 as in func (``make prove-mutant-cuts``,
 "Tools of the jessheim_dpd build", section 7.1), so no test can kill them. That a
@@ -699,10 +839,10 @@ cut holds every reader of the mutated registers rests on reading the RTL, and ea
 patch header names its cut. The equivalence checker gives no answer for any of them
 in 1,200 s (``make prove-mutants``).
 
-6 Release 1.1
+7 Release 1.1
 -------------
 
-6.1 Function
+7.1 Function
 ~~~~~~~~~~~~
 
 Release 1.1 is commit fcf0137. It adds clock gating throughout, as the requirements
@@ -716,7 +856,7 @@ them, and the outline is the one frozen for release 1.0. The mean clock latency 
 clk, of fb_clk and of the port registers stays within 0.1 ns of release 1.0, so the
 chip needs no change to its routing or clock balance.
 
-6.2 Sign-off
+7.2 Sign-off
 ~~~~~~~~~~~~
 
 On a clean checkout of that commit, ``make signoff THREADS=8`` rebuilt the layout,
@@ -730,7 +870,7 @@ with runs/signoff.csv, and the rebuilt check found the committed abstract and th
 six timing models in views/ equal to the ones built. signoff/pending was empty.
 Later commits of release 1.1 changed documents and records only.
 
-6.3 Figures
+7.3 Figures
 ~~~~~~~~~~~
 
 The changes from release 1.0 (run r06) are given in the table below.
@@ -772,7 +912,7 @@ The changes from release 1.0 (run r06) are given in the table below.
      - func
      - func and shift
 
-6.4 Closed in release 1.1
+7.4 Closed in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 closed clock gating throughout with register-group gates (design review
@@ -785,10 +925,10 @@ window, ``prev_i`` without reset (mutant 1) and the suffix gate's enable stuck a
 (mutant 14), and one in the capture unit, ``!ctrl_select`` stuck at 0 in
 ``strobe_track`` (mutant 109, control).
 
-7 Release 1.0
+8 Release 1.0
 -------------
 
-7.1 Sign-off
+8.1 Sign-off
 ~~~~~~~~~~~~
 
 Release 1.0 is commit 6075fe6. On a clean checkout of that commit, ``make signoff``
@@ -801,7 +941,7 @@ record check compared the run with runs/signoff.csv, and the goals check judged 
 outline fixed at freeze. The rebuilt check found the committed abstract and timing
 models in views/ equal to the ones built. signoff/pending was empty.
 
-7.2 Hand-off views
+8.2 Hand-off views
 ~~~~~~~~~~~~~~~~~~
 
 The hand-off views are built by ``make route gds views`` into build/views/. They are
@@ -809,7 +949,7 @@ the GDS, the netlist with and without supply pins, the LEF abstract, a Liberty m
 and the SPEF at each of the slow, typical and fast corners, and a plain SDC for each
 mode and corner. The integration notes describe each view and what it leaves out.
 
-7.3 Closed in release 1.0
+8.3 Closed in release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0 closed the full sign-off of the routed block with the record and outline
@@ -820,7 +960,7 @@ Two mutants survived the draw of release 1.0 (run r06), the adaptation engine's
 ``history0`` without reset and the window's Q suffix copy loaded on every take
 (``prev_q``).
 
-8 RTL freeze
+9 RTL freeze
 ------------
 
 The RTL is frozen at commit b6b335b (specification, section 1.3). The synthesized
@@ -848,5 +988,5 @@ and release 1.2 for realigned pairing (second plan review, case 2), each giving 
 reason in the specification, section 1.3. Release 2.0 adds pipeline stages for the
 177.333 MHz grade without changing the function at the ports (specification, section
 12.7), which brings the registers to 10,026. Release 2.1 changes the CAPTURE_READ
-decision and the run counts (section 3). The floorplan uses the frozen outline, and
+decision and the run counts (section 4). The floorplan uses the frozen outline, and
 the limits hold it as a goal.

@@ -201,6 +201,15 @@ SRAMs. A record of each run stands beside this table.
      - 2 tracks on 2 gcell edges in the final global route, 0 edges short of tracks
      - 0 (router and DRC deck)
      - 1,227,612
+   * - r20a, r20b, r20c, r20d, r20e, r20f
+     - e8f23a6, e151658, feac4d1, 99dc6a7, 3595162
+     - clocked core reset, so that no SRAM input changes between clk edges, laid out by the full flow with spare cells; one shared first stage refused by crossings (r20a); the chain clock stopping in reset found by reset-srams (r20c); sign-off's RTL reading stopped by an unmapped memory (r20d); record run (r20e, the figure checks) and release run on a clean checkout (r20f)
+     - +2.084 (133 MHz), +0.261 (177.333 MHz) (sign-off)
+     - 0
+     - +0.109 (sign-off, fast)
+     - 2 tracks on 2 gcell edges in the final global route, 0 edges short of tracks
+     - 0 (router and DRC deck)
+     - 1,230,845
 
 r01 is recorded in ``r01_trial_synthesis.rst``, r02 and r03, which are one pass of
 the layout, in ``r02_first_pass.rst``, r04 in ``r04_netlist_names.rst``, r05 in
@@ -214,7 +223,8 @@ in ``r13_trial_177.rst``, r14, release 2.0 at both grades, in
 and release runs, in ``r16_fb_clock_trunks.rst``, and r17, the workload at each
 grade's feedback rate and release 2.0 at both grades, in ``r17_workload_rate.rst``,
 and r18, the functional ECO of release 2.1 and its sign-off at both grades, in
-``r18_eco_release_2_1.rst``, and r19, the full layout with spare cells and release
-3.0 at both grades, in ``r19_release_3_0.rst``.
+``r18_eco_release_2_1.rst``, r19, the full layout with spare cells and release
+3.0 at both grades, in ``r19_release_3_0.rst``, and r20, the clocked reset of the
+SRAM inputs and release 3.1, in ``r20_release_3_1.rst``.
 The full
 sign-off runs are recorded in ``signoff.csv``, which the sign-off command writes.
