@@ -594,7 +594,7 @@ The clock tree is built again for release 2.0, with the mean register latency of
 clk and fb_clk and that of the port registers held within 0.1 ns of release 1.0 at
 slow (section 4.1), so the chip can stay balanced to the same figures at either
 grade. The clock latencies and the power of the release 2.0 layout at each grade are
-given in the Jessheim-DPD release notes, section 4.7.
+given in the Jessheim-DPD release notes, section 5.7.
 
 12.5 SRAM cycle time
 ~~~~~~~~~~~~~~~~~~~~
