@@ -84,10 +84,8 @@ clocked reset from a second synchronizer, u_clocked_reset_sync, which asserts at
 second clk edge after rst_n falls (third near an edge). The registers on the SRAM
 pins reset synchronously or have none. An SRAM write that the running logic set up
 when rst_n fell is therefore made whole at its own address, a running fill can write
-up to four more entries, and every other word of every SRAM is kept. In release 3.0 a
-fall of rst_n inside a macro's setup and hold window could write nothing, the right
-word or a partly cleared word, at an address whose set bits are a subset of the
-intended one. rst_n must now be held low for at least three clk cycles with clk
+up to four more entries, and every other word of every SRAM is kept. rst_n must now
+be held low for at least three clk cycles with clk
 running (interface document, section 9.1), and cfg_ready and the reset notice may come
 one edge later when rst_n rises close to an edge. Outside core reset the function at
 the ports is release 2.1's: the LUT trace and host-read runs equal release 2.1's
@@ -139,9 +137,7 @@ when an SRAM is accessed after the first three edges of the reset (four near an
 edge), or when a LUT word read back is neither its old word nor the one its write
 makes. Release 2.1's RTL fails it with an SRAM input that changes 0.226 ns after an
 edge (reset-srams-bad), and so does a copy whose LUT port A memory enable is held high
-(reset-srams-held-bad, an access at the fifth edge). It found that the chain clock
-stopped in reset before the chains' SRAM enables, which now reset synchronously,
-could clear, and the chain gate now opens in reset. The LUT trace leaves out the
+(reset-srams-held-bad, an access at the fifth edge). The LUT trace leaves out the
 cycles in which rst_n is low, where release 3.1 completes the accesses that release
 2.1 cut off. prove-gated proves the status unit with its port reset driven by the
 core reset, and no longer the reference delay line, whose SRAM pin registers clear one
